@@ -1,0 +1,29 @@
+// Counter value crossing: the source count is Gray-coded in a register, so the
+// destination sees either the old or the new value, never a mixture.
+// The count may only step by one per source cycle.
+module cdc_count #(
+  parameter int WIDTH = 16
+) (
+  input  logic             src_clk,
+  input  logic             src_rst,
+  input  logic [WIDTH-1:0] src_count,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst,
+  output logic [WIDTH-1:0] dst_count
+);
+
+  logic [WIDTH-1:0] gray_src, gray_dst;
+
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst) gray_src <= '0;
+    else         gray_src <= src_count ^ (src_count >> 1);
+
+  sync_bit #(.WIDTH(WIDTH)) u_sync (.clk(dst_clk), .rst(dst_rst), .d(gray_src), .q(gray_dst));
+
+  always_comb begin
+    dst_count[WIDTH-1] = gray_dst[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) dst_count[i] = dst_count[i+1] ^ gray_dst[i];
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+// Dual-clock FIFO with Gray-coded pointers.
+// Both sides must be reset together: the crossing's reset is the OR of the two
+// domain resets, synchronized into each side, so neither side leaves reset
+// while the other still holds stale pointers.
+module cdc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int ADDR_BITS = 9
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic [ADDR_BITS:0] wr_level,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  output logic [ADDR_BITS:0] rd_level
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [ADDR_BITS:0] to_gray(logic [ADDR_BITS:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(logic [ADDR_BITS:0] g);
+    logic [ADDR_BITS:0] b;
+    b[ADDR_BITS] = g[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [ADDR_BITS:0] wr_bin, wr_gray, rd_gray_w;
+  logic [ADDR_BITS:0] rd_bin, rd_gray, wr_gray_r;
+  logic               out_valid, ram_empty, fetch;
+
+  // write side
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && !wr_full) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_en && !wr_full) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
+    .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_w)
+  );
+
+  assign wr_full  = wr_gray == {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
+  assign wr_level = wr_bin - from_gray(rd_gray_w);
+
+  // read side, first word fall through from a registered RAM read
+  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
+    .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r)
+  );
+
+  assign ram_empty = rd_gray == wr_gray_r;
+  assign fetch     = !ram_empty && (!out_valid || rd_en);
+
+  always_ff @(posedge rd_clk)
+    if (fetch) rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+      if (fetch)      out_valid <= 1'b1;
+      else if (rd_en) out_valid <= 1'b0;
+    end
+
+  assign rd_empty = !out_valid;
+  assign rd_level = from_gray(wr_gray_r) - rd_bin + out_valid;
+
+endmodule
