@@ -85,8 +85,10 @@ where P(col, row) is the stored 6-bit pixel, or 0 when any of these holds:
 
 The frame's row window starts at WS(k) = (YB(k) >> 24) + ROW_OFS. ROW_OFS
 (signed 16-bit) and ROW_COUNT (1..1,024) are per-stripe registers. Their
-defaults, -12 and 280, cover rotation up to 10 mrad, distortion up to 4
-pixels and the bilinear neighbor.
+defaults, -16 and 288, cover rotation up to 10 mrad of either sign,
+distortion up to 4 pixels, the fraction of YB and the bilinear neighbor:
+Y - (YB >> 24) lies between -14.3 and 270.3, so rows from -15 to 271 are
+needed.
 
 Bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -140,8 +142,8 @@ and no right share is passed on. The residue for the next row is::
 
 B is 0 for row 0 of every frame, and the shares of the last row are dropped.
 The clamp of B bounds the loop: with abs(B) <= 8,192 and abs(RC) <= 7/16 of
-the largest abs(E), abs(E) <= max(2,048, 16/9*8,192) < 14,564, so E fits 16
-bits and U fits 16 bits. With a sensible level table the clamp never acts.
+the largest abs(E), abs(E) <= 14,564 (E = -14,564 is a fixed point when B stays at -8,192,
+because R rounds down), so E fits 16 bits and U fits 16 bits. With a sensible level table the clamp never acts.
 The model counts clamp events and reports them with the dose statistics.
 
 Stripe buffer

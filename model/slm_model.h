@@ -28,8 +28,8 @@ struct StripeParams {
   int64_t x0 = 0;           // X0, Q16.24
   int64_t y0 = 0;           // Y0, Q16.24
   int64_t pitch = 0;        // PITCH, Q16.24
-  int row_ofs = -12;        // ROW_OFS
-  int row_count = 280;      // ROW_COUNT
+  int row_ofs = -16;        // ROW_OFS
+  int row_count = 288;      // ROW_COUNT
 };
 
 struct Tables {
@@ -101,8 +101,22 @@ FrameResult run_frame(const Stripe& s, const StripeParams& p, const Tables& t,
 
 DoseStats dose_stats(const FrameResult& f, const Tables& t, int frame_rows);
 
+// Neighbor fetches of frame k that fall inside the stored stripe but were
+// turned to zero by the lane window or by the frame's row window
+struct WindowMisses {
+  long lane = 0;
+  long rows = 0;
+};
+
+WindowMisses window_misses(const Stripe& s, const StripeParams& p,
+                           const Tables& t, int k, int frame_rows);
+
 // Case folder I/O (formats in the specification's section on model files)
 bool load_case(const std::string& dir, StripeParams* p, Tables* t, Stripe* s,
                std::string* error);
+
+// FRAME_ROWS from a case folder's params.txt
+bool load_frame_rows(const std::string& dir, int* frame_rows,
+                     std::string* error);
 
 }  // namespace slm
