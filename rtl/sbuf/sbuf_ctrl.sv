@@ -1,0 +1,288 @@
+// Stripe buffer controller for the three SRAMs that act as one 2M x 108
+// memory. sbuf_rx queues the fill stripe's data words and sbuf_rows walks the
+// exposure half row by row. Each cycle we give the shared bus to a read or a
+// write, and read data coming back is matched with a delayed copy of its
+// command and written to the row broadcast FIFO.
+module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
+  parameter int READ_LATENCY = 5,
+  parameter int WRITE_DELAY  = 2,
+  parameter int BC_DEPTH     = 512
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [6:0]           stripe_words,
+
+  input  logic [1:0]           wf_empty,
+  input  rx_word_t             wf_data [2],
+  output logic [1:0]           wf_rd_en,
+  input  logic [9:0]           wf_level [2],
+
+  input  logic                 fill_start,
+  input  logic                 fill_half,
+  input  logic                 fill_open,
+  input  logic [15:0]          fill_min_stripe,
+
+  input  logic                 expo_start,
+  input  stripe_params_t       expo_params,
+  input  logic                 expo_half,
+  input  logic                 expo_stop,
+  input  logic [23:0]          released,
+
+  output logic                 bc_wr_en,
+  output row_word_t            bc_wr_data,
+  input  logic                 bc_full,
+  input  logic [9:0]           bc_level,
+
+  output logic [20:0]          sram_addr,
+  output logic                 sram_ce_n,
+  output logic                 sram_we_n,
+  output logic                 sram_adv_n,
+  output logic                 sram_oe_n,
+  output logic [WORD_BITS-1:0] dq_out,
+  output logic [2:0]           dq_oe,
+  input  logic [WORD_BITS-1:0] dq_in,
+
+  output sbuf_status_t         status
+);
+
+  initial begin
+    assert (WRITE_DELAY >= 1 && READ_LATENCY >= 1)
+      else $fatal(1, "sbuf_ctrl: WRITE_DELAY and READ_LATENCY must be at least 1");
+    assert (BC_DEPTH > READ_LATENCY + 8 && BC_DEPTH < 1024)
+      else $fatal(1, "sbuf_ctrl: BC_DEPTH out of range");
+  end
+
+  // write side
+
+  logic                 wq_valid, wq_pop, write_pending, urgent;
+  logic [20:0]          wq_addr;
+  logic [WORD_BITS-1:0] wq_data;
+  sbuf_fill_status_t    fill_status;
+
+  sbuf_rx u_rx (
+    .clk, .rst, .stripe_words,
+    .wf_empty, .wf_data, .wf_rd_en, .wf_level,
+    .fill_start, .fill_half, .fill_open, .fill_min_stripe,
+    .wq_valid, .wq_addr, .wq_data, .wq_pop,
+    .write_pending, .urgent,
+    .status(fill_status)
+  );
+
+  // read side
+
+  logic       rq_valid, rq_pop, rows_busy;
+  read_item_t rq_head;
+
+  sbuf_rows u_rows (
+    .clk, .rst, .stripe_words,
+    .expo_start, .expo_params, .expo_half, .expo_stop, .released,
+    .rq_pop, .rq_valid, .rq_head,
+    .busy(rows_busy)
+  );
+
+  // broadcast FIFO room
+
+  // Leave room for every word that can be in flight between this flag and
+  // the FIFO's level: the tag pipeline, the output register, three cycles of
+  // level and flag registers, and a spare.
+  localparam int BC_LIMIT = BC_DEPTH - READ_LATENCY - 8;
+
+  logic [9:0] bc_level_q;
+  logic       bc_room;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bc_level_q <= '0;
+      bc_room    <= 1'b0;
+    end else begin
+      bc_level_q <= bc_level;
+      bc_room    <= bc_level_q < 10'(BC_LIMIT);
+    end
+
+  // arbiter
+
+  // The bus idles one cycle at every change of direction, so a read slot and
+  // a write slot are never adjacent on DQ and the SRAMs and the FPGA never
+  // drive it together. Rows outside the stripe take read slots with the SRAM
+  // deselected, which keeps them in order with the rows around them.
+  logic       issue_read, issue_write;
+  logic       write_first, write_turn, turn_start, turn_end;
+  logic       last_read, last_write;
+  logic [6:0] turn_left;
+
+  assign issue_read  = rq_valid && bc_room && !write_first && !last_write;
+  assign issue_write = wq_valid && !last_read && (write_first || !(rq_valid && bc_room));
+  assign rq_pop      = issue_read;
+  assign wq_pop      = issue_write;
+
+  // A write turn starts after a read row whenever writes wait, and lasts
+  // until they are done or for one row's worth of cycles.
+  assign turn_start = issue_read && rq_head.last && write_pending;
+  assign turn_end   = !write_pending || turn_left == '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_turn  <= 1'b0;
+      write_first <= 1'b0;
+      turn_left   <= '0;
+      last_read   <= 1'b0;
+      last_write  <= 1'b0;
+    end else begin
+      last_read  <= issue_read;
+      last_write <= issue_write;
+      if (write_turn) begin
+        turn_left <= turn_left - 1'b1;
+        if (turn_end) write_turn <= 1'b0;
+      end else if (turn_start) begin
+        write_turn <= 1'b1;
+        turn_left  <= stripe_words - 1'b1;
+      end
+      write_first <= (write_turn ? !turn_end : turn_start) || urgent;
+    end
+
+  // SRAM command
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sram_ce_n  <= 1'b1;
+      sram_we_n  <= 1'b1;
+      sram_adv_n <= 1'b0;
+    end else begin
+      sram_ce_n  <= !((issue_read && !rq_head.zero) || issue_write);
+      sram_we_n  <= !issue_write;
+      sram_adv_n <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    sram_addr <= issue_write ? wq_addr : rq_head.addr;
+
+  // write data and drive enables
+
+  logic [WORD_BITS-1:0] write_data [WRITE_DELAY+1];
+  logic [2:0]           write_slot [WRITE_DELAY+1];
+  logic                 oe_next;
+
+  always_ff @(posedge clk) begin
+    write_data[0] <= wq_data;
+    for (int stage = 1; stage <= WRITE_DELAY; stage++) write_data[stage] <= write_data[stage-1];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int stage = 0; stage <= WRITE_DELAY; stage++) write_slot[stage] <= '0;
+    end else begin
+      write_slot[0] <= {3{issue_write}};
+      for (int stage = 1; stage <= WRITE_DELAY; stage++) write_slot[stage] <= write_slot[stage-1];
+    end
+
+  assign dq_out = write_data[WRITE_DELAY];
+  assign dq_oe  = write_slot[WRITE_DELAY];
+
+  // The SRAM outputs are disabled for a write slot and for the slot before
+  // it, so they have a whole cycle to release DQ before the FPGA drives it.
+  generate
+    if (WRITE_DELAY >= 2) begin : g_oe_early
+      assign oe_next = write_slot[WRITE_DELAY-2][0];
+    end else begin : g_oe_now
+      assign oe_next = issue_write;
+    end
+  endgenerate
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sram_oe_n <= 1'b1;
+    else     sram_oe_n <= write_slot[WRITE_DELAY-1][0] || oe_next;
+
+  // read tags
+
+  typedef struct packed {
+    logic       zero;
+    logic       first;
+    logic       last;
+    logic [7:0] frame;
+    logic [9:0] row;
+    logic [5:0] word;
+  } tag_t;
+
+  tag_t                tags [READ_LATENCY+1];
+  logic [READ_LATENCY:0] tag_valid;
+  logic                flush;
+
+  assign flush = expo_start || expo_stop;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tag_valid <= '0;
+    else     tag_valid <= {tag_valid[READ_LATENCY-1:0], issue_read} & {(READ_LATENCY+1){!flush}};
+
+  tag_t issued;
+
+  always_comb begin
+    issued.zero  = rq_head.zero;
+    issued.first = rq_head.first;
+    issued.last  = rq_head.last;
+    issued.frame = rq_head.frame;
+    issued.row   = rq_head.row;
+    issued.word  = rq_head.word;
+  end
+
+  always_ff @(posedge clk) begin
+    tags[0] <= issued;
+    for (int stage = 1; stage <= READ_LATENCY; stage++) tags[stage] <= tags[stage-1];
+  end
+
+  // broadcast
+
+  tag_t returned;
+  logic bc_write;
+
+  assign returned = tags[READ_LATENCY];
+
+  // The word already in the output register is dropped too when a flush
+  // arrives, so nothing of the old exposure reaches the FIFO after it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bc_write <= 1'b0;
+    else     bc_write <= tag_valid[READ_LATENCY] && !flush;
+
+  assign bc_wr_en = bc_write && !flush;
+
+  always_ff @(posedge clk) begin
+    bc_wr_data.first <= returned.first;
+    bc_wr_data.last  <= returned.last;
+    bc_wr_data.frame <= returned.frame;
+    bc_wr_data.row   <= returned.row;
+    bc_wr_data.word  <= returned.word;
+    bc_wr_data.data  <= returned.zero ? '0 : dq_in;
+  end
+
+  // exposure status
+
+  logic [23:0] rows_sent;
+  logic [7:0]  expo_frame;
+  logic        bc_overflow;
+  logic        in_flight;
+
+  assign in_flight = bc_write || tag_valid != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rows_sent   <= '0;
+      expo_frame  <= '0;
+      bc_overflow <= 1'b0;
+    end else if (expo_start) begin
+      rows_sent   <= '0;
+      expo_frame  <= '0;
+      bc_overflow <= 1'b0;
+    end else begin
+      if (issue_read) expo_frame <= rq_head.frame;
+      if (bc_wr_en && bc_wr_data.last) rows_sent <= rows_sent + 1'b1;
+      if (bc_wr_en && bc_full) bc_overflow <= 1'b1;
+    end
+
+  always_comb begin
+    status.fill             = fill_status;
+    status.expo.busy        = rows_busy || in_flight;
+    status.expo.frame       = expo_frame;
+    status.expo.rows_sent   = rows_sent;
+    status.expo.bc_overflow = bc_overflow;
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// Stripe buffer controller status
+package sbuf_pkg;
+
+  typedef enum logic [1:0] {
+    FILL_IDLE       = 2'd0,   // no fill_start since reset
+    FILL_OPEN       = 2'd1,   // receiving, or closing while writes drain
+    FILL_COMPLETE   = 2'd2,   // closed, every completeness check passed
+    FILL_INCOMPLETE = 2'd3    // closed, at least one check failed
+  } fill_state_e;
+
+  // one row word on its way to the arbiter
+  typedef struct packed {
+    logic        zero;       // row outside the stripe, no SRAM access
+    logic        first;
+    logic        last;
+    logic [7:0]  frame;
+    logic [9:0]  row;
+    logic [5:0]  word;
+    logic [20:0] addr;
+  } read_item_t;
+
+  // Fill fields are cleared by fill_start; counters wrap
+  typedef struct packed {
+    fill_state_e      state;
+    logic             stripe_valid;     // a stripe number has been taken
+    logic [15:0]      stripe;           // the fill stripe
+    logic             late_stripe;      // closed by a later stripe number
+    logic [23:0]      words_written;    // data words of the fill stripe sent to the SRAM
+    logic [23:0]      dropped_words;    // data words discarded, any reason
+    logic [1:0][23:0] tiles_ok;         // per link, fill-stripe tiles with a good CRC
+    logic [1:0][15:0] crc_errors;       // per link, fill-stripe tiles with a bad CRC
+    logic [1:0][15:0] link_errors;      // per link, RX_ERR words
+    logic [1:0]       eos_seen;         // per link, end of stripe taken
+    logic [1:0]       eos_crc_ok;
+    logic [1:0][31:0] eos_tiles;        // per link, tile count from its end of stripe
+    logic [1:0][15:0] eos_rows;         // per link, stripe rows from its end of stripe
+    logic             overflow;         // a write FIFO was seen full
+    logic [9:0]       peak_level;       // highest write-FIFO level seen
+  } sbuf_fill_status_t;
+
+  // Exposure fields are cleared by expo_start
+  typedef struct packed {
+    logic             busy;             // rows still to be read or broadcast
+    logic [7:0]       frame;            // frame of the word being read
+    logic [23:0]      rows_sent;        // rows whose last word entered the broadcast FIFO
+    logic             bc_overflow;      // a word met a full broadcast FIFO
+  } sbuf_expo_status_t;
+
+  typedef struct packed {
+    sbuf_fill_status_t fill;
+    sbuf_expo_status_t expo;
+  } sbuf_status_t;
+
+endpackage

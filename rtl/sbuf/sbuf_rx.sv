@@ -1,0 +1,367 @@
+// Reception side of the stripe buffer. We take one word a cycle from the two
+// link FIFOs, alternating when both hold data, compare its stripe number in
+// the next cycle and act on it in the one after. Data words of the fill
+// stripe go into a write queue for the arbiter, everything else is counted or
+// dropped. The fill closes on both end-of-stripe packets, a later stripe
+// number or fill_open falling, and its final state is posted once the queue
+// has drained.
+module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic [6:0]           stripe_words,
+
+  input  logic [1:0]           wf_empty,
+  input  rx_word_t             wf_data [2],
+  output logic [1:0]           wf_rd_en,
+  input  logic [9:0]           wf_level [2],
+
+  input  logic                 fill_start,
+  input  logic                 fill_half,
+  input  logic                 fill_open,
+  input  logic [15:0]          fill_min_stripe,
+
+  output logic                 wq_valid,
+  output logic [20:0]          wq_addr,
+  output logic [WORD_BITS-1:0] wq_data,
+  input  logic                 wq_pop,
+
+  output logic                 write_pending,
+  output logic                 urgent,
+  output sbuf_fill_status_t    status
+);
+
+  function automatic logic serial_ge(logic [15:0] a, logic [15:0] b);
+    return 16'(a - b) < 16'h8000;
+  endfunction
+
+  // link FIFO levels
+
+  logic [9:0] level_high;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      level_high <= '0;
+      urgent     <= 1'b0;
+    end else begin
+      level_high <= wf_level[0] > wf_level[1] ? wf_level[0] : wf_level[1];
+      urgent     <= level_high > 10'd256;
+    end
+
+  // link pick and pop
+
+  localparam int QUEUE_DEPTH = 16;
+
+  logic       allow, turn, take_b;
+  logic       word_valid, word_link;
+  rx_word_t   word;
+  logic       judged_valid;
+  logic [4:0] queue_count;
+  logic       push, stripe_valid, receiving_state;
+
+  assign take_b      = !wf_empty[1] && (wf_empty[0] || turn);
+  assign wf_rd_en[0] = allow && !wf_empty[0] && !take_b;
+  assign wf_rd_en[1] = allow && take_b;
+
+  // Room is judged from the queue count alone, leaving space for the three
+  // words that can be between the FIFO and the queue and one spare slot.
+  // While the fill stripe is still unknown only one word is in flight, so
+  // that the word after the first is compared with the new number.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      allow      <= 1'b0;
+      turn       <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      allow      <= queue_count <= 5'(QUEUE_DEPTH - 5) && !fill_start
+                 && (stripe_valid || !receiving_state || !(|wf_rd_en || word_valid || judged_valid));
+      word_valid <= |wf_rd_en;
+      if (wf_rd_en[0]) turn <= 1'b1;
+      if (wf_rd_en[1]) turn <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (|wf_rd_en) begin
+      word      <= take_b ? wf_data[1] : wf_data[0];
+      word_link <= take_b;
+    end
+
+  // stripe number compare
+
+  rx_data_t    data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  rx_info_t    info;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] fill_stripe, min_stripe;
+  logic        same, match, later, numbered;
+
+  // Stripe numbers sit in the top 16 bits of both body layouts
+  assign data     = word.body;
+  assign info     = word.body;
+  assign numbered = word_valid && word.kind != RX_ERR;
+  assign same     = data.stripe == fill_stripe;
+  assign match    = stripe_valid ? same : serial_ge(data.stripe, min_stripe);
+  assign later    = stripe_valid && !same && serial_ge(data.stripe, fill_stripe);
+
+  // judged word
+
+  logic                 judged_link, judged_stale, judged_crc_ok;
+  logic                 judged_match, judged_later;
+  logic                 is_data, is_tile, is_eos, is_err;
+  logic [15:0]          judged_number, judged_rows;
+  logic [31:0]          judged_tiles;
+  logic [19:0]          judged_addr;
+  logic [WORD_BITS-1:0] judged_data;
+
+  // A word compared in the cycle of fill_start saw the old state and is
+  // dropped as if it had come before.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      judged_valid <= 1'b0;
+      judged_stale <= 1'b0;
+      judged_match <= 1'b0;
+      judged_later <= 1'b0;
+      is_data      <= 1'b0;
+      is_tile      <= 1'b0;
+      is_eos       <= 1'b0;
+      is_err       <= 1'b0;
+    end else begin
+      judged_valid <= word_valid;
+      judged_stale <= fill_start;
+      judged_match <= numbered && match;
+      judged_later <= numbered && later;
+      is_data      <= word_valid && word.kind == RX_DATA;
+      is_tile      <= word_valid && word.kind == RX_TILE;
+      is_eos       <= word_valid && word.kind == RX_EOS;
+      is_err       <= word_valid && word.kind == RX_ERR;
+    end
+
+  always_ff @(posedge clk) begin
+    judged_link   <= word_link;
+    judged_crc_ok <= info.crc_ok;
+    judged_number <= data.stripe;
+    judged_rows   <= info.rows;
+    judged_tiles  <= info.tiles;
+    judged_addr   <= data.addr;
+    judged_data   <= data.data;
+  end
+
+  // reception state
+
+  fill_state_e state;
+  logic        closing, close_bad, armed, err_seen, checks_ok;
+  logic [1:0]  tiles_match;
+  logic        rows_match, words_match, clean;
+  logic        late_stripe, overflow;
+  logic        half;
+  logic [6:0]  words_per_row;
+  logic [23:0] words_written, dropped_words;
+  logic [1:0][23:0] tiles_ok;
+  logic [1:0][15:0] crc_errors, link_errors;
+  logic [1:0]       eos_seen, eos_crc_ok;
+  logic [1:0][31:0] eos_tiles;
+  logic [1:0][15:0] eos_rows;
+  logic [9:0]  peak_level;
+
+  // receiving_state is state == FILL_OPEN && !closing in a flop of its own
+  logic receiving, accept;
+  logic both_eos, open_fell, close_now;
+  logic close_request, request_bad, request_late;
+
+  assign receiving = receiving_state && !judged_stale;
+  assign accept    = receiving && judged_match;
+  assign push      = accept && is_data;
+  assign both_eos  = accept && is_eos && eos_seen[!judged_link];
+  assign open_fell = receiving_state && armed && !fill_open;
+  assign close_now = both_eos || (receiving && judged_later) || open_fell;
+
+  // expected word count
+  logic [22:0] product, multiplicand;
+  logic [6:0]  multiplier;
+  logic [3:0]  close_wait;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state           <= FILL_IDLE;
+      receiving_state <= 1'b0;
+      closing         <= 1'b0;
+      close_bad     <= 1'b0;
+      armed         <= 1'b0;
+      err_seen      <= 1'b0;
+      stripe_valid  <= 1'b0;
+      late_stripe   <= 1'b0;
+      overflow      <= 1'b0;
+      fill_stripe   <= '0;
+      min_stripe    <= '0;
+      half          <= 1'b0;
+      words_per_row <= '0;
+      words_written <= '0;
+      dropped_words <= '0;
+      tiles_ok      <= '0;
+      crc_errors    <= '0;
+      link_errors   <= '0;
+      eos_seen      <= '0;
+      eos_crc_ok    <= '0;
+      eos_tiles     <= '0;
+      eos_rows      <= '0;
+      peak_level    <= '0;
+      product       <= '0;
+      multiplicand  <= '0;
+      multiplier    <= '0;
+      close_wait    <= '0;
+      close_request <= 1'b0;
+      request_bad   <= 1'b0;
+      request_late  <= 1'b0;
+      checks_ok     <= 1'b0;
+      tiles_match   <= '0;
+      rows_match    <= 1'b0;
+      words_match   <= 1'b0;
+      clean         <= 1'b0;
+    end else if (fill_start) begin
+      state           <= FILL_OPEN;
+      receiving_state <= 1'b1;
+      close_request   <= 1'b0;
+      closing         <= 1'b0;
+      close_bad     <= 1'b0;
+      armed         <= fill_open;
+      err_seen      <= 1'b0;
+      stripe_valid  <= 1'b0;
+      late_stripe   <= 1'b0;
+      overflow      <= 1'b0;
+      min_stripe    <= fill_min_stripe;
+      half          <= fill_half;
+      words_per_row <= stripe_words;
+      words_written <= '0;
+      dropped_words <= '0;
+      tiles_ok      <= '0;
+      crc_errors    <= '0;
+      link_errors   <= '0;
+      eos_seen      <= '0;
+      eos_crc_ok    <= '0;
+      eos_tiles     <= '0;
+      eos_rows      <= '0;
+      peak_level    <= '0;
+    end else begin
+      // A fall of fill_open counts only after it was seen high in this fill,
+      // so a fill_start that comes ahead of fill_open cannot close at once.
+      if (fill_open) armed <= 1'b1;
+
+      // first stripe number at or above the minimum
+      if (accept && !stripe_valid) begin
+        stripe_valid <= 1'b1;
+        fill_stripe  <= judged_number;
+      end
+
+      // counters
+      if (push) words_written <= words_written + 1'b1;
+      if (is_data && !push) dropped_words <= dropped_words + 1'b1;
+      if (is_err && receiving) err_seen <= 1'b1;
+      for (int link = 0; link < 2; link++) begin
+        if (judged_link == 1'(link)) begin
+          if (accept && is_tile && judged_crc_ok)  tiles_ok[link]    <= tiles_ok[link] + 1'b1;
+          if (accept && is_tile && !judged_crc_ok) crc_errors[link]  <= crc_errors[link] + 1'b1;
+          if (is_err)                              link_errors[link] <= link_errors[link] + 1'b1;
+          if (accept && is_eos && !eos_seen[link]) begin
+            eos_seen[link]   <= 1'b1;
+            eos_crc_ok[link] <= judged_crc_ok;
+            eos_tiles[link]  <= judged_tiles;
+            eos_rows[link]   <= judged_rows;
+          end
+        end
+      end
+
+      // write FIFO watch
+      if (level_high >= 10'd512 && state == FILL_OPEN) overflow <= 1'b1;
+      if (level_high > peak_level) peak_level <= level_high;
+
+      // Reception stops at once when it closes. The rest follows a cycle
+      // later, which keeps close_now off the wide enables.
+      if (close_now) receiving_state <= 1'b0;
+      close_request <= close_now;
+      request_bad   <= !both_eos;
+      request_late  <= receiving && judged_later;
+
+      if (close_request) begin
+        closing      <= 1'b1;
+        close_bad    <= request_bad;
+        late_stripe  <= request_late;
+        product      <= '0;
+        multiplicand <= 23'(eos_rows[0]);
+        multiplier   <= words_per_row;
+        close_wait   <= 4'd10;
+      end else if (closing) begin
+        if (multiplier[0]) product <= product + multiplicand;
+        multiplicand <= multiplicand << 1;
+        multiplier   <= multiplier >> 1;
+        if (close_wait != '0) close_wait <= close_wait - 1'b1;
+        if (close_wait == '0 && queue_count == '0) begin
+          closing <= 1'b0;
+          if (checks_ok) state <= FILL_COMPLETE;
+          else           state <= FILL_INCOMPLETE;
+        end
+      end
+
+      // Two register stages, settled within the ten cycles of close_wait
+      // (seven for the product, three for the checks).
+      tiles_match <= {eos_tiles[1] == 32'(tiles_ok[1]), eos_tiles[0] == 32'(tiles_ok[0])};
+      rows_match  <= eos_rows[0] == eos_rows[1];
+      words_match <= 23'(words_written) == product && words_written[23] == 1'b0;
+      clean       <= !close_bad && !err_seen && !overflow && eos_crc_ok == 2'b11 && crc_errors == '0;
+      checks_ok   <= clean && tiles_match == 2'b11 && rows_match && words_match;
+    end
+
+  // write queue
+
+  logic [20+WORD_BITS:0] queue [QUEUE_DEPTH];
+  logic [3:0] queue_wr, queue_rd;
+
+  // The free slot at queue_wr is written every cycle and push only moves the
+  // pointer, which keeps push off the write enables of the whole RAM.
+  always_ff @(posedge clk)
+    queue[queue_wr] <= {half, judged_addr, judged_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_count <= '0;
+      wq_valid    <= 1'b0;
+    end else begin
+      if (push)   queue_wr <= queue_wr + 1'b1;
+      if (wq_pop) queue_rd <= queue_rd + 1'b1;
+      case ({push, wq_pop})
+        2'b10: begin
+          queue_count <= queue_count + 1'b1;
+          wq_valid    <= 1'b1;
+        end
+        2'b01: begin
+          queue_count <= queue_count - 1'b1;
+          wq_valid    <= queue_count != 5'd1;
+        end
+        default: ;
+      endcase
+    end
+
+  assign {wq_addr, wq_data} = queue[queue_rd];
+  assign write_pending = wq_valid || word_valid || judged_valid || wf_empty != 2'b11;
+
+  // status
+
+  always_comb begin
+    status.state         = state;
+    status.stripe_valid  = stripe_valid;
+    status.stripe        = fill_stripe;
+    status.late_stripe   = late_stripe;
+    status.words_written = words_written;
+    status.dropped_words = dropped_words;
+    status.tiles_ok      = tiles_ok;
+    status.crc_errors    = crc_errors;
+    status.link_errors   = link_errors;
+    status.eos_seen      = eos_seen;
+    status.eos_crc_ok    = eos_crc_ok;
+    status.eos_tiles     = eos_tiles;
+    status.eos_rows      = eos_rows;
+    status.overflow      = overflow;
+    status.peak_level    = peak_level;
+  end
+
+endmodule

@@ -1,0 +1,49 @@
+# sbuf_ctrl out of context
+
+sbuf_ctrl runs on the 133.33 MHz sram clock, so we time it alone at 178 MHz. Each run was `SEED=n syn/ooc/sbuf_ctrl.sh <build folder>` with the default parameters (READ_LATENCY 5, WRITE_DELAY 2, BC_DEPTH 512). The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 178`. The two write FIFOs and the broadcast FIFO belong to the integrator, so the unit holds no EBR.
+
+## Results
+
+| Version | Seeds | Fmax (MHz) | Critical path |
+|---|---|---|---|
+| first | 1 | 139.04 | arbiter grant into the word stage of the row sequencer |
+| read queue, registered arbiter inputs | 1 | 138.31 | stripe number compare into the write-queue push and counters |
+| compare in its own stage | 1 | 136.37 | push into the adder that limits FIFO pops |
+| pop limit from the queue count alone | 1 | 160.03 | 24-bit credit subtract and compare in one cycle |
+| credit compare over two cycles | 1 | 152.35 | close decision into the enables of the close bookkeeping |
+| close one cycle after the closing word | 1 | 159.24 | judged flags through the accept logic into counter enables |
+| accept flags decoded in the compare stage | 1 | 168.75 | push into the queue count adder |
+| queue count stepped by case | 1 | 166.83 | link select in front of the tile counters |
+| counters per link | 1, 2, 3 | 185.01, 168.35, 160.54 | take of a row into the generator registers |
+| generator steps a cycle after the take | 1, 2 | 197.90, 165.10 | push fanout to the write enables of the queue RAM |
+| free queue slot written every cycle | 1, 2, 3, 4 | 185.70, 196.93, 188.93, 191.20 | peak level compare, take of a row |
+| final | 1, 2, 3, 4 | 201.41, 196.62, 197.24, 200.20 | stripe number compare into the judged flags |
+
+Utilization of the final version (nextpnr, seed 1):
+
+| Resource | Used | Customer's estimate |
+|---|---|---|
+| TRELLIS_COMB (LUT4, including carry halves and distributed RAM) | 2,043 | 3,500 LUTs |
+| TRELLIS_FF | 1,793 | |
+| TRELLIS_RAMW (16 x 4 distributed RAM) | 45 | |
+| DP16KD | 0 | 12 |
+
+## Cause and fix
+
+The first netlist reached 139 MHz. Its grant was computed from the word being issued and fed straight back into the row sequencer, so one path ran from the sequencer's registers through the arbiter and back into about 100 enables. We put a four-entry read queue between the sequencer and the arbiter and made every arbiter input a flop of its own. The grant is now a function of five flops.
+
+The next limits were all on the write side. The stripe number compares, the decision to accept a word, the counters, the queue pointers and the pop limit sat in one cycle. We moved the compares into a stage of their own, made the pop limit depend on the queue count alone, closed the fill one cycle after the closing word, and gave each link its own counters instead of a counter selected by link. The rule that only one word is in flight until the fill stripe is known keeps the early compare correct.
+
+Seed 1 then passed, but seeds 2 and 3 failed on the take of a new row, which fanned out into the whole generator. The generator now steps one cycle after the take, and a new row is offered three cycles after the previous one. That costs nothing for rows of four words or more. The next fix writes the free slot of the write queue every cycle and lets push move only the pointer, which takes push off the write enables of the 45 RAM blocks. For the final version we register the larger of the two write-FIFO levels, the urgent flag and the broadcast level before use, and rebuild the read tags for Icarus. This gives at least 10% margin on all four seeds.
+
+```
+Info: Max frequency for clock 'clk': 139.04 MHz (FAIL at 178.00 MHz)          first, seed 1
+Info:   clk-to-q  0.46  0.46 Source u_rx.word_TRELLIS_FF_Q_24.Q                final, seed 2
+Info:      setup  0.00  5.09 Source fill_open_LUT4_C_1_Z_TRELLIS_FF_CE_Q_LUT4_Z_1_D_TRELLIS_FF_Q_1.M
+Info: 2.04 ns logic, 3.05 ns routing
+Info: Max frequency for clock 'clk': 196.62 MHz (PASS at 178.00 MHz)
+```
+
+## Not checked
+
+Hold is not reported separately by nextpnr out of context. Paths from and to the ports are not timed here. The module registers `wf_level`, `bc_level` and `released` before using them, because at the top level these come from Gray decoders. `wf_rd_en` and `bc_wr_en` are one LUT from flops, so they depend on the timing of the FIFOs behind them. Yosys merges the three `dq_oe` flops into one, so the copy per SRAM slice must come from the top level's pipeline registers.
