@@ -1,0 +1,34 @@
+# Out-of-context timing of frame_asm
+
+frame_asm runs on the 120 MHz tx clock, so we time it alone at 160 MHz. Each run was `SEED=n syn/ooc/frame_asm.sh <build folder>` with the default FRAME_ROWS of 256. The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --out-of-context --freq 160`. The eight code FIFOs belong to the integrator, so the unit holds no EBR.
+
+## First run
+
+The first version missed the target on seed 1:
+
+```
+ERROR: Max frequency for clock 'clk': 127.62 MHz (FAIL at 160.00 MHz)
+Info: 2.33 ns logic, 5.51 ns routing
+```
+
+The mapper had renamed the cells on the critical path, so the path could not be traced to a source line. Two cones were deep enough to explain it. The first was the 8b/10b encoder, where the running-disparity flop fed the 6b complement, the A7 choice and the 4b complement in one chain. The second was the CRC, written as a 32-step bit-serial update of the slot's four bytes, which the mapper leaves as a long XOR chain. We changed both in the second run, so their shares of the gain are not known. The encoder now codes the byte for both starting disparities and the disparity flop only picks one of the two results. The CRC became one XOR mask per result bit over `crc ^ data`, which maps to balanced trees. Seed 1 then reached 169.58 MHz.
+
+## CRC from the shared package
+
+The shared `crc32_pkg` became available afterwards, and we switched to it. Calling `crc32_next` on the live registers brought the deep chain back (122.29 MHz, 3,040 logic cells). We therefore take the masks from the package with `crc32_state_masks(4)` at elaboration. We also cut the multiplexers of the status counters, where `last_info` had six sources. The last run used this version on four seeds.
+
+| Run | Version | Seed | Max frequency | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 1 | serial CRC, encoder chained after the disparity flop | 1 | 127.62 MHz | not kept | 1,214 |
+| 2 | encoder for both disparities, own CRC masks | 1 | 169.58 MHz | 2,755 | 1,214 |
+| 3 | `crc32_next` of the package on the live registers | 1 | 122.29 MHz | 3,040 | 1,214 |
+| 4 | masks from `crc32_state_masks(4)`, simpler status | 1 | 172.18 MHz | 2,584 | 1,214 |
+| 4 | same | 2 | 169.89 MHz | 2,584 | 1,214 |
+| 4 | same | 3 | 174.70 MHz | 2,584 | 1,214 |
+| 4 | same | 4 | 171.38 MHz | 2,584 | 1,214 |
+
+The synthesis log of run 4 gives 2,434 LUT4, 56 CCU2C, 364 PFUMX and 55 L6MUX21, against the customer's estimate of 3,200 LUTs for the frame assembler and driver link. With the hierarchy kept, each link's framer and CRC take about 700 LUT4, its four encoders and gearboxes about 300, and the lane flush and status logic of frame_asm about 500.
+
+## Not checked
+
+nextpnr reports no hold figures out of context, so hold was not checked here. The out-of-context run does not time the ports, so the path from `cf_data` and `cf_empty` through the FIFO read logic outside the unit is left to the full-chip run. `cf_rd_en` is a few LUT levels of logic on registered state, with no input port in its cone. Icarus 13 does not compile the current `crc32_pkg` (its two-dimensional mask functions), so no four-state run was made of this version. An earlier version with its own flat masks ran in Icarus with no unknown output after reset.
