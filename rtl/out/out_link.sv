@@ -43,7 +43,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
 
   // The slot's four bytes meet the CRC register bit for bit, so one set of masks
   // over crc ^ data does for both.
-  localparam crc32_state_masks_t CRC_MASKS = crc32_state_masks(4);
+  localparam logic [32*32-1:0] CRC_MASKS = crc32_state_masks(4);
 
   typedef enum logic [2:0] {
     IDLE, HEAD0, HEAD1, ROW_START, ROW, END, TAIL0, TAIL1
@@ -274,7 +274,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   logic [31:0] crc_next;
 
   for (genvar i = 0; i < 32; i++) begin : g_crc
-    assign crc_next[i] = ^(CRC_MASKS[i] & (crc ^ slot_data));
+    assign crc_next[i] = ^(CRC_MASKS[32*i +: 32] & (crc ^ slot_data));
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -1,0 +1,448 @@
+// Packet deframer and write-port stage of one input link.
+// Deskewed slots of five bytes arrive here, the first two carrying the
+// header. The body is cut into 14-byte words from a window of the last four
+// slots, and each word leaves at once with its stripe address while the CRC
+// runs over every packet byte. Results, link errors and notices of words
+// dropped at a full FIFO share one output register, so they keep their order.
+module rx_deframe import slm_pkg::*; (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [6:0]      stripe_words,
+
+  input  logic            start,
+  input  logic            start_eos,
+  input  logic            slot_valid,
+  input  logic [4:0][9:0] slot,          // {error, k, data} a pair
+  input  logic [4:0]      slot_flag,     // error or k
+  input  logic            lost,
+  output logic            ready,
+  output logic            take,
+  output logic            close,
+
+  output logic            wr_en,
+  output rx_word_t        wr_word,
+  input  logic            wr_full,
+
+  output logic            tile_done,
+  output logic            eos_done,
+  output logic            crc_failed,
+  output logic            word_dropped
+);
+
+  import crc32_pkg::*;
+
+  // RX_ERR causes, in the low bits of spare
+  localparam logic [3:0] CAUSE_DECODE = 4'b0001;
+  localparam logic [3:0] CAUSE_DESKEW = 4'b0010;
+  localparam logic [3:0] CAUSE_KCODE  = 4'b0100;
+  localparam logic [3:0] CAUSE_DROP   = 4'b1000;
+
+  // Register value after the packet, its CRC and 0..4 zeroed pad bytes
+  localparam logic [5*32-1:0] CHECK = {
+    crc32_next(CRC32_RESIDUE, '0, 4),
+    crc32_next(CRC32_RESIDUE, '0, 3),
+    crc32_next(CRC32_RESIDUE, '0, 2),
+    crc32_next(CRC32_RESIDUE, '0, 1),
+    CRC32_RESIDUE
+  };
+
+  typedef enum logic [1:0] {IDLE, HEAD0, HEAD1, BODY} state_e;
+
+  state_e state;
+  logic   is_eos;
+
+  // slot fields
+  logic [4:0][7:0] slot_byte;
+  logic [4:0]      slot_k, slot_error;
+
+  for (genvar p = 0; p < 5; p++) begin : g_slot
+    assign slot_byte[p]  = slot[p][7:0];
+    assign slot_k[p]     = slot[p][8];
+    assign slot_error[p] = slot[p][9];
+  end
+
+  // header
+  logic [15:0] stripe, first_row, rows, tile_number;
+  logic [7:0]  first_col, width;
+
+  // body position
+  logic [3:0]  need;              // bytes still missing from the current word or CRC
+  logic        in_words;
+  logic [7:0]  cols_left;
+  logic [15:0] rows_left, word_count;
+  logic        last_col, last_row, last_word;
+  logic        word_ends, crc_ends;
+  logic [4:0]  in_packet_bytes;
+
+  logic        packet_ends;
+
+  assign packet_ends = crc_ends || (word_ends && last_word && need == 4'd1);
+
+  // start address, first_row*stripe_words + first_col, by shift and add
+  logic [19:0] row_addr, word_addr, multiplicand, row_sum;
+  logic [6:0]  multiplier;
+  logic        multiplying;
+
+  assign row_sum = row_addr + (!multiplying ? 20'(stripe_words) : multiplier[0] ? multiplicand : 20'd0);
+
+  // output stage requests
+  logic           entry_valid, entry_notice;
+  rx_word_t       entry;
+  logic           final_due, final_wait, final_pending, error_pending, notice_pending, notice_ready;
+  logic [2:0]     pads;
+  logic [3:0]     error_cause, notice_cause;
+  logic [15:0]    notice_count, notice_stripe;
+  logic           notice_load, final_load, error_load;
+
+  // notice_ready is notice_pending with the FIFO not full in the last cycle.
+  // A data word goes first, and the notice follows it.
+  logic took_data;
+
+  assign notice_load = notice_ready && !took_data;
+  assign final_load  = final_pending && !notice_load && !took_data;
+  assign error_load  = error_pending && !notice_load && !took_data && !final_due && !final_wait &&
+                       !final_pending;
+
+  // No slot is taken while an end, error or notice entry waits, so entries
+  // never compete. The condition is kept in one register, busy, made from
+  // the next values of the flags above (notice_ready stands in for
+  // notice_load, which can only hold a slot back one cycle longer).
+  logic busy, notice_ready_next;
+
+  assign ready = !busy;
+
+  // Slot acceptance. A slot is taken on registered conditions alone, so take
+  // can drive every enable. A bad slot is taken too, and only the few
+  // registers that must ignore it look at bad.
+  logic       bad, accept, abort;
+  logic [3:0] bad_cause;
+
+  // slot_valid implies a packet state, since the deskew drops its slot on close and lost
+  assign take      = slot_valid && !busy && !lost && !(word_ends && multiplying);
+  assign bad       = |(slot_flag & in_packet_bytes);
+  assign bad_cause = (|(slot_error & in_packet_bytes) ? CAUSE_DECODE : 4'h0) |
+                     (|(slot_k & ~slot_error & in_packet_bytes) ? CAUSE_KCODE : 4'h0);
+  assign accept    = take && !bad;
+  assign abort     = take && bad;
+  assign close     = take && (bad || packet_ends);
+
+  // word window, oldest slot first
+  logic [2:0][39:0] previous;
+  logic [159:0]     window;
+  logic [111:0]     word_bytes;
+
+  assign window = {slot_byte, previous[2], previous[1], previous[0]};
+
+  // A word ending at byte e of the taken slot starts at window byte e+2. It
+  // is cut in the cycle after take, while the window still holds the slot.
+  logic [4:0] took_end;
+
+  always_comb begin
+    word_bytes = '0;
+    for (int e = 0; e < 5; e++)
+      if (took_end[e]) word_bytes |= window[8 * (e + 2) +: 112];
+  end
+
+  // CRC over the packet bytes, pads zeroed
+  localparam int                             DATA_ROW  = 8 * CRC32_MAX_BYTES;
+  localparam logic [32*32-1:0]               CRC_STATE = crc32_state_masks(5);
+  localparam logic [32*8*CRC32_MAX_BYTES-1:0] CRC_DATA  = crc32_data_masks(5);
+
+  logic [31:0] crc, crc_data, crc_state;
+  logic [39:0] crc_bytes;
+  logic        took_again;
+
+  // The window, the CRC, the header fields and the word counters are updated
+  // in the cycle after take, from the slot register, which holds the taken
+  // slot for one more cycle. The next take comes a cycle later at the
+  // earliest, so it sees them updated, and take keeps a small fanout.
+  logic       took, took_head0, took_good_head0, took_head1, took_word;
+  logic [4:0] took_bytes;
+
+  // The CRC step is split in its data and state halves, a cycle apart, which
+  // is possible because a slot is taken at most every other cycle.
+  always_comb begin
+    for (int p = 0; p < 5; p++)
+      crc_bytes[8*p +: 8] = took_bytes[p] ? slot_byte[p] : 8'h00;
+    for (int j = 0; j < 32; j++)
+      crc_state[j] = ^(crc & CRC_STATE[32*j +: 32]);
+  end
+
+  always_ff @(posedge clk)
+    if (took)
+      for (int j = 0; j < 32; j++) crc_data[j] <= ^(crc_bytes & CRC_DATA[DATA_ROW*j +: 40]);
+
+  // Next state, worked out as if the slot were taken and applied in the
+  // cycle after take, from registers only. Nothing else changes them in
+  // between, and the next take comes a cycle later.
+  state_e      taken_state;
+  logic [3:0]  taken_need;
+  logic        taken_in_words, has_words, rows_zero, took_bad;
+  logic        taken_word_ends, taken_crc_ends;
+  logic [4:0]  taken_bytes;
+
+  // rows_zero follows the slot register a cycle late, which is in time for
+  // the cycle after take
+  always_ff @(posedge clk)
+    rows_zero <= {slot_byte[2], slot_byte[1]} == 16'd0;
+
+  assign has_words = !is_eos && width != 8'd0 && !rows_zero;
+
+  always_comb begin
+    taken_state    = state;
+    taken_need     = need;
+    taken_in_words = in_words;
+    case (state)
+      HEAD0: taken_state = HEAD1;
+      HEAD1: begin
+        taken_state    = BODY;
+        taken_in_words = has_words;
+        taken_need     = has_words ? 4'd14 : 4'd4;
+      end
+      BODY:
+        if (packet_ends)    taken_state = IDLE;
+        else if (!word_ends) taken_need = need - 4'd5;
+        else if (last_word) {taken_in_words, taken_need} = {1'b0, need - 4'd1};
+        else                taken_need = need + 4'd9;
+      default: ;
+    endcase
+
+    taken_word_ends = taken_state == BODY && taken_in_words && taken_need <= 4'd5;
+    taken_crc_ends  = taken_state == BODY && !taken_in_words;
+    for (int p = 0; p < 5; p++)
+      taken_bytes[p] = !taken_crc_ends || 4'(p) < taken_need;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state           <= IDLE;
+      in_words        <= 1'b0;
+      need            <= 4'd0;
+      word_ends       <= 1'b0;
+      crc_ends        <= 1'b0;
+      in_packet_bytes <= '1;
+      multiplying     <= 1'b0;
+      took_bad        <= 1'b0;
+    end else begin
+      took_bad <= take && bad;
+
+      if (lost || start || (took && took_bad)) begin
+        if (start) state <= HEAD0;
+        else       state <= IDLE;
+        word_ends       <= 1'b0;
+        crc_ends        <= 1'b0;
+        in_packet_bytes <= '1;
+      end else if (took) begin
+        state           <= taken_state;
+        in_words        <= taken_in_words;
+        need            <= taken_need;
+        word_ends       <= taken_word_ends;
+        crc_ends        <= taken_crc_ends;
+        in_packet_bytes <= taken_bytes;
+      end
+
+      if (took_head1)        multiplying <= stripe_words != 7'd0;
+      else if (multiplying)  multiplying <= multiplier[6:1] != 6'd0;
+    end
+
+  // The stripe number goes into error words too, so it has a reset value.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                  stripe <= '0;
+    else if (took_good_head0) stripe <= {slot_byte[1], slot_byte[0]};
+
+  // packet walk
+  always_ff @(posedge clk) begin
+    took_head0      <= take && state == HEAD0;
+    took_good_head0 <= accept && state == HEAD0;
+    took_head1      <= take && state == HEAD1;
+    took_word       <= take && word_ends;
+    if (take)
+      for (int e = 0; e < 5; e++) took_end[e] <= need == 4'(e + 1);
+    if (take) took_bytes <= in_packet_bytes;
+
+    if (took) previous <= {slot_byte, previous[2:1]};
+
+    if (start)            crc <= CRC32_INIT;
+    else if (took_again)  crc <= crc_state ^ crc_data;
+
+    if (start) is_eos <= start_eos;
+
+    if (took_head0) begin
+      first_col       <= slot_byte[2];
+      width           <= slot_byte[3];
+      first_row[7:0]  <= slot_byte[4];
+    end
+
+    if (took_head1) begin
+      first_row[15:8] <= slot_byte[0];
+      rows            <= {slot_byte[2], slot_byte[1]};
+      tile_number     <= {slot_byte[4], slot_byte[3]};
+      rows_left       <= {slot_byte[2], slot_byte[1]};
+      last_row        <= {slot_byte[2], slot_byte[1]} == 16'd1;
+      cols_left       <= width;
+      last_col        <= width == 8'd1;
+      last_word       <= width == 8'd1 && {slot_byte[2], slot_byte[1]} == 16'd1;
+      word_count      <= '0;
+      multiplicand    <= 20'({slot_byte[0], first_row[7:0]});
+      multiplier      <= stripe_words;
+    end else if (multiplying) begin
+      multiplicand <= multiplicand << 1;
+      multiplier   <= multiplier >> 1;
+    end
+
+    if (took_word) begin
+      word_count <= word_count + 1'b1;
+      if (last_col) begin
+        cols_left <= width;
+        last_col  <= width == 8'd1;
+        rows_left <= rows_left - 1'b1;
+        last_row  <= rows_left == 16'd2;
+        last_word <= width == 8'd1 && rows_left == 16'd2;
+      end else begin
+        cols_left <= cols_left - 1'b1;
+        last_col  <= cols_left == 8'd2;
+        last_word <= cols_left == 8'd2 && last_row;
+      end
+    end
+
+    // one adder for the start address and the row steps, its operands from registers only
+    if (took_head1) begin
+      row_addr  <= 20'(first_col);
+      word_addr <= 20'(first_col);
+    end else if (multiplying || (took_word && last_col)) begin
+      row_addr  <= row_sum;
+      word_addr <= row_sum;
+    end else if (took_word) begin
+      word_addr <= word_addr + 1'b1;
+    end
+
+    if (take && packet_ends) pads <= 3'(crc_ends ? 4'd5 - need : 4'd0);
+  end
+
+  // entries
+  function automatic rx_word_t info_word(rx_kind_e kind, logic [15:0] stripe_number, logic crc_ok,
+                                         logic [31:0] tile_count, logic [15:0] row_count,
+                                         logic [15:0] words, logic [3:0] cause);
+    rx_info_t info;
+    rx_word_t word;
+    info.stripe = stripe_number;
+    info.crc_ok = crc_ok;
+    info.tiles  = tile_count;
+    info.rows   = row_count;
+    info.words  = words;
+    info.spare  = 63'(cause);
+    word.kind   = kind;
+    word.body   = info;
+    return word;
+  endfunction
+
+  function automatic rx_word_t data_word(logic [15:0] stripe_number, logic [19:0] addr,
+                                         logic [WORD_BITS-1:0] data);
+    rx_data_t body;
+    rx_word_t word;
+    body.stripe = stripe_number;
+    body.addr   = addr;
+    body.data   = data;
+    word.kind   = RX_DATA;
+    word.body   = body;
+    return word;
+  endfunction
+
+  logic       crc_ok;
+  logic       drop;
+  logic [3:0] drop_cause;
+
+  assign crc_ok     = crc == CHECK[32*pads +: 32];
+  assign drop       = entry_valid && !entry_notice && (wr_full || notice_pending);
+  assign drop_cause = CAUSE_DROP | (entry.kind == RX_ERR ? entry.body[3:0] : 4'h0);
+
+  always_ff @(posedge clk) begin
+    // An entry leaves in the cycle after it is loaded, so the register loads
+    // every cycle and only entry_valid depends on take.
+    if (notice_load)
+      entry <= info_word(RX_ERR, drop ? entry.body[143:128] : notice_stripe, 1'b0, '0, '0,
+                         notice_count + 16'(drop), notice_cause | (drop ? drop_cause : 4'h0));
+    else if (final_load)
+      entry <= is_eos ? info_word(RX_EOS, stripe, crc_ok, {first_row, width, first_col}, rows, '0, '0)
+                      : info_word(RX_TILE, stripe, crc_ok, 32'(tile_number), rows, word_count, '0);
+    else if (error_load)
+      entry <= info_word(RX_ERR, stripe, 1'b0, '0, '0, '0, error_cause);
+    else
+      entry <= data_word(stripe, word_addr, word_bytes[WORD_BITS-1:0]);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_valid    <= 1'b0;
+      entry_notice   <= 1'b0;
+      took           <= 1'b0;
+      took_data      <= 1'b0;
+      final_due      <= 1'b0;
+      final_wait     <= 1'b0;
+      took_again     <= 1'b0;
+      final_pending  <= 1'b0;
+      error_pending  <= 1'b0;
+      error_cause    <= '0;
+      notice_pending <= 1'b0;
+      notice_count   <= '0;
+      notice_cause   <= '0;
+      notice_stripe  <= '0;
+      notice_ready   <= 1'b0;
+      busy           <= 1'b0;
+      tile_done      <= 1'b0;
+      eos_done       <= 1'b0;
+      crc_failed     <= 1'b0;
+      word_dropped   <= 1'b0;
+    end else begin
+      entry_valid  <= notice_load || final_load || error_load || took_data;
+      entry_notice <= notice_load;
+
+      took       <= take;
+      took_again <= took;
+      took_data  <= accept && word_ends;
+      final_due  <= accept && packet_ends;
+      final_wait <= final_due;
+      if (final_wait)       final_pending <= 1'b1;
+      else if (final_load)  final_pending <= 1'b0;
+
+      tile_done  <= final_load && !is_eos;
+      eos_done   <= final_load && is_eos;
+      crc_failed <= final_load && !crc_ok;
+
+      if (abort || lost) begin
+        error_pending <= 1'b1;
+        error_cause   <= (error_load ? 4'h0 : error_cause) | (abort ? bad_cause : 4'h0) |
+                         (lost ? CAUSE_DESKEW : 4'h0);
+      end else if (error_load) begin
+        error_pending <= 1'b0;
+        error_cause   <= '0;
+      end
+
+      // drops and notices; a rejected notice goes back to pending
+      word_dropped <= drop;
+      notice_ready <= notice_ready_next;
+      busy         <= close || lost || notice_ready_next || final_due || final_wait ||
+                      (final_pending && !final_load) || (error_pending && !error_load);
+      if (notice_load) begin
+        notice_pending <= 1'b0;
+        notice_count   <= '0;
+        notice_cause   <= '0;
+      end else if (drop) begin
+        notice_pending <= 1'b1;
+        notice_count   <= notice_count + 1'b1;
+        notice_cause   <= notice_cause | drop_cause;
+        notice_stripe  <= entry.body[143:128];
+      end else if (entry_valid && entry_notice && wr_full) begin
+        notice_pending <= 1'b1;
+        notice_count   <= entry.body[78:63];
+        notice_cause   <= entry.body[3:0];
+        notice_stripe  <= entry.body[143:128];
+      end
+    end
+
+  assign notice_ready_next = !notice_load && !wr_full && (drop || notice_pending);
+
+  assign wr_en   = entry_valid && (entry_notice || !notice_pending);
+  assign wr_word = entry;
+
+endmodule

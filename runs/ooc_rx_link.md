@@ -1,0 +1,57 @@
+# rx_link out of context
+
+One input-link receiver (`rx_link`: five aligners and decoders, deskew, deframer, CRC and the write-port stage) was synthesized with `synth_ecp5` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 160` by `syn/ooc/rx_link.sh`. The target is 160 MHz, a third above the 120 MHz rx clock. Seed 1 comes from the script, and seeds 2 to 4 were run by hand on the same netlist with the same options.
+
+## Results
+
+| Version | Seed | Fmax (MHz) | Worst path |
+|---|---|---|---|
+| first | 1 | 94.64 | deframer slot check through take into the entry enables |
+| CRC from XOR masks, registered FIFO fill flags | 1 | 100.91 | deskew RAM read, start-code match, pop |
+| take from registers only, aligner cut select registered | 1 | 154.58 | row count of the header slot into the next state |
+| deskew head register | 1 | 160.62 | take into the output register enables |
+| words cut a cycle after take | 1 to 4 | 178.09, 172.89, 175.53, 167.98 | aligner count into the symbol cut (seed 1) |
+| rewritten for Icarus (flat mask vectors) | 1 to 4 | 167.08, 163.75, 165.98, 151.15 | CRC XOR tree (seed 2), seed 4 fails |
+| next state applied a cycle after take, CRC halves a cycle apart | 1 to 4 | 172.18, 183.25, 176.49, 179.63 | |
+| final | 1 | 163.16 | drop into the notice count |
+| final | 2 | 164.26 | |
+| final | 3 | 170.82 | |
+| final | 4 | 177.78 | |
+| final, `--placer static` | 1 | 177.21 | |
+| final, `--placer static` | 2 | 171.35 | |
+
+The last two netlists differ only by a reset value on the stripe register, so the spread between them (up to 19 MHz on seed 2) is placement noise. We therefore give all four seeds for every late version.
+
+Utilization of the final version, one link (nextpnr):
+
+| Resource | Used | Two links | Customer's estimate, both links |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4, including carry halves) | 2,624 | 5,248 | 3,000 LUTs |
+| TRELLIS_FF | 1,181 | 2,362 | |
+| TRELLIS_RAMW (LUT RAM, deskew FIFOs) | 15 | 30 | |
+| DP16KD | 0 | 0 | 8 |
+| MULT18X18D | 0 | 0 | 0 |
+
+Synthesized alone, the parts take about 65 LUT4 for an aligner and 92 for a decoder (five of each), 319 for the deskew and 1,203 for the deframer. The deframer holds the 40-bit parallel CRC, the 5-to-1 byte window that cuts the 14-byte words, the 146-bit output register with its sources and the drop and notice logic. We are 75% over the estimate in LUTs and use no block RAM. We did not trim the design to meet the figure.
+
+## Cause and fix
+
+The first netlist reached 94.64 MHz, with 7.88 ns of a 10.57 ns path in routing:
+
+```
+Info: 2.69 ns logic, 7.88 ns routing
+ERROR: Max frequency for clock 'clk': 94.64 MHz (FAIL at 160.00 MHz)
+```
+
+The slot decision (take) was ten LUTs deep and drove some 300 enables across the die. We rebuilt the receiver around one fact of the link. A slot is taken at most every other cycle, because the deskew loads only an empty slot register. The deframer now takes a slot on registered conditions alone, and a bad slot is taken as well, so only a few registers look at the error flags. The next state, the window shift, the CRC, the header fields and the word counters are applied in the cycle after take, while the slot register still holds the slot. The 40-bit CRC step is written as XOR masks that are computed when the design is elaborated, because the bit-serial loop came out nine LUTs deep, and its data and state halves are a cycle apart. In the deskew, pops and fill flags are registered and the FIFO head is a register read ahead of the pop, so no LUT RAM read sits on the pop path. Yosys folded the first version of that register into the RAM read port and moved it to the address side, which gave no gain, so the bypass is now decided from the fill level. The aligner registers the comma search and the next boundary, so its cut select is one LUT from its registers.
+
+The final netlist meets 160 MHz on all four seeds with the default placer, with 2% to 11% to spare, and on two seeds with the static placer that the full-design flow uses. The worst paths are now mostly routing:
+
+```
+Info: 2.12 ns logic, 4.01 ns routing
+Info: Max frequency for clock 'clk': 163.16 MHz (PASS at 160.00 MHz)
+```
+
+## Not covered
+
+The static placer was run on two seeds only. Hold time is not reported out of context. The IDDRX2F gearing, the bit order it delivers and the crossing into the write FIFO belong to the top level and were not part of this run.
