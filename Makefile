@@ -1,0 +1,87 @@
+# Build, test and implementation flow of the pattern generator
+
+BUILD      ?= build
+TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/share/trellis/database))
+IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
+SEED       ?= 1
+SEEDS      ?= 1 2 3 4
+PNR_FLAGS  := --85k --package CABGA554 --speed 7 --placer static
+
+RTL_FILES  := $(shell cat rtl/files.f)
+SIM_MODELS := $(wildcard sim/ecp5/*.v)
+
+.PHONY: all test lint pins model model-test unit unit-halftone unit-lane unit-rx unit-sbuf \
+        unit-tx unit-ctrl cases tb synth pack pnr full mutants clean
+
+all: test
+
+# CI set
+test: lint pins model-test unit tb synth pack mutants
+	@echo "test: all CI stages finished"
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-MULTIDRIVEN \
+	  -Wno-ZERODLY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module slm_top $(SIM_MODELS) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint.log
+	@! grep -q '%Error' $(BUILD)/lint.log
+
+pins:
+	python3 tools/check_pins.py $(IODB) constraints/slm_top.lpf rtl/slm_top.sv
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+model-test: model
+	$(MAKE) -C tests/model run BUILD=$(abspath $(BUILD))/model_tests MODEL_BUILD=$(abspath $(BUILD))/model
+
+# unit testbenches
+unit: unit-halftone unit-lane unit-rx unit-sbuf unit-tx unit-ctrl
+
+unit-halftone: model
+	$(MAKE) -C tests/unit/dose_halftone run BUILD=$(abspath $(BUILD))/unit/dose_halftone MODEL_BUILD=$(abspath $(BUILD))/model
+
+unit-lane: model
+	$(MAKE) -C tests/unit/lane run BUILD=$(abspath $(BUILD))/unit/lane MODEL_BUILD=$(abspath $(BUILD))/model
+
+unit-rx:
+	SEEDS="1 2" bash tests/unit/rx/run.sh $(abspath $(BUILD))/unit/rx
+
+unit-sbuf:
+	$(MAKE) -C tests/unit/sbuf run BUILD=$(abspath $(BUILD))/unit/sbuf
+
+unit-tx:
+	bash tests/unit/tx/run.sh $(abspath $(BUILD))/unit/tx
+
+unit-ctrl:
+	$(MAKE) -C tests/unit/ctrl run BUILD=$(abspath $(BUILD))/unit/ctrl
+
+tb: model
+	$(MAKE) -C tests/top ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/model
+
+# whole design
+$(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys
+	mkdir -p $(BUILD)/synth
+	yosys -l $(BUILD)/synth/synth.log -s syn/synth.ys > /dev/null
+
+synth: $(BUILD)/synth/slm_top.json
+	python3 tools/synth_report.py $(BUILD)/synth/synth.log
+
+pack: $(BUILD)/synth/slm_top.json
+	nextpnr-ecp5 $(PNR_FLAGS) --json $< --lpf constraints/slm_top.lpf --pack-only \
+	  -l $(BUILD)/synth/pack.log > /dev/null 2>&1 || { tail -20 $(BUILD)/synth/pack.log; exit 1; }
+	@grep -E "Device utilisation|TRELLIS_SLICE|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO" $(BUILD)/synth/pack.log | head -12
+
+pnr: $(BUILD)/synth/slm_top.json
+	mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	  nextpnr-ecp5 $(PNR_FLAGS) --json $< --lpf constraints/slm_top.lpf --seed $$seed \
+	    --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
+	    -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS)
+
+mutants:
+	python3 tools/mutants.py run --build $(BUILD)/mutants
+
+clean:
+	rm -rf $(BUILD)/*
