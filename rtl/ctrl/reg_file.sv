@@ -1,0 +1,507 @@
+// Register map, the two banks of per-stripe registers and the flag log.
+// Bank registers and levels live here in distributed RAM, while grid, gain and
+// offset words go straight to the lanes. Writing COMMIT starts a walker that
+// checks the bank's limits and level order one word a cycle, and the same
+// walker copies a bank into the sequencer's working set at a swap.
+module reg_file import slm_pkg::*, ctrl_pkg::*; (
+  input  logic             clk,
+  input  logic             rst,
+
+  // SPI bus
+  input  logic             bus_write,
+  input  logic             bus_read,
+  input  logic             bus_taken,
+  input  logic [14:0]      bus_addr,
+  input  logic [14:0]      taken_addr,
+  input  logic [15:0]      bus_wdata,
+  output logic [15:0]      bus_rdata,
+  output logic [2:0]       bus_status,
+
+  // Settings
+  output logic             enable,
+  output logic [15:0]      deadline,
+  output logic [15:0]      lead,
+  output logic [15:0]      strobe_filter,
+  output logic [15:0]      permit_guard,
+  output logic [6:0]       stripe_words,
+  output logic [4:0]       domain_reset,
+
+  // Banks
+  output logic [15:0]      bank_number [2],
+  output logic [1:0]       bank_committed,
+  output logic [1:0]       bank_hold,
+  output logic [1:0]       bank_error,
+  input  logic             expo_active,
+  input  logic             expo_bank,
+  input  logic             bank_release,
+  input  logic             load_start,
+  output logic             load_done,
+  output stripe_params_t   active,
+
+  // Table writes to the lanes
+  output logic             table_valid,
+  output table_write_t     table_word,
+  input  logic             table_ready,
+
+  // Sequencer events and state
+  input  logic             log_push,
+  input  logic [15:0]      log_stripe,
+  input  logic [15:0]      log_cause,
+  input  logic             stripe_done,
+  input  logic [15:0]      frame_count,
+  input  logic [15:0]      strobe_count,
+  input  logic [7:0]       stripe_strobe,
+  input  logic             armed,
+  input  logic             exposing,
+  input  logic             flash_permit,
+  output logic             fault_pending,
+
+  // Domains
+  input  logic [4:0]       domain_down,
+  input  logic [4:0]       status_stale,
+  input  logic [1:0]       clock_lost,
+  input  rx_status_t       rxa_status,
+  input  rx_status_t       rxb_status,
+  input  tx_status_t       tx_status,
+  input  pix_status_t      pix_status,
+  input  sram_status_t     sram_status,
+
+  output logic             irq_n
+);
+
+  localparam logic [15:0] ID_VALUE      = 16'h5A4D;
+  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam int          BANK_WORDS    = 18;
+  localparam int          GRID_VALUES   = 594;
+
+  // Address decode
+  logic        is_global, is_bank_reg, is_level, is_grid, is_gain, is_offset;
+  logic        target_bank;
+  logic [5:0]  bank_offset;
+
+  always_comb begin
+    is_global   = bus_addr[14:8] == 7'h00;
+    is_bank_reg = bus_addr[14:7] == 8'h02;
+    is_level    = bus_addr[14:6] == 9'h008;
+    is_grid     = bus_addr[14:12] == 3'd0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
+    is_gain     = bus_addr[14:12] == 3'd1 && !bus_addr[10];
+    is_offset   = bus_addr[14:12] == 3'd1 && bus_addr[10];
+    bank_offset = bus_addr[5:0];
+
+    target_bank = 1'b0;
+    if (is_bank_reg) target_bank = bus_addr[6];
+    if (is_level)    target_bank = bus_addr[5];
+    if (is_grid)     target_bank = bus_addr[11];
+    if (is_gain || is_offset) target_bank = bus_addr[11];
+  end
+
+  logic is_table, to_bank, bank_in_use;
+
+  assign is_table    = is_level || is_grid || is_gain || is_offset;
+  assign to_bank     = is_bank_reg || is_table;
+  assign bank_in_use = expo_active && expo_bank == target_bank;
+
+  // Bank storage
+  // The per-stripe registers are not reset. They power up with the defaults
+  // below and keep what was last written through a board reset.
+  logic [15:0] bank_ram [64];
+  logic [15:0] commit_num [2];
+  logic [1:0]  committed, table_error, params_error;
+
+  initial
+    for (int i = 0; i < 64; i++)
+      case (i % 32)
+        1:       bank_ram[i] = 16'd1;
+        4:       bank_ram[i] = 16'h0100;
+        16:      bank_ram[i] = 16'hFFF0;
+        17:      bank_ram[i] = 16'd288;
+        default: bank_ram[i] = 16'd0;
+      endcase
+
+  assign bank_number = commit_num;
+
+  // Level shadow
+  logic [11:0] levels [64];
+  logic [11:0] level_read;
+
+  assign level_read = levels[{bus_addr[5], bus_addr[4:0]}];
+
+  // Access checks
+  logic        value_bad, value_poisons;
+  logic        domain_refused, table_busy;
+
+  always_comb begin
+    value_bad     = 1'b0;
+    value_poisons = 1'b0;
+
+    if (is_grid && (bus_addr[9:0] >= GRID_VALUES[9:0])) value_bad = 1'b1;
+    if (is_grid && ($signed(bus_wdata) > 16'sd16384 || $signed(bus_wdata) < -16'sd16384)) begin
+      value_bad     = 1'b1;
+      value_poisons = 1'b1;
+    end
+    if (is_level && bus_wdata > 16'd4095) begin
+      value_bad     = 1'b1;
+      value_poisons = 1'b1;
+    end
+    if (is_bank_reg && bank_offset == 6'h01 && (bus_wdata == 16'd0 || bus_wdata > 16'd70)) value_bad = 1'b1;
+    if (is_global && bus_addr[7:0] == 8'h0A && (bus_wdata == 16'd0 || bus_wdata > 16'd64)) value_bad = 1'b1;
+  end
+
+  logic table_flight, table_lost;
+
+  assign table_busy = table_valid || table_flight;
+  assign table_lost = domain_down[DOM_PIX] && table_busy;
+
+  // A status read is refused until the domain has sent a snapshot since its reset
+  logic [4:0] status_lost;
+
+  assign status_lost = domain_down | status_stale;
+
+  always_comb begin
+    domain_refused = 1'b0;
+    if (is_table && (domain_down[DOM_PIX] || table_busy)) domain_refused = 1'b1;
+    if (is_global && bus_addr[7:3] == 5'b00110 && status_lost[DOM_RXA]) domain_refused = 1'b1;
+    if (is_global && bus_addr[7:3] == 5'b00111 && status_lost[DOM_RXB]) domain_refused = 1'b1;
+    if (is_global && bus_addr[7:2] == 6'b010000 && status_lost[DOM_TX]) domain_refused = 1'b1;
+    if (is_global && bus_addr[7:2] == 6'b010001 && status_lost[DOM_PIX]) domain_refused = 1'b1;
+    if (is_global && bus_addr[7:3] == 5'b01001 && status_lost[DOM_SRAM]) domain_refused = 1'b1;
+  end
+
+  logic write_reject, write_refuse, write_range, write_ok;
+  logic walk_busy, commit_write;
+
+  assign commit_write = is_bank_reg && bank_offset == 6'h1F;
+
+  always_comb begin
+    write_reject = bus_write && to_bank && bank_in_use;
+    write_refuse = bus_write && !write_reject && (domain_refused && is_table || commit_write && (walk_busy || load_start));
+    write_range  = bus_write && !write_reject && !write_refuse && value_bad;
+    write_ok     = bus_write && !write_reject && !write_refuse && !value_bad;
+
+    bus_status    = '0;
+    bus_status[0] = write_refuse || (bus_read && domain_refused && !is_table);
+    bus_status[1] = write_reject;
+    bus_status[2] = write_range;
+  end
+
+  // Walker over a bank: 18 registers, then 32 levels for a commit
+  logic        walk_load, walk_bank, walk_ok;
+  logic [5:0]  walk_index;
+  logic [15:0] walk_word, walk_low;
+  logic [11:0] walk_level, walk_prev;
+  logic        commit_request;
+
+  assign walk_word  = bank_ram[{walk_bank, walk_index[4:0]}];
+  assign walk_level = levels[{walk_bank, 5'(walk_index - 6'd18)}];
+
+  assign commit_request = write_ok && commit_write;
+
+  // Control and bank registers
+  logic [15:0] reject_count;
+  logic [3:0]  irq_status, irq_enable;
+  logic        clear_flags;
+
+  assign clear_flags = write_ok && is_global && bus_addr[7:0] == 8'h02 && bus_wdata[1];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      enable        <= 1'b0;
+      deadline      <= 16'd22250;
+      lead          <= 16'd2500;
+      strobe_filter <= 16'd5;
+      permit_guard  <= 16'd10;
+      stripe_words  <= 7'd58;
+      domain_reset  <= '0;
+      irq_enable    <= '0;
+      reject_count  <= '0;
+      committed     <= '0;
+      table_error   <= '0;
+      params_error  <= '0;
+      commit_num[0] <= '0;
+      commit_num[1] <= '0;
+      walk_busy     <= 1'b0;
+      walk_load     <= 1'b0;
+      walk_bank     <= 1'b0;
+      walk_index    <= '0;
+      walk_ok       <= 1'b0;
+      walk_low      <= '0;
+      walk_prev     <= '0;
+      load_done     <= 1'b0;
+      active        <= '0;
+    end else begin
+      if (write_reject) reject_count <= reject_count + 1'b1;
+
+      // Global registers
+      if (write_ok && is_global)
+        case (bus_addr[7:0])
+          8'h02: enable        <= bus_wdata[0];
+          8'h05: irq_enable    <= bus_wdata[3:0];
+          8'h06: deadline      <= bus_wdata;
+          8'h07: lead          <= bus_wdata;
+          8'h08: strobe_filter <= bus_wdata;
+          8'h09: permit_guard  <= bus_wdata;
+          8'h0A: stripe_words  <= bus_wdata[6:0];
+          8'h20: domain_reset  <= bus_wdata[4:0];
+          default: ;
+        endcase
+
+      // Bank writes withdraw the commit
+      if (write_ok && to_bank && !commit_request) committed[target_bank] <= 1'b0;
+      if (write_range && value_poisons) table_error[target_bank] <= 1'b1;
+      if (table_lost) table_error[table_word.bank] <= 1'b1;
+
+      // Commit and load walks
+      load_done <= 1'b0;
+
+      if (load_start) begin
+        walk_busy  <= 1'b1;
+        walk_load  <= 1'b1;
+        walk_bank  <= expo_bank;
+        walk_index <= '0;
+      end else if (commit_request) begin
+        committed[target_bank]  <= 1'b0;
+        commit_num[target_bank] <= bus_wdata;
+        walk_busy  <= 1'b1;
+        walk_load  <= 1'b0;
+        walk_bank  <= target_bank;
+        walk_index <= '0;
+        walk_ok    <= 1'b1;
+      end else if (walk_busy && !walk_load && write_ok && to_bank && target_bank == walk_bank) begin
+        walk_busy <= 1'b0;
+      end else if (walk_busy && walk_load) begin
+        walk_index <= walk_index + 1'b1;
+        case (walk_index)
+          6'd0:  active.stripe             <= walk_word;
+          6'd1:  active.frames             <= walk_word[7:0];
+          6'd2:  active.stripe_rows        <= walk_word;
+          6'd3:  active.cos_t[15:0]        <= walk_word;
+          6'd4:  active.cos_t[31:16]       <= walk_word;
+          6'd5:  active.sin_t[15:0]        <= walk_word;
+          6'd6:  active.sin_t[31:16]       <= walk_word;
+          6'd7:  active.x0[15:0]           <= walk_word;
+          6'd8:  active.x0[31:16]          <= walk_word;
+          6'd9:  active.x0[39:32]          <= walk_word[7:0];
+          6'd10: active.y0[15:0]           <= walk_word;
+          6'd11: active.y0[31:16]          <= walk_word;
+          6'd12: active.y0[39:32]          <= walk_word[7:0];
+          6'd13: active.pitch[15:0]        <= walk_word;
+          6'd14: active.pitch[31:16]       <= walk_word;
+          6'd15: active.pitch[39:32]       <= walk_word[7:0];
+          6'd16: active.row_ofs            <= walk_word;
+          default: begin
+            active.row_count <= walk_word[10:0];
+            walk_busy <= 1'b0;
+            load_done <= 1'b1;
+          end
+        endcase
+      end else if (walk_busy && !table_busy) begin
+        walk_index <= walk_index + 1'b1;
+        walk_low   <= walk_word;
+        walk_prev  <= walk_level;
+        case (walk_index)
+          6'd0: if (walk_word != commit_num[walk_bank]) walk_ok <= 1'b0;
+          6'd4: if ($signed({walk_word, walk_low}) < 32'sd16776376 || $signed({walk_word, walk_low}) > 32'sd16777216)
+                  walk_ok <= 1'b0;
+          6'd6: if ($signed({walk_word, walk_low}) < -32'sd167772 || $signed({walk_word, walk_low}) > 32'sd167772)
+                  walk_ok <= 1'b0;
+          6'd17: if (walk_word == 16'd0 || walk_word > 16'd1024) walk_ok <= 1'b0;
+          default: ;
+        endcase
+        if (walk_index > 6'd18 && walk_level <= walk_prev) walk_ok <= 1'b0;
+        if (walk_index == 6'd49) begin
+          walk_busy <= 1'b0;
+          committed[walk_bank]    <= 1'b1;
+          params_error[walk_bank] <= !walk_ok || walk_level <= walk_prev;
+        end
+      end
+
+      // A bank that leaves use is free for the stripe after next
+      if (bank_release) begin
+        committed[expo_bank]    <= 1'b0;
+        table_error[expo_bank]  <= 1'b0;
+        params_error[expo_bank] <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (write_ok && is_level) levels[{bus_addr[5], bus_addr[4:0]}] <= bus_wdata[11:0];
+    if (write_ok && is_bank_reg && bank_offset < 6'(BANK_WORDS))
+      bank_ram[{target_bank, bank_offset[4:0]}] <= bus_wdata;
+  end
+
+  // Bank state for the sequencer
+  // The swap waits while a write is on the bank or the walker is busy, so a
+  // write in the same cycle as the swap decision still withdraws the commit.
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      bank_committed[b] = committed[b];
+      bank_hold[b]      = (bus_write && to_bank && target_bank == 1'(b)) || walk_busy;
+      bank_error[b]     = params_error[b] || table_error[b];
+    end
+
+  // Table path
+  // A word counts as delivered once the handshake is ready again. A pix reset
+  // before that may have lost it, so the bank is marked bad.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      table_valid  <= 1'b0;
+      table_flight <= 1'b0;
+      table_word   <= '0;
+    end else begin
+      if (table_valid && table_ready) begin
+        table_valid  <= 1'b0;
+        table_flight <= 1'b1;
+      end else if (table_flight && table_ready) begin
+        table_flight <= 1'b0;
+      end
+      if (domain_down[DOM_PIX]) begin
+        table_valid  <= 1'b0;
+        table_flight <= 1'b0;
+      end
+
+      if (write_ok && is_table) begin
+        table_valid     <= 1'b1;
+        table_word.bank <= target_bank;
+        table_word.data <= bus_wdata;
+        if (is_grid) begin
+          table_word.sel  <= TBL_GRID;
+          table_word.addr <= bus_addr[9:0];
+        end else if (is_level) begin
+          table_word.sel  <= TBL_LEVEL;
+          table_word.addr <= {5'd0, bus_addr[4:0]};
+        end else if (is_gain) begin
+          table_word.sel  <= TBL_GAIN;
+          table_word.addr <= bus_addr[9:0];
+        end else begin
+          table_word.sel  <= TBL_OFFSET;
+          table_word.addr <= bus_addr[9:0];
+        end
+      end
+    end
+
+  // Flag log
+  logic [31:0] log_mem [32];
+  logic [4:0]  log_head, log_tail;
+  logic [5:0]  log_count;
+  logic        log_overflow, log_pop, log_write;
+  logic [31:0] log_front;
+
+  assign log_front = log_mem[log_head];
+  assign log_pop   = bus_taken && taken_addr == 15'h0012 && log_count != 0;
+  assign log_write = log_push && log_count != 6'd32;
+
+  always_ff @(posedge clk)
+    if (log_write) log_mem[log_tail] <= {log_stripe, log_cause};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      log_head      <= '0;
+      log_tail      <= '0;
+      log_count     <= '0;
+      log_overflow  <= 1'b0;
+      fault_pending <= 1'b0;
+    end else begin
+      if (log_write) log_tail <= log_tail + 1'b1;
+      if (log_pop)   log_head <= log_head + 1'b1;
+      log_count <= log_count + log_write - log_pop;
+
+      if (clear_flags) begin
+        fault_pending <= 1'b0;
+        log_overflow  <= 1'b0;
+      end
+      if (log_push) fault_pending <= 1'b1;
+      if (log_push && !log_write) log_overflow <= 1'b1;
+    end
+
+  // Interrupts
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      irq_status <= '0;
+      irq_n      <= 1'b1;
+    end else begin
+      if (write_ok && is_global && bus_addr[7:0] == 8'h04) irq_status <= irq_status & ~bus_wdata[3:0];
+      if (bank_release) irq_status[{1'b0, expo_bank}] <= 1'b1;
+      if (log_push)     irq_status[2] <= 1'b1;
+      if (stripe_done)  irq_status[3] <= 1'b1;
+      irq_n <= !(|(irq_status & irq_enable));
+    end
+
+  // Read mux
+  logic [15:0] status_word;
+
+  always_comb begin
+    status_word        = '0;
+    status_word[4:0]   = domain_down;
+    status_word[8]     = fault_pending;
+    status_word[9]     = exposing;
+    status_word[10]    = expo_bank;
+    status_word[11]    = armed;
+    status_word[12]    = flash_permit;
+    status_word[14:13] = clock_lost;
+  end
+
+  always_comb begin
+    bus_rdata = '0;
+    if (is_global)
+      case (bus_addr[7:0])
+        8'h00: bus_rdata = ID_VALUE;
+        8'h01: bus_rdata = VERSION_VALUE;
+        8'h02: bus_rdata = {15'd0, enable};
+        8'h03: bus_rdata = status_word;
+        8'h04: bus_rdata = {12'd0, irq_status};
+        8'h05: bus_rdata = {12'd0, irq_enable};
+        8'h06: bus_rdata = deadline;
+        8'h07: bus_rdata = lead;
+        8'h08: bus_rdata = strobe_filter;
+        8'h09: bus_rdata = permit_guard;
+        8'h0A: bus_rdata = {9'd0, stripe_words};
+        8'h10: bus_rdata = {log_overflow, 9'd0, log_count};
+        8'h11: bus_rdata = log_count != 0 ? log_front[31:16] : 16'd0;
+        8'h12: bus_rdata = log_count != 0 ? log_front[15:0] : 16'd0;
+        8'h18: bus_rdata = frame_count;
+        8'h19: bus_rdata = reject_count;
+        8'h1A: bus_rdata = strobe_count;
+        8'h1B: bus_rdata = {8'd0, stripe_strobe};
+        8'h20: bus_rdata = {11'd0, domain_reset};
+        8'h30: bus_rdata = {15'd0, rxa_status.aligned};
+        8'h31: bus_rdata = rxa_status.code_errors;
+        8'h32: bus_rdata = rxa_status.crc_errors;
+        8'h33: bus_rdata = rxa_status.tiles;
+        8'h34: bus_rdata = rxa_status.eos_packets;
+        8'h35: bus_rdata = rxa_status.dropped_words;
+        8'h38: bus_rdata = {15'd0, rxb_status.aligned};
+        8'h39: bus_rdata = rxb_status.code_errors;
+        8'h3A: bus_rdata = rxb_status.crc_errors;
+        8'h3B: bus_rdata = rxb_status.tiles;
+        8'h3C: bus_rdata = rxb_status.eos_packets;
+        8'h3D: bus_rdata = rxb_status.dropped_words;
+        8'h40: bus_rdata = tx_status.image_done;
+        8'h41: bus_rdata = tx_status.dark_done;
+        8'h42: bus_rdata = tx_status.aborts;
+        8'h43: bus_rdata = {15'd0, tx_status.busy};
+        8'h44: bus_rdata = pix_status.frames_done;
+        8'h45: bus_rdata = {15'd0, pix_status.busy};
+        8'h48: bus_rdata = {8'd0, sram_status.eos_seen, sram_status.late_stripe,
+                            sram_status.stripe_valid, 2'd0, sram_status.fill_state};
+        8'h49: bus_rdata = sram_status.stripe;
+        8'h4A: bus_rdata = sram_status.words_written[15:0];
+        8'h4B: bus_rdata = {8'd0, sram_status.words_written[23:16]};
+        8'h4C: bus_rdata = sram_status.dropped_words[15:0];
+        8'h4D: bus_rdata = sram_status.crc_errors[0] + sram_status.crc_errors[1];
+        8'h4E: bus_rdata = sram_status.link_errors[0] + sram_status.link_errors[1];
+        8'h4F: bus_rdata = {7'd0, sram_status.expo_busy, sram_status.expo_frame};
+        default: bus_rdata = '0;
+      endcase
+    else if (is_bank_reg) begin
+      if (bank_offset < 6'(BANK_WORDS))  bus_rdata = bank_ram[{target_bank, bank_offset[4:0]}];
+      if (bank_offset == 6'h1F)      bus_rdata = commit_num[target_bank];
+      if (bank_offset == 6'h20)      bus_rdata = {13'd0, bank_error[target_bank],
+                                                  expo_active && expo_bank == target_bank,
+                                                  committed[target_bank]};
+    end else if (is_level)
+      bus_rdata = {4'd0, level_read};
+
+    if (domain_refused && !is_table) bus_rdata = '0;
+  end
+
+endmodule
