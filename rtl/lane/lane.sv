@@ -1,0 +1,191 @@
+// One lane: coordinates, ring and bilinear, dose and halftone, code packing.
+// The whole mirror pipeline shares one clock enable, which drops while the
+// fetch stage waits for a row or the code FIFO is almost full. An abort clears
+// the lane's own stages and then runs the halftoner with the enable forced high
+// until nothing is left in it, throwing its codes away.
+module lane import slm_pkg::*; #(
+  parameter int LANE = 0,
+  parameter int FRAME_ROWS = 256
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic stripe_clear,
+  input  logic frame_start,
+  input  frame_params_t fp,
+  input  logic abort,
+  input  logic bc_valid,
+  input  row_word_t bc_word,
+  input  logic tbl_we,
+  input  table_write_t tbl,
+  output logic code_push,
+  output code_word_t code_word,
+  input  logic code_afull,
+  output logic [23:0] released,
+  output logic busy,
+  output logic frame_done
+);
+
+  localparam int FRAME_GROUPS = FRAME_ROWS * LANE_COLS / 8;
+  localparam int GROUP_BITS = $clog2(FRAME_GROUPS + 1);
+
+  typedef enum logic [1:0] {IDLE, RUN, DRAIN} state_e;
+
+  state_e state;
+  logic   ce, afull_q, start, stop, start_pending;
+  logic   draining;
+
+  // Clock enable
+
+  logic ring_ready;
+
+  always_ff @(posedge clk) afull_q <= code_afull;
+
+  assign draining = state == DRAIN;
+  assign ce       = draining || (ring_ready && !afull_q);
+
+  // Mirror pipeline
+
+  logic cg_valid, cg_first_row, cg_row_end, cg_frame_end;
+  logic signed [15:0] cg_xi, cg_yi;
+  logic [7:0] cg_fx, cg_fy;
+  logic [6:0] cg_col;
+
+  coord_gen #(.LANE(LANE), .FRAME_ROWS(FRAME_ROWS)) u_coord (
+    .clk, .rst, .ce, .start, .stop, .fp, .tbl_we, .tbl,
+    .out_valid(cg_valid), .out_xi(cg_xi), .out_yi(cg_yi), .out_fx(cg_fx), .out_fy(cg_fy),
+    .out_col(cg_col), .out_first_row(cg_first_row), .out_row_end(cg_row_end),
+    .out_frame_end(cg_frame_end)
+  );
+
+  logic ip_valid, ip_first_row;
+  logic [11:0] ip_dose;
+  logic [6:0] ip_col;
+
+  interp #(.LANE(LANE)) u_interp (
+    .clk, .rst, .ce, .flush(stop), .stripe_clear, .start, .release_frame(stop), .fp,
+    .bc_valid, .bc_word,
+    .in_valid(cg_valid), .in_xi(cg_xi), .in_yi(cg_yi), .in_fx(cg_fx), .in_fy(cg_fy),
+    .in_col(cg_col), .in_first_row(cg_first_row), .in_row_end(cg_row_end),
+    .in_frame_end(cg_frame_end),
+    .ready(ring_ready), .out_valid(ip_valid), .out_dose(ip_dose), .out_col(ip_col),
+    .out_first_row(ip_first_row), .released
+  );
+
+  // The halftoner clears its carry only after column 127, so a frame dropped
+  // mid-row would leave its carry for the next frame. After an abort we push
+  // one dummy mirror at column 127 behind the dropped ones and discard its code.
+  logic dh_valid, dh_in_valid, flush_mirror;
+  logic [4:0] dh_code;
+
+  assign dh_in_valid = ip_valid || flush_mirror;
+
+  dose_halftone #(.LANE(LANE)) u_dose (
+    .clk, .rst, .ce, .in_valid(dh_in_valid), .in_dose(ip_dose),
+    .in_col(flush_mirror ? 7'd127 : ip_col), .in_first_row(ip_first_row || flush_mirror),
+    .in_bank(fp.bank), .tbl_we, .tbl, .out_valid(dh_valid), .out_code(dh_code)
+  );
+
+  // Codes still inside the halftoner, for the drain
+  logic [7:0] in_flight;
+
+  always_ff @(posedge clk)
+    if (rst) in_flight <= '0;
+    else if (ce) in_flight <= in_flight + 8'(dh_in_valid) - 8'(dh_valid);
+
+  // Packer
+
+  logic [34:0] group_low;
+  logic [2:0]  group_count;
+  logic        group_full;
+
+  assign group_full = ce && dh_valid && state == RUN && group_count == 3'd7;
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      group_count <= '0;
+    end else if (ce && dh_valid && state == RUN) begin
+      group_low   <= {dh_code, group_low[34:5]};
+      group_count <= group_count + 3'd1;
+    end
+
+  // Output register, pushed as soon as the FIFO has room
+  logic       out_valid;
+  logic [GROUP_BITS-1:0] groups_pushed;
+  logic       last_push;
+
+  assign code_push = out_valid && !code_afull && state == RUN;
+  assign last_push = code_push && code_word.kind == CODE_GROUP
+                     && groups_pushed == GROUP_BITS'(FRAME_GROUPS - 1);
+
+  always_ff @(posedge clk)
+    if (rst || stop) begin
+      out_valid <= 1'b0;
+    end else if (start) begin
+      out_valid <= 1'b1;
+      code_word <= '{kind: CODE_SOF, payload: 40'(frame_info_t'{stripe: fp.stripe, index: fp.index, spare: '0})};
+    end else if (group_full) begin
+      out_valid <= 1'b1;
+      code_word <= '{kind: CODE_GROUP, payload: {dh_code, group_low}};
+    end else if (code_push) begin
+      out_valid <= 1'b0;
+    end
+
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && group_full && out_valid && !code_push)
+      $error("lane %0d: code group overwrote an unpushed word", LANE);
+  // pragma translate_on
+
+  // Frame control
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state         <= IDLE;
+      start         <= 1'b0;
+      stop          <= 1'b0;
+      start_pending <= 1'b0;
+      frame_done    <= 1'b0;
+      flush_mirror  <= 1'b0;
+    end else begin
+      start        <= 1'b0;
+      stop         <= 1'b0;
+      frame_done   <= 1'b0;
+      flush_mirror <= stop;
+
+      if (code_push && code_word.kind == CODE_GROUP) groups_pushed <= groups_pushed + 1'b1;
+
+      case (state)
+        IDLE:
+          if (frame_start || start_pending) begin
+            start         <= 1'b1;
+            start_pending <= 1'b0;
+            groups_pushed <= '0;
+            state         <= RUN;
+          end
+
+        // A start while a frame runs drops that frame and waits for the drain
+        RUN:
+          if (last_push) begin
+            frame_done    <= 1'b1;
+            start_pending <= frame_start;
+            state         <= IDLE;
+          end else if (abort || frame_start) begin
+            stop          <= 1'b1;
+            start_pending <= frame_start;
+            state         <= DRAIN;
+          end
+
+        // stop clears the stages in the first drain cycle, the dummy follows
+        DRAIN: begin
+          if (frame_start) start_pending <= 1'b1;
+          if (!stop && !flush_mirror && in_flight == '0) state <= IDLE;
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+  assign busy = state != IDLE;
+
+endmodule
