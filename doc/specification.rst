@@ -1,71 +1,90 @@
 Pattern generator specification
 ===============================
 
-.. This is the working contract for every unit. Numbers here are binding for
-   the RTL, the reference model and the testbench.
+The board sits between the rasterizer and the driver of a 1,024 x 256
+micromirror array. It takes stripes of 64-level gray pixels over two input
+links, keeps them in an external SRAM stripe buffer and turns every 1,024 x
+256 frame into 5-bit drive codes, 2,000 frames a second. The FPGA is an
+LFE5U-85F, speed grade 7, in the CABGA554 package.
 
-The board turns stripes of 64-level gray pixels into 5-bit drive codes for a
-1,024 x 256 micromirror array, 2,000 frames a second. Eight lanes each own 128
-mirror columns and produce one code per 75 MHz cycle.
+Eight identical lanes do the arithmetic. Lane L owns mirror columns 128L to
+128L+127 and produces one code per 75 MHz cycle, so a frame takes 32,768
+cycles (436.9 us). For every mirror a lane maps the mirror into the stripe
+through the stripe's rotation and a distortion grid, interpolates the four
+surrounding pixels, applies a per-column gain and offset, and quantizes the
+result to one of 32 levels by error diffusion inside its own 128 columns. Two
+output links carry the codes to the driver, link A for lanes 0 to 3 and link B
+for lanes 4 to 7.
+
+The three SRAMs act as one 2M x 108 memory split into two halves. One half
+fills from the rasterizer while the lanes read the other. All stripe
+bookkeeping (half ownership, stripe numbers, reception state, strobe count and
+the flag log) lives in the ctrl domain, which only a board reset clears. The
+other five clock domains can each be reset alone without losing it.
+
+The machine's controller sets the board up through an SPI register port. Port
+formats, pins and registers are given in the Pattern generator interface
+specification, and the SRAM and link pin timing in External interface timing.
 
 Sizes
 -----
 
-=====================  ========  ==========================================
-Name                   Value     Meaning
-=====================  ========  ==========================================
-MIRROR_COLS            1,024     mirror columns
-LANES                  8         lanes, lane L owns columns 128L to 128L+127
-LANE_COLS              128
-FRAME_ROWS             256       mirror rows a frame (a build parameter; the
-                                 CI testbench uses short frames of 16 rows)
-WINDOW_COLS            148       stripe pixel columns 128L to 128L+147 kept
-                                 by lane L
-RING_ROWS              64        line-buffer ring depth in rows
-STRIPE_WORDS           58        default row stride in words (register,
-                                 1 to 64)
-PIXELS_PER_WORD        18        6-bit pixels in a 108-bit word
-=====================  ========  ==========================================
+===============  ==========  ================================================
+Name             Value       Meaning
+===============  ==========  ================================================
+MIRROR_COLS      1,024       mirror columns
+LANES            8           lane L owns columns 128L to 128L+127
+LANE_COLS        128
+FRAME_ROWS       256         mirror rows a frame (a build parameter, the CI
+                             testbench uses 16)
+WINDOW_COLS      148         stripe pixel columns 128L to 128L+147 kept by
+                             lane L
+RING_ROWS        64          line-buffer ring depth in rows
+STRIPE_WORDS     58          row stride in words (register, 1 to 64)
+PIXELS_PER_WORD  18          6-bit pixels in a 108-bit word
+GRID             33 x 9      distortion grid nodes, one every 32 mirrors
+LEVELS           32          drive codes and level table entries
+===============  ==========  ================================================
+
+The default stride of 58 words is 1,044 pixels, the 1,024 mirror columns plus
+a margin of 10 pixels on each side. Down one column X moves by at most 2.55
+pixels of rotation (255 rows at 10 mrad) and 4 pixels of distortion, so with
+X0 at 10 pixels every mirror needs stripe columns 3 to 1,040. The same sum
+sets WINDOW_COLS. Lane L needs columns 128L+3 to 128L+144 with X0 at 10
+pixels, which lie inside its 148 columns for any X0 from 6.6 to 13.4 pixels.
 
 Lane arithmetic
 ---------------
 
-All values are integers. ``>>`` on a signed value is an arithmetic shift
-(floor division by a power of two). No step wraps for parameters inside the
-limits below.
+Every value below is an integer and the RTL, the reference model and the
+testbench compute exactly these integers. ``>>`` on a signed value is an
+arithmetic shift (floor division by a power of two). No step wraps for
+parameters inside the limits listed at the end of this section.
 
 Coordinates
 ~~~~~~~~~~~
 
-Mirror (c, r) of frame k (c in 0..1023, r in 0..FRAME_ROWS-1) maps to stripe
-coordinates X and Y with 24 fractional bits::
+Mirror (c, r) of frame k, with c in 0..1023 and r in 0..FRAME_ROWS-1, maps to
+stripe coordinates X and Y with 24 fractional bits::
 
-  X = X0 + c*COS - r*SIN + 4*DX(c, r)
-  Y = YB(k) + c*SIN + r*COS + 4*DY(c, r)
+  X     = X0 + c*COS - r*SIN + 4*DX(c, r)
+  Y     = YB(k) + c*SIN + r*COS + 4*DY(c, r)
   YB(k) = Y0 + k*PITCH
 
-X0, Y0 and PITCH are 40-bit two's complement registers in Q16.24. COS and SIN
-are 32-bit two's complement registers in Q8.24 (cos(t) and sin(t) of the
-stripe rotation t). The RTL accumulates these sums incrementally, which gives
-exactly the same integers. Every intermediate fits in 40 bits signed.
+X0, Y0 and PITCH are 40-bit two's complement values in Q16.24. COS and SIN are
+32-bit two's complement values in Q8.24, cos(t) and sin(t) of the stripe
+rotation t. The RTL builds these sums incrementally, one add a mirror on each
+axis, and gets the same integers. Every intermediate fits 40 bits signed.
 
-DX and DY come from the distortion grid. The grid has 33 x 9 nodes, node (gr,
-gc) sits at mirror (32*gc, 32*gr), and every node has two 16-bit two's
-complement values GX and GY in Q4.12 pixels. With gc = c >> 5, fc = c & 31,
-gr = r >> 5 and fr = r & 31::
+DX and DY come from the distortion grid. Node (gr, gc) sits at mirror (32gc,
+32gr) and holds two 16-bit two's complement values GX and GY in Q4.12 pixels.
+With gc = c >> 5, fc = c & 31, gr = r >> 5 and fr = r & 31::
 
-  DX = (GX[gr][gc]*(32-fc) + GX[gr][gc+1]*fc)*(32-fr)
-     + (GX[gr+1][gc]*(32-fc) + GX[gr+1][gc+1]*fc)*fr
+  DX = (GX[gr][gc]*(32-fc)   + GX[gr][gc+1]*fc)   * (32-fr)
+     + (GX[gr+1][gc]*(32-fc) + GX[gr+1][gc+1]*fc) * fr
 
-and DY the same from GY. DX is in Q.22, so 4*DX is in Q.24 and no rounding
-is involved.
-
-Limits that the controller must keep (the board checks the ones marked *):
-
-* \* abs(SIN) <= 167,772 (10 mrad),
-* \* 16,776,376 <= COS <= 16,777,216,
-* \* every grid value in -16,384..16,384 (4 pixels),
-* ROW_OFS and ROW_COUNT cover every source row of the frame (see below).
+DY is formed the same way from GY. DX is in Q.22, so 4*DX is in Q.24 and no
+rounding is involved.
 
 Pixel fetch
 ~~~~~~~~~~~
@@ -75,8 +94,8 @@ Pixel fetch
   XI = X >> 24      FX = (X >> 16) & 255
   YI = Y >> 24      FY = (Y >> 16) & 255
 
-The four neighbors are P(XI, YI), P(XI+1, YI), P(XI, YI+1) and P(XI+1, YI+1),
-where P(col, row) is the stored 6-bit pixel, or 0 when any of these holds:
+The four neighbors are P(XI, YI), P(XI+1, YI), P(XI, YI+1) and P(XI+1, YI+1).
+P(col, row) is the stored 6-bit pixel, or 0 when any of these holds:
 
 * col < 128L or col > 128L+147 (outside lane L's window),
 * col >= 18*STRIPE_WORDS,
@@ -84,75 +103,171 @@ where P(col, row) is the stored 6-bit pixel, or 0 when any of these holds:
 * row < 0 or row >= STRIPE_ROWS.
 
 The frame's row window starts at WS(k) = (YB(k) >> 24) + ROW_OFS. ROW_OFS
-(signed 16-bit) and ROW_COUNT (1..1,024) are per-stripe registers. Their
-defaults, -16 and 288, cover rotation up to 10 mrad of either sign,
-distortion up to 4 pixels, the fraction of YB and the bilinear neighbor:
-Y - (YB >> 24) lies between -14.3 and 270.3, so rows from -15 to 271 are
-needed.
+(signed 16-bit) and ROW_COUNT (1 to 1,024) are per-stripe registers.
+
+We size the default window from the largest rotation and distortion. Relative
+to YB(k) >> 24, the fraction of YB adds 0 to 1 row, c*SIN adds at most 10.23
+rows of either sign, r*COS adds 0 to 255 and 4*DY adds -4 to +4. Y therefore
+lies between -14.23 and 270.23 rows, YI between -15 and 270, and with the
+bilinear neighbor rows -15 to 271 are needed. The window ROW_OFS = -16,
+ROW_COUNT = 288 covers rows -16 to 271, one spare row at the top and none at
+the bottom. Every frame of a stripe reads 288 source rows.
 
 Bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-::
+With P00 = P(XI, YI), P10 = P(XI+1, YI), P01 = P(XI, YI+1) and P11 =
+P(XI+1, YI+1)::
 
-  H0 = 256*P00 + FX*(P10 - P00)          P10 = P(XI+1, YI)
-  H1 = 256*P01 + FX*(P11 - P01)          P01 = P(XI, YI+1)
-  V  = 256*H0 + FY*(H1 - H0)             0 <= V <= 63*65,536
-  DOSE = (65*V + 32,768) >> 16           0 <= DOSE <= 4,095
+  H0   = 256*P00 + FX*(P10 - P00)
+  H1   = 256*P01 + FX*(P11 - P01)
+  V    = 256*H0 + FY*(H1 - H0)             0 <= V <= 63*65,536
+  DOSE = (65*V + 32,768) >> 16             0 <= DOSE <= 4,095
+
+DOSE is 65 times the interpolated pixel value, so pixel value 63 gives dose
+4,095.
 
 Dose correction
 ~~~~~~~~~~~~~~~
 
-GAIN[c] is unsigned 16-bit Q2.14 (16,384 is unity). OFFSET[c] is signed
-16-bit in dose units. The level table L[0..31] holds 12-bit levels::
+GAIN[c] is unsigned 16-bit Q2.14 (16,384 is unity). OFFSET[c] is signed 16-bit
+in dose units. The level table L[0..31] holds 12-bit levels and L[0] is the
+dark level::
 
   CORR = ((DOSE*GAIN[c] + 8,192) >> 14) + OFFSET[c]
-  CS   = min(max(CORR, 0), 4,095)             corrected dose, for statistics
-  A    = min(max(CS, L[0]), L[31])            dose fed to the halftoner
+  CS   = min(max(CORR, 0), 4,095)          corrected dose, for statistics
+  A    = min(max(CS, L[0]), L[31])         dose fed to the halftoner
 
-Clamping to the ends of the level table keeps a dose that no level can reach
-from piling up residue (a dose above L[31] would otherwise charge every
-mirror with the difference, to be discharged into the next dark area).
+A is clamped to the ends of the level table before any residue is added. A
+dose that no level can reach would otherwise charge every mirror with the
+difference, to be discharged into the next dark area as stray light. The
+halftoner relies on this clamp, so L[0] <= A <= L[31] is a precondition of the
+next step.
 
 Halftoning
 ~~~~~~~~~~
 
-The level table must be strictly increasing (L[q] > L[q-1]). A table that is
-not is rejected at commit. The thresholds are::
+The level table must be strictly increasing (L[q] > L[q-1]). A bank whose table
+is not is refused at commit. The thresholds are::
 
-  T[q] = L[q-1] + ((L[q] - L[q-1] + 1) >> 1)      q = 1..31
+  T[q] = L[q-1] + ((L[q] - L[q-1] + 1) >> 1)       q = 1..31
 
-Each lane diffuses over its own 128 columns, j = c - 128L. For each row, j
-runs from 0 to 127::
+T[0] is not used. A value exactly halfway between two levels goes to the upper
+one (with L[4] = 100 and L[5] = 130, T[5] = 115, and U = 115 gives Q = 5).
 
-  U    = A[j] + B[j] + RC                 RC = 0 at j = 0
-  Q    = number of q in 1..31 with U >= T[q]
-  E    = U - L[Q]
-  R    = (7*E) >> 4                        right share, becomes RC
-  DL   = (3*E) >> 4                        down-left share
-  D    = (5*E) >> 4                        down share
-  DR   = E - R - DL - D                    down-right share
+Each lane diffuses over its own 128 columns, j = c - 128L, and every frame
+starts with zero residue. For each row, j runs from 0 to 127::
 
-Q is the mirror's code. Shares that would leave the lane go straight down:
-at j = 0 the down share becomes D + DL, and at j = 127 it becomes D + R + DR
-and no right share is passed on. The residue for the next row is::
+  U  = A[j] + B[j] + RC                    RC = 0 at j = 0
+  Q  = number of q in 1..31 with U >= T[q]
+  E  = U - L[Q]
+  R  = (7*E) >> 4                          right share, becomes RC
+  DL = (3*E) >> 4                          down-left share
+  D  = (5*E) >> 4                          down share
+  DR = E - R - DL - D                      down-right share
 
-  S[j] = D'[j] + DL[j+1] + DR[j-1]        (terms outside 0..127 are 0)
+Q is the mirror's code. Shares that would leave the lane go straight down, so
+no residue is lost and lanes never exchange data. At j = 0 the down share
+becomes D' = D + DL, at j = 127 it becomes D' = D + R + DR and no right share
+is passed on, and elsewhere D' = D. The residue for the next row is::
+
+  S[j] = D'[j] + DL[j+1] + DR[j-1]         terms outside 0..127 are 0
   B[j] = min(max(S[j], -8,192), 8,191)
 
-B is 0 for row 0 of every frame, and the shares of the last row are dropped.
-The clamp of B bounds the loop: with abs(B) <= 8,192 and abs(RC) <= 7/16 of
-the largest abs(E), abs(E) <= 14,564 (E = -14,564 is a fixed point when B stays at -8,192,
-because R rounds down), so E fits 16 bits and U fits 16 bits. With a sensible level table the clamp never acts.
-The model counts clamp events and reports them with the dose statistics.
+B is 0 for row 0 of every frame and the shares of the last row are dropped.
+
+The clamp of B bounds the loop. With abs(B) <= 8,192 and RC at most 7/16 of
+the previous E, the error stays within -14,564 <= E <= 14,561. The lower end
+is a fixed point (E = -8,192 + ((7*E) >> 4) at E = -14,564, because R rounds
+down), so E and U fit 16 bits signed. With a sensible level table the clamp
+never acts. The reference model counts every time it acts (clamp events) and
+reports the count with the dose statistics.
+
+Limits
+~~~~~~
+
+The controller must keep these limits. The board checks the ones marked with
+an asterisk, when the value is written or when the bank is committed:
+
+* \* abs(SIN) <= 167,772 (10 mrad),
+* \* 16,776,376 <= COS <= 16,777,216,
+* \* every grid value in -16,384..16,384 (4 pixels),
+* \* levels strictly increasing, each 0..4,095,
+* \* FRAMES 1..70 and ROW_COUNT 1..1,024,
+* STRIPE_ROWS * STRIPE_WORDS <= 1,048,576 (one half),
+* every X and Y of every frame within 40 bits signed,
+* ROW_OFS and ROW_COUNT cover every source row of the frame,
+* ROW_OFS >= -40 (see Line-buffer ring),
+* STRIPE_ROWS equal to the rows that the rasterizer sends for the stripe.
 
 Stripe buffer
 -------------
 
-The three SRAMs act as one 2M x 108 memory. Pixel p (0..17) of a word is bits
-6p+5..6p. SRAM0 holds bits 35..0, SRAM1 71..36 and SRAM2 107..72. Address bit
-20 selects the half. Row ``row``, word ``w`` of a stripe sits at
-``half*2^20 + row*STRIPE_WORDS + w``.
+Layout
+~~~~~~
+
+Pixel p (0..17) of a word is bits 6p+5..6p. SRAM0 holds bits 35..0 (pixels 0
+to 5), SRAM1 bits 71..36 and SRAM2 bits 107..72. Address bit 20 selects the
+half. Word w of stripe row ``row`` sits at ``half*2^20 + row*STRIPE_WORDS +
+w``. A half holds 1,048,576 words, so a 58-word stripe can have 18,078 rows. A
+stripe of F frames with the usual pitch of 256 rows has (F-1)*256 + 288 rows,
+which limits F to 70 (17,952 rows).
+
+Halves and banks
+~~~~~~~~~~~~~~~~
+
+The receiver owns one half (the fill half) and the lanes read the other (the
+exposure half). The per-stripe registers and all tables (grid, gain, offset
+and levels) have two banks, and bank b always goes with half b. After a board
+reset stripes alternate between half and bank 0 and half and bank 1, starting
+with 0. A swap hands the fill half to the lanes and opens the other half for
+the next stripe. It happens when both of these hold:
+
+* reception of the fill stripe has closed,
+* the previous exposure has taken all of its F+1 strobes (or there is none).
+
+A swap never waits on a link, because reception closes at the end of the old
+exposure at the latest. A swap also never happens in the same ctrl cycle as a
+strobe. The strobe is counted first.
+
+Every stripe needs its own commit. The controller loads the idle bank while
+the previous stripe is exposed and then writes the stripe number to the bank's
+COMMIT register last. The board checks the bank's limits and level order at
+the commit. When a bank leaves use at the end of its stripe, the board clears
+its commit and raises the bank-idle interrupt. The table contents stay, so a
+table that does not change need not be written again.
+
+A full load of one bank is 594 grid values, 2,048 gain and offset values and
+32 levels. At 10 MHz and 32 SCK cycles a word it takes 8.6 ms, longer than the
+5.5 ms of a 10-frame stripe, so a load can still be running when the swap
+comes. The swap therefore checks the bank. If it is not committed, or was
+committed for another stripe number than the one received, the whole stripe is
+sent dark and flagged. A write to the bank that is in use is rejected and has
+no effect, and any write to the idle bank withdraws its commit.
+
+Reception
+~~~~~~~~~
+
+A fill opens at the swap with an expected stripe number, one more than the
+stripe just swapped in (0 after a board reset). Stripe numbers are 16 bits and
+compared modulo 2^16, so "at or above" means a difference below 32,768. Words
+are taken from the two link FIFOs in turn and judged in order:
+
+* The first word with a number at or above the expected one sets the fill
+  stripe. Link error words carry no number and are only counted.
+* Words with lower numbers are dropped and counted.
+* Words with the fill stripe's number are written to the fill half.
+* A word with a later number on either link closes reception.
+* The second end-of-stripe packet (one from each link) closes reception.
+* The end of the old exposure closes reception.
+
+Reception closes complete only when every one of these holds: both
+end-of-stripe packets arrived with good CRCs, no tile failed its CRC, no link
+error was seen, neither write FIFO overflowed, each link's good-tile count
+equals the tile count in its end-of-stripe packet, the two packets give the
+same row count, and the number of words written equals that row count times
+STRIPE_WORDS. Any other close flags the stripe (cause INCOMPLETE, with CRC,
+DROP or the reset causes where they apply).
 
 Row stream
 ~~~~~~~~~~
@@ -160,183 +275,536 @@ Row stream
 For frame k of the stripe being exposed, the stripe buffer controller sends
 rows n = 0..ROW_COUNT-1 of the window, stripe row WS(k)+n, each as
 STRIPE_WORDS words in order. A row outside 0..STRIPE_ROWS-1 is sent as zero
-words without an SRAM read. Frames follow each other without a gap, so the
+words without an SRAM access. Frames follow each other without a gap, so the
 rows of frame k+1 are prefetched as soon as the ring has room.
 
-Rows are numbered from the start of the stripe: row sequence number
-s = k*ROW_COUNT + n. A lane stores sequence s in ring slot s mod 64. A lane
-releases rows in order; after finishing mirror row r of frame k it releases
-every s below k*ROW_COUNT + (min over its columns of YI on row r) - WS(k),
-and after its last row every s of frame k. The released count (the lowest
-unreleased s) of the slowest lane goes back to the sram domain, Gray-coded.
-The controller sends row s only when s < released + 64.
+Line-buffer ring
+~~~~~~~~~~~~~~~~
 
-This is safe because Y rises by at least COS/2^24 - 0.25 > 0.74 per mirror
-row for every mirror inside the limits above, so no later mirror row of the
-frame needs a row below the current minimum.
+Rows are numbered from the start of the stripe's exposure with the sequence
+number s = k*ROW_COUNT + n. Every lane stores sequence s in ring slot s mod
+64, keeping the nine source words that cover its 148-pixel window. A lane
+releases rows in order. After finishing mirror row r of frame k it releases
+every s below k*ROW_COUNT + m - WS(k), where m is the lowest YI of its columns
+on row r, and after its last row it releases every s of frame k. The released
+count (the lowest unreleased s) of the slowest lane goes back to the sram
+domain, and the stripe buffer controller sends row s only when s < released +
+64. A slot is therefore rewritten only after every lane has released its old
+row.
 
-Pipeline and frame timing
--------------------------
+Release is safe because Y rises by more than 0.74 rows from one mirror row to
+the next. COS/2^24 is at least 0.99995, and the grid can change 4*DY by at
+most 8 pixels over 32 mirror rows (0.25 rows a mirror row). So YI never falls
+down a column, and no later mirror row of the frame needs a row below the
+current minimum.
 
-A frame takes 128*FRAME_ROWS lane cycles plus the pipeline latency, when
-the ring is never empty. A lane stalls (holds its whole pipeline) when a
-needed row has not arrived or its code FIFO is full.
+We size the ring from the spread of rows that are held at once. At one mirror
+row the rows needed across all columns spread over 10.23 rows of rotation skew
+(1,023 columns at 10 mrad) plus 8 rows of distortion. YI then takes at most 20
+values, and with the neighbor 21 rows are held. The frame boundary is the
+tightest point, because the row stream sends every row of frame k's window
+before the first row of frame k+1. Take SIN > 0. On the last mirror row of
+frame k, Y lies at least 250.98 rows above YB(k) >> 24 (255 rows less 4 of
+distortion), so the rows held run from window row 266 to 287, 22 rows. On the
+first mirror row of frame k+1, Y lies below 15.23 rows (1 of fraction, 10.23
+of rotation, 4 of distortion), so window rows 0 to 32 are needed, 33 rows.
+With SIN < 0 the split is 32 and 22 rows. Either way at most 55 of the 64
+slots are in use, so the rows for a frame's first mirror row are in the ring
+before the last row of the previous frame is finished, and the lanes never
+wait at a frame start. Inside a frame 43 slots are left for prefetch, which
+covers the write turns of the SRAM arbiter.
 
-Frames are paced by STROBE. Strobe 0 of a stripe (the lead-in) starts frame 0.
-Strobe j (1 <= j < F) starts frame j, and the driver flashes frame j-1 at
-it. At strobe F the driver flashes frame F-1 and the board sends a DARK
-frame. A stripe of F frames therefore takes F+1 strobes, and the next strobe
-is the next stripe's lead-in.
+The same sums set two limits on other windows. The frame boundary needs
+ROW_COUNT - 233 slots whatever ROW_OFS is, so a window of more than 297 rows
+makes the lanes wait at every frame start. The first mirror row needs window
+rows up to 16 - ROW_OFS, and below ROW_OFS = -47 they no longer fit in 64
+slots at once, so the ring deadlocks. We keep ROW_OFS at -40 or above to leave
+a margin. The board checks neither.
 
-Timing registers count ctrl cycles (20 ns):
+SRAM arbitration
+~~~~~~~~~~~~~~~~
 
-=============  =======  =============================================
-Register       Default  Meaning
-=============  =======  =============================================
-DEADLINE       22,250   445 us from the strobe; the frame's trailer must
-                        be sent by then or it is aborted and sent DARK
-LEAD           2,500    50 us from the trailer of a good frame to
-                        FLASH_PERMIT
-PERMIT_GUARD   10       200 ns; a strobe is good only if FLASH_PERMIT has
-                        been high this long when the strobe is detected
-STROBE_FILTER  5        100 ns; STROBE must be stable this long
-=============  =======  =============================================
+Reads take the bus by default. A read burst is at most one source row, and
+after each row that ends with writes waiting the writes get a turn of up to
+one row's worth of cycles (STRIPE_WORDS). Writes also take priority while
+either write FIFO holds more than 256 words. The bus idles one cycle at every
+change of direction.
 
-Output link format
-------------------
+We size the write FIFOs from the longest read burst. A burst of 58 words lasts
+0.44 us including the turnaround (0.48 us at the largest stride of 64). The
+two links carry at most 3.84 Gb/s, which is 35.6 M words a second even if
+every 108-bit word took only 108 bits on the wire. A burst therefore delays at
+most 16 words in total (17 at the largest stride), about 8 on each link. The
+write turn after the burst drains them at 133.3 M words a second, while at
+most 17.8 M a second come in on each link. The level of a write FIFO thus
+stays near 8 words plus the crossing's few words of latency. With 512 words
+and priority at 256, a FIFO would need 16 read bursts in a row without a write
+turn to reach the priority mark, which the arbiter never allows. A write FIFO
+that is ever full flags the stripe in fill (cause DROP).
 
-Each output link carries four lanes (link A lanes 0..3, columns 0..511; link
-B lanes 4..7) on four data pairs and a forwarded 240 MHz clock. Pairs carry
-8b/10b symbols at 480 Mb/s (48 M symbols a second), least significant bit
-(a) first. Bytes of a packet are striped over the pairs: byte i goes on pair
-i mod 4. A control code is sent on all four pairs in the same symbol slot.
+The row broadcast FIFO (sram to pix) is 512 words deep. Reads stop while it is
+within the SRAM read pipeline's depth plus a few words of full, so every read
+already issued has room.
 
-=========  ====================================================
-Symbol     Use
-=========  ====================================================
-K28.5      idle and comma
-K27.7      start of frame (SOF), followed by the 8-byte header
-K28.0      start of row (SOR), followed by 320 bytes of codes
-K29.7      end of frame (EOF), followed by the 8-byte trailer
-K30.7      ABORT, followed at once by a DARK frame
-=========  ====================================================
+Frame sequencing
+----------------
 
-Header bytes: h0 type (0x01 IMAGE, 0x02 DARK), h1 link (0 A, 1 B),
-h2..h3 frame count (little-endian, counts every frame sent on the link since
-reset, DARK included), h4..h5 stripe number, h6 frame index in the stripe,
-h7 zero. A DARK frame has no rows. Trailer bytes: t0..t1 frame count, t2..t3
-zero, t4..t7 CRC-32 (IEEE 802.3: polynomial 0x04C11DB7 reflected, initial
-value 0xFFFFFFFF, final complement), sent least significant byte first, over
-h0..h7 and every row byte in order.
+Strobes
+~~~~~~~
 
-A row of a link is 512 codes, lane 4*link + 0 first, each lane's 128 codes in
-column order. Eight codes c0..c7 pack into five bytes as the 40-bit
-little-endian value sum(ci << 5i).
+Frames are paced by STROBE, and the strobe count and stripe position live in
+the ctrl domain with their own strobe synchronizer. They count through a reset
+of any other domain. The pix domain receives only frame-start commands.
 
-Input link format
+The first strobe of a stripe (the lead-in) starts frame 0. Strobe j, for j in
+1..F-1, starts frame j, and the driver flashes frame j-1 at it. At strobe F
+the driver flashes frame F-1 and the board sends a DARK frame. A stripe of F
+frames therefore takes F+1 strobes, and the next strobe is the next stripe's
+lead-in. Because the board sends a DARK frame after the last frame of every
+stripe and after every board reset, the driver holds a dark frame at every
+lead-in strobe.
+
+If the swap has not happened when a stripe's lead-in strobe arrives, the
+strobes are still counted from that lead-in. The late stripe is sent dark and
+flagged (cause LATE_SWAP) but keeps its F+1 strobes, so the stripe after it
+starts at its own lead-in strobe.
+
+Timing registers
+~~~~~~~~~~~~~~~~
+
+The timing registers count ctrl cycles of 20 ns.
+
+=============  =======  ========  =============================================
+Register       Default  Time      Meaning
+=============  =======  ========  =============================================
+DEADLINE       22,250   445 us    from strobe detection to the latest trailer
+                                  of the frame, seen in the ctrl domain
+LEAD           2,500    50 us     from the trailer of a good frame to
+                                  FLASH_PERMIT
+PERMIT_GUARD   10       200 ns    how long FLASH_PERMIT must have been high
+                                  when a strobe is detected
+STROBE_FILTER  5        100 ns    how long STROBE must be stable to count
+=============  =======  ========  =============================================
+
+A strobe is detected 2 to 3 ctrl cycles (synchronizer) plus STROBE_FILTER
+cycles after its rising edge at the pin, at most 160 ns with the defaults.
+PERMIT_GUARD must exceed that delay by the driver's own skew, so it must be at
+least STROBE_FILTER + 5.
+
+Frame timing
+~~~~~~~~~~~~
+
+Frame k is built from strobe k and the driver flashes it at strobe k+1, which
+needs the frame complete 50 us before. The lanes therefore have 450 us after a
+nominal strobe. The deadline sits 5 us earlier so that a DARK frame sent in
+place of a late frame is still complete 50 us before a nominal strobe.
+
+===============================================  ===========================
+Event                                            Time after strobe k
+===============================================  ===========================
+strobe detected, FLASH_PERMIT falls              under 0.2 us
+lanes start frame k                              about 0.25 us
+last code leaves the lanes                       436.9 us plus the pipeline
+                                                 (under 1 us)
+trailer sent on both links                       under 440 us
+deadline (DEADLINE default)                      445 us
+DARK frame complete if the deadline was missed   under 447 us
+FLASH_PERMIT rises for a good frame              trailer plus 50 us, under
+                                                 490 us
+strobe k+1 (nominal)                             500 us
+===============================================  ===========================
+
+FLASH_PERMIT
+~~~~~~~~~~~~
+
+The board cannot recall a frame that is already in the driver, and it cannot
+see an early strobe before it arrives. FLASH_PERMIT closes that gap. It rises
+LEAD after the ctrl domain has seen the trailer of a good IMAGE frame on both
+links, falls at every strobe, and stays low for DARK frames, for the rest of a
+flagged stripe and while the fault-pending flag is set. The driver shows the
+all-dark frame whenever FLASH_PERMIT is low at its strobe.
+
+The fault-pending flag is set with every flag log entry and cleared only when
+the controller writes CLEAR_FLAGS. The controller must therefore read the log
+and clear the flag before the next stripe's first permit is due (frame 0's
+trailer plus LEAD). Otherwise that stripe's strobes count as early and it is
+flagged as well.
+
+The driver samples the permit at the strobe edge, but the sequencer sees the
+strobe up to 160 ns later. A permit that rose inside that gap would give a
+dark flash that nobody flags. A strobe therefore counts as good only if the
+permit had been high for PERMIT_GUARD when the strobe was detected. With the
+defaults a permit that rose 80 ns or more before the strobe edge reached the
+pin always counts, and one that rose less than 60 ns before never does. Every
+other strobe after the lead-in is early. An early strobe is flashed dark by
+the driver, and the frame it ends and the rest of its stripe are handled as
+late (cause EARLY).
+
+Deadline and ABORT
+~~~~~~~~~~~~~~~~~~
+
+A frame whose trailer has not been seen in the ctrl domain DEADLINE cycles
+after its strobe was detected is late. The sequencer then sends an ABORT
+request to the tx domain. ABORT is injected at the serializer side of the code
+FIFOs, so it does not queue behind a row of codes, and the K30.7 code goes out
+in the next symbol slot of each link that is sending the frame. The DARK frame
+follows at once and the code FIFOs are flushed up to the next frame's start.
+The request crosses to tx within 60 ns, and ABORT plus the DARK frame take 7
+symbol slots (0.15 us), so the DARK frame is complete well inside the 2 us
+that the frame timing allows. The rest of the stripe is sent dark and flagged
+(cause DEADLINE).
+
+Faults and resets
 -----------------
 
-Each input link has five data pairs and a forwarded 240 MHz clock, 8b/10b at
-480 Mb/s, least significant bit first. Bytes of a packet are striped over the
-five pairs, byte i on pair i mod 5. Idle is K28.5 on every pair. A packet
-starts with a K-code on all five pairs in the same symbol slot, which is also
-the deskew marker (pairs may be skewed by up to two symbols).
+Every fault makes the affected frames go out dark, holds FLASH_PERMIT low for
+them, flags the stripe for rewrite with an entry in the flag log, and raises
+the stripe-flagged interrupt. A flagged stripe is rewritten whole, so every
+later frame of it is sent dark as well. The board then carries on with the
+next stripe without a reset.
 
-=========  =====================================================
-Symbol     Use
-=========  =====================================================
-K28.5      idle and comma
-K27.7      start of tile (SOT)
-K29.7      end of stripe (EOS)
-=========  =====================================================
+===============  ==================================  ========================  ==============================
+Cause bit        Failing case                        Detected                  Frames that go dark
+===============  ==================================  ========================  ==============================
+0 CRC            tile CRC error, or link decode or   receiver, stripe buffer   the whole stripe in fill
+                 framing error                       controller
+1 INCOMPLETE     missing tile or word, reception     stripe buffer             the whole stripe in fill
+                 closed incomplete or empty          controller, at the swap
+2 STRIPE         received stripe number is not the   at the swap               the whole stripe in fill
+                 committed one
+3 CLOCK          receive clock lost while the fill   clock monitor (ctrl)      the whole stripe in fill
+                 was open
+4 DROP           dropped word or write FIFO          receiver, stripe buffer   the whole stripe in fill
+                 overflow                            controller
+4 DROP           row broadcast FIFO overflow         stripe buffer controller  the rest of the stripe being
+                                                                               exposed
+5 DEADLINE       frame trailer not seen by DEADLINE  sequencer                 that frame (DARK) and the rest
+                                                                               of the stripe
+6 EARLY          strobe before FLASH_PERMIT had      sequencer                 that frame (dark through the
+                 been high for PERMIT_GUARD                                    permit) and the rest of the
+                                                                               stripe
+7 PIX_RESET      pix domain reset                    reset controller          the rest of the stripe being
+                                                                               exposed
+8 TX_RESET       tx domain reset                     reset controller          the rest of the stripe being
+                                                                               exposed
+9 SRAM_RESET     sram domain reset                   reset controller          the rest of the stripe being
+                                                                               exposed and the whole stripe
+                                                                               in fill
+10 RX_RESET      rx_a or rx_b reset while the fill   reset controller          the whole stripe in fill
+                 was open
+11 UNCOMMITTED   bank not committed at the swap      at the swap               the whole stripe
+12 PARAMS        bank out of limits, levels not      at the commit, reported   the whole stripe
+                 increasing, COMMIT not equal to     at the swap
+                 STRIPE_NUM, or a table word lost
+13 LATE_SWAP     lead-in strobe came before the      at the swap               the whole stripe
+                 swap had finished
+===============  ==================================  ========================  ==============================
 
-Tile header (10 bytes, little-endian fields): stripe number (2), first word
-column (1), width in words (1), first row (2), rows (2), tile sequence number
-on this link (2). Then rows x width words, row-major, each word in 14 bytes
-(the 108-bit word little-endian, the top four bits of byte 13 zero). Then a
-CRC-32 (as above) over the header and the words, least significant byte
-first. The packet ends after the CRC; the sender pads the last symbol slot
-with K28.5.
+The stripe that is being exposed while a receive clock is lost was received in
+full and checked before its exposure began, so its frames are not affected. We
+read the customer's "frame built after a lost receive clock" as a frame built
+from a stripe whose reception saw the loss.
 
-End-of-stripe packet (10 bytes): stripe number (2), tiles sent on this link
-for the stripe (4), stripe rows (2), zero (2), then its CRC-32.
+Flag log
+~~~~~~~~
 
-SPI
----
+The flag log holds up to 32 entries, each with a stripe number and the cause
+bits above. A stripe is logged once, either at the swap with every fill cause
+seen so far, or when its exposure first goes dark with the causes of that
+moment. A stripe that was dark from its swap gets no second entry. When the
+log is full, further entries are dropped and the overflow bit is set, but the
+fault-pending flag and the FAULT pin still rise. Register access is described
+in the Pattern generator interface specification.
 
-SPI mode 0, MSB first, SCK up to 10 MHz. A transaction is framed by CS_N
-low. The first 16 bits are the command: bit 15 is 1 for a write and 0 for a
-read, bits 14..0 the word address. A write then carries 16-bit data words;
-each further word goes to the next address. A read has 16 dummy bits and
-then returns 16-bit data words from consecutive addresses. During the command
-bits MISO returns the status of the previous transaction (bit 0 refused
-because a domain was in reset, bit 1 write to an active bank rejected, bit 2
-value out of range).
+Domain resets
+~~~~~~~~~~~~~
 
-Register map
-------------
+Each clock domain has its own reset synchronizer with asynchronous assert and
+synchronous release. A domain is reset by RESET_N, by loss of lock of the PLL
+that clocks it, or by its DOMAIN_RESET register bit. An rx domain is also held
+in reset while its receive clock is lost (no edge for 1 us) and until it has
+been back and stable for 100 us. The ctrl domain is reset only by RESET_N or
+loss of PLL_PIX lock, which resets pix as well, so a ctrl reset is a board
+reset.
 
-Word addresses, 16-bit registers.
+A reset of one domain also resets both sides of every crossing it touches.
+Each crossing has a reset that is the OR of its two domains' resets, brought
+into each side by that side's own synchronizer. Both sides enter reset within
+60 ns of each other (the ctrl side of a handshake takes the domain reset
+through a two-flop synchronizer), and both are released within three cycles of
+their own clocks after the later of the two resets ends, so FIFO pointers and
+the row credit always restart together at zero. The row FIFO, the released
+count and the code FIFOs are also cleared at every stripe start, before
+prefetch. While a domain is in reset, every port in front of it refuses
+transfers. SPI accesses that need it return the refused status, and link words
+for it are dropped and the stripe is flagged.
 
-========  ===================  ==========================================
-Address   Name                 Meaning
-========  ===================  ==========================================
-0x0000    ID                   reads 0x5A4D
-0x0001    VERSION              design version
-0x0002    CONTROL              bit 0 ENABLE, bit 1 CLEAR_FLAGS (W1)
-0x0003    STATUS               domains in reset (bits 4..0: rx_a, rx_b,
-                               sram, pix, tx), bit 8 fault pending,
-                               bit 9 exposing, bit 10 exposure half
-0x0004    IRQ_STATUS           write 1 to clear: bit 0 bank 0 idle, bit 1
-                               bank 1 idle, bit 2 stripe flagged, bit 3
-                               stripe done
-0x0005    IRQ_ENABLE
-0x0006    DEADLINE             see frame timing
-0x0007    LEAD
-0x0008    STROBE_FILTER
-0x0009    PERMIT_GUARD
-0x000A    STRIPE_WORDS         1..64, default 58
-0x0010    FLAG_COUNT           entries in the flag log
-0x0011    FLAG_STRIPE          stripe number of the oldest entry
-0x0012    FLAG_CAUSE           cause bits of the oldest entry; a read pops
-0x0018    FRAME_COUNT          frames started since reset
-0x0020    DOMAIN_RESET         bits 4..0 hold rx_a, rx_b, sram, pix, tx in
-                               reset while set
-0x0100    bank 0 registers     per-stripe registers, below
-0x0140    bank 1 registers
-0x0200    bank 0 levels        L[0..31]
-0x0220    bank 1 levels
-0x0400    bank 0 grid          (gr*33 + gc)*2 + (0 for GX, 1 for GY)
-0x0800    bank 1 grid
-0x1000    bank 0 gain          GAIN[c]
-0x1400    bank 0 offset        OFFSET[c]
-0x1800    bank 1 gain
-0x1C00    bank 1 offset
-========  ===================  ==========================================
+==========  ============================  ======================  ==============================  ============================
+Domain      State lost                    Stripes flagged         Crossings reset with it         Refused meanwhile
+==========  ============================  ======================  ==============================  ============================
+rx_a, rx_b  comma alignment, deskew,      the stripe in fill, if  the link's write FIFO to sram,  link input ignored, reads of
+            packet in progress, link      its reception was       its handshakes with ctrl        the link's status registers
+            counters, words in the        open (RX_RESET, and                                     refused
+            write FIFO                    CLOCK after a clock
+                                          loss)
+sram        fill and exposure state,      the stripe in fill and  both write FIFOs, the row       SRAMs deselected and DQ
+            write queue, words in both    the rest of the stripe  FIFO to pix, the released       released, link words dropped
+            write FIFOs and the row FIFO  being exposed           count from pix, its handshakes  at the write FIFOs, reads of
+                                          (SRAM_RESET)            with ctrl                       the sram status refused
+pix         lane pipelines, ring, row     the rest of the stripe  the row FIFO, the released      table writes and reads of
+            residue, frame parameters     being exposed           count, the eight code FIFOs,    the pix status refused,
+            (tables and levels are kept)  (PIX_RESET)             its handshakes with ctrl        frame starts dropped
+tx          framer, CRC, link frame       the rest of the stripe  the eight code FIFOs, its       data pairs held low, reads
+            counts, words in the code     being exposed           handshakes with ctrl            of the tx status refused
+            FIFOs                         (TX_RESET)
+ctrl        everything (board reset)      none, the flag log is   every crossing                  every SPI access
+                                          cleared
+==========  ============================  ======================  ==============================  ============================
 
-Per-stripe registers, offset from the bank base:
+The strobe count is kept through every reset except a board reset, so after a
+pix, tx or sram reset the rest of the stripe stays dark, the strobes still
+count, and the next stripe starts at its own lead-in strobe. After a tx reset
+the first frame on the links is DARK. After an sram reset an open fill is
+started again, but the stripe in it stays flagged. A table word that was in
+the ctrl to pix crossing when pix entered reset marks its bank in error (cause
+PARAMS). An rx reset while no fill is open flags nothing.
 
-======  =============  ===============================================
-Offset  Name           Meaning
-======  =============  ===============================================
-0x00    STRIPE_NUM     stripe number
-0x01    FRAMES         frames in the stripe, 1..70
-0x02    STRIPE_ROWS    rows in the stripe
-0x03    COS_LO         COS bits 15..0
-0x04    COS_HI         COS bits 31..16
-0x05    SIN_LO
-0x06    SIN_HI
-0x07    X0_0           X0 bits 15..0
-0x08    X0_1           X0 bits 31..16
-0x09    X0_2           X0 bits 39..32 (sign in bit 7)
-0x0A    Y0_0
-0x0B    Y0_1
-0x0C    Y0_2
-0x0D    PITCH_0
-0x0E    PITCH_1
-0x0F    PITCH_2
-0x10    ROW_OFS        signed
-0x11    ROW_COUNT
-0x1F    COMMIT         write STRIPE_NUM here last to commit the bank
-0x20    BANK_STATUS    bit 0 committed, bit 1 in use, bit 2 error
-======  =============  ===============================================
+Clocks and crossings
+--------------------
+
+Clocks
+~~~~~~
+
+==========  ===========  ======================================  =====================================
+Clock       Frequency    Source                                  Drives
+==========  ===========  ======================================  =====================================
+ref         25 MHz       oscillator on a PLL input ball, bank 0  the three PLLs
+sram        133.33 MHz   PLL_SRAM, VCO 800 MHz divided by 6      stripe buffer controller, SRAM output
+                                                                 registers and forwarded SRAM clocks
+sram_rd     133.33 MHz   PLL_SRAM second output, 6.25 ns after   SRAM read-capture registers only
+                         sram
+pix         75 MHz       PLL_PIX, VCO 600 MHz divided by 8       lanes, row and code FIFO sides
+ctrl        50 MHz       PLL_PIX, divided by 12                  SPI, registers, sequencer, clock
+                                                                 monitors
+tx          120 MHz      PLL_TX (VCO 480 MHz) 240 MHz edge       output framing and serializers
+                         clocks, CLKDIVF by 2
+rx_a, rx_b  120 MHz      each link's forwarded 240 MHz clock,    deserializers, decoders, deframers
+                         ECLKSYNCB and CLKDIVF by 2
+==========  ===========  ======================================  =====================================
+
+All clocks except rx_a and rx_b come from the one 25 MHz reference, so the
+rates between pix, tx and sram are exact and do not drift.
+
+Crossing instances
+~~~~~~~~~~~~~~~~~~
+
+The dual-clock FIFOs pass Gray-coded pointers through two-flop synchronizers.
+A word written is visible to the reader within one write cycle and three read
+cycles. The four-phase handshakes hold their word until the acknowledge
+returns, deliver it within one source cycle and three destination cycles, and
+take a new word at most every seven cycles of each clock.
+
+======================  ===================================  ====================================  ==================
+Crossing                Carries                              Structure                             Latency bound
+======================  ===================================  ====================================  ==================
+rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            40 ns
+                        words of link A, in order
+rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            40 ns
+sram to pix             broadcast row words                  dual-clock FIFO, 512 words            50 ns
+pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
+                                                             synchronizer, one step a pix cycle
+pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   40 ns
+                        FIFO a lane                          each
+ctrl to pix             frame start, stripe clear, abort,    four-phase handshakes (two)           60 ns, one word
+                        table writes                                                               per 240 ns
+pix to ctrl             status snapshot                      four-phase handshake                  75 ns
+ctrl to sram and back   fill and exposure commands, status   four-phase handshakes                 70 ns, one word
+                        snapshot                                                                   per 200 ns
+ctrl to tx and back     DARK and ABORT requests, status      four-phase handshakes                 70 ns, one word
+                        snapshot                                                                   per 200 ns
+ctrl to rx and back     STRIPE_WORDS, link status snapshot   four-phase handshakes, one pair a     70 ns, one word
+                                                             link                                  per 200 ns
+pins to ctrl            SCK, CS_N, MOSI                      two-flop synchronizers                60 ns
+pins to ctrl            STROBE                               two-flop synchronizer and glitch      160 ns with the
+                                                             filter of STROBE_FILTER cycles        default filter
+pins to every domain    RESET_N                              reset synchronizer per domain         3 cycles of each
+                                                                                                   clock
+domains to ctrl         domain reset state                   two-flop synchronizers                60 ns
+rx clocks to ctrl       clock activity (a 1/16 divider bit)  two-flop synchronizer                 loss seen within
+                                                                                                   1 us
+sram_rd to sram         captured SRAM read data              related clocks of one PLL, timed,     fixed, 6 sram
+                                                             not synchronized                      cycles from the
+                                                                                                   read command
+======================  ===================================  ====================================  ==================
+
+The sram_rd path is timed as a pair of related clocks (falling-edge sram
+register 5.0 ns after sram_rd, then the rising edge 3.75 ns later), as set out
+in External interface timing.
+
+Budgets
+-------
+
+Input rate per stripe length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stripe of F frames must be received during its predecessor's exposure, which
+lasts F+1 strobe periods when consecutive stripes have the same length, so it
+must arrive within (F+1)*500 us. With a pitch of 256 rows and the default
+window, the stripe has rows = (F-1)*256 + 288 and bits =
+rows*STRIPE_WORDS*108. The rasterizer must then deliver pixel payload at bits
+/ ((F+1)*500 us), with STRIPE_WORDS = 58:
+
+======  =======  ==========  ==============
+F       Rows     Mbit        Rate, Gb/s
+======  =======  ==========  ==============
+1       288      1.80        1.80
+2       544      3.41        2.27
+5       1,312    8.22        2.74
+10      2,592    16.24       2.95
+20      5,152    32.27       3.07
+30      7,712    48.31       3.12
+40      10,272   64.34       3.14
+48      12,320   77.17       3.150
+49      12,576   78.78       3.151
+60      15,392   96.42       3.16
+70      17,952   112.45      3.17
+======  =======  ==========  ==============
+
+At the customer's 3.15 Gb/s the rasterizer keeps up with stripes of up to 48
+frames. Longer stripes need up to 3.17 Gb/s. The links carry 3.84 Gb/s of
+bytes after 8b/10b, 3.70 Gb/s of pixels after the 14-byte packing of each
+108-bit word (108/112), and 3.60 Gb/s after packet overhead even if every tile
+is a single row of 58 words (at most 23 bytes of start code, header, CRC and
+padding per tile). Every stripe length therefore fits. A swap that comes late
+makes frame 0 late, which is handled as the LATE_SWAP fault.
+
+Output link per row
+~~~~~~~~~~~~~~~~~~~
+
+One row of one link is 512 codes, 320 bytes or 80 symbol slots on four pairs,
+plus the start-of-row slot, so 81 slots. The lanes deliver a row every 128 pix
+cycles (1.7067 us), in which a pair carries 81.92 symbols at 48 M symbols a
+second. The margin is 0.92 slots a row (1.1%). It is exact because pix and tx
+come from one reference. When a lane's code group is late the link sends a
+fill slot inside the row, and the frame header, trailer and idle go between
+frames. A whole frame on one link is 256*81 + 6 slots, 432.1 us, under the
+lanes' 436.9 us.
+
+SRAM occupancy
+~~~~~~~~~~~~~~
+
+=====================  =====================================  ================
+Stream                 Arithmetic                             M words/s
+=====================  =====================================  ================
+writes                 256 rows x 58 words x 2,000 frames     29.7
+reads                  288 rows x 58 words x 2,000 frames     33.4
+total                                                         63.1
+bus                    133.33 MHz, one word a cycle           133.3
+=====================  =====================================  ================
+
+The total is 47% of the bus, or 68% of the 93.3 M words a second left at the
+customer's assumed 70% efficiency. In the customer's units it is 6.8 Gb/s of
+data, 9.7 Gb/s at 70% efficiency, out of 14.4 Gb/s. The read figure is a 12.5%
+stripe overlap (288 rows a frame for 256 of pitch) where the customer's
+estimate assumed 10%.
+
+Resources
+~~~~~~~~~
+
+The estimates are the customer's per-unit figures. The device has 83,640 LUTs,
+208 EBRs and 156 multipliers.
+
+=======================================  =====  ==========  =========  =========  ===========
+Unit                                     Count  LUTs each   EBRs each  Mult each  Achieved
+=======================================  =====  ==========  =========  =========  ===========
+Link receiver, deframing, CRC            1      3,000       8          0          see runs/
+Stripe buffer SRAM controller            1      3,500       12         0          see runs/
+Coordinate generator                     8      1,600       2          4          see runs/
+Bilinear interpolator with line buffers  8      1,700       8          4          see runs/
+Dose correction and halftoner            8      1,500       2          2          see runs/
+Frame assembler and driver link          1      3,200       8          0          see runs/
+Sequencer, strobe, register bus          1      1,800       2          0          see runs/
+Total                                           49,900      126        80         see runs/
+Share of the device                             60%         61%        51%
+=======================================  =====  ==========  =========  =========  ===========
+
+Reference model
+---------------
+
+The reference model (``model/``) is C++ and bit-exact for coordinates,
+interpolation, dose correction and halftoning. The testbench compares every
+mirror code with it, and the dose statistics come from it.
+
+Case folders
+~~~~~~~~~~~~
+
+A case is a folder of plain text files. ``tools/gen_case.py`` writes one from
+a ``tests/cases/*.cfg`` description. Signed values are decimal. Trailing
+blanks and CR are stripped, the final newline is optional, and a blank line in
+the middle of a file is an error.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+params.txt          lines ``NAME value`` in any order: STRIPE_NUM, FRAMES,
+                    STRIPE_ROWS, STRIPE_WORDS, COS, SIN, X0, Y0, PITCH,
+                    ROW_OFS, ROW_COUNT and FRAME_ROWS (multiple of 8, 8 to
+                    256). A missing, repeated or unknown name is an error.
+stripe.hex          STRIPE_ROWS x STRIPE_WORDS lines, row-major, each a
+                    108-bit word as 27 hex digits, most significant first
+grid.txt            594 values in the order (gr*33 + gc)*2 + comp, comp 0 for
+                    GX and 1 for GY
+gain.txt            1,024 values
+offset.txt          1,024 values
+levels.txt          32 values
+spi_bank0.hex,      the SPI writes that load the case into bank 0 or 1, lines
+spi_bank1.hex       ``aaaa dddd`` in hex, ending with the COMMIT write
+spi_global.hex      the STRIPE_WORDS write
+==================  ==========================================================
+
+The SPI files write the bank registers, levels, grid, gain and offset at the
+addresses of the register map, and COMMIT last. 40-bit values are written as
+bits 15..0, 31..16 and 39..32, and ROW_OFS, offsets and grid values as 16-bit
+two's complement.
+
+The model also checks a case against the limits above, and in addition that
+STRIPE_NUM is 0..65,535, ROW_OFS fits 16 bits, X0, Y0 and PITCH fit 40 bits,
+and every X and Y of a full frame fits 40 bits.
+
+Command line
+~~~~~~~~~~~~
+
+::
+
+  slm_model --case DIR [--frames A:B] [--codes FILE] [--stats FILE]
+
+``--frames A:B`` runs frames A to B-1 and ``--frames A`` frame A alone, and
+without it every frame is run. The codes file has one line per mirror row,
+1,024 two-digit lowercase hex codes separated by single spaces, in the order
+(frame - A)*FRAME_ROWS*1,024 + row*1,024 + column. The model exits with status
+2 on invalid input and gives the reason on stderr.
+
+Dose statistics
+~~~~~~~~~~~~~~~
+
+The statistics file starts with the case, the frame range and the level table,
+then gives for every frame:
+
+===================  =========================================================
+Figure               Definition
+===================  =========================================================
+mirrors              mirrors in the frame
+mean error           mean of L[Q] - CS over the frame
+RMS error            square root of the mean of (L[Q] - CS)^2
+clamp events         times the residue clamp of B acted
+max abs(E)           largest abs(E) in the frame
+window misses        neighbor fetches inside the stored stripe that were
+                     zeroed by the lane window or by the row window, counted
+                     separately
+histogram            mirrors at each code Q, 32 bins
+column means         mean L[Q] of each mirror column, eight lines of 128, one
+                     a lane
+===================  =========================================================
+
+CS is the corrected dose saturated to 12 bits, before the level clamp, so the
+dose error includes what the level table cannot reach.
