@@ -4,7 +4,9 @@
 // select path that compares the targets with the last 7*L[Q] and picks the
 // new one, and a carry path that forms 7*RC from W - P and adds it to the
 // targets of the next mirror. The shares of the error are formed behind the
-// loop and kept for the next row in a line buffer indexed by column.
+// loop and kept for the next row in a line buffer indexed by column. Only the
+// bank in use has its thresholds and 7*L values derived, and the lane reloads
+// them at every frame start and holds its mirrors back until ready returns.
 module dose_halftone import slm_pkg::*; #(
   parameter int LANE = 0
 ) (
@@ -18,6 +20,10 @@ module dose_halftone import slm_pkg::*; #(
   input  logic        in_bank,
   input  logic        tbl_we,
   input  table_write_t tbl,
+  // Derived levels of load_bank are valid once ready is high again
+  input  logic        load,
+  input  logic        load_bank,
+  output logic        ready,
   // A code is taken on an edge where ce and out_valid are both high
   output logic out_valid,
   output logic [4:0] out_code
@@ -32,7 +38,6 @@ module dose_halftone import slm_pkg::*; #(
     logic       valid;
     logic [6:0] col;
     logic       first_row;
-    logic       bank;
   } tag_t;
 
   localparam int STAGES = 14;
@@ -42,13 +47,13 @@ module dose_halftone import slm_pkg::*; #(
     if (rst)
       tag <= '0;
     else if (ce)
-      tag <= {tag[STAGES-1:1], in_valid, in_col, in_first_row, in_bank};
+      tag <= {tag[STAGES-1:1], in_valid, in_col, in_first_row};
 
   // Level table and thresholds
-  logic [1:0][31:1][11:0] threshold;
-  logic [1:0][14:0] level_base;
-  logic [1:0][31:1][14:0] level_flips;
-  logic [1:0][11:0] lowest, highest;
+  logic [31:1][11:0] threshold;
+  logic [14:0] level_base;
+  logic [31:1][14:0] level_flips;
+  logic [11:0] lowest, highest;
 
   logic level_we;
 
@@ -60,6 +65,7 @@ module dose_halftone import slm_pkg::*; #(
     .bank(tbl.bank),
     .index(tbl.addr[4:0]),
     .level(tbl.data[11:0]),
+    .load, .load_bank, .ready,
     .threshold, .base(level_base), .flips(level_flips), .lowest, .highest
   );
 
@@ -106,17 +112,12 @@ module dose_halftone import slm_pkg::*; #(
       corrected4 <= $signed({4'b0000, 14'((product3 + 28'd8192) >> 14)}) + 18'(offset3);
     end
 
-  logic [11:0] lowest4, highest4;
-
-  assign lowest4 = tag[4].bank ? lowest[1] : lowest[0];
-  assign highest4 = tag[4].bank ? highest[1] : highest[0];
-
   always_ff @(posedge clk)
     if (ce) begin
-      if (corrected4 < $signed({6'b0, lowest4}))
-        dose5 <= lowest4;
-      else if (corrected4 > $signed({6'b0, highest4}))
-        dose5 <= highest4;
+      if (corrected4 < $signed({6'b0, lowest}))
+        dose5 <= lowest;
+      else if (corrected4 > $signed({6'b0, highest}))
+        dose5 <= highest;
       else
         dose5 <= corrected4[11:0];
     end
@@ -168,14 +169,10 @@ module dose_halftone import slm_pkg::*; #(
         last7x <= 18'($signed({sum6, 3'b000})) - 18'(sum6);
     end
 
-  logic [31:1][11:0] threshold7;
-
-  assign threshold7 = tag[7].bank ? threshold[1] : threshold[0];
-
   always_ff @(posedge clk)
     if (ce) begin
       for (int q = 1; q < 32; q++)
-        k8[q] <= (k_base7 - 20'($signed({1'b0, threshold7[q], 4'b0000}))) ^ 20'h80000;
+        k8[q] <= (k_base7 - 20'($signed({1'b0, threshold[q], 4'b0000}))) ^ 20'h80000;
       sum7x8 <= sum7x7;
       sum7x9 <= sum7x8;
     end
@@ -183,16 +180,14 @@ module dose_halftone import slm_pkg::*; #(
   // Error-diffusion loop
   // The select path (compare, pick, P) and the carry path (W - P, 7*RC, Y)
   // each close in one cycle, because the carry for mirror j+1 is folded into
-  // Y while mirror j is being quantized. The compare copies of P are cleared
-  // after column 127 and the carry is masked at column 0, so every row starts
-  // with RC = 0.
+  // Y while mirror j is being quantized. Column 0 must see RC = 0 even when
+  // the row before was cut short by an abort, so the compare copies of P are
+  // cleared as column 0 enters the loop and the carry is masked there.
   // P and the gap handling are duplicated by hand to split their fanout.
   // The keep attribute stops synthesis from merging the copies again.
   localparam int PICK_COPIES = 6;
   localparam int GROUPS = 4;
   logic [19:0] y9 [1:31];
-  logic [14:0] base9;
-  logic [31:1][14:0] flip9;
   logic [PICK_COPIES-1:0][14:0] picked_reg;
   logic [14:0] picked_last;
   logic signed [17:0] carry_total;
@@ -205,9 +200,7 @@ module dose_halftone import slm_pkg::*; #(
   logic signed [13:0] carry;
   logic [31:1] above;
   logic [14:0] picked;
-  logic        row_end;
-
-  assign row_end = ce && tag[9].valid && tag[9].col == 7'd127;
+  logic        row_entry;
 
   // X = W - P of the last mirror, which is also handed to the shares
   assign difference = 19'(carry_total) - 19'($signed({1'b0, picked_last}));
@@ -221,8 +214,10 @@ module dose_halftone import slm_pkg::*; #(
   end
 
   always_ff @(posedge clk)
-    if (ce)
+    if (ce) begin
       row_start <= tag[8].col == 7'd0;
+      row_entry <= tag[7].valid && tag[7].col == 7'd0;
+    end
 
   (* keep *) always_ff @(posedge clk)
     if (ce)
@@ -238,18 +233,16 @@ module dose_halftone import slm_pkg::*; #(
     if (ce) begin
       for (int q = 1; q < 32; q++)
         y9[q] <= k8[q] + 20'(carry7x_next[(q - 1) / 8]);
-      base9 <= tag[8].bank ? level_base[1] : level_base[0];
-      flip9 <= tag[8].bank ? level_flips[1] : level_flips[0];
     end
 
   always_comb
     for (int q = 1; q < 32; q++)
       above[q] = y9[q] >= {5'b10000, picked_reg[(q - 1) * PICK_COPIES / 31]};
 
-  halftone_pick pick (.above, .base(base9), .flip(flip9), .picked);
+  halftone_pick pick (.above, .base(level_base), .flip(level_flips), .picked);
 
   (* keep *) always_ff @(posedge clk)
-    if (rst || row_end)
+    if (rst || (ce && row_entry))
       picked_reg <= '0;
     else if (ce && tag[9].valid)
       picked_reg <= {PICK_COPIES{picked}};

@@ -36,12 +36,12 @@ module lane import slm_pkg::*; #(
 
   // Clock enable
 
-  logic ring_ready;
+  logic ring_ready, levels_ready;
 
   always_ff @(posedge clk) afull_q <= code_afull;
 
   assign draining = state == DRAIN;
-  assign ce       = draining || (ring_ready && !afull_q);
+  assign ce       = draining || (ring_ready && !afull_q && levels_ready);
 
   // Mirror pipeline
 
@@ -71,18 +71,19 @@ module lane import slm_pkg::*; #(
     .out_first_row(ip_first_row), .released
   );
 
-  // The halftoner clears its carry only after column 127, so a frame dropped
-  // mid-row would leave its carry for the next frame. After an abort we push
-  // one dummy mirror at column 127 behind the dropped ones and discard its code.
-  logic dh_valid, dh_in_valid, flush_mirror;
+  // Every frame start reloads the halftoner's level set from the frame's bank.
+  // The load takes 34 cycles, and the first mirror of the frame waits for it.
+  logic dh_valid, dh_in_valid;
   logic [4:0] dh_code;
 
-  assign dh_in_valid = ip_valid || flush_mirror;
+  assign dh_in_valid = ip_valid;
 
   dose_halftone #(.LANE(LANE)) u_dose (
     .clk, .rst, .ce, .in_valid(dh_in_valid), .in_dose(ip_dose),
-    .in_col(flush_mirror ? 7'd127 : ip_col), .in_first_row(ip_first_row || flush_mirror),
-    .in_bank(fp.bank), .tbl_we, .tbl, .out_valid(dh_valid), .out_code(dh_code)
+    .in_col(ip_col), .in_first_row(ip_first_row),
+    .in_bank(fp.bank), .tbl_we, .tbl,
+    .load(frame_start), .load_bank(fp.bank), .ready(levels_ready),
+    .out_valid(dh_valid), .out_code(dh_code)
   );
 
   // Codes still inside the halftoner, for the drain
@@ -145,12 +146,10 @@ module lane import slm_pkg::*; #(
       stop          <= 1'b0;
       start_pending <= 1'b0;
       frame_done    <= 1'b0;
-      flush_mirror  <= 1'b0;
     end else begin
       start        <= 1'b0;
       stop         <= 1'b0;
       frame_done   <= 1'b0;
-      flush_mirror <= stop;
 
       if (code_push && code_word.kind == CODE_GROUP) groups_pushed <= groups_pushed + 1'b1;
 
@@ -175,10 +174,10 @@ module lane import slm_pkg::*; #(
             state         <= DRAIN;
           end
 
-        // stop clears the stages in the first drain cycle, the dummy follows
+        // stop clears the stages in the first drain cycle
         DRAIN: begin
           if (frame_start) start_pending <= 1'b1;
-          if (!stop && !flush_mirror && in_flight == '0) state <= IDLE;
+          if (!stop && in_flight == '0) state <= IDLE;
         end
 
         default:

@@ -108,6 +108,7 @@ class Bench {
     dut_.ce = 1;
     dut_.in_valid = 0;
     dut_.tbl_we = 0;
+    dut_.load = 0;
     for (int i = 0; i < 4; i++) tick();
     dut_.rst = 0;
   }
@@ -131,11 +132,28 @@ class Bench {
     for (int i = 0; i < kLevelSettle; i++) cycle(false, {});
   }
 
-  // One frame of mirrors with random gaps and stalls
-  void run_frame(const std::vector<Mirror>& mirrors, double gap, double stall) {
-    for (const Mirror& m : mirrors) {
+  // Frame start loads the bank's derived levels, and no mirror may enter
+  // before ready is back
+  void start_frame(int bank, double stall) {
+    load_bank_ = bank;
+    load_pending_ = true;
+    cycle(false, {}, stall);
+    long waited = 0;
+    while (!dut_.ready) {
+      cycle(false, {}, stall);
+      if (++waited > 100) {
+        std::printf("ready still low %ld cycles after the load\n", waited);
+        errors++;
+        return;
+      }
+    }
+  }
+
+  // The first count mirrors of a frame, with random gaps and stalls
+  void run_frame(const std::vector<Mirror>& mirrors, size_t count, double gap, double stall) {
+    for (size_t i = 0; i < count; i++) {
       while (chance(gap)) cycle(false, {});
-      cycle(true, m, stall);
+      cycle(true, mirrors[i], stall);
     }
   }
 
@@ -157,6 +175,9 @@ class Bench {
       dut_.in_col = m.col;
       dut_.in_first_row = m.first_row;
       dut_.in_bank = m.bank;
+      dut_.load = load_pending_;
+      dut_.load_bank = load_bank_;
+      load_pending_ = false;
       if (!writes_.empty() && chance(0.7)) {
         const TableWrite& w = writes_.front();
         dut_.tbl_we = 1;
@@ -196,6 +217,8 @@ class Bench {
   std::mt19937 rng_;
   std::deque<TableWrite> writes_;
   std::deque<long> taken_;
+  bool load_pending_ = false;
+  int load_bank_ = 0;
   long enabled_ = 0;
 };
 
@@ -258,6 +281,7 @@ int main(int argc, char** argv) {
   bench.drain_tables();
 
   std::vector<int> expected;
+  std::vector<size_t> frame_first;
   int clamps = 0;
   long model_disagreements = 0;
   int bank = 0;
@@ -281,7 +305,18 @@ int main(int argc, char** argv) {
         a.push_back(corrected_dose(dose, banks[bank].gain[c], banks[bank].offset[c],
                                    banks[bank].levels));
       }
-    halftone(a, rows, banks[bank].levels, &expected, &clamps);
+    std::vector<int> frame_codes;
+    halftone(a, rows, banks[bank].levels, &frame_codes, &clamps);
+
+    // Every fifth frame is cut short in mid-row, as by an abort, so the next
+    // frame checks that column 0 starts with no carry
+    size_t count = mirrors.size();
+    if (f % 5 == 3) {
+      count = size_t(bench.rand(1, rows * kCols - 2));
+      if (count % kCols == 0) count++;
+    }
+    frame_first.push_back(expected.size());
+    expected.insert(expected.end(), frame_codes.begin(), frame_codes.begin() + count);
 
 #ifdef WITH_MODEL
     // The reference model must agree with the local reference
@@ -294,7 +329,7 @@ int main(int argc, char** argv) {
     std::vector<uint8_t> model_codes;
     slm::halftone_lane(model_a, rows, banks[bank].levels, &model_codes);
     for (size_t i = 0; i < model_codes.size(); i++)
-      if (model_codes[i] != expected[expected.size() - model_codes.size() + i] || model_a[i] != a[i])
+      if (model_codes[i] != frame_codes[i] || model_a[i] != a[i])
         model_disagreements++;
 #endif
 
@@ -308,7 +343,8 @@ int main(int argc, char** argv) {
     bench.queue_table(idle, banks[idle], levels_only);
     double gap = f % 3 == 0 ? 0.0 : 0.2;
     double stall = f % 4 == 1 ? 0.25 : 0.0;
-    bench.run_frame(mirrors, gap, stall);
+    bench.start_frame(bank, stall);
+    bench.run_frame(mirrors, count, gap, stall);
     bench.drain_tables();
     if (f % 3 != 2) bank = idle;
   }
@@ -320,9 +356,12 @@ int main(int argc, char** argv) {
     return 1;
   }
   for (size_t i = 0; i < expected.size(); i++)
-    if (bench.codes[i] != expected[i] && mismatches++ < 10)
-      std::printf("mismatch at mirror %zu (frame %zu row %zu col %zu): %d, expected %d\n", i,
-                  i / (rows * kCols), i / kCols % rows, i % kCols, bench.codes[i], expected[i]);
+    if (bench.codes[i] != expected[i] && mismatches++ < 10) {
+      size_t frame = std::upper_bound(frame_first.begin(), frame_first.end(), i) - frame_first.begin() - 1;
+      size_t k = i - frame_first[frame];
+      std::printf("mismatch at mirror %zu (frame %zu row %zu col %zu): %d, expected %d\n", i, frame,
+                  k / kCols, k % kCols, bench.codes[i], expected[i]);
+    }
   std::printf("lane %d seed %u: %zu mirrors, %ld mismatches, %ld latency errors, %d clamps\n",
               LANE, seed, expected.size(), mismatches, bench.errors, clamps);
 #ifdef WITH_MODEL

@@ -3,6 +3,7 @@ module tb_four_state;
   import slm_pkg::*;
 
   logic clk = 0, rst = 1, ce = 1, in_valid = 0, in_first_row = 0, in_bank = 0, tbl_we = 0;
+  logic load = 0, load_bank = 0, ready;
   logic [11:0] in_dose = '0;
   logic [6:0] in_col = '0;
   table_write_t tbl;
@@ -37,7 +38,11 @@ module tb_four_state;
     end
     for (int q = 0; q < 32; q++)
       write_table(TBL_LEVEL, q, 10 + 130 * q);
-    repeat (80) @(negedge clk);
+    @(negedge clk);
+    load = 1;
+    @(negedge clk);
+    load = 0;
+    while (ready !== 1'b1) @(negedge clk);
 
     for (int r = 0; r < 3; r++)
       for (int j = 0; j < 128; j++) begin
