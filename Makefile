@@ -5,7 +5,7 @@ TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/shar
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
-PNR_FLAGS  := --85k --package CABGA554 --speed 7 --placer static
+PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer static
 
 RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
@@ -56,7 +56,7 @@ unit-ctrl:
 	$(MAKE) -C tests/unit/ctrl run BUILD=$(abspath $(BUILD))/unit/ctrl
 
 tb: model
-	$(MAKE) -C tests/top ci BUILD=$(abspath $(BUILD))/tb MODEL_BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
 
 # whole design
 $(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys
@@ -78,7 +78,15 @@ pnr: $(BUILD)/synth/slm_top.json
 	    --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
 	    -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS)
+	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.md
+	for seed in $(SEEDS); do \
+	  python3 tools/placement_png.py $(BUILD)/pnr/routed_$$seed.json $(BUILD)/pnr/placement_$$seed.png; \
+	done
+
+# full-size runs, outside CI
+full: model
+	$(MAKE) -C tests/system full BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
+	$(MAKE) pnr SEEDS="$(SEEDS)"
 
 mutants:
 	python3 tools/mutants.py run --build $(BUILD)/mutants

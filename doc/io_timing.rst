@@ -50,25 +50,31 @@ Read path
 ~~~~~~~~~
 
 Take the sram edge at which an ODDRX1F launches a read address as t = 0. The
-SRAM clock edge that registers it reaches the SRAM between 3.75 + 2.5 + 0.2 =
-6.45 ns and 3.75 + 4.0 + 0.8 = 8.55 ns. Two SRAM clocks later the data is on
-the pins, so at the FPGA pads it is valid from 8.55 + 15 + 3.2 + 0.8 =
-27.55 ns to 6.45 + 22.5 + 1.0 + 0.2 = 30.15 ns. That is a 2.6 ns window,
-which holds the 1.0 ns the capture register needs, with 0.8 ns to spare on
-each side.
+SRAM clock edge that registers it (E0) reaches the SRAM between 3.75 + 2.5 +
+0.2 = 6.45 ns and 3.75 + 4.0 + 0.8 = 8.55 ns. The SRAM's output register
+loads the word at the next edge (E1, 7.5 ns later) and holds it until tOH
+after the edge after that, so at the FPGA pads the word is valid from 8.55 +
+7.5 + 3.2 + 0.8 = 20.05 ns to 6.45 + 15 + 1.0 + 0.2 = 22.65 ns. That is a
+2.6 ns window, which holds the 1.0 ns the capture register needs, with 0.8 ns
+to spare on each side.
 
-The window lies 5.05 to 7.65 ns after the third sram edge, so an sram edge
+The window lies 5.05 to 7.65 ns after the second sram edge, so an sram edge
 can't capture it. The sram_rd clock of PLL_SRAM runs 6.25 ns (five VCO
 periods of 1.25 ns, CLKOS_CPHASE 10 against CLKOP_CPHASE 5) behind sram, and
-IDDRX1F registers in the I/O cells capture the data at 28.75 ns, 1.2 ns after
-the window opens and 1.4 ns before it closes.
+the capture registers in the I/O cells take the data at 21.25 ns, 1.2 ns
+after the window opens and 1.4 ns before it closes.
 
 From sram_rd the data moves to a falling-edge sram register (5.0 ns later)
 and then to a rising-edge sram register (3.75 ns later). Both are ordinary
 paths between related clocks of one PLL. Counting from the command register
 in the stripe buffer controller, which the ODDRX1F samples one sram cycle
-later, read data is valid in the sram domain six cycles after the command
-(READ_LATENCY 6).
+later, read data is valid in the sram domain five cycles after the command
+(READ_LATENCY 5).
+
+The testbench's SRAM model uses tCO 3.5 ns and tOH 1.5 ns, and the primitive
+models add the 3.25 ns clock-to-pad time with no flight time, so in
+simulation the word is valid from 25.5 to 31.0 ns after the command edge, and
+the sram_rd edge at 28.75 ns sits 3.25 ns and 2.25 ns from its ends.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

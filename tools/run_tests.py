@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Run top-level tests side by side and count them.
+
+Usage: run_tests.py SIMULATOR CASES_DIR LOG_DIR TEST:CASE [TEST:CASE ...]
+A test passes only if the simulator exits 0 and prints "PASS <test>". A
+crash, a timeout or a missing PASS line counts as a failure.
+"""
+import concurrent.futures
+import os
+import subprocess
+import sys
+import time
+
+TIMEOUT = 3600
+
+
+def run(simulator, cases, logs, spec):
+    test, case = spec.split(":")
+    log = os.path.join(logs, f"{test}_{case}.log")
+    start = time.time()
+    try:
+        result = subprocess.run([simulator, f"+case={cases}/{case}", f"+test={test}"],
+                                capture_output=True, text=True, timeout=TIMEOUT)
+        output, code = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired as error:
+        output, code = (error.stdout or b"").decode() + "\ntimeout\n", -1
+    open(log, "w").write(output)
+    passed = code == 0 and f"PASS {test}" in output
+    return spec, passed, time.time() - start, log
+
+
+def main():
+    simulator, cases, logs, specs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    os.makedirs(logs, exist_ok=True)
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+        for spec, ok, seconds, log in pool.map(lambda s: run(simulator, cases, logs, s), specs):
+            print(f"{'PASS' if ok else 'FAIL'} {spec} ({seconds:.0f} s, {log})")
+            if not ok:
+                for line in open(log).read().splitlines()[-15:]:
+                    print("    " + line)
+            passed += ok
+            failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
