@@ -66,15 +66,21 @@ after the window opens and 1.4 ns before it closes.
 
 From sram_rd the data moves to a falling-edge sram register (5.0 ns later)
 and then to a rising-edge sram register (3.75 ns later). Both are ordinary
-paths between related clocks of one PLL. Counting from the command register
-in the stripe buffer controller, which the ODDRX1F samples one sram cycle
-later, read data is valid in the sram domain five cycles after the command
-(READ_LATENCY 5).
+paths between related clocks of one PLL. One more sram register stage sits
+between the pads and the stripe buffer controller in each direction, so the
+placer can bridge the distance from the controller to the three sides that
+carry SRAM pins. Counting from the command register in the controller, the
+command reaches the ODDRX1F after one stage and read data is valid in the
+controller seven cycles after the command (READ_LATENCY 7).
 
 The testbench's SRAM model uses tCO 3.5 ns and tOH 1.5 ns, and the primitive
 models add the 3.25 ns clock-to-pad time with no flight time, so in
-simulation the word is valid from 25.5 to 31.0 ns after the command edge, and
-the sram_rd edge at 28.75 ns sits 3.25 ns and 2.25 ns from its ends.
+simulation the word is valid from 25.5 to 31.0 ns after the ODDRX1F's
+sampling edge less 7.5 ns, and the sram_rd edge at 28.75 ns sits 3.25 ns and
+2.25 ns from its ends.
+
+The address, CE_N, WE_N, ADV_N and OE_N stage registers power up high, so the
+first SRAM clock edges after configuration see no command.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

@@ -63,6 +63,13 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   reset_sync u_rst_rxa  (.clk(clk_rxa),  .arst(arst_rxa),  .rst(rst_rxa));
   reset_sync u_rst_rxb  (.clk(clk_rxb),  .arst(arst_rxb),  .rst(rst_rxb));
 
+  // the large units take resets of their own, so no reset net spans the die
+  logic rst_lanes, rst_sbuf, rst_asm;
+
+  reset_sync u_rst_lanes (.clk(clk_pix),  .arst(arst_pix),  .rst(rst_lanes));
+  reset_sync u_rst_sbuf  (.clk(clk_sram), .arst(arst_sram), .rst(rst_sbuf));
+  reset_sync u_rst_asm   (.clk(clk_tx),   .arst(arst_tx),   .rst(rst_asm));
+
   // Stripe start clears the row stream, the released count and the code
   // FIFOs. The pulse is stretched so that every side's reset synchronizer
   // sees it.
@@ -148,8 +155,8 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0]     bc_level;
   sbuf_status_t   sbuf_status;
 
-  sbuf_ctrl #(.READ_LATENCY(5), .WRITE_DELAY(2)) u_sbuf (
-    .clk(clk_sram), .rst(rst_sram), .stripe_words(sram_stripe_words),
+  sbuf_ctrl #(.READ_LATENCY(7), .WRITE_DELAY(2)) u_sbuf (
+    .clk(clk_sram), .rst(rst_sbuf), .stripe_words(sram_stripe_words),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
     .expo_start, .expo_params, .expo_half, .expo_stop, .released(released_sram),
@@ -184,7 +191,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   code_word_t    code_word [8];
 
   lane_array #(.FRAME_ROWS(FRAME_ROWS)) u_lanes (
-    .clk(clk_pix), .rst(rst_pix), .stripe_clear, .frame_start, .fp, .abort(lane_abort),
+    .clk(clk_pix), .rst(rst_lanes), .stripe_clear, .frame_start, .fp, .abort(lane_abort),
     .row_empty, .row_data, .row_rd_en, .tbl_we, .tbl,
     .code_push, .code_word, .code_afull,
     .released_min(released_pix), .busy(lanes_busy), .frame_done(lanes_done)
@@ -218,7 +225,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [15:0] image_done, dark_done, aborts;
 
   frame_asm #(.FRAME_ROWS(FRAME_ROWS)) u_frame_asm (
-    .clk(clk_tx), .rst(rst_tx), .cf_empty, .cf_data, .cf_rd_en,
+    .clk(clk_tx), .rst(rst_asm), .cf_empty, .cf_data, .cf_rd_en,
     .dark_req, .dark_info, .abort_req, .abort_info, .txa_bits, .txb_bits,
     .image_done, .dark_done, .aborts, .last_info, .busy(tx_busy)
   );

@@ -131,20 +131,37 @@ module slm_top #(
     );
   end
 
-  // SRAM commands and forwarded clocks through the I/O registers
-  logic [20:0]  core_addr;
+  // SRAM commands and forwarded clocks through the I/O registers. One more
+  // sram register stage sits between the controller and the pads on both
+  // directions, so the placer can bridge the distance from the controller to
+  // the three sides that carry the SRAM pins.
+  logic [20:0]  core_addr, addr_stage;
   logic         core_ce_n, core_we_n, core_adv_n, core_oe_n;
-  logic [107:0] core_dq_out, core_dq_in;
-  logic [2:0]   core_dq_oe;
+  // The controls power up inactive: the SRAM clock starts with the PLL, and
+  // its first edge must not see a command left by configuration.
+  logic         ce_n_stage = 1'b1, we_n_stage = 1'b1, adv_n_stage = 1'b1, oe_n_stage = 1'b1;
+  logic [107:0] core_dq_out, core_dq_in, dq_out_stage, dq_in_stage;
+  logic [2:0]   core_dq_oe, dq_oe_stage;
 
-  for (genvar bit_ = 0; bit_ < 21; bit_++) begin : g_addr
-    ODDRX1F u_addr (.D0(core_addr[bit_]), .D1(core_addr[bit_]), .SCLK(clk_sram), .RST(1'b0), .Q(sram_addr[bit_]));
+  always_ff @(posedge clk_sram) begin
+    addr_stage   <= core_addr;
+    ce_n_stage   <= core_ce_n;
+    we_n_stage   <= core_we_n;
+    adv_n_stage  <= core_adv_n;
+    oe_n_stage   <= core_oe_n;
+    dq_out_stage <= core_dq_out;
+    dq_oe_stage  <= core_dq_oe;
+    core_dq_in   <= dq_in_stage;
   end
 
-  ODDRX1F u_ce  (.D0(core_ce_n),  .D1(core_ce_n),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_ce_n));
-  ODDRX1F u_we  (.D0(core_we_n),  .D1(core_we_n),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_we_n));
-  ODDRX1F u_adv (.D0(core_adv_n), .D1(core_adv_n), .SCLK(clk_sram), .RST(1'b0), .Q(sram_adv_n));
-  ODDRX1F u_oe  (.D0(core_oe_n),  .D1(core_oe_n),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_oe_n));
+  for (genvar bit_ = 0; bit_ < 21; bit_++) begin : g_addr
+    ODDRX1F u_addr (.D0(addr_stage[bit_]), .D1(addr_stage[bit_]), .SCLK(clk_sram), .RST(1'b0), .Q(sram_addr[bit_]));
+  end
+
+  ODDRX1F u_ce  (.D0(ce_n_stage),  .D1(ce_n_stage),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_ce_n));
+  ODDRX1F u_we  (.D0(we_n_stage),  .D1(we_n_stage),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_we_n));
+  ODDRX1F u_adv (.D0(adv_n_stage), .D1(adv_n_stage), .SCLK(clk_sram), .RST(1'b0), .Q(sram_adv_n));
+  ODDRX1F u_oe  (.D0(oe_n_stage),  .D1(oe_n_stage),  .SCLK(clk_sram), .RST(1'b0), .Q(sram_oe_n));
 
   for (genvar slice = 0; slice < 3; slice++) begin : g_sram_clk
     ODDRX1F u_clk (.D0(1'b0), .D1(1'b1), .SCLK(clk_sram), .RST(1'b0), .Q(sram_clk[slice]));
@@ -163,8 +180,8 @@ module slm_top #(
   logic [107:0] dq_pad_out, dq_pad_tristate, dq_pad_in, dq_fall;
 
   always_ff @(posedge clk_sram_rd) begin
-    dq_out_reg <= core_dq_out;
-    for (int bit_ = 0; bit_ < 108; bit_++) dq_tristate[bit_] <= !core_dq_oe[bit_ / 36];
+    dq_out_reg <= dq_out_stage;
+    for (int bit_ = 0; bit_ < 108; bit_++) dq_tristate[bit_] <= !dq_oe_stage[bit_ / 36];
     dq_captured <= dq_pad_in;
   end
 
@@ -182,7 +199,7 @@ module slm_top #(
   end
 
   always_ff @(negedge clk_sram) dq_fall <= dq_captured;
-  always_ff @(posedge clk_sram) core_dq_in <= dq_fall;
+  always_ff @(posedge clk_sram) dq_in_stage <= dq_fall;
 
   slm_core #(.FRAME_ROWS(FRAME_ROWS)) u_core (
     .clk_sram, .clk_pix, .clk_ctrl, .clk_tx, .clk_rxa, .clk_rxb,

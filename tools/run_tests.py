@@ -16,10 +16,11 @@ TIMEOUT = 3600
 
 def run(simulator, cases, logs, spec):
     test, case = spec.split(":")
-    log = os.path.join(logs, f"{test}_{case}.log")
+    log = os.path.join(logs, f"{test}_{case.replace(',', '_')}.log")
     start = time.time()
     try:
-        result = subprocess.run([simulator, f"+case={cases}/{case}", f"+test={test}"],
+        folders = ",".join(f"{cases}/{name}" for name in case.split(","))
+        result = subprocess.run([simulator, f"+case={folders}", f"+test={test}"],
                                 capture_output=True, text=True, timeout=TIMEOUT)
         output, code = result.stdout + result.stderr, result.returncode
     except subprocess.TimeoutExpired as error:

@@ -9,7 +9,8 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
-  always_ff @(posedge clk or posedge arst)
+  // keep: several units take their own copy of a domain reset
+  (* keep *) always_ff @(posedge clk or posedge arst)
     if (arst) chain <= '1;
     else      chain <= {chain[STAGES-2:0], 1'b0};
 

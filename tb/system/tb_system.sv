@@ -9,13 +9,16 @@ module tb_system;
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_CODES = 4 * 256 * 1024;
 
-  // case
-  string       case_dir, test_name;
-  int          stripe_num, frames, stripe_rows, stripe_words, case_frame_rows;
-  logic [107:0] stripe [MAX_WORDS];
-  logic [7:0]  expected [MAX_CODES];
-  int          spi_addr[$], spi_data[$];
+  // cases: up to two stripes, the second loaded into the other bank
+  string       case_dir[2], test_name;
+  int          stripe_num[2], frames[2], stripe_rows[2], stripe_words, case_frame_rows;
+  logic [107:0] stripe0 [MAX_WORDS];
+  logic [107:0] stripe1 [MAX_WORDS];
+  logic [7:0]  expected0 [MAX_CODES];
+  logic [7:0]  expected1 [MAX_CODES];
+  int          spi_addr0[$], spi_data0[$], spi_addr1[$], spi_data1[$];
   int          errors;
+  int          cases;
 
   function automatic void fail(string what);
     errors++;
@@ -53,16 +56,16 @@ module tb_system;
   end
 
   // case files
-  function automatic void load_case();
-    int fd, value, code;
+  function automatic void read_params(int which);
+    int fd, value;
     string name;
-    fd = $fopen({case_dir, "/params.txt"}, "r");
-    if (fd == 0) $fatal(1, "no params.txt in %s", case_dir);
+    fd = $fopen({case_dir[which], "/params.txt"}, "r");
+    if (fd == 0) $fatal(1, "no params.txt in %s", case_dir[which]);
     while ($fscanf(fd, "%s %d", name, value) == 2) begin
       case (name)
-        "STRIPE_NUM":   stripe_num = value;
-        "FRAMES":       frames = value;
-        "STRIPE_ROWS":  stripe_rows = value;
+        "STRIPE_NUM":   stripe_num[which] = value;
+        "FRAMES":       frames[which] = value;
+        "STRIPE_ROWS":  stripe_rows[which] = value;
         "STRIPE_WORDS": stripe_words = value;
         "FRAME_ROWS":   case_frame_rows = value;
         default: ;
@@ -71,17 +74,51 @@ module tb_system;
     $fclose(fd);
     if (case_frame_rows != FRAME_ROWS)
       $fatal(1, "case has FRAME_ROWS %0d, testbench was built for %0d", case_frame_rows, FRAME_ROWS);
-    $readmemh({case_dir, "/stripe.hex"}, stripe);
-    $readmemh({case_dir, "/codes.hex"}, expected);
-    fd = $fopen({case_dir, "/spi_bank0.hex"}, "r");
-    if (fd == 0) $fatal(1, "no spi_bank0.hex in %s", case_dir);
-    while ($fscanf(fd, "%h %h", value, code) == 2) begin
-      spi_addr.push_back(value);
-      spi_data.push_back(code);
+  endfunction
+
+  function automatic void read_writes(string file, ref int addresses[$], ref int values[$]);
+    int fd, address, value;
+    fd = $fopen(file, "r");
+    if (fd == 0) $fatal(1, "no %s", file);
+    while ($fscanf(fd, "%h %h", address, value) == 2) begin
+      addresses.push_back(address);
+      values.push_back(value);
     end
     $fclose(fd);
-    $display("case %s: stripe %0d, %0d frames of %0d rows, %0d x %0d words, %0d register writes",
-             case_dir, stripe_num, frames, FRAME_ROWS, stripe_rows, stripe_words, spi_addr.size());
+  endfunction
+
+  function automatic void load_cases();
+    string list;
+    if (!$value$plusargs("case=%s", list)) $fatal(1, "+case=DIR missing");
+    cases = 1;
+    case_dir[0] = list;
+    for (int i = 0; i < list.len(); i++)
+      if (list[i] == ",") begin
+        case_dir[0] = list.substr(0, i - 1);
+        case_dir[1] = list.substr(i + 1, list.len() - 1);
+        cases = 2;
+      end
+    read_params(0);
+    $readmemh({case_dir[0], "/stripe.hex"}, stripe0);
+    $readmemh({case_dir[0], "/codes.hex"}, expected0);
+    read_writes({case_dir[0], "/spi_bank0.hex"}, spi_addr0, spi_data0);
+    if (cases == 2) begin
+      read_params(1);
+      $readmemh({case_dir[1], "/stripe.hex"}, stripe1);
+      $readmemh({case_dir[1], "/codes.hex"}, expected1);
+      read_writes({case_dir[1], "/spi_bank0.hex"}, spi_addr1, spi_data1);
+    end
+    for (int i = 0; i < cases; i++)
+      $display("case %s: stripe %0d, %0d frames of %0d rows, %0d x %0d words", case_dir[i],
+               stripe_num[i], frames[i], FRAME_ROWS, stripe_rows[i], stripe_words);
+  endfunction
+
+  function automatic logic [107:0] stripe_word(int which, int index);
+    return which == 0 ? stripe0[index] : stripe1[index];
+  endfunction
+
+  function automatic int expected_code(int which, int index);
+    return which == 0 ? expected0[index] : expected1[index];
   endfunction
 
   // SPI master, mode 0, 10 MHz
@@ -128,15 +165,17 @@ module tb_system;
   endtask
 
   // bank writes grouped into bursts of consecutive addresses
-  task automatic load_bank(input int bank);
-    int start, data[$];
+  task automatic load_bank(input int which, input int bank);
+    int start, data[$], addresses[$], values[$];
     int offset;
     int i = 0;
-    while (i < spi_addr.size()) begin
-      start = spi_addr[i];
+    addresses = which == 0 ? spi_addr0 : spi_addr1;
+    values = which == 0 ? spi_data0 : spi_data1;
+    while (i < addresses.size()) begin
+      start = addresses[i];
       data.delete();
-      while (i < spi_addr.size() && spi_addr[i] == start + data.size()) begin
-        data.push_back(spi_data[i]);
+      while (i < addresses.size() && addresses[i] == start + data.size()) begin
+        data.push_back(values[i]);
         i++;
       end
       offset = 0;
@@ -151,26 +190,26 @@ module tb_system;
   endtask
 
   // the stripe as tiles of eight rows, alternating between the links
-  task automatic send_stripe(int half_rows_per_tile);
+  task automatic send_stripe(int which, int rows_per_tile);
     int tiles_a = 0, tiles_b = 0;
-    int row = 0, tile = 0;
-    while (row < stripe_rows) begin
+    int row = 0, tile = 0, rows;
+    while (row < stripe_rows[which]) begin
       logic [107:0] words[$];
-      int rows = (stripe_rows - row < half_rows_per_tile) ? stripe_rows - row : half_rows_per_tile;
+      rows = (stripe_rows[which] - row < rows_per_tile) ? stripe_rows[which] - row : rows_per_tile;
       for (int r = row; r < row + rows; r++)
-        for (int w = 0; w < stripe_words; w++) words.push_back(stripe[r * stripe_words + w]);
+        for (int w = 0; w < stripe_words; w++) words.push_back(stripe_word(which, r * stripe_words + w));
       if (tile % 2 == 0) begin
-        link_a.push_tile(stripe_num, 0, stripe_words, row, rows, tiles_a, words);
+        link_a.push_tile(stripe_num[which], 0, stripe_words, row, rows, tiles_a, words);
         tiles_a++;
       end else begin
-        link_b.push_tile(stripe_num, 0, stripe_words, row, rows, tiles_b, words);
+        link_b.push_tile(stripe_num[which], 0, stripe_words, row, rows, tiles_b, words);
         tiles_b++;
       end
       row += rows;
       tile++;
     end
-    link_a.push_end_of_stripe(stripe_num, tiles_a, stripe_rows);
-    link_b.push_end_of_stripe(stripe_num, tiles_b, stripe_rows);
+    link_a.push_end_of_stripe(stripe_num[which], tiles_a, stripe_rows[which]);
+    link_b.push_end_of_stripe(stripe_num[which], tiles_b, stripe_rows[which]);
   endtask
 
   // driver model: at every strobe the driver flashes the last complete IMAGE
@@ -193,57 +232,69 @@ module tb_system;
   endtask
 
   // checks
-  int images[2];
+  int expect_images[2];     // IMAGE frames expected of each stripe, -1 for any number
+  int images[2][2];         // [link][stripe]
 
   `define CHECK_LINK(LINK, RX) \
-    images[LINK] = 0; \
+    images[LINK] = '{0, 0}; \
     foreach (RX.frames[i]) begin \
       if (RX.frames[i].kind == 1) begin \
+        int which, want; \
+        which = (cases == 2 && RX.frames[i].stripe == stripe_num[1]) ? 1 : 0; \
+        if (RX.frames[i].stripe != stripe_num[which]) \
+          fail($sformatf("link %0d frame %0d: stripe %0d", LINK, i, RX.frames[i].stripe)); \
         if (!RX.frames[i].crc_ok) fail($sformatf("link %0d frame %0d: CRC", LINK, i)); \
         if (RX.frames[i].rows != FRAME_ROWS) \
           fail($sformatf("link %0d frame %0d: %0d rows", LINK, i, RX.frames[i].rows)); \
-        if (RX.frames[i].stripe != stripe_num || RX.frames[i].index != images[LINK]) \
-          fail($sformatf("link %0d frame %0d: stripe %0d index %0d", LINK, i, RX.frames[i].stripe, \
-                         RX.frames[i].index)); \
-        for (int r = 0; r < FRAME_ROWS; r++) \
-          for (int c = 0; c < 512; c++) begin \
-            int want; \
-            want = expected[(images[LINK] * FRAME_ROWS + r) * 1024 + 512 * LINK + c]; \
-            if (RX.frames[i].codes[r * 512 + c] != want) \
-              fail($sformatf("frame %0d row %0d column %0d: code %0d, model %0d", images[LINK], r, \
-                             512 * LINK + c, RX.frames[i].codes[r * 512 + c], want)); \
-          end \
-        images[LINK]++; \
-      end else if (RX.frames[i].kind != 2) begin \
+        if (RX.frames[i].index >= frames[which]) \
+          fail($sformatf("link %0d frame %0d: index %0d", LINK, i, RX.frames[i].index)); \
+        else \
+          for (int r = 0; r < FRAME_ROWS; r++) \
+            for (int c = 0; c < 512; c++) begin \
+              want = expected_code(which, (RX.frames[i].index * FRAME_ROWS + r) * 1024 + 512 * LINK + c); \
+              if (RX.frames[i].codes[r * 512 + c] != want) \
+                fail($sformatf("stripe %0d frame %0d row %0d column %0d: code %0d, model %0d", \
+                               stripe_num[which], RX.frames[i].index, r, 512 * LINK + c, \
+                               RX.frames[i].codes[r * 512 + c], want)); \
+            end \
+        images[LINK][which]++; \
+      end else if (RX.frames[i].kind != 2 && RX.frames[i].kind != 3) begin \
         fail($sformatf("link %0d frame %0d: kind %0d", LINK, i, RX.frames[i].kind)); \
       end \
     end \
-    if (images[LINK] != frames) \
-      fail($sformatf("link %0d: %0d IMAGE frames, expected %0d", LINK, images[LINK], frames)); \
+    for (int w = 0; w < cases; w++) \
+      if (expect_images[w] >= 0 && images[LINK][w] != expect_images[w]) \
+        fail($sformatf("link %0d: %0d IMAGE frames of stripe %0d, expected %0d", LINK, images[LINK][w], \
+                       stripe_num[w], expect_images[w])); \
     if (RX.frames.size() == 0 || RX.frames[RX.frames.size() - 1].kind != 2) \
-      fail($sformatf("link %0d: no DARK frame after the stripe", LINK)); \
+      fail($sformatf("link %0d: the last frame is not DARK", LINK)); \
     if (RX.code_errors != 0 || RX.protocol_errors != 0) \
       fail($sformatf("link %0d: %0d code errors, %0d protocol errors", LINK, RX.code_errors, \
                      RX.protocol_errors)); \
-    $display("link %0d: %0d frames, %0d IMAGE", LINK, RX.frames.size(), images[LINK]);
+    $display("link %0d: %0d frames, IMAGE frames by stripe %0d %0d", LINK, RX.frames.size(), \
+             images[LINK][0], images[LINK][1]);
 
-  // Every SRAM access is checked against the stripe, slice by slice, so a
-  // slice one pipeline stage off its neighbours shows up at its first word.
-  int sram_checked;
+  // Every SRAM access is checked against the stripe of its half, slice by
+  // slice, so a slice one pipeline stage off its neighbours shows up at its
+  // first word. The first stripe after reset fills half 0, the second half 1.
+  int  sram_checked;
+  bit  sram_check_on = 1;
 
   `define CHECK_SLICE(SLICE) \
     while (g_sram[SLICE].u_sram.accesses.size() != 0) begin \
       logic [57:0] entry; \
-      int index; \
+      int index, which; \
       entry = g_sram[SLICE].u_sram.accesses.pop_front(); \
       index = entry[55:36]; \
-      if (entry[56] == 0 && index < stripe_rows * stripe_words) begin \
-        if (entry[35:0] != stripe[index][36*SLICE +: 36]) \
+      which = entry[56]; \
+      if (!sram_check_on) ; \
+      else if (which < cases && index < stripe_rows[which] * stripe_words) begin \
+        if (entry[35:0] != stripe_word(which, index)[36*SLICE +: 36]) \
           fail($sformatf("sram %0d %s at %h: %h, stripe word %h", SLICE, entry[57] ? "write" : "read", \
-                         entry[56:36], entry[35:0], stripe[index][36*SLICE +: 36])); \
+                         entry[56:36], entry[35:0], stripe_word(which, index)[36*SLICE +: 36])); \
         sram_checked++; \
       end else begin \
-        fail($sformatf("sram %0d access outside the stripe at %h", SLICE, entry[56:36])); \
+        fail($sformatf("sram %0d access outside the stripes at %h", SLICE, entry[56:36])); \
       end \
     end
 
@@ -253,61 +304,252 @@ module tb_system;
     `CHECK_SLICE(2)
   end
 
-  // test
-  initial begin
-    logic [15:0] status;
-    int waited;
-    if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "+case=DIR missing");
-    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    load_case();
-    link_a.set_ppm(60.0, 20.0);
-    link_b.set_ppm(-45.0, 20.0);
-    link_b.set_skew(2, 7);
+  // test steps
+  logic [15:0] status;
 
-    #1000000;
-    reset_n = 1;
-
-    // receive domains come out of reset 100 us after their clocks run
-    waited = 0;
+  task automatic wait_status(int bit_index, bit value, int limit_us, string what);
+    int waited = 0;
     do begin
       #20000000;
       spi_read(16'h0003, status);
-      waited++;
-    end while ((status[4] || status[3]) && waited < 20);
-    if (status[4] || status[3]) fail("receive domains still in reset");
+      waited += 20;
+    end while (status[bit_index] != value && waited < limit_us);
+    if (status[bit_index] != value) fail({what, " never happened"});
+  endtask
 
+  task automatic start_board();
+    #1000000;
+    reset_n = 1;
+    // receive domains come out of reset 100 us after their clocks run
+    #100000000;
+    spi_read(16'h0003, status);
+    if (status[4] || status[3]) wait_status(4, 0, 400, "receive domains out of reset");
     spi_write(16'h000A, stripe_words);
     spi_write(16'h0006, 2250);
     spi_write(16'h0007, 250);
-    load_bank(0);
-    spi_write(16'h0002, 1);
-    send_stripe(8);
+  endtask
 
-    waited = 0;
-    do begin
-      #20000000;
-      spi_read(16'h0003, status);
-      waited++;
-    end while (!status[11] && waited < 100);
-    if (!status[11]) fail("stripe never armed");
-    $display("[%0t ps] armed, STATUS %h", $time, status);
-
-    for (int s = 0; s <= frames + 1; s++) begin
+  // strobes of one stripe; period in us
+  task automatic strobes(int count, int period_us, int early_strobe = -1, int early_us = 0);
+    for (int i = 0; i < count; i++) begin
       strobe_pulse();
-      #59000000;
+      #(((i + 1 == early_strobe) ? early_us : period_us) * 1000000 - 1000000);
     end
+  endtask
 
+  // flag log entries, returned as stripe << 16 | causes
+  task automatic read_flags(output int entries[$]);
+    logic [15:0] count, stripe_value, causes;
+    spi_read(16'h0010, count);
+    for (int i = 0; i < count[5:0]; i++) begin
+      spi_read(16'h0011, stripe_value);
+      spi_read(16'h0012, causes);
+      entries.push_back({stripe_value, causes});
+    end
+  endtask
+
+  task automatic expect_flag(int entries[$], int stripe_value, int cause_bit);
+    bit found = 0;
+    foreach (entries[i])
+      if (entries[i][31:16] == stripe_value && entries[i][cause_bit]) found = 1;
+    if (!found) fail($sformatf("no flag of stripe %0d with cause bit %0d", stripe_value, cause_bit));
+  endtask
+
+  function automatic void expect_flashes(string want[$]);
+    if (flashes.size() != want.size())
+      fail($sformatf("%0d strobes recorded, expected %0d", flashes.size(), want.size()));
+    foreach (want[i])
+      if (i < flashes.size() && flashes[i] != want[i])
+        fail($sformatf("strobe %0d flashed %s, expected %s", i, flashes[i], want[i]));
+  endfunction
+
+  // stripe w exposed without fault: dark lead-in, then every frame
+  function automatic void good_flashes(int which, ref string want[$]);
+    want.push_back("dark");
+    for (int k = 0; k < frames[which]; k++) want.push_back($sformatf("image %0d/%0d", stripe_num[which], k));
+  endfunction
+
+  function automatic void dark_flashes(int which, ref string want[$]);
+    for (int k = 0; k <= frames[which]; k++) want.push_back("dark");
+  endfunction
+
+  // test
+  initial begin
+    int entries[$];
+    string want[$];
+    string broken;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    load_cases();
+
+    // a planted error in the expected data, to see each check fail once
+    if ($value$plusargs("break=%s", broken)) begin
+      if (broken == "codes") expected0[1000] = expected0[1000] ^ 8'h01;
+      if (broken == "sram") stripe0[5] = stripe0[5] ^ (108'h1 << 40);
+      if (broken == "flash") frames[0]++;
+      $display("planted error: %s", broken);
+    end
+    link_a.set_ppm(60.0, 20.0);
+    link_b.set_ppm(-45.0, 20.0);
+    link_b.set_skew(2, 7);
+    expect_images = '{frames[0], cases == 2 ? frames[1] : 0};
+
+    start_board();
+    load_bank(0, 0);
+    spi_write(16'h0002, 1);
+
+    case (test_name)
+      // one stripe, every code compared
+      "smoke": begin
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        strobes(frames[0] + 2, 60);
+        good_flashes(0, want);
+        want.push_back("dark");
+      end
+
+      // two stripes; the second stripe's bank is loaded during the first
+      // stripe's exposure, which runs on slow strobes to leave time for it
+      "two": begin
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        fork
+          strobes(frames[0] + 1, 2500);
+          begin
+            wait_status(9, 1, 2000, "exposure of the first stripe");
+            load_bank(1, 1);
+            send_stripe(1, 8);
+          end
+        join
+        strobes(frames[1] + 2, 60);
+        good_flashes(0, want);
+        good_flashes(1, want);
+        want.push_back("dark");
+      end
+
+      // a tile with a bad CRC: the whole stripe dark and flagged; the next
+      // stripe is exposed without a reset
+      "crc": begin
+        link_a.corrupt_crc_of_tile = 1;
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[0] = 0;
+        fork
+          strobes(frames[0] + 1, 2500);
+          begin
+            wait_status(9, 1, 2000, "exposure of the first stripe");
+            load_bank(1, 1);
+            send_stripe(1, 8);
+          end
+        join
+        spi_write(16'h0002, 3);
+        strobes(frames[1] + 2, 60);
+        read_flags(entries);
+        expect_flag(entries, stripe_num[0], 0);
+        dark_flashes(0, want);
+        good_flashes(1, want);
+        want.push_back("dark");
+      end
+
+      // the second strobe comes 20 us after the lead-in, before FLASH_PERMIT
+      // has risen: that frame and the rest of the stripe dark, flagged early
+      "early": begin
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[0] = -1;
+        fork
+          strobes(frames[0] + 1, 2500, 1, 20);
+          begin
+            wait_status(9, 1, 2000, "exposure of the first stripe");
+            load_bank(1, 1);
+            send_stripe(1, 8);
+          end
+        join
+        read_flags(entries);
+        expect_flag(entries, stripe_num[0], 6);
+        spi_write(16'h0002, 3);
+        strobes(frames[1] + 2, 60);
+        dark_flashes(0, want);
+        good_flashes(1, want);
+        want.push_back("dark");
+      end
+
+      // link A's clock stops for 5 us while the second stripe is received
+      // during the first one's exposure: the second stripe closes incomplete
+      // at the end of that exposure and goes dark, flagged
+      "rxstop": begin
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[1] = 0;
+        fork
+          strobes(frames[0] + 1, 2500);
+          begin
+            wait_status(9, 1, 2000, "exposure of the first stripe");
+            load_bank(1, 1);
+            link_a.stop_clock(40.0, 5.0);
+            send_stripe(1, 8);
+          end
+        join
+        strobes(frames[1] + 2, 60);
+        read_flags(entries);
+        expect_flag(entries, stripe_num[1], 1);
+        good_flashes(0, want);
+        dark_flashes(1, want);
+        want.push_back("dark");
+      end
+
+      // DEADLINE shorter than a frame: every frame aborted and sent dark
+      "deadline": begin
+        spi_write(16'h0006, 500);
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[0] = 0;
+        strobes(frames[0] + 2, 60);
+        read_flags(entries);
+        expect_flag(entries, stripe_num[0], 5);
+        dark_flashes(0, want);
+        want.push_back("dark");
+      end
+
+      // pix reset alone in the middle of the first stripe's exposure, then an
+      // SPI access right after it ends and a clean second stripe
+      "pix_reset": begin
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[0] = -1;
+        fork
+          strobes(frames[0] + 1, 2500);
+          begin
+            wait_status(9, 1, 2000, "exposure of the first stripe");
+            #200000000;
+            spi_write(16'h0020, 16'h0002);
+            spi_write(16'h0020, 16'h0000);
+            spi_read(16'h0000, status);
+            if (status != 16'h5A4D) fail($sformatf("ID read %h right after the reset", status));
+            load_bank(1, 1);
+            send_stripe(1, 8);
+          end
+        join
+        read_flags(entries);
+        expect_flag(entries, stripe_num[0], 7);
+        spi_write(16'h0002, 3);
+        strobes(frames[1] + 2, 60);
+        want.delete();
+      end
+
+      default: $fatal(1, "unknown test %s", test_name);
+    endcase
+
+    #20000000;
     `CHECK_LINK(0, driver_a)
     `CHECK_LINK(1, driver_b)
     $display("sram: %0d accesses checked on all slices", sram_checked);
     if (sram_checked == 0) fail("no SRAM access checked");
-    foreach (flashes[i]) begin
-      string want;
-      want = (i >= 1 && i <= frames) ? $sformatf("image %0d/%0d", stripe_num, i - 1) : "dark";
-      if (flashes[i] != want) fail($sformatf("strobe %0d flashed %s, expected %s", i, flashes[i], want));
+    if (want.size() != 0) expect_flashes(want);
+    if (test_name inside {"smoke", "two"}) begin
+      read_flags(entries);
+      if (entries.size() != 0) fail($sformatf("%0d entries in the flag log", entries.size()));
     end
-    spi_read(16'h0010, status);
-    if (status[5:0] != 0) fail($sformatf("%0d entries in the flag log", status[5:0]));
+    foreach (flashes[i]) $display("strobe %0d: %s", i, flashes[i]);
     if (errors == 0) $display("PASS %s", test_name);
     else $display("FAIL %s: %0d errors", test_name, errors);
     $finish;

@@ -11,7 +11,10 @@ TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
 VFLAGS      := --binary --timing -O2 -j 8 --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system
 
-CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate
+SHORT_CASES := zero short_rot edge_max saturate
+CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
+               crc:zero,short_rot early:zero,short_rot rxstop:zero,short_rot deadline:zero \
+               pix_reset:zero,short_rot
 
 .PHONY: ci full
 
@@ -28,7 +31,7 @@ $(BUILD)/full/Vtb_system: $(RTL) $(SIM_MODELS) $(TB)
 $(CASES)/%/codes.hex: $(ROOT)/tests/cases/%.cfg $(ROOT)/tools/gen_case.py
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) CASES=$(CASES) $(CASES)/$*/stats.txt
 
-ci: $(BUILD)/short/Vtb_system $(foreach t,$(CI_TESTS),$(CASES)/$(lastword $(subst :, ,$(t)))/codes.hex)
+ci: $(BUILD)/short/Vtb_system $(foreach name,$(SHORT_CASES),$(CASES)/$(name)/codes.hex)
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs $(CI_TESTS)
 
 full: $(BUILD)/full/Vtb_system $(CASES)/full/codes.hex
