@@ -214,9 +214,11 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
       .rd_empty(cf_empty[lane]), .rd_level(rd_level)
     );
 
-    // afull leaves 16 entries for the lane's pipeline
-    assign code_afull[lane] = full || rst_codes_pix
-                              || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 16);
+    // afull is registered, because it stops the whole lane pipeline; it
+    // leaves 18 entries, 16 for the lane's pipeline and two for its delay
+    always_ff @(posedge clk_pix)
+      code_afull[lane] <= full || rst_codes_pix
+                          || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
   end
 
   // Frame assembler and driver links

@@ -44,10 +44,11 @@ module lane_array import slm_pkg::*; #(
 
   // Every lane gets its own registered copy of the broadcast, the reset and
   // the commands, so no net spans the eight lanes. The keep attribute stops
-  // synthesis from merging the copies again.
+  // synthesis from merging the copies again. The frame parameters are not
+  // copied: they hold from one frame start to the next, and a lane takes them
+  // a cycle after its own, delayed, frame start.
   for (genvar index = 0; index < LANES; index++) begin : g_lane
     logic          lane_rst, lane_stripe_clear, lane_frame_start, lane_abort, lane_bc_valid, lane_tbl_we;
-    frame_params_t lane_fp;
     row_word_t     lane_bc_word;
     table_write_t  lane_tbl;
 
@@ -55,7 +56,6 @@ module lane_array import slm_pkg::*; #(
       lane_rst          <= rst;
       lane_stripe_clear <= stripe_clear;
       lane_frame_start  <= frame_start;
-      lane_fp           <= fp;
       lane_abort        <= abort;
       lane_bc_valid     <= bc_valid;
       lane_bc_word      <= bc_word;
@@ -65,7 +65,7 @@ module lane_array import slm_pkg::*; #(
 
     lane #(.LANE(index), .FRAME_ROWS(FRAME_ROWS)) u_lane (
       .clk, .rst(lane_rst), .stripe_clear(lane_stripe_clear), .frame_start(lane_frame_start),
-      .fp(lane_fp), .abort(lane_abort), .bc_valid(lane_bc_valid), .bc_word(lane_bc_word),
+      .fp, .abort(lane_abort), .bc_valid(lane_bc_valid), .bc_word(lane_bc_word),
       .tbl_we(lane_tbl_we), .tbl(lane_tbl),
       .code_push(code_push[index]), .code_word(code_word[index]),
       .code_afull(code_afull[index]),

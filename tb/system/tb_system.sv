@@ -8,6 +8,7 @@ module tb_system;
   localparam int FRAME_ROWS = `FRAME_ROWS;
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_CODES = 4 * 256 * 1024;
+  localparam int PERIOD_US = FRAME_ROWS == 256 ? 500 : 60;
 
   // cases: up to two stripes, the second loaded into the other bank
   string       case_dir[2], test_name;
@@ -279,6 +280,7 @@ module tb_system;
   // first word. The first stripe after reset fills half 0, the second half 1.
   int  sram_checked;
   bit  sram_check_on = 1;
+  bit  break_sram = 0;
 
   `define CHECK_SLICE(SLICE) \
     while (g_sram[SLICE].u_sram.accesses.size() != 0) begin \
@@ -289,9 +291,11 @@ module tb_system;
       which = entry[56]; \
       if (!sram_check_on) ; \
       else if (which < cases && index < stripe_rows[which] * stripe_words) begin \
-        if (entry[35:0] != stripe_word(which, index)[36*SLICE +: 36]) \
+        logic [107:0] reference; \
+        reference = stripe_word(which, index) ^ ((break_sram && index == 5) ? (108'h1 << 40) : '0); \
+        if (entry[35:0] != reference[36*SLICE +: 36]) \
           fail($sformatf("sram %0d %s at %h: %h, stripe word %h", SLICE, entry[57] ? "write" : "read", \
-                         entry[56:36], entry[35:0], stripe_word(which, index)[36*SLICE +: 36])); \
+                         entry[56:36], entry[35:0], reference[36*SLICE +: 36])); \
         sram_checked++; \
       end else begin \
         fail($sformatf("sram %0d access outside the stripes at %h", SLICE, entry[56:36])); \
@@ -325,8 +329,9 @@ module tb_system;
     spi_read(16'h0003, status);
     if (status[4] || status[3]) wait_status(4, 0, 400, "receive domains out of reset");
     spi_write(16'h000A, stripe_words);
-    spi_write(16'h0006, 2250);
-    spi_write(16'h0007, 250);
+    // short frames run on a 60 us strobe period, full frames on 500 us
+    spi_write(16'h0006, FRAME_ROWS == 256 ? 22250 : 2250);
+    spi_write(16'h0007, FRAME_ROWS == 256 ? 2500 : 250);
   endtask
 
   // strobes of one stripe; period in us
@@ -384,7 +389,7 @@ module tb_system;
     // a planted error in the expected data, to see each check fail once
     if ($value$plusargs("break=%s", broken)) begin
       if (broken == "codes") expected0[1000] = expected0[1000] ^ 8'h01;
-      if (broken == "sram") stripe0[5] = stripe0[5] ^ (108'h1 << 40);
+      if (broken == "sram") break_sram = 1;
       if (broken == "flash") frames[0]++;
       $display("planted error: %s", broken);
     end
@@ -402,7 +407,7 @@ module tb_system;
       "smoke": begin
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
-        strobes(frames[0] + 2, 60);
+        strobes(frames[0] + 2, PERIOD_US);
         good_flashes(0, want);
         want.push_back("dark");
       end
@@ -420,7 +425,7 @@ module tb_system;
             send_stripe(1, 8);
           end
         join
-        strobes(frames[1] + 2, 60);
+        strobes(frames[1] + 2, PERIOD_US);
         good_flashes(0, want);
         good_flashes(1, want);
         want.push_back("dark");
@@ -442,7 +447,7 @@ module tb_system;
           end
         join
         spi_write(16'h0002, 3);
-        strobes(frames[1] + 2, 60);
+        strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 0);
         dark_flashes(0, want);
@@ -467,7 +472,7 @@ module tb_system;
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 6);
         spi_write(16'h0002, 3);
-        strobes(frames[1] + 2, 60);
+        strobes(frames[1] + 2, PERIOD_US);
         dark_flashes(0, want);
         good_flashes(1, want);
         want.push_back("dark");
@@ -489,7 +494,7 @@ module tb_system;
             send_stripe(1, 8);
           end
         join
-        strobes(frames[1] + 2, 60);
+        strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
         expect_flag(entries, stripe_num[1], 1);
         good_flashes(0, want);
@@ -532,7 +537,7 @@ module tb_system;
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 7);
         spi_write(16'h0002, 3);
-        strobes(frames[1] + 2, 60);
+        strobes(frames[1] + 2, PERIOD_US);
         want.delete();
       end
 

@@ -42,14 +42,42 @@ make and python3. `build/` holds every generated file.
 | `make model cases` | model and the expected codes of every case in tests/cases |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make test`; `.ci/run` installs what it needs and calls it.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes about 25 minutes on 15 cores.
 
 ## State
 
-Every figure below names the commit and run it comes from.
+Every figure below names the commit and the run record it comes from.
 
 ### Met
 
+| Target | Figure | Commit, run |
+|---|---|---|
+| Bit-exact reference model, full 1,024 x 256 frames with rotation, distortion and a dose table | frame 0: mean dose error 0.0098, RMS 44.97, no clamp event | f671c43, runs/model_full_frame.md |
+| Model unit tests, written from the specification | 24 passed, 0 failed | 42d96c6, `make model-test` |
+| Halftoner (dose correction and error diffusion) at 100 MHz out of context | 102.6 / 106.4 / 103.8 MHz on seeds 1 to 3 | 06040a8, runs/ooc_dose_halftone.md |
+| Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
+| Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
+| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler 169.9 to 174.7 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md, runs/ooc_rx_link.md, runs/ooc_ctrl.md |
+| Top-level testbench at full width in CI, every code compared | 10 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix reset | e2f7446, runs/tb_system_short.md |
+| Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
+| Planted faults caught by the checks | 4 of 4 (constraints, model, frame assembler, stripe buffer) | 7a7ee72, `make mutants` |
+
 ### Open
 
+| Target | State |
+|---|---|
+| Whole design placed and routed, every clock met | not met; see runs/pnr_full.md |
+| Full 1,024 x 256 frame in the top-level testbench | see runs/tb_system_full.md |
+| Release runs: four seeds with hold, 90% line coverage, gate-level smoke test, four-state run, bitstream | not run |
+| Per-frame stage-yaw correction (later change) | not started; it follows the first release |
+
 ## Known issues
+
+1. The whole design does not meet timing on the device. After placement every clock is estimated at about half its target, and the routed figures are in runs/pnr_full.md. The units meet their clocks alone, so the loss is in the full-device placement; the heap placer cannot legalize the design at its fill, and the static placer does not place for timing well enough.
+2. The design is larger than the customer's per-unit estimates: 60,947 LUT4 equivalents and 59,510 flip-flops after synthesis (73% and 71% of the device), against 49,900 LUTs. The halftoner takes 3,542 LUT cells a lane against 1,500, the interpolator 1,903 against 1,700, the link receivers about 5,250 against 3,000 and the control plane 3,062 against 1,800. The estimates are not targets, and the design was neither padded nor cut to them.
+3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
+4. Top-level tests not yet written: resets of rx_a, rx_b, sram and tx alone with an access in the first cycle after each (covered only in the ctrl and sbuf unit testbenches), an uncommitted bank at the swap (ctrl unit testbench only), the permit-guard window (ctrl unit testbench only), and the full-length runs of the design review's R6 and R7.
+5. The model check of the stripe buffer's ownership and reception protocol in Murphi has not been done.
+6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
+7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
+8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
