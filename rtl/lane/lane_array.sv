@@ -40,7 +40,7 @@ module lane_array import slm_pkg::*; #(
   // Lanes
 
   logic [23:0] released [8];
-  logic [7:0]  lane_busy, lane_done;
+  logic [7:0]  lane_busy, lane_done, lane_push;
 
   // Every lane gets its own registered copy of the broadcast, the reset and
   // the commands, so no net spans the eight lanes. The keep attribute stops
@@ -67,11 +67,27 @@ module lane_array import slm_pkg::*; #(
       .clk, .rst(lane_rst), .stripe_clear(lane_stripe_clear), .frame_start(lane_frame_start),
       .fp, .abort(lane_abort), .bc_valid(lane_bc_valid), .bc_word(lane_bc_word),
       .tbl_we(lane_tbl_we), .tbl(lane_tbl),
-      .code_push(code_push[index]), .code_word(code_word[index]),
+      .code_push(lane_push[index]), .code_word(code_word[index]),
       .code_afull(code_afull[index]),
       .released(released[index]), .busy(lane_busy[index]), .frame_done(lane_done[index])
     );
   end
+
+  // The minimum and the completion logic also see the commands with the same
+  // one-cycle delay as the lanes, so a cleared lane is never read stale. The
+  // minimum is held at zero from the cycle after stripe_clear, as before.
+  logic array_rst, array_stripe_clear, array_frame_start, array_abort;
+
+  always_ff @(posedge clk) begin
+    array_rst          <= rst;
+    array_stripe_clear <= stripe_clear;
+    array_frame_start  <= frame_start;
+    array_abort        <= abort;
+  end
+
+  // Pushes of an aborted frame are dropped from the abort on, also in the
+  // cycle before the lanes see their delayed copy of it.
+  assign code_push = (abort || array_abort) ? 8'h00 : lane_push;
 
   // Slowest lane's release, one level of the minimum per cycle. Every lane's
   // count steps by at most one a cycle, so the minimum does as well.
@@ -79,7 +95,7 @@ module lane_array import slm_pkg::*; #(
   logic [23:0] min_level2 [2];
 
   always_ff @(posedge clk)
-    if (rst || stripe_clear) begin
+    if (rst || stripe_clear || array_rst || array_stripe_clear) begin
       min_level1   <= '{default: '0};
       min_level2   <= '{default: '0};
       released_min <= '0;
@@ -96,7 +112,7 @@ module lane_array import slm_pkg::*; #(
   logic [7:0] done_seen;
 
   always_ff @(posedge clk)
-    if (rst || frame_start || abort) begin
+    if (array_rst || array_frame_start || array_abort) begin
       done_seen  <= '0;
       frame_done <= 1'b0;
     end else if ((done_seen | lane_done) == 8'hFF) begin
