@@ -29,4 +29,12 @@ The flag log held the expected cause for each: CRC (bit 0) for crc, EARLY (bit 6
 
 The first run of smoke failed on every code with "model 0". The cause was in the testbench: a variable declared with an initializer inside a loop of a static initial block is initialized once, so every comparison used the first expected code. The next run, with the fix, passed. The run after the SRAM stage registers were added failed twice with an SRAM write at address 0 at 100 ns: the new stage registers powered up with CE_N and WE_N low, so the first SRAM clock edges saw a write command. They now power up high.
 
+Each check was seen to fail once on a planted error (`+break=` on test smoke, case zero, same build):
+
+| Planted error | What the testbench reported |
+|---|---|
+| one expected code flipped (codes) | `stripe 1 frame 0 row 0 column 1000: code 30, model 31`, FAIL |
+| one stripe word flipped in the SRAM check's reference (sram) | `sram 1 write at 000005: 186186186, stripe word 186186196` and the matching read, FAIL |
+| one frame more expected than the stripe has (flash) | `2 IMAGE frames of stripe 1, expected 3` on both links and `strobe 3 flashed dark, expected image 1/2`, FAIL |
+
 Not covered here: resets of rx_a, rx_b, sram and tx alone, an SPI access in the first cycle after each of those resets, consecutive 70-frame stripes at line rate (R6, R7), and frames of 256 rows (see the full-frame run).
