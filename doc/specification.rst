@@ -581,8 +581,8 @@ Clock       Frequency    Source                                  Drives
 ref         25 MHz       oscillator on a PLL input ball, bank 0  the three PLLs
 sram        133.33 MHz   PLL_SRAM, VCO 800 MHz divided by 6      stripe buffer controller, SRAM output
                                                                  registers and forwarded SRAM clocks
-sram_rd     133.33 MHz   PLL_SRAM second output, 6.25 ns after   SRAM read-capture registers only
-                         sram
+sram_rd     133.33 MHz   PLL_SRAM second output, 6.25 ns after   I/O-cell registers of the SRAM data
+                         sram                                    pins, capture and write data
 pix         75 MHz       PLL_PIX, VCO 600 MHz divided by 8       lanes, row and code FIFO sides
 ctrl        50 MHz       PLL_PIX, divided by 12                  SPI, registers, sequencer, clock
                                                                  monitors
@@ -632,9 +632,11 @@ pins to every domain    RESET_N                              reset synchronizer 
 domains to ctrl         domain reset state                   two-flop synchronizers                60 ns
 rx clocks to ctrl       clock activity (a 1/16 divider bit)  two-flop synchronizer                 loss seen within
                                                                                                    1 us
-sram_rd to sram         captured SRAM read data              related clocks of one PLL, timed,     fixed, 6 sram
+sram_rd to sram         captured SRAM read data              related clocks of one PLL, timed,     fixed, 7 sram
                                                              not synchronized                      cycles from the
                                                                                                    read command
+sram to sram_rd         SRAM write data and enables          related clocks of one PLL, timed,     6.25 ns
+                                                             not synchronized
 ======================  ===================================  ====================================  ==================
 
 The sram_rd path is timed as a pair of related clocks (falling-edge sram

@@ -32,7 +32,7 @@ def unit_color(name):
 
 def main():
     design = json.load(open(sys.argv[1]))
-    module = next(iter(design["modules"].values()))
+    module = design["modules"].get("slm_top") or next(iter(design["modules"].values()))
     cells = []
     width = height = 0
     for name, cell in module["cells"].items():

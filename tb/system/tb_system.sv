@@ -378,6 +378,20 @@ module tb_system;
     for (int k = 0; k <= frames[which]; k++) want.push_back("dark");
   endfunction
 
+  // The first stripe runs on slow strobes (2.5 ms) so that the second
+  // stripe's bank, 4.3 ms of SPI writes, and its tiles arrive during it.
+  task automatic overlap_second_stripe(int early_strobe = -1, int early_us = 0, bit stop_link_a = 0);
+    fork
+      strobes(frames[0] + 1, 2500, early_strobe, early_us);
+      begin
+        wait_status(9, 1, 2000, "exposure of the first stripe");
+        load_bank(1, 1);
+        if (stop_link_a) link_a.stop_clock(40.0, 5.0);
+        send_stripe(1, 8);
+      end
+    join
+  endtask
+
   // test
   initial begin
     int entries[$];
@@ -417,14 +431,7 @@ module tb_system;
       "two": begin
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
-        fork
-          strobes(frames[0] + 1, 2500);
-          begin
-            wait_status(9, 1, 2000, "exposure of the first stripe");
-            load_bank(1, 1);
-            send_stripe(1, 8);
-          end
-        join
+        overlap_second_stripe();
         strobes(frames[1] + 2, PERIOD_US);
         good_flashes(0, want);
         good_flashes(1, want);
@@ -438,14 +445,7 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = 0;
-        fork
-          strobes(frames[0] + 1, 2500);
-          begin
-            wait_status(9, 1, 2000, "exposure of the first stripe");
-            load_bank(1, 1);
-            send_stripe(1, 8);
-          end
-        join
+        overlap_second_stripe();
         spi_write(16'h0002, 3);
         strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
@@ -461,14 +461,7 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = -1;
-        fork
-          strobes(frames[0] + 1, 2500, 1, 20);
-          begin
-            wait_status(9, 1, 2000, "exposure of the first stripe");
-            load_bank(1, 1);
-            send_stripe(1, 8);
-          end
-        join
+        overlap_second_stripe(.early_strobe(1), .early_us(20));
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 6);
         spi_write(16'h0002, 3);
@@ -485,15 +478,7 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[1] = 0;
-        fork
-          strobes(frames[0] + 1, 2500);
-          begin
-            wait_status(9, 1, 2000, "exposure of the first stripe");
-            load_bank(1, 1);
-            link_a.stop_clock(40.0, 5.0);
-            send_stripe(1, 8);
-          end
-        join
+        overlap_second_stripe(.stop_link_a(1));
         strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
         expect_flag(entries, stripe_num[1], 1);
