@@ -60,21 +60,22 @@ Every figure below names the commit and the run record it comes from.
 | Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler 169.9 to 174.7 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md, runs/ooc_rx_link.md, runs/ooc_ctrl.md |
 | Top-level testbench at full width in CI, every code compared | 10 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix reset | e2f7446, runs/tb_system_short.md |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Planted faults caught by the checks | 4 of 4 (constraints, model, frame assembler, stripe buffer) | 7a7ee72, `make mutants` |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | ce46d56, runs/tb_system_full.md |
+| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
+| CI from a clean clone | `bash .ci/run` exits 0 in about 25 minutes | 2524338 |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | not met; see runs/pnr_full.md |
-| Full 1,024 x 256 frame in the top-level testbench | see runs/tb_system_full.md |
+| Whole design placed and routed, every clock met | not met: placed, routing did not converge; after placement pix is estimated at 59.7 MHz, sram 102.4, tx 65.4, rx 100.6 (runs/pnr_full.md, ce46d56) |
 | Release runs: four seeds with hold, 90% line coverage, gate-level smoke test, four-state run, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. The whole design does not meet timing on the device. After placement every clock is estimated at about half its target, and the routed figures are in runs/pnr_full.md. The units meet their clocks alone, so the loss is in the full-device placement; the heap placer cannot legalize the design at its fill, and the static placer does not place for timing well enough.
-2. The design is larger than the customer's per-unit estimates: 60,947 LUT4 equivalents and 59,510 flip-flops after synthesis (73% and 71% of the device), against 49,900 LUTs. The halftoner takes 3,542 LUT cells a lane against 1,500, the interpolator 1,903 against 1,700, the link receivers about 5,250 against 3,000 and the control plane 3,062 against 1,800. The estimates are not targets, and the design was neither padded nor cut to them.
+1. The whole design has not been routed, and it does not meet timing after placement: every clock but ctrl is estimated below its target (runs/pnr_full.md). Router2 did not converge on either placer's result, and the heap placer could not legalize the netlist with 59,510 flip-flops. The units meet their clocks alone, so the loss is in the full-device placement; a floorplan per unit and fewer flip-flops in the halftoner are the next steps. There is no routed timing report, so no list of worst paths and no hold figure.
+2. The design is larger than the customer's per-unit estimates: 59,460 LUT4 equivalents and 56,595 flip-flops after synthesis (71% and 68% of the device), against 49,900 LUTs. The halftoners take 23,805 LUT4 equivalents against 12,000, the link receivers 4,723 against 3,000 and the control plane 2,597 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
 4. Top-level tests not yet written: resets of rx_a, rx_b, sram and tx alone with an access in the first cycle after each (covered only in the ctrl and sbuf unit testbenches), an uncommitted bank at the swap (ctrl unit testbench only), the permit-guard window (ctrl unit testbench only), and the full-length runs of the design review's R6 and R7.
 5. The model check of the stripe buffer's ownership and reception protocol in Murphi has not been done.
