@@ -26,9 +26,9 @@ module tb_slm_ctrl;
   always #4.171ns if (rxa_running) clk_rxa = !clk_rxa;
   always #4.160ns clk_rxb  = !clk_rxb;
 
-  // Resets as the integrator builds them. hold stands for the integrator's
-  // other reset terms of one domain (PLL lock), which the sweeps below use to
-  // end a reset at a chosen instant.
+  // Resets as slm_core builds them. hold stands for slm_core's other reset
+  // terms of one domain (PLL lock), which the sweeps below use to end a reset
+  // at a chosen instant.
   logic reset_n = 0;
   logic [4:0] hold = '0;
   logic rst_ctrl, rst_pix, rst_sram, rst_tx, rst_rxa, rst_rxb;

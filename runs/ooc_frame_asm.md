@@ -1,6 +1,6 @@
 # Out-of-context timing of frame_asm
 
-frame_asm runs on the 120 MHz tx clock, so we time it alone at 160 MHz. Each run was `SEED=n syn/ooc/frame_asm.sh <build folder>` with the default FRAME_ROWS of 256. The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --out-of-context --freq 160`. The eight code FIFOs belong to the integrator, so the unit holds no EBR.
+frame_asm runs on the 120 MHz tx clock, so we time it alone at 160 MHz. Each run was `SEED=n syn/ooc/frame_asm.sh <build folder>` with the default FRAME_ROWS of 256. The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --out-of-context --freq 160`. The eight code FIFOs sit in slm_core, so the unit holds no EBR.
 
 ## First run
 

@@ -1,6 +1,6 @@
 # sbuf_ctrl out of context
 
-sbuf_ctrl runs on the 133.33 MHz sram clock, so we time it alone at 178 MHz. Each run was `SEED=n syn/ooc/sbuf_ctrl.sh <build folder>` with the default parameters (READ_LATENCY 5, WRITE_DELAY 2, BC_DEPTH 512). The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 178`. The two write FIFOs and the broadcast FIFO belong to the integrator, so the unit holds no EBR.
+sbuf_ctrl runs on the 133.33 MHz sram clock, so we time it alone at 178 MHz. Each run was `SEED=n syn/ooc/sbuf_ctrl.sh <build folder>` with the default parameters (READ_LATENCY 5, WRITE_DELAY 2, BC_DEPTH 512). The script synthesizes with `synth_ecp5` and places and routes with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 178`. The two write FIFOs and the broadcast FIFO sit in slm_core, so the unit holds no EBR.
 
 ## Results
 
