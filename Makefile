@@ -5,7 +5,7 @@ TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/shar
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
-PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer static
+PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer-heap-timingweight 30 --router router2
 
 RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)

@@ -37,7 +37,7 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults |
 | `make full` | full-size runs outside CI: full 1,024 x 256 frame in the top-level testbench, place and route on four seeds with reports and placement picture |
 | `make model cases` | model and the expected codes of every case in tests/cases |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
