@@ -30,12 +30,12 @@ requirement was eased.
      - The sram domain is reset alone for 1 us while stripe S+1 fills. About 30 words are lost, S+1 has already passed its CRC checks and is exposed with stale pixels. Half ownership could also fall back to its reset value.
      - serious
      - An sram or rx reset, a dropped word or a FIFO overflow during a fill flags the stripe in fill. Half ownership, stripe state and flags live in the ctrl domain, which only a board reset clears.
-     - sram reset alone in the sbuf and ctrl unit testbenches; top-level sram reset test not yet written (known issue)
+     - top-level test sram_reset (sram reset in mid-exposure: the stripe being exposed and the one in fill flagged and sent dark); sram reset during a fill in the sbuf and ctrl unit testbenches
    * - R4
      - pix is reset alone in frame 10. The sram side's sent-row count stays at 2,940 while the pix side's released count returns to 0, so every later stripe starves or overruns the ring.
      - serious
      - A domain reset resets both sides of every crossing it touches, and both are released together. Row FIFO and row credit are also cleared at every stripe start.
-     - top-level test pix_reset (pix reset in mid-exposure, SPI access right after it, next stripe compared code for code); other domains alone in the ctrl unit testbench only (known issue)
+     - top-level tests pix_reset and tx_reset (reset in mid-exposure, SPI access right after it, next stripe compared code for code); rx domains alone in the ctrl unit testbench only (known issue)
    * - R5
      - Link A's clock stops 20 us before the end of stripe S+1. Its end-of-stripe packet never comes, so the swap waits for ever, or the next stripe's packet completes the wrong stripe.
      - serious

@@ -34,7 +34,7 @@ def main():
     simulator, cases, logs, specs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     os.makedirs(logs, exist_ok=True)
     passed = failed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=12) as pool:
         for spec, ok, seconds, log in pool.map(lambda s: run(simulator, cases, logs, s), specs):
             print(f"{'PASS' if ok else 'FAIL'} {spec} ({seconds:.0f} s, {log})")
             if not ok:

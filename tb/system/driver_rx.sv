@@ -24,6 +24,7 @@ module driver_rx #(
   frame_t      frames[$];
   int          code_errors;
   int          protocol_errors;
+  int          broken_frames;
 
   logic [9:0]  shift[4];
   int          phase[4];
@@ -156,16 +157,28 @@ module driver_rx #(
     if (locked[0] && locked[1] && locked[2] && locked[3] && phase[0] == 0) begin
       bit k[4];
       byte unsigned value[4];
+      bit bad = 0;
       for (int p = 0; p < 4; p++) begin
         decoded_t result;
         if (phase[p] != 0) error("pairs out of symbol alignment");
         result = decode(shift[p], rd[p]);
-        if (!result.ok || result.rd_error) code_errors++;
+        if (!result.ok || result.rd_error) bad = 1;
         rd[p] = result.rd;
         k[p] = result.k;
         value[p] = result.value;
       end
-      take_slot(k, value);
+      // A bad symbol drops the lock, as a receiver would, and the link
+      // realigns on the next comma; a frame it cut is counted as broken.
+      if (bad) begin
+        code_errors++;
+        for (int p = 0; p < 4; p++) locked[p] = 0;
+        if (state != IDLE) begin
+          broken_frames++;
+          state = IDLE;
+        end
+      end else begin
+        take_slot(k, value);
+      end
     end
   endtask
 

@@ -234,6 +234,7 @@ module tb_system;
 
   // checks
   int expect_images[2];     // IMAGE frames expected of each stripe, -1 for any number
+  bit link_loss_allowed;    // a tx reset holds the driver links low
   int images[2][2];         // [link][stripe]
 
   `define CHECK_LINK(LINK, RX) \
@@ -269,7 +270,7 @@ module tb_system;
                        stripe_num[w], expect_images[w])); \
     if (RX.frames.size() == 0 || RX.frames[RX.frames.size() - 1].kind != 2) \
       fail($sformatf("link %0d: the last frame is not DARK", LINK)); \
-    if (RX.code_errors != 0 || RX.protocol_errors != 0) \
+    if ((RX.code_errors != 0 && !link_loss_allowed) || RX.protocol_errors != 0) \
       fail($sformatf("link %0d: %0d code errors, %0d protocol errors", LINK, RX.code_errors, \
                      RX.protocol_errors)); \
     $display("link %0d: %0d frames, IMAGE frames by stripe %0d %0d", LINK, RX.frames.size(), \
@@ -500,9 +501,16 @@ module tb_system;
         want.push_back("dark");
       end
 
-      // pix reset alone in the middle of the first stripe's exposure, then an
-      // SPI access right after it ends and a clean second stripe
-      "pix_reset": begin
+      // one domain reset alone in the middle of the first stripe's exposure,
+      // then an SPI access right after it ends and a clean second stripe
+      "pix_reset", "tx_reset", "sram_reset": begin
+        int domain_bit, cause_bit;
+        domain_bit = test_name == "pix_reset" ? 1 : test_name == "tx_reset" ? 0 : 2;
+        cause_bit = test_name == "pix_reset" ? 7 : test_name == "tx_reset" ? 8 : 9;
+        // an sram reset also flags the stripe whose fill is open, which may
+        // be the second one
+        if (test_name == "sram_reset") expect_images[1] = -1;
+        link_loss_allowed = test_name == "tx_reset";
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = -1;
@@ -511,7 +519,7 @@ module tb_system;
           begin
             wait_status(9, 1, 2000, "exposure of the first stripe");
             #200000000;
-            spi_write(16'h0020, 16'h0002);
+            spi_write(16'h0020, 1 << domain_bit);
             spi_write(16'h0020, 16'h0000);
             spi_read(16'h0000, status);
             if (status != 16'h5A4D) fail($sformatf("ID read %h right after the reset", status));
@@ -520,7 +528,7 @@ module tb_system;
           end
         join
         read_flags(entries);
-        expect_flag(entries, stripe_num[0], 7);
+        expect_flag(entries, stripe_num[0], cause_bit);
         spi_write(16'h0002, 3);
         strobes(frames[1] + 2, PERIOD_US);
         want.delete();

@@ -58,7 +58,7 @@ Every figure below names the commit and the run record it comes from.
 | Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
 | Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler 169.9 to 174.7 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md, runs/ooc_rx_link.md, runs/ooc_ctrl.md |
-| Top-level testbench at full width in CI, every code compared | 10 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix reset | e2f7446, runs/tb_system_short.md |
+| Top-level testbench at full width in CI, every code compared | 12 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix, tx and sram resets | e2f7446 and later, runs/tb_system_short.md |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | ce46d56, runs/tb_system_full.md |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
@@ -77,7 +77,7 @@ Every figure below names the commit and the run record it comes from.
 1. The whole design has not been routed, and it does not meet timing after placement: every clock but ctrl is estimated below its target (runs/pnr_full.md). Router2 did not converge on either placer's result, and the heap placer could not legalize the netlist with 59,510 flip-flops. The units meet their clocks alone, so the loss is in the full-device placement; a floorplan per unit and fewer flip-flops in the halftoner are the next steps. There is no routed timing report, so no list of worst paths and no hold figure.
 2. The design is larger than the customer's per-unit estimates: 59,460 LUT4 equivalents and 56,595 flip-flops after synthesis (71% and 68% of the device), against 49,900 LUTs. The halftoners take 23,805 LUT4 equivalents against 12,000, the link receivers 4,723 against 3,000 and the control plane 2,597 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
-4. Top-level tests not yet written: resets of rx_a, rx_b, sram and tx alone with an access in the first cycle after each (covered only in the ctrl and sbuf unit testbenches), an uncommitted bank at the swap (ctrl unit testbench only), the permit-guard window (ctrl unit testbench only), and the full-length runs of the design review's R6 and R7.
+4. Top-level tests not yet written: resets of rx_a and rx_b alone with an access in the first cycle after each (covered only in the ctrl and sbuf unit testbenches), an uncommitted bank at the swap (ctrl unit testbench only), the permit-guard window (ctrl unit testbench only), and the full-length runs of the design review's R6 and R7.
 5. The model check of the stripe buffer's ownership and reception protocol in Murphi has not been done.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
