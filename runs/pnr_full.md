@@ -55,6 +55,8 @@ Info: Max delay posedge $glbnet$clk_sram_rd -> negedge $glbnet$clk_sram   : 4.19
 Info: [ -1705,   -389) |*****+          (slack histogram, heap placer; one * is 327 endpoints)
 ```
 
+A third heap placement (seed 3) gave sram 77.63, pix 64.91, ctrl 60.60, tx 72.05, rx_a 99.30 and rx_b 101.98 MHz; its router2 run and a router1 run on the seed 2 placement were stopped at the end of the session, still routing.
+
 With the heap placer about 2,000 of 56,000 endpoints have negative slack after placement, with the static placer about 20,000. The two SRAM capture paths fit their budgets (3.12 ns of 6.25 ns, 4.19 ns of 5.0 ns).
 
 ## Routing
