@@ -42,7 +42,7 @@ make and python3. `build/` holds every generated file.
 | `make model cases` | model and the expected codes of every case in tests/cases |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes about 25 minutes on 15 cores.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes about 20 minutes on 15 cores.
 
 ## State
 
@@ -62,7 +62,7 @@ Every figure below names the commit and the run record it comes from.
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | ce46d56, runs/tb_system_full.md |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
-| CI from a clean clone | `bash .ci/run` exits 0 in about 25 minutes | 2524338 |
+| CI from a clean clone | `bash .ci/run` exits 0 in about 20 minutes, 12 top-level tests and 5 planted faults caught | c9d9f03 |
 
 ### Open
 
