@@ -171,7 +171,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0] row_rd_level;
   logic [23:0] released_pix;
 
-  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9)) u_rows (
+  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3)) u_rows (
     .wr_clk(clk_sram), .wr_rst(rst_rows_sram), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
     .wr_full(bc_full), .wr_level(bc_level),
     .rd_clk(clk_pix), .rd_rst(rst_rows_pix), .rd_en(row_rd_en), .rd_data(row_data),
@@ -214,11 +214,17 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
       .rd_empty(cf_empty[lane]), .rd_level(rd_level)
     );
 
-    // afull is registered, because it stops the whole lane pipeline; it
-    // leaves 18 entries, 16 for the lane's pipeline and two for its delay
+    // A lane still pushes the mirrors that have left its fetch stage when
+    // afull rises, at most five words, so 18 entries are ample.
     always_ff @(posedge clk_pix)
       code_afull[lane] <= full || rst_codes_pix
                           || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
+
+    // pragma translate_off
+    always_ff @(posedge clk_pix)
+      if (!rst_codes_pix && code_push[lane] && full)
+        $error("code FIFO %0d written while full", lane);
+    // pragma translate_on
   end
 
   // Frame assembler and driver links

@@ -2,9 +2,14 @@
 // Both sides must be reset together: the crossing's reset is the OR of the two
 // domain resets, synchronized into each side, so neither side leaves reset
 // while the other still holds stale pointers.
+// The reader sees a small buffer of flops in front of the block RAM, so its
+// logic never waits for the RAM's clock-to-output time and rd_en never reaches
+// the RAM enable. With OUT_DEPTH 2 the FIFO gives a word on two of every three
+// cycles, with 3 on every cycle.
 module cdc_fifo #(
   parameter int WIDTH = 8,
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS = 9,
+  parameter int OUT_DEPTH = 2
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -38,7 +43,7 @@ module cdc_fifo #(
 
   logic [ADDR_BITS:0] wr_bin, wr_gray, rd_gray_w;
   logic [ADDR_BITS:0] rd_bin, rd_gray, wr_gray_r;
-  logic               out_valid, ram_empty, fetch;
+  logic               ram_empty, fetch;
 
   // write side
 
@@ -61,32 +66,53 @@ module cdc_fifo #(
   assign wr_full  = wr_gray == {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
   assign wr_level = wr_bin - from_gray(rd_gray_w);
 
-  // read side, first word fall through from a registered RAM read
+  // read side
   sync_bit #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
     .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r)
   );
 
+  localparam int COUNT_BITS = $clog2(OUT_DEPTH + 1);
+  localparam int INDEX_BITS = $clog2(OUT_DEPTH);
+
+  logic [WIDTH-1:0]      ram_q;
+  logic                  ram_valid, pop;
+  logic [WIDTH-1:0]      out_buffer [OUT_DEPTH];
+  logic [COUNT_BITS-1:0] out_count;
+
+  // The RAM is read only when the buffer has room for the word, counting the
+  // one already in the RAM's output register.
   assign ram_empty = rd_gray == wr_gray_r;
-  assign fetch     = !ram_empty && (!out_valid || rd_en);
+  assign fetch     = !ram_empty && 32'(out_count) + 32'(ram_valid) < OUT_DEPTH;
+  assign pop       = rd_en && out_count != '0;
 
   always_ff @(posedge rd_clk)
-    if (fetch) rd_data <= mem[rd_bin[ADDR_BITS-1:0]];
+    if (fetch) ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (pop)
+      for (int i = 0; i < OUT_DEPTH - 1; i++) out_buffer[i] <= out_buffer[i + 1];
+    if (ram_valid)
+      out_buffer[INDEX_BITS'(out_count - COUNT_BITS'(pop))] <= ram_q;
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
-      out_valid <= 1'b0;
+      ram_valid <= 1'b0;
+      out_count <= '0;
     end else begin
       if (fetch) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
-      if (fetch)      out_valid <= 1'b1;
-      else if (rd_en) out_valid <= 1'b0;
+      ram_valid <= fetch;
+      out_count <= out_count + COUNT_BITS'(ram_valid) - COUNT_BITS'(pop);
     end
 
-  assign rd_empty = !out_valid;
-  assign rd_level = from_gray(wr_gray_r) - rd_bin + out_valid;
+  assign rd_data  = out_buffer[0];
+  assign rd_empty = out_count == '0;
+  assign rd_level = from_gray(wr_gray_r) - rd_bin + (ADDR_BITS + 1)'(ram_valid)
+                    + (ADDR_BITS + 1)'(out_count);
 
 endmodule

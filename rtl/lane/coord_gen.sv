@@ -195,7 +195,8 @@ module coord_gen import slm_pkg::*; #(
         ENGINE_IDLE:
           if (start) engine_state <= ENGINE_LANE;
 
-        // lane_x and lane_y settle one cycle after fp changes
+        // lane_x and lane_y settle one cycle after fp changes, and fp
+        // changes one cycle before start
         ENGINE_LANE:
           engine_state <= ENGINE_BASE;
 

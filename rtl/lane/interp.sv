@@ -5,7 +5,8 @@
 // nine pixels of one parity from one source word, so a whole word is written
 // in one cycle and the 2x2 neighborhood is read in one cycle. A mirror waits
 // in the fetch stage until its rows have arrived, and the rows below the
-// lowest YI of a finished mirror row are released.
+// lowest YI of a finished mirror row are released. The clock enable holds
+// only the stages up to the fetch stage, and the stages behind it run freely.
 module interp import slm_pkg::*; #(
   parameter int LANE = 0
 ) (
@@ -258,7 +259,7 @@ module interp import slm_pkg::*; #(
         if (wr_keep && rows_received[0] == rp[0]) mem[wr_addr] <= wr_entry[cp];
 
       always_ff @(posedge clk)
-        if (ce) read_q <= mem[s3_addr[rp][cp]];
+        read_q <= mem[s3_addr[rp][cp]];
 
       assign ram_q[rp][cp] = read_q;
     end
@@ -275,21 +276,19 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s4_valid <= 1'b0;
-    else if (ce)       s4_valid <= s3_valid;
+    else               s4_valid <= s3_valid && ce;
 
-    if (ce) begin
-      s4_fx        <= s3_fx;
-      s4_fy        <= s3_fy;
-      s4_col       <= s3_col;
-      s4_first_row <= s3_first_row;
-      s4_row_swap  <= s3_row_swap;
-      s4_col_swap  <= s3_col_swap;
-      s4_ok[0][0]  <= s3_r0_ok && s3_c0_ok;
-      s4_ok[0][1]  <= s3_r0_ok && s3_c1_ok;
-      s4_ok[1][0]  <= s3_r1_ok && s3_c0_ok;
-      s4_ok[1][1]  <= s3_r1_ok && s3_c1_ok;
-      s4_index     <= s3_index;
-    end
+    s4_fx        <= s3_fx;
+    s4_fy        <= s3_fy;
+    s4_col       <= s3_col;
+    s4_first_row <= s3_first_row;
+    s4_row_swap  <= s3_row_swap;
+    s4_col_swap  <= s3_col_swap;
+    s4_ok[0][0]  <= s3_r0_ok && s3_c0_ok;
+    s4_ok[0][1]  <= s3_r0_ok && s3_c1_ok;
+    s4_ok[1][0]  <= s3_r1_ok && s3_c0_ok;
+    s4_ok[1][1]  <= s3_r1_ok && s3_c1_ok;
+    s4_index     <= s3_index;
   end
 
   // Stage 4b: RAM data into the fabric, because the block RAM's own
@@ -305,19 +304,17 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s4b_valid <= 1'b0;
-    else if (ce)       s4b_valid <= s4_valid;
+    else               s4b_valid <= s4_valid;
 
-    if (ce) begin
-      ram_data     <= ram_q;
-      s4b_fx        <= s4_fx;
-      s4b_fy        <= s4_fy;
-      s4b_col       <= s4_col;
-      s4b_first_row <= s4_first_row;
-      s4b_row_swap  <= s4_row_swap;
-      s4b_col_swap  <= s4_col_swap;
-      s4b_ok        <= s4_ok;
-      s4b_index     <= s4_index;
-    end
+    ram_data      <= ram_q;
+    s4b_fx        <= s4_fx;
+    s4b_fy        <= s4_fy;
+    s4b_col       <= s4_col;
+    s4b_first_row <= s4_first_row;
+    s4b_row_swap  <= s4_row_swap;
+    s4b_col_swap  <= s4_col_swap;
+    s4b_ok        <= s4_ok;
+    s4b_index     <= s4_index;
   end
 
   // Stage 5: left neighbors and column steps
@@ -341,17 +338,15 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s5_valid <= 1'b0;
-    else if (ce)       s5_valid <= s4b_valid;
+    else               s5_valid <= s4b_valid;
 
-    if (ce) begin
-      s5_fx        <= s4b_fx;
-      s5_fy        <= s4b_fy;
-      s5_col       <= s4b_col;
-      s5_first_row <= s4b_first_row;
-      for (int dy = 0; dy < 2; dy++) begin
-        s5_p[dy]  <= neighbor[dy][0];
-        s5_dx[dy] <= $signed(7'(neighbor[dy][1]) - 7'(neighbor[dy][0]));
-      end
+    s5_fx        <= s4b_fx;
+    s5_fy        <= s4b_fy;
+    s5_col       <= s4b_col;
+    s5_first_row <= s4b_first_row;
+    for (int dy = 0; dy < 2; dy++) begin
+      s5_p[dy]  <= neighbor[dy][0];
+      s5_dx[dy] <= $signed(7'(neighbor[dy][1]) - 7'(neighbor[dy][0]));
     end
   end
 
@@ -364,15 +359,13 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s6_valid <= 1'b0;
-    else if (ce)       s6_valid <= s5_valid;
+    else               s6_valid <= s5_valid;
 
-    if (ce) begin
-      s6_fy        <= s5_fy;
-      s6_col       <= s5_col;
-      s6_first_row <= s5_first_row;
-      for (int dy = 0; dy < 2; dy++)
-        s6_h[dy] <= 16'($signed({1'b0, s5_p[dy], 8'd0})) + 16'($signed({1'b0, s5_fx}) * s5_dx[dy]);
-    end
+    s6_fy        <= s5_fy;
+    s6_col       <= s5_col;
+    s6_first_row <= s5_first_row;
+    for (int dy = 0; dy < 2; dy++)
+      s6_h[dy] <= 16'($signed({1'b0, s5_p[dy], 8'd0})) + 16'($signed({1'b0, s5_fx}) * s5_dx[dy]);
   end
 
   // Stage 6b: vertical difference ahead of the multiplier
@@ -384,15 +377,13 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s6b_valid <= 1'b0;
-    else if (ce)       s6b_valid <= s6_valid;
+    else               s6b_valid <= s6_valid;
 
-    if (ce) begin
-      s6b_fy        <= s6_fy;
-      s6b_col       <= s6_col;
-      s6b_first_row <= s6_first_row;
-      s6b_h0        <= s6_h[0];
-      s6b_dy        <= s6_h[1] - s6_h[0];
-    end
+    s6b_fy        <= s6_fy;
+    s6b_col       <= s6_col;
+    s6b_first_row <= s6_first_row;
+    s6b_h0        <= s6_h[0];
+    s6b_dy        <= s6_h[1] - s6_h[0];
   end
 
   // Stage 7: vertical pass
@@ -403,13 +394,11 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  s7_valid <= 1'b0;
-    else if (ce)       s7_valid <= s6b_valid;
+    else               s7_valid <= s6b_valid;
 
-    if (ce) begin
-      s7_col       <= s6b_col;
-      s7_first_row <= s6b_first_row;
-      s7_v         <= (25'(s6b_h0) <<< 8) + 25'($signed({1'b0, s6b_fy}) * 25'(s6b_dy));
-    end
+    s7_col       <= s6b_col;
+    s7_first_row <= s6b_first_row;
+    s7_v         <= (25'(s6b_h0) <<< 8) + 25'($signed({1'b0, s6b_fy}) * 25'(s6b_dy));
   end
 
   // Stage 8: DOSE
@@ -420,13 +409,11 @@ module interp import slm_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (rst || flush)  out_valid <= 1'b0;
-    else if (ce)       out_valid <= s7_valid;
+    else               out_valid <= s7_valid;
 
-    if (ce) begin
-      out_dose      <= dose_sum[27:16];
-      out_col       <= s7_col;
-      out_first_row <= s7_first_row;
-    end
+    out_dose      <= dose_sum[27:16];
+    out_col       <= s7_col;
+    out_first_row <= s7_first_row;
   end
 
   // Row release. The lowest n0 of a row is taken as the row leaves the fetch

@@ -1,8 +1,10 @@
 // One lane: coordinates, ring and bilinear, dose and halftone, code packing.
-// The whole mirror pipeline shares one clock enable, which drops while the
-// fetch stage waits for a row or the code FIFO is almost full. An abort clears
-// the lane's own stages and then runs the halftoner with the enable forced high
-// until nothing is left in it, throwing its codes away.
+// The clock enable holds the coordinate generator and the interpolator up to
+// its fetch stage, and drops while the fetch stage waits for a row, the code
+// FIFO is almost full or the halftoner reloads its levels. The stages behind
+// the fetch stage run freely, so a mirror that has left it always reaches the
+// code FIFO, which keeps room for them. An abort clears the lane's own stages
+// and waits until the halftoner is empty, throwing its codes away.
 module lane import slm_pkg::*; #(
   parameter int LANE = 0,
   parameter int FRAME_ROWS = 256
@@ -32,7 +34,6 @@ module lane import slm_pkg::*; #(
 
   state_e state;
   logic   ce, afull_q, start, stop, start_pending;
-  logic   draining;
 
   // Clock enable
 
@@ -40,8 +41,17 @@ module lane import slm_pkg::*; #(
 
   always_ff @(posedge clk) afull_q <= code_afull;
 
-  assign draining = state == DRAIN;
-  assign ce       = draining || (ring_ready && !afull_q && levels_ready);
+  assign ce = ring_ready && !afull_q && levels_ready;
+
+  // Frame parameters
+  // The lane keeps its own copy, taken at its frame start, so that no
+  // single-cycle path runs from the shared register across the die. The
+  // level load still takes the bank from the shared value, which is already
+  // valid in that cycle.
+  frame_params_t frame;
+
+  always_ff @(posedge clk)
+    if (frame_start) frame <= fp;
 
   // Mirror pipeline
 
@@ -51,7 +61,7 @@ module lane import slm_pkg::*; #(
   logic [6:0] cg_col;
 
   coord_gen #(.LANE(LANE), .FRAME_ROWS(FRAME_ROWS)) u_coord (
-    .clk, .rst, .ce, .start, .stop, .fp, .tbl_we, .tbl,
+    .clk, .rst, .ce, .start, .stop, .fp(frame), .tbl_we, .tbl,
     .out_valid(cg_valid), .out_xi(cg_xi), .out_yi(cg_yi), .out_fx(cg_fx), .out_fy(cg_fy),
     .out_col(cg_col), .out_first_row(cg_first_row), .out_row_end(cg_row_end),
     .out_frame_end(cg_frame_end)
@@ -62,7 +72,7 @@ module lane import slm_pkg::*; #(
   logic [6:0] ip_col;
 
   interp #(.LANE(LANE)) u_interp (
-    .clk, .rst, .ce, .flush(stop), .stripe_clear, .start, .release_frame(stop), .fp,
+    .clk, .rst, .ce, .flush(stop), .stripe_clear, .start, .release_frame(stop), .fp(frame),
     .bc_valid, .bc_word,
     .in_valid(cg_valid), .in_xi(cg_xi), .in_yi(cg_yi), .in_fx(cg_fx), .in_fy(cg_fy),
     .in_col(cg_col), .in_first_row(cg_first_row), .in_row_end(cg_row_end),
@@ -79,9 +89,9 @@ module lane import slm_pkg::*; #(
   assign dh_in_valid = ip_valid;
 
   dose_halftone #(.LANE(LANE)) u_dose (
-    .clk, .rst, .ce, .in_valid(dh_in_valid), .in_dose(ip_dose),
+    .clk, .rst, .ce(1'b1), .in_valid(dh_in_valid), .in_dose(ip_dose),
     .in_col(ip_col), .in_first_row(ip_first_row),
-    .in_bank(fp.bank), .tbl_we, .tbl,
+    .in_bank(frame.bank), .tbl_we, .tbl,
     .load(frame_start), .load_bank(fp.bank), .ready(levels_ready),
     .out_valid(dh_valid), .out_code(dh_code)
   );
@@ -91,7 +101,7 @@ module lane import slm_pkg::*; #(
 
   always_ff @(posedge clk)
     if (rst) in_flight <= '0;
-    else if (ce) in_flight <= in_flight + 8'(dh_in_valid) - 8'(dh_valid);
+    else in_flight <= in_flight + 8'(dh_in_valid) - 8'(dh_valid);
 
   // Packer
 
@@ -99,22 +109,23 @@ module lane import slm_pkg::*; #(
   logic [2:0]  group_count;
   logic        group_full;
 
-  assign group_full = ce && dh_valid && state == RUN && group_count == 3'd7;
+  assign group_full = dh_valid && state == RUN && group_count == 3'd7;
 
   always_ff @(posedge clk)
     if (rst || stop) begin
       group_count <= '0;
-    end else if (ce && dh_valid && state == RUN) begin
+    end else if (dh_valid && state == RUN) begin
       group_low   <= {dh_code, group_low[34:5]};
       group_count <= group_count + 3'd1;
     end
 
-  // Output register, pushed as soon as the FIFO has room
+  // Output register, pushed at once. The almost-full threshold leaves room
+  // for every mirror behind the fetch stage.
   logic       out_valid;
   logic [GROUP_BITS-1:0] groups_pushed;
   logic       last_push;
 
-  assign code_push = out_valid && !code_afull && state == RUN;
+  assign code_push = out_valid && state == RUN;
   assign last_push = code_push && code_word.kind == CODE_GROUP
                      && groups_pushed == GROUP_BITS'(FRAME_GROUPS - 1);
 
@@ -123,7 +134,7 @@ module lane import slm_pkg::*; #(
       out_valid <= 1'b0;
     end else if (start) begin
       out_valid <= 1'b1;
-      code_word <= '{kind: CODE_SOF, payload: 40'(frame_info_t'{stripe: fp.stripe, index: fp.index, spare: '0})};
+      code_word <= '{kind: CODE_SOF, payload: 40'(frame_info_t'{stripe: frame.stripe, index: frame.index, spare: '0})};
     end else if (group_full) begin
       out_valid <= 1'b1;
       code_word <= '{kind: CODE_GROUP, payload: {dh_code, group_low}};

@@ -33,7 +33,7 @@ module lane_array_tb import slm_pkg::*; #(
 
   for (genvar index = 0; index < 8; index++) begin : g_flat
     assign code_words[index] = code_word[index];
-    assign dose_taken[index] = u_array.g_lane[index].u_lane.ce && u_array.g_lane[index].u_lane.ip_valid
+    assign dose_taken[index] = u_array.g_lane[index].u_lane.ip_valid
                                && u_array.g_lane[index].u_lane.state == 2'd1;
     assign dose[index] = u_array.g_lane[index].u_lane.ip_dose;
   end

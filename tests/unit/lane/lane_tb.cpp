@@ -220,6 +220,8 @@ class Bench {
       afull_ = 0;
     }
     dut_->code_afull = afull_;
+    for (int lane = 0; lane < 8; ++lane)
+      if (!((afull_ >> lane) & 1)) pushes_in_afull_[lane] = 0;
 
     dut_->clk = 0;
     dut_->eval();
@@ -229,7 +231,11 @@ class Bench {
     if (pop && fifo_.empty()) fail("row_rd_en with an empty FIFO");
     for (int lane = 0; lane < 8; ++lane) {
       if (!((dut_->code_push >> lane) & 1)) continue;
-      if ((afull_ >> lane) & 1) fail("lane " + std::to_string(lane) + " pushed while code_afull");
+      // Mirrors past the fetch stage still arrive after code_afull rises,
+      // bounded by the room that the code FIFO keeps above its threshold.
+      if ((afull_ >> lane) & 1 && ++pushes_in_afull_[lane] > kAfullPushes)
+        fail("lane " + std::to_string(lane) + " pushed more than " +
+             std::to_string(kAfullPushes) + " words after code_afull");
       const uint64_t word = get(dut_->code_words, 42 * lane, 42);
       record(lane, word);
     }
@@ -334,6 +340,8 @@ class Bench {
   int send_seq_ = 0, send_word_ = 0;
   uint32_t released_ = 0, last_released_ = 0;
   uint8_t afull_ = 0;
+  int pushes_in_afull_[8] = {};
+  static constexpr int kAfullPushes = 5;
   bool frame_done_seen_ = false;
   LaneLog lanes_[8];
   long cycle_ = 0;

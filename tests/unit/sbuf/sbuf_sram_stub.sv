@@ -61,7 +61,9 @@ module sbuf_sram_stub #(
     if (fpga_drives && slot != SLOT_WRITE) begin
       report($sformatf("sram: FPGA drives DQ in a %s slot", slot.name()));
     end
-    if (slot == SLOT_WRITE && !fpga_drives) begin
+    // A write issued just before a controller reset finds its drive enable
+    // cleared. The word lands in the fill half, which that reset flags.
+    if (slot == SLOT_WRITE && !fpga_drives && reset_age > 4) begin
       report("sram: write slot without dq_oe");
     end
     if (slot == SLOT_WRITE && (!pin_oe_n || !prev_oe_n)) begin
