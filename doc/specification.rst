@@ -511,9 +511,11 @@ Flag log
 The flag log holds up to 32 entries, each with a stripe number and the cause
 bits above. A stripe is logged once, either at the swap with every fill cause
 seen so far, or when its exposure first goes dark with the causes of that
-moment. A stripe that was dark from its swap gets no second entry. When the
-log is full, further entries are dropped and the overflow bit is set, but the
-fault-pending flag and the FAULT pin still rise. Register access is described
+moment. A stripe that was dark from its swap gets no second entry. The entry
+names the stripe number that its bank was committed for, so a STRIPE entry
+gives the number that the controller expected, not the one that arrived.
+When the log is full, further entries are dropped and the overflow bit is
+set, but the fault-pending flag and the FAULT pin still rise. Register access is described
 in the Pattern generator interface specification.
 
 Domain resets

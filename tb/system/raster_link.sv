@@ -11,6 +11,7 @@ module raster_link #(
   typedef struct {
     bit           k[PAIRS];
     byte unsigned value[PAIRS];
+    int           packet_left;    // slots of its packet still to come, -1 outside packets
   } slot_entry_t;
 
   slot_entry_t slots[$];
@@ -26,6 +27,8 @@ module raster_link #(
   real         stop_for_ps = 0.0;
   int          corrupt_crc_of_tile = -1;
   int          tiles_sent;
+  int          tiles_started;     // start-of-tile slots put on the wire
+  int          packet_left = -1;  // of the slot on the wire
 
   function automatic void set_ppm(real offset, real wander);
     ppm = offset;
@@ -52,6 +55,7 @@ module raster_link #(
       slot.k[p] = 1;
       slot.value[p] = code;
     end
+    slot.packet_left = -1;
     slots.push_back(slot);
   endfunction
 
@@ -61,12 +65,14 @@ module raster_link #(
     int slot_count;
     push_control(start);
     slot_count = (body.size() + PAIRS - 1) / PAIRS;
+    slots[$].packet_left = slot_count;
     for (int s = 0; s < slot_count; s++) begin
       slot_entry_t slot;
       for (int p = 0; p < PAIRS; p++) begin
         slot.k[p] = s * PAIRS + p >= body.size();
         slot.value[p] = slot.k[p] ? K28_5 : body[s * PAIRS + p];
       end
+      slot.packet_left = slot_count - 1 - s;
       slots.push_back(slot);
     end
     push_control(K28_5);
@@ -124,9 +130,12 @@ module raster_link #(
         slot.k[p] = 1;
         slot.value[p] = K28_5;
       end
+      slot.packet_left = -1;
     end else begin
       slot = slots.pop_front();
     end
+    packet_left = slot.packet_left;
+    if (slot.k[0] && slot.value[0] == K27_7 && slot.packet_left >= 0) tiles_started++;
     for (int p = 0; p < PAIRS; p++) begin
       bit disparity = rd[p];
       symbol[p] = encode(slot.value[p], slot.k[p], disparity);

@@ -165,13 +165,38 @@ module tb_system;
     #100000;
   endtask
 
-  // bank writes grouped into bursts of consecutive addresses
-  task automatic load_bank(input int which, input int bank);
+  task automatic spi_read_burst(input int address, input int count, output logic [15:0] values[$]);
+    logic [15:0] ignored, value;
+    values.delete();
+    spi_cs_n = 0;
+    #50000;
+    spi_word({1'b0, address[14:0]}, last_status);
+    spi_word(16'h0000, ignored);
+    repeat (count) begin
+      spi_word(16'h0000, value);
+      values.push_back(value);
+    end
+    #50000;
+    spi_cs_n = 1;
+    #100000;
+  endtask
+
+  // bank writes grouped into bursts of consecutive addresses; without
+  // tables only the bank registers, the levels and COMMIT are written
+  task automatic load_bank(input int which, input int bank, input bit tables = 1);
     int start, data[$], addresses[$], values[$];
     int offset;
     int i = 0;
-    addresses = which == 0 ? spi_addr0 : spi_addr1;
-    values = which == 0 ? spi_data0 : spi_data1;
+    foreach (spi_addr0[j])
+      if (which == 0 && (tables || spi_addr0[j] < 16'h0400)) begin
+        addresses.push_back(spi_addr0[j]);
+        values.push_back(spi_data0[j]);
+      end
+    foreach (spi_addr1[j])
+      if (which == 1 && (tables || spi_addr1[j] < 16'h0400)) begin
+        addresses.push_back(spi_addr1[j]);
+        values.push_back(spi_data1[j]);
+      end
     while (i < addresses.size()) begin
       start = addresses[i];
       data.delete();
@@ -190,27 +215,29 @@ module tb_system;
     end
   endtask
 
-  // the stripe as tiles of eight rows, alternating between the links
-  task automatic send_stripe(int which, int rows_per_tile);
+  // the stripe as tiles, alternating between the links, under its own
+  // number or another one
+  task automatic send_stripe(int which, int rows_per_tile, int number = -1);
     int tiles_a = 0, tiles_b = 0;
     int row = 0, tile = 0, rows;
+    if (number < 0) number = stripe_num[which];
     while (row < stripe_rows[which]) begin
       logic [107:0] words[$];
       rows = (stripe_rows[which] - row < rows_per_tile) ? stripe_rows[which] - row : rows_per_tile;
       for (int r = row; r < row + rows; r++)
         for (int w = 0; w < stripe_words; w++) words.push_back(stripe_word(which, r * stripe_words + w));
       if (tile % 2 == 0) begin
-        link_a.push_tile(stripe_num[which], 0, stripe_words, row, rows, tiles_a, words);
+        link_a.push_tile(number, 0, stripe_words, row, rows, tiles_a, words);
         tiles_a++;
       end else begin
-        link_b.push_tile(stripe_num[which], 0, stripe_words, row, rows, tiles_b, words);
+        link_b.push_tile(number, 0, stripe_words, row, rows, tiles_b, words);
         tiles_b++;
       end
       row += rows;
       tile++;
     end
-    link_a.push_end_of_stripe(stripe_num[which], tiles_a, stripe_rows[which]);
-    link_b.push_end_of_stripe(stripe_num[which], tiles_b, stripe_rows[which]);
+    link_a.push_end_of_stripe(number, tiles_a, stripe_rows[which]);
+    link_b.push_end_of_stripe(number, tiles_b, stripe_rows[which]);
   endtask
 
   // driver model: at every strobe the driver flashes the last complete IMAGE
@@ -233,17 +260,18 @@ module tb_system;
   endtask
 
   // checks
-  int expect_images[2];     // IMAGE frames expected of each stripe, -1 for any number
+  int expect_images[3];     // IMAGE frames expected of each stripe, -1 for any number
   bit link_loss_allowed;    // a tx reset holds the driver links low
-  int images[2][2];         // [link][stripe]
+  int images[2][3];         // [link][stripe]
+  int repeat_num = -1;      // stripe number under which the first case is sent again
 
   `define CHECK_LINK(LINK, RX) \
-    images[LINK] = '{0, 0}; \
+    images[LINK] = '{0, 0, 0}; \
     foreach (RX.frames[i]) begin \
       if (RX.frames[i].kind == 1) begin \
         int which, want; \
         which = (cases == 2 && RX.frames[i].stripe == stripe_num[1]) ? 1 : 0; \
-        if (RX.frames[i].stripe != stripe_num[which]) \
+        if (RX.frames[i].stripe != stripe_num[which] && RX.frames[i].stripe != repeat_num) \
           fail($sformatf("link %0d frame %0d: stripe %0d", LINK, i, RX.frames[i].stripe)); \
         if (!RX.frames[i].crc_ok) fail($sformatf("link %0d frame %0d: CRC", LINK, i)); \
         if (RX.frames[i].rows != FRAME_ROWS) \
@@ -256,25 +284,25 @@ module tb_system;
               want = expected_code(which, (RX.frames[i].index * FRAME_ROWS + r) * 1024 + 512 * LINK + c); \
               if (RX.frames[i].codes[r * 512 + c] != want) \
                 fail($sformatf("stripe %0d frame %0d row %0d column %0d: code %0d, model %0d", \
-                               stripe_num[which], RX.frames[i].index, r, 512 * LINK + c, \
+                               RX.frames[i].stripe, RX.frames[i].index, r, 512 * LINK + c, \
                                RX.frames[i].codes[r * 512 + c], want)); \
             end \
-        images[LINK][which]++; \
+        images[LINK][RX.frames[i].stripe == repeat_num ? 2 : which]++; \
       end else if (RX.frames[i].kind != 2 && RX.frames[i].kind != 3) begin \
         fail($sformatf("link %0d frame %0d: kind %0d", LINK, i, RX.frames[i].kind)); \
       end \
     end \
-    for (int w = 0; w < cases; w++) \
-      if (expect_images[w] >= 0 && images[LINK][w] != expect_images[w]) \
+    for (int w = 0; w < 3; w++) \
+      if ((w < cases || w == 2) && expect_images[w] >= 0 && images[LINK][w] != expect_images[w]) \
         fail($sformatf("link %0d: %0d IMAGE frames of stripe %0d, expected %0d", LINK, images[LINK][w], \
-                       stripe_num[w], expect_images[w])); \
+                       w == 2 ? repeat_num : stripe_num[w], expect_images[w])); \
     if (RX.frames.size() == 0 || RX.frames[RX.frames.size() - 1].kind != 2) \
       fail($sformatf("link %0d: the last frame is not DARK", LINK)); \
     if ((RX.code_errors != 0 && !link_loss_allowed) || RX.protocol_errors != 0) \
       fail($sformatf("link %0d: %0d code errors, %0d protocol errors", LINK, RX.code_errors, \
                      RX.protocol_errors)); \
-    $display("link %0d: %0d frames, IMAGE frames by stripe %0d %0d", LINK, RX.frames.size(), \
-             images[LINK][0], images[LINK][1]);
+    $display("link %0d: %0d frames, IMAGE frames by stripe %0d %0d %0d", LINK, RX.frames.size(), \
+             images[LINK][0], images[LINK][1], images[LINK][2]);
 
   // Every SRAM access is checked against the stripe of its half, slice by
   // slice, so a slice one pipeline stage off its neighbours shows up at its
@@ -361,6 +389,47 @@ module tb_system;
     if (!found) fail($sformatf("no flag of stripe %0d with cause bit %0d", stripe_value, cause_bit));
   endtask
 
+  // entry `index` of the log: its stripe, every required cause and none
+  // outside the allowed ones
+  function automatic void expect_entry(int entries[$], int index, int stripe_value, int required,
+                                       int allowed);
+    if (index >= entries.size()) begin
+      fail($sformatf("flag log: no entry %0d, expected stripe %0d", index, stripe_value));
+      return;
+    end
+    $display("flag log entry %0d: stripe %0d, causes %h", index, entries[index][31:16], entries[index][15:0]);
+    if (entries[index][31:16] != stripe_value || (entries[index][15:0] & required) != required
+        || (entries[index][15:0] & ~allowed) != 0)
+      fail($sformatf("flag log entry %0d: stripe %0d causes %h, expected stripe %0d causes %h (allowed %h)",
+                     index, entries[index][31:16], entries[index][15:0], stripe_value, required, allowed));
+  endfunction
+
+  // status bits of the previous SPI transaction, as the last command returned them
+  function automatic void expect_status(string what, logic [2:0] want);
+    if (last_status[2:0] != want)
+      fail($sformatf("%s: SPI status %b, expected %b", what, last_status[2:0], want));
+  endfunction
+
+  // FLASH_PERMIT must fall within 0.2 us of every strobe edge
+  realtime permit_fall_limit = 200000;
+
+  task automatic strobe_checked(string what);
+    strobe = 1;
+    #(permit_fall_limit);
+    if (flash_permit)
+      fail($sformatf("%s: FLASH_PERMIT high %0.0f ns after the strobe edge", what, permit_fall_limit / 1000.0));
+    #(1000000 - permit_fall_limit);
+    strobe = 0;
+  endtask
+
+  // time at which FLASH_PERMIT rises
+  task automatic wait_permit(input string what, output realtime rise);
+    realtime start = $realtime;
+    while (!flash_permit && $realtime - start < PERIOD_US * 1000000) #1000;
+    rise = $realtime;
+    if (!flash_permit) fail({"no FLASH_PERMIT ", what});
+  endtask
+
   function automatic void expect_flashes(string want[$]);
     if (flashes.size() != want.size())
       fail($sformatf("%0d strobes recorded, expected %0d", flashes.size(), want.size()));
@@ -393,11 +462,32 @@ module tb_system;
     join
   endtask
 
+  string broken;             // planted error, +break=NAME
+
+  // The first case sent again in bank 0 under another stripe number. Its
+  // tables stay from the first load, so only the number and COMMIT change.
+  task automatic commit_repeat();
+    logic [15:0] value;
+    spi_write(16'h0100, repeat_num);
+    spi_write(16'h011F, broken == "recommit" ? repeat_num + 1 : repeat_num);
+    spi_read(16'h0120, value);
+    if (value[2:0] != 3'b001) fail($sformatf("bank 0 status %b after its commit", value[2:0]));
+  endtask
+
+  // the first case again in bank 0 as the third stripe, exposed after the
+  // second stripe's frames
+  task automatic expose_repeat();
+    commit_repeat();
+    send_stripe(0, 8, repeat_num);
+    strobes(frames[1] + 1, PERIOD_US);
+    wait_status(11, 1, 400, "arming of the third stripe");
+    strobes(frames[0] + 2, PERIOD_US);
+  endtask
+
   // test
   initial begin
     int entries[$];
     string want[$];
-    string broken;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     load_cases();
 
@@ -406,12 +496,13 @@ module tb_system;
       if (broken == "codes") expected0[1000] = expected0[1000] ^ 8'h01;
       if (broken == "sram") break_sram = 1;
       if (broken == "flash") frames[0]++;
+      if (broken == "fall") permit_fall_limit = 0;
       $display("planted error: %s", broken);
     end
     link_a.set_ppm(60.0, 20.0);
     link_b.set_ppm(-45.0, 20.0);
     link_b.set_skew(2, 7);
-    expect_images = '{frames[0], cases == 2 ? frames[1] : 0};
+    expect_images = '{frames[0], cases == 2 ? frames[1] : 0, 0};
 
     start_board();
     load_bank(0, 0);
@@ -532,6 +623,191 @@ module tb_system;
         spi_write(16'h0002, 3);
         strobes(frames[1] + 2, PERIOD_US);
         want.delete();
+      end
+
+      // rx_a or rx_b reset alone in mid-tile while the second stripe fills
+      // and the first is exposed: the second stripe goes dark and flagged,
+      // the first is untouched, and the first case sent again as stripe 3 is
+      // exposed clean. The rest of the tile on the wire at the release must
+      // be dropped.
+      "rxa_reset", "rxb_reset": begin
+        int link, domain_bit, status_base, started, at_reset, at_release, after_read, tiles_after;
+        int left_at_reset, left_at_release;
+        logic [15:0] value, counters[$];
+        link = test_name == "rxa_reset" ? 0 : 1;
+        domain_bit = link == 0 ? 4 : 3;
+        status_base = link == 0 ? 16'h0030 : 16'h0038;
+        repeat_num = stripe_num[1] + 1;
+        expect_images = '{frames[0], 0, frames[0]};
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+
+        // bank 1 needs no tables, its stripe never shows
+        load_bank(1, 1, .tables(0));
+        fork
+          strobes(frames[0] + 1, 200);
+          begin
+            wait_status(9, 1, 400, "exposure of the first stripe");
+            started = link == 0 ? link_a.tiles_started : link_b.tiles_started;
+            send_stripe(1, 8);
+            while ((link == 0 ? link_a.tiles_started : link_b.tiles_started) < started + 2) #100000;
+
+            // reset, reads while in reset
+            spi_write(16'h0020, broken == "reset" ? 0 : broken == "other" ? 24 : 1 << domain_bit);
+            left_at_reset = link == 0 ? link_a.packet_left : link_b.packet_left;
+            at_reset = link == 0 ? link_a.tiles_started : link_b.tiles_started;
+            spi_read(16'h0003, status);
+            if (!status[domain_bit]) fail($sformatf("STATUS %h: domain not in reset", status));
+            spi_read(status_base + 3, value);
+            if (value != 0) fail($sformatf("tile count %0d read while the link is in reset", value));
+
+            // release in mid-tile, then read at once
+            if (broken == "late")
+              while ((link == 0 ? link_a.tiles_started : link_b.tiles_started) == at_reset) #100000;
+            if (broken != "release") spi_write(16'h0020, 0);
+            expect_status("link status read in reset", 3'b001);
+            left_at_release = link == 0 ? link_a.packet_left : link_b.packet_left;
+            at_release = link == 0 ? link_a.tiles_started : link_b.tiles_started;
+            spi_read(status_base + 3, value);
+            after_read = link == 0 ? link_a.tiles_started : link_b.tiles_started;
+            if (left_at_reset < 100 || left_at_release < 100 || after_read != at_reset)
+              fail($sformatf("reset and first read not inside one tile: %0d and %0d slots left, %0d tiles started",
+                             left_at_reset, left_at_release, after_read - at_reset));
+            spi_read(16'h0003, status);
+            expect_status("first link status read after the reset", 3'b000);
+            if (value != 0) fail($sformatf("tile count %0d right after the reset", value));
+            if (status[domain_bit]) fail($sformatf("STATUS %h: domain still in reset", status));
+            if (broken == "release") spi_write(16'h0020, 0);
+
+            // link counters once both links are idle: the interrupted tile
+            // is not counted, every later one is, the other link lost nothing
+            while (link_a.pending() != 0 || link_b.pending() != 0) #1000000;
+            #5000000;
+            tiles_after = (link == 0 ? link_a.tiles_started : link_b.tiles_started) - at_release;
+            spi_read_burst(status_base, 6, counters);
+            if (counters[0] != 1 || counters[2] != 0 || counters[3] != tiles_after || counters[4] != 1
+                || counters[5] != 0)
+              fail($sformatf("link %0d after its reset: aligned %0d, CRC errors %0d, tiles %0d (%0d sent), ends %0d, dropped %0d",
+                             link, counters[0], counters[2], counters[3], tiles_after, counters[4], counters[5]));
+            spi_read_burst(link == 0 ? 16'h0038 : 16'h0030, 6, counters);
+            value = link == 0 ? link_b.tiles_started : link_a.tiles_started;
+            if (counters[0] != 1 || counters[2] != 0 || counters[3] != value || counters[4] != 2
+                || counters[5] != 0)
+              fail($sformatf("link %0d without reset: aligned %0d, CRC errors %0d, tiles %0d (%0d sent), ends %0d, dropped %0d",
+                             1 - link, counters[0], counters[2], counters[3], value, counters[4], counters[5]));
+          end
+        join
+
+        // second stripe swapped in dark, flagged RX_RESET alone or with
+        // INCOMPLETE or DROP for the lost words
+        wait_status(11, 1, 400, "arming of the second stripe");
+        read_flags(entries);
+        if (entries.size() != 1) fail($sformatf("%0d entries in the flag log, expected 1", entries.size()));
+        expect_entry(entries, 0, stripe_num[1], 1 << 10, 1 << 10 | 1 << 4 | 1 << 1);
+        spi_write(16'h0002, 3);
+
+        expose_repeat();
+        read_flags(entries);
+        if (entries.size() != 0)
+          fail($sformatf("%0d entries in the flag log after the third stripe", entries.size()));
+        good_flashes(0, want);
+        dark_flashes(1, want);
+        want.push_back("dark");
+        for (int k = 0; k < frames[0]; k++) want.push_back($sformatf("image %0d/%0d", repeat_num, k));
+        want.push_back("dark");
+      end
+
+      // Bank 0 loses its commit to a late write and bank 1 is committed for
+      // stripe 7 while stripe 2 arrives: both stripes go dark with their
+      // causes, writes to bank 0 while it is in use are rejected, and the
+      // first case sent again as stripe 8 in bank 0 is exposed clean.
+      "uncommitted": begin
+        logic [15:0] value, loaded, row_count, in_use, rejects;
+        logic [2:0] write_status;
+        int bank_base, gain_base;
+        repeat_num = 8;
+        expect_images = '{0, 0, frames[0]};
+        spi_read(16'h0120, loaded);
+        spi_read(16'h0111, row_count);
+        if (broken != "commit") spi_write(16'h0111, row_count);
+        spi_read(16'h0120, value);
+        if (loaded[2:0] != 3'b001 || last_status[2:0] != 3'b000 || value[2:0] != 3'b000)
+          fail($sformatf("bank 0 status %b after its load, write status %b, bank status %b after the write",
+                         loaded[2:0], last_status[2:0], value[2:0]));
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+
+        // a register and a gain of a lit column, written to the bank in use
+        // (to the idle bank 1 with break=reject)
+        bank_base = broken == "reject" ? 16'h0140 : 16'h0100;
+        gain_base = broken == "reject" ? 16'h1800 : 16'h1000;
+        spi_read(bank_base + 16'h20, in_use);
+        spi_write(bank_base + 1, 1);
+        spi_read(bank_base + 1, value);
+        write_status = last_status[2:0];
+        spi_write(gain_base + 500, 0);
+        spi_read(16'h0019, rejects);
+        if (in_use[1:0] != 2'b10 || write_status != 3'b010 || last_status[2:0] != 3'b010
+            || value != frames[0] || rejects != 2)
+          fail($sformatf("bank in use: status %b, write status %b and %b, FRAMES reads %0d, REJECT_COUNT %0d",
+                         in_use[2:0], write_status, last_status[2:0], value, rejects));
+
+        // bank 1 committed for stripe 7
+        load_bank(1, 1, .tables(0));
+        spi_write(16'h0140, 7);
+        if (broken != "number") spi_write(16'h015F, 7);
+        spi_read(16'h0160, value);
+        if (value[2:0] != 3'b001) fail($sformatf("bank 1 status %b after its commit", value[2:0]));
+        send_stripe(1, 8);
+        strobes(frames[0] + 1, 100);
+        wait_status(11, 1, 400, "arming of the second stripe");
+        read_flags(entries);
+        if (entries.size() != 2) fail($sformatf("%0d entries in the flag log, expected 2", entries.size()));
+        expect_entry(entries, 0, stripe_num[0], 1 << 11, 1 << 11);
+        // the entry names the stripe number that the bank was committed for
+        expect_entry(entries, 1, 7, 1 << 2, 1 << 2);
+        spi_write(16'h0002, 3);
+
+        expose_repeat();
+        dark_flashes(0, want);
+        dark_flashes(1, want);
+        want.push_back("dark");
+        for (int k = 0; k < frames[0]; k++) want.push_back($sformatf("image %0d/%0d", repeat_num, k));
+        want.push_back("dark");
+      end
+
+      // Strobe 1 comes 80 ns after FLASH_PERMIT rises and counts. Strobe 2
+      // comes 40 ns after the next rise, when the permit has been high for
+      // less than PERMIT_GUARD at detection, so the stripe is flagged EARLY.
+      // The driver model samples the permit at the edge and still shows
+      // frame 1 there, where a real driver may sample before the rise.
+      "permit_guard": begin
+        realtime rise;
+        logic [15:0] value;
+        send_stripe(0, 8);
+        wait_status(11, 1, 2000, "arming of the first stripe");
+        expect_images[0] = 2;
+        strobe_checked("lead-in");
+        wait_permit("after frame 0", rise);
+
+        // outside the guard
+        #(broken == "outside" ? 20000 : 80000);
+        strobe_checked("strobe 1");
+        spi_read(16'h0010, value);
+        if (value[5:0] != 0) fail($sformatf("%0d entries in the flag log after strobe 1", value[5:0]));
+
+        // inside the guard
+        wait_permit("after frame 1", rise);
+        #(broken == "inside" ? 300000 : 40000);
+        strobe_checked("strobe 2");
+        #20000000;
+        read_flags(entries);
+        if (entries.size() != 1) fail($sformatf("%0d entries in the flag log, expected 1", entries.size()));
+        expect_entry(entries, 0, stripe_num[0], 1 << 6, 1 << 6);
+        #(rise + PERIOD_US * 1000000 - $realtime);
+        strobes(2, PERIOD_US);
+        want = '{"dark", $sformatf("image %0d/0", stripe_num[0]), $sformatf("image %0d/1", stripe_num[0]),
+                 "dark", "dark"};
       end
 
       default: $fatal(1, "unknown test %s", test_name);

@@ -14,7 +14,9 @@ VFLAGS      := --binary --timing -O2 -j 8 --timescale 1ps/1fs -Wno-fatal -Wno-li
 SHORT_CASES := zero short_rot edge_max saturate
 CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
                crc:zero,short_rot early:zero,short_rot rxstop:zero,short_rot deadline:zero \
-               pix_reset:zero,short_rot tx_reset:zero,short_rot sram_reset:zero,short_rot
+               pix_reset:zero,short_rot tx_reset:zero,short_rot sram_reset:zero,short_rot \
+               rxa_reset:zero,short_rot rxb_reset:zero,short_rot uncommitted:zero,short_rot \
+               permit_guard:short_rot
 
 .PHONY: ci full
 

@@ -43,4 +43,27 @@ Each check was seen to fail once on a planted error (`+break=` on test smoke, ca
 | one stripe word flipped in the SRAM check's reference (sram) | `sram 1 write at 000005: 186186186, stripe word 186186196` and the matching read, FAIL |
 | one frame more expected than the stripe has (flash) | `2 IMAGE frames of stripe 1, expected 3` on both links and `strobe 3 flashed dark, expected image 1/2`, FAIL |
 
-Not covered here: resets of rx_a and rx_b alone with an SPI access in the first cycle after each, consecutive 70-frame stripes at line rate (R6, R7), and frames of 256 rows (see the full-frame run).
+## Resets of the receive domains, an uncommitted bank and the permit guard
+
+Four tests were added and the whole list of 16 was run again on the RTL of commit 330652b (free-running lane stages behind the fetch stage, FIFO output buffers, per-lane frame parameters) with these tests' testbench. All 16 passed, with wall times of 225 to 619 s on a loaded machine.
+
+| Test | Cases | What it does | Result |
+|---|---|---|---|
+| rxa_reset, rxb_reset | zero, short_rot, then zero again as stripe 3 | resets the domain alone through DOMAIN_RESET in the middle of the link's second tile of stripe 2 while stripe 1 is exposed; reads the link's tile count in reset (refused) and as the first access after the release; checks the link counters, the flag log and the flashes, then exposes stripe 3 code for code | pass |
+| uncommitted | zero, short_rot, then zero as stripe 8 | withdraws bank 0's commit with a write, so stripe 1 swaps in dark (UNCOMMITTED); writes to bank 0 while it is in use are refused and counted; bank 1 is committed for stripe 7 while stripe 2 arrives (STRIPE); stripe 8 is exposed clean | pass |
+| permit_guard | short_rot | one strobe 80 ns after FLASH_PERMIT rises (good) and one 40 ns after the next rise (inside PERMIT_GUARD, EARLY); FLASH_PERMIT is low 0.2 us after every strobe | pass |
+
+```
+rxa_reset     flag log: stripe 2, causes 0402 (RX_RESET, INCOMPLETE)
+              strobe 0: dark  1..2: image 1/0, 1/1  3..7: dark  8..9: image 3/0, 3/1  10: dark
+uncommitted   flag log: stripe 1, causes 0800 (UNCOMMITTED); stripe 7, causes 0004 (STRIPE)
+              strobe 0..7: dark  8..9: image 8/0, 8/1
+permit_guard  flag log: stripe 2, causes 0040 (EARLY)
+              strobe 0: dark  1..2: image 2/0, 2/1  3..4: dark
+```
+
+Each new check was seen to fail on a planted error (`+break=`): no reset written (rxa, rxb: the in-reset refusal, the link counters, the flag entry and the codes fail), a read while still in reset, a release after the tile, both links reset, COMMIT not equal to STRIPE_NUM for the repeat (bank status and flag log fail), the commit not withdrawn, writes sent to the idle bank (the refusal and REJECT_COUNT fail), bank 1 left uncommitted (cause 0800 instead of 0004), the permit-fall limit at 0 ns, and the two permit-guard strobes moved to the other side of the window.
+
+## Not covered
+
+Consecutive 70-frame stripes at line rate (R6, R7) and frames of 256 rows (see the full-frame run). A strobe just before FLASH_PERMIT rises is not tested, because the rise cannot be predicted from the ports to better than about 100 ns; the 60 to 80 ns after the rise, where the outcome depends on the detection delay, is not tested either. In the receive-domain resets the earliest SPI read comes about 1.7 us after the release, so the 0.3 us in which status reads of that domain are still refused is not hit, and a start of tile in the very first rx cycle cannot be timed from the ports. An rx reset with no fill open is not tested. The pix, tx and sram reset tests clear their expected strobe record and read the ID register, which lies outside the reset domain, as their first access.
