@@ -5,7 +5,8 @@ TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/shar
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
-PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer-heap-timingweight 30 --router router2
+# router2 does not converge on this design, router1 does (runs/pnr_full.md)
+PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer-heap-timingweight 30 --router router1
 
 RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)

@@ -40,12 +40,19 @@ def main():
         print(f"## Seed {seed}\n")
         print("| Clock | Target (MHz) | Achieved (MHz) | Result |")
         print("|---|---|---|---|")
+        # A run that reloads a placed netlist loses the derived clock
+        # constraints, so every clock is judged against its own target.
         for net, values in sorted(report["fmax"].items()):
             clock = clock_name(net)
-            achieved, constraint = values["achieved"], values["constraint"]
-            result = "met" if achieved >= constraint else "MISSED"
-            failed |= achieved < constraint
-            print(f"| {clock} | {constraint:.2f} | {achieved:.2f} | {result} |")
+            achieved = values["achieved"]
+            if clock not in TARGETS:
+                print(f"seed {seed}: clock {net} has no target")
+                failed = True
+                continue
+            target = TARGETS[clock]
+            result = "met" if achieved >= target else "MISSED"
+            failed |= achieved < target
+            print(f"| {clock} | {target:.2f} | {achieved:.2f} | {result} |")
         print("\n| Resource | Used | Available |")
         print("|---|---|---|")
         for resource in RESOURCES:

@@ -1,6 +1,6 @@
-# Whole design: synthesis, placement and routing attempts
+# Whole design: synthesis, placement and routing
 
-The whole design (slm_top with FRAME_ROWS 256) of commit ce46d56 was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 375 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`) and the pin plan constraints/slm_top.lpf. No run finished routing in this session, so there is no routed timing report and no list of worst paths. What was run and what it showed is below.
+The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks miss their targets: sram, tx, rx_a and rx_b. pix and ctrl are met.
 
 ## Utilization
 
@@ -8,78 +8,93 @@ Synthesis, per unit (`tools/unit_report.py`), against the customer's estimates:
 
 | Unit | LUT4 eq. | Estimate | FF | EBR | Estimate | MULT | Estimate |
 |---|---|---|---|---|---|---|---|
-| Link receivers (both) | 4,723 | 3,000 | 2,383 | 0 | 8 | 0 | - |
-| Stripe buffer controller | 1,460 | 3,500 | 1,784 | 0 | 12 | 0 | - |
-| Coordinate generator | 11,043 | 12,800 | 10,478 | 8 | 16 | 8 | 32 |
-| Bilinear interpolator | 10,840 | 13,600 | 10,569 | 64 | 64 | 24 | 32 |
-| Dose correction and halftoner | 23,805 | 12,000 | 23,121 | 16 | 16 | 16 | 16 |
-| Lane glue (packer, copies) | 1,656 | - | 2,382 | 0 | - | 0 | - |
-| Frame assembler | 1,014 | 3,200 | 722 | 0 | 8 | 0 | - |
-| Sequencer, strobe, register bus | 2,597 | 1,800 | 3,134 | 0 | 2 | 0 | - |
-| Crossings and resets | 2,127 | - | 1,255 | 30 | - | 0 | - |
-| Top level (I/O registers) | 195 | - | 767 | 0 | - | 0 | - |
-| Total | 59,460 | 49,900 | 56,595 | 118 | 126 | 48 | 80 |
+| Link receivers (both) | 4,744 | 3,000 | 2,383 | 0 | 8 | 0 | - |
+| Stripe buffer controller | 1,979 | 3,500 | 1,833 | 0 | 12 | 0 | - |
+| Coordinate generator | 11,249 | 12,800 | 10,468 | 8 | 16 | 8 | 32 |
+| Bilinear interpolator | 12,083 | 13,600 | 11,424 | 64 | 64 | 24 | 32 |
+| Dose correction and halftoner | 23,732 | 12,000 | 22,989 | 16 | 16 | 16 | 16 |
+| Lane glue (packer, copies) | 1,647 | - | 4,340 | 0 | - | 0 | - |
+| Frame assembler | 1,003 | 3,200 | 715 | 0 | 8 | 0 | - |
+| Sequencer, strobe, register bus | 2,950 | 1,800 | 3,337 | 0 | 2 | 0 | - |
+| Crossings and resets | 2,627 | - | 2,819 | 30 | - | 0 | - |
+| Top level (I/O registers) | 91 | - | 706 | 0 | - | 0 | - |
+| Total | 62,105 | 49,900 | 61,014 | 118 | 126 | 48 | 80 |
 
-LUT4 equivalents count a carry cell or a 16 x 4 distributed RAM as two LUT4. The dose correction and halftoner is twice its estimate: 31 compare targets, adders and comparators a lane hold the one-cycle error-diffusion loop at 100 MHz. The crossings line holds the eight code FIFOs, the row FIFO and the two write FIFOs (30 block RAMs), which the estimates count under the frame assembler and the stripe buffer controller.
+LUT4 equivalents count a carry cell or a 16 x 4 distributed RAM as two LUT4. The halftoner is twice its estimate: 31 compare targets, adders and comparators a lane hold the one-cycle error-diffusion loop. The interpolator grew by 1,200 LUT4 and 850 flip-flops since the last record, because each lane now derives its row limits from its own copy of the frame parameters, where synthesis used to merge the eight identical copies into one. The crossings line holds the FIFO block RAMs that the estimates count under the frame assembler and the stripe buffer controller.
 
-After packing (nextpnr, heap placer run):
+After packing (nextpnr):
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB | 67,694 | 83,640 | 80% |
-| TRELLIS_FF | 56,379 | 83,640 | 67% |
+| TRELLIS_COMB | 70,587 | 83,640 | 84% |
+| TRELLIS_FF | 60,798 | 83,640 | 72% |
 | DP16KD | 118 | 208 | 56% |
 | MULT18X18D | 48 | 156 | 30% |
 | EHXPLLL | 3 | 4 | 75% |
 | TRELLIS_IO | 168 | 365 | 46% |
 | IOLOGIC, SIOLOGIC | 94, 62 | 224, 141 | 41%, 43% |
 
-## Timing after placement
+## Routed timing
 
-nextpnr estimates every clock after placement. These are estimates, not routed figures.
+Placement was the heap placer with timing weight 30, seed 2 (1,114 s analytic, 726 s annealing). Router1 then routed the placed netlist in 2,634 s. That routing run reloaded the placed netlist, which drops the clock constraints that nextpnr derives from the PLLs while packing, so router1 worked without timing targets. The frequencies below are the routed path delays, judged against each clock's own target by `tools/pnr_report.py`.
 
-| Clock | Target (MHz) | Heap placer, timing weight 30, seed 2 | Static placer, seed 4 |
-|---|---|---|---|
-| sram | 133.33 | 102.40 | 75.56 |
-| pix | 75.00 | 59.66 | 47.24 |
-| ctrl | 50.00 | 67.92 | 35.75 |
-| tx | 120.02 | 65.36 | 81.27 |
-| rx_a | 120.02 | 100.60 | 51.57 |
-| rx_b | 120.02 | 101.12 | 70.41 |
+| Clock | Target (MHz) | Routed (MHz) | Result | After placement (MHz) |
+|---|---|---|---|---|
+| pix | 75.00 | 83.87 | met | 59.59 |
+| ctrl | 50.00 | 88.75 | met | 75.52 |
+| sram | 133.33 | 99.12 | missed | 76.36 |
+| tx | 120.00 | 88.83 | missed | 64.59 |
+| rx_a | 120.00 | 116.58 | missed | 105.10 |
+| rx_b | 120.00 | 105.71 | missed | 81.13 |
+
+The two SRAM transfers that nextpnr reports but cannot constrain fit their budgets (doc/io_timing.rst): sram to sram_rd 3.03 ns of 6.25 ns, and the read capture from sram_rd to the falling edge of sram 3.42 ns of 5.0 ns. Hold was not reported.
+
+Worst path of each clock:
 
 ```
-Info: Max frequency for clock  '$glbnet$clk_pix': 59.66 MHz (FAIL at 75.00 MHz)
-Info: Max frequency for clock '$glbnet$clk_sram': 102.40 MHz (FAIL at 133.33 MHz)
-Info: Max delay posedge $glbnet$clk_sram    -> posedge $glbnet$clk_sram_rd: 3.12 ns
-Info: Max delay posedge $glbnet$clk_sram_rd -> negedge $glbnet$clk_sram   : 4.19 ns
-Info: [ -1705,   -389) |*****+          (slack histogram, heap placer; one * is 327 endpoints)
+pix   11.92 ns  u_lanes.g_lane[6].u_lane.u_dose.picked_reg -> picked_last   3.48 ns logic, 8.44 ns routing
+tx    11.26 ns  tx_busy flop -> g_code_fifo[1].u_fifo.out_buffer[1] (CE)     1.71 ns logic, 9.55 ns routing
+sram  10.09 ns  u_rows.wr_gray -> u_rows.mem.0.1 (write address)            1.53 ns logic, 8.55 ns routing
+rx_b   9.46 ns  u_rxb.u_deframe.final_due -> take                           1.52 ns logic, 7.94 ns routing
+rx_a   8.58 ns  u_rxa.u_deframe.final_due -> entry                          3.14 ns logic, 5.44 ns routing
+ctrl  11.27 ns  u_ctrl.u_regs.walk_index -> levels check carry chain        4.04 ns logic, 7.23 ns routing
 ```
 
-A third heap placement (seed 3) gave sram 77.63, pix 64.91, ctrl 60.60, tx 72.05, rx_a 99.30 and rx_b 101.98 MHz; its router2 run and a router1 run on the seed 2 placement were stopped at the end of the session, still routing.
-
-With the heap placer about 2,000 of 56,000 endpoints have negative slack after placement, with the static placer about 20,000. The two SRAM capture paths fit their budgets (3.12 ns of 6.25 ns, 4.19 ns of 5.0 ns).
-
-## Routing
-
-Router2 was started on both placements. Neither converged: the heap placement went from 100,856 overused wires after the first iteration to 28,302 after the eighth and then rose again, and the static placement fell to 20,627 after nine iterations and rose to 24,546 by the fourteenth. Router1 on an earlier, larger netlist (89% of the LUTs) was still at 130,000 overused wires after an hour. The session ended these runs.
+Every worst path is mostly routing. The pix path is the halftoner's error-diffusion loop, as out of context, and meets 75 MHz with 1.4 ns to spare. The sram path runs from the row FIFO's write pointer near the stripe buffer controller to its block RAM, which the placer pulled toward the lanes that read it. The tx path runs from the frame assembler to the output buffer of a code FIFO next to its block RAM, far from the assembler.
 
 ## Placement
 
 ![placement](pnr_full_placement.png)
 
-Heap placer, seed 2. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs. The lanes fill most of the die.
+Commit 330652b, heap placer, seed 2. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
 
-## Runs that decided something
+## What changed since the last record
 
-| Run | Netlist | Result | What followed |
-|---|---|---|---|
-| static placer, router1 | first netlist, default abc9, 66,546 LUT4 eq. | COMB 89%; pix 42 MHz after placement; routing at 130,000 overused after an hour | the halftoner keeps only the active bank's level set, and synthesis uses `abc9 -W 1000`: 58,662 LUT4 eq. |
-| heap placer, seeds 2 and 3 | 58,662 LUT4 eq. | pix 52 and 56 MHz, sram 71 and 73 MHz after placement | the pix reset fanned out from one register over all lanes, and the SRAM pads sit on three sides: every lane and unit now takes registered copies of its reset and commands, and the SRAM path has one more register stage each way |
-| heap placer | 60,947 LUT4 eq., 59,510 FF | could not legalize 'u_sbuf.write_data' flip-flops after 10,001 attempts | the per-lane copies of the frame parameters (2,000 flip-flops) were removed |
-| heap and static placers, router2 | 59,460 LUT4 eq., 56,595 FF | this record | see Next |
+The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
 
-Not run: place and route on four seeds to completion, hold analysis, the bitstream pack, the timing of the I/O paths against doc/io_timing.rst.
+| Change | Cause |
+|---|---|
+| The lane's clock enable holds only the coordinate generator and the interpolator up to its fetch stage; the stages behind it and the halftoner run freely, and the code FIFO keeps room for them | the eight enable nets, the most congested signal nets |
+| Every dual-clock FIFO reads its block RAM into a buffer of flops | a code FIFO's block RAM output feeding the frame assembler's logic directly, which is the tx worst path of the intermediate netlist's routed run: 4.85 ns clock-to-output, then six LUTs to a flop |
+| Each lane copies the frame parameters at its frame start | single-cycle paths from one shared register to eight lanes across the die |
 
-## Next
+Router1, which earlier runs had stopped after an hour, finishes on every netlist that it was given time for:
 
-The units meet their clocks alone and lose a third to a half of their speed in the full device, mostly because the eight lanes spread over the whole die and the nets between units grow long. A floorplan that gives each lane a band of the die next to its block RAMs, keeps the link receivers on the left and the frame assembler on the right, and places the stripe buffer controller near the top, is the first step. The second is fewer flip-flops in the halftoner (2,900 a lane), so the heap placer can legalize with more freedom.
+| Netlist | Placement | Router | Result | pix | sram | tx | rx_a | rx_b | ctrl |
+|---|---|---|---|---|---|---|---|---|---|
+| ce46d56 (last record) | heap, seed 2 | router2, reloaded | 18,000 to 19,000 overused wires from the 9th to the 11th pass, stopped | | | | | | |
+| ce46d56 | heap, seed 2 | router1, reloaded | routed in 9,193 s | 78.78 | 128.34 | 84.20 | 112.47 | 120.85 | 83.97 |
+| ce46d56 and the free-running lane stages | heap, seed 2 | router2, reloaded | 17,000 to 18,000 overused from the 10th to the 13th pass, stopped | | | | | | |
+| same | heap, seed 2 | router1, reloaded | routed in 6,477 s | 78.73 | 123.20 | 83.02 | 120.61 | 127.93 | 87.35 |
+| 330652b | heap, seed 2 | router2, reloaded | 27,000 to 30,000 overused at the 19th and 20th pass, stopped | | | | | | |
+| 330652b | heap, seed 2 | router1, reloaded | routed in 2,634 s | 83.87 | 99.12 | 88.83 | 116.58 | 105.71 | 88.75 |
+
+All routed figures are in MHz. The intermediate netlist's worst pix path ran through an interpolator multiplier that the placer had put 40 rows away from its lane (12.70 ns, 7.27 ns of it in the two nets to and from the multiplier). Its tx path was the block RAM path above, which 330652b removes. The sram figure fell from 123 to 99 MHz with 330652b, where the row FIFO's block RAM moved away from its writer.
+
+## Runs that failed
+
+Two attempts to hold the flops next to the SRAM data pins in small regions (3 and 5 tiles around each pin) with a pre-place script failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
+
+## Not run
+
+Place and route on four seeds, a routing run with the clock constraints in force (the reloaded runs above route without them), hold analysis, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the two SRAM transfers above. The runs used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not.
