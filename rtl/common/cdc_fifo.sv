@@ -63,8 +63,21 @@ module cdc_fifo #(
     .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_w)
   );
 
-  assign wr_full  = wr_gray == {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
-  assign wr_level = wr_bin - from_gray(rd_gray_w);
+  assign wr_full = wr_gray == {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
+
+  // Both levels come from flops and a registered decode of the other side's
+  // pointer, so they lag by two cycles. The write level can then read one
+  // word low, which the users' margins cover.
+  logic [ADDR_BITS:0] rd_bin_w;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      rd_bin_w <= '0;
+      wr_level <= '0;
+    end else begin
+      rd_bin_w <= from_gray(rd_gray_w);
+      wr_level <= wr_bin - rd_bin_w;
+    end
 
   // read side
   sync_bit #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
@@ -112,7 +125,15 @@ module cdc_fifo #(
 
   assign rd_data  = out_buffer[0];
   assign rd_empty = out_count == '0;
-  assign rd_level = from_gray(wr_gray_r) - rd_bin + (ADDR_BITS + 1)'(ram_valid)
-                    + (ADDR_BITS + 1)'(out_count);
+  logic [ADDR_BITS:0] wr_bin_r;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      wr_bin_r <= '0;
+      rd_level <= '0;
+    end else begin
+      wr_bin_r <= from_gray(wr_gray_r);
+      rd_level <= wr_bin_r - rd_bin + (ADDR_BITS + 1)'(ram_valid) + (ADDR_BITS + 1)'(out_count);
+    end
 
 endmodule

@@ -83,8 +83,8 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   // broadcast FIFO room
 
   // Leave room for every word that can be in flight between this flag and
-  // the FIFO's level: the tag pipeline, the output register, three cycles of
-  // level and flag registers, and a spare.
+  // the FIFO's level: the tag pipeline, the output register, four cycles of
+  // level and flag registers, and one word that the level can read low.
   localparam int BC_LIMIT = BC_DEPTH - READ_LATENCY - 8;
 
   logic [9:0] bc_level_q;
