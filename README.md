@@ -60,7 +60,7 @@ Every figure below names the commit and the run record it comes from.
 | Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler 169.9 to 174.7 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md, runs/ooc_rx_link.md, runs/ooc_ctrl.md |
 | Top-level testbench at full width in CI, every code compared | 16 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix, tx, sram, rx_a and rx_b resets, an uncommitted bank, the permit guard | 330652b with the tests of bb3ae75, runs/tb_system_short.md |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | ce46d56, runs/tb_system_full.md |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | 5b155e2, runs/tb_system_full.md |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
 | CI from a clean clone | `make -j4 test` exits 0 in 12 minutes on 15 cores, 16 top-level tests and 5 planted faults caught | bb3ae75 |
 
@@ -68,13 +68,13 @@ Every figure below names the commit and the run record it comes from.
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | routed; pix 83.9 MHz (75) and ctrl 88.8 (50) met, sram 99.1 (133.3), tx 88.8 (120), rx_a 116.6 and rx_b 105.7 (120) missed, on one seed, routed without the clock constraints in force (330652b, runs/pnr_full.md) |
+| Whole design placed and routed, every clock met | routed; pix 84.0 MHz (75) and ctrl 89.0 (50) met, sram 99.2 (133.3), tx 87.6 (120), rx_a 116.3 and rx_b 104.8 (120) missed, on one seed (330652b, runs/pnr_full.md) |
 | Release runs: four seeds with hold, 90% line coverage, gate-level smoke test, four-state run, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. Four clocks miss their targets in the routed design (330652b, one seed, runs/pnr_full.md): sram reaches 99.1 MHz of 133.3, tx 88.8 of 120, rx_a 116.6 and rx_b 105.7 of 120. Every worst path is mostly routing: the row FIFO's block RAM sits far from the stripe buffer controller that writes it, a code FIFO's output buffer far from the frame assembler that pops it, and the deframers' paths lose a quarter to a third of their out-of-context speed. The routing run reloaded the placed netlist, which drops the derived clock constraints, so router1 was not timing driven; hold was not reported. Router2 does not converge on this design (17,000 to 30,000 overused wires after 10 to 20 passes), so the flow uses router1, which takes 45 to 150 minutes.
+1. Four clocks miss their targets in the routed design (330652b, seed 2, runs/pnr_full.md): sram reaches 99.2 MHz of 133.3, tx 87.6 of 120, rx_a 116.3 and rx_b 104.8 of 120. Every worst path is mostly routing: the row FIFO's block RAM sits far from the stripe buffer controller that writes it, a code FIFO's output buffer far from the frame assembler that pops it, and the deframers' paths lose a quarter to a third of their out-of-context speed. Only one seed was routed, and nextpnr 0.11 does not report hold. Router2 does not converge on this design (17,000 to 30,000 overused wires after 10 to 20 passes), so the flow uses router1, which takes 45 to 150 minutes.
 2. The design is larger than the customer's per-unit estimates: 62,105 LUT4 equivalents and 61,014 flip-flops after synthesis (84% of the LUTs and 72% of the flip-flops after packing), against 49,900 LUTs. The halftoners take 23,732 LUT4 equivalents against 12,000, the link receivers 4,744 against 3,000 and the control plane 2,950 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).

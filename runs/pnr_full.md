@@ -36,31 +36,32 @@ After packing (nextpnr):
 
 ## Routed timing
 
-Placement was the heap placer with timing weight 30, seed 2 (1,114 s analytic, 726 s annealing). Router1 then routed the placed netlist in 2,634 s. That routing run reloaded the placed netlist, which drops the clock constraints that nextpnr derives from the PLLs while packing, so router1 worked without timing targets. The frequencies below are the routed path delays, judged against each clock's own target by `tools/pnr_report.py`.
+The flow of `make pnr` (heap placer with timing weight 30, router1, seed 2) was run in one nextpnr process with `--timing-allow-fail` added, so that every clock's figure is reported: placement took 811 s analytic and 503 s annealing, routing 3,399 s. An earlier run had routed the same placement again after reloading it, which drops the clock constraints that nextpnr derives from the PLLs while packing, so router1 then worked without timing targets (2,634 s). Both give the same figures within 1.5%. The frequencies are judged against each clock's own target by `tools/pnr_report.py`, which fails when any clock misses its target.
 
-| Clock | Target (MHz) | Routed (MHz) | Result | After placement (MHz) |
-|---|---|---|---|---|
-| pix | 75.00 | 83.87 | met | 59.59 |
-| ctrl | 50.00 | 88.75 | met | 75.52 |
-| sram | 133.33 | 99.12 | missed | 76.36 |
-| tx | 120.00 | 88.83 | missed | 64.59 |
-| rx_a | 120.00 | 116.58 | missed | 105.10 |
-| rx_b | 120.00 | 105.71 | missed | 81.13 |
+| Clock | Target (MHz) | Routed (MHz) | Result | Routed without constraints (MHz) | After placement (MHz) |
+|---|---|---|---|---|---|
+| pix | 75.00 | 84.02 | met | 83.87 | 59.59 |
+| ctrl | 50.00 | 88.97 | met | 88.75 | 75.52 |
+| sram | 133.33 | 99.21 | missed | 99.12 | 76.36 |
+| tx | 120.00 | 87.57 | missed | 88.83 | 64.59 |
+| rx_a | 120.00 | 116.32 | missed | 116.58 | 105.10 |
+| rx_b | 120.00 | 104.80 | missed | 105.71 | 81.13 |
 
-The two SRAM transfers that nextpnr reports but cannot constrain fit their budgets (doc/io_timing.rst): sram to sram_rd 3.03 ns of 6.25 ns, and the read capture from sram_rd to the falling edge of sram 3.42 ns of 5.0 ns. Hold was not reported.
+The placer's estimates are 20 to 30% below the routed figures on this design. The two SRAM transfers that nextpnr reports but cannot constrain fit their budgets (doc/io_timing.rst): sram to sram_rd 3.20 ns of 6.25 ns, and the read capture from sram_rd to the falling edge of sram 3.42 ns of 5.0 ns. nextpnr 0.11 does not report hold for this device.
 
-Worst path of each clock:
+Worst path of each clock, from the run with constraints, and the pix path of the run without:
 
 ```
+pix   11.90 ns  u_lanes.g_lane[0].u_lane.u_interp.s6b_dy -> s7_v (through a multiplier)
 pix   11.92 ns  u_lanes.g_lane[6].u_lane.u_dose.picked_reg -> picked_last   3.48 ns logic, 8.44 ns routing
-tx    11.26 ns  tx_busy flop -> g_code_fifo[1].u_fifo.out_buffer[1] (CE)     1.71 ns logic, 9.55 ns routing
-sram  10.09 ns  u_rows.wr_gray -> u_rows.mem.0.1 (write address)            1.53 ns logic, 8.55 ns routing
-rx_b   9.46 ns  u_rxb.u_deframe.final_due -> take                           1.52 ns logic, 7.94 ns routing
-rx_a   8.58 ns  u_rxa.u_deframe.final_due -> entry                          3.14 ns logic, 5.44 ns routing
-ctrl  11.27 ns  u_ctrl.u_regs.walk_index -> levels check carry chain        4.04 ns logic, 7.23 ns routing
+tx    11.42 ns  tx_busy flop -> g_code_fifo[1].u_fifo.out_buffer[1] (CE)
+sram  10.08 ns  u_rows.wr_gray -> u_rows.mem.0.1 (write address)
+rx_b   9.54 ns  u_wfb.wr_gray -> u_rxb.u_deframe.take
+rx_a   8.60 ns  u_rxa.u_deframe.final_due -> entry
+ctrl  11.24 ns  u_ctrl.u_regs.walk_index -> levels check carry chain
 ```
 
-Every worst path is mostly routing. The pix path is the halftoner's error-diffusion loop, as out of context, and meets 75 MHz with 1.4 ns to spare. The sram path runs from the row FIFO's write pointer near the stripe buffer controller to its block RAM, which the placer pulled toward the lanes that read it. The tx path runs from the frame assembler to the output buffer of a code FIFO next to its block RAM, far from the assembler.
+Every worst path is mostly routing. The pix paths are the interpolator's vertical pass through its multiplier and the halftoner's error-diffusion loop, and both meet 75 MHz with 1.4 ns to spare. The sram path runs from the row FIFO's write pointer near the stripe buffer controller to its block RAM, which the placer pulled toward the lanes that read it. The tx path runs from the frame assembler to the output buffer of a code FIFO next to its block RAM, far from the assembler.
 
 ## Placement
 
@@ -88,6 +89,7 @@ Router1, which earlier runs had stopped after an hour, finishes on every netlist
 | same | heap, seed 2 | router1, reloaded | routed in 6,477 s | 78.73 | 123.20 | 83.02 | 120.61 | 127.93 | 87.35 |
 | 330652b | heap, seed 2 | router2, reloaded | 27,000 to 30,000 overused at the 19th and 20th pass, stopped | | | | | | |
 | 330652b | heap, seed 2 | router1, reloaded | routed in 2,634 s | 83.87 | 99.12 | 88.83 | 116.58 | 105.71 | 88.75 |
+| 330652b | heap, seed 2 | router1, one process with constraints | routed in 3,399 s | 84.02 | 99.21 | 87.57 | 116.32 | 104.80 | 88.97 |
 
 All routed figures are in MHz. The intermediate netlist's worst pix path ran through an interpolator multiplier that the placer had put 40 rows away from its lane (12.70 ns, 7.27 ns of it in the two nets to and from the multiplier). Its tx path was the block RAM path above, which 330652b removes. The sram figure fell from 123 to 99 MHz with 330652b, where the row FIFO's block RAM moved away from its writer.
 
@@ -97,4 +99,4 @@ Two attempts to hold the flops next to the SRAM data pins in small regions (3 an
 
 ## Not run
 
-Place and route on four seeds, a routing run with the clock constraints in force (the reloaded runs above route without them), hold analysis, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the two SRAM transfers above. The runs used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not.
+Place and route on four seeds, hold analysis, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the two SRAM transfers above. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
