@@ -75,14 +75,15 @@ pack: $(BUILD)/synth/slm_top.json
 pnr: $(BUILD)/synth/slm_top.json
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 $(PNR_FLAGS) --json $< --lpf constraints/slm_top.lpf --seed $$seed \
-	    --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
+	  nextpnr-ecp5 $(PNR_FLAGS) --json $< --lpf constraints/slm_top.lpf --pre-place syn/floorplan.py \
+	    --seed $$seed --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
 	    -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.md
 	for seed in $(SEEDS); do \
-	  python3 tools/placement_png.py $(BUILD)/pnr/routed_$$seed.json $(BUILD)/pnr/placement_$$seed.png; \
+	  python3 tools/placement_png.py $(BUILD)/pnr/routed_$$seed.json $(BUILD)/pnr/placement_$$seed.png || true; \
 	done
+	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS) > $(BUILD)/pnr/summary.md; \
+	  status=$$?; cat $(BUILD)/pnr/summary.md; exit $$status
 
 # full-size runs, outside CI
 full: model

@@ -68,13 +68,13 @@ Every figure below names the commit and the run record it comes from.
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | routed; pix 84.0 MHz (75) and ctrl 89.0 (50) met, sram 99.2 (133.3), tx 87.6 (120), rx_a 116.3 and rx_b 104.8 (120) missed, on one seed (330652b, runs/pnr_full.md) |
+| Whole design placed and routed, every clock met | routed with the floorplan; pix 79.8 MHz (75), ctrl 89.2 (50), rx_a 120.9 and rx_b 134.5 (120) met, sram 127.7 (133.3) and tx 92.1 (120) missed, on one seed (5b155e2, runs/pnr_full.md) |
 | Release runs: four seeds with hold, 90% line coverage, gate-level smoke test, four-state run, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. Four clocks miss their targets in the routed design (330652b, seed 2, runs/pnr_full.md): sram reaches 99.2 MHz of 133.3, tx 87.6 of 120, rx_a 116.3 and rx_b 104.8 of 120. Every worst path is mostly routing: the row FIFO's block RAM sits far from the stripe buffer controller that writes it, a code FIFO's output buffer far from the frame assembler that pops it, and the deframers' paths lose a quarter to a third of their out-of-context speed. Only one seed was routed, and nextpnr 0.11 does not report hold. Router2 does not converge on this design (17,000 to 30,000 overused wires after 10 to 20 passes), so the flow uses router1, which takes 45 to 150 minutes.
+1. Two clocks miss their targets in the routed design (5b155e2 with syn/floorplan.py, seed 2, runs/pnr_full.md): sram reaches 127.7 MHz of 133.3 and tx 92.1 of 120. The sram path is a write FIFO's block RAM read, whose 4.85 ns clock-to-output leaves too little for the route to the flop behind it; the tx path runs from the frame assembler, spread over the whole height of the die, to a code FIFO's output buffer near the lanes. Three attempts, each with its own cause, raised sram from 99.2 and tx from 87.6 MHz (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs); the next steps are a region for the frame assembler with the output buffers and the block RAM output registers. Only one seed was routed, and nextpnr 0.11 does not report hold. Router2 does not converge on this design (17,000 to 30,000 overused wires after 10 to 20 passes), so the flow uses router1, which takes 45 to 150 minutes.
 2. The design is larger than the customer's per-unit estimates: 62,105 LUT4 equivalents and 61,014 flip-flops after synthesis (84% of the LUTs and 72% of the flip-flops after packing), against 49,900 LUTs. The halftoners take 23,732 LUT4 equivalents against 12,000, the link receivers 4,744 against 3,000 and the control plane 2,950 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).

@@ -1,6 +1,6 @@
 # Whole design: synthesis, placement and routing
 
-The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks miss their targets: sram, tx, rx_a and rx_b. pix and ctrl are met.
+The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below.
 
 ## Utilization
 
@@ -63,11 +63,35 @@ ctrl  11.24 ns  u_ctrl.u_regs.walk_index -> levels check carry chain
 
 Every worst path is mostly routing. The pix paths are the interpolator's vertical pass through its multiplier and the halftoner's error-diffusion loop, and both meet 75 MHz with 1.4 ns to spare. The sram path runs from the row FIFO's write pointer near the stripe buffer controller to its block RAM, which the placer pulled toward the lanes that read it. The tx path runs from the frame assembler to the output buffer of a code FIFO next to its block RAM, far from the assembler.
 
+## Floorplan
+
+The sram path above runs to a block RAM that the placer pulled far from its writer, and the tx path to an output buffer that sits beside its block RAM, far from the reader. A pre-place script (syn/floorplan.py) now holds the row FIFO's four block RAMs in the top-left region next to the stripe buffer controller, and the code FIFOs' sixteen in the right-hand columns next to the frame assembler. Only block RAMs are held, in wide regions. The netlist was that of commit 5b155e2, which also registers both FIFO levels, the cause of the sram worst path of the intermediate netlist (a write FIFO's pointer decode, level subtraction and overflow compare, 8.12 ns). Same flow, seed 2, one process with the constraints in force: placement 1,641 s and 613 s, routing 3,579 s.
+
+| Clock | Target (MHz) | 330652b | 5b155e2 with the floorplan | Result |
+|---|---|---|---|---|
+| pix | 75.00 | 84.02 | 79.75 | met |
+| ctrl | 50.00 | 88.97 | 89.24 | met |
+| sram | 133.33 | 99.21 | 127.71 | missed |
+| tx | 120.00 | 87.57 | 92.11 | missed |
+| rx_a | 120.00 | 116.32 | 120.93 | met |
+| rx_b | 120.00 | 104.80 | 134.52 | met |
+
+The SRAM transfers stay inside their budgets (3.11 ns of 6.25 ns and 3.27 ns of 5.0 ns). The remaining worst paths:
+
+```
+sram  7.83 ns  u_wfa.mem.0.1 (4,46) -> u_wfa.out_buffer[0] (4,62)   4.85 ns block RAM clock-to-output, 2.65 ns routing
+tx   10.86 ns  u_frame_asm.step (121,8) -> pop logic (121,80) -> g_code_fifo[4].u_fifo.out_buffer[1] CE (86,39)
+              1.29 ns logic, 9.56 ns routing
+pix  12.54 ns  lane 7 halftoner level load (read_valid) -> clock enable -> coord_gen.rd_step CE
+```
+
+The sram path is now one block RAM read into the flop behind it: the block RAM's own clock-to-output time takes 4.85 ns of the 7.5 ns, so the flop must sit next to it. The tx path crosses the right-hand columns twice, because the frame assembler spread over the whole height of the die and the code FIFOs' output buffers stayed near the lanes. A region for the frame assembler and the output buffers next to the transmit pins, and the block RAM output registers of the write FIFOs, are the next steps. A run that also held the link receivers and the frame assembler in wide regions was still routing when this record was written.
+
 ## Placement
 
 ![placement](pnr_full_placement.png)
 
-Commit 330652b, heap placer, seed 2. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
+Commit 5b155e2 with the floorplan, heap placer, seed 2. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
 
 ## What changed since the last record
 
@@ -95,7 +119,7 @@ All routed figures are in MHz. The intermediate netlist's worst pix path ran thr
 
 ## Runs that failed
 
-Two attempts to hold the flops next to the SRAM data pins in small regions (3 and 5 tiles around each pin) with a pre-place script failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
+Two earlier floorplans, which held the flops next to the pins in small regions (next to every pin within 3 tiles, then next to the SRAM data pins within 5), failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
 
 ## Not run
 
