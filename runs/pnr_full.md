@@ -85,7 +85,9 @@ tx   10.86 ns  u_frame_asm.step (121,8) -> pop logic (121,80) -> g_code_fifo[4].
 pix  12.54 ns  lane 7 halftoner level load (read_valid) -> clock enable -> coord_gen.rd_step CE
 ```
 
-The sram path is now one block RAM read into the flop behind it: the block RAM's own clock-to-output time takes 4.85 ns of the 7.5 ns, so the flop must sit next to it. The tx path crosses the right-hand columns twice, because the frame assembler spread over the whole height of the die and the code FIFOs' output buffers stayed near the lanes. A region for the frame assembler and the output buffers next to the transmit pins, and the block RAM output registers of the write FIFOs, are the next steps. A run that also held the link receivers and the frame assembler in wide regions was still routing when this record was written.
+The sram path is now one block RAM read into the flop behind it: the block RAM's own clock-to-output time takes 4.85 ns of the 7.5 ns, so the flop must sit next to it. The tx path crosses the right-hand columns twice, because the frame assembler spread over the whole height of the die and the code FIFOs' output buffers stayed near the lanes. A region for the frame assembler and the output buffers next to the transmit pins, and the block RAM output registers of the write FIFOs, are the next steps.
+
+A second floorplan also held the link receivers (the left 28 columns, each in the rows of its own pins) and the frame assembler (the right 30 columns, whole height). It helped tx (103.48 MHz) and kept both receivers met (127.06, 130.01), but pix fell to 73.58 MHz (interpolator multiplier path, 13.59 ns), sram to 118.99 MHz (the falling-edge to rising-edge SRAM read stage, 4.20 ns of 3.75) and the read capture took 5.45 ns of its 5.0 ns budget. It was not kept.
 
 ## Placement
 
