@@ -11,8 +11,8 @@ PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer-heap-timingweight 30 -
 RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
-.PHONY: all test lint pins model model-test unit unit-halftone unit-lane unit-rx unit-sbuf \
-        unit-tx unit-ctrl cases tb synth pack pnr full mutants clean
+.PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
+        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants clean
 
 all: test
 
@@ -29,19 +29,19 @@ lint:
 pins:
 	python3 tools/check_pins.py $(IODB) constraints/slm_top.lpf rtl/slm_top.sv
 
-model:
+model-lib:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
-model-test: model
+model-test: model-lib
 	$(MAKE) -C tests/model run BUILD=$(abspath $(BUILD))/model_tests MODEL_BUILD=$(abspath $(BUILD))/model
 
 # unit testbenches
 unit: unit-halftone unit-lane unit-rx unit-sbuf unit-tx unit-ctrl
 
-unit-halftone: model
+unit-halftone: model-lib
 	$(MAKE) -C tests/unit/dose_halftone run BUILD=$(abspath $(BUILD))/unit/dose_halftone MODEL_BUILD=$(abspath $(BUILD))/model
 
-unit-lane: model
+unit-lane: model-lib
 	$(MAKE) -C tests/unit/lane run BUILD=$(abspath $(BUILD))/unit/lane MODEL_BUILD=$(abspath $(BUILD))/model
 
 unit-rx:
@@ -56,7 +56,7 @@ unit-tx:
 unit-ctrl:
 	$(MAKE) -C tests/unit/ctrl run BUILD=$(abspath $(BUILD))/unit/ctrl
 
-tb: model
+tb: model-lib
 	$(MAKE) -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
 
 # whole design
@@ -86,9 +86,14 @@ pnr: $(BUILD)/synth/slm_top.json
 	  status=$$?; cat $(BUILD)/pnr/summary.md; exit $$status
 
 # full-size runs, outside CI
-full: model
+full: model-lib
 	$(MAKE) -C tests/system full BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
 	$(MAKE) pnr SEEDS="$(SEEDS)"
+
+# Murphi checks of the stripe buffer protocol, outside CI (Debian package rumur)
+model:
+	bash formal/check.sh $(abspath $(BUILD))/formal
+	bash formal/check.sh $(abspath $(BUILD))/formal planted
 
 mutants:
 	python3 tools/mutants.py run --build $(BUILD)/mutants

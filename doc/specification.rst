@@ -346,6 +346,132 @@ The row broadcast FIFO (sram to pix) is 512 words deep. Reads stop while it is
 within the SRAM read pipeline's depth plus a few words of full, so every read
 already issued has room.
 
+Protocol model check
+~~~~~~~~~~~~~~~~~~~~
+
+Half ownership and the close of reception are checked with two Murphi models
+in ``formal/``, which ``make model`` runs with rumur outside CI. The first,
+``stripe_buffer.m``, works at the level of messages. It has the two links with
+their tiles and end-of-stripe packets, the fill and exposure state of the
+sequencer with the swap and the bank commit, the command crossing to the sram
+domain, the fill of the stripe buffer controller with its write queue, the two
+SRAM halves, and resets of rx_a, rx_b and sram. A link can deliver a packet,
+corrupt it or drop it, and a link in reset loses its packets. A command that
+the stripe buffer controller does not expect in its present state is an error.
+The second, ``sbuf_rx_pipeline.m``, follows the word pipeline of the stripe
+buffer controller cycle by cycle. A word is picked from a link FIFO, its
+stripe number is compared with the fill state in the next cycle, and the
+result is acted on in the cycle after that. The model has the stall of the RTL
+while the fill stripe is unknown and its kill of a word compared in the cycle
+of a fill start, and no other stall or bypass.
+
+==================  ========  ====================================================
+Property            Run       Checked
+==================  ========  ====================================================
+ownership           safety    no write lands in a half while the row stream reads
+                              it or while an unflagged stripe is exposed from it,
+                              and no exposure starts on the half being filled
+data                safety    when a frame of an unflagged stripe is built, every
+                              word of its half holds that stripe's good data
+order               safety    a swap takes the expected stripe number or a
+                              later one
+progress            progress  from every state, once resets and link faults stop,
+                              an unflagged stripe is exposed again
+no wait on a link   silent    from every state, once the rasterizer falls silent
+                              and resets stop, the next stripe is still swapped
+                              in, unless no exposure is running that could end
+                              the fill (the first stripe after a board reset)
+decision            pipeline  every word is acted on as the fill state of that
+                              cycle decides
+queue               pipeline  a queued word belongs to the fill that judged it,
+                              the close is posted only with the queue empty,
+                              and the queue does not overflow
+==================  ========  ====================================================
+
+We use the smallest sizes at which requests collide. Each link carries one
+tile of one word, so both links write into every fill and their end-of-stripe
+packets race. A stripe has one frame, so its only strobes are the lead-in and
+the last one. The write queue holds one word, and one domain at a time is in
+reset. Stripe numbers run from two below to two above the expected one and are
+compared as integers, which is what the compare modulo 2^16 gives for numbers
+this close. The pipeline model has stripe numbers 0 and 1 and a write queue of
+6 entries, which keeps the margin of 5 entries that the RTL leaves.
+
+==========  ===========  ============  ======
+Run         States       Rules fired   Time
+==========  ===========  ============  ======
+safety      9,993,626    74,834,327    42 s
+progress    977,204      6,792,932     28 s
+silent      5,126,368    42,157,694    154 s
+pipeline    3,727,275    46,272,690    24 s
+==========  ===========  ============  ======
+
+The times are for six threads. ``make model`` then runs copies of the models
+with one planted fault each (for example tiles written to the other half, or a
+missing stall in the pipeline) and fails unless every copy fails with its own
+message. The whole target takes about ten minutes.
+
+To keep each run under five minutes the models leave out what cannot change
+the order of events at the halves. The link FIFOs only delay words in order,
+so a packet goes straight to the stripe buffer controller, and a late packet
+is simply sent later. A status snapshot is read as the present state of the
+controller, because snapshots follow each other far faster than commands. The
+row stream, the SRAM arbiter and the lanes are left out, and so are the
+exposure faults (deadline, early strobe, pix and tx resets), which only turn
+the rest of a stripe dark, and the bank write checks, which the controller is
+taken to pass. The close timeout is taken to run out only when nothing in
+flight would close the fill first. The progress and silent runs leave out the
+SRAM contents, which no decision reads, and the progress run also leaves out
+rx resets, which lose packets and flag the fill as dropped packets do. The
+pipeline model leaves out error words, which it only counts, and the
+completeness checks, and it accepts a command from the crossing in any cycle,
+more often than the crossing can deliver one.
+
+The specification did not state the following rules, which the models needed.
+The RTL follows them and they are part of this specification:
+
+* The sequencer uses the fill status of the stripe buffer controller only once
+  a status snapshot shows the latest fill start that the sequencer sent (each
+  snapshot carries a count of fill starts). An older snapshot still shows the
+  last fill. Run without this rule, the sequencer takes the number of the
+  stripe just swapped in as that of the new fill and later swaps it in again.
+* When the end of the old exposure closes reception and the stripe buffer
+  controller has not confirmed the close 100 us later, the sequencer takes
+  reception as closed incomplete. While the sram domain is in reset it does so
+  at once. Without this timeout the silent run finds a state from which no
+  swap comes.
+* A fill start always ends the previous fill of the controller, even one that
+  is still open. Words of the old fill that are already queued are still
+  written to the old half. This happens only after a close by the timeout, and
+  the stripe swapped into that half is then dark, so nothing reads those
+  words.
+* The end of the old exposure also reaches the controller when its fill has
+  already closed, which is the normal case when reception completes early. It
+  is then ignored.
+* A link error word carries no stripe number, so it flags whatever fill is
+  open when it is taken, even if it came from an earlier stripe.
+
+Neither model finds a fault in ownership, data, order or progress. The message
+model first stopped on two commands that we had marked as unexpected, and they
+led to the third and fourth rules above:
+
+=============================  ===============================================  ========================
+Case                           Trace                                            Test
+=============================  ===============================================  ========================
+end of exposure at a closed    reception of the next stripe completes, then     none needed, this is
+fill                           the last strobe of the exposure sends the end    the normal flow
+                               of the exposure to the closed fill
+fill start at an open fill     a fill start that an sram reset asked for        not written yet (ctrl
+                               leaves only after the last strobe of the         unit testbench): check
+                               stripe, so it carries reception as ended and     the flags SRAM_RESET
+                               the new fill in the controller never arms. The   and INCOMPLETE, the
+                               timeout closes reception 100 us later, and the   swap 100 us after the
+                               next fill start finds that fill still open. In   last strobe, and the
+                               the RTL this needs the last strobe in the last   next stripe exposed
+                               ctrl cycle in which the sequencer still sees     correctly
+                               sram in reset.
+=============================  ===============================================  ========================
+
 Frame sequencing
 ----------------
 

@@ -27,6 +27,7 @@ Everything is SystemVerilog, with a bit-exact C++ reference model.
 | tests/unit/ | unit testbenches |
 | tests/top/, tb/ | top-level testbench and its models |
 | tests/cases/ | test-case configurations, turned into case folders by tools/gen_case.py |
+| formal/ | Murphi models of the stripe buffer protocol and the script that runs them |
 | syn/ | synthesis script and out-of-context timing scripts |
 | tools/ | pin plan and pin check, report parsers, placement picture, planted-fault check |
 
@@ -39,7 +40,8 @@ make and python3. `build/` holds every generated file.
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults |
 | `make full` | full-size runs outside CI: full 1,024 x 256 frame in the top-level testbench, place and route on four seeds with reports and placement picture |
-| `make model cases` | model and the expected codes of every case in tests/cases |
+| `make model-lib` | reference model library and its command line |
+| `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about ten minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
 The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes 12 to 20 minutes on 15 cores.
@@ -78,7 +80,7 @@ Every figure below names the commit and the run record it comes from.
 2. The design is larger than the customer's per-unit estimates: 62,105 LUT4 equivalents and 61,014 flip-flops after synthesis (84% of the LUTs and 72% of the flip-flops after packing), against 49,900 LUTs. The halftoners take 23,732 LUT4 equivalents against 12,000, the link receivers 4,744 against 3,000 and the control plane 2,950 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).
-5. The model check of the stripe buffer's ownership and reception protocol in Murphi has not been done.
+5. The protocol model check (`make model`, doc/specification.rst, Protocol model check) finds no fault, but one of its counterexample paths has no test yet: an sram reset released in the last ctrl cycle before a stripe's last strobe, after which the next fill never arms and reception closes only by the 100 us timeout. The ctrl unit testbench needs a directed test of it. The models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
