@@ -409,7 +409,9 @@ pipeline    3,727,275    46,272,690    24 s
 The times are for six threads. ``make model`` then runs copies of the models
 with one planted fault each (for example tiles written to the other half, or a
 missing stall in the pipeline) and fails unless every copy fails with its own
-message. The whole target takes about ten minutes.
+message. The planted copies run on one thread, because with several threads
+the first violated assertion can differ from run to run. The whole target
+takes about fifteen minutes.
 
 To keep each run under five minutes the models leave out what cannot change
 the order of events at the halves. The link FIFOs only delay words in order,

@@ -9,6 +9,12 @@ only=${3:-}
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-6}
 
+# With several threads the first violated assertion can differ from run to
+# run, so each planted copy runs on one thread and fails the same way.
+if [ "$mode" = planted ]; then
+  threads=1
+fi
+
 for tool in rumur cc timeout python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "model: $tool not found (rumur comes with the Debian package rumur)" >&2

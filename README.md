@@ -41,7 +41,7 @@ make and python3. `build/` holds every generated file.
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults |
 | `make full` | full-size runs outside CI: full 1,024 x 256 frame in the top-level testbench, place and route on four seeds with reports and placement picture |
 | `make model-lib` | reference model library and its command line |
-| `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about ten minutes |
+| `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
 The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes 12 to 20 minutes on 15 cores.
@@ -56,6 +56,7 @@ Every figure below names the commit and the run record it comes from.
 |---|---|---|
 | Bit-exact reference model, full 1,024 x 256 frames with rotation, distortion and a dose table | frame 0: mean dose error 0.0098, RMS 44.97, no clamp event | f671c43, runs/model_full_frame.md |
 | Model unit tests, written from the specification | 24 passed, 0 failed | 42d96c6, `make model-test` |
+| Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion | 881a7a7 with the one-thread planted runs of the next commit, `make model` |
 | Halftoner (dose correction and error diffusion) at 100 MHz out of context | 102.6 / 106.4 / 103.8 MHz on seeds 1 to 3 | 06040a8, runs/ooc_dose_halftone.md |
 | Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
