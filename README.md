@@ -65,7 +65,7 @@ Every figure below names the commit and the run record it comes from.
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | 5b155e2, runs/tb_system_full.md |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
-| CI from a clean clone | `make -j4 test` exits 0 in 12 minutes on 15 cores, 16 top-level tests and 5 planted faults caught | bb3ae75 |
+| CI from a clean clone | `make -j4 test` exits 0 in 8.5 minutes on 15 cores, 16 top-level tests and 5 planted faults caught | 881a7a7 |
 
 ### Open
 
@@ -85,3 +85,4 @@ Every figure below names the commit and the run record it comes from.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
+9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. Since the FIFOs read into an output buffer of flops, that level counts up to three words held outside the block RAM, so the flag can rise up to three words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
