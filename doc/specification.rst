@@ -335,8 +335,9 @@ We size the write FIFOs from the longest read burst. A burst of 58 words lasts
 two links carry at most 3.84 Gb/s, which is 35.6 M words a second even if
 every 108-bit word took only 108 bits on the wire. A burst therefore delays at
 most 16 words in total (17 at the largest stride), about 8 on each link. The
-write turn after the burst drains them at 133.3 M words a second, while at
-most 17.8 M a second come in on each link. The level of a write FIFO thus
+write turn after the burst drains them at up to 100 M words a second from each
+FIFO (three words in four sram cycles, the rate of the FIFO's read side), while
+at most 17.8 M a second come in on each link. The level of a write FIFO thus
 stays near 8 words plus the crossing's few words of latency. With 512 words
 and priority at 256, a FIFO would need 16 read bursts in a row without a write
 turn to reach the priority mark, which the arbiter never allows. A write FIFO
@@ -729,8 +730,10 @@ Crossing instances
 ~~~~~~~~~~~~~~~~~~
 
 The dual-clock FIFOs pass Gray-coded pointers through two-flop synchronizers.
-A word written is visible to the reader within one write cycle and three read
-cycles. The four-phase handshakes hold their word until the acknowledge
+A word written is visible to the reader within one write cycle and four read
+cycles. The reader takes words from a few flops in front of the block RAM,
+which is read through its output register, so the RAM's slow clock-to-output
+time never meets the reader's logic. The four-phase handshakes hold their word until the acknowledge
 returns, deliver it within one source cycle and three destination cycles, and
 take a new word at most every seven cycles of each clock.
 
@@ -740,10 +743,10 @@ Crossing                Carries                              Structure          
 rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            40 ns
                         words of link A, in order
 rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            40 ns
-sram to pix             broadcast row words                  dual-clock FIFO, 512 words            50 ns
+sram to pix             broadcast row words                  dual-clock FIFO, 512 words            65 ns
 pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
                                                              synchronizer, one step a pix cycle
-pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   40 ns
+pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   50 ns
                         FIFO a lane                          each
 ctrl to pix             frame start, stripe clear, abort,    four-phase handshakes (two)           60 ns, one word
                         table writes                                                               per 240 ns

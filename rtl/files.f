@@ -3,6 +3,7 @@ rtl/common/crc32_pkg.sv
 rtl/sbuf/sbuf_pkg.sv
 rtl/ctrl/ctrl_pkg.sv
 rtl/common/cdc_count.sv
+rtl/common/ebr_sdp.sv
 rtl/common/cdc_fifo.sv
 rtl/common/cdc_handshake.sv
 rtl/common/reset_sync.sv

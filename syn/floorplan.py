@@ -10,7 +10,7 @@
 
 # name prefix, cell types, region (x0, y0, x1, y1) in tiles
 REGIONS = [
-    ("u_core.u_rows.mem", ("DP16KD",), (1, 1, 70, 30)),
+    ("u_core.u_rows.", ("DP16KD",), (1, 1, 70, 30)),
     ("u_core.g_code_fifo[", ("DP16KD",), (96, 1, 125, 94)),
 ]
 

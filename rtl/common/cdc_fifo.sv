@@ -2,14 +2,14 @@
 // Both sides must be reset together: the crossing's reset is the OR of the two
 // domain resets, synchronized into each side, so neither side leaves reset
 // while the other still holds stale pointers.
-// The reader sees a small buffer of flops in front of the block RAM, so its
-// logic never waits for the RAM's clock-to-output time and rd_en never reaches
-// the RAM enable. With OUT_DEPTH 2 the FIFO gives a word on two of every three
-// cycles, with 3 on every cycle.
+// The reader sees a small buffer of flops in front of the block RAM, so rd_en
+// never reaches the RAM enable. The RAM read takes two cycles through its output
+// register, so with OUT_DEPTH 3 the FIFO gives a word on three of every four
+// cycles, and with 4 on every cycle.
 module cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int ADDR_BITS = 9,
-  parameter int OUT_DEPTH = 2
+  parameter int OUT_DEPTH = 3
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -25,10 +25,6 @@ module cdc_fifo #(
   output logic             rd_empty,
   output logic [ADDR_BITS:0] rd_level
 );
-
-  localparam int DEPTH = 1 << ADDR_BITS;
-
-  logic [WIDTH-1:0] mem [DEPTH];
 
   function automatic logic [ADDR_BITS:0] to_gray(logic [ADDR_BITS:0] b);
     return b ^ (b >> 1);
@@ -46,10 +42,6 @@ module cdc_fifo #(
   logic               ram_empty, fetch;
 
   // write side
-
-  always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
-
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_bin  <= '0;
@@ -88,18 +80,20 @@ module cdc_fifo #(
   localparam int INDEX_BITS = $clog2(OUT_DEPTH);
 
   logic [WIDTH-1:0]      ram_q;
-  logic                  ram_valid, pop;
+  logic                  ram_read, ram_valid, pop;
   logic [WIDTH-1:0]      out_buffer [OUT_DEPTH];
   logic [COUNT_BITS-1:0] out_count;
 
-  // The RAM is read only when the buffer has room for the word, counting the
-  // one already in the RAM's output register.
-  assign ram_empty = rd_gray == wr_gray_r;
-  assign fetch     = !ram_empty && 32'(out_count) + 32'(ram_valid) < OUT_DEPTH;
-  assign pop       = rd_en && out_count != '0;
+  ebr_sdp #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) u_ram (
+    .wr_clk, .wr_en(wr_en && !wr_full), .wr_addr(wr_bin[ADDR_BITS-1:0]), .wr_data,
+    .rd_clk, .rd_ce(fetch), .rd_addr(rd_bin[ADDR_BITS-1:0]), .rd_data(ram_q)
+  );
 
-  always_ff @(posedge rd_clk)
-    if (fetch) ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
+  // The RAM is read only when the buffer has room for the word, counting the
+  // two still inside the RAM.
+  assign ram_empty = rd_gray == wr_gray_r;
+  assign fetch     = !ram_empty && 32'(out_count) + 32'(ram_read) + 32'(ram_valid) < OUT_DEPTH;
+  assign pop       = rd_en && out_count != '0;
 
   always_ff @(posedge rd_clk) begin
     if (pop)
@@ -112,6 +106,7 @@ module cdc_fifo #(
     if (rd_rst) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
+      ram_read  <= 1'b0;
       ram_valid <= 1'b0;
       out_count <= '0;
     end else begin
@@ -119,7 +114,8 @@ module cdc_fifo #(
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
-      ram_valid <= fetch;
+      ram_read  <= fetch;
+      ram_valid <= ram_read;
       out_count <= out_count + COUNT_BITS'(ram_valid) - COUNT_BITS'(pop);
     end
 
@@ -133,7 +129,8 @@ module cdc_fifo #(
       rd_level <= '0;
     end else begin
       wr_bin_r <= from_gray(wr_gray_r);
-      rd_level <= wr_bin_r - rd_bin + (ADDR_BITS + 1)'(ram_valid) + (ADDR_BITS + 1)'(out_count);
+      rd_level <= wr_bin_r - rd_bin + (ADDR_BITS + 1)'(ram_read)
+                  + (ADDR_BITS + 1)'(ram_valid) + (ADDR_BITS + 1)'(out_count);
     end
 
 endmodule

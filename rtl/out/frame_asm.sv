@@ -69,17 +69,53 @@ module frame_asm import slm_pkg::*; #(
       end
     end
 
+  // Lane heads
+  // Each lane keeps its next two words in flops beside the framers, and asks its
+  // code FIFO for more with a registered read enable, at most every other cycle,
+  // so that the FIFO's empty flag has caught up with the last read. The framers'
+  // pop logic then stays local, and only flop outputs cross to the FIFOs.
+  logic [7:0]       head_empty, head_pop, request;
+  logic [1:0]       head_count [8];
+  code_word_t [7:0] lanes, head_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request <= '0;
+      for (int i = 0; i < 8; i++) head_count[i] <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        request[i]    <= !request[i] && !cf_empty[i] && head_count[i] != 2'd2;
+        head_count[i] <= head_count[i] + 2'(request[i]) - 2'(head_pop[i]);
+      end
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++) begin
+      if (head_pop[i]) lanes[i] <= head_next[i];
+      if (request[i]) begin
+        if (head_count[i] - 2'(head_pop[i]) == 2'd0) lanes[i] <= cf_data[i];
+        else                                      head_next[i] <= cf_data[i];
+      end
+    end
+
+  always_comb
+    for (int i = 0; i < 8; i++) head_empty[i] = head_count[i] == 2'd0;
+
+  assign cf_rd_en = request;
+
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && |(head_pop & head_empty)) $error("frame_asm: pop of an empty lane head");
+  // pragma translate_on
+
   // Lane flush
   // Pops go out every other cycle, so the decision is taken from a head that no pop
   // is about to change.
   logic [7:0] flush, flush_pop, flush_stop;
-  code_word_t [7:0] lanes;
 
   always_comb
-    for (int i = 0; i < 8; i++) begin
-      lanes[i]      = cf_data[i];
+    for (int i = 0; i < 8; i++)
       flush_stop[i] = lanes[i].kind == CODE_SOF && frame_info_t'(lanes[i].payload) != kill_info;
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -90,7 +126,7 @@ module frame_asm import slm_pkg::*; #(
         flush_pop[i] <= 1'b0;
         if (abort)
           flush[i] <= 1'b1;
-        else if (flush[i] && !flush_pop[i] && !cf_empty[i]) begin
+        else if (flush[i] && !flush_pop[i] && !head_empty[i]) begin
           if (flush_stop[i]) flush[i]     <= 1'b0;
           else               flush_pop[i] <= 1'b1;
         end
@@ -107,7 +143,7 @@ module frame_asm import slm_pkg::*; #(
     out_link #(.FRAME_ROWS(FRAME_ROWS), .LINK(8'(link))) u_link (
       .clk, .rst,
       .step, .encode, .capture, .load,
-      .lane_empty(cf_empty[4*link +: 4]),
+      .lane_empty(head_empty[4*link +: 4]),
       .lane_data(lanes[4*link +: 4]),
       .lane_flush(flush[4*link +: 4]),
       .lane_pop(link_pop[link]),
@@ -122,7 +158,7 @@ module frame_asm import slm_pkg::*; #(
 
   assign txa_bits = link_bits[0];
   assign txb_bits = link_bits[1];
-  assign cf_rd_en = {link_pop[1], link_pop[0]} | flush_pop;
+  assign head_pop = {link_pop[1], link_pop[0]} | flush_pop;
 
   // Status
   // A frame is done when the later of the two links has sent its trailer. The lead of

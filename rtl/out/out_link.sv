@@ -134,24 +134,36 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   assign row_slot_ready = held == 3'd4 || head_ready;
 
   // Pops
-  logic killing;
+  // The pops of a step are planned in the cycle before it and registered, so the
+  // lane heads see them through one gate. Steps are at least two cycles apart,
+  // so the plan sees the lane status and the requests that the step will see.
+  logic       killing, abort_next, dark_next;
+  logic [3:0] plan, pop_plan;
 
-  assign killing = abort_pending && image && state != IDLE;
+  assign killing    = abort_pending && image && state != IDLE;
+  assign abort_next = abort || abort_pending;
+  assign dark_next  = dark || dark_pending;
 
   always_comb begin
-    lane_pop = '0;
-    if (step && !killing)
+    plan = '0;
+    if (!(abort_next && image && state != IDLE))
       case (state)
         IDLE:
-          if (!dark_pending) begin
-            if (frame_ready) lane_pop = 4'b1111;
-            else             lane_pop = stray;
+          if (!dark_next) begin
+            if (&lane_sof) plan = 4'b1111;
+            else           plan = ~lane_sof & ~lane_empty & ~lane_flush;
           end
         ROW:
-          if (held != 3'd4 && head_ready) lane_pop[lane] = 1'b1;
+          if (held != 3'd4 && lane_group[lane]) plan[lane] = 1'b1;
         default: ;
       endcase
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pop_plan <= '0;
+    else     pop_plan <= plan;
+
+  assign lane_pop = step ? pop_plan : '0;
 
   // Framer
   always_ff @(posedge clk or posedge rst)

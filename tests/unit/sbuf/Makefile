@@ -2,7 +2,8 @@
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/sbuf
 
-RTL := $(ROOT)/rtl/slm_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/cdc_fifo.sv \
+RTL := $(ROOT)/rtl/slm_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/sim/ecp5/DP16KD.v \
+       $(ROOT)/rtl/common/ebr_sdp.sv $(ROOT)/rtl/common/cdc_fifo.sv \
        $(ROOT)/rtl/common/cdc_count.sv $(ROOT)/rtl/sbuf/sbuf_pkg.sv $(ROOT)/rtl/sbuf/sbuf_rx.sv \
        $(ROOT)/rtl/sbuf/sbuf_rows.sv $(ROOT)/rtl/sbuf/sbuf_ctrl.sv
 TB  := sbuf_sram_stub.sv sbuf_tb.sv

@@ -274,6 +274,8 @@ module tb_frame_asm;
 
     if (frame_bytes[link].size() < 8) begin
       if (kind != FRAME_ABORTED) fail($sformatf("link %0d frame ended inside its header", link));
+      // An ABORT may land before the count bytes
+      if (frame_bytes[link].size() < 4) r.count = -1;
       received[link].push_back(r);
       return;
     end
@@ -744,7 +746,7 @@ module tb_frame_asm;
 
     for (int l = 0; l < 2; l++)
       foreach (received[l][i])
-        if (received[l][i].count != i) fail($sformatf("link %0d frame %0d carries count %0d", l, i, received[l][i].count));
+        if (received[l][i].count >= 0 && received[l][i].count != i) fail($sformatf("link %0d frame %0d carries count %0d", l, i, received[l][i].count));
 
     if (image_done != 16'(6 + random_images) || dark_done != 16'(6 + RANDOM_ABORTS) ||
         aborts != 16'(3 + RANDOM_ABORTS))
