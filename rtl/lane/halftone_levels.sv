@@ -53,7 +53,9 @@ module halftone_levels (
     read_level <= levels[{sweep_bank, step}];
   end
 
-  assign ready = !busy && !read_valid;
+  // Ready comes straight from a flop, because it feeds the lane's clock enable
+  always_ff @(posedge clk)
+    ready <= rst || (!load && !busy);
 
   // Derived values
   // A load in the middle of a sweep restarts it at step 0. Every entry is
