@@ -210,8 +210,9 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl)
     if (rst_ctrl) begin
-      rst_req_rxa  <= 1'b0;
-      rst_req_rxb  <= 1'b0;
+      // The receivers stay in reset until their clock monitors let them go
+      rst_req_rxa  <= 1'b1;
+      rst_req_rxb  <= 1'b1;
       rst_req_sram <= 1'b0;
       rst_req_pix  <= 1'b0;
       rst_req_tx   <= 1'b0;

@@ -153,8 +153,13 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
       sram_adv_n <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    sram_addr <= issue_write ? wq_addr : rq_head.addr;
+  // The address holds between commands, so that the pins never carry the unwritten
+  // read queue after reset
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sram_addr <= '0;
+    else if (issue_write || issue_read)
+      sram_addr <= issue_write ? wq_addr : rq_head.addr;
 
   // write data and drive enables
 
