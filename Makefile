@@ -12,12 +12,13 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants clean
+        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants four-state hold-test \
+        clean
 
 all: test
 
 # CI set
-test: lint pins model-test unit tb synth pack mutants
+test: lint pins model-test unit tb synth pack mutants four-state hold-test
 	@echo "test: all CI stages finished"
 
 lint:
@@ -59,6 +60,14 @@ unit-ctrl:
 tb: model-lib
 	$(MAKE) -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
 
+# whole top level in Icarus, no unknown output after reset
+four-state:
+	sh tests/top/four_state/run.sh $(abspath $(BUILD))/four_state
+
+# the hold check on small hand-made SDF files
+hold-test:
+	sh tests/tools/hold_check_test.sh
+
 # whole design
 $(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys
 	mkdir -p $(BUILD)/synth
@@ -77,13 +86,17 @@ pnr: $(BUILD)/synth/slm_top.json
 	for seed in $(SEEDS); do \
 	  nextpnr-ecp5 $(PNR_FLAGS) --json $< --lpf constraints/slm_top.lpf --pre-place syn/floorplan.py \
 	    --seed $$seed --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
-	    -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \
+	    --sdf $(BUILD)/pnr/routed_$$seed.sdf -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	for seed in $(SEEDS); do \
 	  python3 tools/placement_png.py $(BUILD)/pnr/routed_$$seed.json $(BUILD)/pnr/placement_$$seed.png || true; \
 	done
 	python3 tools/pnr_report.py $(BUILD)/pnr $(SEEDS) > $(BUILD)/pnr/summary.md; \
-	  status=$$?; cat $(BUILD)/pnr/summary.md; exit $$status
+	  status=$$?; cat $(BUILD)/pnr/summary.md; \
+	  for seed in $(SEEDS); do \
+	    echo "## Hold, seed $$seed"; \
+	    python3 tools/hold_check.py $(BUILD)/pnr/routed_$$seed.sdf || status=1; \
+	  done; exit $$status
 
 # full-size runs, outside CI
 full: model-lib
