@@ -464,15 +464,16 @@ Case                           Trace                                            
 end of exposure at a closed    reception of the next stripe completes, then     none needed, this is
 fill                           the last strobe of the exposure sends the end    the normal flow
                                of the exposure to the closed fill
-fill start at an open fill     a fill start that an sram reset asked for        not written yet (ctrl
-                               leaves only after the last strobe of the         unit testbench): check
-                               stripe, so it carries reception as ended and     the flags SRAM_RESET
-                               the new fill in the controller never arms. The   and INCOMPLETE, the
-                               timeout closes reception 100 us later, and the   swap 100 us after the
-                               next fill start finds that fill still open. In   last strobe, and the
-                               the RTL this needs the last strobe in the last   next stripe exposed
-                               ctrl cycle in which the sequencer still sees     correctly
-                               sram in reset.
+fill start at an open fill     a fill start that an sram reset asked for        ctrl unit testbench,
+                               leaves only after the last strobe of the         sram_reset_last_strobe:
+                               stripe, so it carries reception as ended and     the end of the reset is
+                               the new fill in the controller never arms. The   swept over eleven ctrl
+                               timeout closes reception 100 us later, and the   cycles around the last
+                               next fill start finds that fill still open. In   strobe; one step takes
+                               the RTL this needs the last strobe in the last   the timeout, and every
+                               ctrl cycle in which the sequencer still sees     step checks the flags,
+                               sram in reset.                                   the swap and the next
+                                                                                good stripe
 =============================  ===============================================  ========================
 
 Frame sequencing
@@ -696,7 +697,10 @@ The strobe count is kept through every reset except a board reset, so after a
 pix, tx or sram reset the rest of the stripe stays dark, the strobes still
 count, and the next stripe starts at its own lead-in strobe. After a tx reset
 the first frame on the links is DARK. After an sram reset an open fill is
-started again, but the stripe in it stays flagged. A table word that was in
+started again, but the stripe in it stays flagged. A fill that the sequencer
+opens while sram is still in reset, at a swap during a long reset, is flagged
+as well (SRAM_RESET), so a reset across the end of an exposure can leave three
+stripes dark. A table word that was in
 the ctrl to pix crossing when pix entered reset marks its bank in error (cause
 PARAMS). An rx reset while no fill is open flags nothing.
 

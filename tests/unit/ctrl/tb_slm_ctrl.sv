@@ -202,10 +202,13 @@ module tb_slm_ctrl;
   end
 
   // Stripe buffer stand-in. fill_stuck keeps a fill open after fill_open falls.
+  // As in sbuf_rx, a fall of fill_open closes the fill only once the fill has
+  // seen fill_open high, so a fill started with fill_open low stays open.
   bit          fill_stuck = 0;
+  bit          fill_armed;
   logic        fill_half_seen;
   logic [15:0] min_stripe_seen;
-  int          fill_starts;
+  int          fill_starts, open_fill_starts;
   logic        expo_half_seen;
   stripe_params_t expo_params_seen;
   int          expo_starts, expo_stops;
@@ -214,17 +217,24 @@ module tb_slm_ctrl;
     if (rst_sram) begin
       check(!sram_fill_start && !sram_expo_start && !sram_expo_stop, "sram command during sram reset");
       sram_status <= '0;
+      fill_armed = 0;
     end else begin
       if (sram_fill_start) begin
         fill_starts++;
+        if (sram_status.fill.state == FILL_OPEN) open_fill_starts++;
+        fill_armed      = sram_fill_open;
         fill_half_seen  = sram_fill_half;
         min_stripe_seen = sram_fill_min_stripe;
         sram_status.fill <= '0;
-        sram_status.fill.state <= sram_fill_open ? FILL_OPEN : FILL_INCOMPLETE;
-      end else if (!sram_fill_open && sram_status.fill.state == FILL_OPEN && !fill_stuck) begin
+        sram_status.fill.state <= FILL_OPEN;
+      end else if (sram_fill_open) begin
+        fill_armed = 1;
+      end else if (fill_armed && sram_status.fill.state == FILL_OPEN && !fill_stuck) begin
         sram_status.fill.state <= FILL_INCOMPLETE;
       end
       if (sram_expo_start) begin
+        check(!(sram_status.fill.state == FILL_OPEN && sram_expo_half == fill_half_seen),
+              $sformatf("exposure started on half %0d while it fills", sram_expo_half));
         expo_starts++;
         expo_half_seen   = sram_expo_half;
         expo_params_seen = sram_expo_params;
@@ -500,6 +510,190 @@ module tb_slm_ctrl;
     end
     $display("%t sweep of domain %0d: %0d of 16 accesses refused", $realtime, domain, refused);
     check(refused > 0 && refused < 16, "sweep did not cross the end of the reset");
+  endtask
+
+  // Flag log entry with exactly these causes
+  task automatic expect_causes(input int stripe, input logic [15:0] causes, input string what,
+                               output logic [15:0] cause);
+    logic [15:0] count, number;
+    cause = '0;
+    spi_read(15'h0010, count);
+    check(count[5:0] != 0, {what, ": flag log empty"});
+    if (count[5:0] == 0) return;
+    spi_read(15'h0011, number);
+    spi_read(15'h0012, cause);
+    check(number == 16'(stripe) && cause == causes,
+          $sformatf("%s: flag entry %0d cause %04h, expected stripe %0d cause %04h", what, number, cause, stripe, causes));
+    spi_write(15'h0002, 16'h0003);
+  endtask
+
+  // Sequencer probes, sampled at the edges at which seq acts. A close by the
+  // timeout is the cycle in which seq's close_count reaches CLOSE_TIMEOUT with
+  // sram out of reset, followed at once by fill_closed. A close that comes
+  // later from a status snapshot does not count. A forced close during the
+  // reset is the same with sram_down instead of the count.
+  realtime seq_strobe_time, seq_down_time, swap_time;
+  int      timeout_closes, reset_closes, permit_rises;
+  bit      timeout_due, reset_due;
+
+  always @(posedge clk_ctrl) begin
+    if (dut.u_seq.strobe_event) seq_strobe_time = $realtime;
+    if (dut.u_seq.sram_down) seq_down_time = $realtime;
+    if (timeout_due && dut.u_seq.fill_closed) timeout_closes++;
+    if (reset_due && dut.u_seq.fill_closed) reset_closes++;
+    timeout_due = dut.u_seq.fill_active && !dut.u_seq.fill_closed && !dut.u_seq.fill_open
+               && !dut.u_seq.sram_down && dut.u_seq.close_count == 16'(dut.u_seq.CLOSE_TIMEOUT);
+    reset_due   = dut.u_seq.fill_active && !dut.u_seq.fill_closed && !dut.u_seq.fill_open
+               && dut.u_seq.sram_down;
+  end
+
+  always @(posedge dut.exposing) swap_time = $realtime;
+  always @(posedge flash_permit) permit_rises++;
+
+  // The sram and ctrl clocks line up every 60 ns. Strobes placed at one phase
+  // of that pattern let each 20 ns step of the reset release move the end of
+  // the reset, as seq sees it, by exactly one ctrl cycle. At other phases a
+  // step can skip a cycle.
+  function automatic realtime pattern_time(input realtime after);
+    realtime phase;
+    phase = after - 60ns * $floor(after / 60ns);
+    return after + (phase <= 15ns ? 15ns - phase : 75ns - phase);
+  endfunction
+
+  // A good stripe of two frames after a fault, lead-in already counted from
+  // lead_in. It must be exposed from its own half with every frame flashed.
+  task automatic expect_good_stripe(input logic [15:0] stripe, input bit bank, input realtime lead_in,
+                                    input int starts_before, input int permits_before);
+    expect_stripe_flashes(stripe, 2, $sformatf("stripe %0d after the sram reset", stripe));
+    expect_no_flag($sformatf("stripe %0d", stripe));
+    check(permit_rises == permits_before + 2,
+          $sformatf("FLASH_PERMIT rose %0d times in stripe %0d of two frames", permit_rises - permits_before, stripe));
+    check(starts.size() == starts_before + 2,
+          $sformatf("%0d frame starts for stripe %0d of two frames", starts.size() - starts_before, stripe));
+    if (starts.size() == starts_before + 2)
+      for (int k = 0; k < 2; k++)
+        check(starts[starts_before + k].stripe == stripe && starts[starts_before + k].index == 8'(k)
+              && starts[starts_before + k].bank == bank
+              && start_times[starts_before + k] > lead_in + k * STROBE_PERIOD
+              && start_times[starts_before + k] < lead_in + k * STROBE_PERIOD + 1us,
+              $sformatf("stripe %0d frame %0d not started at its strobe", stripe, k));
+    check(expo_half_seen == bank, $sformatf("stripe %0d exposed from half %0d", stripe, expo_half_seen));
+    check(dark_infos.size() > 0 && dark_infos[dark_infos.size()-1].stripe == stripe
+          && dark_infos[dark_infos.size()-1].index == 8'd2,
+          $sformatf("no DARK request after the last frame of stripe %0d", stripe));
+  endtask
+
+  // Stripe A (one frame) is exposed while B fills, and sram is held in reset
+  // from frame 0 until its release meets A's last strobe. A and B are then
+  // flagged and dark. C (two frames) fills next and is good unless the reset
+  // was still seen after B's swap, which opened C's fill. In that case C is
+  // flagged as well and a fourth stripe D must be good. The last strobe of A
+  // is followed by a pause of 150 us, because the real strobe period is five
+  // times the close timeout.
+  localparam realtime CLOSE_LIMIT = 101us;   // 100 us timeout, strobe detection and the swap
+
+  task automatic reset_meets_last_strobe(input int offset, input bit bank, input logic [15:0] first,
+                                         output int stripes, output bit took_timeout);
+    logic [15:0] stripe_a, stripe_b, stripe_c, stripe_d, cause_a, cause_b, cause_c;
+    realtime     lead_in, last_strobe, c_lead_in, b_swap, d_lead_in;
+    int          errors_before, starts_before, open_before, starts_c, permits_c, measured;
+    bit          c_in_reset;
+    string       close_path;
+
+    stripe_a = first;
+    stripe_b = first + 16'd1;
+    stripe_c = first + 16'd2;
+    stripe_d = first + 16'd3;
+    load_bank(bank, stripe_a, 1);
+    load_bank(!bank, stripe_b, 1);
+    deliver(stripe_a);
+    wait_status(11, 1);
+
+    errors_before  = errors;
+    starts_before  = starts.size();
+    open_before    = open_fill_starts;
+    timeout_closes = 0;
+    reset_closes   = 0;
+    permit_rises   = 0;
+    cause_c        = '0;
+    lead_in        = pattern_time($realtime + 1us);
+    last_strobe    = pattern_time(lead_in + STROBE_PERIOD);
+
+    fork
+      // Strobes of A, B and C
+      begin
+        #(lead_in - $realtime) pulse_strobe();
+        #(last_strobe - $realtime) pulse_strobe();
+        #(last_strobe + 150us - $realtime);
+        strobes(2);
+        c_lead_in = $realtime;
+        starts_c  = starts.size();
+        permits_c = permit_rises;
+        strobes(3);
+      end
+
+      // End of the reset, swept across the last strobe. A release 106 ns
+      // after the strobe edge ends the reset, as seq sees it, in the cycle in
+      // which seq takes the strobe (step 0).
+      begin
+        #(last_strobe + 106ns + offset * 20ns - $realtime);
+        hold[DOM_SRAM] = 0;
+        #2us measured = int'((seq_down_time - seq_strobe_time) / 20ns);
+      end
+
+      // Controller
+      begin
+        #(lead_in + 10us - $realtime);
+        spi_write(15'h0020, 16'h0004);
+        hold[DOM_SRAM] = 1;
+        spi_write(15'h0020, 16'h0000);
+        expect_causes(stripe_a, 16'(1 << CAUSE_SRAM_RESET),
+                      $sformatf("stripe %0d exposed across the sram reset", stripe_a), cause_a);
+        #(last_strobe + 1us - $realtime);
+        load_bank(bank, stripe_c, 2);
+        #(last_strobe + CLOSE_LIMIT - $realtime);
+        b_swap = swap_time;
+        check(b_swap > last_strobe && b_swap <= last_strobe + CLOSE_LIMIT,
+              $sformatf("stripe %0d not swapped in within %0.1f us of the last strobe", stripe_b, CLOSE_LIMIT / 1us));
+        expect_causes(stripe_b, 16'((1 << CAUSE_SRAM_RESET) | (1 << CAUSE_INCOMPLETE)),
+                      $sformatf("stripe %0d filled across the sram reset", stripe_b), cause_b);
+        deliver(stripe_c);
+        check(fill_half_seen == bank, $sformatf("stripe %0d received into half %0d", stripe_c, fill_half_seen));
+      end
+    join
+
+    expect_dark_flashes(2, $sformatf("stripe %0d after the sram reset", stripe_a));
+    expect_dark_flashes(2, $sformatf("stripe %0d filled across the sram reset", stripe_b));
+    check(permits_c == 0, $sformatf("FLASH_PERMIT rose %0d times in stripes %0d and %0d", permits_c, stripe_a, stripe_b));
+    check(starts_c == starts_before + 1, $sformatf("%0d frame starts in stripes %0d and %0d", starts_c - starts_before, stripe_a, stripe_b));
+
+    // seq opened C's fill at B's swap, and a later cycle in reset hits it
+    c_in_reset = seq_down_time > b_swap;
+    stripes    = c_in_reset ? 4 : 3;
+    if (!c_in_reset) begin
+      expect_good_stripe(stripe_c, bank, c_lead_in, starts_c, permits_c);
+    end else begin
+      expect_dark_flashes(3, $sformatf("stripe %0d filled across the end of the sram reset", stripe_c));
+      expect_causes(stripe_c, 16'(1 << CAUSE_SRAM_RESET),
+                    $sformatf("stripe %0d filled across the end of the sram reset", stripe_c), cause_c);
+      check(starts.size() == starts_c && permit_rises == permits_c,
+            $sformatf("stripe %0d is flagged but has frame starts or permits", stripe_c));
+      load_bank(!bank, stripe_d, 2);
+      deliver(stripe_d);
+      check(fill_half_seen == !bank, $sformatf("stripe %0d received into half %0d", stripe_d, fill_half_seen));
+      wait_status(11, 1);
+      d_lead_in = $realtime;
+      starts_c  = starts.size();
+      permits_c = permit_rises;
+      strobes(3);
+      expect_good_stripe(stripe_d, !bank, d_lead_in, starts_c, permits_c);
+    end
+
+    took_timeout = timeout_closes != 0;
+    close_path   = timeout_closes != 0 ? "timeout" : reset_closes != 0 ? "reset" : "sbuf";
+    $display("%t sram reset last seen %0d cycles from the last strobe (step %0d): closed by %s, swap %0.2f us after the strobe, causes %04h %04h %04h, fill starts at an open fill %0d, errors %0d",
+             $realtime, measured, offset, close_path, (b_swap - last_strobe) / 1us, cause_a, cause_b, cause_c,
+             open_fill_starts - open_before, errors - errors_before);
   endtask
 
   // Tests
@@ -824,6 +1018,24 @@ module tb_slm_ctrl;
     expect_dark_flashes(4, "stripe 20 swapped late");
     expect_stripe_flashes(21, 3, "stripe 21 after the late swap");
     expect_no_flag("stripe 21");
+
+    // sram reset whose end meets the last strobe of the exposed stripe
+    begin
+      bit          bank, took_timeout;
+      logic [15:0] first;
+      int          timeout_steps;
+      bank          = 1;
+      first         = 16'd22;
+      timeout_steps = 0;
+      for (int offset = -5; offset <= 5; offset++) begin
+        int stripes;
+        reset_meets_last_strobe(offset, bank, first, stripes, took_timeout);
+        if (took_timeout) timeout_steps++;
+        bank  = bank ^ stripes[0];
+        first = first + 16'(stripes);
+      end
+      check(timeout_steps > 0, "no step of the sram reset sweep closed the fill by the timeout");
+    end
 
     // Accesses around the end of each reset
     spi_write(15'h000A, 16'd60);
