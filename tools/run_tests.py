@@ -3,7 +3,8 @@
 
 Usage: run_tests.py SIMULATOR CASES_DIR LOG_DIR TEST:CASE [TEST:CASE ...]
 A test passes only if the simulator exits 0 and prints "PASS <test>". A
-crash, a timeout or a missing PASS line counts as a failure.
+crash, a timeout or a missing PASS line counts as a failure. JOBS sets how many
+tests run at once (12 by default).
 """
 import concurrent.futures
 import os
@@ -34,7 +35,8 @@ def main():
     simulator, cases, logs, specs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     os.makedirs(logs, exist_ok=True)
     passed = failed = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=12) as pool:
+    workers = int(os.environ.get("JOBS", "12"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         for spec, ok, seconds, log in pool.map(lambda s: run(simulator, cases, logs, s), specs):
             print(f"{'PASS' if ok else 'FAIL'} {spec} ({seconds:.0f} s, {log})")
             if not ok:
