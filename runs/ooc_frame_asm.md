@@ -29,6 +29,22 @@ The shared `crc32_pkg` became available afterwards, and we switched to it. Calli
 
 The synthesis log of run 4 gives 2,434 LUT4, 56 CCU2C, 364 PFUMX and 55 L6MUX21, against the customer's estimate of 3,200 LUTs for the frame assembler and driver link. With the hierarchy kept, each link's framer and CRC take about 700 LUT4, its four encoders and gearboxes about 300, and the lane flush and status logic of frame_asm about 500.
 
+## Lane heads and planned pops
+
+In the routed whole design the tx worst path ran from the framer's pop logic to the output buffers of the code FIFOs, 10.86 ns of 8.33 (runs/pnr_full.md). Out of context that path ended at the `cf_rd_en` port and was not timed, which is why the unit looked fast here. frame_asm now keeps each lane's next two words in its own flops and reads the FIFO with a registered read enable, so the pop logic ends inside the unit. The first version of that change showed the real depth of the pop logic: 136.59, 113.28 and 132.26 MHz on seeds 1 to 3, with the worst path from the framer state through five LUTs to the clock enables of the head flops (8.83 ns). Each link now plans the pops of a step in the cycle before it, which works because steps are at least two cycles apart, and registers them.
+
+| Run | Version | Seed | Max frequency | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 5 | lane heads, pops from the framer logic | 1 | 136.59 MHz | not kept | not kept |
+| 5 | same | 2 | 113.28 MHz | not kept | not kept |
+| 5 | same | 3 | 132.26 MHz | not kept | not kept |
+| 6 | lane heads, planned pops | 1 | 167.06 MHz | 3,339 | 1,910 |
+| 6 | same | 2 | 162.13 MHz | 3,339 | 1,910 |
+| 6 | same | 3 | 160.38 MHz | 3,339 | 1,910 |
+| 6 | same | 4 | 161.16 MHz | 3,339 | 1,910 |
+
+Run 6 is commit 50ead43. Its synthesis log gives 3,189 LUT4, 56 CCU2C, 702 PFUMX and 59 L6MUX21, so the heads cost about 750 LUT4 and 700 flip-flops. The unit meets 160 MHz on all four seeds, with less margin than before because the timed logic now includes the pops.
+
 ## Not checked
 
-nextpnr reports no hold figures out of context, so hold was not checked here. The out-of-context run does not time the ports, so the path from `cf_data` and `cf_empty` through the FIFO read logic outside the unit is left to the full-chip run. `cf_rd_en` is a few LUT levels of logic on registered state, with no input port in its cone. Icarus 13 does not compile the current `crc32_pkg` (its two-dimensional mask functions), so no four-state run was made of this version. An earlier version with its own flat masks ran in Icarus with no unknown output after reset.
+nextpnr reports no hold figures out of context, so hold was not checked here. The out-of-context run does not time the ports. Since run 6, `cf_rd_en` comes straight from a flop and `cf_data` and `cf_empty` go to flops and one gate, so the paths to and from the FIFOs are routing only. Icarus 13 does not compile the current `crc32_pkg` (its two-dimensional mask functions), so no four-state run was made of this version. An earlier version with its own flat masks ran in Icarus with no unknown output after reset.
