@@ -13,7 +13,7 @@ SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
         unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants four-state hold-test \
-        clean
+        coverage clean
 
 all: test
 
@@ -67,6 +67,10 @@ four-state:
 # the hold check on small hand-made SDF files
 hold-test:
 	sh tests/tools/hold_check_test.sh
+
+# line coverage of the RTL by the CI test list, outside CI, about twenty minutes
+coverage: model-lib
+	bash tests/system/coverage.sh $(abspath $(BUILD))/coverage
 
 # whole design
 $(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys
