@@ -171,7 +171,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0] row_rd_level;
   logic [23:0] released_pix;
 
-  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(4)) u_rows (
+  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3), .OUTREG(0)) u_rows (
     .wr_clk(clk_sram), .wr_rst(rst_rows_sram), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
     .wr_full(bc_full), .wr_level(bc_level),
     .rd_clk(clk_pix), .rd_rst(rst_rows_pix), .rd_en(row_rd_en), .rd_data(row_data),
@@ -207,9 +207,8 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
     logic [CODE_ADDR_BITS:0] wr_level, rd_level;
     logic                    full;
 
-    // The frame assembler reads at most every other cycle, which two
-    // output buffer entries sustain.
-    cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(CODE_ADDR_BITS), .OUT_DEPTH(2)) u_fifo (
+    // The frame assembler reads at most every other cycle
+    cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(CODE_ADDR_BITS), .OUT_DEPTH(2), .OUTREG(0)) u_fifo (
       .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_en(code_push[lane]), .wr_data(code_word[lane]),
       .wr_full(full), .wr_level(wr_level),
       .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),

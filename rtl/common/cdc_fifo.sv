@@ -3,13 +3,15 @@
 // domain resets, synchronized into each side, so neither side leaves reset
 // while the other still holds stale pointers.
 // The reader sees a small buffer of flops in front of the block RAM, so rd_en
-// never reaches the RAM enable. The RAM read takes two cycles through its output
-// register, so with OUT_DEPTH 3 the FIFO gives a word on three of every four
-// cycles, and with 4 on every cycle.
+// never reaches the RAM enable. With OUTREG the RAM is read through its output
+// register in two cycles, and OUT_DEPTH 3 gives a word on three of every four
+// cycles, 4 on every cycle. Without it the read takes one cycle, and OUT_DEPTH 2
+// gives a word on two of every three cycles, 3 on every cycle.
 module cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int ADDR_BITS = 9,
-  parameter int OUT_DEPTH = 3
+  parameter int OUT_DEPTH = 3,
+  parameter bit OUTREG = 1
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -84,13 +86,23 @@ module cdc_fifo #(
   logic [WIDTH-1:0]      out_buffer [OUT_DEPTH];
   logic [COUNT_BITS-1:0] out_count;
 
-  ebr_sdp #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) u_ram (
-    .wr_clk, .wr_en(wr_en && !wr_full), .wr_addr(wr_bin[ADDR_BITS-1:0]), .wr_data,
-    .rd_clk, .rd_ce(fetch), .rd_addr(rd_bin[ADDR_BITS-1:0]), .rd_data(ram_q)
-  );
+  if (OUTREG) begin : g_outreg
+    ebr_sdp #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) u_ram (
+      .wr_clk, .wr_en(wr_en && !wr_full), .wr_addr(wr_bin[ADDR_BITS-1:0]), .wr_data,
+      .rd_clk, .rd_ce(fetch), .rd_addr(rd_bin[ADDR_BITS-1:0]), .rd_data(ram_q)
+    );
+  end else begin : g_noreg
+    logic [WIDTH-1:0] mem [1 << ADDR_BITS];
+
+    always_ff @(posedge wr_clk)
+      if (wr_en && !wr_full) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      if (fetch) ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
+  end
 
   // The RAM is read only when the buffer has room for the word, counting the
-  // two still inside the RAM.
+  // ones still inside the RAM.
   assign ram_empty = rd_gray == wr_gray_r;
   assign fetch     = !ram_empty && 32'(out_count) + 32'(ram_read) + 32'(ram_valid) < OUT_DEPTH;
   assign pop       = rd_en && out_count != '0;
@@ -114,8 +126,8 @@ module cdc_fifo #(
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
-      ram_read  <= fetch;
-      ram_valid <= ram_read;
+      ram_read  <= OUTREG && fetch;
+      ram_valid <= OUTREG ? ram_read : fetch;
       out_count <= out_count + COUNT_BITS'(ram_valid) - COUNT_BITS'(pop);
     end
 
