@@ -734,10 +734,11 @@ Crossing instances
 ~~~~~~~~~~~~~~~~~~
 
 The dual-clock FIFOs pass Gray-coded pointers through two-flop synchronizers.
-A word written is visible to the reader within one write cycle and four read
-cycles. The reader takes words from a few flops in front of the block RAM,
-which is read through its output register, so the RAM's slow clock-to-output
-time never meets the reader's logic. The four-phase handshakes hold their word until the acknowledge
+A word written is visible to the reader within one write cycle and three read
+cycles. The reader takes words from a few flops in front of the block RAM. The
+write FIFOs, whose reader runs at 133 MHz, read their block RAMs through the
+output registers, so the RAM's 4.85 ns clock-to-output time never meets a
+route; their words take one read cycle more. The four-phase handshakes hold their word until the acknowledge
 returns, deliver it within one source cycle and three destination cycles, and
 take a new word at most every seven cycles of each clock.
 
@@ -747,10 +748,10 @@ Crossing                Carries                              Structure          
 rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            40 ns
                         words of link A, in order
 rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            40 ns
-sram to pix             broadcast row words                  dual-clock FIFO, 512 words            65 ns
+sram to pix             broadcast row words                  dual-clock FIFO, 512 words            50 ns
 pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
                                                              synchronizer, one step a pix cycle
-pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   50 ns
+pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   40 ns
                         FIFO a lane                          each
 ctrl to pix             frame start, stripe clear, abort,    four-phase handshakes (two)           60 ns, one word
                         table writes                                                               per 240 ns
