@@ -13,7 +13,7 @@ SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
         unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants four-state hold-test \
-        coverage clean
+        coverage gate clean
 
 all: test
 
@@ -71,6 +71,10 @@ hold-test:
 # line coverage of the RTL by the CI test list, outside CI, about twenty minutes
 coverage: model-lib
 	bash tests/system/coverage.sh $(abspath $(BUILD))/coverage
+
+# smoke tests on the synthesized short-frame netlist, outside CI, about forty minutes
+gate:
+	BUILD=$(abspath $(BUILD))/gate bash tests/system/gate.sh
 
 # whole design
 $(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys

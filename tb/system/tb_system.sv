@@ -41,7 +41,12 @@ module tb_system;
   logic        spi_sck = 0, spi_cs_n = 1, spi_mosi = 0, spi_miso;
   logic        strobe = 0, flash_permit, reset_n = 0, irq_n, fault;
 
+`ifdef GATE_LEVEL
+  // The netlist has FRAME_ROWS built in and no parameters left to set.
+  slm_top dut (.*);
+`else
   slm_top #(.FRAME_ROWS(FRAME_ROWS)) dut (.*);
+`endif
 
   raster_link link_a (.clk(rxa_clk), .d(rxa_d));
   raster_link link_b (.clk(rxb_clk), .d(rxb_d));
