@@ -25,11 +25,13 @@ Everything is SystemVerilog, with a bit-exact C++ reference model.
 | model/ | reference model library and command-line front end |
 | tests/model/ | model unit tests |
 | tests/unit/ | unit testbenches |
-| tests/top/, tb/ | top-level testbench and its models |
+| tests/system/, tb/ | top-level testbench, its models, and the coverage and gate-level scripts |
+| tests/top/four_state/ | four-state run of the whole top level in Icarus |
+| tests/tools/ | tests of the project's own checking tools |
 | tests/cases/ | test-case configurations, turned into case folders by tools/gen_case.py |
 | formal/ | Murphi models of the stripe buffer protocol and the script that runs them |
-| syn/ | synthesis script and out-of-context timing scripts |
-| tools/ | pin plan and pin check, report parsers, placement picture, planted-fault check |
+| syn/ | synthesis scripts, floorplan and out-of-context timing scripts |
+| tools/ | pin plan and pin check, report parsers, hold check, coverage report, placement picture, planted-fault check |
 
 ## Commands
 
@@ -38,8 +40,10 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults |
-| `make full` | full-size runs outside CI: full 1,024 x 256 frame in the top-level testbench, place and route on four seeds with reports and placement picture |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults, four-state run, hold-check test |
+| `make full` | full-size runs outside CI: full 1,024 x 256 frame in the top-level testbench, place and route on four seeds with reports, hold check and placement picture |
+| `make coverage` | line coverage of the RTL by the CI test list, outside CI, about twenty minutes |
+| `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
@@ -56,33 +60,41 @@ Every figure below names the commit and the run record it comes from.
 |---|---|---|
 | Bit-exact reference model, full 1,024 x 256 frames with rotation, distortion and a dose table | frame 0: mean dose error 0.0098, RMS 44.97, no clamp event | f671c43, runs/model_full_frame.md |
 | Model unit tests, written from the specification | 24 passed, 0 failed | 42d96c6, `make model-test` |
-| Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion | 881a7a7 with the one-thread planted runs of the next commit, `make model` |
-| Halftoner (dose correction and error diffusion) at 100 MHz out of context | 102.6 / 106.4 / 103.8 MHz on seeds 1 to 3 | 06040a8, runs/ooc_dose_halftone.md |
+| Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion; the one counterexample path that needed a test has one in the ctrl unit testbench (reset_meets_last_strobe, one of eleven steps takes the 100 us timeout) | 881a7a7 and 959b7b3, `make model`, `make unit-ctrl` |
 | Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
-| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler 169.9 to 174.7 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md, runs/ooc_rx_link.md, runs/ooc_ctrl.md |
-| Top-level testbench at full width in CI, every code compared | 16 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix, tx, sram, rx_a and rx_b resets, an uncommitted bank, the permit guard | 330652b with the tests of bb3ae75, runs/tb_system_short.md |
+| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_ctrl.md |
+| Top-level testbench at full width in CI, every code compared | 16 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix, tx, sram, rx_a and rx_b resets, an uncommitted bank, the permit guard | f01e8c0, `make tb` |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | 5b155e2, runs/tb_system_full.md |
-| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 2524338, `make mutants` in a clean clone |
-| CI from a clean clone | `make -j4 test` exits 0 in 8.5 minutes on 15 cores, 16 top-level tests and 5 planted faults caught | 881a7a7 |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | 5b155e2, runs/tb_system_full.md; not yet repeated on the RTL of f01e8c0 |
+| Line coverage of the RTL by the CI test list, 90% | 2,530 of 2,696 lines, 93.8% | 9e5e6fc, `make coverage` |
+| Smoke test on the synthesized netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
+| Four-state run (Icarus), no unknown output after reset | every output known from 200 ns after RESET_N to the end of an idle and a traffic phase; eight planted faults each fail it | 2ac3748, `make four-state` |
+| Hold on the routed design | every same-clock path and the sram and sram_rd pair positive, worst 0.228 ns, on three seeds (no clock skew in the analysis) | 2ac3748, runs/pnr_full.md, `tools/hold_check.py` |
+| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | df47a2d, `make mutants` in a clean clone |
+| CI from a clean clone | `make -j4 test` exits 0 in 9 minutes on 15 cores (beside four place-and-route runs), 16 top-level tests, the four-state run, the hold-check test and 5 planted faults caught | df47a2d |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | routed with the floorplan; pix 79.8 MHz (75), ctrl 89.2 (50), rx_a 120.9 and rx_b 134.5 (120) met, sram 127.7 (133.3) and tx 92.1 (120) missed, on one seed (5b155e2, runs/pnr_full.md) |
-| Release runs: four seeds with hold, 90% line coverage, gate-level smoke test, four-state run, bitstream | not run |
+| Whole design placed and routed, every clock met | pix, ctrl, rx_a met on every routed seed; rx_b met on two of three; sram 115.1 to 120.5 MHz (133.3) and tx 107.9 to 109.2 (120) missed on seeds 1 to 3 of 2ac3748; the best sram figure is still 127.7 (5b155e2) (runs/pnr_full.md) |
+| Halftoner (dose correction and error diffusion) at 100 MHz out of context | 105.9 / 95.5 / 110.0 MHz on seeds 1 to 3, seed 2 missed (223da01, runs/ooc_dose_halftone.md) |
+| Release runs: four seeds without `--timing-allow-fail`, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. Two clocks miss their targets in the routed design (5b155e2 with syn/floorplan.py, seed 2, runs/pnr_full.md): sram reaches 127.7 MHz of 133.3 and tx 92.1 of 120. The sram path is a write FIFO's block RAM read, whose 4.85 ns clock-to-output leaves too little for the route to the flop behind it; the tx path runs from the frame assembler, spread over the whole height of the die, to a code FIFO's output buffer near the lanes. Three attempts, each with its own cause, raised sram from 99.2 and tx from 87.6 MHz (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs); the next steps are a region for the frame assembler with the output buffers and the block RAM output registers. Only one seed was routed, and nextpnr 0.11 does not report hold. Router2 does not converge on this design (17,000 to 30,000 overused wires after 10 to 20 passes), so the flow uses router1, which takes 45 to 150 minutes.
-2. The design is larger than the customer's per-unit estimates: 62,105 LUT4 equivalents and 61,014 flip-flops after synthesis (84% of the LUTs and 72% of the flip-flops after packing), against 49,900 LUTs. The halftoners take 23,732 LUT4 equivalents against 12,000, the link receivers 4,744 against 3,000 and the control plane 2,950 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
-3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz.
+1. Two clocks miss their targets in the routed design (runs/pnr_full.md). On commit 2ac3748, seeds 1 to 3, sram reaches 115.1 to 120.5 MHz of 133.3 and tx 107.9 to 109.2 of 120; rx_b misses on seed 2 (118.5). The best sram figure, 127.7 MHz, is still that of 5b155e2 with the floorplan. Four well-founded attempts, each with its own cause, have moved these clocks (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs, block RAM output registers with lane heads in the frame assembler). The causes left are named by the per-endpoint setup analysis: the stripe buffer controller spread between its link FIFOs and the SRAM pins, with a loop of two 3 ns routes between its write queue and its arbiter; single reset flops driving whole units (rst_sbuf, rst_asm) from far away; the fill and pop enables of a write FIFO's 438 output buffer flops; and the frame assembler spread over the right edge. The next steps are a reset tree with a local stage per unit, a region for the stripe buffer controller next to the SRAM pins, and a write FIFO output buffer whose pop moves a pointer instead of shifting words. Router1 takes two to three and a half hours on this design (router2 does not converge), which limits a session to one round of runs.
+2. The design is larger than the customer's per-unit estimates: 62,929 LUT4 equivalents and 62,192 flip-flops after synthesis of f01e8c0 (85% of the LUT cells and 74% of the flip-flops after packing), against 49,900 LUTs. The halftoners take about 23,700 LUT4 equivalents against 12,000, the link receivers 4,700 against 3,000 and the control plane about 3,000 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
+3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz. On commit 223da01 the halftoner misses 100 MHz on one seed of three (95.5 MHz, the error-diffusion loop), while the pix clock of the whole design meets 75 MHz on every routed seed.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).
-5. The protocol model check (`make model`, doc/specification.rst, Protocol model check) finds no fault, but one of its counterexample paths has no test yet: an sram reset released in the last ctrl cycle before a stripe's last strobe, after which the next fill never arms and reception closes only by the 100 us timeout. The ctrl unit testbench needs a directed test of it. The models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop.
+5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
-9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. Since the FIFOs read into an output buffer of flops, that level counts up to three words held outside the block RAM, so the flag can rise up to three words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
+9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM (two in its read pipeline, three in the output buffer), so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
+10. The hold check (`tools/hold_check.py`) reads nextpnr's SDF, which gives the same delay from each global clock buffer to every register, so clock skew is not in its figures, and the edge-clock transfers inside the I/O gearing have no arcs to check. Its setup analysis of the same files finds the half-cycle SRAM read capture 0.110 and 0.018 ns short of its 3.75 ns on seeds 1 and 3 of 2ac3748, which `tools/pnr_report.py` does not judge.
+11. Icarus 13 does not compile eleven lines of the RTL (named assignment patterns, whole unpacked-array assignments, an enum in a conditional), so the four-state run compiles a copy in which tests/top/four_state/icarus_rewrite.py has rewritten them into equivalent forms.
+12. The gate-level smoke test uses block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes; the SRAM model's pin timing checks are off in that run. The RTL testbench's failure messages print femtoseconds labelled as ps.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 93.8% total counts those 43 lines as uncovered.

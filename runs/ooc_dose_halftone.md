@@ -69,6 +69,25 @@ Routing takes 7.0 ns of the 9.5 ns. Each comparator output drives 15 select
 LUTs, and the new 7*L[Q] drives seven register copies. In step 12 the same
 path is 9.93 ns on seed 1, 7.51 ns of it routing.
 
+## Rerun after the lane changes
+
+The halftoner now runs with its clock enable tied high inside the lane, and
+its level table gives ready from a flop (commit 223da01). The same script on
+that RTL gave:
+
+| Seed | Step 13 (MHz) | 223da01 (MHz) |
+|---|---|---|
+| 1 | 102.64 | 105.94 |
+| 2 | 106.42 | 95.53 |
+| 3 | 103.78 | 109.96 |
+
+Seed 2 misses 100 MHz. Its worst path is the error-diffusion loop, from the
+picked level through the carry chain of the threshold compare, the same loop
+as before, so the spread between seeds is placement and not a new path. In
+the whole design the pix clock meets 75 MHz on the routed seeds
+(runs/pnr_full.md). The unit is listed as missing its out-of-context target
+on one seed of three.
+
 ## How we got there
 
 The first structure kept 7*E in the loop register, compared RC with T[q] -

@@ -1,6 +1,6 @@
 # Whole design: synthesis, placement and routing
 
-The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below.
+The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below. Block RAM output registers and the frame assembler's lane heads (commit 2ac3748) raised tx to 107.9 to 109.2 MHz on three seeds, but sram fell to 115.1 to 120.5, and routing took two to three hours; see Output registers and lane heads below.
 
 ## Utilization
 
@@ -89,11 +89,44 @@ The sram path is now one block RAM read into the flop behind it: the block RAM's
 
 A second floorplan also held the link receivers (the left 28 columns, each in the rows of its own pins) and the frame assembler (the right 30 columns, whole height). It helped tx (103.48 MHz) and kept both receivers met (127.06, 130.01), but pix fell to 73.58 MHz (interpolator multiplier path, 13.59 ns), sram to 118.99 MHz (the falling-edge to rising-edge SRAM read stage, 4.20 ns of 3.75) and the read capture took 5.45 ns of its 5.0 ns budget. It was not kept.
 
+## Output registers and lane heads
+
+The two worst paths of the floorplan run each had a cause that RTL could remove. The write FIFO's block RAM now reads through its output register (REGMODE OUTREG, 0.84 ns clock-to-output instead of 4.85 ns), and the frame assembler keeps each lane's next two words in its own flops, reads the code FIFOs with a registered read enable and plans each step's pops one cycle ahead, so its pop logic no longer reaches across the die (runs/ooc_frame_asm.md). The same commit also gives the halftoner's ready from a flop, resets the SRAM address register and holds the receivers in reset after a board reset. In commit 2ac3748 every dual-clock FIFO used the output register, in the x18 mode of the block RAM, which takes 138 block RAMs. The flow was that of `make pnr` with `--timing-allow-fail` added, seeds 1 to 4 side by side, each writing its SDF for the hold check.
+
+| Clock | Target (MHz) | 5b155e2, seed 2 | 2ac3748, seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|
+| pix | 75.00 | 79.75 | 76.92 | 82.70 | 82.33 |
+| ctrl | 50.00 | 89.24 | 89.02 | 89.49 | 83.98 |
+| sram | 133.33 | 127.71 | 120.47 | 117.76 | 115.07 |
+| tx | 120.00 | 92.11 | 108.17 | 107.89 | 109.18 |
+| rx_a | 120.00 | 120.93 | 123.44 | 124.22 | 128.40 |
+| rx_b | 120.00 | 134.52 | 139.72 | 118.50 | 134.25 |
+| hold, worst slack (ns) | | not checked | 0.228 | 0.228 | 0.228 |
+| placement, routing (s) | | 2,254, 3,579 | 1,786, 7,201 | 1,760, 10,885 | 1,631, 10,719 |
+
+Seed 4 was still routing after three hours and was stopped. The utilization after packing is 71,658 TRELLIS_COMB (85%), 62,101 TRELLIS_FF (74%) and 138 DP16KD.
+
+tx gained 16 MHz, and its worst paths are now inside the frame assembler. sram lost 7 to 13 MHz, because other paths of the sram domain came to the top once the block RAM read was gone. `tools/hold_check.py --max` on the routed SDF lists every failing endpoint, not only the worst, and groups them as follows (failing endpoints on seeds 1, 2 and 3):
+
+| Clock | Start | End | Cause |
+|---|---|---|---|
+| sram | u_sbuf.u_rx state and stripe_valid | u_sbuf.u_rx state, write FIFO output buffer enables | the stripe buffer controller spread over 80 rows between its link FIFOs (left, middle) and the SRAM address pins (top): the write queue's state and the arbiter's issue_write make a loop of two 3 ns routes |
+| sram | rst_sbuf, rst_rows_sram | sbuf state, the released-count synchronizer | one reset flop driving the whole unit, placed far from it |
+| sram | a write FIFO's read pipeline flag | its output buffer (146 bits, three entries) | the fill and pop enables of 438 flops (seed 2, 166 endpoints) |
+| tx | rst_asm | encoder and gearbox flops of link A, pop plan | the frame assembler's reset flop sat at (35, 72), the links at x = 116 to 124 |
+| tx | link B's pop plan, the lane heads | finish_info, pop plan | the frame assembler spread over the whole height of the right edge |
+
+The half-cycle SRAM read capture (falling-edge register to the sram register, 3.75 ns) also shows small negative slack in this analysis on seeds 1 and 3 (-0.110 and -0.018 ns), which nextpnr's own summary folds into the sram figure.
+
+Routing took two to three hours instead of one. The output registers in the x18 mode take 20 more block RAMs than the inferred x36 mode, and the deeper output buffers and the lane heads add about 1,100 flip-flops, so commit f01e8c0 keeps the output register only on the write FIFOs, where the reader runs at 133 MHz; the row FIFO (read at 75 MHz) and the code FIFOs (read into the lane heads) go back to the one-cycle x36 read. That takes 126 block RAMs.
+
+Hold was checked with `tools/hold_check.py` on each routed SDF: every same-clock path and the related pair sram and sram_rd have positive slack, the least 0.228 ns (a distributed RAM write in an interpolator). The SDF gives the same delay from each global clock buffer to every register, so clock skew is not in these figures.
+
 ## Placement
 
 ![placement](pnr_full_placement.png)
 
-Commit 5b155e2 with the floorplan, heap placer, seed 2. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
+Commit 2ac3748 with the floorplan, heap placer, seed 1. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
 
 ## What changed since the last record
 
@@ -121,8 +154,10 @@ All routed figures are in MHz. The intermediate netlist's worst pix path ran thr
 
 ## Runs that failed
 
+The static placer (`--placer static`, seed 1) was tried once on the netlist of 2ac3748 next to the heap runs. It was still legalizing 64,204 cells after 45 minutes, against 30 minutes for the whole heap placement, and was stopped.
+
 Two earlier floorplans, which held the flops next to the pins in small regions (next to every pin within 3 tiles, then next to the SRAM data pins within 5), failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
 
 ## Not run
 
-Place and route on four seeds, hold analysis, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the two SRAM transfers above. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
+A fourth routed seed, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the SRAM transfers above. Hold was checked by the project's own analysis of nextpnr's SDF, without clock skew, since nextpnr 0.11 gives no hold figures for this device. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
