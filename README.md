@@ -66,7 +66,7 @@ Every figure below names the commit and the run record it comes from.
 | Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_ctrl.md |
 | Top-level testbench at full width in CI, every code compared | 16 passed, 0 failed: four single-stripe cases, two stripes with bank swap, CRC error, early strobe, stopped receive clock, missed deadline, pix, tx, sram, rx_a and rx_b resets, an uncommitted bank, the permit guard | f01e8c0, `make tb` |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | 5b155e2, runs/tb_system_full.md; not yet repeated on the RTL of f01e8c0 |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | f01e8c0, runs/tb_system_full.md |
 | Line coverage of the RTL by the CI test list, 90% | 2,530 of 2,696 lines, 93.8% | 9e5e6fc, `make coverage` |
 | Smoke test on the synthesized netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
 | Four-state run (Icarus), no unknown output after reset | every output known from 200 ns after RESET_N to the end of an idle and a traffic phase; eight planted faults each fail it | 2ac3748, `make four-state` |
@@ -79,7 +79,7 @@ Every figure below names the commit and the run record it comes from.
 | Target | State |
 |---|---|
 | Whole design placed and routed, every clock met | pix, ctrl, rx_a met on every routed seed; rx_b met on two of three; sram 115.1 to 120.5 MHz (133.3) and tx 107.9 to 109.2 (120) missed on seeds 1 to 3 of 2ac3748; the best sram figure is still 127.7 (5b155e2) (runs/pnr_full.md) |
-| Halftoner (dose correction and error diffusion) at 100 MHz out of context | 105.9 / 95.5 / 110.0 MHz on seeds 1 to 3, seed 2 missed (223da01, runs/ooc_dose_halftone.md) |
+| Halftoner (dose correction and error diffusion) at 100 MHz out of context | 105.9 / 95.5 / 110.0 / 106.4 / 102.2 / 99.9 MHz on seeds 1 to 6, seeds 2 and 6 missed (223da01, runs/ooc_dose_halftone.md) |
 | Release runs: four seeds without `--timing-allow-fail`, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
@@ -87,7 +87,7 @@ Every figure below names the commit and the run record it comes from.
 
 1. Two clocks miss their targets in the routed design (runs/pnr_full.md). On commit 2ac3748, seeds 1 to 3, sram reaches 115.1 to 120.5 MHz of 133.3 and tx 107.9 to 109.2 of 120; rx_b misses on seed 2 (118.5). The best sram figure, 127.7 MHz, is still that of 5b155e2 with the floorplan. Four well-founded attempts, each with its own cause, have moved these clocks (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs, block RAM output registers with lane heads in the frame assembler). The causes left are named by the per-endpoint setup analysis: the stripe buffer controller spread between its link FIFOs and the SRAM pins, with a loop of two 3 ns routes between its write queue and its arbiter; single reset flops driving whole units (rst_sbuf, rst_asm) from far away; the fill and pop enables of a write FIFO's 438 output buffer flops; and the frame assembler spread over the right edge. The next steps are a reset tree with a local stage per unit, a region for the stripe buffer controller next to the SRAM pins, and a write FIFO output buffer whose pop moves a pointer instead of shifting words. Router1 takes two to three and a half hours on this design (router2 does not converge), which limits a session to one round of runs.
 2. The design is larger than the customer's per-unit estimates: 62,929 LUT4 equivalents and 62,192 flip-flops after synthesis of f01e8c0 (85% of the LUT cells and 74% of the flip-flops after packing), against 49,900 LUTs. The halftoners take about 23,700 LUT4 equivalents against 12,000, the link receivers 4,700 against 3,000 and the control plane about 3,000 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
-3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz. On commit 223da01 the halftoner misses 100 MHz on one seed of three (95.5 MHz, the error-diffusion loop), while the pix clock of the whole design meets 75 MHz on every routed seed.
+3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz. On commit 223da01 the halftoner misses 100 MHz on two seeds of six (95.5 and 99.9 MHz, the error-diffusion loop), while the pix clock of the whole design meets 75 MHz on every routed seed.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).

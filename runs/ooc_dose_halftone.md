@@ -81,12 +81,13 @@ that RTL gave:
 | 2 | 106.42 | 95.53 |
 | 3 | 103.78 | 109.96 |
 
-Seed 2 misses 100 MHz. Its worst path is the error-diffusion loop, from the
+Seeds 4 to 6 gave 106.36, 102.24 and 99.90 MHz, so four seeds of six meet
+100 MHz. Seed 2 misses by 4.5%. Its worst path is the error-diffusion loop, from the
 picked level through the carry chain of the threshold compare, the same loop
 as before, so the spread between seeds is placement and not a new path. In
 the whole design the pix clock meets 75 MHz on the routed seeds
 (runs/pnr_full.md). The unit is listed as missing its out-of-context target
-on one seed of three.
+on two seeds of six.
 
 ## How we got there
 

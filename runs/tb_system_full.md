@@ -24,3 +24,5 @@ PASS smoke
 The first full run failed: every frame went dark, because the testbench still wrote the short-frame DEADLINE of 45 us and strobed every 60 us, while a full frame takes 437 us. The flag log showed the deadline cause. The testbench now takes both from FRAME_ROWS, and the second run passed. The run checks one stripe only; consecutive full-length stripes at line rate were not simulated.
 
 The run was repeated on the RTL of commit 5b155e2 (free-running lane stages behind the fetch stage, FIFO output buffers, per-lane frame parameters, registered FIFO levels) with the testbench of bb3ae75. It passed in 346 s with the same figures: two IMAGE frames on each link, every code equal to the model's, 194,880 SRAM accesses checked and the same four flashes.
+
+It was repeated again on the RTL of commit f01e8c0 (write FIFOs read through the block RAM output registers, lane heads in the frame assembler, the level table's ready from a flop, the SRAM address held between commands) with the testbench of df47a2d. It passed in 203 s with the same figures.
