@@ -70,7 +70,7 @@ Every figure below names the commit and the run record it comes from.
 | Line coverage of the RTL by the CI test list, 90% | 2,530 of 2,696 lines, 93.8% | 9e5e6fc, `make coverage` |
 | Smoke test on the synthesized netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
 | Four-state run (Icarus), no unknown output after reset | every output known from 200 ns after RESET_N to the end of an idle and a traffic phase; eight planted faults each fail it | 2ac3748, `make four-state` |
-| Hold on the routed design | every same-clock path and the sram and sram_rd pair positive, worst 0.228 ns, on three seeds (no clock skew in the analysis) | 2ac3748, runs/pnr_full.md, `tools/hold_check.py` |
+| Hold on the routed design | every same-clock path and the sram and sram_rd pair positive, worst 0.228 ns on three seeds of 2ac3748 and 0.363 ns on seed 3 of f01e8c0 (no clock skew in the analysis) | 2ac3748 and f01e8c0, runs/pnr_full.md, `tools/hold_check.py` |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | df47a2d, `make mutants` in a clean clone |
 | CI from a clean clone | `make -j4 test` exits 0 in 9 minutes on 15 cores (beside four place-and-route runs), 16 top-level tests, the four-state run, the hold-check test and 5 planted faults caught | df47a2d |
 
@@ -78,14 +78,14 @@ Every figure below names the commit and the run record it comes from.
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | pix, ctrl, rx_a met on every routed seed; rx_b met on two of three; sram 115.1 to 120.5 MHz (133.3) and tx 107.9 to 109.2 (120) missed on seeds 1 to 3 of 2ac3748; the best sram figure is still 127.7 (5b155e2) (runs/pnr_full.md) |
+| Whole design placed and routed, every clock met | pix, ctrl, rx_a met on every routed seed, rx_b on three of four; sram and tx missed: on f01e8c0, seed 3, sram 122.2 MHz (133.3) and tx 113.1 (120); on 2ac3748, seeds 1 to 3, sram 115.1 to 120.5 and tx 107.9 to 109.2; the best sram figure is still 127.7 (5b155e2) (runs/pnr_full.md) |
 | Halftoner (dose correction and error diffusion) at 100 MHz out of context | 105.9 / 95.5 / 110.0 / 106.4 / 102.2 / 99.9 MHz on seeds 1 to 6, seeds 2 and 6 missed (223da01, runs/ooc_dose_halftone.md) |
 | Release runs: four seeds without `--timing-allow-fail`, bitstream | not run |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. Two clocks miss their targets in the routed design (runs/pnr_full.md). On commit 2ac3748, seeds 1 to 3, sram reaches 115.1 to 120.5 MHz of 133.3 and tx 107.9 to 109.2 of 120; rx_b misses on seed 2 (118.5). The best sram figure, 127.7 MHz, is still that of 5b155e2 with the floorplan. Four well-founded attempts, each with its own cause, have moved these clocks (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs, block RAM output registers with lane heads in the frame assembler). The causes left are named by the per-endpoint setup analysis: the stripe buffer controller spread between its link FIFOs and the SRAM pins, with a loop of two 3 ns routes between its write queue and its arbiter; single reset flops driving whole units (rst_sbuf, rst_asm) from far away; the fill and pop enables of a write FIFO's 438 output buffer flops; and the frame assembler spread over the right edge. The next steps are a reset tree with a local stage per unit, a region for the stripe buffer controller next to the SRAM pins, and a write FIFO output buffer whose pop moves a pointer instead of shifting words. Router1 takes two to three and a half hours on this design (router2 does not converge), which limits a session to one round of runs.
+1. Two clocks miss their targets in the routed design (runs/pnr_full.md). On commit f01e8c0, seed 3, sram reaches 122.2 MHz of 133.3 and tx 113.1 of 120; on 2ac3748, seeds 1 to 3, sram 115.1 to 120.5 and tx 107.9 to 109.2, and rx_b misses on seed 2 (118.5). The best sram figure, 127.7 MHz, is still that of 5b155e2 with the floorplan. Four well-founded attempts, each with its own cause, have moved these clocks (free-running lane stages and FIFO output buffers, registered FIFO levels, a floorplan of the FIFO block RAMs, block RAM output registers with lane heads in the frame assembler). The causes left are named by the per-endpoint setup analysis: the stripe buffer controller spread between its link FIFOs and the SRAM pins, with a loop of two 3 ns routes between its write queue and its arbiter; single reset flops driving whole units (rst_sbuf, rst_asm) from far away; the fill and pop enables of a write FIFO's 438 output buffer flops, driven on f01e8c0 by the controller's choice of FIFO through five LUTs; a code FIFO's one-cycle block RAM read on f01e8c0; and the frame assembler spread over the right edge. The next steps are a reset tree with a local stage per unit, a region for the stripe buffer controller next to the SRAM pins, and a write FIFO output buffer whose pop moves a pointer instead of shifting words. Router1 takes 1.8 to 3 hours a seed on this design (router2 does not converge), which limits a session to one round of runs.
 2. The design is larger than the customer's per-unit estimates: 62,929 LUT4 equivalents and 62,192 flip-flops after synthesis of f01e8c0 (85% of the LUT cells and 74% of the flip-flops after packing), against 49,900 LUTs. The halftoners take about 23,700 LUT4 equivalents against 12,000, the link receivers 4,700 against 3,000 and the control plane about 3,000 against 1,800 (runs/pnr_full.md). The estimates are not targets, and the design was neither padded nor cut to them.
 3. The halftoner and the lane meet 100 MHz out of context only with `abc9 -W 1000` and the heap placer's timing weight 30; with the default flow they reach 95 to 97 MHz. On commit 223da01 the halftoner misses 100 MHz on two seeds of six (95.5 and 99.9 MHz, the error-diffusion loop), while the pix clock of the whole design meets 75 MHz on every routed seed.
 4. Top-level tests not yet written: the full-length runs of the design review's R6 and R7, a strobe just before FLASH_PERMIT rises (the rise cannot be predicted from the ports to better than about 100 ns), an rx reset with no fill open, and a status read inside the 0.3 us after an rx reset ends. The pix, tx and sram reset tests do not check what the driver flashes, and their first access after the reset reads a ctrl register (runs/tb_system_short.md).
@@ -94,7 +94,7 @@ Every figure below names the commit and the run record it comes from.
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
 9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM (two in its read pipeline, three in the output buffer), so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
-10. The hold check (`tools/hold_check.py`) reads nextpnr's SDF, which gives the same delay from each global clock buffer to every register, so clock skew is not in its figures, and the edge-clock transfers inside the I/O gearing have no arcs to check. Its setup analysis of the same files finds the half-cycle SRAM read capture 0.110 and 0.018 ns short of its 3.75 ns on seeds 1 and 3 of 2ac3748, which `tools/pnr_report.py` does not judge.
+10. The hold check (`tools/hold_check.py`) reads nextpnr's SDF, which gives the same delay from each global clock buffer to every register, so clock skew is not in its figures, and the edge-clock transfers inside the I/O gearing have no arcs to check. Its setup analysis of the same files finds the half-cycle SRAM read capture 0.110 and 0.018 ns short of its 3.75 ns on seeds 1 and 3 of 2ac3748 and 0.213 ns short on seed 3 of f01e8c0, which `tools/pnr_report.py` does not judge.
 11. Icarus 13 does not compile eleven lines of the RTL (named assignment patterns, whole unpacked-array assignments, an enum in a conditional), so the four-state run compiles a copy in which tests/top/four_state/icarus_rewrite.py has rewritten them into equivalent forms.
 12. The gate-level smoke test uses block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes; the SRAM model's pin timing checks are off in that run. The RTL testbench's failure messages print femtoseconds labelled as ps.
 13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 93.8% total counts those 43 lines as uncovered.

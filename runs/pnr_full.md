@@ -1,6 +1,6 @@
 # Whole design: synthesis, placement and routing
 
-The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below. Block RAM output registers and the frame assembler's lane heads (commit 2ac3748) raised tx to 107.9 to 109.2 MHz on three seeds, but sram fell to 115.1 to 120.5, and routing took two to three hours; see Output registers and lane heads below.
+The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below. Block RAM output registers and the frame assembler's lane heads (commit 2ac3748) raised tx to 107.9 to 109.2 MHz on three seeds, but sram fell to 115.1 to 120.5, and routing took two to three hours. With the output registers on the write FIFOs only (commit f01e8c0) one routed seed gives tx 113.1 and sram 122.2 MHz; see Output registers and lane heads below.
 
 ## Utilization
 
@@ -104,7 +104,7 @@ The two worst paths of the floorplan run each had a cause that RTL could remove.
 | hold, worst slack (ns) | | not checked | 0.228 | 0.228 | 0.228 |
 | placement, routing (s) | | 2,254, 3,579 | 1,786, 7,201 | 1,760, 10,885 | 1,631, 10,719 |
 
-Seed 4 was still routing after three hours and was stopped. The utilization after packing is 71,658 TRELLIS_COMB (85%), 62,101 TRELLIS_FF (74%) and 138 DP16KD.
+Seed 4 was stopped after four hours of routing with 28,000 arcs still to route. The utilization after packing is 71,658 TRELLIS_COMB (85%), 62,101 TRELLIS_FF (74%) and 138 DP16KD.
 
 tx gained 16 MHz, and its worst paths are now inside the frame assembler. sram lost 7 to 13 MHz, because other paths of the sram domain came to the top once the block RAM read was gone. `tools/hold_check.py --max` on the routed SDF lists every failing endpoint, not only the worst, and groups them as follows (failing endpoints on seeds 1, 2 and 3):
 
@@ -116,17 +116,36 @@ tx gained 16 MHz, and its worst paths are now inside the frame assembler. sram l
 | tx | rst_asm | encoder and gearbox flops of link A, pop plan | the frame assembler's reset flop sat at (35, 72), the links at x = 116 to 124 |
 | tx | link B's pop plan, the lane heads | finish_info, pop plan | the frame assembler spread over the whole height of the right edge |
 
-The half-cycle SRAM read capture (falling-edge register to the sram register, 3.75 ns) also shows small negative slack in this analysis on seeds 1 and 3 (-0.110 and -0.018 ns), which nextpnr's own summary folds into the sram figure.
+The half-cycle SRAM read capture (falling-edge register to the sram register, 3.75 ns) also shows small negative slack in this analysis on seeds 1 and 3 (-0.110 and -0.018 ns, and -0.213 ns on seed 3 of f01e8c0 below), which nextpnr's own summary folds into the sram figure.
 
 Routing took two to three hours instead of one. The output registers in the x18 mode take 20 more block RAMs than the inferred x36 mode, and the deeper output buffers and the lane heads add about 1,100 flip-flops, so commit f01e8c0 keeps the output register only on the write FIFOs, where the reader runs at 133 MHz; the row FIFO (read at 75 MHz) and the code FIFOs (read into the lane heads) go back to the one-cycle x36 read. That takes 126 block RAMs.
 
-Hold was checked with `tools/hold_check.py` on each routed SDF: every same-clock path and the related pair sram and sram_rd have positive slack, the least 0.228 ns (a distributed RAM write in an interpolator). The SDF gives the same delay from each global clock buffer to every register, so clock skew is not in these figures.
+| Clock | Target (MHz) | f01e8c0, seed 3 |
+|---|---|---|
+| pix | 75.00 | 79.51 |
+| ctrl | 50.00 | 92.72 |
+| sram | 133.33 | 122.19 |
+| tx | 120.00 | 113.05 |
+| rx_a | 120.00 | 127.47 |
+| rx_b | 120.00 | 122.13 |
+| hold, worst slack (ns) | | 0.363 |
+| placement, routing (s) | | 1,465, 6,574 |
+
+Seeds 1 and 2 of f01e8c0 were stopped after two hours of routing with 33,000 and 30,000 arcs still to route. Seed 3 routed in 1.8 hours and gives the best tx figure so far. Its sram misses come from one cause, 200 of 210 failing endpoints: the stripe buffer controller picks a word from one of the two write FIFOs, and that decision (word_valid, take_b, five LUTs) pops the FIFO and so enables all its output buffer flops, 8.18 ns with 6.68 ns of routing. The two failing tx endpoints are a code FIFO's block RAM read into its output buffer, 4.85 ns clock-to-output plus the route, which the one-cycle read brings back (8.85 ns of 8.33).
+
+```
+sram  8.18 ns  u_sbuf.u_rx word_valid, take_b (16,27) -> u_wfb pop (9,51) -> u_wfb.out_buffer[1] CE (2,27)
+tx    8.85 ns  g_code_fifo[3].u_fifo block RAM DOA17 -> out_buffer[1]
+pix  12.58 ns  lane 5 interpolator s6b_fy -> s7_v (through a multiplier)
+```
+
+Hold was checked with `tools/hold_check.py` on each routed SDF: every same-clock path and the related pair sram and sram_rd have positive slack, the least 0.228 ns (a distributed RAM write in an interpolator) on 2ac3748 and 0.363 ns on f01e8c0. The SDF gives the same delay from each global clock buffer to every register, so clock skew is not in these figures.
 
 ## Placement
 
 ![placement](pnr_full_placement.png)
 
-Commit 2ac3748 with the floorplan, heap placer, seed 1. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
+Commit f01e8c0 with the floorplan, heap placer, seed 3. Blues are the eight lanes, orange the link receivers (left), green the stripe buffer controller, black the control plane, magenta the frame assembler (right), grey the FIFOs.
 
 ## What changed since the last record
 
@@ -160,4 +179,4 @@ Two earlier floorplans, which held the flops next to the pins in small regions (
 
 ## Not run
 
-A fourth routed seed, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the SRAM transfers above. Hold was checked by the project's own analysis of nextpnr's SDF, without clock skew, since nextpnr 0.11 gives no hold figures for this device. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
+A fourth routed seed of 2ac3748, seeds 1 and 2 of f01e8c0, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the SRAM transfers above. Hold was checked by the project's own analysis of nextpnr's SDF, without clock skew, since nextpnr 0.11 gives no hold figures for this device. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
