@@ -14,7 +14,7 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full mutants four-state hold-test \
+        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
         coverage gate gate-full gate-planted bitstream io-budget-test clean
 
 all: test
@@ -142,14 +142,19 @@ bitstream:
 	  fi; \
 	done
 
-# full-size runs, outside CI
-full: model-lib
+# full-size runs, outside CI; `make -j8 -k full` runs the five parts side by side
+full: full-frame full-rates gate-full gate-planted pnr-bitstream
+	@echo "full: every full-size step finished"
+
+full-frame: model-lib
 	$(MAKE) -C tests/system full BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
-	$(MAKE) -C tests/system -j4 rates r7-short rates-planted BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
-	$(MAKE) gate-full
-	$(MAKE) gate-planted
-	$(MAKE) pnr SEEDS="$(SEEDS)"
-	$(MAKE) bitstream SEEDS="$(SEEDS)"
+
+full-rates: model-lib
+	$(MAKE) -C tests/system -j4 rates r7-short rates-planted BUILD=$(abspath $(BUILD))/system_rates MODEL_BUILD=$(abspath $(BUILD))/model
+
+# the bitstreams are packed even when a seed misses, and the step then fails
+pnr-bitstream: $(BUILD)/synth/slm_top.json
+	$(MAKE) pnr SEEDS="$(SEEDS)"; status=$$?; $(MAKE) bitstream SEEDS="$(SEEDS)" || status=1; exit $$status
 
 # Murphi checks of the stripe buffer protocol, outside CI (Debian package rumur)
 model:

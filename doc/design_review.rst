@@ -45,12 +45,12 @@ requirement was eased.
      - A write floor of one slot in four gives 23.3 M words a second at 70% efficiency, below the 35.6 M line-rate input. An uncapped 110-row prefetch refill (91 us) then leaves a backlog of about 1,120 words, more than two 512-word FIFOs hold.
      - serious
      - Read bursts are capped at one source row (58 words) and writes take priority while a write FIFO holds more than 256 words. The specification derives the FIFO depth from the burst length.
-     - planned full-length run at line rate (not run, known issue); peak write-FIFO fill 261 of 512 under a 120 M words/s stress in the sbuf unit testbench
+     - full-length run r6 (runs/tb_system_rates.md): a 10-frame stripe at line rate, 738 words into each write FIFO during the first prefetch refill, peak level 4 words against the derived bar of 22; peak write-FIFO fill 261 of 512 under a 120 M words/s stress in the sbuf unit testbench
    * - R7
      - A 70-frame stripe is 112.5 Mbit. At exactly 3.15 Gb/s it takes 35.7 ms to arrive, longer than the 35.5 ms of its predecessor's exposure, so frame 0 of every such stripe is late.
      - serious
-     - The rasterizer rate needed for each stripe length is stated (48 frames at 3.15 Gb/s with the 288-row window, 3.17 Gb/s for 70 frames, against 3.60 Gb/s of link payload). A late swap sends the stripe dark and flags it (LATE_SWAP).
-     - planned full-length runs of 70-frame stripes (not run, known issue)
+     - The rasterizer rate needed for each stripe length is stated (48 frames at 3.15 Gb/s with the 288-row window, 3.17 Gb/s for 70 frames, against 3.60 Gb/s of link payload). A stripe that is still arriving when its predecessor's exposure ends is closed by that end, flagged INCOMPLETE and sent dark, and the stripe after it starts at its own lead-in strobe. LATE_SWAP is left for a swap that something else holds back past the lead-in strobe.
+     - full-length runs (runs/tb_system_rates.md): rate70, two consecutive 70-frame stripes at 3.17 Gb/s, every code compared and no dark frame; r7, the second 70-frame stripe at exactly 3.15 Gb/s, goes dark for all its strobes with cause INCOMPLETE and the stripe after it is exposed clean; r7-short in the same form at 2.0 Gb/s
    * - R8
      - The lead-in strobe of a stripe has no frame of its own, so the driver flashes whatever it still holds, the previous stripe's last frame or its power-up contents.
      - serious

@@ -4,10 +4,10 @@ Floorplan
 The design fills 85% of the LUT cells of the LFE5U-85F, and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
-few units that must reach the pins at 120 and 133 MHz: the stripe buffer
-controller with its SRAM register stages, and the frame assembler next to the
-driver links. ``syn/floorplan.py`` holds those units, their reset stages and
-the block RAMs of their FIFOs in rectangles next to the pins they serve.
+block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
+side, and for the half-cycle SRAM read stage, which must sit next to its pin.
+``syn/floorplan.py`` holds the FIFO block RAMs in rectangles next to the
+faster side and fixes the two flops of each pin's read stage next to the pin.
 ``make pnr`` runs it in nextpnr with ``--pre-place``.
 
 Device coordinates
@@ -30,43 +30,17 @@ driver links A and B                        right edge, y = 11 to 71
 Regions
 -------
 
-Each region holds the cells of the given types whose names start with one of
-its prefixes. A cell is held only in its own rectangle, and rectangles may
-overlap.
+Each region holds the block RAMs whose names start with one of its prefixes.
+A block RAM is a cell of its own, so a region on it can always be met.
 
-==============  ==========  ================================================  ====================  ================================
-Region          Cell type   Cells                                             Box (x0, y0, x1, y1)  Next to
-==============  ==========  ================================================  ====================  ================================
-sbuf            flip-flop   ``u_core.u_sbuf``, ``u_rst_sbuf``,                58, 1, 112, 26        SRAM address pins
-                            ``u_rst_rows_sram``, ``u_rst_wfa_sram``,
-                            ``u_rst_wfb_sram``
-rows            block RAM   row FIFO ``u_core.u_rows``                        50, 1, 112, 30        the controller
-write_fifos     block RAM   write FIFOs ``u_core.u_wfa``, ``u_core.u_wfb``    20, 1, 80, 30         between the receivers (left)
-                                                                                                    and the controller
-frame_asm       flip-flop   ``u_core.u_frame_asm``, ``u_rst_asm``,            96, 1, 117, 82        driver links
-                            ``u_rst_codes_tx``
-code_fifos      block RAM   code FIFOs ``u_core.g_code_fifo``                 96, 1, 125, 94        the frame assembler
-==============  ==========  ================================================  ====================  ================================
-
-The SRAM register stage next to the pads is not held. For each slice it has
-five groups: the write data stage (``dq_out_stage``, 36 flops), the
-falling-edge read register (``dq_fall``, 36), the first read stage
-(``dq_in_stage``, 36), the output enable copies (``dq_oe_stage``, 9, one for
-every four pins) and the tristate registers (``dq_tristate``, 36), 153 flops
-in all. The command stage is 21 address and 4 control flops. Each of these
-flops has one pin as its only load or source, so the placer pulls it toward
-that pin.
-
-Reasons
-~~~~~~~
-
-sbuf
-  Without it the controller spread over 80 rows between its link FIFOs on the
-  left and the address pins at the top. On commit 2ac3748 the write queue's
-  state and the arbiter's write decision then formed a loop of two 3 ns
-  routes, and the controller's single reset flop sat far from its loads. The
-  region keeps the controller and the sram side of its crossing resets in one
-  block beside the address pins, which is also where its commands leave.
+==============  ================================================  ====================  ================================
+Region          Cells                                             Box (x0, y0, x1, y1)  Next to
+==============  ================================================  ====================  ================================
+rows            row FIFO ``u_core.u_rows``                        50, 1, 112, 30        the controller
+write_fifos     write FIFOs ``u_core.u_wfa``, ``u_core.u_wfb``    20, 1, 80, 30         between the receivers (left)
+                                                                                        and the controller
+code_fifos      code FIFOs ``u_core.g_code_fifo``                 96, 1, 125, 94        the frame assembler
+==============  ================================================  ====================  ================================
 
 rows
   The placer pulled the row FIFO's block RAMs toward the lanes that read
@@ -79,37 +53,45 @@ write_fifos
   them at 120 MHz. The region keeps the RAMs between the two, close enough to
   the controller that the RAM read and the pop enables stay short.
 
-frame_asm
-  On commit f01e8c0 the tx paths crossed the right-hand columns twice,
-  because the assembler spread over the whole height of the right edge, and
-  on 2ac3748 its reset flop was placed at (35, 72) while the links' encoders
-  sit at x = 116 to 124. The region holds the assembler, its reset and the
-  tx side of the code FIFO reset next to the links.
-
 code_fifos
   The lanes write the code FIFOs at 75 MHz and the assembler reads them at
   120 MHz, so the RAMs go to the reader.
 
-The frame assembler's region stops at x = 117, which leaves the columns at
-the pins to the link gearboxes and the SRAM2 stages. The sbuf and frame_asm
-regions overlap at x = 96 to 112, y = 1 to 26.
+Fixed flops: the SRAM read stage
+--------------------------------
+
+Read data pass from the capture register in the DQ pin's I/O cell (sram_rd)
+to a falling-edge sram flop (``g_side[S].dq_fall[i]``, 5.0 ns) and then to a
+rising-edge sram flop (``g_side[S].dq_in_stage[i]``, 3.75 ns). The second
+transfer has half a cycle, so the two flops must sit next to each other, and
+the first must not sit far from the pin. For each of the 108 DQ pins the
+script takes the pin's tile from its I/O cell and binds the falling-edge flop
+to the free flop site nearest the pin, and the rising-edge flop to the
+nearest free site of another tile. A tile holds flops of one kind only,
+because the flops of a tile share one clock and its polarity. The placer
+treats these 216 flops as fixed, as it does the pins, so they do not enter
+legalization.
+
+The rest of the SRAM register stage next to the pads is not held: the write
+data stage (``dq_out_stage``), the output enable copies (``dq_oe_stage``, one
+for every four pins) and the tristate registers (``dq_tristate``). Each of
+these flops has one pin, or four, as its only load, so the placer pulls it
+toward them.
 
 Not constrained
 ---------------
 
-Look-up tables are never held. They follow their flops, and holding them as
-well would only take sites that the legalizer needs. The lanes, the link
-receivers and the control plane are not held either, nor are the write and
-code FIFOs' output buffers, the middle SRAM stages and the per-lane reset
-copies.
+No logic cell is held by a region: the lanes, the link receivers, the
+control plane, the stripe buffer controller, the frame assembler, the FIFO
+output buffers, the middle SRAM stages and the reset copies are all placed
+freely.
 
-Three kinds of region were tried and dropped:
+Four kinds of region were tried and dropped:
 
 * Small regions around single pins. Flops held next to every pin within 3
   tiles, and then next to the SRAM data pins within 5, made the heap placer
   fail to legalize a transmit gearbox flop, then an SRAM output-stage flop,
-  after some 24 and 35 million attempts. Every region is therefore a whole unit's
-  rectangle.
+  after some 24 and 35 million attempts.
 * Strips five tiles deep along each side for the SRAM stages next to the
   pads (153 flops a side) and along the top for the command stage. With
   them, the heap placer's first legalization took more than 10 minutes
@@ -121,14 +103,28 @@ Three kinds of region were tried and dropped:
   of its own pins) and for the frame assembler over the whole right edge.
   They helped tx but pix fell below 75 MHz and the SRAM read stages missed
   their half-cycle budgets, so they were not kept.
+* Regions for the stripe buffer controller (58, 1, 112, 26) and the frame
+  assembler (96, 1, 117, 82). nextpnr legalizes a carry chain, a distributed
+  RAM, and a look-up table with the flop that it feeds, as one cluster. A
+  region that holds some members of a cluster and not the others can't be
+  met wherever the rest lands. With the two units' flops held, only 2 of 11
+  seeds of commit e4bd238 placed. On the netlist of this floorplan's commit
+  the heap placer stopped at its first legalization on 3 of 3 seeds with the
+  flops held, on 3 of 3 with every logic cell whose name has the unit's
+  prefix held (a carry chain that nextpnr had named fell outside), and on 5
+  of 6 with the cells pulled in along the cluster links that the script can
+  see. Without the two regions it legalized on every seed
+  (runs/pnr_full.md).
 
 Checking the result
 -------------------
 
 The script prints the number of cells that it holds in each region, for
-example ``floorplan: 1852 cells in region sbuf (58, 1, 112, 26)``, and fails
-when one of a region's prefixes matches no cell, for example after a unit or
-a reset synchronizer was renamed.
+example ``floorplan: 4 cells in region rows (50, 1, 112, 30)``, and the
+number of read-stage flops it fixed (216). It fails when one of a region's
+prefixes matches no cell, for example after a FIFO was renamed, and when a
+DQ pin has no falling-edge flop or that flop does not feed exactly one
+rising-edge flop.
 
 ``tools/placement_png.py`` draws the placement of a routed nextpnr JSON, one
 dot a tile and one color a unit, and ``make pnr`` writes it as
@@ -138,10 +134,9 @@ pattern), green the stripe buffer controller, black the control plane,
 magenta the frame assembler and grey the code FIFOs. Cells whose names match
 no unit, which includes the write and row FIFOs, the reset stages and the
 SRAM register stages of the top level, are drawn light grey. Row 0 of the
-picture is the top edge of the die. In a good placement the green block sits
-at the top between x = 58 and 112, magenta fills x = 96 to 117 down to
-y = 82, light-grey cells line the SRAM pins, and no green or
-magenta cell lies outside its box.
+picture is the top edge of the die. In a good placement the green block
+sits near the address pins at the top, magenta near the driver links on the
+right edge, and light-grey cells line the SRAM pins.
 
 runs/pnr_full_placement.png is the placement picture of the run named in the
 run record in runs/pnr_full.md.

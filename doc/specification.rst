@@ -828,8 +828,12 @@ frames. Longer stripes need up to 3.17 Gb/s. The links carry 3.84 Gb/s of
 bytes after 8b/10b, 3.70 Gb/s of pixels after the 14-byte packing of each
 108-bit word (108/112), and 3.60 Gb/s after packet overhead even if every tile
 is a single row of 58 words (at most 23 bytes of start code, header, CRC and
-padding per tile). Every stripe length therefore fits. A swap that comes late
-makes frame 0 late, which is handled as the LATE_SWAP fault.
+padding per tile). Every stripe length therefore fits. A stripe that arrives
+too slowly is still in reception when its predecessor's exposure ends. That
+end closes reception (Reception rules), so the stripe is flagged INCOMPLETE,
+swapped in and sent dark for all its F+1 strobes, and the stripe after it
+starts at its own lead-in strobe. LATE_SWAP is the cause only when the swap
+is held back past the lead-in strobe for another reason.
 
 Output link per row
 ~~~~~~~~~~~~~~~~~~~

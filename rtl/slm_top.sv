@@ -81,29 +81,31 @@ module slm_top #(
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
   );
 
-  // driver links: one edge clock a bank, one divided clock for both
-  logic eclk_txa, eclk_txb, clk_tx;
+  // driver links: one edge clock synchronizer for both banks, and the divided
+  // clock taken from it, so that every ODDRX2F of both links sees its ECLK and
+  // SCLK in the phase that CLKDIVF sets. nextpnr carries the one edge clock to
+  // ECLK0 of banks 2 and 3 on dedicated wiring.
+  logic eclk_tx, clk_tx;
 
-  ECLKSYNCB u_eclk_txa (.ECLKI(clk_tx_fast), .STOP(1'b0), .ECLKO(eclk_txa));
-  ECLKSYNCB u_eclk_txb (.ECLKI(clk_tx_fast), .STOP(1'b0), .ECLKO(eclk_txb));
-  CLKDIVF #(.DIV("2.0")) u_div_tx (.CLKI(eclk_txa), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_tx));
+  ECLKSYNCB u_eclk_tx (.ECLKI(clk_tx_fast), .STOP(1'b0), .ECLKO(eclk_tx));
+  CLKDIVF #(.DIV("2.0")) u_div_tx (.CLKI(eclk_tx), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_tx));
 
   logic [3:0][3:0] txa_bits, txb_bits;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_tx_pair
     ODDRX2F u_txa (
       .D0(txa_bits[pair][0]), .D1(txa_bits[pair][1]), .D2(txa_bits[pair][2]), .D3(txa_bits[pair][3]),
-      .SCLK(clk_tx), .ECLK(eclk_txa), .RST(1'b0), .Q(txa_d[pair])
+      .SCLK(clk_tx), .ECLK(eclk_tx), .RST(1'b0), .Q(txa_d[pair])
     );
     ODDRX2F u_txb (
       .D0(txb_bits[pair][0]), .D1(txb_bits[pair][1]), .D2(txb_bits[pair][2]), .D3(txb_bits[pair][3]),
-      .SCLK(clk_tx), .ECLK(eclk_txb), .RST(1'b0), .Q(txb_d[pair])
+      .SCLK(clk_tx), .ECLK(eclk_tx), .RST(1'b0), .Q(txb_d[pair])
     );
   end
 
   // forwarded 240 MHz clocks, edge aligned with the data
-  ODDRX2F u_txa_clk (.D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .SCLK(clk_tx), .ECLK(eclk_txa), .RST(1'b0), .Q(txa_clk));
-  ODDRX2F u_txb_clk (.D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .SCLK(clk_tx), .ECLK(eclk_txb), .RST(1'b0), .Q(txb_clk));
+  ODDRX2F u_txa_clk (.D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .SCLK(clk_tx), .ECLK(eclk_tx), .RST(1'b0), .Q(txa_clk));
+  ODDRX2F u_txb_clk (.D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .SCLK(clk_tx), .ECLK(eclk_tx), .RST(1'b0), .Q(txb_clk));
 
   // input links: forwarded clock to its bank's edge clock, 4:1 gearing
   logic eclk_rxa, eclk_rxb, clk_rxa, clk_rxb;
@@ -154,6 +156,13 @@ module slm_top #(
   logic [107:0] core_dq_out, core_dq_in, dq_out_mid, dq_in_mid;
   logic [2:0]   core_dq_oe, dq_oe_mid;
 
+  // The controller's three drive enables are equal, and Yosys merges equal
+  // flops of one process, which left one middle-stage enable driving all
+  // three sides across the die. Each side's enable has a process with keep.
+  for (genvar side = 0; side < 3; side++) begin : g_oe_mid
+    (* keep *) always_ff @(posedge clk_sram) dq_oe_mid[side] <= core_dq_oe[side];
+  end
+
   always_ff @(posedge clk_sram) begin
     addr_mid    <= core_addr;
     ce_n_mid    <= core_ce_n;
@@ -161,7 +170,6 @@ module slm_top #(
     adv_n_mid   <= core_adv_n;
     oe_n_mid    <= core_oe_n;
     dq_out_mid  <= core_dq_out;
-    dq_oe_mid   <= core_dq_oe;
     core_dq_in  <= dq_in_mid;
   end
 

@@ -132,12 +132,12 @@ module tb_four_state_top;
   // Sampling
   // Every output is looked at on each edge of the clock that launches it,
   // which sees the value held since the edge before.
-  always @(dut.eclk_txa) begin
+  always @(dut.eclk_tx) begin
     note(TXA_CLK, $isunknown(txa_clk));
     note(TXA_D, $isunknown(txa_d));
   end
 
-  always @(dut.eclk_txb) begin
+  always @(dut.eclk_tx) begin
     note(TXB_CLK, $isunknown(txb_clk));
     note(TXB_D, $isunknown(txb_d));
   end
