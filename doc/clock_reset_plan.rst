@@ -51,9 +51,10 @@ pix         75 MHz      PLL_PIX CLKOP                       primary clock       
                                                                                          code FIFO write sides, pix agent
 ctrl        50 MHz      PLL_PIX CLKOS                       primary clock                SPI port, registers, sequencer, clock
                                                                                          monitors, ctrl sides of every handshake
-tx          120 MHz     PLL_TX, ECLKSYNCB of bank 2,        two edge clocks (banks 2     frame assembler, code FIFO read sides,
-                        CLKDIVF by 2                        and 3), one right-side       ODDRX2F of both driver links
-                                                            CLKDIVF, primary clock
+tx          120 MHz     PLL_TX, one ECLKSYNCB,              one edge clock on ECLK0 of   frame assembler, code FIFO read sides,
+                        CLKDIVF by 2                        banks 2 and 3, one           ODDRX2F of both driver links
+                                                            right-side CLKDIVF, primary
+                                                            clock
 rx_a        120 MHz     rxa_clk (PCLK pair, bank 7),        edge clock of bank 7,        IDDRX2F of link A, link A receiver, write
                         ECLKSYNCB, CLKDIVF by 2             left-side CLKDIVF, primary   FIFO A write side, its clock monitor's
                                                             clock                        divider
@@ -63,7 +64,7 @@ rx_b        120 MHz     rxb_clk (PCLK pair, bank 6),        ECLK1 of bank 6 thro
                                                             clock
 ==========  ==========  ==================================  ===========================  ==========================================
 
-That is seven primary clocks, four edge clocks and three of the four PLLs.
+That is seven primary clocks, three edge clock synchronizers driving four banks' edge clocks, and three of the four PLLs.
 Link B's receive clock goes through the edge clock bridge only so that the
 packer takes ECLK1 of bank 6, because with both left-side banks on ECLK0 the
 two links would have to share one CLKDIVF.
@@ -128,17 +129,18 @@ The design keeps that rule as follows:
   feed every IDDRX2F of the link.
 * Input link B: the same with the bridged clock of bank 6 and the second
   left-side CLKDIVF.
-* Driver link A: ECLKSYNCB of bank 2 and the right-side CLKDIVF that divides
-  it feed every ODDRX2F of the link.
-* Driver link B: its ODDRX2F cells take the edge clock of bank 3 from their
-  own ECLKSYNCB, but their SCLK is the same tx clock, divided from bank 2's
-  edge clock. Both ECLKSYNCB cells are driven by the one CLKOP of PLL_TX, so
-  the two edge clocks differ only by the skew between the two banks' edge
-  clock trees. Link B therefore relies on that skew staying well inside the
-  gearing's transfer window, which is not what the rule asks for.
+* Driver links A and B: one ECLKSYNCB, driven by CLKOP of PLL_TX, and the
+  right-side CLKDIVF that divides its output feed every ODDRX2F of both
+  links. nextpnr promotes that one edge clock to ECLK0 of bank 2 and ECLK0 of
+  bank 3 on the dedicated edge clock wiring, so both banks' gearing cells
+  take ECLK and SCLK from the same synchronizer and divider. The two banks'
+  edge clock trees still differ by their own insertion delays, which the
+  routed SDF gives and ``tools/io_budget.py`` uses for each link's clock and
+  data at the balls.
 
-The flow does not check any of this. nextpnr does not report the edge-clock
-skew between banks 2 and 3, and the simulation models (``sim/ecp5/``) treat
+The flow does not check any of this beyond the structure: nextpnr times
+neither the ECLK to SCLK transfer nor the phase of a divider, and the
+simulation models (``sim/ecp5/``) treat
 every edge clock as ideal, restart each output word at the SCLK edge and
 start every divider in the same phase. The edge clocks are never stopped and the dividers never reset either (STOP
 of every ECLKSYNCB and RST of every CLKDIVF and gearing cell are tied low), so

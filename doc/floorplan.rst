@@ -6,16 +6,16 @@ placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
 side, and for the half-cycle SRAM read stage, which must sit next to its pin.
-``syn/floorplan.py`` holds the FIFO block RAMs in rectangles next to the
-faster side and fixes the two flops of each pin's read stage next to the pin.
-``make pnr`` runs it in nextpnr with ``--pre-place``.
+``syn/floorplan.py`` fixes the FIFO block RAMs on sites next to the faster
+side and the two flops of each pin's read stage next to the pin, and holds
+nothing in a region. ``make pnr`` runs it in nextpnr with ``--pre-place``.
 
 Device coordinates
 ------------------
 
 nextpnr counts tiles from the top left corner, x from 0 to 125 and y from 0
-to 94, so y = 1 is the row next to the top pins. The pins that the regions
-serve are:
+to 94, so y = 1 is the row next to the top pins. The pins that the fixed
+cells serve are:
 
 ==========================================  ==========================
 Pins                                        Tiles
@@ -27,20 +27,23 @@ SRAM2 data (slice 2)                        right edge, y = 11 to 77
 driver links A and B                        right edge, y = 11 to 71
 ==========================================  ==========================
 
-Regions
--------
+Fixed block RAMs
+----------------
 
-Each region holds the block RAMs whose names start with one of its prefixes.
-A block RAM is a cell of its own, so a region on it can always be met.
+Block RAM sites lie in four rows, y = 22, 46, 70 and 82, 52 sites a row. Each
+group's block RAMs, in name order, take the free sites of its box in order of
+their distance from the group's anchor, so a FIFO's RAMs sit side by side.
 
-==============  ================================================  ====================  ================================
-Region          Cells                                             Box (x0, y0, x1, y1)  Next to
-==============  ================================================  ====================  ================================
-rows            row FIFO ``u_core.u_rows``                        50, 1, 112, 30        the controller
-write_fifos     write FIFOs ``u_core.u_wfa``, ``u_core.u_wfb``    20, 1, 80, 30         between the receivers (left)
-                                                                                        and the controller
-code_fifos      code FIFOs ``u_core.g_code_fifo``                 96, 1, 125, 94        the frame assembler
-==============  ================================================  ====================  ================================
+==============  ================================================  ====================  ==========  ================================
+Group           Cells                                             Box (x0, y0, x1, y1)  Anchor      Next to
+==============  ================================================  ====================  ==========  ================================
+rows            row FIFO ``u_core.u_rows`` (4)                    50, 1, 112, 30        84, 22      the controller and the address
+                                                                                                    pins
+write_fifos     write FIFOs ``u_core.u_wfa``, ``u_core.u_wfb``    20, 1, 80, 30         56, 22      between the receivers (left)
+                (18)                                                                                and the controller
+code_fifos      code FIFOs ``u_core.g_code_fifo`` (24)            96, 1, 125, 94        125, 46     the frame assembler and the
+                                                                                                    driver links
+==============  ================================================  ====================  ==========  ================================
 
 rows
   The placer pulled the row FIFO's block RAMs toward the lanes that read
@@ -50,12 +53,27 @@ rows
 
 write_fifos
   The controller reads both write FIFOs at 133 MHz while the receivers write
-  them at 120 MHz. The region keeps the RAMs between the two, close enough to
-  the controller that the RAM read and the pop enables stay short.
+  them at 120 MHz. The RAMs sit between the two, close enough to the
+  controller that the RAM read and the pop enables stay short.
 
 code_fifos
   The lanes write the code FIFOs at 75 MHz and the assembler reads them at
   120 MHz, so the RAMs go to the reader.
+
+Until this floorplan the three groups were held by regions of the same boxes.
+nextpnr's annealing refinement, which follows the heap placer, draws a new
+site for a cell only within a few tiles of its present site and inside its
+region, and draws again until it finds one. On the netlist of commit 18ac140
+the refinement stopped making progress on all eight heap placer runs
+(seeds 1 to 6, and seeds 1 and 2 with nextpnr's parallel refinement option),
+each for more than 15 minutes where it takes about 9; one static placer run
+and one heap run with other regions got through. Four of the stopped
+processes were read
+in a debugger: each was in that drawing loop, for a cell of the block RAM
+type with a region, and the window values in its registers point to row
+y = 22 next to the x = 20 edge of the write FIFOs' box, where the nearest
+site, x = 19, lies outside it. Fixed sites take the block RAMs out of the
+annealing.
 
 Fixed flops: the SRAM read stage
 --------------------------------
@@ -81,12 +99,13 @@ toward them.
 Not constrained
 ---------------
 
-No logic cell is held by a region: the lanes, the link receivers, the
-control plane, the stripe buffer controller, the frame assembler, the FIFO
-output buffers, the middle SRAM stages and the reset copies are all placed
-freely.
+No cell is held by a region: the lanes and their block RAMs, the link
+receivers, the control plane, the stripe buffer controller, the frame
+assembler, the FIFO output buffers, the middle SRAM stages and the reset
+copies are all placed freely.
 
-Four kinds of region were tried and dropped:
+Five kinds of region were tried and dropped, the block RAM regions above and
+these four:
 
 * Small regions around single pins. Flops held next to every pin within 3
   tiles, and then next to the SRAM data pins within 5, made the heap placer
@@ -119,11 +138,12 @@ Four kinds of region were tried and dropped:
 Checking the result
 -------------------
 
-The script prints the number of cells that it holds in each region, for
-example ``floorplan: 4 cells in region rows (50, 1, 112, 30)``, and the
-number of read-stage flops it fixed (216). It fails when one of a region's
-prefixes matches no cell, for example after a FIFO was renamed, and when a
-DQ pin has no falling-edge flop or that flop does not feed exactly one
+The script prints the number of block RAMs that it fixes in each group, for
+example ``floorplan: 4 block RAMs of group rows fixed in (50, 1, 112, 30)
+from (84, 22)``, and the number of read-stage flops it fixed (216). It fails
+when one of a group's prefixes matches no block RAM, for example after a
+FIFO was renamed, when a group's box has too few free sites, and when a DQ
+pin has no falling-edge flop or that flop does not feed exactly one
 rising-edge flop.
 
 ``tools/placement_png.py`` draws the placement of a routed nextpnr JSON, one

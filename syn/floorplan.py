@@ -1,29 +1,30 @@
 # Floorplan for nextpnr-ecp5, run with --pre-place
 #
-# Block RAMs of the dual-clock FIFOs go next to the side whose paths are
-# tightest. A block RAM is a cell of its own, so a region on it can always be
-# met. Regions on logic cells are not used: nextpnr legalizes a carry chain, a
-# distributed RAM or a look-up table with the flop it feeds as one cluster,
-# and a region that holds some members of a cluster but not the others can't
-# be met. Regions for the stripe buffer controller and the frame assembler
-# failed legalization that way on 5 of 6 seeds with all their logic cells
-# held, and on 3 of 3 with their flops or their named cells only
-# (runs/pnr_full.md). The half-cycle SRAM read stage (falling-edge flop, then
-# the rising-edge flop) is fixed next to its pin, two flops a pin, because
-# regions along the sides stalled the heap placer's legalization. The device
-# is 126 x 95 tiles; the SRAM address pins are on the top edge at x = 76 to
-# 112, SRAM0's data on the top at x = 6 to 74, SRAM1's on the left edge at
-# y = 11 to 92, SRAM2's on the right edge at y = 11 to 77, and the driver
-# links on the right edge at y = 11 to 71.
+# The block RAMs of the dual-clock FIFOs are fixed next to the side whose
+# paths are tightest, and the two flops of each SRAM pin's half-cycle read
+# stage are fixed next to the pin. Nothing is held by a region. nextpnr
+# legalizes a carry chain, a distributed RAM and a look-up table with the flop
+# that it feeds as one cluster, and a region on part of a cluster stopped the
+# heap legalizer on most seeds. A block RAM region stalls the annealing
+# refinement that follows the heap placer: it draws new sites for a block RAM
+# only within a few tiles of the site the heap placer gave it, and where no
+# block RAM site of the region lies in that window it draws for ever
+# (runs/pnr_full.md). The device is 126 x 95 tiles, with block RAM sites in
+# rows y = 22, 46, 70 and 82; the SRAM address pins are on the top edge at
+# x = 76 to 112, SRAM0's data on the top at x = 6 to 74, SRAM1's on the left
+# edge at y = 11 to 92, SRAM2's on the right edge at y = 11 to 77, and the
+# driver links on the right edge at y = 11 to 71.
 
-# (name, cell types, name prefixes, region x0, y0, x1, y1 in tiles)
-REGIONS = [
-    # the row FIFO's block RAMs next to the address pins and the controller
-    ("rows", ("DP16KD",), ("u_core.u_rows.",), (50, 1, 112, 30)),
-    # write FIFO block RAMs between the link receivers (left) and the controller
-    ("write_fifos", ("DP16KD",), ("u_core.u_wfa.", "u_core.u_wfb."), (20, 1, 80, 30)),
-    # the code FIFOs' block RAMs next to the driver links
-    ("code_fifos", ("DP16KD",), ("u_core.g_code_fifo[",), (96, 1, 125, 94)),
+# (group, name prefixes, box x0, y0, x1, y1 in tiles, anchor x, y)
+# A group's block RAMs, in name order, take the free block RAM sites of the
+# box in order of their distance from the anchor.
+BLOCK_RAMS = [
+    # the row FIFO next to the stripe buffer controller and the address pins
+    ("rows", ("u_core.u_rows.",), (50, 1, 112, 30), (84, 22)),
+    # the write FIFOs between the link receivers (left) and the controller
+    ("write_fifos", ("u_core.u_wfa.", "u_core.u_wfb."), (20, 1, 80, 30), (56, 22)),
+    # the code FIFOs next to the frame assembler and the driver links
+    ("code_fifos", ("u_core.g_code_fifo[",), (96, 1, 125, 94), (125, 46)),
 ]
 
 cells = {}
@@ -44,17 +45,29 @@ def users(net):
     return [net.users[i] for i in range(len(net.users))]
 
 
-for name, types, prefixes, box in REGIONS:
-    ctx.createRectangularRegion(name, *box)
-    counts = dict.fromkeys(prefixes, 0)
-    for cell_name, cell in cells.items():
-        if cell.type in types and cell_name.startswith(prefixes):
-            ctx.constrainCellToRegion(cell_name, name)
-            counts[next(p for p in prefixes if cell_name.startswith(p))] += 1
-    missing = [prefix for prefix, count in counts.items() if count == 0]
-    if missing:
-        raise RuntimeError(f"floorplan: no cell of region {name} matches {missing}")
-    print(f"floorplan: {sum(counts.values())} cells in region {name} {box}")
+ram_sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
+        loc = ctx.getBelLocation(bel)
+        ram_sites.append((loc.x, loc.y, str(bel)))
+ram_taken = set()
+
+for group, prefixes, box, anchor in BLOCK_RAMS:
+    members = sorted(name for name, cell in cells.items()
+                     if cell.type == "DP16KD" and name.startswith(prefixes))
+    for prefix in prefixes:
+        if not any(name.startswith(prefix) for name in members):
+            raise RuntimeError(f"floorplan: no block RAM of group {group} matches {prefix}")
+    x0, y0, x1, y1 = box
+    sites = sorted((abs(x - anchor[0]) + abs(y - anchor[1]), x, y, bel)
+                   for x, y, bel in ram_sites
+                   if x0 <= x <= x1 and y0 <= y <= y1 and bel not in ram_taken)
+    if len(sites) < len(members):
+        raise RuntimeError(f"floorplan: {len(members)} block RAMs of group {group}, {len(sites)} sites in {box}")
+    for name, (_, x, y, bel) in zip(members, sites):
+        cells[name].setAttr("BEL", bel)
+        ram_taken.add(bel)
+    print(f"floorplan: {len(members)} block RAMs of group {group} fixed in {box} from {anchor}")
 
 
 # Half-cycle SRAM read stage next to its pin
