@@ -352,6 +352,11 @@ module rx_deframe import slm_pkg::*; (
   logic       drop;
   logic [3:0] drop_cause;
 
+  // notice_count + 1 is formed from the register alone, so that drop only
+  // selects it and the adder's carry chain is off the drop path
+  logic [15:0] notice_count_next;
+
+  assign notice_count_next = notice_count + 16'd1;
   assign crc_ok     = crc == CHECK[32*pads +: 32];
   assign drop       = entry_valid && !entry_notice && (wr_full || notice_pending);
   assign drop_cause = CAUSE_DROP | (entry.kind == RX_ERR ? entry.body[3:0] : 4'h0);
@@ -361,7 +366,7 @@ module rx_deframe import slm_pkg::*; (
     // every cycle and only entry_valid depends on take.
     if (notice_load)
       entry <= info_word(RX_ERR, drop ? entry.body[143:128] : notice_stripe, 1'b0, '0, '0,
-                         notice_count + 16'(drop), notice_cause | (drop ? drop_cause : 4'h0));
+                         drop ? notice_count_next : notice_count, notice_cause | (drop ? drop_cause : 4'h0));
     else if (final_load)
       entry <= is_eos ? info_word(RX_EOS, stripe, crc_ok, {first_row, width, first_col}, rows, '0, '0)
                       : info_word(RX_TILE, stripe, crc_ok, 32'(tile_number), rows, word_count, '0);

@@ -99,7 +99,7 @@ Every figure below names the commit and the run record it comes from.
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
 9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM (two in its read pipeline, three in the output buffer), so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
-10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; with it, four LUT RAM write addresses of one halftoner level table are 0.005 ns short on seed 1 of e4bd238. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them). Driver link B's ODDRX2F take SCLK divided from link A's edge clock; one ECLKSYNCB for both links routes on dedicated wiring in a small test design and is the proposed fix.
-11. The R7 case goes dark with cause INCOMPLETE, because reception closes at the end of the old exposure, while doc/design_review.rst and the specification's rate budget name LATE_SWAP; the documents need one wording. SRAM occupancy in the rate runs counts data cycles only.
+10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found. With it, a few paths into block RAM data inputs and LUT RAM write addresses, whose flops sit next to the RAM, come out short by up to 0.072 ns on some seeds (runs/pnr_full.md); without the allowance every hold slack is positive. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them); since 18ac140 both driver links take ECLK and SCLK from one ECLKSYNCB and its divider.
+11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; the specification and doc/design_review.rst now say so, and LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The RTL testbench's failure messages print femtoseconds labelled as ps. The gate-level run is of the netlist before placement, without routed delays.
 13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 93.8% total counts those 43 lines as uncovered.
