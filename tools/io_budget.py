@@ -213,7 +213,8 @@ class Netlist:
 
     def delay_taps(self, iol):
         text = self.param(iol, "DELAY.DEL_VALUE", "0")
-        if re.fullmatch(r"[01]{7}", text):
+        # nextpnr writes the value as a bit string, 7 bits or the 32 of an integer parameter
+        if re.fullmatch(r"[01]{7}|[01]{32}", text):
             return int(text, 2)
         if re.fullmatch(r"\d+", text):
             return int(text)
