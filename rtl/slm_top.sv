@@ -207,7 +207,9 @@ module slm_top #(
     (* syn_useioff *) logic [35:0] dq_out_reg, dq_captured;
     logic [35:0] dq_out_stage, dq_fall, dq_in_stage, dq_in_middle;
     logic [8:0]  dq_oe_stage;
-    logic [35:0] dq_tristate;
+    // The tristate register sits in the pin's I/O cell as well, so that the
+    // driver turns on and off a fixed time after the data clock edge.
+    (* syn_useioff *) logic [35:0] dq_tristate;
 
     always_ff @(posedge clk_sram) begin
       dq_out_stage <= dq_out_mid[36*side +: 36];
