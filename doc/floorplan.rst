@@ -66,7 +66,7 @@ site for a cell only within a few tiles of its present site and inside its
 region, and draws again until it finds one. On the netlist of commit 18ac140
 the refinement stopped making progress on all eight heap placer runs
 (seeds 1 to 6, and seeds 1 and 2 with nextpnr's parallel refinement option),
-each for more than 15 minutes where it takes about 9; one static placer run
+each for 25 minutes or more where it takes 13 to 18 with fixed block RAMs; one static placer run
 and one heap run with other regions got through. Four of the stopped
 processes were read
 in a debugger: each was in that drawing loop, for a cell of the block RAM

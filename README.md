@@ -43,7 +43,7 @@ make and python3. `build/` holds every generated file.
 | Command | What it does |
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
-| `make full` | full-size runs outside CI: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, and a bitstream from each seed that passes |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, and a bitstream from each seed that passes |
 | `make coverage` | line coverage of the RTL by the CI test list, outside CI, about twenty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
@@ -69,14 +69,15 @@ Every figure below names the commit and the run record it comes from.
 | Top-level testbench at full width in CI, every code compared | 21 passed, 0 failed: the 16 earlier tests, pix, tx and sram release tests, an rx reset with no fill open, and a strobe swept across the rise of FLASH_PERMIT | 0689e87, `make tb` |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | f01e8c0, runs/tb_system_full.md |
-| Line coverage of the RTL by the CI test list, 90% | 2,530 of 2,696 lines, 93.8% | 9e5e6fc, `make coverage` |
+| Line coverage of the RTL by the CI test list, 90% | 2,582 of 2,734 lines, 94.4% | 18ac140 (the RTL of 5c3abdb), `make coverage` |
 | Smoke test on the synthesized netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
 | Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic, on the RTL as written; a flop left out of reset fails it in CI | 5b30d35, `make four-state` |
-| Hold on the routed design | seed 2 of e4bd238 positive with an assumed 0.30 ns clock skew (0.094 ns); seed 1 is 0.005 ns short, see known issue 10 | e4bd238, runs/pnr_full.md, `tools/hold_check.py` |
+| SRAM half-cycle read stage and read capture in the routed design | 1.34 of 3.75 ns and 1.41 of 5.0 ns, every routed result of the round | 5c3abdb, runs/pnr_full.md |
+| Input and driver link budgets from the routed design | rx_a and rx_b centred-clock margins positive (0.114 / 0.574 and 0.257 / 0.417 ns on seed 3), driver links 0.939 ns | 5c3abdb routed, `tools/io_budget.py` of 464efa7, runs/pnr_full.md |
 | Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
-| Full-length rate runs, every code compared | two 70-frame stripes at 3.17 Gb/s, two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass; lane time 436.9 us a frame, lead at the driver at least 60.6 us, write FIFO peak 4 words | 1bb13be RTL, runs/tb_system_rates.md |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames, 524,288 codes equal to the model's; an inverted LUT fails it | e4bd238 netlist, runs/tb_gate_full.md |
-| Crossings bounded in the routed delays | every crossing of the specification's table met on seeds 1 and 2 | e4bd238, runs/pnr_full.md |
+| Full-length rate runs, every code compared | two 70-frame stripes at 3.17 Gb/s, two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each planted failure fails; lane time 436.9 us a frame, lead at the driver at least 60.6 us, write FIFO peak 4 words | 5c3abdb from a clean clone, `make -j8 -k full`; runs/tb_system_rates.md, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames, 524,288 codes equal to the model's; an inverted LUT fails it | 5c3abdb netlist from a clean clone, runs/pnr_full.md, runs/tb_gate_full.md |
+| Crossings bounded in the routed delays | every crossing of the specification's table met | 5c3abdb, seed 3, runs/pnr_full.md |
 | Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | df47a2d, `make mutants` in a clean clone |
 | CI from a clean clone | `make -j4 test` exits 0 in 12.5 minutes on 15 cores beside two place-and-route runs: 21 top-level tests, the four-state run and its planted unknown, the hold, crossing and I/O budget check tests, 5 planted faults caught | 0689e87 |
 
@@ -84,15 +85,16 @@ Every figure below names the commit and the run record it comes from.
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | on e4bd238, seeds 1 and 2: pix 84.6 / 82.6, ctrl, rx_a, rx_b and tx (123.4 / 124.0) met; sram missed, 101.6 / 104.7 MHz of 133.3, and the half-cycle SRAM read stage short by 0.55 / 1.33 ns; hold positive on seed 2 and 0.005 ns short on seed 1 with the assumed 0.30 ns skew (runs/pnr_full.md) |
-| Release runs: four seeds without `--timing-allow-fail`, I/O budgets on the routed result, bitstream | not run; of eleven seeds started on e4bd238 only two placed |
+| Whole design placed and routed, every clock met | on 5c3abdb from a clean clone, without `--timing-allow-fail`, seed 3: tx 131.6, rx_b 123.1 and ctrl 93.3 MHz met; sram 111.0 of 133.3, rx_a 113.7 of 120 and pix 74.0 of 75 missed; seeds 1, 2 and 4 had not finished routing at the stop (runs/pnr_full.md). A seed of the same netlist with the stripe buffer controller and the frame assembler held in regions met every clock but rx_a (sram 135.3, rx_a 115.0), but such regions failed legalization on 20 of 21 runs |
+| Release runs: four seeds without `--timing-allow-fail`, I/O budgets on the routed result, bitstream | 5c3abdb from a clean clone (`make -j8 -k full`): simulations and gate level passed, one seed of four routed; the SRAM I/O budget fails in writes and the write-to-read release because the tristate registers were fabric flops far from the pads (fixed in 6e1a40c, not yet routed); no bitstream, since no seed meets timing |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | positive on every path without the allowance; with it, four LUT RAM write addresses of a halftoner level table are 0.005 ns short on seed 3 of 5c3abdb (known issue 10, runs/pnr_full.md) |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. sram misses its target in the routed design (runs/pnr_full.md): on e4bd238, seeds 1 and 2, 101.6 and 104.7 MHz of 133.3, while tx (123.4, 124.0) and every other clock are met. The best sram figure, 127.7 MHz, is still that of 5b155e2. On e4bd238 only 20 sram endpoints fail on seed 1, and the worst nine have one cause: the three drive enables of the middle SRAM stage were merged into one flop by synthesis, whose net crosses the die (9.84 ns). The half-cycle read stage is 0.55 and 1.33 ns short, because the stage next to the pads is no longer held at its pins. Next: one middle-stage enable flop a side, the pad stages fixed next to their pins by the floorplan script, and the two stripe-buffer status paths registered. Placement legalized on only two of eleven seeds of e4bd238 (runs/pnr_full.md), so a release run of four seeds has not been possible; router1 took 1.7 and 2.9 hours on the two that placed.
+1. Three clocks miss their targets in the routed design (runs/pnr_full.md). On seed 3 of 5c3abdb, from a clean clone without `--timing-allow-fail`: sram 111.0 MHz of 133.3, rx_a 113.7 of 120 and pix 74.0 of 75; tx, rx_b and ctrl are met. sram fails at 83 endpoints: the stripe buffer controller, placed freely, settles on the left between the receivers and their write FIFOs, while the row FIFO's block RAMs are fixed next to the address pins, so its writes into the row FIFO cross half the die (worst -1.513 ns); a decision of the reception state fans out to 44 registers (-0.508 ns). rx_a fails where the write FIFO's full flag feeds the deframer's drop decision and its entry register (-0.462 ns); the adder behind drop is off that path since 8a28046, not yet routed. pix fails at one lane clock-enable endpoint (-0.184 ns). The same netlist with the controller and the frame assembler held in regions met sram (135.3) and every other clock but rx_a (115.0) on the one seed that placed. The best sram figure before this round was 127.7 MHz (5b155e2). Seed 3 took 2.1 hours in all; seeds 1, 2 and 4 had not finished after 2.9 hours of routing (31,917, 25,835 and 1,451 arcs left) and were lost at the stop, so a release run of four routed seeds has still not been made.
 2. The design is larger than the customer's per-unit estimates: 60,558 LUT4 equivalents and 51,615 flip-flops after synthesis of e4bd238 (85% of the LUT cells and 61% of the flip-flops after packing), against 49,900 LUTs. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py`). The estimates are not targets, and the design was neither padded nor cut to them.
-3. The halftoner and the lane were timed out of context with `abc9 -W 1000` and the heap placer's timing weight 30; on 49d37cf the halftoner meets 100 MHz on six seeds of six this way and on seeds 1 and 2 with the default flow, which was not run on seeds 3 to 6. Its new pick stage uses LUT RAMs, which raised the design's LUT RAM slices from 243 to 691 and is a likely cause of the placement failures of item 1.
+3. The halftoner and the lane were timed out of context with `abc9 -W 1000` and the heap placer's timing weight 30; on 49d37cf the halftoner meets 100 MHz on six seeds of six this way and on seeds 1 and 2 with the default flow, which was not run on seeds 3 to 6. Placement is limited by nextpnr, not by the design: a region on a unit's logic fails the heap legalizer on most seeds (20 of 21 runs this round, whatever the region held), and a region on block RAMs stops the annealing refinement for good (8 of 8 heap runs; read in a debugger, runs/pnr_full.md). The floorplan therefore holds nothing in a region; it fixes the FIFO block RAMs and the SRAM read-stage flops on sites, and with it every seed places. The LUT RAMs of the halftoner pick, named here before as the likely cause, were not it.
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset that starts while a write is in the SRAM output pipeline lets that write go out; its stripe is flagged and never exposed, and the testbench masks the SRAM data check for 200 ns after each sram reset start.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
@@ -102,4 +104,5 @@ Every figure below names the commit and the run record it comes from.
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found. With it, a few paths into block RAM data inputs and LUT RAM write addresses, whose flops sit next to the RAM, come out short by up to 0.072 ns on some seeds (runs/pnr_full.md); without the allowance every hold slack is positive. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them); since 18ac140 both driver links take ECLK and SCLK from one ECLKSYNCB and its divider.
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; the specification and doc/design_review.rst now say so, and LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The RTL testbench's failure messages print femtoseconds labelled as ps. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 93.8% total counts those 43 lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.4% total counts those 43 lines as uncovered.
+14. The SRAM I/O budget fails on seed 3 of 5c3abdb (`tools/io_budget.py`): the write-to-read release on every side (down to -5.159 ns) and the write data on the left side (-3.609 ns), because the DQ tristate registers were fabric flops whose routes to the pads took up to 5.88 ns. Commit 6e1a40c puts them into the pins' I/O cells; no routed run has used it yet. The address and controls (1.147 / 2.147 ns) and the read capture (0.368 / 0.270 ns) pass, with the SRAM and board figures assumed (item 8). The tool in 5c3abdb misread nextpnr's input delay value and failed both input links; 464efa7 fixes that, and the link figures in the state table come from it.

@@ -143,7 +143,7 @@ Hold was checked with `tools/hold_check.py` on each routed SDF: every same-clock
 
 ## Placement
 
-The placement picture of commit f01e8c0 has been replaced by that of e4bd238, seed 1, below.
+The placement picture of commit f01e8c0 has been replaced by that of 5c3abdb, seed 3, below.
 
 ## Round of commit e4bd238: every named cause in one netlist
 
@@ -177,11 +177,92 @@ Placement was the hard part of this round. The SRAM pad stages held in five-tile
 
 Checks run on seed 1 by `tools/pnr_report.py` and `tools/hold_check.py`: every crossing of the specification's table is met in the routed delays (Gray bits at most 2.06 ns against 7.5 or 8.33 ns, handshake data at most 2.98 ns), and the SRAM transfers are as in the table above; seed 2 gives the same crossing results. `tools/io_budget.py` was not run on this round's results.
 
-![placement](pnr_full_placement.png)
-
-Seed 1 of e4bd238. The picture replaces that of f01e8c0.
+The placement picture of e4bd238 has been replaced by that of 5c3abdb, seed 3, below.
 
 Next round, each with its cause: one middle-stage enable flop a side with keep; the pad stages next to their pins by fixed placement from the floorplan script, since regions stall the legalizer; the two stripe-buffer status paths (link_errors, overflow) registered before their compare; the level table's write address one flop earlier or its RAM moved to reach hold with the skew allowance; and fewer LUT RAM slices in the halftoner's pick (or one seed with a finite, larger cell placement timeout), so that placement legalizes on most seeds.
+
+## Round of commits 18ac140 and 5c3abdb: fixed read stage, fixed block RAMs, no unit regions
+
+Changes in the netlist (18ac140), each with the cause it removes:
+
+| Change | Cause on e4bd238 |
+|---|---|
+| The middle-stage drive enable is one flop a side, each in a process with keep | synthesis merged the three equal enables into one flop that drove all three sides (seed 1: -2.339 ns, nine endpoints) |
+| The two flops of each DQ pin's half-cycle read stage are fixed on the free flop sites nearest the pin (syn/floorplan.py) | the half-cycle transfer took 3.996 and 5.077 ns of its 3.75 ns with the flops placed freely |
+| Both driver links' ODDRX2F take ECLK from one ECLKSYNCB and SCLK from the CLKDIVF that divides it | link B's ODDRX2F had their own edge clock but link A's divided clock (known issue 10) |
+
+The netlist of 18ac140 is the netlist of 5c3abdb: the second commit changes only the floorplan. Synthesis of both gives the same JSON file, byte for byte.
+
+### Placement: what the floorplan can hold
+
+The round's first runs showed that the floorplan, not the netlist, decided whether a seed placed at all. Every run below used the netlist of 18ac140, `--placer-heap-timingweight 30`, router1 and the flags of `make pnr`, with the floorplan variant named; "first legalization" is the heap placer's strict legalization in its first iteration, about four minutes in.
+
+| Floorplan variant | Seeds | Result |
+|---|---|---|
+| stripe buffer controller and frame assembler regions holding every logic cell of the unit, with the cells linked to them as carry chains, distributed RAMs and look-up tables feeding their flops; block RAM regions | 1 to 6 | 1, 2, 3, 5, 6: first legalization failed (a look-up table of the tx domain, 10,001 attempts); 4 placed and routed, see below |
+| the same two regions holding flops only | 1 to 3 | first legalization failed: a carry chain that nextpnr had named, and the stripe buffer's write-queue LUT RAM twice |
+| the same two regions holding every logic cell whose name has the unit's prefix | 1 to 3 | first legalization failed: the same carry chain on all three |
+| no unit region, block RAM regions (commit 18ac140) | 1 to 6 | all legalized; the annealing refinement after the heap placer then made no progress for 25 to 60 minutes, until stopped, on every seed (1 to 6), where it takes 13 to 18 minutes once the block RAMs are fixed |
+| the same with `--parallel-refine --threads 2` | 1, 2 | the same stop in the annealing refinement |
+| the same with `--placer static` | 1, 2 | seed 2 placed (annealing refinement 544 s) and routed, 51 minutes in all, see below; seed 1 was stopped in the refinement after 8 minutes without output |
+| unit regions with every linked cell, fixed block RAMs, no limit on attempts | 1 to 3 | first legalization still running after 5 minutes (20 s on a good seed), stopped |
+| unit regions with also the wide-function links followed, fixed block RAMs | 1 to 3 | first legalization failed on a look-up table of the tx domain or of the frame assembler |
+| unit regions on flops, with carry chains and LUT RAMs linked to them, fixed block RAMs | 1 to 3 | first legalization failed on a LUT RAM of write FIFO B's output ring |
+| no region, fixed block RAMs (commit 5c3abdb) | 1 to 6 | all placed, annealing refinement 774 to 1,062 s |
+
+Two causes came out of these runs:
+
+* Unit regions. A region on the stripe buffer controller or the frame assembler makes the legalizer fail or stall on most seeds, whatever it holds. With 85% of the LUT cells in use, the region's box is filled by cells of other units, which no region keeps out, and nextpnr legalizes carry chains, LUT RAMs and wide functions as clusters whose members must all fit. Of the 21 runs with a unit region, one placed.
+* Block RAM regions. The annealing refinement draws new sites for a cell within a few tiles of its present site and inside its region, and draws again until it finds one. Four of the stopped processes were read in a debugger: each was in that loop, for a cell of the block RAM type with a region, and the values in its registers point to row y = 22 next to the x = 20 edge of the write FIFOs' box, where the nearest block RAM site (x = 19) lies outside it. Fixing the block RAMs on sites takes them out of the annealing, and every seed of 5c3abdb placed.
+
+### Routed results
+
+`make -j8 -k full` was started on a clean clone of 5c3abdb (netlist as above, the committed floorplan, `make pnr`'s flags without `--timing-allow-fail`, seeds 1 to 4 side by side). Its full-frame run, full-length rate runs and gate-level runs passed (see below). The table gives every clock of the seeds that had finished routing when this record was written, beside the seed of the same round that placed with unit regions (r5 floorplan, seed 4) and the static placer's seed; those two used the 18ac140 floorplan script with the variant named and are not release runs.
+
+| Clock | Target (MHz) | e4bd238, seed 1 | 5c3abdb, seed 3 | unit regions, seed 4 | static placer, seed 2 |
+|---|---|---|---|---|---|
+| pix | 75.00 | 84.60 | 73.98 | 83.88 | 73.55 |
+| ctrl | 50.00 | 86.18 | 93.26 | 81.77 | 52.18 |
+| sram | 133.33 | 101.64 | 110.95 | 135.30 | 130.57 |
+| tx | 120.00 | 123.41 | 131.63 | 141.68 | 133.01 |
+| rx_a | 120.00 | 125.90 | 113.70 | 115.02 | 112.84 |
+| rx_b | 120.00 | 124.72 | 123.14 | 134.23 | 100.51 |
+| half-cycle SRAM read stage (3.75 ns), slack | | -0.546 | 2.113 | 2.118 | 2.113 |
+| hold, worst slack with the 0.30 ns skew allowance (ns) | | -0.005 | -0.005 (4 paths) | -0.072 (1 path) | -0.072 (2 paths) |
+| wall time, synthesis excluded (h:mm) | | 1:43 | 2:08 | 1:45 | 0:51 |
+
+Seeds 1, 2 and 4 of the clean-clone run had not finished routing when this record was written, 3 hours 25 minutes after the run started: router1 had been at it for 2.9 hours and still had 31,917, 25,835 and 1,451 arcs to route, seed 4 at about 7 arcs a minute. Seed 3 took 2:08 in all (placement 24 minutes, routing 1.7 hours).
+
+The changes of this round did what they were for. The half-cycle read stage, which missed by 0.55 and 1.33 ns on e4bd238, now has 2.1 ns to spare on every result, and the read capture 3.3 ns (1.34 and 1.41 ns of 3.75 and 5.0). The middle-stage drive enable no longer appears among the failing endpoints. tx is met on every result.
+
+What the missing clocks come from, by the project's per-endpoint analysis of seed 3's SDF (endpoints with negative setup slack, grouped by start and end):
+
+```
+sram  83 endpoints
+    4 to 10 per group, worst -1.513  u_sbuf.expo_frame (autonamed flop) -> u_rows block RAM write port, wr_gray, wr_bin
+   44, worst -0.508  u_sbuf.u_rx (autonamed flops) -> u_sbuf.u_rx reception registers
+    1 each, -0.324 and -0.059  write FIFO read pointer -> its block RAM
+rx_a  10 endpoints, worst -0.462  u_wfa.wr_gray -> u_rxa.u_deframe.entry
+pix    1 endpoint, -0.184  lane 1 level table ready -> the lane's clock enable (coord_gen rd_step)
+```
+
+The placement picture shows the cause of the sram group: without a region the stripe buffer controller (green) settles on the left, between the link receivers and their write FIFOs, while the row FIFO's block RAMs are fixed at x = 84 next to the address pins, so the controller's writes into the row FIFO cross half the die. The run with the unit regions, which holds the controller next to the address pins, meets sram at 135.3 MHz with the same netlist. The rx_a group is the write FIFO's full flag, compared from its Gray pointer, feeding the deframer's drop decision and the entry register; the adder that followed drop is taken off that path by commit 8a28046, which no routed run has yet used. The pix path is one clock-enable net.
+
+I/O budgets: `tools/io_budget.py` as of commit 464efa7 was run by hand on seed 3 and on the unit-region seed. The version in 5c3abdb read nextpnr's input delay value, a 32-bit bit string, as a decimal number (1011 taps, 25 ns), and failed both input links by 26 ns; 464efa7 reads it as binary (11 taps); the pass case of tests/cases/io_budget now carries the 32-bit form, which the tool of 5c3abdb fails (exit 1, rx_b centred clock -25.975 ns). Both links then pass on seed 3 (centred clock, routed figures, setup and hold: rx_a 0.114 and 0.574 ns, rx_b 0.257 and 0.417 ns). The driver links pass (0.939 ns), and so do the SRAM address and controls (1.147 and 2.147 ns) and the read capture (0.368 and 0.270 ns) on every side. The SRAM fails in the write-to-read release on every side and in the write data on the left: the tristate registers of the DQ pins are fabric flops, and their routes to the pads take 0.35 to 5.88 ns (seed 3: SRAM1 write data -3.609 ns, DQ release -5.159 ns). Commit 6e1a40c puts the tristate registers into the pins' I/O cells as well (syn_useioff; 108 fewer fabric flops after packing); no routed run has yet used it.
+
+Hold: four LUT RAM write addresses of a halftoner level table on seed 3 (-0.005 ns) and one block RAM data input on the unit-region and static seeds (-0.072 ns) are short with the assumed 0.30 ns skew allowance; every hold slack is positive without it. Crossings: every crossing of the specification's table is met on seed 3 (`tools/pnr_report.py`).
+
+![placement](pnr_full_placement.png)
+
+Seed 3 of 5c3abdb. The picture replaces that of e4bd238.
+
+Next round, each with its cause: the row FIFO's block RAMs fixed next to the write FIFOs, where the controller settles, or the controller held by fixed anchor cells next to the address pins (regions can't be used); the row FIFO's write side and the reception registers' shared enable registered where the endpoints above show a decision fanning out; the write FIFO's full flag registered before the deframer's drop decision; the lanes' clock enable replicated from its ready flop; and the tristate registers in the I/O cells (6e1a40c) with the rx_a adder change (8a28046).
+
+### Full-size simulation on 5c3abdb
+
+From the same `make -j8 -k full` on the clean clone: the full-frame run (smoke:full, 399 s), the full-length rate runs (rate70, rate48, r7, r6, r7-short) and their planted failures, and the gate-level run on the full-frame netlist (smoke:full, 1,323 s, 524,288 codes equal to the model's) passed, and the gate-level run with the planted inverted LUT failed as it must. The figures of the rate runs equal those of runs/tb_system_rates.md to the last digit printed (rate70: lane time 436.907 us, lead at the driver 60.617 us, write FIFO peak 4 words, SRAM occupancy 46.972%).
+
+Line coverage on the RTL of 18ac140 (the RTL of 5c3abdb): 2,582 of 2,734 lines, 94.4% (`make coverage`).
 
 ## What changed since the last record
 
@@ -215,4 +296,6 @@ Two earlier floorplans, which held the flops next to the pins in small regions (
 
 ## Not run
 
-A fourth routed seed of 2ac3748, seeds 1 and 2 of f01e8c0, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the SRAM transfers above. Hold was checked by the project's own analysis of nextpnr's SDF, without clock skew, since nextpnr 0.11 gives no hold figures for this device. Every run used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
+This round: seeds 1, 2 and 4 of the clean-clone run of 5c3abdb were still routing when this record was written and were lost with the stop (seeds 1, 2 and 4, with 31,917, 25,835 and 1,451 arcs left after 2.9 hours of routing); so the run's own `make pnr` summary, which waits for all four seeds, and `make bitstream` did not run, and the figures above come from `tools/pnr_report.py`, `tools/hold_check.py` and `tools/io_budget.py` run by hand on each finished seed. Seeds 5 and 6 of 5c3abdb's netlist and floorplan, and seeds 1 to 4 of the netlist with the rx_a change (8a28046), were routing as well and were lost the same way. Neither the rx_a change nor the tristate registers in the I/O cells (6e1a40c) has a routed result.
+
+Earlier rounds: a fourth routed seed of 2ac3748, seeds 1 and 2 of f01e8c0, the bitstream pack, and the I/O paths against doc/io_timing.rst beyond the SRAM transfers above. Hold was checked by the project's own analysis of nextpnr's SDF, without clock skew, since nextpnr 0.11 gives no hold figures for this device. Every run before this round used `--timing-allow-fail`, so that every clock's figure is reported; a release run must not, and `make pnr` does not.
