@@ -8,11 +8,24 @@
 // OUT_DEPTH 3 gives a word on three of every four cycles, 4 on every cycle.
 // Without it the read takes one cycle, and OUT_DEPTH 2 gives a word on two of
 // every three cycles, 3 on every cycle.
+// With WR_STAGE the RAM is written from a register stage, so the writer's
+// logic ends at flops that can sit far from the block RAM, and the pointer
+// that the reader sees follows one cycle later, with the word already in the
+// RAM. With FULL_REG the full flag comes from a flop: it is formed for the
+// pointer after this cycle's write against the read pointer seen now, which
+// can only have moved on since, so the flag may read full for one cycle more
+// than needed but never reads not full too early. With EMPTY_REG the
+// reader's view of the RAM's contents comes from a flop in the same way, so
+// the block RAM's read enable is one gate away from flops; a word written
+// into an empty RAM is then seen one cycle later.
 module cdc_fifo #(
   parameter int WIDTH = 8,
   parameter int ADDR_BITS = 9,
   parameter int OUT_DEPTH = 3,
-  parameter bit OUTREG = 1
+  parameter bit OUTREG = 1,
+  parameter bit WR_STAGE = 0,
+  parameter bit FULL_REG = 0,
+  parameter bit EMPTY_REG = 0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -45,20 +58,64 @@ module cdc_fifo #(
   logic               ram_empty, fetch;
 
   // write side
+  // wr_gray_own is the Gray copy of wr_bin for the full compare, and wr_gray
+  // the one that crosses to the reader.
+  logic [ADDR_BITS:0] wr_gray_own, wr_full_ptr;
+  logic               accept;
+
+  assign accept      = wr_en && !wr_full;
+  assign wr_full_ptr = {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
+
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_en && !wr_full) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin      <= '0;
+      wr_gray_own <= '0;
+    end else if (accept) begin
+      wr_bin      <= wr_bin + 1'b1;
+      wr_gray_own <= to_gray(wr_bin + 1'b1);
     end
 
   sync_bit #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
     .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_w)
   );
 
-  assign wr_full = wr_gray == {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
+  if (FULL_REG) begin : g_full_reg
+    logic full_q;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst) full_q <= 1'b0;
+      else        full_q <= (accept ? to_gray(wr_bin + 1'b1) : wr_gray_own) == wr_full_ptr;
+
+    assign wr_full = full_q;
+  end else begin : g_full_now
+    assign wr_full = wr_gray_own == wr_full_ptr;
+  end
+
+  // RAM write port
+  logic                 ram_we;
+  logic [ADDR_BITS-1:0] ram_waddr;
+  logic [WIDTH-1:0]     ram_wdata;
+
+  if (WR_STAGE) begin : g_wr_stage
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst) begin
+        ram_we  <= 1'b0;
+        wr_gray <= '0;
+      end else begin
+        ram_we  <= accept;
+        wr_gray <= wr_gray_own;
+      end
+
+    always_ff @(posedge wr_clk) begin
+      ram_waddr <= wr_bin[ADDR_BITS-1:0];
+      ram_wdata <= wr_data;
+    end
+  end else begin : g_wr_direct
+    assign ram_we    = accept;
+    assign ram_waddr = wr_bin[ADDR_BITS-1:0];
+    assign ram_wdata = wr_data;
+    assign wr_gray   = wr_gray_own;
+  end
 
   // Both levels come from flops and a registered decode of the other side's
   // pointer, so they lag by two cycles. The write level can then read one
@@ -89,14 +146,14 @@ module cdc_fifo #(
 
   if (OUTREG) begin : g_outreg
     ebr_sdp #(.WIDTH(WIDTH), .ADDR_BITS(ADDR_BITS)) u_ram (
-      .wr_clk, .wr_en(wr_en && !wr_full), .wr_addr(wr_bin[ADDR_BITS-1:0]), .wr_data,
+      .wr_clk, .wr_en(ram_we), .wr_addr(ram_waddr), .wr_data(ram_wdata),
       .rd_clk, .rd_ce(fetch), .rd_addr(rd_bin[ADDR_BITS-1:0]), .rd_data(ram_q)
     );
   end else begin : g_noreg
     logic [WIDTH-1:0] mem [1 << ADDR_BITS];
 
     always_ff @(posedge wr_clk)
-      if (wr_en && !wr_full) mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+      if (ram_we) mem[ram_waddr] <= ram_wdata;
 
     always_ff @(posedge rd_clk)
       if (fetch) ram_q <= mem[rd_bin[ADDR_BITS-1:0]];
@@ -104,7 +161,17 @@ module cdc_fifo #(
 
   // The RAM is read only when the buffer has room for the word, counting the
   // ones still inside the RAM.
-  assign ram_empty = rd_gray == wr_gray_r;
+  if (EMPTY_REG) begin : g_empty_reg
+    logic holds_q;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+      if (rd_rst) holds_q <= 1'b0;
+      else        holds_q <= (fetch ? to_gray(rd_bin + 1'b1) : rd_gray) != wr_gray_r;
+
+    assign ram_empty = !holds_q;
+  end else begin : g_empty_now
+    assign ram_empty = rd_gray == wr_gray_r;
+  end
   assign fetch     = !ram_empty && 32'(out_count) + 32'(ram_read) + 32'(ram_valid) < OUT_DEPTH;
   assign pop       = rd_en && out_count != '0;
 

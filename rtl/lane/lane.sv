@@ -37,11 +37,17 @@ module lane import slm_pkg::*; #(
 
   // Clock enable
 
-  logic ring_ready, levels_ready;
+  logic ring_ready, levels_ready, levels_ready_q;
 
   always_ff @(posedge clk) afull_q <= code_afull;
 
-  assign ce = ring_ready && !afull_q && levels_ready;
+  // The halftoner's ready flop sits with the halftoner, so the enable takes a
+  // copy of it next to the coordinate generator. The copy falls with the
+  // frame start that begins the level load, in the same cycle as ready
+  // itself, and rises one cycle after it.
+  always_ff @(posedge clk) levels_ready_q <= levels_ready && !frame_start;
+
+  assign ce = ring_ready && !afull_q && levels_ready_q;
 
   // Frame parameters
   // The lane keeps its own copy, taken at its frame start, so that no

@@ -182,8 +182,17 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 
   // SRAM command
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The command flops sit next to the address pins, away from most of the
+  // controller, so they take their reset from a copy of their own. It is
+  // released one cycle after rst, when the arbiter can't yet issue anything.
+  logic rst_cmd;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) rst_cmd <= 1'b1;
+    else     rst_cmd <= 1'b0;
+
+  always_ff @(posedge clk or posedge rst_cmd)
+    if (rst_cmd) begin
       sram_ce_n  <= 1'b1;
       sram_we_n  <= 1'b1;
       sram_adv_n <= 1'b0;
@@ -195,8 +204,8 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 
   // The address holds between commands, so that the pins never carry the unwritten
   // read queue after reset
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
+  always_ff @(posedge clk or posedge rst_cmd)
+    if (rst_cmd)
       sram_addr <= '0;
     else if (issue_write || issue_read)
       sram_addr <= issue_write ? wq_addr : rq_head.addr;

@@ -108,14 +108,17 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
 
   logic                 judged_link, judged_stale, judged_crc_ok;
   logic                 judged_match, judged_later;
-  logic                 is_data, is_tile, is_eos, is_err;
+  logic                 is_data, is_eos, is_err;
+  logic [1:0]           tile_new, eos_new;
   logic [15:0]          judged_number, judged_rows;
   logic [31:0]          judged_tiles;
   logic [19:0]          judged_addr;
   logic [WORD_BITS-1:0] judged_data;
 
   // A word compared in the cycle of fill_start saw the old state and is
-  // dropped as if it had come before.
+  // dropped as if it had come before. tile_new and eos_new are a matching,
+  // not stale tile or end-of-stripe word of each link, so that with
+  // receiving_state alone they enable that link's counters and copies.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       judged_valid <= 1'b0;
@@ -123,18 +126,22 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       judged_match <= 1'b0;
       judged_later <= 1'b0;
       is_data      <= 1'b0;
-      is_tile      <= 1'b0;
       is_eos       <= 1'b0;
       is_err       <= 1'b0;
+      tile_new     <= '0;
+      eos_new      <= '0;
     end else begin
       judged_valid <= word_valid;
       judged_stale <= fill_start;
       judged_match <= numbered && match;
       judged_later <= numbered && later;
       is_data      <= word_valid && word.kind == RX_DATA;
-      is_tile      <= word_valid && word.kind == RX_TILE;
       is_eos       <= word_valid && word.kind == RX_EOS;
       is_err       <= word_valid && word.kind == RX_ERR;
+      for (int link = 0; link < 2; link++) begin
+        tile_new[link] <= numbered && match && word.kind == RX_TILE && word_link == 1'(link) && !fill_start;
+        eos_new[link]  <= numbered && match && word.kind == RX_EOS && word_link == 1'(link) && !fill_start;
+      end
     end
 
   always_ff @(posedge clk) begin
@@ -176,10 +183,18 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   assign open_fell = receiving_state && armed && !fill_open;
   assign close_now = both_eos || (receiving && judged_later) || open_fell;
 
-  // expected word count
-  logic [22:0] product, multiplicand;
-  logic [6:0]  multiplier;
+  // expected word count, formed all the time from registered copies; it has
+  // settled long before close_wait runs out
+  logic [22:0] product;
+  logic [15:0] product_rows;
+  logic [6:0]  product_words;
   logic [3:0]  close_wait;
+
+  always_ff @(posedge clk) begin
+    product_rows  <= eos_rows[0];
+    product_words <= words_per_row;
+    product       <= 23'(product_rows) * 23'(product_words);
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -206,9 +221,6 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       eos_tiles     <= '0;
       eos_rows      <= '0;
       peak_level    <= '0;
-      product       <= '0;
-      multiplicand  <= '0;
-      multiplier    <= '0;
       close_wait    <= '0;
       close_request <= 1'b0;
       request_bad   <= 1'b0;
@@ -258,16 +270,14 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       if (is_data && !push) dropped_words <= dropped_words + 1'b1;
       if (is_err && receiving) err_seen <= 1'b1;
       for (int link = 0; link < 2; link++) begin
-        if (judged_link == 1'(link)) begin
-          if (accept && is_tile && judged_crc_ok)  tiles_ok[link]    <= tiles_ok[link] + 1'b1;
-          if (accept && is_tile && !judged_crc_ok) crc_errors[link]  <= crc_errors[link] + 1'b1;
-          if (is_err)                              link_errors[link] <= link_errors[link] + 1'b1;
-          if (accept && is_eos && !eos_seen[link]) begin
-            eos_seen[link]   <= 1'b1;
-            eos_crc_ok[link] <= judged_crc_ok;
-            eos_tiles[link]  <= judged_tiles;
-            eos_rows[link]   <= judged_rows;
-          end
+        if (receiving_state && tile_new[link] && judged_crc_ok)  tiles_ok[link]   <= tiles_ok[link] + 1'b1;
+        if (receiving_state && tile_new[link] && !judged_crc_ok) crc_errors[link] <= crc_errors[link] + 1'b1;
+        if (is_err && judged_link == 1'(link)) link_errors[link] <= link_errors[link] + 1'b1;
+        if (receiving_state && eos_new[link] && !eos_seen[link]) begin
+          eos_seen[link]   <= 1'b1;
+          eos_crc_ok[link] <= judged_crc_ok;
+          eos_tiles[link]  <= judged_tiles;
+          eos_rows[link]   <= judged_rows;
         end
       end
 
@@ -286,14 +296,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
         closing      <= 1'b1;
         close_bad    <= request_bad;
         late_stripe  <= request_late;
-        product      <= '0;
-        multiplicand <= 23'(eos_rows[0]);
-        multiplier   <= words_per_row;
         close_wait   <= 4'd10;
       end else if (closing) begin
-        if (multiplier[0]) product <= product + multiplicand;
-        multiplicand <= multiplicand << 1;
-        multiplier   <= multiplier >> 1;
         if (close_wait != '0) close_wait <= close_wait - 1'b1;
 
         // The last push came before close_request, so the lagging count
@@ -306,7 +310,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       end
 
       // Two register stages, settled within the ten cycles of close_wait
-      // (seven for the product, three for the checks).
+      // (three for the product, three for the checks).
       tiles_match <= {eos_tiles[1] == 32'(tiles_ok[1]), eos_tiles[0] == 32'(tiles_ok[0])};
       rows_match  <= eos_rows[0] == eos_rows[1];
       words_match <= 23'(words_written) == product && words_written[23] == 1'b0;
