@@ -5,8 +5,12 @@ TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/shar
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 SEED       ?= 1
 SEEDS      ?= 1 2 3 4
-# router2 does not converge on this design, router1 does (runs/pnr_full.md)
-PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer-heap-timingweight 30 --router router1
+# The static placer leaves a fifth less wire than the heap placer, and router1
+# then finishes in well under an hour where it took two to over three hours
+# after the heap placer; router2 does not converge on this design (runs/pnr_full.md)
+PNR_FLAGS  ?= --85k --package CABGA554 --speed 7 --placer static --router router1
+# a seed that has not finished after this many seconds is stopped and fails
+PNR_TIMEOUT ?= 10800
 # engineering runs may add --timing-allow-fail to see every clock's figure; a release run must not
 PNR_EXTRA  ?=
 
@@ -95,10 +99,13 @@ gate-planted: synth
 	  bash tests/system/gate.sh
 
 # whole design
-$(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys
+# the LUT4 delays in front of RAM inputs with long hold times (tools/hold_buffers.py)
+# go into the netlist that nextpnr and the gate-level runs read
+$(BUILD)/synth/slm_top.json: $(RTL_FILES) syn/synth.ys tools/hold_buffers.py
 	mkdir -p $(BUILD)/synth
 	yosys -l $(BUILD)/synth/synth.log \
-	  -p "script syn/synth.ys; write_json $(BUILD)/synth/slm_top.json; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
+	  -p "script syn/synth.ys; write_json $(BUILD)/synth/slm_top_yosys.json; tee -o $(BUILD)/synth/stat.txt stat" > /dev/null
+	python3 tools/hold_buffers.py $(BUILD)/synth/slm_top_yosys.json $(BUILD)/synth/slm_top.json
 
 synth: $(BUILD)/synth/slm_top.json
 	python3 tools/synth_report.py $(BUILD)/synth/synth.log
@@ -111,7 +118,7 @@ pack: $(BUILD)/synth/slm_top.json
 pnr: $(BUILD)/synth/slm_top.json
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 $(PNR_FLAGS) $(PNR_EXTRA) --json $< --lpf constraints/slm_top.lpf --pre-place syn/floorplan.py \
+	  timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) $(PNR_EXTRA) --json $< --lpf constraints/slm_top.lpf --pre-place syn/floorplan.py \
 	    --seed $$seed --report $(BUILD)/pnr/report_$$seed.json --write $(BUILD)/pnr/routed_$$seed.json \
 	    --sdf $(BUILD)/pnr/routed_$$seed.sdf --textcfg $(BUILD)/pnr/routed_$$seed.config \
 	    -l $(BUILD)/pnr/pnr_$$seed.log > /dev/null 2>&1 & \

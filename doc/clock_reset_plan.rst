@@ -108,6 +108,23 @@ Pattern generator specification, section Crossing instances. nextpnr reports
 such paths without a target, so ``make pnr`` does not check their routed
 delays.
 
+Hold within a clock
+~~~~~~~~~~~~~~~~~~~
+
+``tools/hold_check.py`` checks hold on every register-to-register path of the
+routed SDF and takes an assumed clock skew allowance of 0.30 ns from every
+slack, since nextpnr's SDF gives one delay from each global buffer to all its
+registers. Two kinds of RAM input have long hold times in that SDF: a block
+RAM's DIB inputs 0.228 ns and a LUT RAM's write address 0.246 to 0.320 ns. A
+flop one tile away reaches them about 0.46 ns after its clock edge, which
+leaves less than the allowance, and the placer puts such a flop next to its
+RAM whenever the RAM is its only load. ``tools/hold_buffers.py`` therefore
+moves every such input that a flop drives directly onto a LUT4 that passes the
+flop's value on; ``make synth`` runs it on the Yosys netlist, so place and
+route and the gate-level runs read the netlist with these buffers (their
+count is in runs/pnr_full.md). Each halftoner's level table also stores its
+entries at a scrambled index, so its write address passes a gate of its own.
+
 Edge-clock transfers of the I/O gearing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

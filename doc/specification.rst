@@ -749,19 +749,19 @@ FIFOs, whose readers run at 133 and 120 MHz, read their block RAMs through the
 output registers, so the RAM's 4.85 ns clock-to-output time never meets a
 route; their words take one read cycle more. The write FIFOs' full flags and
 their readers' view of the block RAM's contents come from flops (a word into
-an empty FIFO takes one read cycle more again), and the row FIFO writes its
-block RAM from a register stage and shows the reader its pointer one write
-cycle later, so no decision of the link receivers or the stripe buffer
-controller meets a block RAM or a pointer through logic. The four-phase handshakes hold their word until the acknowledge
+an empty FIFO takes one read cycle more again), and the write FIFOs and the
+row FIFO write their block RAMs from a register stage and show the reader
+their pointers one write cycle later, so no decision of the link receivers or
+the stripe buffer controller meets a block RAM or a pointer through logic. The four-phase handshakes hold their word until the acknowledge
 returns, deliver it within one source cycle and three destination cycles, and
 take a new word at most every seven cycles of each clock.
 
 ======================  ===================================  ====================================  ==================
 Crossing                Carries                              Structure                             Latency bound
 ======================  ===================================  ====================================  ==================
-rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            50 ns
+rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            60 ns
                         words of link A, in order
-rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            50 ns
+rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            60 ns
 sram to pix             broadcast row words                  dual-clock FIFO, 512 words            60 ns
 pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
                                                              synchronizer, one step a pix cycle

@@ -130,14 +130,14 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0] wf_level [2];
   logic [9:0] wfa_wr_level, wfb_wr_level;
 
-  cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .FULL_REG(1), .EMPTY_REG(1)) u_wfa (
+  cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_wfa (
     .wr_clk(clk_rxa), .wr_rst(rst_wfa_rx), .wr_en(rxa_wr_en), .wr_data(rxa_word),
     .wr_full(rxa_full), .wr_level(wfa_wr_level),
     .rd_clk(clk_sram), .rd_rst(rst_wfa_sram), .rd_en(wf_rd_en[0]), .rd_data(wf_data[0]),
     .rd_empty(wf_empty[0]), .rd_level(wf_level[0])
   );
 
-  cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .FULL_REG(1), .EMPTY_REG(1)) u_wfb (
+  cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_wfb (
     .wr_clk(clk_rxb), .wr_rst(rst_wfb_rx), .wr_en(rxb_wr_en), .wr_data(rxb_word),
     .wr_full(rxb_full), .wr_level(wfb_wr_level),
     .rd_clk(clk_sram), .rd_rst(rst_wfb_sram), .rd_en(wf_rd_en[1]), .rd_data(wf_data[1]),

@@ -457,66 +457,81 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     status_word[14:13] = clock_lost;
   end
 
+  // The read takes two stages. The address holds for at least a word of SCK
+  // cycles before the read takes its data (interface specification, SPI
+  // port: 16 dummy bits, then a word a read), so the global
+  // registers, the bank words and the level table are first selected into
+  // flops, and the read only picks among those flops. The word read is the
+  // state of one ctrl cycle before.
+  logic [15:0] global_q, bank_q;
+  logic [11:0] level_q;
+
+  always_ff @(posedge clk) begin
+    global_q <= '0;
+    case (bus_addr[7:0])
+      8'h00: global_q <= ID_VALUE;
+      8'h01: global_q <= VERSION_VALUE;
+      8'h02: global_q <= {15'd0, enable};
+      8'h03: global_q <= status_word;
+      8'h04: global_q <= {12'd0, irq_status};
+      8'h05: global_q <= {12'd0, irq_enable};
+      8'h06: global_q <= deadline;
+      8'h07: global_q <= lead;
+      8'h08: global_q <= strobe_filter;
+      8'h09: global_q <= permit_guard;
+      8'h0A: global_q <= {9'd0, stripe_words};
+      8'h10: global_q <= {log_overflow, 9'd0, log_count};
+      8'h11: global_q <= log_count != 0 ? log_front[31:16] : 16'd0;
+      8'h12: global_q <= cause_ready ? log_front[15:0] : 16'd0;
+      8'h18: global_q <= frame_count;
+      8'h19: global_q <= reject_count;
+      8'h1A: global_q <= strobe_count;
+      8'h1B: global_q <= {8'd0, stripe_strobe};
+      8'h20: global_q <= {11'd0, domain_reset};
+      8'h30: global_q <= {15'd0, rxa_status.aligned};
+      8'h31: global_q <= rxa_status.code_errors;
+      8'h32: global_q <= rxa_status.crc_errors;
+      8'h33: global_q <= rxa_status.tiles;
+      8'h34: global_q <= rxa_status.eos_packets;
+      8'h35: global_q <= rxa_status.dropped_words;
+      8'h38: global_q <= {15'd0, rxb_status.aligned};
+      8'h39: global_q <= rxb_status.code_errors;
+      8'h3A: global_q <= rxb_status.crc_errors;
+      8'h3B: global_q <= rxb_status.tiles;
+      8'h3C: global_q <= rxb_status.eos_packets;
+      8'h3D: global_q <= rxb_status.dropped_words;
+      8'h40: global_q <= tx_status.image_done;
+      8'h41: global_q <= tx_status.dark_done;
+      8'h42: global_q <= tx_status.aborts;
+      8'h43: global_q <= {15'd0, tx_status.busy};
+      8'h44: global_q <= pix_status.frames_done;
+      8'h45: global_q <= {15'd0, pix_status.busy};
+      8'h48: global_q <= {8'd0, sram_status.eos_seen, sram_status.late_stripe,
+                          sram_status.stripe_valid, 2'd0, sram_status.fill_state};
+      8'h49: global_q <= sram_status.stripe;
+      8'h4A: global_q <= sram_status.words_written[15:0];
+      8'h4B: global_q <= {8'd0, sram_status.words_written[23:16]};
+      8'h4C: global_q <= sram_status.dropped_words[15:0];
+      8'h4D: global_q <= sram_status.crc_errors[0] + sram_status.crc_errors[1];
+      8'h4E: global_q <= sram_status.link_errors[0] + sram_status.link_errors[1];
+      8'h4F: global_q <= {7'd0, sram_status.expo_busy, sram_status.expo_frame};
+      default: global_q <= '0;
+    endcase
+
+    bank_q <= '0;
+    if (bank_offset < 6'(BANK_WORDS)) bank_q <= bank_ram[{target_bank, bank_offset[4:0]}];
+    if (bank_offset == 6'h1F)         bank_q <= commit_num[target_bank];
+    if (bank_offset == 6'h20)         bank_q <= {13'd0, bank_error[target_bank],
+                                                 expo_active && expo_bank == target_bank,
+                                                 committed[target_bank]};
+    level_q <= level_read;
+  end
+
   always_comb begin
     bus_rdata = '0;
-    if (is_global)
-      case (bus_addr[7:0])
-        8'h00: bus_rdata = ID_VALUE;
-        8'h01: bus_rdata = VERSION_VALUE;
-        8'h02: bus_rdata = {15'd0, enable};
-        8'h03: bus_rdata = status_word;
-        8'h04: bus_rdata = {12'd0, irq_status};
-        8'h05: bus_rdata = {12'd0, irq_enable};
-        8'h06: bus_rdata = deadline;
-        8'h07: bus_rdata = lead;
-        8'h08: bus_rdata = strobe_filter;
-        8'h09: bus_rdata = permit_guard;
-        8'h0A: bus_rdata = {9'd0, stripe_words};
-        8'h10: bus_rdata = {log_overflow, 9'd0, log_count};
-        8'h11: bus_rdata = log_count != 0 ? log_front[31:16] : 16'd0;
-        8'h12: bus_rdata = cause_ready ? log_front[15:0] : 16'd0;
-        8'h18: bus_rdata = frame_count;
-        8'h19: bus_rdata = reject_count;
-        8'h1A: bus_rdata = strobe_count;
-        8'h1B: bus_rdata = {8'd0, stripe_strobe};
-        8'h20: bus_rdata = {11'd0, domain_reset};
-        8'h30: bus_rdata = {15'd0, rxa_status.aligned};
-        8'h31: bus_rdata = rxa_status.code_errors;
-        8'h32: bus_rdata = rxa_status.crc_errors;
-        8'h33: bus_rdata = rxa_status.tiles;
-        8'h34: bus_rdata = rxa_status.eos_packets;
-        8'h35: bus_rdata = rxa_status.dropped_words;
-        8'h38: bus_rdata = {15'd0, rxb_status.aligned};
-        8'h39: bus_rdata = rxb_status.code_errors;
-        8'h3A: bus_rdata = rxb_status.crc_errors;
-        8'h3B: bus_rdata = rxb_status.tiles;
-        8'h3C: bus_rdata = rxb_status.eos_packets;
-        8'h3D: bus_rdata = rxb_status.dropped_words;
-        8'h40: bus_rdata = tx_status.image_done;
-        8'h41: bus_rdata = tx_status.dark_done;
-        8'h42: bus_rdata = tx_status.aborts;
-        8'h43: bus_rdata = {15'd0, tx_status.busy};
-        8'h44: bus_rdata = pix_status.frames_done;
-        8'h45: bus_rdata = {15'd0, pix_status.busy};
-        8'h48: bus_rdata = {8'd0, sram_status.eos_seen, sram_status.late_stripe,
-                            sram_status.stripe_valid, 2'd0, sram_status.fill_state};
-        8'h49: bus_rdata = sram_status.stripe;
-        8'h4A: bus_rdata = sram_status.words_written[15:0];
-        8'h4B: bus_rdata = {8'd0, sram_status.words_written[23:16]};
-        8'h4C: bus_rdata = sram_status.dropped_words[15:0];
-        8'h4D: bus_rdata = sram_status.crc_errors[0] + sram_status.crc_errors[1];
-        8'h4E: bus_rdata = sram_status.link_errors[0] + sram_status.link_errors[1];
-        8'h4F: bus_rdata = {7'd0, sram_status.expo_busy, sram_status.expo_frame};
-        default: bus_rdata = '0;
-      endcase
-    else if (is_bank_reg) begin
-      if (bank_offset < 6'(BANK_WORDS))  bus_rdata = bank_ram[{target_bank, bank_offset[4:0]}];
-      if (bank_offset == 6'h1F)      bus_rdata = commit_num[target_bank];
-      if (bank_offset == 6'h20)      bus_rdata = {13'd0, bank_error[target_bank],
-                                                  expo_active && expo_bank == target_bank,
-                                                  committed[target_bank]};
-    end else if (is_level)
-      bus_rdata = {4'd0, level_read};
+    if (is_global)        bus_rdata = global_q;
+    else if (is_bank_reg) bus_rdata = bank_q;
+    else if (is_level)    bus_rdata = {4'd0, level_q};
 
     if (domain_refused && !is_table) bus_rdata = '0;
   end

@@ -22,9 +22,17 @@ module halftone_levels (
 
   logic [11:0] levels [64];
 
+  // The entries are stored at a scrambled index, the same on both ports, so
+  // that the LUT RAM's write address passes a gate: the table bus flops sit
+  // right next to the RAM, and their direct route left the write address's
+  // hold check within the clock skew allowance.
+  function automatic logic [4:0] scramble(logic [4:0] i);
+    return {i[4], i[3:0] ^ {4{i[4]}}};
+  endfunction
+
   always_ff @(posedge clk)
     if (we)
-      levels[{bank, index}] <= level;
+      levels[{bank, scramble(index)}] <= level;
 
   // Sweep
   logic       busy, sweep_bank;
@@ -51,7 +59,7 @@ module halftone_levels (
   always_ff @(posedge clk) begin
     read_valid <= busy && !load && !rst;
     read_step <= step;
-    read_level <= levels[{sweep_bank, step}];
+    read_level <= levels[{sweep_bank, scramble(step)}];
   end
 
   // Ready comes straight from a flop, because it feeds the lane's clock enable

@@ -79,13 +79,20 @@ module rx_link import slm_pkg::*; (
   );
 
   // status
-  logic [2:0] new_errors;
+  // The five pairs' error flags are summed into a register first, since the
+  // decoders are spread along the link's pins and the counter's carry chain
+  // follows the sum; the count takes them one cycle later.
+  logic [2:0] error_sum, new_errors;
 
   always_comb begin
-    new_errors = '0;
+    error_sum = '0;
     for (int p = 0; p < 5; p++)
-      new_errors += 3'(decoded_valid[p] && (code_error[p] || disparity_error[p]));
+      error_sum += 3'(decoded_valid[p] && (code_error[p] || disparity_error[p]));
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) new_errors <= '0;
+    else     new_errors <= error_sum;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

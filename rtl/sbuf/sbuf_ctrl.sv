@@ -75,24 +75,41 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   // loop from wq_valid through issue_write back to the pointer stays local.
   // sbuf_rx pushes through a register, and a new entry is seen one cycle
   // after it was written.
-  logic [20+WORD_BITS:0] queue [WRITE_QUEUE_DEPTH];
-  logic [3:0]            queue_rd;
+  // The queue is kept in QUEUE_SLICES LUT RAMs side by side, each read with
+  // its own copy of the read pointer, so that no pointer flop drives the read
+  // address of every RAM cell across the controller.
+  localparam int QUEUE_BITS   = 21 + WORD_BITS;
+  localparam int QUEUE_SLICES = 4;
+  localparam int SLICE_BITS   = (QUEUE_BITS + QUEUE_SLICES - 1) / QUEUE_SLICES;
+
+  logic [QUEUE_SLICES*SLICE_BITS-1:0] queue_padded, queue_head;
+  logic [QUEUE_SLICES-1:0][3:0]       queue_rd;
   logic                  wq_valid, writes_waiting;
   logic [20:0]           wq_addr;
   logic [WORD_BITS-1:0]  wq_data;
   logic                  issue_write;
 
-  // free slot, written every cycle
-  always_ff @(posedge clk)
-    queue[queue_wr] <= queue_entry;
+  assign queue_padded = (QUEUE_SLICES*SLICE_BITS)'(queue_entry);
+
+  for (genvar q = 0; q < QUEUE_SLICES; q++) begin : g_queue
+    logic [SLICE_BITS-1:0] slice [WRITE_QUEUE_DEPTH];
+
+    // free slot, written every cycle
+    always_ff @(posedge clk)
+      slice[queue_wr] <= queue_padded[q*SLICE_BITS +: SLICE_BITS];
+
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)              queue_rd[q] <= '0;
+      else if (issue_write) queue_rd[q] <= queue_rd[q] + 1'b1;
+
+    assign queue_head[q*SLICE_BITS +: SLICE_BITS] = slice[queue_rd[q]];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      queue_rd    <= '0;
       queue_count <= '0;
       wq_valid    <= 1'b0;
     end else begin
-      if (issue_write) queue_rd <= queue_rd + 1'b1;
       case ({queue_push, issue_write})
         2'b10: begin
           queue_count <= queue_count + 1'b1;
@@ -106,7 +123,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
       endcase
     end
 
-  assign {wq_addr, wq_data} = queue[queue_rd];
+  assign {wq_addr, wq_data} = queue_head[QUEUE_BITS-1:0];
   assign writes_waiting     = wq_valid || write_pending;
 
   // read side
