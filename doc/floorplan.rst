@@ -8,7 +8,26 @@ block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
 side, and for the half-cycle SRAM read stage, which must sit next to its pin.
 ``syn/floorplan.py`` fixes the FIFO block RAMs on sites next to the faster
 side and the two flops of each pin's read stage next to the pin, and holds
-nothing in a region. ``make pnr`` runs it in nextpnr with ``--pre-place``.
+nothing in a region. ``make pnr`` runs it in nextpnr with ``--pre-place``,
+with the static placer.
+
+Placer
+------
+
+From commit a6ba75c ``make pnr`` uses nextpnr's static placer instead of the
+heap placer. It leaves a sixth to a fifth less wire after the annealing
+refinement (525,000 to 571,000 in nextpnr's measure on the netlists of this
+round, against 660,000 on the heap placer's seed 3 of commit 5c3abdb), router1
+rips up about half as many arcs, and a seed takes 38 to 50 minutes in all,
+where after the heap placer it took 1.7 hours to more than three and seeds
+were lost at the end of sessions (runs/pnr_full.md). The heap placer's timing weight does not apply to it; the
+netlist carries the timing fixes instead (registered FIFO flags and RAM write
+stages, copies of wide enables and pointers). The static placer's strict
+legalization can run without end on some seeds: on one netlist of this
+round it stayed in that step for more than 15 minutes on four seeds of six,
+which were stopped, while every seed of the netlists before and after it
+passed the step within a few minutes. ``make pnr`` stops a seed after ``PNR_TIMEOUT`` seconds (three
+hours), and the seed then fails.
 
 Device coordinates
 ------------------
@@ -91,10 +110,10 @@ treats these 216 flops as fixed, as it does the pins, so they do not enter
 legalization.
 
 The rest of the SRAM register stage next to the pads is not held: the write
-data stage (``dq_out_stage``), the output enable copies (``dq_oe_stage``, one
-for every four pins) and the tristate registers (``dq_tristate``). Each of
-these flops has one pin, or four, as its only load, so the placer pulls it
-toward them.
+data stage (``dq_out_stage``) and the inverted output enable copies
+(``dq_off_stage``, one a pin). Each of these flops has one I/O cell as its
+only load, so the placer pulls it toward the pin. The output, capture and
+tristate registers themselves sit in the pins' I/O cells.
 
 Not constrained
 ---------------

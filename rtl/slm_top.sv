@@ -206,7 +206,7 @@ module slm_top #(
   for (genvar side = 0; side < 3; side++) begin : g_side
     (* syn_useioff *) logic [35:0] dq_out_reg, dq_captured;
     logic [35:0] dq_out_stage, dq_fall, dq_in_stage, dq_in_middle;
-    logic [8:0]  dq_oe_stage;
+    logic [35:0] dq_off_stage;
     // The tristate register sits in the pin's I/O cell as well, so that the
     // driver turns on and off a fixed time after the data clock edge.
     (* syn_useioff *) logic [35:0] dq_tristate;
@@ -219,15 +219,14 @@ module slm_top #(
 
     assign dq_in_mid[36*side +: 36] = dq_in_middle;
 
-    // One enable register for every four pins and one tristate register a
-    // pin, so that no enable net runs along the side. Each copy needs its own
+    // One inverted enable register and one tristate register a pin, so that
+    // the sram to sram_rd transfer into the I/O cell is a single route from
+    // a flop with no other load (one register for four pins, behind an
+    // inverter, took 6.0 of its 6.25 ns on one seed). Each copy needs its own
     // process with keep, since Yosys merges equal bits of one register.
-    for (genvar copy = 0; copy < 9; copy++) begin : g_oe
-      (* keep *) always_ff @(posedge clk_sram) dq_oe_stage[copy] <= dq_oe_mid[side];
-    end
-
     for (genvar bit_ = 0; bit_ < 36; bit_++) begin : g_tristate
-      (* keep *) always_ff @(posedge clk_sram_rd) dq_tristate[bit_] <= !dq_oe_stage[bit_ / 4];
+      (* keep *) always_ff @(posedge clk_sram) dq_off_stage[bit_] <= !dq_oe_mid[side];
+      (* keep *) always_ff @(posedge clk_sram_rd) dq_tristate[bit_] <= dq_off_stage[bit_];
     end
 
     always_ff @(posedge clk_sram_rd) begin

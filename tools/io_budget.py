@@ -393,7 +393,9 @@ class Pins:
 
     def enable(self, pad):
         netlist, delays = self.netlist, self.delays
-        (source, _), route = delays.route(pad, "T")
+        # a tristate register in the I/O cell reaches the pad on IOLTO
+        pin = "IOLTO" if netlist.net(pad, "IOLTO") is not None else "T"
+        (source, _), route = delays.route(pad, pin)
         kind = delays.types.get(source)
         if kind == "TRELLIS_FF":
             if netlist.param(source, "CLKMUX", "CLK") == "INV":

@@ -162,11 +162,19 @@ module cdc_fifo #(
   // The RAM is read only when the buffer has room for the word, counting the
   // ones still inside the RAM.
   if (EMPTY_REG) begin : g_empty_reg
+    // rd_gray_ahead is the Gray pointer after the next fetch, kept in flops
+    // so that no adder sits in front of the compare
     logic holds_q;
+    logic [ADDR_BITS:0] rd_gray_ahead;
 
     always_ff @(posedge rd_clk or posedge rd_rst)
-      if (rd_rst) holds_q <= 1'b0;
-      else        holds_q <= (fetch ? to_gray(rd_bin + 1'b1) : rd_gray) != wr_gray_r;
+      if (rd_rst) begin
+        holds_q       <= 1'b0;
+        rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      end else begin
+        holds_q <= (fetch ? rd_gray_ahead : rd_gray) != wr_gray_r;
+        if (fetch) rd_gray_ahead <= to_gray(rd_bin + (ADDR_BITS + 1)'(2));
+      end
 
     assign ram_empty = !holds_q;
   end else begin : g_empty_now

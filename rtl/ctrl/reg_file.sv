@@ -76,24 +76,33 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   localparam int          GRID_VALUES   = 594;
 
   // Address decode
+  // The decode is registered. The address holds for at least a word of SCK
+  // cycles before a read or a write uses it (interface specification, SPI
+  // port), so the flops have long settled when bus_read or bus_write comes.
   logic        is_global, is_bank_reg, is_level, is_grid, is_gain, is_offset;
-  logic        target_bank;
+  logic        target_bank, grid_beyond;
   logic [5:0]  bank_offset;
+  logic [4:0]  status_addr;   // rxa, rxb, tx, pix, sram status registers
 
-  always_comb begin
-    is_global   = bus_addr[14:8] == 7'h00;
-    is_bank_reg = bus_addr[14:7] == 8'h02;
-    is_level    = bus_addr[14:6] == 9'h008;
-    is_grid     = bus_addr[14:12] == 3'd0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
-    is_gain     = bus_addr[14:12] == 3'd1 && !bus_addr[10];
-    is_offset   = bus_addr[14:12] == 3'd1 && bus_addr[10];
-    bank_offset = bus_addr[5:0];
+  always_ff @(posedge clk) begin
+    is_global   <= bus_addr[14:8] == 7'h00;
+    is_bank_reg <= bus_addr[14:7] == 8'h02;
+    is_level    <= bus_addr[14:6] == 9'h008;
+    is_grid     <= bus_addr[14:12] == 3'd0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
+    is_gain     <= bus_addr[14:12] == 3'd1 && !bus_addr[10];
+    is_offset   <= bus_addr[14:12] == 3'd1 && bus_addr[10];
+    bank_offset <= bus_addr[5:0];
+    grid_beyond <= bus_addr[9:0] >= GRID_VALUES[9:0];
 
-    target_bank = 1'b0;
-    if (is_bank_reg) target_bank = bus_addr[6];
-    if (is_level)    target_bank = bus_addr[5];
-    if (is_grid)     target_bank = bus_addr[11];
-    if (is_gain || is_offset) target_bank = bus_addr[11];
+    if (bus_addr[14:7] == 8'h02)       target_bank <= bus_addr[6];
+    else if (bus_addr[14:6] == 9'h008) target_bank <= bus_addr[5];
+    else                               target_bank <= bus_addr[11];
+
+    status_addr[0] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b00110;
+    status_addr[1] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b00111;
+    status_addr[2] <= bus_addr[14:8] == 7'h00 && bus_addr[7:2] == 6'b010000;
+    status_addr[3] <= bus_addr[14:8] == 7'h00 && bus_addr[7:2] == 6'b010001;
+    status_addr[4] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b01001;
   end
 
   logic is_table, to_bank, bank_in_use;
@@ -135,7 +144,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     value_bad     = 1'b0;
     value_poisons = 1'b0;
 
-    if (is_grid && (bus_addr[9:0] >= GRID_VALUES[9:0])) value_bad = 1'b1;
+    if (is_grid && grid_beyond) value_bad = 1'b1;
     if (is_grid && ($signed(bus_wdata) > 16'sd16384 || $signed(bus_wdata) < -16'sd16384)) begin
       value_bad     = 1'b1;
       value_poisons = 1'b1;
@@ -161,11 +170,11 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   always_comb begin
     domain_refused = 1'b0;
     if (is_table && (domain_down[DOM_PIX] || table_busy)) domain_refused = 1'b1;
-    if (is_global && bus_addr[7:3] == 5'b00110 && status_lost[DOM_RXA]) domain_refused = 1'b1;
-    if (is_global && bus_addr[7:3] == 5'b00111 && status_lost[DOM_RXB]) domain_refused = 1'b1;
-    if (is_global && bus_addr[7:2] == 6'b010000 && status_lost[DOM_TX]) domain_refused = 1'b1;
-    if (is_global && bus_addr[7:2] == 6'b010001 && status_lost[DOM_PIX]) domain_refused = 1'b1;
-    if (is_global && bus_addr[7:3] == 5'b01001 && status_lost[DOM_SRAM]) domain_refused = 1'b1;
+    if (status_addr[0] && status_lost[DOM_RXA])  domain_refused = 1'b1;
+    if (status_addr[1] && status_lost[DOM_RXB])  domain_refused = 1'b1;
+    if (status_addr[2] && status_lost[DOM_TX])   domain_refused = 1'b1;
+    if (status_addr[3] && status_lost[DOM_PIX])  domain_refused = 1'b1;
+    if (status_addr[4] && status_lost[DOM_SRAM]) domain_refused = 1'b1;
   end
 
   logic write_reject, write_refuse, write_range, write_ok;

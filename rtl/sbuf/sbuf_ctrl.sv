@@ -55,7 +55,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   // write side
 
   logic                  queue_push, write_pending, urgent;
-  logic [3:0]            queue_wr;
+  logic [WRITE_QUEUE_SLICES-1:0][3:0] queue_wr;
   logic [20+WORD_BITS:0] queue_entry;
   logic [4:0]            queue_count;
   sbuf_fill_status_t     fill_status;
@@ -75,11 +75,11 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   // loop from wq_valid through issue_write back to the pointer stays local.
   // sbuf_rx pushes through a register, and a new entry is seen one cycle
   // after it was written.
-  // The queue is kept in QUEUE_SLICES LUT RAMs side by side, each read with
-  // its own copy of the read pointer, so that no pointer flop drives the read
-  // address of every RAM cell across the controller.
+  // The queue is kept in QUEUE_SLICES LUT RAMs side by side, each written and
+  // read with its own copies of the pointers, so that no pointer flop drives
+  // the address of every RAM cell across the controller.
   localparam int QUEUE_BITS   = 21 + WORD_BITS;
-  localparam int QUEUE_SLICES = 4;
+  localparam int QUEUE_SLICES = WRITE_QUEUE_SLICES;
   localparam int SLICE_BITS   = (QUEUE_BITS + QUEUE_SLICES - 1) / QUEUE_SLICES;
 
   logic [QUEUE_SLICES*SLICE_BITS-1:0] queue_padded, queue_head;
@@ -96,7 +96,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 
     // free slot, written every cycle
     always_ff @(posedge clk)
-      slice[queue_wr] <= queue_padded[q*SLICE_BITS +: SLICE_BITS];
+      slice[queue_wr[q]] <= queue_padded[q*SLICE_BITS +: SLICE_BITS];
 
     (* keep *) always_ff @(posedge clk or posedge rst)
       if (rst)              queue_rd[q] <= '0;
@@ -307,6 +307,22 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 
   assign returned = tags[READ_LATENCY];
 
+  // The zero tag clears 108 data bits, so it comes in four copies that each
+  // clear a quarter, taken from the stage before returned.
+  localparam int ZERO_COPIES = 4;
+  localparam int ZERO_PART   = WORD_BITS / ZERO_COPIES;
+  logic [ZERO_COPIES-1:0] zero_copy;
+
+  logic [WORD_BITS-1:0]   returned_data;
+  tag_t                   returning;
+
+  assign returning = tags[READ_LATENCY-1];
+
+  for (genvar part = 0; part < ZERO_COPIES; part++) begin : g_zero
+    (* keep *) always_ff @(posedge clk) zero_copy[part] <= returning.zero;
+    assign returned_data[part*ZERO_PART +: ZERO_PART] = zero_copy[part] ? '0 : dq_in[part*ZERO_PART +: ZERO_PART];
+  end
+
   // The word already in the output register is dropped too when a flush
   // arrives, so nothing of the old exposure reaches the FIFO after it.
   always_ff @(posedge clk or posedge rst)
@@ -321,7 +337,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     bc_wr_data.frame <= returned.frame;
     bc_wr_data.row   <= returned.row;
     bc_wr_data.word  <= returned.word;
-    bc_wr_data.data  <= returned.zero ? '0 : dq_in;
+    bc_wr_data.data  <= returned_data;
   end
 
   // exposure status

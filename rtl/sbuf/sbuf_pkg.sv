@@ -10,6 +10,8 @@ package sbuf_pkg;
 
   // write queue entries, one of which is never filled
   localparam int WRITE_QUEUE_DEPTH = 16;
+  // the write queue is kept in this many LUT RAM slices side by side
+  localparam int WRITE_QUEUE_SLICES = 4;
 
   // one row word on its way to the arbiter
   typedef struct packed {

@@ -22,7 +22,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   input  logic [15:0]          fill_min_stripe,
 
   output logic                 queue_push,
-  output logic [3:0]           queue_wr,
+  output logic [WRITE_QUEUE_SLICES-1:0][3:0] queue_wr,  // one copy a queue slice
   output logic [20+WORD_BITS:0] queue_entry,
   input  logic [4:0]           queue_count,
 
@@ -321,15 +321,18 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   // write queue push
 
   // The arbiter writes queue_entry into the free slot at queue_wr every
-  // cycle, so a push only moves the pointer.
+  // cycle, so a push only moves the pointer. Each slice of the queue has its
+  // own copy of the pointer, so that no flop drives the write address of
+  // every RAM cell of the queue.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      queue_wr   <= '0;
-      queue_push <= 1'b0;
-    end else begin
-      if (push) queue_wr <= queue_wr + 1'b1;
-      queue_push <= push;
-    end
+    if (rst) queue_push <= 1'b0;
+    else     queue_push <= push;
+
+  for (genvar q = 0; q < WRITE_QUEUE_SLICES; q++) begin : g_queue_wr
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst)       queue_wr[q] <= '0;
+      else if (push) queue_wr[q] <= queue_wr[q] + 1'b1;
+  end
 
   assign queue_entry   = {half, judged_addr, judged_data};
   assign write_pending = queue_push || word_valid || judged_valid || wf_empty != 2'b11;

@@ -44,6 +44,14 @@ expect fail '^SRAM2 \(right\) +DQ release, write to read +-5\.742 +slow .* FAIL'
 expect fail '^SRAM1 \(left\) +write data +2\.045 .* ok'
 expect fail '2 with a negative margin'
 
+# the tristate register of DQ pin 2 in its I/O cell: TSREG clock to IOLTO 0.7 ns, the
+# 0.1 ns route to the pad and PADDT 1.8 to 2.0 ns; the tool of commit a6ba75c
+# looked only at the pad's T input and stopped with exit 2
+run iol_tristate 0 iol_tristate.json iol_tristate.sdf
+expect iol_tristate '^SRAM2 \(right\) +DQ enable register to ball, cells and route +2\.600 to 2\.800'
+expect iol_tristate '^SRAM2 \(right\) +DQ release, write to read +0\.705 +slow .*ok'
+expect iol_tristate '^Result: 17 checks on 1 runs, 0 with a negative margin'
+
 # input that must not be budgeted
 run malformed 2 pass.json malformed.sdf
 expect malformed 'malformed\.sdf:47: delay value \(50:50\)'
