@@ -16,11 +16,12 @@ Placer
 
 From commit a6ba75c ``make pnr`` uses nextpnr's static placer instead of the
 heap placer. It leaves a sixth to a fifth less wire after the annealing
-refinement (525,000 to 571,000 in nextpnr's measure on the netlists of this
-round, against 660,000 on the heap placer's seed 3 of commit 5c3abdb), router1
-rips up about half as many arcs, and a seed takes 38 to 50 minutes in all,
-where after the heap placer it took 1.7 hours to more than three and seeds
-were lost at the end of sessions (runs/pnr_full.md). The heap placer's timing weight does not apply to it; the
+refinement (517,000 to 571,000 in nextpnr's measure on 26 seeds of the
+netlists up to 95c88dc, against 660,000 on the heap placer's seed 3 of commit
+5c3abdb), router1 rips up about half as many arcs, and a seed takes 30 to 58
+minutes in all (one seed of the release run 1 hour 41 minutes), where after
+the heap placer it took 1.7 hours to more than three and seeds were lost at
+the end of sessions (runs/pnr_full.md). The heap placer's timing weight does not apply to it; the
 netlist carries the timing fixes instead (registered FIFO flags and RAM write
 stages, copies of wide enables and pointers). The static placer's strict
 legalization can run without end on some seeds: on one netlist of this

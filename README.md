@@ -54,55 +54,57 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ## State
 
-Every figure below names the commit and the run record it comes from.
+Every figure below names the commit and the run record it comes from. **Release 1.0 is commit 95c88dc.** `make -j8 -k full` on a clean clone of it ran every full-size step in 1 hour 59 minutes: the full frame, the full-length rate runs with their planted failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, and a bitstream from each seed that passed (runs/pnr_full.md, section Release run of 95c88dc). The run exits with status 2, because seed 4 misses three clocks and `make pnr` fails on any seed that misses (known issue 1).
 
 ### Met
 
 | Target | Figure | Commit, run |
 |---|---|---|
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 84.73, ctrl 69.69, sram 145.96, tx 129.12, rx_a 128.98, rx_b 135.15 MHz; seed 2: 84.77, 54.28, 136.44, 131.60, 129.18, 123.87; seed 3: 84.07, 68.85, 137.14, 128.55, 147.34, 137.27; seed 4 misses three clocks (known issue 1). Seeds 1, 2 and 4 took 43 to 45 minutes after synthesis, seed 3 1 hour 41 minutes | 95c88dc from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| SRAM transfers in the routed design | sram to sram_rd 2.906 of 6.25 ns, half-cycle read stage 1.332 of 3.75 ns, read capture 1.410 of 5.0 ns (seed 1), every slack positive with the 0.30 ns skew allowance | 95c88dc, seeds 1, 2 and 3, runs/pnr_full.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 108,671 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | 95c88dc, runs/pnr_full.md |
+| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | 95c88dc, seeds 1, 2 and 3, runs/pnr_full.md |
+| I/O budgets from the routed design | all 72 margins positive on the four seeds: SRAM address 1.147 / 2.147 ns, write data 1.991 / 0.983, read capture 0.368 / 0.270, DQ release 0.499; rx_a 0.114 / 0.574 and rx_b 0.257 / 0.417 (centred clock, routed figures); driver links 0.939 | 95c88dc, `tools/io_budget.py`, runs/pnr_full.md |
+| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,723,387, 1,712,286 and 1,718,448 bytes); seed 4, which misses timing, was not packed | 95c88dc, runs/pnr_full.md |
 | Bit-exact reference model, full 1,024 x 256 frames with rotation, distortion and a dose table | frame 0: mean dose error 0.0098, RMS 44.97, no clamp event | f671c43, runs/model_full_frame.md |
 | Model unit tests, written from the specification | 24 passed, 0 failed | 42d96c6, `make model-test` |
 | Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion; the one counterexample path that needed a test has one in the ctrl unit testbench (reset_meets_last_strobe, one of eleven steps takes the 100 us timeout) | 881a7a7 and 959b7b3, `make model`, `make unit-ctrl` |
 | Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
-| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_ctrl.md |
-| Top-level testbench at full width in CI, every code compared | 21 passed, 0 failed: the 16 earlier tests, pix, tx and sram release tests, an rx reset with no fill open, and a strobe swept across the rise of FLASH_PERMIT | 0689e87, `make tb` |
-| Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames at 10 mrad with a 4 px grid, 524,288 codes equal to the model's, 194,880 SRAM accesses checked | f01e8c0, runs/tb_system_full.md |
-| Line coverage of the RTL by the CI test list, 90% | 2,582 of 2,734 lines, 94.4% | 18ac140 (the RTL of 5c3abdb), `make coverage` |
-| Smoke test on the synthesized netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic, on the RTL as written; a flop left out of reset fails it in CI | 5b30d35, `make four-state` |
-| SRAM half-cycle read stage and read capture in the routed design | 1.34 of 3.75 ns and 1.41 of 5.0 ns, every routed result of the round | 5c3abdb, runs/pnr_full.md |
-| Input and driver link budgets from the routed design | rx_a and rx_b centred-clock margins positive (0.114 / 0.574 and 0.257 / 0.417 ns on seed 3), driver links 0.939 ns | 5c3abdb routed, `tools/io_budget.py` of 464efa7, runs/pnr_full.md |
 | Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
-| Full-length rate runs, every code compared | two 70-frame stripes at 3.17 Gb/s, two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each planted failure fails; lane time 436.9 us a frame, lead at the driver at least 60.6 us, write FIFO peak 4 words | 5c3abdb from a clean clone, `make -j8 -k full`; runs/tb_system_rates.md, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames, 524,288 codes equal to the model's; an inverted LUT fails it | 5c3abdb netlist from a clean clone, runs/pnr_full.md, runs/tb_gate_full.md |
-| Crossings bounded in the routed delays | every crossing of the specification's table met | 5c3abdb, seed 3, runs/pnr_full.md |
-| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | df47a2d, `make mutants` in a clean clone |
-| CI from a clean clone | `make -j4 test` exits 0 in 12.5 minutes on 15 cores beside two place-and-route runs: 21 top-level tests, the four-state run and its planted unknown, the hold, crossing and I/O budget check tests, 5 planted faults caught | 0689e87 |
+| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_ctrl.md |
+| Top-level testbench at full width in CI, every code compared | 21 passed, 0 failed | 95c88dc, `make test` |
+| Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames, 524,288 codes equal to the model's (smoke:full, 488 s) | 95c88dc from a clean clone, runs/pnr_full.md |
+| Full-length rate runs, every code compared | two 70-frame stripes at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.598 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | 95c88dc from a clean clone, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames, 524,288 codes equal to the model's (1,315 s); an inverted LUT in a halftoner fails it | 95c88dc from a clean clone, runs/pnr_full.md |
+| Line coverage of the RTL by the CI test list, 90% | 2,623 of 2,770 lines, 94.7% | 95c88dc, `make coverage` |
+| Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic, on the RTL as written; a flop left out of reset fails it in CI | 95c88dc, `make four-state` |
+| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 95c88dc, `make mutants` |
+| CI set | `make -j4 test` passed on 95c88dc in the working tree in 19.9 minutes beside place-and-route runs; CI from a clean clone passed in 858 s on the last landed commit before this round | 95c88dc; 9172202 |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Whole design placed and routed, every clock met | on 5c3abdb from a clean clone, without `--timing-allow-fail`, seed 3: tx 131.6, rx_b 123.1 and ctrl 93.3 MHz met; sram 111.0 of 133.3, rx_a 113.7 of 120 and pix 74.0 of 75 missed; seeds 1, 2 and 4 had not finished routing at the stop (runs/pnr_full.md). A seed of the same netlist with the stripe buffer controller and the frame assembler held in regions met every clock but rx_a (sram 135.3, rx_a 115.0), but such regions failed legalization on 20 of 21 runs |
-| Release runs: four seeds without `--timing-allow-fail`, I/O budgets on the routed result, bitstream | 5c3abdb from a clean clone (`make -j8 -k full`): simulations and gate level passed, one seed of four routed; the SRAM I/O budget fails in writes and the write-to-read release because the tristate registers were fabric flops far from the pads (fixed in 6e1a40c, not yet routed); no bitstream, since no seed meets timing |
-| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | positive on every path without the allowance; with it, four LUT RAM write addresses of a halftoner level table are 0.005 ns short on seed 3 of 5c3abdb (known issue 10, runs/pnr_full.md) |
+| Every clock on every seed | seed 4 of the release run misses pix, ctrl and sram (known issue 1) |
 | Per-frame stage-yaw correction (later change) | not started; it follows the first release |
 
 ## Known issues
 
-1. Three clocks miss their targets in the routed design (runs/pnr_full.md). On seed 3 of 5c3abdb, from a clean clone without `--timing-allow-fail`: sram 111.0 MHz of 133.3, rx_a 113.7 of 120 and pix 74.0 of 75; tx, rx_b and ctrl are met. sram fails at 83 endpoints: the stripe buffer controller, placed freely, settles on the left between the receivers and their write FIFOs, while the row FIFO's block RAMs are fixed next to the address pins, so its writes into the row FIFO cross half the die (worst -1.513 ns); a decision of the reception state fans out to 44 registers (-0.508 ns). rx_a fails where the write FIFO's full flag feeds the deframer's drop decision and its entry register (-0.462 ns); the adder behind drop is off that path since 8a28046, not yet routed. pix fails at one lane clock-enable endpoint (-0.184 ns). The same netlist with the controller and the frame assembler held in regions met sram (135.3) and every other clock but rx_a (115.0) on the one seed that placed. The best sram figure before this round was 127.7 MHz (5b155e2). Seed 3 took 2.1 hours in all; seeds 1, 2 and 4 had not finished after 2.9 hours of routing (31,917, 25,835 and 1,451 arcs left) and were lost at the stop, so a release run of four routed seeds has still not been made.
-2. The design is larger than the customer's per-unit estimates: 60,558 LUT4 equivalents and 51,615 flip-flops after synthesis of e4bd238 (85% of the LUT cells and 61% of the flip-flops after packing), against 49,900 LUTs. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py`). The estimates are not targets, and the design was neither padded nor cut to them.
-3. The halftoner and the lane were timed out of context with `abc9 -W 1000` and the heap placer's timing weight 30; on 49d37cf the halftoner meets 100 MHz on six seeds of six this way and on seeds 1 and 2 with the default flow, which was not run on seeds 3 to 6. Placement is limited by nextpnr, not by the design: a region on a unit's logic fails the heap legalizer on most seeds (20 of 21 runs this round, whatever the region held), and a region on block RAMs stops the annealing refinement for good (8 of 8 heap runs; read in a debugger, runs/pnr_full.md). The floorplan therefore holds nothing in a region; it fixes the FIFO block RAMs and the SRAM read-stage flops on sites, and with it every seed places. The LUT RAMs of the halftoner pick, named here before as the likely cause, were not it.
+1. Timing closure on the whole device depends on the seed. In the release run of 95c88dc (runs/pnr_full.md) seeds 1, 2 and 3 meet every clock and pass every check; seed 4 misses pix (73.70 MHz) by 0.236 ns at one interpolator endpoint (s1_pos to s2_pix0), ctrl (48.20) by 0.747 ns at the commit walker (walk_index to commit_request) and sram (127.91) at eight endpoints of the row FIFO's write accept (-0.318 ns). Of the static placer seeds of the last three netlists that finished, 9 of 17 met every clock (a6ba75c: seeds 1 and 4 of 6; the RTL of 95c88dc before its Icarus rewrite: 2, 3 and 4 of 5 finished; 95c88dc: 1, 2, 3 and 6 of 6, seeds 5 and 6 run beside the release run). The causes on seed 4 are the next fixes: a copy of the row FIFO's accept for its pointer flops, a register in the commit walker's compare, and the interpolator's position stage.
+2. The design is larger than the customer's per-unit estimates: 71,414 of 83,640 LUT cells (85%) and 51,991 flops (62%) after packing on 95c88dc, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset that starts while a write is in the SRAM output pipeline lets that write go out; its stripe is flagged and never exposed, and the testbench masks the SRAM data check for 200 ns after each sram reset start.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
-9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM (two in its read pipeline, three in the output buffer), so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
-10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found. With it, a few paths into block RAM data inputs and LUT RAM write addresses, whose flops sit next to the RAM, come out short by up to 0.072 ns on some seeds (runs/pnr_full.md); without the allowance every hold slack is positive. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them); since 18ac140 both driver links take ECLK and SCLK from one ECLKSYNCB and its divider.
-11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; the specification and doc/design_review.rst now say so, and LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
+9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM, so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
+10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
+11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The RTL testbench's failure messages print femtoseconds labelled as ps. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.4% total counts those 43 lines as uncovered.
-14. The SRAM I/O budget fails on seed 3 of 5c3abdb (`tools/io_budget.py`): the write-to-read release on every side (down to -5.159 ns) and the write data on the left side (-3.609 ns), because the DQ tristate registers were fabric flops whose routes to the pads took up to 5.88 ns. Commit 6e1a40c puts them into the pins' I/O cells; no routed run has used it yet. The address and controls (1.147 / 2.147 ns) and the read capture (0.368 / 0.270 ns) pass, with the SRAM and board figures assumed (item 8). The tool in 5c3abdb misread nextpnr's input delay value and failed both input links; 464efa7 fixes that, and the link figures in the state table come from it.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.7% total counts those lines as uncovered.
+14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
+15. The register read and the address decode rely on the SPI port's framing: the address holds for at least a word of SCK cycles before a read or write uses it, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port).

@@ -1,5 +1,7 @@
 # Whole design: synthesis, placement and routing
 
+The latest round is the section Round of commits 3d5aa25, a6ba75c and 95c88dc, with the release run of 95c88dc from a clean clone; the sections before it are the earlier rounds, oldest first after this introduction.
+
 The whole design (slm_top with FRAME_ROWS 256) of commit 330652b was synthesized with `syn/synth.ys` (Yosys 0.69, read_slang, synth_ecp5 with `abc9 -W 1000`, 287 s) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 7`, pin plan constraints/slm_top.lpf). It routes completely. Four of the six clocks missed their targets: sram, tx, rx_a and rx_b. pix and ctrl were met. With the FIFO levels registered (commit 5b155e2) and the FIFO block RAMs held by a floorplan next to the side whose paths are tightest (syn/floorplan.py), only sram (127.7 MHz of 133.3) and tx (92.1 of 120) still miss; see Floorplan below. Block RAM output registers and the frame assembler's lane heads (commit 2ac3748) raised tx to 107.9 to 109.2 MHz on three seeds, but sram fell to 115.1 to 120.5, and routing took two to three hours. With the output registers on the write FIFOs only (commit f01e8c0) one routed seed gives tx 113.1 and sram 122.2 MHz; see Output registers and lane heads below.
 
 ## Utilization
@@ -264,6 +266,112 @@ From the same `make -j8 -k full` on the clean clone: the full-frame run (smoke:f
 
 Line coverage on the RTL of 18ac140 (the RTL of 5c3abdb): 2,582 of 2,734 lines, 94.4% (`make coverage`).
 
+## Round of commits 3d5aa25, a6ba75c and 95c88dc: static placer, registered FIFO flags, hold buffers
+
+This round carried every cause that the record of 5c3abdb named, moved placement to nextpnr's static placer, and then fixed what each routed batch showed, in three netlists. Each batch ran seeds side by side from a synthesized copy of the working tree (build/r6 to build/r10, not committed); every run used router1, the committed floorplan unless named, and no `--timing-allow-fail`.
+
+Changes, each with the cause it removes:
+
+| Commit | Change | Cause |
+|---|---|---|
+| 3d5aa25 | cdc_fifo FULL_REG: the write FIFOs' full flags from flops, formed for the pointer after this cycle's write, so never early | rx_a: wfa's Gray pointer through the full compare into the deframer's drop and entry (-0.462 ns, 5c3abdb seed 3) |
+| 3d5aa25 | cdc_fifo EMPTY_REG on the write FIFOs: the reader's view of the RAM from a flop | sram: write FIFO read pointer to its block RAM enable (-0.324 ns) |
+| 3d5aa25 | cdc_fifo WR_STAGE on the row FIFO: the RAM written from a register stage, the reader's pointer one write cycle later | sram: the controller's write decision through the full compare into the row FIFO's byte enables, wr_bin and wr_gray (37 endpoints, -1.513 ns) |
+| 3d5aa25 | sbuf_rx: per-link tile and end-of-stripe qualifiers registered at the judge stage; the expected word count from a registered multiply | sram: judged_link through two gates into 44 counter and copy enables (-0.508 ns) |
+| 3d5aa25 | sbuf_ctrl: the SRAM command flops take their own reset copy | sram: rst_sbuf to sram_we_n (-0.165 ns) |
+| 3d5aa25 | lane: a local copy of the halftoner's ready flop for the clock enable | pix: level table ready to the coordinate generator's enable (-0.184 ns) |
+| a6ba75c | tools/hold_buffers.py: an identity LUT4 in front of every block RAM DIB input and LUT RAM write address that a flop drives directly; the level tables store at a scrambled index | hold: with the 0.30 ns skew allowance, such flop-to-RAM pairs came out 0.005 to 0.072 ns short on every routed seed so far (DIB hold 0.228 ns, WAD hold 0.246 to 0.320 ns in the SDF) |
+| a6ba75c | the write queue in four LUT RAM slices, each read with its own copy of the read pointer | sram: queue_rd to write_data (-0.52 and -0.56 ns on two static seeds of the 3d5aa25 netlist) |
+| a6ba75c | reg_file: the read selects into flops first | ctrl: 35.4 to 42.0 MHz on static seeds, bus_addr through the read mux |
+| a6ba75c | rx_link: the five pairs' error flags summed into a register before the counter; the write FIFOs also take WR_STAGE | rx_b: -2.6 ns on a static seed, the error counter's carry chain behind flags from five decoders |
+| a6ba75c | `make pnr`: static placer, PNR_TIMEOUT | router1 took 1.7 to more than 3 hours a seed after the heap placer, and seeds were lost |
+| 95c88dc | one inverted enable register a DQ pin (dq_off_stage) | sram to sram_rd: one register for four pins, behind an inverter, took 6.004 of 6.25 ns with the 0.30 ns allowance (a6ba75c seed 4) |
+| 95c88dc | a copy of the write-queue write pointer a slice; four copies of the zero tag | sram: queue_wr through its hold buffer to the slices' write addresses (-0.12 to -0.49 ns on seeds 2, 3 and 6 of a6ba75c); the zero tag to 108 data flops (-0.50 ns, seed 3) |
+| 95c88dc | cdc_fifo EMPTY_REG keeps the pointer after the next fetch in flops | sram: wfa rd_bin through the adder into the empty compare (-0.374 ns, seed 3) |
+| 95c88dc | reg_file: the address decode registered | ctrl: 42.6 MHz on a6ba75c seed 5, bus_addr through the decode and write checks, 20.8 ns of routing |
+| 95c88dc | io_budget reads a tristate register in the I/O cell on IOLTO; new case tests/cases/io_budget/iol_tristate, which the tool of a6ba75c fails (exit 2) and this one passes | the tool stopped on every routed run since 6e1a40c ("no routed delay into g_dq[0].u_pad/T") |
+
+The address decode and the read mux rely on the address holding for at least a word of SCK cycles before the read or write that uses it, which the SPI port's framing guarantees (interface specification, SPI port); the top-level tests and the ctrl unit testbench read and write every register through the port. The specification's crossing bounds follow the FIFO changes (rx to sram 60 ns, sram to pix 60 ns).
+
+### Placer
+
+| Placement | Netlist | Seeds | Wire after refinement (nextpnr units) | Ripped-up arcs | Wall time a seed |
+|---|---|---|---|---|---|
+| heap, timing weight 30 | 5c3abdb | 3 (the only one that finished) | 660,085 | 301,922 | 2:08 |
+| static | 6e1a40c to 95c88dc | 26 that finished | 517,130 to 571,038 | 122,579 to 212,481 | 0:30 to 0:58, one seed 1:41 |
+
+With the heap placer on the 3d5aa25 netlist (two seeds, committed floorplan), router1 still had 72,248 and 77,066 arcs to route after 41 minutes, where the static seeds of the same netlist had finished; those two were stopped. On the netlist in between 3d5aa25 and a6ba75c, four of six static seeds stayed in the placer's strict legalization for more than 15 minutes and were stopped; every seed of the a6ba75c and 95c88dc netlists passed that step. Moving the row FIFO's block RAMs next to the write FIFOs (anchor 24, 22) with the static placer left rx_a and rx_b at 84.6 to 99.0 MHz on both seeds tried, against 123.6 to 137.6 with the committed floorplan, so the floorplan stayed as it is.
+
+### Routed results by netlist
+
+Figures in MHz from nextpnr's log; "all" means every clock and nextpnr's exit status 0.
+
+| Netlist | Seed | pix | ctrl | sram | tx | rx_a | rx_b | Wall |
+|---|---|---|---|---|---|---|---|---|
+| 6e1a40c, static | 1 | 83.88 | 52.91 | 124.61 | 139.08 | 137.63 | 131.65 | 0:45 |
+| same | 3 | 87.63 | 41.96 | 124.07 | 134.07 | 135.34 | 123.59 | 0:47 |
+| 3d5aa25, static | 1 | 81.17 | 59.77 | 120.50 | 126.36 | 149.45 | 120.61 | 0:48 |
+| same | 2 | 87.62 | 55.95 | 117.04 | 131.68 | 131.80 | 120.66 | 0:50 |
+| same | 3 | 91.44 | 59.45 | 124.63 | 122.74 | 137.06 | 131.93 | 0:39 |
+| a6ba75c, static | 1 | 84.65 | 50.44 | 136.07 | 149.01 | 135.04 | 125.58 | 0:39 |
+| same | 2 | 80.85 | 55.02 | 126.53 | 123.32 | 138.91 | 137.63 | 0:45 |
+| same | 3 | 86.04 | 53.76 | 124.97 | 137.67 | 147.86 | 130.53 | 0:39 |
+| same | 4 | 80.05 | 53.77 | 136.95 | 134.41 | 139.20 | 129.05 | 0:38 |
+| same | 5 | 83.77 | 42.55 | 137.78 | 147.28 | 128.60 | 84.65 | 0:41 |
+| same | 6 | 79.13 | 56.06 | 125.19 | 138.31 | 123.29 | 118.85 | 0:46 |
+| the RTL of 95c88dc before its zero-tag copies were rewritten for Icarus (same function, another netlist), static | 2 | 83.77 | 66.87 | 147.73 | 130.16 | 131.04 | 128.97 | 0:37 |
+| same | 3 | 82.75 | 69.00 | 135.83 | 130.55 | 142.23 | 129.95 | 0:50 |
+| same | 4 | 92.15 | 69.54 | 148.63 | 126.41 | 141.84 | 122.29 | 0:30 |
+| same | 5 | 88.43 | 72.80 | 132.57 | 130.65 | 92.37 | 126.47 | 0:58 |
+| same | 6 | 87.63 | 73.17 | 132.49 | 132.98 | 125.63 | 130.98 | 0:46 |
+
+On a6ba75c, seed 1 passed every check by hand (`tools/pnr_report.py`, `tools/hold_check.py`, and `tools/io_budget.py` with the IOLTO change of 95c88dc): hold positive with the allowance (worst 0.094 ns, 0.394 ns without it), every SRAM transfer and crossing met, every I/O margin positive. Seed 4 met every clock but missed the sram to sram_rd transfer (above). Seeds 2, 3 and 6 missed sram at the write queue's write pointer; seed 5 missed rx_b (the deframer's entry, -3.48 ns, and the new error sum, -1.96 ns, with the link's logic spread over the die) and ctrl.
+
+On the netlist before the Icarus rewrite, seeds 2, 3 and 4 met every clock, and seeds 2 and 4 passed hold (0 negative paths, 0.394 and 0.363 ns without the allowance) and every I/O margin by hand; seed 1 was stopped after 52 minutes of routing with 48,867 arcs left, and seeds 5 and 6 missed sram (132.57 and 132.49 MHz) and seed 5 also rx_a (92.37 MHz).
+
+### Release run of 95c88dc from a clean clone
+
+`make -j8 -k full` was started at 23:12 on a clean clone of 95c88dc, with the defaults of the committed Makefile (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`, PNR_TIMEOUT three hours). Its synthesis gave the same netlist as the working tree, byte for byte (`tools/hold_buffers.py`: 570 LUT4 buffers in front of 1,722 RAM inputs). Every seed passed the placer's strict legalization and finished routing. Seeds 4, 2 and 1 were done 43 to 45 minutes after synthesis; while seed 3 was still routing, the reports were run by hand on those three with the tools of 95c88dc, as `make pnr` runs them (`tools/pnr_report.py`, `tools/hold_check.py`, `tools/io_budget.py`), and `ecppack --compress` packed the seeds that passed; the same was done for seed 3 once it finished. `make pnr`'s own summary (build/pnr/summary.md) then gave the same results for all four seeds: every clock met on seeds 1, 2 and 3, three clocks missed on seed 4, no hold path negative, 72 I/O checks on 4 runs with no negative margin; `make pnr` exits 1 because of seed 4, as it must. `make bitstream` then packed seeds 1, 2 and 3 and left seed 4 out ("bitstream: seed 4 misses timing, not packed"), and `make -j8 -k full` ended after 1 hour 59 minutes with status 2, from the failure of `make pnr` on seed 4 alone; every other part of the run passed.
+
+| Clock | Target (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pix | 75.00 | 84.73 | 84.77 | 84.07 | 73.70 |
+| ctrl | 50.00 | 69.69 | 54.28 | 68.85 | 48.20 |
+| sram | 133.33 | 145.96 | 136.44 | 137.14 | 127.91 |
+| tx | 120.00 | 129.12 | 131.60 | 128.55 | 130.11 |
+| rx_a | 120.00 | 128.98 | 129.18 | 147.34 | 138.20 |
+| rx_b | 120.00 | 135.15 | 123.87 | 137.27 | 131.06 |
+| sram to sram_rd, slack of 6.25 ns with the allowance | | 3.044 | 3.307 | 3.097 | |
+| half-cycle read stage, slack of 3.75 ns | | 2.118 | 2.118 | 2.113 | |
+| read capture, slack of 5.0 ns | | 3.290 | 3.290 | 3.290 | |
+| hold, worst slack with the 0.30 ns allowance (without) | | 0.063 (0.363) | 0.063 (0.363) | 0.063 (0.363) | 0.094 (0.394) |
+| crossings of the specification's table | | all met | all met | all met | |
+| I/O budgets (18 checks a seed) | | all positive | all positive | all positive | all positive |
+| bitstream (ecppack) | | packed, 1,723,387 bytes | packed, 1,712,286 bytes | packed, 1,718,448 bytes | not packed |
+| placement, routing (s) | | 451, 1,701 | 692, 1,337 | 722, 4,824 | 729, 1,319 |
+
+Utilization after packing (seed 1): 71,414 of 83,640 LUT cells (85%), 51,991 flops (62%), 693 LUT RAM write cells, 134 of 208 block RAMs, 49 multipliers, 168 I/O, 3 PLLs.
+
+I/O budgets, seed 1 (the SRAM and link figures are the same on seeds 2, 3 and 4, since every I/O register sits in its pin's I/O cell): SRAM address and controls 1.147 / 2.147 ns, write data 1.991 / 0.983, read capture 0.368 / 0.270, DQ release 0.499 on every side; rx_a 0.114 / 0.574 and rx_b 0.257 / 0.417 with the centred clock and routed figures; driver links 0.939 ns. The SRAM write and the write-to-read release, which failed on 5c3abdb with the tristate registers in the fabric, now pass.
+
+Seed 4 misses three clocks:
+
+```
+sram  8 endpoints, worst -0.318  u_core.u_rows.accept -> u_core.u_rows.accept    (autonamed: the row FIFO's write accept and the pointer flops it enables)
+pix   1 endpoint,  -0.236         u_interp.s1_pos -> u_interp.s2_pix0 (one lane)
+ctrl  1 endpoint,  -0.747         u_regs.walk_index -> u_regs.commit_request   (the commit walker's compare)
+```
+
+Seeds 5 and 6 of the same netlist (byte for byte) ran in the working tree beside the release run, with the same flags: seed 6 met every clock (pix 90.12, ctrl 56.50, sram 141.06, tx 136.09, rx_a 128.22, rx_b 131.01 MHz, 39 minutes); seed 5 missed tx (96.45) and rx_b (119.06). Hold, crossings and I/O budgets were not run on them.
+
+Seed 3 took 1 hour 41 minutes: 722 s of annealing refinement and 4,824 s of routing. Router1 went at 1 to 2 s per thousand arcs like the other seeds until about 170,000 arcs, then twice spent 10 to 15 minutes at 50 to 200 s per thousand while the number of arcs left stayed at 184,000 to 188,000 (ripping up as many as it routed), and then went on at 2 to 6 s per thousand to the end. The same stall was seen on the first seed of the RTL before the Icarus rewrite (stopped after 52 minutes with 48,867 arcs left), and the heap placer's seeds stalled the same way at their ends. Where it happens is not known: router1 does not report where it rips up, and router2's congestion maps were not made for these placements.
+
+![placement](pnr_full_placement.png)
+
+Seed 1 of the release run of 95c88dc: the stripe buffer controller (green) sits at the top between the link receivers (orange, upper left) and the address pins, the control plane (black) below it, the frame assembler (magenta) on the right edge next to the driver links.
+
+The simulations of the same run: the full frame (smoke:full, 488 s) passed; the full-length rate runs passed (rate70: two 70-frame stripes at 3.17 Gb/s, lane time 436.907 us a frame, frame complete 60.598 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%; rate48 at 3.151 Gb/s; r7: the 70-frame stripe at 3.15 Gb/s goes dark, flag log stripe 11 cause 0002, and the next is exposed; r6: write FIFO peak 4 words during refills at line rate; r7-short), and each of the four planted rate failures failed as required; the gate-level run on the full-frame netlist (the netlist with the hold buffers that nextpnr read) passed, 524,288 codes equal to the model's in 1,315 s, and the same netlist with an inverted LUT in lane 2's halftoner failed (65,536 errors). These figures are within 0.03 us of those of 5c3abdb (runs/tb_system_rates.md), and the SRAM occupancy and FIFO peaks are the same, although the FIFO flags and stages of this round add a few cycles to the crossings.
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
@@ -295,6 +403,8 @@ The static placer (`--placer static`, seed 1) was tried once on the netlist of 2
 Two earlier floorplans, which held the flops next to the pins in small regions (next to every pin within 3 tiles, then next to the SRAM data pins within 5), failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
 
 ## Not run
+
+Round of 95c88dc: hold, crossings and I/O budgets on seeds 5 and 6 of the release netlist, and on the earlier netlists of the round except where named; router2's congestion maps of the static placements; the heap placer on the netlists of a6ba75c and 95c88dc; out-of-context timing of the units changed in this round (sbuf_ctrl, sbuf_rx, cdc_fifo, reg_file, rx_link), which were timed only in the whole design.
 
 This round: seeds 1, 2 and 4 of the clean-clone run of 5c3abdb were still routing when this record was written and were lost with the stop (seeds 1, 2 and 4, with 31,917, 25,835 and 1,451 arcs left after 2.9 hours of routing); so the run's own `make pnr` summary, which waits for all four seeds, and `make bitstream` did not run, and the figures above come from `tools/pnr_report.py`, `tools/hold_check.py` and `tools/io_budget.py` run by hand on each finished seed. Seeds 5 and 6 of 5c3abdb's netlist and floorplan, and seeds 1 to 4 of the netlist with the rx_a change (8a28046), were routing as well and were lost the same way. Neither the rx_a change nor the tristate registers in the I/O cells (6e1a40c) has a routed result.
 
