@@ -48,10 +48,12 @@ LEVELS           32          drive codes and level table entries
 
 The default stride of 58 words is 1,044 pixels, the 1,024 mirror columns plus
 a margin of 10 pixels on each side. Down one column X moves by at most 2.55
-pixels of rotation (255 rows at 10 mrad) and 4 pixels of distortion, so with
-X0 at 10 pixels every mirror needs stripe columns 3 to 1,040. The same sum
+pixels of rotation (255 rows at 10 mrad), 0.13 pixels of stage yaw (128 rows
+either side of the field centre at 1 mrad) and 4 pixels of distortion, so with
+X0 at 10 pixels every mirror needs stripe columns 3 to 1,041. The same sum
 sets WINDOW_COLS. Lane L needs columns 128L+3 to 128L+144 with X0 at 10
-pixels, which lie inside its 148 columns for any X0 from 6.6 to 13.4 pixels.
+pixels. They lie inside its 148 columns for any X0 from 6.8 to 13.3 pixels,
+where the window without yaw allowed 6.6 to 13.4.
 
 Lane arithmetic
 ---------------
@@ -67,14 +69,31 @@ Coordinates
 Mirror (c, r) of frame k, with c in 0..1023 and r in 0..FRAME_ROWS-1, maps to
 stripe coordinates X and Y with 24 fractional bits::
 
-  X     = X0 + c*COS - r*SIN + 4*DX(c, r)
-  Y     = YB(k) + c*SIN + r*COS + 4*DY(c, r)
-  YB(k) = Y0 + k*PITCH
+  X     = X0_k + c*COS_k - r*SIN_k + 4*DX(c, r)
+  Y     = YB_k + c*SIN_k + r*COS_k + 4*DY(c, r)
 
 X0, Y0 and PITCH are 40-bit two's complement values in Q16.24. COS and SIN are
 32-bit two's complement values in Q8.24, cos(t) and sin(t) of the stripe
-rotation t. The RTL builds these sums incrementally, one add a mirror on each
-axis, and gets the same integers. Every intermediate fits 40 bits signed.
+rotation t. YAW[k] is the stage yaw of frame k, a signed 16-bit angle in units
+of 2^-24 rad (0.06 urad) from the stripe's yaw table. The frame values are::
+
+  DC    = (YAW[k]*COS) >> 24            DS    = (YAW[k]*SIN) >> 24
+  COS_k = COS - DS                      SIN_k = SIN + DC
+  X0_k  = X0 + 512*DS + 128*DC          YB_k  = YB(k) - 512*DC + 128*DS
+  YB(k) = Y0 + k*PITCH
+
+This is a first-order rotation of frame k by its yaw about the field centre,
+mirror (512, 128), where the stage position is measured. At 1 mrad it differs
+from an exact rotation by less than 0.0003 pixel at the field corners, far
+below the 1/256 pixel of the interpolation fraction. A table of zeros gives
+COS_k = COS, SIN_k = SIN, X0_k = X0 and YB_k = YB(k), the coordinates of a
+board without yaw. For example, YAW[k] = 16,777 (1 mrad) with COS = 2^24 and
+SIN = 0 gives DC = 16,777 and DS = 0, so the frame turns by 1 mrad and its
+rows move by -0.5 pixel at the left edge of the field and +0.5 pixel at the
+right edge.
+
+The RTL builds these sums incrementally, one add a mirror on each axis, and
+gets the same integers. Every intermediate fits 40 bits signed.
 
 DX and DY come from the distortion grid. Node (gr, gc) sits at mirror (32gc,
 32gr) and holds two 16-bit two's complement values GX and GY in Q4.12 pixels.
@@ -103,15 +122,22 @@ P(col, row) is the stored 6-bit pixel, or 0 when any of these holds:
 * row < 0 or row >= STRIPE_ROWS.
 
 The frame's row window starts at WS(k) = (YB(k) >> 24) + ROW_OFS. ROW_OFS
-(signed 16-bit) and ROW_COUNT (1 to 1,024) are per-stripe registers.
+(signed 16-bit) and ROW_COUNT (1 to 1,024) are per-stripe registers. The
+window is formed from YB(k) and not from YB_k. The stripe buffer controller
+forms the same WS(k) for the row stream on its own, and the two must agree
+row for row, so the yaw never moves the window. Its shift of YB_k is counted
+as skew in the sums below.
 
-We size the default window from the largest rotation and distortion. Relative
-to YB(k) >> 24, the fraction of YB adds 0 to 1 row, c*SIN adds at most 10.23
-rows of either sign, r*COS adds 0 to 255 and 4*DY adds -4 to +4. Y therefore
-lies between -14.23 and 270.23 rows, YI between -15 and 270, and with the
-bilinear neighbor rows -15 to 271 are needed. The window ROW_OFS = -16,
-ROW_COUNT = 288 covers rows -16 to 271, one spare row at the top and none at
-the bottom. Every frame of a stripe reads 288 source rows.
+We size the default window from the largest rotation, yaw and distortion.
+Relative to YB(k) >> 24, the fraction of YB(k) adds 0 to 1 row. The skew
+across a mirror row, c*SIN_k - 512*DC = c*SIN + (c - 512)*DC, adds at most
+1,023*SIN + 511*DC, which is 10.74 rows of either sign at 10 mrad of rotation
+and 1 mrad of yaw (DS is at most 167 units, 0.00001 rows, and is left out of
+these sums). r*COS_k adds 0 to 255 and 4*DY adds -4 to +4. Y therefore lies between -14.75 and 270.75
+rows, YI between -15 and 270, and with the bilinear neighbor rows -15 to 271
+are needed. The window ROW_OFS = -16, ROW_COUNT = 288 covers rows -16 to 271,
+one spare row at the top and none at the bottom. Every frame of a stripe reads
+288 source rows.
 
 Bilinear interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -191,14 +217,22 @@ an asterisk, when the value is written or when the bank is committed:
 
 * \* abs(SIN) <= 167,772 (10 mrad),
 * \* 16,776,376 <= COS <= 16,777,216,
+* \* abs(YAW[k]) <= 16,777 (1 mrad) for k = 0..FRAMES-1,
 * \* every grid value in -16,384..16,384 (4 pixels),
 * \* levels strictly increasing, each 0..4,095,
 * \* FRAMES 1..70 and ROW_COUNT 1..1,024,
 * STRIPE_ROWS * STRIPE_WORDS <= 1,048,576 (one half),
 * every X and Y of every frame within 40 bits signed,
+* X0 from 6.8 to 13.3 pixels, so that every lane's window holds its columns
+  (see Sizes),
 * ROW_OFS and ROW_COUNT cover every source row of the frame,
 * ROW_OFS >= -40 (see Line-buffer ring),
 * STRIPE_ROWS equal to the rows that the rasterizer sends for the stripe.
+
+The yaw limit is checked on its own and not summed with SIN, so every stripe
+that a board without yaw accepts is still accepted with any legal yaw table.
+The window and ring sums above hold with 10 mrad of rotation and 1 mrad of
+yaw together.
 
 Stripe buffer
 -------------
@@ -217,8 +251,8 @@ Halves and banks
 ~~~~~~~~~~~~~~~~
 
 The receiver owns one half (the fill half) and the lanes read the other (the
-exposure half). The per-stripe registers and all tables (grid, gain, offset
-and levels) have two banks, and bank b always goes with half b. After a board
+exposure half). The per-stripe registers and all tables (grid, gain, offset,
+levels and yaw) have two banks, and bank b always goes with half b. After a board
 reset stripes alternate between half and bank 0 and half and bank 1, starting
 with 0. A swap hands the fill half to the lanes and opens the other half for
 the next stripe. It happens when both of these hold:
@@ -237,10 +271,10 @@ the commit. When a bank leaves use at the end of its stripe, the board clears
 its commit and raises the bank-idle interrupt. The table contents stay, so a
 table that does not change need not be written again.
 
-A full load of one bank is 594 grid values, 2,048 gain and offset values and
-32 levels. At 10 MHz and 32 SCK cycles a word it takes 8.6 ms, longer than the
-5.5 ms of a 10-frame stripe, so a load can still be running when the swap
-comes. The swap therefore checks the bank. If it is not committed, or was
+A full load of one bank is 594 grid values, 2,048 gain and offset values, 32
+levels and up to 70 yaw entries. At 10 MHz and 32 SCK cycles a word it takes
+8.8 ms, longer than the 5.5 ms of a 10-frame stripe, so a load can still be
+running when the swap comes. The swap therefore checks the bank. If it is not committed, or was
 committed for another stripe number than the one received, the whole stripe is
 sent dark and flagged. A write to the bank that is in use is rejected and has
 no effect, and any write to the idle bank withdraws its commit.
@@ -293,26 +327,28 @@ domain, and the stripe buffer controller sends row s only when s < released +
 row.
 
 Release is safe because Y rises by more than 0.74 rows from one mirror row to
-the next. COS/2^24 is at least 0.99995, and the grid can change 4*DY by at
+the next. COS_k/2^24 is at least 0.99994, and the grid can change 4*DY by at
 most 8 pixels over 32 mirror rows (0.25 rows a mirror row). So YI never falls
 down a column, and no later mirror row of the frame needs a row below the
 current minimum.
 
 We size the ring from the spread of rows that are held at once. At one mirror
-row the rows needed across all columns spread over 10.23 rows of rotation skew
-(1,023 columns at 10 mrad) plus 8 rows of distortion. YI then takes at most 20
-values, and with the neighbor 21 rows are held. The frame boundary is the
-tightest point, because the row stream sends every row of frame k's window
-before the first row of frame k+1. Take SIN > 0. On the last mirror row of
-frame k, Y lies at least 250.98 rows above YB(k) >> 24 (255 rows less 4 of
-distortion), so the rows held run from window row 266 to 287, 22 rows. On the
-first mirror row of frame k+1, Y lies below 15.23 rows (1 of fraction, 10.23
-of rotation, 4 of distortion), so window rows 0 to 32 are needed, 33 rows.
-With SIN < 0 the split is 32 and 22 rows. Either way at most 55 of the 64
-slots are in use, so the rows for a frame's first mirror row are in the ring
-before the last row of the previous frame is finished, and the lanes never
-wait at a frame start. Inside a frame 43 slots are left for prefetch, which
-covers the write turns of the SRAM arbiter.
+row the rows needed across all columns spread over 1,023*SIN_k, 11.25 rows at
+10 mrad of rotation and 1 mrad of yaw, plus 8 rows of distortion. YI then
+takes at most 21 values, and with the neighbor 22 rows are held. The frame
+boundary is the tightest point, because the row stream sends every row of
+frame k's window before the first row of frame k+1. Take SIN > 0. On the last
+mirror row of frame k, Y lies at least 250.47 rows above YB(k) >> 24 (254.98
+rows of 255*COS_k, less 0.51 of yaw skew at c = 0 and 4 of distortion), so
+the rows held run from window row 266 to 287, 22 rows. On the first mirror
+row of frame k+1, Y lies below 15.74 rows (1 of fraction, 10.74 of rotation
+and yaw, 4 of distortion), so window rows 0 to 32 are needed, 33 rows. With
+SIN < 0 the split is 32 and 23 rows. Either way at most 55 of the 64 slots
+are in use, so the rows for a frame's first mirror row are in the ring before
+the last row of the previous frame is finished, and the lanes never wait at a
+frame start. Inside a frame 42 slots are left for prefetch, which covers the
+write turns of the SRAM arbiter. Without yaw the figures are the same except
+for 22 rows on the first mirror row with SIN < 0 and 43 slots of prefetch.
 
 The same sums set two limits on other windows. The frame boundary needs
 ROW_COUNT - 233 slots whatever ROW_OFS is, so a window of more than 297 rows
@@ -500,6 +536,23 @@ If the swap has not happened when a stripe's lead-in strobe arrives, the
 strobes are still counted from that lead-in. The late stripe is sent dark and
 flagged (cause LATE_SWAP) but keeps its F+1 strobes, so the stripe after it
 starts at its own lead-in strobe.
+
+Frame values
+~~~~~~~~~~~~
+
+The sequencer forms COS_k, SIN_k, X0_k and YB_k of each frame in the ctrl
+domain and hands them to the lanes with the frame start, next to WS(k). DC and
+DS are formed together by shift and add in 16 cycles, and the sums take two
+more. Frame k+1's values are formed as soon as frame k's start has been handed
+to the lanes, so they are ready about 0.5 us later, long before strobe k+1.
+A frame start waits for its values, which could only delay it if two strobes
+came less than 0.5 us apart.
+
+Frame 0 has no previous frame, so its values are formed as the last step of
+the working-set load at the swap, which then takes about 0.8 us. A lead-in
+strobe that comes before they are ready makes a late swap (LATE_SWAP) like
+any other, and the stripe is sent dark. The stripe after it starts at frame 0
+with its own YAW[0], and so does every stripe after a pix reset.
 
 Timing registers
 ~~~~~~~~~~~~~~~~
@@ -767,8 +820,8 @@ pix to sram             released row count (24 bits)         Gray-coded count, t
                                                              synchronizer, one step a pix cycle
 pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   50 ns
                         FIFO a lane                          each
-ctrl to pix             frame start, stripe clear, abort,    four-phase handshakes (two)           60 ns, one word
-                        table writes                                                               per 240 ns
+ctrl to pix             frame start with the frame values,   four-phase handshakes (two)           60 ns, one word
+                        stripe clear, abort, table writes                                          per 240 ns
 pix to ctrl             status snapshot                      four-phase handshake                  75 ns
 ctrl to sram and back   fill and exposure commands, status   four-phase handshakes                 70 ns, one word
                         snapshot                                                                   per 200 ns
@@ -919,19 +972,24 @@ grid.txt            594 values in the order (gr*33 + gc)*2 + comp, comp 0 for
 gain.txt            1,024 values
 offset.txt          1,024 values
 levels.txt          32 values
+yaw.txt             exactly FRAMES values, YAW[0] to YAW[FRAMES-1]. The file
+                    must be present, with zeros for a stripe without yaw.
 spi_bank0.hex,      the SPI writes that load the case into bank 0 or 1, lines
 spi_bank1.hex       ``aaaa dddd`` in hex, ending with the COMMIT write
 spi_global.hex      the STRIPE_WORDS write
 ==================  ==========================================================
 
-The SPI files write the bank registers, levels, grid, gain and offset at the
-addresses of the register map, and COMMIT last. 40-bit values are written as
-bits 15..0, 31..16 and 39..32, and ROW_OFS, offsets and grid values as 16-bit
-two's complement.
+The SPI files write the bank registers, levels, grid, gain, offset and the
+FRAMES entries of the yaw table at the addresses of the register map, and
+COMMIT last. The yaw entries are written even when they are all zero. 40-bit
+values are written as bits 15..0, 31..16 and 39..32, and ROW_OFS, offsets,
+grid values and yaw entries as 16-bit two's complement.
 
 The model also checks a case against the limits above, and in addition that
 STRIPE_NUM is 0..65,535, ROW_OFS fits 16 bits, X0, Y0 and PITCH fit 40 bits,
-and every X and Y of a full frame fits 40 bits.
+and X0_k, YB_k and every X and Y of a full 256-row frame fit 40 bits. Because
+the yaw gives each frame its own values, this is checked for every frame of
+the stripe.
 
 Command line
 ~~~~~~~~~~~~

@@ -25,6 +25,7 @@ const char kUsage[] =
     "  gain.txt      1024 decimal lines, GAIN[c]\n"
     "  offset.txt    1024 decimal lines, OFFSET[c]\n"
     "  levels.txt    32 decimal lines, L[0..31]\n"
+    "  yaw.txt       FRAMES decimal lines, YAW[k] in units of 2^-24 rad\n"
     "\n"
     "Codes file: per frame, per mirror row, one line of 1024 two-digit hex\n"
     "codes separated by single spaces (word (frame*FRAME_ROWS + row)*1024 +\n"

@@ -19,6 +19,7 @@ constexpr int kResidueMin = -8192;
 constexpr int kResidueMax = 8191;
 constexpr int kFrameRowsMax = 256;
 constexpr int kMaxAbsError = 14564;
+constexpr int kYawMax = 16777;
 constexpr int64_t kCoordMin = -(int64_t(1) << 39);
 constexpr int64_t kCoordMax = (int64_t(1) << 39) - 1;
 
@@ -100,6 +101,14 @@ std::string validate(const StripeParams& p, const Tables& t) {
     return "SIN " + str(p.sin_t) + " is outside -167772..167772";
   if (p.cos_t < 16776376 || p.cos_t > 16777216)
     return "COS " + str(p.cos_t) + " is outside 16776376..16777216";
+  if (!p.yaw.empty() && p.yaw.size() < size_t(p.frames))
+    return "yaw table has " + str(p.yaw.size()) + " entries, needs FRAMES = " +
+           str(p.frames);
+  for (int k = 0; k < p.frames && size_t(k) < p.yaw.size(); ++k) {
+    if (p.yaw[k] < -kYawMax || p.yaw[k] > kYawMax)
+      return "YAW[" + str(k) + "] " + str(p.yaw[k]) +
+             " is outside -16777..16777";
+  }
   if (p.x0 < kCoordMin || p.x0 > kCoordMax)
     return "X0 " + str(p.x0) + " does not fit 40 bits";
   if (p.y0 < kCoordMin || p.y0 > kCoordMax)
@@ -136,23 +145,29 @@ std::string validate(const StripeParams& p, const Tables& t) {
   }
 
   // Coordinates must stay inside the 40-bit datapath for every mirror of a
-  // full frame, so the model and the RTL cannot part ways by a wrap.
+  // full frame, so the model and the RTL cannot part ways by a wrap. The yaw
+  // gives each frame its own X0_k, YB_k, COS_k and SIN_k, so every frame is
+  // checked.
   const int64_t rows = kFrameRowsMax - 1;
   const int64_t cols = kMirrorCols - 1;
-  const int64_t x_lo = p.x0 + std::min<int64_t>(0, -rows * p.sin_t) +
-                       4096 * int64_t(gx_min);
-  const int64_t x_hi = p.x0 + cols * p.cos_t +
-                       std::max<int64_t>(0, -rows * p.sin_t) +
-                       4096 * int64_t(gx_max);
-  if (x_lo < kCoordMin || x_hi > kCoordMax)
-    return "X leaves the 40-bit range for X0 " + str(p.x0);
-  for (int k : {0, p.frames - 1}) {
-    const int64_t yb = p.y0 + k * p.pitch;
-    const int64_t y_lo = yb + std::min<int64_t>(0, cols * p.sin_t) +
+  for (int k = 0; k < p.frames; ++k) {
+    const FrameCoords f = frame_coords(p, k);
+    const int64_t x_lo = f.x0 + std::min<int64_t>(0, cols * f.cos_t) +
+                         std::min<int64_t>(0, -rows * f.sin_t) +
+                         4096 * int64_t(gx_min);
+    const int64_t x_hi = f.x0 + std::max<int64_t>(0, cols * f.cos_t) +
+                         std::max<int64_t>(0, -rows * f.sin_t) +
+                         4096 * int64_t(gx_max);
+    if (f.x0 < kCoordMin || f.x0 > kCoordMax || x_lo < kCoordMin ||
+        x_hi > kCoordMax)
+      return "X leaves the 40-bit range in frame " + str(k);
+    const int64_t y_lo = f.yb + std::min<int64_t>(0, cols * f.sin_t) +
+                         std::min<int64_t>(0, rows * f.cos_t) +
                          4096 * int64_t(gy_min);
-    const int64_t y_hi = yb + std::max<int64_t>(0, cols * p.sin_t) +
-                         rows * p.cos_t + 4096 * int64_t(gy_max);
-    if (yb < kCoordMin || yb > kCoordMax || y_lo < kCoordMin ||
+    const int64_t y_hi = f.yb + std::max<int64_t>(0, cols * f.sin_t) +
+                         std::max<int64_t>(0, rows * f.cos_t) +
+                         4096 * int64_t(gy_max);
+    if (f.yb < kCoordMin || f.yb > kCoordMax || y_lo < kCoordMin ||
         y_hi > kCoordMax)
       return "Y leaves the 40-bit range in frame " + str(k);
   }
@@ -161,15 +176,34 @@ std::string validate(const StripeParams& p, const Tables& t) {
 
 // Coordinates
 
+// First-order turn of frame k about mirror (512, 128). The row window keeps
+// YB(k) without yaw, so only the coordinates use these values.
+FrameCoords frame_coords(const StripeParams& p, int k) {
+  int64_t yaw = 0;
+  if (!p.yaw.empty()) {
+    if (k < 0 || size_t(k) >= p.yaw.size())
+      internal_error("no YAW entry for frame " + str(k));
+    yaw = p.yaw[k];
+  }
+  FrameCoords f;
+  f.dc = asr(yaw * p.cos_t, 24);
+  f.ds = asr(yaw * p.sin_t, 24);
+  f.cos_t = p.cos_t - f.ds;
+  f.sin_t = p.sin_t + f.dc;
+  f.x0 = p.x0 + 512 * f.ds + 128 * f.dc;
+  f.yb = p.y0 + int64_t(k) * p.pitch - 512 * f.dc + 128 * f.ds;
+  return f;
+}
+
 void mirror_coord(const StripeParams& p, const Tables& t, int k, int c, int r,
                   int64_t* x, int64_t* y) {
   check_tables(t);
   if (c < 0 || c >= kMirrorCols || r < 0 || r >= kFrameRowsMax)
     internal_error("mirror (" + str(c) + ", " + str(r) + ") out of range");
-  const int64_t yb = p.y0 + int64_t(k) * p.pitch;
-  *x = p.x0 + int64_t(c) * p.cos_t - int64_t(r) * p.sin_t +
+  const FrameCoords f = frame_coords(p, k);
+  *x = f.x0 + int64_t(c) * f.cos_t - int64_t(r) * f.sin_t +
        4 * grid_offset(t, c, r, 0);
-  *y = yb + int64_t(c) * p.sin_t + int64_t(r) * p.cos_t +
+  *y = f.yb + int64_t(c) * f.sin_t + int64_t(r) * f.cos_t +
        4 * grid_offset(t, c, r, 1);
 }
 
@@ -565,6 +599,15 @@ bool load_case(const std::string& dir, StripeParams* p, Tables* t, Stripe* s,
   std::vector<int> levels;
   if (!read_values(dir + "/levels.txt", kLevels, &levels, error)) return false;
   std::copy(levels.begin(), levels.end(), t->levels.begin());
+
+  // one YAW[k] a frame, always present, zeros for no correction
+  if (p->frames < 1 || p->frames > 70) {
+    *error = dir + "/params.txt: FRAMES " + str(p->frames) +
+             " is outside 1..70";
+    return false;
+  }
+  if (!read_values(dir + "/yaw.txt", size_t(p->frames), &p->yaw, error))
+    return false;
 
   // stripe words, pixel p in bits 6p+5..6p
   const std::string path = dir + "/stripe.hex";

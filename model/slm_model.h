@@ -30,6 +30,7 @@ struct StripeParams {
   int64_t pitch = 0;        // PITCH, Q16.24
   int row_ofs = -16;        // ROW_OFS
   int row_count = 288;      // ROW_COUNT
+  std::vector<int> yaw;     // YAW[k] for k = 0..FRAMES-1, empty means all zero
 };
 
 struct Tables {
@@ -74,7 +75,15 @@ struct DoseStats {
 // limits and the level table is strictly increasing; otherwise the reason.
 std::string validate(const StripeParams& p, const Tables& t);
 
+// Frame k's values after the stage-yaw correction, all Q.24
+struct FrameCoords {
+  int64_t dc = 0, ds = 0;        // DC, DS
+  int64_t cos_t = 0, sin_t = 0;  // COS_k, SIN_k
+  int64_t x0 = 0, yb = 0;        // X0_k, YB_k
+};
+
 // Pieces of the lane arithmetic, exposed for unit tests
+FrameCoords frame_coords(const StripeParams& p, int k);
 void mirror_coord(const StripeParams& p, const Tables& t, int k, int c, int r,
                   int64_t* x, int64_t* y);
 int64_t window_start(const StripeParams& p, int k);          // WS(k)

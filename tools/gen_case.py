@@ -13,6 +13,7 @@ GRID_ROWS = 9
 LEVELS = 32
 PIXELS_PER_WORD = 18
 BUFFER_WORDS = 1 << 20
+YAW_MAX = 16777
 
 KEYS = {
     "seed": "1",
@@ -34,6 +35,7 @@ KEYS = {
     "offset_spread": "0",
     "extreme_every": "0",
     "image": "gradient",
+    "yaw": "zero",
 }
 
 # gain and offset given to every extreme_every-th column, in turn
@@ -170,6 +172,43 @@ def make_dose(values, rng):
     return gain, offset
 
 
+# Yaw table
+
+def yaw_value(text):
+    try:
+        v = int(text)
+    except ValueError:
+        raise CaseError(f"yaw value '{text}' is not an integer") from None
+    if abs(v) > YAW_MAX:
+        raise CaseError(f"yaw value {v} is beyond the specification's limit "
+                        f"of {YAW_MAX} (1 mrad)")
+    return v
+
+
+def make_yaw(spec, frames, rng):
+    words = spec.split()
+    kind = words[0] if words else ""
+    args = [yaw_value(w) for w in words[1:]]
+    if kind == "zero" and not args:
+        return [0] * frames
+    if kind == "values" and 1 <= len(args) <= frames:
+        return args + [args[-1]] * (frames - len(args))
+    if kind == "alternate" and len(args) == 1:
+        return [args[0] if k % 2 == 0 else -args[0] for k in range(frames)]
+    if kind == "ramp" and len(args) == 2:
+        first, last = args
+        if frames == 1:
+            return [first]
+        # nearest integer, halves rounded up
+        span = frames - 1
+        return [(2 * (first * span + (last - first) * k) + span) // (2 * span)
+                for k in range(frames)]
+    if kind == "random" and len(args) == 1 and args[0] >= 0:
+        return [rng.randint(-args[0], args[0]) for _ in range(frames)]
+    raise CaseError(f"yaw = {spec}: expected zero, values V0 V1 ... (at most "
+                    f"{frames}), alternate A, ramp A B or random A")
+
+
 # Stripe image
 
 def parse_region(text, cols, rows):
@@ -275,15 +314,25 @@ def make_image(spec, rows, cols, rng):
 
 # Row window
 
-def needed_rows(p, grid, frame_rows):
-    """Lowest and highest source row of each frame, relative to YB >> 24."""
+def frame_coords(p, yaw, k):
+    """COS_k, SIN_k and the shift of YB_k from Y0 + k*PITCH."""
+    dc = (yaw[k] * p["COS"]) >> 24
+    ds = (yaw[k] * p["SIN"]) >> 24
+    return p["COS"] - ds, p["SIN"] + dc, -512 * dc + 128 * ds
+
+
+def needed_rows(p, grid, yaw, frame_rows):
+    """Lowest and highest source row of each frame, relative to
+    (Y0 + k*PITCH) >> 24."""
     gy = grid[1::2]
     spans = []
     for k in range(p["FRAMES"]):
-        yb = p["Y0"] + k * p["PITCH"]
-        frac = yb - ((yb >> 24) << 24)
-        lo = frac + min(0, 1023 * p["SIN"]) + 4096 * min(gy)
-        hi = (frac + max(0, 1023 * p["SIN"]) + (frame_rows - 1) * p["COS"]
+        # the window follows Y0 + k*PITCH, the coordinates follow YB_k
+        base = p["Y0"] + k * p["PITCH"]
+        cos_k, sin_k, shift = frame_coords(p, yaw, k)
+        frac = base - ((base >> 24) << 24) + shift
+        lo = frac + min(0, 1023 * sin_k) + 4096 * min(gy)
+        hi = (frac + max(0, 1023 * sin_k) + (frame_rows - 1) * cos_k
               + 4096 * max(gy))
         spans.append((lo >> 24, (hi >> 24) + 1))
     return min(s[0] for s in spans), max(s[1] for s in spans)
@@ -291,7 +340,7 @@ def needed_rows(p, grid, frame_rows):
 
 # Register writes
 
-def spi_writes(p, levels, grid, gain, offset, bank):
+def spi_writes(p, levels, grid, gain, offset, yaw, bank):
     base = 0x0100 + 0x40 * bank
     writes = []
 
@@ -309,6 +358,7 @@ def spi_writes(p, levels, grid, gain, offset, bank):
     writes += [(0x1000 + 0x800 * bank + c, v) for c, v in enumerate(gain)]
     writes += [(0x1400 + 0x800 * bank + c, v & 0xFFFF)
                for c, v in enumerate(offset)]
+    writes += [(0x0300 + 0x80 * bank + k, v & 0xFFFF) for k, v in enumerate(yaw)]
     writes.append((base + 0x1F, p["STRIPE_NUM"]))
     return writes
 
@@ -359,9 +409,10 @@ def build_case(values):
     grid = make_grid(values["grid"], random.Random(f"{seed}/grid"))
     levels = make_levels(values["levels"])
     gain, offset = make_dose(values, random.Random(f"{seed}/dose"))
+    yaw = make_yaw(values["yaw"], frames, random.Random(f"{seed}/yaw"))
 
     # A window that holds every source row, or the usual one when that does
-    lo, hi = needed_rows(p, grid, frame_rows)
+    lo, hi = needed_rows(p, grid, yaw, frame_rows)
     usual_ofs, usual_count = -16, frame_rows + 32
     if values["row_ofs"] == "auto":
         fits = lo >= usual_ofs and hi <= usual_ofs + usual_count - 1
@@ -389,10 +440,10 @@ def build_case(values):
     cols = PIXELS_PER_WORD * stripe_words
     image = make_image(values["image"], p["STRIPE_ROWS"], cols,
                        random.Random(f"{seed}/image"))
-    return p, grid, levels, gain, offset, image
+    return p, grid, levels, gain, offset, yaw, image
 
 
-def write_case(outdir, p, grid, levels, gain, offset, image):
+def write_case(outdir, p, grid, levels, gain, offset, yaw, image):
     os.makedirs(outdir, exist_ok=True)
     names = ["STRIPE_NUM", "FRAMES", "STRIPE_ROWS", "STRIPE_WORDS", "COS", "SIN",
              "X0", "Y0", "PITCH", "ROW_OFS", "ROW_COUNT", "FRAME_ROWS"]
@@ -412,8 +463,9 @@ def write_case(outdir, p, grid, levels, gain, offset, image):
     write_lines(os.path.join(outdir, "gain.txt"), [str(v) for v in gain])
     write_lines(os.path.join(outdir, "offset.txt"), [str(v) for v in offset])
     write_lines(os.path.join(outdir, "levels.txt"), [str(v) for v in levels])
+    write_lines(os.path.join(outdir, "yaw.txt"), [str(v) for v in yaw])
     for bank in (0, 1):
-        writes = spi_writes(p, levels, grid, gain, offset, bank)
+        writes = spi_writes(p, levels, grid, gain, offset, yaw, bank)
         write_lines(os.path.join(outdir, f"spi_bank{bank}.hex"),
                     [f"{a:04x} {d:04x}" for a, d in writes])
     # STRIPE_WORDS is a global register, not part of a bank
@@ -432,9 +484,10 @@ def main(argv):
         print(f"gen_case.py: {argv[1]}: {error}", file=sys.stderr)
         return 2
     write_case(argv[2], *case)
-    p = case[0]
+    p, yaw = case[0], case[5]
     print(f"{argv[2]}: {p['FRAMES']} frames of {p['FRAME_ROWS']} rows, "
           f"{p['STRIPE_ROWS']} x {p['STRIPE_WORDS']} words, SIN {p['SIN']}, "
+          f"YAW {min(yaw)}..{max(yaw)}, "
           f"row window {p['ROW_OFS']}, {p['ROW_COUNT']}")
     return 0
 

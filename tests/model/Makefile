@@ -5,9 +5,9 @@ MODEL_BUILD ?= ../../build/model
 CXX ?= g++
 CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -I../../model
 
-SOURCES := harness.cpp reference.cpp test_arithmetic.cpp test_coordinates.cpp test_cli.cpp
+SOURCES := harness.cpp reference.cpp test_arithmetic.cpp test_coordinates.cpp test_cli.cpp test_yaw.cpp
 OBJECTS := $(addprefix $(BUILD)/,$(SOURCES:.cpp=.o))
-HEADERS := harness.h reference.h common.h ../../model/slm_model.h
+HEADERS := harness.h reference.h common.h command_line.h ../../model/slm_model.h
 
 all: $(BUILD)/test_model
 
@@ -24,6 +24,13 @@ $(MODEL_BUILD)/libslm_model.a $(MODEL_BUILD)/slm_model: FORCE
 run: $(BUILD)/test_model $(MODEL_BUILD)/slm_model
 	mkdir -p $(BUILD)/scratch
 	$(BUILD)/test_model --model $(abspath $(MODEL_BUILD))/slm_model --scratch $(abspath $(BUILD))/scratch
+	$(MAKE) yaw-zero
+
+# An all-zero yaw table against the release 1.0 model, built from git
+BASE_COMMIT ?= 95c88dc
+
+yaw-zero: $(MODEL_BUILD)/libslm_model.a $(MODEL_BUILD)/slm_model
+	bash yaw_zero_compare.sh $(BASE_COMMIT) $(abspath $(MODEL_BUILD)) $(abspath $(BUILD))/yaw_zero
 
 $(BUILD):
 	mkdir -p $@
@@ -33,4 +40,4 @@ clean:
 
 FORCE:
 
-.PHONY: all run clean FORCE
+.PHONY: all run yaw-zero clean FORCE

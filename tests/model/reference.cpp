@@ -16,6 +16,13 @@ int floor_shift(int64_t value, int bits) {
   return static_cast<int>(quotient);
 }
 
+// Floor division by 2^24 without the shift operator
+int64_t floor_q24(int64_t value) {
+  int64_t quotient = value / (int64_t{1} << 24);
+  if (quotient * (int64_t{1} << 24) > value) --quotient;
+  return quotient;
+}
+
 int node(const std::vector<int>& grid, int component, int gr, int gc) {
   return grid.at((gr * slm::kGridCols + gc) * 2 + component);
 }
@@ -32,12 +39,24 @@ int64_t grid_offset(const std::vector<int>& grid, int component, int c, int r) {
   return top * (32 - fr) + bottom * fr;
 }
 
+FrameValues frame_values(const slm::StripeParams& p, int k) {
+  int64_t yaw = p.yaw.empty() ? 0 : p.yaw.at(k);
+  FrameValues v;
+  v.dc = floor_q24(yaw * p.cos_t);
+  v.ds = floor_q24(yaw * p.sin_t);
+  v.cos_t = p.cos_t - v.ds;
+  v.sin_t = p.sin_t + v.dc;
+  v.x0 = p.x0 + 512 * v.ds + 128 * v.dc;
+  v.yb = p.y0 + int64_t{k} * p.pitch - 512 * v.dc + 128 * v.ds;
+  return v;
+}
+
 Coord coord(const slm::StripeParams& p, const slm::Tables& t, int k, int c, int r) {
+  FrameValues v = frame_values(p, k);
   Coord result;
-  int64_t yb = p.y0 + int64_t{k} * p.pitch;
-  result.x = p.x0 + int64_t{c} * p.cos_t - int64_t{r} * p.sin_t +
+  result.x = v.x0 + int64_t{c} * v.cos_t - int64_t{r} * v.sin_t +
              4 * grid_offset(t.grid, 0, c, r);
-  result.y = yb + int64_t{c} * p.sin_t + int64_t{r} * p.cos_t +
+  result.y = v.yb + int64_t{c} * v.sin_t + int64_t{r} * v.cos_t +
              4 * grid_offset(t.grid, 1, c, r);
   return result;
 }

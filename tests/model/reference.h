@@ -47,6 +47,14 @@ struct Frame {
   int max_abs_error = 0;
 };
 
+// Frame k's values after the stage yaw, all Q.24
+struct FrameValues {
+  int64_t dc = 0, ds = 0;
+  int64_t cos_t = 0, sin_t = 0;
+  int64_t x0 = 0, yb = 0;
+};
+
+FrameValues frame_values(const slm::StripeParams& p, int k);
 int64_t grid_offset(const std::vector<int>& grid, int component, int c, int r);
 Coord coord(const slm::StripeParams& p, const slm::Tables& t, int k, int c, int r);
 int64_t window_start(const slm::StripeParams& p, int k);

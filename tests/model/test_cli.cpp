@@ -4,9 +4,11 @@
 #include <fstream>
 #include <utility>
 
+#include "command_line.h"
 #include "common.h"
 #include "harness.h"
 
+using namespace command_line;
 using namespace fixture;
 using harness::format;
 namespace fs = std::filesystem;
@@ -78,45 +80,8 @@ void write_case(const fs::path& dir, const CaseFiles& files) {
   write_lines(dir / "gain.txt", files.gain);
   write_lines(dir / "offset.txt", files.offset);
   write_lines(dir / "levels.txt", files.levels);
+  write_lines(dir / "yaw.txt", std::vector<int>(kCaseFrames, 0));
 }
-
-fs::path scratch(const std::string& name) {
-  std::string root = harness::options().scratch;
-  return fs::absolute(fs::path(root.empty() ? "." : root) / name);
-}
-
-// Exit status of the model, or -1 when it could not be run
-int run_model(const std::string& arguments, const fs::path& log) {
-  const std::string& binary = harness::options().model_binary;
-  if (binary.empty() || !fs::exists(binary)) {
-    harness::fail(__FILE__, __LINE__, "model binary not found: '" + binary + "'");
-    return -1;
-  }
-  std::string command = "'" + binary + "' " + arguments + " > '" + log.string() + "' 2>&1";
-  int status = std::system(command.c_str());
-  if (status == -1 || !WIFEXITED(status)) return -1;
-  return WEXITSTATUS(status);
-}
-
-std::vector<std::vector<int>> read_codes(const fs::path& path) {
-  std::vector<std::vector<int>> rows;
-  std::ifstream in(path);
-  std::string line;
-  while (std::getline(in, line)) {
-    std::vector<int> row;
-    size_t position = 0;
-    while (position < line.size()) {
-      size_t end = line.find(' ', position);
-      if (end == std::string::npos) end = line.size();
-      row.push_back(std::stoi(line.substr(position, end - position), nullptr, 16));
-      position = end + 1;
-    }
-    rows.push_back(row);
-  }
-  return rows;
-}
-
-std::string quoted(const fs::path& path) { return "'" + path.string() + "'"; }
 
 void set_param(CaseFiles& files, const std::string& name, long long value) {
   for (auto& entry : files.params)
