@@ -35,6 +35,12 @@ inline int run_model(const std::string& arguments, const fs::path& log) {
   return WEXITSTATUS(status);
 }
 
+template <typename T>
+void write_lines(const fs::path& path, const std::vector<T>& lines) {
+  std::ofstream out(path);
+  for (const T& line : lines) out << line << '\n';
+}
+
 // Codes file: two hex digits a code, separated by single spaces
 inline std::vector<std::vector<int>> read_codes(const fs::path& path) {
   std::vector<std::vector<int>> rows;

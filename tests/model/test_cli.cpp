@@ -63,12 +63,6 @@ CaseFiles good_case() {
   return files;
 }
 
-template <typename T>
-void write_lines(const fs::path& path, const std::vector<T>& lines) {
-  std::ofstream out(path);
-  for (const T& line : lines) out << line << '\n';
-}
-
 void write_case(const fs::path& dir, const CaseFiles& files) {
   fs::remove_all(dir);
   fs::create_directories(dir);

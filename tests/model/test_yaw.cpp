@@ -100,12 +100,6 @@ std::string word_hex(const int* pixels) {
   return hex;
 }
 
-template <typename T>
-void write_lines(const fs::path& path, const std::vector<T>& lines) {
-  std::ofstream out(path);
-  for (const T& line : lines) out << line << '\n';
-}
-
 void write_case(const fs::path& dir, const CaseFiles& files) {
   fs::remove_all(dir);
   fs::create_directories(dir);
@@ -130,6 +124,15 @@ void write_case(const fs::path& dir, const CaseFiles& files) {
 }
 
 }  // namespace
+
+// Codes, doses, clamp events and largest error of two runs of one frame
+#define CHECK_SAME_FRAME(got, expected, where)                            \
+  do {                                                                    \
+    CHECK_EQ_AT((got).codes == (expected).codes, true, where);            \
+    CHECK_EQ_AT((got).corrected == (expected).corrected, true, where);    \
+    CHECK_EQ_AT((got).clamp_events, (expected).clamp_events, where);      \
+    CHECK_EQ_AT((got).max_abs_error, (expected).max_abs_error, where);    \
+  } while (0)
 
 TEST(yaw_frame_values_hand_worked) {
   struct Worked {
@@ -273,13 +276,8 @@ TEST(yaw_zero_table_gives_release_one_values) {
       slm::FrameResult zero_run = slm::run_frame(s, p, t, k, 64);
       slm::FrameResult empty_run = slm::run_frame(s, empty, t, k, 64);
       reference::Frame expected = reference::frame(s, empty, t, k, 64);
-      CHECK_EQ_AT(zero_run.codes == expected.codes, true, where);
-      CHECK_EQ_AT(zero_run.corrected == expected.corrected, true, where);
-      CHECK_EQ_AT(zero_run.clamp_events, expected.clamp_events, where);
-      CHECK_EQ_AT(zero_run.max_abs_error, expected.max_abs_error, where);
-      CHECK_EQ_AT(empty_run.codes == zero_run.codes, true, where);
-      CHECK_EQ_AT(empty_run.corrected == zero_run.corrected, true, where);
-      CHECK_EQ_AT(empty_run.clamp_events, zero_run.clamp_events, where);
+      CHECK_SAME_FRAME(zero_run, expected, where);
+      CHECK_SAME_FRAME(empty_run, zero_run, where);
       CHECK_EQ_AT(empty_run.max_abs_error, zero_run.max_abs_error, where);
 
       slm::DoseStats zero_stats = slm::dose_stats(zero_run, t, 64);
@@ -364,10 +362,7 @@ TEST(yaw_mirror_coordinates_follow_formulas) {
       std::string where = format("SIN %lld frame %d", (long long)rotation.sin_t, k);
       slm::FrameResult got = slm::run_frame(s, p, t, k, 32);
       reference::Frame expected = reference::frame(s, p, t, k, 32);
-      CHECK_EQ_AT(got.codes == expected.codes, true, where);
-      CHECK_EQ_AT(got.corrected == expected.corrected, true, where);
-      CHECK_EQ_AT(got.clamp_events, expected.clamp_events, where);
-      CHECK_EQ_AT(got.max_abs_error, expected.max_abs_error, where);
+      CHECK_SAME_FRAME(got, expected, where);
     }
   }
 }
