@@ -17,6 +17,7 @@ rtl/ctrl/rx_clock_monitor.sv
 rtl/ctrl/seq.sv
 rtl/ctrl/slm_ctrl.sv
 rtl/ctrl/spi_slave.sv
+rtl/ctrl/yaw_calc.sv
 rtl/lane/coord_gen.sv
 rtl/lane/dose_halftone.sv
 rtl/lane/halftone_levels.sv

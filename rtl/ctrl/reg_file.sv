@@ -1,8 +1,9 @@
 // Register map, the two banks of per-stripe registers and the flag log.
-// Bank registers and levels live here in distributed RAM, while grid, gain and
-// offset words go straight to the lanes. Writing COMMIT starts a walker that
-// checks the bank's limits and level order one word a cycle, and the same
-// walker copies a bank into the sequencer's working set at a swap.
+// Bank registers, levels and the yaw table live here in distributed RAM, while
+// grid, gain and offset words go straight to the lanes. Writing COMMIT starts a
+// walker that checks the bank's limits, level order and yaw entries one word a
+// cycle, and the same walker copies a bank into the sequencer's working set at
+// a swap. The walker reads into flops and judges a word one cycle later.
 module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             clk,
   input  logic             rst,
@@ -38,6 +39,9 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             load_start,
   output logic             load_done,
   output stripe_params_t   active,
+  input  logic             yaw_read,
+  input  logic [7:0]       yaw_read_addr,
+  output logic [15:0]      yaw_word,
 
   // Table writes to the lanes
   output logic             table_valid,
@@ -71,17 +75,20 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h5A4D;
-  localparam logic [15:0] VERSION_VALUE = 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = 16'h0110;
   localparam int          BANK_WORDS    = 18;
   localparam int          GRID_VALUES   = 594;
+  localparam int          YAW_ENTRIES   = 70;
+  localparam int          YAW_LIMIT     = 16777;
 
   // Address decode
   // The decode is registered. The address holds for at least a word of SCK
   // cycles before a read or a write uses it (interface specification, SPI
   // port), so the flops have long settled when bus_read or bus_write comes.
-  logic        is_global, is_bank_reg, is_level, is_grid, is_gain, is_offset;
-  logic        target_bank, grid_beyond;
+  logic        is_global, is_bank_reg, is_level, is_grid, is_gain, is_offset, is_yaw;
+  logic        target_bank, grid_beyond, yaw_beyond;
   logic [5:0]  bank_offset;
+  logic [6:0]  yaw_offset;
   logic [4:0]  status_addr;   // rxa, rxb, tx, pix, sram status registers
 
   always_ff @(posedge clk) begin
@@ -91,11 +98,15 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     is_grid     <= bus_addr[14:12] == 3'd0 && (bus_addr[11:10] == 2'd1 || bus_addr[11:10] == 2'd2);
     is_gain     <= bus_addr[14:12] == 3'd1 && !bus_addr[10];
     is_offset   <= bus_addr[14:12] == 3'd1 && bus_addr[10];
+    is_yaw      <= bus_addr[14:8] == 7'h03;
     bank_offset <= bus_addr[5:0];
+    yaw_offset  <= bus_addr[6:0];
     grid_beyond <= bus_addr[9:0] >= GRID_VALUES[9:0];
+    yaw_beyond  <= bus_addr[6:0] >= YAW_ENTRIES[6:0];
 
     if (bus_addr[14:7] == 8'h02)       target_bank <= bus_addr[6];
     else if (bus_addr[14:6] == 9'h008) target_bank <= bus_addr[5];
+    else if (bus_addr[14:8] == 7'h03)  target_bank <= bus_addr[7];
     else                               target_bank <= bus_addr[11];
 
     status_addr[0] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b00110;
@@ -108,7 +119,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   logic is_table, to_bank, bank_in_use;
 
   assign is_table    = is_level || is_grid || is_gain || is_offset;
-  assign to_bank     = is_bank_reg || is_table;
+  assign to_bank     = is_bank_reg || is_table || is_yaw;
   assign bank_in_use = expo_active && expo_bank == target_bank;
 
   // Bank storage
@@ -145,6 +156,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     value_poisons = 1'b0;
 
     if (is_grid && grid_beyond) value_bad = 1'b1;
+    if (is_yaw && yaw_beyond) value_bad = 1'b1;
     if (is_grid && ($signed(bus_wdata) > 16'sd16384 || $signed(bus_wdata) < -16'sd16384)) begin
       value_bad     = 1'b1;
       value_poisons = 1'b1;
@@ -194,17 +206,80 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     bus_status[2] = write_range;
   end
 
-  // Walker over a bank: 18 registers, then 32 levels for a commit
-  logic        walk_load, walk_bank, walk_ok;
-  logic [5:0]  walk_index;
-  logic [15:0] walk_word, walk_low;
-  logic [11:0] walk_level, walk_prev;
+  // Yaw table
+  // Slot {k[6:4], bank, k[3:0]} packs both banks' 70 entries into 160 words.
+  // The table is held in LUT RAM, since its registered read would otherwise
+  // take a block RAM.
+  (* ram_style = "distributed" *) logic [15:0] yaw_ram [160];
+  logic [7:0]  yaw_slot;
+
+  initial
+    for (int i = 0; i < 160; i++) yaw_ram[i] = 16'd0;
+
+  // Walker over a bank
+  // A load copies the 18 registers. A commit reads the 18 registers, the 32
+  // levels and YAW[0..FRAMES-1], pausing while a table word crosses to the
+  // lanes or the sequencer takes the yaw read port.
+  localparam logic [1:0] WALK_REGS = 2'd0, WALK_LEVELS = 2'd1, WALK_YAW = 2'd2, WALK_DRAIN = 2'd3;
+
+  logic        walk_load, walk_bank, walk_ok, walk_issue, walk_last;
+  logic [1:0]  walk_phase;
+  logic [6:0]  walk_index;
+  logic [7:0]  walk_frames;
   logic        commit_request;
 
-  assign walk_word  = bank_ram[{walk_bank, walk_index[4:0]}];
-  assign walk_level = levels[{walk_bank, 5'(walk_index - 6'd18)}];
-
   assign commit_request = write_ok && commit_write;
+  assign walk_issue     = walk_busy && walk_phase != WALK_DRAIN && (walk_load || !(table_busy || yaw_read));
+
+  always_comb begin
+    walk_last = 1'b0;
+    if (walk_load) walk_last = walk_index == 7'd17;
+    else if (walk_phase == WALK_YAW) walk_last = 8'(walk_index) + 8'd1 >= walk_frames;
+  end
+
+  assign yaw_slot = yaw_read ? {yaw_read_addr[6:4], yaw_read_addr[7], yaw_read_addr[3:0]}
+                             : {walk_index[6:4], walk_bank, walk_index[3:0]};
+
+  // Read stage
+  logic        read_valid, read_last;
+  logic [1:0]  read_phase;
+  logic [6:0]  read_index;
+  logic [15:0] read_word, yaw_q;
+  logic [11:0] read_level;
+
+  always_ff @(posedge clk) begin
+    read_word  <= bank_ram[{walk_bank, walk_index[4:0]}];
+    read_level <= levels[{walk_bank, walk_index[4:0]}];
+    yaw_q      <= yaw_ram[yaw_slot];
+    read_phase <= walk_phase;
+    read_index <= walk_index;
+    read_last  <= walk_last;
+  end
+
+  assign yaw_word = yaw_q;
+
+  // Check stage
+  logic        check_valid, check_bad, check_last;
+  logic [15:0] read_low;
+  logic [11:0] level_prev;
+  logic        bad;
+
+  always_comb begin
+    bad = 1'b0;
+    case (read_phase)
+      WALK_REGS:
+        case (read_index[4:0])
+          5'd0:  bad = read_word != commit_num[walk_bank];
+          5'd4:  bad = $signed({read_word, read_low}) < 32'sd16776376 || $signed({read_word, read_low}) > 32'sd16777216;
+          5'd6:  bad = $signed({read_word, read_low}) < -32'sd167772 || $signed({read_word, read_low}) > 32'sd167772;
+          5'd17: bad = read_word == 16'd0 || read_word > 16'd1024;
+          default: ;
+        endcase
+      WALK_LEVELS: bad = read_index != 7'd0 && read_level <= level_prev;
+      WALK_YAW:    bad = $signed(yaw_q) > 16'sd16777 || $signed(yaw_q) < -16'sd16777;
+      default: ;
+    endcase
+  end
 
   // Control and bank registers
   logic [15:0] reject_count;
@@ -232,10 +307,16 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       walk_busy     <= 1'b0;
       walk_load     <= 1'b0;
       walk_bank     <= 1'b0;
+      walk_phase    <= WALK_REGS;
       walk_index    <= '0;
+      walk_frames   <= 8'd1;
       walk_ok       <= 1'b0;
-      walk_low      <= '0;
-      walk_prev     <= '0;
+      read_valid    <= 1'b0;
+      read_low      <= '0;
+      level_prev    <= '0;
+      check_valid   <= 1'b0;
+      check_bad     <= 1'b0;
+      check_last    <= 1'b0;
       load_done     <= 1'b0;
       active        <= '0;
     end else begin
@@ -272,64 +353,85 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       load_done <= 1'b0;
 
       if (load_start) begin
-        walk_busy  <= 1'b1;
-        walk_load  <= 1'b1;
-        walk_bank  <= expo_bank;
-        walk_index <= '0;
+        walk_busy   <= 1'b1;
+        walk_load   <= 1'b1;
+        walk_bank   <= expo_bank;
+        walk_phase  <= WALK_REGS;
+        walk_index  <= '0;
+        read_valid  <= 1'b0;
+        check_valid <= 1'b0;
       end else if (commit_request) begin
         committed[target_bank]  <= 1'b0;
         commit_num[target_bank] <= bus_wdata;
-        walk_busy  <= 1'b1;
-        walk_load  <= 1'b0;
-        walk_bank  <= target_bank;
-        walk_index <= '0;
-        walk_ok    <= 1'b1;
+        walk_busy   <= 1'b1;
+        walk_load   <= 1'b0;
+        walk_bank   <= target_bank;
+        walk_phase  <= WALK_REGS;
+        walk_index  <= '0;
+        walk_ok     <= 1'b1;
+        read_valid  <= 1'b0;
+        check_valid <= 1'b0;
       end else if (walk_busy && !walk_load && write_ok && to_bank && target_bank == walk_bank) begin
         walk_busy <= 1'b0;
-      end else if (walk_busy && walk_load) begin
-        walk_index <= walk_index + 1'b1;
-        case (walk_index)
-          6'd0:  active.stripe             <= walk_word;
-          6'd1:  active.frames             <= walk_word[7:0];
-          6'd2:  active.stripe_rows        <= walk_word;
-          6'd3:  active.cos_t[15:0]        <= walk_word;
-          6'd4:  active.cos_t[31:16]       <= walk_word;
-          6'd5:  active.sin_t[15:0]        <= walk_word;
-          6'd6:  active.sin_t[31:16]       <= walk_word;
-          6'd7:  active.x0[15:0]           <= walk_word;
-          6'd8:  active.x0[31:16]          <= walk_word;
-          6'd9:  active.x0[39:32]          <= walk_word[7:0];
-          6'd10: active.y0[15:0]           <= walk_word;
-          6'd11: active.y0[31:16]          <= walk_word;
-          6'd12: active.y0[39:32]          <= walk_word[7:0];
-          6'd13: active.pitch[15:0]        <= walk_word;
-          6'd14: active.pitch[31:16]       <= walk_word;
-          6'd15: active.pitch[39:32]       <= walk_word[7:0];
-          6'd16: active.row_ofs            <= walk_word;
-          default: begin
-            active.row_count <= walk_word[10:0];
-            walk_busy <= 1'b0;
-            load_done <= 1'b1;
+      end else if (walk_busy) begin
+        // Issue
+        read_valid <= walk_issue;
+        if (walk_issue) begin
+          walk_index <= walk_index + 1'b1;
+          if (walk_last) begin
+            walk_phase <= WALK_DRAIN;
+          end else if (walk_phase == WALK_REGS && walk_index == 7'd17) begin
+            walk_phase <= WALK_LEVELS;
+            walk_index <= '0;
+          end else if (walk_phase == WALK_LEVELS && walk_index == 7'd31) begin
+            walk_phase <= WALK_YAW;
+            walk_index <= '0;
           end
-        endcase
-      end else if (walk_busy && !table_busy) begin
-        walk_index <= walk_index + 1'b1;
-        walk_low   <= walk_word;
-        walk_prev  <= walk_level;
-        case (walk_index)
-          6'd0: if (walk_word != commit_num[walk_bank]) walk_ok <= 1'b0;
-          6'd4: if ($signed({walk_word, walk_low}) < 32'sd16776376 || $signed({walk_word, walk_low}) > 32'sd16777216)
-                  walk_ok <= 1'b0;
-          6'd6: if ($signed({walk_word, walk_low}) < -32'sd167772 || $signed({walk_word, walk_low}) > 32'sd167772)
-                  walk_ok <= 1'b0;
-          6'd17: if (walk_word == 16'd0 || walk_word > 16'd1024) walk_ok <= 1'b0;
-          default: ;
-        endcase
-        if (walk_index > 6'd18 && walk_level <= walk_prev) walk_ok <= 1'b0;
-        if (walk_index == 6'd49) begin
-          walk_busy <= 1'b0;
-          committed[walk_bank]    <= 1'b1;
-          params_error[walk_bank] <= !walk_ok || walk_level <= walk_prev;
+        end
+
+        // Read stage: copy for a load, judge for a commit
+        check_valid <= read_valid && !walk_load;
+        check_last  <= read_last;
+        check_bad   <= bad;
+        if (read_valid && walk_load)
+          case (read_index[4:0])
+            5'd0:  active.stripe             <= read_word;
+            5'd1:  active.frames             <= read_word[7:0];
+            5'd2:  active.stripe_rows        <= read_word;
+            5'd3:  active.cos_t[15:0]        <= read_word;
+            5'd4:  active.cos_t[31:16]       <= read_word;
+            5'd5:  active.sin_t[15:0]        <= read_word;
+            5'd6:  active.sin_t[31:16]       <= read_word;
+            5'd7:  active.x0[15:0]           <= read_word;
+            5'd8:  active.x0[31:16]          <= read_word;
+            5'd9:  active.x0[39:32]          <= read_word[7:0];
+            5'd10: active.y0[15:0]           <= read_word;
+            5'd11: active.y0[31:16]          <= read_word;
+            5'd12: active.y0[39:32]          <= read_word[7:0];
+            5'd13: active.pitch[15:0]        <= read_word;
+            5'd14: active.pitch[31:16]       <= read_word;
+            5'd15: active.pitch[39:32]       <= read_word[7:0];
+            5'd16: active.row_ofs            <= read_word;
+            default: begin
+              active.row_count <= read_word[10:0];
+              walk_busy <= 1'b0;
+              load_done <= 1'b1;
+            end
+          endcase
+        if (read_valid && !walk_load) begin
+          if (read_phase == WALK_REGS && read_index[4:0] == 5'd1) walk_frames <= read_word[7:0];
+          if (read_phase == WALK_REGS) read_low <= read_word;
+          if (read_phase == WALK_LEVELS) level_prev <= read_level;
+        end
+
+        // Check stage
+        if (check_valid) begin
+          walk_ok <= walk_ok && !check_bad;
+          if (check_last) begin
+            walk_busy <= 1'b0;
+            committed[walk_bank]    <= 1'b1;
+            params_error[walk_bank] <= !walk_ok || check_bad;
+          end
         end
       end
     end
@@ -338,6 +440,8 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     if (write_ok && is_level) levels[{bus_addr[5], bus_addr[4:0]}] <= bus_wdata[11:0];
     if (write_ok && is_bank_reg && bank_offset < 6'(BANK_WORDS))
       bank_ram[{target_bank, bank_offset[4:0]}] <= bus_wdata;
+    if (write_ok && is_yaw)
+      yaw_ram[{yaw_offset[6:4], target_bank, yaw_offset[3:0]}] <= bus_wdata;
   end
 
   // Bank state for the sequencer

@@ -4,6 +4,8 @@
 // for pix, DARK and ABORT for tx. A stripe is swapped in once its reception
 // has closed and the previous stripe has had its F+1 strobes, and any fault
 // turns the rest of the stripe dark, logs it once and holds FLASH_PERMIT low.
+// Each frame's yaw values are formed while the frame before it runs, and
+// frame 0's as the last step of the working-set load.
 module seq import slm_pkg::*, ctrl_pkg::*; #(
   parameter int CLOSE_TIMEOUT = 5000,   // 100 us for sbuf to confirm a forced close
   parameter int CLEAR_GUARD   = 16      // settle time of the row credit after stripe_clear
@@ -36,6 +38,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   output logic            load_start,
   input  logic            load_done,
   input  stripe_params_t  active,
+  output logic            yaw_read,
+  output logic [7:0]      yaw_read_addr,
+  input  logic [15:0]     yaw_word,
 
   // Flag log
   output logic            log_push,
@@ -189,12 +194,33 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     if (late_strobes != 0) swap_causes[CAUSE_LATE_SWAP] = 1'b1;
   end
 
+  // Yaw values of frame yaw_index
+  // The table read goes out the cycle after a request and its word arrives
+  // one cycle later, when the calculation starts. A newer request overrides
+  // one in flight, so yaw_ready always belongs to the latest.
+  logic        yaw_fetch, yaw_fetched, yaw_load, yaw_ready, yaw_busy, yaw_done;
+  logic [6:0]  yaw_index;
+  logic signed [31:0] cos_k, sin_k;
+  logic signed [39:0] x0_k, yb_k;
+
+  assign yaw_read      = yaw_fetch;
+  assign yaw_read_addr = {expo_bank, yaw_index};
+
+  yaw_calc u_yaw (
+    .clk, .rst,
+    .start(yaw_fetched), .yaw(yaw_word), .cos_t(expo.cos_t), .sin_t(expo.sin_t),
+    .x0(expo.x0), .ybase,
+    .busy(yaw_busy), .done(yaw_done), .cos_k, .sin_k, .x0_k, .yb_k
+  );
+
   // Frame parameters for the next frame start
+  // The row window comes from YB(k) without yaw, as in the stripe buffer
+  // controller's row stream.
   always_comb begin
-    next_fp.x0           = expo.x0;
-    next_fp.ybase        = ybase;
-    next_fp.cos_t        = expo.cos_t;
-    next_fp.sin_t        = expo.sin_t;
+    next_fp.x0           = x0_k;
+    next_fp.ybase        = yb_k;
+    next_fp.cos_t        = cos_k;
+    next_fp.sin_t        = sin_k;
     next_fp.ws           = 17'(ybase >>> 24) + 17'(expo.row_ofs);
     next_fp.row_count    = expo.row_count;
     next_fp.stripe_rows  = expo.stripe_rows;
@@ -252,11 +278,18 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       stripe_done    <= 1'b0;
       frame_count    <= '0;
       strobe_count   <= '0;
+      yaw_fetch      <= 1'b0;
+      yaw_fetched    <= 1'b0;
+      yaw_load       <= 1'b0;
+      yaw_ready      <= 1'b0;
+      yaw_index      <= '0;
     end else begin
       log_push     <= 1'b0;
       bank_release <= 1'b0;
       stripe_done  <= 1'b0;
       load_start   <= 1'b0;
+      yaw_fetch    <= 1'b0;
+      yaw_fetched  <= yaw_fetch;
 
       // Commands that left this cycle
       // The requests further down may raise a flag again in the same cycle.
@@ -268,6 +301,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
             want_pix_start <= 1'b0;
             ybase          <= ybase + expo.pitch;
             seq_base       <= seq_base + 24'(expo.row_count);
+            yaw_index      <= yaw_index + 1'b1;
+            yaw_fetch      <= 1'b1;
+            yaw_ready      <= 1'b0;
           end
         endcase
 
@@ -391,14 +427,25 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
         end
       end
 
-      // Working set of the new stripe
+      // Working set of the new stripe, then frame 0's yaw values
       if (load_done) begin
-        loading <= 1'b0;
-        frames  <= (active.frames == 8'd0) ? 8'd1 : active.frames;
-        ybase   <= active.y0;
-        if (!dark && !go_dark) begin
-          want_pix_clear  <= 1'b1;
-          want_expo_start <= 1'b1;
+        frames    <= (active.frames == 8'd0) ? 8'd1 : active.frames;
+        ybase     <= active.y0;
+        yaw_index <= '0;
+        yaw_fetch <= 1'b1;
+        yaw_ready <= 1'b0;
+        yaw_load  <= 1'b1;
+      end
+
+      if (yaw_done && !yaw_fetch && !yaw_fetched && !load_done) begin
+        yaw_ready <= 1'b1;
+        if (yaw_load) begin
+          yaw_load <= 1'b0;
+          loading  <= 1'b0;
+          if (!dark && !go_dark) begin
+            want_pix_clear  <= 1'b1;
+            want_expo_start <= 1'b1;
+          end
         end
       end
 
@@ -504,7 +551,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       pix_valid    = 1'b1;
       pix_cmd.kind = PIX_STRIPE_CLEAR;
     end else if (want_pix_start) begin
-      pix_valid    = 1'b1;
+      pix_valid    = yaw_ready;
     end
     if (pix_down) pix_valid = 1'b0;
   end
@@ -604,5 +651,11 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     end
 
   assign armed = exposing && !started;
+
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && pix_valid && pix_ready && pix_cmd.kind == PIX_FRAME_START && 7'(pending_index) != yaw_index)
+      $error("seq: frame %0d started with the yaw values of frame %0d", pending_index, yaw_index);
+  // pragma translate_on
 
 endmodule

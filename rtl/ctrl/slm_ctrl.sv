@@ -141,6 +141,9 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   logic [7:0]     stripe_strobe;
   logic           table_valid, table_ready;
   table_write_t   table_word;
+  logic           yaw_read;
+  logic [7:0]     yaw_read_addr;
+  logic [15:0]    yaw_word;
   logic           lost_rxa, lost_rxb, hold_rxa, hold_rxb;
 
   rx_status_t     rxa_near, rxb_near;
@@ -156,6 +159,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .domain_reset,
     .bank_number, .bank_committed, .bank_hold, .bank_error,
     .expo_active(exposing), .expo_bank, .bank_release, .load_start, .load_done, .active,
+    .yaw_read, .yaw_read_addr, .yaw_word,
     .table_valid, .table_word, .table_ready,
     .log_push, .log_stripe, .log_cause, .stripe_done, .frame_count, .strobe_count,
     .stripe_strobe, .armed, .exposing, .flash_permit, .fault_pending,
@@ -190,6 +194,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .fault_pending,
     .bank_number, .bank_committed, .bank_hold, .bank_error,
     .exposing, .expo_bank, .armed, .bank_release, .stripe_done, .load_start, .load_done, .active,
+    .yaw_read, .yaw_read_addr, .yaw_word,
     .log_push, .log_stripe, .log_cause,
     .domain_down, .clock_lost({lost_rxa, lost_rxb}),
     .sram_new, .sram_status(sram_near), .tx_new, .tx_status(tx_near),
