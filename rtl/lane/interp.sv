@@ -55,6 +55,21 @@ module interp import slm_pkg::*; #(
     return result;
   endfunction
 
+  // The word and pixel position are read from nine 256-entry truth tables,
+  // one a result bit, so each bit is a single 8-input function and not a
+  // chain of compares and subtracts.
+  function automatic logic [8:0][255:0] divmod18_table();
+    logic [8:0][255:0] table_bits;
+    logic [8:0]        entry;
+    for (int v = 0; v < 256; v++) begin
+      entry = divmod18(8'(v));
+      for (int b = 0; b < 9; b++) table_bits[b][v] = entry[b];
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [8:0][255:0] DIVMOD18 = divmod18_table();
+
   // Frame limits
 
   logic signed [17:0] row_lo, row_hi, row_lo_m1, row_hi_m1;
@@ -143,6 +158,11 @@ module interp import slm_pkg::*; #(
 
   // Stage 2: sequence numbers and word positions
 
+  logic [8:0]  s1_divmod;
+
+  always_comb
+    for (int b = 0; b < 9; b++) s1_divmod[b] = DIVMOD18[b][s1_pos];
+
   logic        s2_valid, s2_first_row, s2_row_end, s2_frame_end;
   logic [7:0]  s2_fx, s2_fy;
   logic [6:0]  s2_col;
@@ -172,7 +192,7 @@ module interp import slm_pkg::*; #(
       s2_r1_ok     <= s1_r1_ok;
       s2_n0        <= s1_n0;
       s2_slot      <= fp.seq_base[5:0] + s1_n0[5:0];
-      {s2_word0, s2_pix0} <= divmod18(s1_pos);
+      {s2_word0, s2_pix0} <= s1_divmod;
       s2_need      <= s1_r0_ok || s1_r1_ok;
       s2_need_end  <= fp.seq_base + 24'(s1_r1_ok ? s1_n2 : s1_n1);
     end

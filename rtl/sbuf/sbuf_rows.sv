@@ -36,6 +36,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic signed [15:0] row_ofs;
   logic [15:0]        stripe_rows;
   logic [10:0]        row_count, rows_left;
+  logic               rows_done, frames_done;
   logic [6:0]         words, scale_bits;
   logic               half;
   logic signed [17:0] row;
@@ -77,6 +78,8 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       stripe_rows     <= '0;
       row_count       <= '0;
       rows_left       <= '0;
+      rows_done       <= 1'b0;
+      frames_done     <= 1'b0;
       words           <= '0;
       scale_bits      <= '0;
       half            <= 1'b0;
@@ -114,6 +117,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
         gen             <= GEN_WINDOW;
         frame           <= '0;
         frames_left     <= expo_params.frames - 1'b1;
+        frames_done     <= expo_params.frames == 8'd1;
         ybase           <= expo_params.y0;
         pitch           <= expo_params.pitch;
         row_ofs         <= expo_params.row_ofs;
@@ -139,6 +143,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
             if (scale_bits == '0) begin
               row_index <= '0;
               rows_left <= row_count - 1'b1;
+              rows_done <= row_count == 11'd1;
               first_row   <= 1'b1;
               settle_wait <= 2'd3;
               gen         <= GEN_ROWS;
@@ -151,14 +156,18 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
               row_base        <= row_base + 25'(words);
               row_index       <= row_index + 1'b1;
               rows_left       <= rows_left - 1'b1;
+              rows_done       <= rows_left == 11'd1;
               sequence_number <= sequence_number + 1'b1;
               first_row       <= 1'b0;
-              if (rows_left == '0) begin
-                if (frames_left == '0) begin
+              // rows_done and frames_done are flops, to keep the step's
+              // enables a few gates from the counters
+              if (rows_done) begin
+                if (frames_done) begin
                   gen <= GEN_IDLE;
                 end else begin
                   frame       <= frame + 1'b1;
                   frames_left <= frames_left - 1'b1;
+                  frames_done <= frames_left == 8'd1;
                   ybase       <= ybase + pitch;
                   gen         <= GEN_WINDOW;
                 end
