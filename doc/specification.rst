@@ -765,6 +765,18 @@ stripes dark. A table word that was in
 the ctrl to pix crossing when pix entered reset marks its bank in error (cause
 PARAMS). An rx reset while no fill is open flags nothing.
 
+An sram reset clears the stripe buffer controller's command register at
+once, but not the two pad stages and the I/O registers behind it, which have
+no reset. The commands already in them still reach the SRAMs. These are at
+most three commands, issued in the last three sram cycles before the reset
+asserted, and the SRAMs take them at their first three clock edges after it,
+so within 22.5 ns. Every write among them goes to the fill half with its own
+data, because a write's drive slot is cleared only together with its command
+register. Its word lies in the stripe in fill, which the reset flags. A read
+among them is harmless, because the read tags are cleared and its word is
+dropped. From the fourth SRAM clock edge until the release the SRAMs see no
+command.
+
 Clocks and crossings
 --------------------
 

@@ -238,13 +238,16 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     for (int stage = 1; stage <= WRITE_DELAY; stage++) write_data[stage] <= write_data[stage-1];
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int stage = 0; stage <= WRITE_DELAY; stage++) write_slot[stage] <= '0;
-    end else begin
-      write_slot[0] <= {3{issue_write}};
-      for (int stage = 1; stage <= WRITE_DELAY; stage++) write_slot[stage] <= write_slot[stage-1];
-    end
+  // A reset clears the first drive slot together with the command register,
+  // from the same rst_cmd, and leaves the later slots running. Their commands
+  // are already in slm_top's pad stages, which have no reset and still reach
+  // the SRAMs, so those writes must get their data.
+  always_ff @(posedge clk or posedge rst_cmd)
+    if (rst_cmd) write_slot[0] <= '0;
+    else         write_slot[0] <= {3{issue_write}};
+
+  always_ff @(posedge clk)
+    for (int stage = 1; stage <= WRITE_DELAY; stage++) write_slot[stage] <= write_slot[stage-1];
 
   assign dq_out = write_data[WRITE_DELAY];
   assign dq_oe  = write_slot[WRITE_DELAY];

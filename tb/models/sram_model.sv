@@ -70,7 +70,7 @@ module sram_model #(
   int  edges;
 
   function automatic void violation(string kind, string what, real margin_ps);
-    $display("[%0t ps] sram%0d: %s violation on %s, %0.3f ns", $time, INDEX, kind, what,
+    $display("[%0d ps] sram%0d: %s violation on %s, %0.3f ns", $time, INDEX, kind, what,
              margin_ps / 1000.0);
     if (timing_fatal) $fatal(1, "SRAM timing");
   endfunction

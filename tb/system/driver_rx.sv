@@ -47,7 +47,7 @@ module driver_rx #(
 
   function automatic void error(string what);
     protocol_errors++;
-    $display("[%0t ps] driver link %0d: %s", $time, LINK, what);
+    $display("[%0d ps] driver link %0d: %s", $time, LINK, what);
   endfunction
 
   function automatic void finish_frame(int kind);

@@ -58,13 +58,15 @@
       // port after it ends. The second ends so that the last strobe of a
       // stripe meets the first ctrl cycle in which the sequencer sees the
       // domain back. Stripe 2 goes into bank 1, which is left uncommitted,
-      // so it swaps in dark, and stripe 1 is sent again as stripe 3.
+      // so it swaps in dark, and stripe 1 is sent again as stripe 3. For
+      // sram, short resets during the fill of stripe 2 follow the first one
+      // until a reset meets a write in the pad stages.
       "pix_release", "tx_release", "sram_release": begin
         int domain, cause_bit, status_base, frames_a, frames_b, darks, row, tile, rows, tiles_a, tiles_b;
-        int sram_commands, first_write, first_address;
-        bit sram_released;
+        int sram_commands, first_write, first_address, reset_edge, tail_commands, tail_writes, pad_writes;
+        bit sram_released, sram_in_reset;
         realtime launch, strobe_delay, release_delay, rise, domain_free, up_at, strobe_at, expose_at;
-        realtime first_command_at, shift, launch_shift, swap_delay, reset_at;
+        realtime first_command_at, shift, launch_shift, swap_delay;
         longint swap_phase;
         logic [15:0] value, values[$];
         logic [107:0] words[$];
@@ -108,31 +110,53 @@
         end
 
         // SRAM commands while sram is in reset and the first one after it.
-        // A write already in the pad pipeline when an sram reset starts gets
-        // its data phase with DQ released, so the SRAM check is off for 200
-        // ns after every assertion. That word lies in the fill half, whose
-        // stripe the reset flags.
+        // The commands in the pad stages when an sram reset asserts still
+        // reach the SRAMs, at most three, at the first three SRAM clock edges
+        // after the assertion. A write among them must go to the fill half
+        // (half 1) with its data, which the SRAM check compares as usual.
         sram_commands = 0;
         sram_released = 0;
         first_command_at = -1;
-        reset_at = 0;
+        reset_edge = 0;
+        sram_in_reset = 0;
+        pad_writes = 0;
         if (domain == 2)
           fork
             forever begin
+              int staged;
               @(posedge dut.u_core.rst_sram);
-              reset_at = $realtime;
-              sram_check_on = 0;
-              #200000;
-              sram_check_on = 1;
+              staged = (!dut.ce_n_mid && !dut.we_n_mid) + (!dut.ce_n_stage && !dut.we_n_stage);
+              repeat (6) @(posedge sram_clk[0]);
+              $display("sram reset with %0d writes in the pad stages: %0d commands and %0d writes reach the SRAMs after it",
+                       staged, tail_commands, tail_writes);
+              pad_writes += staged;
             end
           join_none
         fork
           forever begin
             @(posedge sram_clk[0]);
+            // SRAM clock edges since the reset asserted, the first one 1
+            if (dut.u_core.rst_sram && !sram_in_reset) begin
+              reset_edge = 0;
+              tail_commands = 0;
+              tail_writes = 0;
+            end
+            if (dut.u_core.rst_sram) reset_edge++;
+            sram_in_reset = dut.u_core.rst_sram;
             if (!sram_ce_n) begin
-              // commands still in the pad pipeline leave within 100 ns
-              if (broken == "busy" ? sram_released && !dut.u_core.rst_sram
-                                   : dut.u_core.rst_sram && $realtime - reset_at > 100000) sram_commands++;
+              if (broken == "busy") begin
+                if (sram_released && !dut.u_core.rst_sram) sram_commands++;
+              end else if (dut.u_core.rst_sram && reset_edge <= 3) begin
+                tail_commands++;
+                if (!sram_we_n) tail_writes++;
+                if (!sram_we_n && !sram_addr[20])
+                  fail($sformatf("write to %h at SRAM edge %0d of the sram reset, outside the fill half",
+                                 sram_addr, reset_edge));
+              end else if (dut.u_core.rst_sram) begin
+                sram_commands++;
+                fail($sformatf("%s at %h at SRAM edge %0d of the sram reset", sram_we_n ? "read" : "write",
+                               sram_addr, reset_edge));
+              end
               if (sram_released && first_command_at < 0) begin
                 first_command_at = $realtime;
                 first_write = !sram_we_n;
@@ -249,6 +273,15 @@
             if (!first_write || first_address[20] != (broken == "first" ? 0 : 1))
               fail($sformatf("first SRAM command after the reset: %s at %h, expected a write to half 1",
                              first_write ? "write" : "read", first_address));
+
+            // short resets while the fill goes on, until one finds a write in
+            // the pad stages
+            for (int attempt = 0; attempt < 16 && pad_writes == 0; attempt++) begin
+              spi_write(16'h0020, 1 << domain);
+              spi_write(16'h0020, 0);
+              #2000000;
+            end
+            if (pad_writes == 0) fail("no sram reset found a write in the pad stages");
           end
         endcase
         strobe_pulse();

@@ -26,7 +26,7 @@ module tb_system;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 40) $display("[%0t ps] ERROR: %s", $time, what);
+    if (errors <= 40) $display("[%0d ps] ERROR: %s", $time, what);
   endfunction
 
   // clocks and pins
@@ -228,6 +228,7 @@ module tb_system;
       if (bank == 1) begin
         if (start >= 16'h0100 && start < 16'h0140) offset = 16'h40;
         else if (start >= 16'h0200 && start < 16'h0220) offset = 16'h20;
+        else if (start >= 16'h0300 && start < 16'h0380) offset = 16'h80;
         else if (start >= 16'h0400 && start < 16'h0800) offset = 16'h400;
         else if (start >= 16'h1000 && start < 16'h1800) offset = 16'h800;
       end
@@ -342,7 +343,6 @@ module tb_system;
   // and a third case takes half 0 once its fill opens.
   int  sram_checked;
   int  half_case[2] = '{0, 1};
-  bit  sram_check_on = 1;
   bit  break_sram = 0;
 
   `define CHECK_SLICE(SLICE) \
@@ -352,8 +352,7 @@ module tb_system;
       entry = g_sram[SLICE].u_sram.accesses.pop_front(); \
       index = entry[55:36]; \
       which = half_case[entry[56]]; \
-      if (!sram_check_on) ; \
-      else if (which < cases && index < stripe_rows[which] * stripe_words) begin \
+      if (which < cases && index < stripe_rows[which] * stripe_words) begin \
         logic [107:0] reference; \
         reference = stripe_word(which, index) ^ ((break_sram && index == 5) ? (108'h1 << 40) : '0); \
         if (entry[35:0] != reference[36*SLICE +: 36]) \

@@ -61,8 +61,9 @@ module sbuf_sram_stub #(
     if (fpga_drives && slot != SLOT_WRITE) begin
       report($sformatf("sram: FPGA drives DQ in a %s slot", slot.name()));
     end
-    // A write issued just before a controller reset finds its drive enable
-    // cleared. The word lands in the fill half, which that reset flags.
+    // A controller reset drops the command in the first drive slot with its
+    // drive enable, while later slots go out driven. The first cycles after
+    // the reset are left unchecked for the drive enable's own reset.
     if (slot == SLOT_WRITE && !fpga_drives && reset_age > 4) begin
       report("sram: write slot without dq_oe");
     end
