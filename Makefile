@@ -19,12 +19,12 @@ SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
         unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
-        coverage gate gate-full gate-planted bitstream io-budget-test clean
+        coverage gate gate-full gate-planted bitstream io-budget-test budget budget-test clean
 
 all: test
 
 # CI set
-test: lint pins model-test unit tb synth pack mutants four-state hold-test io-budget-test
+test: lint pins model-test unit tb synth pack mutants four-state hold-test io-budget-test budget-test
 	@echo "test: all CI stages finished"
 
 lint:
@@ -150,7 +150,7 @@ bitstream:
 	done
 
 # full-size runs, outside CI; `make -j8 -k full` runs the five parts side by side
-full: full-frame full-rates gate-full gate-planted pnr-bitstream
+full: full-frame full-rates gate-full gate-planted pnr-bitstream budget
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib
@@ -167,6 +167,13 @@ pnr-bitstream: $(BUILD)/synth/slm_top.json
 model:
 	bash formal/check.sh $(abspath $(BUILD))/formal
 	bash formal/check.sh $(abspath $(BUILD))/formal planted
+
+# resources of the stage-yaw change against release 1.0, out of context, outside CI
+budget:
+	sh tools/ooc_budget.sh $(BUILD)/budget
+
+budget-test:
+	sh tests/tools/ooc_resources_test.sh
 
 mutants:
 	python3 tools/mutants.py run --build $(BUILD)/mutants

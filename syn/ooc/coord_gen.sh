@@ -2,7 +2,7 @@
 # Out-of-context synthesis and place and route of coord_gen at 100 MHz
 set -e
 
-ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 OUT=${OUT:-$ROOT/build/lane/ooc_coord_gen}
 SEEDS=${SEEDS:-"1 2"}
 mkdir -p "$OUT"

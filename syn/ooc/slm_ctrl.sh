@@ -2,17 +2,15 @@
 # Out-of-context synthesis and place and route of slm_ctrl, every clock a third above its own
 set -e
 
-ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 OUT=${OUT:-$ROOT/build/ctrl/ooc}
 SEEDS=${SEEDS:-"1 2"}
 mkdir -p "$OUT"
 
-CTRL=$ROOT/rtl/ctrl
-RTL="$ROOT/rtl/slm_pkg.sv $ROOT/rtl/sbuf/sbuf_pkg.sv $CTRL/ctrl_pkg.sv"
+# every file under rtl/ctrl comes from the design's file list, so a new ctrl module is picked up
+RTL="$ROOT/rtl/slm_pkg.sv $ROOT/rtl/sbuf/sbuf_pkg.sv"
 RTL="$RTL $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/cdc_handshake.sv"
-RTL="$RTL $CTRL/spi_slave.sv $CTRL/reg_file.sv $CTRL/seq.sv $CTRL/rx_clock_monitor.sv"
-RTL="$RTL $CTRL/ctrl_pix_agent.sv $CTRL/ctrl_sram_agent.sv $CTRL/ctrl_tx_agent.sv $CTRL/ctrl_rx_agent.sv"
-RTL="$RTL $CTRL/slm_ctrl.sv"
+RTL="$RTL $(sed -n "s|^rtl/ctrl/|$ROOT/rtl/ctrl/|p" "$ROOT/rtl/files.f" | tr '\n' ' ')"
 
 yosys -q -l "$OUT/synth.log" -p "
   read_slang $RTL --top slm_ctrl
