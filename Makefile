@@ -18,7 +18,7 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-tx unit-ctrl cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
+        unit-sbuf unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
         coverage gate gate-full gate-planted bitstream io-budget-test budget budget-test clean
 
 all: test
@@ -62,6 +62,9 @@ unit-tx:
 
 unit-ctrl:
 	$(MAKE) -C tests/unit/ctrl run BUILD=$(abspath $(BUILD))/unit/ctrl
+
+unit-yaw:
+	$(MAKE) -C tests/unit/ctrl run-yaw BUILD=$(abspath $(BUILD))/unit/ctrl
 
 tb: model-lib
 	$(MAKE) -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model

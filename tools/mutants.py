@@ -30,6 +30,7 @@ GROUPS = {
     "frame_asm": (["rtl/out/out_link.sv", "rtl/out/frame_asm.sv"], "make unit-tx"),
     "sbuf": (["rtl/sbuf/sbuf_ctrl.sv", "rtl/sbuf/sbuf_rows.sv", "rtl/sbuf/sbuf_rx.sv"],
              "make unit-sbuf"),
+    "yaw": (["rtl/ctrl/yaw_calc.sv"], "make unit-yaw"),
 }
 
 

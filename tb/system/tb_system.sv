@@ -1130,6 +1130,9 @@ module tb_system;
 `include "tb_resets.svh"
       // end of reset and strobe tests
 
+      // stage-yaw tests
+`include "tb_yaw.svh"
+
       default: $fatal(1, "unknown test %s", test_name);
     endcase
 

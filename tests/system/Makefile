@@ -11,14 +11,15 @@ TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
 VERILATOR_JOBS ?= 8
 VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
-TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh
+TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh
 
-SHORT_CASES := zero short_rot edge_max saturate
+SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many
 CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
                crc:zero,short_rot early:zero,short_rot rxstop:zero,short_rot deadline:zero \
                pix_reset:zero,short_rot tx_reset:zero,short_rot sram_reset:zero,short_rot \
                rxa_reset:zero,short_rot rxb_reset:zero,short_rot uncommitted:zero,short_rot \
-               permit_guard:short_rot
+               permit_guard:short_rot smoke:yaw_row smoke:yaw_max two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
+               yaw_swap:yaw_a,yaw_b yaw_swap_late:yaw_a,yaw_b yaw_limit:yaw_a,yaw_many
 CI_TESTS    := permit_sweep:zero $(CI_TESTS) pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
 
 .PHONY: ci full rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \

@@ -10,13 +10,15 @@ MEET_RTL := $(RTL) $(ROOT)/sim/ecp5/DP16KD.v $(ROOT)/rtl/common/crc32_pkg.sv $(R
             $(ROOT)/rtl/out/out_enc8b10b.sv $(ROOT)/rtl/out/out_gearbox.sv $(ROOT)/rtl/out/out_link.sv \
             $(ROOT)/rtl/out/frame_asm.sv
 
+YAW_RTL := $(ROOT)/rtl/slm_pkg.sv $(ROOT)/rtl/sbuf/sbuf_pkg.sv $(ROOT)/rtl/ctrl/ctrl_pkg.sv $(ROOT)/rtl/ctrl/yaw_calc.sv
+
 CORE_RTL := $(ROOT)/sim/ecp5/DP16KD.v $(addprefix $(ROOT)/,$(filter-out rtl/slm_top.sv,$(shell cat $(ROOT)/rtl/files.f)))
 
 VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
-.PHONY: run run-ctrl run-meet run-core clean
+.PHONY: run run-ctrl run-meet run-core run-yaw clean
 
-run: run-ctrl run-meet run-core
+run: run-ctrl run-meet run-core run-yaw
 
 run-ctrl: $(BUILD)/tb_slm_ctrl/Vtb_slm_ctrl
 	cd $(BUILD) && ./tb_slm_ctrl/Vtb_slm_ctrl | tee tb_slm_ctrl.log
@@ -29,6 +31,10 @@ run-meet: $(BUILD)/tb_ctrl_meet/Vtb_ctrl_meet
 run-core: $(BUILD)/tb_core_reset/Vtb_core_reset
 	cd $(BUILD) && ./tb_core_reset/Vtb_core_reset | tee tb_core_reset.log
 	@grep -q '^PASS' $(BUILD)/tb_core_reset.log
+
+run-yaw: $(BUILD)/tb_yaw_calc/Vtb_yaw_calc
+	cd $(BUILD) && ./tb_yaw_calc/Vtb_yaw_calc | tee tb_yaw_calc.log
+	@grep -q '^PASS' $(BUILD)/tb_yaw_calc.log
 
 $(BUILD)/tb_slm_ctrl/Vtb_slm_ctrl: $(RTL) tb_slm_ctrl.sv
 	mkdir -p $(BUILD)
@@ -45,6 +51,11 @@ $(BUILD)/tb_core_reset/Vtb_core_reset: $(CORE_RTL) tb_core_reset.sv
 	$(VERILATOR) --top-module tb_core_reset -Mdir $(BUILD)/tb_core_reset $(CORE_RTL) tb_core_reset.sv > $(BUILD)/tb_core_build.log 2>&1 \
 	  || { tail -30 $(BUILD)/tb_core_build.log; exit 1; }
 
+$(BUILD)/tb_yaw_calc/Vtb_yaw_calc: $(YAW_RTL) tb_yaw_calc.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) --top-module tb_yaw_calc -Mdir $(BUILD)/tb_yaw_calc $(YAW_RTL) tb_yaw_calc.sv > $(BUILD)/tb_yaw_build.log 2>&1 \
+	  || { tail -30 $(BUILD)/tb_yaw_build.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)/tb_slm_ctrl $(BUILD)/tb_slm_ctrl.log $(BUILD)/tb_ctrl_meet $(BUILD)/tb_ctrl_meet.log \
-	  $(BUILD)/tb_core_reset $(BUILD)/tb_core_reset.log
+	  $(BUILD)/tb_core_reset $(BUILD)/tb_core_reset.log $(BUILD)/tb_yaw_calc $(BUILD)/tb_yaw_calc.log
