@@ -124,6 +124,8 @@ flop's value on; ``make synth`` runs it on the Yosys netlist, so place and
 route and the gate-level runs read the netlist with these buffers (their
 count is in runs/pnr_full.md). Each halftoner's level table also stores its
 entries at a scrambled index, so its write address passes a gate of its own.
+The register file's yaw table is such a LUT RAM too, and its write address
+gets the same buffers.
 
 Edge-clock transfers of the I/O gearing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -91,3 +91,40 @@ Two risks were not raised as faults, because no failure could be shown
 without data sheet figures: the SRAM interface timing at 133 MHz and the
 75 MHz error-diffusion loop on speed grade 7. They are covered by External
 interface timing and by the out-of-context timing runs.
+
+Stage yaw
+---------
+
+The per-frame stage-yaw correction of the second release was reviewed in the
+same way before its RTL was written. Rows Y1 to Y4 are the faults found in
+its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The plan moved the lanes' row window WS(k) with the yaw shift of YB_k, while the stripe buffer controller forms WS(k) for the row stream from Y0, PITCH and ROW_OFS alone. With Y0 at 16.0 rows, a pitch of 256 rows, no rotation and YAW[1] of +16,777 (or just +1), YB_1 lies just below row 272, the lanes take the window from row 255 and the row stream sends from row 256. Frame 1 is built one row off and flashed unflagged.
+     - serious
+     - WS(k) = ((Y0 + k*PITCH) >> 24) + ROW_OFS on both sides, without yaw. YB_k is used in Y only, and its shift is counted in the row skew c*SIN + (c - 512)*DC of the window and ring sums.
+     - top-level test smoke on case yaw_row (whole-row Y0, yaw of +1, -1, +200, -200 and +-16,777 units, every code compared); model test of the row window (YAW[1] of +-1 and +-16,777 leave WS(k) unchanged)
+   * - Y2
+     - Frame 0 of a stripe has no previous frame to hide its yaw products behind. With the swap's load finishing 0.3 us before the lead-in strobe, two 16-step serial products (0.64 us) are not done, and frame 0 goes out with the old stripe's yaw, 2 mrad wrong with +1 and -1 mrad and a row off at the field edges, unflagged.
+     - serious
+     - Frame 0's values are formed as the last step of the working-set load at the swap, so a lead-in strobe before they are ready is a late swap (LATE_SWAP) like any other. A frame start waits until its values are formed.
+     - top-level tests yaw_swap (load of a stripe with opposite yaw ending just before the lead-in strobe, frame 0 compared code for code) and yaw_swap_late (strobe just before the load ends, stripe dark and flagged LATE_SWAP, the stripe after it exposed); the sequencer's assertion that every frame start carries its own frame's values
+   * - Y3
+     - A combined rule abs(SIN) + abs(YAW) <= 167,772 refuses stripes that a board without yaw accepts. SIN at 10 mrad with YAW[3] = 200 is refused with PARAMS, and so is every rewrite with the same yaw.
+     - minor
+     - abs(YAW[k]) <= 16,777 is checked on its own at COMMIT for k below FRAMES. With Y1 fixed, 10 mrad of rotation and 1 mrad of yaw give 10.74 rows of skew, Y within -14.75 to 270.75 rows, and the window and ring sums hold. The X0 range narrows to 6.8 to 13.3 pixels.
+     - top-level test smoke on case yaw_max (10 mrad with +-16,777 units, accepted and exposed); top-level test yaw_limit (an entry of 16,778 below FRAMES refused at COMMIT with BANK_STATUS bit 2 and the stripe flagged PARAMS, the same entry above FRAMES accepted, an index above 69 refused with status bit 2); model limit tests
+   * - Y4
+     - The resource rule counted LUT4s and flops, but the 2 x 70 x 16-bit yaw table maps to about 36 to 40 LUT RAM cells, whose write ports take about 200 LUT sites that neither count shows.
+     - minor
+     - The change is counted in nextpnr's packed LUT sites (logic and LUT RAM) and flops, from the same out-of-context runs of the coordinate generator and the control plane before and after.
+     - `make budget` (runs/ooc_yaw_budget.md)

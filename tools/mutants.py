@@ -11,6 +11,7 @@ line is moved keeps its fault, because the line is found by its text. A row
 whose line can no longer be found, or whose operator no longer applies,
 fails the run until the row is updated by hand.
 """
+import os
 import random
 import re
 import shutil
@@ -173,9 +174,11 @@ def run(build):
             continue
         lines[index] = mutated
         source.write_text("\n".join(lines))
+        # The copy has no .git of its own, and the model check compares against
+        # release 1.0 taken from the repository's history.
         command = GROUPS[row["group"]][1]
         result = subprocess.run(command, shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=1800)
+                                timeout=1800, env=dict(os.environ, GIT_DIR=str(ROOT / ".git")))
         (copy / "check.log").write_text(result.stdout + result.stderr)
         verdict = "caught" if result.returncode != 0 else "MISSED"
         caught += result.returncode != 0
