@@ -248,6 +248,8 @@ module coord_gen import slm_pkg::*; #(
   logic signed [33:0] step_x [4], step_y [4];
   logic [ROW_BITS-1:0] row;
 
+  // out_row_end is a flop that follows out_col == 127, so the enables that
+  // it feeds start at a register.
   assign take_next = ce && next_ready && (!out_valid || out_row_end);
 
   always_ff @(posedge clk) begin
@@ -255,17 +257,19 @@ module coord_gen import slm_pkg::*; #(
       out_valid <= 1'b0;
     end else if (ce) begin
       if (out_valid && !out_row_end) begin
-        x_acc   <= x_acc + 40'(step_x[out_col[6:5]]);
-        y_acc   <= y_acc + 40'(step_y[out_col[6:5]]);
-        out_col <= out_col + 7'd1;
+        x_acc       <= x_acc + 40'(step_x[out_col[6:5]]);
+        y_acc       <= y_acc + 40'(step_y[out_col[6:5]]);
+        out_col     <= out_col + 7'd1;
+        out_row_end <= out_col == 7'd126;
       end else if (next_ready) begin
         x_acc     <= next_x;
         y_acc     <= next_y;
         foreach (step_x[i]) step_x[i] <= next_step_x[i];
         foreach (step_y[i]) step_y[i] <= next_step_y[i];
         row       <= next_row;
-        out_col   <= '0;
-        out_valid <= 1'b1;
+        out_col     <= '0;
+        out_row_end <= 1'b0;
+        out_valid   <= 1'b1;
       end else begin
         out_valid <= 1'b0;
       end
@@ -276,7 +280,6 @@ module coord_gen import slm_pkg::*; #(
   assign out_fx        = x_acc[23:16];
   assign out_yi        = y_acc[39:24];
   assign out_fy        = y_acc[23:16];
-  assign out_row_end   = out_col == 7'd127;
   assign out_first_row = row == '0;
   assign out_frame_end = out_row_end && row == ROW_BITS'(FRAME_ROWS - 1);
 

@@ -58,17 +58,15 @@ module interp import slm_pkg::*; #(
   // The word and pixel position are read from nine 256-entry truth tables,
   // one a result bit, so each bit is a single 8-input function and not a
   // chain of compares and subtracts.
-  function automatic logic [8:0][255:0] divmod18_table();
-    logic [8:0][255:0] table_bits;
-    logic [8:0]        entry;
+  function automatic logic [255:0] divmod18_column(int bit_index);
+    logic [255:0] column;
+    logic [8:0]   entry;
     for (int v = 0; v < 256; v++) begin
       entry = divmod18(8'(v));
-      for (int b = 0; b < 9; b++) table_bits[b][v] = entry[b];
+      column[v] = entry[bit_index];
     end
-    return table_bits;
+    return column;
   endfunction
-
-  localparam logic [8:0][255:0] DIVMOD18 = divmod18_table();
 
   // Frame limits
 
@@ -160,8 +158,10 @@ module interp import slm_pkg::*; #(
 
   logic [8:0]  s1_divmod;
 
-  always_comb
-    for (int b = 0; b < 9; b++) s1_divmod[b] = DIVMOD18[b][s1_pos];
+  for (genvar b = 0; b < 9; b++) begin : g_divmod
+    localparam logic [255:0] COLUMN = divmod18_column(b);
+    assign s1_divmod[b] = COLUMN[s1_pos];
+  end
 
   logic        s2_valid, s2_first_row, s2_row_end, s2_frame_end;
   logic [7:0]  s2_fx, s2_fy;

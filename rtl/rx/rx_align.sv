@@ -23,8 +23,16 @@ module rx_align (
   logic        comma;
   logic [1:0]  comma_end;
 
+  // The pad's register can sit far from this logic, so the bits are taken
+  // into a flop of their own before the comma search.
+  logic [3:0] bits_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bits_q <= '0;
+    else     bits_q <= bits;
+
   // comma search, registered with the window it was found in
-  assign window = {bits, history};
+  assign window = {bits_q, history};
 
   always_comb
     for (int k = 0; k < 4; k++)
