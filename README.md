@@ -43,10 +43,11 @@ make and python3. `build/` holds every generated file.
 | Command | What it does |
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, and a bitstream from each seed that passes |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, and the stage-yaw resource budget; about 1.5 to 2 hours on 15 cores |
 | `make coverage` | line coverage of the RTL by the CI test list, outside CI, about twenty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
+| `make budget` | out-of-context resources of the stage-yaw change against release 1.0 (95c88dc from the repository's history), about two minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
@@ -54,49 +55,50 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ## State
 
-Every figure below names the commit and the run record it comes from. **Release 1.0 is commit 95c88dc.** `make -j8 -k full` on a clean clone of it ran every full-size step in 1 hour 59 minutes: the full frame, the full-length rate runs with their planted failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, and a bitstream from each seed that passed (runs/pnr_full.md, section Release run of 95c88dc). The run exits with status 2, because seed 4 misses three clocks and `make pnr` fails on any seed that misses (known issue 1).
+Every figure below names the commit and the run record it comes from. **Release 1.0 is commit 95c88dc** and is still the current release. The stage-yaw correction is built, specified and tested (commits ac7fbf2 to 35c36b8). Its release candidate ea62ec1 ran `make -j8 -k full` on a clean clone: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release candidate ea62ec1). Seeds 1, 2 and 3 met every clock and seed 4 missed rx_b. The candidate is not release 1.1, because the four-state run could not compile its interpolator (Icarus does not read a packed-array parameter, known issue 21). 1690353 fixes that, with two timing fixes: on it seeds 1, 3 and 4 meet every clock and seed 2 misses tx (runs/pnr_full.md, section Netlist of 1690353), so release 1.1 needs only a clean-clone run of it. The pinout is that of release 1.0, since constraints/ has not changed since 95c88dc.
 
 ### Met
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 84.73, ctrl 69.69, sram 145.96, tx 129.12, rx_a 128.98, rx_b 135.15 MHz; seed 2: 84.77, 54.28, 136.44, 131.60, 129.18, 123.87; seed 3: 84.07, 68.85, 137.14, 128.55, 147.34, 137.27; seed 4 misses three clocks (known issue 1). Seeds 1, 2 and 4 took 43 to 45 minutes after synthesis, seed 3 1 hour 41 minutes | 95c88dc from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
-| SRAM transfers in the routed design | sram to sram_rd 2.906 of 6.25 ns, half-cycle read stage 1.332 of 3.75 ns, read capture 1.410 of 5.0 ns (seed 1), every slack positive with the 0.30 ns skew allowance | 95c88dc, seeds 1, 2 and 3, runs/pnr_full.md |
-| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 108,671 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | 95c88dc, runs/pnr_full.md |
-| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | 95c88dc, seeds 1, 2 and 3, runs/pnr_full.md |
-| I/O budgets from the routed design | all 72 margins positive on the four seeds: SRAM address 1.147 / 2.147 ns, write data 1.991 / 0.983, read capture 0.368 / 0.270, DQ release 0.499; rx_a 0.114 / 0.574 and rx_b 0.257 / 0.417 (centred clock, routed figures); driver links 0.939 | 95c88dc, `tools/io_budget.py`, runs/pnr_full.md |
-| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,723,387, 1,712,286 and 1,718,448 bytes); seed 4, which misses timing, was not packed | 95c88dc, runs/pnr_full.md |
-| Bit-exact reference model, full 1,024 x 256 frames with rotation, distortion and a dose table | frame 0: mean dose error 0.0098, RMS 44.97, no clamp event | f671c43, runs/model_full_frame.md |
-| Model unit tests, written from the specification | 24 passed, 0 failed | 42d96c6, `make model-test` |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 79.59, ctrl 67.32, sram 141.28, tx 141.58, rx_a 129.77, rx_b 131.13 MHz; seed 2: 85.84, 68.83, 150.97, 128.47, 138.56, 129.42; seed 3: 85.51, 58.53, 143.08, 136.48, 130.77, 124.42; seed 4 misses rx_b at 108.96 (known issue 1) | ea62ec1 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| SRAM transfers in the routed design | every slack positive with the 0.30 ns skew allowance; sram to sram_rd 3.232 of 6.25 ns, half-cycle read stage 2.118 of 3.75 ns, read capture 3.290 of 5.0 ns (seed 1) | ea62ec1, seeds 1 to 4, runs/pnr_full.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 110,069 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | ea62ec1, runs/pnr_full.md |
+| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | ea62ec1, runs/pnr_full.md |
+| I/O budgets from the routed design | all 72 margins positive on the four seeds, the same figures as release 1.0 since every I/O register sits in its pin's I/O cell (doc/io_timing.rst) | ea62ec1, `tools/io_budget.py`, runs/pnr_full.md |
+| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,720,727, 1,712,487 and 1,715,541 bytes); seed 4, which misses timing, was not packed | ea62ec1, runs/pnr_full.md |
+| Stage yaw within a tenth of the eight coordinate generators, no block RAM or multiplier | +939 LUT sites of 1,147 and +397 flops of 1,048 (coordinate generator unchanged, all of it in the control plane), no block RAM or multiplier added | 9250d20, `make budget`, runs/ooc_yaw_budget.md |
+| Bit-exact reference model with stage yaw; an all-zero yaw table gives release 1.0's results | codes, corrected doses and dose statistics of three cases identical to the model of 95c88dc | ac7fbf2, `make model-test` |
+| Model unit tests, written from the specification | 32 passed, 0 failed (8 of them for the yaw) | 35c36b8, `make model-test` |
 | Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion; the one counterexample path that needed a test has one in the ctrl unit testbench (reset_meets_last_strobe, one of eleven steps takes the 100 us timeout) | 881a7a7 and 959b7b3, `make model`, `make unit-ctrl` |
-| Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz and 132.6 / 128.8 MHz | 08fee3b, runs/ooc_coord_gen.md, runs/ooc_interp.md |
+| Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz (08fee3b) and 128.8 / 131.2 MHz (1fe9b54, with the table lookup) | runs/ooc_coord_gen.md, runs/ooc_interp.md, runs/pnr_full.md |
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
 | Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
-| Other units a third above their clocks out of context | stripe buffer 196.6 to 201.4 (178), frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane every clock | runs/ooc_sbuf_ctrl.md, runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_ctrl.md |
-| Top-level testbench at full width in CI, every code compared | 21 passed, 0 failed | 95c88dc, `make test` |
+| Other units a third above their clocks out of context | frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane with the stage yaw every clock (ctrl 98.41 against 67) | runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_yaw_budget.md (9250d20) |
+| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 7154d2a, `make -C tests/system ci` |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames, 524,288 codes equal to the model's (smoke:full, 488 s) | 95c88dc from a clean clone, runs/pnr_full.md |
-| Full-length rate runs, every code compared | two 70-frame stripes at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.598 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | 95c88dc from a clean clone, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames, 524,288 codes equal to the model's (1,315 s); an inverted LUT in a halftoner fails it | 95c88dc from a clean clone, runs/pnr_full.md |
-| Line coverage of the RTL by the CI test list, 90% | 2,623 of 2,770 lines, 94.7% | 95c88dc, `make coverage` |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw of +1 and -1 mrad, 524,288 codes equal to the model's (smoke:full, 287 s) | ea62ec1 from a clean clone, runs/pnr_full.md |
+| Full-length rate runs, every code compared | two 70-frame stripes with 70-frame yaw tables at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | ea62ec1 from a clean clone, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,387 s); an inverted LUT in a halftoner fails it (65,536 errors) | ea62ec1 from a clean clone, runs/pnr_full.md |
+| Line coverage of the RTL by the CI test list, 90% | 2,745 of 2,901 lines, 94.6% (yaw_calc 95.6%, reg_file 94.9%, seq 96.4%), with the CI list of ea62ec1, which does not yet hold the yaw tests | ea62ec1, `make coverage` on a clean clone, 30 minutes |
 | Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic, on the RTL as written; a flop left out of reset fails it in CI | 95c88dc, `make four-state` |
-| Planted faults caught by the checks | 5 of 5 (constraints, model, frame assembler, stripe buffer, halftoner) | 95c88dc, `make mutants` |
-| CI set | `make -j4 test` passed on 95c88dc in the working tree in 19.9 minutes beside place-and-route runs; CI from a clean clone passed in 858 s on the last landed commit before this round | 95c88dc; 9172202 |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 1690353, `make four-state` (it does not compile on ea62ec1, known issue 21) |
+| Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw) | 35c36b8, `make mutants` |
+| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` on the CI machine was not timed with the seven new tests; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Every clock on every seed | seed 4 of the release run misses pix, ctrl and sram (known issue 1) |
-| Per-frame stage-yaw correction (later change) | not started; it follows the first release |
+| Every clock on every seed | seed 4 of the candidate ea62ec1 misses rx_b, seed 2 of 1690353 misses tx (known issue 1) |
+| Release 1.1 | the candidate ea62ec1 fails the four-state run (known issue 21); 1690353 passes it and meets the bar on its own batch, but has no clean-clone run yet |
 
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. In the release run of 95c88dc (runs/pnr_full.md) seeds 1, 2 and 3 meet every clock and pass every check; seed 4 misses pix (73.70 MHz) by 0.236 ns at one interpolator endpoint (s1_pos to s2_pix0), ctrl (48.20) by 0.747 ns at the commit walker (walk_index to commit_request) and sram (127.91) at eight endpoints of the row FIFO's write accept (-0.318 ns). Of the static placer seeds of the last three netlists that finished, 9 of 17 met every clock (a6ba75c: seeds 1 and 4 of 6; the RTL of 95c88dc before its Icarus rewrite: 2, 3 and 4 of 5 finished; 95c88dc: 1, 2, 3 and 6 of 6, seeds 5 and 6 run beside the release run). The causes on seed 4 are the next fixes: a copy of the row FIFO's accept for its pointer flops, a register in the commit walker's compare, and the interpolator's position stage.
-2. The design is larger than the customer's per-unit estimates: 71,414 of 83,640 LUT cells (85%) and 51,991 flops (62%) after packing on 95c88dc, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device depends on the seed. In the clean-clone run of the candidate ea62ec1 (runs/pnr_full.md) seeds 1, 2 and 3 meet every clock and pass every check; seed 4 misses rx_b (108.96 MHz): pair 3's input register at the pad reaches the comma search through 4.11 ns of routing and four LUTs. The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and all four seeds of this netlist meet pix, ctrl and sram. An input register in front of the comma search (de9403c) fixed rx_b's path, but that netlist placed differently and missed pix and sram on seed 2 and tx on seed 4, so it was reverted for the candidate. 1690353 adds that register again with a flop for the coordinate generator's row end (lane 6's column counter to a clock enable 60 tiles away on de9403c's seed 2): its seeds 1, 3 and 4 meet every clock with 17 to 20% to spare on pix, and seed 2 misses tx (114.12 MHz) through the frame assembler's abort and dark decision into last_info's enables. Of the 18 seeds of the last four netlists, 12 met every clock. The next fixes are a registered dark decision in the frame assembler and fewer levels in the row generator's word stage.
+2. The design is larger than the customer's per-unit estimates: 70,521 of 83,640 LUT cells (84%) and 52,236 flops (62%) after packing on ea62ec1, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
-4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset that starts while a write is in the SRAM output pipeline lets that write go out; its stripe is flagged and never exposed, and the testbench masks the SRAM data check for 200 ns after each sram reset start.
+4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
@@ -104,7 +106,13 @@ Every figure below names the commit and the run record it comes from. **Release 
 9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM, so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
-12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The RTL testbench's failure messages print femtoseconds labelled as ps. The gate-level run is of the netlist before placement, without routed delays.
+12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
 13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.7% total counts those lines as uncovered.
-14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
+14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least a word of SCK cycles before a read or write uses it, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port).
+16. The stage yaw's resource margin is small and moves with the mapping. The change takes 939 of the 1,147 LUT sites allowed; rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
+17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
+18. The stripe buffer controller runs at 157.26 MHz out of context against the 178 MHz target of a third above its clock, on the registered multiply of the expected word count in sbuf_rx (MULT18X18D, 3.96 ns of logic), which 3d5aa25 added; the unit had not been timed alone since. In the whole design sram meets 133.33 MHz on every seed of the release run.
+19. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
+20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR. The planted-fault run does not first run each check on an unchanged copy.
+21. The release candidate ea62ec1 does not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added and which no Icarus run saw before the candidate's clean-clone run. 1690353 splits it into nine one-dimensional parameters and passes the run, but it is a new netlist, so its routed figures are those of its own batch (runs/pnr_full.md) and not of the candidate's run.

@@ -372,6 +372,96 @@ Seed 1 of the release run of 95c88dc: the stripe buffer controller (green) sits 
 
 The simulations of the same run: the full frame (smoke:full, 488 s) passed; the full-length rate runs passed (rate70: two 70-frame stripes at 3.17 Gb/s, lane time 436.907 us a frame, frame complete 60.598 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%; rate48 at 3.151 Gb/s; r7: the 70-frame stripe at 3.15 Gb/s goes dark, flag log stripe 11 cause 0002, and the next is exposed; r6: write FIFO peak 4 words during refills at line rate; r7-short), and each of the four planted rate failures failed as required; the gate-level run on the full-frame netlist (the netlist with the hold buffers that nextpnr read) passed, 524,288 codes equal to the model's in 1,315 s, and the same netlist with an inverted LUT in lane 2's halftoner failed (65,536 errors). These figures are within 0.03 us of those of 5c3abdb (runs/tb_system_rates.md), and the SRAM occupancy and FIFO peaks are the same, although the FIFO flags and stages of this round add a few cycles to the crossings.
 
+## Round of the stage yaw: commits 9250d20 to ea62ec1
+
+This round added the stage-yaw correction (9250d20) and put the causes of release 1.0's seed 4 into the same netlist. Each routed batch ran `make pnr SEEDS="1 2 3 4"` on the working tree (build/r12 and build/r13, not committed) with the committed flags: static placer, router1, no `--timing-allow-fail`.
+
+| Commit | Change | Cause |
+|---|---|---|
+| 9250d20 | reg_file's walker reads each word into flops and judges it a cycle later | ctrl: walk_index through the level RAM into the order compare and the commit enables (-0.747 ns, release 1.0 seed 4) |
+| 1fe9b54 | sbuf_rows: rows_done and frames_done flops in place of the counters' zero compares | sram: the row generator's enables behind the decrement's carry chain (8 endpoints, -0.318 ns; the record of release 1.0 named them the row FIFO's accept, which is how nextpnr named the nets) |
+| 1fe9b54 | interp: the divide by 18 of s1_pos from nine constant truth tables | pix: s1_pos to s2_pix0 through compares and subtracts (-0.236 ns) |
+| c10cf74 | sbuf_ctrl: only the first drive slot is cleared at an sram reset | functional, see doc/specification.rst (Domain resets) |
+
+### Routed results
+
+| Netlist | Seed | pix | ctrl | sram | tx | rx_a | rx_b | Result |
+|---|---|---|---|---|---|---|---|---|
+| c10cf74 (r12) | 1 | 79.59 | 67.32 | 141.28 | 141.58 | 129.77 | 131.13 | every clock met |
+| c10cf74 (r12) | 2 | 85.84 | 68.83 | 150.97 | 128.47 | 138.56 | 129.42 | every clock met |
+| c10cf74 (r12) | 3 | 85.51 | 58.53 | 143.08 | 136.48 | 130.77 | 124.42 | every clock met |
+| c10cf74 (r12) | 4 | 87.99 | 57.76 | 136.37 | 137.01 | 136.50 | 108.96 | rx_b missed |
+| de9403c (r13) | 1 | 89.66 | 59.23 | 140.13 | 132.66 | 131.77 | 136.74 | every clock met |
+| de9403c (r13) | 2 | 74.48 | 62.21 | 116.48 | 140.25 | 128.30 | 151.75 | pix and sram missed |
+| de9403c (r13) | 3 | 87.34 | 65.35 | 137.32 | 130.65 | 124.46 | 135.70 | every clock met |
+| de9403c (r13) | 4 | 96.70 | 75.06 | 137.16 | 105.27 | 132.15 | 132.49 | tx missed |
+
+All figures in MHz. The three fixes held: on the first netlist every seed met pix, ctrl and sram, where release 1.0's seed 4 missed all three. Seed 4 missed rx_b instead, from pair 3's input register at the pad through 4.11 ns of routing into the comma search and its enables:
+
+```
+clk-to-q  0.50  0.50 Source rxb_d[3]$tr_io$IOL.RXDATA0
+routing   4.11  4.61 Net rxb_bits[12] (0,71) -> (2,6)
+ ...  four LUTs to u_core.u_rxb.aligned...TRELLIS_FF_Q_1.CE at 9.18 ns, 1.54 ns logic, 7.64 ns routing
+```
+
+de9403c put a register between the pad and the comma search. That netlist placed differently and missed on two other seeds: seed 2's pix path ran from lane 6's column counter through its row-end compare to a clock-enable LUT 60 tiles away and back (13.43 ns, 10.63 of it routing), its sram path through the row generator's word stage (8.59 ns, 7.29 routing), and seed 4's tx path through the output link's plan logic. Since c10cf74's netlist met the bar and de9403c's did not do better, ea62ec1 reverted the register, and the release candidate is c10cf74's netlist byte for byte (the synthesized JSON of ea62ec1 has the same MD5 as r12's). The register, a flop for the coordinate generator's row end and a shorter word stage are the fixes for the next round.
+
+Hold was 0 negative on all eight runs with the 0.30 ns allowance (on r12 worst 0.063 ns with it and 0.363 without on seeds 2 to 4, 0.094 and 0.394 on seed 1), every crossing of the specification's table was met and all 72 I/O checks were positive on both batches. `make pnr` took 71 minutes for r12's four seeds and 49 minutes for r13's, beside other runs.
+
+### Release candidate ea62ec1 from a clean clone
+
+`make -j8 -k full` ran on a clean clone of ea62ec1 from 06:12 to 07:42, with the committed defaults (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`), beside the coverage run and other work. Its synthesized netlist is r12's byte for byte, and every seed gave r12's figures again. The run ended with status 2, from `make pnr` failing on seed 4 alone; every other part passed.
+
+| Clock | Target (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pix | 75.00 | 79.59 | 85.84 | 85.51 | 87.99 |
+| ctrl | 50.00 | 67.32 | 68.83 | 58.53 | 57.76 |
+| sram | 133.33 | 141.28 | 150.97 | 143.08 | 136.37 |
+| tx | 120.00 | 141.58 | 128.47 | 136.48 | 137.01 |
+| rx_a | 120.00 | 129.77 | 138.56 | 130.77 | 136.50 |
+| rx_b | 120.00 | 131.13 | 129.42 | 124.42 | 108.96 |
+| sram to sram_rd, slack of 6.25 ns with the allowance | | 3.232 | 3.136 | 2.880 | 3.311 |
+| half-cycle read stage, slack of 3.75 ns | | 2.118 | 2.118 | 2.113 | 2.118 |
+| read capture, slack of 5.0 ns | | 3.290 | 3.290 | 3.290 | 3.290 |
+| hold, worst slack with the 0.30 ns allowance (without) | | 0.094 (0.394) | 0.063 (0.363) | 0.063 (0.363) | 0.063 (0.363) |
+| crossings of the specification's table | | all met | all met | all met | all met |
+| I/O budgets (18 checks a seed) | | all positive | all positive | all positive | all positive |
+| bitstream (ecppack) | | packed, 1,720,727 bytes | packed, 1,712,487 bytes | packed, 1,715,541 bytes | not packed |
+| placement, routing (s) | | 756, 1,719 | 833, 1,414 | 734, 2,069 | 759, 3,005 |
+
+Utilization after packing (seed 1): 70,521 of 83,640 LUT cells (84%), 52,236 flops (62%), 733 LUT RAM write cells, 134 of 208 block RAMs, 49 multipliers, 168 I/O, 3 PLLs. `tools/hold_buffers.py` put 570 LUT4 buffers in front of 1,882 RAM inputs.
+
+The simulations of the same run compare every code with the model. The full frame (smoke:full, two frames with 10 mrad of rotation and +1 and -1 mrad of yaw) passed in 287 s. rate70, two 70-frame stripes at 3.17 Gb/s with a random and a ramped 70-frame yaw table, passed: lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%. rate48, r6, r7 (flag log stripe 11 cause 0002, the next stripe exposed) and r7-short passed, and each of the four planted rate failures failed on its own check. Gate level on the full-frame netlist passed (524,288 codes, 1,387 s) and failed with an inverted LUT in lane 2's halftoner (65,536 errors). `make budget` passed with the figures of runs/ooc_yaw_budget.md. `make coverage` on a second clean clone of ea62ec1 gave 94.6% (2,745 of 2,901 lines) in 30 minutes.
+
+The candidate is not a release. The four-state run, which `make test` holds and `make full` does not, stopped at compiling interp.sv in Icarus 13 ("sorry: packed array parameters are not supported yet"); 1fe9b54 had put the divide-by-18 tables into a two-dimensional packed parameter. 1690353 holds them in nine one-dimensional parameters and the four-state run passes on it, but its netlist is new.
+
+![placement](pnr_yaw_placement.png)
+
+Seed 1 of the candidate run: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top between them and the address pins, the control plane (black) below it, the frame assembler (magenta) on the right edge.
+
+### Netlist of 1690353
+
+1690353 holds the interpolator's tables in one-dimensional parameters so that Icarus reads them, makes the coordinate generator's row end a flop, and brings back the register in front of the comma search. `make pnr SEEDS="1 2 3 4"` on it (build/r15, 52 minutes after synthesis, beside other runs):
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 90.33 | 69.08 | 138.43 | 131.23 | 134.59 | 139.53 | every clock met |
+| 2 | 90.67 | 73.37 | 134.08 | 114.12 | 138.16 | 125.52 | tx missed |
+| 3 | 94.39 | 68.76 | 139.28 | 121.23 | 122.23 | 121.18 | every clock met |
+| 4 | 92.58 | 82.33 | 135.39 | 132.54 | 145.39 | 130.21 | every clock met |
+
+pix now has 17 to 20% to spare on every seed (79.59 to 87.99 MHz on the candidate), and seed 4 meets rx_b. Seed 2 misses tx through the frame assembler's abort flop, the output link's plan logic and the dark decision into last_info's enables, spread over three places on the right half (8.76 ns, 7.39 of it routing):
+
+```
+clk-to-q  0.46  0.46 Source u_core.u_frame_asm.abort_TRELLIS_FF_Q.Q
+routing   1.74  2.20 Net u_core.u_frame_asm.abort (105,40) -> ...
+routing   2.71  5.26 Net ...g_link[1].u_link.plan_..._TRELLIS_FF_DI_Q[0] (121,32) -> ...
+routing   2.28  7.89 Net u_core.u_frame_asm.dark_both_LUT4_C_D[1] (98,12) -> ...
+setup     0.00  8.76 Source u_core.u_frame_asm.last_info_TRELLIS_FF_Q_14.CE
+```
+
+Hold was 0 negative on all four seeds (110,173 paths; worst 0.363 ns without the allowance on seeds 2 to 4, 0.394 on seed 1), every crossing was met, all 72 I/O checks were positive, and the sram to sram_rd slack with the allowance was 3.867, 3.653, 2.364 and 3.275 ns. Utilization (seed 1): 70,442 LUT cells, 52,284 flops. This netlist meets the bar (seed 1 and two others), and it is the one to run from a clean clone for release 1.1. The next fix is a registered dark decision in the frame assembler for last_info.
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
@@ -403,6 +493,8 @@ The static placer (`--placer static`, seed 1) was tried once on the netlist of 2
 Two earlier floorplans, which held the flops next to the pins in small regions (next to every pin within 3 tiles, then next to the SRAM data pins within 5), failed: the heap placer could not legalize a transmit gearbox flop, then an SRAM output-stage flop, after some 24 and 35 million attempts. The capture path met its budget without them. A router2 run with its alternative weights started with fewer overused wires (59,348 against 96,902) but was higher after five passes (32,219 against 26,931) and was stopped.
 
 ## Not run
+
+Round of the stage yaw: seeds beyond 4 of any netlist; out-of-context timing of coord_gen and rx_align after their last changes (1690353), and of sbuf_ctrl beyond one run (157.26 MHz against its 178 MHz target, on sbuf_rx's registered multiply of 3d5aa25, README known issue 18); `make gate` on the short-frame netlist. The clean-clone run of 1690353 was not made, and its I/O budgets come from `make pnr` in the working tree.
 
 Round of 95c88dc: hold, crossings and I/O budgets on seeds 5 and 6 of the release netlist, and on the earlier netlists of the round except where named; router2's congestion maps of the static placements; the heap placer on the netlists of a6ba75c and 95c88dc; out-of-context timing of the units changed in this round (sbuf_ctrl, sbuf_rx, cdc_fifo, reg_file, rx_link), which were timed only in the whole design.
 
