@@ -75,7 +75,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
 | Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
 | Other units a third above their clocks out of context | frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane with the stage yaw every clock (ctrl 98.41 against 67) | runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_yaw_budget.md (9250d20) |
-| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 7154d2a, `make -C tests/system ci` |
+| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 1690353 and 7154d2a, `make -C tests/system ci` |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw of +1 and -1 mrad, 524,288 codes equal to the model's (smoke:full, 287 s) | ea62ec1 from a clean clone, runs/pnr_full.md |
 | Full-length rate runs, every code compared | two 70-frame stripes with 70-frame yaw tables at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | ea62ec1 from a clean clone, runs/pnr_full.md |
