@@ -84,7 +84,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
 | Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 1690353, `make four-state` (it does not compile on ea62ec1, known issue 21) |
 | Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw) | 35c36b8, `make mutants` |
-| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` on the CI machine was not timed with the seven new tests; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
+| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 9597b3f in 21 minutes (1,270 s) on this machine (HOME empty, without the package installs), a little over the twenty-minute aim; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
 
 ### Open
 
