@@ -74,26 +74,18 @@ module frame_asm import slm_pkg::*; #(
   // code FIFO for more with a registered read enable, at most every other cycle,
   // so that the FIFO's empty flag has caught up with the last read. The framers'
   // pop logic then stays local, and only flop outputs cross to the FIFOs.
-  // head_valid is a flop that equals head_count != 0, so that the framers' plan
-  // takes a lane's status from flops without decoding the count.
-  logic [7:0]       head_empty, head_pop, request, head_valid;
+  logic [7:0]       head_empty, head_pop, request;
   logic [1:0]       head_count [8];
-  logic [1:0]       count_next [8];
   code_word_t [7:0] lanes, head_next;
-
-  always_comb
-    for (int i = 0; i < 8; i++) count_next[i] = head_count[i] + 2'(request[i]) - 2'(head_pop[i]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      request    <= '0;
-      head_valid <= '0;
+      request <= '0;
       for (int i = 0; i < 8; i++) head_count[i] <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         request[i]    <= !request[i] && !cf_empty[i] && head_count[i] != 2'd2;
-        head_count[i] <= count_next[i];
-        head_valid[i] <= count_next[i] != 2'd0;
+        head_count[i] <= head_count[i] + 2'(request[i]) - 2'(head_pop[i]);
       end
     end
 
@@ -106,18 +98,14 @@ module frame_asm import slm_pkg::*; #(
       end
     end
 
-  assign head_empty = ~head_valid;
+  always_comb
+    for (int i = 0; i < 8; i++) head_empty[i] = head_count[i] == 2'd0;
 
   assign cf_rd_en = request;
 
   // pragma translate_off
   always_ff @(posedge clk)
     if (!rst && |(head_pop & head_empty)) $error("frame_asm: pop of an empty lane head");
-
-  // head_valid and head_count are reset together, so this holds in reset too
-  always_ff @(posedge clk)
-    for (int i = 0; i < 8; i++)
-      if (head_valid[i] != (head_count[i] != 2'd0)) $error("frame_asm: lane %0d head_valid is not head_count != 0", i);
   // pragma translate_on
 
   // Lane flush
@@ -174,37 +162,16 @@ module frame_asm import slm_pkg::*; #(
 
   // Status
   // A frame is done when the later of the two links has sent its trailer. The lead of
-  // one link over the other is kept in a small signed count per frame type. The
-  // links' done strobes and the abort are taken into local flops first, so that the
-  // counters and last_info are a few gates from flops placed beside them; the status
-  // then follows the links by one cycle more.
-  logic [1:0]        image_s, dark_s;
-  logic              abort_s;
-  frame_info_t       info_s [2];
+  // one link over the other is kept in a small signed count per frame type.
   logic signed [3:0] image_lead, dark_lead;
   logic              image_both, dark_both;
   frame_info_t       finish_info;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      image_s   <= '0;
-      dark_s    <= '0;
-      abort_s   <= 1'b0;
-      info_s[0] <= '0;
-      info_s[1] <= '0;
-    end else begin
-      image_s   <= link_image;
-      dark_s    <= link_dark;
-      abort_s   <= abort;
-      info_s[0] <= link_info[0];
-      info_s[1] <= link_info[1];
-    end
-
-  assign image_both  = image_s == 2'b11 || (image_s[0] && image_lead < 0) ||
-                       (image_s[1] && image_lead > 0);
-  assign dark_both   = dark_s == 2'b11 || (dark_s[0] && dark_lead < 0) ||
-                       (dark_s[1] && dark_lead > 0);
-  assign finish_info = image_s[1] || dark_s[1] ? info_s[1] : info_s[0];
+  assign image_both  = link_image == 2'b11 || (link_image[0] && image_lead < 0) ||
+                       (link_image[1] && image_lead > 0);
+  assign dark_both   = link_dark == 2'b11 || (link_dark[0] && dark_lead < 0) ||
+                       (link_dark[1] && dark_lead > 0);
+  assign finish_info = link_image[1] || link_dark[1] ? link_info[1] : link_info[0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -215,21 +182,19 @@ module frame_asm import slm_pkg::*; #(
       image_lead <= '0;
       dark_lead  <= '0;
     end else begin
-      if (abort_s) aborts <= aborts + 1'b1;
+      if (abort) aborts <= aborts + 1'b1;
 
       // An abort drops a frame that only one link has finished
-      if (abort_s) image_lead <= '0;
-      else         image_lead <= image_lead + image_s[0] - image_s[1];
-      if (image_both && !abort_s) image_done <= image_done + 1'b1;
+      if (abort) image_lead <= '0;
+      else       image_lead <= image_lead + link_image[0] - link_image[1];
+      if (image_both && !abort) image_done <= image_done + 1'b1;
 
-      dark_lead <= dark_lead + dark_s[0] - dark_s[1];
+      dark_lead <= dark_lead + link_dark[0] - link_dark[1];
       if (dark_both) dark_done <= dark_done + 1'b1;
 
-      if ((image_both && !abort_s) || dark_both) last_info <= finish_info;
+      if ((image_both && !abort) || dark_both) last_info <= finish_info;
     end
 
-  // busy holds until the counters and last_info show the last trailer
-  assign busy = |link_busy || dark || abort || |link_image || |link_dark ||
-                |image_s || |dark_s || abort_s;
+  assign busy = |link_busy || dark || abort;
 
 endmodule

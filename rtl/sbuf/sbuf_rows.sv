@@ -55,21 +55,8 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic [9:0]  word_row;
   logic [5:0]  word_index;
 
-  // settled is a flop that equals settle_wait == 0, one gate fewer on the take
-  logic [1:0] settle_next;
-
-  always_comb
-    if (!expo_stop && !expo_start && gen == GEN_SCALE && scale_bits == '0) settle_next = 2'd3;
-    else if (take)                                                         settle_next = 2'd3;
-    else if (settle_wait != '0)                                            settle_next = settle_wait - 1'b1;
-    else                                                                   settle_next = '0;
-
+  assign settled   = settle_wait == '0;
   assign row_ready = gen == GEN_ROWS && settled && credit;
-
-  // pragma translate_off
-  always_ff @(posedge clk)
-    if (settled != (settle_wait == '0)) $error("sbuf_rows: settled is not settle_wait == 0");
-  // pragma translate_on
   assign push      = word_valid && rq_space;
   assign take      = row_ready && (!word_valid || (push && word_last));
 
@@ -103,7 +90,6 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       sequence_number <= '0;
       released_q      <= '0;
       settle_wait     <= '0;
-      settled         <= 1'b1;
       took            <= 1'b0;
       credit_diff     <= '0;
       in_stripe       <= 1'b0;
@@ -122,8 +108,8 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       // The generator steps a cycle after each take, and the next row is
       // offered once both compares have seen it, three cycles after the take.
       took <= take && !expo_start && !expo_stop;
-      settle_wait <= settle_next;
-      settled     <= settle_next == '0;
+      if (take)                   settle_wait <= 2'd3;
+      else if (settle_wait != '0) settle_wait <= settle_wait - 1'b1;
 
       if (expo_stop) begin
         gen <= GEN_IDLE;
@@ -159,6 +145,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
               rows_left <= row_count - 1'b1;
               rows_done <= row_count == 11'd1;
               first_row   <= 1'b1;
+              settle_wait <= 2'd3;
               gen         <= GEN_ROWS;
             end
           end
