@@ -2,8 +2,12 @@
 """Planted-fault check of the project's own checks.
 
   mutants.py draw GROUP COUNT SEED   append COUNT rows for GROUP to the table
-  mutants.py run [--build DIR]       plant each row's fault in a copy of the
-                                     tree and run the row's check there
+  mutants.py run [--build DIR]       run each group's check on an unchanged
+                                     copy of the tree, where it must pass,
+                                     then plant each row's fault in a copy of
+                                     its own and run the row's check there,
+                                     where it must fail (MUTANT_JOBS copies
+                                     at a time, 4 by default)
 
 The table is tests/mutants.tsv. A row names the file, the line's text, the
 operator and the check that must fail. Rows are only ever added; a row whose
@@ -17,6 +21,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -144,48 +149,83 @@ def draw(group, count, seed):
             print(row)
 
 
+def make_copy(build, name, tracked):
+    copy = Path(build).resolve() / name
+    shutil.rmtree(copy, ignore_errors=True)
+    for path in tracked:
+        target = copy / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if (ROOT / path).is_file():
+            shutil.copy2(ROOT / path, target)
+    (copy / "build").mkdir()
+    return copy
+
+
+def run_check(copy, group):
+    # The copy has no .git of its own, and the model check compares against
+    # release 1.0 taken from the repository's history.
+    command = GROUPS[group][1]
+    try:
+        result = subprocess.run(command, shell=True, cwd=copy, capture_output=True, text=True,
+                                timeout=1800, env=dict(os.environ, GIT_DIR=str(ROOT / ".git")))
+    except subprocess.TimeoutExpired:
+        (copy / "check.log").write_text("timed out after 1800 s\n")
+        return None
+    (copy / "check.log").write_text(result.stdout + result.stderr)
+    return result.returncode
+
+
+def baseline(build, group, tracked):
+    """Run a group's check on an unchanged copy; it must pass, or a caught fault proves nothing."""
+    copy = make_copy(build, f"baseline_{group}", tracked)
+    code = run_check(copy, group)
+    if code == 0:
+        return True, f"baseline {group}: {GROUPS[group][1]} passes on the unchanged copy"
+    what = "timed out" if code is None else f"failed with status {code}"
+    return False, f"baseline {group}: {GROUPS[group][1]} {what} on the unchanged copy ({copy / 'check.log'})"
+
+
+def mutant(build, row, tracked):
+    copy = make_copy(build, row["id"], tracked)
+    source = copy / row["path"]
+    lines = source.read_text().split("\n")
+    if row["text"] not in lines:
+        return False, f"{row['id']}: line not found in {row['path']}: {row['text'].strip()}"
+    index = lines.index(row["text"])
+    mutated = OPERATORS[row["operator"]](lines[index])
+    if mutated is None:
+        return False, f"{row['id']}: operator {row['operator']} no longer applies"
+    lines[index] = mutated
+    source.write_text("\n".join(lines))
+    code = run_check(copy, row["group"])
+    # a time-out is not a catch
+    verdict = "caught" if code not in (0, None) else ("TIMED OUT" if code is None else "MISSED")
+    return code not in (0, None), f"{row['id']} {row['group']} {row['path']}:{index + 1} {row['operator']}: {verdict}"
+
+
 def run(build):
     rows = read_table()
     if len(rows) < 3:
         sys.exit(f"{TABLE} holds {len(rows)} rows; at least three are needed")
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True,
                              check=True).stdout.split()
-    caught = missed = 0
-    for row in rows:
-        copy = Path(build).resolve() / row["id"]
-        shutil.rmtree(copy, ignore_errors=True)
-        for name in tracked:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            if (ROOT / name).is_file():
-                shutil.copy2(ROOT / name, target)
-        (copy / "build").mkdir()
-        source = copy / row["path"]
-        lines = source.read_text().split("\n")
-        if row["text"] not in lines:
-            print(f"{row['id']}: line not found in {row['path']}: {row['text'].strip()}")
-            missed += 1
-            continue
-        index = lines.index(row["text"])
-        mutated = OPERATORS[row["operator"]](lines[index])
-        if mutated is None:
-            print(f"{row['id']}: operator {row['operator']} no longer applies")
-            missed += 1
-            continue
-        lines[index] = mutated
-        source.write_text("\n".join(lines))
-        # The copy has no .git of its own, and the model check compares against
-        # release 1.0 taken from the repository's history.
-        command = GROUPS[row["group"]][1]
-        result = subprocess.run(command, shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=1800, env=dict(os.environ, GIT_DIR=str(ROOT / ".git")))
-        (copy / "check.log").write_text(result.stdout + result.stderr)
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        caught += result.returncode != 0
-        missed += result.returncode == 0
-        print(f"{row['id']} {row['group']} {row['path']}:{index + 1} {row['operator']}: {verdict}")
-    print(f"mutants: {caught} caught, {missed} missed")
-    sys.exit(1 if missed else 0)
+    groups = sorted({row["group"] for row in rows})
+    jobs = int(os.environ.get("MUTANT_JOBS", "4"))
+    # Each group's check runs once on an unchanged copy and each row's on its
+    # mutated copy, side by side; the results are printed in table order.
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        base = [pool.submit(baseline, build, group, tracked) for group in groups]
+        planted = [pool.submit(mutant, build, row, tracked) for row in rows]
+        base = [future.result() for future in base]
+        planted = [future.result() for future in planted]
+    for _, line in base:
+        print(line)
+    for _, line in planted:
+        print(line)
+    clean = sum(ok for ok, _ in base)
+    caught = sum(ok for ok, _ in planted)
+    print(f"mutants: {clean} of {len(groups)} baselines pass, {caught} caught, {len(rows) - caught} missed")
+    sys.exit(0 if clean == len(groups) and caught == len(rows) else 1)
 
 
 def main():
