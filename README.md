@@ -55,19 +55,19 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ## State
 
-Every figure below names the commit and the run record it comes from. **Release 1.0 is commit 95c88dc** and is still the current release. The stage-yaw correction is built, specified and tested (commits ac7fbf2 to 35c36b8). Its release candidate ea62ec1 ran `make -j8 -k full` on a clean clone: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release candidate ea62ec1). Seeds 1, 2 and 3 met every clock and seed 4 missed rx_b. The candidate is not release 1.1, because the four-state run could not compile its interpolator (Icarus does not read a packed-array parameter, known issue 21). 1690353 fixes that, with two timing fixes: on it seeds 1, 3 and 4 meet every clock and seed 2 misses tx (runs/pnr_full.md, section Netlist of 1690353), so release 1.1 needs only a clean-clone run of it. The pinout is that of release 1.0, since constraints/ has not changed since 95c88dc.
+Every figure below names the commit and the run record it comes from. **Release 1.1 is commit 10a2cc4.** It adds the stage-yaw correction (commits ac7fbf2 to 35c36b8) to release 1.0 (95c88dc) on the same pinout, since constraints/ has not changed since 95c88dc. `make -j8 -k full` ran on a clean clone of 10a2cc4: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release run of 10a2cc4). Seeds 1 (committed), 3 and 4 meet every clock; seed 2 misses tx (known issue 1). `make coverage` ran on a second clean clone of 10a2cc4, and the four-state run is in CI. 10a2cc4 holds the RTL, constraints and scripts of 1690353, whose own batch gave the same figures. Since then acd1073 tried three timing fixes and c06a4e8 took them back out, because their batch met every clock on one seed of four (runs/pnr_full.md, section Netlist of acd1073); the design in later commits is that of the release, and 13b14af gives the planted-fault run a baseline.
 
 ### Met
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 79.59, ctrl 67.32, sram 141.28, tx 141.58, rx_a 129.77, rx_b 131.13 MHz; seed 2: 85.84, 68.83, 150.97, 128.47, 138.56, 129.42; seed 3: 85.51, 58.53, 143.08, 136.48, 130.77, 124.42; seed 4 misses rx_b at 108.96 (known issue 1) | ea62ec1 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
-| SRAM transfers in the routed design | every slack positive with the 0.30 ns skew allowance; sram to sram_rd 3.232 of 6.25 ns, half-cycle read stage 2.118 of 3.75 ns, read capture 3.290 of 5.0 ns (seed 1) | ea62ec1, seeds 1 to 4, runs/pnr_full.md |
-| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 110,069 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | ea62ec1, runs/pnr_full.md |
-| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | ea62ec1, runs/pnr_full.md |
-| I/O budgets from the routed design | all 72 margins positive on the four seeds, the same figures as release 1.0 since every I/O register sits in its pin's I/O cell (doc/io_timing.rst) | ea62ec1, `tools/io_budget.py`, runs/pnr_full.md |
-| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,720,727, 1,712,487 and 1,715,541 bytes); seed 4, which misses timing, was not packed | ea62ec1, runs/pnr_full.md |
-| Stage yaw within a tenth of the eight coordinate generators, no block RAM or multiplier | +939 LUT sites of 1,147 and +397 flops of 1,048 (coordinate generator unchanged, all of it in the control plane), no block RAM or multiplier added | 9250d20, `make budget`, runs/ooc_yaw_budget.md |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 90.33, ctrl 69.08, sram 138.43, tx 131.23, rx_a 134.59, rx_b 139.53 MHz; seed 3: 94.39, 68.76, 139.28, 121.23, 122.23, 121.18; seed 4: 92.58, 82.33, 135.39, 132.54, 145.39, 130.21; seed 2 misses tx at 114.12 (known issue 1) | 10a2cc4 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| SRAM transfers in the routed design | every slack positive with the 0.30 ns skew allowance; sram to sram_rd 3.867 of 6.25 ns, half-cycle read stage 2.118 of 3.75 ns, read capture 3.290 of 5.0 ns (seed 1), sram to sram_rd 2.364 at worst (seed 3) | 10a2cc4, seeds 1 to 4, runs/pnr_full.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 110,173 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | 10a2cc4, runs/pnr_full.md |
+| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | 10a2cc4, seeds 1 to 4, runs/pnr_full.md |
+| I/O budgets from the routed design | all 72 margins positive on the four seeds, tables identical to release 1.0's since every I/O register sits in its pin's I/O cell; 11 input delay taps on all ten receive pairs (doc/io_timing.rst) | 10a2cc4, `tools/io_budget.py`, runs/pnr_full.md |
+| Bitstream | `make bitstream` packed seeds 1, 3 and 4 with ecppack (1,710,796, 1,710,419 and 1,708,998 bytes); seed 2, which misses timing, was not packed | 10a2cc4, runs/pnr_full.md |
+| Stage yaw within a tenth of the eight coordinate generators, no block RAM or multiplier | +941 LUT sites of 1,147 and +398 flops of 1,048 (the control plane +939 and +397, the coordinate generator's row-end flop +2 and +1), no block RAM or multiplier added | 10a2cc4 from a clean clone, `make budget`, runs/ooc_yaw_budget.md |
 | Bit-exact reference model with stage yaw; an all-zero yaw table gives release 1.0's results | codes, corrected doses and dose statistics of three cases identical to the model of 95c88dc | ac7fbf2, `make model-test` |
 | Model unit tests, written from the specification | 32 passed, 0 failed (8 of them for the yaw) | 35c36b8, `make model-test` |
 | Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion; the one counterexample path that needed a test has one in the ctrl unit testbench (reset_meets_last_strobe, one of eleven steps takes the 100 us timeout) | 881a7a7 and 959b7b3, `make model`, `make unit-ctrl` |
@@ -75,28 +75,27 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
 | Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
 | Other units a third above their clocks out of context | frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane with the stage yaw every clock (ctrl 98.41 against 67) | runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_yaw_budget.md (9250d20) |
-| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 1690353 and 7154d2a, `make -C tests/system ci` |
+| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 1690353 and 7154d2a, `make -C tests/system ci`; all 28 again under `make coverage` on a clean clone of 10a2cc4 |
 | Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw of +1 and -1 mrad, 524,288 codes equal to the model's (smoke:full, 287 s) | ea62ec1 from a clean clone, runs/pnr_full.md |
-| Full-length rate runs, every code compared | two 70-frame stripes with 70-frame yaw tables at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | ea62ec1 from a clean clone, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,387 s); an inverted LUT in a halftoner fails it (65,536 errors) | ea62ec1 from a clean clone, runs/pnr_full.md |
-| Line coverage of the RTL by the CI test list, 90% | 2,745 of 2,901 lines, 94.6% (yaw_calc 95.6%, reg_file 94.9%, seq 96.4%), with the CI list of ea62ec1, which does not yet hold the yaw tests | ea62ec1, `make coverage` on a clean clone, 30 minutes |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw of +1 and -1 mrad, 524,288 codes equal to the model's (smoke:full, 328 s) | 10a2cc4 from a clean clone, runs/pnr_full.md |
+| Full-length rate runs, every code compared | two 70-frame stripes with 70-frame yaw tables at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | 10a2cc4 from a clean clone, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,193 s); an inverted LUT in a halftoner fails it (65,536 errors) | 10a2cc4 from a clean clone, runs/pnr_full.md |
+| Line coverage of the RTL by the CI test list, 90% | 2,756 of 2,904 lines, 94.9% (yaw_calc 100%, reg_file 96.1%, seq 97.0%), with the CI list of 28 tests | 10a2cc4, `make coverage` on a clean clone, 59 minutes beside the release run |
 | Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 1690353, `make four-state` (it does not compile on ea62ec1, known issue 21) |
-| Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw) | 35c36b8, `make mutants` |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 1690353 (the RTL of 10a2cc4), `make four-state`, and in CI of every later commit |
+| Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw), each group's check first passing on an unchanged copy (6 of 6); with a unit-tx check that always fails, the run fails on that baseline | 13b14af, `make mutants` |
 | CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 9597b3f in 21 minutes (1,270 s) on this machine (HOME empty, without the package installs), a little over the twenty-minute aim; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
 
 ### Open
 
 | Target | State |
 |---|---|
-| Every clock on every seed | seed 4 of the candidate ea62ec1 misses rx_b, seed 2 of 1690353 misses tx (known issue 1) |
-| Release 1.1 | the candidate ea62ec1 fails the four-state run (known issue 21); 1690353 passes it and meets the bar on its own batch, but has no clean-clone run yet |
+| Every clock on every seed | seed 2 of release 1.1 (10a2cc4) misses tx at 114.12 MHz; the fixes tried in acd1073 made three seeds of four miss (known issue 1) |
 
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. In the clean-clone run of the candidate ea62ec1 (runs/pnr_full.md) seeds 1, 2 and 3 meet every clock and pass every check; seed 4 misses rx_b (108.96 MHz): pair 3's input register at the pad reaches the comma search through 4.11 ns of routing and four LUTs. The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and all four seeds of this netlist meet pix, ctrl and sram. An input register in front of the comma search (de9403c) fixed rx_b's path, but that netlist placed differently and missed pix and sram on seed 2 and tx on seed 4, so it was reverted for the candidate. 1690353 adds that register again with a flop for the coordinate generator's row end (lane 6's column counter to a clock enable 60 tiles away on de9403c's seed 2): its seeds 1, 3 and 4 meet every clock with 17 to 20% to spare on pix, and seed 2 misses tx (114.12 MHz) through the frame assembler's abort and dark decision into last_info's enables. Of the 18 seeds of the last four netlists, 12 met every clock. The next fixes are a registered dark decision in the frame assembler and fewer levels in the row generator's word stage.
-2. The design is larger than the customer's per-unit estimates: 70,521 of 83,640 LUT cells (84%) and 52,236 flops (62%) after packing on ea62ec1, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device depends on the seed. In the release run of 10a2cc4 (runs/pnr_full.md) seeds 1, 3 and 4 meet every clock and seed 2 misses tx (114.12 MHz): the frame assembler's abort flop reaches last_info's clock enables through an output link's plan logic and the dark decision, spread over three places on the right half (8.76 ns, 7.39 of it routing). The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and on the release netlist pix has 17 to 20% to spare on every seed. acd1073 took the abort and the links' done strobes into local flops, gave each lane head a flop for its valid state and the row generator one for its settled state: the abort path was gone, but the lane-head-to-plan path (tx) and the row generator's word stage (sram) came back with 6.0 to 6.8 ns of routing, and only seed 1 met every clock, so c06a4e8 took it back out. Of the 22 seeds of the last five netlists, 13 met every clock. What remains is placement spread on paths of four to seven LUTs rather than a deep path; the remaining lever is shortening those paths further (the plan and the word stage each by a pipeline stage with a changed schedule) or placing the frame assembler and the stripe buffer controller more tightly, which the floorplan cannot hold (known issue 3).
+2. The design is larger than the customer's per-unit estimates: 70,442 of 83,640 LUT cells (84%) and 52,284 flops (63%) after packing on release 1.1 (10a2cc4), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
@@ -107,12 +106,12 @@ Every figure below names the commit and the run record it comes from. **Release 
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.7% total counts those lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.9% total of the release run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least a word of SCK cycles before a read or write uses it, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port).
-16. The stage yaw's resource margin is small and moves with the mapping. The change takes 939 of the 1,147 LUT sites allowed; rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
+16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
 18. The stripe buffer controller runs at 157.26 MHz out of context against the 178 MHz target of a third above its clock, on the registered multiply of the expected word count in sbuf_rx (MULT18X18D, 3.96 ns of logic), which 3d5aa25 added; the unit had not been timed alone since. In the whole design sram meets 133.33 MHz on every seed of the release run.
 19. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
-20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR. The planted-fault run does not first run each check on an unchanged copy.
-21. The release candidate ea62ec1 does not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added and which no Icarus run saw before the candidate's clean-clone run. 1690353 splits it into nine one-dimensional parameters and passes the run, but it is a new netlist, so its routed figures are those of its own batch (runs/pnr_full.md) and not of the candidate's run.
+20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
+21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. The four-state run is in `make test` and not in `make full`, so a clean-clone `make -j8 -k full` alone does not show such a failure.

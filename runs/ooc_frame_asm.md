@@ -45,6 +45,19 @@ In the routed whole design the tx worst path ran from the framer's pop logic to 
 
 Run 6 is commit 50ead43. Its synthesis log gives 3,189 LUT4, 56 CCU2C, 702 PFUMX and 59 L6MUX21, so the heads cost about 750 LUT4 and 700 flip-flops. The unit meets 160 MHz on all four seeds, with less margin than before because the timed logic now includes the pops.
 
+## Status flops and lane-valid flops
+
+In the whole design of 1690353 the tx worst path on two seeds of four ran from the abort flop through an output link's plan logic and the dark decision to last_info's clock enables, and on the other two from a lane head through the lane status decode and the plan to a pop-plan flop (runs/pnr_full.md, Netlist of 1690353). Run 7 (commit acd1073) takes the links' done strobes, their frame information and the abort into local flops before the status counters and last_info, and keeps a flop per lane that equals `head_count != 0`, so that the plan no longer decodes the count. An assertion in frame_asm checks the lane-valid flop against the count in every simulation. The status now follows the links one cycle later, and TX_BUSY holds until it does; the unit testbench's status checks pass on it.
+
+| Run | Version | Seed | Max frequency | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| 7 | status and lane-valid flops | 1 | 149.77 MHz | 3,367 | 2,003 |
+| 7 | same | 2 | 166.00 MHz | 3,367 | 2,003 |
+| 7 | same | 3 | 158.15 MHz | 3,367 | 2,003 |
+| 7 | same | 4 | 164.91 MHz | 3,367 | 2,003 |
+
+Its synthesis log gives 3,217 LUT4, 56 CCU2C, 735 PFUMX and 60 L6MUX21. Seeds 1 and 3 miss 160 MHz out of context, where run 6 met it on all four. Their worst paths are not the two that the change shortened: they run from an output link's done flop or a head count through four LUTs to the clock enables of the link's frame information (info, done_info), with 5.0 to 5.4 ns of routing in 6.3 to 6.7 ns. These are the framer's state-step enables, which run 6 had as well; this placement spreads them further. In the whole design this version met every clock on seed 1 and missed sram on seeds 2 to 4 and tx on seeds 3 and 4 (runs/pnr_full.md, Netlist of acd1073), and c06a4e8 took it back out, so the released frame assembler is that of run 6.
+
 ## Not checked
 
 nextpnr reports no hold figures out of context, so hold was not checked here. The out-of-context run does not time the ports. Since run 6, `cf_rd_en` comes straight from a flop and `cf_data` and `cf_empty` go to flops and one gate, so the paths to and from the FIFOs are routing only. Icarus 13 does not compile the current `crc32_pkg` (its two-dimensional mask functions), so no four-state run was made of this version. An earlier version with its own flat masks ran in Icarus with no unknown output after reset.

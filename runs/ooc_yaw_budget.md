@@ -34,3 +34,5 @@ The margin is 208 LUT sites, and the count moves by more than we expected with s
 ## Not checked
 
 Only seed 1 was run. Packing does not depend on the seed, but that was not checked here. The utilisation of the whole design is in runs/pnr_full.md.
+
+The release 1.1 run (`make -j8 -k full` on a clean clone of 10a2cc4, runs/pnr_full.md) ran `make budget` again: +941 LUT sites and +398 flops, no block RAM or multiplier, pass. The control plane gives the figures above; the coordinate generator now takes 1,436 LUT sites and 1,311 flops, from the row-end flop of 1690353.

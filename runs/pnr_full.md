@@ -460,7 +460,64 @@ routing   2.28  7.89 Net u_core.u_frame_asm.dark_both_LUT4_C_D[1] (98,12) -> ...
 setup     0.00  8.76 Source u_core.u_frame_asm.last_info_TRELLIS_FF_Q_14.CE
 ```
 
-Hold was 0 negative on all four seeds (110,173 paths; worst 0.363 ns without the allowance on seeds 2 to 4, 0.394 on seed 1), every crossing was met, all 72 I/O checks were positive, and the sram to sram_rd slack with the allowance was 3.867, 3.653, 2.364 and 3.275 ns. Utilization (seed 1): 70,442 LUT cells, 52,284 flops. This netlist meets the bar (seed 1 and two others), and it is the one to run from a clean clone for release 1.1. The next fix is a registered dark decision in the frame assembler for last_info.
+Hold was 0 negative on all four seeds (110,173 paths; worst 0.363 ns without the allowance on seeds 2 to 4, 0.394 on seed 1), every crossing was met, all 72 I/O checks were positive, and the sram to sram_rd slack with the allowance was 3.867, 3.653, 2.364 and 3.275 ns. Utilization (seed 1): 70,442 LUT cells, 52,284 flops. This netlist meets the bar (seed 1 and two others), and it is the one to run from a clean clone for release 1.1; that run is the release run of 10a2cc4 below. The fix for seed 2's path, a registered dark decision in the frame assembler, was tried in acd1073 below.
+
+### Netlist of acd1073, taken back out
+
+acd1073 put three fixes for the worst paths of 1690353 into one netlist: the frame assembler takes the links' done strobes, frame information and the abort into local flops before its status counters and last_info (seed 2's tx path above); each lane head gets a flop equal to `head_count != 0`, so that the output links' plan does not decode the count (the tx path of seeds 1 and 3, a lane head through seven LUTs to a pop-plan flop); and the row generator keeps `settle_wait == 0` in a flop (the sram path of seeds 1, 3 and 4, `word_last` through five LUTs to the word stage's enables). The unit tx and sbuf tests, the 28-test CI list and the four-state run passed on it. `make pnr SEEDS="1 2 3 4"` (build/r16, with the default placer and router settings; the netlist synthesized from acd1073's text is that of the batch but for the source-line attributes):
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | 90.14 | 81.94 | 136.54 | 132.66 | 134.48 | 131.72 | every clock met |
+| 2 | 86.71 | 60.82 | 127.86 | 126.86 | 124.78 | 125.08 | sram missed |
+| 3 | 87.53 | 73.46 | 123.18 | 119.66 | 133.74 | 133.90 | sram and tx missed |
+| 4 | 83.29 | 70.26 | 132.66 | 113.40 | 127.49 | 139.12 | sram and tx missed |
+
+The abort-to-last_info path is gone from every seed, but the same two structures are again the worst, now with more routing: on seeds 2 to 4 the tx path runs from a lane head or a plan flop into a pop-plan flop's enable (6.37 to 6.75 ns of routing in 7.9 to 8.8 ns), and the sram path from the settled flop or `word_last` into the word stage's enables (6.04 to 6.83 ns of routing). Each fix removed a gate, and the placement took more than that back. Hold was 0 negative on all four seeds (110,297 paths) and all 72 I/O checks were positive. Out of context the frame assembler of acd1073 met 160 MHz on two of four seeds (runs/ooc_frame_asm.md, run 7). One seed of four meets the bar's committed seed but not one of three others, and 1690353 met it on three, so c06a4e8 took the change back out and the release is the netlist of 1690353.
+
+### Release run of 10a2cc4 from a clean clone (release 1.1)
+
+10a2cc4 holds the RTL, constraints, scripts and tools of 1690353; the commits between them change the README and run records only. `make -j8 -k full` ran on a clean clone of 10a2cc4 from 09:16 to 10:44 (5,307 s), with the committed defaults (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`), beside the coverage run, the acd1073 batch and other work. Its synthesized netlist is byte for byte that of build/r15, and every seed gave r15's figures again. The run ended with status 2, from `make pnr` failing on seed 2's tx alone; every other part passed. The pinout is that of release 1.0: `git diff 95c88dc 10a2cc4 -- constraints/` is empty.
+
+| Clock | Target (MHz) | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| pix | 75.00 | 90.33 | 90.67 | 94.39 | 92.58 |
+| ctrl | 50.00 | 69.08 | 73.37 | 68.76 | 82.33 |
+| sram | 133.33 | 138.43 | 134.08 | 139.28 | 135.39 |
+| tx | 120.00 | 131.23 | 114.12 | 121.23 | 132.54 |
+| rx_a | 120.00 | 134.59 | 138.16 | 122.23 | 145.39 |
+| rx_b | 120.00 | 139.53 | 125.52 | 121.18 | 130.21 |
+| sram to sram_rd, slack of 6.25 ns with the allowance | | 3.867 | 3.653 | 2.364 | 3.275 |
+| half-cycle read stage, slack of 3.75 ns | | 2.118 | 2.118 | 2.113 | 2.100 |
+| read capture, slack of 5.0 ns | | 3.290 | 3.290 | 3.290 | 3.290 |
+| hold, worst slack with the 0.30 ns allowance (without) | | 0.094 (0.394) | 0.063 (0.363) | 0.063 (0.363) | 0.063 (0.363) |
+| crossings of the specification's table | | all met | all met | all met | all met |
+| I/O budgets (18 checks a seed) | | all positive | all positive | all positive | all positive |
+| input delay taps, all ten receive pairs | | 11 | 11 | 11 | 11 |
+| bitstream (ecppack) | | packed, 1,710,796 bytes | not packed | packed, 1,710,419 bytes | packed, 1,708,998 bytes |
+| placement, routing (s) | | 727, 2,469 | 664, 2,569 | 570, 2,279 | 694, 2,232 |
+
+Seed 1, the committed seed, and seeds 3 and 4 meet every clock, which is the bar. Utilization after packing (seed 1): 70,442 of 83,640 LUT cells (84%), 52,284 flops (63%), 733 LUT RAM write cells, 134 of 208 block RAMs, 49 multipliers, 168 I/O, 3 PLLs; `tools/hold_buffers.py` put 570 LUT4 buffers in front of 1,882 RAM inputs. Hold covered 110,173 paths a seed with 0 negative. The I/O budget tables of doc/io_timing.rst came out again identical to the character.
+
+Excerpt of `make pnr`'s summary, seed 2:
+
+```
+| clk_tx | 120.00 | 114.12 | MISSED |
+- posedge $glbnet$clk_tx -> posedge $glbnet$clk_tx: 8.76 ns, u_core.u_frame_asm.abort_TRELLIS_FF_Q -> u_core.u_frame_asm.last_info_TRELLIS_FF_Q_14
+```
+
+and of its I/O budget check:
+
+```
+rx_a (left)    input delay                                   0.275           11 taps in the JSON, step assumed
+Result: 72 checks on 4 runs, 0 with a negative margin
+```
+
+The simulations of the same run compare every code with the model. The full frame (smoke:full, two frames with 10 mrad of rotation and +1 and -1 mrad of yaw) passed in 328 s. rate70, two 70-frame stripes at 3.17 Gb/s with 70-frame yaw tables, passed: lane time 436.907 us a frame (bar 437.000), frame complete 60.593 us before its strobe, 20,742 link slots an IMAGE frame, write FIFO peak 4 words, SRAM occupancy 46.972%. rate48 (3.151 Gb/s, lead 60.598 us, SRAM 46.812%), r6, r7 (flag log stripe 11 cause 0002, the next stripe exposed) and r7-short passed, and each of the four planted rate failures failed on its own check (bars 8 errors, cause 1, in time 14, codes 1). Gate level on the full-frame netlist passed (524,288 codes, 1,193 s) and failed with an inverted LUT in lane 2's halftoner (65,536 errors). `make budget` passed: +941 LUT sites of 1,147 and +398 flops of 1,048, no block RAM or multiplier. The control plane gives the figures of runs/ooc_yaw_budget.md (4,007 LUT sites, 4,266 flops); the two more LUT sites and one more flop are the coordinate generator's row-end flop of 1690353 (1,436 sites, 1,311 flops), which the budget counts over both units. `make coverage` on a second clean clone of 10a2cc4 gave 94.9% (2,756 of 2,904 lines, all 28 CI tests passing under coverage) in 59 minutes beside the other runs. The four-state run passes on this RTL (it is in CI, and passed on 1690353 and on acd1073).
+
+![placement](pnr_release_1_1_placement.png)
+
+Seed 1 of the release run: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top between them and the address pins, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
 
 ## What changed since the last record
 
@@ -494,7 +551,7 @@ Two earlier floorplans, which held the flops next to the pins in small regions (
 
 ## Not run
 
-Round of the stage yaw: seeds beyond 4 of any netlist; out-of-context timing of coord_gen and rx_align after their last changes (1690353), and of sbuf_ctrl beyond one run (157.26 MHz against its 178 MHz target, on sbuf_rx's registered multiply of 3d5aa25, README known issue 18); `make gate` on the short-frame netlist. The clean-clone run of 1690353 was not made, and its I/O budgets come from `make pnr` in the working tree.
+Round of the stage yaw: seeds beyond 4 of any netlist; out-of-context timing of coord_gen and rx_align after their last changes (1690353), and of sbuf_ctrl beyond one run (157.26 MHz against its 178 MHz target, on sbuf_rx's registered multiply of 3d5aa25, README known issue 18); `make gate` on the short-frame netlist. The clean-clone run of 1690353's RTL was made as the release run of 10a2cc4 above. Seeds beyond 4 of acd1073, and out-of-context timing of sbuf_ctrl on acd1073's row generator beyond two seeds (156.64 and 151.88 MHz against 178, README known issue 18), were not run further.
 
 Round of 95c88dc: hold, crossings and I/O budgets on seeds 5 and 6 of the release netlist, and on the earlier netlists of the round except where named; router2's congestion maps of the static placements; the heap placer on the netlists of a6ba75c and 95c88dc; out-of-context timing of the units changed in this round (sbuf_ctrl, sbuf_rx, cdc_fifo, reg_file, rx_link), which were timed only in the whole design.
 
