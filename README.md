@@ -55,7 +55,7 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ## State
 
-Every figure below names the commit and the run record it comes from. **Release 1.1 is commit 10a2cc4.** It adds the stage-yaw correction (commits ac7fbf2 to 35c36b8) to release 1.0 (95c88dc) on the same pinout, since constraints/ has not changed since 95c88dc. `make -j8 -k full` ran on a clean clone of 10a2cc4: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release run of 10a2cc4). Seeds 1 (committed), 3 and 4 meet every clock; seed 2 misses tx (known issue 1). `make coverage` ran on a second clean clone of 10a2cc4, and the four-state run is in CI. 10a2cc4 holds the RTL, constraints and scripts of 1690353, whose own batch gave the same figures. Since then acd1073 tried three timing fixes and c06a4e8 took them back out, because their batch met every clock on one seed of four (runs/pnr_full.md, section Netlist of acd1073); the design in later commits is that of the release, and 13b14af gives the planted-fault run a baseline.
+Every figure below names the commit and the run record it comes from. **Release 1.1 is commit 10a2cc4.** It adds the stage-yaw correction (commits ac7fbf2 to 35c36b8) to release 1.0 (95c88dc) on the same pinout, since constraints/ has not changed since 95c88dc. `make -j8 -k full` ran on a clean clone of 10a2cc4: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release run of 10a2cc4). Seeds 1 (committed), 3 and 4 meet every clock; seed 2 misses tx (known issue 1). `make coverage` ran on a second clean clone of 10a2cc4, and the four-state run passed in 10a2cc4's own CI run. 10a2cc4 holds the RTL, constraints and scripts of 1690353, whose own batch gave the same figures. Since then acd1073 tried three timing fixes and c06a4e8 took them back out, because their batch met every clock on one seed of four (runs/pnr_full.md, section Netlist of acd1073); the design in later commits is that of the release, and 13b14af gives the planted-fault run a baseline.
 
 ### Met
 
@@ -82,7 +82,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,193 s); an inverted LUT in a halftoner fails it (65,536 errors) | 10a2cc4 from a clean clone, runs/pnr_full.md |
 | Line coverage of the RTL by the CI test list, 90% | 2,756 of 2,904 lines, 94.9% (yaw_calc 100%, reg_file 96.1%, seq 97.0%), with the CI list of 28 tests | 10a2cc4, `make coverage` on a clean clone, 59 minutes beside the release run |
 | Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 1690353 (the RTL of 10a2cc4), `make four-state`, and in CI of every later commit |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 10a2cc4 (the RTL of 1690353), `make four-state` in its CI run |
 | Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw), each group's check first passing on an unchanged copy (6 of 6); with a unit-tx check that always fails, the run fails on that baseline | 13b14af, `make mutants` |
 | CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 9597b3f in 21 minutes (1,270 s) on this machine (HOME empty, without the package installs), a little over the twenty-minute aim; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
 

@@ -464,7 +464,7 @@ Hold was 0 negative on all four seeds (110,173 paths; worst 0.363 ns without the
 
 ### Netlist of acd1073, taken back out
 
-acd1073 put three fixes for the worst paths of 1690353 into one netlist: the frame assembler takes the links' done strobes, frame information and the abort into local flops before its status counters and last_info (seed 2's tx path above); each lane head gets a flop equal to `head_count != 0`, so that the output links' plan does not decode the count (the tx path of seeds 1 and 3, a lane head through seven LUTs to a pop-plan flop); and the row generator keeps `settle_wait == 0` in a flop (the sram path of seeds 1, 3 and 4, `word_last` through five LUTs to the word stage's enables). The unit tx and sbuf tests, the 28-test CI list and the four-state run passed on it. `make pnr SEEDS="1 2 3 4"` (build/r16, with the default placer and router settings; the netlist synthesized from acd1073's text is that of the batch but for the source-line attributes):
+acd1073 put three fixes for the worst paths of 1690353 into one netlist: the frame assembler takes the links' done strobes, frame information and the abort into local flops before its status counters and last_info (seed 2's tx path above); each lane head gets a flop equal to `head_count != 0`, so that the output links' plan does not decode the count (the tx path of seeds 1 and 3, a lane head through seven LUTs to a pop-plan flop); and the row generator keeps `settle_wait == 0` in a flop (the sram path of seeds 1, 3 and 4, `word_last` through five LUTs to the word stage's enables). The unit tx and sbuf tests, the 28-test CI list and the four-state run passed on it. `make pnr SEEDS="1 2 3 4"` (build/r16, the committed flags: static placer, router1, no `--timing-allow-fail`; the batch was synthesized from the working tree, and a synthesis of acd1073's text gives the same netlist but for the source-line attributes):
 
 | Seed | pix | ctrl | sram | tx | rx_a | rx_b | Result |
 |---|---|---|---|---|---|---|---|
@@ -513,7 +513,7 @@ rx_a (left)    input delay                                   0.275           11 
 Result: 72 checks on 4 runs, 0 with a negative margin
 ```
 
-The simulations of the same run compare every code with the model. The full frame (smoke:full, two frames with 10 mrad of rotation and +1 and -1 mrad of yaw) passed in 328 s. rate70, two 70-frame stripes at 3.17 Gb/s with 70-frame yaw tables, passed: lane time 436.907 us a frame (bar 437.000), frame complete 60.593 us before its strobe, 20,742 link slots an IMAGE frame, write FIFO peak 4 words, SRAM occupancy 46.972%. rate48 (3.151 Gb/s, lead 60.598 us, SRAM 46.812%), r6, r7 (flag log stripe 11 cause 0002, the next stripe exposed) and r7-short passed, and each of the four planted rate failures failed on its own check (bars 8 errors, cause 1, in time 14, codes 1). Gate level on the full-frame netlist passed (524,288 codes, 1,193 s) and failed with an inverted LUT in lane 2's halftoner (65,536 errors). `make budget` passed: +941 LUT sites of 1,147 and +398 flops of 1,048, no block RAM or multiplier. The control plane gives the figures of runs/ooc_yaw_budget.md (4,007 LUT sites, 4,266 flops); the two more LUT sites and one more flop are the coordinate generator's row-end flop of 1690353 (1,436 sites, 1,311 flops), which the budget counts over both units. `make coverage` on a second clean clone of 10a2cc4 gave 94.9% (2,756 of 2,904 lines, all 28 CI tests passing under coverage) in 59 minutes beside the other runs. The four-state run passes on this RTL (it is in CI, and passed on 1690353 and on acd1073).
+The simulations of the same run compare every code with the model. The full frame (smoke:full, two frames with 10 mrad of rotation and +1 and -1 mrad of yaw) passed in 328 s. rate70, two 70-frame stripes at 3.17 Gb/s with 70-frame yaw tables, passed: lane time 436.907 us a frame (bar 437.000), frame complete 60.593 us before its strobe, 20,742 link slots an IMAGE frame, write FIFO peak 4 words, SRAM occupancy 46.972%. rate48 (3.151 Gb/s, lead 60.598 us, SRAM 46.812%), r6, r7 (flag log stripe 11 cause 0002, the next stripe exposed) and r7-short passed, and each of the four planted rate failures failed on its own check (bars 8 errors, cause 1, in time 14, codes 1). Gate level on the full-frame netlist passed (524,288 codes, 1,193 s) and failed with an inverted LUT in lane 2's halftoner (65,536 errors). `make budget` passed: +941 LUT sites of 1,147 and +398 flops of 1,048, no block RAM or multiplier. The control plane gives the figures of runs/ooc_yaw_budget.md (4,007 LUT sites, 4,266 flops); the two more LUT sites and one more flop are the coordinate generator's row-end flop of 1690353 (1,436 sites, 1,311 flops), which the budget counts over both units. `make coverage` on a second clean clone of 10a2cc4 gave 94.9% (2,756 of 2,904 lines, all 28 CI tests passing under coverage) in 59 minutes beside the other runs. The four-state run, which `make full` does not hold, passed in the CI run of 10a2cc4 itself (`make test`, 1,310 s).
 
 ![placement](pnr_release_1_1_placement.png)
 
