@@ -51,7 +51,7 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes 12 to 20 minutes on 15 cores.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes 18 to 22 minutes on 15 cores.
 
 ## State
 
@@ -84,7 +84,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
 | Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 10a2cc4 (the RTL of 1690353), `make four-state` in its CI run |
 | Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw), each group's check first passing on an unchanged copy (6 of 6); with a unit-tx check that always fails, the run fails on that baseline | 13b14af, `make mutants` |
-| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 9597b3f in 21 minutes (1,270 s) on this machine (HOME empty, without the package installs), a little over the twenty-minute aim; CI from a clean clone passed in 838 s on the last landed commit before this round | 1690353; 10b04f4 |
+| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 928b512 in 18 minutes (1,079 s) on this machine (HOME empty, without the package installs), with the planted-fault copies four at a time (6 of 6 baselines pass, 6 of 6 faults caught); it took 1,270 s on 9597b3f with the copies one at a time, and the CI run of 10a2cc4 took 1,310 s | 1690353; 928b512; 10a2cc4 |
 
 ### Open
 
