@@ -18,6 +18,7 @@ package ctrl_pkg;
   localparam int CAUSE_UNCOMMITTED = 11;
   localparam int CAUSE_PARAMS      = 12;
   localparam int CAUSE_LATE_SWAP   = 13;  // lead-in strobe came before the swap
+  localparam int CAUSE_GEOMETRY    = 14;  // stripe shape or tile placement disagrees with the bank
 
   // Domain bits, as in STATUS and DOMAIN_RESET
   localparam int DOM_TX   = 0;
@@ -96,6 +97,8 @@ package ctrl_pkg;
     logic [1:0][15:0] crc_errors;
     logic [1:0][15:0] link_errors;
     logic [1:0]       eos_seen;
+    logic [1:0][15:0] eos_rows;       // stripe rows of each link's end-of-stripe packet
+    logic             geometry_bad;   // a tile bound or the address sum failed, valid once closed
     logic             overflow;
     logic             expo_busy;
     logic [7:0]       expo_frame;

@@ -78,6 +78,8 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     status.crc_errors    = sbuf_status.fill.crc_errors;
     status.link_errors   = sbuf_status.fill.link_errors;
     status.eos_seen      = sbuf_status.fill.eos_seen;
+    status.eos_rows      = sbuf_status.fill.eos_rows;
+    status.geometry_bad  = 1'b0;
     status.overflow      = sbuf_status.fill.overflow;
     status.expo_busy     = sbuf_status.expo.busy;
     status.expo_frame    = sbuf_status.expo.frame;

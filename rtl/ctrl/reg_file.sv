@@ -30,6 +30,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 
   // Banks
   output logic [15:0]      bank_number [2],
+  output logic [15:0]      bank_rows [2],     // STRIPE_ROWS taken by the last commit check
   output logic [1:0]       bank_committed,
   output logic [1:0]       bank_hold,
   output logic [1:0]       bank_error,
@@ -140,6 +141,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       endcase
 
   assign bank_number = commit_num;
+  assign bank_rows   = '{16'd0, 16'd0};
 
   // Level shadow
   logic [11:0] levels [64];

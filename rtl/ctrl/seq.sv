@@ -27,6 +27,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
 
   // Banks
   input  logic [15:0]     bank_number [2],
+  input  logic [15:0]     bank_rows [2],
   input  logic [1:0]      bank_committed,
   input  logic [1:0]      bank_hold,
   input  logic [1:0]      bank_error,

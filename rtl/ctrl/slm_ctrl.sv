@@ -132,6 +132,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   logic [6:0]     stripe_words;
   logic [4:0]     domain_reset;
   logic [15:0]    bank_number [2];
+  logic [15:0]    bank_rows [2];
   logic [1:0]     bank_committed, bank_hold, bank_error;
   logic           load_start, load_done;
   stripe_params_t active;
@@ -157,7 +158,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .clk(clk_ctrl), .rst(rst_ctrl),
     .bus_write, .bus_read, .bus_first, .bus_taken, .bus_addr, .taken_addr, .bus_wdata, .bus_rdata, .bus_status,
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .domain_reset,
-    .bank_number, .bank_committed, .bank_hold, .bank_error,
+    .bank_number, .bank_rows, .bank_committed, .bank_hold, .bank_error,
     .expo_active(exposing), .expo_bank, .bank_release, .load_start, .load_done, .active,
     .yaw_read, .yaw_read_addr, .yaw_word,
     .table_valid, .table_word, .table_ready,
@@ -192,7 +193,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .clk(clk_ctrl), .rst(rst_ctrl),
     .strobe_pin(strobe), .flash_permit,
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .fault_pending,
-    .bank_number, .bank_committed, .bank_hold, .bank_error,
+    .bank_number, .bank_rows, .bank_committed, .bank_hold, .bank_error,
     .exposing, .expo_bank, .armed, .bank_release, .stripe_done, .load_start, .load_done, .active,
     .yaw_read, .yaw_read_addr, .yaw_word,
     .log_push, .log_stripe, .log_cause,
