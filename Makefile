@@ -152,8 +152,8 @@ bitstream:
 	  fi; \
 	done
 
-# full-size runs, outside CI; `make -j8 -k full` runs the five parts side by side
-full: full-frame full-rates gate-full gate-planted pnr-bitstream budget
+# every release check outside CI; `make -j8 -k full` runs the parts side by side
+full: full-frame full-rates gate-full gate-planted pnr-bitstream budget four-state coverage
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib
@@ -171,7 +171,7 @@ model:
 	bash formal/check.sh $(abspath $(BUILD))/formal
 	bash formal/check.sh $(abspath $(BUILD))/formal planted
 
-# resources of the stage-yaw change against release 1.0, out of context, outside CI
+# resources of the stage-yaw change, release 1.1 against release 1.0, out of context, outside CI
 budget:
 	sh tools/ooc_budget.sh $(BUILD)/budget
 

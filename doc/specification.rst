@@ -221,13 +221,14 @@ an asterisk, when the value is written or when the bank is committed:
 * \* every grid value in -16,384..16,384 (4 pixels),
 * \* levels strictly increasing, each 0..4,095,
 * \* FRAMES 1..70 and ROW_COUNT 1..1,024,
-* STRIPE_ROWS * STRIPE_WORDS <= 1,048,576 (one half),
+* \* STRIPE_ROWS * STRIPE_WORDS <= 1,048,576 (one half), at the swap,
 * every X and Y of every frame within 40 bits signed,
 * X0 from 6.8 to 13.3 pixels, so that every lane's window holds its columns
   (see Sizes),
 * ROW_OFS and ROW_COUNT cover every source row of the frame,
 * ROW_OFS >= -40 (see Line-buffer ring),
-* STRIPE_ROWS equal to the rows that the rasterizer sends for the stripe.
+* \* STRIPE_ROWS equal to the rows that the rasterizer sends for the stripe,
+  at the swap.
 
 The yaw limit is checked on its own and not summed with SIN, so every stripe
 that a board without yaw accepts is still accepted with any legal yaw table.
@@ -272,9 +273,10 @@ its commit and raises the bank-idle interrupt. The table contents stay, so a
 table that does not change need not be written again.
 
 A full load of one bank is 594 grid values, 2,048 gain and offset values, 32
-levels and up to 70 yaw entries. At 10 MHz and 32 SCK cycles a word it takes
-8.8 ms, longer than the 5.5 ms of a 10-frame stripe, so a load can still be
-running when the swap comes. The swap therefore checks the bank. If it is not committed, or was
+levels, 18 bank registers, up to 70 yaw entries and COMMIT, 2,763 words. Sent
+as seven bursts at 10 MHz it takes 2,763 x 24 SCK cycles plus seven command
+words, 6.65 ms, longer than the 5.5 ms of a 10-frame stripe, so a load can
+still be running when the swap comes. The swap therefore checks the bank. If it is not committed, or was
 committed for another stripe number than the one received, the whole stripe is
 sent dark and flagged. A write to the bank that is in use is rejected and has
 no effect, and any write to the idle bank withdraws its commit.
@@ -302,6 +304,43 @@ equals the tile count in its end-of-stripe packet, the two packets give the
 same row count, and the number of words written equals that row count times
 STRIPE_WORDS. Any other close flags the stripe (cause INCOMPLETE, with CRC,
 DROP or the reset causes where they apply).
+
+Stripe geometry
+~~~~~~~~~~~~~~~
+
+A complete close only shows that the right number of words arrived. The
+geometry checks show that they form the stripe that the bank was committed
+for, with every word on its own address, and any failure sends the whole
+stripe dark with cause GEOMETRY. The rules are listed in the Pattern generator
+interface specification, section Stripe geometry. They are judged in three
+places:
+
+* The receiver judges each tile's column bound against its copy of
+  STRIPE_WORDS when it takes the header, and passes the result and the tile's
+  row end (first row + rows) to the stripe buffer controller with the tile's
+  end.
+* The stripe buffer controller keeps the highest row end of the fill and two
+  40-bit sums, that of the half addresses it writes and that of the word count
+  before each write (0 + 1 + ... + N-1 = N(N-1)/2 after N words). At the
+  close it compares the row end with the end-of-stripe rows and, when the word
+  count matches, the two sums, and reports one geometry bit with the fill
+  state.
+* The sequencer judges the end-of-stripe rows against the bank's STRIPE_ROWS,
+  STRIPE_ROWS x STRIPE_WORDS against the half, and STRIPE_WORDS against the
+  fill's copy, at the swap.
+
+Each fill takes its own copy of STRIPE_WORDS when it opens, and the stripe is
+exposed with that copy, so a change of the register never reaches a stripe
+that is already being received or exposed. If the register changes before the
+fill has taken a word, the fill starts again with the new value. Later the
+stripe keeps its copy and fails at its swap, because the receivers compute
+addresses with the register as written.
+
+For example, a 544-row stripe at 64 words needs 34,816 words, and its address
+sum is 34,816 x 34,815 / 2 = 606,059,520. A header that gives a tile of 8 rows
+(512 words) the first row 64 in place of 128 moves that sum by 512 x 4,096 =
+2,097,152 while the count and both bounds still hold. Two misplaced tiles
+whose moves cancel exactly are not caught.
 
 Row stream
 ~~~~~~~~~~
@@ -686,9 +725,15 @@ Cause bit        Failing case                        Detected                  F
 11 UNCOMMITTED   bank not committed at the swap      at the swap               the whole stripe
 12 PARAMS        bank out of limits, levels not      at the commit, reported   the whole stripe
                  increasing, COMMIT not equal to     at the swap
-                 STRIPE_NUM, or a table word lost
+                 STRIPE_NUM, bank marked by a
+                 failed SPI check, or a table with
+                 a hole
 13 LATE_SWAP     lead-in strobe came before the      at the swap               the whole stripe
                  swap had finished
+14 GEOMETRY      stripe rows, stripe size, tile      receiver, stripe buffer   the whole stripe
+                 bounds, address sum or the          controller, at the swap
+                 STRIPE_WORDS copy disagree with
+                 the bank
 ===============  ==================================  ========================  ==============================
 
 The stripe that is being exposed while a receive clock is lost was received in
@@ -708,6 +753,13 @@ gives the number that the controller expected, not the one that arrived.
 When the log is full, further entries are dropped and the overflow bit is
 set, but the fault-pending flag and the FAULT pin still rise. Register access is described
 in the Pattern generator interface specification.
+
+Reads of the log change nothing. The controller reads an entry with a burst
+of FLAG_STRIPE and FLAG_CAUSE (24 + 2 x 24 SCK cycles, 7.2 us at 10 MHz),
+reads it again if a CRC failed, and removes it by writing its stripe number
+to FLAG_ACK (48 cycles, 4.8 us). With the CS_N times of both transactions an
+entry takes about 12.4 us, and a burst read of FLAG_COUNT before it adds 2.4
+us.
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -36,3 +36,7 @@ The margin is 208 LUT sites, and the count moves by more than we expected with s
 Only seed 1 was run. Packing does not depend on the seed, but that was not checked here. The utilisation of the whole design is in runs/pnr_full.md.
 
 The release 1.1 run (`make -j8 -k full` on a clean clone of 10a2cc4, runs/pnr_full.md) ran `make budget` again: +941 LUT sites and +398 flops, no block RAM or multiplier, pass. The control plane gives the figures above; the coordinate generator now takes 1,436 LUT sites and 1,311 flops, from the row-end flop of 1690353.
+
+## Both trees from history
+
+Later changes to the control plane (the checked SPI words and the stripe geometry checks) are not part of the stage yaw, so `make budget` now takes both trees from git: release 1.0 (95c88dc) before and release 1.1 (10a2cc4) after, set by RELEASE and YAW_RELEASE. Run at 141cc73 (build/lead/budget, seed 1, 61 s): coord_gen 1,434 and 1,436 LUT sites, slm_ctrl 3,068 and 4,007 LUT sites, +941 LUT sites of 1,147 and +398 flops of 1,048, no block RAM or multiplier, pass. These are the figures of the release 1.1 run above, so the yaw change is unchanged, and its margin no longer moves with later work on the control plane.
