@@ -128,3 +128,50 @@ its plan.
      - minor
      - The change is counted in nextpnr's packed LUT sites (logic and LUT RAM) and flops, from the same out-of-context runs of the coordinate generator and the control plane before and after.
      - `make budget` (runs/ooc_yaw_budget.md)
+
+Checked configuration and stripe geometry
+-----------------------------------------
+
+The checked SPI words and the stripe geometry checks of the third release
+were reviewed in the same way before their RTL was written. Rows G1 to G6 are
+the faults found in the plan, and G4 was also a fault of release 1.1 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A single write of X0_1 loses an SCK edge to a runt in its data word, so only 23 bits arrive before CS_N rises. The port drops the partial word without a CRC compare, counts nothing, and COMMIT passes with the X0 of two stripes before. An extra edge that doubles a bit passes the CRC one time in 256 and leaves a 25th bit, which is dropped the same way.
+     - serious
+     - The port counts the SCK edges of each transaction. A write that does not end on a whole 24-bit word fails its check, with status bit 3, SPI_CRC_ERRORS and the bank marks.
+     - top-level test spi_check (a lost and an added edge in the last word of a single write and of a burst, each refused and counted, the bank's next COMMIT failing); ctrl unit test tb_ctrl_checks
+   * - G2
+     - A bit error in the command of a 594-word grid burst writes nothing and marks no bank, because its address cannot be trusted, so COMMIT of stripe 43 passes with stripe 41's grid. A burst after COMMIT whose first word fails writes nothing and leaves the commit standing, and the swap takes the bank.
+     - serious
+     - A failed command marks every bank not in use, and a failed burst marks each bank that its words reached. A mark withdraws the commit at once and fails the bank's next COMMIT (BANK_STATUS bits 2 and 3).
+     - top-level test spi_marks (a failed command and a failed burst into a committed bank, the swap flagging UNCOMMITTED, the next COMMIT failing, a rewrite committing and the stripe after it exposed code for code); ctrl unit test tb_ctrl_checks
+   * - G3
+     - The board removed a flag log entry after the last bit of FLAG_CAUSE, but it cannot see the master's CRC check. Noise turns FLAG_STRIPE 41 into 45, the master reads again, finds the log empty, and stripe 41 is never rewritten.
+     - serious
+     - Reads have no side effects. A write of the stripe number to FLAG_ACK removes the oldest entry, and only if the numbers match.
+     - top-level test flag_read (corrupted FLAG_STRIPE and FLAG_CAUSE reads caught by the master's CRC, the entry read again, a FLAG_ACK with a wrong number removing nothing with status bit 2); ctrl unit test tb_ctrl_checks
+   * - G4
+     - Release 1.1 took STRIPE_WORDS in the stripe buffer controller only from the exposure-start command, after the fill had opened. After a change to 64 the first stripe of 544 rows was judged against 31,552 words, received 34,816 and went dark. With ENABLE cleared, a complete stripe that waits while STRIPE_WORDS changes from 58 to 60 was exposed at 60 words a row, unflagged.
+     - serious
+     - The fill-start command carries STRIPE_WORDS, and the fill and the stripe's exposure use that copy. A change before the fill has taken a word starts the fill again, and the swap flags GEOMETRY when the register no longer equals the copy.
+     - top-level test stripe_words (STRIPE_WORDS 1 and then 64, both stripes exposed code for code, and a change while a received stripe waits for ENABLE, dark with GEOMETRY)
+   * - G5
+     - STRIPE_WORDS 64 with 17,952 rows needs 1,148,928 words, more than a half, and the 20-bit address wraps rows 16,384 to 17,951 onto rows 0 to 1,567 with every count matching. A header computed with first row 64 in place of 128 writes a tile over another one and leaves rows 128 to 191 from an earlier stripe, again with every count and bound matching.
+     - serious
+     - STRIPE_ROWS x STRIPE_WORDS is checked against the half at the swap. The stripe buffer controller sums the half addresses that it writes and compares the sum with N(N-1)/2 at the close. Tile bounds and the end-of-stripe rows are checked as well.
+     - top-level tests geometry_half (a commit over a half), geometry_tiles (a tile past STRIPE_WORDS, one past the last row and one placed over another tile, each failing only its own rule) and geometry_rows (fewer and more rows than STRIPE_ROWS into a half that holds an earlier stripe); unit test sbuf_geometry
+   * - G6
+     - The plan gave GEOMETRY cause bit 13, which is LATE_SWAP, so the controller could not tell a late swap, which a rewrite cures, from a size mismatch, which comes back with every rewrite.
+     - minor
+     - GEOMETRY is cause bit 14.
+     - every geometry test checks the cause bits of its flag log entry

@@ -148,7 +148,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic           fill_start, fill_half, fill_open, expo_start, expo_half, expo_stop;
   logic [15:0]    fill_min_stripe;
   stripe_params_t expo_params;
-  logic [6:0]     sram_stripe_words;
+  logic [6:0]     sram_stripe_words, sram_fill_stripe_words;
   logic [23:0]    released_sram;
   logic           bc_wr_en, bc_full;
   row_word_t      bc_wr_data;
@@ -156,7 +156,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   sbuf_status_t   sbuf_status;
 
   sbuf_ctrl #(.READ_LATENCY(9), .WRITE_DELAY(2)) u_sbuf (
-    .clk(clk_sram), .rst(rst_sbuf), .stripe_words(sram_stripe_words),
+    .clk(clk_sram), .rst(rst_sbuf), .stripe_words(sram_stripe_words), .fill_stripe_words(sram_fill_stripe_words),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
     .expo_start, .expo_params, .expo_half, .expo_stop, .released(released_sram),
@@ -253,7 +253,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
     .sram_fill_start(fill_start), .sram_fill_half(fill_half), .sram_fill_open(fill_open),
     .sram_fill_min_stripe(fill_min_stripe), .sram_expo_start(expo_start),
     .sram_expo_params(expo_params), .sram_expo_half(expo_half), .sram_expo_stop(expo_stop),
-    .sram_stripe_words, .sram_status(sbuf_status),
+    .sram_stripe_words, .sram_fill_stripe_words, .sram_status(sbuf_status),
     .tx_dark_req(dark_req), .tx_dark_info(dark_info), .tx_abort_req(abort_req),
     .tx_abort_info(abort_info), .tx_image_done(image_done), .tx_dark_done(dark_done),
     .tx_aborts(aborts), .tx_last_info(last_info), .tx_busy,

@@ -31,7 +31,9 @@ package slm_pkg;
     logic [31:0] tiles;       // RX_EOS: tiles sent on the link for the stripe
     logic [15:0] rows;        // RX_EOS: stripe rows
     logic [15:0] words;       // RX_TILE: words in the tile
-    logic [62:0] spare;       // pads to the body width
+    logic        column_over; // RX_TILE: first word column + width > STRIPE_WORDS
+    logic [16:0] row_end;     // RX_TILE: first row + rows
+    logic [44:0] spare;       // pads to the body width
   } rx_info_t;
 
   typedef struct packed {

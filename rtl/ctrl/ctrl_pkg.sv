@@ -52,7 +52,7 @@ package ctrl_pkg;
     logic           half;
     logic           open;
     logic [15:0]    min_stripe;
-    logic [6:0]     stripe_words;
+    logic [6:0]     stripe_words;   // the register in FILL_START, the stripe's copy in EXPO_START
     stripe_params_t params;
   } sram_cmd_t;
 

@@ -1,4 +1,6 @@
 // sram side of the control crossings: fill and exposure commands to sbuf_ctrl.
+// The fill keeps the STRIPE_WORDS of its FILL_START and the exposure that of
+// its EXPO_START, since a fill runs while the previous stripe is exposed.
 // The fill command count goes back with every status snapshot, delayed by
 // SETTLE cycles so that the snapshot that first shows a new count already
 // shows sbuf's state after that fill_start.
@@ -20,6 +22,7 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   output logic           expo_half,
   output logic           expo_stop,
   output logic [6:0]     stripe_words,
+  output logic [6:0]     fill_stripe_words,
 
   input  sbuf_status_t   sbuf_status,
   output sram_status_t   status
@@ -27,24 +30,26 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      fill_start      <= 1'b0;
-      fill_half       <= 1'b0;
-      fill_open       <= 1'b0;
-      fill_min_stripe <= '0;
-      expo_start      <= 1'b0;
-      expo_params     <= '0;
-      expo_half       <= 1'b0;
-      expo_stop       <= 1'b0;
-      stripe_words    <= 7'd58;
+      fill_start        <= 1'b0;
+      fill_half         <= 1'b0;
+      fill_open         <= 1'b0;
+      fill_min_stripe   <= '0;
+      fill_stripe_words <= 7'd58;
+      expo_start        <= 1'b0;
+      expo_params       <= '0;
+      expo_half         <= 1'b0;
+      expo_stop         <= 1'b0;
+      stripe_words      <= 7'd58;
     end else begin
       fill_start <= cmd_valid && cmd.kind == SRAM_FILL_START;
       expo_start <= cmd_valid && cmd.kind == SRAM_EXPO_START;
       expo_stop  <= cmd_valid && cmd.kind == SRAM_EXPO_STOP;
 
       if (cmd_valid && cmd.kind == SRAM_FILL_START) begin
-        fill_half       <= cmd.half;
-        fill_open       <= cmd.open;
-        fill_min_stripe <= cmd.min_stripe;
+        fill_half         <= cmd.half;
+        fill_open         <= cmd.open;
+        fill_min_stripe   <= cmd.min_stripe;
+        fill_stripe_words <= cmd.stripe_words;
       end
       if (cmd_valid && cmd.kind == SRAM_FILL_OPEN) fill_open <= cmd.open;
       if (cmd_valid && cmd.kind == SRAM_EXPO_START) begin
@@ -79,7 +84,7 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     status.link_errors   = sbuf_status.fill.link_errors;
     status.eos_seen      = sbuf_status.fill.eos_seen;
     status.eos_rows      = sbuf_status.fill.eos_rows;
-    status.geometry_bad  = 1'b0;
+    status.geometry_bad  = sbuf_status.fill.geometry_bad;
     status.overflow      = sbuf_status.fill.overflow;
     status.expo_busy     = sbuf_status.expo.busy;
     status.expo_frame    = sbuf_status.expo.frame;

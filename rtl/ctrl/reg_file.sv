@@ -1,9 +1,9 @@
 // Register map, the two banks of per-stripe registers and the flag log.
 // Bank registers, levels and the yaw table live here in distributed RAM, while
 // grid, gain and offset words go straight to the lanes. Writing COMMIT starts a
-// walker that checks the bank's limits, level order and yaw entries one word a
-// cycle, and the same walker copies a bank into the sequencer's working set at
-// a swap. The walker reads into flops and judges a word one cycle later.
+// walker that checks the bank one word a cycle and also copies a bank into the
+// sequencer's working set at a swap. A failed SPI check marks banks and a lost
+// table word leaves a hole, and either one makes the bank's next COMMIT fail.
 module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             clk,
   input  logic             rst,
@@ -12,12 +12,12 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             bus_write,
   input  logic             bus_read,
   input  logic             bus_first,
-  input  logic             bus_taken,
+  input  logic             bus_fail,
+  input  logic             bus_fail_command,
   input  logic [14:0]      bus_addr,
-  input  logic [14:0]      taken_addr,
   input  logic [15:0]      bus_wdata,
   output logic [15:0]      bus_rdata,
-  output logic [2:0]       bus_status,
+  output logic [3:0]       bus_status,
 
   // Settings
   output logic             enable,
@@ -76,16 +76,15 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h5A4D;
-  localparam logic [15:0] VERSION_VALUE = 16'h0110;
+  localparam logic [15:0] VERSION_VALUE = 16'h0120;
   localparam int          BANK_WORDS    = 18;
   localparam int          GRID_VALUES   = 594;
   localparam int          YAW_ENTRIES   = 70;
   localparam int          YAW_LIMIT     = 16777;
 
   // Address decode
-  // The decode is registered. The address holds for at least a word of SCK
-  // cycles before a read or a write uses it (interface specification, SPI
-  // port), so the flops have long settled when bus_read or bus_write comes.
+  // The decode is registered. The address is complete eight SCK edges before
+  // a read or a write uses it, so the flops have long settled by then.
   logic        is_global, is_bank_reg, is_level, is_grid, is_gain, is_offset, is_yaw;
   logic        target_bank, grid_beyond, yaw_beyond;
   logic [5:0]  bank_offset;
@@ -128,7 +127,9 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   // below and keep what was last written through a board reset.
   logic [15:0] bank_ram [64];
   logic [15:0] commit_num [2];
+  logic [15:0] stripe_rows [2];
   logic [1:0]  committed, table_error, params_error;
+  logic [1:0]  mark_pending, mark_shown, bank_hole;
 
   initial
     for (int i = 0; i < 64; i++)
@@ -141,7 +142,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       endcase
 
   assign bank_number = commit_num;
-  assign bank_rows   = '{16'd0, 16'd0};
+  assign bank_rows   = stripe_rows;
 
   // Level shadow
   logic [11:0] levels [64];
@@ -192,9 +193,10 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   end
 
   logic write_reject, write_refuse, write_range, write_ok;
-  logic walk_busy, commit_write;
+  logic walk_busy, commit_write, ack_write, ack_match;
 
   assign commit_write = is_bank_reg && bank_offset == 6'h1F;
+  assign ack_write    = write_ok && is_global && bus_addr[7:0] == 8'h13;
 
   always_comb begin
     write_reject = bus_write && to_bank && bank_in_use;
@@ -205,7 +207,27 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     bus_status    = '0;
     bus_status[0] = write_refuse || (bus_read && domain_refused && !is_table);
     bus_status[1] = write_reject;
-    bus_status[2] = write_range;
+    bus_status[2] = write_range || (ack_write && !ack_match);
+    bus_status[3] = bus_fail;
+  end
+
+  // Failed SPI checks
+  // A failed command marks both banks, a failed write the banks that its
+  // words reached, the failing word included. A bank in use is never marked.
+  logic [1:0] reached, mark;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                       reached <= '0;
+    else if (bus_first)            reached <= '0;
+    else if (bus_write && to_bank) reached[target_bank] <= 1'b1;
+
+  always_comb begin
+    mark = '0;
+    if (bus_fail) begin
+      mark = bus_fail_command ? 2'b11 : reached;
+      if (!bus_fail_command && to_bank) mark[target_bank] = 1'b1;
+      if (expo_active) mark[expo_bank] = 1'b0;
+    end
   end
 
   // Yaw table
@@ -284,7 +306,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   end
 
   // Control and bank registers
-  logic [15:0] reject_count;
+  logic [15:0] reject_count, spi_errors;
   logic [3:0]  irq_status, irq_enable;
   logic        clear_flags;
 
@@ -306,6 +328,11 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       params_error  <= '0;
       commit_num[0] <= '0;
       commit_num[1] <= '0;
+      stripe_rows[0] <= '0;
+      stripe_rows[1] <= '0;
+      mark_pending  <= '0;
+      mark_shown    <= '0;
+      spi_errors    <= '0;
       walk_busy     <= 1'b0;
       walk_load     <= 1'b0;
       walk_bank     <= 1'b0;
@@ -323,6 +350,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       active        <= '0;
     end else begin
       if (write_reject) reject_count <= reject_count + 1'b1;
+      if (bus_fail) spi_errors <= spi_errors + 1'b1;
 
       // Global registers
       if (write_ok && is_global)
@@ -349,7 +377,6 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       // Bank writes withdraw the commit
       if (write_ok && to_bank && !commit_request) committed[target_bank] <= 1'b0;
       if (write_range && value_poisons) table_error[target_bank] <= 1'b1;
-      if (table_lost) table_error[table_word.bank] <= 1'b1;
 
       // Commit and load walks
       load_done <= 1'b0;
@@ -365,6 +392,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       end else if (commit_request) begin
         committed[target_bank]  <= 1'b0;
         commit_num[target_bank] <= bus_wdata;
+        if (!mark_pending[target_bank]) mark_shown[target_bank] <= 1'b0;
         walk_busy   <= 1'b1;
         walk_load   <= 1'b0;
         walk_bank   <= target_bank;
@@ -422,6 +450,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
           endcase
         if (read_valid && !walk_load) begin
           if (read_phase == WALK_REGS && read_index[4:0] == 5'd1) walk_frames <= read_word[7:0];
+          if (read_phase == WALK_REGS && read_index[4:0] == 5'd2) stripe_rows[walk_bank] <= read_word;
           if (read_phase == WALK_REGS) read_low <= read_word;
           if (read_phase == WALK_LEVELS) level_prev <= read_level;
         end
@@ -432,10 +461,22 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
           if (check_last) begin
             walk_busy <= 1'b0;
             committed[walk_bank]    <= 1'b1;
-            params_error[walk_bank] <= !walk_ok || check_bad;
+            params_error[walk_bank] <= !walk_ok || check_bad || mark_pending[walk_bank] || bank_hole[walk_bank];
+            mark_pending[walk_bank] <= 1'b0;
           end
         end
       end
+
+      // Marks
+      // These come last, so a mark in the cycle in which a check ends still
+      // leaves the bank uncommitted with its mark.
+      for (int b = 0; b < 2; b++)
+        if (mark[b]) begin
+          committed[b]    <= 1'b0;
+          mark_pending[b] <= 1'b1;
+          mark_shown[b]   <= 1'b1;
+          if (walk_busy && !walk_load && walk_bank == 1'(b)) walk_busy <= 1'b0;
+        end
     end
 
   always_ff @(posedge clk) begin
@@ -447,18 +488,27 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   end
 
   // Bank state for the sequencer
-  // The swap waits while a write is on the bank or the walker is busy, so a
-  // write in the same cycle as the swap decision still withdraws the commit.
+  // The swap waits while a write is on the bank, a mark is applied or the
+  // walker is busy, so a write or a failed check in the cycle of the swap
+  // decision still withdraws the commit first.
   always_comb
     for (int b = 0; b < 2; b++) begin
       bank_committed[b] = committed[b];
-      bank_hold[b]      = (bus_write && to_bank && target_bank == 1'(b)) || walk_busy;
+      bank_hold[b]      = (bus_write && to_bank && target_bank == 1'(b)) || bus_fail || walk_busy;
       bank_error[b]     = params_error[b] || table_error[b];
     end
 
   // Table path
   // A word counts as delivered once the handshake is ready again. A pix reset
-  // before that may have lost it, so the bank is marked bad.
+  // before that may have lost it, which leaves a hole in its table.
+  table_e write_table;
+
+  always_comb
+    if (is_grid)       write_table = TBL_GRID;
+    else if (is_level) write_table = TBL_LEVEL;
+    else if (is_gain)  write_table = TBL_GAIN;
+    else               write_table = TBL_OFFSET;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       table_valid  <= 1'b0;
@@ -478,23 +528,51 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 
       if (write_ok && is_table) begin
         table_valid     <= 1'b1;
+        table_word.sel  <= write_table;
         table_word.bank <= target_bank;
+        table_word.addr <= is_level ? {5'd0, bus_addr[4:0]} : bus_addr[9:0];
         table_word.data <= bus_wdata;
-        if (is_grid) begin
-          table_word.sel  <= TBL_GRID;
-          table_word.addr <= bus_addr[9:0];
-        end else if (is_level) begin
-          table_word.sel  <= TBL_LEVEL;
-          table_word.addr <= {5'd0, bus_addr[4:0]};
-        end else if (is_gain) begin
-          table_word.sel  <= TBL_GAIN;
-          table_word.addr <= bus_addr[9:0];
-        end else begin
-          table_word.sel  <= TBL_OFFSET;
-          table_word.addr <= bus_addr[9:0];
-        end
       end
     end
+
+  // Table holes
+  // Slot {bank, table} opens a hole when a word for it is refused during a
+  // pix reset or lost in the crossing. The hole closes once as many words as
+  // the table holds have been accepted into that slot since.
+  logic [7:0]  hole, hole_open, hole_fill;
+  logic [10:0] hole_count [8];
+
+  function automatic logic [10:0] table_size(input table_e sel);
+    case (sel)
+      TBL_GRID:  return 11'(GRID_VALUES);
+      TBL_LEVEL: return 11'd32;
+      default:   return 11'd1024;
+    endcase
+  endfunction
+
+  always_comb begin
+    hole_open = '0;
+    hole_fill = '0;
+    if (write_refuse && is_table && domain_down[DOM_PIX]) hole_open[{target_bank, write_table}] = 1'b1;
+    if (table_lost) hole_open[{table_word.bank, table_word.sel}] = 1'b1;
+    if (write_ok && is_table) hole_fill[{target_bank, write_table}] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hole <= '0;
+      for (int i = 0; i < 8; i++) hole_count[i] <= '0;
+    end else
+      for (int i = 0; i < 8; i++)
+        if (hole_open[i]) begin
+          hole[i]       <= 1'b1;
+          hole_count[i] <= '0;
+        end else if (hole[i] && hole_fill[i]) begin
+          hole_count[i] <= hole_count[i] + 1'b1;
+          if (hole_count[i] == table_size(table_e'(i % 4)) - 11'd1) hole[i] <= 1'b0;
+        end
+
+  assign bank_hole = {|hole[7:4], |hole[3:0]};
 
   // Flag log
   logic [31:0] log_mem [32];
@@ -502,25 +580,31 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   logic [5:0]  log_count;
   logic        log_overflow, log_pop, log_write;
   logic [31:0] log_front;
-  logic        cause_ready, pop_ready, stripe_empty;
+  logic        cause_ready, stripe_empty;
 
   assign log_front = log_mem[log_head];
-  assign log_pop   = bus_taken && taken_addr == 15'h0012 && pop_ready;
   assign log_write = log_push && log_count != 6'd32;
 
-  // A FLAG_CAUSE read pops only the entry whose cause it returned. After a
-  // FLAG_STRIPE word of the same burst that found the log empty it reads 0,
-  // so an entry that arrives meanwhile is never taken without its stripe.
+  // FLAG_ACK sees the log as it stands before an entry of the same cycle.
+  // The compare is made a cycle ahead to keep the LUT RAM read off the pop
+  // path. That is exact because the data word has held for eight SCK edges,
+  // and an entry pushed into an empty log is compared from the push itself.
+  logic ack_hit;
+
+  always_ff @(posedge clk)
+    ack_hit <= bus_wdata == (log_count == 0 ? log_stripe : log_front[31:16]);
+
+  assign ack_match = log_count != 0 && ack_hit;
+  assign log_pop   = ack_write && ack_match;
+
+  // After a FLAG_STRIPE word of the same burst that found the log empty,
+  // FLAG_CAUSE reads 0, so an entry that arrives meanwhile is never shown
+  // without its stripe.
   assign cause_ready = log_count != 0 && (bus_first || !stripe_empty);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      stripe_empty <= 1'b0;
-      pop_ready    <= 1'b0;
-    end else if (bus_read) begin
-      stripe_empty <= bus_addr == 15'h0011 && log_count == 0;
-      pop_ready    <= bus_addr == 15'h0012 && cause_ready;
-    end
+    if (rst)           stripe_empty <= 1'b0;
+    else if (bus_read) stripe_empty <= bus_addr == 15'h0011 && log_count == 0;
 
   always_ff @(posedge clk)
     if (log_write) log_mem[log_tail] <= {log_stripe, log_cause};
@@ -572,12 +656,10 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     status_word[14:13] = clock_lost;
   end
 
-  // The read takes two stages. The address holds for at least a word of SCK
-  // cycles before the read takes its data (interface specification, SPI
-  // port: 16 dummy bits, then a word a read), so the global
-  // registers, the bank words and the level table are first selected into
-  // flops, and the read only picks among those flops. The word read is the
-  // state of one ctrl cycle before.
+  // The read takes two stages. The address is complete eight SCK edges before
+  // the read takes its data, so the global registers, the bank words and the
+  // level table are first selected into flops, and the read only picks among
+  // those flops. The word read is the state of one ctrl cycle before.
   logic [15:0] global_q, bank_q;
   logic [11:0] level_q;
 
@@ -602,6 +684,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       8'h19: global_q <= reject_count;
       8'h1A: global_q <= strobe_count;
       8'h1B: global_q <= {8'd0, stripe_strobe};
+      8'h1C: global_q <= spi_errors;
       8'h20: global_q <= {11'd0, domain_reset};
       8'h30: global_q <= {15'd0, rxa_status.aligned};
       8'h31: global_q <= rxa_status.code_errors;
@@ -622,7 +705,8 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       8'h44: global_q <= pix_status.frames_done;
       8'h45: global_q <= {15'd0, pix_status.busy};
       8'h48: global_q <= {8'd0, sram_status.eos_seen, sram_status.late_stripe,
-                          sram_status.stripe_valid, 2'd0, sram_status.fill_state};
+                          sram_status.stripe_valid, 1'b0, sram_status.geometry_bad,
+                          sram_status.fill_state};
       8'h49: global_q <= sram_status.stripe;
       8'h4A: global_q <= sram_status.words_written[15:0];
       8'h4B: global_q <= {8'd0, sram_status.words_written[23:16]};
@@ -636,7 +720,8 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     bank_q <= '0;
     if (bank_offset < 6'(BANK_WORDS)) bank_q <= bank_ram[{target_bank, bank_offset[4:0]}];
     if (bank_offset == 6'h1F)         bank_q <= commit_num[target_bank];
-    if (bank_offset == 6'h20)         bank_q <= {13'd0, bank_error[target_bank],
+    if (bank_offset == 6'h20)         bank_q <= {11'd0, bank_hole[target_bank], mark_shown[target_bank],
+                                                 bank_error[target_bank],
                                                  expo_active && expo_bank == target_bank,
                                                  committed[target_bank]};
     level_q <= level_read;

@@ -4,6 +4,8 @@
 // for pix, DARK and ABORT for tx. A stripe is swapped in once its reception
 // has closed and the previous stripe has had its F+1 strobes, and any fault
 // turns the rest of the stripe dark, logs it once and holds FLASH_PERMIT low.
+// A fill keeps the STRIPE_WORDS that its FILL_START carried, the exposure takes
+// that copy over at the swap, and the swap judges the stripe's geometry.
 // Each frame's yaw values are formed while the frame before it runs, and
 // frame 0's as the last step of the working-set load.
 module seq import slm_pkg::*, ctrl_pkg::*; #(
@@ -128,6 +130,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   logic [2:0]  fill_seq;
   logic [15:0] close_count;
 
+  // Fill geometry
+  logic [6:0]       fill_words, expo_words;
+  logic             fill_fresh, fill_restart;
+  logic [1:0]       fill_eos_seen;
+  logic [1:0][15:0] fill_eos_rows;
+  logic             fill_geometry_bad;
+
   // Permit
   logic        permit_timing, permit_settled;
   logic [15:0] permit_count, permit_age;
@@ -179,11 +188,77 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   logic        swap_ready, swap_empty, swap_committed;
   logic [15:0] swap_causes, swap_stripe;
 
+  // Geometry checks, registered
+  // The swap waits a cycle after the fill closes or the fill bank's commit
+  // changes, so that rows_differ holds the values it decides on. The stripe
+  // size is a serial product that follows its operands within 17 cycles, so
+  // the swap also waits 20 cycles after either operand changes.
+  logic [22:0] size_product, size_partial, size_addend;
+  logic [6:0]  size_multiplier, size_words_seen;
+  logic [15:0] size_rows_seen;
+  logic [2:0]  size_step;
+  logic [4:0]  size_wait;
+  logic        size_over, rows_differ, words_changed;
+  logic        closed_seen, committed_seen, geometry_fail;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      size_step       <= '0;
+      size_product    <= '0;
+      size_partial    <= '0;
+      size_addend     <= '0;
+      size_multiplier <= '0;
+    end else begin
+      size_step <= size_step + 1'b1;
+      if (size_step == '0) begin
+        size_product    <= size_partial;
+        size_partial    <= '0;
+        size_addend     <= 23'(bank_rows[fill_half]);
+        size_multiplier <= fill_words;
+      end else begin
+        if (size_multiplier[0]) size_partial <= size_partial + size_addend;
+        size_addend     <= size_addend << 1;
+        size_multiplier <= size_multiplier >> 1;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      size_over      <= 1'b0;
+      size_wait      <= 5'd20;
+      size_rows_seen <= '0;
+      size_words_seen <= '0;
+      rows_differ    <= 1'b0;
+      words_changed  <= 1'b0;
+      closed_seen    <= 1'b0;
+      committed_seen <= 1'b0;
+    end else begin
+      size_over      <= size_product > 23'd1048576;
+      rows_differ    <= (fill_eos_seen[0] && fill_eos_rows[0] != bank_rows[fill_half]) ||
+                        (fill_eos_seen[1] && fill_eos_rows[1] != bank_rows[fill_half]);
+      words_changed  <= stripe_words != fill_words;
+      closed_seen    <= fill_closed;
+      committed_seen <= bank_committed[fill_half];
+
+      size_rows_seen  <= bank_rows[fill_half];
+      size_words_seen <= fill_words;
+      if (committed_seen != bank_committed[fill_half] || size_rows_seen != bank_rows[fill_half] ||
+          size_words_seen != fill_words)
+        size_wait <= 5'd20;
+      else if (size_wait != '0)
+        size_wait <= size_wait - 1'b1;
+    end
+
   assign swap_committed = bank_committed[fill_half];
   assign swap_empty     = fill_empty;
   assign swap_ready     = enable && fill_active && fill_closed && !exposing && !bank_hold[fill_half]
-                       && !want_fill_start && !want_fill_open;
+                       && !want_fill_start && !want_fill_open
+                       && closed_seen && committed_seen == swap_committed && size_wait == '0;
   assign swap_stripe    = swap_committed ? bank_number[fill_half] : fill_stripe;
+
+  // Rows are judged against the bank only while it is committed, since
+  // UNCOMMITTED is set otherwise.
+  assign geometry_fail  = fill_geometry_bad || words_changed || (swap_committed && (size_over || rows_differ));
 
   always_comb begin
     swap_causes = fill_causes;
@@ -193,6 +268,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     if (swap_committed && fill_stripe_valid && fill_stripe != bank_number[fill_half])
       swap_causes[CAUSE_STRIPE] = 1'b1;
     if (late_strobes != 0) swap_causes[CAUSE_LATE_SWAP] = 1'b1;
+    if (geometry_fail) swap_causes[CAUSE_GEOMETRY] = 1'b1;
   end
 
   // Yaw values of frame yaw_index
@@ -225,7 +301,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     next_fp.ws           = 17'(ybase >>> 24) + 17'(expo.row_ofs);
     next_fp.row_count    = expo.row_count;
     next_fp.stripe_rows  = expo.stripe_rows;
-    next_fp.stripe_words = stripe_words;
+    next_fp.stripe_words = expo_words;
     next_fp.seq_base     = seq_base;
     next_fp.bank         = expo_bank;
     next_fp.stripe       = expo_stripe;
@@ -262,6 +338,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       min_stripe     <= '0;
       fill_causes    <= '0;
       close_count    <= '0;
+      fill_words     <= 7'd58;
+      expo_words     <= 7'd58;
+      fill_fresh     <= 1'b0;
+      fill_restart   <= 1'b0;
+      fill_eos_seen  <= '0;
+      fill_eos_rows  <= '0;
+      fill_geometry_bad <= 1'b0;
       want_pix_start <= 1'b0;
       want_pix_clear <= 1'b0;
       want_pix_abort <= 1'b0;
@@ -291,6 +374,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       load_start   <= 1'b0;
       yaw_fetch    <= 1'b0;
       yaw_fetched  <= yaw_fetch;
+      if (!want_fill_start) fill_restart <= 1'b0;
 
       // Commands that left this cycle
       // The requests further down may raise a flag again in the same cycle.
@@ -313,6 +397,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           SRAM_FILL_START: begin
             want_fill_start <= 1'b0;
             want_fill_open  <= 1'b0;
+            fill_words      <= sram_cmd.stripe_words;
           end
           SRAM_FILL_OPEN:  want_fill_open  <= 1'b0;
           SRAM_EXPO_START: want_expo_start <= 1'b0;
@@ -333,8 +418,12 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
         fill_open       <= 1'b1;
         fill_closed     <= 1'b0;
         fill_causes     <= '0;
+        fill_eos_seen   <= '0;
+        fill_geometry_bad <= 1'b0;
         want_fill_start <= 1'b1;
       end
+
+      if (want_fill_start || sram_down) fill_fresh <= 1'b0;
 
       if (fill_active && !fill_closed) begin
         if (domain_down[DOM_RXA] || domain_down[DOM_RXB]) fill_causes[CAUSE_RX_RESET] <= 1'b1;
@@ -350,6 +439,11 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           fill_stripe_valid <= sram_status.stripe_valid;
           fill_stripe       <= sram_status.stripe;
           fill_empty        <= !sram_status.stripe_valid && sram_status.words_written == '0;
+          fill_fresh        <= !sram_status.stripe_valid && sram_status.words_written == '0
+                            && sram_status.fill_state == sbuf_pkg::FILL_OPEN;
+          fill_eos_seen     <= sram_status.eos_seen;
+          fill_eos_rows     <= sram_status.eos_rows;
+          fill_geometry_bad <= sram_status.geometry_bad;
           if (sram_status.crc_errors != '0 || sram_status.link_errors != '0)
             fill_causes[CAUSE_CRC] <= 1'b1;
           // sbuf also drops words of older stripes, which is no fault of this fill
@@ -358,6 +452,14 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
             fill_closed   <= 1'b1;
             fill_complete <= sram_status.fill_state == sbuf_pkg::FILL_COMPLETE;
           end
+        end
+
+        // A STRIPE_WORDS write before the fill has taken any word starts it
+        // again with the new value
+        if (fill_open && fill_fresh && words_changed && !want_fill_start) begin
+          want_fill_start <= 1'b1;
+          fill_restart    <= 1'b1;
+          fill_fresh      <= 1'b0;
         end
 
         // A close that sbuf cannot confirm is taken as incomplete
@@ -404,6 +506,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
             fill_open      <= 1'b0;
             close_count    <= '0;
             want_fill_open <= 1'b1;
+            // A restart still waiting would open a fill that never closes, so
+            // the fill that is open is closed instead.
+            if (fill_restart) want_fill_start <= 1'b0;
           end
         end
       end
@@ -461,6 +566,8 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           fill_closed     <= 1'b0;
           fill_open       <= 1'b1;
           fill_causes     <= '0;
+          fill_eos_seen   <= '0;
+          fill_geometry_bad <= 1'b0;
           want_fill_start <= 1'b1;
         end else begin
           exposing      <= 1'b1;
@@ -480,10 +587,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
             log_cause  <= swap_causes;
           end
 
+          expo_words      <= fill_words;
           fill_half       <= !fill_half;
           fill_closed     <= 1'b0;
           fill_open       <= 1'b1;
           fill_causes     <= '0;
+          fill_eos_seen   <= '0;
+          fill_geometry_bad <= 1'b0;
           fill_empty      <= 1'b1;
           fill_stripe_valid <= 1'b0;
           min_stripe      <= swap_stripe + 1'b1;
@@ -577,6 +687,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       sram_valid    = 1'b1;
       sram_cmd.kind = SRAM_EXPO_START;
       sram_cmd.half = expo_bank;
+      sram_cmd.stripe_words = expo_words;
     end
     if (sram_down) sram_valid = 1'b0;
   end

@@ -58,6 +58,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   output logic           sram_expo_half,
   output logic           sram_expo_stop,
   output logic [6:0]     sram_stripe_words,
+  output logic [6:0]     sram_fill_stripe_words,
   input  sbuf_status_t   sram_status,
 
   // tx: frame_asm
@@ -115,15 +116,15 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   reset_sync u_far_rxb  (.clk(clk_rxb),  .arst(rst_ctrl || rst_rxb),  .rst(far_rxb));
 
   // SPI and registers
-  logic        bus_write, bus_read, bus_first, bus_taken;
-  logic [14:0] bus_addr, taken_addr;
+  logic        bus_write, bus_read, bus_first, bus_fail, bus_fail_command;
+  logic [14:0] bus_addr;
   logic [15:0] bus_wdata, bus_rdata;
-  logic [2:0]  bus_status;
+  logic [3:0]  bus_status;
 
   spi_slave u_spi (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
-    .bus_write, .bus_read, .bus_first, .bus_taken, .bus_addr, .taken_addr, .bus_wdata, .bus_rdata,
+    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_addr, .bus_wdata, .bus_rdata,
     .bus_status
   );
 
@@ -156,7 +157,8 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
 
   reg_file u_regs (
     .clk(clk_ctrl), .rst(rst_ctrl),
-    .bus_write, .bus_read, .bus_first, .bus_taken, .bus_addr, .taken_addr, .bus_wdata, .bus_rdata, .bus_status,
+    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_addr, .bus_wdata, .bus_rdata,
+    .bus_status,
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .domain_reset,
     .bank_number, .bank_rows, .bank_committed, .bank_hold, .bank_error,
     .expo_active(exposing), .expo_bank, .bank_release, .load_start, .load_done, .active,
@@ -292,7 +294,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .fill_start(sram_fill_start), .fill_half(sram_fill_half), .fill_open(sram_fill_open),
     .fill_min_stripe(sram_fill_min_stripe), .expo_start(sram_expo_start),
     .expo_params(sram_expo_params), .expo_half(sram_expo_half), .expo_stop(sram_expo_stop),
-    .stripe_words(sram_stripe_words),
+    .stripe_words(sram_stripe_words), .fill_stripe_words(sram_fill_stripe_words),
     .sbuf_status(sram_status), .status(sram_far)
   );
 

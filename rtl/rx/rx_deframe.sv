@@ -2,8 +2,10 @@
 // Deskewed slots of five bytes arrive here, the first two carrying the
 // header. The body is cut into 14-byte words from a window of the last four
 // slots, and each word leaves at once with its stripe address while the CRC
-// runs over every packet byte. Results, link errors and notices of words
-// dropped at a full FIFO share one output register, so they keep their order.
+// runs over every packet byte. A tile's result word also says whether its
+// columns pass STRIPE_WORDS and where its rows end, both taken from the header.
+// Results, link errors and notices of words dropped at a full FIFO share one
+// output register, so they keep their order.
 module rx_deframe import slm_pkg::*; (
   input  logic            clk,
   input  logic            rst,
@@ -64,6 +66,9 @@ module rx_deframe import slm_pkg::*; (
   // header
   logic [15:0] stripe, first_row, rows, tile_number;
   logic [7:0]  first_col, width;
+  logic [8:0]  column_end;
+  logic        column_over;
+  logic [16:0] row_end;
 
   // body position
   logic [3:0]  need;              // bytes still missing from the current word or CRC
@@ -271,6 +276,13 @@ module rx_deframe import slm_pkg::*; (
       first_col       <= slot_byte[2];
       width           <= slot_byte[3];
       first_row[7:0]  <= slot_byte[4];
+      column_end      <= 9'(slot_byte[2]) + 9'(slot_byte[3]);
+    end
+
+    // tile bounds, with the STRIPE_WORDS that the start address uses
+    if (took_head1) begin
+      column_over <= column_end > 9'(stripe_words);
+      row_end     <= 17'({slot_byte[0], first_row[7:0]}) + 17'({slot_byte[2], slot_byte[1]});
     end
 
     if (took_head1) begin
@@ -322,17 +334,20 @@ module rx_deframe import slm_pkg::*; (
   // entries
   function automatic rx_word_t info_word(rx_kind_e kind, logic [15:0] stripe_number, logic crc_ok,
                                          logic [31:0] tile_count, logic [15:0] row_count,
-                                         logic [15:0] words, logic [3:0] cause);
+                                         logic [15:0] words, logic over, logic [16:0] end_row,
+                                         logic [3:0] cause);
     rx_info_t info;
     rx_word_t word;
-    info.stripe = stripe_number;
-    info.crc_ok = crc_ok;
-    info.tiles  = tile_count;
-    info.rows   = row_count;
-    info.words  = words;
-    info.spare  = 63'(cause);
-    word.kind   = kind;
-    word.body   = info;
+    info.stripe      = stripe_number;
+    info.crc_ok      = crc_ok;
+    info.tiles       = tile_count;
+    info.rows        = row_count;
+    info.words       = words;
+    info.column_over = over;
+    info.row_end     = end_row;
+    info.spare       = 45'(cause);
+    word.kind        = kind;
+    word.body        = info;
     return word;
   endfunction
 
@@ -366,12 +381,14 @@ module rx_deframe import slm_pkg::*; (
     // every cycle and only entry_valid depends on take.
     if (notice_load)
       entry <= info_word(RX_ERR, drop ? entry.body[143:128] : notice_stripe, 1'b0, '0, '0,
-                         drop ? notice_count_next : notice_count, notice_cause | (drop ? drop_cause : 4'h0));
+                         drop ? notice_count_next : notice_count, 1'b0, '0,
+                         notice_cause | (drop ? drop_cause : 4'h0));
     else if (final_load)
-      entry <= is_eos ? info_word(RX_EOS, stripe, crc_ok, {first_row, width, first_col}, rows, '0, '0)
-                      : info_word(RX_TILE, stripe, crc_ok, 32'(tile_number), rows, word_count, '0);
+      entry <= is_eos ? info_word(RX_EOS, stripe, crc_ok, {first_row, width, first_col}, rows, '0, 1'b0, '0, '0)
+                      : info_word(RX_TILE, stripe, crc_ok, 32'(tile_number), rows, word_count,
+                                  column_over, row_end, '0);
     else if (error_load)
-      entry <= info_word(RX_ERR, stripe, 1'b0, '0, '0, '0, error_cause);
+      entry <= info_word(RX_ERR, stripe, 1'b0, '0, '0, '0, 1'b0, '0, error_cause);
     else
       entry <= data_word(stripe, word_addr, word_bytes[WORD_BITS-1:0]);
   end

@@ -1,8 +1,9 @@
 // Stripe buffer controller for the three SRAMs that act as one 2M x 108
 // memory. sbuf_rx queues the fill stripe's data words and sbuf_rows walks the
-// exposure half row by row. Each cycle we give the shared bus to a read or a
-// write, and read data coming back is matched with a delayed copy of its
-// command and written to the row broadcast FIFO.
+// exposure half row by row, each with the STRIPE_WORDS of its own stripe.
+// Each cycle we give the shared bus to a read or a write, and read data coming
+// back is matched with a delayed copy of its command and written to the row
+// broadcast FIFO.
 module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   parameter int READ_LATENCY = 5,
   parameter int WRITE_DELAY  = 2,
@@ -10,7 +11,8 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  logic [6:0]           stripe_words,
+  input  logic [6:0]           stripe_words,        // exposure stripe
+  input  logic [6:0]           fill_stripe_words,   // fill stripe
 
   input  logic [1:0]           wf_empty,
   input  rx_word_t             wf_data [2],
@@ -61,7 +63,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   sbuf_fill_status_t     fill_status;
 
   sbuf_rx u_rx (
-    .clk, .rst, .stripe_words,
+    .clk, .rst, .stripe_words(fill_stripe_words),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
     .queue_push, .queue_wr, .queue_entry, .queue_count,

@@ -39,6 +39,7 @@ package sbuf_pkg;
     logic [1:0]       eos_crc_ok;
     logic [1:0][31:0] eos_tiles;        // per link, tile count from its end of stripe
     logic [1:0][15:0] eos_rows;         // per link, stripe rows from its end of stripe
+    logic             geometry_bad;     // a tile bound or the address sum failed, final once closed
     logic             overflow;         // a write FIFO was seen full
     logic [9:0]       peak_level;       // highest write-FIFO level seen
   } sbuf_fill_status_t;

@@ -2,7 +2,9 @@
 // link FIFOs, alternating when both hold data, compare its stripe number in
 // the next cycle and act on it in the one after. Data words of the fill
 // stripe go into a write queue for the arbiter, everything else is counted or
-// dropped. The fill closes on both end-of-stripe packets, a later stripe
+// dropped. We also keep the fill's geometry: any tile past STRIPE_WORDS, the
+// highest tile row end, and running sums of the half addresses written and of
+// 0 to N-1. The fill closes on both end-of-stripe packets, a later stripe
 // number or fill_open falling, and its final state is posted once the queue
 // has drained. The queue itself and its read side belong to the arbiter in
 // sbuf_ctrl, and we only hand over a registered push and the write pointer.
@@ -112,6 +114,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   logic [1:0]           tile_new, eos_new;
   logic [15:0]          judged_number, judged_rows;
   logic [31:0]          judged_tiles;
+  logic                 judged_column_over;
+  logic [16:0]          judged_row_end;
   logic [19:0]          judged_addr;
   logic [WORD_BITS-1:0] judged_data;
 
@@ -150,6 +154,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
     judged_number <= data.stripe;
     judged_rows   <= info.rows;
     judged_tiles  <= info.tiles;
+    judged_column_over <= info.column_over;
+    judged_row_end     <= info.row_end;
     judged_addr   <= data.addr;
     judged_data   <= data.data;
   end
@@ -170,6 +176,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   logic [1:0][31:0] eos_tiles;
   logic [1:0][15:0] eos_rows;
   logic [9:0]  peak_level;
+  logic        geometry_bad, column_bad, rows_over;
+  logic [16:0] row_end_max;
 
   // receiving_state is state == FILL_OPEN && !closing in a flop of its own
   logic receiving, accept;
@@ -183,17 +191,82 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   assign open_fell = receiving_state && armed && !fill_open;
   assign close_now = both_eos || (receiving && judged_later) || open_fell;
 
-  // expected word count, formed all the time from registered copies; it has
-  // settled long before close_wait runs out
-  logic [22:0] product;
-  logic [15:0] product_rows;
-  logic [6:0]  product_words;
-  logic [3:0]  close_wait;
+  // Expected word count by shift and add. A new round starts from registered
+  // copies every eight cycles, so the product follows eos_rows within 16
+  // cycles. A MULT18X18D in its place was the slowest path of the unit.
+  logic [22:0] product, partial, addend;
+  logic [6:0]  multiplier;
+  logic [2:0]  step;
+  logic [4:0]  close_wait;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) step <= '0;
+    else     step <= step + 1'b1;
+
+  always_ff @(posedge clk)
+    if (step == '0) begin
+      product    <= partial;
+      partial    <= '0;
+      addend     <= 23'(eos_rows[0]);
+      multiplier <= words_per_row;
+    end else begin
+      if (multiplier[0]) partial <= partial + addend;
+      addend     <= addend << 1;
+      multiplier <= multiplier >> 1;
+    end
+
+  // Address sums
+  // Every word written adds its half address to one sum and the count before
+  // it to the other, so a fill of N words at their own places ends with both
+  // at N(N-1)/2. Each 40-bit sum is a 20-bit low part and a high part that
+  // takes the low part's carry a cycle later, so no adder is wider than 20 bits.
+  logic        pushed;
+  logic [19:0] pushed_addr, pushed_count;
+  logic [19:0] addr_sum_low, addr_sum_high, count_sum_low, count_sum_high;
+  logic        addr_carry, count_carry;
+  logic        low_equal, high_equal, sums_match;
 
   always_ff @(posedge clk) begin
-    product_rows  <= eos_rows[0];
-    product_words <= words_per_row;
-    product       <= 23'(product_rows) * 23'(product_words);
+    pushed_addr  <= judged_addr;
+    pushed_count <= words_written[19:0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pushed         <= 1'b0;
+      addr_sum_low   <= '0;
+      addr_sum_high  <= '0;
+      addr_carry     <= 1'b0;
+      count_sum_low  <= '0;
+      count_sum_high <= '0;
+      count_carry    <= 1'b0;
+    end else if (fill_start) begin
+      pushed         <= 1'b0;
+      addr_sum_low   <= '0;
+      addr_sum_high  <= '0;
+      addr_carry     <= 1'b0;
+      count_sum_low  <= '0;
+      count_sum_high <= '0;
+      count_carry    <= 1'b0;
+    end else begin
+      pushed <= push;
+
+      if (pushed) begin
+        {addr_carry, addr_sum_low}   <= 21'(addr_sum_low) + 21'(pushed_addr);
+        {count_carry, count_sum_low} <= 21'(count_sum_low) + 21'(pushed_count);
+      end else begin
+        addr_carry  <= 1'b0;
+        count_carry <= 1'b0;
+      end
+
+      addr_sum_high  <= addr_sum_high + 20'(addr_carry);
+      count_sum_high <= count_sum_high + 20'(count_carry);
+    end
+
+  always_ff @(posedge clk) begin
+    low_equal  <= addr_sum_low == count_sum_low;
+    high_equal <= addr_sum_high == count_sum_high;
+    sums_match <= low_equal && high_equal;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -221,6 +294,10 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       eos_tiles     <= '0;
       eos_rows      <= '0;
       peak_level    <= '0;
+      geometry_bad  <= 1'b0;
+      column_bad    <= 1'b0;
+      row_end_max   <= '0;
+      rows_over     <= 1'b0;
       close_wait    <= '0;
       close_request <= 1'b0;
       request_bad   <= 1'b0;
@@ -254,6 +331,9 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       eos_tiles     <= '0;
       eos_rows      <= '0;
       peak_level    <= '0;
+      geometry_bad  <= 1'b0;
+      column_bad    <= 1'b0;
+      row_end_max   <= '0;
     end else begin
       // A fall of fill_open counts only after it was seen high in this fill,
       // so a fill_start that comes ahead of fill_open cannot close at once.
@@ -281,6 +361,12 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
         end
       end
 
+      // tile bounds
+      if (receiving_state && tile_new != '0) begin
+        if (judged_column_over) column_bad <= 1'b1;
+        if (judged_row_end > row_end_max) row_end_max <= judged_row_end;
+      end
+
       // write FIFO watch
       if (level_high >= 10'd512 && state == FILL_OPEN) overflow <= 1'b1;
       if (level_high > peak_level) peak_level <= level_high;
@@ -296,7 +382,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
         closing      <= 1'b1;
         close_bad    <= request_bad;
         late_stripe  <= request_late;
-        close_wait   <= 4'd10;
+        close_wait   <= 5'd20;
       end else if (closing) begin
         if (close_wait != '0) close_wait <= close_wait - 1'b1;
 
@@ -306,16 +392,22 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
           closing <= 1'b0;
           if (checks_ok) state <= FILL_COMPLETE;
           else           state <= FILL_INCOMPLETE;
+          if (rows_over || (words_match && !sums_match)) geometry_bad <= 1'b1;
         end
       end
 
-      // Two register stages, settled within the ten cycles of close_wait
-      // (three for the product, three for the checks).
+      if (column_bad) geometry_bad <= 1'b1;
+
+      // Registered checks. Counted from the closing word, checks_ok settles in
+      // 19 cycles and the address sums in five, inside the 22 that close_wait
+      // gives.
       tiles_match <= {eos_tiles[1] == 32'(tiles_ok[1]), eos_tiles[0] == 32'(tiles_ok[0])};
       rows_match  <= eos_rows[0] == eos_rows[1];
       words_match <= 23'(words_written) == product && words_written[23] == 1'b0;
       clean       <= !close_bad && !err_seen && !overflow && eos_crc_ok == 2'b11 && crc_errors == '0;
       checks_ok   <= clean && tiles_match == 2'b11 && rows_match && words_match;
+      rows_over   <= (eos_seen[0] && row_end_max > 17'(eos_rows[0])) ||
+                     (eos_seen[1] && row_end_max > 17'(eos_rows[1]));
     end
 
   // write queue push
@@ -353,6 +445,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
     status.eos_crc_ok    = eos_crc_ok;
     status.eos_tiles     = eos_tiles;
     status.eos_rows      = eos_rows;
+    status.geometry_bad  = geometry_bad;
     status.overflow      = overflow;
     status.peak_level    = peak_level;
   end

@@ -93,14 +93,17 @@ module tb_rx_link;
   endfunction
 
   function automatic rx_word_t info(rx_kind_e kind, int stripe, bit crc_ok, logic [31:0] tile_count,
-                                    int rows, int words, logic [3:0] cause);
+                                    int rows, int words, logic [3:0] cause, bit column_over = 1'b0,
+                                    int row_end = 0);
     rx_info_t body;
-    body.stripe = 16'(stripe);
-    body.crc_ok = crc_ok;
-    body.tiles  = tile_count;
-    body.rows   = 16'(rows);
-    body.words  = 16'(words);
-    body.spare  = 63'(cause);
+    body.stripe      = 16'(stripe);
+    body.crc_ok      = crc_ok;
+    body.tiles       = tile_count;
+    body.rows        = 16'(rows);
+    body.words       = 16'(words);
+    body.column_over = column_over;
+    body.row_end     = 17'(row_end);
+    body.spare       = 45'(cause);
     return '{kind: kind, body: body};
   endfunction
 
@@ -197,7 +200,8 @@ module tb_rx_link;
 
     case (fault)
       GOOD, BAD_CRC: begin
-        expect_word(info(RX_TILE, stripe, fault == GOOD, 32'(tile_number), rows, width * rows, '0));
+        expect_word(info(RX_TILE, stripe, fault == GOOD, 32'(tile_number), rows, width * rows, '0,
+                         first_col + width > int'(stripe_words), first_row + rows));
         last_stripe = stripe;
         sent_tiles++;
         sent_crc_errors += int'(fault == BAD_CRC);

@@ -47,7 +47,7 @@ module sbuf_tb #(
   sbuf_status_t   status;
 
   sbuf_ctrl #(.READ_LATENCY(READ_LATENCY)) dut (
-    .clk, .rst, .stripe_words(7'(SW)),
+    .clk, .rst, .stripe_words(7'(SW)), .fill_stripe_words(7'(SW)),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
     .expo_start, .expo_params, .expo_half, .expo_stop, .released,
