@@ -351,6 +351,16 @@ STRIPE_WORDS words in order. A row outside 0..STRIPE_ROWS-1 is sent as zero
 words without an SRAM access. Frames follow each other without a gap, so the
 rows of frame k+1 are prefetched as soon as the ring has room.
 
+The row sequencer offers each row into a one-row register as soon as the ring
+has a slot for it (s < released + 64), at most once every four sram cycles,
+and the row counts as sent from that offer. The word stage takes the offered
+row in the cycle in which it pushes the last word of the row before, or at
+once when it is idle, and then pushes one word a cycle while the read queue
+has room. Rows of 4 or more words therefore follow each other without a lost
+cycle, and shorter rows come at most once every four cycles. For example,
+three frames of 288 rows of 58 words, read without a stall, take 50,112 words
+in 50,126 cycles from the exposure start.
+
 Line-buffer ring
 ~~~~~~~~~~~~~~~~
 
@@ -676,13 +686,38 @@ Deadline and ABORT
 A frame whose trailer has not been seen in the ctrl domain DEADLINE cycles
 after its strobe was detected is late. The sequencer then sends an ABORT
 request to the tx domain. ABORT is injected at the serializer side of the code
-FIFOs, so it does not queue behind a row of codes, and the K30.7 code goes out
-in the next symbol slot of each link that is sending the frame. The DARK frame
-follows at once and the code FIFOs are flushed up to the next frame's start.
-The request crosses to tx within 60 ns, and ABORT plus the DARK frame take 7
-symbol slots (0.15 us), so the DARK frame is complete well inside the 2 us
-that the frame timing allows. The rest of the stripe is sent dark and flagged
-(cause DEADLINE).
+FIFOs, so it does not queue behind a row of codes. The DARK frame follows at
+once and the code FIFOs are flushed up to the next frame's start. The rest of
+the stripe is sent dark and flagged (cause DEADLINE).
+
+Each output link plans every step in the tx cycle before it and holds the plan
+in flops (which lane heads it pops, and whether it kills a frame, starts one,
+sends a row slot or the last trailer slot), so that the enables of its wide
+registers come from a flop. A DARK or ABORT request is first taken into each
+link's own request flop, and only that flop enters the plan. The request
+therefore acts at the first step that loads its slot three or more tx cycles
+after the frame assembler has registered it. Steps are two or three cycles
+apart, so K30.7 goes into the first or second slot after the request, 3 to 5
+cycles after it. The DARK frame fills the next six slots, and its last slot is
+loaded at most 20 tx cycles (0.17 us) after the request. With the crossing
+from ctrl (at most 70 ns) and the strobe detection (at most 160 ns), the DARK
+frame is complete well inside the 2 us that the frame timing allows. The
+top-level test deadline measures it against those 2 us, counted from the
+strobe edge plus DEADLINE.
+
+Both links take a request at the same step. A frame whose start-of-frame
+codes stand at all four lane heads in the cycle in which the request is
+registered can still be started by the next step. With ABORT that frame is
+killed at the step after, so K30.7 follows its SOF slot, and with DARK it goes
+out whole ahead of the DARK frame. The frame counters and last_info follow a
+link's last trailer slot by two tx cycles, and TX_BUSY stays high until they
+have been updated.
+
+The flush pops a lane at most every third tx cycle (40 M words a second),
+because each stop decision comes from a registered compare of a head that has
+not moved for a cycle. A lane writes at most 9.4 M code groups a second, so a
+full code FIFO of 128 entries is emptied within about 4.3 us, long before the
+next frame's start can arrive.
 
 Faults and resets
 -----------------

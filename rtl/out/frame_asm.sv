@@ -74,9 +74,24 @@ module frame_asm import slm_pkg::*; #(
   // code FIFO for more with a registered read enable, at most every other cycle,
   // so that the FIFO's empty flag has caught up with the last read. The framers'
   // pop logic then stays local, and only flop outputs cross to the FIFOs.
-  logic [7:0]       head_empty, head_pop, request;
+  logic [7:0]       head_empty, head_pop, link_pops, request;
+  logic [7:0]       flush, flush_pop, flush_stop;
   logic [1:0]       head_count [8];
+  logic [1:0]       count_next [8];
+  code_kind_e       kind_next [8];
   code_word_t [7:0] lanes, head_next;
+
+  // cf_data is copied whole first, because Icarus takes no member of an
+  // unpacked array's element.
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      code_word_t arriving;
+      arriving      = cf_data[i];
+      count_next[i] = head_count[i] + 2'(request[i]) - 2'(head_pop[i]);
+      if (request[i] && head_count[i] - 2'(head_pop[i]) == 2'd0) kind_next[i] = arriving.kind;
+      else if (head_pop[i])                                         kind_next[i] = head_next[i].kind;
+      else                                                          kind_next[i] = lanes[i].kind;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -85,7 +100,7 @@ module frame_asm import slm_pkg::*; #(
     end else begin
       for (int i = 0; i < 8; i++) begin
         request[i]    <= !request[i] && !cf_empty[i] && head_count[i] != 2'd2;
-        head_count[i] <= head_count[i] + 2'(request[i]) - 2'(head_pop[i]);
+        head_count[i] <= count_next[i];
       end
     end
 
@@ -108,10 +123,32 @@ module frame_asm import slm_pkg::*; #(
     if (!rst && |(head_pop & head_empty)) $error("frame_asm: pop of an empty lane head");
   // pragma translate_on
 
+  // Lane status for the framers
+  // These flops describe the head that each lane will hold after this cycle's pops
+  // and reads, so a framer plans its next step from flops and not from the count.
+  // A flush shows here one cycle late. That is safe because the links' plans are
+  // held off by their pending DARK and ABORT flags in that cycle.
+  logic [7:0] lane_sof, lane_group, lane_stray;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lane_sof   <= '0;
+      lane_group <= '0;
+      lane_stray <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        lane_sof[i]   <= count_next[i] != 2'd0 && kind_next[i] == CODE_SOF && !flush[i];
+        lane_group[i] <= count_next[i] != 2'd0 && kind_next[i] == CODE_GROUP && !flush[i];
+        lane_stray[i] <= count_next[i] != 2'd0 && kind_next[i] != CODE_SOF && !flush[i];
+      end
+    end
+
   // Lane flush
-  // Pops go out every other cycle, so the decision is taken from a head that no pop
-  // is about to change.
-  logic [7:0] flush, flush_pop, flush_stop;
+  // The stop compare is registered, so a decision waits until the head has stood
+  // still for a cycle and the flush pops at most every third cycle. A flush also
+  // takes no decision in its first cycle, in which a link can still pop a lane
+  // from a plan made before the abort reached it.
+  logic [7:0] flush_armed, head_moved, stop_seen;
 
   always_comb
     for (int i = 0; i < 8; i++)
@@ -119,22 +156,35 @@ module frame_asm import slm_pkg::*; #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      flush     <= '0;
-      flush_pop <= '0;
+      flush       <= '0;
+      flush_pop   <= '0;
+      flush_armed <= '0;
+      head_moved  <= '0;
+      stop_seen   <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
+        flush_armed[i] <= flush[i];
+        head_moved[i]  <= head_pop[i] || (request[i] && head_count[i] - 2'(head_pop[i]) == 2'd0);
+        stop_seen[i]   <= flush_stop[i];
+
         flush_pop[i] <= 1'b0;
         if (abort)
           flush[i] <= 1'b1;
-        else if (flush[i] && !flush_pop[i] && !head_empty[i]) begin
-          if (flush_stop[i]) flush[i]     <= 1'b0;
-          else               flush_pop[i] <= 1'b1;
+        else if (flush[i] && flush_armed[i] && !flush_pop[i] && !head_moved[i] && !head_empty[i]) begin
+          if (stop_seen[i]) flush[i]     <= 1'b0;
+          else              flush_pop[i] <= 1'b1;
         end
       end
     end
 
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && |(flush & flush_armed & link_pops))
+      $error("frame_asm: a link popped a lane that was flushing");
+  // pragma translate_on
+
   // Links
-  logic [1:0]  link_image, link_dark, link_busy;
+  logic [1:0]  link_image, link_dark, link_abort, link_busy;
   frame_info_t link_info [2];
   logic [3:0]  link_pop [2];
   logic [3:0][3:0] link_bits [2];
@@ -143,35 +193,34 @@ module frame_asm import slm_pkg::*; #(
     out_link #(.FRAME_ROWS(FRAME_ROWS), .LINK(8'(link))) u_link (
       .clk, .rst,
       .step, .encode, .capture, .load,
-      .lane_empty(head_empty[4*link +: 4]),
       .lane_data(lanes[4*link +: 4]),
-      .lane_flush(flush[4*link +: 4]),
+      .lane_sof(lane_sof[4*link +: 4]),
+      .lane_group(lane_group[4*link +: 4]),
+      .lane_stray(lane_stray[4*link +: 4]),
       .lane_pop(link_pop[link]),
       .dark, .dark_info(request_info), .abort,
       .bits(link_bits[link]),
       .image_done(link_image[link]),
       .dark_done(link_dark[link]),
+      .abort_taken(link_abort[link]),
       .done_info(link_info[link]),
       .busy(link_busy[link])
     );
   end
 
-  assign txa_bits = link_bits[0];
-  assign txb_bits = link_bits[1];
-  assign head_pop = {link_pop[1], link_pop[0]} | flush_pop;
+  assign txa_bits  = link_bits[0];
+  assign txb_bits  = link_bits[1];
+  assign link_pops = {link_pop[1], link_pop[0]};
+  assign head_pop  = link_pops | flush_pop;
 
   // Status
   // A frame is done when the later of the two links has sent its trailer. The lead of
-  // one link over the other is kept in a small signed count per frame type.
+  // one link over the other is kept in a small signed count per frame type. A finished
+  // pair is registered before it reaches the counters and last_info, so their enables
+  // come from flops beside them.
   logic signed [3:0] image_lead, dark_lead;
-  logic              image_both, dark_both;
-  frame_info_t       finish_info;
-
-  assign image_both  = link_image == 2'b11 || (link_image[0] && image_lead < 0) ||
-                       (link_image[1] && image_lead > 0);
-  assign dark_both   = link_dark == 2'b11 || (link_dark[0] && dark_lead < 0) ||
-                       (link_dark[1] && dark_lead > 0);
-  assign finish_info = link_image[1] || link_dark[1] ? link_info[1] : link_info[0];
+  logic              image_pair, dark_pair;
+  frame_info_t       pair_info;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -181,20 +230,30 @@ module frame_asm import slm_pkg::*; #(
       last_info  <= '0;
       image_lead <= '0;
       dark_lead  <= '0;
+      image_pair <= 1'b0;
+      dark_pair  <= 1'b0;
+      pair_info  <= '0;
     end else begin
       if (abort) aborts <= aborts + 1'b1;
 
-      // An abort drops a frame that only one link has finished
-      if (abort) image_lead <= '0;
-      else       image_lead <= image_lead + link_image[0] - link_image[1];
-      if (image_both && !abort) image_done <= image_done + 1'b1;
-
+      // Both links take an abort at the same step, and a frame that only one of
+      // them had finished by then is dropped.
+      if (|link_abort) image_lead <= '0;
+      else             image_lead <= image_lead + link_image[0] - link_image[1];
       dark_lead <= dark_lead + link_dark[0] - link_dark[1];
-      if (dark_both) dark_done <= dark_done + 1'b1;
 
-      if ((image_both && !abort) || dark_both) last_info <= finish_info;
+      image_pair <= link_image == 2'b11 || (link_image[0] && image_lead < 0) ||
+                    (link_image[1] && image_lead > 0);
+      dark_pair  <= link_dark == 2'b11 || (link_dark[0] && dark_lead < 0) ||
+                    (link_dark[1] && dark_lead > 0);
+      pair_info  <= link_image[1] || link_dark[1] ? link_info[1] : link_info[0];
+
+      if (image_pair) image_done <= image_done + 1'b1;
+      if (dark_pair)  dark_done  <= dark_done + 1'b1;
+      if (image_pair || dark_pair) last_info <= pair_info;
     end
 
-  assign busy = |link_busy || dark || abort;
+  // busy holds until the counters and last_info show the last trailer
+  assign busy = |link_busy || dark || abort || |link_image || |link_dark || image_pair || dark_pair;
 
 endmodule

@@ -1,8 +1,9 @@
 // One output link: framing of four lanes, CRC-32, 8b/10b and gearing to the serializers.
 // The framer takes one step per symbol slot and loads four bytes or one control code
 // into the slot register. Row bytes are cut from the lanes' 40-bit groups, and a group
-// that has not arrived yet is covered by a K28.5 fill slot. A pending abort turns the
-// next slot of an IMAGE frame into K30.7, and the requested DARK frame follows at once.
+// that has not arrived yet is covered by a K28.5 fill slot. What each step does, and
+// which lane heads it pops, is decided and registered in the cycle before the step, so
+// an ABORT or DARK request acts from the step after the one that first sees it.
 module out_link import slm_pkg::*, crc32_pkg::*; #(
   parameter int FRAME_ROWS = 256,
   parameter logic [7:0] LINK = 8'd0
@@ -16,9 +17,11 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   input  logic        capture,
   input  logic        load,
 
-  input  logic [3:0]  lane_empty,
   input  code_word_t [3:0] lane_data,
-  input  logic [3:0]  lane_flush,
+  // lane head status from flops of the frame assembler, flushing lanes excluded
+  input  logic [3:0]  lane_sof,
+  input  logic [3:0]  lane_group,
+  input  logic [3:0]  lane_stray,
   output logic [3:0]  lane_pop,
 
   input  logic        dark,
@@ -29,6 +32,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
 
   output logic        image_done,
   output logic        dark_done,
+  output logic        abort_taken,
   output frame_info_t done_info,
   output logic        busy
 );
@@ -57,46 +61,30 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   logic [1:0]  lane;
   logic [4:0]  lane_slot;
   logic [2:0]  held;
+  logic [3:0]  want;
   logic [31:0] residue;
 
   logic        dark_pending, abort_pending;
   frame_info_t dark_pending_info;
 
   logic        slot_k, slot_crc;
-  logic [31:0] slot_data;
+  logic [31:0] slot_data, slot_next;
   logic [31:0] crc;
 
   // Lane heads, one cycle late
   // Steps are at least two cycles apart, so a pop or a lane change made at one step
   // is seen in these registers by the next step.
   logic [39:0] head;
-  logic        head_ready, frame_ready;
-  logic [3:0]  stray, lane_sof, lane_group;
   frame_info_t head_info;
-
-  always_comb
-    for (int i = 0; i < 4; i++) begin
-      lane_sof[i]   = !lane_empty[i] && !lane_flush[i] && lane_data[i].kind == CODE_SOF;
-      lane_group[i] = !lane_empty[i] && !lane_flush[i] && lane_data[i].kind == CODE_GROUP;
-    end
 
   always_ff @(posedge clk) begin
     head      <= lane_data[lane].payload;
     head_info <= frame_info_t'(lane_data[0].payload);
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      head_ready  <= 1'b0;
-      frame_ready <= 1'b0;
-      stray       <= '0;
-    end else begin
-      head_ready  <= lane_group[lane];
-      frame_ready <= &lane_sof;
-      stray       <= ~lane_sof & ~lane_empty & ~lane_flush;
-    end
-
   // Requests
+  logic planned_abort, planned_start, planned_image;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       dark_pending      <= 1'b0;
@@ -106,17 +94,16 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       if (dark) begin
         dark_pending      <= 1'b1;
         dark_pending_info <= dark_info;
-      end else if (step && state == IDLE && dark_pending) begin
+      end else if (step && planned_start && !planned_image) begin
         dark_pending <= 1'b0;
       end
 
       if (abort)     abort_pending <= 1'b1;
-      else if (step) abort_pending <= 1'b0;
+      else if (step && planned_abort) abort_pending <= 1'b0;
     end
 
   // Row byte unpacking
   // Five slots take four groups: held counts the bytes left over from the last group.
-  logic        row_slot_ready;
   logic [31:0] row_bytes, row_residue;
 
   always_comb begin
@@ -131,148 +118,145 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
     endcase
   end
 
-  assign row_slot_ready = held == 3'd4 || head_ready;
+  // Step plan
+  // The plan for a step is made in the cycle before it and registered: the pops and
+  // one flag per kind of step. Steps are at least two cycles apart, so that cycle
+  // sees the framer state and the lane status that the previous step left. Only the
+  // link's own request flops enter the plan, so a request registered by the frame
+  // assembler acts at a step two or more cycles later. want marks the lane whose
+  // group the next row slot takes, so the row pops need no decode of lane and held.
+  logic       idle, all_sof;
+  logic       planned_kill, planned_row, planned_finish;
+  logic [3:0] pops, pop_plan;
 
-  // Pops
-  // The pops of a step are planned in the cycle before it and registered, so the
-  // lane heads see them through one gate. Steps are at least two cycles apart,
-  // so the plan sees the lane status and the requests that the step will see.
-  logic       killing, abort_next, dark_next;
-  logic [3:0] plan, pop_plan;
-
-  assign killing    = abort_pending && image && state != IDLE;
-  assign abort_next = abort || abort_pending;
-  assign dark_next  = dark || dark_pending;
+  assign idle    = state == IDLE;
+  assign all_sof = &lane_sof;
 
   always_comb begin
-    plan = '0;
-    if (!(abort_next && image && state != IDLE))
-      case (state)
-        IDLE:
-          if (!dark_next) begin
-            if (&lane_sof) plan = 4'b1111;
-            else           plan = ~lane_sof & ~lane_empty & ~lane_flush;
-          end
-        ROW:
-          if (held != 3'd4 && lane_group[lane]) plan[lane] = 1'b1;
-        default: ;
-      endcase
+    pops = abort_pending ? '0 : want & lane_group;
+    if (idle && !dark_pending) pops = all_sof ? 4'b1111 : lane_stray;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) pop_plan <= '0;
-    else     pop_plan <= plan;
+    if (rst) begin
+      pop_plan       <= '0;
+      planned_kill   <= 1'b0;
+      planned_abort  <= 1'b0;
+      planned_start  <= 1'b0;
+      planned_image  <= 1'b0;
+      planned_row    <= 1'b0;
+      planned_finish <= 1'b0;
+    end else begin
+      pop_plan       <= pops;
+      planned_kill   <= abort_pending && image && !idle;
+      planned_abort  <= abort_pending;
+      planned_start  <= idle && (dark_pending || all_sof);
+      planned_image  <= !dark_pending;
+      planned_row    <= !abort_pending && state == ROW && (held == 3'd4 || |(want & lane_group));
+      planned_finish <= !(abort_pending && image) && state == TAIL1;
+    end
 
   assign lane_pop = step ? pop_plan : '0;
+
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && want != (state == ROW && held != 3'd4 ? 4'b0001 << lane : 4'b0000))
+      $error("out_link: want does not match lane and held");
+  // pragma translate_on
 
   // Framer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state       <= IDLE;
       image       <= 1'b0;
-      info        <= '0;
       frame_count <= '0;
       row         <= '0;
       lane        <= '0;
       lane_slot   <= '0;
       held        <= '0;
-      residue     <= '0;
+      want        <= '0;
       slot_k      <= 1'b1;
-      slot_data   <= {4{K28_5}};
       slot_crc    <= 1'b0;
       image_done  <= 1'b0;
       dark_done   <= 1'b0;
-      done_info   <= '0;
+      abort_taken <= 1'b0;
     end else begin
-      slot_crc   <= 1'b0;
-      image_done <= 1'b0;
-      dark_done  <= 1'b0;
+      slot_crc    <= 1'b0;
+      image_done  <= 1'b0;
+      dark_done   <= 1'b0;
+      abort_taken <= step && planned_abort;
 
       if (step) begin
-        slot_k    <= 1'b1;
-        slot_data <= {4{K28_5}};
+        slot_k <= 1'b1;
 
-        if (killing) begin
-          slot_data   <= {4{K30_7}};
+        if (planned_kill) begin
           state       <= IDLE;
+          want        <= '0;
           frame_count <= frame_count + 1'b1;
         end else begin
           case (state)
             IDLE:
-              if (dark_pending) begin
-                slot_data <= {4{K27_7}};
-                image     <= 1'b0;
-                info      <= dark_pending_info;
-                state     <= HEAD0;
-              end else if (frame_ready) begin
-                slot_data <= {4{K27_7}};
-                image     <= 1'b1;
-                info      <= head_info;
-                state     <= HEAD0;
+              if (planned_start) begin
+                image <= planned_image;
+                state <= HEAD0;
               end
 
             HEAD0: begin
-              slot_k    <= 1'b0;
-              slot_data <= {frame_count, LINK, image ? 8'h01 : 8'h02};
-              slot_crc  <= 1'b1;
-              state     <= HEAD1;
+              slot_k   <= 1'b0;
+              slot_crc <= 1'b1;
+              state    <= HEAD1;
             end
 
             HEAD1: begin
-              slot_k    <= 1'b0;
-              slot_data <= {8'h00, info.index, info.stripe};
-              slot_crc  <= 1'b1;
-              row       <= '0;
+              slot_k   <= 1'b0;
+              slot_crc <= 1'b1;
+              row      <= '0;
               if (image) state <= ROW_START;
               else       state <= END;
             end
 
             ROW_START: begin
-              slot_data <= {4{K28_0}};
               lane      <= '0;
               lane_slot <= '0;
               held      <= '0;
+              want      <= 4'b0001;
               state     <= ROW;
             end
 
             // The row waits on a missing group with fill slots
             ROW:
-              if (row_slot_ready) begin
+              if (planned_row) begin
                 slot_k    <= 1'b0;
-                slot_data <= row_bytes;
                 slot_crc  <= 1'b1;
-                residue   <= row_residue;
                 held      <= held == 3'd4 ? 3'd0 : held + 1'b1;
                 lane_slot <= lane_slot + 1'b1;
+                if (held == 3'd3) want <= '0;
+                if (held == 3'd4) want <= 4'b0001 << lane;
                 if (lane_slot == 5'd19) begin
                   lane_slot <= '0;
                   lane      <= lane + 1'b1;
+                  want      <= 4'b0001 << (lane + 1'b1);
                   if (lane == 2'd3) begin
-                    row <= row + 1'b1;
+                    want <= '0;
+                    row  <= row + 1'b1;
                     if (row == ROW_BITS'(FRAME_ROWS - 1)) state <= END;
                     else                                   state <= ROW_START;
                   end
                 end
               end
 
-            END: begin
-              slot_data <= {4{K29_7}};
-              state     <= TAIL0;
-            end
+            END: state <= TAIL0;
 
             TAIL0: begin
-              slot_k    <= 1'b0;
-              slot_data <= {16'h0000, frame_count};
-              state     <= TAIL1;
+              slot_k <= 1'b0;
+              state  <= TAIL1;
             end
 
             TAIL1: begin
               slot_k      <= 1'b0;
-              slot_data   <= crc32_final(crc);
               frame_count <= frame_count + 1'b1;
               image_done  <= image;
               dark_done   <= !image;
-              done_info   <= info;
               state       <= IDLE;
             end
 
@@ -280,6 +264,38 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
           endcase
         end
       end
+    end
+
+  // Slot contents and frame information
+  always_comb begin
+    slot_next = {4{K28_5}};
+    if (planned_kill)
+      slot_next = {4{K30_7}};
+    else
+      case (state)
+        IDLE:      if (planned_start) slot_next = {4{K27_7}};
+        HEAD0:     slot_next = {frame_count, LINK, image ? 8'h01 : 8'h02};
+        HEAD1:     slot_next = {8'h00, info.index, info.stripe};
+        ROW_START: slot_next = {4{K28_0}};
+        ROW:       if (planned_row) slot_next = row_bytes;
+        END:       slot_next = {4{K29_7}};
+        TAIL0:     slot_next = {16'h0000, frame_count};
+        TAIL1:     slot_next = crc32_final(crc);
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_data <= {4{K28_5}};
+      residue   <= '0;
+      info      <= '0;
+      done_info <= '0;
+    end else if (step) begin
+      slot_data <= slot_next;
+      if (planned_row)    residue   <= row_residue;
+      if (planned_start)  info      <= planned_image ? head_info : dark_pending_info;
+      if (planned_finish) done_info <= info;
     end
 
   // CRC over header and row bytes, one slot behind the framer

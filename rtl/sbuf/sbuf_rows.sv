@@ -1,9 +1,10 @@
 // Row sequencer for the exposure half. For each frame we compute the window
-// start WS(k) and its row address once, by shift and add, and then hand the
-// window's rows to the word stage one at a time, each only once the lanes'
-// ring has a slot for it. The word stage walks the row's STRIPE_WORDS words
-// into a short queue, from which the arbiter takes them as SRAM reads, or as
-// zeros without a read when the row lies outside the stripe.
+// start WS(k) and its row address once, by shift and add, and then offer the
+// window's rows one at a time, each only once the lanes' ring has a slot for
+// it. An offered row waits in a one-row register until the word stage takes
+// it. The word stage walks the row's STRIPE_WORDS words into a short queue,
+// from which the arbiter takes them as SRAM reads, or as zeros without a read
+// when the row lies outside the stripe.
 module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   input  logic           clk,
   input  logic           rst,
@@ -45,9 +46,14 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic [23:0]        sequence_number, released_q;
   logic [23:6]        credit_diff;
   logic [1:0]         settle_wait;
-  logic               settled, in_stripe, credit, first_row;
-  logic               row_ready, take, took, push, rq_space;
+  logic               settled, in_stripe, credit, first_row, one_word;
+  logic               row_ready, offer, took, take, push, rq_space;
   logic [5:0]         words_left;
+
+  logic        offer_valid, offer_zero, offer_first;
+  logic [20:0] offer_addr;
+  logic [7:0]  offer_frame;
+  logic [9:0]  offer_row;
 
   logic        word_valid, word_zero, word_first, word_last;
   logic [20:0] word_addr;
@@ -57,8 +63,9 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
 
   assign settled   = settle_wait == '0;
   assign row_ready = gen == GEN_ROWS && settled && credit;
+  assign offer     = row_ready && !offer_valid;
   assign push      = word_valid && rq_space;
-  assign take      = row_ready && (!word_valid || (push && word_last));
+  assign take      = offer_valid && (!word_valid || (rq_space && word_last));
 
   // window start
   logic signed [17:0] window_start;
@@ -81,6 +88,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       rows_done       <= 1'b0;
       frames_done     <= 1'b0;
       words           <= '0;
+      one_word        <= 1'b0;
       scale_bits      <= '0;
       half            <= 1'b0;
       row             <= '0;
@@ -105,10 +113,10 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       credit_diff <= 18'((sequence_number - released_q) >> 6);
       credit      <= credit_diff == '0;
 
-      // The generator steps a cycle after each take, and the next row is
-      // offered once both compares have seen it, three cycles after the take.
-      took <= take && !expo_start && !expo_stop;
-      if (take)                   settle_wait <= 2'd3;
+      // The generator steps a cycle after each offer, and the next row is
+      // offered once both compares have seen it, four cycles after the last.
+      took <= offer && !expo_start && !expo_stop;
+      if (offer)                  settle_wait <= 2'd3;
       else if (settle_wait != '0) settle_wait <= settle_wait - 1'b1;
 
       if (expo_stop) begin
@@ -124,6 +132,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
         stripe_rows     <= expo_params.stripe_rows;
         row_count       <= expo_params.row_count;
         words           <= stripe_words;
+        one_word        <= stripe_words == 7'd1;
         half            <= expo_half;
         sequence_number <= '0;
       end else begin
@@ -180,11 +189,38 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       end
     end
 
+  // offered row
+  // The register reloads in every cycle in which it is empty, so its enable is
+  // the valid flop alone. The row is taken when the word stage pushes the last
+  // word of the row before, and so a row of four words or more costs no cycle.
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                           offer_valid <= 1'b0;
+    else if (expo_stop || expo_start)  offer_valid <= 1'b0;
+    else if (offer)                    offer_valid <= 1'b1;
+    else if (take)                     offer_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (!offer_valid) begin
+      offer_zero  <= !in_stripe;
+      offer_first <= first_row;
+      offer_addr  <= {half, row_base[19:0]};
+      offer_frame <= frame;
+      offer_row   <= row_index;
+    end
+
   // word stage
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)                          word_valid <= 1'b0;
+    else if (expo_stop || expo_start) word_valid <= 1'b0;
+    else if (take)                    word_valid <= 1'b1;
+    else if (push && word_last)       word_valid <= 1'b0;
+
+  // A word loaded beside expo_start or expo_stop is never pushed, because
+  // word_valid clears, so the data registers ignore both.
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      word_valid <= 1'b0;
       word_zero  <= 1'b0;
       word_first <= 1'b0;
       word_last  <= 1'b0;
@@ -193,28 +229,21 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       word_row   <= '0;
       word_index <= '0;
       words_left <= '0;
-    end else if (expo_stop || expo_start) begin
-      word_valid <= 1'b0;
     end else if (take) begin
-      word_valid <= 1'b1;
-      word_zero  <= !in_stripe;
-      word_first <= first_row;
-      word_last  <= words == 7'd1;
-      word_addr  <= {half, row_base[19:0]};
-      word_frame <= frame;
-      word_row   <= row_index;
+      word_zero  <= offer_zero;
+      word_first <= offer_first;
+      word_last  <= one_word;
+      word_addr  <= offer_addr;
+      word_frame <= offer_frame;
+      word_row   <= offer_row;
       word_index <= '0;
       words_left <= 6'(words - 7'd1);
-    end else if (push) begin
-      if (word_last) begin
-        word_valid <= 1'b0;
-      end else begin
-        word_first      <= 1'b0;
-        word_last       <= words_left == 6'd1;
-        word_addr[19:0] <= word_addr[19:0] + 1'b1;
-        word_index      <= word_index + 1'b1;
-        words_left      <= words_left - 1'b1;
-      end
+    end else if (push && !word_last) begin
+      word_first      <= 1'b0;
+      word_last       <= words_left == 6'd1;
+      word_addr[19:0] <= word_addr[19:0] + 1'b1;
+      word_index      <= word_index + 1'b1;
+      words_left      <= words_left - 1'b1;
     end
 
   // read queue
@@ -274,6 +303,6 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
     end
 
   assign rq_head = queue[queue_rd];
-  assign busy    = gen != GEN_IDLE || word_valid || queue_count != '0;
+  assign busy    = gen != GEN_IDLE || offer_valid || word_valid || queue_count != '0;
 
 endmodule

@@ -574,6 +574,49 @@ module tb_frame_asm;
     fail($sformatf("timeout waiting for the DARK frame of %s", what));
   endtask
 
+  // ABORT schedule in tx cycles on link A
+  // Counted from the edge that registers the abort in the frame assembler to the
+  // edge that loads K30.7, and to the one that loads the DARK frame's last slot.
+  // The K30.7 slot may come 5 cycles later at most, and the DARK frame 20.
+  localparam int ABORT_SLOT_CYCLES = 5;
+  localparam int ABORT_DARK_CYCLES = 20;
+
+  longint edges, abort_edge;
+  bit     abort_seen_k30;
+  int     abort_k30_max, abort_dark_max, abort_kills;
+
+  initial begin
+    edges          = 0;
+    abort_edge     = -1;
+    abort_seen_k30 = 1'b0;
+    abort_k30_max  = 0;
+    abort_dark_max = 0;
+    abort_kills    = 0;
+  end
+
+  always @(posedge clk) edges <= edges + 1;
+
+  always @(negedge clk) if (!rst) begin
+    if (dut.abort) begin
+      abort_edge     = edges;
+      abort_seen_k30 = 1'b0;
+    end else if (abort_edge >= 0) begin
+      if (!abort_seen_k30 && dut.g_link[0].u_link.slot_data == {4{K30_7}}) begin
+        abort_seen_k30 = 1'b1;
+        abort_kills++;
+        if (edges - abort_edge > abort_k30_max) abort_k30_max = int'(edges - abort_edge);
+        if (edges - abort_edge > ABORT_SLOT_CYCLES)
+          fail($sformatf("K30.7 loaded %0d cycles after the abort", edges - abort_edge));
+      end
+      if (abort_seen_k30 && dut.g_link[0].u_link.dark_done) begin
+        if (edges - abort_edge > abort_dark_max) abort_dark_max = int'(edges - abort_edge);
+        if (edges - abort_edge > ABORT_DARK_CYCLES)
+          fail($sformatf("DARK frame's last slot loaded %0d cycles after the abort", edges - abort_edge));
+        abort_edge = -1;
+      end
+    end
+  end
+
   // Time at which the lanes' last group of a frame went into the FIFOs
   task automatic wait_sources_empty(output realtime at);
     for (int i = 0; i < 8; i++) wait (source[i].size() == 0);
@@ -759,6 +802,9 @@ module tb_frame_asm;
     end
 
     $display("slots link A %0d, link B %0d", slots_seen[0], slots_seen[1]);
+    $display("aborts that killed a frame on link A: %0d, K30.7 at most %0d cycles and the DARK frame's last slot %0d cycles after the abort",
+             abort_kills, abort_k30_max, abort_dark_max);
+    if (abort_kills == 0) fail("no abort killed a frame on link A");
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;
