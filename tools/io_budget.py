@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""I/O timing budgets of the SRAM bus and the links, from nextpnr's routed SDF and JSON."""
+"""I/O timing budgets of the SRAM bus, the links and the SPI port, from nextpnr's routed SDF and JSON."""
 
 import argparse
 import json
@@ -44,6 +44,9 @@ ASSUMED = {
                       "board layout"),
     "driver_window": ((0.5, 0.5), "Driver setup plus hold, with the tolerance of its clock delay",
                       "driver data sheet"),
+    "spi_board_skew": ((1.0, 1.0), "Board skew between SCK, CS_N and MOSI from the master to the FPGA balls",
+                       "board layout"),
+    "ctrl_jitter": ((0.2, 0.2), "Period jitter of the ctrl clock", "FPGA data sheet, PLL output jitter"),
 }
 
 REFERENCE_MHZ = 25.0
@@ -53,6 +56,18 @@ SRAM_COMMAND_PORTS = ["sram_addr", "sram_ce_n", "sram_we_n", "sram_adv_n", "sram
 READ_CAPTURE_CYCLES = 2
 LINKS_IN = [("rx_a", "rxa_clk", "rxa_d"), ("rx_b", "rxb_clk", "rxb_d")]
 LINKS_OUT = [("tx_a", "txa_clk", "txa_d"), ("tx_b", "txb_clk", "txb_d")]
+
+# SPI pin figures of the interface specification (SPI port), ns
+SPI_INPUTS = ("spi_sck", "spi_cs_n", "spi_mosi")
+SPI_SCK_PERIOD = 100.0
+SPI_PULSE = {"spi_sck": 40.0, "spi_cs_n": 100.0}
+SPI_MOSI_BEFORE, SPI_MOSI_AFTER = 10.0, 45.0
+SPI_MISO_WINDOW = (40.0, 70.0)
+SPI_CS_LEAD = SPI_CS_LAG = 50.0
+# MISO moves two ctrl edges after the edge that first sees SCK high: second flop, then edge detect
+SPI_MISO_EDGES = 2
+# the first SCK rise only counts once the CS_N fall has set active, which takes one more ctrl edge
+SPI_CS_LEAD_EDGES = 1
 
 # Clock buffers passed on the way back from a register to its clock source
 CLOCK_THROUGH = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI"}
@@ -721,12 +736,135 @@ class Budget:
         self.margins.append(Margin(group, "driver window less its setup and hold",
                                    narrow[2] - self.low("driver_window"), None, narrow[0], None, True))
 
+    # SPI port
+
+    def spi_stage(self, port, item):
+        """Clock to Q and route of a first synchronizer flop into the second, its clock and setup."""
+        netlist, delays = self.netlist, self.pins.delays
+        # an input register in the I/O cell hands its bit on at INFF
+        output = "INFF" if item.use == "IREG" else "Q"
+        users = netlist.users.get(netlist.net(item.register, output), [])
+        if len(users) != 1 or netlist.type(users[0][0]) != "TRELLIS_FF":
+            raise BudgetError(f"the first synchronizer flop of {port} ({item.register}) feeds {len(users)} "
+                              f"cell inputs, not exactly one flop")
+        second, pin = users[0]
+        clock = self.pins.clock(second, "CLK")
+        if clock.root != item.clock.root:
+            raise BudgetError(f"the synchronizer flops of {port} run on {item.clock.root} and {clock.root}")
+        found = delays.checks.get((second, pin))
+        if found is None:
+            raise BudgetError(f"second synchronizer flop {second} has no setup check on {pin}")
+        if item.use == "IREG":
+            tco = self.pins.database.path_delay(IO_LOGIC_IN["IREG"][0], "CLK", "INFF")
+        else:
+            tco = delays.arc(item.register, "CLK", "Q")
+        return tco, delays.route(second, pin)[1], clock.delay, found[0]
+
+    def spi(self):
+        pins = self.pins
+        pads = {port: self.netlist.pads(port)[0] for port in SPI_INPUTS + ("spi_miso",)}
+        inputs = {port: pins.input(pads[port]) for port in SPI_INPUTS}
+        miso = pins.output(pads["spi_miso"])
+        for port, item in inputs.items():
+            if item.use not in ("fabric", "IREG"):
+                raise BudgetError(f"{port} is taken by an {item.use}, which the SPI budget does not time")
+        if miso.use not in ("fabric", "OREG"):
+            raise BudgetError(f"spi_miso is driven by an {miso.use}, which the SPI budget does not time")
+        clock = inputs["spi_sck"].clock
+        if clock.period is None:
+            raise BudgetError("the SPI synchronizer is not clocked from a PLL")
+        for item in list(inputs.values()) + [miso]:
+            if item.clock.root != clock.root:
+                raise BudgetError(f"{item.register} runs on {item.clock.root}, the SCK synchronizer on {clock.root}")
+        stages = {port: self.spi_stage(port, item) for port, item in inputs.items()}
+
+        group = f"SPI ({self.side_of(list(pads.values()))})"
+        period = clock.period
+        jitter = self.low("ctrl_jitter")
+        skew = self.low("clock_skew")
+        lines = self.low("spi_board_skew") + skew
+        setup = {port: item.setup for port, item in inputs.items()}
+        hold = {port: item.hold for port, item in inputs.items()}
+        self.notes.append(f"ctrl {period:.3f} ns from {clock.root}")
+
+        results = {"mosi": [], "cs": [], "pulse": [], "settle": [], "miso": []}
+        changes = []
+        for corner in corners(self.assumed):
+            data, arrive = {}, {}
+            for port, item in inputs.items():
+                data[port] = corner.device(item.buffer, item.route)
+                insertion = corner.device(item.clock.delay)
+                arrive[port] = Span(data[port].early - insertion.late, data[port].late - insertion.early)
+            sck, cs_n, mosi = (arrive[port] for port in SPI_INPUTS)
+
+            # ctrl edges that can be the first to see SCK high, from the SCK edge at the ball
+            first = Span(sck.early - hold["spi_sck"], sck.late + setup["spi_sck"] + period + jitter)
+
+            # MOSI taken by that same edge
+            before = first.early - setup["spi_mosi"] - (mosi.late - SPI_MOSI_BEFORE) - lines
+            after = mosi.early + SPI_MOSI_AFTER - first.late - hold["spi_mosi"] - lines
+            results["mosi"].append((corner.name, before, after))
+
+            # CS_N fall seen one edge ahead of the first SCK rise, CS_N rise after the last one
+            cs_seen = cs_n.late - SPI_CS_LEAD + setup["spi_cs_n"] + period + jitter
+            lead = first.early - cs_seen - SPI_CS_LEAD_EDGES * period - lines
+            lag = cs_n.early + SPI_CS_LAG - hold["spi_cs_n"] - first.late - lines
+            results["cs"].append((corner.name, lead, lag))
+
+            # A line's rise and fall may take the early and the late delay, so that spread comes off
+            # the shortest pulse.
+            pulse = min(width - (data[port].late - data[port].early) - period - jitter - setup[port] - hold[port]
+                        for port, width in SPI_PULSE.items())
+            results["pulse"].append((corner.name, pulse, None))
+
+            settle = min(period - jitter - skew - corner.device(inputs[port].clock.delay, tco, route).late
+                         + corner.device(second_clock).early - second_setup
+                         for port, (tco, route, second_clock, second_setup) in stages.items())
+            results["settle"].append((corner.name, settle, None))
+
+            out = corner.device(miso.clock.delay, miso.cell, miso.route, miso.buffer)
+            change = Span(first.early + SPI_MISO_EDGES * period - jitter - skew + out.early,
+                          first.late + SPI_MISO_EDGES * period + jitter + skew + out.late)
+            changes.append(change)
+            results["miso"].append((corner.name, SPI_MISO_WINDOW[1] - change.late, change.early - SPI_MISO_WINDOW[0]))
+
+            if corner.name == "slow":
+                self.figure(group, "ctrl clock period, PLL settings", fixed(period), "JSON")
+                for port, name in zip(SPI_INPUTS, ("SCK", "CS_N", "MOSI")):
+                    self.figure(group, f"{name} ball to first synchronizer flop",
+                                add(inputs[port].buffer, inputs[port].route), "SDF, database")
+                in_cell = any(item.use == "IREG" for item in inputs.values())
+                self.figure(group, "first synchronizer flop setup", fixed(max(setup.values())),
+                            "SDF, database" if in_cell else "SDF")
+                self.figure(group, "first synchronizer flop hold", fixed(max(hold.values())),
+                            "SDF, database" if in_cell else "SDF")
+                self.figure(group, "first to second flop, clock to output and route",
+                            hull(add(tco, route) for tco, route, _, _ in stages.values()),
+                            "SDF, database" if in_cell else "SDF")
+                self.figure(group, "MISO flop to ball, cells and route", add(miso.cell, miso.route, miso.buffer),
+                            "SDF, database")
+                self.figure(group, "first ctrl edge to see SCK high, after SCK at the ball", first, "computed")
+
+        self.figure(group, "SCK ball to MISO change at the ball", hull(changes), "computed")
+        self.figure(group, "MISO setup left to the master at 10 MHz",
+                    fixed(SPI_SCK_PERIOD - max(change.late for change in changes)), "computed")
+        settle = min(results["settle"], key=lambda item: item[1])
+        self.figure(group, "settling time of the first flop", fixed(settle[1]), "computed")
+
+        self.judge(group, "MOSI around the SCK sample", results["mosi"])
+        self.judge(group, "CS_N before the first and after the last SCK edge", results["cs"])
+        pulse = min(results["pulse"], key=lambda item: item[1])
+        self.margins.append(Margin(group, "SCK high and low, CS_N gap seen", pulse[1], None, pulse[0], None, True))
+        self.margins.append(Margin(group, "synchronizer settling time", settle[1], None, settle[0], None, True))
+        self.judge(group, "MISO change within 40 to 70 ns", results["miso"])
+
     def run(self):
         self.sram()
         for name, clock, data in LINKS_IN:
             self.link_in(name, clock, data)
         for name, clock, data in LINKS_OUT:
             self.link_out(name, clock, data)
+        self.spi()
         return self
 
 
@@ -849,7 +987,7 @@ def write_rst(path, results):
         groups, names, spans = [], [], {}
         for _, budget, _ in results:
             for group, name, span, _ in budget.figures:
-                if group.startswith("SRAM") != bool(prefix):
+                if group.startswith("SPI") or group.startswith("SRAM") != bool(prefix):
                     continue
                 if group not in groups:
                     groups.append(group)
@@ -860,7 +998,19 @@ def write_rst(path, results):
                           for group in groups] for name in names]
         lines += rst_table(rows, [title] + groups) + [""]
 
+    # The SPI synchronizer sits in the fabric, so its figures move from seed to seed.
     labels = [label for label, _, _ in results]
+    names, spans = [], {}
+    for label, budget, _ in results:
+        for group, name, span, _ in budget.figures:
+            if group.startswith("SPI"):
+                if name not in names:
+                    names.append(name)
+                spans[(label, name)] = span
+    rows = [[name] + [span_text(spans[(label, name)]) if (label, name) in spans else "-" for label in labels]
+            for name in names]
+    lines += rst_table(rows, ["SPI figures (ns)"] + labels) + [""]
+
     keys = []
     for _, budget, _ in results:
         for margin in budget.margins:

@@ -71,6 +71,22 @@
         (INTERCONNECT eclk_txb\$buffer/ECLKO txb_d\[0\]\$tr_io\$IOL/ECLK (0:0:0) (0:0:0))
         (INTERCONNECT txb_clk\$tr_io\$IOL/IOLDO txb_clk\$tr_io/IOLDO (100:100:100) (100:100:100))
         (INTERCONNECT txb_d\[0\]\$tr_io\$IOL/IOLDO txb_d\[0\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        // SPI
+        (INTERCONNECT u_pll_pix/CLKOS \$gbuf\$clk_ctrl/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.u_sync.meta_TRELLIS_FF_Q_2/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.sck_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT spi_sck\$tr_io/O u_spi.u_sync.meta_TRELLIS_FF_Q_2/M (1000:1000:1000) (1000:1000:1000))
+        (INTERCONNECT u_spi.u_sync.meta_TRELLIS_FF_Q_2/Q u_spi.sck_TRELLIS_FF_Q/M (500:500:500) (500:500:500))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.u_sync.meta_TRELLIS_FF_Q_1/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.cs_n_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT spi_cs_n\$tr_io/O u_spi.u_sync.meta_TRELLIS_FF_Q_1/M (1200:1200:1200) (1200:1200:1200))
+        (INTERCONNECT u_spi.u_sync.meta_TRELLIS_FF_Q_1/Q u_spi.cs_n_TRELLIS_FF_Q/M (500:500:500) (500:500:500))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.u_sync.meta_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO u_spi.mosi_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT spi_mosi\$tr_io/O u_spi.u_sync.meta_TRELLIS_FF_Q/M (1500:1500:1500) (1500:1500:1500))
+        (INTERCONNECT u_spi.u_sync.meta_TRELLIS_FF_Q/Q u_spi.mosi_TRELLIS_FF_Q/M (500:500:500) (500:500:500))
+        (INTERCONNECT \$gbuf\$clk_ctrl/CLKO spi_miso_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT spi_miso_TRELLIS_FF_Q/Q spi_miso\$tr_io/I (1000:1000:1000) (1000:1000:1000))
       )
     )
   )
@@ -129,4 +145,77 @@
   (CELL (CELLTYPE "IOLOGIC") (INSTANCE txb_d\[0\]\$tr_io\$IOL))
   (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE rxa_clk\$tr_io))
   (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE rxb_clk\$tr_io))
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$clk_ctrl)
+    (DELAY (ABSOLUTE (IOPATH CLKI CLKO (0:0:0) (0:0:0))))
+  )
+  (CELL (CELLTYPE "EHXPLLL") (INSTANCE u_pll_pix))
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.u_sync.meta_TRELLIS_FF_Q_2)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.sck_TRELLIS_FF_Q)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE spi_sck\$tr_io))
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.u_sync.meta_TRELLIS_FF_Q_1)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.cs_n_TRELLIS_FF_Q)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE spi_cs_n\$tr_io))
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.u_sync.meta_TRELLIS_FF_Q)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE u_spi.mosi_TRELLIS_FF_Q)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge M) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE spi_mosi\$tr_io))
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE spi_miso_TRELLIS_FF_Q)
+    (DELAY (ABSOLUTE (IOPATH CLK Q (400:400:400) (400:400:400))))
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (250:250:250))
+      (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (250:250:250))
+    )
+  )
+  (CELL (CELLTYPE "TRELLIS_IO") (INSTANCE spi_miso\$tr_io))
 )
