@@ -18,7 +18,7 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
+        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
         coverage gate gate-full gate-planted bitstream io-budget-test budget budget-test clean
 
 all: test
@@ -43,7 +43,7 @@ model-test: model-lib
 	$(MAKE) -C tests/model run BUILD=$(abspath $(BUILD))/model_tests MODEL_BUILD=$(abspath $(BUILD))/model
 
 # unit testbenches
-unit: unit-halftone unit-lane unit-rx unit-sbuf unit-tx unit-ctrl
+unit: unit-halftone unit-lane unit-rx unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl
 
 unit-halftone: model-lib
 	$(MAKE) -C tests/unit/dose_halftone run BUILD=$(abspath $(BUILD))/unit/dose_halftone MODEL_BUILD=$(abspath $(BUILD))/model
@@ -56,6 +56,9 @@ unit-rx:
 
 unit-sbuf:
 	$(MAKE) -C tests/unit/sbuf run BUILD=$(abspath $(BUILD))/unit/sbuf
+
+unit-sbuf-geometry:
+	$(MAKE) -C tests/unit/sbuf_geometry run BUILD=$(abspath $(BUILD))/unit/sbuf_geometry
 
 unit-tx:
 	bash tests/unit/tx/run.sh $(abspath $(BUILD))/unit/tx

@@ -14,81 +14,9 @@ module tb_ctrl_meet;
   localparam int      DEADLINE_SIM  = 1500;   // 30 us
   localparam int      LEAD_SIM      = 250;    // 5 us
   localparam int      STABLE_SIM    = 500;
+  localparam logic [15:0] BANK_ROWS  = 16'd4000;   // STRIPE_ROWS of every bank
 
-  // Clocks
-  logic clk_ctrl = 0, clk_pix = 0, clk_sram = 0, clk_tx = 0, clk_rxa = 0, clk_rxb = 0;
-
-  always #10ns    clk_ctrl = !clk_ctrl;
-  always #6.667ns clk_pix  = !clk_pix;
-  always #3.75ns  clk_sram = !clk_sram;
-  always #4.167ns clk_tx   = !clk_tx;
-  always #4.171ns clk_rxa  = !clk_rxa;
-  always #4.160ns clk_rxb  = !clk_rxb;
-
-  // Resets as slm_core builds them. hold stands for a PLL lock term of one domain.
-  logic reset_n = 0;
-  logic [4:0] hold = '0;
-  logic rst_ctrl, rst_pix, rst_sram, rst_tx, rst_rxa, rst_rxb;
-  logic rst_req_rxa, rst_req_rxb, rst_req_sram, rst_req_pix, rst_req_tx;
-
-  reset_sync u_rs_ctrl (.clk(clk_ctrl), .arst(!reset_n),                .rst(rst_ctrl));
-  reset_sync u_rs_pix  (.clk(clk_pix),  .arst(!reset_n || rst_req_pix  || hold[DOM_PIX]),  .rst(rst_pix));
-  reset_sync u_rs_sram (.clk(clk_sram), .arst(!reset_n || rst_req_sram || hold[DOM_SRAM]), .rst(rst_sram));
-  reset_sync u_rs_tx   (.clk(clk_tx),   .arst(!reset_n || rst_req_tx   || hold[DOM_TX]),   .rst(rst_tx));
-  reset_sync u_rs_rxa  (.clk(clk_rxa),  .arst(!reset_n || rst_req_rxa  || hold[DOM_RXA]),  .rst(rst_rxa));
-  reset_sync u_rs_rxb  (.clk(clk_rxb),  .arst(!reset_n || rst_req_rxb  || hold[DOM_RXB]),  .rst(rst_rxb));
-
-  // Pins
-  logic spi_sck = 0, spi_cs_n = 1, spi_mosi = 0, spi_miso;
-  logic strobe = 0, flash_permit, irq_n, fault;
-
-  // Unit ports
-  logic           pix_stripe_clear, pix_frame_start, pix_abort, pix_tbl_we;
-  frame_params_t  pix_fp;
-  table_write_t   pix_tbl;
-  logic           pix_busy = 0, pix_frame_done = 0;
-
-  logic           sram_fill_start, sram_fill_half, sram_fill_open, sram_expo_start;
-  logic           sram_expo_half, sram_expo_stop;
-  logic [15:0]    sram_fill_min_stripe;
-  logic [6:0]     sram_stripe_words;
-  stripe_params_t sram_expo_params;
-  sbuf_status_t   sram_status;
-
-  logic           tx_dark_req, tx_abort_req;
-  frame_info_t    tx_dark_info, tx_abort_info, tx_last_info;
-  logic [15:0]    tx_image_done, tx_dark_done, tx_aborts;
-  logic           tx_busy;
-
-  logic [6:0]     rxa_stripe_words, rxb_stripe_words;
-
-  slm_ctrl #(.STABLE_CYCLES(STABLE_SIM)) dut (
-    .clk_ctrl, .rst_ctrl, .clk_pix, .rst_pix, .clk_sram, .rst_sram, .clk_tx, .rst_tx,
-    .clk_rxa, .rst_rxa, .clk_rxb, .rst_rxb,
-    .rst_req_rxa, .rst_req_rxb, .rst_req_sram, .rst_req_pix, .rst_req_tx,
-    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .strobe, .flash_permit, .irq_n, .fault,
-    .pix_stripe_clear, .pix_frame_start, .pix_fp, .pix_abort, .pix_tbl_we, .pix_tbl,
-    .pix_busy, .pix_frame_done,
-    .sram_fill_start, .sram_fill_half, .sram_fill_open, .sram_fill_min_stripe,
-    .sram_expo_start, .sram_expo_params, .sram_expo_half, .sram_expo_stop,
-    .sram_stripe_words, .sram_status,
-    .tx_dark_req, .tx_dark_info, .tx_abort_req, .tx_abort_info,
-    .tx_image_done, .tx_dark_done, .tx_aborts, .tx_last_info, .tx_busy,
-    .rxa_stripe_words, .rxa_aligned(1'b1), .rxa_code_errors(16'd0), .rxa_crc_errors(16'd0),
-    .rxa_tiles(16'd0), .rxa_eos_packets(16'd0), .rxa_dropped_words(16'd0),
-    .rxb_stripe_words, .rxb_aligned(1'b1), .rxb_code_errors(16'd0), .rxb_crc_errors(16'd0),
-    .rxb_tiles(16'd0), .rxb_eos_packets(16'd0), .rxb_dropped_words(16'd0)
-  );
-
-  // Checking
-  int errors = 0;
-
-  task automatic check(bit condition, string message);
-    if (!condition) begin
-      errors++;
-      $display("%t ERROR %s", $realtime, message);
-    end
-  endtask
+  `include "ctrl_harness.svh"
 
   // Lane array stand-in
   // Every lane pushes the frame's SOF at once and then a group every
@@ -389,90 +317,18 @@ module tb_ctrl_meet;
     sram_status.fill.stripe        <= number;
     sram_status.fill.words_written <= 24'd1000;
     sram_status.fill.eos_seen      <= 2'b11;
+    sram_status.fill.eos_rows      <= {2{BANK_ROWS}};
     sram_status.fill.state         <= FILL_COMPLETE;
     @(posedge clk_sram);
   endtask
 
-  // SPI master, mode 0 at 10 MHz
-  // pause keeps SCK low between the command (and dummy) bits and the first
-  // data word, which mode 0 allows. spi_pausing is high meanwhile, and
-  // spi_edge holds the time of the last rising SCK edge.
-  realtime spi_edge;
-  bit      spi_pausing = 0;
+  `include "spi_master.svh"
 
-  task automatic spi_transfer(input bit write, input logic [14:0] address, inout logic [15:0] words [$],
-                              output logic [2:0] previous, input realtime pause = 0);
-    logic [15:0] command, status_word, word;
-    int count;
-    command = {write, address};
-    count   = words.size();
-    spi_cs_n = 0;
-    #100ns;
-    for (int i = 15; i >= 0; i--) begin
-      spi_mosi = command[i];
-      #50ns spi_sck = 1;
-      spi_edge = $realtime;
-      status_word[i] = spi_miso;
-      #50ns spi_sck = 0;
-    end
-    previous = status_word[2:0];
-    if (!write) for (int i = 0; i < 16; i++) begin
-      spi_mosi = 0;
-      #50ns spi_sck = 1;
-      spi_edge = $realtime;
-      #50ns spi_sck = 0;
-    end
-    if (pause > 0) begin
-      spi_pausing = 1;
-      #pause;
-      spi_pausing = 0;
-    end
-    for (int w = 0; w < count; w++) begin
-      word = words[w];
-      for (int i = 15; i >= 0; i--) begin
-        spi_mosi = word[i];
-        #50ns spi_sck = 1;
-        spi_edge = $realtime;
-        word[i] = spi_miso;
-        #50ns spi_sck = 0;
-      end
-      if (!write) words[w] = word;
-    end
-    #100ns spi_cs_n = 1;
-    #200ns;
-  endtask
-
-  task automatic spi_write(input logic [14:0] address, input logic [15:0] value);
-    logic [15:0] words [$];
-    logic [2:0] previous;
-    words.push_back(value);
-    spi_transfer(1, address, words, previous);
-  endtask
-
-  // A single-word write whose 16th data bit is taken at the SCK edge at edge_time
+  // A single-word write whose last CRC bit is taken at the SCK edge at edge_time
   task automatic spi_write_at(input logic [14:0] address, input logic [15:0] value, input realtime edge_time);
-    #(edge_time - 3250ns - $realtime);
+    #(edge_time - WRITE_TAKEN - $realtime);
     spi_write(address, value);
     check(spi_edge == edge_time, $sformatf("write edge at %0t, planned %0t", spi_edge, edge_time));
-  endtask
-
-  task automatic spi_write_block(input logic [14:0] address, input logic [15:0] values [$]);
-    logic [2:0] previous;
-    spi_transfer(1, address, values, previous);
-  endtask
-
-  task automatic spi_read(input logic [14:0] address, output logic [15:0] value);
-    logic [15:0] words [$];
-    logic [2:0] previous;
-    words.push_back(16'd0);
-    spi_transfer(0, address, words, previous);
-    value = words[0];
-  endtask
-
-  task automatic spi_status(output logic [2:0] status);
-    logic [15:0] words [$];
-    words.push_back(16'd0);
-    spi_transfer(0, 15'h0000, words, status);
   endtask
 
   // Banks
@@ -487,7 +343,7 @@ module tb_ctrl_meet;
   task automatic load_bank(input bit bank);
     logic [15:0] regs [$];
     logic [15:0] levels [$];
-    regs = '{16'd0, 16'd1, 16'd4000, 16'h0000, 16'h0100, 16'h0000, 16'h0000,
+    regs = '{16'd0, 16'd1, BANK_ROWS, 16'h0000, 16'h0100, 16'h0000, 16'h0000,
              16'h0000, 16'h000A, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
              16'h0000, 16'h0100, 16'h0000, 16'hFFF4, 16'd280};
     spi_write_block(bank_base(bank), regs);
@@ -538,6 +394,7 @@ module tb_ctrl_meet;
     check(number == 16'(stripe) && cause[cause_bit],
           $sformatf("%s: flag entry stripe %0d cause %04h, expected stripe %0d cause bit %0d",
                     what, number, cause, stripe, cause_bit));
+    flag_ack(number, what);
     spi_write(15'h0002, 16'h0003);
   endtask
 
@@ -548,6 +405,7 @@ module tb_ctrl_meet;
       spi_read(15'h0011, number);
       spi_read(15'h0012, cause);
       check(0, $sformatf("%s: unexpected flag entry stripe %0d cause %04h (%0d entries)", what, number, cause, count[5:0]));
+      spi_write(15'h0013, number);
       spi_write(15'h0002, 16'h0003);
     end
   endtask
@@ -656,18 +514,21 @@ module tb_ctrl_meet;
     spi_read(15'h0012, value);
     check(value == 16'(1 << CAUSE_TX_RESET), $sformatf("FLAG_CAUSE %04h, expected TX_RESET", value));
     spi_read(15'h0010, count);
-    check(count[5:0] == 0, $sformatf("FLAG_COUNT %04h after the FLAG_CAUSE read", count));
+    check(count[5:0] == 1, $sformatf("FLAG_COUNT %04h after the FLAG_CAUSE read", count));
+    flag_ack(stripe, "flag_cause_normal");
+    spi_read(15'h0010, count);
+    check(count[5:0] == 0, $sformatf("FLAG_COUNT %04h after FLAG_ACK", count));
     report("flag_cause_normal", errors_at_start);
   endtask
 
   // burst 0: a FLAG_CAUSE read. burst 1: a burst from FLAG_STRIPE. The
-  // first word's value is taken at the last dummy bit, and the entry arrives
-  // in a pause before the master clocks that word.
+  // first word's value is taken at the last CRC bit of the command, and the
+  // entry arrives in a pause before the master clocks that word.
   task automatic test_flag_cause_empty_race(input bit burst);
     int          errors_at_start;
     logic [15:0] count, stripe;
     logic [15:0] words [$];
-    logic [2:0]  previous;
+    logic [3:0]  previous;
     realtime     pause_end, entry_time;
     errors_at_start = errors;
     board_reset();
@@ -706,7 +567,10 @@ module tb_ctrl_meet;
           $sformatf("next burst from FLAG_STRIPE read stripe %0d cause %04h, expected stripe %0d cause %04h",
                     words[0], words[1], stripe, 16'(1 << CAUSE_TX_RESET)));
     spi_read(15'h0010, count);
-    check(count[5:0] == 0, $sformatf("FLAG_COUNT %0d after the next burst", count[5:0]));
+    check(count[5:0] == 1, $sformatf("FLAG_COUNT %0d after the next burst", count[5:0]));
+    flag_ack(stripe, "after the race");
+    spi_read(15'h0010, count);
+    check(count[5:0] == 0, $sformatf("FLAG_COUNT %0d after FLAG_ACK", count[5:0]));
     report(burst ? "flag_stripe_burst_race" : "flag_cause_empty_race", errors_at_start);
   endtask
 
@@ -728,7 +592,7 @@ module tb_ctrl_meet;
     fork
       strobe_at(lead_in);
       if (lower != 0) begin
-        #(lead_in + (lower == 1 ? 20us : 10us) - 3250ns - $realtime);
+        #(lead_in + (lower == 1 ? 20us : 10us) - WRITE_TAKEN - $realtime);
         spi_write(15'h0006, lower == 1 ? 16'd500 : 16'd1250);
         write_edge = spi_edge;
       end
@@ -876,7 +740,7 @@ module tb_ctrl_meet;
   task automatic test_release_write();
     int          errors_at_start, hits, ranged, rejected;
     logic [15:0] stripe_a, stripe_b, stripe_c, bank_status;
-    logic [2:0]  status;
+    logic [3:0]  status;
     bit          x, hit;
     realtime     lead_in, last;
     errors_at_start = errors;
@@ -905,16 +769,16 @@ module tb_ctrl_meet;
       hit = release_writes != 0;
       spi_status(status);
       spi_read(bank_base(x) + 15'h20, bank_status);
-      if (status == 3'b100) begin
+      if (status == 4'b0100) begin
         ranged++;
         check(bank_status[2:0] == 3'b100,
               $sformatf("step %0d: level 4096 refused as out of range, but bank %0d BANK_STATUS %03b", step, x, bank_status[2:0]));
-      end else if (status == 3'b010) begin
+      end else if (status == 4'b0010) begin
         rejected++;
         check(bank_status[2:0] == 3'b000,
               $sformatf("step %0d: level write rejected, but bank %0d BANK_STATUS %03b", step, x, bank_status[2:0]));
       end else begin
-        check(0, $sformatf("step %0d: level write status %03b", step, status));
+        check(0, $sformatf("step %0d: level write status %04b", step, status));
       end
       if (hit) hits++;
 
@@ -934,7 +798,7 @@ module tb_ctrl_meet;
       expect_flash(0, 0, 0, "B lead-in");
       expect_flash(1, stripe_b, 0, $sformatf("step %0d stripe B", step));
       expect_flash(0, 0, 0, "C lead-in");
-      if (status == 3'b100) begin
+      if (status == 4'b0100) begin
         expect_flash(0, 0, 0, $sformatf("step %0d stripe C from a bank in error", step));
         expect_flag(stripe_c, CAUSE_PARAMS, $sformatf("step %0d stripe C from a bank in error", step));
       end else begin

@@ -14,6 +14,7 @@ module tb_slm_ctrl;
   localparam int      DEADLINE_SIM  = 2000;     // 40 us
   localparam int      LEAD_SIM      = 250;      // 5 us
   localparam int      STABLE_SIM    = 5000;
+  localparam logic [15:0] BANK_ROWS  = 16'd4000;   // STRIPE_ROWS of every bank
 
   // Clocks
   logic clk_ctrl = 0, clk_pix = 0, clk_sram = 0, clk_tx = 0, clk_rxa = 0, clk_rxb = 0;
@@ -54,7 +55,7 @@ module tb_slm_ctrl;
   logic           sram_fill_start, sram_fill_half, sram_fill_open, sram_expo_start;
   logic           sram_expo_half, sram_expo_stop;
   logic [15:0]    sram_fill_min_stripe;
-  logic [6:0]     sram_stripe_words;
+  logic [6:0]     sram_stripe_words, sram_fill_stripe_words;
   stripe_params_t sram_expo_params;
   sbuf_status_t   sram_status;
 
@@ -75,7 +76,7 @@ module tb_slm_ctrl;
     .pix_busy, .pix_frame_done,
     .sram_fill_start, .sram_fill_half, .sram_fill_open, .sram_fill_min_stripe,
     .sram_expo_start, .sram_expo_params, .sram_expo_half, .sram_expo_stop,
-    .sram_stripe_words, .sram_status,
+    .sram_stripe_words, .sram_fill_stripe_words, .sram_status,
     .tx_dark_req, .tx_dark_info, .tx_abort_req, .tx_abort_info,
     .tx_image_done, .tx_dark_done, .tx_aborts, .tx_last_info, .tx_busy,
     .rxa_stripe_words, .rxa_aligned(1'b1), .rxa_code_errors(16'd0), .rxa_crc_errors(16'd0),
@@ -255,6 +256,7 @@ module tb_slm_ctrl;
     sram_status.fill.stripe        <= number;
     sram_status.fill.words_written <= 24'd1000;
     sram_status.fill.eos_seen      <= 2'b11;
+    sram_status.fill.eos_rows      <= {2{BANK_ROWS}};
     sram_status.fill.crc_errors[0] <= crc_error ? 16'd1 : 16'd0;
     sram_status.fill.state         <= FILL_COMPLETE;
     @(posedge clk_sram);
@@ -277,69 +279,7 @@ module tb_slm_ctrl;
     strobe_times.push_back($realtime);
   end
 
-  // SPI master, mode 0 at 10 MHz
-  task automatic spi_transfer(input bit write, input logic [14:0] address, inout logic [15:0] words [$],
-                              output logic [2:0] previous);
-    logic [15:0] command, status_word, word;
-    int count;
-    command = {write, address};
-    count   = words.size();
-    spi_cs_n = 0;
-    #100ns;
-    for (int i = 15; i >= 0; i--) begin
-      spi_mosi = command[i];
-      #50ns spi_sck = 1;
-      status_word[i] = spi_miso;
-      #50ns spi_sck = 0;
-    end
-    previous = status_word[2:0];
-    if (!write) for (int i = 0; i < 16; i++) begin
-      spi_mosi = 0;
-      #50ns spi_sck = 1;
-      #50ns spi_sck = 0;
-    end
-    for (int w = 0; w < count; w++) begin
-      word = words[w];
-      for (int i = 15; i >= 0; i--) begin
-        spi_mosi = word[i];
-        #50ns spi_sck = 1;
-        word[i] = spi_miso;
-        #50ns spi_sck = 0;
-      end
-      if (!write) words[w] = word;
-    end
-    #100ns spi_cs_n = 1;
-    #200ns;
-  endtask
-
-  logic [2:0] last_status;
-
-  task automatic spi_write(input logic [14:0] address, input logic [15:0] value);
-    logic [15:0] words [$];
-    logic [2:0] previous;
-    words.push_back(value);
-    spi_transfer(1, address, words, previous);
-  endtask
-
-  task automatic spi_write_block(input logic [14:0] address, input logic [15:0] values [$]);
-    logic [2:0] previous;
-    spi_transfer(1, address, values, previous);
-  endtask
-
-  task automatic spi_read(input logic [14:0] address, output logic [15:0] value);
-    logic [15:0] words [$];
-    logic [2:0] previous;
-    words.push_back(16'd0);
-    spi_transfer(0, address, words, previous);
-    value = words[0];
-  endtask
-
-  // Status of the transaction before, taken during the next command
-  task automatic spi_status(output logic [2:0] status);
-    logic [15:0] words [$];
-    words.push_back(16'd0);
-    spi_transfer(0, 15'h0000, words, status);
-  endtask
+  `include "spi_master.svh"
 
   // Bank set-up
   function automatic logic [14:0] bank_base(input bit bank);
@@ -353,7 +293,7 @@ module tb_slm_ctrl;
     logic [39:0] y0, pitch;
     y0    = 40'(number) << 30;
     pitch = 40'd256 << 24;
-    regs = '{number, 16'(frames), 16'd4000, 16'h0000, 16'h0100, sin_value[15:0], sin_value[31:16],
+    regs = '{number, 16'(frames), BANK_ROWS, 16'h0000, 16'h0100, sin_value[15:0], sin_value[31:16],
              16'h0000, 16'h000A, 16'h0000, y0[15:0], y0[31:16], {8'd0, y0[39:32]},
              pitch[15:0], pitch[31:16], {8'd0, pitch[39:32]}, 16'hFFF4, 16'd280};
     spi_write_block(bank_base(bank), regs);
@@ -410,6 +350,7 @@ module tb_slm_ctrl;
     check(number == 16'(stripe) && cause[cause_bit],
           $sformatf("%s: flag entry %0d cause %04h, expected stripe %0d cause bit %0d", what, number, cause, stripe, cause_bit));
     check(fault || !fault_expected, {what, ": FAULT low"});
+    flag_ack(number, what);
     spi_write(15'h0002, 16'h0003);
     check(!fault, {what, ": FAULT still high after CLEAR_FLAGS"});
   endtask
@@ -453,7 +394,7 @@ module tb_slm_ctrl;
 
   task automatic sweep(input int domain);
     logic [15:0] words [$];
-    logic [2:0]  previous, status;
+    logic [3:0]  previous, status;
     logic [15:0] marker;
     int          landed, darks, fills, refused;
     refused = 0;
@@ -475,7 +416,7 @@ module tb_slm_ctrl;
           default:  spi_transfer(0, 15'h0038, words, previous);
         endcase
         begin
-          #(3250ns - 200ns + step * 20ns);
+          #((domain == DOM_PIX ? WRITE_TAKEN : READ_TAKEN) - 200ns + step * 20ns);
           hold[domain] = 0;
         end
       join
@@ -524,6 +465,7 @@ module tb_slm_ctrl;
     spi_read(15'h0012, cause);
     check(number == 16'(stripe) && cause == causes,
           $sformatf("%s: flag entry %0d cause %04h, expected stripe %0d cause %04h", what, number, cause, stripe, causes));
+    flag_ack(number, what);
     spi_write(15'h0002, 16'h0003);
   endtask
 
@@ -641,7 +583,16 @@ module tb_slm_ctrl;
         #2us measured = int'((seq_down_time - seq_strobe_time) / 20ns);
       end
 
-      // Controller
+      // Swap of B
+      begin
+        #(last_strobe + CLOSE_LIMIT - $realtime);
+        b_swap = swap_time;
+        check(b_swap > last_strobe && b_swap <= last_strobe + CLOSE_LIMIT,
+              $sformatf("stripe %0d not swapped in within %0.1f us of the last strobe", stripe_b, CLOSE_LIMIT / 1us));
+      end
+
+      // Controller. Its flag log reads for A can end just after the last
+      // strobe, and the load of C's bank outlasts the close limit.
       begin
         #(lead_in + 10us - $realtime);
         spi_write(15'h0020, 16'h0004);
@@ -649,12 +600,9 @@ module tb_slm_ctrl;
         spi_write(15'h0020, 16'h0000);
         expect_causes(stripe_a, 16'(1 << CAUSE_SRAM_RESET),
                       $sformatf("stripe %0d exposed across the sram reset", stripe_a), cause_a);
-        #(last_strobe + 1us - $realtime);
+        if ($realtime < last_strobe + 1us) #(last_strobe + 1us - $realtime);
         load_bank(bank, stripe_c, 2);
-        #(last_strobe + CLOSE_LIMIT - $realtime);
-        b_swap = swap_time;
-        check(b_swap > last_strobe && b_swap <= last_strobe + CLOSE_LIMIT,
-              $sformatf("stripe %0d not swapped in within %0.1f us of the last strobe", stripe_b, CLOSE_LIMIT / 1us));
+        if ($realtime < last_strobe + CLOSE_LIMIT) #(last_strobe + CLOSE_LIMIT - $realtime);
         expect_causes(stripe_b, 16'((1 << CAUSE_SRAM_RESET) | (1 << CAUSE_INCOMPLETE)),
                       $sformatf("stripe %0d filled across the sram reset", stripe_b), cause_b);
         deliver(stripe_c);
@@ -698,7 +646,7 @@ module tb_slm_ctrl;
 
   // Tests
   logic [15:0] value;
-  logic [2:0]  status;
+  logic [3:0]  status;
 
   initial begin
     #1us reset_n = 1;
@@ -720,7 +668,7 @@ module tb_slm_ctrl;
     check(value == DEADLINE_SIM, "DEADLINE read back");
     spi_write(15'h000A, 16'd100);
     spi_status(status);
-    check(status == 3'b100, $sformatf("STRIPE_WORDS 100 not refused as out of range, status %b", status));
+    check(status == 4'b0100, $sformatf("STRIPE_WORDS 100 not refused as out of range, status %b", status));
     spi_write(15'h0005, 16'h000F);
 
     // Commit checks
@@ -729,7 +677,7 @@ module tb_slm_ctrl;
     check(value[2:0] == 3'b101, $sformatf("SIN out of range not flagged at commit, BANK_STATUS %04h", value));
     spi_write(15'h0405, 16'h5000);
     spi_status(status);
-    check(status == 3'b100, "grid value out of range not refused");
+    check(status == 4'b0100, "grid value out of range not refused");
 
     // Two clean stripes
     load_bank(0, 16'd1, 3);
@@ -754,7 +702,7 @@ module tb_slm_ctrl;
     wait_status(11, 1);
     spi_write(15'h0100, 16'd7);
     spi_status(status);
-    check(status == 3'b010, $sformatf("write to the bank in use not rejected, status %b", status));
+    check(status == 4'b0010, $sformatf("write to the bank in use not rejected, status %b", status));
     spi_read(15'h0019, value);
     check(value == 16'd1, "rejected write not counted");
 
@@ -1005,7 +953,7 @@ module tb_slm_ctrl;
         begin
           #(t0 + 155us - $realtime);
           load_bank(0, 16'd21, 3);
-          #(t0 + 265us - $realtime);
+          #(t0 + 310us - $realtime);
           fill_stuck = 0;
           expect_flag(19, CAUSE_PARAMS, "SIN out of range");
           // Both entries were logged before the first CLEAR_FLAGS
