@@ -94,6 +94,24 @@ module rx_link import slm_pkg::*; (
     if (rst) new_errors <= '0;
     else     new_errors <= error_sum;
 
+  // The deframer's event flags take one more register before the counters.
+  // The counters sit wherever the status crossing pulls them, and a flag flop
+  // that followed them left the CRC compare with a long route (rx_b, 8.4 ns).
+  logic tile_event, eos_event, crc_event, drop_event;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tile_event <= 1'b0;
+      eos_event  <= 1'b0;
+      crc_event  <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      tile_event <= tile_done;
+      eos_event  <= eos_done;
+      crc_event  <= crc_failed;
+      drop_event <= word_dropped;
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       aligned       <= 1'b0;
@@ -105,10 +123,10 @@ module rx_link import slm_pkg::*; (
     end else begin
       aligned       <= &locked && deskewed;
       code_errors   <= code_errors + 16'(new_errors);
-      crc_errors    <= crc_errors + 16'(crc_failed);
-      tiles         <= tiles + 16'(tile_done);
-      eos_packets   <= eos_packets + 16'(eos_done);
-      dropped_words <= dropped_words + 16'(word_dropped);
+      crc_errors    <= crc_errors + 16'(crc_event);
+      tiles         <= tiles + 16'(tile_event);
+      eos_packets   <= eos_packets + 16'(eos_event);
+      dropped_words <= dropped_words + 16'(drop_event);
     end
 
 endmodule
