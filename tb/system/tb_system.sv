@@ -13,7 +13,8 @@ module tb_system;
 
   // cases: up to three stripes, the second loaded into the other bank
   string       case_dir[3], test_name;
-  int          stripe_num[3], frames[3], stripe_rows[3], stripe_words, case_frame_rows;
+  int          stripe_num[3], frames[3], stripe_rows[3], case_words[3], case_frame_rows;
+  int          stripe_words;    // of the first case, which every case had before words1 and words64
   logic [107:0] stripe0 [MAX_WORDS];
   logic [107:0] stripe1 [MAX_WORDS];
   logic [107:0] stripe2 [MAX_WORDS];
@@ -23,6 +24,7 @@ module tb_system;
   int          spi_addr0[$], spi_data0[$], spi_addr1[$], spi_data1[$], spi_addr2[$], spi_data2[$];
   int          errors;
   int          cases;
+  string       broken;          // planted error, +break=NAME
 
   function automatic void fail(string what);
     errors++;
@@ -75,12 +77,13 @@ module tb_system;
         "STRIPE_NUM":   stripe_num[which] = value;
         "FRAMES":       frames[which] = value;
         "STRIPE_ROWS":  stripe_rows[which] = value;
-        "STRIPE_WORDS": stripe_words = value;
+        "STRIPE_WORDS": case_words[which] = value;
         "FRAME_ROWS":   case_frame_rows = value;
         default: ;
       endcase
     end
     $fclose(fd);
+    if (which == 0) stripe_words = case_words[0];
     if (case_frame_rows != FRAME_ROWS)
       $fatal(1, "case has FRAME_ROWS %0d, testbench was built for %0d", case_frame_rows, FRAME_ROWS);
   endfunction
@@ -126,10 +129,13 @@ module tb_system;
     end
     for (int i = 0; i < cases; i++)
       $display("case %s: stripe %0d, %0d frames of %0d rows, %0d x %0d words", case_dir[i],
-               stripe_num[i], frames[i], FRAME_ROWS, stripe_rows[i], stripe_words);
+               stripe_num[i], frames[i], FRAME_ROWS, stripe_rows[i], case_words[i]);
   endfunction
 
+  // Words past the case's rows, for stripes sent with more rows than their
+  // bank gives, are a pattern of their own address.
   function automatic logic [107:0] stripe_word(int which, int index);
+    if (index >= stripe_rows[which] * case_words[which]) return {3{36'(index) * 36'h9E3779B1}};
     return which == 0 ? stripe0[index] : which == 1 ? stripe1[index] : stripe2[index];
   endfunction
 
@@ -137,29 +143,152 @@ module tb_system;
     return which == 0 ? expected0[index] : which == 1 ? expected1[index] : expected2[index];
   endfunction
 
-  // SPI master, mode 0, 10 MHz
+  // SPI master, mode 0, 10 MHz, 24-bit words of a value and its CRC-8
   logic [15:0] last_status;
+  bit          checksum_expected;   // the transaction before was spoiled on purpose
+  int          miso_errors;         // received words of the last transaction with a bad CRC
 
-  task automatic spi_word(input logic [15:0] out, output logic [15:0] in);
-    for (int b = 15; b >= 0; b--) begin
-      spi_mosi = out[b];
+  // Faults for the next transaction only. Words count from 0 at the command
+  // and bits from 23 (value MSB) down to 0 (CRC LSB). A lost SCK edge drops
+  // the pulse of its bit and an added one pulses the bit twice.
+  int          mosi_fault_word = -1, mosi_fault_bit;
+  int          sck_fault_word = -1, sck_fault_bit, sck_fault_edges;
+  int          miso_fault_word = -1;
+  logic [23:0] miso_fault_mask;
+
+  function automatic void plant_mosi(int word, int bit_index);
+    mosi_fault_word = word;
+    mosi_fault_bit = bit_index;
+  endfunction
+
+  function automatic void plant_sck(int word, int bit_index, int edges);
+    sck_fault_word = word;
+    sck_fault_bit = bit_index;
+    sck_fault_edges = edges;
+  endfunction
+
+  function automatic void plant_miso(int word, logic [23:0] mask);
+    miso_fault_word = word;
+    miso_fault_mask = mask;
+  endfunction
+
+  function automatic logic [7:0] crc8(logic [30:0] bits, int count);
+    logic [7:0] crc;
+    crc = 8'hFF;
+    for (int i = count - 1; i >= 0; i--) crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bits[i]) ? 8'h2F : 8'h00);
+    return crc;
+  endfunction
+
+  task automatic spi_word(input int word, input logic [23:0] out, output logic [23:0] in);
+    bit lost, added;
+    for (int b = 23; b >= 0; b--) begin
+      lost = word == sck_fault_word && b == sck_fault_bit && sck_fault_edges < 0;
+      added = word == sck_fault_word && b == sck_fault_bit && sck_fault_edges > 0;
+      spi_mosi = out[b] ^ (word == mosi_fault_word && b == mosi_fault_bit);
       #50000;
-      spi_sck = 1;
+      spi_sck = !lost;
       in[b] = spi_miso;
       #50000;
       spi_sck = 0;
+      if (added) begin
+        #50000;
+        spi_sck = 1;
+        #50000;
+        spi_sck = 0;
+      end
     end
+    if (word == miso_fault_word) in = in ^ miso_fault_mask;
   endtask
 
-  task automatic spi_write_burst(input int address, input int data[$]);
-    logic [15:0] ignored;
+  // Transactions run in one process of their own and callers queue a
+  // request, because the simulator build inlines a task at every call, and
+  // a master inlined at several hundred calls made C++ that took hours to
+  // compile.
+  logic [15:0] request_command;
+  int          request_data[$];
+  int          request_count;
+  logic [15:0] reply_values[$];
+  int          requests, replies;
+
+  // One transaction: the command, then the data words of a write or
+  // request_count words of a read. The status and every read word must pass
+  // their CRC, and status bit 3 must be set exactly after a transaction
+  // spoiled on purpose. Read words after a planted MOSI or SCK fault may
+  // fail their CRC, because MISO stays low after a failed command.
+  initial forever begin
+    logic [23:0] received;
+    logic [14:0] address;
+    logic [7:0]  want;
+    bit          write, planted, spoiled, status_good;
+    int          words;
+
+    wait (requests != replies);
+    write = request_command[15];
+    words = write ? request_data.size() : request_count;
+    planted = mosi_fault_word >= 0 || sck_fault_word >= 0;
+    spoiled = mosi_fault_word == 0 || sck_fault_word == 0 || write && planted;
+    miso_errors = 0;
+    reply_values.delete();
     spi_cs_n = 0;
     #50000;
-    spi_word(16'h8000 | address[14:0], last_status);
-    foreach (data[i]) spi_word(data[i][15:0], ignored);
+
+    // command, answered with the status of the transaction before
+    spi_word(0, {request_command, crc8(request_command, 16)}, received);
+    last_status = received[23:8];
+    want = crc8(received[23:8], 16);
+    status_good = received[7:0] == want;
+    if (!status_good) miso_errors++;
+    if (!status_good && miso_fault_word != 0)
+      fail($sformatf("SPI status %h with CRC %h, expected %h", received[23:8], received[7:0], want));
+    if (status_good && miso_fault_word == 0) fail("planted MISO error in the status word passed its CRC");
+    if (status_good && (last_status[15:4] != 0 || last_status[3] != checksum_expected))
+      fail($sformatf("SPI status %h after a %s transaction", last_status, checksum_expected ? "spoiled" : "clean"));
+
+    address = request_command[14:0];
+    for (int i = 1; i <= words; i++) begin
+      if (write) begin
+        spi_word(i, {request_data[i - 1][15:0], crc8({address, request_data[i - 1][15:0]}, 31)}, received);
+        if (received != 0) fail($sformatf("MISO %h in write word %0d to %h", received, i, address));
+      end else begin
+        spi_word(i, 24'h0, received);
+        reply_values.push_back(received[23:8]);
+        want = crc8({address, received[23:8]}, 31);
+        if (received[7:0] != want) begin
+          miso_errors++;
+          if (miso_fault_word != i && !planted)
+            fail($sformatf("read of %h: %h with CRC %h, expected %h", address, received[23:8], received[7:0], want));
+        end else if (miso_fault_word == i) begin
+          fail($sformatf("planted MISO error in the read of %h passed its CRC", address));
+        end
+      end
+      address++;
+    end
+
     #50000;
     spi_cs_n = 1;
     #100000;
+    checksum_expected = spoiled;
+    mosi_fault_word = -1;
+    sck_fault_word = -1;
+    miso_fault_word = -1;
+    replies++;
+  end
+
+  task automatic spi_transfer(input logic [15:0] command, input int data[$], input int count,
+                              output logic [15:0] values[$]);
+    int ticket;
+    request_command = command;
+    request_data = data;
+    request_count = count;
+    requests++;
+    ticket = requests;
+    wait (replies == ticket);
+    values = reply_values;
+  endtask
+
+  task automatic spi_write_burst(input int address, input int data[$]);
+    logic [15:0] ignored[$];
+    spi_transfer({1'b1, address[14:0]}, data, 0, ignored);
   endtask
 
   task automatic spi_write(input int address, input int value);
@@ -169,29 +298,21 @@ module tb_system;
   endtask
 
   task automatic spi_read(input int address, output logic [15:0] value);
-    logic [15:0] ignored;
-    spi_cs_n = 0;
-    #50000;
-    spi_word({1'b0, address[14:0]}, last_status);
-    spi_word(16'h0000, ignored);
-    spi_word(16'h0000, value);
-    #50000;
-    spi_cs_n = 1;
-    #100000;
+    int none[$];
+    logic [15:0] values[$];
+    spi_transfer({1'b0, address[14:0]}, none, 1, values);
+    value = values[0];
   endtask
 
   task automatic spi_read_burst(input int address, input int count, output logic [15:0] values[$]);
-    logic [15:0] ignored, value;
-    values.delete();
+    int none[$];
+    spi_transfer({1'b0, address[14:0]}, none, count, values);
+  endtask
+
+  // CS_N low for 1 us without an SCK edge, which is no transaction
+  task automatic spi_select_only();
     spi_cs_n = 0;
-    #50000;
-    spi_word({1'b0, address[14:0]}, last_status);
-    spi_word(16'h0000, ignored);
-    repeat (count) begin
-      spi_word(16'h0000, value);
-      values.push_back(value);
-    end
-    #50000;
+    #1000000;
     spi_cs_n = 1;
     #100000;
   endtask
@@ -239,18 +360,22 @@ module tb_system;
   // The stripe as tiles, alternating between the links, under its own
   // number or another one. With a rate in Gb/s each link carries its half of
   // the pixel payload at half that rate, and rate 0 keeps both links busy.
-  // Without one the whole stripe is queued at once.
-  task automatic send_stripe(int which, int rows_per_tile, int number = -1, real rate_gbps = -1.0);
+  // Without one the whole stripe is queued at once. sent_rows gives the rows
+  // sent and named in the end-of-stripe packets, if not the case's own.
+  task automatic send_stripe(int which, int rows_per_tile, int number = -1, real rate_gbps = -1.0,
+                             int sent_rows = -1);
     int tiles_a = 0, tiles_b = 0;
-    int row = 0, tile = 0, rows;
+    int row = 0, tile = 0, rows, width;
     real link_bits[2] = '{0.0, 0.0};
     realtime start = $realtime, due;
     if (number < 0) number = stripe_num[which];
-    while (row < stripe_rows[which]) begin
+    if (sent_rows < 0) sent_rows = stripe_rows[which];
+    width = case_words[which];
+    while (row < sent_rows) begin
       logic [107:0] words[$];
-      rows = (stripe_rows[which] - row < rows_per_tile) ? stripe_rows[which] - row : rows_per_tile;
+      rows = (sent_rows - row < rows_per_tile) ? sent_rows - row : rows_per_tile;
       for (int r = row; r < row + rows; r++)
-        for (int w = 0; w < stripe_words; w++) words.push_back(stripe_word(which, r * stripe_words + w));
+        for (int w = 0; w < width; w++) words.push_back(stripe_word(which, r * width + w));
       if (rate_gbps > 0) begin
         due = start + link_bits[tile % 2] * 2000.0 / rate_gbps;
         if (due > $realtime) #(due - $realtime);
@@ -259,18 +384,52 @@ module tb_system;
         while ((tile % 2 == 0 ? link_a.pending() : link_b.pending()) > 2000) #1000000;
       end
       if (tile % 2 == 0) begin
-        link_a.push_tile(number, 0, stripe_words, row, rows, tiles_a, words);
+        link_a.push_tile(number, 0, width, row, rows, tiles_a, words);
         tiles_a++;
       end else begin
-        link_b.push_tile(number, 0, stripe_words, row, rows, tiles_b, words);
+        link_b.push_tile(number, 0, width, row, rows, tiles_b, words);
         tiles_b++;
       end
       row += rows;
       tile++;
     end
-    link_a.push_end_of_stripe(number, tiles_a, stripe_rows[which]);
-    link_b.push_end_of_stripe(number, tiles_b, stripe_rows[which]);
+    link_a.push_end_of_stripe(number, tiles_a, sent_rows);
+    link_b.push_end_of_stripe(number, tiles_b, sent_rows);
   endtask
+
+  // A tile with a header of the test's choosing. Each word carries the
+  // stripe word of the address that the receiver computes for it with the
+  // case's STRIPE_WORDS, so the SRAM check holds wherever the tile lands.
+  int tiles_pushed[2];
+
+  function automatic void push_placed_tile(int link, int which, int number, int first_word, int width,
+                                           int first_row, int rows);
+    logic [107:0] words[$];
+    for (int r = first_row; r < first_row + rows; r++)
+      for (int w = first_word; w < first_word + width; w++)
+        words.push_back(stripe_word(which, r * case_words[which] + w));
+    if (link == 0) link_a.push_tile(number, first_word, width, first_row, rows, tiles_pushed[0], words);
+    else link_b.push_tile(number, first_word, width, first_row, rows, tiles_pushed[1], words);
+    tiles_pushed[link]++;
+  endfunction
+
+  function automatic void push_ends(int number, int rows);
+    link_a.push_end_of_stripe(number, tiles_pushed[0], rows);
+    link_b.push_end_of_stripe(number, tiles_pushed[1], rows);
+    tiles_pushed = '{0, 0};
+  endfunction
+
+  // bit of a write word whose doubling by an added SCK edge leaves 24 bits
+  // that fail their CRC, so the word is refused for its CRC as well
+  function automatic int doubled_bit_caught(logic [14:0] address, logic [15:0] value);
+    logic [23:0] sent, taken;
+    sent = {value, crc8({address, value}, 31)};
+    for (int b = 20; b > 0; b--) begin
+      taken = ((sent >> b) << b) | ((sent >> 1) & ((24'h1 << b) - 1));
+      if (taken[7:0] != crc8({address, taken[23:8]}, 31)) return b;
+    end
+    return -1;
+  endfunction
 
   // driver model: at every strobe the driver flashes the last complete IMAGE
   // frame if FLASH_PERMIT is high at the strobe, else dark
@@ -343,6 +502,7 @@ module tb_system;
   // and a third case takes half 0 once its fill opens.
   int  sram_checked;
   int  half_case[2] = '{0, 1};
+  int  half_words[2] = '{-1, -1};   // words of the half that are checked, if not the case's
   bit  break_sram = 0;
 
   `define CHECK_SLICE(SLICE) \
@@ -352,7 +512,8 @@ module tb_system;
       entry = g_sram[SLICE].u_sram.accesses.pop_front(); \
       index = entry[55:36]; \
       which = half_case[entry[56]]; \
-      if (which < cases && index < stripe_rows[which] * stripe_words) begin \
+      if (which < cases && index < (half_words[entry[56]] >= 0 ? half_words[entry[56]] \
+                                    : stripe_rows[which] * case_words[which])) begin \
         logic [107:0] reference; \
         reference = stripe_word(which, index) ^ ((break_sram && index == 5) ? (108'h1 << 40) : '0); \
         if (entry[35:0] != reference[36*SLICE +: 36]) \
@@ -390,7 +551,12 @@ module tb_system;
     #100000000;
     spi_read(16'h0003, status);
     if (status[4] || status[3]) wait_status(4, 0, 400, "receive domains out of reset");
-    spi_write(16'h000A, stripe_words);
+    spi_read(16'h0000, status);
+    if (status != 16'h5A4D) fail($sformatf("ID reads %h", status));
+    spi_read(16'h0001, status);
+    if (status != (broken == "version" ? 16'h0121 : 16'h0120)) fail($sformatf("VERSION reads %h", status));
+    // test stripe_words starts from the power-up value 58 with the fill open
+    if (test_name != "stripe_words") spi_write(16'h000A, stripe_words);
     // short frames run on a 60 us strobe period, full frames on 500 us
     spi_write(16'h0006, FRAME_ROWS == 256 ? 22250 : 2250);
     spi_write(16'h0007, FRAME_ROWS == 256 ? 2500 : 250);
@@ -404,14 +570,21 @@ module tb_system;
     end
   endtask
 
-  // flag log entries, returned as stripe << 16 | causes
+  // Flag log entries, returned as stripe << 16 | causes. Each entry is read
+  // in one burst and then removed with FLAG_ACK, whose status comes back
+  // with the next command.
   task automatic read_flags(output int entries[$]);
-    logic [15:0] count, stripe_value, causes;
+    logic [15:0] count, values[$];
     spi_read(16'h0010, count);
     for (int i = 0; i < count[5:0]; i++) begin
-      spi_read(16'h0011, stripe_value);
-      spi_read(16'h0012, causes);
-      entries.push_back({stripe_value, causes});
+      spi_read_burst(16'h0011, 2, values);
+      if (i > 0 && last_status[2]) fail("FLAG_ACK removed no flag log entry");
+      entries.push_back({values[0], values[1]});
+      spi_write(16'h0013, values[0]);
+    end
+    if (count[5:0] != 0) begin
+      spi_read(16'h0010, count);
+      if (last_status[2]) fail("FLAG_ACK removed no flag log entry");
     end
   endtask
 
@@ -495,7 +668,6 @@ module tb_system;
     join
   endtask
 
-  string broken;             // planted error, +break=NAME
 
   // The first case sent again in bank 0 under another stripe number. Its
   // tables stay from the first load, so only the number and COMMIT change.
@@ -732,10 +904,13 @@ module tb_system;
     end
   endtask
 
+`include "tb_pipeline.svh"
+
   // test
   initial begin
     int entries[$];
     string want[$];
+    bit unexposed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     load_cases();
 
@@ -754,11 +929,18 @@ module tb_system;
     link_b.set_skew(2, 7);
     expect_images = '{frames[0], cases == 2 ? frames[1] : 0, 0};
 
+    // Tests that expose no stripe load bank 0 without its tables, to save
+    // the 6.5 ms that the tables take over SPI, and have no row stream.
+    unexposed = test_name inside {"spi_check", "flag_read", "geometry_tiles", "geometry_half"};
     start_board();
-    load_bank(0, 0);
+    load_bank(0, 0, .tables(!unexposed));
     spi_write(16'h0002, 1);
 
+    // The checked-word and geometry tests go into a simulator of their own
+    // (CHECKED_TESTS), because gcc takes much longer for one coroutine with
+    // every test in it than for two halves built side by side.
     case (test_name)
+`ifndef CHECKED_TESTS
       // one stripe, every code compared
       "smoke": begin
         send_stripe(0, 8);
@@ -840,6 +1022,7 @@ module tb_system;
         expect_flag(entries, stripe_num[0], 5);
         dark_flashes(0, want);
         want.push_back("dark");
+        check_abort_dark(500);
       end
 
       // one domain reset alone in the middle of the first stripe's exposure,
@@ -1133,6 +1316,11 @@ module tb_system;
       // stage-yaw tests
 `include "tb_yaw.svh"
 
+`else
+      // checked SPI words and stripe geometry
+`include "tb_checked.svh"
+`endif
+
       default: $fatal(1, "unknown test %s", test_name);
     endcase
 
@@ -1141,6 +1329,7 @@ module tb_system;
     `CHECK_LINK(1, driver_b)
     $display("sram: %0d accesses checked on all slices", sram_checked);
     if (sram_checked == 0) fail("no SRAM access checked");
+    if (!unexposed) report_pipeline();
     if (want.size() != 0) expect_flashes(want);
     if (test_name inside {"smoke", "two", "rate", "late_swap"}) begin
       read_flags(entries);

@@ -11,16 +11,20 @@ TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
 VERILATOR_JOBS ?= 8
 VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
-TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh
+TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh
 
-SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many
+SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64
 CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
                crc:zero,short_rot early:zero,short_rot rxstop:zero,short_rot deadline:zero \
                pix_reset:zero,short_rot tx_reset:zero,short_rot sram_reset:zero,short_rot \
                rxa_reset:zero,short_rot rxb_reset:zero,short_rot uncommitted:zero,short_rot \
                permit_guard:short_rot smoke:yaw_row smoke:yaw_max two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
                yaw_swap:yaw_a,yaw_b yaw_swap_late:yaw_a,yaw_b yaw_limit:yaw_a,yaw_many
-CI_TESTS    := permit_sweep:zero $(CI_TESTS) pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
+CI_TESTS    := permit_sweep:zero $(CI_TESTS) \
+               pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
+# checked SPI words and stripe geometry, in a simulator of their own
+CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 \
+               spi_check:zero flag_read:zero geometry_tiles:zero geometry_half:zero
 
 .PHONY: ci full rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
         planted-in-time planted-codes
@@ -30,6 +34,11 @@ $(BUILD)/short/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	verilator $(VFLAGS) +define+FRAME_ROWS=16 -Mdir $(BUILD)/short -o Vtb_system \
 	  $(SIM_MODELS) $(RTL) $(TB) > $(BUILD)/short/build.log 2>&1 || { tail -30 $(BUILD)/short/build.log; exit 1; }
 
+$(BUILD)/short_checked/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
+	mkdir -p $(BUILD)/short_checked
+	verilator $(VFLAGS) +define+FRAME_ROWS=16 +define+CHECKED_TESTS -Mdir $(BUILD)/short_checked -o Vtb_system \
+	  $(SIM_MODELS) $(RTL) $(TB) > $(BUILD)/short_checked/build.log 2>&1 || { tail -30 $(BUILD)/short_checked/build.log; exit 1; }
+
 $(BUILD)/full/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/full
 	verilator $(VFLAGS) +define+FRAME_ROWS=256 -Mdir $(BUILD)/full -o Vtb_system \
@@ -38,8 +47,12 @@ $(BUILD)/full/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 $(CASES)/%/codes.hex: $(ROOT)/tests/cases/%.cfg $(ROOT)/tools/gen_case.py
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) CASES=$(CASES) $(CASES)/$*/stats.txt
 
-ci: $(BUILD)/short/Vtb_system $(foreach name,$(SHORT_CASES),$(CASES)/$(name)/codes.hex)
-	python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs $(CI_TESTS)
+# the two lists run side by side, nine and six at a time
+ci: $(BUILD)/short/Vtb_system $(BUILD)/short_checked/Vtb_system $(foreach name,$(SHORT_CASES),$(CASES)/$(name)/codes.hex)
+	JOBS=6 python3 $(ROOT)/tools/run_tests.py $(BUILD)/short_checked/Vtb_system $(CASES) $(BUILD)/logs_checked \
+	  $(CHECKED_TESTS) > $(BUILD)/checked.txt 2>&1 & checked=$$!; \
+	JOBS=9 python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs $(CI_TESTS); status=$$?; \
+	wait $$checked || status=1; cat $(BUILD)/checked.txt; exit $$status
 
 full: $(BUILD)/full/Vtb_system $(CASES)/full/codes.hex
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/full/Vtb_system $(CASES) $(BUILD)/logs_full smoke:full

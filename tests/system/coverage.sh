@@ -14,6 +14,7 @@ make_value() {
 vflags="$(make_value VFLAGS | sed 's/-j *[0-9]*//') -j 4"
 testbench=$(make_value TB)
 tests=$(make_value CI_TESTS)
+checked=$(make_value CHECKED_TESTS)
 testbench=${testbench//$root\//}
 
 # Source snapshot
@@ -27,24 +28,30 @@ cp -rp "$root/rtl" "$root/sim" "$root/tb" "$BUILD/src/"
 # Build
 start=$SECONDS
 cd "$BUILD/src"
-mkdir -p "$BUILD/short"
+# the checked-word and geometry tests have a simulator of their own, as in CI
+mkdir -p "$BUILD/short" "$BUILD/short_checked"
 verilator $vflags --coverage-line +define+FRAME_ROWS=16 -Mdir "$BUILD/short" -o Vtb_system \
-  sim/ecp5/*.v $(cat rtl/files.f) $testbench > "$BUILD/build.log" 2>&1 \
-  || { tail -30 "$BUILD/build.log"; echo "coverage: build failed"; exit 1; }
+  sim/ecp5/*.v $(cat rtl/files.f) $testbench > "$BUILD/build.log" 2>&1 &
+main_build=$!
+verilator $vflags --coverage-line +define+FRAME_ROWS=16 +define+CHECKED_TESTS -Mdir "$BUILD/short_checked" \
+  -o Vtb_system sim/ecp5/*.v $(cat rtl/files.f) $testbench > "$BUILD/build_checked.log" 2>&1 \
+  || { tail -30 "$BUILD/build_checked.log"; echo "coverage: build failed"; exit 1; }
+wait $main_build || { tail -30 "$BUILD/build.log"; echo "coverage: build failed"; exit 1; }
 echo "build: $((SECONDS - start)) s"
 
 # Cases
-cases=$(printf '%s\n' $tests | cut -d: -f2 | tr ',' '\n' | sort -u)
+cases=$(printf '%s\n' $tests $checked | cut -d: -f2 | tr ',' '\n' | sort -u)
 for name in $cases; do
   make -s -C "$root/model" BUILD="$BUILD/model" CASES="$BUILD/cases" "$BUILD/cases/$name/stats.txt"
 done
 
 # Tests, four at a time
 run_test() {
-  local spec=$1 test=${1%%:*} list=${1#*:} begin=$SECONDS
+  local simulator=$BUILD/$1/Vtb_system spec=$2
+  local test=${spec%%:*} list=${spec#*:} begin=$SECONDS
   local name=${test}_${list//,/_}
   local folders=$BUILD/cases/${list//,/,$BUILD/cases/}
-  if timeout 3600 "$BUILD/short/Vtb_system" +case="$folders" +test="$test" \
+  if timeout 3600 "$simulator" +case="$folders" +test="$test" \
        +verilator+coverage+file+"$BUILD/dat/$name.dat" > "$BUILD/logs/$name.log" 2>&1 \
      && grep -qx "PASS $test" "$BUILD/logs/$name.log" && [ -s "$BUILD/dat/$name.dat" ]; then
     echo "PASS $spec ($((SECONDS - begin)) s)"
@@ -60,7 +67,8 @@ export BUILD
 rm -rf "$BUILD/dat" "$BUILD/logs"
 mkdir -p "$BUILD/dat" "$BUILD/logs"
 start=$SECONDS
-printf '%s\n' $tests | xargs -P 4 -I{} bash -c 'run_test "$1"' _ {} \
+{ printf 'short %s\n' $tests; printf 'short_checked %s\n' $checked; } \
+  | xargs -P 4 -L 1 bash -c 'run_test "$1" "$2"' _ \
   || { echo "coverage: a test failed"; exit 1; }
 echo "tests: $((SECONDS - start)) s"
 

@@ -176,11 +176,20 @@ module tb_four_state_top;
       $display("[%0.3f us] rx_b domain reset %s", $realtime / 1000.0,
                dut.u_core.rst_rxb ? "asserted" : "released");
 
-  // SPI master, mode 0, 10 MHz
+  // SPI master, mode 0, 10 MHz, 24-bit words of a value and its CRC-8.
+  // The status and every read word must pass their CRC, and status bit 3
+  // must stay clear, since this run spoils no transaction.
   logic [15:0] last_status;
 
-  task automatic spi_word(input logic [15:0] out, output logic [15:0] in);
-    for (int b = 15; b >= 0; b--) begin
+  function automatic logic [7:0] crc8(input logic [30:0] bits, input int count);
+    logic [7:0] crc;
+    crc = 8'hFF;
+    for (int i = count - 1; i >= 0; i--) crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bits[i]) ? 8'h2F : 8'h00);
+    return crc;
+  endfunction
+
+  task automatic spi_word(input logic [23:0] out, output logic [23:0] in);
+    for (int b = 23; b >= 0; b--) begin
       spi_mosi = out[b];
       #50;
       spi_sck = 1'b1;
@@ -190,27 +199,39 @@ module tb_four_state_top;
     end
   endtask
 
-  task automatic spi_write(input logic [14:0] address, input logic [15:0] value);
-    logic [15:0] ignored;
+  task automatic spi_command(input logic [15:0] command);
+    logic [23:0] received;
     spi_cs_n = 1'b0;
     #60;
-    spi_word({1'b1, address}, last_status);
-    spi_word(value, ignored);
+    spi_word({command, crc8({15'd0, command}, 16)}, received);
+    last_status = received[23:8];
+    if (received[7:0] !== crc8({15'd0, received[23:8]}, 16))
+      fail($sformatf("SPI status %h with CRC %h", received[23:8], received[7:0]));
+    else if (last_status[3] !== 1'b0 || last_status[15:4] !== 12'd0)
+      fail($sformatf("SPI status %h", last_status));
+  endtask
+
+  task automatic spi_end();
     #60;
     spi_cs_n = 1'b1;
     #200;
   endtask
 
+  task automatic spi_write(input logic [14:0] address, input logic [15:0] value);
+    logic [23:0] received;
+    spi_command({1'b1, address});
+    spi_word({value, crc8({address, value}, 31)}, received);
+    spi_end();
+  endtask
+
   task automatic spi_read(input logic [14:0] address, output logic [15:0] value);
-    logic [15:0] ignored;
-    spi_cs_n = 1'b0;
-    #60;
-    spi_word({1'b0, address}, last_status);
-    spi_word(16'h0000, ignored);
-    spi_word(16'h0000, value);
-    #60;
-    spi_cs_n = 1'b1;
-    #200;
+    logic [23:0] received;
+    spi_command({1'b0, address});
+    spi_word(24'h0, received);
+    value = received[23:8];
+    if (received[7:0] !== crc8({address, received[23:8]}, 31))
+      fail($sformatf("read of %h: %h with CRC %h", address, received[23:8], received[7:0]));
+    spi_end();
   endtask
 
   task automatic expect_read(input logic [14:0] address, input logic [15:0] mask,

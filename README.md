@@ -11,7 +11,7 @@ Everything is SystemVerilog, with a bit-exact C++ reference model.
 |---|---|
 | doc/specification.rst | lane arithmetic, stripe buffer, sequencing, faults, resets, clocks and crossings, budgets, model files |
 | doc/interface.rst | pins and banks, SPI and registers, link formats, driver rules, concurrent requests |
-| doc/io_timing.rst | SRAM and link timing budgets from the routed design, assumed figures marked |
+| doc/io_timing.rst | SRAM, link and SPI timing budgets from the routed design, assumed figures marked |
 | doc/clock_reset_plan.rst | clocks, PLLs, clock resources, resets and their latencies |
 | doc/floorplan.rst | the regions of the floorplan and their reasons |
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
@@ -42,12 +42,12 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench, synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, and the stage-yaw resource budget; about 1.5 to 2 hours on 15 cores |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word and geometry tests in the second), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run and line coverage; about 1.5 to 2 hours on 15 cores |
 | `make coverage` | line coverage of the RTL by the CI test list, outside CI, about twenty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
-| `make budget` | out-of-context resources of the stage-yaw change against release 1.0 (95c88dc from the repository's history), about two minutes; `make full` runs it |
+| `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), both from the repository's history, about two minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 

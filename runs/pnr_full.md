@@ -519,6 +519,42 @@ The simulations of the same run compare every code with the model. The full fram
 
 Seed 1 of the release run: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top between them and the address pins, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
 
+## Checked SPI words and stripe geometry: batch of 6c7d3ca
+
+The netlist of 6c7d3ca carries the checked SPI words and the stripe geometry checks (610d5df), with the SPI port's first synchronizer stage in the pins' input registers and MISO in its output register, and the two pipeline stages of 6c7d3ca: the output links plan each step a cycle ahead from their own request flops, and the row generator offers rows through a one-row register. `make synth pack pnr SEEDS="1 2 3 4"` ran on a synthesized copy of the working tree whose RTL is that of 6c7d3ca (build/s2, not committed), with the committed flags: static placer, router1, no `--timing-allow-fail`. Placement and routing took 30 to 55 minutes a seed.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 81.51 | 74.97 | 138.52 | 139.14 | 143.10 | 130.28 |
+| 2 | 90.33 | 78.19 | 144.30 | 138.06 | 125.60 | **111.99** |
+| 3 | 81.31 | 92.59 | 147.56 | 147.78 | 129.89 | **118.86** |
+| 4 | 88.45 | 76.08 | 137.82 | 145.12 | 129.38 | 135.30 |
+| release 1.1, seeds 1 to 4 | 90.33 to 94.39 | 68.76 to 82.33 | 135.39 to 139.28 | 114.12 to 132.54 | 122.23 to 145.39 | 121.18 to 139.53 |
+
+All figures in MHz, targets 75, 50, 133.33, 120, 120 and 120. Seeds 1 and 4 meet every clock, which is the bar. tx gained 6 to 24 MHz on every seed, with no plan or abort path among the worst, and sram has 3 to 11% to spare. Both misses are rx_b, on paths that the new tile-header logic of the deframer lengthened and that end in flops far from the receiver. Seed 3's ran from the CRC register through the CRC compare to the crc_failed flop, which the placer had put next to the status counters at (82, 32), 53 columns from the deframer:
+
+```
+routing  3.49  8.41 Net u_core.u_rxb.u_deframe.column_over_LUT4_A_Z_LUT4_Z_23_D[3] (29,21) -> (82,32)
+setup    0.00  8.41 Source u_core.u_rxb.u_deframe.column_over_LUT4_A_Z_LUT4_Z_23_D_TRELLIS_FF_DI.M
+1.66 ns logic, 6.75 ns routing
+```
+
+ac79653 registers the deframer's four event flags in rx_link before its counters, so that the flag flops can stay next to the compare. Seed 2's path ran from the deframer's pad count through five LUTs into the reset input of a flop at (71, 67) (8.93 ns, 7.07 of it routing); ac79653 does not address it.
+
+Hold was 0 negative of 112,067 paths on every seed (worst 0.363 ns without the allowance). The SRAM transfers were met (sram to sram_rd 2.624 ns of slack, half-cycle stage 2.118, read capture 3.290 on seed 1), and every crossing of the table was met. The I/O budget, now with the SPI port, gave 92 checks on the four seeds, 0 negative. The SPI flops sit in their I/O cells, which puts MISO 41.6 to 66.1 ns after SCK at the ball, inside the interface's 40 to 70 ns, where release 1.1's fabric flops missed the late side by 4.8 to 9.3 ns on every seed:
+
+```
+SPI (bottom)   SCK ball to MISO change at the ball                     41.553 to 66.077  computed
+SPI (bottom)   MISO change within 40 to 70 ns                     3.923   slow    1.553   fast    ok
+Result: 92 checks on 4 runs, 0 with a negative margin
+```
+
+Utilization after packing (seed 1): 71,670 of 83,640 LUT cells (85%) and 53,055 flops (63%), against 70,442 and 52,284 in release 1.1. The pinout is that of release 1.0: `git diff 95c88dc -- constraints/` is empty.
+
+![placement](pnr_checked_placement.png)
+
+Seed 1: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
