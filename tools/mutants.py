@@ -37,6 +37,8 @@ GROUPS = {
     "sbuf": (["rtl/sbuf/sbuf_ctrl.sv", "rtl/sbuf/sbuf_rows.sv", "rtl/sbuf/sbuf_rx.sv"],
              "make unit-sbuf"),
     "yaw": (["rtl/ctrl/yaw_calc.sv"], "make unit-yaw"),
+    "spi": (["rtl/ctrl/spi_slave.sv"], "make unit-ctrl"),
+    "geometry": (["rtl/sbuf/sbuf_rx.sv"], "make unit-sbuf-geometry"),
 }
 
 

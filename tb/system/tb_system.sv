@@ -654,11 +654,12 @@ module tb_system;
     for (int k = 0; k <= frames[which]; k++) want.push_back("dark");
   endfunction
 
-  // The first stripe runs on slow strobes (2.5 ms) so that the second
-  // stripe's bank, 4.3 ms of SPI writes, and its tiles arrive during it.
-  task automatic overlap_second_stripe(int early_strobe = -1, int early_us = 0, bit stop_link_a = 0);
+  // The first stripe runs on slow strobes (2.5 ms by default) so that the
+  // second stripe's bank, 6.6 ms of SPI writes, and its tiles arrive during it.
+  task automatic overlap_second_stripe(int early_strobe = -1, int early_us = 0, bit stop_link_a = 0,
+                                       int period_us = 2500);
     fork
-      strobes(frames[0] + 1, 2500, early_strobe, early_us);
+      strobes(frames[0] + 1, period_us, early_strobe, early_us);
       begin
         wait_status(9, 1, 2000, "exposure of the first stripe");
         load_bank(1, 1);
@@ -985,7 +986,9 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = -1;
-        overlap_second_stripe(.early_strobe(1), .early_us(20));
+        // the early strobe shortens the exposure, so the strobes are slower
+        // to leave the 6.6 ms of the second bank's load inside it
+        overlap_second_stripe(.early_strobe(1), .early_us(20), .period_us(4000));
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 6);
         spi_write(16'h0002, 3);

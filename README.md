@@ -57,7 +57,19 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 Every figure below names the commit and the run record it comes from. **Release 1.1 is commit 10a2cc4.** It adds the stage-yaw correction (commits ac7fbf2 to 35c36b8) to release 1.0 (95c88dc) on the same pinout, since constraints/ has not changed since 95c88dc. `make -j8 -k full` ran on a clean clone of 10a2cc4: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release run of 10a2cc4). Seeds 1 (committed), 3 and 4 meet every clock; seed 2 misses tx (known issue 1). `make coverage` ran on a second clean clone of 10a2cc4, and the four-state run passed in 10a2cc4's own CI run. 10a2cc4 holds the RTL, constraints and scripts of 1690353, whose own batch gave the same figures. Since then acd1073 tried three timing fixes and c06a4e8 took them back out, because their batch met every clock on one seed of four (runs/pnr_full.md, section Netlist of acd1073); the design in later commits is that of the release, and 13b14af gives the planted-fault run a baseline.
 
-### Met
+The work after release 1.1 adds the checked SPI words and the stripe geometry checks (610d5df to 28b06fc): every SPI word carries a CRC-8 in both directions, a failed check marks the banks that it may have touched, FLAG_ACK replaces the pop on read, and a stripe whose rows, size, tile placement or STRIPE_WORDS disagree with its bank goes dark with cause 14 GEOMETRY (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). It also adds a pipeline stage to the output links' plan and to the row generator, the SPI flops in their I/O cells and the stripe buffer's word count by shift and add. The pinout is release 1.0's. Its figures so far:
+
+| Target | Figure | Commit, run |
+|---|---|---|
+| Every clock on the committed seed and at least one of three others, all four routed | seeds 1 (committed) and 4 meet every clock (pix 81.51 and 88.45, ctrl 74.97 and 76.08, sram 138.52 and 137.82, tx 139.14 and 145.12, rx_a 143.10 and 129.38, rx_b 130.28 and 135.30 MHz); seeds 2 and 3 miss rx_b at 111.99 and 118.86 (known issue 22) | netlist of 6c7d3ca, `make pnr SEEDS="1 2 3 4"`, runs/pnr_full.md, section Checked SPI words and stripe geometry |
+| Hold, SRAM transfers, crossings | 0 negative of 112,067 hold paths on each seed; SRAM transfers and every crossing of the table met | same batch |
+| I/O budgets, the SPI port's included | 92 checks on the four seeds, 0 negative; MISO 41.6 to 66.1 ns after SCK against the interface's 40 to 70 ns (release 1.1's fabric flops missed its late side by 4.8 to 9.3 ns, which the new check found on 10a2cc4's routed seeds) | same batch, doc/io_timing.rst |
+| Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
+| Top-level tests of the new checks, every code compared where a stripe is exposed | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half and stripe_words; seven of the checks taken out at the top level each failed its test | 28b06fc, runs/tb_checked.md |
+| Stage yaw within a tenth of the coordinate generators, measured as the change from release 1.0 to 1.1 alone | +941 LUT sites of 1,147, +398 flops of 1,048 | 141cc73, `make budget`, runs/ooc_yaw_budget.md |
+| Units a third above their clocks out of context | stripe buffer controller 178.57 to 195.20 MHz on four seeds (178; known issue 18 closed), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | the RTL of 610d5df and 6c7d3ca before their merge, syn/ooc |
+
+### Met (release 1.1)
 
 | Target | Figure | Commit, run |
 |---|---|---|
@@ -90,17 +102,20 @@ Every figure below names the commit and the run record it comes from. **Release 
 
 | Target | State |
 |---|---|
-| Every clock on every seed | seed 2 of release 1.1 (10a2cc4) misses tx at 114.12 MHz; the fixes tried in acd1073 made three seeds of four miss (known issue 1) |
+| Every clock on every seed | release 1.1 (10a2cc4): seed 2 misses tx at 114.12 MHz; netlist of 6c7d3ca: seeds 2 and 3 miss rx_b at 111.99 and 118.86 MHz (known issues 1 and 22) |
+| Release 1.2 | not made: the full frame, the full-length rate runs (a 70-frame stripe of 17,952 rows x 58 words must pass without GEOMETRY), gate level on the full-frame netlist, line coverage and the bitstreams have not been run on the design with the checked words and geometry (known issue 24) |
+| CI within twenty minutes | over twenty minutes with the 24-bit SPI words and the seven new top-level tests (known issue 23) |
+| Top-level tests of a PLL_PIX lock loss in mid-stripe and of a pix reset in the middle of a table burst | not written; the table hole is tested in the ctrl unit testbench only (known issue 4) |
 
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. In the release run of 10a2cc4 (runs/pnr_full.md) seeds 1, 3 and 4 meet every clock and seed 2 misses tx (114.12 MHz): the frame assembler's abort flop reaches last_info's clock enables through an output link's plan logic and the dark decision, spread over three places on the right half (8.76 ns, 7.39 of it routing). The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and on the release netlist pix has 17 to 20% to spare on every seed. acd1073 took the abort and the links' done strobes into local flops, gave each lane head a flop for its valid state and the row generator one for its settled state: the abort path was gone, but the lane-head-to-plan path (tx) and the row generator's word stage (sram) came back with 6.0 to 6.8 ns of routing, and only seed 1 met every clock, so c06a4e8 took it back out. Of the 22 seeds of the last five netlists, 13 met every clock. What remains is placement spread on paths of four to seven LUTs rather than a deep path; the remaining lever is shortening those paths further (the plan and the word stage each by a pipeline stage with a changed schedule) or placing the frame assembler and the stripe buffer controller more tightly, which the floorplan cannot hold (known issue 3).
+1. Timing closure on the whole device depends on the seed. In the release run of 10a2cc4 (runs/pnr_full.md) seeds 1, 3 and 4 meet every clock and seed 2 misses tx (114.12 MHz): the frame assembler's abort flop reaches last_info's clock enables through an output link's plan logic and the dark decision, spread over three places on the right half (8.76 ns, 7.39 of it routing). The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and on the release netlist pix has 17 to 20% to spare on every seed. acd1073 took the abort and the links' done strobes into local flops, gave each lane head a flop for its valid state and the row generator one for its settled state: the abort path was gone, but the lane-head-to-plan path (tx) and the row generator's word stage (sram) came back with 6.0 to 6.8 ns of routing, and only seed 1 met every clock, so c06a4e8 took it back out. Of the 22 seeds of the last five netlists, 13 met every clock. What remains is placement spread on paths of four to seven LUTs rather than a deep path; the remaining lever is shortening those paths further (the plan and the word stage each by a pipeline stage with a changed schedule) or placing the frame assembler and the stripe buffer controller more tightly, which the floorplan cannot hold (known issue 3). 6c7d3ca gave the plan and the word stage their pipeline stages, and its batch met tx at 138.06 to 147.78 MHz and sram at 137.82 to 147.56 MHz on all four seeds; rx_b then missed on two (known issue 22).
 2. The design is larger than the customer's per-unit estimates: 70,442 of 83,640 LUT cells (84%) and 52,284 flops (63%) after packing on release 1.1 (10a2cc4), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
-4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 32 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
+4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
-7. The board relies on controller rules that it does not check: stripe rows against STRIPE_ROWS, tile ranges, STRIPE_WORDS changes while busy, and clearing the fault flag before the next stripe's first permit (doc/interface.rst).
+7. The board relies on one controller rule that it does not check: clearing the fault flag before the next stripe's first permit (doc/interface.rst). The geometry checks do not catch two or more misplaced tiles whose moves of the address sum cancel exactly, which the interface specification states.
 8. SRAM and board timing figures are assumed, not taken from data sheets (doc/io_timing.rst).
 9. The stripe buffer controller flags a write FIFO overflow when the FIFO's level reaches 512. That level counts up to five words held outside the block RAM, so the flag can rise up to five words before a word is actually lost. It errs toward flagging, and the receivers still count every dropped word; no test reaches a full write FIFO.
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
@@ -108,10 +123,14 @@ Every figure below names the commit and the run record it comes from. **Release 
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
 13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.9% total of the release run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
-15. The register read and the address decode rely on the SPI port's framing: the address holds for at least a word of SCK cycles before a read or write uses it, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port).
+15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
-18. The stripe buffer controller runs at 157.26 MHz out of context against the 178 MHz target of a third above its clock, on the registered multiply of the expected word count in sbuf_rx (MULT18X18D, 3.96 ns of logic), which 3d5aa25 added; the unit had not been timed alone since. In the whole design sram meets 133.33 MHz on every seed of the release run.
+18. The stripe buffer controller met its 178 MHz out of context on four seeds (178.57 to 195.20 MHz) once sbuf_rx formed the expected word count by shift and add (610d5df), but seeds 2 and 4 pass by under 1 MHz, on the stripe number compare and on the row generator's own enables. The unit was not timed again after the row generator's new stage (6c7d3ca) was merged with it.
 19. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
-21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. The four-state run is in `make test` and not in `make full`, so a clean-clone `make -j8 -k full` alone does not show such a failure.
+21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. `make full` now runs the four-state run and line coverage as well.
+22. rx_b misses on two seeds of the netlist of 6c7d3ca (111.99 and 118.86 MHz), on paths that the deframer's new tile-header logic lengthened. Seed 3's runs from the CRC compare to the crc_failed flop, which the placer had put next to the status counters 53 columns away; ac79653 registers the event flags before the counters. Seed 2's runs from the pad count into the reset input of a flop at (71, 67) and is not addressed. ac79653's netlist was started on four seeds, seeds 2 and 3 were stopped to make room for the CI run, and seeds 1 and 4 had not finished when this was written.
+23. CI takes longer than twenty minutes. Every SPI word now costs 24 SCK cycles instead of 16, so a bank load simulates 6.6 ms instead of 4.4 ms in every top-level test, and the testbench with the seven new tests compiles to one 13.8 MB C++ file that gcc took 18 minutes for on a loaded machine. The new tests now build into a second simulator beside the first, which was not yet timed on its own. Moving tests to `make full` would not shorten the build.
+24. The full-size runs have not been run on the design with the checked words and geometry: the full frame, the full-length rate runs (rate70 must show that a 70-frame stripe of 17,952 rows x 58 words raises no GEOMETRY), gate level on the full-frame netlist, line coverage with the new tests, and the bitstreams. Release 1.1 (10a2cc4) remains the last release.
+25. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
