@@ -1005,7 +1005,7 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[1] = 0;
-        overlap_second_stripe(.stop_link_a(1));
+        overlap_second_stripe(.stop_link_a(1), .period_us(4000));
         strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
         expect_flag(entries, stripe_num[1], 1);

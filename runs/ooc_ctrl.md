@@ -42,3 +42,7 @@ The ctrl critical path runs from the walker's index through the level RAM into t
 ## Not checked
 
 Only seeds 1 and 2 were run. nextpnr lists the ten cross-domain paths of the handshakes but does not time them against a target. Their bound comes from the handshake itself (the word is held for two destination cycles before it is sampled) and must be checked in the routed top level. The near side of each crossing leaves reset through a two-flop synchronizer and the far side through a reset synchronizer. Both were simulated, but neither reset path is timed here. Ports are not timed, and hold is not reported separately out of context.
+
+## Checked SPI words (610d5df)
+
+`OUT=... SEEDS="1 2 3" sh syn/ooc/slm_ctrl.sh` on the RTL of 141cc73 with only the new spi_slave, reg_file and slm_ctrl: ctrl 104.50, 104.64 and 106.94 MHz against 67 (107.91, 111.40 and 108.66 before), 4,127 LUT4 and 4,403 flops (+191 and +137). A first version had the FLAG_ACK compare (flag log read, compare, log count adder) as the worst path at 100.3 to 101.7 MHz; the compare now sits one cycle earlier in a flop. With the sequencer's geometry checks as well (seeds 1 and 2): 115.94 and 109.19 MHz. The SPI port's flops went into the I/O cells after these runs, so the unit was not timed with them.

@@ -61,3 +61,16 @@ Its synthesis log gives 3,217 LUT4, 56 CCU2C, 735 PFUMX and 60 L6MUX21. Seeds 1 
 ## Not checked
 
 nextpnr reports no hold figures out of context, so hold was not checked here. The out-of-context run does not time the ports. Since run 6, `cf_rd_en` comes straight from a flop and `cf_data` and `cf_empty` go to flops and one gate, so the paths to and from the FIFOs are routing only. Icarus 13 does not compile the current `crc32_pkg` (its two-dimensional mask functions), so no four-state run was made of this version. An earlier version with its own flat masks ran in Icarus with no unknown output after reset.
+
+## Run 8: the output links plan a step ahead (6c7d3ca)
+
+Each output link now plans every step in the tx cycle before it from its own request flops and the lane status flops that the frame assembler keeps, and the flush decides from a registered stop compare. Four seeds side by side, before (the RTL of 141cc73) and after:
+
+| Seed | Before (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|
+| 1 | 167.06 | 183.59 | flush into the lane status |
+| 2 | 162.13 | 170.39 | kill_info into the stop compare flop |
+| 3 | 160.38 | 172.06 | kill_info into the stop compare flop |
+| 4 | 161.16 | 178.25 | slot data into the 8b/10b encoder |
+
+No plan path is left among the worst. The unit grew by 35 LUT cells and 109 flops. A first version without the registered flush compare gave 159.95, 160.05, 159.74 and 164.07 MHz, limited by the flush compare. In lockstep with the old RTL over 40 frames (136,076 tx cycles) the link pairs and the FIFO reads were identical.

@@ -71,3 +71,16 @@ The unit testbench passes at READ_LATENCY 5 and 6 with a write-queue peak of 15 
 ## Not checked
 
 Hold is not reported separately by nextpnr out of context. Paths from and to the ports are not timed here. The module registers `wf_level`, `bc_level` and `released` before using them, because at the top level these come from Gray decoders. `wf_rd_en` and `bc_wr_en` are one LUT from flops, so they depend on the timing of the FIFOs behind them. Yosys merges the three `dq_oe` flops into one, so the copy per SRAM slice must come from the top level's pipeline registers.
+
+## Word count by shift and add, with the geometry sums (610d5df)
+
+sbuf_rx's registered multiply of the expected word count (MULT18X18D, 3.96 ns of logic, 157.26 MHz) became a shift and add with one 23-bit adder that starts a new round every 8 cycles, and the close wait grew from 10 to 20 cycles so that the product and the checks have settled. The same commit adds the two 40-bit address sums of the geometry check, each a 20-bit low part with a registered carry into the high part. `SEED=n syn/ooc/sbuf_ctrl.sh`, seeds 1 to 4 side by side, the RTL of 610d5df without the row generator's new stage:
+
+| Seed | Before (MHz) | After (MHz) | Worst path after |
+|---|---|---|---|
+| 1 | 157.26 | 195.20 | |
+| 2 | 156.49 | 178.73 | stripe number compare |
+| 3 | 161.03 | 185.70 | row-end maximum into its clock enable |
+| 4 | 157.21 | 178.57 | sbuf_rows, expo_stop into the row frame enable |
+
+The unit grew from 1,994 to 2,394 LUT cells and from 1,821 to 2,001 flops, and its MULT18X18D went away. The row generator's one-row register of 6c7d3ca was timed only in its own branch (sbuf_rows alone 208.59 to 219.93 MHz on four seeds, with the old multiply still limiting sbuf_ctrl there at 157.73 to 165.13), and the merged unit was not timed again.
