@@ -102,7 +102,7 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 
 | Target | State |
 |---|---|
-| Every clock on every seed | release 1.1 (10a2cc4): seed 2 misses tx at 114.12 MHz; netlist of 6c7d3ca: seeds 2 and 3 miss rx_b at 111.99 and 118.86 MHz (known issues 1 and 22) |
+| Every clock on every seed | release 1.1 (10a2cc4): seed 2 misses tx at 114.12 MHz; netlist of 6c7d3ca: seeds 2 and 3 miss rx_b at 111.99 and 118.86 MHz; netlist of ac79653: seed 1 met, seed 4 misses sram at 115.01 MHz, seeds 2 and 3 not finished (known issues 1 and 22) |
 | Release 1.2 | not made: the full frame, the full-length rate runs (a 70-frame stripe of 17,952 rows x 58 words must pass without GEOMETRY), gate level on the full-frame netlist, line coverage and the bitstreams have not been run on the design with the checked words and geometry (known issue 24) |
 | CI within twenty minutes | over twenty minutes with the 24-bit SPI words and the seven new top-level tests (known issue 23) |
 | Top-level tests of a PLL_PIX lock loss in mid-stripe and of a pix reset in the middle of a table burst | not written; the table hole is tested in the ctrl unit testbench only (known issue 4) |
@@ -130,7 +130,7 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 19. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. `make full` now runs the four-state run and line coverage as well.
-22. rx_b misses on two seeds of the netlist of 6c7d3ca (111.99 and 118.86 MHz), on paths that the deframer's new tile-header logic lengthened. Seed 3's runs from the CRC compare to the crc_failed flop, which the placer had put next to the status counters 53 columns away; ac79653 registers the event flags before the counters. Seed 2's runs from the pad count into the reset input of a flop at (71, 67) and is not addressed. ac79653's netlist was started on four seeds, seeds 2 and 3 were stopped to make room for the CI run, and seeds 1 and 4 had not finished when this was written.
+22. rx_b misses on two seeds of the netlist of 6c7d3ca (111.99 and 118.86 MHz), on paths that the deframer's new tile-header logic lengthened. Seed 3's runs from the CRC compare to the crc_failed flop, which the placer had put next to the status counters 53 columns away; ac79653 registers the event flags before the counters. Seed 2's runs from the pad count into the reset input of a flop at (71, 67) and is not addressed. On the netlist of ac79653, the one that this commit holds, seed 1 meets every clock and seed 4 misses sram at 115.01 MHz through the row generator's offer logic into the frame register's enable (7.20 ns of routing); seeds 2 and 3 were stopped to make room for the CI run. So the committed seed meets every clock on both netlists, but the bar's second seed is shown only for 6c7d3ca (runs/pnr_full.md).
 23. CI takes longer than twenty minutes. Every SPI word now costs 24 SCK cycles instead of 16, so a bank load simulates 6.6 ms instead of 4.4 ms in every top-level test, and the testbench with the seven new tests compiles to one 13.8 MB C++ file that gcc took 18 minutes for on a loaded machine. The new tests now build into a second simulator beside the first, which was not yet timed on its own. Moving tests to `make full` would not shorten the build.
 24. The full-size runs have not been run on the design with the checked words and geometry: the full frame, the full-length rate runs (rate70 must show that a 70-frame stripe of 17,952 rows x 58 words raises no GEOMETRY), gate level on the full-frame netlist, line coverage with the new tests, and the bitstreams. Release 1.1 (10a2cc4) remains the last release.
 25. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).

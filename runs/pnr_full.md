@@ -541,6 +541,23 @@ setup    0.00  8.41 Source u_core.u_rxb.u_deframe.column_over_LUT4_A_Z_LUT4_Z_23
 
 ac79653 registers the deframer's four event flags in rx_link before its counters, so that the flag flops can stay next to the compare. Seed 2's path ran from the deframer's pad count through five LUTs into the reset input of a flop at (71, 67) (8.93 ns, 7.07 of it routing); ac79653 does not address it.
 
+The netlist of ac79653 was started the same way (build/s3). Seeds 2 and 3 were stopped during routing to make room for the CI run, so only seeds 1 and 4 have figures:
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 84.41 | 78.44 | 145.84 | 142.94 | 122.74 | 125.09 |
+| 4 | 91.83 | 72.21 | **115.01** | 140.51 | 121.08 | 131.60 |
+
+Seed 1 meets every clock. Seed 4 misses sram through the row generator's own offer logic into the frame register's clock enable, over four places between columns 70 and 92:
+
+```
+routing  2.02  8.69 Net u_core.u_sbuf.u_rows.offer_valid_..._LUT4_D_Z (74,27) -> (92,15)
+setup    0.00  8.69 Source u_core.u_sbuf.u_rows.frame_TRELLIS_FF_Q_5.CE
+1.50 ns logic, 7.20 ns routing
+```
+
+That is the generator stage ahead of the new one-row register, which the register was not meant to shorten, and the same netlist but for rx_link met sram at 137.82 to 147.56 MHz on all four seeds of 6c7d3ca. The hold, crossing and I/O checks were not run on this batch.
+
 Hold was 0 negative of 112,067 paths on every seed (worst 0.363 ns without the allowance). The SRAM transfers were met (sram to sram_rd 2.624 ns of slack, half-cycle stage 2.118, read capture 3.290 on seed 1), and every crossing of the table was met. The I/O budget, now with the SPI port, gave 92 checks on the four seeds, 0 negative. The SPI flops sit in their I/O cells, which puts MISO 41.6 to 66.1 ns after SCK at the ball, inside the interface's 40 to 70 ns, where release 1.1's fabric flops missed the late side by 4.8 to 9.3 ns on every seed:
 
 ```
