@@ -51,7 +51,7 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It takes 18 to 22 minutes on 15 cores.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It took 49 minutes on a clean clone of d2c3073 on a loaded machine (known issue 23); release 1.1's took 18 to 22 minutes.
 
 ## State
 
@@ -67,6 +67,7 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 | Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
 | Top-level tests of the new checks, every code compared where a stripe is exposed | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half and stripe_words; seven of the checks taken out at the top level each failed its test | 28b06fc, runs/tb_checked.md |
 | Stage yaw within a tenth of the coordinate generators, measured as the change from release 1.0 to 1.1 alone | +941 LUT sites of 1,147, +398 flops of 1,048 | 141cc73, `make budget`, runs/ooc_yaw_budget.md |
+| CI set with the new tests | `make -j4 test` passed on a clean clone of d2c3073 with HOME empty (35 top-level tests in two simulators, 8 of 8 planted faults caught with their baselines, four-state run with its planted unknown) in 2,966 s, beside a place-and-route batch and another test run for its first 20 minutes; over the twenty-minute aim (known issue 23) | d2c3073, clean clone |
 | Units a third above their clocks out of context | stripe buffer controller 178.57 to 195.20 MHz on four seeds (178; known issue 18 closed), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | the RTL of 610d5df and 6c7d3ca before their merge, syn/ooc |
 
 ### Met (release 1.1)
@@ -131,6 +132,6 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. `make full` now runs the four-state run and line coverage as well.
 22. rx_b misses on two seeds of the netlist of 6c7d3ca (111.99 and 118.86 MHz), on paths that the deframer's new tile-header logic lengthened. Seed 3's runs from the CRC compare to the crc_failed flop, which the placer had put next to the status counters 53 columns away; ac79653 registers the event flags before the counters. Seed 2's runs from the pad count into the reset input of a flop at (71, 67) and is not addressed. On the netlist of ac79653, the one that this commit holds, seed 1 meets every clock and seed 4 misses sram at 115.01 MHz through the row generator's offer logic into the frame register's enable (7.20 ns of routing); seeds 2 and 3 were stopped to make room for the CI run. So the committed seed meets every clock on both netlists, but the bar's second seed is shown only for 6c7d3ca (runs/pnr_full.md).
-23. CI takes longer than twenty minutes. Every SPI word now costs 24 SCK cycles instead of 16, so a bank load simulates 6.6 ms instead of 4.4 ms in every top-level test, and the testbench with the seven new tests compiles to one 13.8 MB C++ file that gcc took 18 minutes for on a loaded machine. The new tests now build into a second simulator beside the first, which was not yet timed on its own. Moving tests to `make full` would not shorten the build.
+23. CI takes longer than twenty minutes. Every SPI word now costs 24 SCK cycles instead of 16, so a bank load simulates 6.6 ms instead of 4.4 ms in every top-level test, and the testbench with the seven new tests compiles to one 13.8 MB C++ file that gcc took 18 minutes for on a loaded machine. The new tests now build into a second simulator beside the first; both were built in about 8 minutes in the clean-clone run of d2c3073, which took 2,966 s in all on a loaded machine. It was not timed on an idle machine. Moving tests to `make full` would not shorten the build.
 24. The full-size runs have not been run on the design with the checked words and geometry: the full frame, the full-length rate runs (rate70 must show that a 70-frame stripe of 17,952 rows x 58 words raises no GEOMETRY), gate level on the full-frame netlist, line coverage with the new tests, and the bitstreams. Release 1.1 (10a2cc4) remains the last release.
 25. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
