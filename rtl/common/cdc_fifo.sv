@@ -80,11 +80,23 @@ module cdc_fifo #(
   );
 
   if (FULL_REG) begin : g_full_reg
-    logic full_q;
+    // The Gray pointer after the next write is kept in flops, one write
+    // ahead, and both compares run before accept picks one. The increment's
+    // carry chain then stays off the path from the writer's enable, which
+    // can sit far away.
+    logic [ADDR_BITS:0] wr_gray_ahead;
+    logic               full_q, full_ahead, full_own;
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst)      wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      else if (accept) wr_gray_ahead <= to_gray(wr_bin + (ADDR_BITS + 1)'(2));
+
+    assign full_ahead = wr_gray_ahead == wr_full_ptr;
+    assign full_own   = wr_gray_own == wr_full_ptr;
 
     always_ff @(posedge wr_clk or posedge wr_rst)
       if (wr_rst) full_q <= 1'b0;
-      else        full_q <= (accept ? to_gray(wr_bin + 1'b1) : wr_gray_own) == wr_full_ptr;
+      else        full_q <= accept ? full_ahead : full_own;
 
     assign wr_full = full_q;
   end else begin : g_full_now

@@ -93,7 +93,7 @@ module rx_deframe import slm_pkg::*; (
   // output stage requests
   logic           entry_valid, entry_notice;
   rx_word_t       entry;
-  logic           final_due, final_wait, final_pending, error_pending, notice_pending, notice_ready;
+  logic           final_due, final_wait, final_settle, final_pending, error_pending, notice_pending, notice_ready;
   logic [2:0]     pads;
   logic [3:0]     error_cause, notice_cause;
   logic [15:0]    notice_count, notice_stripe;
@@ -106,7 +106,7 @@ module rx_deframe import slm_pkg::*; (
   assign notice_load = notice_ready && !took_data;
   assign final_load  = final_pending && !notice_load && !took_data;
   assign error_load  = error_pending && !notice_load && !took_data && !final_due && !final_wait &&
-                       !final_pending;
+                       !final_settle && !final_pending;
 
   // No slot is taken while an end, error or notice entry waits, so entries
   // never compete. The condition is kept in one register, busy, made from
@@ -372,9 +372,14 @@ module rx_deframe import slm_pkg::*; (
   logic [15:0] notice_count_next;
 
   assign notice_count_next = notice_count + 16'd1;
-  assign crc_ok     = crc == CHECK[32*pads +: 32];
   assign drop       = entry_valid && !entry_notice && (wr_full || notice_pending);
   assign drop_cause = CAUSE_DROP | (entry.kind == RX_ERR ? entry.body[3:0] : 4'h0);
+
+  // The CRC compare is registered, and the packet's end waits one cycle
+  // more for it, to keep the pad select and the 32-bit compare off the
+  // paths into the entry and crc_failed, which can sit far away.
+  always_ff @(posedge clk)
+    crc_ok <= crc == CHECK[32*pads +: 32];
 
   always_ff @(posedge clk) begin
     // An entry leaves in the cycle after it is loaded, so the register loads
@@ -401,6 +406,7 @@ module rx_deframe import slm_pkg::*; (
       took_data      <= 1'b0;
       final_due      <= 1'b0;
       final_wait     <= 1'b0;
+      final_settle   <= 1'b0;
       took_again     <= 1'b0;
       final_pending  <= 1'b0;
       error_pending  <= 1'b0;
@@ -423,8 +429,9 @@ module rx_deframe import slm_pkg::*; (
       took_again <= took;
       took_data  <= accept && word_ends;
       final_due  <= accept && packet_ends;
-      final_wait <= final_due;
-      if (final_wait)       final_pending <= 1'b1;
+      final_wait   <= final_due;
+      final_settle <= final_wait;
+      if (final_settle)     final_pending <= 1'b1;
       else if (final_load)  final_pending <= 1'b0;
 
       tile_done  <= final_load && !is_eos;
@@ -443,7 +450,7 @@ module rx_deframe import slm_pkg::*; (
       // drops and notices; a rejected notice goes back to pending
       word_dropped <= drop;
       notice_ready <= notice_ready_next;
-      busy         <= close || lost || notice_ready_next || final_due || final_wait ||
+      busy         <= close || lost || notice_ready_next || final_due || final_wait || final_settle ||
                       (final_pending && !final_load) || (error_pending && !error_load);
       if (notice_load) begin
         notice_pending <= 1'b0;

@@ -48,6 +48,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic [1:0]         settle_wait;
   logic               settled, in_stripe, credit, first_row, one_word;
   logic               row_ready, offer, took, take, push, rq_space;
+  logic               frame_step, last_step;
   logic [5:0]         words_left;
 
   logic        offer_valid, offer_zero, offer_first;
@@ -77,16 +78,11 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       gen             <= GEN_IDLE;
-      frame           <= '0;
-      frames_left     <= '0;
-      ybase           <= '0;
-      pitch           <= '0;
       row_ofs         <= '0;
       stripe_rows     <= '0;
       row_count       <= '0;
       rows_left       <= '0;
       rows_done       <= 1'b0;
-      frames_done     <= 1'b0;
       words           <= '0;
       one_word        <= 1'b0;
       scale_bits      <= '0;
@@ -99,6 +95,8 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       released_q      <= '0;
       settle_wait     <= '0;
       took            <= 1'b0;
+      frame_step      <= 1'b0;
+      last_step       <= 1'b0;
       credit_diff     <= '0;
       in_stripe       <= 1'b0;
       credit          <= 1'b0;
@@ -116,6 +114,12 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       // The generator steps a cycle after each offer, and the next row is
       // offered once both compares have seen it, four cycles after the last.
       took <= offer && !expo_start && !expo_stop;
+
+      // The step after a frame's last row gets flops of its own, so that the
+      // enables of the frame registers (ybase among them) are one gate from
+      // flops rather than a LUT chain through the row counters.
+      frame_step <= offer && !expo_start && !expo_stop && rows_done && !frames_done;
+      last_step  <= offer && !expo_start && !expo_stop && rows_done && frames_done;
       if (offer)                  settle_wait <= 2'd3;
       else if (settle_wait != '0) settle_wait <= settle_wait - 1'b1;
 
@@ -123,11 +127,6 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
         gen <= GEN_IDLE;
       end else if (expo_start) begin
         gen             <= GEN_WINDOW;
-        frame           <= '0;
-        frames_left     <= expo_params.frames - 1'b1;
-        frames_done     <= expo_params.frames == 8'd1;
-        ybase           <= expo_params.y0;
-        pitch           <= expo_params.pitch;
         row_ofs         <= expo_params.row_ofs;
         stripe_rows     <= expo_params.stripe_rows;
         row_count       <= expo_params.row_count;
@@ -168,25 +167,37 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
               rows_done       <= rows_left == 11'd1;
               sequence_number <= sequence_number + 1'b1;
               first_row       <= 1'b0;
-              // rows_done and frames_done are flops, to keep the step's
-              // enables a few gates from the counters
-              if (rows_done) begin
-                if (frames_done) begin
-                  gen <= GEN_IDLE;
-                end else begin
-                  frame       <= frame + 1'b1;
-                  frames_left <= frames_left - 1'b1;
-                  frames_done <= frames_left == 8'd1;
-                  ybase       <= ybase + pitch;
-                  gen         <= GEN_WINDOW;
-                end
-              end
             end
+            if (last_step)  gen <= GEN_IDLE;
+            if (frame_step) gen <= GEN_WINDOW;
           end
 
           default: ;
         endcase
       end
+    end
+
+  // frame registers
+  // frame_step implies the row state, so the frame registers stay out of the
+  // generator's case and their enable sees three flops only.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame       <= '0;
+      frames_left <= '0;
+      frames_done <= 1'b0;
+      ybase       <= '0;
+      pitch       <= '0;
+    end else if (expo_start && !expo_stop) begin
+      frame       <= '0;
+      frames_left <= expo_params.frames - 1'b1;
+      frames_done <= expo_params.frames == 8'd1;
+      ybase       <= expo_params.y0;
+      pitch       <= expo_params.pitch;
+    end else if (frame_step && !expo_stop) begin
+      frame       <= frame + 1'b1;
+      frames_left <= frames_left - 1'b1;
+      frames_done <= frames_left == 8'd1;
+      ybase       <= ybase + pitch;
     end
 
   // offered row
