@@ -572,6 +572,48 @@ Utilization after packing (seed 1): 71,670 of 83,640 LUT cells (85%) and 53,055 
 
 Seed 1: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
 
+## Frame step, CRC compare and write FIFO full flag: batch of 80c14e7
+
+The netlist of ac79653 was synthesized again on a fresh machine and routed on seeds 2, 3 and 4 with the committed flags (build/h0, not committed). Seed 4 gave exactly the figures of the earlier run (115.01 MHz on sram), so the netlist is taken to be the same; the earlier netlist itself was not kept. Seeds 2 and 3, stopped last time, now have figures:
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 2 | 91.34 | 73.75 | 136.15 | 139.31 | **108.19** | 126.89 |
+| 3 | 86.54 | 77.78 | 135.96 | 144.89 | 129.03 | 138.45 |
+| 4 | 91.83 | 72.21 | **115.01** | 140.51 | 121.08 | 131.60 |
+
+The worst sram path was the same on all three seeds: from a row counter of the row generator through five LUTs into the clock enable of the frame registers (frame, frames_left and the 40-bit ybase), spread over up to 30 columns. The enable was formed from `took`, `rows_done`, `frames_done` and the generator state inside the generator's case statement. Seed 2's rx_a path ran from the write FIFO's binary pointer through the increment's carry chain and a wide mux that the mapper had placed next to the deframer, 17 rows away, back into the FIFO's registered full flag:
+
+```
+routing  2.35  5.82 Net u_core.u_wfa.wr_bin_TRELLIS_FF_Q_7_DI_LUT4_C_Z[4] (50,11) -> (33,28)
+routing  2.44  8.91 Net u_core.u_rxa.u_deframe.final_due_..._DI_LUT4_Z_D[3] (33,28) -> (49,11)
+setup    0.00  9.24 Source ...(cdc_fifo.sv:85, full_q).DI
+2.46 ns logic, 6.78 ns routing
+```
+
+80c14e7 makes three changes, one for each cause:
+
+| Change | Cause |
+|---|---|
+| sbuf_rows forms the step after a frame's last row in two flops (`frame_step`, `last_step`) at the offer, and the frame registers sit in their own process with an enable of three flops | sram, seeds 2 to 4 |
+| cdc_fifo with FULL_REG keeps the Gray pointer after the next write in flops, and both full compares run before the write enable picks one | rx_a, seed 2 |
+| rx_deframe registers the CRC compare, and the packet end waits one cycle more for it | rx_b, seed 2 of 6c7d3ca (pad count into a far flop), not seen on ac79653 |
+
+`make synth pack pnr SEEDS="1 2 3 4"` on the RTL of 80c14e7 (build/b1, not committed), about 40 minutes a seed beside other runs:
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 80.37 | 66.39 | 142.78 | 147.71 | 127.05 | 134.66 |
+| 2 | 88.44 | 74.42 | 142.47 | 141.38 | 133.07 | 123.81 |
+| 3 | 93.67 | 73.83 | 149.90 | 137.23 | 127.29 | 132.29 |
+| 4 | 89.51 | 82.92 | 149.95 | 148.04 | 135.39 | 125.58 |
+
+Every clock is met on all four seeds. sram has 7 to 12% to spare where ac79653 had 2% at best, and no path of the row generator's frame step is among the worst. The thinnest margins are rx_b on seed 2 (3%) and pix on seed 1 (7%). Hold was 0 negative of 112,204 paths on every seed (worst 0.363 ns without the 0.30 ns allowance), the SRAM transfers and every crossing of the specification's table were met, and the I/O budget gave 92 checks on the four seeds with none negative (MISO 41.6 to 66.1 ns after SCK). Out of context, sbuf_ctrl with the new row generator ran at 181.75, 198.10, 194.97 and 183.55 MHz on seeds 1 to 4 against its 178 MHz, and rx_link with the registered CRC compare at 170.42, 174.83, 173.37 and 172.09 MHz against 160. The pinout is release 1.0's (`git diff 95c88dc -- constraints/` is empty). Utilization after placement: 71,906 LUT cells of 83,640 (86%) and 53,096 flops.
+
+![placement](pnr_fix_placement.png)
+
+Seed 1 of 80c14e7: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
