@@ -49,7 +49,8 @@ sram_rd     133.33 MHz  PLL_SRAM CLKOS, 6.25 ns late        primary clock       
                                                                                          I/O cells, DQ tristate registers
 pix         75 MHz      PLL_PIX CLKOP                       primary clock                lanes, row FIFO read side, released count,
                                                                                          code FIFO write sides, pix agent
-ctrl        50 MHz      PLL_PIX CLKOS                       primary clock                SPI port, registers, sequencer, clock
+ctrl        50 MHz      PLL_PIX CLKOS                       primary clock                SPI port with the I/O registers of its
+                                                                                         pins, registers, sequencer, clock
                                                                                          monitors, ctrl sides of every handshake
 tx          120 MHz     PLL_TX, one ECLKSYNCB,              one edge clock on ECLK0 of   frame assembler, code FIFO read sides,
                         CLKDIVF by 2                        banks 2 and 3, one           ODDRX2F of both driver links
@@ -68,6 +69,14 @@ That is seven primary clocks, three edge clock synchronizers driving four banks'
 Link B's receive clock goes through the edge clock bridge only so that the
 packer takes ECLK1 of bank 6, because with both left-side banks on ECLK0 the
 two links would have to share one CLKDIVF.
+
+The SPI port has no clock of its own. The first flop of the SCK, CS_N and MOSI
+synchronizers is the input register in each pin's I/O cell, and MISO leaves
+from the output register of its pin, all on ctrl. The routes between those
+registers and the pads are fixed by the device, so the port's timing at its
+balls does not depend on the placement (External interface timing, SPI port).
+Only the second synchronizer stage and the port's logic are placed in the
+fabric.
 
 The SRAM forwarded clocks are ODDRX1F cells on sram with D0 = 0 and D1 = 1,
 so each SRAM clock rises in the middle of the sram cycle in which address and
@@ -89,13 +98,14 @@ to everything. The pairs that do share a PLL are timed as follows.
 Transfer             Registers                    Budget      How it is timed
 ===================  ===========================  ==========  ==========================================
 sram to sram_rd      write data and tristate      6.25 ns     nextpnr reports the paths but holds them
-                     stage to the DQ I/O                      to no target. ``tools/hold_check.py``
-                     registers                                checks hold on the routed SDF and lists
-                                                              the setup delays with ``--max``.
+                     stage to the DQ I/O                      to no target, so
+                     registers                                ``tools/crossing_check.py`` judges setup
+                                                              and hold on the routed SDF, with the
+                                                              0.30 ns skew allowance below.
 sram_rd to sram      capture register to the      5.0 ns      the same
 falling edge         falling-edge register
-sram falling to      falling-edge register to     3.75 ns     nextpnr, as a half-cycle path of sram
-rising edge          the first read stage
+sram falling to      falling-edge register to     3.75 ns     nextpnr, as a half-cycle path of sram,
+rising edge          the first read stage                     and the crossing check as above
 pix and ctrl         handshakes and two-flop      \-          Every path between them belongs to a
                      synchronizers                            crossing, so they are handled as unrelated
                                                               although their edges meet every 40 ns.
@@ -105,8 +115,9 @@ ECLK to SCLK         inside every IDDRX2F and     \-          not timed by the f
 
 Every other path between two clocks belongs to a crossing listed in the
 Pattern generator specification, section Crossing instances. nextpnr reports
-such paths without a target, so ``make pnr`` does not check their routed
-delays.
+such paths without a target. ``make pnr`` therefore runs the crossing check on
+every seed, which reads that table, bounds each listed crossing in the routed
+delays and fails on any clock-to-clock path that the table does not list.
 
 Hold within a clock
 ~~~~~~~~~~~~~~~~~~~
@@ -234,6 +245,12 @@ They pass on the idle command that the controller drives in reset, so the
 SRAM pins go idle three sram cycles after the controller enters reset (two
 stages and the ODDRX1F).
 
+The SPI port's input registers have no reset. Its second synchronizer stage
+and the MISO output register are reset with ctrl, and the CS_N flop of that
+stage resets low. A transaction that is running when a ctrl reset ends is
+therefore ignored until CS_N has risen and fallen again, and MISO stays low
+meanwhile.
+
 Crossing resets
 ~~~~~~~~~~~~~~~
 
@@ -273,7 +290,8 @@ Latencies
 Event                                         Effect
 ============================================  ==============================================
 DOMAIN_RESET bit written                      domain in reset 3 ctrl cycles (60 ns) after
-                                              the SPI port sees the word's last SCK edge
+                                              the SPI port detects the SCK edge of the
+                                              word's last CRC bit
 DOMAIN_RESET bit cleared                      domain released 3 ctrl cycles plus 3 cycles
                                               of its own clock after that edge
 domain reset asserts or releases              STATUS bit and the sequencer follow 2 to 3
@@ -299,16 +317,10 @@ because its domain is held in reset exactly while we wait for its clock.
 Where the local stages are placed
 ---------------------------------
 
-The floorplan (``syn/floorplan.py``, described in Floorplan) holds the synchronizers
-whose loads sit in a region inside that same region:
-
-* u_rst_sbuf, u_rst_rows_sram, u_rst_wfa_sram and u_rst_wfb_sram in region
-  ``sbuf`` with the stripe buffer controller, next to the SRAM address pins,
-* u_rst_asm and u_rst_codes_tx in region ``frame_asm`` with the frame
-  assembler, next to the driver links.
-
-The per-lane stages are not held. Each lane's copy is kept apart by ``keep``,
-so the placer puts it among that lane's flops. The domain synchronizers
-u_rst_pix, u_rst_sram, u_rst_tx, u_rst_rxa and u_rst_rxb, the crossing
-synchronizers on the rx and pix sides and the synchronizers inside
-``slm_ctrl`` are not held either, because their loads are small or spread.
+The floorplan (``syn/floorplan.py``, described in Floorplan) holds no cell in
+a region, so every reset synchronizer is placed freely. The large units take
+copies of their own (u_rst_sbuf, u_rst_asm, u_rst_lanes), and each FIFO
+crossing has a synchronizer for each side, so every copy drives the flops of
+one unit or one side only and the placer pulls it toward them. Each lane's
+stage is kept apart by ``keep``, so the placer puts it among that lane's
+flops.

@@ -25,7 +25,7 @@ requirement was eased.
      - Frame k is late at a deadline of 450 us. ABORT waits behind up to a row of codes (1.7 us), so the DARK frame is complete only at 450.2 to 452 us, inside the driver's 50 us lead.
      - serious
      - DEADLINE defaults to 445 us. ABORT is injected at the serializer side of the code FIFOs, and ABORT plus DARK take under 2 us.
-     - top-level test deadline (DEADLINE shorter than a frame: every frame aborted and sent dark, flagged); ABORT-to-DARK time in the frame assembler unit testbench (229 ns)
+     - top-level test deadline (DEADLINE shorter than a frame: every frame aborted and sent dark, flagged, and the DARK frame that follows the ABORT complete on both links within 2 us of the strobe plus DEADLINE); frame assembler unit testbench (for every abort that kills a frame on link A, K30.7 loaded within 5 tx cycles of the abort and the DARK frame's last slot within 20)
    * - R3
      - The sram domain is reset alone for 1 us while stripe S+1 fills. About 30 words are lost, S+1 has already passed its CRC checks and is exposed with stale pixels. Half ownership could also fall back to its reset value.
      - serious
@@ -57,7 +57,7 @@ requirement was eased.
      - The board sends a DARK frame after every stripe's last frame and after reset, and FLASH_PERMIT is low at the lead-in strobe.
      - every top-level test checks the dark flash at each lead-in strobe and the DARK frame after the last frame
    * - R9
-     - Stripe n+1's rotation, origin and tables can only be written while stripe n is exposed, so stripe n's remaining frames would use them. The gain and offset table alone takes 2.6 ms over SPI.
+     - Stripe n+1's rotation, origin and tables can only be written while stripe n is exposed, so stripe n's remaining frames would use them. The gain and offset table alone, 2,048 words of 24 SCK cycles, takes 4.9 ms over SPI at 10 MHz.
      - serious
      - Per-stripe registers and all tables have two banks, switched with the half. An interrupt tells the controller when a bank is idle.
      - top-level test two (second stripe's bank loaded during the first exposure, both compared code for code)
@@ -77,7 +77,7 @@ requirement was eased.
      - The strobe count and stripe position live in the ctrl domain with their own strobe synchronizer and count through every other domain's reset. pix receives only frame starts. After a pix reset the rest of the stripe is dark and flagged, and the next stripe starts at its own lead-in strobe.
      - top-level test pix_reset (the next stripe starts at its own lead-in strobe and matches the model); pix reset after strobe 20 of a 49-frame stripe in the ctrl unit testbench
    * - S3
-     - A bank can swap in while the controller is still loading it. A full load (594 grid values, 2,048 column values, 32 levels at 32 SCK cycles each at 10 MHz) takes 8.6 ms, longer than a 10-frame stripe's 5.5 ms.
+     - A bank can swap in while the controller is still loading it. A full load (594 grid values, 2,048 column values, 32 levels, the bank registers, the yaw entries and COMMIT, 2,763 words of 24 SCK cycles at 10 MHz) takes 6.65 ms, longer than a 10-frame stripe's 5.5 ms.
      - serious
      - COMMIT register, written last with the stripe number. A bank that is uncommitted or committed for another number at the swap sends its whole stripe dark and flagged. Writes to the bank in use are rejected.
      - top-level test uncommitted (writes to the bank in use rejected and counted, a bank committed for another stripe number sent dark and flagged at the swap, the stripe after it exposed); uncommitted and mismatched banks in the ctrl unit testbench
@@ -149,29 +149,29 @@ the faults found in the plan, and G4 was also a fault of release 1.1 itself.
      - A single write of X0_1 loses an SCK edge to a runt in its data word, so only 23 bits arrive before CS_N rises. The port drops the partial word without a CRC compare, counts nothing, and COMMIT passes with the X0 of two stripes before. An extra edge that doubles a bit passes the CRC one time in 256 and leaves a 25th bit, which is dropped the same way.
      - serious
      - The port counts the SCK edges of each transaction. A write that does not end on a whole 24-bit word fails its check, with status bit 3, SPI_CRC_ERRORS and the bank marks.
-     - top-level test spi_check (a lost and an added edge in the last word of a single write and of a burst, each refused and counted, the bank's next COMMIT failing); ctrl unit test tb_ctrl_checks
+     - top-level test spi_check (bit errors in a command, a data word and a CRC, then a lost and an added SCK edge in the last word of a single write of X0_1 and of a burst, each refused, counted in SPI_CRC_ERRORS and shown in status bit 3, the bank's next COMMIT failing and the one after passing); ctrl unit testbench tb_ctrl_checks, groups partial_word (a lost, an added and a doubled edge in single writes, and a lost edge in a burst) and mark_burst (X0_1 with a lost and an added edge marking its bank)
    * - G2
      - A bit error in the command of a 594-word grid burst writes nothing and marks no bank, because its address cannot be trusted, so COMMIT of stripe 43 passes with stripe 41's grid. A burst after COMMIT whose first word fails writes nothing and leaves the commit standing, and the swap takes the bank.
      - serious
      - A failed command marks every bank not in use, and a failed burst marks each bank that its words reached. A mark withdraws the commit at once and fails the bank's next COMMIT (BANK_STATUS bits 2 and 3).
-     - top-level test spi_marks (a failed command and a failed burst into a committed bank, the swap flagging UNCOMMITTED, the next COMMIT failing, a rewrite committing and the stripe after it exposed code for code); ctrl unit test tb_ctrl_checks
+     - top-level test spi_marks (a failed command and a failed burst into a committed bank, the swap flagging UNCOMMITTED, the next COMMIT failing with BANK_STATUS bits 2 and 3, a rewrite committing and the stripe after it exposed code for code); tb_ctrl_checks, groups mark_command (failed write and read commands and a command cut after 5 edges), mark_burst (bursts failing in one bank and across both), mark_in_use, mark_swap and mark_stops_check
    * - G3
      - The board removed a flag log entry after the last bit of FLAG_CAUSE, but it cannot see the master's CRC check. Noise turns FLAG_STRIPE 41 into 45, the master reads again, finds the log empty, and stripe 41 is never rewritten.
      - serious
      - Reads have no side effects. A write of the stripe number to FLAG_ACK removes the oldest entry, and only if the numbers match.
-     - top-level test flag_read (corrupted FLAG_STRIPE and FLAG_CAUSE reads caught by the master's CRC, the entry read again, a FLAG_ACK with a wrong number removing nothing with status bit 2); ctrl unit test tb_ctrl_checks
+     - top-level test flag_read (corrupted FLAG_STRIPE and FLAG_CAUSE reads caught by the master's CRC, the entry read again, a FLAG_ACK with a wrong number removing nothing with status bit 2, the right numbers removing the entries in order); tb_ctrl_checks, groups reads_no_side_effects, flag_ack and flag_ack_meets_entry
    * - G4
      - Release 1.1 took STRIPE_WORDS in the stripe buffer controller only from the exposure-start command, after the fill had opened. After a change to 64 the first stripe of 544 rows was judged against 31,552 words, received 34,816 and went dark. With ENABLE cleared, a complete stripe that waits while STRIPE_WORDS changes from 58 to 60 was exposed at 60 words a row, unflagged.
      - serious
      - The fill-start command carries STRIPE_WORDS, and the fill and the stripe's exposure use that copy. A change before the fill has taken a word starts the fill again, and the swap flags GEOMETRY when the register no longer equals the copy.
-     - top-level test stripe_words (STRIPE_WORDS 1 and then 64, both stripes exposed code for code, and a change while a received stripe waits for ENABLE, dark with GEOMETRY)
+     - top-level test stripe_words (STRIPE_WORDS changed from 58 to 1 while the first fill is open and empty and later to 64, both stripes exposed code for code, and the change to 64 made while a received stripe waits for ENABLE, which goes dark with GEOMETRY); tb_ctrl_checks, group geometry_words (the restart before the first word, GEOMETRY after it and with ENABLE cleared, and an exposure that keeps its own copy while the next fill starts again)
    * - G5
      - STRIPE_WORDS 64 with 17,952 rows needs 1,148,928 words, more than a half, and the 20-bit address wraps rows 16,384 to 17,951 onto rows 0 to 1,567 with every count matching. A header computed with first row 64 in place of 128 writes a tile over another one and leaves rows 128 to 191 from an earlier stripe, again with every count and bound matching.
      - serious
      - STRIPE_ROWS x STRIPE_WORDS is checked against the half at the swap. The stripe buffer controller sums the half addresses that it writes and compares the sum with N(N-1)/2 at the close. Tile bounds and the end-of-stripe rows are checked as well.
-     - top-level tests geometry_half (a commit over a half), geometry_tiles (a tile past STRIPE_WORDS, one past the last row and one placed over another tile, each failing only its own rule) and geometry_rows (fewer and more rows than STRIPE_ROWS into a half that holds an earlier stripe); unit test sbuf_geometry
+     - top-level tests geometry_half (STRIPE_ROWS of 18,078 rows of 58 words closing INCOMPLETE only and 18,079 rows GEOMETRY as well), geometry_tiles (a tile past STRIPE_WORDS, one past the last row and one placed over another tile, each failing only its own rule) and geometry_rows (8 rows more and 16 fewer than STRIPE_ROWS into a half that holds an earlier stripe); tb_ctrl_checks, groups geometry_rows (end-of-stripe rows against STRIPE_ROWS and the size of a half at the swap) and geometry_words (16,384 and 16,385 rows of 64 words); stripe buffer unit testbench tb_sbuf_geometry (a tile over another, two moves that cancel and pass, a move that only the upper half of the sum sees, the column bit, the row end, and a count mismatch that leaves the sum unjudged)
    * - G6
      - The plan gave GEOMETRY cause bit 13, which is LATE_SWAP, so the controller could not tell a late swap, which a rewrite cures, from a size mismatch, which comes back with every rewrite.
      - minor
      - GEOMETRY is cause bit 14.
-     - every geometry test checks the cause bits of its flag log entry
+     - top-level tests geometry_rows, geometry_tiles, geometry_half and stripe_words, which require cause bit 14 in the flag log entry and allow no bit outside the expected ones (0x4000, or 0x4002 with INCOMPLETE in geometry_half). The unit tests compare with the RTL's own cause constant and do not cover this row.

@@ -1,7 +1,8 @@
 Floorplan
 =========
 
-The design fills 85% of the LUT cells of the LFE5U-85F, and left alone the
+The design fills 71,670 of the 83,640 LUT cells of the LFE5U-85F after
+packing (seed 1 of the batch of 6c7d3ca, runs/pnr_full.md), and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
@@ -19,9 +20,10 @@ heap placer. It leaves a sixth to a fifth less wire after the annealing
 refinement (517,000 to 571,000 in nextpnr's measure on 26 seeds of the
 netlists up to 95c88dc, against 660,000 on the heap placer's seed 3 of commit
 5c3abdb), router1 rips up about half as many arcs, and a seed takes 30 to 58
-minutes in all (one seed of the release run 1 hour 41 minutes), where after
-the heap placer it took 1.7 hours to more than three and seeds were lost at
-the end of sessions (runs/pnr_full.md). The heap placer's timing weight does not apply to it; the
+minutes in all (one seed of the release 1.0 run 1 hour 41 minutes), where
+after the heap placer it took 1.7 hours to more than three and seeds were lost
+at the end of sessions (runs/pnr_full.md). The seeds of the batch of 6c7d3ca
+took 30 to 55 minutes each. The heap placer's timing weight does not apply to it; the
 netlist carries the timing fixes instead (registered FIFO flags and RAM write
 stages, copies of wide enables and pointers). The static placer's strict
 legalization can run without end on some seeds: on one netlist of this
@@ -116,6 +118,12 @@ data stage (``dq_out_stage``) and the inverted output enable copies
 only load, so the placer pulls it toward the pin. The output, capture and
 tristate registers themselves sit in the pins' I/O cells.
 
+The SPI port needs no fixed flops either. In release 1.1 its first
+synchronizer flops and its MISO flop were fabric flops, which the placer put
+well inside the die, and MISO changed too late on every routed seed. They are
+now the input registers of SCK, CS_N and MOSI and the output register of MISO
+(``syn_useioff``), so only the second synchronizer stage is placed freely.
+
 Not constrained
 ---------------
 
@@ -178,5 +186,7 @@ picture is the top edge of the die. In a good placement the green block
 sits near the address pins at the top, magenta near the driver links on the
 right edge, and light-grey cells line the SRAM pins.
 
-runs/pnr_full_placement.png is the placement picture of the run named in the
-run record in runs/pnr_full.md.
+runs/ keeps the pictures of the runs recorded in runs/pnr_full.md:
+pnr_full_placement.png of release 1.0, pnr_release_1_1_placement.png of
+seed 1 of release 1.1 and pnr_checked_placement.png of seed 1 of the batch
+of 6c7d3ca.

@@ -279,7 +279,9 @@ words, 6.65 ms, longer than the 5.5 ms of a 10-frame stripe, so a load can
 still be running when the swap comes. The swap therefore checks the bank. If it is not committed, or was
 committed for another stripe number than the one received, the whole stripe is
 sent dark and flagged. A write to the bank that is in use is rejected and has
-no effect, and any write to the idle bank withdraws its commit.
+no effect, and any write to the idle bank withdraws its commit. So does a
+failed SPI check that may have reached the idle bank, which also fails the
+bank's next COMMIT (Pattern generator interface specification, SPI port).
 
 Reception
 ~~~~~~~~~
@@ -327,7 +329,12 @@ places:
   state.
 * The sequencer judges the end-of-stripe rows against the bank's STRIPE_ROWS,
   STRIPE_ROWS x STRIPE_WORDS against the half, and STRIPE_WORDS against the
-  fill's copy, at the swap.
+  fill's copy, at the swap. It forms the size by shift and add from the
+  STRIPE_ROWS that the last commit check took and the fill's copy, so the swap
+  waits until 20 ctrl cycles (0.4 us) have passed since the commit state of
+  the fill bank, that STRIPE_ROWS or the copy last changed, and until a cycle
+  after the close. A commit check that ends just before the swap can
+  therefore delay it by up to 0.4 us.
 
 Each fill takes its own copy of STRIPE_WORDS when it opens, and the stripe is
 exposed with that copy, so a change of the register never reaches a stripe
@@ -848,9 +855,11 @@ the first frame on the links is DARK. After an sram reset an open fill is
 started again, but the stripe in it stays flagged. A fill that the sequencer
 opens while sram is still in reset, at a swap during a long reset, is flagged
 as well (SRAM_RESET), so a reset across the end of an exposure can leave three
-stripes dark. A table word that was in
-the ctrl to pix crossing when pix entered reset marks its bank in error (cause
-PARAMS). An rx reset while no fill is open flags nothing.
+stripes dark. A table word that was in the ctrl to pix crossing when pix
+entered reset, or that is refused while pix is in reset, leaves a hole in its
+table. Every COMMIT of that bank then fails (cause PARAMS at the swap) until
+the table has been written again in full. An rx reset while no fill is open
+flags nothing.
 
 An sram reset clears the stripe buffer controller's command register at
 once, but not the two pad stages and the I/O registers behind it, which have
@@ -879,8 +888,9 @@ sram        133.33 MHz   PLL_SRAM, VCO 800 MHz divided by 6      stripe buffer c
 sram_rd     133.33 MHz   PLL_SRAM second output, 6.25 ns after   I/O-cell registers of the SRAM data
                          sram                                    pins, capture and write data
 pix         75 MHz       PLL_PIX, VCO 600 MHz divided by 8       lanes, row and code FIFO sides
-ctrl        50 MHz       PLL_PIX, divided by 12                  SPI, registers, sequencer, clock
-                                                                 monitors
+ctrl        50 MHz       PLL_PIX, divided by 12                  SPI port and the I/O registers of
+                                                                 its pins, register file, sequencer,
+                                                                 clock monitors
 tx          120 MHz      PLL_TX (VCO 480 MHz) 240 MHz edge       output framing and serializers
                          clocks, CLKDIVF by 2
 rx_a, rx_b  120 MHz      each link's forwarded 240 MHz clock,    deserializers, decoders, deframers
@@ -928,10 +938,11 @@ ctrl to tx and back     DARK and ABORT requests, status      four-phase handshak
                         snapshot                                                                   per 200 ns
 ctrl to rx and back     STRIPE_WORDS, link status snapshot   four-phase handshakes, one pair a     70 ns, one word
                                                              link                                  per 200 ns
-pins to ctrl            SCK, CS_N, MOSI                      two-flop synchronizers                60 ns
+pins to ctrl            SCK, CS_N, MOSI                      two-flop synchronizers, the first     60 ns
+                                                             flop in each pin's input register
 pins to ctrl            STROBE                               two-flop synchronizer and glitch      160 ns with the
                                                              filter of STROBE_FILTER cycles        default filter
-pins to every domain    RESET_N                              reset synchronizer per domain         3 cycles of each
+pins to every domain    RESET_N and the PLL lock outputs     reset synchronizer per domain         3 cycles of each
                                                                                                    clock
 ctrl to every domain    DOMAIN_RESET requests, the ctrl      reset synchronizer per domain         3 cycles of each
                         reset of each crossing's far side                                          clock
@@ -950,6 +961,11 @@ sram to sram_rd         SRAM write data and enables          related clocks of o
 The sram_rd path is timed as a pair of related clocks (falling-edge sram
 register 5.0 ns after sram_rd, then the rising edge 3.75 ns later), as set out
 in External interface timing.
+
+The first flop of each SPI synchronizer is the input register of its pin, and
+MISO leaves from the output register of its own pin on ctrl. The port's timing
+at the balls therefore rests on fixed I/O routes, and External interface
+timing, section SPI port, gives its budget.
 
 Budgets
 -------
@@ -1041,6 +1057,12 @@ Sequencer, strobe, register bus          1      1,800       2          0        
 Total                                           49,900      126        80         see runs/
 Share of the device                             60%         61%        51%
 =======================================  =====  ==========  =========  =========  ===========
+
+After packing, release 1.1 took 70,442 LUT cells, 52,284 flops, 134 block
+RAMs and 49 multipliers (seed 1 of its release run), and the netlist of
+6c7d3ca, with the checked SPI words and the geometry checks, 71,670 LUT cells
+and 53,055 flops (seed 1 of its batch). Both runs are recorded in
+runs/pnr_full.md.
 
 Reference model
 ---------------
