@@ -34,21 +34,55 @@ module EHXPLLL #(
   assign REFCLK = CLKI;
   assign CLKINTFB = CLKOP;
 
-  realtime t_last, t_in, t_vco;
-  integer edges;
+  realtime t_last, t_in, t_vco, t_ref;
+  integer edges, good_periods;
+
+  // A testbench sets this through a hierarchical reference to take this PLL
+  // alone off the reference, which all PLLs of the design share.
+  reg reference_cut;
 
   initial begin
     CLKOP = 0; CLKOS = 0; CLKOS2 = 0; CLKOS3 = 0; LOCK = 0;
-    edges = 0; t_in = 0; t_vco = 0;
+    edges = 0; t_in = 0; t_vco = 0; t_ref = 0; good_periods = 0;
+    reference_cut = 0;
   end
 
   // input period from the first edges, then lock after 16 reference cycles
-  always @(posedge CLKI) begin
+  always @(posedge CLKI) if (!reference_cut) begin
     if (edges > 0) t_in = $realtime - t_last;
     t_last = $realtime;
-    edges = edges + 1;
-    if (edges == 2) t_vco = t_in * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+    if (edges <= 18) edges = edges + 1;
+    if (edges == 2) begin
+      t_vco = t_in * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
+      t_ref = t_in;
+    end
     if (edges == 18) LOCK = 1;
+
+    // Once locked, a period more than an eighth off the first one drops LOCK,
+    // and 16 good periods in a row bring it back.
+    if (edges > 18) begin
+      if (t_in > 1.125 * t_ref || t_in < 0.875 * t_ref) begin
+        LOCK = 0;
+        good_periods = 0;
+      end else if (!LOCK) begin
+        good_periods = good_periods + 1;
+        if (good_periods == 16) LOCK = 1;
+      end
+    end
+  end
+
+  // A reference that stops drops LOCK after two to four periods without an
+  // edge. The outputs keep the locked frequency meanwhile, where a real VCO
+  // would drift.
+  initial begin
+    wait (LOCK);
+    forever begin
+      #(2 * t_ref);
+      if ($realtime - t_last > 2 * t_ref) begin
+        LOCK = 0;
+        good_periods = 0;
+      end
+    end
   end
 
   task automatic run_output(input integer div, input integer cphase, input integer fphase,

@@ -4,8 +4,11 @@
   // Every item that the arbiter takes from the row sequencer must follow the
   // one before it: words in order within a row, rows in order within a frame,
   // and frame k+1 row 0 after the last window row of frame k. The order starts
-  // again at every exposure start and after an sram reset.
+  // again at every exposure start and after an sram reset. The netlist has no
+  // row sequencer to watch, so the gate-level build leaves this out.
   int              row_items;
+
+`ifndef GATE_LEVEL
   bit              row_item_seen;
   sbuf_pkg::read_item_t row_item_last;
 
@@ -43,6 +46,7 @@
       row_items++;
     end
   end
+`endif
 
   // ABORT and DARK after a missed deadline
   // The deadline lies DEADLINE ctrl cycles after the strobe that started the
@@ -89,7 +93,11 @@
   endtask
 
   task automatic report_pipeline();
+`ifdef GATE_LEVEL
+    $display("row stream: checked on the RTL only");
+`else
     $display("row stream: %0d items checked in order", row_items);
     // a test that exposes no stripe streams no row
     if (row_items == 0 && images[0][0] + images[0][1] + images[0][2] != 0) fail("row stream: no item checked");
+`endif
   endtask

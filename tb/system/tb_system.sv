@@ -209,6 +209,7 @@ module tb_system;
   int          request_count;
   logic [15:0] reply_values[$];
   int          requests, replies;
+  bit          request_backdoor;    // a table burst for the bus backdoor, CS_N stays high
 
   // One transaction: the command, then the data words of a write or
   // request_count words of a read. The status and every read word must pass
@@ -222,7 +223,7 @@ module tb_system;
     bit          write, planted, spoiled, status_good;
     int          words;
 
-    wait (requests != replies);
+    wait (requests != replies && !request_backdoor);
     write = request_command[15];
     words = write ? request_data.size() : request_count;
     planted = mosi_fault_word >= 0 || sck_fault_word >= 0;
@@ -277,6 +278,7 @@ module tb_system;
   task automatic spi_transfer(input logic [15:0] command, input int data[$], input int count,
                               output logic [15:0] values[$]);
     int ticket;
+    request_backdoor = 0;
     request_command = command;
     request_data = data;
     request_count = count;
@@ -317,8 +319,84 @@ module tb_system;
     #100000;
   endtask
 
+  // Table bursts through the SPI port's bus
+  // A bank's grid, gain and offset words take 6.4 ms over SCK. The backdoor
+  // forces them onto spi_slave's bus outputs instead, with CS_N high, so
+  // reg_file, the pix crossing, the lanes and the hole count see ordinary
+  // SPI writes. Each word waits for the one before it to cross and for any
+  // commit check to end, because a word in flight refuses the next one and
+  // a busy table path stalls the commit walker. After 1,000 cycles the word
+  // goes anyway, and a refused word is an error. The port's address is left
+  // one past the burst, as SCK would leave it. +break=backdoor doubles
+  // GAIN[500] on its way in, which the code compare must catch, and
+  // +break=pace writes without waiting.
+  bit spi_tables;           // table bursts over SCK as well, +spi_tables
+
+  task automatic table_burst(input int address, input int data[$]);
+    int ticket;
+    request_backdoor = 1;
+    request_command = {1'b1, address[14:0]};
+    request_data = data;
+    requests++;
+    ticket = requests;
+    wait (replies == ticket);
+  endtask
+
+`ifndef GATE_LEVEL
+  logic        backdoor_write;
+  logic [14:0] backdoor_addr;
+  logic [15:0] backdoor_data;
+
+  initial forever begin
+    int waited;
+    wait (requests != replies && request_backdoor);
+    backdoor_write = 0;
+    backdoor_addr = request_command[14:0];
+    @(negedge dut.u_core.clk_ctrl);
+    force dut.u_core.u_ctrl.u_spi.bus_write = backdoor_write;
+
+    foreach (request_data[i]) begin
+      backdoor_data = request_data[i][15:0];
+      if (broken == "backdoor" && backdoor_addr[14:12] == 3'd1 && !backdoor_addr[10]
+          && backdoor_addr[9:0] == 10'd500)
+        backdoor_data = backdoor_data << 1;
+      force dut.u_core.u_ctrl.u_spi.bus_addr = backdoor_addr;
+      force dut.u_core.u_ctrl.u_spi.bus_wdata = backdoor_data;
+
+      // the decode registers take the address in the first cycle
+      waited = 0;
+      do begin
+        @(negedge dut.u_core.clk_ctrl);
+        waited++;
+      end while ((dut.u_core.u_ctrl.u_regs.table_valid || dut.u_core.u_ctrl.u_regs.table_flight
+                  || dut.u_core.u_ctrl.u_regs.walk_busy && !dut.u_core.u_ctrl.u_regs.walk_load)
+                 && waited < 1000 && broken != "pace");
+
+      backdoor_write = 1;
+      force dut.u_core.u_ctrl.u_spi.bus_write = backdoor_write;
+      #1;
+      if (!dut.u_core.u_ctrl.u_regs.write_ok)
+        fail($sformatf("table word %h to %h refused on the bus after %0d ctrl cycles, status %b", backdoor_data,
+                       backdoor_addr, waited, dut.u_core.u_ctrl.bus_status));
+      @(negedge dut.u_core.clk_ctrl);
+      backdoor_write = 0;
+      force dut.u_core.u_ctrl.u_spi.bus_write = backdoor_write;
+      backdoor_addr++;
+    end
+
+    force dut.u_core.u_ctrl.u_spi.bus_addr = backdoor_addr;
+    @(negedge dut.u_core.clk_ctrl);
+    release dut.u_core.u_ctrl.u_spi.bus_write;
+    release dut.u_core.u_ctrl.u_spi.bus_addr;
+    release dut.u_core.u_ctrl.u_spi.bus_wdata;
+    replies++;
+  end
+`endif
+
   // bank writes grouped into bursts of consecutive addresses; without
-  // tables only the bank registers, the levels and COMMIT are written
+  // tables only the bank registers, the levels and COMMIT are written.
+  // Grid, gain and offset bursts go through the bus backdoor unless
+  // spi_tables is set.
   task automatic load_bank(input int which, input int bank, input bit tables = 1);
     int start, data[$], addresses[$], values[$];
     int offset;
@@ -353,7 +431,8 @@ module tb_system;
         else if (start >= 16'h0400 && start < 16'h0800) offset = 16'h400;
         else if (start >= 16'h1000 && start < 16'h1800) offset = 16'h800;
       end
-      spi_write_burst(start + offset, data);
+      if (start >= 16'h0400 && !spi_tables) table_burst(start + offset, data);
+      else spi_write_burst(start + offset, data);
     end
   endtask
 
@@ -654,19 +733,37 @@ module tb_system;
     for (int k = 0; k <= frames[which]; k++) want.push_back("dark");
   endfunction
 
-  // The first stripe runs on slow strobes (2.5 ms by default) so that the
-  // second stripe's bank, 6.6 ms of SPI writes, and its tiles arrive during it.
+  // The second stripe's bank is loaded and its tiles are sent during the
+  // first stripe's exposure, which runs on slow strobes for them (period_us,
+  // slow_period_us by default). A bank takes under 1 ms through the bus
+  // backdoor and 6.6 ms over SPI, where it can outlast the exposure, and the
+  // empty fill of the second stripe then starts over at the last strobe.
+  // After the last strobe the next lead-in waits the usual period and for
+  // the second stripe to be armed.
+  int slow_period_us;
+
   task automatic overlap_second_stripe(int early_strobe = -1, int early_us = 0, bit stop_link_a = 0,
-                                       int period_us = 2500);
+                                       int period_us = -1);
+    realtime start = $realtime, last_strobe, landed;
+    if (period_us < 0) period_us = slow_period_us;
     fork
-      strobes(frames[0] + 1, period_us, early_strobe, early_us);
+      begin
+        strobes(frames[0], period_us, early_strobe, early_us);
+        last_strobe = $realtime;
+        strobes(1, PERIOD_US);
+      end
       begin
         wait_status(9, 1, 2000, "exposure of the first stripe");
         load_bank(1, 1);
         if (stop_link_a) link_a.stop_clock(40.0, 5.0);
         send_stripe(1, 8);
+        while (link_a.pending() != 0 || link_b.pending() != 0) #1000000;
+        landed = $realtime;
       end
     join
+    $display("second bank and stripe sent %0.0f us after the first stripe's lead-in, its last strobe at %0.0f us",
+             (landed - start) / 1.0e6, (last_strobe - start) / 1.0e6);
+    wait_status(11, 1, 400, "arming of the second stripe");
   endtask
 
 
@@ -915,6 +1012,25 @@ module tb_system;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     load_cases();
 
+    // Tables go over SCK in the tests of the SPI path itself and in
+    // full-frame runs, which are release runs. The gate-level netlist has no
+    // bus to force. sram_release keeps its SPI timeline because at some start
+    // times (the backdoor's among them) its second sram reset restarts the
+    // fill after the last word of stripe 2, the empty fill starts over at the
+    // last strobe, and stripe 2 is never flagged SRAM_RESET.
+`ifdef GATE_LEVEL
+    spi_tables = 1;
+`else
+    // The rate runs load their tables through the bus as well, because a
+    // full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms), and
+    // what they measure is the links, lanes and SRAM.
+    spi_tables = $test$plusargs("spi_tables") || FRAME_ROWS == 256 && !(test_name inside {"rate", "late_swap"})
+                 || test_name inside {"smoke", "pll_pix_loss", "pix_table_reset", "sram_release"};
+`endif
+    if (spi_tables) $display("table bursts over SPI");
+    else $display("table bursts through the bus backdoor");
+    slow_period_us = spi_tables ? 2500 : 800;
+
     // a planted error in the expected data, to see each check fail once
     if ($value$plusargs("break=%s", broken)) begin
       if (broken == "codes") expected0[1000] = expected0[1000] ^ 8'h01;
@@ -986,9 +1102,9 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = -1;
-        // the early strobe shortens the exposure, so the strobes are slower
-        // to leave the 6.6 ms of the second bank's load inside it
-        overlap_second_stripe(.early_strobe(1), .early_us(20), .period_us(4000));
+        // the early strobe takes a period off the exposure, so the strobes
+        // are slower still
+        overlap_second_stripe(.early_strobe(1), .early_us(20), .period_us(spi_tables ? 4000 : 1400));
         read_flags(entries);
         expect_flag(entries, stripe_num[0], 6);
         spi_write(16'h0002, 3);
@@ -1005,7 +1121,7 @@ module tb_system;
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[1] = 0;
-        overlap_second_stripe(.stop_link_a(1), .period_us(4000));
+        overlap_second_stripe(.stop_link_a(1), .period_us(spi_tables ? 4000 : slow_period_us));
         strobes(frames[1] + 2, PERIOD_US);
         read_flags(entries);
         expect_flag(entries, stripe_num[1], 1);
@@ -1042,7 +1158,10 @@ module tb_system;
         wait_status(11, 1, 2000, "arming of the first stripe");
         expect_images[0] = -1;
         fork
-          strobes(frames[0] + 1, 2500);
+          begin
+            strobes(frames[0], slow_period_us);
+            strobes(1, PERIOD_US);
+          end
           begin
             wait_status(9, 1, 2000, "exposure of the first stripe");
             #200000000;
@@ -1052,8 +1171,10 @@ module tb_system;
             if (status != 16'h5A4D) fail($sformatf("ID read %h right after the reset", status));
             load_bank(1, 1);
             send_stripe(1, 8);
+            while (link_a.pending() != 0 || link_b.pending() != 0) #1000000;
           end
         join
+        wait_status(11, 1, 400, "arming of the second stripe");
         read_flags(entries);
         expect_flag(entries, stripe_num[0], cause_bit);
         spi_write(16'h0002, 3);
@@ -1322,6 +1443,9 @@ module tb_system;
 `else
       // checked SPI words and stripe geometry
 `include "tb_checked.svh"
+
+      // board-level faults: PLL_PIX lock loss, pix reset in a table burst
+`include "tb_board.svh"
 `endif
 
       default: $fatal(1, "unknown test %s", test_name);

@@ -11,7 +11,7 @@ TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
 VERILATOR_JOBS ?= 8
 VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
-TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh
+TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh
 
 SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64
 CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
@@ -24,7 +24,8 @@ CI_TESTS    := permit_sweep:zero $(CI_TESTS) \
                pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
 # checked SPI words and stripe geometry, in a simulator of their own
 CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 \
-               spi_check:zero flag_read:zero geometry_tiles:zero geometry_half:zero
+               spi_check:zero flag_read:zero geometry_tiles:zero geometry_half:zero \
+               pll_pix_loss:zero pix_table_reset:zero
 
 .PHONY: ci full rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
         planted-in-time planted-codes
