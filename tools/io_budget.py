@@ -998,7 +998,7 @@ def write_rst(path, results):
                           for group in groups] for name in names]
         lines += rst_table(rows, [title] + groups) + [""]
 
-    # The SPI synchronizer sits in the fabric, so its figures move from seed to seed.
+    # The SPI port's second synchronizer stage sits in the fabric, so its settling figure moves from seed to seed.
     labels = [label for label, _, _ in results]
     names, spans = [], {}
     for label, budget, _ in results:
