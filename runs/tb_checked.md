@@ -23,3 +23,20 @@ Each check of the RTL was taken out once in a copy (one exact edit each, by a sc
 The SPI master of the top-level testbench sends and checks the CRC of every word in every test, and fails a test whose status bit 3 is set without a planted fault. start_board reads ID and VERSION in every test, and read_flags acknowledges every entry with FLAG_ACK. The four-state run's master sends and checks the CRCs as well.
 
 Seven top-level take-out runs were made, each on a copy of rtl/ with one edit and the short-frame simulator built from it: the CRC compare forced to pass and the partial-word failure removed (spi_check failed, no count and no mark), FLAG_ACK matching any entry (flag_read failed), the address sum, the column bound and the row bound dropped in sbuf_rx (geometry_tiles failed, each stripe exposed with stale rows or without its entry), and the size check dropped in seq (geometry_half failed, cause 0002 without 4000). The rows against STRIPE_ROWS, the STRIPE_WORDS copy check and the marks were taken out at the unit level only (above), not under their top-level tests.
+
+## Board-level faults and table bursts through the bus
+
+Two tests of the board's faults went into the second simulator (tb/system/tb_board.svh, commit 0177acf). Both hold hierarchical references, so the gate-level build leaves them out.
+
+| Test : case | What it checks | +break= and how it failed |
+|---|---|---|
+| pll_pix_loss:zero | PLL_PIX loses lock in frame 1 of a stripe, through the PLL model with its reference cut for 2 us. During the board reset the driver pairs stay low with their clock running, FLASH_PERMIT, FAULT and MISO low, IRQ_N and the SRAM controls high (2,421 samples). After it the frame in flight is cut, the next frame is DARK, every global register, counter, the flag log and both BANK_STATUS words read their reset values, and after the recovery of doc/interface.rst (STATUS bits 4 and 3 clear, settings written again, COMMIT, ENABLE) the stripe is sent again and compared code for code | lock (reference never cut): "PLL_PIX kept its lock with its reference cut" and 30-odd errors; relock (no wait for the lock): SPI status and register errors, 18 errors; commit (no commit after the reset): "strobe 9 flashed dark, expected image 3/0", 7 errors; enable (ENABLE set while the receivers are in reset): flag log cause 0400 and dark strobes, 6 errors |
+| pix_table_reset:zero | a pix reset set while level 12 of a 32-level burst into the idle bank crosses: the burst status shows bit 0, BANK_STATUS reads the hole (bit 4), levels 0 to 11 read back new and 13 to 31 old, COMMIT fails with bits 0, 2 and 4 set, again after 31 levels are rewritten, passes after all 32, and the stripe is compared code for code | hole (no reset): "SPI status 000, expected 001" and a commit with a hole, 26 errors; rewrite (rewrite skipped, COMMIT expected to pass): "bank 0 status 10101 after a commit with the table rewritten" and dark strobes, 6 errors |
+
+The PLL model (sim/ecp5/EHXPLLL.v) now drops LOCK when its reference stops for two periods or a period moves by more than an eighth, and locks again after 16 good periods (about 0.7 us, far shorter than a real PLL). A controller cannot start a pix reset inside a burst, because DOMAIN_RESET is itself an SPI write, so pix_table_reset sets the register file's pix reset bit with a force at the moment the word crosses and clears it afterwards with an ordinary write.
+
+The tests that are not about the SPI port now send the grid, gain and offset bursts of a bank through the SPI port's bus: the testbench forces spi_slave's bus outputs with CS_N high, one word after the one before has crossed to pix and no commit check is running, so reg_file, the crossing, the lane tables and the hole count see ordinary writes. Bank registers, levels, yaw entries and COMMIT still go over SCK with their CRCs. The smoke tests, the tests of the checked words, the two board tests, sram_release and the full frame keep every table over SCK, and `+spi_tables` puts any test back on it. The full-length rate runs use the bus too, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms): on the previous testbench r6 and r7-short failed with UNCOMMITTED for that reason. Two planted errors show the path is checked: `+break=backdoor` doubles GAIN[500] on its way in and fails on codes ("stripe 1 frame 0 row 0 column 500: code 31, model 15", 40 errors), and `+break=pace` writes without waiting and fails with refused words ("table word 0000 to 0400 refused on the bus after 1 ctrl cycles, status 0001").
+
+The two-stripe tests went from about 1,000 s to 140 to 270 s each on this machine; the smoke tests, which keep their tables over SCK, stay at about 470 to 520 s.
+
+sram_release keeps its tables over SCK. With the test's events moved by the faster load (runs with start offsets of 50, 500, 2,000 and 5,650 us), the last offset failed: the second stripe never armed, and the SRAM check then reported writes that it did not expect. In seq.sv a swap that finds an empty fill and no committed bank starts the fill over and clears its causes, SRAM_RESET among them, so a stripe whose words were all lost to an sram reset could end neither exposed nor flagged. That reading was not confirmed by a test of its own, and it is listed in the README's known issues.
