@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The design fills 71,670 of the 83,640 LUT cells of the LFE5U-85F after
-packing (seed 1 of the batch of 6c7d3ca, runs/pnr_full.md), and left alone the
+The design fills 71,906 of the 83,640 LUT cells of the LFE5U-85F after
+placement (seed 1 of the release 1.2 run, runs/pnr_full.md), and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
@@ -188,5 +188,6 @@ right edge, and light-grey cells line the SRAM pins.
 
 runs/ keeps the pictures of the runs recorded in runs/pnr_full.md:
 pnr_full_placement.png of release 1.0, pnr_release_1_1_placement.png of
-seed 1 of release 1.1 and pnr_checked_placement.png of seed 1 of the batch
-of 6c7d3ca.
+seed 1 of release 1.1, pnr_checked_placement.png of seed 1 of the batch
+of 6c7d3ca and pnr_fix_placement.png of seed 1 of the batch of 80c14e7,
+which the release 1.2 run placed identically.

@@ -1061,8 +1061,9 @@ Share of the device                             60%         61%        51%
 After packing, release 1.1 took 70,442 LUT cells, 52,284 flops, 134 block
 RAMs and 49 multipliers (seed 1 of its release run), and the netlist of
 6c7d3ca, with the checked SPI words and the geometry checks, 71,670 LUT cells
-and 53,055 flops (seed 1 of its batch). Both runs are recorded in
-runs/pnr_full.md.
+and 53,055 flops (seed 1 of its batch). Release 1.2 takes 71,906 LUT cells,
+53,096 flops, 134 block RAMs and 48 multipliers after placement (seed 1 of
+its release run). The runs are recorded in runs/pnr_full.md.
 
 Reference model
 ---------------

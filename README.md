@@ -42,35 +42,46 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word and geometry tests in the second), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run and line coverage; about 1.5 to 2 hours on 15 cores |
-| `make coverage` | line coverage of the RTL by the CI test list, outside CI, about twenty minutes |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry and board-fault tests in the second), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run and line coverage; about two hours on 15 cores |
+| `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
 | `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), both from the repository's history, about two minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. It took 49 minutes on a clean clone of d2c3073 on a loaded machine (known issue 23); release 1.1's took 18 to 22 minutes.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. The CI run of 608da5f took 3,225 s (known issue 20); release 1.1's took 18 to 22 minutes.
 
 ## State
 
-Every figure below names the commit and the run record it comes from. **Release 1.1 is commit 10a2cc4.** It adds the stage-yaw correction (commits ac7fbf2 to 35c36b8) to release 1.0 (95c88dc) on the same pinout, since constraints/ has not changed since 95c88dc. `make -j8 -k full` ran on a clean clone of 10a2cc4: the full frame and the full-length rate runs with yaw tables, the planted rate failures, gate level on the full-frame netlist with its planted failure, four seeds placed and routed with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passed, and the yaw change's resource budget (runs/pnr_full.md, section Release run of 10a2cc4). Seeds 1 (committed), 3 and 4 meet every clock; seed 2 misses tx (known issue 1). `make coverage` ran on a second clean clone of 10a2cc4, and the four-state run passed in 10a2cc4's own CI run. 10a2cc4 holds the RTL, constraints and scripts of 1690353, whose own batch gave the same figures. Since then acd1073 tried three timing fixes and c06a4e8 took them back out, because their batch met every clock on one seed of four (runs/pnr_full.md, section Netlist of acd1073); the design in later commits is that of the release, and 13b14af gives the planted-fault run a baseline.
+Every figure below names the commit and the run record it comes from. **Release 1.2 is commit 0177acf.** It adds to release 1.1 (10a2cc4) the checked SPI words and the stripe geometry checks (610d5df to 28b06fc): every SPI word carries a CRC-8 in both directions, a failed check marks the banks that it may have touched, FLAG_ACK replaces the pop on read, and a stripe whose rows, size, tile placement or STRIPE_WORDS disagree with its bank goes dark with cause 14 GEOMETRY (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). For timing it adds pipeline stages in the output links' plan and the row generator, the SPI flops in their I/O cells, the stripe buffer's word count by shift and add, and the fixes of 80c14e7 (the row generator's frame step, the deframer's CRC compare, the write FIFOs' full flag). It adds the top-level tests pll_pix_loss and pix_table_reset, and sends the tables of the tests that are not about the SPI port through the port's bus (0177acf). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 0177acf change documents and run records only.
 
-The work after release 1.1 adds the checked SPI words and the stripe geometry checks (610d5df to 28b06fc): every SPI word carries a CRC-8 in both directions, a failed check marks the banks that it may have touched, FLAG_ACK replaces the pop on read, and a stripe whose rows, size, tile placement or STRIPE_WORDS disagree with its bank goes dark with cause 14 GEOMETRY (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). It also adds a pipeline stage to the output links' plan and to the row generator, the SPI flops in their I/O cells and the stripe buffer's word count by shift and add. The pinout is release 1.0's. Its figures so far:
+`make -j8 -k full` ran on a clean clone of 0177acf (runs/pnr_full.md, section Release run of 0177acf):
+
+### Met (release 1.2)
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Every clock on the committed seed and at least one of three others, all four routed | seeds 1 (committed) and 4 meet every clock (pix 81.51 and 88.45, ctrl 74.97 and 76.08, sram 138.52 and 137.82, tx 139.14 and 145.12, rx_a 143.10 and 129.38, rx_b 130.28 and 135.30 MHz); seeds 2 and 3 miss rx_b at 111.99 and 118.86 (known issue 22) | netlist of 6c7d3ca, `make pnr SEEDS="1 2 3 4"`, runs/pnr_full.md, section Checked SPI words and stripe geometry |
-| Hold, SRAM transfers, crossings | 0 negative of 112,067 hold paths on each seed; SRAM transfers and every crossing of the table met | same batch |
-| I/O budgets, the SPI port's included | 92 checks on the four seeds, 0 negative; MISO 41.6 to 66.1 ns after SCK against the interface's 40 to 70 ns (release 1.1's fabric flops missed its late side by 4.8 to 9.3 ns, which the new check found on 10a2cc4's routed seeds) | same batch, doc/io_timing.rst |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | every clock on all four seeds. Seed 1 (committed): pix 80.37, ctrl 66.39, sram 142.78, tx 147.71, rx_a 127.05, rx_b 134.66 MHz; seed 2: 88.44, 74.42, 142.47, 141.38, 133.07, 123.81; seed 3: 93.67, 73.83, 149.90, 137.23, 127.29, 132.29; seed 4: 89.51, 82.92, 149.95, 148.04, 135.39, 125.58 | 0177acf from a clean clone, `make -j8 -k full`, runs/pnr_full.md; the same figures as the batch of 80c14e7 |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 112,204 on each of the four seeds; worst 0.363 ns without the allowance | same run |
+| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.915 ns of setup slack, half-cycle read stage 2.113, read capture 3.290 (seed 1) | same run |
+| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; MISO 41.6 to 66.1 ns after SCK against the interface's 40 to 70 ns | same run, doc/io_timing.rst |
+@@REL@@
+| Units a third above their clocks out of context | stripe buffer controller 181.75 to 198.10 MHz on four seeds (178), link receiver 170.42 to 174.83 (160), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | 80c14e7 for the first two (runs/pnr_full.md, batch of 80c14e7), 610d5df and 6c7d3ca for the others, syn/ooc |
 | Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
-| Top-level tests of the new checks, every code compared where a stripe is exposed | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half and stripe_words; seven of the checks taken out at the top level each failed its test | 28b06fc, runs/tb_checked.md |
+| Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words (seven take-outs at the top level each failed its test), pll_pix_loss and pix_table_reset (six broken runs each failed) | 28b06fc and 0177acf, runs/tb_checked.md |
 | Stage yaw within a tenth of the coordinate generators, measured as the change from release 1.0 to 1.1 alone | +941 LUT sites of 1,147, +398 flops of 1,048 | 141cc73, `make budget`, runs/ooc_yaw_budget.md |
-| CI set with the new tests | `make -j4 test` passed on a clean clone of d2c3073 with HOME empty (35 top-level tests in two simulators, 8 of 8 planted faults caught with their baselines, four-state run with its planted unknown) in 2,966 s, beside a place-and-route batch and another test run for its first 20 minutes; over the twenty-minute aim (known issue 23) | d2c3073, clean clone |
-| Units a third above their clocks out of context | stripe buffer controller 178.57 to 195.20 MHz on four seeds (178; known issue 18 closed), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | the RTL of 610d5df and 6c7d3ca before their merge, syn/ooc |
 
-### Met (release 1.1)
+### Open
+
+| Target | State |
+|---|---|
+| CI within twenty minutes | the CI run of 608da5f took 3,225 s; 0177acf shortens the top-level tests (known issue 20), and its CI time is that of its own CI run |
+| Checks taken out at the top level | three of the new checks were taken out at the unit level only (known issue 21) |
+| Stripe in a fill restarted by an sram reset | can end neither exposed nor flagged at some timings, against the specification; seen in shifted runs of sram_release, not fixed (known issue 22) |
+
+### Met (release 1.1, for reference)
 
 | Target | Figure | Commit, run |
 |---|---|---|
@@ -99,21 +110,12 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 | Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw), each group's check first passing on an unchanged copy (6 of 6); with a unit-tx check that always fails, the run fails on that baseline | 13b14af, `make mutants` |
 | CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 928b512 in 18 minutes (1,079 s) on this machine (HOME empty, without the package installs), with the planted-fault copies four at a time (6 of 6 baselines pass, 6 of 6 faults caught); it took 1,270 s on 9597b3f with the copies one at a time, and the CI run of 10a2cc4 took 1,310 s | 1690353; 928b512; 10a2cc4 |
 
-### Open
-
-| Target | State |
-|---|---|
-| Every clock on every seed | release 1.1 (10a2cc4): seed 2 misses tx at 114.12 MHz; netlist of 6c7d3ca: seeds 2 and 3 miss rx_b at 111.99 and 118.86 MHz; netlist of ac79653: seed 1 met, seed 4 misses sram at 115.01 MHz, seeds 2 and 3 not finished (known issues 1 and 22) |
-| Release 1.2 | not made: the full frame, the full-length rate runs (a 70-frame stripe of 17,952 rows x 58 words must pass without GEOMETRY), gate level on the full-frame netlist, line coverage and the bitstreams have not been run on the design with the checked words and geometry (known issue 24) |
-| CI within twenty minutes | over twenty minutes with the 24-bit SPI words and the seven new top-level tests (known issue 23) |
-| Top-level tests of a PLL_PIX lock loss in mid-stripe and of a pix reset in the middle of a table burst | not written; the table hole is tested in the ctrl unit testbench only (known issue 4) |
-
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. In the release run of 10a2cc4 (runs/pnr_full.md) seeds 1, 3 and 4 meet every clock and seed 2 misses tx (114.12 MHz): the frame assembler's abort flop reaches last_info's clock enables through an output link's plan logic and the dark decision, spread over three places on the right half (8.76 ns, 7.39 of it routing). The three causes of release 1.0's seed 4 are fixed (the commit walker, the row generator's enables, the interpolator's divide), and on the release netlist pix has 17 to 20% to spare on every seed. acd1073 took the abort and the links' done strobes into local flops, gave each lane head a flop for its valid state and the row generator one for its settled state: the abort path was gone, but the lane-head-to-plan path (tx) and the row generator's word stage (sram) came back with 6.0 to 6.8 ns of routing, and only seed 1 met every clock, so c06a4e8 took it back out. Of the 22 seeds of the last five netlists, 13 met every clock. What remains is placement spread on paths of four to seven LUTs rather than a deep path; the remaining lever is shortening those paths further (the plan and the word stage each by a pipeline stage with a changed schedule) or placing the frame assembler and the stripe buffer controller more tightly, which the floorplan cannot hold (known issue 3). 6c7d3ca gave the plan and the word stage their pipeline stages, and its batch met tx at 138.06 to 147.78 MHz and sram at 137.82 to 147.56 MHz on all four seeds; rx_b then missed on two (known issue 22).
-2. The design is larger than the customer's per-unit estimates: 70,442 of 83,640 LUT cells (84%) and 52,284 flops (63%) after packing on release 1.1 (10a2cc4), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 meets every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. The thinnest margins are rx_b on seed 2 (123.81 MHz, 3%) and pix on seed 1 (80.37 MHz, 7%).
+2. The design is larger than the customer's per-unit estimates: 71,906 of 83,640 LUT cells (86%) and 53,096 flops (63%) after placement on the netlist of 80c14e7, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
-4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested in the ctrl unit testbench (tb_core_reset), not at the top level. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
+4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
 7. The board relies on one controller rule that it does not check: clearing the fault flag before the next stripe's first permit (doc/interface.rst). The geometry checks do not catch two or more misplaced tiles whose moves of the address sum cancel exactly, which the interface specification states.
@@ -127,11 +129,9 @@ The work after release 1.1 adds the checked SPI words and the stripe geometry ch
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
-18. The stripe buffer controller met its 178 MHz out of context on four seeds (178.57 to 195.20 MHz) once sbuf_rx formed the expected word count by shift and add (610d5df), but seeds 2 and 4 pass by under 1 MHz, on the stripe number compare and on the row generator's own enables. The unit was not timed again after the row generator's new stage (6c7d3ca) was merged with it.
-19. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
-20. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
-21. The release candidate ea62ec1 of the last round did not pass the four-state run: Icarus 13 stops at the interpolator's packed-array parameter ("sorry: packed array parameters are not supported yet"), which 1fe9b54 added. 1690353 splits it into nine one-dimensional parameters and passes the run; release 1.1 (10a2cc4) holds that RTL. `make full` now runs the four-state run and line coverage as well.
-22. rx_b misses on two seeds of the netlist of 6c7d3ca (111.99 and 118.86 MHz), on paths that the deframer's new tile-header logic lengthened. Seed 3's runs from the CRC compare to the crc_failed flop, which the placer had put next to the status counters 53 columns away; ac79653 registers the event flags before the counters. Seed 2's runs from the pad count into the reset input of a flop at (71, 67) and is not addressed. On the netlist of ac79653, the one that this commit holds, seed 1 meets every clock and seed 4 misses sram at 115.01 MHz through the row generator's offer logic into the frame register's enable (7.20 ns of routing); seeds 2 and 3 were stopped to make room for the CI run. So the committed seed meets every clock on both netlists, but the bar's second seed is shown only for 6c7d3ca (runs/pnr_full.md).
-23. CI takes longer than twenty minutes. Every SPI word now costs 24 SCK cycles instead of 16, so a bank load simulates 6.6 ms instead of 4.4 ms in every top-level test, and the testbench with the seven new tests compiles to one 13.8 MB C++ file that gcc took 18 minutes for on a loaded machine. The new tests now build into a second simulator beside the first; both were built in about 8 minutes in the clean-clone run of d2c3073, which took 2,966 s in all on a loaded machine. It was not timed on an idle machine. Moving tests to `make full` would not shorten the build.
-24. The full-size runs have not been run on the design with the checked words and geometry: the full frame, the full-length rate runs (rate70 must show that a 70-frame stripe of 17,952 rows x 58 words raises no GEOMETRY), gate level on the full-frame netlist, line coverage with the new tests, and the bitstreams. Release 1.1 (10a2cc4) remains the last release.
-25. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
+18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
+19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
+20. CI may still take longer than twenty minutes. Every SPI word costs 24 SCK cycles, so a bank's tables take 6.4 ms of simulated time over SCK, and the top-level simulator runs at about 15 us a second. 0177acf sends the tables of the tests that are not about the SPI port through the port's bus instead (runs/tb_checked.md), which brought the two-stripe tests from about 1,000 s to 140 to 310 s; the smoke tests, the checked-word tests, the board tests and sram_release keep their tables over SCK and take 470 to 650 s. The CI run of 608da5f took 3,225 s. The CI time of the commits after 0177acf is measured by their own CI runs and was not measured here on a clean clone.
+21. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
+22. A stripe whose fill an sram reset restarts after its last word can end neither exposed nor flagged, where doc/specification.rst (Domain resets) says that the stripe in a restarted fill stays flagged. At a swap that finds an empty fill and no committed bank, the sequencer starts the fill over and clears its causes, SRAM_RESET among them (seq.sv, the swap_empty branch). sram_release with its events moved by the faster table load failed this way at two of five start offsets (0 and 5,650 us) and passed at 50, 500 and 2,000 us, so the test keeps its SCK timeline, which passes; a copy of the RTL that kept such a fill from starting over logged the stripe, but under stripe number 0. The RTL was not changed in release 1.2 (runs/tb_checked.md).
+23. The top-level tests that are not about the SPI port load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so the SCK side of those words is exercised only by the smoke tests, the checked-word tests, the board tests, sram_release and the full frame. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.

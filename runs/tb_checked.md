@@ -35,8 +35,8 @@ Two tests of the board's faults went into the second simulator (tb/system/tb_boa
 
 The PLL model (sim/ecp5/EHXPLLL.v) now drops LOCK when its reference stops for two periods or a period moves by more than an eighth, and locks again after 16 good periods (about 0.7 us, far shorter than a real PLL). A controller cannot start a pix reset inside a burst, because DOMAIN_RESET is itself an SPI write, so pix_table_reset sets the register file's pix reset bit with a force at the moment the word crosses and clears it afterwards with an ordinary write.
 
-The tests that are not about the SPI port now send the grid, gain and offset bursts of a bank through the SPI port's bus: the testbench forces spi_slave's bus outputs with CS_N high, one word after the one before has crossed to pix and no commit check is running, so reg_file, the crossing, the lane tables and the hole count see ordinary writes. Bank registers, levels, yaw entries and COMMIT still go over SCK with their CRCs. The smoke tests, the tests of the checked words, the two board tests, sram_release and the full frame keep every table over SCK, and `+spi_tables` puts any test back on it. The full-length rate runs use the bus too, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms): on the previous testbench r6 and r7-short failed with UNCOMMITTED for that reason. Two planted errors show the path is checked: `+break=backdoor` doubles GAIN[500] on its way in and fails on codes ("stripe 1 frame 0 row 0 column 500: code 31, model 15", 40 errors), and `+break=pace` writes without waiting and fails with refused words ("table word 0000 to 0400 refused on the bus after 1 ctrl cycles, status 0001").
+The tests that are not about the SPI port now send the grid, gain and offset bursts of a bank through the SPI port's bus: the testbench forces spi_slave's bus outputs with CS_N high, one word after the one before has crossed to pix and no commit check is running, so reg_file, the crossing, the lane tables and the hole count see ordinary writes. Bank registers, levels, yaw entries and COMMIT still go over SCK with their CRCs. The smoke tests, the two board tests, sram_release, the full frame and the gate-level runs keep every table over SCK (the checked-word tests send their level bursts over SCK as before), and `+spi_tables` puts any test back on it. The full-length rate runs use the bus too, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms): on the previous testbench r6 and r7-short failed with UNCOMMITTED for that reason. Two planted errors show the path is checked: `+break=backdoor` doubles GAIN[500] on its way in and fails two:zero,short_rot on codes ("stripe 1 frame 0 row 0 column 500: code 31, model 15", 299 errors), and `+break=pace` writes without waiting and fails deadline:zero with refused words ("table word 0000 to 0400 refused on the bus after 1 ctrl cycles, status 0001", 2,113 errors). The row-stream monitor in tb_pipeline.svh is now left out of the gate-level build, whose netlist has no hierarchy to reach.
 
 The two-stripe tests went from about 1,000 s to 140 to 270 s each on this machine; the smoke tests, which keep their tables over SCK, stay at about 470 to 520 s.
 
-sram_release keeps its tables over SCK. With the test's events moved by the faster load (runs with start offsets of 50, 500, 2,000 and 5,650 us), the last offset failed: the second stripe never armed, and the SRAM check then reported writes that it did not expect. In seq.sv a swap that finds an empty fill and no committed bank starts the fill over and clears its causes, SRAM_RESET among them, so a stripe whose words were all lost to an sram reset could end neither exposed nor flagged. That reading was not confirmed by a test of its own, and it is listed in the README's known issues.
+sram_release keeps its tables over SCK. With the test's events moved by the faster load, and with start delays added, it failed at offsets of 0 and 5,650 us and passed at 50, 500 and 2,000 us. In the failing runs the second sram reset restarts the fill after the last word of stripe 2 has arrived, the fill is then empty at the last strobe, and the swap's start-over branch in seq.sv (an empty fill and no committed bank) clears its causes, so stripe 2 is never logged, where the specification says that the stripe in a restarted fill stays flagged. A copy of the RTL in which such a fill does not start over logged the stripe with cause 0a02, but under stripe number 0. The test keeps its SCK timeline, on which it passes; the fault is listed in the README's known issues and the RTL was not changed. The start-offset runs, the `+spi_tables` runs of two, early, rxstop, pix_reset and sram_release (all passed, 890 to 1,011 s) and the planted runs used the testbench of 0177acf before its last edit, which puts the full-length rate runs on the bus path and does not reach a short-frame test.
