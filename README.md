@@ -51,13 +51,13 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. The CI run of 608da5f took 3,225 s (known issue 20); release 1.1's took 18 to 22 minutes.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `make -j4 test` passed on a clean clone of a997cfd in 1,612 s on a loaded machine (known issue 20); release 1.1's CI took 18 to 22 minutes.
 
 ## State
 
 Every figure below names the commit and the run record it comes from. **Release 1.2 is commit 0177acf.** It adds to release 1.1 (10a2cc4) the checked SPI words and the stripe geometry checks (610d5df to 28b06fc): every SPI word carries a CRC-8 in both directions, a failed check marks the banks that it may have touched, FLAG_ACK replaces the pop on read, and a stripe whose rows, size, tile placement or STRIPE_WORDS disagree with its bank goes dark with cause 14 GEOMETRY (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). For timing it adds pipeline stages in the output links' plan and the row generator, the SPI flops in their I/O cells, the stripe buffer's word count by shift and add, and the fixes of 80c14e7 (the row generator's frame step, the deframer's CRC compare, the write FIFOs' full flag). It adds the top-level tests pll_pix_loss and pix_table_reset, and sends the tables of the tests that are not about the SPI port through the port's bus (0177acf). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 0177acf change documents and run records only.
 
-`make -j8 -k full` ran on a clean clone of 0177acf (runs/pnr_full.md, section Release run of 0177acf):
+`make -j8 -k full` ran on a clean clone of 0177acf and ended with status 0 after 7,974 s (runs/pnr_full.md, section Release run of 0177acf):
 
 ### Met (release 1.2)
 
@@ -67,17 +67,23 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 112,204 on each of the four seeds; worst 0.363 ns without the allowance | same run |
 | SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.915 ns of setup slack, half-cycle read stage 2.113, read capture 3.290 (seed 1) | same run |
 | I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; MISO 41.6 to 66.1 ns after SCK against the interface's 40 to 70 ns | same run, doc/io_timing.rst |
-@@REL@@
+| Bitstream | `make bitstream` packed all four seeds with ecppack (1,731,958, 1,732,974, 1,724,608 and 1,728,450 bytes) | same run |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw, tables over SCK, 524,288 codes equal to the model's (smoke:full, 866 s) | same run |
+| Full-length rate runs, every code compared | two 70-frame stripes of 17,952 rows x 58 words with 70-frame yaw tables at 3.17 Gb/s, no flag log entry, so no GEOMETRY; two 48-frame stripes at 3.15 Gb/s; R7 (flag log stripe 11 cause 0002, the next stripe exposed), R6 and r7-short pass; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%. Tables go through the SPI port's bus (known issue 23) | same run |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,845 s); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
+| Line coverage of the RTL, 90% | 3,037 of 3,183 lines, 95.4%, with all 37 tests of both CI lists passing under coverage | same run, `make coverage` |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
+| Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, +398 flops of 1,048, no block RAM or multiplier | same run, `make budget`, runs/ooc_yaw_budget.md |
+| CI set, with planted faults and the pin check | `make -j4 test` passed on a clean clone of a997cfd with HOME empty: lint, 168 ports checked against the package's pin table, model and unit tests, 28 and 9 top-level tests, synthesis and pack, 8 of 8 planted faults caught with 8 of 8 baselines passing, the four-state run with its planted unknown, and the tests of the hold, crossing, I/O and budget checks; 1,612 s on a loaded machine | a997cfd, clean clone |
 | Units a third above their clocks out of context | stripe buffer controller 181.75 to 198.10 MHz on four seeds (178), link receiver 170.42 to 174.83 (160), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | 80c14e7 for the first two (runs/pnr_full.md, batch of 80c14e7), 610d5df and 6c7d3ca for the others, syn/ooc |
 | Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
 | Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words (seven take-outs at the top level each failed its test), pll_pix_loss and pix_table_reset (six broken runs each failed) | 28b06fc and 0177acf, runs/tb_checked.md |
-| Stage yaw within a tenth of the coordinate generators, measured as the change from release 1.0 to 1.1 alone | +941 LUT sites of 1,147, +398 flops of 1,048 | 141cc73, `make budget`, runs/ooc_yaw_budget.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| CI within twenty minutes | the CI run of 608da5f took 3,225 s; 0177acf shortens the top-level tests (known issue 20), and its CI time is that of its own CI run |
+| CI within twenty minutes | `make -j4 test` on a clean clone of a997cfd (the tests of 0177acf) with HOME empty passed in 1,612 s beside the release run, at a load of about 20 on 15 cores; the CI run of 608da5f took 3,225 s. Not yet timed on an idle machine (known issue 20) |
 | Checks taken out at the top level | three of the new checks were taken out at the unit level only (known issue 21) |
 | Stripe in a fill restarted by an sram reset | can end neither exposed nor flagged at some timings, against the specification; seen in shifted runs of sram_release, not fixed (known issue 22) |
 
@@ -124,14 +130,14 @@ Every figure below names the commit and the run record it comes from. **Release 
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 94.9% total of the release run counts those lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.4% total of the release 1.2 run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
 18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
-20. CI may still take longer than twenty minutes. Every SPI word costs 24 SCK cycles, so a bank's tables take 6.4 ms of simulated time over SCK, and the top-level simulator runs at about 15 us a second. 0177acf sends the tables of the tests that are not about the SPI port through the port's bus instead (runs/tb_checked.md), which brought the two-stripe tests from about 1,000 s to 140 to 310 s; the smoke tests, the checked-word tests, the board tests and sram_release keep their tables over SCK and take 470 to 650 s. The CI run of 608da5f took 3,225 s. The CI time of the commits after 0177acf is measured by their own CI runs and was not measured here on a clean clone.
+20. CI may still take longer than twenty minutes. Every SPI word costs 24 SCK cycles, so a bank's tables take 6.4 ms of simulated time over SCK, and the top-level simulator runs at about 15 us a second. 0177acf sends the tables of the tests that are not about the SPI port through the port's bus instead (runs/tb_checked.md), which brought the two-stripe tests from about 1,000 s to 140 to 310 s; the smoke tests, the board tests and sram_release keep their tables over SCK and take 470 to 620 s, so they set the length of the test stage. `make -j4 test` on a clean clone of a997cfd passed in 1,612 s (32 unit and model tests, 28 and 9 top-level tests, 8 of 8 planted faults caught with their baselines), beside the release run at a load of about 20; the CI run of 608da5f took 3,225 s.
 21. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
 22. A stripe whose fill an sram reset restarts after its last word can end neither exposed nor flagged, where doc/specification.rst (Domain resets) says that the stripe in a restarted fill stays flagged. At a swap that finds an empty fill and no committed bank, the sequencer starts the fill over and clears its causes, SRAM_RESET among them (seq.sv, the swap_empty branch). sram_release with its events moved by the faster table load failed this way at two of five start offsets (0 and 5,650 us) and passed at 50, 500 and 2,000 us, so the test keeps its SCK timeline, which passes; a copy of the RTL that kept such a fill from starting over logged the stripe, but under stripe number 0. The RTL was not changed in release 1.2 (runs/tb_checked.md).
 23. The top-level tests that are not about the SPI port load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so the SCK side of those words is exercised only by the smoke tests, the checked-word tests, the board tests, sram_release and the full frame. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.

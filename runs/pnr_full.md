@@ -614,6 +614,37 @@ Every clock is met on all four seeds. sram has 7 to 12% to spare where ac79653 h
 
 Seed 1 of 80c14e7: the link receivers (orange) on the upper left, the stripe buffer controller (green) at the top, the control plane (black) below it, the frame assembler (magenta) on the right edge, the lanes (blues and teals) below.
 
+## Release run of 0177acf from a clean clone (release 1.2)
+
+`make -j8 -k full` was started at 01:21 on a clean clone of 0177acf, with the committed flags (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`). Its synthesis gave the netlist of the batch of 80c14e7 byte for byte, and seed 1's routed JSON was identical to that batch's too, so the placement picture above (runs/pnr_fix_placement.png) is the release's as well.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 80.37 | 66.39 | 142.78 | 147.71 | 127.05 | 134.66 |
+| 2 | 88.44 | 74.42 | 142.47 | 141.38 | 133.07 | 123.81 |
+| 3 | 93.67 | 73.83 | 149.90 | 137.23 | 127.29 | 132.29 |
+| 4 | 89.51 | 82.92 | 149.95 | 148.04 | 135.39 | 125.58 |
+| release 1.1, seeds 1 to 4 | 90.33 to 94.39 | 68.76 to 82.33 | 135.39 to 139.28 | 114.12 to 132.54 | 122.23 to 145.39 | 121.18 to 139.53 |
+
+Every clock is met on all four seeds, for the first time in a release run. From the reports:
+
+```
+Result: 112204 hold paths checked, 0 with negative slack      (each seed; worst 0.363 ns without the allowance)
+| rise sram | rise sram_rd | 216 | 3.035 | 6.250 | 2.915 | 1.456 | met |
+| fall sram | rise sram | 108 | 1.337 | 3.750 | 2.113 | 4.028 | met |
+| rise sram_rd | fall sram | 108 | 1.410 | 5.000 | 3.290 | 2.753 | met |
+Result: 92 checks on 4 runs, 0 with a negative margin
+bitstream: seed 1 packed   (likewise seeds 2, 3 and 4)
+```
+
+Every crossing of the specification's table was met on the four seeds, with no unlisted clock-to-clock path. `make bitstream` packed all four seeds (1,731,958, 1,732,974, 1,724,608 and 1,728,450 bytes). `make budget` passed with +941 LUT sites of 1,147 and +398 flops of 1,048, no block RAM or multiplier. The four-state run passed, and its planted unknown failed it (8,583 unknown samples). `make coverage` ran all 37 tests of both lists under coverage, every one passing, and gave 95.4% (3,037 of 3,183 lines, 46 partly).
+
+The simulations compare every code with the model. The full frame (smoke:full, two frames with 10 mrad of rotation and yaw, tables over SCK) passed in 866 s. Gate level on the full-frame netlist passed (524,288 codes, 1,845 s after a 34-minute build) and failed with an inverted LUT in lane 2's halftoner (65,536 errors).
+
+The full-length rate runs passed: rate70, two 70-frame stripes of 17,952 rows x 58 words at 3.17 Gb/s with 70-frame yaw tables, with an empty flag log at the end, so no stripe raised GEOMETRY (lane time 436.907 us a frame against 437.000, frame complete 60.606 us before its strobe, 20,742 link slots an IMAGE frame, write FIFO peak 4 words, SRAM occupancy 46.972%); rate48 (3.151 Gb/s, lead 60.607 us, SRAM 46.811%); r7 (flag log stripe 11 cause 0002, the next stripe exposed), r6 and r7-short. Each of the four planted rate failures failed on its own check (8 MISS lines, the flag cause, the late stripe flashed, a wrong code of the last case). These runs load their tables through the SPI port's bus since 0177acf; on the testbench before it, r6 and r7-short had failed with UNCOMMITTED because a full bank over SCK outlasts a 10-frame stripe (runs/tb_checked.md). rate70 and r7 took about 2 hours each beside the other runs, and the whole `make -j8 -k full` ended with status 0 after 7,974 s.
+
+Not run in this round: seeds beyond 4; out-of-context timing of the frame assembler and the control plane after 6c7d3ca (their figures are of 6c7d3ca and 610d5df); `make gate` on the short-frame netlist; `make model`.
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
