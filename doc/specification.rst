@@ -852,10 +852,11 @@ The strobe count is kept through every reset except a board reset, so after a
 pix, tx or sram reset the rest of the stripe stays dark, the strobes still
 count, and the next stripe starts at its own lead-in strobe. After a tx reset
 the first frame on the links is DARK. After an sram reset an open fill is
-started again, but the stripe in it stays flagged. A fill that the sequencer
-opens while sram is still in reset, at a swap during a long reset, is flagged
-as well (SRAM_RESET), so a reset across the end of an exposure can leave three
-stripes dark. A table word that was in the ctrl to pix crossing when pix
+started again, but the stripe in it stays flagged under its own number, even
+when none of its words come again and the fill ends empty. A fill that the
+sequencer opens while sram is still in reset, at a swap during a long reset,
+is flagged as well (SRAM_RESET), so a reset across the end of an exposure can
+leave three stripes dark. A table word that was in the ctrl to pix crossing when pix
 entered reset, or that is refused while pix is in reset, leaves a hole in its
 table. Every COMMIT of that bank then fails (cause PARAMS at the swap) until
 the table has been written again in full. An rx reset while no fill is open

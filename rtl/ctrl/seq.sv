@@ -436,8 +436,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
         if (sram_down && fill_open) want_fill_start <= 1'b1;
 
         if (sram_trusted) begin
-          fill_stripe_valid <= sram_status.stripe_valid;
-          fill_stripe       <= sram_status.stripe;
+          // The stripe number is kept through a restart of the fill, whose
+          // new status starts without one, so that the stripe stays flagged
+          // under its own number even when none of its words come again.
+          if (sram_status.stripe_valid) begin
+            fill_stripe_valid <= 1'b1;
+            fill_stripe       <= sram_status.stripe;
+          end
           fill_empty        <= !sram_status.stripe_valid && sram_status.words_written == '0;
           fill_fresh        <= !sram_status.stripe_valid && sram_status.words_written == '0
                             && sram_status.fill_state == sbuf_pkg::FILL_OPEN;
@@ -561,8 +566,11 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       if (swap_ready && !strobe_event) begin
         continuing   <= 1'b0;
         late_strobes <= '0;
-        if (swap_empty && !swap_committed) begin
-          // Nothing arrived and no bank was committed, so the fill simply starts over
+        if (swap_empty && !swap_committed && !fill_stripe_valid) begin
+          // Nothing arrived and no bank was committed, so the fill simply
+          // starts over. A fill that an sram reset started again after words
+          // of a stripe had come is not empty in this sense: that stripe is
+          // swapped in dark with its causes.
           fill_closed     <= 1'b0;
           fill_open       <= 1'b1;
           fill_causes     <= '0;
