@@ -18,13 +18,14 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-rates pnr-bitstream mutants four-state hold-test \
+        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-rates pnr-bitstream mutants four-state hold-test \
         coverage gate gate-full gate-planted bitstream io-budget-test budget budget-test clean
 
 all: test
 
 # CI set
-test: lint pins model-test unit tb synth pack mutants four-state hold-test io-budget-test budget-test
+# The top-level tests take longest, so they start first under make -j4
+test: tb synth four-state mutants lint pins model-test unit pack hold-test io-budget-test budget-test
 	@echo "test: all CI stages finished"
 
 lint:
@@ -156,11 +157,14 @@ bitstream:
 	done
 
 # every release check outside CI; `make -j8 -k full` runs the parts side by side
-full: full-frame full-rates gate-full gate-planted pnr-bitstream budget four-state coverage
+full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream budget four-state coverage
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib
 	$(MAKE) -C tests/system full BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
+
+full-spi: model-lib
+	$(MAKE) -C tests/system spi-smoke BUILD=$(abspath $(BUILD))/system_spi MODEL_BUILD=$(abspath $(BUILD))/model
 
 full-rates: model-lib
 	$(MAKE) -C tests/system -j4 rates r7-short rates-planted BUILD=$(abspath $(BUILD))/system_rates MODEL_BUILD=$(abspath $(BUILD))/model

@@ -63,6 +63,7 @@
       // until a reset meets a write in the pad stages.
       "pix_release", "tx_release", "sram_release": begin
         int domain, cause_bit, status_base, frames_a, frames_b, darks, row, tile, rows, tiles_a, tiles_b;
+        int start_us;
         int sram_commands, first_write, first_address, reset_edge, tail_commands, tail_writes, pad_writes;
         bit sram_released, sram_in_reset;
         realtime launch, strobe_delay, release_delay, rise, domain_free, up_at, strobe_at, expose_at;
@@ -78,6 +79,12 @@
         expect_images = '{1, 0, frames[0]};
         link_loss_allowed = domain == 0;
 
+        // +start_us moves every event of the test against the table load
+        // and the clocks' phases
+        if ($value$plusargs("start_us=%d", start_us)) begin
+          $display("test start delayed by %0d us", start_us);
+          #(longint'(start_us) * 1000000);
+        end
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         spi_write(16'h0141, 1);
@@ -570,8 +577,16 @@
         realtime offset, timing_at, lead_delay, strobe_edge, rise, fall, permit_rise, permit_fall;
         realtime guard_time;
         int number, lit[$], images, steps, counted_steps, flash_index, guard, given;
+        int sweep_parts, sweep_part;
         bit calibrated, flagged, rose, stripe_dark, high_at_edge, logged;
         logic [15:0] value;
+
+        // +sweep_parts=N +sweep_part=P takes every Nth step from step P, so
+        // that N runs side by side cover the sweep
+        if (!$value$plusargs("sweep_parts=%d", sweep_parts)) sweep_parts = 1;
+        if (!$value$plusargs("sweep_part=%d", sweep_part)) sweep_part = 0;
+        if (sweep_parts < 1 || sweep_part < 0 || sweep_part >= sweep_parts)
+          fail($sformatf("sweep part %0d of %0d", sweep_part, sweep_parts));
 
         if (broken == "guard") spi_write(16'h0009, 0);
         spi_read(16'h0009, value);
@@ -579,6 +594,7 @@
         guard_time = guard * 20000.0;
         spi_write(16'h0141, 1);
         for (int k = 0; k <= 40; k++) begin
+          if (k % sweep_parts != sweep_part) continue;
           offset = -300000.0 + 15000.0 * k;
           if (offset >= 100000.0) late.push_front(offset);
           else early.push_back(offset);
@@ -712,7 +728,8 @@
           want.push_back("dark");
         end
         $display("%0d steps, %0d counted, %0d early", steps, counted_steps, steps - counted_steps);
-        if (steps != 41) fail($sformatf("%0d steps taken, expected 41", steps));
+        if (steps != (41 - sweep_part + sweep_parts - 1) / sweep_parts)
+          fail($sformatf("%0d steps taken, expected %0d", steps, (41 - sweep_part + sweep_parts - 1) / sweep_parts));
 
         // every IMAGE frame against the model, then out of the driver record
         // so that the common checks, which know one stripe number, see the

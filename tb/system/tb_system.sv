@@ -1012,20 +1012,17 @@ module tb_system;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     load_cases();
 
-    // Tables go over SCK in the tests of the SPI path itself and in
-    // full-frame runs, which are release runs. The gate-level netlist has no
-    // bus to force. sram_release keeps its SPI timeline because at some start
-    // times (the backdoor's among them) its second sram reset restarts the
-    // fill after the last word of stripe 2, the empty fill starts over at the
-    // last strobe, and stripe 2 is never flagged SRAM_RESET.
+    // Tables go over SCK in full-frame runs, which are release runs, and
+    // with +spi_tables, which the CI list gives one smoke test. The checked
+    // SPI word tests send their own bursts over SCK. The gate-level netlist
+    // has no bus to force.
 `ifdef GATE_LEVEL
     spi_tables = 1;
 `else
     // The rate runs load their tables through the bus as well, because a
     // full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms), and
     // what they measure is the links, lanes and SRAM.
-    spi_tables = $test$plusargs("spi_tables") || FRAME_ROWS == 256 && !(test_name inside {"rate", "late_swap"})
-                 || test_name inside {"smoke", "pll_pix_loss", "pix_table_reset", "sram_release"};
+    spi_tables = $test$plusargs("spi_tables") || FRAME_ROWS == 256 && !(test_name inside {"rate", "late_swap"});
 `endif
     if (spi_tables) $display("table bursts over SPI");
     else $display("table bursts through the bus backdoor");

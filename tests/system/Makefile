@@ -9,7 +9,7 @@ SIM_MODELS  := $(wildcard $(ROOT)/sim/ecp5/*.v)
 TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
                $(ROOT)/tb/system/raster_link.sv $(ROOT)/tb/system/driver_rx.sv $(ROOT)/tb/system/tb_system.sv
 VERILATOR_JOBS ?= 8
-VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) -MAKEFLAGS --file=$(ROOT)/tests/system/initial_O0.mk --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
 TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh
 
@@ -20,14 +20,16 @@ CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero
                rxa_reset:zero,short_rot rxb_reset:zero,short_rot uncommitted:zero,short_rot \
                permit_guard:short_rot smoke:yaw_row smoke:yaw_max two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
                yaw_swap:yaw_a,yaw_b yaw_swap_late:yaw_a,yaw_b yaw_limit:yaw_a,yaw_many
-CI_TESTS    := permit_sweep:zero $(CI_TESTS) \
+# the permit sweep in three interleaved parts, which run side by side
+CI_TESTS    := permit_sweep:zero:sweep_parts=3,sweep_part=0 permit_sweep:zero:sweep_parts=3,sweep_part=1 \
+               permit_sweep:zero:sweep_parts=3,sweep_part=2 $(CI_TESTS) \
                pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
 # checked SPI words and stripe geometry, in a simulator of their own
 CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 \
                spi_check:zero flag_read:zero geometry_tiles:zero geometry_half:zero \
                pll_pix_loss:zero pix_table_reset:zero
 
-.PHONY: ci full rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
+.PHONY: ci full spi-smoke rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
         planted-in-time planted-codes
 
 $(BUILD)/short/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
@@ -57,6 +59,11 @@ ci: $(BUILD)/short/Vtb_system $(BUILD)/short_checked/Vtb_system $(foreach name,$
 
 full: $(BUILD)/full/Vtb_system $(CASES)/full/codes.hex
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/full/Vtb_system $(CASES) $(BUILD)/logs_full smoke:full
+
+# A short-frame smoke test with every table over SCK, outside CI because a
+# bank's tables take 6.4 ms of simulated time (about ten minutes)
+spi-smoke: $(BUILD)/short/Vtb_system $(CASES)/zero/codes.hex
+	python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs_spi smoke:zero:spi_tables
 
 # Full-rate runs outside CI, side by side with make -j4 rates. Each writes
 # its own log, prints its figures and passes only on a PASS line.

@@ -48,10 +48,18 @@ done
 # Tests, four at a time
 run_test() {
   local simulator=$BUILD/$1/Vtb_system spec=$2
-  local test=${spec%%:*} list=${spec#*:} begin=$SECONDS
-  local name=${test}_${list//,/_}
+  local test=${spec%%:*} rest=${spec#*:} begin=$SECONDS
+  local list=${rest%%:*} extra=
+  local -a args=()
+  # an optional third field: plusargs without their plus signs, joined by commas
+  if [ "$list" != "$rest" ]; then
+    extra=${rest#*:}
+    IFS=, read -r -a args <<< "$extra"
+    args=("${args[@]/#/+}")
+  fi
+  local name=${test}_${list//,/_}${extra:+_${extra//[,=]/_}}
   local folders=$BUILD/cases/${list//,/,$BUILD/cases/}
-  if timeout 3600 "$simulator" +case="$folders" +test="$test" \
+  if timeout 3600 "$simulator" +case="$folders" +test="$test" "${args[@]}" \
        +verilator+coverage+file+"$BUILD/dat/$name.dat" > "$BUILD/logs/$name.log" 2>&1 \
      && grep -qx "PASS $test" "$BUILD/logs/$name.log" && [ -s "$BUILD/dat/$name.dat" ]; then
     echo "PASS $spec ($((SECONDS - begin)) s)"
