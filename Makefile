@@ -70,8 +70,11 @@ unit-ctrl:
 unit-yaw:
 	$(MAKE) -C tests/unit/ctrl run-yaw BUILD=$(abspath $(BUILD))/unit/ctrl
 
-tb: model-lib
-	$(MAKE) -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
+# With a model of its own, tb waits for no other target, since make -j4
+# starts a target whose prerequisite is still being made only after the
+# rest of the list
+tb:
+	$(MAKE) -j3 -C tests/system ci BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/system/model
 
 # whole top level in Icarus, no unknown output after reset
 four-state:

@@ -4,7 +4,9 @@
 Usage: run_tests.py SIMULATOR CASES_DIR LOG_DIR TEST:CASE[:ARG,...] [...]
 CASE may name several cases joined by commas. The optional third field gives
 plusargs without their plus signs, joined by commas: sram_release:zero:start_us=0
-runs the simulator with +start_us=0.
+runs the simulator with +start_us=0. An item --sim=PATH or --logs=DIR applies
+to the tests after it, so that the tests of two simulators share one pool.
+Tests start in the order given.
 A test passes only if the simulator exits 0 and prints "PASS <test>". A
 crash, a timeout or a missing PASS line counts as a failure. JOBS sets how many
 tests run at once (12 by default).
@@ -40,12 +42,20 @@ def run(simulator, cases, logs, spec):
 
 
 def main():
-    simulator, cases, logs, specs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
-    os.makedirs(logs, exist_ok=True)
+    simulator, cases, logs = sys.argv[1:4]
+    jobs = []
+    for item in sys.argv[4:]:
+        if item.startswith("--sim="):
+            simulator = item[len("--sim="):]
+        elif item.startswith("--logs="):
+            logs = item[len("--logs="):]
+        else:
+            os.makedirs(logs, exist_ok=True)
+            jobs.append((simulator, logs, item))
     passed = failed = 0
     workers = int(os.environ.get("JOBS", "12"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        for spec, ok, seconds, log in pool.map(lambda s: run(simulator, cases, logs, s), specs):
+        for spec, ok, seconds, log in pool.map(lambda job: run(job[0], cases, job[1], job[2]), jobs):
             if log is None:
                 print(f"FAIL {spec}: not of the form TEST:CASE[:ARG,...]")
             else:

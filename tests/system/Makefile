@@ -14,20 +14,20 @@ VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) -MAKEFLAGS --file=$(RO
 TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh
 
 SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64
-CI_TESTS    ?= smoke:zero smoke:short_rot smoke:edge_max smoke:saturate two:zero,short_rot \
-               crc:zero,short_rot early:zero,short_rot rxstop:zero,short_rot deadline:zero \
-               pix_reset:zero,short_rot tx_reset:zero,short_rot sram_reset:zero,short_rot \
-               rxa_reset:zero,short_rot rxb_reset:zero,short_rot uncommitted:zero,short_rot \
-               permit_guard:short_rot smoke:yaw_row smoke:yaw_max two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
-               yaw_swap:yaw_a,yaw_b yaw_swap_late:yaw_a,yaw_b yaw_limit:yaw_a,yaw_many
-# the permit sweep in three interleaved parts, which run side by side
+# Both lists are in order of length, longest first, because the tests start
+# in the order given. The permit sweep runs in three interleaved parts.
+CI_TESTS    ?= two:zero,short_rot crc:zero,short_rot two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
+               yaw_limit:yaw_a,yaw_many rxstop:zero,short_rot early:zero,short_rot pix_reset:zero,short_rot \
+               tx_reset:zero,short_rot sram_reset:zero,short_rot yaw_swap_late:yaw_a,yaw_b \
+               rx_idle_reset:zero,short_rot rxa_reset:zero,short_rot yaw_swap:yaw_a,yaw_b \
+               rxb_reset:zero,short_rot uncommitted:zero,short_rot smoke:short_rot smoke:edge_max \
+               sram_release:zero,short_rot smoke:saturate smoke:yaw_row deadline:zero pix_release:zero,short_rot \
+               tx_release:zero,short_rot smoke:zero permit_guard:short_rot smoke:yaw_max
 CI_TESTS    := permit_sweep:zero:sweep_parts=3,sweep_part=0 permit_sweep:zero:sweep_parts=3,sweep_part=1 \
-               permit_sweep:zero:sweep_parts=3,sweep_part=2 $(CI_TESTS) \
-               pix_release:zero,short_rot tx_release:zero,short_rot sram_release:zero,short_rot rx_idle_reset:zero,short_rot
-# checked SPI words and stripe geometry, in a simulator of their own
-CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 \
-               spi_check:zero flag_read:zero geometry_tiles:zero geometry_half:zero \
-               pll_pix_loss:zero pix_table_reset:zero
+               permit_sweep:zero:sweep_parts=3,sweep_part=2 $(CI_TESTS)
+# checked SPI words, stripe geometry and board faults, in a simulator of their own
+CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 pll_pix_loss:zero \
+               geometry_tiles:zero pix_table_reset:zero geometry_half:zero spi_check:zero flag_read:zero
 
 .PHONY: ci full spi-smoke rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
         planted-in-time planted-codes
@@ -47,15 +47,20 @@ $(BUILD)/full/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	verilator $(VFLAGS) +define+FRAME_ROWS=256 -Mdir $(BUILD)/full -o Vtb_system \
 	  $(SIM_MODELS) $(RTL) $(TB) > $(BUILD)/full/build.log 2>&1 || { tail -30 $(BUILD)/full/build.log; exit 1; }
 
-$(CASES)/%/codes.hex: $(ROOT)/tests/cases/%.cfg $(ROOT)/tools/gen_case.py
+# the model is made once ahead of the cases, which may be made side by side
+$(MODEL_BUILD)/slm_model: $(ROOT)/model/slm_model.cpp $(ROOT)/model/slm_model.h $(ROOT)/model/main.cpp
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD)
+
+$(CASES)/%/codes.hex: $(ROOT)/tests/cases/%.cfg $(ROOT)/tools/gen_case.py $(MODEL_BUILD)/slm_model
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL_BUILD) CASES=$(CASES) $(CASES)/$*/stats.txt
 
-# the two lists run side by side, nine and six at a time
+# one pool of fifteen for both simulators, the checked list after the
+# twelve longest tests of the other
 ci: $(BUILD)/short/Vtb_system $(BUILD)/short_checked/Vtb_system $(foreach name,$(SHORT_CASES),$(CASES)/$(name)/codes.hex)
-	JOBS=6 python3 $(ROOT)/tools/run_tests.py $(BUILD)/short_checked/Vtb_system $(CASES) $(BUILD)/logs_checked \
-	  $(CHECKED_TESTS) > $(BUILD)/checked.txt 2>&1 & checked=$$!; \
-	JOBS=9 python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs $(CI_TESTS); status=$$?; \
-	wait $$checked || status=1; cat $(BUILD)/checked.txt; exit $$status
+	JOBS=15 python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs \
+	  $(wordlist 1,12,$(CI_TESTS)) \
+	  --sim=$(BUILD)/short_checked/Vtb_system --logs=$(BUILD)/logs_checked $(CHECKED_TESTS) \
+	  --sim=$(BUILD)/short/Vtb_system --logs=$(BUILD)/logs $(wordlist 13,$(words $(CI_TESTS)),$(CI_TESTS))
 
 full: $(BUILD)/full/Vtb_system $(CASES)/full/codes.hex
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/full/Vtb_system $(CASES) $(BUILD)/logs_full smoke:full
