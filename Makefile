@@ -160,7 +160,7 @@ bitstream:
 	done
 
 # every release check outside CI; `make -j8 -k full` runs the parts side by side
-full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream budget four-state coverage
+full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream budget four-state coverage takeouts
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib
@@ -190,6 +190,11 @@ budget-test:
 
 mutants:
 	python3 tools/mutants.py run --build $(BUILD)/mutants
+
+# every checked-word and geometry check taken out of a copy under its top-level test, outside CI
+.PHONY: takeouts
+takeouts:
+	python3 tools/takeout_top.py --build $(BUILD)/takeouts
 
 clean:
 	rm -rf $(BUILD)/*
