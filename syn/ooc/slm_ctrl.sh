@@ -14,6 +14,7 @@ RTL="$RTL $(sed -n "s|^rtl/ctrl/|$ROOT/rtl/ctrl/|p" "$ROOT/rtl/files.f" | tr '\n
 
 yosys -q -l "$OUT/synth.log" -p "
   read_slang $RTL --top slm_ctrl
+  attrmap -remove syn_useioff
   synth_ecp5 -top slm_ctrl -json $OUT/slm_ctrl.json
   tee -o $OUT/stat.txt stat
 "
@@ -35,7 +36,15 @@ for seed in $SEEDS; do
 done
 wait
 
+# a seed without its six clock figures fails the run
+status=0
 for seed in $SEEDS; do
   echo "seed $seed:"
   grep 'Max frequency for clock' "$OUT/pnr_$seed.log" | tail -6
+  if [ "$(grep -c 'Max frequency for clock' "$OUT/pnr_$seed.log")" -lt 6 ]; then
+    echo "seed $seed: no timing report"
+    grep ERROR "$OUT/pnr_$seed.log" | head -3
+    status=1
+  fi
 done
+exit $status

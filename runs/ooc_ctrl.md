@@ -46,3 +46,14 @@ Only seeds 1 and 2 were run. nextpnr lists the ten cross-domain paths of the han
 ## Checked SPI words (610d5df)
 
 `OUT=... SEEDS="1 2 3" sh syn/ooc/slm_ctrl.sh` on the RTL of 141cc73 with only the new spi_slave, reg_file and slm_ctrl: ctrl 104.50, 104.64 and 106.94 MHz against 67 (107.91, 111.40 and 108.66 before), 4,127 LUT4 and 4,403 flops (+191 and +137). A first version had the FLAG_ACK compare (flag log read, compare, log count adder) as the worst path at 100.3 to 101.7 MHz; the compare now sits one cycle earlier in a flop. With the sequencer's geometry checks as well (seeds 1 and 2): 115.94 and 109.19 MHz. The SPI port's flops went into the I/O cells after these runs, so the unit was not timed with them.
+
+## Fill start-over fix (b81c0a3)
+
+Since the SPI port's flops went into their I/O cells (`syn_useioff`), nextpnr refused to pack slm_ctrl out of context ("Failed to pack flipflop 'u_spi.sck_pin_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC"), because there are no I/O cells out of context. The script printed two empty seed headings and ended with status 0. It now removes the attribute before synthesis and fails when a seed has no six clock figures, which it did on those two logs. On the RTL of b81c0a3 with `SEEDS="1 2"`:
+
+| Seed | ctrl (67) | pix (100) | sram (178) | tx (160) | rx_a (160) | rx_b (160) |
+|---|---|---|---|---|---|---|
+| 1 | 100.19 | 204.33 | 208.81 | 390.32 | 355.11 | 369.14 |
+| 2 | 106.20 | 191.68 | 214.87 | 382.70 | 337.72 | 361.93 |
+
+Both seeds leave ctrl about a half above its clock. 4,691 LUT4 cells and 4,671 flops after packing (seed 1). These two runs shared the machine with a release run.
