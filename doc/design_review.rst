@@ -30,7 +30,7 @@ requirement was eased.
      - The sram domain is reset alone for 1 us while stripe S+1 fills. About 30 words are lost, S+1 has already passed its CRC checks and is exposed with stale pixels. Half ownership could also fall back to its reset value.
      - serious
      - An sram or rx reset, a dropped word or a FIFO overflow during a fill flags the stripe in fill. Half ownership, stripe state and flags live in the ctrl domain, which only a board reset clears.
-     - top-level test sram_reset (sram reset in mid-exposure: the stripe being exposed and the one in fill flagged and sent dark); top-level test sram_release (sram reset in mid-tile, no SRAM command during it and a write to the fill half as the first one after it, then a second reset that ends in the ctrl cycle of the last strobe while the fill is open, and the stripe after it exposed code for code); sram reset during a fill in the sbuf and ctrl unit testbenches
+     - top-level test sram_reset (sram reset in mid-exposure: the stripe being exposed and the one in fill flagged and sent dark); top-level test sram_release (sram reset in mid-tile, no SRAM command during it and a write to the fill half as the first one after it, then a second reset that ends in the ctrl cycle of the last strobe while the fill is open, and the stripe after it exposed code for code; at the test's default start the second reset restarts the fill after the stripe's last word, and the stripe must still be logged under its own number); sram reset during a fill in the sbuf and ctrl unit testbenches
    * - R4
      - pix is reset alone in frame 10. The sram side's sent-row count stays at 2,940 while the pix side's released count returns to 0, so every later stripe starves or overruns the ring.
      - serious

@@ -169,11 +169,16 @@
       // used up by one failing commit before bank 1 is committed for s+1.
       // A level burst into committed bank 1 then fails at its first word and
       // writes nothing, so only the mark keeps s+1 out, dark with
-      // UNCOMMITTED. Each bank's next COMMIT fails
-      // with bits 2 and 3, a rewrite commits, and s+2 in bank 0 is exposed
-      // code for code. +break=command or +break=burst leaves that fault out.
+      // UNCOMMITTED. Each bank's next COMMIT fails with bits 2 and 3 and a
+      // rewrite commits. ENABLE then holds s+2 back after s+1, so both banks
+      // are idle and committed, and a level burst from L[30] of bank 0 runs
+      // on into bank 1 and fails at its L[1]. Only the earlier words reach
+      // bank 0, and both banks are marked. Each fails its next COMMIT, the
+      // burst sent again intact lets both commit, and s+2 in bank 0 is
+      // exposed code for code. +break=command, +break=burst or +break=across
+      // leaves that fault out.
       "spi_marks": begin
-        logic [15:0] value;
+        logic [15:0] value, values[$];
         int levels[$], data[$], next;
         next = stripe_num[0] + 1;
         repeat_num = stripe_num[0] + 2;
@@ -228,20 +233,45 @@
         `CK_COMMIT(0, repeat_num, 5'b00001, "after the rewrite")
         send_stripe(0, 8, repeat_num);
         `CK_LINKS_IDLE
+        spi_write(16'h0002, 0);
         strobes(frames[0] + 1, PERIOD_US);
-        wait_status(11, 1, 400, "arming of the third stripe");
+        `CK_BANK(0, 5'b00001, "while s+2 waits for ENABLE")
 
-        // Bank 1, idle now too, the same way. Its commit is then withdrawn,
-        // or the end of s+2 would swap in an empty stripe for it.
+        // bank 1, idle now too, the same way
         `CK_COMMIT(1, next, 5'b01101, "after the first commit since the mark")
         spi_write_burst(16'h0220, levels);
         `CK_COMMIT(1, next, 5'b00001, "after the rewrite")
+
+        // L[30] and L[31] of bank 0, then L[0] and L[1] of bank 1, failing at
+        // L[1]. The first three words take effect.
+        data = '{levels[30] + 1, levels[31], levels[0] + 1, levels[1] + 1};
+        if (broken != "across") plant_mosi(4, 8 + 4);
+        spi_write_burst(16'h021E, data);
+        spi_read_burst(16'h021E, 4, values);
+        if (values[0] != data[0] || values[2] != data[2] || values[3] != levels[1])
+          fail($sformatf("levels %0d %0d %0d %0d after a burst across the banks, expected %0d %0d %0d %0d",
+                         values[0], values[1], values[2], values[3], data[0], data[1], data[2], levels[1]));
+        `CK_BANK(0, 5'b01000, "after a failed burst that left it")
+        `CK_BANK(1, 5'b01000, "after a failed burst into it")
+        `CK_FAILED_CHECKS(3, "after a failed burst across the banks")
+
+        `CK_COMMIT(0, repeat_num, 5'b01101, "after the first commit since the burst")
+        `CK_COMMIT(1, next, 5'b01101, "after the first commit since the burst")
+        data = '{levels[30], levels[31], levels[0], levels[1]};
+        spi_write_burst(16'h021E, data);
+        `CK_COMMIT(0, repeat_num, 5'b00001, "after the burst sent again")
+        `CK_COMMIT(1, next, 5'b00001, "after the burst sent again")
+
+        // Bank 1's commit is withdrawn, or the end of s+2 would swap in an
+        // empty stripe for it
         spi_write(16'h0140, next);
+        spi_write(16'h0002, 1);
+        wait_status(11, 1, 400, "arming of the third stripe");
 
         strobes(frames[0] + 2, PERIOD_US);
         read_flags(entries);
         if (entries.size() != 0) fail($sformatf("%0d entries in the flag log after the third stripe", entries.size()));
-        `CK_FAILED_CHECKS(2, "at the end")
+        `CK_FAILED_CHECKS(3, "at the end")
         dark_flashes(0, want);
         dark_flashes(0, want);
         want.push_back("dark");

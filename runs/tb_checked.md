@@ -40,3 +40,54 @@ The tests that are not about the SPI port now send the grid, gain and offset bur
 The two-stripe tests went from about 1,000 s to 140 to 270 s each on this machine; the smoke tests, which keep their tables over SCK, stay at about 470 to 520 s.
 
 sram_release keeps its tables over SCK. With the test's events moved by the faster load, and with start delays added, it failed at offsets of 0 and 5,650 us and passed at 50, 500 and 2,000 us. In the failing runs the second sram reset restarts the fill after the last word of stripe 2 has arrived, the fill is then empty at the last strobe, and the swap's start-over branch in seq.sv (an empty fill and no committed bank) clears its causes, so stripe 2 is never logged, where the specification says that the stripe in a restarted fill stays flagged. A copy of the RTL in which such a fill does not start over logged the stripe with cause 0a02, but under stripe number 0. The test keeps its SCK timeline, on which it passes; the fault is listed in the README's known issues and the RTL was not changed. The start-offset runs, the `+spi_tables` runs of two, early, rxstop, pix_reset and sram_release (all passed, 890 to 1,011 s) and the planted runs used the testbench of 0177acf before its last edit, which puts the full-length rate runs on the bus path and does not reach a short-frame test.
+
+## Fill restarted after a stripe's last word
+
+b81c0a3 fixes the fault above in seq.sv. The fill now keeps the stripe number that sbuf reported, through a restart whose new status comes without one, and the swap starts an empty fill over only when no stripe came into it at all. A fill that an sram reset emptied after its stripe had come is swapped in dark with its causes under that stripe's number.
+
+sram_release now loads its tables through the bus like the other tests, and `+start_us` delays the whole test. The runs below used the RTL of b81c0a3, and the same RTL with seq.sv of 0177acf, each with sram_release as committed in 898f3c6 (built before that commit's other testbench edits, which do not touch this test):
+
+| Start delay | seq.sv of 0177acf | seq.sv of b81c0a3 |
+|---|---|---|
+| 0 us (the CI timing) | fail, 5,367 errors, "arming of the second stripe never happened" | pass, entry 1: stripe 2, causes 0a02 |
+| 50 us | pass | pass |
+| 500 us | pass | pass |
+| 2,000 us | pass | pass |
+| 5,650 us | fail, entry 1: stripe 3, causes 0800, stripe 2 never logged | pass, entry 1: stripe 2, causes 0a02 |
+
+Cause 0a02 is INCOMPLETE, SRAM_RESET and UNCOMMITTED, the entry that the test expects. The ctrl unit testbench passes on b81c0a3 (`make unit-ctrl`).
+
+## Take-outs at the top level, from committed files
+
+`make takeouts` (tools/takeout_top.py) takes each check out of a copy of the RTL with one exact edit, builds the short-frame simulator from the copy and runs the check's top-level test, which must fail. Every test first runs on an unchanged copy, where it must pass. An edit that does not apply, a build that fails and a test that ends without its verdict are reported as "could not run" and fail the run. It ran on the tree of 3af387c at four jobs:
+
+| Take-out | Edit | Test | Result |
+|---|---|---|---|
+| rows | rows_differ dropped from the swap's geometry check (seq.sv) | geometry_rows:short_rot,zero | caught, 64,896 errors, "0 entries in the flag log, expected 1" |
+| words_copy | words_changed dropped from the swap's geometry check (seq.sv) | stripe_words:words1,words64 | caught, 166 errors, "0 entries in the flag log, expected 1" |
+| marks | the mark block of a failed access never entered (reg_file.sv) | spi_marks:zero | caught, 28,525 errors, "bank 0 status 00001 after a failed command, expected 01000" |
+| crc_compare | every word CRC taken as matched (spi_slave.sv) | spi_check:zero | caught, 23 errors |
+| partial_word | a write that ends off a word boundary not failed (spi_slave.sv) | spi_check:zero | caught, 11 errors |
+| flag_ack | FLAG_ACK removes the oldest entry whatever its number (reg_file.sv) | flag_read:zero | caught, 3 errors |
+| address_sum | address sum compare dropped (sbuf_rx.sv) | geometry_tiles:zero | caught, 31,292 errors |
+| column_bound | tile column bound dropped (sbuf_rx.sv) | geometry_tiles:zero | caught, 28,512 errors |
+| row_bound | tile row bound dropped (sbuf_rx.sv) | geometry_tiles:zero | caught, 28,512 errors |
+| size | STRIPE_ROWS x STRIPE_WORDS bound dropped (seq.sv) | geometry_half:zero | caught, 1 error, cause 0002 without 4000 |
+| start_over | `!fill_stripe_valid` dropped from the start-over branch (seq.sv) | sram_release:zero,short_rot | caught, 5,367 errors |
+
+```
+takeouts: 11 caught, 0 not caught, 0 could not run, of 11 (1907 s)
+```
+
+With `--self-test` the script runs a control entry that changes only a comment in seq.sv; flag_read passes on it and the run ends "0 caught, 1 not caught" with status 1. An edit whose text is not found, an edit that breaks the build, an unknown test name and an unknown `--only` name each ended the run with status 1 in one-off runs with a replaced table.
+
+The mark rule for banks reached by earlier words of a failed burst was also taken out alone (the `reached` term of the mark set to zero). Neither spi_marks, whose failed burst then failed at its first word, nor spi_check, whose failing word lies in the bank of the earlier words, failed on it. spi_marks now has a case for it. ENABLE holds the third stripe back, so both banks are idle and committed, and a level burst from L[30] of bank 0 runs on into bank 1 (the two level windows touch at 0x021F and 0x0220) and fails at L[1] of bank 1. The first three words take effect, both banks show their mark (01000), SPI_CRC_ERRORS reads 3, each bank's next COMMIT fails with 01101, the burst sent again intact lets both commit, and the third stripe is exposed code for code. With `+break=across` the burst goes through intact and the test fails with 7 errors. The test takes about 200 s, as before. The take-out table has a twelfth row for this rule:
+
+```
+baseline checked spi_marks:zero: passes (210 s)
+marks          CAUGHT         spi_marks:zero  28529 errors, first: [964496667 ps] ERROR: bank 0 status 00001 after a failed command, expected 01000 (218 s)
+marks_reached  CAUGHT         spi_marks:zero  2 errors, first: [2060496667 ps] ERROR: bank 0 status 00000 after a failed burst that left it, expected 01000 (225 s)
+takeouts: 2 caught, 0 not caught, 0 could not run, of 2 (513 s)
+```
+
+This run used `--only marks_reached,marks` on the tree that became the commit after dd089b5; the other nine checked tests passed on the same simulator.

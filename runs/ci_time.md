@@ -1,0 +1,26 @@
+# CI time
+
+The CI run of 64bdc9b took 1,731 s, and `make -j4 test` on a clean clone of a997cfd took 1,612 s. The top-level stage set that length. Its simulator took 280 s to build, it started only after the unit stages, and its longest tests kept the tables over SCK or ran the whole permit sweep in one simulation.
+
+## Causes and fixes
+
+The simulator build waited on gcc for one file. Verilator writes the coroutines of the testbench's initial blocks into the first root file, and the test dispatch with every test inside it is one function of about 94,000 lines. gcc took 262 s on that file at -Os, 279 s at -O1, 221 s at -Og and 19 s at -O0. The file holds testbench code only, so tests/system/initial_O0.mk (read by make after Verilator's own makefile) compiles it at -O0 without the precompiled header. The build went from 280 s to 44 s. The tests run about 8% slower, because the testbench's own monitors are in that file: deadline:zero took 96 s against 89 s, and two:zero,short_rot 214 s against 194 s, side by side on an otherwise idle machine.
+
+Under `make -j4 test` the tb target waited for model-lib, and make started it only after the rest of the list, at 396 s in the run of 898f3c6. tb now makes a model of its own in its build folder, comes first in the list, and makes both simulators and the cases side by side (331b2db).
+
+The two test pools (nine and six jobs) were unbalanced. In the run of 898f3c6 the main list held 6,269 s of test time and the checked list 1,633 s, so the checked list's six slots sat idle after about 270 s. Both lists now share one pool of fifteen, in order of length.
+
+Three tests were far longer than the rest. permit_sweep (732 s) now runs as three interleaved parts side by side (+sweep_parts, +sweep_part), and each part checks that it took its share of the 41 steps. smoke:zero with every table over SCK (639 s) moved to `make full-spi`, which `make full` runs. The other smoke tests, the two board tests and sram_release now load the grid, gain and offset tables through the SPI port's bus (runs/tb_checked.md). Register writes, level bursts, yaw entries and COMMIT still go over SCK with their CRCs in every test.
+
+## Runs
+
+Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty, on this machine.
+
+| Commit | Run | Time | Top-level tests from | Longest test | Load beside it |
+|---|---|---|---|---|---|
+| a997cfd | `make -j4 test` | 1,612 s | not recorded | pll_pix_loss, 619 s | release run, about 20 |
+| 64bdc9b | CI of that submission | 1,731 s | not recorded | not recorded | none |
+| 898f3c6 | `.ci/run` | 1,276 s | 485 s | permit_sweep part, 330 s | a helper's simulations, 4 cores |
+| 331b2db | `.ci/run` | 836 s | 107 s | two:yaw_a,yaw_b, 511 s | the same, about 19 |
+
+The run of 331b2db passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). The CI run of the submission that carries this record reports its own time.
