@@ -42,8 +42,9 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry and board-fault tests in the second), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run and line coverage; about two hours on 15 cores |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry and board-fault tests in the second, 39 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
+| `make takeouts` | each checked-word and geometry check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), about half an hour on four cores |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
@@ -51,41 +52,43 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `make -j4 test` passed on a clean clone of a997cfd in 1,612 s on a loaded machine (known issue 20); release 1.1's CI took 18 to 22 minutes.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
-Every figure below names the commit and the run record it comes from. **Release 1.2 is commit 0177acf.** It adds to release 1.1 (10a2cc4) the checked SPI words and the stripe geometry checks (610d5df to 28b06fc): every SPI word carries a CRC-8 in both directions, a failed check marks the banks that it may have touched, FLAG_ACK replaces the pop on read, and a stripe whose rows, size, tile placement or STRIPE_WORDS disagree with its bank goes dark with cause 14 GEOMETRY (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). For timing it adds pipeline stages in the output links' plan and the row generator, the SPI flops in their I/O cells, the stripe buffer's word count by shift and add, and the fixes of 80c14e7 (the row generator's frame step, the deframer's CRC compare, the write FIFOs' full flag). It adds the top-level tests pll_pix_loss and pix_table_reset, and sends the tables of the tests that are not about the SPI port through the port's bus (0177acf). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 0177acf change documents and run records only.
+Every figure below names the commit and the run record it comes from. **Release 1.3 is commit 3af387c.** Its RTL differs from release 1.2 (0177acf) in seq.sv alone (b81c0a3): a fill keeps its stripe number through a restart, so a stripe whose fill an sram reset emptied after its last word is now sent dark and logged under its own number, as doc/specification.rst (Domain resets) says, where release 1.2 could start such a fill over unflagged. A CI run went from 1,731 s to 836 to 911 s in clean-clone runs (runs/ci_time.md), and `make takeouts` takes every checked-word and geometry check out of a copy of the RTL under its top-level test (runs/tb_checked.md). Release 1.2 added the checked SPI words and the stripe geometry checks to release 1.1 (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 3af387c change tests (spi_marks gained a burst across both banks, d71b5f1), the out-of-context script of the control plane, documents and run records.
 
-`make -j8 -k full` ran on a clean clone of 0177acf and ended with status 0 after 7,974 s (runs/pnr_full.md, section Release run of 0177acf):
+`make -j8 -k full` ran on a clean clone of 3af387c and ended with status 2 after 9,404 s, because seed 4 misses the sram clock and so `make pnr` fails (runs/pnr_full.md, section Release run of 3af387c). Every other step passed:
 
-### Met (release 1.2)
+### Met (release 1.3)
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | every clock on all four seeds. Seed 1 (committed): pix 80.37, ctrl 66.39, sram 142.78, tx 147.71, rx_a 127.05, rx_b 134.66 MHz; seed 2: 88.44, 74.42, 142.47, 141.38, 133.07, 123.81; seed 3: 93.67, 73.83, 149.90, 137.23, 127.29, 132.29; seed 4: 89.51, 82.92, 149.95, 148.04, 135.39, 125.58 | 0177acf from a clean clone, `make -j8 -k full`, runs/pnr_full.md; the same figures as the batch of 80c14e7 |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seeds 1, 2 and 3 meet every clock. Seed 1 (committed): pix 82.22, ctrl 63.26, sram 143.14, tx 136.07, rx_a 126.87, rx_b 133.73 MHz; seed 2: 92.92, 61.87, 146.39, 138.89, 132.21, 134.26; seed 3: 94.06, 65.64, 146.24, 123.92, 130.23, 138.91. Seed 4 misses sram (Open, below) | 3af387c from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
 | Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 112,204 on each of the four seeds; worst 0.363 ns without the allowance | same run |
-| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.915 ns of setup slack, half-cycle read stage 2.113, read capture 3.290 (seed 1) | same run |
-| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; MISO 41.6 to 66.1 ns after SCK against the interface's 40 to 70 ns | same run, doc/io_timing.rst |
-| Bitstream | `make bitstream` packed all four seeds with ecppack (1,731,958, 1,732,974, 1,724,608 and 1,728,450 bytes) | same run |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw, tables over SCK, 524,288 codes equal to the model's (smoke:full, 866 s) | same run |
-| Full-length rate runs, every code compared | two 70-frame stripes of 17,952 rows x 58 words with 70-frame yaw tables at 3.17 Gb/s, no flag log entry, so no GEOMETRY; two 48-frame stripes at 3.15 Gb/s; R7 (flag log stripe 11 cause 0002, the next stripe exposed), R6 and r7-short pass; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%. Tables go through the SPI port's bus (known issue 23) | same run |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,845 s); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
-| Line coverage of the RTL, 90% | 3,037 of 3,183 lines, 95.4%, with all 37 tests of both CI lists passing under coverage | same run, `make coverage` |
+| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.089 ns of setup slack at worst (seed 2), half-cycle read stage 2.113, read capture 3.290 | same run |
+| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative | same run, doc/io_timing.rst (generated from the batch of 80c14e7) |
+| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,735,155, 1,731,227 and 1,726,106 bytes); seed 4, which misses sram, was not packed | same run |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw, tables over SCK, 524,288 codes equal to the model's (smoke:full, 1,305 s); a short-frame smoke test with every table over SCK (full-spi, 909 s) | same run |
+| Full-length rate runs, every code compared | rate70, two 70-frame stripes of 17,952 rows x 58 words at 3.17 Gb/s with 70-frame yaw tables and an empty flag log, so no GEOMETRY; rate48 at 3.15 Gb/s; R7 (flag log stripe 11 cause 0002, the next stripe exposed), R6 and r7-short pass; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%. Tables go through the SPI port's bus (known issue 22) | same run |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, tables over SCK, 524,288 codes equal to the model's (2,146 s after a 49-minute build); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
+| Line coverage of the RTL, 90% | 3,038 of 3,184 lines, 95.4%, with all 39 tests of both CI lists passing under coverage | same run, `make coverage` |
 | Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
 | Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, +398 flops of 1,048, no block RAM or multiplier | same run, `make budget`, runs/ooc_yaw_budget.md |
-| CI set, with planted faults and the pin check | `make -j4 test` passed on a clean clone of a997cfd with HOME empty: lint, 168 ports checked against the package's pin table, model and unit tests, 28 and 9 top-level tests, synthesis and pack, 8 of 8 planted faults caught with 8 of 8 baselines passing, the four-state run with its planted unknown, and the tests of the hold, crossing, I/O and budget checks; 1,612 s on a loaded machine | a997cfd, clean clone |
-| Units a third above their clocks out of context | stripe buffer controller 181.75 to 198.10 MHz on four seeds (178), link receiver 170.42 to 174.83 (160), frame assembler 170.39 to 183.59 (160), control plane's ctrl clock 104.50 to 106.94 (67) | 80c14e7 for the first two (runs/pnr_full.md, batch of 80c14e7), 610d5df and 6c7d3ca for the others, syn/ooc |
+| Every checked-word and geometry check taken out at the top level, each test first passing on an unchanged copy | 11 of 11 caught in the release run (rows, STRIPE_WORDS copy, marks, CRC compare, partial word, FLAG_ACK, address sum, column and row bounds, size, fill start-over); the twelfth, the mark of banks reached by earlier words of a failed burst, caught on d71b5f1 | same run, `make takeouts`; d71b5f1, runs/tb_checked.md |
+| CI within twenty minutes | `.ci/run` (package installs included) on a clean clone with HOME empty: 911 s on d71b5f1 beside the release run's last simulations, 836 s on 331b2db; the CI run of 64bdc9b took 1,731 s | d71b5f1 and 331b2db, runs/ci_time.md |
+| CI set, with planted faults and the pin check | `.ci/run` passed on a clean clone of d71b5f1 with HOME empty: lint, 168 ports checked against the package's pin table, model and unit tests, 30 and 9 top-level tests in one pool, synthesis and pack, 8 of 8 planted faults caught with 8 of 8 baselines passing, the four-state run with its planted unknown, and the tests of the hold, crossing, I/O and budget checks | d71b5f1, clean clone, runs/ci_time.md |
+| Units a third above their clocks out of context | control plane's ctrl clock 100.19 and 106.20 MHz (67) on b81c0a3; stripe buffer controller 181.75 to 198.10 (178) and link receiver 170.42 to 174.83 (160) on 80c14e7; frame assembler 170.39 to 183.59 (160) on 6c7d3ca | runs/ooc_ctrl.md, runs/pnr_full.md, syn/ooc |
 | Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
-| Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words (seven take-outs at the top level each failed its test), pll_pix_loss and pix_table_reset (six broken runs each failed) | 28b06fc and 0177acf, runs/tb_checked.md |
+| Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words, pll_pix_loss, pix_table_reset; sram_release fails on the RTL of release 1.2 at its default start (5,367 errors) and at 5,650 us, and passes on b81c0a3 at 0, 50, 500, 2,000 and 5,650 us | 28b06fc, 0177acf, b81c0a3 and d71b5f1, runs/tb_checked.md |
 
 ### Open
 
 | Target | State |
 |---|---|
-| CI within twenty minutes | `make -j4 test` on a clean clone of a997cfd (the tests of 0177acf) with HOME empty passed in 1,612 s beside the release run, at a load of about 20 on 15 cores; the CI run of 608da5f took 3,225 s. Not yet timed on an idle machine (known issue 20) |
-| Checks taken out at the top level | three of the new checks were taken out at the unit level only (known issue 21) |
-| Stripe in a fill restarted by an sram reset | can end neither exposed nor flagged at some timings, against the specification; seen in shifted runs of sram_release, not fixed (known issue 22) |
+| Every clock on every seed | seed 4 of release 1.3 misses sram at 131.61 MHz against 133.33 on a five-LUT path through the stripe buffer's write-pending term (known issue 1); seeds 1 to 3 meet every clock |
+
+Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs/pnr_full.md (section Release run of 0177acf).
 
 ### Met (release 1.1, for reference)
 
@@ -118,8 +121,8 @@ Every figure below names the commit and the run record it comes from. **Release 
 
 ## Known issues
 
-1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 meets every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. The thinnest margins are rx_b on seed 2 (123.81 MHz, 3%) and pix on seed 1 (80.37 MHz, 7%).
-2. The design is larger than the customer's per-unit estimates: 71,906 of 83,640 LUT cells (86%) and 53,096 flops (63%) after placement on the netlist of 80c14e7, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 met every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. That happened in release 1.3: its RTL differs from 1.2 in seq.sv alone, and seed 4 missed sram at 131.61 MHz against 133.33. The path runs from the stripe buffer's word_valid flop through write_pending, which ORs flops of sbuf_rx with both write FIFOs' empty flags, into the arbiter's write-turn flops, and the placer spread it over 14 columns. Registering that term, or copying its inputs next to the arbiter, is the next fix; it changes when write turns end, so the rate runs must be made again with it. The thinnest margins that met are tx on seed 3 (123.92 MHz, 3%) and rx_a on seed 1 (126.87 MHz, 6%).
+2. The design is larger than the customer's per-unit estimates: 71,831 of 83,640 LUT cells (85%) and 53,096 flops (63%) after placement on the netlist of 3af387c, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
@@ -130,14 +133,14 @@ Every figure below names the commit and the run record it comes from. **Release 
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.4% total of the release 1.2 run counts those lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.4% total of the release 1.3 run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
 18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
-20. CI may still take longer than twenty minutes. Every SPI word costs 24 SCK cycles, so a bank's tables take 6.4 ms of simulated time over SCK, and the top-level simulator runs at about 15 us a second. 0177acf sends the tables of the tests that are not about the SPI port through the port's bus instead (runs/tb_checked.md), which brought the two-stripe tests from about 1,000 s to 140 to 310 s; the smoke tests, the board tests and sram_release keep their tables over SCK and take 470 to 620 s, so they set the length of the test stage. `make -j4 test` on a clean clone of a997cfd passed in 1,612 s (32 unit and model tests, 28 and 9 top-level tests, 8 of 8 planted faults caught with their baselines), beside the release run at a load of about 20; the CI run of 608da5f took 3,225 s.
-21. Three of the new checks were taken out at the unit level only, not under their top-level tests: the end-of-stripe rows against STRIPE_ROWS, the STRIPE_WORDS copy compare and the bank marks (runs/tb_checked.md).
-22. A stripe whose fill an sram reset restarts after its last word can end neither exposed nor flagged, where doc/specification.rst (Domain resets) says that the stripe in a restarted fill stays flagged. At a swap that finds an empty fill and no committed bank, the sequencer starts the fill over and clears its causes, SRAM_RESET among them (seq.sv, the swap_empty branch). sram_release with its events moved by the faster table load failed this way at two of five start offsets (0 and 5,650 us) and passed at 50, 500 and 2,000 us, so the test keeps its SCK timeline, which passes; a copy of the RTL that kept such a fill from starting over logged the stripe, but under stripe number 0. The RTL was not changed in release 1.2 (runs/tb_checked.md).
-23. The top-level tests that are not about the SPI port load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so the SCK side of those words is exercised only by the smoke tests, the checked-word tests, the board tests, sram_release and the full frame. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
+20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
+21. `make takeouts` (twelve checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (about half an hour on four cores); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
+22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
+23. doc/interface.rst gives the grid and yaw table windows only by their used entries (grid indices above 593 and yaw indices above 69 are ignored) and not by the address range they reach, so it does not say whether an ignored word of a failed burst "reaches" its bank and marks it. The top-level test of that rule uses the level windows, which are fully given.

@@ -22,5 +22,6 @@ Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty
 | 64bdc9b | CI of that submission | 1,731 s | not recorded | not recorded | none |
 | 898f3c6 | `.ci/run` | 1,276 s | 485 s | permit_sweep part, 330 s | a helper's simulations, 4 cores |
 | 331b2db | `.ci/run` | 836 s | 107 s | two:yaw_a,yaw_b, 511 s | the same, about 19 |
+| d71b5f1 | `.ci/run` | 911 s | 110 s | pix_reset:yaw_a,yaw_b, 526 s | the release run's rate and gate-level simulations, about 6 |
 
-The run of 331b2db passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). The CI run of the submission that carries this record reports its own time.
+The runs of 331b2db and d71b5f1 passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). In the run of d71b5f1 the top-level stage ended last, at 911 s; the model tests, which now start after the top-level, planted-fault, synthesis and four-state stages, ended at 825 s. The CI run of the submission that carries this record reports its own time.

@@ -645,6 +645,48 @@ The full-length rate runs passed: rate70, two 70-frame stripes of 17,952 rows x 
 
 Not run in this round: seeds beyond 4; out-of-context timing of the frame assembler and the control plane after 6c7d3ca (their figures are of 6c7d3ca and 610d5df); `make gate` on the short-frame netlist; `make model`.
 
+## Release run of 3af387c from a clean clone (release 1.3)
+
+`make -j8 -k full` was started at 05:35 on a clean clone of 3af387c, with the committed flags (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`). Against release 1.2 the RTL differs only in seq.sv (b81c0a3): the fill keeps its stripe number through a restart, and the swap's start-over branch needs a fill without one. That moved every placement.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 82.22 | 63.26 | 143.14 | 136.07 | 126.87 | 133.73 |
+| 2 | 92.92 | 61.87 | 146.39 | 138.89 | 132.21 | 134.26 |
+| 3 | 94.06 | 65.64 | 146.24 | 123.92 | 130.23 | 138.91 |
+| 4 | 81.74 | 68.27 | **131.61** | 156.10 | 135.17 | 138.03 |
+| release 1.2, seeds 1 to 4 | 80.37 to 93.67 | 66.39 to 82.92 | 142.47 to 149.95 | 137.23 to 148.04 | 127.05 to 135.39 | 123.81 to 134.66 |
+
+Seeds 1, 2 and 3 meet every clock. Seed 4 misses sram (133.33 MHz) by 1.3%, so `make pnr` ended with status 2 and seed 4 got no bitstream. Its worst sram path runs from the stripe buffer's word_valid flop through the write-pending term (write_pending, which ORs word_valid, judged_valid, the queue push and both write FIFOs' empty flags) and the arbiter's turn end into the write_first and write_turn flops, five LUTs and 6.08 of 7.60 ns in routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_sbuf.u_rx.word_valid_TRELLIS_FF_Q.Q
+Info:    routing  1.27  1.73 Net u_core.u_wfb.pop_LUT4_Z_C_LUT4_B_Z_LUT4_Z_1_C[1] (62,18) -> (66,16)
+Info:    routing  1.24  3.18 Net u_core.u_wfb.pop_LUT4_Z_C_LUT4_B_Z[2] (66,16) -> (65,12)
+Info:    routing  1.54  5.91 Net u_core.u_sbuf.u_rx.overflow_..._DI_Q[3] (65,12) -> (76,11)
+Info: 1.52 ns logic, 6.08 ns routing
+```
+
+The term is combinational across sbuf_rx, both write FIFOs' read sides and the arbiter in sbuf_ctrl, which the placer spread over 14 columns on this seed. Registering it, or giving the arbiter a copy of each input, is the next fix. It changes when a write turn ends, so it needs the rate runs again, and it was not made in this round.
+
+The other checks, from the reports:
+
+```
+Result: 112204 hold paths checked, 0 with negative slack      (each seed; worst 0.363 to 0.394 ns without the allowance)
+| rise sram | rise sram_rd | 216 | 3.861 | 6.250 | 2.089 | 1.630 | met |      (seed 2, the least setup slack)
+Result: 92 checks on 4 runs, 0 with a negative margin
+takeouts: 11 caught, 0 not caught, 0 could not run, of 11 (2793 s)
+PASS line coverage 95.4%, at least 90%
+```
+
+Every crossing of the specification's table was met on the four seeds. 71,831 LUT cells (85%), 53,096 flops, 134 block RAMs and 48 multipliers on seed 1. `make budget` passed with +941 LUT sites of 1,147 and +398 flops of 1,048. The four-state run passed and its planted unknown failed it (8,583 unknown samples). `make coverage` ran all 39 tests of both lists and gave 95.4% (3,038 of 3,184 lines). `make takeouts` caught eleven of eleven; the twelfth row (marks_reached) came with d71b5f1, after this run, and is recorded in runs/tb_checked.md. The short-frame smoke test with every table over SCK (full-spi) passed in 909 s, and the full frame (smoke:full, tables over SCK) in 1,305 s.
+
+The simulations compare every code with the model. Gate level on the full-frame netlist passed (524,288 codes, 2,146 s after a 49-minute build) and failed with an inverted LUT in lane 2's halftoner (65,536 errors). The full-length rate runs passed: rate70 (3.170 Gb/s, lane time 436.907 us a frame, frame complete 60.606 us before its strobe, 20,742 link slots an IMAGE frame, write FIFO peak 4 words, SRAM occupancy 46.972%, empty flag log), rate48 (3.151 Gb/s, lead 60.607 us, SRAM 46.811%), r7 (flag log stripe 11 cause 0002, the next stripe exposed), r6 and r7-short. Each of the four planted rate failures failed on its own check (8 MISS lines, the flag cause, the late stripe flashed, a wrong code of the last case). The whole `make -j8 -k full` ended with status 2 after 9,404 s; the only failing step was `make pnr`, for seed 4.
+
+Not run in this round: seeds beyond 4; a fix of seed 4's path; `make gate` on the short-frame netlist; `make model`; out-of-context timing of the stripe buffer controller (its RTL did not change).
+
+![placement of seed 1](pnr_release_1_3_placement.png)
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:

@@ -90,4 +90,4 @@ marks_reached  CAUGHT         spi_marks:zero  2 errors, first: [2060496667 ps] E
 takeouts: 2 caught, 0 not caught, 0 could not run, of 2 (513 s)
 ```
 
-This run used `--only marks_reached,marks` on the tree that became the commit after dd089b5; the other nine checked tests passed on the same simulator.
+This run used `--only marks_reached,marks` on the tree of d71b5f1, and the whole checked list of nine tests passed on a simulator built from the same tree.
