@@ -20,7 +20,7 @@ Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty
 |---|---|---|---|---|---|
 | a997cfd | `make -j4 test` | 1,612 s | not recorded | pll_pix_loss, 619 s | release run, about 20 |
 | 64bdc9b | CI of that submission | 1,731 s | not recorded | not recorded | none |
-| 898f3c6 | `.ci/run` | 1,276 s | 485 s | permit_sweep part, 330 s | a helper's simulations, 4 cores |
+| 898f3c6 | `.ci/run` | 1,276 s | 485 s | permit_sweep part, 330 s | other simulations on 4 cores |
 | 331b2db | `.ci/run` | 836 s | 107 s | two:yaw_a,yaw_b, 511 s | the same, about 19 |
 | d71b5f1 | `.ci/run` | 911 s | 110 s | pix_reset:yaw_a,yaw_b, 526 s | the release run's rate and gate-level simulations, about 6 |
 
