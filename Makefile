@@ -19,13 +19,13 @@ SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
         unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-rates pnr-bitstream mutants four-state hold-test \
-        coverage gate gate-full gate-planted bitstream io-budget-test budget budget-test clean
+        coverage gate gate-full gate-planted bitstream io-budget-test signature-test budget budget-test clean
 
 all: test
 
 # CI set
 # The top-level tests take longest, so they start first under make -j4
-test: tb synth four-state mutants lint pins model-test unit pack hold-test io-budget-test budget-test
+test: tb synth four-state mutants lint pins model-test unit pack hold-test io-budget-test budget-test signature-test
 	@echo "test: all CI stages finished"
 
 lint:
@@ -57,6 +57,7 @@ unit-rx:
 
 unit-sbuf:
 	$(MAKE) -C tests/unit/sbuf run BUILD=$(abspath $(BUILD))/unit/sbuf
+	$(MAKE) -C tests/unit/sbuf run-data BUILD=$(abspath $(BUILD))/unit/sbuf
 
 unit-sbuf-geometry:
 	$(MAKE) -C tests/unit/sbuf_geometry run BUILD=$(abspath $(BUILD))/unit/sbuf_geometry
@@ -84,6 +85,10 @@ four-state:
 # the I/O budget on small hand-made routed cases
 io-budget-test:
 	sh tests/tools/io_budget_test.sh
+
+# the row signature's tables and detection figures against a reference of their own
+signature-test:
+	sh tests/tools/signature_tables_test.sh $(abspath $(BUILD))/signature_test
 
 # the hold, SRAM transfer and crossing checks on small hand-made designs
 hold-test:

@@ -34,6 +34,7 @@ rtl/rx/rx_dec8b10b.sv
 rtl/rx/rx_deframe.sv
 rtl/rx/rx_deskew.sv
 rtl/rx/rx_link.sv
+rtl/sbuf/sbuf_check.sv
 rtl/sbuf/sbuf_ctrl.sv
 rtl/sbuf/sbuf_rows.sv
 rtl/sbuf/sbuf_rx.sv

@@ -145,7 +145,8 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   );
 
   // Stripe buffer controller
-  logic           fill_start, fill_half, fill_open, expo_start, expo_half, expo_stop;
+  logic           fill_start, fill_half, fill_open, expo_start, expo_half, expo_stop, expo_stop_half;
+  logic           check_ack;
   logic [15:0]    fill_min_stripe;
   stripe_params_t expo_params;
   logic [6:0]     sram_stripe_words, sram_fill_stripe_words;
@@ -159,7 +160,7 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
     .clk(clk_sram), .rst(rst_sbuf), .stripe_words(sram_stripe_words), .fill_stripe_words(sram_fill_stripe_words),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
-    .expo_start, .expo_params, .expo_half, .expo_stop, .released(released_sram),
+    .expo_start, .expo_params, .expo_half, .expo_stop, .expo_stop_half, .released(released_sram), .check_ack,
     .bc_wr_en, .bc_wr_data, .bc_full, .bc_level,
     .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_n, .sram_oe_n, .dq_out, .dq_oe, .dq_in,
     .status(sbuf_status)
@@ -232,12 +233,12 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   // Frame assembler and driver links
   logic        dark_req, abort_req, tx_busy;
   frame_info_t dark_info, abort_info, last_info;
-  logic [15:0] image_done, dark_done, aborts;
+  logic [15:0] image_done, dark_done, aborts, data_aborts;
 
   frame_asm #(.FRAME_ROWS(FRAME_ROWS)) u_frame_asm (
     .clk(clk_tx), .rst(rst_asm), .cf_empty, .cf_data, .cf_rd_en,
     .dark_req, .dark_info, .abort_req, .abort_info, .txa_bits, .txb_bits,
-    .image_done, .dark_done, .aborts, .last_info, .busy(tx_busy)
+    .image_done, .dark_done, .aborts, .data_aborts, .last_info, .busy(tx_busy)
   );
 
   // Control plane
@@ -253,10 +254,11 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
     .sram_fill_start(fill_start), .sram_fill_half(fill_half), .sram_fill_open(fill_open),
     .sram_fill_min_stripe(fill_min_stripe), .sram_expo_start(expo_start),
     .sram_expo_params(expo_params), .sram_expo_half(expo_half), .sram_expo_stop(expo_stop),
+    .sram_expo_stop_half(expo_stop_half), .sram_check_ack(check_ack),
     .sram_stripe_words, .sram_fill_stripe_words, .sram_status(sbuf_status),
     .tx_dark_req(dark_req), .tx_dark_info(dark_info), .tx_abort_req(abort_req),
     .tx_abort_info(abort_info), .tx_image_done(image_done), .tx_dark_done(dark_done),
-    .tx_aborts(aborts), .tx_last_info(last_info), .tx_busy,
+    .tx_aborts(aborts), .tx_data_aborts(data_aborts), .tx_last_info(last_info), .tx_busy,
     .rxa_stripe_words, .rxa_aligned, .rxa_code_errors, .rxa_crc_errors, .rxa_tiles,
     .rxa_eos_packets(rxa_eos), .rxa_dropped_words(rxa_dropped),
     .rxb_stripe_words, .rxb_aligned, .rxb_code_errors, .rxb_crc_errors, .rxb_tiles,

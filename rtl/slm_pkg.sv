@@ -21,6 +21,8 @@ package slm_pkg;
 
   typedef struct packed {
     logic [15:0] stripe;
+    logic [14:0] row;         // stripe row, bits 14..0
+    logic [5:0]  column;      // word within the row
     logic [19:0] addr;        // row*STRIPE_WORDS + word, within the half
     logic [WORD_BITS-1:0] data;
   } rx_data_t;
@@ -33,12 +35,12 @@ package slm_pkg;
     logic [15:0] words;       // RX_TILE: words in the tile
     logic        column_over; // RX_TILE: first word column + width > STRIPE_WORDS
     logic [16:0] row_end;     // RX_TILE: first row + rows
-    logic [44:0] spare;       // pads to the body width
+    logic [65:0] spare;       // pads to the body width
   } rx_info_t;
 
   typedef struct packed {
     rx_kind_e kind;
-    logic [15+20+WORD_BITS:0] body;   // rx_data_t or rx_info_t
+    logic [15+15+6+20+WORD_BITS:0] body;   // rx_data_t or rx_info_t
   } rx_word_t;
 
   localparam int RX_WORD_BITS = $bits(rx_word_t);
@@ -47,6 +49,7 @@ package slm_pkg;
   typedef struct packed {
     logic        first;       // first word of a frame's row window
     logic        last;        // last word of a row
+    logic        bad;         // on a row's last word: the row failed its signature check
     logic [7:0]  frame;       // frame index in the stripe
     logic [9:0]  row;         // n, row within the frame window
     logic [5:0]  word;
@@ -58,7 +61,8 @@ package slm_pkg;
   // pix -> tx code stream, one FIFO a lane
   typedef enum logic [1:0] {
     CODE_GROUP = 2'd1,        // eight codes, c0 in bits 4..0
-    CODE_SOF   = 2'd2         // start of an IMAGE frame, payload frame_info_t
+    CODE_SOF   = 2'd2,        // start of an IMAGE frame, payload frame_info_t
+    CODE_BAD   = 2'd3         // as CODE_GROUP, in a frame that used a failed row
   } code_kind_e;
 
   typedef struct packed {

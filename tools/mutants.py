@@ -39,6 +39,8 @@ GROUPS = {
     "yaw": (["rtl/ctrl/yaw_calc.sv"], "make unit-yaw"),
     "spi": (["rtl/ctrl/spi_slave.sv"], "make unit-ctrl"),
     "geometry": (["rtl/sbuf/sbuf_rx.sv"], "make unit-sbuf-geometry"),
+    "data_check": (["rtl/sbuf/sbuf_check.sv"], "make unit-sbuf"),
+    "lane_mark": (["rtl/lane/lane.sv"], "make unit-lane"),
 }
 
 

@@ -19,6 +19,7 @@ package ctrl_pkg;
   localparam int CAUSE_PARAMS      = 12;
   localparam int CAUSE_LATE_SWAP   = 13;  // lead-in strobe came before the swap
   localparam int CAUSE_GEOMETRY    = 14;  // stripe shape or tile placement disagrees with the bank
+  localparam int CAUSE_SRAM_DATA   = 15;  // a row read back from the SRAMs failed its signature check
 
   // Domain bits, as in STATUS and DOMAIN_RESET
   localparam int DOM_TX   = 0;
@@ -40,11 +41,12 @@ package ctrl_pkg;
   } pix_cmd_t;
 
   // ctrl -> sram
-  typedef enum logic [1:0] {
-    SRAM_FILL_START = 2'd0,
-    SRAM_FILL_OPEN  = 2'd1,
-    SRAM_EXPO_START = 2'd2,
-    SRAM_EXPO_STOP  = 2'd3
+  typedef enum logic [2:0] {
+    SRAM_FILL_START = 3'd0,
+    SRAM_FILL_OPEN  = 3'd1,
+    SRAM_EXPO_START = 3'd2,
+    SRAM_EXPO_STOP  = 3'd3,   // half: the exposure half, no longer read
+    SRAM_CHECK_ACK  = 3'd4    // clear the first row check failure
   } sram_kind_e;
 
   typedef struct packed {
@@ -72,6 +74,7 @@ package ctrl_pkg;
     logic [15:0] image_done;
     logic [15:0] dark_done;
     logic [15:0] aborts;
+    logic [15:0] data_aborts;     // frames ended with ABORT for a failed row
     frame_info_t last_info;
     logic        busy;
   } tx_status_t;
@@ -103,6 +106,12 @@ package ctrl_pkg;
     logic             expo_busy;
     logic [7:0]       expo_frame;
     logic             bc_overflow;
+    logic [15:0]      check_errors;      // rows that failed their check, wraps
+    logic             check_first_valid;
+    logic             check_first_half;
+    logic [14:0]      check_first_row;
+    logic [1:0]       check_ack_seq;     // SRAM_CHECK_ACK commands applied, lagged like fill_seq
+    logic [1:0]       store_clearing;    // per half, signature store clear running
   } sram_status_t;
 
 endpackage

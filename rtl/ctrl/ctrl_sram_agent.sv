@@ -3,7 +3,8 @@
 // its EXPO_START, since a fill runs while the previous stripe is exposed.
 // The fill command count goes back with every status snapshot, delayed by
 // SETTLE cycles so that the snapshot that first shows a new count already
-// shows sbuf's state after that fill_start.
+// shows sbuf's state after that fill_start. The count of SRAM_CHECK_ACK
+// commands that sbuf applied is lagged the same way.
 module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   parameter int SETTLE = 4
 ) (
@@ -21,6 +22,8 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   output stripe_params_t expo_params,
   output logic           expo_half,
   output logic           expo_stop,
+  output logic           expo_stop_half,
+  output logic           check_ack,
   output logic [6:0]     stripe_words,
   output logic [6:0]     fill_stripe_words,
 
@@ -39,11 +42,14 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
       expo_params       <= '0;
       expo_half         <= 1'b0;
       expo_stop         <= 1'b0;
+      expo_stop_half    <= 1'b0;
+      check_ack         <= 1'b0;
       stripe_words      <= 7'd58;
     end else begin
       fill_start <= cmd_valid && cmd.kind == SRAM_FILL_START;
       expo_start <= cmd_valid && cmd.kind == SRAM_EXPO_START;
       expo_stop  <= cmd_valid && cmd.kind == SRAM_EXPO_STOP;
+      check_ack  <= cmd_valid && cmd.kind == SRAM_CHECK_ACK;
 
       if (cmd_valid && cmd.kind == SRAM_FILL_START) begin
         fill_half         <= cmd.half;
@@ -52,6 +58,7 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
         fill_stripe_words <= cmd.stripe_words;
       end
       if (cmd_valid && cmd.kind == SRAM_FILL_OPEN) fill_open <= cmd.open;
+      if (cmd_valid && cmd.kind == SRAM_EXPO_STOP) expo_stop_half <= cmd.half;
       if (cmd_valid && cmd.kind == SRAM_EXPO_START) begin
         expo_half    <= cmd.half;
         expo_params  <= cmd.params;
@@ -59,17 +66,20 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
       end
     end
 
-  // Fill command count, lagged
+  // Fill and check ack command counts, lagged
   logic [2:0] fill_seq;
   logic [SETTLE-1:0][2:0] fill_seq_line;
+  logic [SETTLE-1:0][1:0] ack_seq_line;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fill_seq      <= '0;
       fill_seq_line <= '0;
+      ack_seq_line  <= '0;
     end else begin
       if (fill_start) fill_seq <= fill_seq + 1'b1;
       fill_seq_line <= {fill_seq_line[SETTLE-2:0], fill_seq};
+      ack_seq_line  <= {ack_seq_line[SETTLE-2:0], sbuf_status.check.ack_seq};
     end
 
   always_comb begin
@@ -89,6 +99,12 @@ module ctrl_sram_agent import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     status.expo_busy     = sbuf_status.expo.busy;
     status.expo_frame    = sbuf_status.expo.frame;
     status.bc_overflow   = sbuf_status.expo.bc_overflow;
+    status.check_errors      = sbuf_status.check.errors;
+    status.check_first_valid = sbuf_status.check.first_valid;
+    status.check_first_half  = sbuf_status.check.first_half;
+    status.check_first_row   = sbuf_status.check.first_row;
+    status.check_ack_seq     = ack_seq_line[SETTLE-1];
+    status.store_clearing    = sbuf_status.check.clearing;
   end
 
 endmodule

@@ -14,6 +14,7 @@ module ctrl_tx_agent import slm_pkg::*, ctrl_pkg::*; (
   input  logic [15:0] image_done,
   input  logic [15:0] dark_done,
   input  logic [15:0] aborts,
+  input  logic [15:0] data_aborts,
   input  frame_info_t last_info,
   input  logic        busy,
   output tx_status_t  status
@@ -34,11 +35,12 @@ module ctrl_tx_agent import slm_pkg::*, ctrl_pkg::*; (
 
   // frame_asm registers its counters, so they are passed on as they are
   always_comb begin
-    status.image_done = image_done;
-    status.dark_done  = dark_done;
-    status.aborts     = aborts;
-    status.last_info  = last_info;
-    status.busy       = busy;
+    status.image_done  = image_done;
+    status.dark_done   = dark_done;
+    status.aborts      = aborts;
+    status.data_aborts = data_aborts;
+    status.last_info   = last_info;
+    status.busy        = busy;
   end
 
 endmodule

@@ -4,6 +4,8 @@
 // walker that checks the bank one word a cycle and also copies a bank into the
 // sequencer's working set at a swap. A failed SPI check marks banks and a lost
 // table word leaves a hole, and either one makes the bank's next COMMIT fail.
+// Global register writes are held until the transaction ends and take effect
+// together on bus_commit, so a transaction that fails any check changes none.
 module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +16,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   input  logic             bus_first,
   input  logic             bus_fail,
   input  logic             bus_fail_command,
+  input  logic             bus_commit,
   input  logic [14:0]      bus_addr,
   input  logic [15:0]      bus_wdata,
   output logic [15:0]      bus_rdata,
@@ -27,6 +30,8 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   output logic [15:0]      permit_guard,
   output logic [6:0]       stripe_words,
   output logic [4:0]       domain_reset,
+  output logic             check_ack_request,
+  input  logic             check_ack_pending,
 
   // Banks
   output logic [15:0]      bank_number [2],
@@ -76,7 +81,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h5A4D;
-  localparam logic [15:0] VERSION_VALUE = 16'h0120;
+  localparam logic [15:0] VERSION_VALUE = 16'h0130;
   localparam int          BANK_WORDS    = 18;
   localparam int          GRID_VALUES   = 594;
   localparam int          YAW_ENTRIES   = 70;
@@ -113,7 +118,8 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     status_addr[1] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b00111;
     status_addr[2] <= bus_addr[14:8] == 7'h00 && bus_addr[7:2] == 6'b010000;
     status_addr[3] <= bus_addr[14:8] == 7'h00 && bus_addr[7:2] == 6'b010001;
-    status_addr[4] <= bus_addr[14:8] == 7'h00 && bus_addr[7:3] == 5'b01001;
+    status_addr[4] <= bus_addr[14:8] == 7'h00 && (bus_addr[7:3] == 5'b01001 ||
+                                                  bus_addr[7:2] == 6'b010100 && bus_addr[1:0] != 2'b11);
   end
 
   logic is_table, to_bank, bank_in_use;
@@ -169,7 +175,6 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       value_poisons = 1'b1;
     end
     if (is_bank_reg && bank_offset == 6'h01 && (bus_wdata == 16'd0 || bus_wdata > 16'd70)) value_bad = 1'b1;
-    if (is_global && bus_addr[7:0] == 8'h0A && (bus_wdata == 16'd0 || bus_wdata > 16'd64)) value_bad = 1'b1;
   end
 
   logic table_flight, table_lost;
@@ -196,7 +201,73 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   logic walk_busy, commit_write, ack_write, ack_match;
 
   assign commit_write = is_bank_reg && bank_offset == 6'h1F;
-  assign ack_write    = write_ok && is_global && bus_addr[7:0] == 8'h13;
+
+  // Held global writes
+  // Each register keeps its last value written in the transaction and a
+  // pending bit. A STRIPE_WORDS value out of range is not held, but its status
+  // is given at the commit like the others.
+  localparam int HELD_CONTROL = 0, HELD_IRQ_STATUS = 1, HELD_IRQ_ENABLE = 2, HELD_DEADLINE = 3,
+                 HELD_LEAD = 4, HELD_STROBE_FILTER = 5, HELD_PERMIT_GUARD = 6, HELD_STRIPE_WORDS = 7,
+                 HELD_FLAG_ACK = 8, HELD_DOMAIN_RESET = 9, HELD_CHECK_ACK = 10;
+
+  logic [10:0] held, held_write;
+  logic        held_range, words_bad;
+  logic [1:0]  held_control;
+  logic [3:0]  held_irq_clear, held_irq_enable;
+  logic [15:0] held_deadline, held_lead, held_strobe_filter, held_permit_guard, held_flag_ack;
+  logic [6:0]  held_stripe_words;
+  logic [4:0]  held_domain_reset;
+  logic [10:0] apply;
+
+  assign words_bad = bus_wdata == 16'd0 || bus_wdata > 16'd64;
+
+  always_comb begin
+    held_write = '0;
+    if (bus_write && is_global)
+      case (bus_addr[7:0])
+        8'h02: held_write[HELD_CONTROL]       = 1'b1;
+        8'h04: held_write[HELD_IRQ_STATUS]    = 1'b1;
+        8'h05: held_write[HELD_IRQ_ENABLE]    = 1'b1;
+        8'h06: held_write[HELD_DEADLINE]      = 1'b1;
+        8'h07: held_write[HELD_LEAD]          = 1'b1;
+        8'h08: held_write[HELD_STROBE_FILTER] = 1'b1;
+        8'h09: held_write[HELD_PERMIT_GUARD]  = 1'b1;
+        8'h0A: held_write[HELD_STRIPE_WORDS]  = !words_bad;
+        8'h13: held_write[HELD_FLAG_ACK]      = 1'b1;
+        8'h14: held_write[HELD_CHECK_ACK]     = bus_wdata[0];
+        8'h20: held_write[HELD_DOMAIN_RESET]  = 1'b1;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      held       <= '0;
+      held_range <= 1'b0;
+    end else if (bus_first || bus_commit) begin
+      held       <= '0;
+      held_range <= 1'b0;
+    end else begin
+      held <= held | held_write;
+      if (bus_write && is_global && bus_addr[7:0] == 8'h0A && words_bad) held_range <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (held_write[HELD_CONTROL])       held_control       <= bus_wdata[1:0];
+    if (held_write[HELD_IRQ_STATUS])    held_irq_clear     <= bus_wdata[3:0];
+    if (held_write[HELD_IRQ_ENABLE])    held_irq_enable    <= bus_wdata[3:0];
+    if (held_write[HELD_DEADLINE])      held_deadline      <= bus_wdata;
+    if (held_write[HELD_LEAD])          held_lead          <= bus_wdata;
+    if (held_write[HELD_STROBE_FILTER]) held_strobe_filter <= bus_wdata;
+    if (held_write[HELD_PERMIT_GUARD])  held_permit_guard  <= bus_wdata;
+    if (held_write[HELD_STRIPE_WORDS])  held_stripe_words  <= bus_wdata[6:0];
+    if (held_write[HELD_FLAG_ACK])      held_flag_ack      <= bus_wdata;
+    if (held_write[HELD_DOMAIN_RESET])  held_domain_reset  <= bus_wdata[4:0];
+  end
+
+  assign apply             = bus_commit ? held : '0;
+  assign ack_write         = apply[HELD_FLAG_ACK];
+  assign check_ack_request = apply[HELD_CHECK_ACK];
 
   always_comb begin
     write_reject = bus_write && to_bank && bank_in_use;
@@ -207,7 +278,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     bus_status    = '0;
     bus_status[0] = write_refuse || (bus_read && domain_refused && !is_table);
     bus_status[1] = write_reject;
-    bus_status[2] = write_range || (ack_write && !ack_match);
+    bus_status[2] = write_range || (ack_write && !ack_match) || (bus_commit && held_range);
     bus_status[3] = bus_fail;
   end
 
@@ -294,6 +365,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       WALK_REGS:
         case (read_index[4:0])
           5'd0:  bad = read_word != commit_num[walk_bank];
+          5'd2:  bad = read_word > 16'd32768;
           5'd4:  bad = $signed({read_word, read_low}) < 32'sd16776376 || $signed({read_word, read_low}) > 32'sd16777216;
           5'd6:  bad = $signed({read_word, read_low}) < -32'sd167772 || $signed({read_word, read_low}) > 32'sd167772;
           5'd17: bad = read_word == 16'd0 || read_word > 16'd1024;
@@ -310,7 +382,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   logic [3:0]  irq_status, irq_enable;
   logic        clear_flags;
 
-  assign clear_flags = write_ok && is_global && bus_addr[7:0] == 8'h02 && bus_wdata[1];
+  assign clear_flags = apply[HELD_CONTROL] && held_control[1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -353,18 +425,14 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       if (bus_fail) spi_errors <= spi_errors + 1'b1;
 
       // Global registers
-      if (write_ok && is_global)
-        case (bus_addr[7:0])
-          8'h02: enable        <= bus_wdata[0];
-          8'h05: irq_enable    <= bus_wdata[3:0];
-          8'h06: deadline      <= bus_wdata;
-          8'h07: lead          <= bus_wdata;
-          8'h08: strobe_filter <= bus_wdata;
-          8'h09: permit_guard  <= bus_wdata;
-          8'h0A: stripe_words  <= bus_wdata[6:0];
-          8'h20: domain_reset  <= bus_wdata[4:0];
-          default: ;
-        endcase
+      if (apply[HELD_CONTROL])       enable        <= held_control[0];
+      if (apply[HELD_IRQ_ENABLE])    irq_enable    <= held_irq_enable;
+      if (apply[HELD_DEADLINE])      deadline      <= held_deadline;
+      if (apply[HELD_LEAD])          lead          <= held_lead;
+      if (apply[HELD_STROBE_FILTER]) strobe_filter <= held_strobe_filter;
+      if (apply[HELD_PERMIT_GUARD])  permit_guard  <= held_permit_guard;
+      if (apply[HELD_STRIPE_WORDS])  stripe_words  <= held_stripe_words;
+      if (apply[HELD_DOMAIN_RESET])  domain_reset  <= held_domain_reset;
 
       // A bank that leaves use is free for the stripe after next. Its error
       // bits are cleared first, so a bad write in the same cycle still marks it.
@@ -587,12 +655,13 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
 
   // FLAG_ACK sees the log as it stands before an entry of the same cycle.
   // The compare is made a cycle ahead to keep the LUT RAM read off the pop
-  // path. That is exact because the data word has held for eight SCK edges,
-  // and an entry pushed into an empty log is compared from the push itself.
+  // path. That is exact because the held value has settled long before the
+  // commit, and an entry pushed into an empty log is compared from the push
+  // itself.
   logic ack_hit;
 
   always_ff @(posedge clk)
-    ack_hit <= bus_wdata == (log_count == 0 ? log_stripe : log_front[31:16]);
+    ack_hit <= held_flag_ack == (log_count == 0 ? log_stripe : log_front[31:16]);
 
   assign ack_match = log_count != 0 && ack_hit;
   assign log_pop   = ack_write && ack_match;
@@ -635,7 +704,7 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       irq_status <= '0;
       irq_n      <= 1'b1;
     end else begin
-      if (write_ok && is_global && bus_addr[7:0] == 8'h04) irq_status <= irq_status & ~bus_wdata[3:0];
+      if (apply[HELD_IRQ_STATUS]) irq_status <= irq_status & ~held_irq_clear;
       if (bank_release) irq_status[{1'b0, expo_bank}] <= 1'b1;
       if (log_push)     irq_status[2] <= 1'b1;
       if (stripe_done)  irq_status[3] <= 1'b1;
@@ -643,7 +712,13 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
     end
 
   // Read mux
+  // The first check failure stays hidden from an accepted SRAM_CHECK_ACK
+  // until the sram snapshot shows the ack applied, so a stale snapshot never
+  // shows the failure that was just cleared.
   logic [15:0] status_word;
+  logic        first_shown;
+
+  assign first_shown = sram_status.check_first_valid && !check_ack_request && !check_ack_pending;
 
   always_comb begin
     status_word        = '0;
@@ -714,6 +789,9 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
       8'h4D: global_q <= sram_status.crc_errors[0] + sram_status.crc_errors[1];
       8'h4E: global_q <= sram_status.link_errors[0] + sram_status.link_errors[1];
       8'h4F: global_q <= {7'd0, sram_status.expo_busy, sram_status.expo_frame};
+      8'h50: global_q <= sram_status.check_errors;
+      8'h51: global_q <= first_shown ? {15'h4000, sram_status.check_first_half} : 16'd0;
+      8'h52: global_q <= first_shown ? {1'b0, sram_status.check_first_row} : 16'd0;
       default: global_q <= '0;
     endcase
 

@@ -7,7 +7,9 @@
 // A fill keeps the STRIPE_WORDS that its FILL_START carried, the exposure takes
 // that copy over at the swap, and the swap judges the stripe's geometry.
 // Each frame's yaw values are formed while the frame before it runs, and
-// frame 0's as the last step of the working-set load.
+// frame 0's as the last step of the working-set load. A row that fails its
+// signature check in sram, or a frame that tx aborted for one, darkens the
+// rest of the stripe with cause SRAM_DATA.
 module seq import slm_pkg::*, ctrl_pkg::*; #(
   parameter int CLOSE_TIMEOUT = 5000,   // 100 us for sbuf to confirm a forced close
   parameter int CLEAR_GUARD   = 16      // settle time of the row credit after stripe_clear
@@ -26,6 +28,8 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   input  logic [15:0]     permit_guard,
   input  logic [6:0]      stripe_words,
   input  logic            fault_pending,
+  input  logic            check_ack_request,
+  output logic            check_ack_pending,
 
   // Banks
   input  logic [15:0]     bank_number [2],
@@ -143,7 +147,8 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
 
   // Command requests
   logic        want_pix_start, want_pix_clear, want_pix_abort;
-  logic        want_fill_start, want_fill_open, want_expo_start, want_expo_stop;
+  logic        want_fill_start, want_fill_open, want_expo_start, want_check_ack;
+  logic [1:0]  want_expo_stop;   // per half
   logic        want_dark, want_abort;
   logic [1:0]  clear_state;
   logic [4:0]  clear_count;
@@ -152,8 +157,8 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
 
   // Status bookkeeping
   logic        sram_trusted;
-  logic        tx_seen, rxa_seen, rxb_seen;
-  logic [15:0] image_seen, rxa_dropped, rxb_dropped;
+  logic        tx_seen, rxa_seen, rxb_seen, sram_seen;
+  logic [15:0] image_seen, rxa_dropped, rxb_dropped, data_aborts_seen, check_errors_seen;
   logic        frame_done_event;
 
   assign sram_trusted = sram_new && !sram_down && sram_status.fill_seq == fill_seq && !want_fill_start;
@@ -169,9 +174,20 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   assign strobe_good  = flash_permit && (permit_settled || permit_age >= permit_guard);
   assign strobe_early = strobe_event && exposing && started && !strobe_good;
 
+  // A frame that tx aborted for a failed row never completes, so SRAM_DATA
+  // takes the place of its DEADLINE when both arise in one cycle.
+  logic sram_data;
+
+  // The rows of frame 0 are read before the lead-in strobe, so a failure
+  // counts from the swap on, not only once the stripe has started.
+  assign sram_data = exposing &&
+                     (tx_new && !tx_down && tx_seen && tx_status.data_aborts != data_aborts_seen ||
+                      sram_new && !sram_down && sram_seen && sram_status.check_errors != check_errors_seen);
+
   always_comb begin
     expo_causes = '0;
-    expo_causes[CAUSE_DEADLINE]   = frame_pending && deadline_count >= deadline;
+    expo_causes[CAUSE_DEADLINE]   = frame_pending && deadline_count >= deadline && !sram_data;
+    expo_causes[CAUSE_SRAM_DATA]  = sram_data;
     expo_causes[CAUSE_EARLY]      = strobe_early;
     expo_causes[CAUSE_PIX_RESET]  = pix_down;
     expo_causes[CAUSE_TX_RESET]   = tx_down;
@@ -351,7 +367,8 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       want_fill_start <= 1'b0;
       want_fill_open <= 1'b0;
       want_expo_start <= 1'b0;
-      want_expo_stop <= 1'b0;
+      want_expo_stop <= '0;
+      want_check_ack <= 1'b0;
       want_dark      <= 1'b1;
       want_abort     <= 1'b0;
       tx_info        <= '0;
@@ -401,7 +418,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           end
           SRAM_FILL_OPEN:  want_fill_open  <= 1'b0;
           SRAM_EXPO_START: want_expo_start <= 1'b0;
-          SRAM_EXPO_STOP:  want_expo_stop  <= 1'b0;
+          SRAM_EXPO_STOP:  want_expo_stop[sram_cmd.half] <= 1'b0;
+          SRAM_CHECK_ACK:  want_check_ack  <= 1'b0;
+          default: ;
         endcase
 
       if (tx_valid && tx_ready) begin
@@ -424,6 +443,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       end
 
       if (want_fill_start || sram_down) fill_fresh <= 1'b0;
+
+      // The reset also clears the signatures of a closed fill
+      if (fill_active && fill_closed && sram_down) fill_causes[CAUSE_SRAM_RESET] <= 1'b1;
 
       if (fill_active && !fill_closed) begin
         if (domain_down[DOM_RXA] || domain_down[DOM_RXB]) fill_causes[CAUSE_RX_RESET] <= 1'b1;
@@ -505,7 +527,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           bank_release <= 1'b1;
           want_dark    <= 1'b1;
           tx_info      <= {expo_stripe, frames, 16'd0};
-          want_expo_stop <= 1'b1;
+          want_expo_stop[expo_bank] <= 1'b1;
           want_expo_start <= 1'b0;
           if (fill_active && fill_open) begin
             fill_open      <= 1'b0;
@@ -526,7 +548,7 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
         log_cause       <= expo_causes;
         want_pix_start  <= 1'b0;
         want_expo_start <= 1'b0;
-        want_expo_stop  <= 1'b1;
+        want_expo_stop[expo_bank] <= 1'b1;
         if (started) want_pix_abort <= 1'b1;
         frame_pending   <= 1'b0;
         if (frame_pending) begin
@@ -589,10 +611,12 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
           seq_base      <= '0;
           pending_index <= '0;
           frame_pending <= 1'b0;
+          // A stripe swapped in dark is never read, so its store is cleared now
           if (swap_causes != '0) begin
             log_push   <= 1'b1;
             log_stripe <= swap_stripe;
             log_cause  <= swap_causes;
+            want_expo_stop[fill_half] <= 1'b1;
           end
 
           expo_words      <= fill_words;
@@ -616,10 +640,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
         want_pix_abort <= 1'b0;
       end
 
+      if (check_ack_request) want_check_ack <= 1'b1;
+
       if (sram_down) begin
         want_fill_open  <= 1'b0;
         want_expo_start <= 1'b0;
-        want_expo_stop  <= 1'b0;
+        want_expo_stop  <= '0;
+        want_check_ack  <= 1'b0;
       end
 
       if (tx_down) begin
@@ -634,6 +661,16 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     if (rst)                                                     fill_seq <= '0;
     else if (sram_down)                                          fill_seq <= '0;
     else if (sram_valid && sram_ready && sram_cmd.kind == SRAM_FILL_START) fill_seq <= fill_seq + 1'b1;
+
+  // SRAM_CHECK_ACK commands sent, matched against the count sram applied
+  logic [1:0] check_ack_sent;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)            check_ack_sent <= '0;
+    else if (sram_down) check_ack_sent <= '0;
+    else if (sram_valid && sram_ready && sram_cmd.kind == SRAM_CHECK_ACK) check_ack_sent <= check_ack_sent + 1'b1;
+
+  assign check_ack_pending = want_check_ack || sram_status.check_ack_seq != check_ack_sent;
 
   // Stripe clear, then a pause for the row credit, then the exposure start
   logic clear_done;
@@ -683,9 +720,10 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
     sram_cmd.min_stripe   = min_stripe;
     sram_cmd.stripe_words = stripe_words;
     sram_cmd.params       = expo;
-    if (want_expo_stop) begin
+    if (want_expo_stop != '0) begin
       sram_valid    = 1'b1;
       sram_cmd.kind = SRAM_EXPO_STOP;
+      sram_cmd.half = !want_expo_stop[0];
     end else if (want_fill_start) begin
       sram_valid    = fill_active;
     end else if (want_fill_open) begin
@@ -696,6 +734,9 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       sram_cmd.kind = SRAM_EXPO_START;
       sram_cmd.half = expo_bank;
       sram_cmd.stripe_words = expo_words;
+    end else if (want_check_ack) begin
+      sram_valid    = 1'b1;
+      sram_cmd.kind = SRAM_CHECK_ACK;
     end
     if (sram_down) sram_valid = 1'b0;
   end
@@ -745,9 +786,12 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tx_seen     <= 1'b0;
+      sram_seen   <= 1'b0;
       rxa_seen    <= 1'b0;
       rxb_seen    <= 1'b0;
       image_seen  <= '0;
+      data_aborts_seen  <= '0;
+      check_errors_seen <= '0;
       rxa_dropped <= '0;
       rxb_dropped <= '0;
     end else begin
@@ -755,6 +799,13 @@ module seq import slm_pkg::*, ctrl_pkg::*; #(
       else if (tx_new) begin
         tx_seen    <= 1'b1;
         image_seen <= tx_status.image_done;
+        data_aborts_seen <= tx_status.data_aborts;
+      end
+
+      if (sram_down) sram_seen <= 1'b0;
+      else if (sram_new) begin
+        sram_seen         <= 1'b1;
+        check_errors_seen <= sram_status.check_errors;
       end
 
       if (domain_down[DOM_RXA]) rxa_seen <= 1'b0;

@@ -57,6 +57,8 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   output stripe_params_t sram_expo_params,
   output logic           sram_expo_half,
   output logic           sram_expo_stop,
+  output logic           sram_expo_stop_half,
+  output logic           sram_check_ack,
   output logic [6:0]     sram_stripe_words,
   output logic [6:0]     sram_fill_stripe_words,
   input  sbuf_status_t   sram_status,
@@ -69,6 +71,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   input  logic [15:0]    tx_image_done,
   input  logic [15:0]    tx_dark_done,
   input  logic [15:0]    tx_aborts,
+  input  logic [15:0]    tx_data_aborts,
   input  frame_info_t    tx_last_info,
   input  logic           tx_busy,
 
@@ -116,7 +119,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   reset_sync u_far_rxb  (.clk(clk_rxb),  .arst(rst_ctrl || rst_rxb),  .rst(far_rxb));
 
   // SPI and registers
-  logic        bus_write, bus_read, bus_first, bus_fail, bus_fail_command;
+  logic        bus_write, bus_read, bus_first, bus_fail, bus_fail_command, bus_commit;
   logic [14:0] bus_addr;
   logic [15:0] bus_wdata, bus_rdata;
   logic [3:0]  bus_status;
@@ -124,14 +127,15 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
   spi_slave u_spi (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
-    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_addr, .bus_wdata, .bus_rdata,
-    .bus_status
+    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_commit, .bus_addr, .bus_wdata,
+    .bus_rdata, .bus_status
   );
 
   logic           enable, fault_pending;
   logic [15:0]    deadline, lead, strobe_filter, permit_guard;
   logic [6:0]     stripe_words;
   logic [4:0]     domain_reset;
+  logic           check_ack_request, check_ack_pending;
   logic [15:0]    bank_number [2];
   logic [15:0]    bank_rows [2];
   logic [1:0]     bank_committed, bank_hold, bank_error;
@@ -157,9 +161,10 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
 
   reg_file u_regs (
     .clk(clk_ctrl), .rst(rst_ctrl),
-    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_addr, .bus_wdata, .bus_rdata,
-    .bus_status,
+    .bus_write, .bus_read, .bus_first, .bus_fail, .bus_fail_command, .bus_commit, .bus_addr, .bus_wdata,
+    .bus_rdata, .bus_status,
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .domain_reset,
+    .check_ack_request, .check_ack_pending,
     .bank_number, .bank_rows, .bank_committed, .bank_hold, .bank_error,
     .expo_active(exposing), .expo_bank, .bank_release, .load_start, .load_done, .active,
     .yaw_read, .yaw_read_addr, .yaw_word,
@@ -195,6 +200,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .clk(clk_ctrl), .rst(rst_ctrl),
     .strobe_pin(strobe), .flash_permit,
     .enable, .deadline, .lead, .strobe_filter, .permit_guard, .stripe_words, .fault_pending,
+    .check_ack_request, .check_ack_pending,
     .bank_number, .bank_rows, .bank_committed, .bank_hold, .bank_error,
     .exposing, .expo_bank, .armed, .bank_release, .stripe_done, .load_start, .load_done, .active,
     .yaw_read, .yaw_read_addr, .yaw_word,
@@ -294,6 +300,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .fill_start(sram_fill_start), .fill_half(sram_fill_half), .fill_open(sram_fill_open),
     .fill_min_stripe(sram_fill_min_stripe), .expo_start(sram_expo_start),
     .expo_params(sram_expo_params), .expo_half(sram_expo_half), .expo_stop(sram_expo_stop),
+    .expo_stop_half(sram_expo_stop_half), .check_ack(sram_check_ack),
     .stripe_words(sram_stripe_words), .fill_stripe_words(sram_fill_stripe_words),
     .sbuf_status(sram_status), .status(sram_far)
   );
@@ -323,7 +330,7 @@ module slm_ctrl import slm_pkg::*, ctrl_pkg::*, sbuf_pkg::*; #(
     .dark_req(tx_dark_req), .dark_info(tx_dark_info),
     .abort_req(tx_abort_req), .abort_info(tx_abort_info),
     .image_done(tx_image_done), .dark_done(tx_dark_done), .aborts(tx_aborts),
-    .last_info(tx_last_info), .busy(tx_busy), .status(tx_far)
+    .data_aborts(tx_data_aborts), .last_info(tx_last_info), .busy(tx_busy), .status(tx_far)
   );
 
   // rx crossings

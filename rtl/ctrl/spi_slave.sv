@@ -4,7 +4,8 @@
 // compare at edge 24, so a write reaches the bus only after its CRC matched.
 // A failed check stops the transaction, holds MISO low and is reported once
 // on bus_fail, and the status of each transaction goes out during the next
-// command word.
+// command word. A transaction that ends with every check passed is reported
+// on bus_commit, one cycle after its CS_N rise.
 module spi_slave (
   input  logic        clk,
   input  logic        rst,
@@ -19,6 +20,7 @@ module spi_slave (
   output logic        bus_first,
   output logic        bus_fail,
   output logic        bus_fail_command,
+  output logic        bus_commit,
   output logic [14:0] bus_addr,
   output logic [15:0] bus_wdata,
   input  logic [15:0] bus_rdata,
@@ -121,7 +123,7 @@ module spi_slave (
   logic        crc_fill, closing;
   logic [3:0]  txn_status, last_status, status_next;
 
-  assign status_next = (bus_write || bus_read || bus_fail) ? txn_status | bus_status : txn_status;
+  assign status_next = (bus_write || bus_read || bus_fail || bus_commit) ? txn_status | bus_status : txn_status;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -140,6 +142,7 @@ module spi_slave (
       bus_write        <= 1'b0;
       bus_fail         <= 1'b0;
       bus_fail_command <= 1'b0;
+      bus_commit       <= 1'b0;
       closing          <= 1'b0;
       txn_status       <= '0;
       last_status      <= '0;
@@ -148,6 +151,7 @@ module spi_slave (
       bus_write <= word_end && !failed && command_done && write_txn && crc_ok;
       bus_fail  <= fail_now;
       if (fail_now) bus_fail_command <= !command_done;
+      bus_commit <= end_txn && active && !failed && !fail_end;
 
       txn_status <= status_next;
       closing    <= end_txn && active && (command_done || bit_index != 5'd0);

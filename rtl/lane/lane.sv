@@ -102,6 +102,36 @@ module lane import slm_pkg::*; #(
     .out_valid(dh_valid), .out_code(dh_code)
   );
 
+  // Failed rows
+  // A row that failed its check marks the frame it was read for. When the lane
+  // has started or finished that frame, every group from here to the stripe's
+  // end is marked (an abort ends it as well). A row prefetched for a later
+  // frame holds its mark until the lane starts that frame.
+  logic       started, marked, pending, bad_row, bad_now, promote;
+  logic [7:0] pending_frame;
+
+  assign bad_row = bc_valid && bc_word.last && bc_word.bad;
+  assign bad_now = started && bc_word.frame <= frame.index;
+  assign promote = pending && started && pending_frame <= frame.index;
+
+  always_ff @(posedge clk)
+    if (rst || stripe_clear) begin
+      started <= 1'b0;
+      marked  <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      if (frame_start) started <= 1'b1;
+
+      if (abort)   marked <= 1'b0;
+      if (promote) pending <= 1'b0;
+      if (promote || (bad_row && bad_now)) marked <= 1'b1;
+
+      if (bad_row && !bad_now) begin
+        pending <= 1'b1;
+        if (!pending || promote || bc_word.frame < pending_frame) pending_frame <= bc_word.frame;
+      end
+    end
+
   // Codes still inside the halftoner, for the drain
   logic [7:0] in_flight;
 
@@ -130,9 +160,14 @@ module lane import slm_pkg::*; #(
   logic       out_valid;
   logic [GROUP_BITS-1:0] groups_pushed;
   logic       last_push;
+  code_kind_e group_kind;
+
+  always_comb
+    if (marked) group_kind = CODE_BAD;
+    else        group_kind = CODE_GROUP;
 
   assign code_push = out_valid && state == RUN;
-  assign last_push = code_push && code_word.kind == CODE_GROUP
+  assign last_push = code_push && code_word.kind != CODE_SOF
                      && groups_pushed == GROUP_BITS'(FRAME_GROUPS - 1);
 
   always_ff @(posedge clk)
@@ -143,7 +178,7 @@ module lane import slm_pkg::*; #(
       code_word <= '{CODE_SOF, {frame.stripe, frame.index, 16'h0000}};
     end else if (group_full) begin
       out_valid <= 1'b1;
-      code_word <= '{CODE_GROUP, {dh_code, group_low}};
+      code_word <= '{group_kind, {dh_code, group_low}};
     end else if (code_push) begin
       out_valid <= 1'b0;
     end
@@ -168,7 +203,7 @@ module lane import slm_pkg::*; #(
       stop         <= 1'b0;
       frame_done   <= 1'b0;
 
-      if (code_push && code_word.kind == CODE_GROUP) groups_pushed <= groups_pushed + 1'b1;
+      if (code_push && code_word.kind != CODE_SOF) groups_pushed <= groups_pushed + 1'b1;
 
       case (state)
         IDLE:

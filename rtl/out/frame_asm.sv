@@ -1,7 +1,9 @@
 // Frame assembler for the two driver links. Link A frames lanes 0 to 3 and link B
 // lanes 4 to 7, and both links step on one slot clock of two symbols in five cycles.
 // A DARK request goes to both links. An abort also kills any IMAGE frame in flight
-// and flushes every lane up to the start of some other frame.
+// and flushes every lane up to the start of some other frame. A link that takes a
+// CODE_BAD group raises the same ABORT for its frame, so that frame never gets a
+// trailer pair.
 module frame_asm import slm_pkg::*; #(
   parameter int FRAME_ROWS = 256
 ) (
@@ -23,6 +25,7 @@ module frame_asm import slm_pkg::*; #(
   output logic [15:0]     image_done,
   output logic [15:0]     dark_done,
   output logic [15:0]     aborts,
+  output logic [15:0]     data_aborts,
   output frame_info_t     last_info,
   output logic            busy
 );
@@ -49,23 +52,64 @@ module frame_asm import slm_pkg::*; #(
     end
 
   // Requests
-  logic        dark, abort;
-  frame_info_t request_info, kill_info;
+  // A data abort is one that a link raised for a CODE_BAD group. We send one ABORT
+  // per frame. After any ABORT, further data aborts are ignored until a link starts
+  // another IMAGE frame, because both links end the frame at the same step and a
+  // CODE_BAD group taken before that step belongs to the killed frame. The
+  // sequencer's own ABORT of a frame that a data abort has already ended is
+  // dropped. The information registers still load on every sequencer ABORT, which
+  // keeps the compare off their enables, and a dropped ABORT names the frame that
+  // they already hold.
+  logic        dark, abort, seq_abort, data_abort;
+  logic        seq_pass, data_request, kill_hold, data_killed;
+  frame_info_t request_info, kill_info, data_info, bad_info;
+  logic [1:0]  link_bad, link_started;
+  frame_info_t [1:0] link_frame;
+  logic [1:0]  other_frame;
+
+  assign bad_info     = link_bad[0] ? link_frame[0] : link_frame[1];
+  assign data_request = |link_bad && !kill_hold;
+  assign seq_pass     = abort_req && !(data_killed && abort_info.stripe == data_info.stripe &&
+                                       abort_info.index == data_info.index);
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      other_frame[i] = link_started[i] && (link_frame[i].stripe != data_info.stripe ||
+                                           link_frame[i].index != data_info.index);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       dark         <= 1'b0;
       abort        <= 1'b0;
+      seq_abort    <= 1'b0;
+      data_abort   <= 1'b0;
+      kill_hold    <= 1'b0;
+      data_killed  <= 1'b0;
       request_info <= '0;
       kill_info    <= '0;
+      data_info    <= '0;
     end else begin
-      dark  <= dark_req || abort_req;
-      abort <= abort_req;
+      dark       <= dark_req || seq_pass || data_request;
+      abort      <= seq_pass || data_request;
+      seq_abort  <= abort_req;
+      data_abort <= data_request;
       if (abort_req) begin
         request_info <= abort_info;
         kill_info    <= abort_info;
+      end else if (data_request) begin
+        request_info <= bad_info;
+        kill_info    <= bad_info;
       end else if (dark_req) begin
         request_info <= dark_info;
+      end
+
+      if (|link_started) kill_hold <= 1'b0;
+      if (seq_pass || data_request) kill_hold <= 1'b1;
+
+      if (|other_frame) data_killed <= 1'b0;
+      if (data_request) begin
+        data_killed <= 1'b1;
+        data_info   <= bad_info;
       end
     end
 
@@ -128,18 +172,21 @@ module frame_asm import slm_pkg::*; #(
   // and reads, so a framer plans its next step from flops and not from the count.
   // A flush shows here one cycle late. That is safe because the links' plans are
   // held off by their pending DARK and ABORT flags in that cycle.
-  logic [7:0] lane_sof, lane_group, lane_stray;
+  logic [7:0] lane_sof, lane_group, lane_stray, lane_bad;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       lane_sof   <= '0;
       lane_group <= '0;
       lane_stray <= '0;
+      lane_bad   <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         lane_sof[i]   <= count_next[i] != 2'd0 && kind_next[i] == CODE_SOF && !flush[i];
-        lane_group[i] <= count_next[i] != 2'd0 && kind_next[i] == CODE_GROUP && !flush[i];
+        lane_group[i] <= count_next[i] != 2'd0 && !flush[i] &&
+                         (kind_next[i] == CODE_GROUP || kind_next[i] == CODE_BAD);
         lane_stray[i] <= count_next[i] != 2'd0 && kind_next[i] != CODE_SOF && !flush[i];
+        lane_bad[i]   <= count_next[i] != 2'd0 && kind_next[i] == CODE_BAD && !flush[i];
       end
     end
 
@@ -197,12 +244,16 @@ module frame_asm import slm_pkg::*; #(
       .lane_sof(lane_sof[4*link +: 4]),
       .lane_group(lane_group[4*link +: 4]),
       .lane_stray(lane_stray[4*link +: 4]),
+      .lane_bad(lane_bad[4*link +: 4]),
       .lane_pop(link_pop[link]),
       .dark, .dark_info(request_info), .abort,
       .bits(link_bits[link]),
       .image_done(link_image[link]),
       .dark_done(link_dark[link]),
       .abort_taken(link_abort[link]),
+      .bad_taken(link_bad[link]),
+      .image_started(link_started[link]),
+      .frame_info(link_frame[link]),
       .done_info(link_info[link]),
       .busy(link_busy[link])
     );
@@ -217,24 +268,27 @@ module frame_asm import slm_pkg::*; #(
   // A frame is done when the later of the two links has sent its trailer. The lead of
   // one link over the other is kept in a small signed count per frame type. A finished
   // pair is registered before it reaches the counters and last_info, so their enables
-  // come from flops beside them.
+  // come from flops beside them. aborts counts the sequencer's ABORT requests, also one
+  // that was dropped, and data_aborts the frames ended for a CODE_BAD group.
   logic signed [3:0] image_lead, dark_lead;
   logic              image_pair, dark_pair;
   frame_info_t       pair_info;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      image_done <= '0;
-      dark_done  <= '0;
-      aborts     <= '0;
-      last_info  <= '0;
-      image_lead <= '0;
-      dark_lead  <= '0;
-      image_pair <= 1'b0;
-      dark_pair  <= 1'b0;
-      pair_info  <= '0;
+      image_done  <= '0;
+      dark_done   <= '0;
+      aborts      <= '0;
+      data_aborts <= '0;
+      last_info   <= '0;
+      image_lead  <= '0;
+      dark_lead   <= '0;
+      image_pair  <= 1'b0;
+      dark_pair   <= 1'b0;
+      pair_info   <= '0;
     end else begin
-      if (abort) aborts <= aborts + 1'b1;
+      if (seq_abort)  aborts      <= aborts + 1'b1;
+      if (data_abort) data_aborts <= data_aborts + 1'b1;
 
       // Both links take an abort at the same step, and a frame that only one of
       // them had finished by then is dropped.

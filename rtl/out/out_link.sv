@@ -4,6 +4,8 @@
 // that has not arrived yet is covered by a K28.5 fill slot. What each step does, and
 // which lane heads it pops, is decided and registered in the cycle before the step, so
 // an ABORT or DARK request acts from the step after the one that first sees it.
+// A CODE_BAD group is framed like any other group, and the link reports the step
+// that took it so that the frame assembler can abort the frame.
 module out_link import slm_pkg::*, crc32_pkg::*; #(
   parameter int FRAME_ROWS = 256,
   parameter logic [7:0] LINK = 8'd0
@@ -22,6 +24,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   input  logic [3:0]  lane_sof,
   input  logic [3:0]  lane_group,
   input  logic [3:0]  lane_stray,
+  input  logic [3:0]  lane_bad,
   output logic [3:0]  lane_pop,
 
   input  logic        dark,
@@ -33,6 +36,9 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   output logic        image_done,
   output logic        dark_done,
   output logic        abort_taken,
+  output logic        bad_taken,
+  output logic        image_started,
+  output frame_info_t frame_info,
   output frame_info_t done_info,
   output logic        busy
 );
@@ -126,7 +132,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   // assembler acts at a step two or more cycles later. want marks the lane whose
   // group the next row slot takes, so the row pops need no decode of lane and held.
   logic       idle, all_sof;
-  logic       planned_kill, planned_row, planned_finish;
+  logic       planned_kill, planned_row, planned_finish, planned_bad;
   logic [3:0] pops, pop_plan;
 
   assign idle    = state == IDLE;
@@ -146,6 +152,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       planned_image  <= 1'b0;
       planned_row    <= 1'b0;
       planned_finish <= 1'b0;
+      planned_bad    <= 1'b0;
     end else begin
       pop_plan       <= pops;
       planned_kill   <= abort_pending && image && !idle;
@@ -154,6 +161,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       planned_image  <= !dark_pending;
       planned_row    <= !abort_pending && state == ROW && (held == 3'd4 || |(want & lane_group));
       planned_finish <= !(abort_pending && image) && state == TAIL1;
+      planned_bad    <= !abort_pending && |(want & lane_bad);
     end
 
   assign lane_pop = step ? pop_plan : '0;
@@ -167,24 +175,28 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   // Framer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state       <= IDLE;
-      image       <= 1'b0;
-      frame_count <= '0;
-      row         <= '0;
-      lane        <= '0;
-      lane_slot   <= '0;
-      held        <= '0;
-      want        <= '0;
-      slot_k      <= 1'b1;
-      slot_crc    <= 1'b0;
-      image_done  <= 1'b0;
-      dark_done   <= 1'b0;
-      abort_taken <= 1'b0;
+      state         <= IDLE;
+      image         <= 1'b0;
+      frame_count   <= '0;
+      row           <= '0;
+      lane          <= '0;
+      lane_slot     <= '0;
+      held          <= '0;
+      want          <= '0;
+      slot_k        <= 1'b1;
+      slot_crc      <= 1'b0;
+      image_done    <= 1'b0;
+      dark_done     <= 1'b0;
+      abort_taken   <= 1'b0;
+      bad_taken     <= 1'b0;
+      image_started <= 1'b0;
     end else begin
-      slot_crc    <= 1'b0;
-      image_done  <= 1'b0;
-      dark_done   <= 1'b0;
-      abort_taken <= step && planned_abort;
+      slot_crc      <= 1'b0;
+      image_done    <= 1'b0;
+      dark_done     <= 1'b0;
+      abort_taken   <= step && planned_abort;
+      bad_taken     <= step && planned_bad;
+      image_started <= step && planned_start && planned_image;
 
       if (step) begin
         slot_k <= 1'b1;
@@ -311,6 +323,24 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
     else if (slot_crc)              crc <= crc_next;
 
   assign busy = state != IDLE || dark_pending || abort_pending;
+
+  assign frame_info = info;
+
+  // pragma translate_off
+  // The abort of a frame with a CODE_BAD group must reach the plan before the
+  // frame's EOF slot.
+  logic took_bad;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) took_bad <= 1'b0;
+    else if (step && planned_start) took_bad <= 1'b0;
+    else if (step && planned_bad) took_bad <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && step && image && took_bad && !planned_kill &&
+        (state == END || state == TAIL0 || state == TAIL1))
+      $error("out_link %0d: EOF or trailer of a frame that took a CODE_BAD group", LINK);
+  // pragma translate_on
 
   // Encoders and gearboxes
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair

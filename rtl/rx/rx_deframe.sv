@@ -85,6 +85,8 @@ module rx_deframe import slm_pkg::*; (
 
   // start address, first_row*stripe_words + first_col, by shift and add
   logic [19:0] row_addr, word_addr, multiplicand, row_sum;
+  logic [14:0] word_row;
+  logic [5:0]  word_column;
   logic [6:0]  multiplier;
   logic        multiplying;
 
@@ -328,6 +330,17 @@ module rx_deframe import slm_pkg::*; (
       word_addr <= word_addr + 1'b1;
     end
 
+    // stripe row and column of the next word, for the row signatures
+    if (took_head1) begin
+      word_row    <= 15'({slot_byte[0], first_row[7:0]});
+      word_column <= first_col[5:0];
+    end else if (took_word && last_col) begin
+      word_row    <= word_row + 1'b1;
+      word_column <= first_col[5:0];
+    end else if (took_word) begin
+      word_column <= word_column + 1'b1;
+    end
+
     if (take && packet_ends) pads <= 3'(crc_ends ? 4'd5 - need : 4'd0);
   end
 
@@ -345,17 +358,19 @@ module rx_deframe import slm_pkg::*; (
     info.words       = words;
     info.column_over = over;
     info.row_end     = end_row;
-    info.spare       = 45'(cause);
+    info.spare       = 66'(cause);
     word.kind        = kind;
     word.body        = info;
     return word;
   endfunction
 
-  function automatic rx_word_t data_word(logic [15:0] stripe_number, logic [19:0] addr,
-                                         logic [WORD_BITS-1:0] data);
+  function automatic rx_word_t data_word(logic [15:0] stripe_number, logic [14:0] row, logic [5:0] column,
+                                         logic [19:0] addr, logic [WORD_BITS-1:0] data);
     rx_data_t body;
     rx_word_t word;
     body.stripe = stripe_number;
+    body.row    = row;
+    body.column = column;
     body.addr   = addr;
     body.data   = data;
     word.kind   = RX_DATA;
@@ -365,6 +380,9 @@ module rx_deframe import slm_pkg::*; (
 
   logic       crc_ok;
   logic       drop;
+  rx_info_t   entry_info;
+
+  assign entry_info = entry.body;
   logic [3:0] drop_cause;
 
   // notice_count + 1 is formed from the register alone, so that drop only
@@ -373,7 +391,7 @@ module rx_deframe import slm_pkg::*; (
 
   assign notice_count_next = notice_count + 16'd1;
   assign drop       = entry_valid && !entry_notice && (wr_full || notice_pending);
-  assign drop_cause = CAUSE_DROP | (entry.kind == RX_ERR ? entry.body[3:0] : 4'h0);
+  assign drop_cause = CAUSE_DROP | (entry.kind == RX_ERR ? entry_info.spare[3:0] : 4'h0);
 
   // The CRC compare is registered, and the packet's end waits one cycle
   // more for it, to keep the pad select and the 32-bit compare off the
@@ -385,7 +403,7 @@ module rx_deframe import slm_pkg::*; (
     // An entry leaves in the cycle after it is loaded, so the register loads
     // every cycle and only entry_valid depends on take.
     if (notice_load)
-      entry <= info_word(RX_ERR, drop ? entry.body[143:128] : notice_stripe, 1'b0, '0, '0,
+      entry <= info_word(RX_ERR, drop ? entry_info.stripe : notice_stripe, 1'b0, '0, '0,
                          drop ? notice_count_next : notice_count, 1'b0, '0,
                          notice_cause | (drop ? drop_cause : 4'h0));
     else if (final_load)
@@ -395,7 +413,7 @@ module rx_deframe import slm_pkg::*; (
     else if (error_load)
       entry <= info_word(RX_ERR, stripe, 1'b0, '0, '0, '0, 1'b0, '0, error_cause);
     else
-      entry <= data_word(stripe, word_addr, word_bytes[WORD_BITS-1:0]);
+      entry <= data_word(stripe, word_row, word_column, word_addr, word_bytes[WORD_BITS-1:0]);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -460,12 +478,12 @@ module rx_deframe import slm_pkg::*; (
         notice_pending <= 1'b1;
         notice_count   <= notice_count + 1'b1;
         notice_cause   <= notice_cause | drop_cause;
-        notice_stripe  <= entry.body[143:128];
+        notice_stripe  <= entry_info.stripe;
       end else if (entry_valid && entry_notice && wr_full) begin
         notice_pending <= 1'b1;
-        notice_count   <= entry.body[78:63];
-        notice_cause   <= entry.body[3:0];
-        notice_stripe  <= entry.body[143:128];
+        notice_count   <= entry_info.words;
+        notice_cause   <= entry_info.spare[3:0];
+        notice_stripe  <= entry_info.stripe;
       end
     end
 

@@ -2,8 +2,9 @@
 // memory. sbuf_rx queues the fill stripe's data words and sbuf_rows walks the
 // exposure half row by row, each with the STRIPE_WORDS of its own stripe.
 // Each cycle we give the shared bus to a read or a write, and read data coming
-// back is matched with a delayed copy of its command and written to the row
-// broadcast FIFO.
+// back is matched with a delayed copy of its command, checked against its
+// row's signature by sbuf_check, and written to the row broadcast FIFO once
+// the check has its result.
 module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   parameter int READ_LATENCY = 5,
   parameter int WRITE_DELAY  = 2,
@@ -28,7 +29,9 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   input  stripe_params_t       expo_params,
   input  logic                 expo_half,
   input  logic                 expo_stop,
+  input  logic                 expo_stop_half,
   input  logic [23:0]          released,
+  input  logic                 check_ack,
 
   output logic                 bc_wr_en,
   output row_word_t            bc_wr_data,
@@ -47,10 +50,13 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   output sbuf_status_t         status
 );
 
+  // cycles from a captured word to its row's check result
+  localparam int CHECK_LATENCY = 5;
+
   initial begin
     assert (WRITE_DELAY >= 1 && READ_LATENCY >= 1)
       else $fatal(1, "sbuf_ctrl: WRITE_DELAY and READ_LATENCY must be at least 1");
-    assert (BC_DEPTH > READ_LATENCY + 8 && BC_DEPTH < 1024)
+    assert (BC_DEPTH > READ_LATENCY + CHECK_LATENCY + 8 && BC_DEPTH < 1024)
       else $fatal(1, "sbuf_ctrl: BC_DEPTH out of range");
   end
 
@@ -61,6 +67,11 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   logic [20+WORD_BITS:0] queue_entry;
   logic [4:0]            queue_count;
   sbuf_fill_status_t     fill_status;
+  logic                  acc_push, acc_half, acc_busy;
+  logic [14:0]           acc_row;
+  logic [5:0]            acc_column;
+  logic [WORD_BITS-1:0]  acc_data;
+  logic [1:0]            store_busy;
 
   sbuf_rx u_rx (
     .clk, .rst, .stripe_words(fill_stripe_words),
@@ -68,6 +79,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
     .queue_push, .queue_wr, .queue_entry, .queue_count,
     .write_pending, .urgent,
+    .acc_push, .acc_half, .acc_row, .acc_column, .acc_data, .acc_busy, .store_busy,
     .status(fill_status)
   );
 
@@ -143,9 +155,10 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   // broadcast FIFO room
 
   // Leave room for every word that can be in flight between this flag and
-  // the FIFO's level: the tag pipeline, the output register, four cycles of
-  // level and flag registers, and one word that the level can read low.
-  localparam int BC_LIMIT = BC_DEPTH - READ_LATENCY - 8;
+  // the FIFO's level: the tag pipeline, the output register, the check
+  // delay, four cycles of level and flag registers, and one word that the
+  // level can read low.
+  localparam int BC_LIMIT = BC_DEPTH - READ_LATENCY - CHECK_LATENCY - 8;
 
   logic [9:0] bc_level_q;
   logic       bc_room;
@@ -277,6 +290,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     logic [7:0] frame;
     logic [9:0] row;
     logic [5:0] word;
+    logic [14:0] stripe_row;
   } tag_t;
 
   tag_t                tags [READ_LATENCY+1];
@@ -298,6 +312,7 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     issued.frame = rq_head.frame;
     issued.row   = rq_head.row;
     issued.word  = rq_head.word;
+    issued.stripe_row = rq_head.stripe_row;
   end
 
   always_ff @(posedge clk) begin
@@ -328,21 +343,64 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
     assign returned_data[part*ZERO_PART +: ZERO_PART] = zero_copy[part] ? '0 : dq_in[part*ZERO_PART +: ZERO_PART];
   end
 
-  // The word already in the output register is dropped too when a flush
-  // arrives, so nothing of the old exposure reaches the FIFO after it.
+  // The words already in the output register and the check delay are
+  // dropped too when a flush arrives, so nothing of the old exposure reaches
+  // the FIFO after it.
+  row_word_t   captured;
+  logic        captured_zero;
+  logic [14:0] captured_row;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) bc_write <= 1'b0;
     else     bc_write <= tag_valid[READ_LATENCY] && !flush;
 
-  assign bc_wr_en = bc_write && !flush;
+  always_ff @(posedge clk) begin
+    captured.first <= returned.first;
+    captured.last  <= returned.last;
+    captured.bad   <= 1'b0;
+    captured.frame <= returned.frame;
+    captured.row   <= returned.row;
+    captured.word  <= returned.word;
+    captured.data  <= returned_data;
+    captured_zero  <= returned.zero;
+    captured_row   <= returned.stripe_row;
+  end
+
+  // row check
+
+  logic               row_bad, expo_busy;
+  sbuf_check_status_t check_status;
+
+  sbuf_check u_check (
+    .clk, .rst,
+    .acc_push, .acc_half, .acc_row, .acc_column, .acc_data, .acc_busy, .store_busy,
+    .fill_start, .fill_half, .expo_start, .expo_half, .expo_stop, .expo_stop_half,
+    .expo_busy,
+    .read_row(returned.stripe_row), .word_valid(bc_write), .word_zero(captured_zero), .word_last(captured.last),
+    .word_row(captured_row), .word_column(captured.word), .word_data(captured.data),
+    .flush, .bad(row_bad),
+    .check_ack, .status(check_status)
+  );
+
+  // check delay
+
+  row_word_t                  delayed [1:CHECK_LATENCY];
+  logic [CHECK_LATENCY:1]     delayed_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) delayed_valid <= '0;
+    else     delayed_valid <= {delayed_valid[CHECK_LATENCY-1:1], bc_write} & {CHECK_LATENCY{!flush}};
 
   always_ff @(posedge clk) begin
-    bc_wr_data.first <= returned.first;
-    bc_wr_data.last  <= returned.last;
-    bc_wr_data.frame <= returned.frame;
-    bc_wr_data.row   <= returned.row;
-    bc_wr_data.word  <= returned.word;
-    bc_wr_data.data  <= returned_data;
+    delayed[1] <= captured;
+    for (int stage = 2; stage <= CHECK_LATENCY; stage++) delayed[stage] <= delayed[stage-1];
+  end
+
+  assign bc_wr_en = delayed_valid[CHECK_LATENCY] && !flush;
+
+  always_comb begin
+    bc_wr_data     = delayed[CHECK_LATENCY];
+    bc_wr_data.bad = row_bad;
   end
 
   // exposure status
@@ -352,7 +410,8 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
   logic        bc_overflow;
   logic        in_flight;
 
-  assign in_flight = bc_write || tag_valid != '0;
+  assign in_flight = bc_write || tag_valid != '0 || delayed_valid != '0;
+  assign expo_busy = rows_busy || in_flight;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -371,10 +430,11 @@ module sbuf_ctrl import slm_pkg::*, sbuf_pkg::*; #(
 
   always_comb begin
     status.fill             = fill_status;
-    status.expo.busy        = rows_busy || in_flight;
+    status.expo.busy        = expo_busy;
     status.expo.frame       = expo_frame;
     status.expo.rows_sent   = rows_sent;
     status.expo.bc_overflow = bc_overflow;
+    status.check            = check_status;
   end
 
 endmodule

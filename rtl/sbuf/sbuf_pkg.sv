@@ -21,6 +21,7 @@ package sbuf_pkg;
     logic [7:0]  frame;
     logic [9:0]  row;
     logic [5:0]  word;
+    logic [14:0] stripe_row;  // store entry of the row check
     logic [20:0] addr;
   } read_item_t;
 
@@ -52,9 +53,20 @@ package sbuf_pkg;
     logic             bc_overflow;      // a word met a full broadcast FIFO
   } sbuf_expo_status_t;
 
+  // Row check fields; cleared by an sram reset only, except first_valid
   typedef struct packed {
-    sbuf_fill_status_t fill;
-    sbuf_expo_status_t expo;
+    logic [15:0]      errors;           // rows that failed their check, wraps
+    logic             first_valid;      // held until an SRAM_CHECK_ACK command
+    logic             first_half;
+    logic [14:0]      first_row;
+    logic [1:0]       ack_seq;          // SRAM_CHECK_ACK commands applied
+    logic [1:0]       clearing;         // per half, store clear running
+  } sbuf_check_status_t;
+
+  typedef struct packed {
+    sbuf_fill_status_t  fill;
+    sbuf_expo_status_t  expo;
+    sbuf_check_status_t check;
   } sbuf_status_t;
 
 endpackage

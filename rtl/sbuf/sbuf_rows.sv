@@ -55,11 +55,13 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic [20:0] offer_addr;
   logic [7:0]  offer_frame;
   logic [9:0]  offer_row;
+  logic [14:0] offer_stripe_row;
 
   logic        word_valid, word_zero, word_first, word_last;
   logic [20:0] word_addr;
   logic [7:0]  word_frame;
   logic [9:0]  word_row;
+  logic [14:0] word_stripe_row;
   logic [5:0]  word_index;
 
   assign settled   = settle_wait == '0;
@@ -218,6 +220,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       offer_addr  <= {half, row_base[19:0]};
       offer_frame <= frame;
       offer_row   <= row_index;
+      offer_stripe_row <= row[14:0];
     end
 
   // word stage
@@ -238,6 +241,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       word_addr  <= '0;
       word_frame <= '0;
       word_row   <= '0;
+      word_stripe_row <= '0;
       word_index <= '0;
       words_left <= '0;
     end else if (take) begin
@@ -247,6 +251,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       word_addr  <= offer_addr;
       word_frame <= offer_frame;
       word_row   <= offer_row;
+      word_stripe_row <= offer_stripe_row;
       word_index <= '0;
       words_left <= 6'(words - 7'd1);
     end else if (push && !word_last) begin
@@ -277,6 +282,7 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
     item.frame = word_frame;
     item.row   = word_row;
     item.word  = word_index;
+    item.stripe_row = word_stripe_row;
     item.addr  = word_addr;
   end
 

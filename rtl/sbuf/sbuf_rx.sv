@@ -6,8 +6,9 @@
 // highest tile row end, and running sums of the half addresses written and of
 // 0 to N-1. The fill closes on both end-of-stripe packets, a later stripe
 // number or fill_open falling, and its final state is posted once the queue
-// has drained. The queue itself and its read side belong to the arbiter in
-// sbuf_ctrl, and we only hand over a registered push and the write pointer.
+// has drained and the row signatures are stored. The queue itself and its
+// read side belong to the arbiter in sbuf_ctrl, and we only hand over a
+// registered push and the write pointer.
 module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   input  logic                 clk,
   input  logic                 rst,
@@ -30,6 +31,16 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
 
   output logic                 write_pending,
   output logic                 urgent,
+
+  // row signatures: the pushed word, and the store's state
+  output logic                 acc_push,
+  output logic                 acc_half,
+  output logic [14:0]          acc_row,
+  output logic [5:0]           acc_column,
+  output logic [WORD_BITS-1:0] acc_data,
+  input  logic                 acc_busy,
+  input  logic [1:0]           store_busy,
+
   output sbuf_fill_status_t    status
 );
 
@@ -52,7 +63,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
 
   // link pick and pop
 
-  logic       allow, turn, take_b;
+  logic       allow, turn, take_b, half;
   logic       word_valid, word_link;
   rx_word_t   word;
   logic       judged_valid;
@@ -76,7 +87,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       turn       <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      allow      <= queue_count <= 5'(ROOM_LIMIT) && !fill_start
+      allow      <= queue_count <= 5'(ROOM_LIMIT) && !fill_start && !store_busy[half]
                  && (stripe_valid || !receiving_state || !(|wf_rd_en || word_valid || judged_valid));
       word_valid <= |wf_rd_en;
       if (wf_rd_en[0]) turn <= 1'b1;
@@ -117,6 +128,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   logic                 judged_column_over;
   logic [16:0]          judged_row_end;
   logic [19:0]          judged_addr;
+  logic [14:0]          judged_row;
+  logic [5:0]           judged_column;
   logic [WORD_BITS-1:0] judged_data;
 
   // A word compared in the cycle of fill_start saw the old state and is
@@ -157,6 +170,8 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
     judged_column_over <= info.column_over;
     judged_row_end     <= info.row_end;
     judged_addr   <= data.addr;
+    judged_row    <= data.row;
+    judged_column <= data.column;
     judged_data   <= data.data;
   end
 
@@ -167,7 +182,6 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
   logic [1:0]  tiles_match;
   logic        rows_match, words_match, clean;
   logic        late_stripe, overflow;
-  logic        half;
   logic [6:0]  words_per_row;
   logic [23:0] words_written, dropped_words;
   logic [1:0][23:0] tiles_ok;
@@ -388,7 +402,7 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
 
         // The last push came before close_request, so the lagging count
         // has taken it by the time close_wait runs out.
-        if (close_wait == '0 && queue_count == '0) begin
+        if (close_wait == '0 && queue_count == '0 && !acc_busy) begin
           closing <= 1'b0;
           if (checks_ok) state <= FILL_COMPLETE;
           else           state <= FILL_INCOMPLETE;
@@ -426,8 +440,21 @@ module sbuf_rx import slm_pkg::*, sbuf_pkg::*; (
       else if (push) queue_wr[q] <= queue_wr[q] + 1'b1;
   end
 
-  assign queue_entry   = {half, judged_addr, judged_data};
-  assign write_pending = queue_push || word_valid || judged_valid || wf_empty != 2'b11;
+  assign queue_entry = {half, judged_addr, judged_data};
+
+  // Write pending, registered for the arbiter. It covers the next cycle's
+  // queue_push, word_valid and judged_valid, sees a write FIFO's new data
+  // one cycle late, and can stay high one cycle after the last word.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_pending <= 1'b0;
+    else     write_pending <= judged_valid || word_valid || wf_empty != 2'b11;
+
+  // signature words
+  assign acc_push   = push;
+  assign acc_half   = half;
+  assign acc_row    = judged_row;
+  assign acc_column = judged_column;
+  assign acc_data   = judged_data;
 
   // status
 

@@ -8,10 +8,11 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 sources="$root/rtl/slm_pkg.sv $root/rtl/sbuf/sbuf_pkg.sv $root/rtl/sbuf/sbuf_rx.sv \
-  $root/rtl/sbuf/sbuf_rows.sv $root/rtl/sbuf/sbuf_ctrl.sv"
+  $root/rtl/sbuf/sbuf_rows.sv $root/rtl/sbuf/sbuf_check.sv $root/rtl/sbuf/sbuf_ctrl.sv"
 
+# the signature stores instantiate DP16KD, kept as the primitive
 yosys -q -l "$out/synth.log" \
-  -p "read_slang $sources; synth_ecp5 -top sbuf_ctrl -json $out/sbuf_ctrl.json"
+  -p "read_slang $sources $root/sim/ecp5/DP16KD.v --blackboxed-module DP16KD; synth_ecp5 -top sbuf_ctrl -json $out/sbuf_ctrl.json"
 
 # A missed clock makes nextpnr exit non-zero; print the figures first.
 status=0

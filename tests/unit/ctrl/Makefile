@@ -18,7 +18,7 @@ VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wn
 
 .PHONY: run run-ctrl run-meet run-checks run-core run-yaw clean
 
-run: run-ctrl run-meet run-checks run-core run-yaw
+run: run-ctrl run-meet run-checks run-core run-yaw run-data
 
 run-ctrl: $(BUILD)/tb_slm_ctrl/Vtb_slm_ctrl
 	cd $(BUILD) && ./tb_slm_ctrl/Vtb_slm_ctrl | tee tb_slm_ctrl.log
@@ -40,6 +40,12 @@ run-yaw: $(BUILD)/tb_yaw_calc/Vtb_yaw_calc
 	cd $(BUILD) && ./tb_yaw_calc/Vtb_yaw_calc | tee tb_yaw_calc.log
 	@grep -q '^PASS' $(BUILD)/tb_yaw_calc.log
 
+.PHONY: run-data
+
+run-data: $(BUILD)/tb_ctrl_data/Vtb_ctrl_data
+	cd $(BUILD) && ./tb_ctrl_data/Vtb_ctrl_data | tee tb_ctrl_data.log
+	@grep -q '^PASS' $(BUILD)/tb_ctrl_data.log
+
 $(BUILD)/tb_slm_ctrl/Vtb_slm_ctrl: $(RTL) tb_slm_ctrl.sv spi_master.svh
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_slm_ctrl -Mdir $(BUILD)/tb_slm_ctrl $(RTL) tb_slm_ctrl.sv > $(BUILD)/tb_build.log 2>&1 \
@@ -54,6 +60,11 @@ $(BUILD)/tb_ctrl_checks/Vtb_ctrl_checks: $(RTL) tb_ctrl_checks.sv spi_master.svh
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_ctrl_checks -Mdir $(BUILD)/tb_ctrl_checks $(RTL) tb_ctrl_checks.sv > $(BUILD)/tb_checks_build.log 2>&1 \
 	  || { tail -30 $(BUILD)/tb_checks_build.log; exit 1; }
+
+$(BUILD)/tb_ctrl_data/Vtb_ctrl_data: $(RTL) tb_ctrl_data.sv spi_master.svh ctrl_harness.svh
+	mkdir -p $(BUILD)
+	$(VERILATOR) --top-module tb_ctrl_data -Mdir $(BUILD)/tb_ctrl_data $(RTL) tb_ctrl_data.sv > $(BUILD)/tb_data_build.log 2>&1 \
+	  || { tail -30 $(BUILD)/tb_data_build.log; exit 1; }
 
 $(BUILD)/tb_core_reset/Vtb_core_reset: $(CORE_RTL) tb_core_reset.sv
 	mkdir -p $(BUILD)

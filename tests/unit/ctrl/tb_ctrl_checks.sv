@@ -395,7 +395,7 @@ module tb_ctrl_checks;
           "testbench CRC-8 does not give the figures of the SPI port section");
 
     spi_read_status(15'h0001, value, previous);
-    check(value == 16'h0120, $sformatf("VERSION reads %04h", value));
+    check(value == 16'h0130, $sformatf("VERSION reads %04h", value));
     spi_read_status(15'h0000, value, previous);
     check(value == 16'h5A4D && previous == 4'b0000, $sformatf("ID reads %04h, status %04b", value, previous));
     report("version", errors_at_start);
@@ -452,13 +452,14 @@ module tb_ctrl_checks;
     expect_failed(count_before, "data CRC of the next address");
     expect_reg(15'h0006, 16'(DEADLINE_SIM), "data CRC of the next address");
 
-    // Words after the failing one are ignored although their CRCs match
+    // Global writes are held to the end of the transaction, so the good words
+    // ahead of the failing one are dropped with it
     crc_errors(count_before);
     spi_raw('{command_word(1, 15'h0006), data_word(15'h0006, 16'd1800), data_word(15'h0007, 16'd300),
               data_word(15'h0008, 16'd9) ^ 24'h000080, data_word(15'h0009, 16'd20)}, miso_bits);
     expect_failed(count_before, "burst failing at word 2");
-    expect_reg(15'h0006, 16'd1800, "burst failing at word 2, word 0");
-    expect_reg(15'h0007, 16'd300, "burst failing at word 2, word 1");
+    expect_reg(15'h0006, 16'(DEADLINE_SIM), "burst failing at word 2, word 0");
+    expect_reg(15'h0007, 16'(LEAD_SIM), "burst failing at word 2, word 1");
     expect_reg(15'h0008, 16'd5, "burst failing at word 2, word 2");
     expect_reg(15'h0009, 16'd10, "burst failing at word 2, word 3");
 
@@ -467,8 +468,8 @@ module tb_ctrl_checks;
     spi_raw('{command_word(1, 15'h0006), data_word(15'h0006, 16'd1900) ^ 24'h000100, data_word(15'h0007, 16'd310),
               data_word(15'h0008, 16'd9) ^ 24'h000080}, miso_bits);
     expect_failed(count_before, "burst with two bad words");
-    expect_reg(15'h0006, 16'd1800, "burst with two bad words");
-    expect_reg(15'h0007, 16'd300, "burst with two bad words");
+    expect_reg(15'h0006, 16'(DEADLINE_SIM), "burst with two bad words");
+    expect_reg(15'h0007, 16'(LEAD_SIM), "burst with two bad words");
     report("data_crc", errors_at_start);
   endtask
 
@@ -486,11 +487,12 @@ module tb_ctrl_checks;
     expect_failed(count_before, "single write with a lost last edge");
     expect_reg(15'h0006, 16'(DEADLINE_SIM), "single write with a lost last edge");
 
-    // The word is whole and its CRC matches, so it lands count_before the 25th edge fails the transaction
+    // The word is whole and its CRC matches, but the 25th edge fails the
+    // transaction before CS_N rises, so the held write never lands
     crc_errors(count_before);
     spi_raw('{command_word(1, 15'h0006), data_word(15'h0006, 16'd1234)}, miso_bits, 0, 1);
     expect_failed(count_before, "single write with an added edge");
-    expect_reg(15'h0006, 16'd1234, "single write with an added edge");
+    expect_reg(15'h0006, 16'(DEADLINE_SIM), "single write with an added edge");
 
     // A doubled bit inside the value. 1000 is chosen so that the 24 bits the
     // board takes fail their CRC.
@@ -501,15 +503,15 @@ module tb_ctrl_checks;
     crc_errors(count_before);
     spi_raw('{command_word(1, 15'h0006), data_word(15'h0006, value)}, miso_bits, 0, 0, 24 + 10);
     expect_failed(count_before, "single write with a doubled bit");
-    expect_reg(15'h0006, 16'd1234, "single write with a doubled bit");
+    expect_reg(15'h0006, 16'(DEADLINE_SIM), "single write with a doubled bit");
 
     // Burst whose last word loses an edge
     crc_errors(count_before);
     spi_raw('{command_word(1, 15'h0006), data_word(15'h0006, 16'd1500), data_word(15'h0007, 16'd400),
               data_word(15'h0008, 16'd9)}, miso_bits, 1);
     expect_failed(count_before, "burst with a lost last edge");
-    expect_reg(15'h0006, 16'd1500, "burst with a lost last edge, word 0");
-    expect_reg(15'h0007, 16'd400, "burst with a lost last edge, word 1");
+    expect_reg(15'h0006, 16'(DEADLINE_SIM), "burst with a lost last edge, word 0");
+    expect_reg(15'h0007, 16'(LEAD_SIM), "burst with a lost last edge, word 1");
     expect_reg(15'h0008, 16'd5, "burst with a lost last edge, word 2");
 
     // A write of the command alone and a read that ends inside a word pass
@@ -519,7 +521,7 @@ module tb_ctrl_checks;
     spi_raw('{command_word(0, 15'h0006), 24'd0}, miso_bits, 10);
     expect_clean(count_before, "read ending after 14 bits of its word");
     spi_raw('{command_word(0, 15'h0006), 24'd0, 24'd0}, miso_bits, 1);
-    check(miso_word(miso_bits, 1) == data_word(15'h0006, 16'd1500),
+    check(miso_word(miso_bits, 1) == data_word(15'h0006, 16'(DEADLINE_SIM)),
           $sformatf("read of DEADLINE count_before a partial word returned %06h", miso_word(miso_bits, 1)));
     expect_clean(count_before, "read burst ending one edge short");
     report("partial_word", errors_at_start);

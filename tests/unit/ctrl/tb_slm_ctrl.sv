@@ -53,7 +53,7 @@ module tb_slm_ctrl;
   logic           pix_busy = 0, pix_frame_done = 0;
 
   logic           sram_fill_start, sram_fill_half, sram_fill_open, sram_expo_start;
-  logic           sram_expo_half, sram_expo_stop;
+  logic           sram_expo_half, sram_expo_stop, sram_expo_stop_half, sram_check_ack;
   logic [15:0]    sram_fill_min_stripe;
   logic [6:0]     sram_stripe_words, sram_fill_stripe_words;
   stripe_params_t sram_expo_params;
@@ -62,6 +62,7 @@ module tb_slm_ctrl;
   logic           tx_dark_req, tx_abort_req;
   frame_info_t    tx_dark_info, tx_abort_info, tx_last_info;
   logic [15:0]    tx_image_done, tx_dark_done, tx_aborts;
+  logic [15:0]    tx_data_aborts = 0;
   logic           tx_busy;
 
   logic [6:0]     rxa_stripe_words, rxb_stripe_words;
@@ -76,9 +77,10 @@ module tb_slm_ctrl;
     .pix_busy, .pix_frame_done,
     .sram_fill_start, .sram_fill_half, .sram_fill_open, .sram_fill_min_stripe,
     .sram_expo_start, .sram_expo_params, .sram_expo_half, .sram_expo_stop,
+    .sram_expo_stop_half, .sram_check_ack,
     .sram_stripe_words, .sram_fill_stripe_words, .sram_status,
     .tx_dark_req, .tx_dark_info, .tx_abort_req, .tx_abort_info,
-    .tx_image_done, .tx_dark_done, .tx_aborts, .tx_last_info, .tx_busy,
+    .tx_image_done, .tx_dark_done, .tx_aborts, .tx_data_aborts, .tx_last_info, .tx_busy,
     .rxa_stripe_words, .rxa_aligned(1'b1), .rxa_code_errors(16'd0), .rxa_crc_errors(16'd0),
     .rxa_tiles(16'd0), .rxa_eos_packets(16'd0), .rxa_dropped_words(rxa_dropped),
     .rxb_stripe_words, .rxb_aligned(1'b1), .rxb_code_errors(16'd0), .rxb_crc_errors(16'd0),

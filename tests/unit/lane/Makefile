@@ -22,7 +22,7 @@ SIM      := $(BUILD)/short/Vlane_array_tb
 SIM_FULL := $(BUILD)/full/Vlane_array_tb
 
 # short frames of 16 rows, several stripes with stalls, an abort and the edge cases
-run: $(SIM)
+run: $(SIM) mark
 	@for seed in $(SEEDS); do $(SIM) --seed $$seed || exit 1; done
 
 # two frames of 256 rows, outside CI
@@ -37,6 +37,18 @@ $(SIM_FULL): $(RTL) lane_tb.cpp $(MODEL_LIB)
 	mkdir -p $(BUILD)/full
 	$(VERILATOR) -Mdir $(BUILD)/full -GFRAME_ROWS=256 \
 	  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -DFRAME_ROWS=256" $(RTL) lane_tb.cpp
+
+# which frames a failed row marks, a SystemVerilog testbench without the model
+MARK_SIM := $(BUILD)/mark/lane_mark_tb
+
+mark: $(MARK_SIM)
+	$(MARK_SIM) | tee $(BUILD)/mark/run.log
+	grep -q '^PASS' $(BUILD)/mark/run.log
+
+$(MARK_SIM): $(filter-out lane_array_tb.sv,$(RTL)) lane_mark_tb.sv
+	mkdir -p $(BUILD)/mark
+	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-module lane_mark_tb \
+	  -Mdir $(BUILD)/mark -o lane_mark_tb $(filter-out lane_array_tb.sv,$(RTL)) lane_mark_tb.sv
 
 # The model library comes from the model's own makefile and is never skipped
 $(MODEL_LIB):

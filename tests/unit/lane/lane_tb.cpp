@@ -192,8 +192,9 @@ class Bench {
     put(word.bits, 108, 6, send_word_);
     put(word.bits, 114, 10, n);
     put(word.bits, 124, 8, k);
-    put(word.bits, 132, 1, send_word_ == p.stripe_words - 1);
-    put(word.bits, 133, 1, n == 0 && send_word_ == 0);
+    put(word.bits, 132, 1, 0);
+    put(word.bits, 133, 1, send_word_ == p.stripe_words - 1);
+    put(word.bits, 134, 1, n == 0 && send_word_ == 0);
     if (row >= 0 && row < p.stripe_rows)
       for (int pixel = 0; pixel < slm::kPixelsPerWord; ++pixel)
         put(word.bits, 6 * pixel, 6,

@@ -194,7 +194,7 @@ module tb_rx_link;
       for (int i = 0; i < count; i++) begin
         int row = first_row + i / width;
         int col = first_col + i % width;
-        expect_word('{kind: RX_DATA, body: rx_data_t'{stripe: 16'(stripe),
+        expect_word('{kind: RX_DATA, body: rx_data_t'{stripe: 16'(stripe), row: 15'(row), column: 6'(col),
                              addr: 20'(row * int'(stripe_words) + col), data: words[i]}});
       end
 
@@ -324,7 +324,7 @@ module tb_rx_link;
     end
     word = pop_expected();
     if (word.kind == RX_ERR) drop_causes |= word.body[3:0];
-    drop_stripe = int'(word.body[143:128]);
+    drop_stripe = int'(word.body[$bits(word.body)-1 -: 16]);
   endfunction
 
   // After a reset in mid-traffic the output must pick up again at the start

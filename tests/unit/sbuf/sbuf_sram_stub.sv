@@ -33,6 +33,10 @@ module sbuf_sram_stub #(
   logic [107:0] pipeline [PIPELINE];
 
   int errors = 0;
+
+  // planted fault: bit flip_bit of the first read of flip_addr is inverted
+  int flip_addr = -1;
+  int flip_bit  = 0;
   int reset_age = 0;
   int reads = 0, writes = 0, turnarounds = 0;
 
@@ -90,6 +94,10 @@ module sbuf_sram_stub #(
     if (slot == SLOT_READ) begin
       if (memory.exists(op_addr[1])) bus = memory[op_addr[1]];
       else                           bus = unwritten(op_addr[1]);
+      if (op_addr[1][20] == 1'b0 && int'(op_addr[1][19:0]) == flip_addr) begin
+        bus[flip_bit] = !bus[flip_bit];
+        flip_addr = -1;
+      end
       reads++;
     end
     prev_slot <= slot;

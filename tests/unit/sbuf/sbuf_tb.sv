@@ -34,7 +34,8 @@ module sbuf_tb #(
   logic [9:0]     wf_level [2];
   logic           fill_start = 0, fill_half = 0, fill_open = 1;
   logic [15:0]    fill_min_stripe = 0;
-  logic           expo_start = 0, expo_half = 0, expo_stop = 0;
+  logic           expo_start = 0, expo_half = 0, expo_stop = 0, expo_stop_half = 0;
+  logic           check_ack = 0;
   stripe_params_t expo_params = '0;
   logic [23:0]    released;
   logic           bc_wr_en, bc_full;
@@ -50,7 +51,7 @@ module sbuf_tb #(
     .clk, .rst, .stripe_words(7'(SW)), .fill_stripe_words(7'(SW)),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
-    .expo_start, .expo_params, .expo_half, .expo_stop, .released,
+    .expo_start, .expo_params, .expo_half, .expo_stop, .expo_stop_half, .released, .check_ack,
     .bc_wr_en, .bc_wr_data, .bc_full, .bc_level,
     .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_n, .sram_oe_n,
     .dq_out, .dq_oe, .dq_in,
@@ -130,6 +131,8 @@ module sbuf_tb #(
   function automatic rx_word_t data_word(int stripe, int addr);
     rx_data_t body;
     body.stripe = 16'(stripe);
+    body.row    = 15'(addr / SW);
+    body.column = 6'(addr % SW);
     body.addr   = 20'(addr);
     body.data   = pattern(stripe, addr);
     return '{kind: RX_DATA, body: body};
@@ -176,13 +179,18 @@ module sbuf_tb #(
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic start_fill(int stripe_min, bit half);
+  // A fill of a half that was filled and not exposed since first clears its
+  // signatures, 2,048 cycles. The links of this bench run far above the
+  // real line rate and would fill their FIFOs meanwhile, so we wait.
+  task automatic start_fill(int stripe_min, bit half, bit wait_clear = 1);
     @(posedge clk);
     fill_min_stripe <= 16'(stripe_min);
     fill_half       <= half;
     fill_start      <= 1'b1;
     @(posedge clk);
     fill_start <= 1'b0;
+    cycles(2);
+    while (wait_clear && status.check.clearing[half]) @(posedge clk);
   endtask
 
   task automatic wait_closed(fill_state_e expected, string name, int limit = 200000);
@@ -219,6 +227,11 @@ module sbuf_tb #(
   int  lane_freeze = 0;          // pix cycles without release at the start
   int  lane_pop_percent = 100;
   int  lane_words = 0;
+  int  bad_words = 0;
+
+  // planted read fault, one bit of one read
+  int  flip_row = -1, flip_word = 0, flip_bit = 0;
+  bit  flip_seen = 0, flip_passed = 0;
   longint pix_cycle = 0;
 
   always @(posedge pix_clk) begin
@@ -237,6 +250,16 @@ module sbuf_tb #(
         sequence_number = lane_frame * lane_row_count + lane_row;
         expected = (stripe_row < 0 || stripe_row >= lane_stripe_rows) ? '0 :
                    pattern(lane_stripe, stripe_row * SW + lane_word);
+        if (flip_seen && stripe_row == flip_row && lane_word == flip_word && !flip_passed) begin
+          expected[flip_bit] = !expected[flip_bit];
+          flip_passed = 1;
+        end
+        if (got.bad) begin
+          bad_words++;
+          if (!(flip_seen && stripe_row == flip_row && lane_word == SW - 1))
+            fail($sformatf("lane: bad flag at frame %0d row %0d (stripe row %0d) word %0d",
+                           lane_frame, lane_row, stripe_row, lane_word));
+        end
         if (got.frame != 8'(lane_frame) || got.row != 10'(lane_row) || got.word != 6'(lane_word))
           fail($sformatf("lane: got frame %0d row %0d word %0d, expected %0d %0d %0d",
                          got.frame, got.row, got.word, lane_frame, lane_row, lane_word));
@@ -433,6 +456,7 @@ module sbuf_tb #(
     cycles(300);
     @(posedge clk);
     expo_stop <= 1;
+    expo_stop_half <= 1;
     @(posedge clk);
     expo_stop <= 0;
     after_stop = 1;
@@ -440,6 +464,14 @@ module sbuf_tb #(
     after_stop = 0;
     check(words_after_stop == 0, $sformatf("stop: %0d words after expo_stop", words_after_stop));
     check(!status.expo.busy, "stop: still busy");
+
+    // The stop cleared half 1's signatures, so 101 is filled again first,
+    // and the fill waits for the clear
+    start_fill(101, 1, 0);
+    cycles(2);
+    check(status.check.clearing[1] && wf_rd_en == '0, "stop: half 1 not clearing at its fill");
+    queue_stripe(101);
+    wait_closed(FILL_COMPLETE, "fill 101 after stop");
     start_exposure(101, 1, 3, 30, -2, 53 * ROW / 10, ROW * 96 / 10);
 
     start_fill(103, 0);
@@ -488,6 +520,11 @@ module sbuf_tb #(
 
     wait_exposure("expose 101 after restart");
 
+    // the end of the exposure cleared half 1
+    start_fill(101, 1);
+    queue_stripe(101);
+    wait_closed(FILL_COMPLETE, "fill 101 again");
+
     // both write FIFOs filling during read bursts
     peak_level = 0;
     link_gap = '{1, 1};
@@ -507,6 +544,11 @@ module sbuf_tb #(
     wait_exposure("expose 110");
 
     // reset of the sram domain and its crossings during a fill and an exposure
+    start_fill(110, 0);
+    queue_stripe(110);
+    wait_closed(FILL_COMPLETE, "fill 110 again");
+    check(status.check.errors == 0 && !status.check.first_valid && bad_words == 0,
+          $sformatf("row check: %0d errors, %0d bad words before the reset", status.check.errors, bad_words));
     start_fill(120, 1);
     queue_stripe(120);
     start_exposure(110, 0, 2, ROWS, 0, 0, 0);
@@ -527,6 +569,54 @@ module sbuf_tb #(
     wait_closed(FILL_COMPLETE, "fill 121 straight after reset");
     start_exposure(121, 1, 2, 30, -3, 0, ROW * 15);
     wait_exposure("expose 121");
+    check(status.check.errors == 0 && !status.check.first_valid && bad_words == 0,
+          $sformatf("row check: %0d errors, %0d bad words after the reset", status.check.errors, bad_words));
+
+    // Words at the full link rate, with no exposure. With link 1 slow, link
+    // 0's words of one row come in consecutive cycles; with both fast, two
+    // rows alternate.
+    link_gap = '{0, 40};
+    start_fill(123, 1);
+    queue_stripe(123);
+    wait_closed(FILL_COMPLETE, "fill 123, one link at full rate");
+    start_exposure(123, 1, 1, ROWS, 0, 0, 0);
+    wait_exposure("expose 123");
+    link_gap = '{0, 0};
+    start_fill(124, 0);
+    queue_stripe(124);
+    wait_closed(FILL_COMPLETE, "fill 124, both links at full rate");
+    start_exposure(124, 0, 1, ROWS, 0, 0, 0);
+    wait_exposure("expose 124");
+    link_gap = '{5, 5};
+    check(status.check.errors == 0 && bad_words == 0,
+          $sformatf("row check: %0d errors, %0d bad words at full link rate", status.check.errors, bad_words));
+
+    // one bit flipped in one read must fail its row and no other
+    if (!$test$plusargs("no_flip")) begin
+      start_fill(122, 0);
+      queue_stripe(122);
+      wait_closed(FILL_COMPLETE, "fill 122");
+      flip_row  = 17;
+      flip_word = 23;
+      flip_bit  = 71;
+      sram.flip_addr = 17 * SW + 23;
+      sram.flip_bit  = 71;
+      flip_seen = 1;
+      start_exposure(122, 0, 1, ROWS, 0, 0, 0);
+      wait_exposure("expose 122 with a flipped bit");
+      check(flip_passed && bad_words == 1, $sformatf("flipped bit: %0d bad words", bad_words));
+      check(status.check.errors == 1 && status.check.first_valid && status.check.first_half == 1'b0 &&
+            status.check.first_row == 15'(flip_row),
+            $sformatf("flipped bit: errors %0d first %0b half %0d row %0d", status.check.errors,
+                      status.check.first_valid, status.check.first_half, status.check.first_row));
+      @(posedge clk);
+      check_ack <= 1'b1;
+      @(posedge clk);
+      check_ack <= 1'b0;
+      cycles(2);
+      check(!status.check.first_valid && status.check.ack_seq == 2'd1 && status.check.errors == 1,
+            "check ack: first failure not released");
+    end
 
     $display("sram: %0d reads, %0d writes, %0d turnarounds, %0d bus errors, write queue peak %0d",
              sram.reads, sram.writes, sram.turnarounds, sram.errors, queue_peak);

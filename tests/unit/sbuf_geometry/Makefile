@@ -5,7 +5,7 @@ BUILD ?= $(ROOT)/build/sbuf_geometry
 RTL := $(ROOT)/rtl/slm_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/sim/ecp5/DP16KD.v \
        $(ROOT)/rtl/common/ebr_sdp.sv $(ROOT)/rtl/common/cdc_fifo.sv \
        $(ROOT)/rtl/common/cdc_count.sv $(ROOT)/rtl/sbuf/sbuf_pkg.sv $(ROOT)/rtl/sbuf/sbuf_rx.sv \
-       $(ROOT)/rtl/sbuf/sbuf_rows.sv $(ROOT)/rtl/sbuf/sbuf_ctrl.sv
+       $(ROOT)/rtl/sbuf/sbuf_rows.sv $(ROOT)/rtl/sbuf/sbuf_check.sv $(ROOT)/rtl/sbuf/sbuf_ctrl.sv
 TB  := $(ROOT)/tests/unit/sbuf/sbuf_sram_stub.sv tb_sbuf_geometry.sv
 
 .PHONY: run clean

@@ -43,7 +43,8 @@ module tb_sbuf_geometry;
     .clk, .rst, .stripe_words(7'd58), .fill_stripe_words(stripe_words),
     .wf_empty, .wf_data, .wf_rd_en, .wf_level,
     .fill_start, .fill_half, .fill_open, .fill_min_stripe,
-    .expo_start(1'b0), .expo_params('0), .expo_half(1'b0), .expo_stop(1'b0), .released(24'd0),
+    .expo_start(1'b0), .expo_params('0), .expo_half(1'b0), .expo_stop(1'b0), .expo_stop_half(1'b0),
+    .released(24'd0), .check_ack(1'b0),
     .bc_wr_en, .bc_wr_data, .bc_full(1'b0), .bc_level(10'd0),
     .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_n, .sram_oe_n,
     .dq_out, .dq_oe, .dq_in,
@@ -52,6 +53,11 @@ module tb_sbuf_geometry;
 
   sbuf_sram_stub #(.PIPELINE(READ_LATENCY - 4)) sram (.clk, .rst, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_n,
                                                       .sram_oe_n, .dq_out, .dq_oe, .dq_in);
+
+  int bc_words = 0;
+
+  always @(posedge clk)
+    if (!rst && bc_wr_en) bc_words++;
 
   // Link FIFOs, fed from a queue per link
   logic     link_wr_en [2] = '{0, 0};
@@ -84,9 +90,13 @@ module tb_sbuf_geometry;
   end
 
   // Link words as rx_deframe makes them
-  function automatic rx_word_t data_word(int stripe, int addr);
+  function automatic rx_word_t data_word(int stripe, int row, int column, int words);
     rx_data_t body;
+    int       addr;
+    addr        = row * words + column;
     body.stripe = 16'(stripe);
+    body.row    = 15'(row);
+    body.column = 6'(column);
     body.addr   = 20'(addr);
     body.data   = {88'(stripe), 20'(addr)};
     return '{kind: RX_DATA, body: body};
@@ -158,7 +168,7 @@ module tb_sbuf_geometry;
       tile = tiles[t];
       for (int i = 0; i < tile.rows; i++)
         for (int j = 0; j < tile.width; j++)
-          link_queue[tile.link].push_back(data_word(stripe, (tile.header_row + i) * words + tile.header_col + j));
+          link_queue[tile.link].push_back(data_word(stripe, tile.header_row + i, tile.header_col + j, words));
       over    = tile.column_over >= 0 ? tile.column_over : int'(tile.header_col + tile.width > words);
       row_end = tile.row_end >= 0 ? tile.row_end : tile.header_row + tile.rows;
       link_queue[tile.link].push_back(tile_word(stripe, tile.rows * tile.width, over[0], row_end));
@@ -179,6 +189,12 @@ module tb_sbuf_geometry;
     fill_start      <= 1'b1;
     @(posedge clk);
     fill_start <= 1'b0;
+
+    // Every fill here restarts a half that was filled before and never
+    // exposed, so its signatures are cleared first. The links of this bench
+    // run far above the real line rate and would fill their FIFOs meanwhile.
+    cycles(2);
+    while (status.check.clearing != 2'b00) @(posedge clk);
   endtask
 
   task automatic wait_closed(fill_state_e expected, bit geometry_bad, int words_written, string name);
@@ -399,6 +415,9 @@ module tb_sbuf_geometry;
 
     foreach (results[i]) $display("%s", results[i]);
     $display("sram: %0d writes, %0d bus errors", sram.writes, sram.errors);
+    check(bc_words == 0, $sformatf("%0d broadcast words with no exposure", bc_words));
+    check(status.check.errors == 0 && !status.check.first_valid,
+          $sformatf("row check errors %0d with no exposure", status.check.errors));
     errors += sram.errors;
     if (errors == 0) $display("PASS");
     else $display("FAIL (%0d errors)", errors);

@@ -15,3 +15,28 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wn
 
 "$out/obj/tb_frame_asm" | tee "$out/run.log"
 grep -q '^PASS' "$out/run.log"
+
+verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
+  -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-BLKSEQ -Wno-SYNCASYNCNET \
+  --top-module tb_frame_asm_bad -Mdir "$out/obj_bad" -o tb_frame_asm_bad \
+  "$root/rtl/slm_pkg.sv" "$root/rtl/common/crc32_pkg.sv" "$root/rtl/out/out_enc8b10b.sv" "$root/rtl/out/out_gearbox.sv" \
+  "$root/rtl/out/out_link.sv" "$root/rtl/out/frame_asm.sv" "$root/tests/unit/tx/tb_frame_asm_bad.sv" \
+  > "$out/build_bad.log" 2>&1 || { cat "$out/build_bad.log"; exit 1; }
+"$out/obj_bad/tb_frame_asm_bad" | tee "$out/run_bad.log"
+
+# Known misses (README, known issues): with the links a frame apart, the link
+# that is ahead still sends the trailer of a frame that the other link ends
+# for a CODE_BAD group. These six cases must fail and every other case pass,
+# so a fix or a new failure both stop the script.
+known="link A last group
+link B last group
+link A first group, link B ahead
+link A last group, link B ahead
+link B first group, link A ahead
+link B last group, link A ahead"
+cases=$(grep -cE ': (pass|FAIL)$' "$out/run_bad.log")
+failed=$(grep -E ': FAIL$' "$out/run_bad.log" | sed 's/: FAIL$//' | sort)
+[ "$cases" -eq 56 ] || { echo "tb_frame_asm_bad: $cases cases reported, 56 expected"; exit 1; }
+[ "$failed" = "$(printf '%s\n' "$known" | sort)" ] || {
+  echo "tb_frame_asm_bad: failing cases differ from the six known misses:"; echo "$failed"; exit 1; }
+echo "tb_frame_asm_bad: 50 cases pass, the 6 known misses fail as listed"

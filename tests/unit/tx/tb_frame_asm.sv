@@ -28,7 +28,7 @@ module tb_frame_asm;
   logic            dark_req = 1'b0, abort_req = 1'b0;
   frame_info_t     dark_info = '0, abort_info = '0;
   logic [3:0][3:0] txa_bits, txb_bits;
-  logic [15:0]     image_done, dark_done, aborts;
+  logic [15:0]     image_done, dark_done, aborts, data_aborts;
   frame_info_t     last_info;
   logic            busy;
 
@@ -795,6 +795,7 @@ module tb_frame_asm;
         aborts != 16'(3 + RANDOM_ABORTS))
       fail($sformatf("status counts image %0d dark %0d aborts %0d", image_done, dark_done, aborts));
     if (last_info != frame_z) fail("last trailer info is not frame Z");
+    if (data_aborts != 0) fail($sformatf("%0d data aborts without a CODE_BAD group", data_aborts));
     if (busy) fail("busy after the last frame");
     for (int i = 0; i < 8; i++) begin
       if (fifo[i].size() != 0 || source[i].size() != 0) fail($sformatf("lane %0d not drained", i));
