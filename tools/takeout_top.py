@@ -25,6 +25,9 @@ SEQ = "rtl/ctrl/seq.sv"
 SPI = "rtl/ctrl/spi_slave.sv"
 REGS = "rtl/ctrl/reg_file.sv"
 SBUF_RX = "rtl/sbuf/sbuf_rx.sv"
+CHECK = "rtl/sbuf/sbuf_check.sv"
+LANE = "rtl/lane/lane.sv"
+FRAME_ASM = "rtl/out/frame_asm.sv"
 
 # name, file, exact text, replacement, simulator, test
 TAKEOUTS = [
@@ -76,6 +79,38 @@ TAKEOUTS = [
      "if (swap_empty && !swap_committed && !fill_stripe_valid) begin",
      "if (swap_empty && !swap_committed) begin",
      "main", "sram_release:zero,short_rot"),
+    ("row_compare", CHECK,
+     "bad <= sum_valid && !flush && sum_last && !sum_zero && row_sum != read_data[check_half];",
+     "bad <= 1'b0;",
+     "checked", "sram_flip:zero,short_rot"),
+    ("column_weights", CHECK,
+     "matrix <= ALPHA_TABLE[64*column_q +: 64];",
+     "matrix <= ALPHA_TABLE[63:0];",
+     "checked", "sram_stuck:uniform,short_rot"),
+    ("forwarding", CHECK,
+     "forward          <= forward_early;",
+     "forward          <= '0;",
+     "checked", "data_one_word:zero,short_rot"),
+    ("store_clear", CHECK,
+     "write_data  <= clearing[h] ? '0 : {1'b0, acc_new, 1'b0, acc_new};",
+     "write_data  <= {1'b0, acc_new, 1'b0, acc_new};",
+     "checked", "data_long_short:zero,short1"),
+    ("lane_mark", LANE,
+     "if (marked) group_kind = CODE_BAD;",
+     "if (1'b0) group_kind = CODE_BAD;",
+     "checked", "sram_flip:zero,short_rot"),
+    ("data_abort", FRAME_ASM,
+     "assign data_request = |link_bad && !kill_hold;",
+     "assign data_request = 1'b0;",
+     "checked", "sram_flip:zero,short_rot"),
+    ("sram_data_cause", SEQ,
+     "expo_causes[CAUSE_SRAM_DATA]  = sram_data;",
+     "expo_causes[CAUSE_SRAM_DATA]  = 1'b0;",
+     "checked", "sram_flip:zero,short_rot"),
+    ("held_writes", SPI,
+     "bus_commit <= end_txn && active && !failed && !fail_end;",
+     "bus_commit <= end_txn && active;",
+     "checked", "held_writes:zero"),
 ]
 
 # Control entry for --self-test: a comment changes, so its test must pass

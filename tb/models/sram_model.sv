@@ -44,6 +44,23 @@ module sram_model #(
   bit          timing_fatal = 0;
   bit          checks_on = 0;
 
+  // Faults, set by the testbench. The monitor records each access at the
+  // address the controller drove, with the data that the pins carried.
+  // A stuck data or address line acts on reads only, so that the other
+  // half's fill is not spoiled while the line is stuck.
+  logic [20:0] flip_addr;           // one read of this address gets flip_mask
+  int          flip_skip = -1;      // reads of flip_addr to pass first, -1 off
+  logic [35:0] flip_mask;
+  int          stuck_bit = -1;      // data line, -1 off
+  bit          stuck_value;
+  int          addr_stuck_bit = -1; // address line, -1 off
+  bit          addr_stuck_value;
+  logic [20:0] lose_addr;           // the next write to this address does not land
+  bit          lose_armed = 0;
+  bit          late = 0;            // read data one read behind
+  int          faults_applied;      // reads and writes that a fault changed
+  logic [35:0] late_data = '0;
+
   // Address pipeline
 
   op_e         op0 = IDLE, op1 = IDLE, op2 = IDLE;
@@ -111,8 +128,13 @@ module sram_model #(
         setup_violations++;
         violation("setup", "write data", now - last_dq_ps);
       end
-      mem[addr2] = dq;
-      written[addr2] = 1;
+      if (lose_armed && addr2 == lose_addr) begin
+        lose_armed = 0;
+        faults_applied++;
+      end else begin
+        mem[addr2] = dq;
+        written[addr2] = 1;
+      end
       accesses.push_back({1'b1, addr2, dq});
       access_count++;
     end
@@ -122,8 +144,27 @@ module sram_model #(
     addr1 = addr0;
     if (op1 == READ) begin
       access_t entry;
-      entry = {1'b0, addr1, mem[addr1]};
-      if (!written[addr1]) unwritten_reads++;
+      logic [20:0] location;
+      logic [35:0] value;
+      location = addr1;
+      if (addr_stuck_bit >= 0) location[addr_stuck_bit] = addr_stuck_value;
+      value = mem[location];
+      if (stuck_bit >= 0) value[stuck_bit] = stuck_value;
+      if (flip_skip >= 0 && addr1 == flip_addr) begin
+        if (flip_skip == 0) value ^= flip_mask;
+        flip_skip--;
+      end
+      if (late) begin
+        logic [35:0] taken;
+        taken = late_data;
+        late_data = value;
+        value = taken;
+      end else begin
+        late_data = value;
+      end
+      if (value != mem[addr1]) faults_applied++;
+      entry = {1'b0, addr1, value};
+      if (!written[location]) unwritten_reads++;
       accesses.push_back(entry);
       access_count++;
       fork

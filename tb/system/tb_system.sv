@@ -14,6 +14,8 @@ module tb_system;
   // cases: up to three stripes, the second loaded into the other bank
   string       case_dir[3], test_name;
   int          stripe_num[3], frames[3], stripe_rows[3], case_words[3], case_frame_rows;
+  longint      case_y0[3], case_pitch[3];
+  int          row_ofs[3], row_count[3];
   int          stripe_words;    // of the first case, which every case had before words1 and words64
   logic [107:0] stripe0 [MAX_WORDS];
   logic [107:0] stripe1 [MAX_WORDS];
@@ -68,7 +70,8 @@ module tb_system;
 
   // case files
   function automatic void read_params(int which);
-    int fd, value;
+    int fd;
+    longint value;
     string name;
     fd = $fopen({case_dir[which], "/params.txt"}, "r");
     if (fd == 0) $fatal(1, "no params.txt in %s", case_dir[which]);
@@ -79,6 +82,10 @@ module tb_system;
         "STRIPE_ROWS":  stripe_rows[which] = value;
         "STRIPE_WORDS": case_words[which] = value;
         "FRAME_ROWS":   case_frame_rows = value;
+        "Y0":           case_y0[which] = value;
+        "PITCH":        case_pitch[which] = value;
+        "ROW_OFS":      row_ofs[which] = value;
+        "ROW_COUNT":    row_count[which] = value;
         default: ;
       endcase
     end
@@ -534,15 +541,18 @@ module tb_system;
   bit link_loss_allowed;    // a tx reset holds the driver links low
   int images[2][3];         // [link][stripe]
   int repeat_num = -1;      // stripe number under which the first case is sent again
+  int number_case[int];     // other stripe numbers and their cases
 
   `define CHECK_LINK(LINK, RX) \
     images[LINK] = '{0, 0, 0}; \
     foreach (RX.frames[i]) begin \
       if (RX.frames[i].kind == 1) begin \
         int which, want; \
-        which = (cases >= 2 && RX.frames[i].stripe == stripe_num[1]) ? 1 \
+        which = number_case.exists(RX.frames[i].stripe) ? number_case[RX.frames[i].stripe] \
+              : (cases >= 2 && RX.frames[i].stripe == stripe_num[1]) ? 1 \
               : (cases == 3 && RX.frames[i].stripe == stripe_num[2]) ? 2 : 0; \
-        if (RX.frames[i].stripe != stripe_num[which] && RX.frames[i].stripe != repeat_num) \
+        if (RX.frames[i].stripe != stripe_num[which] && RX.frames[i].stripe != repeat_num \
+            && !number_case.exists(RX.frames[i].stripe)) \
           fail($sformatf("link %0d frame %0d: stripe %0d", LINK, i, RX.frames[i].stripe)); \
         if (!RX.frames[i].crc_ok) fail($sformatf("link %0d frame %0d: CRC", LINK, i)); \
         if (RX.frames[i].rows != FRAME_ROWS) \
@@ -580,6 +590,8 @@ module tb_system;
   // first word. The first stripe after reset fills half 0, the second half 1,
   // and a third case takes half 0 once its fill opens.
   int  sram_checked;
+  bit  sram_faults;                 // a test has switched on an SRAM model fault
+  int  fault_reads;                 // read words that a fault changed
   int  half_case[2] = '{0, 1};
   int  half_words[2] = '{-1, -1};   // words of the half that are checked, if not the case's
   bit  break_sram = 0;
@@ -595,9 +607,13 @@ module tb_system;
                                     : stripe_rows[which] * case_words[which])) begin \
         logic [107:0] reference; \
         reference = stripe_word(which, index) ^ ((break_sram && index == 5) ? (108'h1 << 40) : '0); \
-        if (entry[35:0] != reference[36*SLICE +: 36]) \
+        if (entry[35:0] == reference[36*SLICE +: 36]) ; \
+        else if (!entry[57] && sram_faults) \
+          fault_reads++; \
+        else \
           fail($sformatf("sram %0d %s at %h: %h, stripe word %h", SLICE, entry[57] ? "write" : "read", \
                          entry[56:36], entry[35:0], reference[36*SLICE +: 36])); \
+        if (!entry[57]) row_read(SLICE, entry[56], index, which, reference, entry[35:0]); \
         sram_checked++; \
       end else begin \
         fail($sformatf("sram %0d access outside the stripes at %h", SLICE, entry[56:36])); \
@@ -633,7 +649,7 @@ module tb_system;
     spi_read(16'h0000, status);
     if (status != 16'h5A4D) fail($sformatf("ID reads %h", status));
     spi_read(16'h0001, status);
-    if (status != (broken == "version" ? 16'h0121 : 16'h0120)) fail($sformatf("VERSION reads %h", status));
+    if (status != (broken == "version" ? 16'h0131 : 16'h0130)) fail($sformatf("VERSION reads %h", status));
     // test stripe_words starts from the power-up value 58 with the fill open
     if (test_name != "stripe_words") spi_write(16'h000A, stripe_words);
     // short frames run on a 60 us strobe period, full frames on 500 us
@@ -652,6 +668,8 @@ module tb_system;
   // Flag log entries, returned as stripe << 16 | causes. Each entry is read
   // in one burst and then removed with FLAG_ACK, whose status comes back
   // with the next command.
+  int flag_history[$];       // every entry that read_flags removed
+
   task automatic read_flags(output int entries[$]);
     logic [15:0] count, values[$];
     spi_read(16'h0010, count);
@@ -659,6 +677,7 @@ module tb_system;
       spi_read_burst(16'h0011, 2, values);
       if (i > 0 && last_status[2]) fail("FLAG_ACK removed no flag log entry");
       entries.push_back({values[0], values[1]});
+      flag_history.push_back({values[0], values[1]});
       spi_write(16'h0013, values[0]);
     end
     if (count[5:0] != 0) begin
@@ -1003,6 +1022,7 @@ module tb_system;
   endtask
 
 `include "tb_pipeline.svh"
+`include "tb_data_check.svh"
 
   // test
   initial begin
@@ -1035,6 +1055,7 @@ module tb_system;
       if (broken == "flash") frames[0]++;
       if (broken == "fall") permit_fall_limit = 0;
       if (broken == "last_codes") expected2[1000] = expected2[1000] ^ 8'h01;
+      if (broken == "stray_flip") plant_stray_flip();
       $display("planted error: %s", broken);
     end
     if (!$value$plusargs("rate=%f", send_rate)) send_rate = 0.0;
@@ -1443,6 +1464,11 @@ module tb_system;
 
       // board-level faults: PLL_PIX lock loss, pix reset in a table burst
 `include "tb_board.svh"
+
+      // stripe buffer data check and held global writes
+      "sram_flip", "sram_stuck", "sram_addr", "sram_lost", "sram_late", "check_first", "data_one_word",
+      "data_long_short", "held_writes":
+        data_check_test(want);
 `endif
 
       default: $fatal(1, "unknown test %s", test_name);
@@ -1461,6 +1487,7 @@ module tb_system;
       if (entries.size() != 0) fail($sformatf("%0d entries in the flag log", entries.size()));
     end
     if (test_name inside {"rate", "late_swap"}) check_rates(test_name == "rate");
+    check_sram_data_flags();
     foreach (flashes[i]) $display("strobe %0d: %s", i, flashes[i]);
     if (errors == 0) $display("PASS %s", test_name);
     else $display("FAIL %s: %0d errors", test_name, errors);

@@ -11,9 +11,10 @@ TB          := $(ROOT)/tb/models/link_pkg.sv $(ROOT)/tb/models/sram_model.sv \
 VERILATOR_JOBS ?= 8
 VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) -MAKEFLAGS --file=$(ROOT)/tests/system/initial_O0.mk --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
-TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh
+TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh \
+               $(ROOT)/tb/system/tb_data_check.svh
 
-SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64
+SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64 uniform vlines short1
 # Both lists are in order of length, longest first, because the tests start
 # in the order given. The permit sweep runs in three interleaved parts.
 CI_TESTS    ?= two:zero,short_rot crc:zero,short_rot two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
@@ -25,9 +26,14 @@ CI_TESTS    ?= two:zero,short_rot crc:zero,short_rot two:yaw_a,yaw_b pix_reset:y
                tx_release:zero,short_rot smoke:zero permit_guard:short_rot smoke:yaw_max
 CI_TESTS    := permit_sweep:zero:sweep_parts=3,sweep_part=0 permit_sweep:zero:sweep_parts=3,sweep_part=1 \
                permit_sweep:zero:sweep_parts=3,sweep_part=2 $(CI_TESTS)
-# checked SPI words, stripe geometry and board faults, in a simulator of their own
+# checked SPI words, stripe geometry, board faults and the stripe buffer data
+# check, in a simulator of their own
 CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 pll_pix_loss:zero \
-               geometry_tiles:zero pix_table_reset:zero geometry_half:zero spi_check:zero flag_read:zero
+               geometry_tiles:zero pix_table_reset:zero geometry_half:zero spi_check:zero flag_read:zero \
+               data_long_short:zero,short1 data_one_word:zero,short_rot check_first:zero,short_rot \
+               sram_flip:zero,short_rot sram_flip:zero,short_rot:target=last sram_flip:zero,short_rot:target=prefetch \
+               sram_stuck:uniform,short_rot sram_stuck:vlines,short_rot:stuck_line=23 sram_addr:zero,short_rot \
+               sram_lost:zero,short_rot sram_late:uniform,short_rot sram_late:vlines,short_rot held_writes:zero
 
 .PHONY: ci full spi-smoke rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
         planted-in-time planted-codes
