@@ -290,10 +290,11 @@ Latencies
 Event                                         Effect
 ============================================  ==============================================
 DOMAIN_RESET bit written                      domain in reset 3 ctrl cycles (60 ns) after
-                                              the SPI port detects the SCK edge of the
-                                              word's last CRC bit
+                                              the SPI port sees CS_N rise at the end of
+                                              the writing transaction, since the write is
+                                              held until then
 DOMAIN_RESET bit cleared                      domain released 3 ctrl cycles plus 3 cycles
-                                              of its own clock after that edge
+                                              of its own clock after that CS_N rise
 domain reset asserts or releases              STATUS bit and the sequencer follow 2 to 3
                                               ctrl cycles later
 receive clock stops                           rx domain in reset 53 ctrl cycles (1.06 us)
@@ -306,7 +307,16 @@ RESET_N rises                                 ctrl 60 ns, pix 40 ns and lanes 53
                                               22.5 ns, tx 25 ns later with the PLLs locked,
                                               rx_a and rx_b 100 us after their clocks are
                                               seen
+sram domain released                          both signature stores clear in the next
+                                              2,048 sram cycles (15.36 us), and a fill
+                                              takes no word until its store is clear
 ============================================  ==============================================
+
+An sram reset leaves the row signature stores with whatever they held, so the
+stripe buffer controller clears both of them after every release, and a fill
+that opens or starts again meanwhile waits for its store. The words that
+arrive in that time wait in the write FIFOs, which hold them (Pattern
+generator specification, Stripe buffer data check).
 
 The clock monitor watches bit 3 of a free-running divider in the rx domain,
 which toggles every eight rx cycles (67 ns at 120 MHz). Its gap counter takes

@@ -175,3 +175,35 @@ the faults found in the plan, and G4 was also a fault of release 1.1 itself.
      - minor
      - GEOMETRY is cause bit 14.
      - top-level tests geometry_rows, geometry_tiles, geometry_half and stripe_words, which require cause bit 14 in the flag log entry and allow no bit outside the expected ones (0x4000, or 0x4002 with INCOMPLETE in geometry_half). The unit tests compare with the RTL's own cause constant and do not cover this row.
+
+Stripe buffer data check
+------------------------
+
+The stripe buffer data check and the held global writes of the fourth release
+were reviewed in the same way before their RTL was written. Rows D1 to D3 are
+the faults found in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's row entry was the XOR of the words' plain CRC-8s. The CRC's linear part is the same in every column, so an error that repeats in an even number of words of a row cancels. With SRAM0's DQ5 stuck at 0 in a field at level 63, all 58 words of every row carry the same error and every row passes, while every 18th mirror column is flashed at 31 in place of 63. A slice captured a cycle late gives each word the XOR of two neighbours, which telescopes to the row's two end words. These lie in the margin and often agree, so whole rows of wrong data pass.
+     - serious
+     - Each word's CRC is multiplied by alpha^column in GF(2^8) before it is added, so the entry acts as a CRC of the whole row. The same error in up to 64 consecutive words (up to 254) can no longer cancel, and the specification names exactly the column sets that still do and gives the stuck DQ5 case as its worked example.
+     - tests/unit/sbuf, the data check unit tests (a stuck data line on a uniform field and on vertical lines, a late slice, a flipped bit, a lost write, and a pattern that the specification says escapes); top-level tests sram_stuck and sram_late, each on a uniform field and on a vertical line pattern, and sram_flip, sram_addr and sram_lost, each requiring the frame built from the bad row to go out as ABORT and DARK, the rest of the stripe dark with SRAM_DATA alone in the flag log, and the next stripe exposed code for code
+   * - D2
+     - Clearing the 32 entries of a group of rows at its first write stalls the write stream. With link A sending one-word tiles at rows 0, 32, ..., 17,920 and link B sending full rows, every A word waits for a 32-cycle clear, B is served at about 7.4 M words a second while 16.7 M arrive, and B's write FIFO overflows after about 55 us, so a good stripe is flagged DROP.
+     - serious
+     - A half's store is cleared in bulk, all 16 EBRs in parallel in 2,048 sram cycles, as soon as the half is no longer read: after the row stream's last row, when the exposure is stopped (a dark stripe), after an sram reset, and when a fill starts again. A fill takes no word while its store clears, and the specification shows that the write FIFOs hold what arrives meanwhile.
+     - tests/unit/sbuf, the data check unit tests (one word a cycle with the row changing every cycle, a fill that waits for its store to clear, an sram reset that clears both stores, and a long, a short and a long stripe in one half); top-level tests data_one_word (one-word tiles alternating between the links, and on link A against full rows on link B, with no DROP and no SRAM_DATA) and data_long_short (a long, a short and a long stripe in one half with no SRAM_DATA)
+   * - D3
+     - The plan held the first failing row "since the last read", which gave a read a side effect. A read that returns a snapshot taken just before a failure, or one whose MISO CRC fails and that the master repeats, re-arms the register, and the failure is never seen. Half 0, row 0 also read the same as no failure at all.
+     - minor
+     - The first failure is held with a valid bit (SRAM_CHECK_FIRST bit 15) until the controller writes SRAM_CHECK_ACK, and reads change nothing.
+     - top-level test check_first (the first failure read twice, once with a MISO CRC error, before the clearing write, and STRIPE_ROWS above 32,768 refused at COMMIT); tests/unit/sbuf, the data check unit tests (first failure held and cleared by the acknowledge only)

@@ -222,6 +222,7 @@ an asterisk, when the value is written or when the bank is committed:
 * \* levels strictly increasing, each 0..4,095,
 * \* FRAMES 1..70 and ROW_COUNT 1..1,024,
 * \* STRIPE_ROWS * STRIPE_WORDS <= 1,048,576 (one half), at the swap,
+* \* STRIPE_ROWS <= 32,768 (the signature stores), at the commit,
 * every X and Y of every frame within 40 bits signed,
 * X0 from 6.8 to 13.3 pixels, so that every lane's window holds its columns
   (see Sizes),
@@ -570,6 +571,229 @@ fill start at an open fill     a fill start that an sram reset asked for        
                                                                                 good stripe
 =============================  ===============================================  ========================
 
+Stripe buffer data check
+------------------------
+
+The checks of the links, the SPI port and the stripe geometry all act before
+a word reaches the SRAM pins. The data check covers the stripe buffer itself:
+a data or address line that is stuck or bridged on the board, a read capture
+that is marginal on a real SRAM, and a write that does not land. The stripe
+buffer controller keeps a signature of every stripe row as the row is
+written, forms the same signature again whenever the row stream reads the row
+back, and marks a row whose two signatures differ. A frame built from a marked
+row never gets a good trailer, and its stripe is flagged.
+
+Row signatures
+~~~~~~~~~~~~~~
+
+A word at column c of its row (0 to 63) with data d[107:0] contributes::
+
+  S(c, d) = CRC(c, d) * alpha^c
+
+CRC(c, d) is CRC-8 with the polynomial x^8 + x^5 + x^3 + x^2 + x + 1 (0x2F),
+initial value 0, no reflection and no final XOR, over the 114 bits c[5], c[4],
+..., c[0], d[107], d[106], ..., d[0] in that order. The product is taken in
+GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+alpha = x (0x02), which is a primitive element, so alpha^c has order 255 and
+multiplying by it is one constant 8 x 8 XOR matrix for each column. A row's
+signature is the XOR of the contributions of its words, so it does not depend
+on the order in which they are written. With initial value 0 every step is
+linear over GF(2), and the signature of data with an error E is the signature
+of the data XOR that of E alone.
+
+In the fill, the receiver gives each word its stripe row (the tile's first row
+plus the row in the tile) and its column (the tile's first word column plus
+the word in the tile row), and the stripe buffer controller adds the word's
+contribution into that row's entry in the signature store of the fill half as
+it queues the word for the SRAMs. In the exposure, for every row that the row
+stream reads from the SRAMs, the controller forms the signature of the
+captured words, with the column equal to the word's place in the row, and
+compares it with the row's entry of the exposure half's store when the row's
+last word is in. A row outside 0..STRIPE_ROWS-1, which the row stream sends as
+zero words without an SRAM access, is never checked.
+
+``tools/signature_tables.py`` prints the matrix of alpha^c for every column,
+the contribution of every message bit in every column (``--contributions``),
+the signature of a given word (``--word``) and the worked example below
+(``--example``). ``--check`` repeats the detection figures of the next section,
+and ``tests/tools/signature_tables_test.sh`` compares the tool with a
+reference of its own.
+
+What the check finds
+~~~~~~~~~~~~~~~~~~~~
+
+A row passes with wrong data exactly when the XOR over its columns of
+CRC(0, E_c) * alpha^c is zero, where E_c is the error in the word at column c.
+The cases that matter follow from that rule:
+
+* One word. CRC-8 with 0x2F has a Hamming distance of 4 up to 119 bits, so
+  every error of one, two or three bits in a word, and every burst of up to
+  eight bits, gives a nonzero CRC. alpha^c is never zero, so the row fails.
+* The same error in every word of a row. The difference is CRC(0, E) * (1 +
+  alpha + ... + alpha^(n-1)) for n words. That sum is (alpha^n + 1) / (alpha +
+  1), which is zero only when n is a multiple of 255, so it is nonzero for
+  every row of up to 64 words, and indeed up to 254. The same holds for a run
+  of n consecutive columns from any column s, because the run's sum is
+  alpha^s times the sum above. A data line stuck in a uniform field puts the
+  same error in every word.
+* Errors spread over several words with no such structure escape about one
+  time in 256. A slice captured a cycle late is such a case. The error of each
+  word is then the XOR of its own and the previous word's bits in that slice,
+  and the weights keep these errors from cancelling in pairs. Every row that
+  differs from word to word in that slice carries such errors, so a stripe
+  passes only if each of those rows escapes.
+* The same error E in a set of columns escapes exactly when the weights
+  alpha^c of those columns sum to zero, that is when the polynomial made of
+  x^c for each column of the set is a multiple of x^8 + x^4 + x^3 + x^2 + 1.
+  No set of two columns does this. 198 of the 41,664 sets of three columns in
+  0..63 do (the first is 0, 1 and 25, because alpha^25 = alpha + 1), 2,453 of
+  the 635,376 sets of four, and the field polynomial itself gives the set 0,
+  2, 3, 4 and 8.
+* A word read from a wrong address (an address line fault) carries the other
+  address's data, so it is an error E = d XOR d' in that word and is found as
+  above. A word that holds the same data gives the right image anyway. An
+  address line fault misplaces words in many rows at once, and a stripe passes
+  only if every one of them does.
+
+For example, take SRAM0's DQ5 stuck at 0 in a uniform field at level 63 with
+58 words a row. Data bit 5 is the top bit of pixel 0, so every word reads
+0x...FDF in place of 0x...FFF and pixel 0 reads 31 in every word, which is
+every 18th column of the image. The error alone has CRC(0, E) = 0x73. The
+contributions are:
+
+======  =======  ============  ============  ==========
+Column  alpha^c  Written       Read          Difference
+======  =======  ============  ============  ==========
+0       0x01     0xC9          0xBA          0x73
+1       0x02     0x39          0xDF          0xE6
+2       0x04     0xE1          0x30          0xD1
+3       0x08     0x3D          0x82          0xBF
+4       0x10     0x48          0x2B          0x63
+8       0x1D     0xA8          0xD6          0x7E
+57      0xBA     0xAA          0x69          0xC3
+row              0x2A          0x72          0x58
+======  =======  ============  ============  ==========
+
+The weights of columns 0 to 57 sum to 0xD3, and 0x73 * 0xD3 = 0x58, so every
+row of the field fails. Without the weights the 58 equal differences would
+cancel, since their number is even. The same error in columns 0, 2, 3, 4 and 8
+alone gives the differences 0x73, 0xD1, 0xBF, 0x63 and 0x7E, whose XOR is
+zero, because alpha^8 = alpha^4 + alpha^3 + alpha^2 + 1. That row reads 0x2A,
+as written, and passes.
+
+Signature stores
+~~~~~~~~~~~~~~~~
+
+Each half has its own store of 32,768 entries of 8 bits, indexed by stripe
+row, in 16 EBRs of 2,048 x 9. The fill adds into the store of the fill half
+and the row check reads the store of the exposure half. The stores take 32
+EBRs, and the wider write FIFO words that carry the row and column take two
+more. The commit rule STRIPE_ROWS <= 32,768 follows from the store size. It
+binds only stripes narrower than 32 words, because a stripe of 32 words or
+more reaches the end of the half (1,048,576 words) first.
+
+The accumulation is a read-modify-write pipeline that takes one word every
+sram cycle and forwards its results, so any sequence of rows adds up
+correctly, including the same row in consecutive cycles and two links whose
+one-word tiles alternate between rows. The last contribution of a fill is in
+the store before the fill's close is posted, so the first row check of the
+exposure sees it.
+
+An entry must read zero at its row's first write in a fill, whatever earlier
+stripes left in it. Each store therefore has a dirty bit, set by every
+accumulation and by an sram reset, and a dirty store is cleared in bulk. The
+clear writes zeros to all 2,048 addresses of the store's 16 EBRs in parallel,
+which takes 2,048 sram cycles, and the store is then clean. The clear of the
+store of half H starts, if that store is dirty, when:
+
+(a) the row stream has finished the last row of its stripe in half H and the
+    last check result is in,
+(b) the sequencer stops the exposure of half H (SRAM_EXPO_STOP with half H),
+    once the reads in flight are flushed,
+(c) an sram reset is released, for both stores,
+(d) a fill of half H starts while its store is dirty (a fill that starts
+    again).
+
+A store is never cleared while the row stream reads it. A fill takes no word
+from the write FIFOs while its store clears, and the words wait there. The
+clear of each store shows in the sram status, and the check's counters
+(failed rows, first failure) are cleared only by an sram reset.
+
+When the clear ends
+~~~~~~~~~~~~~~~~~~~
+
+A clear takes 2,048 cycles of 7.5 ns, 15.36 us. In normal operation it ends
+long before the half's next fill opens. The half is freed at the swap, which
+comes at the last strobe of its stripe (strobe F). The row stream runs up to
+64 rows ahead of the lanes (Line-buffer ring), so it reads the stripe's last
+row, and rule (a) starts the clear, before the lanes finish frame F-1, under
+437.9 us after strobe F-1. A nominal strobe F comes 500 us after strobe F-1,
+about 62 us later, so the clear has ended about 47 us before the swap. A good
+strobe F comes at least LEAD after the frame's trailer, so with the default
+LEAD of 50 us the clear ends at least 34 us before any swap that is not
+brought forward.
+
+An early strobe brings the swap forward. The stripe then goes dark and the
+clear starts when its SRAM_EXPO_STOP arrives (rule (b)), or at the new fill's
+start at the latest (rule (d)), once the reads in flight are flushed. The fill
+can therefore wait up to 15.36 us plus those few cycles, under 16 us in all,
+and so does a fill after an sram reset. The links carry at most 3.70 Gb/s of
+pixels after the 14-byte packing of each word (Budgets), 17.1 M words a second
+on each link, so at most 274 words a link arrive during the wait. Each write
+FIFO holds 512 words, so no word is lost. The level can pass the priority mark
+of 256 words, and writes then take the bus until both FIFOs are below it again
+(SRAM arbitration).
+
+Acting on a failure
+~~~~~~~~~~~~~~~~~~~
+
+A frame whose lanes used a row that failed its check must never get a good
+trailer, so the result travels in band with the data and no race against the
+trailer decides it. The row's last word carries the failure flag into the row
+FIFO, and the write of the broadcast stream is delayed as needed so that the
+flag is known when that word is written. Every lane takes the flag. A flag on
+a row of frame f marks frame f in each lane: at once if the lane is working
+on frame f or has already finished it, and otherwise from the lane's start of
+frame f (a row prefetched for the next frame). From then on, until the next
+stripe clear, abort or reset, every group of eight codes that the lane pushes
+into its code FIFO is marked bad (CODE_BAD), and the frame assembler frames it
+like any other group. A frame that holds such a group on either link is ended
+with ABORT and a DARK frame on both links in place of its trailer, as a
+sequencer abort of that frame would be. It is not counted as an IMAGE frame,
+FLASH_PERMIT never rises for it, and the tx status counts it as a data abort.
+The link that takes the CODE_BAD group never sends that frame's trailer. A
+link that is a frame ahead of the other may already have sent the whole frame
+with its trailer, and then, as with a sequencer abort, its next frame is the
+one cut short and the DARK frame follows. The driver never sees a trailer pair
+for the frame, so it is not flashed.
+
+The sequencer flags the stripe with cause 15 SRAM_DATA when, while the stripe
+is exposed and not yet dark, the tx count of data aborts or the sram count of
+failed rows changes. It then logs the stripe once and sends the rest of it
+dark, as for any exposure fault: FLASH_PERMIT stays low, the row stream is
+stopped (which starts the store's clear by rule (b)) and the lanes abort.
+Because of the second count, a failed row of a frame whose codes were already
+complete without it still flags the stripe and darkens the frames after it.
+The count usually arrives first, since it crosses in the next status snapshot,
+and the going dark then also aborts the frame in progress, even when that frame
+did not use the failed row (a row prefetched for the next frame). The rows of
+frame 0 are read before the lead-in strobe, so a failure among them makes the
+stripe dark before any frame starts. The links then carry DARK frames only,
+with no ABORT, because no frame was begun.
+
+The aborted frame is not also reported late. If SRAM_DATA and DEADLINE arise
+in the same ctrl cycle, the entry holds SRAM_DATA alone. If another cause has
+already made the stripe dark in an earlier cycle, that entry stands alone and
+nothing is added. SRAM_DATA in the same cycle as EARLY or a reset cause gives
+one entry with every bit.
+
+The number of failed rows since the last sram reset, and the half and stripe
+row of the first failure with a valid bit, are kept for service and read
+through the SPI port. The first failure is held until the controller clears it
+with a write, because reads have no side effects (Pattern generator interface
+specification, Domain status registers). The reference model and every code
+of a good stripe are unchanged by the check.
+
 Frame sequencing
 ----------------
 
@@ -760,8 +984,9 @@ Cause bit        Failing case                        Detected                  F
 8 TX_RESET       tx domain reset                     reset controller          the rest of the stripe being
                                                                                exposed
 9 SRAM_RESET     sram domain reset                   reset controller          the rest of the stripe being
-                                                                               exposed and the whole stripe
-                                                                               in fill
+                                                                               exposed, and the whole stripe
+                                                                               in fill or closed and waiting
+                                                                               for its swap
 10 RX_RESET      rx_a or rx_b reset while the fill   reset controller          the whole stripe in fill
                  was open
 11 UNCOMMITTED   bank not committed at the swap      at the swap               the whole stripe
@@ -776,6 +1001,10 @@ Cause bit        Failing case                        Detected                  F
                  bounds, address sum or the          controller, at the swap
                  STRIPE_WORDS copy disagree with
                  the bank
+15 SRAM_DATA     a row read back from the SRAMs      stripe buffer             the frame built from the row
+                 failed its signature check          controller, lanes,        (ABORT and DARK) and the rest
+                                                     frame assembler,          of the stripe
+                                                     sequencer
 ===============  ==================================  ========================  ==============================
 
 The stripe that is being exposed while a receive clock is lost was received in
@@ -834,10 +1063,12 @@ rx_a, rx_b  comma alignment, deskew,      the stripe in fill, if  the link's wri
             counters, words in the        open (RX_RESET, and                                     refused
             write FIFO                    CLOCK after a clock
                                           loss)
-sram        fill and exposure state,      the stripe in fill and  both write FIFOs, the row       SRAMs deselected and DQ
-            write queue, words in both    the rest of the stripe  FIFO to pix, the released       released, link words dropped
-            write FIFOs and the row FIFO  being exposed           count from pix, its handshakes  at the write FIFOs, reads of
-                                          (SRAM_RESET)            with ctrl                       the sram status refused
+sram        fill and exposure state,      the stripe in fill, a   both write FIFOs, the row       SRAMs deselected and DQ
+            write queue, words in both    closed fill waiting     FIFO to pix, the released       released, link words dropped
+            write FIFOs and the row       for its swap, and the   count from pix, its handshakes  at the write FIFOs, reads of
+            FIFO, both signature stores   rest of the stripe      with ctrl                       the sram status refused
+            and the check counters        being exposed
+                                          (SRAM_RESET)
 pix         lane pipelines, ring, row     the rest of the stripe  the row FIFO, the released      table writes and reads of
             residue, frame parameters     being exposed           count, the eight code FIFOs,    the pix status refused,
             (tables and levels are kept)  (PIX_RESET)             its handshakes with ctrl        frame starts dropped
@@ -856,11 +1087,15 @@ started again, but the stripe in it stays flagged under its own number, even
 when none of its words come again and the fill ends empty. A fill that the
 sequencer opens while sram is still in reset, at a swap during a long reset,
 is flagged as well (SRAM_RESET), so a reset across the end of an exposure can
-leave three stripes dark. A table word that was in the ctrl to pix crossing when pix
-entered reset, or that is refused while pix is in reset, leaves a hole in its
-table. Every COMMIT of that bank then fails (cause PARAMS at the swap) until
-the table has been written again in full. An rx reset while no fill is open
-flags nothing.
+leave three stripes dark. An sram reset also loses the row signatures of a
+stripe whose fill has closed and which waits for its swap, so that stripe is
+flagged SRAM_RESET too. Both signature stores are cleared in the 2,048 sram
+cycles (15.36 us) after the release, and a fill takes no word until its store
+is clear (Stripe buffer data check). A table word that was in the ctrl to pix
+crossing when pix entered reset, or that is refused while pix is in reset,
+leaves a hole in its table. Every COMMIT of that bank then fails (cause PARAMS
+at the swap) until the table has been written again in full. An rx reset while
+no fill is open flags nothing.
 
 An sram reset clears the stripe buffer controller's command register at
 once, but not the two pad stages and the I/O registers behind it, which have
@@ -925,16 +1160,19 @@ Crossing                Carries                              Structure          
 rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            60 ns
                         words of link A, in order
 rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            60 ns
-sram to pix             broadcast row words                  dual-clock FIFO, 512 words            60 ns
+sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            60 ns
+                        check flag on a row's last word
 pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
                                                              synchronizer, one step a pix cycle
-pix to tx               code groups and frame starts, one    eight dual-clock FIFOs, 128 entries   50 ns
-                        FIFO a lane                          each
+pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   50 ns
+                        failed row, and frame starts, one    each
+                        FIFO a lane
 ctrl to pix             frame start with the frame values,   four-phase handshakes (two)           60 ns, one word
                         stripe clear, abort, table writes                                          per 240 ns
 pix to ctrl             status snapshot                      four-phase handshake                  75 ns
-ctrl to sram and back   fill and exposure commands, status   four-phase handshakes                 70 ns, one word
-                        snapshot                                                                   per 200 ns
+ctrl to sram and back   fill, exposure and check             four-phase handshakes                 70 ns, one word
+                        acknowledge commands, status                                               per 200 ns
+                        snapshot with the check results
 ctrl to tx and back     DARK and ABORT requests, status      four-phase handshakes                 70 ns, one word
                         snapshot                                                                   per 200 ns
 ctrl to rx and back     STRIPE_WORDS, link status snapshot   four-phase handshakes, one pair a     70 ns, one word
@@ -958,6 +1196,10 @@ sram_rd to sram         captured SRAM read data              related clocks of o
 sram to sram_rd         SRAM write data and enables          related clocks of one PLL, timed,     6.25 ns
                                                              not synchronized
 ======================  ===================================  ====================================  ==================
+
+The stripe buffer data check adds no crossing. Its flag travels in band in
+the row and code FIFOs, its acknowledge as a command of the ctrl to sram
+handshake, and its results in the sram status snapshot.
 
 The sram_rd path is timed as a pair of related clocks (falling-edge sram
 register 5.0 ns after sram_rd, then the rising edge 3.75 ns later), as set out
@@ -1065,6 +1307,13 @@ RAMs and 49 multipliers (seed 1 of its release run), and the netlist of
 and 53,055 flops (seed 1 of its batch). Release 1.2 takes 71,906 LUT cells,
 53,096 flops, 134 block RAMs and 48 multipliers after placement (seed 1 of
 its release run). The runs are recorded in runs/pnr_full.md.
+
+The stripe buffer data check may add at most 34 EBRs and 2,000 LUT sites to
+release 1.3, and no multiplier or pin. The two signature stores take 32 EBRs
+and the wider write FIFOs one each, so the design takes at most 168 of the
+208 EBRs with the 134 of release 1.3. Its logic in the sram domain is
+registered away from the read capture and the arbiter, and the stripe buffer
+controller must still reach 178 MHz out of context.
 
 Reference model
 ---------------
