@@ -42,9 +42,9 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry and board-fault tests in the second, 39 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 52 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
 | `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
-| `make takeouts` | each checked-word and geometry check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), about half an hour on four cores |
+| `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), about half an hour on four cores |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
@@ -55,6 +55,21 @@ make and python3. `build/` holds every generated file.
 The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
+
+### After release 1.3: the stripe buffer data check (not yet released)
+
+Commits 469b2c7 to the head add the stripe buffer data check and the held global register writes (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK and flags the stripe SRAM_DATA (cause bit 15). Writes to the global registers now take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. This RTL has not been placed and routed yet, and none of the full-size runs of `make full` has been made on it, so release 1.3 below remains the released state.
+
+| Target | Figure | Commit, run |
+|---|---|---|
+| Data check unit tests, from the specification, with a signature reference of their own | stripe buffer controller 13 cases pass at read latencies 5 and 9 (row order, interleaved and one-word tiles, flipped bit, stuck line on a uniform field and on vertical lines, late slice, lost write, first failure and its clear, long-short-long in one half, fill during a clear, sram reset, the escaping columns {0,2,3,4,8}); ctrl 4 groups (held writes, first-failure register, SRAM_DATA with DEADLINE in the same cycle, VERSION and the STRIPE_ROWS limit); lane mark 8 cases; frame assembler 50 of 56 cases, the other 6 are known issue 24 | 469b2c7, `make unit`, runs/data_check.md |
+| Top-level tests with SRAM model faults, every code compared where a stripe is exposed | sram_flip (three variants, the failing row last in its window and prefetched for the next frame among them), sram_stuck and sram_late on a uniform field and on vertical lines, sram_addr, sram_lost, check_first, data_one_word (write FIFO peak 2 words a link, no DROP), data_long_short and held_writes pass; every other top-level test fails if its flag log holds SRAM_DATA | 53d9aaa, runs/data_check.md |
+| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests (runs/data_check.md); two planted-fault rows added to tests/mutants.tsv; eight take-out rows in `make takeouts` (result in runs/data_check.md) | 469b2c7, 53d9aaa |
+| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | EBRs and multipliers met: whole-design synthesis DP16KD 134 to 168 (+34: 32 stores, 2 from the wider write FIFOs), MULT18X18D unchanged at 48. LUTs missed: LUT4 equivalents 61,039 to 63,520 (+2,481 against 2,000), known issue 28 | 3af387c and 469b2c7, `make synth`, runs/data_check.md |
+| Units a third above their clocks out of context | stripe buffer controller 191.09 and 178.06 MHz (178); ctrl 99.95 and 99.65 MHz (67); frame assembler 162.89 and 173.10 MHz (160) | stripe buffer controller and frame assembler on the RTL of 469b2c7, ctrl one line before it (the SRAM_DATA condition), syn/ooc, runs/data_check.md |
+
+Release 1.3 is described next.
+
 
 Every figure below names the commit and the run record it comes from. **Release 1.3 is commit 3af387c.** Its RTL differs from release 1.2 (0177acf) in seq.sv alone (b81c0a3): a fill keeps its stripe number through a restart, so a stripe whose fill an sram reset emptied after its last word is now sent dark and logged under its own number, as doc/specification.rst (Domain resets) says, where release 1.2 could start such a fill over unflagged. A CI run went from 1,731 s to 836 to 911 s in clean-clone runs (runs/ci_time.md), and `make takeouts` takes every checked-word and geometry check out of a copy of the RTL under its top-level test (runs/tb_checked.md). Release 1.2 added the checked SPI words and the stripe geometry checks to release 1.1 (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 3af387c change tests (spi_marks gained a burst across both banks, d71b5f1), the out-of-context script of the control plane, documents and run records.
 
@@ -121,7 +136,7 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 
 ## Known issues
 
-1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 met every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. That happened in release 1.3: its RTL differs from 1.2 in seq.sv alone, and seed 4 missed sram at 131.61 MHz against 133.33. The path runs from the stripe buffer's word_valid flop through write_pending, which ORs flops of sbuf_rx with both write FIFOs' empty flags, into the arbiter's write-turn flops, and the placer spread it over 14 columns. Registering that term, or copying its inputs next to the arbiter, is the next fix; it changes when write turns end, so the rate runs must be made again with it. The thinnest margins that met are tx on seed 3 (123.92 MHz, 3%) and rx_a on seed 1 (126.87 MHz, 6%).
+1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 met every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. That happened in release 1.3: its RTL differs from 1.2 in seq.sv alone, and seed 4 missed sram at 131.61 MHz against 133.33. The path runs from the stripe buffer's word_valid flop through write_pending, which ORs flops of sbuf_rx with both write FIFOs' empty flags, into the arbiter's write-turn flops, and the placer spread it over 14 columns. That term is registered since 469b2c7 (a write turn now ends one cycle later when the write side runs dry, and a FIFO that has only just become non-empty is seen one cycle late), which has not been placed and routed yet, and the rate runs must be made again with it. The thinnest margins that met are tx on seed 3 (123.92 MHz, 3%) and rx_a on seed 1 (126.87 MHz, 6%).
 2. The design is larger than the customer's per-unit estimates: 71,831 of 83,640 LUT cells (85%) and 53,096 flops (63%) after placement on the netlist of 3af387c, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
@@ -143,4 +158,9 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
 21. `make takeouts` (twelve checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (about half an hour on four cores); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
 22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
-23. doc/interface.rst gives the grid and yaw table windows only by their used entries (grid indices above 593 and yaw indices above 69 are ignored) and not by the address range they reach, so it does not say whether an ignored word of a failed burst "reaches" its bank and marks it. The top-level test of that rule uses the level windows, which are fully given.
+23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
+24. With the two output links a frame apart, the link that is ahead can send the whole of a frame that the other link then ends with ABORT for a CODE_BAD group; the driver sees no trailer pair, so the frame is not flashed, but the ahead link's next frame is the one cut short, and in the unit test a later mixed pair of frames k and k+1 was once counted in image_done. tests/unit/tx/tb_frame_asm_bad.sv expects no trailer of the frame on either link and the next frame whole, so its six skewed cases fail; tests/unit/tx/run.sh requires exactly those six to fail and the other 50 to pass. Holding each link's trailer until the other link has taken all its groups of the frame is the fix, not yet made. In the whole design the sequencer darkens the rest of the stripe at once, so no later frame is flashed.
+25. The stripe buffer controller meets its out-of-context target by 0.06 MHz on one of two seeds (178.06 MHz against 178); the limiting path is the existing stripe number compare in sbuf_rx, not the check. The 13 new top-level tests take 4 to 5 minutes each, longer than the other checked-word tests.
+26. The data check's RTL has not been placed and routed, and the full frame, the rate runs, the gate-level run, coverage and the take-outs of `make full` have not been run on it; release 1.4 is to be closed on it. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
+27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
+28. The data check and the held writes take 2,481 LUT4 equivalents in whole-design synthesis over release 1.3 (63,520 against 61,039), against the 2,000 LUT sites allowed; the EBR (+34 of 34) and multiplier (none) budgets are met. Most of it is in the stripe buffer controller (+1,659 cells out of context: two 114-input signature trees, the forwarding read-modify-write pipeline with its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+389) and the frame assembler (+170) (runs/data_check.md). This is the first attempt; the figure after placement comes with the next routed run.
