@@ -64,7 +64,7 @@ Commits 469b2c7 to the head add the stripe buffer data check and the held global
 |---|---|---|
 | Data check unit tests, from the specification, with a signature reference of their own | stripe buffer controller 13 cases pass at read latencies 5 and 9 (row order, interleaved and one-word tiles, flipped bit, stuck line on a uniform field and on vertical lines, late slice, lost write, first failure and its clear, long-short-long in one half, fill during a clear, sram reset, the escaping columns {0,2,3,4,8}); ctrl 4 groups (held writes, first-failure register, SRAM_DATA with DEADLINE in the same cycle, VERSION and the STRIPE_ROWS limit); lane mark 8 cases; frame assembler 50 of 56 cases, the other 6 are known issue 24 | 469b2c7, `make unit`, runs/data_check.md |
 | Top-level tests with SRAM model faults, every code compared where a stripe is exposed | sram_flip (three variants, the failing row last in its window and prefetched for the next frame among them), sram_stuck and sram_late on a uniform field and on vertical lines, sram_addr, sram_lost, check_first, data_one_word (write FIFO peak 2 words a link, no DROP), data_long_short and held_writes pass; every other top-level test fails if its flag log holds SRAM_DATA | 53d9aaa, runs/data_check.md |
-| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests (runs/data_check.md); two planted-fault rows added to tests/mutants.tsv; eight take-out rows in `make takeouts` (result in runs/data_check.md) | 469b2c7, 53d9aaa |
+| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests (runs/data_check.md); two planted-fault rows added to tests/mutants.tsv, 10 of 10 rows caught; eight take-out rows added to `make takeouts`, not yet run (known issue 26) | 469b2c7, 53d9aaa |
 | Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | EBRs and multipliers met: whole-design synthesis DP16KD 134 to 168 (+34: 32 stores, 2 from the wider write FIFOs), MULT18X18D unchanged at 48. LUTs missed: LUT4 equivalents 61,039 to 63,520 (+2,481 against 2,000), known issue 28 | 3af387c and 469b2c7, `make synth`, runs/data_check.md |
 | Units a third above their clocks out of context | stripe buffer controller 191.09 and 178.06 MHz (178); ctrl 99.95 and 99.65 MHz (67); frame assembler 162.89 and 173.10 MHz (160) | stripe buffer controller and frame assembler on the RTL of 469b2c7, ctrl one line before it (the SRAM_DATA condition), syn/ooc, runs/data_check.md |
 
@@ -161,6 +161,6 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
 24. With the two output links a frame apart, the link that is ahead can send the whole of a frame that the other link then ends with ABORT for a CODE_BAD group; the driver sees no trailer pair, so the frame is not flashed, but the ahead link's next frame is the one cut short, and in the unit test a later mixed pair of frames k and k+1 was once counted in image_done. tests/unit/tx/tb_frame_asm_bad.sv expects no trailer of the frame on either link and the next frame whole, so its six skewed cases fail; tests/unit/tx/run.sh requires exactly those six to fail and the other 50 to pass. Holding each link's trailer until the other link has taken all its groups of the frame is the fix, not yet made. In the whole design the sequencer darkens the rest of the stripe at once, so no later frame is flashed.
 25. The stripe buffer controller meets its out-of-context target by 0.06 MHz on one of two seeds (178.06 MHz against 178); the limiting path is the existing stripe number compare in sbuf_rx, not the check. The 13 new top-level tests take 4 to 5 minutes each, longer than the other checked-word tests.
-26. The data check's RTL has not been placed and routed, and the full frame, the rate runs, the gate-level run, coverage and the take-outs of `make full` have not been run on it; release 1.4 is to be closed on it. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
+26. The data check's RTL has not been placed and routed, and the full frame, the rate runs, the gate-level run, coverage and the take-outs of `make full` (eight new rows among them: row compare, column weights, forwarding, store clear, lane mark, data abort, SRAM_DATA cause, held writes) have not been run on it; release 1.4 is to be closed on it. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
 28. The data check and the held writes take 2,481 LUT4 equivalents in whole-design synthesis over release 1.3 (63,520 against 61,039), against the 2,000 LUT sites allowed; the EBR (+34 of 34) and multiplier (none) budgets are met. Most of it is in the stripe buffer controller (+1,659 cells out of context: two 114-input signature trees, the forwarding read-modify-write pipeline with its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+389) and the frame assembler (+170) (runs/data_check.md). This is the first attempt; the figure after placement comes with the next routed run.

@@ -24,6 +24,10 @@ The driver sees no trailer pair for frame 3, so it is not flashed, but the test 
 
 Seven existing expectations of tests/unit/ctrl/tb_ctrl_checks.sv changed, because a burst whose later word fails its check now applies none of its global writes (version, two data CRC cases, four partial-word cases). A copy of the RTL in which the commit ignored failed checks failed exactly those lines.
 
+## Planted faults (tests/mutants.tsv)
+
+Two rows were added, one on the stripe buffer controller's check (group data_check, `make unit-sbuf`) and one on the lane mark (group lane_mark, `make unit-lane`). The first row drawn for the check put `<=` in place of `<` in the loop that builds the weight table. That multiplies every weight by alpha on the write side and on the read side alike, which changes no result at the ports, and the CI run of 2598576 on a clean clone reported it missed. It was replaced before the change was published by the failed-row count (`if (bad)` inverted). `python3 tools/mutants.py run` then gave 10 of 10 baselines passing and 10 of 10 rows caught.
+
 ## Top-level tests
 
 Run on the checked simulator of the working tree of 53d9aaa, 4 jobs at a time:
