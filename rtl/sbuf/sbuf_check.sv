@@ -374,22 +374,22 @@ module sbuf_check import slm_pkg::*, sbuf_pkg::*; (
 
   // stores
 
-  // Each store is 16 blocks of 1,024 x 18, two entries a word, one in each
-  // byte lane. The read address is registered in front of the blocks, which
-  // sit across the die from most of the controller. It follows the head of
-  // the hold queue whether or not the head leaves, which keeps the pop
-  // decision off this path. The row check reads the other half.
+  // Each store is 16 blocks of 2,048 x 9, one entry a word, so the read side
+  // selects a block and no byte lane. The read address is registered in
+  // front of the blocks, which sit across the die from most of the
+  // controller. It follows the head of the hold queue whether or not the
+  // head leaves, which keeps the pop decision off this path. The row check
+  // reads the other half.
   logic [14:0] read_addr [2];
   logic [14:0] read_addr_d1 [2];
   logic [14:0] read_addr_d2 [2];
   logic [1:0]  read_addr_d3 [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_store
-    logic [15:0][17:0] block_data;
-    logic [15:0]       block_we;
-    logic [9:0]        write_addr;
-    logic [1:0]        write_bytes;
-    logic [17:0]       write_data;
+    logic [15:0][8:0] block_data;
+    logic [15:0]      block_we;
+    logic [10:0]      write_addr;
+    logic [8:0]       write_data;
 
     always_ff @(posedge clk) begin
       read_addr[h]    <= hold_valid && head.half == 1'(h) ? head.row : check_row;
@@ -410,34 +410,28 @@ module sbuf_check import slm_pkg::*, sbuf_pkg::*; (
       end
 
     always_ff @(posedge clk) begin
-      write_addr  <= clearing[h] ? clear_addr[h][10:1] : r_row[5][10:1];
-      write_bytes <= (clearing[h] ? clear_addr[h][0] : r_row[5][0]) ? 2'b10 : 2'b01;
-      write_data  <= clearing[h] ? '0 : {1'b0, acc_new, 1'b0, acc_new};
+      write_addr <= clearing[h] ? clear_addr[h] : r_row[5][10:0];
+      write_data <= clearing[h] ? '0 : {1'b0, acc_new};
     end
 
     for (genvar b = 0; b < 16; b++) begin : g_block
       sbuf_store_ebr u_ebr (
-        .clk, .wr_en(block_we[b]), .wr_addr(write_addr), .wr_bytes(write_bytes), .wr_data(write_data),
-        .rd_addr(read_addr[h][10:1]), .rd_data(block_data[b])
+        .clk, .wr_en(block_we[b]), .wr_addr(write_addr), .wr_data(write_data),
+        .rd_addr(read_addr[h][10:0]), .rd_data(block_data[b])
       );
     end
 
-    // Block select in two stages, four blocks and the byte lane first. Each
-    // group of four has its own copy of the select, since the blocks are
-    // spread over the die.
-    logic [3:0][7:0]  group_data;
-    logic [3:0][17:0] group_word;
+    // Block select in two stages, four blocks first. Each group of four has
+    // its own copy of the select, since the blocks are spread over the die.
+    logic [3:0][7:0] group_data;
 
     for (genvar g = 0; g < 4; g++) begin : g_group
-      (* keep *) logic [2:0] group_select;
+      (* keep *) logic [1:0] group_select;
 
-      always_ff @(posedge clk)
-        group_select <= {read_addr_d1[h][12:11], read_addr_d1[h][0]};
-
-      assign group_word[g] = block_data[4*g + int'(group_select[2:1])];
-
-      always_ff @(posedge clk)
-        group_data[g] <= group_select[0] ? group_word[g][16:9] : group_word[g][7:0];
+      always_ff @(posedge clk) begin
+        group_select  <= read_addr_d1[h][12:11];
+        group_data[g] <= block_data[4*g + int'(group_select)][7:0];
+      end
     end
 
     always_ff @(posedge clk)
@@ -525,28 +519,28 @@ module sbuf_signature import slm_pkg::*; (
 
 endmodule
 
-// One block of a signature store: 1,024 x 18 written on port A with byte
-// enables and read on port B through its output register.
+// One block of a signature store: 2,048 x 9 written on port A and read on
+// port B through its output register.
 module sbuf_store_ebr (
   input  logic        clk,
   input  logic        wr_en,
-  input  logic [9:0]  wr_addr,
-  input  logic [1:0]  wr_bytes,
-  input  logic [17:0] wr_data,
-  input  logic [9:0]  rd_addr,
-  output logic [17:0] rd_data
+  input  logic [10:0] wr_addr,
+  input  logic [8:0]  wr_data,
+  input  logic [10:0] rd_addr,
+  output logic [8:0]  rd_data
 );
 
-  logic [17:0] din, dout;
-  logic [9:0]  wa, ra;
+  logic [8:0]  din, dout;
+  logic [10:0] wa, ra;
 
   assign din     = wr_data;
   assign wa      = wr_addr;
   assign ra      = rd_addr;
   assign rd_data = dout;
 
+  // In the x9 mode the address sits on AD13 to AD3 and the data on bits 8 to 0
   DP16KD #(
-    .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+    .DATA_WIDTH_A(9), .DATA_WIDTH_B(9),
     .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
     .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
     .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
@@ -555,24 +549,24 @@ module sbuf_store_ebr (
   ) u_ebr (
     .CLKA(clk), .CEA(wr_en), .WEA(1'b1), .OCEA(1'b0), .RSTA(1'b0),
     .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
-    .ADA0(wr_bytes[0]), .ADA1(wr_bytes[1]), .ADA2(1'b0), .ADA3(1'b0),
-    .ADA4(wa[0]), .ADA5(wa[1]), .ADA6(wa[2]), .ADA7(wa[3]), .ADA8(wa[4]),
-    .ADA9(wa[5]), .ADA10(wa[6]), .ADA11(wa[7]), .ADA12(wa[8]), .ADA13(wa[9]),
+    .ADA0(1'b0), .ADA1(1'b0), .ADA2(1'b0),
+    .ADA3(wa[0]), .ADA4(wa[1]), .ADA5(wa[2]), .ADA6(wa[3]), .ADA7(wa[4]), .ADA8(wa[5]),
+    .ADA9(wa[6]), .ADA10(wa[7]), .ADA11(wa[8]), .ADA12(wa[9]), .ADA13(wa[10]),
     .DIA0(din[0]), .DIA1(din[1]), .DIA2(din[2]), .DIA3(din[3]), .DIA4(din[4]), .DIA5(din[5]),
-    .DIA6(din[6]), .DIA7(din[7]), .DIA8(din[8]), .DIA9(din[9]), .DIA10(din[10]), .DIA11(din[11]),
-    .DIA12(din[12]), .DIA13(din[13]), .DIA14(din[14]), .DIA15(din[15]), .DIA16(din[16]), .DIA17(din[17]),
+    .DIA6(din[6]), .DIA7(din[7]), .DIA8(din[8]), .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0),
+    .DIA12(1'b0), .DIA13(1'b0), .DIA14(1'b0), .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
     .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0), .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0),
     .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0), .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
     .CLKB(clk), .CEB(1'b1), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
     .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
-    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0),
-    .ADB4(ra[0]), .ADB5(ra[1]), .ADB6(ra[2]), .ADB7(ra[3]), .ADB8(ra[4]),
-    .ADB9(ra[5]), .ADB10(ra[6]), .ADB11(ra[7]), .ADB12(ra[8]), .ADB13(ra[9]),
+    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0),
+    .ADB3(ra[0]), .ADB4(ra[1]), .ADB5(ra[2]), .ADB6(ra[3]), .ADB7(ra[4]), .ADB8(ra[5]),
+    .ADB9(ra[6]), .ADB10(ra[7]), .ADB11(ra[8]), .ADB12(ra[9]), .ADB13(ra[10]),
     .DOA0(), .DOA1(), .DOA2(), .DOA3(), .DOA4(), .DOA5(), .DOA6(), .DOA7(), .DOA8(),
     .DOA9(), .DOA10(), .DOA11(), .DOA12(), .DOA13(), .DOA14(), .DOA15(), .DOA16(), .DOA17(),
     .DOB0(dout[0]), .DOB1(dout[1]), .DOB2(dout[2]), .DOB3(dout[3]), .DOB4(dout[4]), .DOB5(dout[5]),
-    .DOB6(dout[6]), .DOB7(dout[7]), .DOB8(dout[8]), .DOB9(dout[9]), .DOB10(dout[10]), .DOB11(dout[11]),
-    .DOB12(dout[12]), .DOB13(dout[13]), .DOB14(dout[14]), .DOB15(dout[15]), .DOB16(dout[16]), .DOB17(dout[17])
+    .DOB6(dout[6]), .DOB7(dout[7]), .DOB8(dout[8]), .DOB9(), .DOB10(), .DOB11(), .DOB12(), .DOB13(),
+    .DOB14(), .DOB15(), .DOB16(), .DOB17()
   );
 
 endmodule

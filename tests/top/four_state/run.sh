@@ -24,8 +24,10 @@ iverilog -g2012 -o "$out/tb_four_state_top.vvp" -s tb_four_state_top \
   "$root"/sim/ecp5/*.v $rtl "$here/tb_four_state_top.sv" > "$out/compile.log" 2>&1 ||
   { grep -v 'sorry: constant selects' "$out/compile.log" | head -40; echo "FAIL: compile"; exit 1; }
 
+# The planted run took over 600 s under the load of make -j4 test, so the
+# limit is set well above it; a time-out still fails.
 status=0
-timeout 600 vvp -n "$out/tb_four_state_top.vvp" > "$out/run.log" 2>&1 || status=$?
+timeout 1500 vvp -n "$out/tb_four_state_top.vvp" > "$out/run.log" 2>&1 || status=$?
 cat "$out/run.log"
 [ $status -eq 0 ] || { echo "FAIL: vvp exit status $status"; exit 1; }
 grep -q '^PASS' "$out/run.log" || { echo "FAIL: no PASS line"; exit 1; }
