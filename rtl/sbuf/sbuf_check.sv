@@ -424,13 +424,16 @@ module sbuf_check import slm_pkg::*, sbuf_pkg::*; (
     // Block select in two stages, four blocks first. Each group of four has
     // its own copy of the select, since the blocks are spread over the die.
     logic [3:0][7:0] group_data;
+    logic [3:0][8:0] group_word;
 
     for (genvar g = 0; g < 4; g++) begin : g_group
       (* keep *) logic [1:0] group_select;
 
+      assign group_word[g] = block_data[4*g + int'(group_select)];
+
       always_ff @(posedge clk) begin
         group_select  <= read_addr_d1[h][12:11];
-        group_data[g] <= block_data[4*g + int'(group_select)][7:0];
+        group_data[g] <= group_word[g][7:0];
       end
     end
 
