@@ -761,11 +761,29 @@ like any other group. A frame that holds such a group on either link is ended
 with ABORT and a DARK frame on both links in place of its trailer, as a
 sequencer abort of that frame would be. It is not counted as an IMAGE frame,
 FLASH_PERMIT never rises for it, and the tx status counts it as a data abort.
-The link that takes the CODE_BAD group never sends that frame's trailer. A
-link that is a frame ahead of the other may already have sent the whole frame
-with its trailer, and then, as with a sequencer abort, its next frame is the
-one cut short and the DARK frame follows. The driver never sees a trailer pair
-for the frame, so it is not flashed.
+
+Neither link may have sent the trailer when the other link takes a CODE_BAD
+group, so each link holds the EOF slot of an IMAGE frame until both links have
+taken every group of that frame. The link that gets there first sends K28.5
+fill slots at the slot rate, as it does for a group missing inside a row, and
+both links then send EOF and the trailer in the same slot. The hold costs only
+the time by which the links are apart, and the pair is complete exactly when
+the later link alone would have completed it. The links must also be at the
+end of the same frame (stripe number and index). Both take frames in one order
+and an ABORT ends the frame in flight on both, so they are. If they ever waited
+at the ends of different frames, both would hold their trailers until the next
+ABORT. The close case is a CODE_BAD group that is the last group of a
+frame. Its ABORT is pending in both links two tx cycles after the step that
+took it, while the EOF slot starts two or three cycles after that step and its
+release is planned a cycle later, so the kill is never planned after the
+release and takes precedence over it.
+
+The driver therefore sees the bad frame on both links as its header and some
+or all of its rows, possibly followed by fill slots, then K30.7 in place of a
+later row slot or of the EOF slot, and at once a DARK frame with the bad
+frame's stripe number and index. There is no trailer of the frame on either
+link, so the driver never shows it. The code FIFOs are flushed up to the next
+frame's start, and the next frame goes out whole on both links.
 
 The sequencer flags the stripe with cause 15 SRAM_DATA when, while the stripe
 is exposed and not yet dark, the tx count of data aborts or the sram count of

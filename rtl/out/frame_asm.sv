@@ -1,9 +1,10 @@
 // Frame assembler for the two driver links. Link A frames lanes 0 to 3 and link B
 // lanes 4 to 7, and both links step on one slot clock of two symbols in five cycles.
-// A DARK request goes to both links. An abort also kills any IMAGE frame in flight
-// and flushes every lane up to the start of some other frame. A link that takes a
-// CODE_BAD group raises the same ABORT for its frame, so that frame never gets a
-// trailer pair.
+// DARK and ABORT requests go to both links, and an abort also kills any IMAGE frame in
+// flight and flushes every lane up to the start of some other frame. A link that takes
+// a CODE_BAD group raises the same ABORT for its frame, and each link holds the trailer
+// of an IMAGE frame until both links have taken every group of it, so a bad frame is
+// ended on both links and never gets a trailer.
 module frame_asm import slm_pkg::*; #(
   parameter int FRAME_ROWS = 256
 ) (
@@ -230,8 +231,30 @@ module frame_asm import slm_pkg::*; #(
       $error("frame_asm: a link popped a lane that was flushing");
   // pragma translate_on
 
+  // Trailer release
+  // A link enters its EOF slot two or three cycles after the step that took its last
+  // group, and an ABORT raised for that group is pending in both links two cycles after
+  // that step, so the kill is always planned no later than the release. The frame
+  // compare can be registered because a link loads its frame information only at a
+  // frame start.
+  logic [1:0] link_taken;
+  logic       same_frame, trailer_release;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) same_frame <= 1'b0;
+    else     same_frame <= link_frame[0].stripe == link_frame[1].stripe &&
+                           link_frame[0].index == link_frame[1].index;
+
+  assign trailer_release = &link_taken && same_frame;
+
+  // pragma translate_off
+  always_ff @(posedge clk)
+    if (!rst && &link_taken && !same_frame)
+      $error("frame_asm: the links wait at the end of different frames");
+  // pragma translate_on
+
   // Links
-  logic [1:0]  link_image, link_dark, link_abort, link_busy;
+  logic [1:0]  link_image, link_dark, link_busy;
   frame_info_t link_info [2];
   logic [3:0]  link_pop [2];
   logic [3:0][3:0] link_bits [2];
@@ -246,12 +269,12 @@ module frame_asm import slm_pkg::*; #(
       .lane_stray(lane_stray[4*link +: 4]),
       .lane_bad(lane_bad[4*link +: 4]),
       .lane_pop(link_pop[link]),
-      .dark, .dark_info(request_info), .abort,
+      .dark, .dark_info(request_info), .abort, .trailer_release,
       .bits(link_bits[link]),
       .image_done(link_image[link]),
       .dark_done(link_dark[link]),
-      .abort_taken(link_abort[link]),
       .bad_taken(link_bad[link]),
+      .groups_taken(link_taken[link]),
       .image_started(link_started[link]),
       .frame_info(link_frame[link]),
       .done_info(link_info[link]),
@@ -265,12 +288,14 @@ module frame_asm import slm_pkg::*; #(
   assign head_pop  = link_pops | flush_pop;
 
   // Status
-  // A frame is done when the later of the two links has sent its trailer. The lead of
-  // one link over the other is kept in a small signed count per frame type. A finished
-  // pair is registered before it reaches the counters and last_info, so their enables
-  // come from flops beside them. aborts counts the sequencer's ABORT requests, also one
-  // that was dropped, and data_aborts the frames ended for a CODE_BAD group.
-  logic signed [3:0] image_lead, dark_lead;
+  // Both links send the trailer of an IMAGE frame at the same step. A DARK frame can
+  // go out before an IMAGE frame on one link and after it on the other, so it is done
+  // when the later link has sent it, and the lead of one link is kept in a small signed
+  // count. A finished pair is registered before it reaches the counters and last_info,
+  // so their enables come from flops beside them. aborts counts the sequencer's ABORT
+  // requests, also one that was dropped, and data_aborts the frames ended for a
+  // CODE_BAD group.
+  logic signed [3:0] dark_lead;
   logic              image_pair, dark_pair;
   frame_info_t       pair_info;
 
@@ -281,7 +306,6 @@ module frame_asm import slm_pkg::*; #(
       aborts      <= '0;
       data_aborts <= '0;
       last_info   <= '0;
-      image_lead  <= '0;
       dark_lead   <= '0;
       image_pair  <= 1'b0;
       dark_pair   <= 1'b0;
@@ -290,14 +314,9 @@ module frame_asm import slm_pkg::*; #(
       if (seq_abort)  aborts      <= aborts + 1'b1;
       if (data_abort) data_aborts <= data_aborts + 1'b1;
 
-      // Both links take an abort at the same step, and a frame that only one of
-      // them had finished by then is dropped.
-      if (|link_abort) image_lead <= '0;
-      else             image_lead <= image_lead + link_image[0] - link_image[1];
       dark_lead <= dark_lead + link_dark[0] - link_dark[1];
 
-      image_pair <= link_image == 2'b11 || (link_image[0] && image_lead < 0) ||
-                    (link_image[1] && image_lead > 0);
+      image_pair <= &link_image;
       dark_pair  <= link_dark == 2'b11 || (link_dark[0] && dark_lead < 0) ||
                     (link_dark[1] && dark_lead > 0);
       pair_info  <= link_image[1] || link_dark[1] ? link_info[1] : link_info[0];

@@ -5,7 +5,8 @@
 // which lane heads it pops, is decided and registered in the cycle before the step, so
 // an ABORT or DARK request acts from the step after the one that first sees it.
 // A CODE_BAD group is framed like any other group, and the link reports the step
-// that took it so that the frame assembler can abort the frame.
+// that took it so that the frame assembler can abort the frame. An IMAGE frame
+// sends K28.5 at its EOF slot until the frame assembler releases the trailer.
 module out_link import slm_pkg::*, crc32_pkg::*; #(
   parameter int FRAME_ROWS = 256,
   parameter logic [7:0] LINK = 8'd0
@@ -30,13 +31,14 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   input  logic        dark,
   input  frame_info_t dark_info,
   input  logic        abort,
+  input  logic        trailer_release,
 
   output logic [3:0][3:0] bits,
 
   output logic        image_done,
   output logic        dark_done,
-  output logic        abort_taken,
   output logic        bad_taken,
+  output logic        groups_taken,
   output logic        image_started,
   output frame_info_t frame_info,
   output frame_info_t done_info,
@@ -132,7 +134,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
   // assembler acts at a step two or more cycles later. want marks the lane whose
   // group the next row slot takes, so the row pops need no decode of lane and held.
   logic       idle, all_sof;
-  logic       planned_kill, planned_row, planned_finish, planned_bad;
+  logic       planned_kill, planned_row, planned_eof, planned_finish, planned_bad;
   logic [3:0] pops, pop_plan;
 
   assign idle    = state == IDLE;
@@ -151,6 +153,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       planned_start  <= 1'b0;
       planned_image  <= 1'b0;
       planned_row    <= 1'b0;
+      planned_eof    <= 1'b0;
       planned_finish <= 1'b0;
       planned_bad    <= 1'b0;
     end else begin
@@ -160,6 +163,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       planned_start  <= idle && (dark_pending || all_sof);
       planned_image  <= !dark_pending;
       planned_row    <= !abort_pending && state == ROW && (held == 3'd4 || |(want & lane_group));
+      planned_eof    <= state == END && (!image || trailer_release);
       planned_finish <= !(abort_pending && image) && state == TAIL1;
       planned_bad    <= !abort_pending && |(want & lane_bad);
     end
@@ -187,14 +191,12 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
       slot_crc      <= 1'b0;
       image_done    <= 1'b0;
       dark_done     <= 1'b0;
-      abort_taken   <= 1'b0;
       bad_taken     <= 1'b0;
       image_started <= 1'b0;
     end else begin
       slot_crc      <= 1'b0;
       image_done    <= 1'b0;
       dark_done     <= 1'b0;
-      abort_taken   <= step && planned_abort;
       bad_taken     <= step && planned_bad;
       image_started <= step && planned_start && planned_image;
 
@@ -257,7 +259,8 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
                 end
               end
 
-            END: state <= TAIL0;
+            // An IMAGE frame waits here with fill slots
+            END: if (planned_eof) state <= TAIL0;
 
             TAIL0: begin
               slot_k <= 1'b0;
@@ -290,7 +293,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
         HEAD1:     slot_next = {8'h00, info.index, info.stripe};
         ROW_START: slot_next = {4{K28_0}};
         ROW:       if (planned_row) slot_next = row_bytes;
-        END:       slot_next = {4{K29_7}};
+        END:       if (planned_eof) slot_next = {4{K29_7}};
         TAIL0:     slot_next = {16'h0000, frame_count};
         TAIL1:     slot_next = crc32_final(crc);
         default: ;
@@ -324,6 +327,8 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
 
   assign busy = state != IDLE || dark_pending || abort_pending;
 
+  assign groups_taken = state == END && image;
+
   assign frame_info = info;
 
   // pragma translate_off
@@ -338,7 +343,7 @@ module out_link import slm_pkg::*, crc32_pkg::*; #(
 
   always_ff @(posedge clk)
     if (!rst && step && image && took_bad && !planned_kill &&
-        (state == END || state == TAIL0 || state == TAIL1))
+        ((state == END && planned_eof) || state == TAIL0 || state == TAIL1))
       $error("out_link %0d: EOF or trailer of a frame that took a CODE_BAD group", LINK);
   // pragma translate_on
 

@@ -24,19 +24,9 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wall -Wno-DECLFILENAME -Wn
   > "$out/build_bad.log" 2>&1 || { cat "$out/build_bad.log"; exit 1; }
 "$out/obj_bad/tb_frame_asm_bad" | tee "$out/run_bad.log"
 
-# Known misses (README, known issues): with the links a frame apart, the link
-# that is ahead still sends the trailer of a frame that the other link ends
-# for a CODE_BAD group. These six cases must fail and every other case pass,
-# so a fix or a new failure both stop the script.
-known="link A last group
-link B last group
-link A first group, link B ahead
-link A last group, link B ahead
-link B first group, link A ahead
-link B last group, link A ahead"
-cases=$(grep -cE ': (pass|FAIL)$' "$out/run_bad.log")
-failed=$(grep -E ': FAIL$' "$out/run_bad.log" | sed 's/: FAIL$//' | sort)
+cases=$(grep -cE ': (pass|FAIL)$' "$out/run_bad.log" || true)
+failed=$(grep -cE ': FAIL$' "$out/run_bad.log" || true)
 [ "$cases" -eq 56 ] || { echo "tb_frame_asm_bad: $cases cases reported, 56 expected"; exit 1; }
-[ "$failed" = "$(printf '%s\n' "$known" | sort)" ] || {
-  echo "tb_frame_asm_bad: failing cases differ from the six known misses:"; echo "$failed"; exit 1; }
-echo "tb_frame_asm_bad: 50 cases pass, the 6 known misses fail as listed"
+[ "$failed" -eq 0 ] || { echo "tb_frame_asm_bad: $failed of 56 cases fail"; exit 1; }
+grep -q '^PASS' "$out/run_bad.log" || { echo "tb_frame_asm_bad: no PASS line"; exit 1; }
+echo "tb_frame_asm_bad: 56 of 56 cases pass"
