@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The design fills 71,906 of the 83,640 LUT cells of the LFE5U-85F after
-placement (seed 1 of the release 1.2 run, runs/pnr_full.md), and left alone the
+The design fills 74,515 of the 83,640 LUT cells of the LFE5U-85F after
+placement (seed 1 of the engineering batch of 39106a9, runs/pnr_full.md), and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
@@ -163,6 +163,23 @@ these four:
   see. Without the two regions it legalized on every seed
   (runs/pnr_full.md).
 
+Signature stores
+----------------
+
+The data check adds 32 block RAMs, two stores of 16 blocks of 2,048 x 9, and
+brings the design to 168 of the 208 block RAM sites. They are not fixed. The
+stores are read and written only by the check's logic, through address,
+write and select registers in front of and behind the blocks, so no
+path from the SRAM capture or the arbiter reaches them. On seed 1 of the
+first routed data check netlist (39106a9, runs/pnr_full.md) the placer put
+them on rows y = 22 and y = 46 between x = 4 and x = 49, left of the
+controller, with the check's flops around x = 26, y = 13 and the rest of the
+controller around x = 61. The sram clock was met at 139.02 MHz there, and its
+worst path stayed inside the controller's capture logic. Each store's read
+side selects its block in two registered stages, each group of four blocks
+with its own copy of the select, because the 16 blocks of a store spread over
+some 45 columns.
+
 Checking the result
 -------------------
 
@@ -190,4 +207,5 @@ runs/ keeps the pictures of the runs recorded in runs/pnr_full.md:
 pnr_full_placement.png of release 1.0, pnr_release_1_1_placement.png of
 seed 1 of release 1.1, pnr_checked_placement.png of seed 1 of the batch
 of 6c7d3ca and pnr_fix_placement.png of seed 1 of the batch of 80c14e7,
-which the release 1.2 run placed identically.
+which the release 1.2 run placed identically, and
+pnr_data_check_placement.png of seed 1 of the batch of 39106a9.

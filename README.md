@@ -43,16 +43,16 @@ make and python3. `build/` holds every generated file.
 | Command | What it does |
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 52 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw resource budget, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
 | `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), about half an hour on four cores |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
-| `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), both from the repository's history, about two minutes; `make full` runs it |
+| `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), and of the stripe buffer data check, release 1.3 (3af387c) against a commit (`DATA_RELEASE`, HEAD by default), every tree from the repository's history, about ten minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, and of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 

@@ -1,6 +1,6 @@
-# Stripe buffer data check and held global writes (469b2c7 to 2598576)
+# Stripe buffer data check and held global writes (469b2c7 to a0fe4ce)
 
-The check adds a row signature to every word written to the fill half and compares it with the same signature over every row read back (doc/specification.rst, Stripe buffer data check). This record holds the unit, top-level and out-of-context runs made on the new RTL. No place and route of the whole design, full frame, rate run, gate-level run or coverage run has been made on it yet.
+The check adds a row signature to every word written to the fill half and compares it with the same signature over every row read back (doc/specification.rst, Stripe buffer data check). This record holds the unit, top-level, out-of-context and resource runs made on the new RTL. The routed runs are in runs/pnr_full.md.
 
 ## Unit tests
 
@@ -11,16 +11,16 @@ Each testbench was written from the specification, not by reading the RTL, and h
 | tests/unit/sbuf/tb_sbuf_data.sv (sbuf_ctrl with a fault stub, bit-serial CRC and GF(2^8) reference) | 13, at read latencies 5 and 9 | all pass | `+faults_off` fails the six fault cases; `+break_reference=weight` fails the stuck-line and late-slice cases (the even-count cancellation of design review D1); RTL copies with forwarding removed, the clear write disabled, the clear wait taken out of the fill, the ack given priority over a failure in the same cycle, the EXPO_STOP clear removed and the reset clear removed are each caught |
 | tests/unit/ctrl/tb_ctrl_data.sv | 4 groups | all pass | each of its 112 checks turned round by `+flip=` fails; nine RTL copies with planted faults (LEAD or DOMAIN_RESET applied per word, a commit despite an edge-count failure, DEADLINE not suppressed, EXPO_STOP with the wrong half, data aborts ignored, first failure shown during an ack, the row limit at 32,769, globals applied per word) are each caught |
 | tests/unit/lane/lane_mark_tb.sv | 8 | all pass | `no_bad`, `clear_bad`, `no_abort` switches fail; five RTL copies (mark at once, waiting mark at the next frame start, clear keeps the waiting mark, abort keeps the mark, mark deferred for the current frame) are caught; `<=` to `<` in `bad_now` is equivalent and passes |
-| tests/unit/tx/tb_frame_asm_bad.sv | 56 | 50 pass, 6 fail (README known issue 24) | `clean`, `next_bad`, `double_abort` switches fail; four RTL copies caught |
+| tests/unit/tx/tb_frame_asm_bad.sv | 56 | 50 pass and 6 fail up to 39106a9; 56 pass from a0fe4ce | `clean`, `next_bad`, `double_abort` switches fail; four RTL copies caught; the RTL of 39106a9 fails the six cases below |
 | existing sbuf, geometry, rx, lane, tx and ctrl testbenches | | all pass with the new formats | |
 
-The six failing frame assembler cases all have the output links a frame apart: the link that is ahead sends the trailer of the frame that the other link ends with ABORT, and then its next frame is the one cut short, for example
+Up to 39106a9 six frame assembler cases failed, all with the bad group last in its link's frame or with the output links a frame apart: a link sent the trailer of a frame that the other link then ended with ABORT, and its next frame was the one cut short, for example
 
 ```
 link 1 got FRAME_IMAGE(22,3) FRAME_ABORTED(22,4) FRAME_DARK(22,3)
 ```
 
-The driver sees no trailer pair for frame 3, so it is not flashed, but the test expects no trailer on either link. tests/unit/tx/run.sh requires exactly these six to fail, which fails when the list is changed (a copy of the script with one case left out of the list exited 1).
+From a0fe4ce each link holds the EOF slot of an IMAGE frame, sending K28.5 fill slots, until both links have taken every group of the frame (doc/specification.rst, Acting on a failure). A CODE_BAD group's ABORT is pending in both links two cycles after the step that took it, and the EOF release is planned at least a cycle after that, so the abort always wins. `make unit-tx` then passes all 56 cases, and tests/unit/tx/run.sh requires all 56: the script with the RTL of 39106a9 fails with "6 of 56 cases fail". Over 71 IMAGE frames of the unit tests the EOF went out at the first step after the later link reached it, as without the hold; the earlier link waited at most 367 cycles in tb_frame_asm and 1,807 in tb_frame_asm_bad, whose cases skew the links on purpose. Out of context the frame assembler gives 169.46 and 172.12 MHz (160) with 3,595 TRELLIS_COMB, against 171.38 and 168.24 MHz and 3,601 before the hold with the same tools. A top-level subset (smoke, tx_reset, early, deadline, permit_guard, tx_release and four sram_flip and sram_late variants) passed on it.
 
 Seven existing expectations of tests/unit/ctrl/tb_ctrl_checks.sv changed, because a burst whose later word fails its check now applies none of its global writes (version, two data CRC cases, four partial-word cases). A copy of the RTL in which the commit ignored failed checks failed exactly those lines.
 
@@ -80,6 +80,26 @@ The LUT4 equivalents grew by 2,481 against the 2,000 LUT sites allowed, so the r
 
 The 34 block RAMs are the two 16-block stores and one more block in each write FIFO, whose words grew by the 21 bits of row and column.
 
+## Resource budget, second and third attempts
+
+`make budget` now measures the change out of context, release 1.3 (3af387c) against a commit, unit by unit with its number of instances (tools/ooc_budget.sh; a LUT site is a TRELLIS_COMB cell, and a LUT RAM counts six). On 39106a9, seed 1:
+
+| Unit | Instances | LUT sites before, after | Change |
+|---|---|---|---|
+| sbuf_ctrl | 1 | 2,391, 4,050 | +1,659 |
+| slm_ctrl | 1 | 4,691, 4,931 | +240 |
+| frame_asm | 1 | 3,374, 3,601 | +227 |
+| lane | 8 | 6,862, 6,871 each | +72 |
+| rx_link | 2 | 2,683, 2,746 each | +126 |
+| write and row FIFOs of slm_core | 1 | 1,270, 1,330 | +60 |
+| Sum | | | +2,384 of 2,000, missed |
+
+DP16KD +34 of 34 (32 stores, one block more in each write FIFO) and no multiplier: met. The script exited 1 after 582 s.
+
+The second attempt put the stores in the x9 mode that the specification gives (2,048 x 9, one entry a word) in place of 1,024 x 18 with an entry in each byte lane, which drops the byte-lane half of each store's read select (a09f9f4). sbuf_check alone went from 1,532 to 1,390 LUT4 in Yosys, sbuf_ctrl out of context from 4,050 to 3,821 TRELLIS_COMB, and the whole design from 63,520 to 63,366 LUT4 equivalents. The unit tests and a top-level subset (smoke, sram_reset, sram_flip, data_long_short, sram_lost, data_one_word) passed on it.
+
+The third attempt was on the two signature trees, about 353 LUT4 each (220 of them the CRC, 133 the weight by alpha^column). Two rewrites with the same result were synthesized alone with the flow of syn/synth.ys: the weight as two or three stages of conditional multiplies by constant powers of alpha (470 and 503 LUT4, worse, because each stage's eight-way choice of XOR sets maps worse than the 64-entry matrix table and its product) and the CRC summed in four or two groups instead of eight (340 and 348 LUT4, 13 fewer at the price of a deeper first stage). Neither was kept. The budget stays missed by some 150 to 230 LUT sites; the `make budget` figure of the release netlist is in README.
+
 ## Not run
 
-Place and route of the whole design on the new netlist, the full frame, full-spi, the rate runs, gate level, coverage and `make budget` for this change.
+The full-length long-short-long run: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame it would run some 16 times longer than the 506 s of the short run.

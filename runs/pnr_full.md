@@ -687,6 +687,29 @@ Not run in this round: seeds beyond 4; a fix of seed 4's path; `make gate` on th
 
 ![placement of seed 1](pnr_release_1_3_placement.png)
 
+## Data check: engineering batch of 39106a9
+
+The first netlist with the stripe buffer data check (469b2c7 to 39106a9: x18 signature stores, frame assembler before the trailer hold) went through `make pnr` with `--timing-allow-fail` on seeds 1 to 4, on a machine that also ran CI and the unit work. Seed 1 placed and routed in about 85 minutes (router1 3,260 s). Seeds 2 to 4 still had 26,000 to 50,000 overused wires after about 65 minutes of routing and were stopped to free the cores for the release run of a0fe4ce.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b |
+|---|---|---|---|---|---|---|
+| 1 | 75.18 | 72.02 | 139.02 | 130.80 | 138.05 | 133.30 |
+| release 1.3, seed 1 | 82.22 | 63.26 | 143.14 | 136.07 | 126.87 | 133.73 |
+
+Every clock is met on seed 1, hold too (117,726 paths, worst 0.363 ns before the 0.30 ns allowance), and the three SRAM transfers and every crossing of the specification's table are met. The design takes 74,515 LUT cells (89%) against 71,831 on release 1.3, 55,833 flops, 168 block RAMs and 48 multipliers. The pix margin fell from 82.22 to 75.18 MHz. Its worst path is lane 7's clock enable, which leaves the interpolator at (102, 30) and reaches the coordinate generator's issue logic at (54, 83), 5.10 ns in one net:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_lanes.g_lane[7].u_lane.u_interp.present_advance_TRELLIS_FF_Q.Q
+Info:    routing  5.10  6.69 Net u_core.u_lanes.g_lane[7].u_lane.ce (102,31) -> (54,83)
+Info: 2.06 ns logic, 11.24 ns routing
+```
+
+The lane's RTL on this path did not change; the placer split lane 7 across the die on this seed. The sram worst path is inside the stripe buffer controller (zero_copy to captured, 7.19 ns), not in the check.
+
+The 32 signature store blocks were placed on the block RAM rows y = 22 and y = 46 between x = 4 and x = 49, left of the controller, and the check's flops around x = 26, y = 13 (median; 80% between x = 14 and 61). The rest of the controller sits around x = 61, next to the address pins.
+
+![placement of seed 1](pnr_data_check_placement.png)
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:
