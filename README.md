@@ -159,8 +159,9 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 21. `make takeouts` (twelve checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (about half an hour on four cores); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
 22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
 23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
-24. With the two output links a frame apart, the link that is ahead can send the whole of a frame that the other link then ends with ABORT for a CODE_BAD group; the driver sees no trailer pair, so the frame is not flashed, but the ahead link's next frame is the one cut short, and in the unit test a later mixed pair of frames k and k+1 was once counted in image_done. tests/unit/tx/tb_frame_asm_bad.sv expects no trailer of the frame on either link and the next frame whole, so its six skewed cases fail; tests/unit/tx/run.sh requires exactly those six to fail and the other 50 to pass. Holding each link's trailer until the other link has taken all its groups of the frame is the fix, not yet made. In the whole design the sequencer darkens the rest of the stripe at once, so no later frame is flashed.
-25. The stripe buffer controller meets its out-of-context target by 0.06 MHz on one of two seeds (178.06 MHz against 178); the limiting path is the existing stripe number compare in sbuf_rx, not the check. The 13 new top-level tests take 4 to 5 minutes each, longer than the other checked-word tests.
+24. The frame assembler holds each IMAGE frame's EOF slot until both links have taken every group of the frame (a0fe4ce). This relies on both links waiting at the end of the same frame; by reasoning they always do, since both take frames in one order and an ABORT ends the frame in flight on both, but it is not proved, and a simulation-only assertion in frame_asm.sv checks it. If the links ever waited at the ends of different frames, both would hold their trailers until the next ABORT. The link that finishes first sends fill slots meanwhile, up to 1,807 tx cycles in the unit test that skews the links on purpose.
+25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
 26. The data check's RTL has not been placed and routed, and the full frame, the rate runs, the gate-level run, coverage and the take-outs of `make full` (eight new rows among them: row compare, column weights, forwarding, store clear, lane mark, data abort, SRAM_DATA cause, held writes) have not been run on it; release 1.4 is to be closed on it. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
-28. The data check and the held writes take 2,481 LUT4 equivalents in whole-design synthesis over release 1.3 (63,520 against 61,039), against the 2,000 LUT sites allowed; the EBR (+34 of 34) and multiplier (none) budgets are met. Most of it is in the stripe buffer controller (+1,659 cells out of context: two 114-input signature trees, the forwarding read-modify-write pipeline with its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+389) and the frame assembler (+170) (runs/data_check.md). This is the first attempt; the figure after placement comes with the next routed run.
+28. The data check and the held writes take 2,136 LUT sites over release 1.3 in `make budget` (a0fe4ce against 3af387c, out of context, each unit times its instances), against the 2,000 allowed; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,417: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+240), the frame assembler (+221), the two link receivers (+126), the FIFOs in slm_core (+60) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
+29. No full-length run has one half holding a long, a short and a long stripe in turn: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame the run would take some 16 times its 506 s. The short-frame data_long_short test runs in CI instead.

@@ -64,6 +64,18 @@ Where a failed row belongs to frame 0, which is read before the lead-in strobe, 
 
 The sbuf_ctrl figure depends on placement: functionally equal versions gave 191.17 and 186.22 MHz on one build and 164.91 and 171.85 MHz on another, depending on whether Yosys put the signature hold queue in LUT RAM; it is now kept in logic. Where it misses, the worst path is the existing stripe number compare in sbuf_rx (`word` to `tile_new` and `judged_match`). The slm_ctrl figure was taken one line before 469b2c7 (the SRAM_DATA condition no longer waits for the lead-in strobe). The lanes were not timed out of context; the mark adds about 11 flops and two 8-bit compares a lane.
 
+### Out of context on a0fe4ce
+
+| Unit | Seeds 1 and 2 | Cells | Target |
+|---|---|---|---|
+| sbuf_ctrl | 186.99, 191.57 MHz | 3,808 COMB, 3,986 FF, 32 DP16KD | 178 |
+| frame_asm | 169.46, 172.12 MHz | 3,595 COMB, 2,074 FF | 160 |
+| slm_ctrl, rx_link, lane (seed 1, `make budget`) | ctrl 110.55, rx 162.73, pix 108.54 MHz | see the budget table | 67, 160, 100 |
+
+The seed 1 figures of sbuf_ctrl, frame_asm, rx_link and lane are those of the `make budget` run of the release run of a0fe4ce; seed 2 of sbuf_ctrl and frame_asm was run with syn/ooc on the same tree. The x9 stores one commit earlier (a09f9f4, the same logic before the block select was rewritten for Icarus) gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (eos_rows to sums_match, 6.29 ns, 4.52 ns of it routing), so this unit's margin moves with the build.
+
+A version of sbuf_rx that compares each link's FIFO head word with the fill stripe a cycle before the word is judged, holds the reference and the reference plus one in registers, and registers the row-bound and tile-count compares a cycle later inside the close wait, was written and checked: the sbuf unit tests gave the same logs line for line, a side-by-side bench of the old and new sbuf_rx ran 4,000,000 random cycles with no output difference (and failed on each of eight planted faults), and a copy of the Murphi model of the sbuf_rx pipeline with the early compare found no error. It gave 200.04 and 198.85 MHz on a0fe4ce with no sbuf_rx path in the lead, for 100 more LUT sites. It is not in the design, because the LUT budget is already missed (README known issue 28).
+
 ## Whole-design synthesis
 
 `make synth` on 469b2c7 against the same on 3af387c:
