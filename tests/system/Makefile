@@ -77,7 +77,9 @@ spi-smoke: $(BUILD)/short/Vtb_system $(CASES)/zero/codes.hex
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/short/Vtb_system $(CASES) $(BUILD)/logs_spi smoke:zero:spi_tables
 
 # Full-rate runs outside CI, side by side with make -j4 rates. Each writes
-# its own log, prints its figures and passes only on a PASS line.
+# its own log, prints its figures and passes only on a PASS line. r6 ran past
+# a one-hour limit beside the rest of make -j8 full and passed in 35 minutes
+# when run again, so every run has three hours; a time-out still fails.
 RATE_SIM   := $(BUILD)/full/Vtb_system
 RATE_LOGS  := $(BUILD)/logs_rates
 COMMA      := ,
@@ -102,19 +104,19 @@ r7: $(RATE_SIM) $(CASES)/rate70_a/codes.hex $(CASES)/rate70_b/codes.hex $(CASES)
 	$(call rate_run,r7,$(CASES)/rate70_a$(COMMA)$(CASES)/rate70_b$(COMMA)$(CASES)/rate_next,late_swap,+rate=3.15,10800)
 
 r6: $(RATE_SIM) $(CASES)/line_a/codes.hex $(CASES)/line_b/codes.hex
-	$(call rate_run,r6,$(CASES)/line_a$(COMMA)$(CASES)/line_b,rate,+rate=0,3600)
+	$(call rate_run,r6,$(CASES)/line_a$(COMMA)$(CASES)/line_b,rate,+rate=0,10800)
 
 # r7 on 10-frame stripes at 2.0 Gb/s, against which the planted runs below
 # are set
 r7-short: $(RATE_SIM) $(CASES)/line_a/codes.hex $(CASES)/line_b/codes.hex $(CASES)/rate_next/codes.hex
-	$(call rate_run,r7_short,$(LATE_SHORT),late_swap,+rate=2.0,3600)
+	$(call rate_run,r7_short,$(LATE_SHORT),late_swap,+rate=2.0,10800)
 
 # Planted errors. Each run must fail, and on the check it aims at: every bar
 # tightened (eight MISS lines), the flag cause of the design review's reading,
 # the late stripe sent in time, and a wrong expected code of the last case.
 define planted_run
 	mkdir -p $(RATE_LOGS)
-	timeout 3600 $(RATE_SIM) +case=$(2) +test=$(3) $(4) > $(RATE_LOGS)/planted_$(1).log 2>&1; \
+	timeout 10800 $(RATE_SIM) +case=$(2) +test=$(3) $(4) > $(RATE_LOGS)/planted_$(1).log 2>&1; \
 	  grep -E "MISS|ERROR" $(RATE_LOGS)/planted_$(1).log | head -12; \
 	  if grep -q "^PASS" $(RATE_LOGS)/planted_$(1).log; then echo "planted $(1): not caught"; exit 1; fi; \
 	  [ $$(grep -c -E "$(5)" $(RATE_LOGS)/planted_$(1).log) -ge $(6) ] || { echo "planted $(1): failed elsewhere"; exit 1; }
