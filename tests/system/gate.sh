@@ -79,7 +79,8 @@ EOF
 
 # Block RAM and multiplier models
 # Yosys has no behaviour for these two. The block RAM covers the x18 and x36
-# modes that memory mapping and rtl/common/ebr_sdp.sv use, and stops on any other.
+# modes that memory mapping and rtl/common/ebr_sdp.sv use and the x9 mode of the
+# signature stores, and stops on any other.
 {
 cat <<'EOF'
 `timescale 1ns / 1ps
@@ -135,6 +136,14 @@ cat <<'EOF'
   wire sel_a = {CSA2, CSA1, CSA0} == {CSDECODE_A[16], CSDECODE_A[8], CSDECODE_A[0]};
   wire sel_b = {CSB2, CSB1, CSB0} == {CSDECODE_B[16], CSDECODE_B[8], CSDECODE_B[0]};
   wire wide = DATA_WIDTH_A == 36;
+
+  // The x9 mode addresses entries on AD13 to AD3, here the low or high half
+  // of an x18 word
+  wire narrow = DATA_WIDTH_A == 9;
+  wire [1:0] lanes_a = narrow ? (addr_a[3] ? 2'b10 : 2'b01) : addr_a[1:0];
+  wire [1:0] lanes_b = narrow ? (addr_b[3] ? 2'b10 : 2'b01) : addr_b[1:0];
+  wire [17:0] write_a = narrow ? {din_a[8:0], din_a[8:0]} : din_a;
+  wire [17:0] write_b = narrow ? {din_b[8:0], din_b[8:0]} : din_b;
   wire [35:0] dout_wide = REGMODE_B == "OUTREG" ? out_wide : latch_wide;
   wire [17:0] dout_a = wide ? dout_wide[17:0] : REGMODE_A == "OUTREG" ? out_a : latch_a;
   wire [17:0] dout_b = wide ? dout_wide[35:18] : REGMODE_B == "OUTREG" ? out_b : latch_b;
@@ -143,9 +152,14 @@ cat <<'EOF'
     merge = {enable[1] ? data[17:9] : old[17:9], enable[0] ? data[8:0] : old[8:0]};
   endfunction
 
+  function [17:0] pick(input [17:0] word, input [1:0] lanes);
+    pick = narrow ? {9'd0, lanes[1] ? word[17:9] : word[8:0]} : word;
+  endfunction
+
   integer i;
   initial begin
-    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
+    if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) ||
+          (DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9))
         || (RESETMODE != "SYNC" && RESETMODE != "ASYNC")) begin
       $display("DP16KD model: widths %0d and %0d or reset mode %s not modelled", DATA_WIDTH_A, DATA_WIDTH_B,
                RESETMODE);
@@ -168,11 +182,11 @@ cat <<'EOF'
       end
     end else begin
       if (CEA && sel_a && WEA)
-        mem[addr_a[13:4]] <= merge(mem[addr_a[13:4]], din_a, addr_a[1:0]);
+        mem[addr_a[13:4]] <= merge(mem[addr_a[13:4]], write_a, lanes_a);
       if (RSTA) latch_a <= 0;
-      else if (CEA && sel_a && (!WEA || WRITEMODE_A == "READBEFOREWRITE")) latch_a <= mem[addr_a[13:4]];
+      else if (CEA && sel_a && (!WEA || WRITEMODE_A == "READBEFOREWRITE")) latch_a <= pick(mem[addr_a[13:4]], lanes_a);
       else if (CEA && sel_a && WRITEMODE_A == "WRITETHROUGH")
-        latch_a <= merge(mem[addr_a[13:4]], din_a, addr_a[1:0]);
+        latch_a <= pick(merge(mem[addr_a[13:4]], write_a, lanes_a), lanes_a);
       if (RSTA) out_a <= 0;
       else if (OCEA) out_a <= latch_a;
     end
@@ -192,11 +206,11 @@ cat <<'EOF'
       else if (OCEB) out_wide <= latch_wide;
     end else begin
       if (CEB && sel_b && WEB)
-        mem[addr_b[13:4]] <= merge(mem[addr_b[13:4]], din_b, addr_b[1:0]);
+        mem[addr_b[13:4]] <= merge(mem[addr_b[13:4]], write_b, lanes_b);
       if (RSTB) latch_b <= 0;
-      else if (CEB && sel_b && (!WEB || WRITEMODE_B == "READBEFOREWRITE")) latch_b <= mem[addr_b[13:4]];
+      else if (CEB && sel_b && (!WEB || WRITEMODE_B == "READBEFOREWRITE")) latch_b <= pick(mem[addr_b[13:4]], lanes_b);
       else if (CEB && sel_b && WRITEMODE_B == "WRITETHROUGH")
-        latch_b <= merge(mem[addr_b[13:4]], din_b, addr_b[1:0]);
+        latch_b <= pick(merge(mem[addr_b[13:4]], write_b, lanes_b), lanes_b);
       if (RSTB) out_b <= 0;
       else if (OCEB) out_b <= latch_b;
     end
