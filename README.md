@@ -44,7 +44,7 @@ make and python3. `build/` holds every generated file.
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 52 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
 | `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
-| `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), about half an hour on four cores |
+| `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), 20 rows, 10,207 s beside the rest of `make -j8 -k full` on a0fe4ce |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
@@ -56,17 +56,25 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ## State
 
-### After release 1.3: the stripe buffer data check (not yet released)
+### After release 1.3: the stripe buffer data check (candidate a0fe4ce, not released)
 
-Commits 469b2c7 to the head add the stripe buffer data check and the held global register writes (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK and flags the stripe SRAM_DATA (cause bit 15). Writes to the global registers now take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. This RTL has not been placed and routed yet, and none of the full-size runs of `make full` has been made on it, so release 1.3 below remains the released state.
+Commits 469b2c7 to a0fe4ce add the stripe buffer data check and the held global register writes (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it, so neither link sends the trailer of a frame that the other ends. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The commits after a0fe4ce change run records, documents, two test scripts (the gate-level block RAM model and the rate runs' time limits) and two take-out rows, not the RTL.
+
+`make -j8 -k full` ran on a clean clone of a0fe4ce (runs/pnr_full.md, section Release run of a0fe4ce). It is not a release: rx_a misses 120 MHz on seeds 1, 2 and 4 (89.76, 99.83 and 108.15 MHz) in the link receiver's deframer, and seed 3 had not finished routing when this was written. Release 1.3 below therefore remains the released state.
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Data check unit tests, from the specification, with a signature reference of their own | stripe buffer controller 13 cases pass at read latencies 5 and 9 (row order, interleaved and one-word tiles, flipped bit, stuck line on a uniform field and on vertical lines, late slice, lost write, first failure and its clear, long-short-long in one half, fill during a clear, sram reset, the escaping columns {0,2,3,4,8}); ctrl 4 groups (held writes, first-failure register, SRAM_DATA with DEADLINE in the same cycle, VERSION and the STRIPE_ROWS limit); lane mark 8 cases; frame assembler 50 of 56 cases, the other 6 are known issue 24 | 469b2c7, `make unit`, runs/data_check.md |
-| Top-level tests with SRAM model faults, every code compared where a stripe is exposed | sram_flip (three variants, the failing row last in its window and prefetched for the next frame among them), sram_stuck and sram_late on a uniform field and on vertical lines, sram_addr, sram_lost, check_first, data_one_word (write FIFO peak 2 words a link, no DROP), data_long_short and held_writes pass; every other top-level test fails if its flag log holds SRAM_DATA | 53d9aaa, runs/data_check.md |
-| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests (runs/data_check.md); two planted-fault rows added to tests/mutants.tsv, 10 of 10 rows caught; eight take-out rows added to `make takeouts`, not yet run (known issue 26) | 469b2c7, 53d9aaa |
-| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | EBRs and multipliers met: whole-design synthesis DP16KD 134 to 168 (+34: 32 stores, 2 from the wider write FIFOs), MULT18X18D unchanged at 48. LUTs missed: LUT4 equivalents 61,039 to 63,520 (+2,481 against 2,000), known issue 28 | 3af387c and 469b2c7, `make synth`, runs/data_check.md |
-| Units a third above their clocks out of context | stripe buffer controller 191.09 and 178.06 MHz (178); ctrl 99.95 and 99.65 MHz (67); frame assembler 162.89 and 173.10 MHz (160) | stripe buffer controller and frame assembler on the RTL of 469b2c7, ctrl one line before it (the SRAM_DATA condition), syn/ooc, runs/data_check.md |
+| Whole design placed and routed, every clock met, on the committed seed and at least one of three others | missed: rx_a 89.76, 99.83 and 108.15 MHz against 120 on seeds 1, 2 and 4, every other clock, hold (0 negative of 117,458 on seeds 2 and 4) and the SRAM transfers met on them; seed 3 not routed in time (known issue 31). Seed 1 of the engineering batch of 39106a9 met every clock and hold, pix 75.18 MHz | a0fe4ce, release run; 39106a9, engineering batch; runs/pnr_full.md |
+| Data check unit tests, from the specification, with a signature reference of their own | all pass: stripe buffer controller 13 cases at read latencies 5 and 9, ctrl 4 groups, lane mark 8 cases, frame assembler 56 of 56 (the six skewed and last-group cases fail on 39106a9) | a0fe4ce, `make unit`, runs/data_check.md |
+| Top-level tests with SRAM model faults, every code compared where a stripe is exposed, and no SRAM_DATA flag in any other test | 52 of 52 in CI on a clean clone, the 13 data check tests among them | a0fe4ce, `.ci/run` (3,307 s beside the release run), runs/ci_time.md |
+| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests; tests/mutants.tsv 10 of 10 caught (007774f); `make takeouts` 18 of 20 caught in the release run, the six new rows of the check, the store, the cause and the held writes among them; lane_mark and data_abort not caught (known issue 30) | runs/data_check.md, runs/tb_checked.md |
+| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,136 LUT sites against 2,000, missed after three attempts (known issue 28) | a0fe4ce against 3af387c, `make budget` in the release run, runs/data_check.md |
+| Units a third above their clocks out of context | stripe buffer controller 186.99 and 191.57 MHz (178); frame assembler 169.46 and 172.12 (160); ctrl 110.55 (67), link receiver 162.73 (160) and lane 108.54 (100) on seed 1 | a0fe4ce, syn/ooc and `make budget`, runs/data_check.md |
+| Full 1,024 x 256 frames, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK) passed in 2,365 s; full-spi passed in 1,956 s | a0fe4ce, release run |
+| Full-length rate runs at 3.17 and 3.15 Gb/s, no SRAM_DATA flag | r6 (line rate) passed when run again after the run's one-hour limit stopped it: frame complete 60.625 us before its strobe, lane time 436.907 us, trailer 439.375 us after the strobe, no SRAM_DATA flag; r7-short passed; rate70 (3.17 Gb/s), rate48 (3.15 Gb/s) and r7 had no result after close to three hours beside the rest of the run | a0fe4ce, release run and a rerun of r6, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist | not run: the run's gate-level steps stopped on their block RAM model, which lacked the x9 mode (fixed in 4cdb955); the run again on the same netlist had not finished | a0fe4ce netlist, runs/pnr_full.md |
+| Line coverage, 90% | 94.7% (3,383 of 3,572 lines) | a0fe4ce, `make coverage` in the release run |
+| Four-state run (Icarus) | no unknown output after reset; the planted unknown fails it (8,583 unknown samples) | a0fe4ce, release run |
 
 Release 1.3 is described next.
 
@@ -156,12 +164,14 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
-21. `make takeouts` (twelve checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (about half an hour on four cores); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
+21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (10,207 s in the run of a0fe4ce); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
 22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
 23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
 24. The frame assembler holds each IMAGE frame's EOF slot until both links have taken every group of the frame (a0fe4ce). This relies on both links waiting at the end of the same frame; by reasoning they always do, since both take frames in one order and an ABORT ends the frame in flight on both, but it is not proved, and a simulation-only assertion in frame_asm.sv checks it. If the links ever waited at the ends of different frames, both would hold their trailers until the next ABORT. The link that finishes first sends fill slots meanwhile, up to 1,807 tx cycles in the unit test that skews the links on purpose.
 25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
-26. The data check's RTL has not been placed and routed, and the full frame, the rate runs, the gate-level run, coverage and the take-outs of `make full` (eight new rows among them: row compare, column weights, forwarding, store clear, lane mark, data abort, SRAM_DATA cause, held writes) have not been run on it; release 1.4 is to be closed on it. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
+26. The data check's RTL was placed and routed in the run of a0fe4ce (runs/pnr_full.md), which is not a release (known issue 31). A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
 28. The data check and the held writes take 2,136 LUT sites over release 1.3 in `make budget` (a0fe4ce against 3af387c, out of context, each unit times its instances), against the 2,000 allowed; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,417: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+240), the frame assembler (+221), the two link receivers (+126), the FIFOs in slm_core (+60) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
 29. No full-length run has one half holding a long, a short and a long stripe in turn: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame the run would take some 16 times its 506 s. The short-frame data_long_short test runs in CI instead.
+30. `make takeouts` does not catch two of its 20 rows: with the lanes' CODE_BAD mark (lane_mark) or the frame assembler's data abort (data_abort) taken out, sram_flip still passes, both with the failing row in frame 0 (release run of a0fe4ce) and with target=last (run again alone). The sequencer's own reaction to the failed-row count ends the same frame with ABORT and DARK, so the top level sees the same frames. Both paths are caught by their unit tests; a top-level check of the tx data abort count, which would tell the paths apart, was not written (runs/tb_checked.md).
+31. rx_a misses 120 MHz on seeds 1, 2 and 4 of the run of a0fe4ce (89.76, 99.83 and 108.15 MHz; seed 3 did not finish routing), on next-state paths of the link receiver's deframer (take, the pad count and the word, row and column counters, 7 to 8.3 ns of routing), which grew with the row and column of each word; the link receiver had 162.73 MHz out of context against its 160 MHz target. Seed 1 of the engineering batch of 39106a9 met it at 138.05 MHz. This is the first of up to three attempts of this round at closing the data check design; registering the take decision away from the counters is the fix named in runs/pnr_full.md.

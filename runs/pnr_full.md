@@ -710,6 +710,46 @@ The 32 signature store blocks were placed on the block RAM rows y = 22 and y = 4
 
 ![placement of seed 1](pnr_data_check_placement.png)
 
+## Release run of a0fe4ce from a clean clone (not a release)
+
+`make -j8 -k full` was started at 19:15 on a clean clone of a0fe4ce, with the committed flags (static placer, router1, seeds 1 to 4, no `--timing-allow-fail`). A clean-clone CI run of the same commit and the out-of-context work of this round ran beside it for its first hour, so the machine's load stood at 30 to 60 on 15 cores.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Router1 |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 89.80 | 62.13 | 135.89 | 141.10 | **89.76** | 126.95 | 6,387 s |
+| 2 | 80.55 | 63.61 | 149.93 | 136.18 | **99.83** | 137.63 | 3,790 s |
+| 3 | not routed: 65,000 overused wires after 6,500 s of routing, 22:17, then stopped by the three-hour limit of `make pnr` or by the end of the session | | | | | | |
+| 4 | 86.21 | 61.38 | 147.10 | 131.72 | **108.15** | 142.51 | 5,342 s |
+| engineering seed 1 of 39106a9 | 75.18 | 72.02 | 139.02 | 130.80 | 138.05 | 133.30 | 3,260 s |
+
+rx_a misses its 120 MHz on seeds 1, 2 and 4, in the link receiver's deframer, so this run is not a release. On seed 1 the path also starts at the deframer's `width` register, 1.86 ns of logic and 9.28 ns of routing. On seed 2 the path runs from `multiplying` through `take` and the pad count into the CRC check's input, six LUTs with 8.31 of 10.02 ns in routing and a last net of 3.57 ns across the die:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_rxa.u_deframe.multiplying_TRELLIS_FF_Q.Q
+Info:    routing  1.34  3.93 Net u_core.u_rxa.take (34,7) -> (38,4)
+Info:    routing  3.57  10.02 Net u_core.u_rxa.u_deframe.crc_ok_..._DI_LUT4_D_Z[25] (38,4) -> (70,36)
+Info: 1.71 ns logic, 8.31 ns routing
+```
+
+On seed 4 it runs from the tile `width` register through `last_col`, `rows_zero` and `last_word` into `taken_in_words` and back, 7.04 of 9.25 ns in routing, with two nets of about 2 ns between (37, 8) and (20, 21). Both are next-state paths of the deframer's word, row and column counting, which grew with the row and column that each word now carries (469b2c7). The link receiver gave 162.73 MHz out of context against its 160 MHz target on this RTL, so it had almost none of the third of margin that the whole device takes back. Registering the take decision away from the counters, as the CRC compare already is, is the next fix; it was not made in this session.
+
+Seeds 2 and 4 meet every other clock, hold (117,458 paths, worst 0.363 and 0.394 ns before the 0.30 ns allowance) and the three SRAM transfers (least setup slack 3.098 ns, sram to sram_rd, seed 2). 74,306 LUT cells (89%) on seed 2.
+
+Other steps of the run:
+
+```
+PASS smoke:zero:spi_tables (1956 s)
+PASS smoke:full (2365 s)
+PASS line coverage 94.7%, at least 90%
+PASS: planted unknown on fault caught by the four-state run
+FAIL smoke:full (1 s, gate_full)   DP16KD model: widths 9 and 9 or reset mode SYNC not modelled
+make[1]: *** [Makefile:105: r6] Error 1   (the one-hour limit, no output)
+```
+
+The gate-level runs stopped at once on their block RAM model's own check, which did not know the x9 mode of the signature stores; the model takes it from 4cdb955, and the gate-level run was started again on the run's netlist (it was still building when this record was written, and its result is not recorded). r6 reached its one-hour limit beside the rest of the run and was started again on the same simulator binary; it passed in about 35 minutes (lane time 436.907 us, frame complete 60.625 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.375 us after the strobe, input 3.686 Gb/s, write FIFO peak 4 words, SRAM occupancy 44.493%, no SRAM_DATA flag). The rate runs now have three hours each (4c65cbd). r7-short passed and planted-bars failed on its eight bars as required. rate70, rate48 and r7 were still running after close to three hours when this record was written, with no result. `make budget`: the stage yaw +941 of 1,147 LUT sites (pass), the data check +2,136 of 2,000 LUT sites (missed), +34 of 34 block RAMs, no multiplier. `make takeouts`: 18 caught, 2 not caught, 0 could not run, of 20 (10,207 s). The two not caught are lane_mark and data_abort, both under sram_flip, whose failing row belongs to frame 0 and so reaches only the DARK path; run again under sram_flip with target=last (a0fe4ce's RTL, the rows as they now stand) they were still not caught (runs/tb_checked.md).
+
+![placement of seed 2](pnr_a0fe4ce_placement.png)
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:

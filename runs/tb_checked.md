@@ -91,3 +91,20 @@ takeouts: 2 caught, 0 not caught, 0 could not run, of 2 (513 s)
 ```
 
 This run used `--only marks_reached,marks` on the tree of d71b5f1, and the whole checked list of nine tests passed on a simulator built from the same tree.
+
+### Data check take-outs, release run of a0fe4ce
+
+`make takeouts` in the release run of a0fe4ce had 20 rows, the eight of the data check among them, and ended with 18 caught, 2 not caught, 0 could not run (10,207 s beside the rest of `make -j8 -k full`).
+
+| Take-out | Test | Result |
+|---|---|---|
+| row_compare | sram_flip:zero,short_rot | caught, 23 errors |
+| column_weights | sram_stuck:uniform,short_rot | caught, 1,809 errors |
+| forwarding | data_one_word:zero,short_rot | caught, 12 errors |
+| store_clear | data_long_short:zero,short1 | caught, 7 errors |
+| sram_data_cause | sram_flip:zero,short_rot | caught, 1 error |
+| held_writes | held_writes:zero | caught, 4 errors |
+| lane_mark | sram_flip:zero,short_rot | not caught, the test passes |
+| data_abort | sram_flip:zero,short_rot | not caught, the test passes |
+
+The twelve rows of the checked words and the geometry were caught as before. The failing row of plain sram_flip belongs to frame 0, which is read before the lead-in strobe, so the stripe goes dark before any frame starts and neither the lanes' mark nor the frame assembler's data abort is reached. The two rows were moved to sram_flip with target=last, whose row is the last of a later frame's window, and run again alone (`takeout_top.py --only data_abort,lane_mark`, the RTL of a0fe4ce): the baseline passed in 301 s and both take-outs still passed (302 and 314 s). The frame was still ended with ABORT and DARK before its trailer, which leaves the sequencer's own reaction to the failed-row count as the path that ended it, so the top level sees the same frames with either path taken out. Each path is caught at unit level (tests/unit/lane/lane_mark_tb.sv and tests/unit/tx/tb_frame_asm_bad.sv, runs/data_check.md). At the top level a test would have to read the data abort count in the tx status, or the frame assembler's ABORT reason, to tell the two paths apart; that check was not written, and `make takeouts` fails on these two rows (README known issue 30).
