@@ -71,8 +71,8 @@ Commits 469b2c7 to a0fe4ce add the stripe buffer data check and the held global 
 | Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,136 LUT sites against 2,000, missed after three attempts (known issue 28) | a0fe4ce against 3af387c, `make budget` in the release run, runs/data_check.md |
 | Units a third above their clocks out of context | stripe buffer controller 186.99 and 191.57 MHz (178); frame assembler 169.46 and 172.12 (160); ctrl 110.55 (67), link receiver 162.73 (160) and lane 108.54 (100) on seed 1 | a0fe4ce, syn/ooc and `make budget`, runs/data_check.md |
 | Full 1,024 x 256 frames, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK) passed in 2,365 s; full-spi passed in 1,956 s | a0fe4ce, release run |
-| Full-length rate runs at 3.17 and 3.15 Gb/s, no SRAM_DATA flag | r6 (line rate) passed when run again after the run's one-hour limit stopped it: frame complete 60.625 us before its strobe, lane time 436.907 us, trailer 439.375 us after the strobe, no SRAM_DATA flag; r7-short passed; rate70 (3.17 Gb/s), rate48 (3.15 Gb/s) and r7 had no result after close to three hours beside the rest of the run | a0fe4ce, release run and a rerun of r6, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist | not run: the run's gate-level steps stopped on their block RAM model, which lacked the x9 mode (fixed in 4cdb955); the run again on the same netlist had not finished | a0fe4ce netlist, runs/pnr_full.md |
+| Full-length rate runs at 3.17 and 3.15 Gb/s, no SRAM_DATA flag | r6 (line rate) passed when run again after the run's one-hour limit stopped it: frame complete 60.625 us before its strobe, lane time 436.907 us, trailer 439.375 us after the strobe, no SRAM_DATA flag; r7-short passed; rate70 (3.17 Gb/s), rate48 (3.15 Gb/s) and r7 were stopped by their three-hour limit without a result (known issue 32) | a0fe4ce, release run and a rerun of r6, runs/pnr_full.md |
+| Gate-level smoke test on the full-frame netlist | not run: the run's gate-level steps stopped on their block RAM model, which lacked the x9 mode (fixed in 4cdb955); started again on the same netlist, it was stopped while still building, to free the machine for the CI run of the final commit | a0fe4ce netlist, runs/pnr_full.md |
 | Line coverage, 90% | 94.7% (3,383 of 3,572 lines) | a0fe4ce, `make coverage` in the release run |
 | Four-state run (Icarus) | no unknown output after reset; the planted unknown fails it (8,583 unknown samples) | a0fe4ce, release run |
 
@@ -175,3 +175,4 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 29. No full-length run has one half holding a long, a short and a long stripe in turn: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame the run would take some 16 times its 506 s. The short-frame data_long_short test runs in CI instead.
 30. `make takeouts` does not catch two of its 20 rows: with the lanes' CODE_BAD mark (lane_mark) or the frame assembler's data abort (data_abort) taken out, sram_flip still passes, both with the failing row in frame 0 (release run of a0fe4ce) and with target=last (run again alone). The sequencer's own reaction to the failed-row count ends the same frame with ABORT and DARK, so the top level sees the same frames. Both paths are caught by their unit tests; a top-level check of the tx data abort count, which would tell the paths apart, was not written (runs/tb_checked.md).
 31. rx_a misses 120 MHz on seeds 1, 2 and 4 of the run of a0fe4ce (89.76, 99.83 and 108.15 MHz; seed 3 did not finish routing), on next-state paths of the link receiver's deframer (take, the pad count and the word, row and column counters, 7 to 8.3 ns of routing), which grew with the row and column of each word; the link receiver had 162.73 MHz out of context against its 160 MHz target. Seed 1 of the engineering batch of 39106a9 met it at 138.05 MHz. This is the first of up to three attempts of this round at closing the data check design; registering the take decision away from the counters is the fix named in runs/pnr_full.md.
+32. The full-length simulations have become about three times slower: r6 took about 2,100 s against 655 s on release 1.3 and smoke:full 2,365 s against 1,305 s, both beside other runs, and in the run of a0fe4ce rate70, rate48 and r7 reached their three-hour limit, where they had taken under an hour on release 1.3. The load beside them (a CI run and four place and route seeds) accounts for part of it; the data check's 32 store models and signature logic, evaluated every sram cycle, were not measured apart. So the rates of 3.17 and 3.15 Gb/s have not been shown on the data check RTL.

@@ -746,7 +746,7 @@ FAIL smoke:full (1 s, gate_full)   DP16KD model: widths 9 and 9 or reset mode SY
 make[1]: *** [Makefile:105: r6] Error 1   (the one-hour limit, no output)
 ```
 
-The gate-level runs stopped at once on their block RAM model's own check, which did not know the x9 mode of the signature stores; the model takes it from 4cdb955, and the gate-level run was started again on the run's netlist (it was still building when this record was written, and its result is not recorded). r6 reached its one-hour limit beside the rest of the run and was started again on the same simulator binary; it passed in about 35 minutes (lane time 436.907 us, frame complete 60.625 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.375 us after the strobe, input 3.686 Gb/s, write FIFO peak 4 words, SRAM occupancy 44.493%, no SRAM_DATA flag). The rate runs now have three hours each (4c65cbd). r7-short passed and planted-bars failed on its eight bars as required. rate70, rate48 and r7 were still running after close to three hours when this record was written, with no result. `make budget`: the stage yaw +941 of 1,147 LUT sites (pass), the data check +2,136 of 2,000 LUT sites (missed), +34 of 34 block RAMs, no multiplier. `make takeouts`: 18 caught, 2 not caught, 0 could not run, of 20 (10,207 s). The two not caught are lane_mark and data_abort, both under sram_flip, whose failing row belongs to frame 0 and so reaches only the DARK path; run again under sram_flip with target=last (a0fe4ce's RTL, the rows as they now stand) they were still not caught (runs/tb_checked.md).
+The gate-level runs stopped at once on their block RAM model's own check, which did not know the x9 mode of the signature stores; the model takes it from 4cdb955, and the gate-level run was started again on the run's netlist (it was stopped while still building, to free the machine for a CI run, so there is no gate-level result for this netlist). r6 reached its one-hour limit beside the rest of the run and was started again on the same simulator binary; it passed in about 35 minutes (lane time 436.907 us, frame complete 60.625 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.375 us after the strobe, input 3.686 Gb/s, write FIFO peak 4 words, SRAM occupancy 44.493%, no SRAM_DATA flag). The rate runs now have three hours each (4c65cbd). r7-short passed and planted-bars failed on its eight bars as required. rate70, rate48 and r7 were stopped by their three-hour limit (10,800 s) with empty logs, where they took under an hour on release 1.3; r6 also ran about three times longer than on release 1.3 when run again (README known issue 32). planted-cause failed on its flag cause as required. `make budget`: the stage yaw +941 of 1,147 LUT sites (pass), the data check +2,136 of 2,000 LUT sites (missed), +34 of 34 block RAMs, no multiplier. `make takeouts`: 18 caught, 2 not caught, 0 could not run, of 20 (10,207 s). The two not caught are lane_mark and data_abort, both under sram_flip, whose failing row belongs to frame 0 and so reaches only the DARK path; run again under sram_flip with target=last (a0fe4ce's RTL, the rows as they now stand) they were still not caught (runs/tb_checked.md).
 
 ![placement of seed 2](pnr_a0fe4ce_placement.png)
 
