@@ -52,7 +52,7 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, and of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 

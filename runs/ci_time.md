@@ -24,5 +24,6 @@ Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty
 | 331b2db | `.ci/run` | 836 s | 107 s | two:yaw_a,yaw_b, 511 s | the same, about 19 |
 | d71b5f1 | `.ci/run` | 911 s | 110 s | pix_reset:yaw_a,yaw_b, 526 s | the release run's rate and gate-level simulations, about 6 |
 | a0fe4ce | `.ci/run` | 3,307 s | not recorded | data_long_short:zero,short1, 2,036 s | the release run of a0fe4ce (four place and route seeds, take-outs, rate and gate-level simulations), 30 to 60 |
+| 83fabe7 | `.ci/run` | 2,047 s | not recorded | not recorded | the last place and route seed and planted rate runs of the release run, about 20 |
 
 The runs of 331b2db and d71b5f1 passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). In the run of d71b5f1 the top-level stage ended last, at 911 s; the model tests, which now start after the top-level, planted-fault, synthesis and four-state stages, ended at 825 s. The run of a0fe4ce passed every stage with 52 top-level tests (30 in the main simulator and 22 in the checked one), on a machine that ran the release run beside it, so its time says little about an unloaded run; the same test took 506 s at four jobs with nothing beside it (runs/data_check.md). An earlier clean-clone run of 39106a9 on the same loaded machine failed in the four-state stage: the planted run's vvp reached its 600 s limit. The limit is now 1,500 s (a09f9f4); a time-out still fails. The CI run of the submission that carries this record reports its own time.
