@@ -88,15 +88,16 @@ module rx_deframe import slm_pkg::*; (
   logic [14:0] word_row;
   logic [5:0]  word_column;
   logic [6:0]  multiplier;
-  logic        multiplying;
+  logic        multiplying, word_wait;
 
   assign row_sum = row_addr + (!multiplying ? 20'(stripe_words) : multiplier[0] ? multiplicand : 20'd0);
 
   // output stage requests
   logic           entry_valid, entry_notice;
   rx_word_t       entry;
-  logic           final_due, final_wait, final_settle, final_pending, error_pending, notice_pending, notice_ready;
-  logic [2:0]     pads;
+  logic           final_due, final_wait, final_settle, final_pending, final_busy;
+  logic           error_pending, notice_pending, notice_ready;
+  logic [2:0]     pads, pads_plan;
   logic [3:0]     error_cause, notice_cause;
   logic [15:0]    notice_count, notice_stripe;
   logic           notice_load, final_load, error_load;
@@ -107,8 +108,7 @@ module rx_deframe import slm_pkg::*; (
 
   assign notice_load = notice_ready && !took_data;
   assign final_load  = final_pending && !notice_load && !took_data;
-  assign error_load  = error_pending && !notice_load && !took_data && !final_due && !final_wait &&
-                       !final_settle && !final_pending;
+  assign error_load  = error_pending && !notice_load && !took_data && !final_due && !final_busy;
 
   // No slot is taken while an end, error or notice entry waits, so entries
   // never compete. The condition is kept in one register, busy, made from
@@ -125,7 +125,7 @@ module rx_deframe import slm_pkg::*; (
   logic [3:0] bad_cause;
 
   // slot_valid implies a packet state, since the deskew drops its slot on close and lost
-  assign take      = slot_valid && !busy && !lost && !(word_ends && multiplying);
+  assign take      = slot_valid && !busy && !lost && !word_wait;
   assign bad       = |(slot_flag & in_packet_bytes);
   assign bad_cause = (|(slot_error & in_packet_bytes) ? CAUSE_DECODE : 4'h0) |
                      (|(slot_k & ~slot_error & in_packet_bytes) ? CAUSE_KCODE : 4'h0);
@@ -137,18 +137,21 @@ module rx_deframe import slm_pkg::*; (
   logic [2:0][39:0] previous;
   logic [159:0]     window;
   logic [111:0]     word_bytes;
+  logic [WORD_BITS-1:0] word_data;
 
   assign window = {slot_byte, previous[2], previous[1], previous[0]};
 
-  // A word ending at byte e of the taken slot starts at window byte e+2. It
-  // is cut in the cycle after take, while the window still holds the slot.
-  logic [4:0] took_end;
-
+  // A word ending at byte e of the slot starts at window byte e+2. It is cut
+  // in every cycle and registered, so that in the cycle after take the
+  // register holds the word of the taken slot.
   always_comb begin
     word_bytes = '0;
     for (int e = 0; e < 5; e++)
-      if (took_end[e]) word_bytes |= window[8 * (e + 2) +: 112];
+      if (need == 4'(e + 1)) word_bytes |= window[8 * (e + 2) +: 112];
   end
+
+  always_ff @(posedge clk)
+    word_data <= word_bytes[WORD_BITS-1:0];
 
   // CRC over the packet bytes, pads zeroed
   localparam int                             DATA_ROW  = 8 * CRC32_MAX_BYTES;
@@ -163,37 +166,41 @@ module rx_deframe import slm_pkg::*; (
   // in the cycle after take, from the slot register, which holds the taken
   // slot for one more cycle. The next take comes a cycle later at the
   // earliest, so it sees them updated, and take keeps a small fanout.
-  logic       took, took_head0, took_good_head0, took_head1, took_word;
+  logic       took, took_head0, took_head1, took_word;
   logic [4:0] took_bytes;
 
-  // The CRC step is split in its data and state halves, a cycle apart, which
-  // is possible because a slot is taken at most every other cycle.
-  always_comb begin
+  // The CRC step is split in its data and state halves, each registered,
+  // which is possible because a slot is taken at most every other cycle. The
+  // state half is formed in every cycle, and the CRC has not changed in the
+  // cycle before its update.
+  always_comb
     for (int p = 0; p < 5; p++)
       crc_bytes[8*p +: 8] = took_bytes[p] ? slot_byte[p] : 8'h00;
-    for (int j = 0; j < 32; j++)
-      crc_state[j] = ^(crc & CRC_STATE[32*j +: 32]);
-  end
+
+  always_ff @(posedge clk)
+    for (int j = 0; j < 32; j++) crc_state[j] <= ^(crc & CRC_STATE[32*j +: 32]);
 
   always_ff @(posedge clk)
     if (took)
       for (int j = 0; j < 32; j++) crc_data[j] <= ^(crc_bytes & CRC_DATA[DATA_ROW*j +: 40]);
 
-  // Next state, worked out as if the slot were taken and applied in the
-  // cycle after take, from registers only. Nothing else changes them in
-  // between, and the next take comes a cycle later.
-  state_e      taken_state;
-  logic [3:0]  taken_need;
-  logic        taken_in_words, has_words, rows_zero, took_bad;
-  logic        taken_word_ends, taken_crc_ends;
-  logic [4:0]  taken_bytes;
+  // Next state, worked out in every cycle from registers as if the slot were
+  // taken, registered, and applied in the cycle after take. Nothing else
+  // changes those registers in between, and the next take comes a cycle
+  // later. The second header slot's outcome depends on the slot itself, so
+  // it is chosen at the apply step from has_words.
+  state_e      taken_state, plan_state, next_state;
+  logic [3:0]  taken_need, plan_need, next_need;
+  logic        taken_in_words, plan_in_words, next_in_words;
+  logic        taken_word_ends, plan_word_ends, next_word_ends;
+  logic        taken_crc_ends, plan_crc_ends, next_crc_ends;
+  logic [4:0]  taken_bytes, plan_bytes, next_bytes;
+  logic        has_words, took_bad;
 
-  // rows_zero follows the slot register a cycle late, which is in time for
-  // the cycle after take
+  // has_words follows the slot register a cycle late, which is in time for
+  // the cycle after the second header slot is taken
   always_ff @(posedge clk)
-    rows_zero <= {slot_byte[2], slot_byte[1]} == 16'd0;
-
-  assign has_words = !is_eos && width != 8'd0 && !rows_zero;
+    has_words <= !is_eos && width != 8'd0 && {slot_byte[2], slot_byte[1]} != 16'd0;
 
   always_comb begin
     taken_state    = state;
@@ -201,11 +208,6 @@ module rx_deframe import slm_pkg::*; (
     taken_in_words = in_words;
     case (state)
       HEAD0: taken_state = HEAD1;
-      HEAD1: begin
-        taken_state    = BODY;
-        taken_in_words = has_words;
-        taken_need     = has_words ? 4'd14 : 4'd4;
-      end
       BODY:
         if (packet_ends)    taken_state = IDLE;
         else if (!word_ends) taken_need = need - 4'd5;
@@ -220,6 +222,46 @@ module rx_deframe import slm_pkg::*; (
       taken_bytes[p] = !taken_crc_ends || 4'(p) < taken_need;
   end
 
+  always_ff @(posedge clk) begin
+    plan_state     <= taken_state;
+    plan_need      <= taken_need;
+    plan_in_words  <= taken_in_words;
+    plan_word_ends <= taken_word_ends;
+    plan_crc_ends  <= taken_crc_ends;
+    plan_bytes     <= taken_bytes;
+  end
+
+  // apply step
+  always_comb
+    if (state == HEAD1) begin
+      next_state     = BODY;
+      next_in_words  = has_words;
+      next_need      = has_words ? 4'd14 : 4'd4;
+      next_word_ends = 1'b0;
+      next_crc_ends  = !has_words;
+      next_bytes     = {has_words, 4'b1111};
+    end else begin
+      next_state     = plan_state;
+      next_in_words  = plan_in_words;
+      next_need      = plan_need;
+      next_word_ends = plan_word_ends;
+      next_crc_ends  = plan_crc_ends;
+      next_bytes     = plan_bytes;
+    end
+
+  // A word may not end while the start address is still being multiplied.
+  // The wait is kept in one register made from the next values of both.
+  logic restart, word_ends_next, multiplying_next;
+
+  assign restart = lost || start || (took && took_bad);
+
+  always_comb begin
+    word_ends_next = restart ? 1'b0 : took ? next_word_ends : word_ends;
+    if (took_head1)       multiplying_next = stripe_words != 7'd0;
+    else if (multiplying) multiplying_next = multiplier[6:1] != 6'd0;
+    else                  multiplying_next = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= IDLE;
@@ -229,43 +271,39 @@ module rx_deframe import slm_pkg::*; (
       crc_ends        <= 1'b0;
       in_packet_bytes <= '1;
       multiplying     <= 1'b0;
+      word_wait       <= 1'b0;
       took_bad        <= 1'b0;
     end else begin
-      took_bad <= take && bad;
+      took_bad    <= take && bad;
+      word_ends   <= word_ends_next;
+      multiplying <= multiplying_next;
+      word_wait   <= word_ends_next && multiplying_next;
 
-      if (lost || start || (took && took_bad)) begin
+      if (restart) begin
         if (start) state <= HEAD0;
         else       state <= IDLE;
-        word_ends       <= 1'b0;
         crc_ends        <= 1'b0;
         in_packet_bytes <= '1;
       end else if (took) begin
-        state           <= taken_state;
-        in_words        <= taken_in_words;
-        need            <= taken_need;
-        word_ends       <= taken_word_ends;
-        crc_ends        <= taken_crc_ends;
-        in_packet_bytes <= taken_bytes;
+        state           <= next_state;
+        in_words        <= next_in_words;
+        need            <= next_need;
+        crc_ends        <= next_crc_ends;
+        in_packet_bytes <= next_bytes;
       end
-
-      if (took_head1)        multiplying <= stripe_words != 7'd0;
-      else if (multiplying)  multiplying <= multiplier[6:1] != 6'd0;
     end
 
   // The stripe number goes into error words too, so it has a reset value.
   always_ff @(posedge clk or posedge rst)
     if (rst)                  stripe <= '0;
-    else if (took_good_head0) stripe <= {slot_byte[1], slot_byte[0]};
+    else if (took_head0 && !took_bad) stripe <= {slot_byte[1], slot_byte[0]};
 
   // packet walk
   always_ff @(posedge clk) begin
     took_head0      <= take && state == HEAD0;
-    took_good_head0 <= accept && state == HEAD0;
     took_head1      <= take && state == HEAD1;
     took_word       <= take && word_ends;
-    if (take)
-      for (int e = 0; e < 5; e++) took_end[e] <= need == 4'(e + 1);
-    if (take) took_bytes <= in_packet_bytes;
+    took_bytes <= in_packet_bytes;
 
     if (took) previous <= {slot_byte, previous[2:1]};
 
@@ -341,7 +379,8 @@ module rx_deframe import slm_pkg::*; (
       word_column <= word_column + 1'b1;
     end
 
-    if (take && packet_ends) pads <= 3'(crc_ends ? 4'd5 - need : 4'd0);
+    pads_plan <= 3'(crc_ends ? 4'd5 - need : 4'd0);
+    if (final_due) pads <= pads_plan;
   end
 
   // entries
@@ -413,7 +452,7 @@ module rx_deframe import slm_pkg::*; (
     else if (error_load)
       entry <= info_word(RX_ERR, stripe, 1'b0, '0, '0, '0, 1'b0, '0, error_cause);
     else
-      entry <= data_word(stripe, word_row, word_column, word_addr, word_bytes[WORD_BITS-1:0]);
+      entry <= data_word(stripe, word_row, word_column, word_addr, word_data);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -427,6 +466,7 @@ module rx_deframe import slm_pkg::*; (
       final_settle   <= 1'b0;
       took_again     <= 1'b0;
       final_pending  <= 1'b0;
+      final_busy     <= 1'b0;
       error_pending  <= 1'b0;
       error_cause    <= '0;
       notice_pending <= 1'b0;
@@ -451,6 +491,7 @@ module rx_deframe import slm_pkg::*; (
       final_settle <= final_wait;
       if (final_settle)     final_pending <= 1'b1;
       else if (final_load)  final_pending <= 1'b0;
+      final_busy <= final_due || final_wait || final_settle || (final_pending && !final_load);
 
       tile_done  <= final_load && !is_eos;
       eos_done   <= final_load && is_eos;

@@ -55,3 +55,24 @@ Info: Max frequency for clock 'clk': 163.16 MHz (PASS at 160.00 MHz)
 ## Not covered
 
 The static placer was run on two seeds only. Hold time is not reported out of context. The IDDRX2F gearing, the bit order it delivers and the crossing into the write FIFO belong to the top level and were not part of this run.
+
+## Deframer next state registered (after a0fe4ce)
+
+The data check gave every word its stripe row and column, and the deframer's next-state logic grew with them. On the release run of a0fe4ce rx_a missed 120 MHz on three seeds, on paths such as the tile width through the words-left test into `in_packet_bytes` (4 LUTs and 9.28 ns of routing), and out of context the receiver had little margin (HEAD of that tree, `syn/ooc/rx_link.sh`, seeds 1 to 4):
+
+```
+Info: Max frequency for clock 'clk': 162.73 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk': 160.85 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'clk': 176.21 MHz (PASS at 160.00 MHz)
+ERROR: Max frequency for clock 'clk': 159.39 MHz (FAIL at 160.00 MHz)
+```
+
+The worst paths started at `multiplying` or `width`, went through `take` or the `has_words` test, and ended at the pad count or the slot-byte mask. We made the deframer's next state a plan that is formed in every cycle from registers and registered, and applied in the cycle after take (the second header slot's outcome, which depends on the slot itself, is chosen at the apply step). The wait for the start-address multiply is one register formed from the next values of `word_ends` and `multiplying`, so `take` is one LUT of four registers. The words-and-rows test, the pad count, the word cut from the window and the CRC's state half are registered as well. Each of these uses the fact that a slot is taken at most every other cycle, so the registers they read have not changed in the cycle before they are used. The eight link seeds and three reset seeds of `tests/unit/rx/run.sh` pass and write, refuse and drop the same word counts as before the change.
+
+| Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|---|
+| a0fe4ce's receiver | 162.73 | 160.85 | 176.21 | 159.39 | 2,746 | 1,279 |
+| next state planned and registered | 175.72 | 173.34 | 171.61 | 168.10 | | |
+| and pad count, word cut and CRC state half registered | 185.98 | 180.38 | 180.67 | 177.40 | 2,764 | 1,429 |
+
+Figures in MHz, default placer, 160 MHz target. The worst path on every seed of the last row is the aligner's symbol cut into the decoder, not the deframer. The static placer and hold were not run out of context.
