@@ -52,6 +52,9 @@ def main():
         else:
             os.makedirs(logs, exist_ok=True)
             jobs.append((simulator, logs, item))
+    if not jobs:
+        print("FAIL no tests given")
+        sys.exit(1)
     passed = failed = 0
     workers = int(os.environ.get("JOBS", "12"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:

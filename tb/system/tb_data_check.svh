@@ -64,6 +64,7 @@
   realtime    first_bad_time;
   bit         check_read_order;
   bit         sram_data_expected;   // the test expects SRAM_DATA flags
+  int         data_aborts_least, data_aborts_most;   // frames ended for a failed row
 
   function automatic void row_done(bit half, int row, int which, bit bad);
     int k = -1, n = -1;
@@ -228,6 +229,18 @@
     $display("flag log: %0d entries in the test, %0d with SRAM_DATA", flag_history.size(), count);
     if (count != 0 && !sram_data_expected)
       fail($sformatf("%0d flag log entries with SRAM_DATA (bit 15)", count));
+
+    // Data aborts of the frame assembler
+    // We read the count inside the design, because no register shows it
+    // (TX_ABORTS leaves these frames out) and the sequencer's own abort puts
+    // the same symbols on the links.
+`ifndef GATE_LEVEL
+    $display("frame assembler: %0d data aborts, %0d to %0d expected", dut.u_core.data_aborts, data_aborts_least,
+             data_aborts_most);
+    if (dut.u_core.data_aborts < data_aborts_least || dut.u_core.data_aborts > data_aborts_most)
+      fail($sformatf("%0d frames ended for a failed row, expected %0d to %0d", dut.u_core.data_aborts,
+                     data_aborts_least, data_aborts_most));
+`endif
   endtask
 
   // SRAM_CHECK_ERRORS, SRAM_CHECK_FIRST and SRAM_CHECK_ROW
@@ -381,7 +394,7 @@
     logic [15:0] value, values[$];
     string target;
     int bad_frame, bad_n, bad_row, width;
-    bit prefetch;
+    bit prefetch, in_band;
 
     check_read_order = 1;
     width = case_words[0];
@@ -457,10 +470,28 @@
         faults_until = 2;
         apply_line_faults(1);
 
+        // +in_band hides the failed-row count from the sequencer during the
+        // first stripe, as if no sram snapshot had come yet, so the lanes'
+        // mark and the frame assembler's data abort must end the frame
+        // alone, and the sequencer then reacts to the data abort count.
+        // Otherwise its reaction to the failed-row count ends the frame
+        // first, about 0.2 us after the flag.
+        in_band = $test$plusargs("in_band");
+        if (in_band) begin
+`ifndef GATE_LEVEL
+          force dut.u_core.u_ctrl.u_seq.sram_seen = 1'b0;
+`else
+          fail("+in_band needs the RTL");
+`endif
+        end
+
         load_bank(1, 1);
         send_stripe(0, 8);
         wait_status(11, 1, 2000, "arming of the first stripe");
         overlap_with(0);
+`ifndef GATE_LEVEL
+        if (in_band) release dut.u_core.u_ctrl.u_seq.sram_seen;
+`endif
 
         // one entry, SRAM_DATA alone, and the check registers
         read_flags(entries);
@@ -531,6 +562,12 @@
             $display("prefetch: frame %0d was cut short when the stripe went dark", flashed);
           end
           expect_images[0] = flashed;
+
+          // One data abort at most, of the frame built from the bad row,
+          // since the stripe is dark from then on. The sequencer's abort can
+          // end that frame first unless the test hides the count from it.
+          if (frame_started(stripe_num[0], first_bad_frame)) data_aborts_most = 1;
+          if (in_band) data_aborts_least = 1;
           if (frame_sent(stripe_num[0], flashed) || flashed < 0)
             fail($sformatf("frame %0d of stripe %0d sent as IMAGE", flashed, stripe_num[0]));
           if (flashed >= 0) expect_data_abort(stripe_num[0], prefetch ? flashed : first_bad_frame);

@@ -291,7 +291,11 @@ module tb_system;
     request_count = count;
     requests++;
     ticket = requests;
-    wait (replies == ticket);
+
+    // The wait is on replies alone, so every inlined call shares one trigger.
+    // A wait on the local ticket gave each of about 300 call sites its own,
+    // and the simulator checked all of them at every time step.
+    while (replies != ticket) @(replies);
     values = reply_values;
   endtask
 
@@ -346,7 +350,7 @@ module tb_system;
     request_data = data;
     requests++;
     ticket = requests;
-    wait (replies == ticket);
+    while (replies != ticket) @(replies);
   endtask
 
 `ifndef GATE_LEVEL

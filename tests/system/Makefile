@@ -31,7 +31,8 @@ CI_TESTS    := permit_sweep:zero:sweep_parts=3,sweep_part=0 permit_sweep:zero:sw
 CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1,words64 pll_pix_loss:zero \
                geometry_tiles:zero pix_table_reset:zero geometry_half:zero spi_check:zero flag_read:zero \
                data_long_short:zero,short1 data_one_word:zero,short_rot check_first:zero,short_rot \
-               sram_flip:zero,short_rot sram_flip:zero,short_rot:target=last sram_flip:zero,short_rot:target=prefetch \
+               sram_flip:zero,short_rot sram_flip:zero,short_rot:target=last sram_flip:zero,short_rot:target=last,in_band \
+               sram_flip:zero,short_rot:target=prefetch \
                sram_stuck:uniform,short_rot sram_stuck:vlines,short_rot:stuck_line=23 sram_addr:zero,short_rot \
                sram_lost:zero,short_rot sram_late:uniform,short_rot sram_late:vlines,short_rot held_writes:zero
 
