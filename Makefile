@@ -3,7 +3,8 @@
 BUILD      ?= build
 TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/share/trellis/database))
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
-SEED       ?= 1
+# the committed seed, whose bitstream is handed over (seed 1 up to release 1.3)
+SEED       ?= 2
 SEEDS      ?= 1 2 3 4
 # The static placer leaves a fifth less wire than the heap placer, and router1
 # then finishes in well under an hour where it took two to over three hours
@@ -175,7 +176,7 @@ full-spi: model-lib
 	$(MAKE) -C tests/system spi-smoke BUILD=$(abspath $(BUILD))/system_spi MODEL_BUILD=$(abspath $(BUILD))/model
 
 full-rates: model-lib
-	$(MAKE) -C tests/system -j4 rates r7-short rates-planted BUILD=$(abspath $(BUILD))/system_rates MODEL_BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C tests/system -j4 rates r7-short rates-planted long-short-long BUILD=$(abspath $(BUILD))/system_rates MODEL_BUILD=$(abspath $(BUILD))/model
 
 # the bitstreams are packed even when a seed misses, and the step then fails
 pnr-bitstream: $(BUILD)/synth/slm_top.json

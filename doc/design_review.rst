@@ -196,7 +196,7 @@ the faults found in the plan.
      - The plan's row entry was the XOR of the words' plain CRC-8s. The CRC's linear part is the same in every column, so an error that repeats in an even number of words of a row cancels. With SRAM0's DQ5 stuck at 0 in a field at level 63, all 58 words of every row carry the same error and every row passes, while every 18th mirror column is flashed at 31 in place of 63. A slice captured a cycle late gives each word the XOR of two neighbours, which telescopes to the row's two end words. These lie in the margin and often agree, so whole rows of wrong data pass.
      - serious
      - Each word's CRC is multiplied by alpha^column in GF(2^8) before it is added, so the entry acts as a CRC of the whole row. The same error in up to 64 consecutive words (up to 254) can no longer cancel, and the specification names exactly the column sets that still do and gives the stuck DQ5 case as its worked example.
-     - tests/unit/sbuf, the data check unit tests (a stuck data line on a uniform field and on vertical lines, a late slice, a flipped bit, a lost write, and a pattern that the specification says escapes); top-level tests sram_stuck and sram_late, each on a uniform field and on a vertical line pattern, and sram_flip, sram_addr and sram_lost, each requiring the frame built from the bad row to go out as ABORT and DARK, the rest of the stripe dark with SRAM_DATA alone in the flag log, and the next stripe exposed code for code
+     - tests/unit/sbuf, the data check unit tests (a stuck data line on a uniform field and on vertical lines, a late slice, a flipped bit, a lost write, and a pattern that the specification says escapes); top-level tests sram_stuck and sram_late, each on a uniform field and on a vertical line pattern, and sram_flip, sram_addr and sram_lost, each requiring the frame built from the bad row to go out as ABORT and DARK, the rest of the stripe dark with SRAM_DATA alone in the flag log, and the next stripe exposed code for code; sram_flip with the failed-row count hidden from the sequencer (in_band), in which the lanes' mark and the frame assembler's data abort must end the frame alone
    * - D2
      - Clearing the 32 entries of a group of rows at its first write stalls the write stream. With link A sending one-word tiles at rows 0, 32, ..., 17,920 and link B sending full rows, every A word waits for a 32-cycle clear, B is served at about 7.4 M words a second while 16.7 M arrive, and B's write FIFO overflows after about 55 us, so a good stripe is flagged DROP.
      - serious

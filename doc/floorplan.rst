@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The design fills 74,515 of the 83,640 LUT cells of the LFE5U-85F after
-placement (seed 1 of the engineering batch of 39106a9, runs/pnr_full.md), and left alone the
+The design fills 74,459 of the 83,640 LUT cells of the LFE5U-85F after
+placement (release 1.4, runs/pnr_full.md), and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
@@ -178,7 +178,10 @@ controller around x = 61. The sram clock was met at 139.02 MHz there, and its
 worst path stayed inside the controller's capture logic. Each store's read
 side selects its block in two registered stages, each group of four blocks
 with its own copy of the select, because the 16 blocks of a store spread over
-some 45 columns.
+some 45 columns. On seed 2 of release 1.4 they sit in the same place, on rows
+y = 22 (13 blocks) and y = 46 (19 blocks) between x = 4 and x = 46, and the
+sram clock's worst paths there are single nets of the controller, not paths
+into or out of the stores (runs/pnr_full.md).
 
 Checking the result
 -------------------
@@ -207,5 +210,6 @@ runs/ keeps the pictures of the runs recorded in runs/pnr_full.md:
 pnr_full_placement.png of release 1.0, pnr_release_1_1_placement.png of
 seed 1 of release 1.1, pnr_checked_placement.png of seed 1 of the batch
 of 6c7d3ca and pnr_fix_placement.png of seed 1 of the batch of 80c14e7,
-which the release 1.2 run placed identically, and
-pnr_data_check_placement.png of seed 1 of the batch of 39106a9.
+which the release 1.2 run placed identically, ,
+pnr_data_check_placement.png of seed 1 of the batch of 39106a9, and
+pnr_1_4_placement.png of seed 2, the committed seed, of release 1.4.

@@ -37,7 +37,7 @@ CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1
                sram_lost:zero,short_rot sram_late:uniform,short_rot sram_late:vlines,short_rot held_writes:zero
 
 .PHONY: ci full spi-smoke rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
-        planted-in-time planted-codes
+        planted-in-time planted-codes long-short-long
 
 $(BUILD)/short/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/short
@@ -48,6 +48,11 @@ $(BUILD)/short_checked/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/short_checked
 	verilator $(VFLAGS) +define+FRAME_ROWS=16 +define+CHECKED_TESTS -Mdir $(BUILD)/short_checked -o Vtb_system \
 	  $(SIM_MODELS) $(RTL) $(TB) > $(BUILD)/short_checked/build.log 2>&1 || { tail -30 $(BUILD)/short_checked/build.log; exit 1; }
+
+$(BUILD)/full_checked/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
+	mkdir -p $(BUILD)/full_checked
+	verilator $(VFLAGS) +define+FRAME_ROWS=256 +define+CHECKED_TESTS -Mdir $(BUILD)/full_checked -o Vtb_system \
+	  $(SIM_MODELS) $(RTL) $(TB) > $(BUILD)/full_checked/build.log 2>&1 || { tail -30 $(BUILD)/full_checked/build.log; exit 1; }
 
 $(BUILD)/full/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/full
@@ -106,6 +111,15 @@ r7: $(RATE_SIM) $(CASES)/rate70_a/codes.hex $(CASES)/rate70_b/codes.hex $(CASES)
 
 r6: $(RATE_SIM) $(CASES)/line_a/codes.hex $(CASES)/line_b/codes.hex
 	$(call rate_run,r6,$(CASES)/line_a$(COMMA)$(CASES)/line_b,rate,+rate=0,10800)
+
+# one half holding a long, a short and a long stripe in turn, at 256 rows a
+# frame, in a full-length build of the checked tests
+long-short-long: $(BUILD)/full_checked/Vtb_system $(CASES)/long_full/codes.hex $(CASES)/short_full/codes.hex
+	mkdir -p $(RATE_LOGS)
+	timeout 10800 $(BUILD)/full_checked/Vtb_system +case=$(CASES)/long_full,$(CASES)/short_full +test=data_long_short \
+	  > $(RATE_LOGS)/long_short_long.log 2>&1; \
+	  status=$$?; grep -E "^PASS|^FAIL|ERROR|^flag log|SRAM_CHECK" $(RATE_LOGS)/long_short_long.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q "^PASS data_long_short" $(RATE_LOGS)/long_short_long.log
 
 # r7 on 10-frame stripes at 2.0 Gb/s, against which the planted runs below
 # are set

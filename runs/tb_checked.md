@@ -108,3 +108,37 @@ This run used `--only marks_reached,marks` on the tree of d71b5f1, and the whole
 | data_abort | sram_flip:zero,short_rot | not caught, the test passes |
 
 The twelve rows of the checked words and the geometry were caught as before. The failing row of plain sram_flip belongs to frame 0, which is read before the lead-in strobe, so the stripe goes dark before any frame starts and neither the lanes' mark nor the frame assembler's data abort is reached. The two rows were moved to sram_flip with target=last, whose row is the last of a later frame's window, and run again alone (`takeout_top.py --only data_abort,lane_mark`, the RTL of a0fe4ce): the baseline passed in 301 s and both take-outs still passed (302 and 314 s). The frame was still ended with ABORT and DARK before its trailer, which leaves the sequencer's own reaction to the failed-row count as the path that ended it, so the top level sees the same frames with either path taken out. Each path is caught at unit level (tests/unit/lane/lane_mark_tb.sv and tests/unit/tx/tb_frame_asm_bad.sv, runs/data_check.md). At the top level a test would have to read the data abort count in the tx status, or the frame assembler's ABORT reason, to tell the two paths apart; that check was not written, and `make takeouts` fails on these two rows (README known issue 30).
+
+### Data abort count and the in-band test (60228b4)
+
+No port or register tells the two paths apart: TX_ABORTS counts every ABORT that the sequencer sends, also one that the frame assembler drops because a data abort has already ended that frame, and the data abort count is not in the register map. A probe copy of the checked simulator showed why the take-outs passed. In sram_flip with target=last the row stream flags the row at 1,611.78 us and the sequencer's ABORT reaches the frame assembler at 1,611.98 us, before any link has taken a CODE_BAD group, so the data abort count was 0 in every sram_* and check_first run on unchanged RTL. The specification allows this race.
+
+Every top-level test now reads the frame assembler's data abort count at its end (`dut.u_core.data_aborts`, by hierarchical reference, left out of the gate-level build) and fails outside its expected range. The range is 0 to 0, and 0 to 1 in a data check test whose frame built from the first bad row started. The new option `+in_band` forces the sequencer's `sram_seen` to 0 during the first stripe, so the sequencer does not see the failed-row count. The lanes' mark and the data abort then have to end the frame alone, the expected count is exactly 1, and the sequencer reacts to the data abort count, a path that no top-level test reached before. With target=last, frame 0 then ends 24.68 us after the lead-in, against 16.89 us when the sequencer ends it. `sram_flip:zero,short_rot:target=last,in_band` is in the checked CI list, and both take-out rows run it with the Verilator error limit raised, because out_link.sv's own simulation check ("EOF or trailer of a frame that took a CODE_BAD group") otherwise stops the simulator before the testbench's verdict, and the script counts that as "could not run".
+
+| Run (tree of eab87ac with these testbench changes) | Result |
+|---|---|
+| the 22 checked tests | 22 passed; 21 expect 0 data aborts, target=last 0 to 1, all read 0 |
+| `+in_band` with target=last, the middle row and prefetch | 3 passed, 1 data abort each |
+| first version of `+in_band`, whose force did not take effect in Verilator | all three failed on the new check: "0 frames ended for a failed row, expected 1 to 1" |
+| `takeout_top.py --only lane_mark,data_abort` | baseline passes (235 s); both caught, `takeouts: 2 caught, 0 not caught, 0 could not run, of 2 (565 s)` |
+| `takeout_top.py --self-test` | baseline passes; "0 caught, 1 not caught", status 1 (443 s) |
+| smoke:zero and tx_reset:zero,short_rot in the main simulator | pass, 0 data aborts |
+
+The data_abort take-out fails with 14 errors, among them frame 0 sent and shown as IMAGE, no flag log entry, and 0 data aborts against 1 expected. In the in-band run the abort comes about 8 us after the row flag, at the end of the frame, where the sequencer's abort comes about 0.2 us after it and cuts the frame short; this was not looked into further.
+
+`tools/run_tests.py` exited 0 when it was given no tests. It now prints "FAIL no tests given" and exits 1, which was seen with an empty list.
+
+### Long, short and long stripe at full length
+
+`make -C tests/system long-short-long` builds the checked tests at 256 rows a frame and runs data_long_short on two new cases, tests/cases/long_full.cfg (two frames, 544 rows of 58 words) and short_full.cfg (one frame, 288 rows). Half 0 holds stripes 11, 13 and 15 (long, short, long) and half 1 stripes 12 and 14, so each half's store is cleared after a long stripe and refilled with a short one and the other way round. It passed in the working tree of 60228b4 in 3,708 s including the build, beside the release run:
+
+```
+after five stripes: SRAM_CHECK_ERRORS 0, SRAM_CHECK_FIRST 0000, SRAM_CHECK_ROW 0
+link 0: 13 frames, IMAGE frames by stripe 4 3 0
+sram: 690432 accesses checked on all slices
+row stream: 116928 items checked in order
+flag log: 0 entries in the test, 0 with SRAM_DATA
+PASS data_long_short
+```
+
+With the two cases in the wrong order the test records its first error ("the second case is not the shorter one") and runs on, so the target's check was seen to fail only through a 600 s limit, with no PASS line. The target is part of `make full` from now on, and the release run, which started before it existed, did not run it.

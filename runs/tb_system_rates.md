@@ -107,6 +107,12 @@ The estimate before the runs came from runs/tb_system_full.md (7 ms in 203 s, 29
 
 A profile of the full-frame smoke test (perf, 46,364 samples) put 45% of the time in VL_SHIFTL_WWI and 9% more in the one function that calls it, which resolves the 108 SRAM data pins (one BB pad model per bit) into dq_pad_in. Verilator evaluates it at every time step in which a delayed process resumes, because slm_top drives dq_pad_out and dq_pad_tristate through delayed continuous assignments (the 3.25 ns clock-to-pad time), and the link, PLL and driver models make such a time step every nanosecond or so. The scheduler took another 25%, and no testbench function reached 0.5%. We moved the SRAM model's own output delays into plain event blocks to take its variables out of that evaluation; the smoke test then took 244 s against 232 s before, the same within the load on the machine, because the pad assigns still force it. That change was not kept. A speed-up would need the pad delay modelled without a delayed continuous assignment, which is RTL and was not touched.
 
+### The slowdown after release 1.2 (60228b4)
+
+In the run of a0fe4ce the full-length runs took about three times as long as the runs above, and rate70, rate48 and r7 reached their three-hour limit. Measured side by side on exported trees, the data check is not the cause: release 1.3 (3af387c) and a0fe4ce's successor ran r6 in 2,457 and 2,416 s, and the short smoke:zero in 117.6 and 122.4 s, against 1,387 s for r6 on 0689e87, the tree of the 655 s above, on the same loaded machine (load 6 to 26 on 15 cores). A perf profile of r6 put about 41% of the time in Verilator's timing scheduler on both, against about 2% on 0689e87. The generated model had 14 trigger schedulers on 0689e87, 307 on release 1.3 and 311 on a0fe4ce's successor, and 292 of them were `wait (replies == ticket)` in tb_system.sv's spi_transfer and table_burst. Verilator inlines the task at every call, about 300 of them since the checked-word tests, so every call's own ticket made a trigger of its own, and all of them were checked at every time step.
+
+The waits are now `while (replies != ticket) @(replies);`, so every call shares one trigger, and the model has 20 trigger schedulers. r6 took 1,337 s (1,198 s of CPU) against 2,416 s, 1.7 to 1.9 times faster at every 500 us of simulated time, with the same rate figures (lane time 436.907 us); smoke:zero took 72.6 s against 122.4 s. `smoke:zero:break=version` still fails on its read value, and the 52 tests of the CI list passed with the change. The 32 signature stores and the new monitors cost 3 to 4%. After the change about half of r6's time is again in the resolution of the 108 SRAM data pins described above.
+
 ## Failed runs
 
 The first r7 run failed after 2,440 s. The testbench read the parameters and data of the second case only when exactly two cases were given, so with three cases stripe 11 was sent with no rows and the run stopped on SRAM writes outside the stripes. The condition now reads two or more cases, and r7 ran again.
