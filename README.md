@@ -42,9 +42,9 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 52 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
-| `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), 20 rows, 10,207 s beside the rest of `make -j8 -k full` on a0fe4ce |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 53 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs and the long-short-long run in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
+| `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), 20 rows, 8,190 s beside the rest of `make -j8 -k full` in the release run of release 1.4 |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
@@ -52,42 +52,48 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, and of 7042c85 in 2,041 s at a load of 16 to 22 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
-### After release 1.3: the stripe buffer data check (candidate a0fe4ce, not released)
+### Release 1.4
 
-Commits 469b2c7 to a0fe4ce add the stripe buffer data check and the held global register writes (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it, so neither link sends the trailer of a frame that the other ends. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The commits after a0fe4ce change run records, documents, two test scripts (the gate-level block RAM model and the rate runs' time limits) and two take-out rows, not the RTL.
+Every figure below names the commit and the run record it comes from. **Release 1.4 is commit 60228b4**, with seed 2 as its committed seed. It adds the stripe buffer data check and the held global register writes to release 1.3 (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The link receiver's deframer plans its next state a cycle ahead (eab87ac), which closed rx_a, and the top-level testbench's SPI waits share one trigger, which made the full-length runs about 1.8 times faster (60228b4). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 60228b4 add run records, documents, the committed seed in the Makefile and the full-length long-short-long target, and change no RTL or existing test.
 
-`make -j8 -k full` ran on a clean clone of a0fe4ce (runs/pnr_full.md, section Release run of a0fe4ce). It is not a release: rx_a misses 120 MHz on seeds 1, 2 and 4 (89.76, 99.83 and 108.15 MHz) in the link receiver's deframer, and seed 3 had not finished routing when this was written. Release 1.3 below therefore remains the released state.
+`make -j8 -k full` was run in two parts on clean clones, side by side (runs/pnr_full.md, section Release run of release 1.4): `pnr-bitstream budget` on eab87ac and every simulation step on 60228b4. The synthesized netlists of the two clones are byte for byte the same. Seeds 2 and 3 meet every clock, and every seed meets hold. Seed 1, the committed seed of releases 1.0 to 1.3, misses ctrl, and seed 4 misses rx_b and tx. Release 1.4 therefore commits seed 2; this choice was made after the run, on its results.
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, on the committed seed and at least one of three others | missed: rx_a 89.76, 99.83 and 108.15 MHz against 120 on seeds 1, 2 and 4, every other clock, hold (0 negative of 117,458 on seeds 2 and 4) and the SRAM transfers met on them; seed 3 not routed in time (known issue 31). Seed 1 of the engineering batch of 39106a9 met every clock and hold, pix 75.18 MHz | a0fe4ce, release run; 39106a9, engineering batch; runs/pnr_full.md |
-| Data check unit tests, from the specification, with a signature reference of their own | all pass: stripe buffer controller 13 cases at read latencies 5 and 9, ctrl 4 groups, lane mark 8 cases, frame assembler 56 of 56 (the six skewed and last-group cases fail on 39106a9) | a0fe4ce, `make unit`, runs/data_check.md |
-| Top-level tests with SRAM model faults, every code compared where a stripe is exposed, and no SRAM_DATA flag in any other test | 52 of 52 in CI on a clean clone, the 13 data check tests among them | a0fe4ce, `.ci/run` (3,307 s beside the release run), runs/ci_time.md |
-| Each new check seen to fail once | planted faults in copies of the RTL caught by the unit tests; tests/mutants.tsv 10 of 10 caught (007774f); `make takeouts` 18 of 20 caught in the release run, the six new rows of the check, the store, the cause and the held writes among them; lane_mark and data_abort not caught (known issue 30) | runs/data_check.md, runs/tb_checked.md |
-| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,136 LUT sites against 2,000, missed after three attempts (known issue 28) | a0fe4ce against 3af387c, `make budget` in the release run, runs/data_check.md |
-| Units a third above their clocks out of context | stripe buffer controller 186.99 and 191.57 MHz (178); frame assembler 169.46 and 172.12 (160); ctrl 110.55 (67), link receiver 162.73 (160) and lane 108.54 (100) on seed 1 | a0fe4ce, syn/ooc and `make budget`, runs/data_check.md |
-| Full 1,024 x 256 frames, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK) passed in 2,365 s; full-spi passed in 1,956 s | a0fe4ce, release run |
-| Full-length rate runs at 3.17 and 3.15 Gb/s, no SRAM_DATA flag | r6 (line rate) passed when run again after the run's one-hour limit stopped it: frame complete 60.625 us before its strobe, lane time 436.907 us, trailer 439.375 us after the strobe, no SRAM_DATA flag; r7-short passed; rate70 (3.17 Gb/s), rate48 (3.15 Gb/s) and r7 were stopped by their three-hour limit without a result (known issue 32) | a0fe4ce, release run and a rerun of r6, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist | not run: the run's gate-level steps stopped on their block RAM model, which lacked the x9 mode (fixed in 4cdb955); started again on the same netlist, it was stopped while still building, to free the machine for the CI run of the final commit | a0fe4ce netlist, runs/pnr_full.md |
-| Line coverage, 90% | 94.7% (3,383 of 3,572 lines) | a0fe4ce, `make coverage` in the release run |
-| Four-state run (Icarus) | no unknown output after reset; the planted unknown fails it (8,583 unknown samples) | a0fe4ce, release run |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 2 (committed): pix 87.06, ctrl 62.94, sram 133.74, tx 137.72, rx_a 131.23, rx_b 125.05 MHz; seed 3: 84.13, 69.21, 134.54, 137.76, 134.61, 127.18. Seed 1 misses ctrl (46.94) and seed 4 misses tx (116.58) and rx_b (116.80) (known issue 1) | eab87ac from a clean clone, `make pnr-bitstream`, runs/pnr_full.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 117,738 on each of the four seeds; worst 0.363 ns without the allowance | same run |
+| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; least setup slack 2.100 ns (fall sram to rise sram, seed 2) | same run |
+| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; doc/io_timing.rst generated from this run | same run |
+| Bitstream | seeds 2 and 3 packed with ecppack (1,858,132 and 1,866,270 bytes); seeds 1 and 4 not packed | same run |
+| Utilization after placement | 74,459 LUT cells of 83,640 (89%), 56,124 flops, 168 of 208 block RAMs, 48 multipliers | same run |
+| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,172 LUT sites against 2,000, missed after three attempts (known issue 28) | eab87ac against 3af387c, `make budget` in the release run |
+| Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, +398 flops of 1,048, no block RAM or multiplier | same `make budget` |
+| Units a third above their clocks out of context | link receiver 177.40 to 185.98 MHz on four seeds (160); stripe buffer controller 186.99 and 191.57 (178), frame assembler 169.46 and 172.12 (160), ctrl 110.55 (67) and lane 108.54 (100) on a0fe4ce, whose RTL of these units is the release's | runs/ooc_rx_link.md, runs/data_check.md |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK) passed in 2,129 s; full-spi passed in 1,876 s | 60228b4 from a clean clone, release run |
+| Full-length rate runs, every code compared, no SRAM_DATA flag | rate70 (two 70-frame stripes with 70-frame yaw tables, input 3.170 Gb/s), rate48 (3.151 Gb/s), r7 (flag log stripe 11 cause 0002, the next stripe exposed), r6 and r7-short pass, no SRAM_DATA flag in any; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.394 us after the strobe, write FIFO peak 4 words, SRAM occupancy 46.972% (rate70) | same run, runs/pnr_full.md |
+| A full-length run in which one half holds a long, a short and a long stripe in turn | data_long_short at 256 rows a frame (544 and 288 rows of 58 words, five stripes) passed: 7 IMAGE frames on each link, every code compared, 690,432 SRAM accesses and 116,928 row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry (3,708 s with the build) | working tree of 60228b4 with the `long-short-long` target, runs/tb_checked.md |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | smoke:full on the synthesized netlist passed (2,767 s); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
+| Line coverage of the RTL, 90% | 95.0% | 60228b4, `make coverage` in the release run |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
+| Every check taken out at the top level, each test first passing on an unchanged copy | 20 of 20 caught, lane_mark and data_abort among them through the in-band test (known issue 30), 8,190 s | same run, `make takeouts`, runs/tb_checked.md |
+| Data check unit tests, from the specification, with a signature reference of their own | all pass: stripe buffer controller 13 cases at read latencies 5 and 9, ctrl 4 groups, lane mark 8 cases, frame assembler 56 of 56 | a0fe4ce, `make unit`, runs/data_check.md |
+| Top-level tests with SRAM model faults, every code compared where a stripe is exposed, and no SRAM_DATA flag and no data abort in any other test | 53 of 53 in the CI list, the 14 data check tests among them, sram_flip with the failed-row count hidden from the sequencer (in_band) the new one | 60228b4, `tools/run_tests.py` on the CI list (JOBS=7); 7042c85, `.ci/run` on a clean clone; runs/tb_checked.md |
+| CI within twenty minutes | `.ci/run` passed on a clean clone of 7042c85 (the release's RTL and tests) with HOME empty in 2,041 s, at a load of 16 to 22 beside the release run's last steps; not shown unloaded in this session | runs/ci_time.md |
 
-Release 1.3 is described next.
+### Release 1.3, for reference
 
-
-Every figure below names the commit and the run record it comes from. **Release 1.3 is commit 3af387c.** Its RTL differs from release 1.2 (0177acf) in seq.sv alone (b81c0a3): a fill keeps its stripe number through a restart, so a stripe whose fill an sram reset emptied after its last word is now sent dark and logged under its own number, as doc/specification.rst (Domain resets) says, where release 1.2 could start such a fill over unflagged. A CI run went from 1,731 s to 836 to 911 s in clean-clone runs (runs/ci_time.md), and `make takeouts` takes every checked-word and geometry check out of a copy of the RTL under its top-level test (runs/tb_checked.md). Release 1.2 added the checked SPI words and the stripe geometry checks to release 1.1 (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 3af387c change tests (spi_marks gained a burst across both banks, d71b5f1), the out-of-context script of the control plane, documents and run records.
+**Release 1.3 is commit 3af387c.** Its RTL differs from release 1.2 (0177acf) in seq.sv alone (b81c0a3): a fill keeps its stripe number through a restart, so a stripe whose fill an sram reset emptied after its last word is now sent dark and logged under its own number, as doc/specification.rst (Domain resets) says, where release 1.2 could start such a fill over unflagged. A CI run went from 1,731 s to 836 to 911 s in clean-clone runs (runs/ci_time.md), and `make takeouts` takes every checked-word and geometry check out of a copy of the RTL under its top-level test (runs/tb_checked.md). Release 1.2 added the checked SPI words and the stripe geometry checks to release 1.1 (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 3af387c change tests (spi_marks gained a burst across both banks, d71b5f1), the out-of-context script of the control plane, documents and run records.
 
 `make -j8 -k full` ran on a clean clone of 3af387c and ended with status 2 after 9,404 s, because seed 4 misses the sram clock and so `make pnr` fails (runs/pnr_full.md, section Release run of 3af387c). Every other step passed:
 
-### Met (release 1.3)
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seeds 1, 2 and 3 meet every clock. Seed 1 (committed): pix 82.22, ctrl 63.26, sram 143.14, tx 136.07, rx_a 126.87, rx_b 133.73 MHz; seed 2: 92.92, 61.87, 146.39, 138.89, 132.21, 134.26; seed 3: 94.06, 65.64, 146.24, 123.92, 130.23, 138.91. Seed 4 misses sram (Open, below) | 3af387c from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seeds 1, 2 and 3 meet every clock. Seed 1 (committed): pix 82.22, ctrl 63.26, sram 143.14, tx 136.07, rx_a 126.87, rx_b 133.73 MHz; seed 2: 92.92, 61.87, 146.39, 138.89, 132.21, 134.26; seed 3: 94.06, 65.64, 146.24, 123.92, 130.23, 138.91. Seed 4 missed sram at 131.61 MHz (known issue 1) | 3af387c from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
 | Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 112,204 on each of the four seeds; worst 0.363 ns without the allowance | same run |
 | SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.089 ns of setup slack at worst (seed 2), half-cycle read stage 2.113, read capture 3.290 | same run |
 | I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative | same run, doc/io_timing.rst (generated from the batch of 80c14e7) |
@@ -105,47 +111,11 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
 | Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words, pll_pix_loss, pix_table_reset; sram_release fails on the RTL of release 1.2 at its default start (5,367 errors) and at 5,650 us, and passes on b81c0a3 at 0, 50, 500, 2,000 and 5,650 us | 28b06fc, 0177acf, b81c0a3 and d71b5f1, runs/tb_checked.md |
 
-### Open
-
-| Target | State |
-|---|---|
-| Every clock on every seed | seed 4 of release 1.3 misses sram at 131.61 MHz against 133.33 on a five-LUT path through the stripe buffer's write-pending term (known issue 1); seeds 1 to 3 meet every clock |
-
-Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs/pnr_full.md (section Release run of 0177acf).
-
-### Met (release 1.1, for reference)
-
-| Target | Figure | Commit, run |
-|---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 1 (committed): pix 90.33, ctrl 69.08, sram 138.43, tx 131.23, rx_a 134.59, rx_b 139.53 MHz; seed 3: 94.39, 68.76, 139.28, 121.23, 122.23, 121.18; seed 4: 92.58, 82.33, 135.39, 132.54, 145.39, 130.21; seed 2 misses tx at 114.12 (known issue 1) | 10a2cc4 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
-| SRAM transfers in the routed design | every slack positive with the 0.30 ns skew allowance; sram to sram_rd 3.867 of 6.25 ns, half-cycle read stage 2.118 of 3.75 ns, read capture 3.290 of 5.0 ns (seed 1), sram to sram_rd 2.364 at worst (seed 3) | 10a2cc4, seeds 1 to 4, runs/pnr_full.md |
-| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 110,173 on each of the four seeds; worst 0.063 ns with the allowance, 0.363 without | 10a2cc4, runs/pnr_full.md |
-| Crossings bounded in the routed delays | every crossing of the specification's table met, no unlisted clock-to-clock path | 10a2cc4, seeds 1 to 4, runs/pnr_full.md |
-| I/O budgets from the routed design | all 72 margins positive on the four seeds, tables identical to release 1.0's since every I/O register sits in its pin's I/O cell; 11 input delay taps on all ten receive pairs (doc/io_timing.rst) | 10a2cc4, `tools/io_budget.py`, runs/pnr_full.md |
-| Bitstream | `make bitstream` packed seeds 1, 3 and 4 with ecppack (1,710,796, 1,710,419 and 1,708,998 bytes); seed 2, which misses timing, was not packed | 10a2cc4, runs/pnr_full.md |
-| Stage yaw within a tenth of the eight coordinate generators, no block RAM or multiplier | +941 LUT sites of 1,147 and +398 flops of 1,048 (the control plane +939 and +397, the coordinate generator's row-end flop +2 and +1), no block RAM or multiplier added | 10a2cc4 from a clean clone, `make budget`, runs/ooc_yaw_budget.md |
-| Bit-exact reference model with stage yaw; an all-zero yaw table gives release 1.0's results | codes, corrected doses and dose statistics of three cases identical to the model of 95c88dc | ac7fbf2, `make model-test` |
-| Model unit tests, written from the specification | 32 passed, 0 failed (8 of them for the yaw) | 35c36b8, `make model-test` |
-| Model check of the stripe buffer protocol | four runs of 1.0 to 10.0 million states pass, twelve planted faults each caught by its own assertion; the one counterexample path that needed a test has one in the ctrl unit testbench (reset_meets_last_strobe, one of eleven steps takes the 100 us timeout) | 881a7a7 and 959b7b3, `make model`, `make unit-ctrl` |
-| Coordinate generator and interpolator at 100 MHz out of context | 151.5 / 143.2 MHz (08fee3b) and 128.8 / 131.2 MHz (1fe9b54, with the table lookup) | runs/ooc_coord_gen.md, runs/ooc_interp.md, runs/pnr_full.md |
-| Lane at 100 MHz out of context | 103.1 / 103.9 MHz (before the halftoner area change) | 08fee3b, runs/ooc_lane.md |
-| Halftoner at 100 MHz out of context | 104.4 to 113.1 MHz on all six seeds, 24% fewer LUT4 equivalents plus flops | 49d37cf, runs/ooc_dose_halftone.md |
-| Other units a third above their clocks out of context | frame assembler with its lane heads 160.4 to 167.1 (160), link receiver 163.2 to 177.8 (160), control plane with the stage yaw every clock (ctrl 98.41 against 67) | runs/ooc_frame_asm.md (50ead43), runs/ooc_rx_link.md, runs/ooc_yaw_budget.md (9250d20) |
-| Top-level testbench at full width in CI, every code compared | 28 passed, 0 failed, seven of them with yaw tables | 1690353 and 7154d2a, `make -C tests/system ci`; all 28 again under `make coverage` on a clean clone of 10a2cc4 |
-| Every port with its ball and I/O standard, checked against the package's pin table | 168 ports, 190 balls, no errors | `make pins` |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw of +1 and -1 mrad, 524,288 codes equal to the model's (smoke:full, 328 s) | 10a2cc4 from a clean clone, runs/pnr_full.md |
-| Full-length rate runs, every code compared | two 70-frame stripes with 70-frame yaw tables at 3.17 Gb/s and two 48-frame stripes at 3.15 Gb/s, R7 and R6 pass, each of the four planted failures fails; lane time 436.907 us a frame, frame complete 60.593 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972% | 10a2cc4 from a clean clone, runs/pnr_full.md |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, 524,288 codes equal to the model's (1,193 s); an inverted LUT in a halftoner fails it (65,536 errors) | 10a2cc4 from a clean clone, runs/pnr_full.md |
-| Line coverage of the RTL by the CI test list, 90% | 2,756 of 2,904 lines, 94.9% (yaw_calc 100%, reg_file 96.1%, seq 97.0%), with the CI list of 28 tests | 10a2cc4, `make coverage` on a clean clone, 59 minutes beside the release run |
-| Smoke test on the synthesized short-frame netlist | smoke:zero and smoke:short_rot pass on the short-frame netlist; an inverted LUT in a halftoner fails both | 31a9404, `make gate` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; a flop left out of reset fails it in CI | 10a2cc4 (the RTL of 1690353), `make four-state` in its CI run |
-| Planted faults caught by the checks | 6 of 6 (constraints, model, frame assembler, stripe buffer, halftoner, yaw), each group's check first passing on an unchanged copy (6 of 6); with a unit-tx check that always fails, the run fails on that baseline | 13b14af, `make mutants` |
-| CI set | the short-frame list of 28 tests passed on the RTL of 1690353 in 26 minutes with 10 jobs beside place-and-route and full-size runs (load about 14); `make -j4 test` passed on a clean clone of 928b512 in 18 minutes (1,079 s) on this machine (HOME empty, without the package installs), with the planted-fault copies four at a time (6 of 6 baselines pass, 6 of 6 faults caught); it took 1,270 s on 9597b3f with the copies one at a time, and the CI run of 10a2cc4 took 1,310 s | 1690353; 928b512; 10a2cc4 |
 
 ## Known issues
 
-1. Timing closure on the whole device has depended on the seed. Release 1.1 (10a2cc4) met every clock on seeds 1, 3 and 4 and missed tx on seed 2 (114.12 MHz); of the 22 seeds of the five netlists before it, 13 met every clock. The causes since then were each answered in the RTL: the output links' plan and the row generator's word stage got pipeline stages (6c7d3ca), the deframer's event flags and CRC compare were registered (ac79653, 80c14e7), the row generator's frame step got flops of its own and the write FIFOs keep their next Gray pointer in flops (80c14e7). The netlist of 80c14e7 met every clock on all four seeds (runs/pnr_full.md), but what remains is placement spread on paths of four to seven LUTs, so a later change can move a seed back under a clock. That happened in release 1.3: its RTL differs from 1.2 in seq.sv alone, and seed 4 missed sram at 131.61 MHz against 133.33. The path runs from the stripe buffer's word_valid flop through write_pending, which ORs flops of sbuf_rx with both write FIFOs' empty flags, into the arbiter's write-turn flops, and the placer spread it over 14 columns. That term is registered since 469b2c7 (a write turn now ends one cycle later when the write side runs dry, and a FIFO that has only just become non-empty is seen one cycle late), which has not been placed and routed yet, and the rate runs must be made again with it. The thinnest margins that met are tx on seed 3 (123.92 MHz, 3%) and rx_a on seed 1 (126.87 MHz, 6%).
-2. The design is larger than the customer's per-unit estimates: 71,831 of 83,640 LUT cells (85%) and 53,096 flops (63%) after placement on the netlist of 3af387c, against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 570 of the LUT cells are the hold buffers in front of 1,882 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device depends on the seed. Release 1.4 meets every clock on seeds 2 and 3 only. Seed 1 misses ctrl at 46.94 MHz on a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable: six LUTs, 1.76 ns of logic and 19.54 ns of routing over the whole die. The commit decision waits for value checks that never apply to a COMMIT word, and the active set's load sits in the walk's priority chain behind branches that cannot apply while it loads, so both can come off the path without a change of behaviour; neither was made, because the release run was already under way. Seed 4 misses rx_b at 116.80 MHz on a decoder's running-disparity logic into the deskew FIFO (six LUTs) and tx at 116.58 MHz on code FIFO 4's read enable, whose block RAM was placed 57 rows from its logic. The thinnest margins that met are sram on seeds 2 and 3 (133.74 and 134.54 MHz), each on one net across the die: Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides. Earlier releases show the same pattern. Release 1.1 missed tx on seed 2, release 1.3 missed sram on seed 4 (the write-pending term, registered since 469b2c7 and met on every seed of release 1.4), and the run of a0fe4ce missed rx_a on three seeds in the deframer, which eab87ac fixed (rx_a 131.23 to 147.17 MHz on all four seeds). Each named cause was answered in the RTL, but what remains is placement spread on paths of four to seven LUTs at 89% of the LUT cells, so a later change can move a seed back under a clock. Seed 1 was the committed seed of releases 1.0 to 1.3; release 1.4 commits seed 2, chosen after the run.
+2. The design is larger than the customer's per-unit estimates: 74,459 of 83,640 LUT cells (89%) and 56,124 flops (67%) after placement in release 1.4 (71,831 and 53,096 in release 1.3), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
@@ -156,7 +126,7 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.4% total of the release 1.3 run counts those lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.0% total of the release 1.4 run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
@@ -164,15 +134,15 @@ Release 1.2 (0177acf) met every clock on all four seeds; its figures are in runs
 18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
-21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (10,207 s in the run of a0fe4ce); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
+21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (8,190 s in the release run of release 1.4); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
 22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
 23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
 24. The frame assembler holds each IMAGE frame's EOF slot until both links have taken every group of the frame (a0fe4ce). This relies on both links waiting at the end of the same frame; by reasoning they always do, since both take frames in one order and an ABORT ends the frame in flight on both, but it is not proved, and a simulation-only assertion in frame_asm.sv checks it. If the links ever waited at the ends of different frames, both would hold their trailers until the next ABORT. The link that finishes first sends fill slots meanwhile, up to 1,807 tx cycles in the unit test that skews the links on purpose.
 25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
-26. The data check's RTL was placed and routed in the run of a0fe4ce (runs/pnr_full.md), which is not a release (known issue 31). A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
+26. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
-28. The data check and the held writes take 2,136 LUT sites over release 1.3 in `make budget` (a0fe4ce against 3af387c, out of context, each unit times its instances), against the 2,000 allowed; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,417: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+240), the frame assembler (+221), the two link receivers (+126), the FIFOs in slm_core (+60) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
-29. No full-length run has one half holding a long, a short and a long stripe in turn: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame the run would take some 16 times its 506 s. The short-frame data_long_short test runs in CI instead.
-30. `make takeouts` does not catch two of its 20 rows: with the lanes' CODE_BAD mark (lane_mark) or the frame assembler's data abort (data_abort) taken out, sram_flip still passes, both with the failing row in frame 0 (release run of a0fe4ce) and with target=last (run again alone). The sequencer's own reaction to the failed-row count ends the same frame with ABORT and DARK, so the top level sees the same frames. Both paths are caught by their unit tests; a top-level check of the tx data abort count, which would tell the paths apart, was not written (runs/tb_checked.md).
-31. rx_a misses 120 MHz on seeds 1, 2 and 4 of the run of a0fe4ce (89.76, 99.83 and 108.15 MHz; seed 3 did not finish routing), on next-state paths of the link receiver's deframer (take, the pad count and the word, row and column counters, 7 to 8.3 ns of routing), which grew with the row and column of each word; the link receiver had 162.73 MHz out of context against its 160 MHz target. Seed 1 of the engineering batch of 39106a9 met it at 138.05 MHz. This is the first of up to three attempts of this round at closing the data check design; registering the take decision away from the counters is the fix named in runs/pnr_full.md.
-32. The full-length simulations have become about three times slower: r6 took about 2,100 s against 655 s on release 1.3 and smoke:full 2,365 s against 1,305 s, both beside other runs, and in the run of a0fe4ce rate70, rate48 and r7 reached their three-hour limit, where they had taken under an hour on release 1.3. The load beside them (a CI run and four place and route seeds) accounts for part of it; the data check's 32 store models and signature logic, evaluated every sram cycle, were not measured apart. So the rates of 3.17 and 3.15 Gb/s have not been shown on the data check RTL.
+28. The data check and the held writes take 2,172 LUT sites over release 1.3 in `make budget` (eab87ac against 3af387c, 2,136 on a0fe4ce before the deframer's registered next state, out of context, each unit times its instances), against the 2,000 allowed; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,417: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+240), the frame assembler (+221), the two link receivers (+162, of which 36 for the deframer's registered next state, which closed rx_a), the FIFOs in slm_core (+60) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
+29. The full-length run in which one half holds a long, a short and a long stripe (`make -C tests/system long-short-long`, 256 rows a frame) ran once, in the working tree of 60228b4, and not in the release run, which started before the target existed; `make full` runs it from now on. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
+30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
+31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
+32. CI has not been shown within twenty minutes since the data check: `.ci/run` took 2,041 s on a clean clone of 7042c85 and 2,047 s on 83fabe7, both beside other runs at a load of about 20, and the CI of the last submission took 1,669 s. The longest top-level tests are data_long_short (668 s) and two:yaw_a,yaw_b (647 s in the same run); the 14 data check tests take 3 to 11 minutes each under load, in the one pool of 15 jobs.

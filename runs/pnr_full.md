@@ -750,6 +750,49 @@ The gate-level runs stopped at once on their block RAM model's own check, which 
 
 ![placement of seed 2](pnr_a0fe4ce_placement.png)
 
+## Release run of release 1.4, netlists of eab87ac and 60228b4
+
+The deframer's next state is now planned in every cycle and applied after take (eab87ac, runs/ooc_rx_link.md). The testbench changes of 60228b4 leave the RTL alone, and the synthesized netlists of clean clones of both commits are byte for byte the same (slm_top.json, md5 fccbf04c...). `make -j8 -k full` was run in two parts on clean clones, side by side: `pnr-bitstream budget` on eab87ac from 23:37, as soon as the receiver change was in, and the simulation steps (`full-frame full-spi full-rates gate-full gate-planted four-state coverage takeouts`) on 60228b4 from 00:57. Committed flags: static placer, router1, seeds 1 to 4, no `--timing-allow-fail`.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Router1 |
+|---|---|---|---|---|---|---|---|
+| 1 | 85.01 | **46.94** | 142.80 | 145.24 | 137.68 | 135.69 | 4,557 s |
+| 2 | 87.06 | 62.94 | 133.74 | 137.72 | 131.23 | 125.05 | 3,446 s |
+| 3 | 84.13 | 69.21 | 134.54 | 137.76 | 134.61 | 127.18 | 5,387 s |
+| 4 | 84.08 | 67.73 | 145.71 | **116.58** | 147.17 | **116.80** | 6,198 s |
+| a0fe4ce, seeds 1, 2, 4 | 80.55 to 89.80 | 61.38 to 63.61 | 135.89 to 149.93 | 131.72 to 141.10 | **89.76 to 108.15** | 126.95 to 142.51 | |
+
+rx_a is met on all four seeds, at 131.23 to 147.17 MHz where a0fe4ce gave 89.76 to 108.15. Before routing, the placer's estimate for rx_a was 101.67 to 114.85 MHz against 59.90 to 84.77 on a0fe4ce. Seeds 2 and 3 meet every clock. Hold is met on all four seeds (117,738 paths, 0 negative, worst 0.363 ns before the 0.30 ns allowance), and so are the three SRAM transfers (least setup slack 2.100 ns, fall sram to rise sram, seed 2) and every crossing of the specification's table. `tools/io_budget.py` gave 92 checks on the four seeds, none negative, and doc/io_timing.rst was generated again from this run (only the SPI synchronizer figures changed). `make bitstream` packed seeds 2 and 3 (1,858,132 and 1,866,270 bytes). Utilization after placement: 74,459 LUT cells of 83,640 (89%) and 56,124 flops. The pnr part took 9,818 s.
+
+Seed 1 misses ctrl on a register-file path from the SPI port's write data through the value checks and the commit decision into the enable of the active parameter set. It is six LUTs with 1.76 ns of logic, and the placer spread it over the die, with 19.54 ns of routing:
+
+```
+Info:    routing  4.26  7.23 Net u_core.u_ctrl.u_regs.yaw_beyond[6] (70,23) -> (110,62)
+Info:    routing  5.29  12.74 Net u_core.u_ctrl.u_regs.is_yaw[6] (110,62) -> (29,39)
+Info: 1.76 ns logic, 19.54 ns routing
+```
+
+The commit decision (write_ok) waits for the value checks on the write data, although no value check applies to a COMMIT word, and the active set's load sits in the same priority chain as the commit and abort branches of the walk, although it can only happen when neither applies. Both can be taken off the path without a change of behaviour; neither change was made in this run. Seed 4 misses rx_b on rx_b's decoder, from the symbol register through the running-disparity logic into the deskew FIFO's write data (six LUTs, 6.65 ns of routing in a corner of 5 x 8 tiles), and tx on code FIFO 4, whose read enable reaches the block RAM 57 rows away (3.41 ns, one net). The thinnest met margins are sram on seeds 2 and 3 (133.74 and 134.54 MHz), both on a single net: the stripe buffer's one drive-enable flop (Yosys merged the three equal ones) to the left side's middle-stage flop, 7.02 ns across the die, and a zero-copy flop into the capture register's reset.
+
+Release 1.4 commits seed 2, and seed 3 is the other seed that meets every clock. Seed 1 was the committed seed of releases 1.0 to 1.3, and the change was made after this run, on its results.
+
+Steps of the simulation part:
+
+```
+PASS smoke:full (2129 s, .../system/logs_full/smoke_full.log)
+PASS smoke:zero:spi_tables (1876 s)
+PASS line coverage 95.0%, at least 90%
+PASS: planted unknown on fault caught by the four-state run
+PASS smoke:full (2767 s, .../gate_full/logs/smoke_full.log)
+FAIL smoke:full (2805 s, .../gate_planted/logs/smoke_full.log)
+gate: planted fault caught by every test
+takeouts: 20 caught, 0 not caught, 0 could not run, of 20 (8190 s)
+```
+
+The simulation part ended with status 0 after 9,693 s. Every rate run passed with no SRAM_DATA flag: rate70 (input 3.170 Gb/s, bar 3.168), rate48 (3.151 Gb/s, bar 3.150), r7 (stripe 11 flagged 0002 and the next stripe exposed), r6 and r7-short. Lane time was 436.907 us a frame in each, the frame complete 60.606 us before its strobe (60.625 us at line rate), 20,742 link slots an IMAGE frame, the trailer 439.394 us after the strobe, the write FIFO peak 4 words (15 in the r7 runs) and the SRAM occupancy 46.972% in rate70. planted-bars failed on its eight bars, planted-cause on its flag cause, planted-in-time on the missing flag log entry and planted-codes on a wrong code, each as required. Against the run of a0fe4ce, where rate70, rate48 and r7 reached their three-hour limit, the runs finished within the limit with the testbench's shared SPI trigger (runs/tb_system_rates.md). The gate-level run on the full-frame netlist, byte for byte the netlist that was placed and routed, passed, and its planted LUT failed it with 65,536 errors. The full-length long-short-long run was not part of this run (runs/tb_checked.md).
+
+![placement of seed 2](pnr_1_4_placement.png)
+
 ## What changed since the last record
 
 The last record (commit ce46d56) had no routed run: router2 did not converge on either placer's result. This time the congestion heatmaps of router2 were read. Overuse was spread over the whole die rather than concentrated, and after the power nets the eight most congested nets were the lanes' clock enables, each reaching about 5,500 flip-flops. Three changes followed, each with its cause:

@@ -142,3 +142,11 @@ PASS data_long_short
 ```
 
 With the two cases in the wrong order the test records its first error ("the second case is not the shorter one") and runs on, so the target's check was seen to fail only through a 600 s limit, with no PASS line. The target is part of `make full` from now on, and the release run, which started before it existed, did not run it.
+
+In the release run of release 1.4 (clean clone of 60228b4) `make takeouts` caught every row, each test first passing on an unchanged copy:
+
+```
+lane_mark        CAUGHT         sram_flip:zero,short_rot:target=last,in_band,verilator+error+limit+100  14 errors, first: [2185196667 ps] ERROR: 0 entries in the flag log, expected 1 (279 s)
+data_abort       CAUGHT         sram_flip:zero,short_rot:target=last,in_band,verilator+error+limit+100  14 errors, first: [2185196667 ps] ERROR: 0 entries in the flag log, expected 1 (203 s)
+takeouts: 20 caught, 0 not caught, 0 could not run, of 20 (8190 s)
+```
