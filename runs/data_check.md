@@ -115,3 +115,7 @@ The third attempt was on the two signature trees, about 353 LUT4 each (220 of th
 ## Not run
 
 The full-length long-short-long run: the checked tests, data_long_short among them, are built only into the short-frame simulator, and at 256 rows a frame it would run some 16 times longer than the 506 s of the short run.
+
+## Budget in the release run of release 1.4
+
+`make budget` on a clean clone of eab87ac (against 3af387c): +2,172 LUT sites against 2,000 (missed), +34 of 34 DP16KD, no multiplier. The 36 sites over a0fe4ce's +2,136 are the two link receivers' registered deframer next state (+18 LUT4 each out of context, runs/ooc_rx_link.md), which closed rx_a. By unit: sbuf_ctrl +1,417, slm_ctrl +240, frame_asm +221, rx_link +162 (two), core_fifos +60, lane +72 (eight). The stage yaw's budget in the same run: +941 of 1,147 LUT sites, pass.
