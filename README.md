@@ -52,7 +52,7 @@ make and python3. `build/` holds every generated file.
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, and of 7042c85 in 2,041 s at a load of 16 to 22 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, and of 4655499 in 1,476 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
@@ -82,7 +82,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Every check taken out at the top level, each test first passing on an unchanged copy | 20 of 20 caught, lane_mark and data_abort among them through the in-band test (known issue 30), 8,190 s | same run, `make takeouts`, runs/tb_checked.md |
 | Data check unit tests, from the specification, with a signature reference of their own | all pass: stripe buffer controller 13 cases at read latencies 5 and 9, ctrl 4 groups, lane mark 8 cases, frame assembler 56 of 56 | a0fe4ce, `make unit`, runs/data_check.md |
 | Top-level tests with SRAM model faults, every code compared where a stripe is exposed, and no SRAM_DATA flag and no data abort in any other test | 53 of 53 in the CI list, the 14 data check tests among them, sram_flip with the failed-row count hidden from the sequencer (in_band) the new one | 60228b4, `tools/run_tests.py` on the CI list (JOBS=7); 7042c85, `.ci/run` on a clean clone; runs/tb_checked.md |
-| CI within twenty minutes | `.ci/run` passed on a clean clone of 7042c85 (the release's RTL and tests) with HOME empty in 2,041 s, at a load of 16 to 22 beside the release run's last steps; not shown unloaded in this session | runs/ci_time.md |
+| CI within twenty minutes | missed: `.ci/run` passed on a clean clone of 4655499 (the release's RTL and tests) with HOME empty in 1,476 s on an idle machine, and on 7042c85 in 2,041 s at a load of 16 to 22 (known issue 32) | runs/ci_time.md |
 
 ### Release 1.3, for reference
 
@@ -145,4 +145,4 @@ Every figure below names the commit and the run record it comes from. **Release 
 29. The full-length run in which one half holds a long, a short and a long stripe (`make -C tests/system long-short-long`, 256 rows a frame) ran once, in the working tree of 60228b4, and not in the release run, which started before the target existed; `make full` runs it from now on. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
 30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
 31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
-32. CI has not been shown within twenty minutes since the data check: `.ci/run` took 2,041 s on a clean clone of 7042c85 and 2,047 s on 83fabe7, both beside other runs at a load of about 20, and the CI of the last submission took 1,669 s. The longest top-level tests are data_long_short (668 s) and two:yaw_a,yaw_b (647 s in the same run); the 14 data check tests take 3 to 11 minutes each under load, in the one pool of 15 jobs.
+32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run, and the CI of the last submission took 1,669 s. The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. The testbench's shared SPI trigger (60228b4) is the one change made for it so far.
