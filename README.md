@@ -145,4 +145,4 @@ Every figure below names the commit and the run record it comes from. **Release 
 29. The full-length run in which one half holds a long, a short and a long stripe (`make -C tests/system long-short-long`, 256 rows a frame) ran once, in the working tree of 60228b4, and not in the release run, which started before the target existed; `make full` runs it from now on. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
 30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
 31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
-32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run, and the CI of the last submission took 1,669 s. The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. The testbench's shared SPI trigger (60228b4) is the one change made for it so far.
+32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run, and the CI of the last submission took 1,669 s. The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. Two changes were made for it: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which took 1,547 s on the same idle machine and was taken back.
