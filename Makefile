@@ -25,10 +25,8 @@ SIM_MODELS := $(wildcard sim/ecp5/*.v)
 all: test
 
 # CI set
-# The top-level tests take longest, so they start first under make -j4. The
-# unit tests start beside them, because after them they were the last stage
-# to end (runs/ci_time.md).
-test: tb unit synth mutants four-state lint pins model-test pack hold-test io-budget-test budget-test signature-test
+# The top-level tests take longest, so they start first under make -j4
+test: tb synth four-state mutants lint pins model-test unit pack hold-test io-budget-test budget-test signature-test
 	@echo "test: all CI stages finished"
 
 lint:
