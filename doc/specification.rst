@@ -288,9 +288,11 @@ Reception
 ~~~~~~~~~
 
 A fill opens at the swap with an expected stripe number, one more than the
-stripe just swapped in (0 after a board reset). Stripe numbers are 16 bits and
-compared modulo 2^16, so "at or above" means a difference below 32,768. Words
-are taken from the two link FIFOs in turn and judged in order:
+stripe just swapped in (the number its bank was committed for, or the number
+received for an uncommitted bank), or 0 after a board reset. Stripe numbers
+are 16 bits and compared modulo 2^16, so "at or above" means a difference
+below 32,768. Words are taken from the two link FIFOs in turn and judged in
+order:
 
 * The first word with a number at or above the expected one sets the fill
   stripe. Link error words carry no number and are only counted.
@@ -367,7 +369,8 @@ once when it is idle, and then pushes one word a cycle while the read queue
 has room. Rows of 4 or more words therefore follow each other without a lost
 cycle, and shorter rows come at most once every four cycles. For example,
 three frames of 288 rows of 58 words, read without a stall, take 50,112 words
-in 50,126 cycles from the exposure start.
+in 50,126 cycles from the exposure start (the row sequencer alone; once the
+row FIFO is full, reads follow the lanes at one word a pix cycle).
 
 Line-buffer ring
 ~~~~~~~~~~~~~~~~
@@ -852,6 +855,18 @@ strobe that comes before they are ready makes a late swap (LATE_SWAP) like
 any other, and the stripe is sent dark. The stripe after it starts at frame 0
 with its own YAW[0], and so does every stripe after a pix reset.
 
+The rows of frame 0 are read from about 1.6 us after the swap, once the
+working-set load and the stripe clear have ended. At the largest stride a row
+and the write turn after it take up to 130 sram cycles (64 reads, a turn of 64
+cycles and the idle cycles), so window rows 0 to 32 are in the ring up to
+33.5 us after the swap (1.6 us, then 32 x 130 + 64 cycles of 7.5 ns and the
+read pipeline). The lanes start frame 0 about 0.25 us after its strobe and
+wait for those rows, and the trailer, under 440 us after the strobe without
+the wait, passes the default DEADLINE of 445 us once the wait exceeds 5 us. A
+lead-in strobe less than 28 us after the swap can make frame 0 late
+(DEADLINE), because frame 0 waits for the rows of its first mirror row, which
+are read after the working-set load.
+
 Timing registers
 ~~~~~~~~~~~~~~~~
 
@@ -982,8 +997,10 @@ Cause bit        Failing case                        Detected                  F
 ===============  ==================================  ========================  ==============================
 0 CRC            tile CRC error, or link decode or   receiver, stripe buffer   the whole stripe in fill
                  framing error                       controller
-1 INCOMPLETE     missing tile or word, reception     stripe buffer             the whole stripe in fill
-                 closed incomplete or empty          controller, at the swap
+1 INCOMPLETE     missing tile or word, an            stripe buffer             the whole stripe in fill
+                 end-of-stripe packet with a bad     controller, at the swap
+                 CRC, reception closed incomplete
+                 or empty
 2 STRIPE         received stripe number is not the   at the swap               the whole stripe in fill
                  committed one
 3 CLOCK          receive clock lost while the fill   clock monitor (ctrl)      the whole stripe in fill
@@ -1037,8 +1054,9 @@ The flag log holds up to 32 entries, each with a stripe number and the cause
 bits above. A stripe is logged once, either at the swap with every fill cause
 seen so far, or when its exposure first goes dark with the causes of that
 moment. A stripe that was dark from its swap gets no second entry. The entry
-names the stripe number that its bank was committed for, so a STRIPE entry
-gives the number that the controller expected, not the one that arrived.
+names the stripe number that its bank was committed for (the number received,
+for an uncommitted bank), so a STRIPE entry gives the number that the
+controller expected, not the one that arrived.
 When the log is full, further entries are dropped and the overflow bit is
 set, but the fault-pending flag and the FAULT pin still rise. Register access is described
 in the Pattern generator interface specification.

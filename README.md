@@ -131,7 +131,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
 17. yaw_calc sizes COS and SIN to 26 and 19 bits from the limits that the commit check enforces, so a bank outside them gets wrong frame values; its stripe is sent dark with PARAMS and never exposed. tests/unit/ctrl/tb_yaw_calc.sv drives legal inputs only.
-18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly the 42 cycles that the interface specification gives.
+18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly 42 ctrl cycles from the swap until frame 0's values are ready, the 20 cycles of the bank register copy that the interface specification gives and 22 after it.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
 21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (8,190 s in the release run of release 1.4); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
