@@ -3,8 +3,8 @@
 BUILD      ?= build
 TRELLIS_DB ?= $(firstword $(wildcard /usr/local/share/trellis/database /usr/share/trellis/database))
 IODB       := $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
-# the committed seed, whose bitstream is handed over (seed 1 up to release 1.3)
-SEED       ?= 2
+# the committed seed, whose bitstream is handed over
+SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 # The static placer leaves a fifth less wire than the heap placer, and router1
 # then finishes in well under an hour where it took two to over three hours

@@ -13,7 +13,10 @@ The table is tests/mutants.tsv. A row names the file, the line's text, the
 operator and the check that must fail. Rows are only ever added; a row whose
 line is moved keeps its fault, because the line is found by its text. A row
 whose line can no longer be found, or whose operator no longer applies,
-fails the run until the row is updated by hand.
+fails the run until the row is updated by hand. A row shown to be equivalent
+to the unchanged design carries the reason in its last column; it stays in
+the table and is reported as equivalent, its line and operator are still
+checked, and another row is drawn in its place.
 """
 import os
 import random
@@ -119,8 +122,12 @@ def read_table():
         return []
     rows = []
     for line in TABLE.read_text().splitlines()[1:]:
-        ident, group, path, operator, text = line.split("\t")
-        rows.append({"id": ident, "group": group, "path": path, "operator": operator, "text": text})
+        fields = line.split("\t")
+        if len(fields) != 6:
+            sys.exit(f"{TABLE}: row with {len(fields)} fields, 6 expected: {line}")
+        ident, group, path, operator, text, equivalent = fields
+        rows.append({"id": ident, "group": group, "path": path, "operator": operator, "text": text,
+                     "equivalent": equivalent})
     return rows
 
 
@@ -144,9 +151,9 @@ def draw(group, count, seed):
         if (path, line) in taken:
             continue
         taken.add((path, line))
-        new.append(f"M{len(rows) + len(new) + 1:03d}\t{group}\t{path}\t{operator}\t{line}")
+        new.append(f"M{len(rows) + len(new) + 1:03d}\t{group}\t{path}\t{operator}\t{line}\t")
     if not TABLE.exists():
-        TABLE.write_text("id\tgroup\tpath\toperator\tline\n")
+        TABLE.write_text("id\tgroup\tpath\toperator\tline\tequivalent\n")
     with TABLE.open("a") as table:
         for row in new:
             table.write(row + "\n")
@@ -199,6 +206,9 @@ def mutant(build, row, tracked):
     mutated = OPERATORS[row["operator"]](lines[index])
     if mutated is None:
         return False, f"{row['id']}: operator {row['operator']} no longer applies"
+    if row["equivalent"]:
+        shutil.rmtree(copy, ignore_errors=True)
+        return None, f"{row['id']} {row['group']} {row['path']}:{index + 1} {row['operator']}: equivalent ({row['equivalent']})"
     lines[index] = mutated
     source.write_text("\n".join(lines))
     code = run_check(copy, row["group"])
@@ -227,9 +237,12 @@ def run(build):
     for _, line in planted:
         print(line)
     clean = sum(ok for ok, _ in base)
-    caught = sum(ok for ok, _ in planted)
-    print(f"mutants: {clean} of {len(groups)} baselines pass, {caught} caught, {len(rows) - caught} missed")
-    sys.exit(0 if clean == len(groups) and caught == len(rows) else 1)
+    equivalent = sum(ok is None for ok, _ in planted)
+    caught = sum(ok is True for ok, _ in planted)
+    missed = len(rows) - equivalent - caught
+    print(f"mutants: {clean} of {len(groups)} baselines pass, {caught} caught, {missed} missed, "
+          f"{equivalent} listed as equivalent")
+    sys.exit(0 if clean == len(groups) and missed == 0 and caught >= 3 else 1)
 
 
 def main():

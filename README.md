@@ -58,13 +58,13 @@ The test command is `make -j4 test`; `.ci/run` installs what it needs and calls 
 
 ### Release 1.4
 
-Every figure below names the commit and the run record it comes from. **Release 1.4 is commit 60228b4**, with seed 2 as its committed seed. It adds the stripe buffer data check and the held global register writes to release 1.3 (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The link receiver's deframer plans its next state a cycle ahead (eab87ac), which closed rx_a, and the top-level testbench's SPI waits share one trigger, which made the full-length runs about 1.8 times faster (60228b4). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 60228b4 add run records, documents, the committed seed in the Makefile and the full-length long-short-long target, and change no RTL or existing test.
+Every figure below names the commit and the run record it comes from. **Release 1.4 is commit 60228b4.** It adds the stripe buffer data check and the held global register writes to release 1.3 (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The link receiver's deframer plans its next state a cycle ahead (eab87ac), which closed rx_a, and the top-level testbench's SPI waits share one trigger, which made the full-length runs about 1.8 times faster (60228b4). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 60228b4 add run records, documents, the committed seed in the Makefile and the full-length long-short-long target, and change no RTL or existing test.
 
-`make -j8 -k full` was run in two parts on clean clones, side by side (runs/pnr_full.md, section Release run of release 1.4): `pnr-bitstream budget` on eab87ac and every simulation step on 60228b4. The synthesized netlists of the two clones are byte for byte the same. Seeds 2 and 3 meet every clock, and every seed meets hold. Seed 1, the committed seed of releases 1.0 to 1.3, misses ctrl, and seed 4 misses rx_b and tx. Release 1.4 therefore commits seed 2; this choice was made after the run, on its results.
+`make -j8 -k full` was run in two parts on clean clones, side by side (runs/pnr_full.md, section Release run of release 1.4): `pnr-bitstream budget` on eab87ac and every simulation step on 60228b4. The synthesized netlists of the two clones are byte for byte the same. Seed 1, the seed committed before the run, misses ctrl, so the bar of every clock on the committed seed is missed. Seeds 2 and 3 meet every clock, seed 4 misses rx_b and tx, and every seed meets hold.
 
 | Target | Figure | Commit, run |
 |---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seed 2 (committed): pix 87.06, ctrl 62.94, sram 133.74, tx 137.72, rx_a 131.23, rx_b 125.05 MHz; seed 3: 84.13, 69.21, 134.54, 137.76, 134.61, 127.18. Seed 1 misses ctrl (46.94) and seed 4 misses tx (116.58) and rx_b (116.80) (known issue 1) | eab87ac from a clean clone, `make pnr-bitstream`, runs/pnr_full.md |
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | missed: seed 1, committed before the run, misses ctrl at 46.94 MHz (pix 85.01, sram 142.80, tx 145.24, rx_a 137.68, rx_b 135.69). Seed 2: pix 87.06, ctrl 62.94, sram 133.74, tx 137.72, rx_a 131.23, rx_b 125.05 MHz; seed 3: 84.13, 69.21, 134.54, 137.76, 134.61, 127.18. Seed 4 misses tx (116.58) and rx_b (116.80) (known issue 1) | eab87ac from a clean clone, `make pnr-bitstream`, runs/pnr_full.md |
 | Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 117,738 on each of the four seeds; worst 0.363 ns without the allowance | same run |
 | SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; least setup slack 2.100 ns (fall sram to rise sram, seed 2) | same run |
 | I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; doc/io_timing.rst generated from this run | same run |
@@ -114,7 +114,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. Release 1.4 meets every clock on seeds 2 and 3 only. Seed 1 misses ctrl at 46.94 MHz on a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable: six LUTs, 1.76 ns of logic and 19.54 ns of routing over the whole die. The commit decision waits for value checks that never apply to a COMMIT word, and the active set's load sits in the walk's priority chain behind branches that cannot apply while it loads, so both can come off the path without a change of behaviour; neither was made, because the release run was already under way. Seed 4 misses rx_b at 116.80 MHz on a decoder's running-disparity logic into the deskew FIFO (six LUTs) and tx at 116.58 MHz on code FIFO 4's read enable, whose block RAM was placed 57 rows from its logic. The thinnest margins that met are sram on seeds 2 and 3 (133.74 and 134.54 MHz), each on one net across the die: Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides. Earlier releases show the same pattern. Release 1.1 missed tx on seed 2, release 1.3 missed sram on seed 4 (the write-pending term, registered since 469b2c7 and met on every seed of release 1.4), and the run of a0fe4ce missed rx_a on three seeds in the deframer, which eab87ac fixed (rx_a 131.23 to 147.17 MHz on all four seeds). Each named cause was answered in the RTL, but what remains is placement spread on paths of four to seven LUTs at 89% of the LUT cells, so a later change can move a seed back under a clock. Seed 1 was the committed seed of releases 1.0 to 1.3; release 1.4 commits seed 2, chosen after the run.
+1. Timing closure on the whole device depends on the seed. Release 1.4 meets every clock on seeds 2 and 3 only. Seed 1 misses ctrl at 46.94 MHz on a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable: six LUTs, 1.76 ns of logic and 19.54 ns of routing over the whole die. The commit decision waits for value checks that never apply to a COMMIT word, and the active set's load sits in the walk's priority chain behind branches that cannot apply while it loads, so both can come off the path without a change of behaviour; neither was made, because the release run was already under way. Seed 4 misses rx_b at 116.80 MHz on a decoder's running-disparity logic into the deskew FIFO (six LUTs) and tx at 116.58 MHz on code FIFO 4's read enable, whose block RAM was placed 57 rows from its logic. The thinnest margins that met are sram on seeds 2 and 3 (133.74 and 134.54 MHz), each on one net across the die: Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides. Earlier releases show the same pattern. Release 1.1 missed tx on seed 2, release 1.3 missed sram on seed 4 (the write-pending term, registered since 469b2c7 and met on every seed of release 1.4), and the run of a0fe4ce missed rx_a on three seeds in the deframer, which eab87ac fixed (rx_a 131.23 to 147.17 MHz on all four seeds). Each named cause was answered in the RTL, but what remains is placement spread on paths of four to seven LUTs at 89% of the LUT cells, so a later change can move a seed back under a clock. Seed 1 is the committed seed.
 2. The design is larger than the customer's per-unit estimates: 74,459 of 83,640 LUT cells (89%) and 56,124 flops (67%) after placement in release 1.4 (71,831 and 53,096 in release 1.3), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.

@@ -119,3 +119,14 @@ The full-length long-short-long run: the checked tests, data_long_short among th
 ## Budget in the release run of release 1.4
 
 `make budget` on a clean clone of eab87ac (against 3af387c): +2,172 LUT sites against 2,000 (missed), +34 of 34 DP16KD, no multiplier. The 36 sites over a0fe4ce's +2,136 are the two link receivers' registered deframer next state (+18 LUT4 each out of context, runs/ooc_rx_link.md), which closed rx_a. By unit: sbuf_ctrl +1,417, slm_ctrl +240, frame_asm +221, rx_link +162 (two), core_fifos +60, lane +72 (eight). The stage yaw's budget in the same run: +941 of 1,147 LUT sites, pass.
+
+## Planted-fault rows M009 and M011
+
+The table holds the first row drawn for the data check again, as M009: `<=` in place of `<` in the loop that builds the weight table of rtl/sbuf/sbuf_check.sv. It scales every weight by alpha on the write side and the read side alike, so no signature compare changes, and the CI run of 2598576 reported it missed. tools/mutants.py now takes a sixth column, the reason a row is equivalent. Such a row stays listed, its line and operator are still checked, and the run reports it as equivalent instead of running it.
+
+`python3 tools/mutants.py draw data_check 1 35` then drew M011, `<=` in place of `<` in the loop over the input bits that builds the CRC masks. That extra pass, k = IN_BITS (114), matches no input bit, so its CRC is zero and it writes zeros into mask bits 114 of each row, which are zero already. The mask function was evaluated both ways in Icarus and gave the same 1,024 bits (and different bits with one pass fewer, so the compare works). M011 is listed as equivalent with that reason, and the same command drew M012, `forward[5]` in place of `forward[4]` in the read-modify-write forwarding. The row on the failed-row count (`if (bad)` inverted), which had been written over M009, is M013.
+
+| Run | Result |
+|---|---|
+| `python3 tools/mutants.py run`, working tree of this change | 10 of 10 baselines pass, 11 caught (M012 and M013 among them), 0 missed, 2 listed as equivalent (M009, M011), status 0 |
+| the same on a copy whose table holds M001 to M003 and M009 and M011 with their reasons removed | M009 and M011 MISSED, status 1 (the model baseline also failed there, because the copy's own git history has no commit 95c88dc) |
