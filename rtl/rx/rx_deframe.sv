@@ -17,7 +17,6 @@ module rx_deframe import slm_pkg::*; (
   input  logic [4:0][9:0] slot,          // {error, k, data} a pair
   input  logic [4:0]      slot_flag,     // error or k
   input  logic            lost,
-  output logic            ready,
   output logic            take,
   output logic            close,
 
@@ -110,13 +109,7 @@ module rx_deframe import slm_pkg::*; (
   assign final_load  = final_pending && !notice_load && !took_data;
   assign error_load  = error_pending && !notice_load && !took_data && !final_due && !final_busy;
 
-  // No slot is taken while an end, error or notice entry waits, so entries
-  // never compete. The condition is kept in one register, busy, made from
-  // the next values of the flags above (notice_ready stands in for
-  // notice_load, which can only hold a slot back one cycle longer).
-  logic busy, notice_ready_next;
-
-  assign ready = !busy;
+  logic notice_ready_next;
 
   // Slot acceptance. A slot is taken on registered conditions alone, so take
   // can drive every enable. A bad slot is taken too, and only the few
@@ -124,8 +117,10 @@ module rx_deframe import slm_pkg::*; (
   logic       bad, accept, abort;
   logic [3:0] bad_cause;
 
-  // slot_valid implies a packet state, since the deskew drops its slot on close and lost
-  assign take      = slot_valid && !busy && !lost && !word_wait;
+  // slot_valid implies a packet state, since the deskew drops its slot on close and lost.
+  // Entries never hold a slot back. A data word comes at most every other
+  // cycle and goes first, so a waiting entry follows within a few cycles.
+  assign take      = slot_valid && !lost && !word_wait;
   assign bad       = |(slot_flag & in_packet_bytes);
   assign bad_cause = (|(slot_error & in_packet_bytes) ? CAUSE_DECODE : 4'h0) |
                      (|(slot_k & ~slot_error & in_packet_bytes) ? CAUSE_KCODE : 4'h0);
@@ -177,8 +172,14 @@ module rx_deframe import slm_pkg::*; (
     for (int p = 0; p < 5; p++)
       crc_bytes[8*p +: 8] = took_bytes[p] ? slot_byte[p] : 8'h00;
 
+  // The first header slot's step starts from the initial value in place of
+  // crc, because crc still holds the last packet's value for its compare
+  // while the next packet begins.
+  localparam logic [31:0] CRC_INIT_STATE = crc32_next(CRC32_INIT, '0, 5);
+
   always_ff @(posedge clk)
-    for (int j = 0; j < 32; j++) crc_state[j] <= ^(crc & CRC_STATE[32*j +: 32]);
+    if (took_head0) crc_state <= CRC_INIT_STATE;
+    else            for (int j = 0; j < 32; j++) crc_state[j] <= ^(crc & CRC_STATE[32*j +: 32]);
 
   always_ff @(posedge clk)
     if (took)
@@ -249,9 +250,11 @@ module rx_deframe import slm_pkg::*; (
       next_bytes     = plan_bytes;
     end
 
-  // A word may not end while the start address is still being multiplied.
-  // The wait is kept in one register made from the next values of both.
-  logic restart, word_ends_next, multiplying_next;
+  // A word may not end while the start address is still being multiplied,
+  // except in the cycle of the last step, whose sum is in word_addr when the
+  // word is loaded. The wait is kept in one register made from the next
+  // values of both.
+  logic restart, word_ends_next, multiplying_next, multiplying_on;
 
   assign restart = lost || start || (took && took_bad);
 
@@ -260,6 +263,9 @@ module rx_deframe import slm_pkg::*; (
     if (took_head1)       multiplying_next = stripe_words != 7'd0;
     else if (multiplying) multiplying_next = multiplier[6:1] != 6'd0;
     else                  multiplying_next = 1'b0;
+    if (took_head1)       multiplying_on = stripe_words[6:1] != 6'd0;
+    else if (multiplying) multiplying_on = multiplier[6:2] != 5'd0;
+    else                  multiplying_on = 1'b0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -277,7 +283,7 @@ module rx_deframe import slm_pkg::*; (
       took_bad    <= take && bad;
       word_ends   <= word_ends_next;
       multiplying <= multiplying_next;
-      word_wait   <= word_ends_next && multiplying_next;
+      word_wait   <= word_ends_next && multiplying_on;
 
       if (restart) begin
         if (start) state <= HEAD0;
@@ -307,10 +313,13 @@ module rx_deframe import slm_pkg::*; (
 
     if (took) previous <= {slot_byte, previous[2:1]};
 
-    if (start)            crc <= CRC32_INIT;
-    else if (took_again)  crc <= crc_state ^ crc_data;
+    if (took_again) crc <= crc_state ^ crc_data;
 
-    if (start) is_eos <= start_eos;
+    // The next packet can begin in the cycle after a close, and its first
+    // header slot is applied five cycles after the close at the earliest. A
+    // result is loaded four or five cycles after the close (one late behind a
+    // notice), so is_eos and the header fields still hold the closed packet.
+    if (took_head0) is_eos <= start_eos;
 
     if (took_head0) begin
       first_col       <= slot_byte[2];
@@ -474,7 +483,6 @@ module rx_deframe import slm_pkg::*; (
       notice_cause   <= '0;
       notice_stripe  <= '0;
       notice_ready   <= 1'b0;
-      busy           <= 1'b0;
       tile_done      <= 1'b0;
       eos_done       <= 1'b0;
       crc_failed     <= 1'b0;
@@ -509,8 +517,6 @@ module rx_deframe import slm_pkg::*; (
       // drops and notices; a rejected notice goes back to pending
       word_dropped <= drop;
       notice_ready <= notice_ready_next;
-      busy         <= close || lost || notice_ready_next || final_due || final_wait || final_settle ||
-                      (final_pending && !final_load) || (error_pending && !error_load);
       if (notice_load) begin
         notice_pending <= 1'b0;
         notice_count   <= '0;

@@ -7,7 +7,7 @@
 module rx_deskew #(
   parameter int PAIRS = 5,
   parameter int DEPTH_BITS = 4,
-  parameter int HOLD_LIMIT = 10     // cycles, four symbols, twice the specification's skew
+  parameter int HOLD_LIMIT = 10     // cycles, the four symbols of skew that the specification allows
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -16,7 +16,6 @@ module rx_deskew #(
   input  logic [PAIRS-1:0][9:0]  symbol,        // {error, k, data}
   input  logic [PAIRS-1:0]       slip,
 
-  input  logic                   ready,
   output logic                   start,
   output logic                   start_eos,
   output logic                   slot_valid,
@@ -106,7 +105,10 @@ module rx_deskew #(
   // one in 2.5 arriving. A slot is loaded only into an empty slot register,
   // so the deframer's take stays off the pop path too. A failure inside a
   // packet takes effect a cycle late through lost.
-  assign begin_packet = !in_packet && !lost && all_marked && !mixed && ready;
+  // A packet may begin in the cycle after the close of the one before, while
+  // the deframer still finishes that one, because the start code then costs
+  // the same two cycles as a slot and back-to-back packets keep up.
+  assign begin_packet = !in_packet && !lost && all_marked && !mixed;
   assign fail_hunt    = !in_packet && !lost && ((all_marked && mixed) || (!all_marked && hold_expired));
   assign fail_packet  = in_packet && (|overflow || |slip);
   assign load         = in_packet && !lost && &filled && !(|popping) && !slot_valid;

@@ -57,7 +57,7 @@ module rx_link import slm_pkg::*; (
     else     slip_seen <= slip;
 
   // deskew and deframing
-  logic            ready, start, start_eos, slot_valid, take, close, lost, deskewed;
+  logic            start, start_eos, slot_valid, take, close, lost, deskewed;
   logic [4:0][9:0] slot;
   logic [4:0]      slot_flag;
   logic            tile_done, eos_done, crc_failed, word_dropped;
@@ -67,13 +67,13 @@ module rx_link import slm_pkg::*; (
     .symbol_valid (decoded_valid),
     .symbol       (decoded),
     .slip         (slip_seen),
-    .ready, .start, .start_eos, .slot_valid, .slot, .slot_flag, .take, .close, .lost, .deskewed
+    .start, .start_eos, .slot_valid, .slot, .slot_flag, .take, .close, .lost, .deskewed
   );
 
   rx_deframe u_deframe (
     .clk, .rst,
     .stripe_words,
-    .start, .start_eos, .slot_valid, .slot, .slot_flag, .lost, .ready, .take, .close,
+    .start, .start_eos, .slot_valid, .slot, .slot_flag, .lost, .take, .close,
     .wr_en, .wr_word, .wr_full,
     .tile_done, .eos_done, .crc_failed, .word_dropped
   );
