@@ -44,9 +44,9 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
   logic signed [24:0] row_base, scale_step;
   logic [9:0]         row_index;
   logic [23:0]        sequence_number, released_q;
-  logic [23:6]        credit_diff;
   logic [1:0]         settle_wait;
   logic               settled, in_stripe, credit, first_row, one_word;
+  logic               credit_near, credit_ahead, credit_fresh;
   logic               row_ready, offer, took, take, push, rq_space;
   logic               frame_step, last_step;
   logic [5:0]         words_left;
@@ -99,19 +99,29 @@ module sbuf_rows import slm_pkg::*, sbuf_pkg::*; (
       took            <= 1'b0;
       frame_step      <= 1'b0;
       last_step       <= 1'b0;
-      credit_diff     <= '0;
+      credit_near     <= 1'b0;
+      credit_ahead    <= 1'b0;
+      credit_fresh    <= 1'b0;
       in_stripe       <= 1'b0;
       credit          <= 1'b0;
       first_row       <= 1'b0;
     end else begin
       released_q <= released;
 
-      // The count of released rows can still hold the previous stripe's value
-      // for a few cycles after expo_start. It is then far above the sequence
-      // number, the difference wraps and no credit is given.
-      in_stripe   <= !row[17] && row[16:0] < {1'b0, stripe_rows};
-      credit_diff <= 18'((sequence_number - released_q) >> 6);
-      credit      <= credit_diff == '0;
+      // Row s may go while s < released + 64. At the end of a frame the
+      // lanes release its whole window, so the released count can run ahead
+      // of the sequence number, and that also gives credit. A count left from
+      // the previous stripe looks ahead in the same way, so after expo_start
+      // an ahead count counts only once the count has been seen at or below
+      // the sequence number (credit_fresh), judged in GEN_ROWS, where the
+      // compare has long seen the new stripe's sequence number. The new
+      // stripe's count starts at zero, so that happens at once.
+      in_stripe    <= !row[17] && row[16:0] < {1'b0, stripe_rows};
+      credit_near  <= 18'((sequence_number - released_q) >> 6) == '0;
+      credit_ahead <= released_q > sequence_number;
+      credit       <= credit_near || (credit_ahead && credit_fresh);
+      if (expo_start)       credit_fresh <= 1'b0;
+      else if (credit_near && gen == GEN_ROWS) credit_fresh <= 1'b1;
 
       // The generator steps a cycle after each offer, and the next row is
       // offered once both compares have seen it, four cycles after the last.
