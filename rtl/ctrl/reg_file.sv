@@ -137,15 +137,15 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   logic [1:0]  committed, table_error, params_error;
   logic [1:0]  mark_pending, mark_shown, bank_hole;
 
-  initial
-    for (int i = 0; i < 64; i++)
-      case (i % 32)
-        1:       bank_ram[i] = 16'd1;
-        4:       bank_ram[i] = 16'h0100;
-        16:      bank_ram[i] = 16'hFFF0;
-        17:      bank_ram[i] = 16'd288;
-        default: bank_ram[i] = 16'd0;
-      endcase
+  // Synthesis drops values set through a computed index (a loop with a case
+  // on i % 32 gave an all-zero INIT), so each default is set by its own line.
+  initial begin
+    for (int i = 0; i < 64; i++) bank_ram[i] = 16'd0;
+    bank_ram[1]  = 16'd1;    bank_ram[32 + 1]  = 16'd1;
+    bank_ram[4]  = 16'h0100; bank_ram[32 + 4]  = 16'h0100;
+    bank_ram[16] = 16'hFFF0; bank_ram[32 + 16] = 16'hFFF0;
+    bank_ram[17] = 16'd288;  bank_ram[32 + 17] = 16'd288;
+  end
 
   assign bank_number = commit_num;
   assign bank_rows   = stripe_rows;
