@@ -19,14 +19,14 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-rates pnr-bitstream mutants four-state hold-test \
+        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-rates pnr-bitstream mutants four-state hold-test reset-check \
         coverage gate gate-full gate-planted bitstream io-budget-test signature-test budget budget-test clean
 
 all: test
 
 # CI set
 # The top-level tests take longest, so they start first under make -j4
-test: tb synth four-state mutants lint pins model-test unit pack hold-test io-budget-test budget-test signature-test
+test: tb synth four-state mutants lint pins model-test unit pack reset-check hold-test io-budget-test budget-test signature-test
 	@echo "test: all CI stages finished"
 
 lint:
@@ -91,10 +91,17 @@ io-budget-test:
 signature-test:
 	sh tests/tools/signature_tables_test.sh $(abspath $(BUILD))/signature_test
 
-# the hold, SRAM transfer and crossing checks on small hand-made designs
+# the hold, SRAM transfer, crossing and reset crossing checks on small hand-made designs
 hold-test:
 	sh tests/tools/hold_check_test.sh
 	sh tests/tools/crossing_check_test.sh
+	sh tests/tools/reset_check_test.sh $(abspath $(BUILD))/reset_check_test
+
+# no asynchronously asserted reset reaches, through logic, a flop that a reset
+# with the same sources does not clear
+reset-check: $(BUILD)/synth/slm_top.json
+	python3 tools/reset_check.py $< --output $(BUILD)/synth/reset_check.txt > /dev/null; \
+	  status=$$?; grep -E "^reset_check|^Result|violation" $(BUILD)/synth/reset_check.txt | tail -5; exit $$status
 
 # line coverage of the RTL by the CI test list, outside CI, about twenty minutes
 coverage: model-lib
@@ -166,7 +173,7 @@ bitstream:
 	done
 
 # every release check outside CI; `make -j8 -k full` runs the parts side by side
-full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream budget four-state coverage takeouts
+full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream reset-check budget four-state coverage takeouts
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib

@@ -255,7 +255,10 @@ Crossing resets
 ~~~~~~~~~~~~~~~
 
 A crossing is reset while either of its domains is, on both sides, so that
-its pointers or its handshake restart together.
+its pointers or its handshake restart together. Each FIFO side has a
+``reset_sync_req``: its own domain's sources assert it asynchronously, as for
+the domain reset, and the far domain's reset flop asserts it through a
+two-flop synchronizer at one of the side's own clock edges.
 
 ================================  ===============================  ==========================================
 Crossing                          Reset sources                    Side synchronizers
@@ -268,17 +271,29 @@ ctrl handshakes with domain X     ctrl or X                        ctrl side: tw
                                                                    reset; X side: ``reset_sync`` of ctrl or X
 ================================  ===============================  ==========================================
 
-The FIFO crossings take the asynchronous sources themselves, so both sides
-assert together and each releases three cycles of its own clock after the
-later source goes. The ctrl handshakes work from the domain resets instead.
-Their X side asserts with X's reset and releases three X cycles after it. Their
-ctrl side follows X's reset through a two-flop synchronizer, two to three ctrl
-cycles late in both directions, and that same synchronized level is the
-"domain in reset" state that the sequencer, the register file and STATUS bits
-4 to 0 read.
+The far reset is taken at a clock edge because the FIFO's status outputs
+(empty, full, levels) feed logic that only the near domain's reset clears.
+Link B's write FIFO enable, for example, depends on link A's empty flag, and
+the frame assembler's requests on the code FIFOs' flags. Had an rx_a reset
+cleared link A's read side between two sram edges, link B's head pointer and
+count could have taken different values at the next edge. The far side now
+enters reset two to three cycles of its own clock after the near side
+(22.5 ns in sram, 40 ns in pix), and each side still releases three cycles of
+its own clock after its last source goes. The near side's pointer jumps to
+zero when it enters reset. On a reader, that jump passes the same two
+synchronizer flops and then at least three more stages (the compare, the
+block RAM read and the output ring) before it can show a word, so the reader
+is in reset before a false word comes out. A writer's full flag sits one stage
+behind its synchronizer, so for one cycle before the writer enters reset it
+can read wrong, and the writer then takes or refuses one word that the far
+domain's reset loses anyway. ``tools/reset_check.py``
+checks on the synthesized netlist that no asynchronously asserted reset
+reaches, through logic, a flop that a reset with the same sources does not
+clear.
 
 The stripe clear is a one-cycle pix pulse from the pix agent, stretched to
-four pix cycles (53 ns) and ORed into the row and code crossings. The
+four pix cycles (53 ns) and taken by the row and code crossings, directly on
+the pix sides and through the two-flop synchronizers on the sram and tx sides. The
 sequencer waits 16 ctrl cycles (320 ns) after the clear has been acknowledged
 before it sends the exposure start to sram, which covers the 53 ns pulse and
 the three-cycle release on both sides.

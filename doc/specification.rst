@@ -1080,10 +1080,12 @@ loss of PLL_PIX lock, and either of them resets every other domain as well,
 so a ctrl reset is a board reset.
 
 A reset of one domain also resets both sides of every crossing it touches.
-Each crossing has a reset that is the OR of its two domains' resets, brought
-into each side by that side's own synchronizer. Both sides enter reset within
-60 ns of each other (the ctrl side of a handshake takes the domain reset
-through a two-flop synchronizer), and both are released within three cycles of
+Each side of a FIFO crossing enters reset asynchronously with its own domain,
+and at one of its own clock edges, through a two-flop synchronizer, when the
+far domain's reset asserts. A reset therefore reaches the logic of another
+domain only at that domain's clock edges. Both sides enter reset within 60 ns
+of each other (the ctrl side of a handshake takes the domain reset through a
+two-flop synchronizer as well), and both are released within three cycles of
 their own clocks after the later of the two resets ends, so FIFO pointers and
 the row credit always restart together at zero. The row FIFO, the released
 count and the code FIFOs are also cleared at every stripe start, before
@@ -1181,12 +1183,14 @@ cycles. The reader takes words from a small ring of flops in front of the
 block RAM, and a read only moves the ring's head. The write FIFOs and the code
 FIFOs, whose readers run at 133 and 120 MHz, read their block RAMs through the
 output registers, so the RAM's 4.85 ns clock-to-output time never meets a
-route; their words take one read cycle more. The write FIFOs' full flags and
-their readers' view of the block RAM's contents come from flops (a word into
-an empty FIFO takes one read cycle more again), and the write FIFOs and the
-row FIFO write their block RAMs from a register stage and show the reader
-their pointers one write cycle later, so no decision of the link receivers or
-the stripe buffer controller meets a block RAM or a pointer through logic. The four-phase handshakes hold their word until the acknowledge
+route; their words take one read cycle more. Every FIFO's full flag and its
+reader's view of the block RAM's contents come from flops (a word into an
+empty FIFO takes one read cycle more again), and the write FIFOs and the row
+FIFO write their block RAMs from a register stage and show the reader their
+pointers one write cycle later, so no decision of the link receivers or the
+stripe buffer controller meets a block RAM or a pointer through logic. The
+flags in flops also keep a pointer that a synchronizer takes while the far
+side enters reset away from the block RAM enables (Domain resets). The four-phase handshakes hold their word until the acknowledge
 returns, deliver it within one source cycle and three destination cycles, and
 take a new word at most every seven cycles of each clock.
 
@@ -1196,11 +1200,11 @@ Crossing                Carries                              Structure          
 rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            60 ns
                         words of link A, in order
 rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            60 ns
-sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            60 ns
+sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            70 ns
                         check flag on a row's last word
-pix to sram             released row count (24 bits)         Gray-coded count, two-flop            30 ns
+pix to sram             released row count (24 bits)         Gray-coded count, two-flop            40 ns
                                                              synchronizer, one step a pix cycle
-pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   50 ns
+pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   60 ns
                         failed row, and frame starts, one    each
                         FIFO a lane
 ctrl to pix             frame start with the frame values,   four-phase handshakes (two)           60 ns, one word
@@ -1219,10 +1223,15 @@ pins to ctrl            STROBE                               two-flop synchroniz
                                                              filter of STROBE_FILTER cycles        default filter
 pins to every domain    RESET_N and the PLL lock outputs     reset synchronizer per domain         3 cycles of each
                                                                                                    clock
-ctrl to every domain    DOMAIN_RESET requests, the ctrl      reset synchronizer per domain         3 cycles of each
-                        reset of each crossing's far side                                          clock
-pix to sram and tx      stripe clear of the row and code     reset synchronizer per side           3 cycles of each
-                        crossings                                                                  clock
+ctrl to every domain    DOMAIN_RESET requests                reset synchronizer per domain         3 cycles of each
+                                                                                                   clock
+rx to sram and back     far domain reset of each write FIFO  two-flop synchronizer into the        3 cycles of each
+                        side                                 side's reset synchronizer             clock
+pix to sram and back    far domain reset of each side of     two-flop synchronizer into the        3 cycles of each
+                        the row FIFO and released count,     side's reset synchronizer             clock
+                        stripe clear of the sram side
+pix to tx and back      far domain reset of each code FIFO   two-flop synchronizer into the        3 cycles of each
+                        side, stripe clear of the tx side    side's reset synchronizer             clock
 domains to ctrl         domain reset state                   two-flop synchronizers                60 ns
 rx clocks to ctrl       clock activity (a 1/16 divider bit)  two-flop synchronizer                 loss seen within
                                                                                                    1 us

@@ -84,23 +84,29 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
 
   assign crossing_clear = clear_stretch[0];
 
-  logic arst_rxa_sram, arst_rxb_sram, arst_rows, arst_codes;
+  // Each side of a crossing is reset asynchronously by its own domain and
+  // synchronously by the far side's domain reset (and by the stripe clear),
+  // so that a reset of one domain reaches the logic of another only at that
+  // domain's clock edges.
   logic rst_wfa_rx, rst_wfa_sram, rst_wfb_rx, rst_wfb_sram;
   logic rst_rows_sram, rst_rows_pix, rst_codes_pix, rst_codes_tx;
 
-  assign arst_rxa_sram = arst_rxa || arst_sram;
-  assign arst_rxb_sram = arst_rxb || arst_sram;
-  assign arst_rows     = arst_sram || arst_pix || crossing_clear;
-  assign arst_codes    = arst_pix || arst_tx || crossing_clear;
-
-  reset_sync u_rst_wfa_rx   (.clk(clk_rxa),  .arst(arst_rxa_sram), .rst(rst_wfa_rx));
-  reset_sync u_rst_wfa_sram (.clk(clk_sram), .arst(arst_rxa_sram), .rst(rst_wfa_sram));
-  reset_sync u_rst_wfb_rx   (.clk(clk_rxb),  .arst(arst_rxb_sram), .rst(rst_wfb_rx));
-  reset_sync u_rst_wfb_sram (.clk(clk_sram), .arst(arst_rxb_sram), .rst(rst_wfb_sram));
-  reset_sync u_rst_rows_sram (.clk(clk_sram), .arst(arst_rows), .rst(rst_rows_sram));
-  reset_sync u_rst_rows_pix  (.clk(clk_pix),  .arst(arst_rows), .rst(rst_rows_pix));
-  reset_sync u_rst_codes_pix (.clk(clk_pix),  .arst(arst_codes), .rst(rst_codes_pix));
-  reset_sync u_rst_codes_tx  (.clk(clk_tx),   .arst(arst_codes), .rst(rst_codes_tx));
+  reset_sync_req #(.REQUESTS(1)) u_rst_wfa_rx (
+    .clk(clk_rxa), .arst(arst_rxa), .far_req(rst_sram), .near_req(1'b0), .rst(rst_wfa_rx));
+  reset_sync_req #(.REQUESTS(1)) u_rst_wfa_sram (
+    .clk(clk_sram), .arst(arst_sram), .far_req(rst_rxa), .near_req(1'b0), .rst(rst_wfa_sram));
+  reset_sync_req #(.REQUESTS(1)) u_rst_wfb_rx (
+    .clk(clk_rxb), .arst(arst_rxb), .far_req(rst_sram), .near_req(1'b0), .rst(rst_wfb_rx));
+  reset_sync_req #(.REQUESTS(1)) u_rst_wfb_sram (
+    .clk(clk_sram), .arst(arst_sram), .far_req(rst_rxb), .near_req(1'b0), .rst(rst_wfb_sram));
+  reset_sync_req #(.REQUESTS(2)) u_rst_rows_sram (
+    .clk(clk_sram), .arst(arst_sram), .far_req({rst_pix, crossing_clear}), .near_req(1'b0), .rst(rst_rows_sram));
+  reset_sync_req #(.REQUESTS(1)) u_rst_rows_pix (
+    .clk(clk_pix), .arst(arst_pix), .far_req(rst_sram), .near_req(crossing_clear), .rst(rst_rows_pix));
+  reset_sync_req #(.REQUESTS(1)) u_rst_codes_pix (
+    .clk(clk_pix), .arst(arst_pix), .far_req(rst_tx), .near_req(crossing_clear), .rst(rst_codes_pix));
+  reset_sync_req #(.REQUESTS(2)) u_rst_codes_tx (
+    .clk(clk_tx), .arst(arst_tx), .far_req({rst_pix, crossing_clear}), .near_req(1'b0), .rst(rst_codes_tx));
 
   // Link receivers
   logic [6:0]  rxa_stripe_words, rxb_stripe_words;
@@ -172,7 +178,10 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0] row_rd_level;
   logic [23:0] released_pix;
 
-  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3), .OUTREG(0), .WR_STAGE(1), .FULL_REG(1)) u_rows (
+  // Both flags of every FIFO below come from flops, so a pointer that the far
+  // side's synchronizer takes while that side enters reset reaches no block
+  // RAM enable before this side's own reset clears it.
+  cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3), .OUTREG(0), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_rows (
     .wr_clk(clk_sram), .wr_rst(rst_rows_sram), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
     .wr_full(bc_full), .wr_level(bc_level),
     .rd_clk(clk_pix), .rd_rst(rst_rows_pix), .rd_en(row_rd_en), .rd_data(row_data),
@@ -210,7 +219,8 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
 
     // The block RAM is read through its output register, because its plain
     // clock-to-output time leaves too little of the tx cycle for the route.
-    cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(CODE_ADDR_BITS), .OUT_DEPTH(3), .OUTREG(1)) u_fifo (
+    cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(CODE_ADDR_BITS), .OUT_DEPTH(3), .OUTREG(1),
+               .FULL_REG(1), .EMPTY_REG(1)) u_fifo (
       .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_en(code_push[lane]), .wr_data(code_word[lane]),
       .wr_full(full), .wr_level(wr_level),
       .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
@@ -219,9 +229,9 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
 
     // A lane still pushes the mirrors that have left its fetch stage when
     // afull rises, at most five words, so 18 entries are ample.
-    always_ff @(posedge clk_pix)
-      code_afull[lane] <= full || rst_codes_pix
-                          || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
+    always_ff @(posedge clk_pix or posedge rst_codes_pix)
+      if (rst_codes_pix) code_afull[lane] <= 1'b1;
+      else               code_afull[lane] <= full || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
 
     // pragma translate_off
     always_ff @(posedge clk_pix)

@@ -21,9 +21,15 @@ module cdc_count #(
 
   sync_bit #(.WIDTH(WIDTH)) u_sync (.clk(dst_clk), .rst(dst_rst), .d(gray_src), .q(gray_dst));
 
+  logic [WIDTH-1:0] binary_dst;
+
   always_comb begin
-    dst_count[WIDTH-1] = gray_dst[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) dst_count[i] = dst_count[i+1] ^ gray_dst[i];
+    binary_dst[WIDTH-1] = gray_dst[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) binary_dst[i] = binary_dst[i+1] ^ gray_dst[i];
   end
+
+  always_ff @(posedge dst_clk or posedge dst_rst)
+    if (dst_rst) dst_count <= '0;
+    else         dst_count <= binary_dst;
 
 endmodule

@@ -21,15 +21,15 @@ module cdc_handshake #(
   logic [WIDTH-1:0] hold;
 
   always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
-      req  <= 1'b0;
-      hold <= '0;
-    end else if (!req && !ack_s && src_valid) begin
-      req  <= 1'b1;
-      hold <= src_data;
-    end else if (req && ack_s) begin
-      req <= 1'b0;
-    end
+    if (src_rst)                               req <= 1'b0;
+    else if (!req && !ack_s && src_valid)      req <= 1'b1;
+    else if (req && ack_s)                     req <= 1'b0;
+
+  // The word has no reset, because a source reset must not change it while
+  // the destination, which that reset does not clear, may be taking it. It is
+  // loaded before every request, so no reset value is ever taken.
+  always_ff @(posedge src_clk)
+    if (!req && !ack_s && src_valid) hold <= src_data;
 
   assign src_ready = !req && !ack_s;
 

@@ -1,0 +1,112 @@
+// Two sides of a FIFO crossing, each reset by its own domain and by the far domain's reset at a clock edge
+module reset_fifo_pair (
+  input  logic       clk_ctrl,
+  input  logic       clk_wr,
+  input  logic       clk_rd,
+  input  logic       reset_n,
+  input  logic [2:0] command,
+  input  logic       push,
+  input  logic       pop,
+  output logic       full,
+  output logic [7:0] taken,
+  output logic [7:0] pushed
+);
+
+  // reset tree
+  logic       board_reset;
+  logic [2:0] req;
+  logic       arst_wr, arst_rd, arst_other;
+  logic       rst_wr, rst_rd, rst_other;
+
+  assign board_reset = !reset_n;
+
+  always_ff @(posedge clk_ctrl or posedge board_reset)
+    if (board_reset) req <= '1;
+    else             req <= command;
+
+  assign arst_wr    = board_reset || req[0];
+  assign arst_rd    = board_reset || req[1];
+  assign arst_other = board_reset || req[2];
+
+  reset_sync u_rst_wr    (.clk(clk_wr), .arst(arst_wr),    .rst(rst_wr));
+  reset_sync u_rst_rd    (.clk(clk_rd), .arst(arst_rd),    .rst(rst_rd));
+  reset_sync u_rst_other (.clk(clk_wr), .arst(arst_other), .rst(rst_other));
+
+  // crossing resets
+  logic rst_fifo_wr, rst_fifo_rd, far_of_rd;
+
+`ifdef UNRELATED
+  assign far_of_rd = rst_other;
+`else
+  assign far_of_rd = rst_wr;
+`endif
+
+  reset_sync_req u_rst_fifo_wr (
+    .clk(clk_wr), .arst(arst_wr), .far_req(rst_rd), .near_req(1'b0), .rst(rst_fifo_wr));
+`ifdef LATE
+  reset_sync_late u_rst_fifo_rd (.clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .rst(rst_fifo_rd));
+`else
+  reset_sync_req u_rst_fifo_rd (
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .near_req(1'b0), .rst(rst_fifo_rd));
+`endif
+
+  // write side
+  logic [2:0] wr_bin, wr_gray, rd_gray_w;
+  logic [2:0] rd_bin, rd_gray, wr_gray_r;
+  logic       accept;
+
+  assign accept = push && !full;
+
+  always_ff @(posedge clk_wr or posedge rst_fifo_wr)
+    if (rst_fifo_wr) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      full    <= 1'b0;
+    end else begin
+      if (accept) begin
+        wr_bin  <= wr_bin + 1'b1;
+        wr_gray <= (wr_bin + 1'b1) ^ ((wr_bin + 1'b1) >> 1);
+      end
+      full <= wr_gray == {~rd_gray_w[2:1], rd_gray_w[0]};
+    end
+
+  sync_bit #(.WIDTH(3)) u_rd_to_wr (.clk(clk_wr), .rst(rst_fifo_wr), .d(rd_gray), .q(rd_gray_w));
+
+  always_ff @(posedge clk_wr or posedge rst_wr)
+    if (rst_wr)      pushed <= '0;
+    else if (accept) pushed <= pushed + 1'b1;
+
+  // read side
+  logic holds, take;
+
+  sync_bit #(.WIDTH(3)) u_wr_to_rd (.clk(clk_rd), .rst(rst_fifo_rd), .d(wr_gray), .q(wr_gray_r));
+
+`ifdef COMBINATIONAL
+  assign holds = rd_gray != wr_gray_r;
+`elsif SYNC_CLEAR
+  always_ff @(posedge clk_rd)
+    if (rst_fifo_rd) holds <= 1'b0;
+    else             holds <= (take ? (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1) : rd_gray) != wr_gray_r;
+`else
+  always_ff @(posedge clk_rd or posedge rst_fifo_rd)
+    if (rst_fifo_rd) holds <= 1'b0;
+    else             holds <= (take ? (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1) : rd_gray) != wr_gray_r;
+`endif
+
+  assign take = pop && holds;
+
+  always_ff @(posedge clk_rd or posedge rst_fifo_rd)
+    if (rst_fifo_rd) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (take) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1);
+    end
+
+  // the consumer belongs to the read domain and outlives a crossing reset
+  always_ff @(posedge clk_rd or posedge rst_rd)
+    if (rst_rd)    taken <= '0;
+    else if (take) taken <= taken + 1'b1;
+
+endmodule
