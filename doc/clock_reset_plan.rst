@@ -277,19 +277,21 @@ Link B's write FIFO enable, for example, depends on link A's empty flag, and
 the frame assembler's requests on the code FIFOs' flags. Had an rx_a reset
 cleared link A's read side between two sram edges, link B's head pointer and
 count could have taken different values at the next edge. The far side now
-enters reset two to three cycles of its own clock after the near side
+enters reset right after the edge at which the request leaves its two-flop
+synchronizer, two to three cycles of its own clock after the near side
 (22.5 ns in sram, 40 ns in pix), and each side still releases three cycles of
-its own clock after its last source goes. The near side's pointer jumps to
-zero when it enters reset. On a reader, that jump passes the same two
-synchronizer flops and then at least three more stages (the compare, the
-block RAM read and the output ring) before it can show a word, so the reader
-is in reset before a false word comes out. A writer's full flag sits one stage
-behind its synchronizer, so for one cycle before the writer enters reset it
-can read wrong, and the writer then takes or refuses one word that the far
-domain's reset loses anyway. ``tools/reset_check.py``
-checks on the synthesized netlist that no asynchronously asserted reset
-reaches, through logic, a flop that a reset with the same sources does not
-clear.
+its own clock after its last source goes.
+
+The near side's Gray pointer jumps to zero when it enters reset, and the far
+side's pointer synchronizer can take that jump as a mixed value, at the same
+edge as the request or one edge earlier. Every FIFO therefore forms its full
+and empty flags, its levels and the released count in flops that the far
+side's reset clears, so the mixed value is cleared before any logic outside
+that reset, or any block RAM enable, can take it. ``tools/reset_check.py``
+checks both rules on the synthesized netlist: no asynchronously asserted
+reset reaches, through logic or through a flop that it clears, a flop that a
+reset with the same sources does not clear, and every multi-bit synchronizer
+that takes such a jump is held this way.
 
 The stripe clear is a one-cycle pix pulse from the pix agent, stretched to
 four pix cycles (53 ns) and taken by the row and code crossings, directly on
