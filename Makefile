@@ -19,7 +19,7 @@ RTL_FILES  := $(shell cat rtl/files.f)
 SIM_MODELS := $(wildcard sim/ecp5/*.v)
 
 .PHONY: all test lint pins model model-lib model-test unit unit-halftone unit-lane unit-rx \
-        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-rates pnr-bitstream mutants four-state hold-test reset-check \
+        unit-sbuf unit-sbuf-geometry unit-tx unit-ctrl unit-yaw cases tb synth pack pnr full full-frame full-spi full-window full-rates pnr-bitstream mutants four-state hold-test reset-check \
         coverage gate gate-full gate-planted bitstream io-budget-test signature-test budget budget-test clean
 
 all: test
@@ -173,11 +173,14 @@ bitstream:
 	done
 
 # every release check outside CI; `make -j8 -k full` runs the parts side by side
-full: full-frame full-spi full-rates gate-full gate-planted pnr-bitstream reset-check budget four-state coverage takeouts
+full: full-frame full-spi full-window full-rates gate-full gate-planted pnr-bitstream reset-check budget four-state coverage takeouts
 	@echo "full: every full-size step finished"
 
 full-frame: model-lib
 	$(MAKE) -C tests/system full BUILD=$(abspath $(BUILD))/system MODEL_BUILD=$(abspath $(BUILD))/model
+
+full-window: model-lib
+	$(MAKE) -C tests/system window-full BUILD=$(abspath $(BUILD))/system_window MODEL_BUILD=$(abspath $(BUILD))/model
 
 full-spi: model-lib
 	$(MAKE) -C tests/system spi-smoke BUILD=$(abspath $(BUILD))/system_spi MODEL_BUILD=$(abspath $(BUILD))/model

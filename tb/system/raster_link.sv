@@ -29,6 +29,7 @@ module raster_link #(
   int          tiles_sent;
   int          tiles_started;     // start-of-tile slots put on the wire
   int          packet_left = -1;  // of the slot on the wire
+  int          gap_slots = 2;     // K28.5 slots after each packet, 0 for back to back
 
   function automatic void set_ppm(real offset, real wander);
     ppm = offset;
@@ -75,8 +76,7 @@ module raster_link #(
       slot.packet_left = slot_count - 1 - s;
       slots.push_back(slot);
     end
-    push_control(K28_5);
-    push_control(K28_5);
+    repeat (gap_slots) push_control(K28_5);
   endfunction
 
   function automatic logic [31:0] crc_of(bytes_t data);

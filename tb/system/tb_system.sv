@@ -643,6 +643,33 @@ module tb_system;
     if (status[bit_index] != value) fail({what, " never happened"});
   endtask
 
+  // Bank registers of both banks before any write, against their power-up
+  // values: offsets 0x00 to 0x11, then COMMIT and BANK_STATUS.
+  // +break=power_up expects ROW_COUNT 289.
+  task automatic check_power_up();
+    int power_up[18] = '{0, 1, 0, 0, 16'h0100, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 16'hFFF0, 288};
+    int mismatches = 0;
+    logic [15:0] values[$];
+    if (broken == "power_up") power_up[17] = 289;
+    for (int bank = 0; bank < 2; bank++) begin
+      spi_read_burst(16'h0100 + 16'h40 * bank, 18, values);
+      foreach (power_up[i])
+        if (values[i] !== 16'(power_up[i])) begin
+          fail($sformatf("bank %0d offset %h reads %h after power-up, expected %h", bank, 8'(i), values[i],
+                         16'(power_up[i])));
+          mismatches++;
+        end
+      spi_read_burst(16'h011F + 16'h40 * bank, 2, values);
+      foreach (values[i])
+        if (values[i] !== 16'h0000) begin
+          fail($sformatf("bank %0d %s reads %h after power-up, expected 0000", bank,
+                         i == 0 ? "COMMIT" : "BANK_STATUS", values[i]));
+          mismatches++;
+        end
+    end
+    $display("power-up: %0d of 40 bank registers differ from their power-up values", mismatches);
+  endtask
+
   task automatic start_board();
     #1000000;
     reset_n = 1;
@@ -654,6 +681,7 @@ module tb_system;
     if (status != 16'h5A4D) fail($sformatf("ID reads %h", status));
     spi_read(16'h0001, status);
     if (status != (broken == "version" ? 16'h0131 : 16'h0130)) fail($sformatf("VERSION reads %h", status));
+    if (test_name == "smoke") check_power_up();
     // test stripe_words starts from the power-up value 58 with the fill open
     if (test_name != "stripe_words") spi_write(16'h000A, stripe_words);
     // short frames run on a 60 us strobe period, full frames on 500 us
@@ -1027,6 +1055,7 @@ module tb_system;
 
 `include "tb_pipeline.svh"
 `include "tb_data_check.svh"
+`include "tb_traffic.svh"
 
   // test
   initial begin
@@ -1045,8 +1074,10 @@ module tb_system;
 `else
     // The rate runs load their tables through the bus as well, because a
     // full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms), and
-    // what they measure is the links, lanes and SRAM.
-    spi_tables = $test$plusargs("spi_tables") || FRAME_ROWS == 256 && !(test_name inside {"rate", "late_swap"});
+    // what they measure is the links, lanes and SRAM. So does the window
+    // test, which is about the row stream.
+    spi_tables = $test$plusargs("spi_tables")
+                 || FRAME_ROWS == 256 && !(test_name inside {"rate", "late_swap", "window"});
 `endif
     if (spi_tables) $display("table bursts over SPI");
     else $display("table bursts through the bus backdoor");
@@ -1455,6 +1486,9 @@ module tb_system;
         want.push_back("dark");
       end
 
+      // back-to-back tiles and wide row windows
+      "back_to_back", "window": traffic_test(want);
+
       // reset and strobe tests
 `include "tb_resets.svh"
       // end of reset and strobe tests
@@ -1485,7 +1519,7 @@ module tb_system;
     if (sram_checked == 0) fail("no SRAM access checked");
     if (!unexposed) report_pipeline();
     if (want.size() != 0) expect_flashes(want);
-    if (test_name inside {"smoke", "two", "rate", "late_swap"}) begin
+    if (test_name inside {"smoke", "two", "rate", "late_swap", "back_to_back", "window"}) begin
       read_flags(entries);
       foreach (entries[i]) $display("flag log entry %0d: stripe %0d, causes %h", i, entries[i][31:16], entries[i][15:0]);
       if (entries.size() != 0) fail($sformatf("%0d entries in the flag log", entries.size()));

@@ -12,9 +12,10 @@ VERILATOR_JOBS ?= 8
 VFLAGS      := --binary --timing -O2 -j $(VERILATOR_JOBS) -MAKEFLAGS --file=$(ROOT)/tests/system/initial_O0.mk --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                -Wno-MULTIDRIVEN -Wno-ZERODLY -Wno-SYNCASYNCNET --top-module tb_system -I$(ROOT)/tb/system
 TB_INCLUDES := $(ROOT)/tb/system/tb_resets.svh $(ROOT)/tb/system/tb_yaw.svh $(ROOT)/tb/system/tb_pipeline.svh $(ROOT)/tb/system/tb_checked.svh $(ROOT)/tb/system/tb_board.svh \
-               $(ROOT)/tb/system/tb_data_check.svh
+               $(ROOT)/tb/system/tb_data_check.svh $(ROOT)/tb/system/tb_traffic.svh
 
-SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64 uniform vlines short1
+SHORT_CASES := zero short_rot edge_max saturate yaw_a yaw_b yaw_row yaw_max yaw_many words1 words64 uniform vlines short1 \
+               narrow4 wide64 window100
 # Both lists are in order of length, longest first, because the tests start
 # in the order given. The permit sweep runs in three interleaved parts.
 CI_TESTS    ?= two:zero,short_rot crc:zero,short_rot two:yaw_a,yaw_b pix_reset:yaw_a,yaw_b \
@@ -23,7 +24,9 @@ CI_TESTS    ?= two:zero,short_rot crc:zero,short_rot two:yaw_a,yaw_b pix_reset:y
                rx_idle_reset:zero,short_rot rxa_reset:zero,short_rot yaw_swap:yaw_a,yaw_b \
                rxb_reset:zero,short_rot uncommitted:zero,short_rot smoke:short_rot smoke:edge_max \
                sram_release:zero,short_rot smoke:saturate smoke:yaw_row deadline:zero pix_release:zero,short_rot \
-               tx_release:zero,short_rot smoke:zero permit_guard:short_rot smoke:yaw_max
+               tx_release:zero,short_rot window:window100:lead_in=late window:window100:lead_in=swap \
+               back_to_back:wide64:tile_words=2,link=1 smoke:zero back_to_back:narrow4:tile_words=1,link=0 \
+               permit_guard:short_rot smoke:yaw_max
 CI_TESTS    := permit_sweep:zero:sweep_parts=3,sweep_part=0 permit_sweep:zero:sweep_parts=3,sweep_part=1 \
                permit_sweep:zero:sweep_parts=3,sweep_part=2 $(CI_TESTS)
 # checked SPI words, stripe geometry, board faults and the stripe buffer data
@@ -37,7 +40,7 @@ CHECKED_TESTS ?= spi_marks:zero geometry_rows:short_rot,zero stripe_words:words1
                sram_lost:zero,short_rot sram_late:uniform,short_rot sram_late:vlines,short_rot held_writes:zero
 
 .PHONY: ci full spi-smoke rates rate70 rate48 r7 r6 r7-short rates-planted planted-bars planted-cause \
-        planted-in-time planted-codes long-short-long
+        planted-in-time planted-codes long-short-long window-full
 
 $(BUILD)/short/Vtb_system: $(RTL) $(SIM_MODELS) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/short
@@ -76,6 +79,12 @@ ci: $(BUILD)/short/Vtb_system $(BUILD)/short_checked/Vtb_system $(foreach name,$
 
 full: $(BUILD)/full/Vtb_system $(CASES)/full/codes.hex
 	python3 $(ROOT)/tools/run_tests.py $(BUILD)/full/Vtb_system $(CASES) $(BUILD)/logs_full smoke:full
+
+# The 359-row window on full frames, with the lead-in right after the swap
+# and a period after it
+window-full: $(BUILD)/full/Vtb_system $(CASES)/window_full/codes.hex
+	JOBS=2 python3 $(ROOT)/tools/run_tests.py $(BUILD)/full/Vtb_system $(CASES) $(BUILD)/logs_window \
+	  window:window_full:lead_in=swap window:window_full:lead_in=late
 
 # A short-frame smoke test with every table over SCK, outside CI because a
 # bank's tables take 6.4 ms of simulated time (about ten minutes)

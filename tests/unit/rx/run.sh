@@ -29,6 +29,15 @@ for seed in $seeds; do
   grep -E '^seed|words written' "$out/link_$seed.log"
   grep -q '^PASS' "$out/link_$seed.log" || { grep ERROR "$out/link_$seed.log" | head -20; exit 1; }
 done
+# back-to-back tiles, as width:STRIPE_WORDS
+for shape in 1:64 2:64 3:64 2:58 1:4 1:1; do
+  width=${shape%:*}
+  words=${shape#*:}
+  log="$out/back_to_back_${width}_$words.log"
+  "$out/link/tb_rx_link" +seed=$((30 + width)) +stripe_words=$words +back_to_back=$width +packets=200 > "$log"
+  grep -E '^back to back|words written' "$log"
+  grep -q '^PASS' "$log" || { grep ERROR "$log" | head -20; exit 1; }
+done
 for seed in 21 22 23; do
   "$out/link/tb_rx_link" +seed=$seed +reset_at=$((seed * 211)) > "$out/reset_$seed.log"
   grep -E 'words written' "$out/reset_$seed.log"

@@ -380,6 +380,7 @@ module tb_rx_link;
   // Test sequence
   initial begin
     automatic int seed = 1, packets = 300, base, tile_number = 0, stripe = 0, sw = 58, reset_at = 0;
+    automatic int back_to_back = 0;
     int counts[4];
     int delay[5];
 
@@ -395,7 +396,29 @@ module tb_rx_link;
 
     stripe = $urandom_range(16'hFFFF);
     idle(8);
-    for (int n = 0; n < packets; n++) begin
+
+    // +back_to_back=W: good one-row tiles of W words with no idle slot
+    // between packets, the end of stripe right behind the last tile and
+    // another tile right behind that, and the FIFO never full
+    if ($value$plusargs("back_to_back=%d", back_to_back)) begin
+      automatic int per_row;
+      if (back_to_back < 1 || back_to_back > sw)
+        $fatal(1, "+back_to_back=%0d with stripe_words %0d", back_to_back, sw);
+      per_row = sw / back_to_back;
+      allow_full = 1'b0;
+      $display("back to back: %0d tiles of %0d words at stripe_words %0d, then an end of stripe and a tile", packets,
+               back_to_back, sw);
+      for (int n = 0; n < packets; n++) begin
+        send_tile(stripe, (n % per_row) * back_to_back, back_to_back, n / per_row, 1, tile_number, GOOD);
+        tile_number++;
+      end
+      send_eos(stripe, tile_number, (packets + per_row - 1) / per_row, GOOD);
+      stripe = 16'(stripe + 1);
+      send_tile(stripe, 0, back_to_back, 0, 1, tile_number, GOOD);
+    end
+
+    // random packets and faults
+    for (int n = 0; n < packets && back_to_back == 0; n++) begin
       automatic int choice = $urandom_range(99);
       automatic fault_e fault = choice < 75 ? GOOD : choice < 84 ? BAD_CRC : choice < 95 ? BAD_SYMBOL : BAD_MARKER;
       if ($urandom_range(9) == 0) begin

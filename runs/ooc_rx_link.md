@@ -76,3 +76,25 @@ The worst paths started at `multiplying` or `width`, went through `take` or the 
 | and pad count, word cut and CRC state half registered | 185.98 | 180.38 | 180.67 | 177.40 | 2,764 | 1,429 |
 
 Figures in MHz, default placer, 160 MHz target. The worst path on every seed of the last row is the aligner's symbol cut into the decoder, not the deframer. The static placer and hold were not run out of context.
+
+## Back-to-back packets (74fdc49)
+
+Packets of one-word tiles sent back to back overran the deskew FIFOs of release 1.4. The deskew started a packet only while the deframer showed ready, and the deframer held ready low through the close and the result entry, about four cycles after each packet's last slot. With the start slot and two cycles a slot, a packet of N slots after its start code took 2N + 6 + W rx cycles, where W is the wait for the start-address multiply (2 at STRIPE_WORDS 58, 3 at 64), against 2.5(N + 1) on the wire. The ready wait is gone: the next start code is popped in the cycle after the close, the CRC state restarts at the first header slot, so the closed packet's compare is kept, and a word may end in the last multiply cycle.
+
+| Packet | N | Wire (rx cycles) | Release 1.4, STRIPE_WORDS 4 / 58 / 64 | Now |
+|---|---|---|---|---|
+| end of stripe, or a tile with no words | 3 | 10 | 12 | 8 |
+| one word | 6 | 17.5 | 18 / 20 / 21 | 14 / 15 / 16 |
+| two words | 9 | 25 | 24 / 26 / 27 | 20 / 21 / 22 |
+| three words | 12 | 32.5 | 30 / 32 / 33 | 26 / 27 / 28 |
+
+A back-to-back harness built on tests/unit/rx/tb_rx_link.sv (outside the repository) ran every STRIPE_WORDS from 1 to 64, fixed and random tile shapes, end-of-stripe packets, 0 and 40 bits of pair skew, errors, random FIFO-full and forced take stalls. Release 1.4 failed 696 of 1,403 runs, among them every one-word, no-word and end-of-stripe case, and its fullest pair FIFO overflowed. The new RTL passed 2,054 of 2,054, with at most 5 symbols in a pair FIFO in steady traffic. The committed back-to-back unit cases and the top-level tests are recorded in runs/tb_system_short.md.
+
+| Seed | Release 1.4 (MHz) | Now (MHz) |
+|---|---|---|
+| 1 | 185.98 | 180.93 |
+| 2 | 180.38 | 180.96 |
+| 3 | 180.67 | 167.87 |
+| 4 | 177.40 | 191.42 |
+
+Utilization of one link: TRELLIS_COMB 2,764 to 2,789, TRELLIS_FF 1,429 to 1,428, 15 LUT RAMs. The slowest seed's worst path runs from an aligner into its decoder, which did not change. A result entry is now loaded in the same cycle in which the next packet's header fields can be overwritten at the earliest, so there is no spare cycle there: a change that lengthened the close pipeline by one cycle would report the next packet's fields.

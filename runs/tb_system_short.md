@@ -64,6 +64,23 @@ permit_guard  flag log: stripe 2, causes 0040 (EARLY)
 
 Each new check was seen to fail on a planted error (`+break=`): no reset written (rxa, rxb: the in-reset refusal, the link counters, the flag entry and the codes fail), a read while still in reset, a release after the tile, both links reset, COMMIT not equal to STRIPE_NUM for the repeat (bank status and flag log fail), the commit not withdrawn, writes sent to the idle bank (the refusal and REJECT_COUNT fail), bank 1 left uncommitted (cause 0800 instead of 0004), the permit-fall limit at 0 ns, and the two permit-guard strobes moved to the other side of the window.
 
+## Back-to-back tiles, wide row windows and power-up values
+
+Three faults of release 1.4 each got a test, written from the specification, that fails on a copy of release 1.4's RTL (fe24e6c) and passes on 43f5949 (74fdc49 receiver, adee092 row credit, 43f5949 bank register defaults). Both copies were built outside the working tree with the same testbench.
+
+| Test | Case | What it checks | Release 1.4 | 43f5949 |
+|---|---|---|---|---|
+| back_to_back, tile_words=1, link=0 (CI) | narrow4: STRIPE_WORDS 4, 48 rows, 192 one-word tiles on link A, no idle slot, end-of-stripe packet right after the last tile | fill closed complete with every word written, SRAM_DROPPED, SRAM_CRC_ERRORS and SRAM_LINK_ERRORS 0, link counters, every code, empty flag log | FAIL: 176 of 192 words, 16 link errors, stripe dark with causes 0003 | pass, 43 s |
+| back_to_back, tile_words=2, link=1 (CI) | wide64: STRIPE_WORDS 64, 24 rows, 768 two-word tiles on link B with pair skew | the same | FAIL: link B loses alignment, 301 link errors, its end-of-stripe packet never taken and the fill never closes | pass, 49 s |
+| window, lead_in=swap and lead_in=late (CI) | window100: 16-row frames, 2 frames, ROW_OFS -3, ROW_COUNT 100, 5 mrad | every code, no flag log entry (no DEADLINE); in RTL, the ring still filling at the lead-in for swap and full for late | FAIL: frame 1 dark, causes 0020 (DEADLINE) | pass, 56 s and 59 s |
+| window, both lead-ins (make full, `window-full`) | window_full: 256-row frames, ROW_COUNT 359, 6 mrad | the same | FAIL: DEADLINE, the row stream stops at 18,850 items | pass, 164 s and 181 s, 41,644 items |
+| smoke, power-up read (every smoke test) | all 18 bank registers, COMMIT and BANK_STATUS of both banks, right after reset, against the Power-up column | 40 registers | RTL: pass; gate level on the short-frame netlist of syn/gate.ys: FAIL, offsets 01, 04, 10 and 11 read 0000 in both banks (8 errors, 1,315 s) | gate level: pass, 0 of 40 differ (1,320 s) |
+| tb_rx_link `+back_to_back=W` (unit) | 200 tiles, an end-of-stripe packet and one more tile, no idle, at width:STRIPE_WORDS 1:64, 2:64, 3:64, 2:58, 1:4 and 1:1 | every word and counter | FAIL: deskew errors, 256 to 529 errors a shape | pass |
+
+The swap variant strobes 28 us after STATUS first shows the stripe armed, the earliest lead-in at which the specification promises frame 0 on time (Frame values). At that point the ring held 49 of 64 rows (short frames) and 52 of 64 (full frames), so frame 0 still waits for rows, and its frame-end release jumps past the rows sent. On 16-row frames the strobes come 150 us apart: the lanes take a 58-word row in about 0.77 us, so a 100-row window does not fit the 45 us deadline of the 60 us period. A planted wrong expected value (`+break=power_up`, ROW_COUNT 289) fails the power-up check on offset 11 of both banks. With the tests in, the CI top-level list passed 57 of 57 in 504 s (the four new tests 43 to 59 s each, the power-up read about 3 s a smoke test).
+
+Not covered: each top-level back-to-back test runs one stride on one link, the other shapes only in the unit test; the power-up read runs in smoke tests only; the back-to-back and window tests did not run at gate level.
+
 ## Not covered
 
 Consecutive 70-frame stripes at line rate (R6, R7) and frames of 256 rows (see the full-frame run). A strobe just before FLASH_PERMIT rises is not tested, because the rise cannot be predicted from the ports to better than about 100 ns; the 60 to 80 ns after the rise, where the outcome depends on the detection delay, is not tested either. In the receive-domain resets the earliest SPI read comes about 1.7 us after the release, so the 0.3 us in which status reads of that domain are still refused is not hit, and a start of tile in the very first rx cycle cannot be timed from the ports. An rx reset with no fill open is not tested. The pix, tx and sram reset tests clear their expected strobe record and read the ID register, which lies outside the reset domain, as their first access.
