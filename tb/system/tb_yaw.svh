@@ -200,7 +200,7 @@
             $display("working-set loads of %0d and %0d ctrl cycles; lead-in of stripe 2 detected %0d cycles after its load began",
                      load_lengths[0], load_lengths[stripe_loads], int'((strobe_at - load_at) / 20000.0));
             if (load_lengths[0] != 42 || load_lengths[stripe_loads] != 42)
-              fail($sformatf("working-set loads of %0d and %0d ctrl cycles, the specification gives 42",
+              fail($sformatf("working-set loads of %0d and %0d ctrl cycles, 42 expected (20 to copy the bank registers, 22 for frame 0's values)",
                              load_lengths[0], load_lengths[stripe_loads]));
             if (strobe_at != load_end_times[stripe_loads] - (late ? 20000.0 : 0.0))
               fail($sformatf("lead-in detected %0.0f ns from the first cycle after the load, wanted %0.0f",
