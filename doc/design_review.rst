@@ -207,3 +207,39 @@ the faults found in the plan.
      - minor
      - The first failure is held with a valid bit (SRAM_CHECK_FIRST bit 15) until the controller writes SRAM_CHECK_ACK, and reads change nothing.
      - top-level test check_first (the first failure read twice, once with a MISO CRC error, before the clearing write, and STRIPE_ROWS above 32,768 refused at COMMIT); tests/unit/sbuf, the data check unit tests (first failure held and cleared by the acknowledge only)
+
+Faults found in release 1.4
+---------------------------
+
+Four faults were found in the RTL of release 1.4 after its release run. Each
+has a test that fails on release 1.4 and passes on the fifth release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Packets of one- or two-word tiles sent back to back overran the link receiver. The deskew started a packet only while the deframer showed ready, and the deframer held ready low for about four rx cycles after each packet's last slot, so a packet of N slots took 2N + 6 rx cycles and more against 2.5(N + 1) on the wire. The pair FIFOs filled, and words, CRCs and the end-of-stripe packet were lost.
+     - serious
+     - The next packet starts in the cycle after a close, while the deframer finishes the last one. A packet now takes 2N + 2 rx cycles and the multiply wait, which leaves 1.5 cycles or more a packet for every tile shape and STRIPE_WORDS from 1 to 64.
+     - top-level test back_to_back (one-word tiles at STRIPE_WORDS 4 on link A, two-word tiles at 64 on link B, no idle); tests/unit/rx, six back-to-back shapes
+   * - F2
+     - A frame window wider than the rows sent by the frame's end stopped the row stream for good. At the end of a frame the lanes release the whole window, the released count passes the stream's sequence number, and the credit difference wrapped negative, so no credit came back and the stripe went dark with DEADLINE.
+     - serious
+     - A released count ahead of the sequence number gives credit. A count left from the previous stripe is kept out by a flag that is set once the new stripe's count has been seen at or below the sequence number.
+     - top-level test window (100 rows on 16-row frames in CI, 359 rows on full frames in make full, each with an early and a late lead-in strobe)
+   * - F3
+     - The bank registers lost their power-up values in synthesis. The initial block set them through a loop with a computed index, which the synthesis front end did not evaluate, so FRAMES, COS_HI, ROW_OFS and ROW_COUNT read 0 on the device while every RTL simulation showed the documented values.
+     - serious
+     - Each default is set by its own line, which synthesis keeps in the LUT RAM's initial contents.
+     - every smoke test reads both banks right after power-up against the Power-up column, at gate level too (make gate, make gate-full)
+   * - F4
+     - An rx reset reached the other link's write FIFO through logic in the same sram cycle. Link A's FIFO read side was reset asynchronously from the ctrl request, and its empty flag fed link B's FIFO enable and the link pick, which rx_a does not reset, so link B's head and count could go out of step. A pix reset or stripe clear reached the frame assembler's request flops the same way through the code FIFOs.
+     - serious
+     - Each side of a FIFO crossing is reset asynchronously by its own domain and at its own clock edge by the far domain, and every FIFO flag and level comes from flops that this reset clears (Clock and reset plan, Crossing resets).
+     - tools/reset_check.py on the synthesized netlist in CI (3,547 violating endpoint bits on release 1.4, none now) and its planted designs in tests/cases/reset_crossing
