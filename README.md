@@ -33,7 +33,7 @@ Everything is SystemVerilog, with a bit-exact C++ reference model.
 | tests/cases/ | test-case configurations, turned into case folders by tools/gen_case.py |
 | formal/ | Murphi models of the stripe buffer protocol and the script that runs them |
 | syn/ | synthesis scripts, floorplan and out-of-context timing scripts |
-| tools/ | pin plan and pin check, report parsers, hold check, coverage report, placement picture, planted-fault check |
+| tools/ | pin plan and pin check, report parsers, hold, crossing and reset crossing checks, coverage report, placement picture, planted-fault check |
 
 ## Commands
 
@@ -42,14 +42,15 @@ make and python3. `build/` holds every generated file.
 
 | Command | What it does |
 |---|---|
-| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 53 tests in one pool), synthesis, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing and I/O budget checks and of the row signature's tables |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK and the full-length rate runs and the long-short-long run in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
+| `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 53 tests in one pool), synthesis, the reset crossing check of the synthesized netlist, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing, reset crossing and I/O budget checks and of the row signature's tables |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK, the 359-row window on full frames, the full-length rate runs and the long-short-long run in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the reset crossing check, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
 | `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), 20 rows, 8,190 s beside the rest of `make -j8 -k full` in the release run of release 1.4 |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
 | `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), and of the stripe buffer data check, release 1.3 (3af387c) against a commit (`DATA_RELEASE`, HEAD by default), every tree from the repository's history, about ten minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
+| `make reset-check` | no asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear, on the synthesized netlist (tools/reset_check.py) |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
 The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, and of 4655499 in 1,476 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
