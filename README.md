@@ -53,11 +53,48 @@ make and python3. `build/` holds every generated file.
 | `make reset-check` | no asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear, on the synthesized netlist (tools/reset_check.py) |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, and of 4655499 in 1,476 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, of 4655499 in 1,476 s on an idle machine, and of 4ae46e9 (release 1.5) in 1,704 s beside its release run at a load of 30 to 50 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
-### Release 1.4
+### Release 1.5
+
+Every figure below names the commit and the run record it comes from. **Release 1.5 is commit 4ae46e9**, with seed 1 as its committed seed, set before its run. It mends four faults of release 1.4 and adds nothing else (doc/design_review.rst, rows F1 to F4):
+
+* The link receiver takes packets back to back at the line rate, for every tile shape and STRIPE_WORDS from 1 to 64 (74fdc49). Release 1.4 lost words and end-of-stripe packets when one- or two-word tiles followed each other without idle.
+* The row stream gives credit while the released count is ahead of its sequence number (adee092). Release 1.4 stopped the stream for good when a frame's end released more rows than had been sent, as a 359-row window on full frames does, and the rest of the stripe went dark with DEADLINE.
+* The bank registers keep their power-up values on the device (43f5949). In release 1.4 the synthesized netlist read FRAMES, COS_HI, ROW_OFS and ROW_COUNT as 0.
+* Each side of a FIFO crossing is reset asynchronously by its own domain and at its own clock edge by the far domain, and every FIFO flag, level and the released count come from flops (b06539b). In release 1.4 an rx reset reached the other link's write FIFO, and a pix reset or stripe clear the frame assembler's requests, through logic between two clock edges. tools/reset_check.py checks the synthesized netlist for such paths in CI.
+
+The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. VERSION still reads 0x0130. The commits after 4ae46e9 add run records and documents and change no RTL or test. No ECO script or patch exists for any release.
+
+`make -j8 -k full` ran once on a clean clone of 4ae46e9 with HOME empty and ended with status 2 after 7,114 s, because `make budget` fails on the data check's LUT budget (known issue 28); every other step passed (runs/pnr_full.md, section Release run of release 1.5).
+
+| Target | Figure | Commit, run |
+|---|---|---|
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | met on all four seeds. Seed 1 (committed): pix 89.70, ctrl 64.30, sram 141.46, tx 138.39, rx_a 141.80, rx_b 137.57 MHz; seed 2: 82.52, 59.97, 134.93, 140.33, 129.62, 133.30; seed 3: 83.28, 60.50, 140.43, 123.59, 139.66, 141.52; seed 4: 81.72, 56.61, 143.14, 127.53, 134.84, 126.76 | 4ae46e9 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 117,289 on each of the four seeds; worst 0.363 ns without the allowance | same run |
+| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds, the far-reset synchronizers of the crossings among them; least setup slack 2.113 ns (fall sram to rise sram, seed 2) | same run |
+| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; doc/io_timing.rst generated from this run | same run |
+| Bitstream | all four seeds packed with ecppack (1,861,910, 1,867,188, 1,864,373 and 1,862,106 bytes) | same run |
+| Utilization after placement | 74,973 LUT cells of 83,640 (90%), 56,306 flops, 168 of 208 block RAMs, 48 multipliers | same run |
+| No asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear | 0 violations on the synthesized netlist, 212 synchronizer bus bits held by the far side's reset; 3,547 violating endpoint bits on release 1.4's netlist, both crossings of F4 among them | same run and CI, `make reset-check`; runs/reset_check.md |
+| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,116 LUT sites against 2,000, missed (known issue 28) | 4ae46e9 against 3af387c, `make budget` in the release run |
+| Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, no block RAM or multiplier | same `make budget` |
+| Units a third above their clocks out of context | link receiver 167.87 to 191.42 MHz on four seeds (160) on 74fdc49; stripe buffer controller 191.98, 177.68 and 189.07 (178) on 43f5949, seed 2 short by 0.3 MHz (known issue 25) | runs/ooc_rx_link.md, runs/data_check.md |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK, the power-up read of both banks) passed in 1,021 s; full-spi passed in 822 s; the 359-row window on full frames, lead-in 28 us after the swap and late, passed in 384 and 426 s | same run |
+| Full-length rate runs, every code compared, no SRAM_DATA flag | rate70 (input 3.170 Gb/s), rate48 (3.151 Gb/s), r7 (flag log stripe 11 cause 0002, the next stripe exposed), r6 and r7-short pass, no SRAM_DATA flag in any; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.394 us after the strobe, write FIFO peak 4 words, SRAM occupancy 46.972% (rate70) | same run |
+| A full-length run in which one half holds a long, a short and a long stripe in turn | data_long_short at 256 rows a frame (544 and 288 rows of 58 words, five stripes) passed: 7 IMAGE frames on each link, every code compared, 690,432 SRAM accesses and 116,928 row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry (1,870 s of simulation) | same run |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | smoke:full on the synthesized netlist passed (1,674 s), the power-up read of both banks included (0 of 40 registers differ); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
+| Line coverage of the RTL, 90% | 95.0% (3,422 of 3,604 lines) | same run, `make coverage` |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
+| Every check taken out at the top level, each test first passing on an unchanged copy | 20 of 20 caught (4,838 s) | same run, `make takeouts` |
+| Each fault of release 1.4 with a test that fails on release 1.4 and passes on release 1.5 | back_to_back (two in CI) and the rx unit's six back-to-back shapes; window (two in CI, two in `make full`); the power-up read in every smoke test, which fails at gate level on release 1.4; the reset crossing check | runs/tb_system_short.md |
+| Top-level tests in CI, every code compared where a stripe is exposed | 57 of 57 (34 and 23 in the two simulators) | 4ae46e9, `.ci/run` on a clean clone, runs/ci_time.md |
+| Planted faults in CI | 11 of 11 caught, M009 and M011 listed as equivalent with their reasons, 10 of 10 baselines passing | same CI run, runs/data_check.md |
+| CI within twenty minutes | missed: `.ci/run` passed on a clean clone of 4ae46e9 in 1,704 s beside the release run, at a load of 30 to 50; not timed on an idle machine (known issue 32) | runs/ci_time.md |
+
+### Release 1.4, for reference
 
 Every figure below names the commit and the run record it comes from. **Release 1.4 is commit 60228b4.** It adds the stripe buffer data check and the held global register writes to release 1.3 (doc/specification.rst, Stripe buffer data check; doc/interface.rst, SPI port and Register map; doc/design_review.rst, rows D1 to D3). Every word written to the fill half adds its CRC-8, weighted by alpha^column in GF(2^8), into its row's entry of an on-chip store, every row read back is checked against it, and a failed row ends the frame that used it with ABORT and DARK on both links and flags the stripe SRAM_DATA (cause bit 15). Each link holds an IMAGE frame's trailer until both links have taken every group of it. Writes to the global registers take effect at the rise of CS_N, only if the whole transaction passed its checks. VERSION reads 0x0130. The link receiver's deframer plans its next state a cycle ahead (eab87ac), which closed rx_a, and the top-level testbench's SPI waits share one trigger, which made the full-length runs about 1.8 times faster (60228b4). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 60228b4 add run records, documents, the committed seed in the Makefile and the full-length long-short-long target, and change no RTL or existing test.
 
@@ -115,8 +152,8 @@ Every figure below names the commit and the run record it comes from. **Release 
 
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. Release 1.4 meets every clock on seeds 2 and 3 only. Seed 1 misses ctrl at 46.94 MHz on a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable: six LUTs, 1.76 ns of logic and 19.54 ns of routing over the whole die. The commit decision waits for value checks that never apply to a COMMIT word, and the active set's load sits in the walk's priority chain behind branches that cannot apply while it loads, so both can come off the path without a change of behaviour; neither was made, because the release run was already under way. Seed 4 misses rx_b at 116.80 MHz on a decoder's running-disparity logic into the deskew FIFO (six LUTs) and tx at 116.58 MHz on code FIFO 4's read enable, whose block RAM was placed 57 rows from its logic. The thinnest margins that met are sram on seeds 2 and 3 (133.74 and 134.54 MHz), each on one net across the die: Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides. Earlier releases show the same pattern. Release 1.1 missed tx on seed 2, release 1.3 missed sram on seed 4 (the write-pending term, registered since 469b2c7 and met on every seed of release 1.4), and the run of a0fe4ce missed rx_a on three seeds in the deframer, which eab87ac fixed (rx_a 131.23 to 147.17 MHz on all four seeds). Each named cause was answered in the RTL, but what remains is placement spread on paths of four to seven LUTs at 89% of the LUT cells, so a later change can move a seed back under a clock. Seed 1 is the committed seed.
-2. The design is larger than the customer's per-unit estimates: 74,459 of 83,640 LUT cells (89%) and 56,124 flops (67%) after placement in release 1.4 (71,831 and 53,096 in release 1.3), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+1. Timing closure on the whole device depends on the seed. Release 1.5 meets every clock on all four seeds, the committed seed 1 among them, but its thinnest margins are sram on seed 2 (134.93 MHz, 1.2%) and tx on seed 3 (123.59 MHz, 3%). Release 1.4 missed ctrl on seed 1, the seed committed before its run (46.94 MHz, a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable, 19.54 ns of routing over the whole die), and rx_b and tx on seed 4; release 1.3 missed sram on seed 4 and release 1.1 tx on seed 2. Each named cause was answered in the RTL, except the release 1.4 ctrl path, whose commit decision still waits for value checks that never apply to a COMMIT word; on release 1.5 the worst ctrl paths are elsewhere (runs/pnr_full.md). What remains is placement spread on paths of four to seven LUTs at 90% of the LUT cells, so a later change can move a seed back under a clock. Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides; that single net set sram's thinnest margins in release 1.4. Seed 1 is the committed seed.
+2. The design is larger than the customer's per-unit estimates: 74,973 of 83,640 LUT cells (90%) and 56,306 flops (67%) after placement in release 1.5 (74,459 and 56,124 in release 1.4), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
 3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
@@ -127,7 +164,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 10. The hold check takes clock skew as an assumed 0.30 ns allowance, because nextpnr's SDF gives one delay per global buffer and the family data sheet's skew figure was not found; the same allowance is taken from the setup slack of the SRAM transfers. With `tools/hold_buffers.py` every hold slack is positive with it. The edge-clock transfers inside the I/O gearing have no SDF arcs (doc/clock_reset_plan.rst says what guarantees them).
 11. SRAM occupancy in the rate runs counts data cycles only. A stripe that arrives too slowly (the review's R7 case) goes dark with cause INCOMPLETE, because the end of the old exposure closes its reception; LATE_SWAP is left for a swap held back past its lead-in strobe for another reason, which the ctrl unit testbench produces ("swap after the lead-in") and no top-level test does.
 12. The gate-level smoke tests use block RAM, multiplier and I/O buffer models that tests/system/gate.sh writes, because Yosys ships the first two as empty black boxes. The SRAM model's setup and hold checks are never switched on in any top-level run. The gate-level run is of the netlist before placement, without routed delays.
-13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.0% total of the release 1.4 run counts those lines as uncovered.
+13. Verilator does not count the case items of rx_dec8b10b's decode functions, which end in `return`, so that file shows 43% line coverage although the decoder runs in every test; the 95.0% total of the release 1.5 run counts those lines as uncovered.
 14. `make pnr` waits for every seed before it reports, and `make bitstream` runs each seed's report and hold check again, one seed after another. In the release run of 95c88dc seed 3 routed for 1 hour 41 minutes, so the other seeds' reports were first run by hand with the same tools; the run's own reports came out the same.
 15. The register read and the address decode rely on the SPI port's framing: the address holds for at least the eight SCK cycles of the command's CRC before a read uses it and for a whole word before a write does, so a read returns the state of one ctrl cycle before (doc/interface.rst, SPI port). A read whose command fails its CRC returns zeros, which pass the master's CRC check for the 128 addresses whose CRC of value 0 is 0x00, so a master must also see status bit 3 clear in its next transaction.
 16. The stage yaw's resource margin is small and moves with the mapping. The change takes 941 of the 1,147 LUT sites allowed in the release run (939 of them in the control plane); rewriting the yaw limit compare in an equivalent form gave 1,123, because ABC maps the register file's read muxes differently (runs/ooc_yaw_budget.md). A later change to the control plane must be followed by `make budget`, which `make full` runs.
@@ -135,15 +172,19 @@ Every figure below names the commit and the run record it comes from. **Release 
 18. The tests yaw_swap and yaw_swap_late time the lead-in strobe from the sequencer's signals through hierarchical references, so they run on the RTL only, and they hold the working-set load to exactly 42 ctrl cycles from the swap until frame 0's values are ready, the 20 cycles of the bank register copy that the interface specification gives and 22 after it.
 19. `make model-test` (the comparison with release 1.0's model) and `make budget` take commit 95c88dc from the repository's history, so they fail in a shallow clone or without git; tools/mutants.py hands its copies the repository through GIT_DIR.
 20. The top-level simulator builds in under a minute only because tests/system/initial_O0.mk compiles the file that holds the testbench's initial-block coroutines at -O0 (runs/ci_time.md). It names that file as Verilator 5.046 writes it (the first root file). A Verilator that splits its output differently still builds a correct simulator, but about 240 s slower. The tests run about 8% slower for it.
-21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (8,190 s in the release run of release 1.4); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
+21. `make takeouts` (20 checks taken out of copies of the RTL under their top-level tests) runs in `make full` and not in CI, because it builds a simulator for each copy (4,838 s in the release run of release 1.5); CI's planted faults (`make mutants`) reach the unit tests only. The size take-out is caught by a single error, the missing GEOMETRY bit in a flag log entry that is otherwise right.
 22. The top-level tests load the grid, gain and offset tables by forcing the SPI port's bus outputs (tb_system.sv, table_burst), so in CI the SCK side of table words is exercised only by the checked-word tests' level bursts. Every table goes over SCK in `make full` (full-spi, the full frame) and in the gate-level runs. The full-length rate runs load their tables the same way, because a full bank over SCK (6.65 ms) outlasts a 10-frame stripe (5 ms); a controller must therefore keep tables that do not change between such stripes, as doc/specification.rst says.
 23. The stores of the data check clear in 2,048 sram cycles (15.36 us), and a fill of a half whose store is still clearing takes no word meanwhile; the specification derives that the write FIFOs absorb the wait (doc/specification.rst, Stripe buffer data check). The error sets whose weights sum to zero escape, the smallest of them three words of one row at columns such as {0, 1, 25} with the same error, and so does an error pattern of four or more bits in one word whose CRC is zero; the specification lists them. A row is checked only when it is read from the SRAMs, so rows outside the stripe are never checked.
 24. The frame assembler holds each IMAGE frame's EOF slot until both links have taken every group of the frame (a0fe4ce). This relies on both links waiting at the end of the same frame; by reasoning they always do, since both take frames in one order and an ABORT ends the frame in flight on both, but it is not proved, and a simulation-only assertion in frame_asm.sv checks it. If the links ever waited at the ends of different frames, both would hold their trailers until the next ABORT. The link that finishes first sends fill slots meanwhile, up to 1,807 tx cycles in the unit test that skews the links on purpose.
-25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
+25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). On 43f5949, with the row credit of release 1.5, seeds 1 to 3 gave 191.98, 177.68 and 189.07 MHz, seed 2 again on that compare (runs/ooc_sbuf_ctrl.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
 26. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
-28. The data check and the held writes take 2,172 LUT sites over release 1.3 in `make budget` (eab87ac against 3af387c, 2,136 on a0fe4ce before the deframer's registered next state, out of context, each unit times its instances), against the 2,000 allowed; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,417: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the control plane (+240), the frame assembler (+221), the two link receivers (+162, of which 36 for the deframer's registered next state, which closed rx_a), the FIFOs in slm_core (+60) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
-29. The full-length run in which one half holds a long, a short and a long stripe (`make -C tests/system long-short-long`, 256 rows a frame) ran once, in the working tree of 60228b4, and not in the release run, which started before the target existed; `make full` runs it from now on. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
+28. The data check and the held writes take 2,116 LUT sites over release 1.3 in `make budget` (4ae46e9 against 3af387c, out of context, each unit times its instances; 2,172 on release 1.4), against the 2,000 allowed. The figure also counts the fixes of release 1.5 in the same units: the receivers' back-to-back change, the row credit and the crossing resets, and the handshake word without a reset, which made the control plane smaller; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,397: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the frame assembler (+221), the two link receivers (+212), the control plane (+110), the FIFOs in slm_core (+104, with the registered flags of release 1.5) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
+29. The full-length long-short-long run (`make -C tests/system long-short-long`, 256 rows a frame, in `make full`) passed in the release run of release 1.5. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
 30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
 31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
-32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run, and the CI of the last submission took 1,669 s. The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. Two changes were made for it: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which took 1,547 s on the same idle machine and was taken back.
+32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run of release 1.4, 1,704 s on 4ae46e9 beside the release run of release 1.5, and the CI of the last submission took 1,427 s. Release 1.5 adds four top-level tests of 43 to 59 s each, the power-up read (about 3 s a smoke test) and the reset crossing check (about 15 s). The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. Two changes were made for it: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which took 1,547 s on the same idle machine and was taken back.
+33. The link receiver loads a delayed result entry in the same cycle in which the next packet's header fields can be overwritten at the earliest (rx_deframe.sv), so there is no spare cycle there. A change that lengthened the close pipeline by one cycle would report the next packet's fields, and only back-to-back traffic with a full write FIFO would show it (runs/ooc_rx_link.md). The receiver takes 42 bits of pair skew, two more than the specification's four symbols.
+34. tools/reset_check.py works on the synthesized netlist, before placement. It treats each carry cell one half at a time, takes a reset's asynchronous sources as the leaves of its cone rather than its logic function, tells clock domains apart by clock net, and accepts a register without reset when every reset of its clock domain asserts with the source, which leans on the design tolerating undefined state after power-up. Many registers lose their names in synthesis, so its report often names a source line and an example cell instead. nextpnr's SDF has no LSR-to-Q arc: a crossing reset that asserts at a clock edge is timed to the LSR pins, but not through the cleared flops into the logic behind them within the same cycle (runs/pnr_full.md).
+35. The window test's early lead-in strobe comes 28 us after the swap, the earliest at which the specification promises frame 0 on time, not at once; the ring then still fills (49 and 52 of 64 rows). On 16-row frames its strobes come 150 us apart, because a 100-row window does not fit the 45 us deadline of the 60 us period. Each top-level back_to_back test runs one stride on one link; the other tile shapes run in the rx unit test only (runs/tb_system_short.md).
+36. The power-up read of the bank registers runs in the smoke tests only. The back_to_back and window tests were not run at gate level.

@@ -28,6 +28,7 @@ Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty
 | 7042c85 | `.ci/run` | 2,041 s | not recorded | data_long_short:zero,short1, 668 s | the simulation part of the release run of release 1.4 (take-outs, rate and gate-level simulations), 16 to 22 |
 | 4655499 | `.ci/run` | 1,476 s | 173 s | data_long_short:zero,short1, 462 s | none, load 0 at the start |
 | 413162c | `.ci/run` | 1,547 s | not recorded | not recorded | none, load 0.1 at the start |
+| 4ae46e9 | `.ci/run` | 1,704 s | not recorded | not recorded | the release run of release 1.5 (four place and route seeds, take-outs and full-length simulations), 30 to 50 |
 
 The runs of 331b2db and d71b5f1 passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). In the run of d71b5f1 the top-level stage ended last, at 911 s; the model tests, which now start after the top-level, planted-fault, synthesis and four-state stages, ended at 825 s. The run of a0fe4ce passed every stage with 52 top-level tests (30 in the main simulator and 22 in the checked one), on a machine that ran the release run beside it, so its time says little about an unloaded run; the same test took 506 s at four jobs with nothing beside it (runs/data_check.md). An earlier clean-clone run of 39106a9 on the same loaded machine failed in the four-state stage: the planted run's vvp reached its 600 s limit. The limit is now 1,500 s (a09f9f4); a time-out still fails. The CI run of the submission that carries this record reports its own time.
 
@@ -36,3 +37,5 @@ The run of 7042c85, whose RTL and tests are those of release 1.4, passed every s
 The run of 4655499 (documents on top of 7042c85) started on an idle machine and passed every stage in 1,476 s, over the twenty minutes. Its two top-level simulators were built 173 s after the start, the pool of 53 tests ran for 12.7 minutes (10,790 s of CPU time in 15 jobs, the 14 data check tests 3,204 s of it), and the other stages of `make -j4 test` ran on for 9 more minutes after the pool ended.
 
 413162c started the unit tests beside the top-level pool instead of after it. On the same idle machine it took 1,547 s, longer: the pool ran 15.2 minutes instead of 12.7 and the unit stage, now competing with it, ended last after 24 minutes. The order was taken back.
+
+The run of 4ae46e9, the RTL and tests of release 1.5, passed every stage with 57 top-level tests (34 in the main simulator and 23 in the checked one; back_to_back and window, two each, are the new ones), 11 planted faults caught and 2 listed as equivalent, the reset crossing check of the synthesized netlist with no violation, and the reset check's own test. It ran on a clean clone with HOME empty beside the whole release run, at a load of 30 to 50 on 15 cores, so it says nothing about the twenty-minute aim on an idle machine.

@@ -84,3 +84,15 @@ sbuf_rx's registered multiply of the expected word count (MULT18X18D, 3.96 ns of
 | 4 | 157.21 | 178.57 | sbuf_rows, expo_stop into the row frame enable |
 
 The unit grew from 1,994 to 2,394 LUT cells and from 1,821 to 2,001 flops, and its MULT18X18D went away. The row generator's one-row register of 6c7d3ca was timed only in its own branch (sbuf_rows alone 208.59 to 219.93 MHz on four seeds, with the old multiply still limiting sbuf_ctrl there at 157.73 to 165.13), and the merged unit was not timed again.
+
+## Row credit of release 1.5 (43f5949)
+
+The row credit now also counts a released count that is ahead of the sequence number (adee092): two registered compares from the same flops as before and a flag for the new stripe. `syn/ooc/sbuf_ctrl.sh` on seed 1, and seeds 2 and 3 by hand on the same netlist, at 178 MHz:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 191.98 | |
+| 2 | 177.68 | sbuf_rx's row-bound compare, the carry chain from the word's row (README known issue 25) |
+| 3 | 189.07 | |
+
+Utilization: 3,788 TRELLIS_COMB, 3,971 TRELLIS_FF, 51 TRELLIS_RAMW, 32 DP16KD. Seed 2 misses the out-of-context target by 0.32 MHz on logic that this change does not touch; seed 4 was not run. In the whole design the sram clock met on all four seeds of the release run (134.93 to 143.14 MHz).

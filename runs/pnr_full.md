@@ -750,6 +750,55 @@ The gate-level runs stopped at once on their block RAM model's own check, which 
 
 ![placement of seed 2](pnr_a0fe4ce_placement.png)
 
+## Release run of release 1.5, commit 4ae46e9
+
+Release 1.5 mends four faults of release 1.4 (doc/design_review.rst, rows F1 to F4): the link receiver takes back-to-back packets (74fdc49, runs/ooc_rx_link.md), the row stream's credit accepts a released count ahead of the sequence number (adee092), the bank registers keep their power-up values in synthesis (43f5949), and each side of a FIFO crossing takes the far domain's reset at its own clock edge, with every FIFO flag in flops (b06539b). `make -j8 -k full` ran once on a clean clone of 4ae46e9, with HOME empty. The committed seed, seed 1, was set in the Makefile (32fd5b5) before the run. Committed flags: static placer, router1, seeds 1 to 4, no `--timing-allow-fail`.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Placement | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 89.70 | 64.30 | 141.46 | 138.39 | 141.80 | 137.57 | 1,063 s | 1,650 s |
+| 2 | 82.52 | 59.97 | 134.93 | 140.33 | 129.62 | 133.30 | 904 s | 2,285 s |
+| 3 | 83.28 | 60.50 | 140.43 | 123.59 | 139.66 | 141.52 | 934 s | 1,999 s |
+| 4 | 81.72 | 56.61 | 143.14 | 127.53 | 134.84 | 126.76 | 1,081 s | 1,718 s |
+
+Every seed meets every clock. The worst ctrl paths are the register file's global register decode from the SPI address (seeds 1 to 3, 15.55 to 16.68 ns) and, on seed 4, the flag log's read path from the sequencer's stripe number (17.66 ns). The ctrl path that failed seed 1 of release 1.4 is not among them. The thinnest margins are sram on seed 2 (134.93 MHz, 1.2%) and tx on seed 3 (123.59 MHz, 3%). Hold is met on all four seeds (117,289 paths, 0 negative, worst 0.363 ns before the 0.30 ns allowance, 0.394 ns on seed 1), and so are the three SRAM transfers (least setup slack 2.113 ns, fall sram to rise sram, seed 2) and every crossing of the specification's table, the new far-reset synchronizers among them (for example `rx to sram and back`, u_rst_wfa_sram.u_far, input 2.228 ns on seed 1). `tools/io_budget.py` gave 92 checks on the four seeds, none negative, and doc/io_timing.rst was generated again from this run (only the SPI synchronizer figures changed). Utilization after placement: 74,973 LUT cells of 83,640 (90%), 56,306 flops, 168 of 208 block RAMs, 48 multipliers. `git diff 95c88dc -- constraints/` is empty.
+
+```
+## Seed 1
+| clk_ctrl | 50.00 | 64.30 | met |
+| clk_pix | 75.00 | 89.70 | met |
+| clk_sram | 133.33 | 141.46 | met |
+Result: 117289 hold paths checked, 0 with negative slack
+Result: 92 checks on 4 runs, 0 with a negative margin
+reset_check: 0 violations (endpoint bits, once for each reset) at 0 endpoint bits in 0 groups, 13 synchronizer inputs, 212 contained bus bits
+```
+
+nextpnr's SDF times the LSR pins of the flops against their clock (SETUPHOLD) and has no LSR-to-Q arc. The crossing resets that now assert at a clock edge are timed to the LSR pins, but the clear's effect through the flop's output into the logic behind it, within the same cycle, is not in the timing model.
+
+Steps of the simulation part, from the same run:
+
+```
+PASS smoke:full (1021 s, .../system/logs_full/smoke_full.log)
+power-up: 0 of 40 bank registers differ from their power-up values
+PASS smoke:zero:spi_tables (822 s)
+PASS window:window_full:lead_in=swap (384 s)
+PASS window:window_full:lead_in=late (426 s)
+PASS line coverage 95.0%, at least 90%
+PASS: planted unknown on fault caught by the four-state run
+PASS smoke:full (1674 s, .../gate_full/logs/smoke_full.log)
+FAIL smoke:full (1726 s, .../gate_planted/logs/smoke_full.log)
+gate: planted fault caught by every test
+takeouts: 20 caught, 0 not caught, 0 could not run, of 20 (4838 s)
+```
+
+Every rate run passed with no SRAM_DATA flag: rate70 (input 3.170 Gb/s, bar 3.168), rate48 (3.151 Gb/s, bar 3.150), r7 (stripe 11 flagged 0002 and the next stripe exposed), r6 and r7-short. Lane time was 436.907 us a frame, the frame complete 60.606 us before its strobe in rate70 (60.596 to 60.604 us in the other rate runs), 20,742 link slots an IMAGE frame, the trailer 439.394 us after the strobe, the write FIFO peak 4 words (15 in the r7 runs) and the SRAM occupancy 46.972% in rate70. The rate70 figures are those of release 1.4 to the nanosecond; the other runs' frame completion was not compared. planted-bars failed on its eight bars, planted-cause on its flag cause, planted-in-time on the missing flag log entry and planted-codes on a wrong code, each as required. The gate-level run on the full-frame netlist, byte for byte the netlist that was placed and routed, passed with the power-up read of both banks, and its planted LUT failed it with 65,536 errors. The budget step gave +2,116 LUT sites over release 1.3 against 2,000 (missed), +34 of 34 DP16KD and no multiplier, and the stage yaw +941 of 1,147. The reset crossing check of the synthesized netlist found no violation.
+
+The long-short-long run (data_long_short at 256 rows a frame, five stripes) passed after 1,870 s of simulation: 7 IMAGE frames on each link, 690,432 SRAM accesses and 116,928 row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry.
+
+`make -j8 -k full` ended with status 2 after 7,114 s. The only failed step is `make budget`, which fails because the data check's LUT budget is missed (+2,116 against 2,000, README known issue 28); every other step passed. The CI of the same commit ran on another clean clone beside it and passed in 1,704 s (runs/ci_time.md).
+
+![placement of seed 1](pnr_1_5_placement.png)
+
 ## Release run of release 1.4, netlists of eab87ac and 60228b4
 
 The deframer's next state is now planned in every cycle and applied after take (eab87ac, runs/ooc_rx_link.md). The testbench changes of 60228b4 leave the RTL alone, and the synthesized netlists of clean clones of both commits are byte for byte the same (slm_top.json, md5 fccbf04c...). `make -j8 -k full` was run in two parts on clean clones, side by side: `pnr-bitstream budget` on eab87ac from 23:37, as soon as the receiver change was in, and the simulation steps (`full-frame full-spi full-rates gate-full gate-planted four-state coverage takeouts`) on 60228b4 from 00:57. Committed flags: static placer, router1, seeds 1 to 4, no `--timing-allow-fail`.
