@@ -81,7 +81,7 @@ The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. VERSIO
 | No asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear | 0 violations on the synthesized netlist, 212 synchronizer bus bits held by the far side's reset; 3,547 violating endpoint bits on release 1.4's netlist, both crossings of F4 among them | same run and CI, `make reset-check`; runs/reset_check.md |
 | Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,116 LUT sites against 2,000, missed (known issue 28) | 4ae46e9 against 3af387c, `make budget` in the release run |
 | Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, no block RAM or multiplier | same `make budget` |
-| Units a third above their clocks out of context | link receiver 167.87 to 191.42 MHz on four seeds (160) on 74fdc49; stripe buffer controller 191.98, 177.68 and 189.07 (178) on 43f5949, seed 2 short by 0.3 MHz (known issue 25) | runs/ooc_rx_link.md, runs/data_check.md |
+| Units a third above their clocks out of context | link receiver 167.87 to 191.42 MHz on four seeds (160) on 74fdc49; stripe buffer controller 191.98, 177.68 and 189.07 (178) on 43f5949, seed 2 short by 0.3 MHz (known issue 25); the frame assembler and the lane, unchanged since a0fe4ce (169.46 and 172.12, 108.54), and the control plane, whose handshake word lost its reset, were not timed out of context again | runs/ooc_rx_link.md, runs/ooc_sbuf_ctrl.md |
 | Full 1,024 x 256 frames in the top-level testbench, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK, the power-up read of both banks) passed in 1,021 s; full-spi passed in 822 s; the 359-row window on full frames, lead-in 28 us after the swap and late, passed in 384 and 426 s | same run |
 | Full-length rate runs, every code compared, no SRAM_DATA flag | rate70 (input 3.170 Gb/s), rate48 (3.151 Gb/s), r7 (flag log stripe 11 cause 0002, the next stripe exposed), r6 and r7-short pass, no SRAM_DATA flag in any; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.394 us after the strobe, write FIFO peak 4 words, SRAM occupancy 46.972% (rate70) | same run |
 | A full-length run in which one half holds a long, a short and a long stripe in turn | data_long_short at 256 rows a frame (544 and 288 rows of 58 words, five stripes) passed: 7 IMAGE frames on each link, every code compared, 690,432 SRAM accesses and 116,928 row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry (1,870 s of simulation) | same run |
