@@ -53,7 +53,7 @@ make and python3. `build/` holds every generated file.
 | `make reset-check` | no asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear, on the synthesized netlist (tools/reset_check.py) |
 | `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, of 4655499 in 1,476 s on an idle machine, and of 4ae46e9 (release 1.5) in 1,704 s beside its release run at a load of 30 to 50 (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, of 4655499 in 1,476 s on an idle machine, of 4ae46e9 (release 1.5) in 1,704 s beside its release run at a load of 30 to 50, and of 50ef638 in 1,055 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
@@ -92,7 +92,7 @@ The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. VERSIO
 | Each fault of release 1.4 with a test that fails on release 1.4 and passes on release 1.5 | back_to_back (two in CI) and the rx unit's six back-to-back shapes; window (two in CI, two in `make full`); the power-up read in every smoke test, which fails at gate level on release 1.4; the reset crossing check | runs/tb_system_short.md |
 | Top-level tests in CI, every code compared where a stripe is exposed | 57 of 57 (34 and 23 in the two simulators) | 4ae46e9, `.ci/run` on a clean clone, runs/ci_time.md |
 | Planted faults in CI | 11 of 11 caught, M009 and M011 listed as equivalent with their reasons, 10 of 10 baselines passing | same CI run, runs/data_check.md |
-| CI within twenty minutes | missed: `.ci/run` passed on a clean clone of 4ae46e9 in 1,704 s beside the release run, at a load of 30 to 50; not timed on an idle machine (known issue 32) | runs/ci_time.md |
+| CI within twenty minutes | `.ci/run` passed on a clean clone of 50ef638 (the RTL and tests of 4ae46e9) with HOME empty in 1,055 s on an idle machine, and on 4ae46e9 in 1,704 s beside the release run at a load of 30 to 50; the CI service's run of the last submission took 1,427 s (known issue 32) | runs/ci_time.md |
 
 ### Release 1.4, for reference
 
@@ -183,7 +183,7 @@ Every figure below names the commit and the run record it comes from. **Release 
 29. The full-length long-short-long run (`make -C tests/system long-short-long`, 256 rows a frame, in `make full`) passed in the release run of release 1.5. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
 30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
 31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
-32. CI is not within twenty minutes since the data check. `.ci/run` took 1,476 s on a clean clone of 4655499 with HOME empty on an otherwise idle machine (load 0 at its start), 2,041 s on 7042c85 beside the release run of release 1.4, 1,704 s on 4ae46e9 beside the release run of release 1.5, and the CI of the last submission took 1,427 s. Release 1.5 adds four top-level tests of 43 to 59 s each, the power-up read (about 3 s a smoke test) and the reset crossing check (about 15 s). The top-level pool took 12.7 minutes of it, its 53 tests 10,790 s of CPU time in 15 jobs, the longest data_long_short (462 s), and the other stages of `make -j4 test` ran on for 9 more minutes. The 14 data check tests take 110 to 462 s each and 3,204 s of the pool's CPU time, and the other stages' CPU time was not measured, so how far a new order of the stages would go is not known; shorter data check cases, or fewer of them in CI, would cut the pool itself. Two changes were made for it: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which took 1,547 s on the same idle machine and was taken back.
+32. CI is near its twenty minutes. `.ci/run` on a clean clone with HOME empty took 1,055 s on an idle machine for 50ef638 (release 1.5's RTL and tests), 1,476 s for 4655499 on an idle machine of the previous session, 1,704 s for 4ae46e9 beside its release run, and the CI service's run of the last submission took 1,427 s, so the aim is met or missed by the machine and its load. The top-level pool sets the length: 57 tests in 15 jobs, the longest data_long_short (329 s idle), and the 14 data check tests take 110 to 462 s each. Release 1.5 added four top-level tests of 43 to 59 s each, the power-up read (about 3 s a smoke test) and the reset crossing check (about 15 s). Two changes were made for the time earlier: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which was slower and was taken back. Shorter data check cases, or fewer of them in CI, would cut the pool itself.
 33. The link receiver loads a delayed result entry in the same cycle in which the next packet's header fields can be overwritten at the earliest (rx_deframe.sv), so there is no spare cycle there. A change that lengthened the close pipeline by one cycle would report the next packet's fields, and only back-to-back traffic with a full write FIFO would show it (runs/ooc_rx_link.md). The receiver takes 42 bits of pair skew, two more than the specification's four symbols.
 34. tools/reset_check.py works on the synthesized netlist, before placement. It treats each carry cell one half at a time, takes a reset's asynchronous sources as the leaves of its cone rather than its logic function, tells clock domains apart by clock net, and accepts a register without reset when every reset of its clock domain asserts with the source, which leans on the design tolerating undefined state after power-up. Many registers lose their names in synthesis, so its report often names a source line and an example cell instead. nextpnr's SDF has no LSR-to-Q arc: a crossing reset that asserts at a clock edge is timed to the LSR pins, but not through the cleared flops into the logic behind them within the same cycle (runs/pnr_full.md).
 35. The window test's early lead-in strobe comes 28 us after the swap, the earliest at which the specification promises frame 0 on time, not at once; the ring then still fills (49 and 52 of 64 rows). On 16-row frames its strobes come 150 us apart, because a 100-row window does not fit the 45 us deadline of the 60 us period. Each top-level back_to_back test runs one stride on one link; the other tile shapes run in the rx unit test only (runs/tb_system_short.md).
