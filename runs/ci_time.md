@@ -41,4 +41,4 @@ The run of 4655499 (documents on top of 7042c85) started on an idle machine and 
 
 The run of 4ae46e9, the RTL and tests of release 1.5, passed every stage with 57 top-level tests (34 in the main simulator and 23 in the checked one; back_to_back and window, two each, are the new ones), 11 planted faults caught and 2 listed as equivalent, the reset crossing check of the synthesized netlist with no violation, and the reset check's own test. It ran on a clean clone with HOME empty beside the whole release run, at a load of 30 to 50 on 15 cores, so it says nothing about the twenty-minute aim on an idle machine.
 
-The run of 50ef638 (run records and documents on top of 4ae46e9) started after the release run had ended, at a load of 0, and passed every stage in 1,055 s with the same 57 top-level tests, planted faults and reset crossing check. The two top-level simulators were built 104 s after the start and the synthesized netlist was written at 346 s. This machine is not the one of the idle run of 4655499 (1,476 s), and the two times are not a comparison of the commits.
+The run of 50ef638 (run records and documents on top of 4ae46e9) started after the release run had ended, at a load of 0, and passed every stage in 1,055 s with the same 57 top-level tests, planted faults and reset crossing check. The two top-level simulators were built 104 s after the start and the synthesized netlist was written about 345 s after it. This machine is not the one of the idle run of 4655499 (1,476 s), and the two times are not a comparison of the commits.
