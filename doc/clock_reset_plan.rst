@@ -256,9 +256,11 @@ Crossing resets
 
 A crossing is reset while either of its domains is, on both sides, so that
 its pointers or its handshake restart together. Each FIFO side has a
-``reset_sync_req``: its own domain's sources assert it asynchronously, as for
-the domain reset, and the far domain's reset flop asserts it through a
-two-flop synchronizer at one of the side's own clock edges.
+``reset_sync_req`` with two outputs. ``rst`` is its own domain's reset, which
+the domain's sources assert asynchronously as for the domain reset. ``clr``
+is the far domain's reset, taken through a two-flop synchronizer and held
+for three cycles after it goes, and the side's flops take it as a
+synchronous clear.
 
 ================================  ===============================  ==========================================
 Crossing                          Reset sources                    Side synchronizers
@@ -276,26 +278,35 @@ The far reset is taken at a clock edge because the FIFO's status outputs
 Link B's write FIFO enable, for example, depends on link A's empty flag, and
 the frame assembler's requests on the code FIFOs' flags. Had an rx_a reset
 cleared link A's read side between two sram edges, link B's head pointer and
-count could have taken different values at the next edge. The far side now
-enters reset right after the edge at which the request leaves its two-flop
-synchronizer, two to three cycles of its own clock after the near side
-(22.5 ns in sram, 40 ns in pix), and each side still releases three cycles of
-its own clock after its last source goes.
+count could have taken different values at the next edge. The clear is
+synchronous rather than on the flops' LSR pins because nextpnr has no
+LSR-to-Q arc, so a path from the request flop through a cleared flop into the
+logic behind it would go untimed. As a synchronous clear it is an ordinary
+path of the side's clock. The far side
+is cleared at the edge after the request leaves its synchronizer, three to
+four cycles of its own clock after the near side enters reset (30 ns in
+sram, 53 ns in pix), and each side still releases three cycles of its own
+clock after its last source goes.
 
 The near side's Gray pointer jumps to zero when it enters reset, and the far
-side's pointer synchronizer can take that jump as a mixed value, at the same
-edge as the request or one edge earlier. Every FIFO therefore forms its full
-and empty flags, its levels and the released count in flops that the far
-side's reset clears, so the mixed value is cleared before any logic outside
-that reset, or any block RAM enable, can take it. ``tools/reset_check.py``
+side's pointer synchronizer can take that jump as a mixed value, one edge
+before the request synchronizer takes the request. The pointer and count
+synchronizers therefore have three stages against the request's two, so the
+clear holds the flops past them by the edge at which the mixed value could
+reach them. Every FIFO also forms its full and empty flags, its levels and
+the released count in those flops, so no logic outside the side and no block
+RAM enable meets a synchronizer output directly. ``tools/reset_check.py``
 checks both rules on the synthesized netlist: no asynchronously asserted
 reset reaches, through logic or through a flop that it clears, a flop that a
 reset with the same sources does not clear, and every multi-bit synchronizer
-that takes such a jump is held this way.
+that takes such a jump is held this way. The crossing check times every path
+from a far request flop on each routed seed, through any flop whose
+asynchronous clear it drives, with an assumed LSR-to-Q delay, and fails on
+negative slack.
 
 The stripe clear is a one-cycle pix pulse from the pix agent, stretched to
-four pix cycles (53 ns) and taken by the row and code crossings, directly on
-the pix sides and through the two-flop synchronizers on the sram and tx sides. The
+four pix cycles (53 ns) and taken by the row and code crossings as a synchronous clear, directly on the
+pix sides and through the two-flop synchronizers on the sram and tx sides. The
 sequencer waits 16 ctrl cycles (320 ns) after the clear has been acknowledged
 before it sends the exposure start to sram, which covers the 53 ns pulse and
 the three-cycle release on both sides.

@@ -1080,10 +1080,14 @@ loss of PLL_PIX lock, and either of them resets every other domain as well,
 so a ctrl reset is a board reset.
 
 A reset of one domain also resets both sides of every crossing it touches.
-Each side of a FIFO crossing enters reset asynchronously with its own domain,
-and at one of its own clock edges, through a two-flop synchronizer, when the
-far domain's reset asserts. A reset therefore reaches the logic of another
-domain only at that domain's clock edges. Both sides enter reset within 60 ns
+Each side of a FIFO crossing enters reset asynchronously with its own domain.
+When the far domain's reset asserts, it passes a two-flop synchronizer and
+clears the side synchronously at the side's own clock edges. A reset
+therefore reaches the logic of another domain only at that domain's clock
+edges, along paths timed with that domain's clock. The pointer and count
+synchronizers have three stages, one more than the request's, so that a
+pointer that jumps as the far side enters reset reaches no flop before the
+clear holds it. Both sides enter reset within 60 ns
 of each other (the ctrl side of a handshake takes the domain reset through a
 two-flop synchronizer as well), and both are released within three cycles of
 their own clocks after the later of the two resets ends, so FIFO pointers and
@@ -1177,9 +1181,9 @@ rates between pix, tx and sram are exact and do not drift.
 Crossing instances
 ~~~~~~~~~~~~~~~~~~
 
-The dual-clock FIFOs pass Gray-coded pointers through two-flop synchronizers.
-A word written is visible to the reader within one write cycle and three read
-cycles. The reader takes words from a small ring of flops in front of the
+The dual-clock FIFOs pass Gray-coded pointers through three-flop
+synchronizers. A word written is visible to the reader within one write cycle
+and four read cycles. The reader takes words from a small ring of flops in front of the
 block RAM, and a read only moves the ring's head. The write FIFOs and the code
 FIFOs, whose readers run at 133 and 120 MHz, read their block RAMs through the
 output registers, so the RAM's 4.85 ns clock-to-output time never meets a
@@ -1202,7 +1206,7 @@ rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 51
 rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            60 ns
 sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            70 ns
                         check flag on a row's last word
-pix to sram             released row count (24 bits)         Gray-coded count, two-flop            40 ns
+pix to sram             released row count (24 bits)         Gray-coded count, three-flop          40 ns
                                                              synchronizer, one step a pix cycle
 pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   60 ns
                         failed row, and frame starts, one    each
@@ -1225,13 +1229,13 @@ pins to every domain    RESET_N and the PLL lock outputs     reset synchronizer 
                                                                                                    clock
 ctrl to every domain    DOMAIN_RESET requests                reset synchronizer per domain         3 cycles of each
                                                                                                    clock
-rx to sram and back     far domain reset of each write FIFO  two-flop synchronizer into the        3 cycles of each
-                        side                                 side's reset synchronizer             clock
-pix to sram and back    far domain reset of each side of     two-flop synchronizer into the        3 cycles of each
-                        the row FIFO and released count,     side's reset synchronizer             clock
+rx to sram and back     far domain reset of each write FIFO  two-flop synchronizer into the        4 cycles of each
+                        side                                 side's synchronous clear              clock
+pix to sram and back    far domain reset of each side of     two-flop synchronizer into the        4 cycles of each
+                        the row FIFO and released count,     side's synchronous clear              clock
                         stripe clear of the sram side
-pix to tx and back      far domain reset of each code FIFO   two-flop synchronizer into the        3 cycles of each
-                        side, stripe clear of the tx side    side's reset synchronizer             clock
+pix to tx and back      far domain reset of each code FIFO   two-flop synchronizer into the        4 cycles of each
+                        side, stripe clear of the tx side    side's synchronous clear              clock
 domains to ctrl         domain reset state                   two-flop synchronizers                60 ns
 rx clocks to ctrl       clock activity (a 1/16 divider bit)  two-flop synchronizer                 loss seen within
                                                                                                    1 us

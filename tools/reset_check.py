@@ -52,6 +52,14 @@ def synthesized(name):
     return "$" in name or re.search(r"_(LUT4|TRELLIS_FF|PFUMX|L6MUX21|CCU2C|TRELLIS_DPR16X4)_", name) is not None
 
 
+def plain_flop(netlist, cell):
+    return netlist.kind(cell) == "TRELLIS_FF" and parameter(netlist.cells[cell], "CEMUX", "1") == "1"
+
+
+def lsr_net(netlist, cell):
+    return netlist.cells[cell]["connections"].get("LSR", ["0"])[0]
+
+
 # Ternary logic
 
 def lut(init, inputs):
@@ -404,6 +412,33 @@ def flop_clears(netlist, evaluator, cell, candidates):
     return found
 
 
+def reset_value(entry):
+    return int(parameter(entry, "REGSET", "RESET") == "SET")
+
+
+def next_state(netlist, evaluator, cell, forced, level=1):
+    """Value a flop takes at its next clock edge with one net forced and every other leaf unknown."""
+    entry = netlist.cells[cell]
+    connections = entry["connections"]
+
+    def value(pin):
+        bits = connections.get(pin) or ["0"]
+        return evaluator.value(bits[0], forced, level)
+
+    lsr = value("LSR")
+    if parameter(entry, "LSRMUX", "LSR") == "INV" and lsr != X:
+        lsr = 1 - lsr
+    cemux = parameter(entry, "CEMUX", "1")
+    if cemux in ("0", "1"):
+        enable = int(cemux)
+    else:
+        enable = value("CE")
+        if cemux == "INV" and enable != X:
+            enable = 1 - enable
+    running = value("DI") if enable == 1 else X
+    return mux(lsr, reset_value(entry), running)
+
+
 # Reset sources
 
 class Source:
@@ -480,11 +515,12 @@ def find_sources(netlist):
     if not members:
         raise CheckError("no reset synchronizer in the netlist (no flop from rtl/common/reset_sync*.sv)")
     instance = {}
-    for bit, names in netlist.aliases.items():
-        for name in names:
+    for cell in members:
+        q = netlist.cells[cell]["connections"]["Q"][0]
+        for name in netlist.aliases.get(q, []):
             found = re.fullmatch(r"(.*)\.chain(\[\d+\])?", name)
             if found:
-                instance.setdefault(bit, found.group(1))
+                instance.setdefault(q, found.group(1))
 
     sources = []
     for cell in sorted(members):
@@ -514,15 +550,15 @@ def find_sources(netlist):
         asynchronous = parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC" and isinstance(lsr, int)
         leaves = frozenset(cone_leaves(netlist, lsr)) if asynchronous else frozenset()
         sources.append(Source(cell, instance.get(q) or netlist.register(cell) or cell, q, leaves, q in instance))
-    return sources, members
+    return sources, members, set(instance.values())
 
 
-# Resets that far requests assert through a synchronizer
+# Far requests
 
 class FarReset:
     """A reset synchronizer whose output some request from another clock also
-    asserts, after a two-flop synchronizer and without passing the chain, so
-    the reset follows the request's edge at once."""
+    asserts, after a synchronizer and without passing the chain, so the reset
+    follows the request's edge at once."""
 
     def __init__(self, source, stages):
         self.source = source
@@ -530,8 +566,8 @@ class FarReset:
         self.bits = [source.bit] + [stage.bit for stage in stages]
 
 
-# outputs of a request synchronizer's second stage and of the far flop it samples
-RequestStage = namedtuple("RequestStage", "bit request_bit")
+# outputs of a request synchronizer's last stage and of the far flop it samples
+RequestStage = namedtuple("RequestStage", "bit request_bit stages")
 
 
 def driving_flop(netlist, cell, pin):
@@ -542,10 +578,55 @@ def driving_flop(netlist, cell, pin):
     return driver[0]
 
 
+def request_stage(netlist, cell):
+    """The flop as the last stage of a synchronizer of two or more flops of one
+    clock without enables, each fed straight from the one before and the
+    first from a flop of another clock, or None."""
+    if not plain_flop(netlist, cell):
+        return None
+    clock = netlist.clock(cell, "DI")
+    chain = [cell]
+    while len(chain) <= 8:
+        previous = driving_flop(netlist, chain[-1], "DI")
+        if previous is None:
+            return None
+        if netlist.clock(previous, "DI") != clock:
+            if len(chain) < 2:
+                return None
+            return RequestStage(netlist.bit(cell, "Q"), netlist.bit(previous, "Q"), len(chain))
+        if not plain_flop(netlist, previous) or previous in chain:
+            return None
+        chain.append(previous)
+    return None
+
+
+def far_requests(netlist, members, instances):
+    """Request synchronizers of the reset synchronizers, by clock. A last stage
+    counts where its RTL name lies inside a reset synchronizer or its value
+    reaches an input of one of its flops, so a request that ends at data pins
+    only (a synchronous clear) is found too."""
+    reaching = set()
+    for cell in members:
+        for pin in ("DI", "CE", "M", "LSR"):
+            bit = netlist.cells[cell]["connections"].get(pin, ["0"])[0]
+            if isinstance(bit, int):
+                reaching |= cone_leaves(netlist, bit)
+    prefixes = tuple(instance + "." for instance in instances)
+    found = defaultdict(list)
+    for cell in sorted(netlist.cells):
+        if cell in members or netlist.kind(cell) != "TRELLIS_FF":
+            continue
+        stage = request_stage(netlist, cell)
+        if stage is not None and (stage.bit in reaching
+                                  or any(name.startswith(prefixes) for name in netlist.aliases.get(stage.bit, []))):
+            found[netlist.clock(cell, "DI")].append(stage)
+    return found
+
+
 def far_resets(netlist, sources, members):
     """Walk each synchronizer's chain back from its output flop through the
-    data cones, and keep the second stages of two-flop synchronizers of the
-    same clock found there whose first stage takes a flop of another clock."""
+    data cones, and keep the last stages of request synchronizers of the same
+    clock found there."""
     found = []
     for source in sources:
         clock = netlist.clock(source.cell, "DI")
@@ -569,12 +650,9 @@ def far_resets(netlist, sources, members):
                             chain.add(cell)
                             queue.append(cell)
                         continue
-                    first = driving_flop(netlist, cell, "DI")
-                    if first is None or netlist.clock(first, "DI") != clock:
-                        continue
-                    request = driving_flop(netlist, first, "DI")
-                    if request is not None and netlist.clock(request, "DI") != clock:
-                        stages[cell] = RequestStage(netlist.bit(cell, "Q"), netlist.bit(request, "Q"))
+                    stage = request_stage(netlist, cell)
+                    if stage is not None:
+                        stages[cell] = stage
         if stages:
             found.append(FarReset(source, [stages[cell] for cell in sorted(stages)]))
     return found
@@ -665,13 +743,28 @@ def collapse(indices):
 def check(path):
     netlist = Netlist(path)
     evaluator = Evaluator(netlist)
-    sources, members = find_sources(netlist)
+    sources, members, instances = find_sources(netlist)
     fars = far_resets(netlist, sources, members)
+    requests = far_requests(netlist, members, instances)
+
+    # A synchronizer with two outputs (a reset and a clear chain) has one RTL
+    # name, so the unnamed output also gets its line.
+    taken = {source.name for source in sources if source.named}
     for far in fars:
         if not far.source.named:
-            far.source.name = next(filter(None, (instance_of(netlist, stage) for stage in far.stages)),
-                                   far.source.name)
+            instance = next(filter(None, (instance_of(netlist, stage) for stage in far.stages)), None)
+            if instance is not None:
+                far.source.name = instance if instance not in taken \
+                    else f"{instance} ({netlist.location(far.source.cell)})"
+                taken.add(far.source.name)
+    counts = defaultdict(int)
+    for source in sources:
+        counts[source.name] += 1
+    for source in sources:
+        if counts[source.name] > 1:
+            source.name += f" ({source.cell})"
     by_bit = {source.bit: source for source in sources}
+    by_name = {source.name: source for source in sources}
     traced = [source for source in sources if source.leaves]
     origins = Origins(netlist).of
     for source in traced:
@@ -710,8 +803,8 @@ def check(path):
     traces = {}
     reached = defaultdict(set)
     for source in traced:
-        traces[source.name] = trace(netlist, source, members)
-        for cell, _ in traces[source.name][0]:
+        traces[source.bit] = trace(netlist, source, members)
+        for cell, _ in traces[source.bit][0]:
             reached[cell].add(source.bit)
 
     cleared = {}
@@ -727,26 +820,41 @@ def check(path):
             cleared[cell] = flop_clears(netlist, evaluator, cell, candidates)
         return cleared[cell]
 
-    def plain_flop(cell):
-        return netlist.kind(cell) == "TRELLIS_FF" and parameter(netlist.cells[cell], "CEMUX", "1") == "1"
-
     def synchronizer_input(cell, pin):
-        """First stage of a two-flop synchronizer: no enable, fed straight from a flop
+        """First stage of a synchronizer: no enable, fed straight from a flop
         of another clock, and read only by a second stage of its own clock."""
-        if not plain_flop(cell) or pin != "DI":
+        if not plain_flop(netlist, cell) or pin != "DI":
             return False
         driver = netlist.driver.get(netlist.bit(cell, "DI"))
         if driver is None or netlist.kind(driver[0]) != "TRELLIS_FF" or \
                 netlist.clock(driver[0], "DI") == netlist.clock(cell, "DI"):
             return False
         loads = netlist.loads.get(netlist.bit(cell, "Q"), [])
-        return len(loads) == 1 and plain_flop(loads[0][0]) and loads[0][1] == "DI" \
+        return len(loads) == 1 and plain_flop(netlist, loads[0][0]) and loads[0][1] == "DI" \
             and netlist.clock(loads[0][0], "DI") == netlist.clock(cell, "DI")
+
+    def stages_from(cell):
+        """Flops of a synchronizer from its first stage on: each the only load of
+        the one before, from the same RTL process, clock and reset, without an
+        enable, so a consumer written apart from it never counts as a stage."""
+        chain = [cell]
+        while len(chain) < 16:
+            loads = netlist.loads.get(netlist.bit(chain[-1], "Q"), [])
+            if len(loads) != 1:
+                break
+            following, pin = loads[0]
+            if pin != "DI" or following in chain or not plain_flop(netlist, following) \
+                    or netlist.clock(following, "DI") != netlist.clock(cell, "DI") \
+                    or netlist.location(following) != netlist.location(cell) \
+                    or lsr_net(netlist, following) != lsr_net(netlist, cell):
+                break
+            chain.append(following)
+        return chain
 
     groups = {}
     endpoints = 0
     for source in traced:
-        found, before = traces[source.name]
+        found, before = traces[source.bit]
         for (cell, pin), bit in sorted(found.items()):
             endpoints += 1
             kind = netlist.kind(cell)
@@ -821,37 +929,17 @@ def check(path):
             return f"{source.name} (asserted at clock edges)"
         return f"{source.name} ({names(source.origins)})"
 
-    def containment(source, group):
-        """The far side's reset that holds a bus capture and the flops that stop it,
-        or the reason it does not hold."""
-        firsts = sorted({cell for cell, _ in group["bits"]})
-        seconds = [netlist.loads[netlist.bit(cell, "Q")][0][0] for cell in firsts]
-        clearing = [far for far in fars
-                    if all(cleared_by(netlist, evaluator, cell, far) for cell in firsts + seconds)]
-        if not clearing:
-            return None, "(a) failed: no reset with a synchronized far request clears both stages asynchronously"
-        following = [(far, stage) for far in clearing for stage in far.stages
-                     if stage.request_bit in by_bit and by_bit[stage.request_bit].leaves
-                     and source.origins <= by_bit[stage.request_bit].origins]
-        if not following:
-            requests = "; ".join(f"{far.source.name} is requested by "
-                                 + ", ".join(request_name(stage) for stage in far.stages) for far in clearing)
-            return None, f"(a) failed: no far request follows every asynchronous source of {source.name}: {requests}"
-        far, stage = following[0]
-
-        # every path out of the second stage must end at a flop of the far reset
-        starts = [netlist.bit(cell, "Q") for cell in seconds]
+    def paths_out(lasts):
+        """Endpoints that the last stages reach through logic, and the step before each net."""
+        starts = [netlist.bit(cell, "Q") for cell in lasts]
         before = {bit: None for bit in starts}
         queue = deque(starts)
-        holding, escapes = set(), []
+        found = []
         while queue:
             bit = queue.popleft()
             for cell, pin in netlist.loads.get(bit, []):
                 if netlist.is_endpoint(cell, pin):
-                    if cleared_by(netlist, evaluator, cell, far):
-                        holding.add(cell)
-                    else:
-                        escapes.append((cell, pin, bit))
+                    found.append((cell, pin, bit))
                 if cell in members:
                     continue
                 for port in netlist.passes(cell, pin):
@@ -859,31 +947,153 @@ def check(path):
                         if out not in before:
                             before[out] = (bit, cell, pin)
                             queue.append(out)
+        return found, before
+
+    def escaped(escapes, before, cleared, reached, remark=lambda cell: ""):
+        cell, pin, bit = min(escapes)
+        own = (", ".join(sorted(reset_name(clear) for clear in clears_of(cell))) or "none") + remark(cell)
+        count = len(escapes)
+        return (f"(b) failed: {cleared}, but {count} endpoint bit{'s' if count != 1 else ''} {reached}: "
+                f"{register_names({escape[0] for escape in escapes})}; "
+                f"e.g. {netlist.kind(cell)} {pin} at {netlist.location(cell)}, own reset {own}, "
+                f"path {describe_path(netlist, before, bit, cell, pin)}")
+
+    def asynchronous_form(source, chains):
+        """The far side's reset clears every stage, and every flop that the last
+        stage reaches, right after the edge at which its request is taken."""
+        clearing = [far for far in fars
+                    if all(cleared_by(netlist, evaluator, cell, far) for chain in chains for cell in chain)]
+        if not clearing:
+            return None, "(a) failed: no reset with a synchronized far request clears every stage asynchronously"
+        following = [(far, stage) for far in clearing for stage in far.stages
+                     if stage.request_bit in by_bit and by_bit[stage.request_bit].leaves
+                     and source.origins <= by_bit[stage.request_bit].origins]
+        if not following:
+            shown = "; ".join(f"{far.source.name} is requested by "
+                              + ", ".join(request_name(stage) for stage in far.stages) for far in clearing)
+            return None, f"(a) failed: no far request follows every asynchronous source of {source.name}: {shown}"
+        far, stage = following[0]
+
+        found, before = paths_out([chain[-1] for chain in chains])
+        holding = {cell for cell, _, _ in found if cleared_by(netlist, evaluator, cell, far)}
+        escapes = [(cell, pin, bit) for cell, pin, bit in found if cell not in holding]
         cleared = f"cleared by {far.source.name}, requested by {request_name(stage)}"
         if escapes:
-            cell, pin, bit = min(escapes)
-            own = ", ".join(sorted(reset_name(clear) for clear in clears_of(cell))) or "none"
-            if cleared_by(netlist, evaluator, cell, far, asynchronous=False):
-                own += f" ({far.source.name} clears it at a clock edge only)"
+            def remark(cell):
+                if cleared_by(netlist, evaluator, cell, far, asynchronous=False):
+                    return f" ({far.source.name} clears it at a clock edge only)"
+                return ""
             count = len(escapes)
-            return None, (f"(b) failed: {cleared}, but {count} endpoint bit{'s' if count != 1 else ''} outside "
-                          f"it {'are' if count != 1 else 'is'} reached through logic alone: "
-                          f"{register_names({escape[0] for escape in escapes})}; "
-                          f"e.g. {netlist.kind(cell)} {pin} at {netlist.location(cell)}, own reset {own}, "
-                          f"path {describe_path(netlist, before, bit, cell, pin)}")
-        return far, f"{cleared}; contained at {register_names(holding) or 'no register'}"
+            return None, escaped(escapes, before, cleared,
+                                 f"outside it {'are' if count != 1 else 'is'} reached through logic alone", remark)
+        stages = min(len(chain) for chain in chains)
+        if stages < stage.stages:
+            return None, (f"(c) failed: {cleared}, but the bus synchronizer has {stages} stages and the request's "
+                          f"{stage.stages}, so a mixed value can pass before the reset")
+        return far, (f"{cleared}; {stages} bus stages, {stage.stages} request stages; "
+                     f"contained at {register_names(holding) or 'no register'}")
+
+    set_by = {}
+
+    def edge_clear(cell, pin, stage, clock):
+        """How the request holds a flop at its reset value: (0, None) where it
+        forces the next state itself, (1, flop) through a flop of the same clock
+        that it sets, one edge later, and None where it does not."""
+        if netlist.kind(cell) != "TRELLIS_FF" or netlist.clock(cell, pin) != clock:
+            return None
+        entry = netlist.cells[cell]
+        if parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC" \
+                and (pin == "LSR" or (pin == "M" and parameter(entry, "LSRMODE", "LSR") == "PRLD")):
+            return None
+        target = reset_value(entry)
+        if next_state(netlist, evaluator, cell, stage.bit) == target:
+            return 0, None
+        for input_pin in ("DI", "CE", "LSR", "M"):
+            bit = entry["connections"].get(input_pin, ["0"])[0]
+            if not isinstance(bit, int):
+                continue
+            for leaf in sorted(cone_leaves(netlist, bit)):
+                flop = netlist.driver.get(leaf)
+                if leaf == stage.bit or flop is None or flop[1] != "Q" or netlist.kind(flop[0]) != "TRELLIS_FF" \
+                        or netlist.clock(flop[0], "DI") != clock:
+                    continue
+                if (stage.bit, flop[0]) not in set_by:
+                    set_by[stage.bit, flop[0]] = next_state(netlist, evaluator, flop[0], stage.bit)
+                level = set_by[stage.bit, flop[0]]
+                if level != X and next_state(netlist, evaluator, cell, leaf, level) == target:
+                    return 1, flop[0]
+        return None
+
+    def synchronous_form(source, chains):
+        """A far request of the capture clock that follows the source sets
+        every flop that the last stage reaches to its reset value at a clock
+        edge. The pointer can jump an edge before the request's synchronizer
+        takes the request, and the clear acts an edge after the request's
+        last stage rises (two through a flop that the request sets), so the
+        bus synchronizer needs that many stages more than the request's."""
+        clock = netlist.clock(chains[0][0], "DI")
+        candidates = requests.get(clock, [])
+        following = [stage for stage in candidates if stage.request_bit in by_bit
+                     and by_bit[stage.request_bit].leaves and source.origins <= by_bit[stage.request_bit].origins]
+        if not following:
+            shown = ", ".join(f"{netlist.leaf_name(stage.bit)} by {request_name(stage)}" for stage in candidates)
+            return None, (f"(a) failed: no far request of the capture clock follows every asynchronous source of "
+                          f"{source.name}: {shown or 'no request'}")
+        stages = min(len(chain) for chain in chains)
+        found, before = paths_out([chain[-1] for chain in chains])
+        best = None
+        for stage in following:
+            holding, through, escapes, later = set(), set(), [], 0
+            for cell, pin, bit in found:
+                how = edge_clear(cell, pin, stage, clock)
+                if how is None:
+                    escapes.append((cell, pin, bit))
+                    continue
+                holding.add(cell)
+                later = max(later, how[0])
+                if how[1]:
+                    through.add(how[1])
+            cleared = (f"cleared at a clock edge by {instance_of(netlist, stage) or netlist.leaf_name(stage.bit)} "
+                       f"(request stage {netlist.leaf_name(stage.bit)}), requested by {request_name(stage)}")
+            needed = stage.stages + 1 + later
+            via = f", one edge later through {register_names(through)}" if later else ""
+            if escapes:
+                verb = "are" if len(escapes) != 1 else "is"
+                result = 0, escaped(escapes, before, cleared,
+                                    f"past the synchronizer {verb} not cleared by the request")
+            elif stages < needed:
+                result = 1, (f"(c) failed: {cleared}{via}, but the bus synchronizer has {stages} stages and the "
+                             f"request's {stage.stages}, so the clear needs {needed}")
+            else:
+                return stage, (f"{cleared}{via}; {stages} bus stages, {stage.stages} request stages; "
+                               f"contained at {register_names(holding) or 'no register'}")
+            if best is None or result[0] > best[0]:
+                best = result
+        return None, best[1]
+
+    def containment(source, group):
+        """The form of the far side's reset that holds a bus capture and how,
+        or the reason that neither form holds it."""
+        chains = [stages_from(cell) for cell in sorted({cell for cell, _ in group["bits"]})]
+        far, reason = asynchronous_form(source, chains)
+        if far is not None:
+            return "asynchronous", f"asynchronous far reset: {reason}"
+        stage, note = synchronous_form(source, chains)
+        if stage is not None:
+            return "synchronous", f"synchronous far clear: {note}"
+        return None, f"asynchronous far reset {reason}; synchronous far clear {note}"
 
     # A synchronizer resolves a lone bit that changes between its clock edges,
     # but the bits of a bus (a Gray pointer) that a reset changes at once can
     # be taken from different sides of the edge. Such a bus is accepted only
-    # where the far side's reset, which follows the source's request within
-    # two edges, clears every flop that the captured value reaches first.
+    # where the far side, which follows the source's request, holds every flop
+    # that the captured value reaches first: its reset clears them
+    # asynchronously, or its clear does at a clock edge.
     contained = {}
     for key, group in groups.items():
         if group["synchronizer"] and group["count"] > 1:
-            source = next(item for item in sources if item.name == key[0])
-            far, group["note"] = containment(source, group)
-            if far is not None:
+            group["form"], group["note"] = containment(by_name[key[0]], group)
+            if group["form"] is not None:
                 contained[key] = group
     violations = {key: group for key, group in groups.items()
                   if key not in contained and (not group["synchronizer"] or group["count"] > 1)}
@@ -897,7 +1107,7 @@ def check(path):
 
     def listing(label, table):
         for (source_name, name, kind, pin, location, own_names), group in sorted(table.items()):
-            source = next(item for item in sources if item.name == source_name)
+            source = by_name[source_name]
             bits = f"[{collapse(group['indices'])}]" if group["indices"] else ""
             count = group["count"]
             if name == "flops":
@@ -910,7 +1120,7 @@ def check(path):
 
     lines += ["", "Synchronizer inputs (reached between clock edges, resolved by the synchronizer, not counted)"]
     listing("CROSSING", crossings)
-    lines += ["", "Bus captures held by the far side's reset (not counted)"]
+    lines += ["", "Bus captures held by the far side's reset or clear (not counted)"]
     listing("CONTAINED", contained)
     lines += ["", "Violations"]
     listing("VIOLATION", violations)
@@ -919,7 +1129,11 @@ def check(path):
     lines += ["", f"reset_check: {total} violations (endpoint bits, once for each reset) at {distinct} endpoint bits "
                   f"in {len(violations)} groups, "
                   f"{sum(group['count'] for group in crossings.values())} synchronizer inputs, "
-                  f"{sum(group['count'] for group in contained.values())} contained bus bits, "
+                  f"{sum(group['count'] for group in contained.values())} contained bus bits ("
+                  f"{sum(group['count'] for group in contained.values() if group['form'] == 'synchronous')} by "
+                  f"synchronous far clears, "
+                  f"{sum(group['count'] for group in contained.values() if group['form'] == 'asynchronous')} by "
+                  f"asynchronous far resets), "
                   f"{endpoints} endpoints traced from {len(traced)} asynchronously asserted resets"]
     return lines, total
 

@@ -1,7 +1,10 @@
 // Dual-clock FIFO with Gray-coded pointers.
-// Both sides must be reset together: the crossing's reset is the OR of the two
-// domain resets, synchronized into each side, so neither side leaves reset
-// while the other still holds stale pointers.
+// Each side takes its own domain's reset asynchronously (wr_rst, rd_rst) and
+// the far domain's reset as a synchronous clear (wr_clr, rd_clr), so neither
+// side leaves reset while the other still holds stale pointers. The pointer
+// synchronizers have three stages, one more than the clear's request
+// synchronizer, so a pointer that jumps as the far side enters reset reaches
+// the flops past them no earlier than the clear.
 // The reader sees a small ring of flops in front of the block RAM, so rd_en
 // never reaches the RAM enable, and a pop only moves the ring's head pointer.
 // With OUTREG the RAM is read through its output register in two cycles, and
@@ -25,10 +28,12 @@ module cdc_fifo #(
   parameter bit OUTREG = 1,
   parameter bit WR_STAGE = 0,
   parameter bit FULL_REG = 0,
-  parameter bit EMPTY_REG = 0
+  parameter bit EMPTY_REG = 0,
+  parameter int SYNC_STAGES = 3
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             wr_clr,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -36,6 +41,7 @@ module cdc_fifo #(
 
   input  logic             rd_clk,
   input  logic             rd_rst,
+  input  logic             rd_clr,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
@@ -70,12 +76,15 @@ module cdc_fifo #(
     if (wr_rst) begin
       wr_bin      <= '0;
       wr_gray_own <= '0;
+    end else if (wr_clr) begin
+      wr_bin      <= '0;
+      wr_gray_own <= '0;
     end else if (accept) begin
       wr_bin      <= wr_bin + 1'b1;
       wr_gray_own <= to_gray(wr_bin + 1'b1);
     end
 
-  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
+  sync_bit #(.WIDTH(ADDR_BITS + 1), .STAGES(SYNC_STAGES)) u_rd_to_wr (
     .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_w)
   );
 
@@ -89,14 +98,16 @@ module cdc_fifo #(
 
     always_ff @(posedge wr_clk or posedge wr_rst)
       if (wr_rst)      wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      else if (wr_clr) wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
       else if (accept) wr_gray_ahead <= to_gray(wr_bin + (ADDR_BITS + 1)'(2));
 
     assign full_ahead = wr_gray_ahead == wr_full_ptr;
     assign full_own   = wr_gray_own == wr_full_ptr;
 
     always_ff @(posedge wr_clk or posedge wr_rst)
-      if (wr_rst) full_q <= 1'b0;
-      else        full_q <= accept ? full_ahead : full_own;
+      if (wr_rst)      full_q <= 1'b0;
+      else if (wr_clr) full_q <= 1'b0;
+      else             full_q <= accept ? full_ahead : full_own;
 
     assign wr_full = full_q;
   end else begin : g_full_now
@@ -111,6 +122,9 @@ module cdc_fifo #(
   if (WR_STAGE) begin : g_wr_stage
     always_ff @(posedge wr_clk or posedge wr_rst)
       if (wr_rst) begin
+        ram_we  <= 1'b0;
+        wr_gray <= '0;
+      end else if (wr_clr) begin
         ram_we  <= 1'b0;
         wr_gray <= '0;
       end else begin
@@ -138,13 +152,16 @@ module cdc_fifo #(
     if (wr_rst) begin
       rd_bin_w <= '0;
       wr_level <= '0;
+    end else if (wr_clr) begin
+      rd_bin_w <= '0;
+      wr_level <= '0;
     end else begin
       rd_bin_w <= from_gray(rd_gray_w);
       wr_level <= wr_bin - rd_bin_w;
     end
 
   // read side
-  sync_bit #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
+  sync_bit #(.WIDTH(ADDR_BITS + 1), .STAGES(SYNC_STAGES)) u_wr_to_rd (
     .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r)
   );
 
@@ -183,6 +200,9 @@ module cdc_fifo #(
       if (rd_rst) begin
         holds_q       <= 1'b0;
         rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+      end else if (rd_clr) begin
+        holds_q       <= 1'b0;
+        rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
       end else begin
         holds_q <= (fetch ? rd_gray_ahead : rd_gray) != wr_gray_r;
         if (fetch) rd_gray_ahead <= to_gray(rd_bin + (ADDR_BITS + 1)'(2));
@@ -211,6 +231,14 @@ module cdc_fifo #(
       out_count <= '0;
       head      <= '0;
       tail      <= '0;
+    end else if (rd_clr) begin
+      rd_bin    <= '0;
+      rd_gray   <= '0;
+      ram_read  <= 1'b0;
+      ram_valid <= 1'b0;
+      out_count <= '0;
+      head      <= '0;
+      tail      <= '0;
     end else begin
       if (ram_valid) tail <= tail == INDEX_BITS'(OUT_DEPTH - 1) ? '0 : tail + 1'b1;
       if (pop)       head <= head == INDEX_BITS'(OUT_DEPTH - 1) ? '0 : head + 1'b1;
@@ -229,6 +257,9 @@ module cdc_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
+      wr_bin_r <= '0;
+      rd_level <= '0;
+    end else if (rd_clr) begin
       wr_bin_r <= '0;
       rd_level <= '0;
     end else begin

@@ -1,6 +1,7 @@
-// Two-flop synchronizer
+// Multi-flop synchronizer
 module sync_bit #(
   parameter int WIDTH = 1,
+  parameter int STAGES = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -9,15 +10,16 @@ module sync_bit #(
   output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta [STAGES-1];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
+      for (int stage = 0; stage < STAGES - 1; stage++) meta[stage] <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
-      meta <= d;
-      q    <= meta;
+      meta[0] <= d;
+      for (int stage = 1; stage < STAGES - 1; stage++) meta[stage] <= meta[stage-1];
+      q <= meta[STAGES-2];
     end
 
 endmodule

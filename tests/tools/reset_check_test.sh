@@ -10,13 +10,21 @@ failures=0
 
 . "$root/tests/tools/expect.sh"
 
-# synthesize NAME DESIGN [DEFINE]: the design's netlist in NAME.json, mapped as for the whole chip
+# synthesize NAME DESIGN [DEFINE...]: the design's netlist in NAME.json, mapped as for the whole chip
 synthesize() {
-  rm -f "$out/$1.json"
-  if ! yosys -q -l "$out/$1.synth.log" -p "read_slang ${3:+-D $3} $root/rtl/common/sync_bit.sv \
-      $root/rtl/common/reset_sync.sv $cases/reset_sync_late.sv $cases/$2.sv --top $2 --blackboxed-module OSCG; \
-      synth_ecp5 -top $2; write_json $out/$1.json" > /dev/null 2>&1; then
-    echo "FAIL $1: synthesis, see $out/$1.synth.log"
+  name=$1
+  design=$2
+  shift 2
+  defines=
+  for define in "$@"; do
+    defines="$defines -D $define"
+  done
+  rm -f "$out/$name.json"
+  if ! yosys -q -l "$out/$name.synth.log" -p "read_slang $defines $root/rtl/common/sync_bit.sv \
+      $root/rtl/common/reset_sync.sv $cases/reset_sync_async.sv $cases/reset_sync_late.sv \
+      $cases/reset_sync_direct.sv $cases/$design.sv --top $design --blackboxed-module OSCG; \
+      synth_ecp5 -top $design; write_json $out/$name.json" > /dev/null 2>&1; then
+    echo "FAIL $name: synthesis, see $out/$name.synth.log"
     failures=$((failures + 1))
   fi
 }
@@ -58,36 +66,83 @@ synthesize reset_code_fifo reset_code_fifo
 reset reset_code_fifo 1
 expect reset_code_fifo '^VIOLATION u_rst_codes_tx \(.*reset_code_fifo\.sv:49.*\) -> .* TRELLIS_FF DI at .*reset_code_fifo\.sv:63, 1 bit, own reset u_rst_asm;'
 
-# FIFO sides reset by their own domain and, at a clock edge, by the far one:
-# each pointer capture is held by the far side's reset up to a registered flag
+# FIFO sides reset by their own domain and cleared at their clock edges by
+# the far one: each pointer capture is held by the far side's clear up to a
+# registered flag, with three pointer stages against the request's two
 synthesize reset_fifo_pair reset_fifo_pair
 reset reset_fifo_pair 0
-expect reset_fifo_pair '^reset_check: 0 violations .*, 6 contained bus bits,'
-expect reset_fifo_pair '^CONTAINED u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] TRELLIS_FF DI .*, 3 bits, .*; cleared by u_rst_fifo_rd, requested by u_rst_wr '
-expect reset_fifo_pair '^CONTAINED u_rst_fifo_rd .* -> u_rd_to_wr\.meta\[0-2\] TRELLIS_FF DI .*, 3 bits, .*; cleared by u_rst_fifo_wr, requested by u_rst_rd .*; contained at full$'
+expect reset_fifo_pair '^reset_check: 0 violations .*, 6 contained bus bits \(6 by synchronous far clears, 0 by asynchronous far resets\),'
+expect reset_fifo_pair '^CONTAINED u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] TRELLIS_FF DI .*, 3 bits, .*; synchronous far clear: cleared at a clock edge by u_rst_fifo_rd \(request stage u_rst_fifo_rd\.u_far\.q\), requested by u_rst_wr .*; 3 bus stages, 2 request stages; '
+expect reset_fifo_pair '^CONTAINED u_rst_fifo_rd .* -> u_rd_to_wr\.meta\[[0-9-]+\] TRELLIS_FF DI .*, 3 bits, .*; synchronous far clear: cleared at a clock edge by u_rst_fifo_wr .*, requested by u_rst_rd .*; 3 bus stages, 2 request stages; contained at full$'
+
+# a clear straight from the request's synchronizer, which no other flop of
+# the reset synchronizer takes
+synthesize reset_fifo_direct reset_fifo_pair DIRECT
+reset reset_fifo_direct 0
+expect reset_fifo_direct '^CONTAINED u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] .*; synchronous far clear: cleared at a clock edge by u_rst_fifo_rd \(request stage u_rst_fifo_rd\.u_far\.q\), .*; 3 bus stages, 2 request stages; '
+
+# release 1.5's form: the far request asserts each side's reset between
+# clock edges, and two pointer stages are enough
+synthesize reset_fifo_async reset_fifo_pair ASYNC
+reset reset_fifo_async 0
+expect reset_fifo_async '^reset_check: 0 violations .*, 6 contained bus bits \(0 by synchronous far clears, 6 by asynchronous far resets\),'
+expect reset_fifo_async '^CONTAINED u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] TRELLIS_FF DI .*, 3 bits, .*; asynchronous far reset: cleared by u_rst_fifo_rd, requested by u_rst_wr .*; 2 bus stages, 2 request stages; '
+expect reset_fifo_async '^CONTAINED u_rst_fifo_rd .* -> u_rd_to_wr\.meta\[0-2\] TRELLIS_FF DI .*, 3 bits, .*; asynchronous far reset: cleared by u_rst_fifo_wr, requested by u_rst_rd .*; contained at full$'
 
 # the read side's flag formed without a register reaches the consumer
 synthesize reset_fifo_comb reset_fifo_pair COMBINATIONAL
 reset reset_fifo_comb 1
 expect reset_fifo_comb '^reset_check: 3 violations '
-expect reset_fifo_comb '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] TRELLIS_FF DI .*, 3 bits, .*; \(b\) failed: cleared by u_rst_fifo_rd, .* reached through logic alone: taken\[0-7\]; .*own reset u_rst_rd, path '
-expect reset_fifo_comb '^CONTAINED u_rst_fifo_rd .* -> u_rd_to_wr\.meta\[0-2\] '
+expect reset_fifo_comb '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] TRELLIS_FF DI .*, 3 bits, .*; synchronous far clear \(b\) failed: cleared at a clock edge by u_rst_fifo_rd .*, but 8 endpoint bits past the synchronizer are not cleared by the request: taken\[0-7\]; .*own reset u_rst_rd, path '
+expect reset_fifo_comb '^CONTAINED u_rst_fifo_rd .* -> u_rd_to_wr\.meta\[[0-9-]+\] '
 
-# the flag cleared at a clock edge only holds a mixed pointer for a cycle
-synthesize reset_fifo_sync_clear reset_fifo_pair SYNC_CLEAR
-reset reset_fifo_sync_clear 1
-expect reset_fifo_sync_clear '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; \(b\) failed: .* reached through logic alone: holds; .*\(u_rst_fifo_rd clears it at a clock edge only\)'
+# two pointer stages behind a synchronous clear: the clear comes an edge late
+synthesize reset_fifo_short reset_fifo_pair SHORT
+reset reset_fifo_short 1
+expect reset_fifo_short '^reset_check: 6 violations '
+expect reset_fifo_short '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; synchronous far clear \(c\) failed: cleared at a clock edge by u_rst_fifo_rd .*, but the bus synchronizer has 2 stages and the request.s 2, so the clear needs 3$'
 
-# the read side's crossing reset follows an unrelated reset
+# the read side's flag misses the clear
+synthesize reset_fifo_miss reset_fifo_pair MISS
+reset reset_fifo_miss 1
+expect reset_fifo_miss '^reset_check: 3 violations '
+expect reset_fifo_miss '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] .*; synchronous far clear \(b\) failed: .*, but 1 endpoint bit past the synchronizer is not cleared by the request: flops at .*reset_fifo_pair\.sv:[0-9]+; e\.g\. TRELLIS_FF DI at .*, own reset u_rst_fifo_rd, '
+
+# a plain copy of the pointer without the clear is the first flop past the
+# synchronizer, not a stage of it
+synthesize reset_fifo_copy reset_fifo_pair COPY
+reset reset_fifo_copy 1
+expect reset_fifo_copy '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] .*; synchronous far clear \(b\) failed: .*, but 3 endpoint bits past the synchronizer are not cleared by the request: flops at .*reset_fifo_pair\.sv:[0-9]+ \(3\); '
+
+# the read side's clear follows an unrelated reset
 synthesize reset_fifo_unrelated reset_fifo_pair UNRELATED
 reset reset_fifo_unrelated 1
 expect reset_fifo_unrelated '^reset_check: 3 violations '
-expect reset_fifo_unrelated '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; \(a\) failed: no far request follows every asynchronous source of u_rst_fifo_wr: u_rst_fifo_rd is requested by u_rst_other '
+expect reset_fifo_unrelated '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[[0-9-]+\] .*; synchronous far clear \(a\) failed: no far request of the capture clock follows every asynchronous source of u_rst_fifo_wr: u_rst_fifo_rd\.u_far\.q by u_rst_other '
 
-# the read side's crossing reset takes the far request through its chain only
-synthesize reset_fifo_late reset_fifo_pair LATE
+# in release 1.5's form, the flag cleared at a clock edge only holds a mixed
+# pointer for a cycle
+synthesize reset_fifo_sync_clear reset_fifo_pair ASYNC SYNC_CLEAR
+reset reset_fifo_sync_clear 1
+expect reset_fifo_sync_clear '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; asynchronous far reset \(b\) failed: .* reached through logic alone: holds; .*\(u_rst_fifo_rd clears it at a clock edge only\), .*; synchronous far clear \(c\) failed: .*, so the clear needs 3$'
+
+# and a request that takes a stage more than the pointer reaches the flag late
+synthesize reset_fifo_slow reset_fifo_pair ASYNC SLOW_REQUEST
+reset reset_fifo_slow 1
+expect reset_fifo_slow '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; asynchronous far reset \(c\) failed: cleared by u_rst_fifo_rd, requested by u_rst_wr .*, but the bus synchronizer has 2 stages and the request.s 3, '
+
+# the read side's reset takes the far request through its chain only
+synthesize reset_fifo_late reset_fifo_pair ASYNC LATE
 reset reset_fifo_late 1
-expect reset_fifo_late '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; \(a\) failed: no reset with a synchronized far request clears both stages asynchronously$'
+expect reset_fifo_late '^VIOLATION u_rst_fifo_wr .* -> u_wr_to_rd\.meta\[0-2\] .*; asynchronous far reset \(a\) failed: no reset with a synchronized far request clears every stage asynchronously; synchronous far clear \(c\) failed: .*, one edge later through rst_fifo_rd, but the bus synchronizer has 2 stages and the request.s 2, so the clear needs 4$'
+
+# a clear from the clear chain alone acts an edge later and needs four pointer stages
+synthesize reset_fifo_late_clear reset_fifo_pair LATE
+reset reset_fifo_late_clear 1
+expect reset_fifo_late_clear '^VIOLATION u_rst_fifo_wr .*; synchronous far clear \(c\) failed: .*, one edge later through flops at .*reset_sync_late\.sv:[0-9]+, but the bus synchronizer has 3 stages and the request.s 2, so the clear needs 4$'
+synthesize reset_fifo_late_long reset_fifo_pair LATE LONG
+reset reset_fifo_late_long 0
+expect reset_fifo_late_long '^CONTAINED u_rst_fifo_wr .*, one edge later through flops at .*reset_sync_late\.sv:[0-9]+; 4 bus stages, 2 request stages; '
 
 # netlists that cannot be checked
 synthesize reset_unknown reset_unknown

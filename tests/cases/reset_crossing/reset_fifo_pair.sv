@@ -1,4 +1,4 @@
-// Two sides of a FIFO crossing, each reset by its own domain and by the far domain's reset at a clock edge
+// Two sides of a FIFO crossing, each reset by its own domain and cleared at its clock edges by the far domain's reset
 module reset_fifo_pair (
   input  logic       clk_ctrl,
   input  logic       clk_wr,
@@ -33,7 +33,7 @@ module reset_fifo_pair (
   reset_sync u_rst_other (.clk(clk_wr), .arst(arst_other), .rst(rst_other));
 
   // crossing resets
-  logic rst_fifo_wr, rst_fifo_rd, far_of_rd;
+  logic rst_fifo_wr, rst_fifo_rd, clr_fifo_wr, clr_fifo_rd, far_of_rd;
 
 `ifdef UNRELATED
   assign far_of_rd = rst_other;
@@ -41,13 +41,46 @@ module reset_fifo_pair (
   assign far_of_rd = rst_wr;
 `endif
 
-  reset_sync_req u_rst_fifo_wr (
+`ifdef ASYNC
+  // the far request asserts each side's reset between its clock edges
+  assign clr_fifo_wr = 1'b0;
+  assign clr_fifo_rd = 1'b0;
+
+  reset_sync_async u_rst_fifo_wr (
     .clk(clk_wr), .arst(arst_wr), .far_req(rst_rd), .near_req(1'b0), .rst(rst_fifo_wr));
 `ifdef LATE
   reset_sync_late u_rst_fifo_rd (.clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .rst(rst_fifo_rd));
+`elsif SLOW_REQUEST
+  reset_sync_async #(.REQUEST_STAGES(3)) u_rst_fifo_rd (
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .near_req(1'b0), .rst(rst_fifo_rd));
+`else
+  reset_sync_async u_rst_fifo_rd (
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .near_req(1'b0), .rst(rst_fifo_rd));
+`endif
+`else
+  reset_sync_req u_rst_fifo_wr (
+    .clk(clk_wr), .arst(arst_wr), .far_req(rst_rd), .near_req(1'b0), .rst(rst_fifo_wr), .clr(clr_fifo_wr));
+`ifdef LATE
+  reset_sync_req_late u_rst_fifo_rd (
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .rst(rst_fifo_rd), .clr(clr_fifo_rd));
+`elsif DIRECT
+  reset_sync_direct u_rst_fifo_rd (
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .rst(rst_fifo_rd), .clr(clr_fifo_rd));
 `else
   reset_sync_req u_rst_fifo_rd (
-    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .near_req(1'b0), .rst(rst_fifo_rd));
+    .clk(clk_rd), .arst(arst_rd), .far_req(far_of_rd), .near_req(1'b0), .rst(rst_fifo_rd), .clr(clr_fifo_rd));
+`endif
+`endif
+
+  // pointer synchronizer stages
+`ifdef ASYNC
+  localparam int STAGES = 2;
+`elsif SHORT
+  localparam int STAGES = 2;
+`elsif LONG
+  localparam int STAGES = 4;
+`else
+  localparam int STAGES = 3;
 `endif
 
   // write side
@@ -62,6 +95,10 @@ module reset_fifo_pair (
       wr_bin  <= '0;
       wr_gray <= '0;
       full    <= 1'b0;
+    end else if (clr_fifo_wr) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+      full    <= 1'b0;
     end else begin
       if (accept) begin
         wr_bin  <= wr_bin + 1'b1;
@@ -70,33 +107,55 @@ module reset_fifo_pair (
       full <= wr_gray == {~rd_gray_w[2:1], rd_gray_w[0]};
     end
 
-  sync_bit #(.WIDTH(3)) u_rd_to_wr (.clk(clk_wr), .rst(rst_fifo_wr), .d(rd_gray), .q(rd_gray_w));
+  sync_bit #(.WIDTH(3), .STAGES(STAGES)) u_rd_to_wr (.clk(clk_wr), .rst(rst_fifo_wr), .d(rd_gray), .q(rd_gray_w));
 
   always_ff @(posedge clk_wr or posedge rst_wr)
     if (rst_wr)      pushed <= '0;
     else if (accept) pushed <= pushed + 1'b1;
 
   // read side
-  logic holds, take;
+  logic       holds, take;
+  logic [2:0] rd_next;
 
-  sync_bit #(.WIDTH(3)) u_wr_to_rd (.clk(clk_rd), .rst(rst_fifo_rd), .d(wr_gray), .q(wr_gray_r));
+  sync_bit #(.WIDTH(3), .STAGES(STAGES)) u_wr_to_rd (.clk(clk_rd), .rst(rst_fifo_rd), .d(wr_gray), .q(wr_gray_r));
+
+  assign rd_next = take ? (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1) : rd_gray;
 
 `ifdef COMBINATIONAL
   assign holds = rd_gray != wr_gray_r;
 `elsif SYNC_CLEAR
   always_ff @(posedge clk_rd)
     if (rst_fifo_rd) holds <= 1'b0;
-    else             holds <= (take ? (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1) : rd_gray) != wr_gray_r;
-`else
+    else             holds <= rd_next != wr_gray_r;
+`elsif MISS
   always_ff @(posedge clk_rd or posedge rst_fifo_rd)
     if (rst_fifo_rd) holds <= 1'b0;
-    else             holds <= (take ? (rd_bin + 1'b1) ^ ((rd_bin + 1'b1) >> 1) : rd_gray) != wr_gray_r;
+    else             holds <= rd_next != wr_gray_r;
+`elsif COPY
+  logic [2:0] wr_gray_copy;
+
+  always_ff @(posedge clk_rd or posedge rst_fifo_rd)
+    if (rst_fifo_rd) wr_gray_copy <= '0;
+    else             wr_gray_copy <= wr_gray_r;
+
+  always_ff @(posedge clk_rd or posedge rst_fifo_rd)
+    if (rst_fifo_rd)      holds <= 1'b0;
+    else if (clr_fifo_rd) holds <= 1'b0;
+    else                  holds <= rd_next != wr_gray_copy;
+`else
+  always_ff @(posedge clk_rd or posedge rst_fifo_rd)
+    if (rst_fifo_rd)      holds <= 1'b0;
+    else if (clr_fifo_rd) holds <= 1'b0;
+    else                  holds <= rd_next != wr_gray_r;
 `endif
 
   assign take = pop && holds;
 
   always_ff @(posedge clk_rd or posedge rst_fifo_rd)
     if (rst_fifo_rd) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (clr_fifo_rd) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (take) begin
