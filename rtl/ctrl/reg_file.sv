@@ -558,11 +558,13 @@ module reg_file import slm_pkg::*, ctrl_pkg::*; (
   // Bank state for the sequencer
   // The swap waits while a write is on the bank, a mark is applied or the
   // walker is busy, so a write or a failed check in the cycle of the swap
-  // decision still withdraws the commit first.
+  // decision still withdraws the commit first. A COMMIT of either bank holds
+  // it too, because the load that the swap starts next cycle would take over
+  // the walker from the check that the COMMIT starts.
   always_comb
     for (int b = 0; b < 2; b++) begin
       bank_committed[b] = committed[b];
-      bank_hold[b]      = (bus_write && to_bank && target_bank == 1'(b)) || bus_fail || walk_busy;
+      bank_hold[b]      = (bus_write && to_bank && (target_bank == 1'(b) || commit_write)) || bus_fail || walk_busy;
       bank_error[b]     = params_error[b] || table_error[b];
     end
 

@@ -105,9 +105,9 @@ module tb_ctrl_meet;
     logic [7:0] wr_level, rd_level;
 
     cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(7), .OUT_DEPTH(3), .OUTREG(1)) u_fifo (
-      .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_en(code_push[lane] && !rst_codes_pix), .wr_data(code_data[lane]),
+      .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_clr(1'b0), .wr_en(code_push[lane] && !rst_codes_pix), .wr_data(code_data[lane]),
       .wr_full(code_full[lane]), .wr_level(wr_level),
-      .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
+      .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_clr(1'b0), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
       .rd_empty(cf_empty[lane]), .rd_level(rd_level)
     );
 
@@ -996,6 +996,214 @@ module tb_ctrl_meet;
     report("abort_fast_strobes", errors_at_start);
   endtask
 
+  // COMMIT of the released bank in the ctrl cycle of the swap decision
+  // Stripe A exposes from bank 0 while stripe B waits complete in half 1,
+  // committed in bank 1. A COMMIT of bank 0 with A's number is judged at a
+  // chosen ctrl cycle around the one in which the sequencer takes the swap to
+  // B. It must either be refused with status bit 0 or be accepted and end
+  // with BANK_STATUS bit 0, the swap waiting for its check. B's load must
+  // copy bank 1 as committed.
+  localparam int COMMIT_FIRST = -5, COMMIT_LAST = 5;
+
+  // The swap terms of seq without the bank hold. They mark the cycle of the
+  // swap decision even when a COMMIT holds the swap, and every run checks
+  // that the swap follows them whenever nothing held it.
+  logic swap_open;
+
+  assign swap_open = dut.u_seq.enable && dut.u_seq.fill_active && dut.u_seq.fill_closed && !dut.u_seq.exposing
+                  && !dut.u_seq.want_fill_start && !dut.u_seq.want_fill_open && dut.u_seq.closed_seen
+                  && dut.u_seq.committed_seen == dut.u_seq.swap_committed && dut.u_seq.size_wait == '0
+                  && !dut.u_seq.strobe_event;
+
+  // Events of one case, in ctrl cycles, -1 until seen
+  longint         ctrl_cycle = 0;
+  bit             watching = 0;
+  logic [14:0]    watch_address;
+  longint         release_cycle, decision_cycle, write_cycle, swap_cycle, check_cycle;
+  bit             write_in_use, held_at_decision, committed_before;
+  stripe_params_t loaded [$];
+
+  task automatic watch(input logic [14:0] address);
+    watch_address  = address;
+    release_cycle  = -1;
+    decision_cycle = -1;
+    write_cycle    = -1;
+    swap_cycle     = -1;
+    check_cycle    = -1;
+    loaded         = {};
+    watching       = 1;
+  endtask
+
+  always @(posedge clk_ctrl) begin
+    if (watching) begin
+      if (dut.bank_release && release_cycle < 0) release_cycle = ctrl_cycle;
+      if (release_cycle >= 0) begin
+        if (decision_cycle < 0 && swap_open) begin
+          decision_cycle   = ctrl_cycle;
+          held_at_decision = dut.bank_hold[dut.u_seq.fill_half];
+        end
+        if (swap_cycle < 0 && dut.load_start) swap_cycle = ctrl_cycle - 1;
+        if (check_cycle < 0 && dut.bank_committed[0] && !committed_before) check_cycle = ctrl_cycle;
+        if (dut.load_done) loaded.push_back(dut.active);
+      end
+      if (dut.bus_write && dut.bus_addr == watch_address && write_cycle < 0) begin
+        write_cycle  = ctrl_cycle;
+        write_in_use = dut.exposing && !dut.expo_bank;
+      end
+    end
+    committed_before = dut.bank_committed[0];
+    ctrl_cycle++;
+  end
+
+  // Bank 1 differs from bank 0 in every register that the load copies
+  localparam logic [39:0] B_X0 = 40'h00_000B_1234, B_Y0 = 40'h00_0003_0000, B_PITCH = 40'h00_0101_0000;
+  localparam logic [15:0] B_ROW_OFS = 16'hFFF8, B_ROW_COUNT = 16'd272;
+  localparam int          B_FRAMES = 2;
+
+  task automatic load_bank_b();
+    logic [15:0] regs [$];
+    regs = '{16'd0, 16'(B_FRAMES), BANK_ROWS, 16'h0000, 16'h0100, 16'h0000, 16'h0000,
+             B_X0[15:0], B_X0[31:16], {8'd0, B_X0[39:32]}, B_Y0[15:0], B_Y0[31:16], {8'd0, B_Y0[39:32]},
+             B_PITCH[15:0], B_PITCH[31:16], {8'd0, B_PITCH[39:32]}, B_ROW_OFS, B_ROW_COUNT};
+    spi_write_block(bank_base(1), regs);
+  endtask
+
+  function automatic string params_text(input stripe_params_t params);
+    return $sformatf("stripe %0d, %0d frames, %0d rows, COS %08h, SIN %08h, X0 %010h, Y0 %010h, PITCH %010h, ROW_OFS %0d, ROW_COUNT %0d",
+                     params.stripe, params.frames, params.stripe_rows, params.cos_t, params.sin_t, params.x0, params.y0,
+                     params.pitch, params.row_ofs, params.row_count);
+  endfunction
+
+  // Last strobe at a fixed phase of both the ctrl and the sram clock (60 ns),
+  // because the swap waits for the fill-open command to cross to sram and
+  // back, and a change of phase would move the decision by a cycle.
+  function automatic realtime aligned_sram(input realtime after);
+    realtime base;
+    base = after - 5ns;
+    return 5ns + 60ns * $ceil(base / 60ns);
+  endfunction
+
+  // Rounds a time in ns to whole picoseconds, as the SCK edge times are.
+  // The ns literals above leave an error of some 1e-10 ns, enough to fail
+  // the exact compare in spi_write_at.
+  function automatic realtime whole_ps(input realtime value);
+    return real'(longint'(value * 1000.0)) / 1000.0;
+  endfunction
+
+  // One case. edge_offset places the write's last CRC edge after the last
+  // strobe edge, and commit selects the COMMIT of bank 0 or a write to
+  // VERSION, which is ignored.
+  task automatic commit_swap_case(input realtime edge_offset, input bit commit, output logic [3:0] status,
+                                  output logic [15:0] bank_status);
+    logic [15:0]    stripe_a, stripe_b;
+    logic [14:0]    address;
+    realtime        lead_in, last;
+    stripe_params_t expected;
+    board_reset();
+    stripe_a = new_stripe();
+    stripe_b = new_stripe();
+    arm(stripe_a, 1);
+    commit_bank(1, stripe_b, B_FRAMES);
+    deliver(stripe_b);
+    address = commit ? bank_base(0) + 15'h1F : 15'h0001;
+    watch(address);
+    lead_in = aligned($realtime + 1us);
+    last    = aligned_sram(lead_in + STROBE_PERIOD);
+    strobe_at(lead_in);
+    fork
+      strobe_at(last);
+      spi_write_at(address, stripe_a, whole_ps(last + edge_offset));
+    join
+    spi_status(status);
+    wait_status(11, 1);
+    #3us;
+    watching = 0;
+    spi_read(bank_base(0) + 15'h20, bank_status);
+    expect_no_flag($sformatf("swap from stripe %0d to %0d", stripe_a, stripe_b));
+
+    // Stripe B as committed in bank 1
+    expected = '{stripe: stripe_b, frames: 8'(B_FRAMES), stripe_rows: BANK_ROWS, cos_t: 32'h0100_0000, sin_t: '0,
+                 x0: B_X0, y0: B_Y0, pitch: B_PITCH, row_ofs: B_ROW_OFS, row_count: B_ROW_COUNT[10:0]};
+    check(loaded.size() == 1, $sformatf("stripe %0d: %0d loads after the release", stripe_b, loaded.size()));
+    if (loaded.size() != 0)
+      check(loaded[0] == expected, $sformatf("load of stripe %0d: %s, expected %s", stripe_b, params_text(loaded[0]),
+                                             params_text(expected)));
+    lead_in = aligned($realtime + 1us);
+    for (int s = 0; s <= B_FRAMES; s++) strobe_at(lead_in + s * STROBE_PERIOD);
+    #20us;
+    expect_flash(0, 0, 0, "A lead-in");
+    expect_flash(1, stripe_a, 0, "A frame 0");
+    expect_flash(0, 0, 0, "B lead-in");
+    for (int f = 0; f < B_FRAMES; f++) expect_flash(1, stripe_b, f, $sformatf("B frame %0d", f));
+
+    // A bank 0 committed again brings stripe A back, with nothing received
+    if (bank_status[0]) expect_flag(stripe_a, CAUSE_INCOMPLETE, $sformatf("stripe %0d committed again", stripe_a));
+    expect_no_flag($sformatf("stripe %0d", stripe_b));
+
+    check(release_cycle >= 0 && decision_cycle > release_cycle && swap_cycle >= decision_cycle,
+          $sformatf("release at cycle %0d, swap terms at %0d, swap at %0d", release_cycle, decision_cycle, swap_cycle));
+    if (!held_at_decision)
+      check(swap_cycle == decision_cycle,
+            $sformatf("swap %0d cycles after its terms were met with no hold", swap_cycle - decision_cycle));
+  endtask
+
+  function automatic string signed_text(input longint value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  task automatic test_commit_at_swap();
+    int             errors_at_start, case_errors, refused, accepted;
+    logic [3:0]     status;
+    logic [15:0]    bank_status;
+    int             gap, write_delay;
+    string          outcome;
+    errors_at_start = errors;
+    refused  = 0;
+    accepted = 0;
+    load_bank_b();
+
+    // Calibration: the decision's distance from the release, and the
+    // cycle in which a write edge 100 ns after the last strobe is judged
+    commit_swap_case(100ns, 0, status, bank_status);
+    gap         = decision_cycle - release_cycle;
+    write_delay = write_cycle - decision_cycle;
+    check(write_cycle >= 0 && decision_cycle >= 0, "calibration: write or swap decision not seen");
+    $display("%t COMMIT sweep: swap decision %0d cycles after the release, write edge at +100 ns judged at decision %0d",
+             $realtime, gap, write_delay);
+
+    for (int offset = COMMIT_FIRST; offset <= COMMIT_LAST; offset++) begin
+      case_errors = errors;
+      commit_swap_case(100ns + (offset - write_delay) * 20ns, 1, status, bank_status);
+      check(write_cycle - decision_cycle == offset,
+            $sformatf("offset %0d: COMMIT judged %0d cycles from the swap decision", offset, write_cycle - decision_cycle));
+      if (status == 4'b0001) begin
+        outcome = "refused";
+        refused++;
+        check(bank_status == 16'h0000 && check_cycle < 0,
+              $sformatf("offset %0d: COMMIT refused, but bank 0 BANK_STATUS %04h", offset, bank_status));
+      end else if (status == 4'b0000) begin
+        outcome = bank_status[0] ? "accepted, committed" : "accepted, check lost";
+        accepted++;
+        check(bank_status == 16'h0001, $sformatf("offset %0d: COMMIT accepted, but bank 0 BANK_STATUS %04h", offset, bank_status));
+        check(check_cycle >= 0 && check_cycle <= swap_cycle,
+              $sformatf("offset %0d: swap at %s did not wait for the check of bank 0, which ended at %s", offset,
+                        signed_text(swap_cycle - decision_cycle),
+                        check_cycle < 0 ? "none" : signed_text(check_cycle - decision_cycle)));
+      end else begin
+        outcome = "other";
+        check(0, $sformatf("offset %0d: COMMIT status %04b, bank 0 BANK_STATUS %04h", offset, status, bank_status));
+      end
+      check(write_in_use == 0, $sformatf("offset %0d: COMMIT judged while bank 0 was in use", offset));
+      $display("%t COMMIT at swap decision %s: status %04b, %s, BANK_STATUS %04h, swap at %s, check end at %s, errors %0d",
+               $realtime, signed_text(offset), status, outcome, bank_status, signed_text(swap_cycle - decision_cycle),
+               check_cycle < 0 ? "none" : signed_text(check_cycle - decision_cycle), errors - case_errors);
+    end
+    $display("%t COMMIT sweep: %0d refused, %0d accepted, of %0d", $realtime, refused, accepted,
+             COMMIT_LAST - COMMIT_FIRST + 1);
+    load_bank(1);
+    report("commit_at_swap", errors_at_start);
+  endtask
+
   initial begin
     string only;
     if (!$value$plusargs("only=%s", only)) only = "";
@@ -1026,6 +1234,7 @@ module tb_ctrl_meet;
       test_abort_last_strobe();
       test_abort_fast();
     end
+    if (only == "" || only == "commit") test_commit_at_swap();
 
     foreach (results[i]) $display("%s", results[i]);
     $display("%t errors %0d", $realtime, errors);
