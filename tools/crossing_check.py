@@ -71,13 +71,17 @@ class Netlist:
                 if directions.get(port) == "output":
                     for bit in bits:
                         self.driver[bit] = (name, port)
+        # Names that synthesis made up after the logic a net feeds carry no hdlname
         self.aliases = {}
+        self.rtl_aliases = {}
         for name, net in netnames.items():
             path = net.get("attributes", {}).get("hdlname")
             words = path.split() if path else re.sub(r"\[\d+\]$", "", name).split(".")
             for bit in net.get("bits", []):
                 if isinstance(bit, int):
                     self.aliases.setdefault(bit, []).append(words)
+                    if path:
+                        self.rtl_aliases.setdefault(bit, []).append(words)
 
     def module(self, cell):
         """The RTL file a register came from (sync_bit, cdc_fifo, ...), or None."""
@@ -655,13 +659,22 @@ def report_crossings(design, netlist, rows, out):
     return failed
 
 
-def check(sdf, netlist_path, spec=SPECIFICATION, constraints=CONSTRAINTS, skew=None):
-    """Markdown lines of both checks and whether any failed; CheckError or SdfError when they cannot run."""
-    skew = hold_check.ASSUMED_SKEW if skew is None else skew
+def load(sdf, netlist_path, spec=SPECIFICATION, constraints=CONSTRAINTS):
+    """Crossing table rows, routed netlist and timing graph, read once for every check of a run."""
     clocks, rows = read_specification(spec)
     frequencies = read_frequencies(constraints)
     netlist = Netlist(netlist_path)
     design = Design(sdf, netlist, clocks, frequencies)
+    return rows, netlist, design
+
+
+def check(sdf, netlist_path, spec=SPECIFICATION, constraints=CONSTRAINTS, skew=None):
+    """Markdown lines of both checks and whether any failed; CheckError or SdfError when they cannot run."""
+    return report(*load(sdf, netlist_path, spec, constraints), skew)
+
+
+def report(rows, netlist, design, skew=None):
+    skew = hold_check.ASSUMED_SKEW if skew is None else skew
     out = []
     failed = report_sram(design, rows, skew, out)
     failed |= report_crossings(design, netlist, rows, out)

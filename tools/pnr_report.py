@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Summarize nextpnr runs: achieved frequency of every clock, utilization, the
-worst paths, the SRAM related-clock transfers and the clock crossings, one
-markdown section a run.
+worst paths, the SRAM related-clock transfers, the clock crossings and the
+far-reset paths, one markdown section a run.
 
-Usage: pnr_report.py [--spec RST] [--lpf LPF] PNR_DIR SEED [SEED ...]
+Usage: pnr_report.py [--spec RST] [--lpf LPF] [--rtl FILE] [--lsr-to-q NS] PNR_DIR SEED [SEED ...]
 Reads report_SEED.json, pnr_SEED.log, routed_SEED.sdf and routed_SEED.json in
 PNR_DIR. A run without one of them, or a check that cannot run, fails the script.
 """
@@ -14,6 +14,7 @@ import re
 import sys
 
 import crossing_check
+import far_reset_check
 from hold_check import SdfError
 
 TARGETS = {  # clock, target MHz
@@ -37,6 +38,12 @@ def main():
     parser.add_argument("--spec", default=crossing_check.SPECIFICATION,
                         help="specification with the clock and crossing tables")
     parser.add_argument("--lpf", default=crossing_check.CONSTRAINTS, help="constraints with the pad clock frequencies")
+    parser.add_argument("--rtl", action="append", metavar="FILE",
+                        help="RTL source whose reset_sync_req instances every routed netlist must hold "
+                             "(default: rtl/files.f)")
+    parser.add_argument("--lsr-to-q", type=float, metavar="NS",
+                        help="assumed LSR-to-Q delay of an asynchronous clear "
+                             "(default: the largest slice flop clock-to-Q in each SDF)")
     parser.add_argument("folder")
     parser.add_argument("seeds", nargs="+")
     options = parser.parse_args()
@@ -86,11 +93,24 @@ def main():
         sdf = os.path.join(folder, f"routed_{seed}.sdf")
         netlist = os.path.join(folder, f"routed_{seed}.json")
         try:
-            lines, missed = crossing_check.check(sdf, netlist, options.spec, options.lpf)
+            rows, routed, design = crossing_check.load(sdf, netlist, options.spec, options.lpf)
+            lines, missed = crossing_check.report(rows, routed, design)
         except (crossing_check.CheckError, SdfError) as error:
             print(f"seed {seed}: SRAM transfer and crossing checks could not run: {error}\n")
             failed = True
             continue
+        print("\n".join(lines))
+        failed |= missed
+
+        # nextpnr times no path through an asynchronous clear
+        try:
+            lines, missed = far_reset_check.check(rows, routed, design, options.rtl, options.lsr_to_q)
+        except (crossing_check.CheckError, SdfError) as error:
+            print(f"seed {seed}: far-reset check could not run: {error}\n")
+            failed = True
+            continue
+        finally:
+            del rows, routed, design
         print("\n".join(lines))
         failed |= missed
     sys.exit(1 if failed else 0)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Crossing check and pnr_report's SRAM transfers on the small generated designs
+# Crossing check, far-reset check and pnr_report's SRAM transfers on the small generated designs
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases
@@ -23,7 +23,7 @@ crossing() {
 # the committed cases are those that the generator writes
 rm -rf "$out/generated"
 python3 "$root/tests/tools/make_timing_cases.py" "$out/generated"
-for folder in crossing pnr_report; do
+for folder in crossing pnr_report far_reset; do
   for file in "$out/generated/tests/cases/$folder"/*; do
     if ! cmp -s "$file" "$cases/$folder/$(basename "$file")"; then
       echo "FAIL tests/cases/$folder/$(basename "$file") differs from make_timing_cases.py's output"
@@ -72,7 +72,9 @@ expect truncated_sdf 'unexpected end of file'
 
 # SRAM transfers in the run summary, budgets from the PLL settings
 report="python3 $root/tools/pnr_report.py --spec $cases/pnr_report/spec.rst --lpf $cases/crossing/ref.lpf"
+report="$report --rtl $cases/far_reset/sram_case.sv"
 run pnr_report_pass 0 $report "$cases/pnr_report" 1
+expect pnr_report_pass '^The routed netlist and the RTL hold no reset_sync_req\.$'
 expect pnr_report_pass '^- sram_rd: 133\.33 MHz, rising edge at 6\.250 ns'
 expect pnr_report_pass '^\| rise sram \| rise sram_rd \| 1 \| 3\.420 \| 6\.250 \| 2\.530 \| 3\.530 \| met \| dq_out_stage_TRELLIS_FF_Q/Q -> dq_out_reg_TRELLIS_FF_Q/M \|$'
 expect pnr_report_pass '^\| fall sram \| rise sram \| 1 \| 2\.420 \| 3\.750 \| 1\.030 \| 5\.230 \| met \| '
@@ -86,6 +88,63 @@ run pnr_report_no_sdf 1 $report "$cases/pnr_report" 3
 expect pnr_report_no_sdf 'seed 3: no result'
 run pnr_report_no_routed 1 $report "$cases/pnr_report" 4
 expect pnr_report_no_routed 'seed 4: SRAM transfer and crossing checks could not run: cannot read the routed netlist'
+
+# far_reset NAME STATUS CASE [OPTION...]: far_reset_check on one case of tests/cases/far_reset
+far_reset() {
+  far_name=$1
+  far_status=$2
+  far_case=$cases/far_reset/$3
+  shift 3
+  run "$far_name" "$far_status" python3 "$root/tools/far_reset_check.py" "$far_case.sdf" "$far_case.json" \
+    --spec "$cases/crossing/spec.rst" --lpf "$cases/crossing/ref.lpf" --rtl "$cases/far_reset/case.sv" "$@"
+}
+
+# the far request as a synchronous clear ends at data pins, in time
+far_reset far_clear 0 routed_1
+expect far_clear '^\| u_rst_fifo \| rd \| 3 \| 0 \| 4 \| 0 \| 6\.270 \| 0 \| 6\.270 \| 0 \| met \|$'
+expect far_clear '^Start flops: u_fifo\.rd_clr_LUT4_Z_D_TRELLIS_FF_Q, u_fifo\.rd_clr_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_1_D_TRELLIS_FF_Q, u_rst_fifo\.u_far\.q_TRELLIS_FF_Q\.$'
+expect far_clear '^Flops of the instance that no request sets: u_rst_fifo\.chain_TRELLIS_FF_Q, u_rst_fifo\.chain_TRELLIS_FF_Q_1\.$'
+
+# on the asynchronous LSR, through the cleared pointer into flops that the reset leaves alone
+far_reset far_lsr 1 routed_2
+expect far_lsr 'with 0\.420 ns, assumed \(the largest slice flop clock-to-Q in this SDF\)'
+expect far_lsr '^\| u_rst_fifo \| rd \| 3 \| 3 \| 4 \| 2 \| -0\.140 \| 1 \| -0\.560 \| 2 \| MISSED \|$'
+expect far_lsr '^\| 1\.430 \| u_fifo\.rd_gray_TRELLIS_FF_Q_0/LSR \| TRELLIS_FF \|$'
+expect far_lsr '^\| 1\.850 \| u_fifo\.rd_gray_TRELLIS_FF_Q_0/Q \| TRELLIS_FF \|$'
+expect far_lsr '^\| 8\.060 \| u_sink\.word_TRELLIS_FF_Q/M \| TRELLIS_FF \|$'
+expect far_lsr '^\| -0\.260 \| u_sink\.count_TRELLIS_FF_Q/M \|$'
+expect far_lsr '^\| wr \| 2 \| u_fifo\.u_rd_to_wr\.meta_TRELLIS_FF_Q_0/M \|$'
+far_reset far_lsr_given 1 routed_2 --lsr-to-q 0.1
+expect far_lsr_given '^\| u_rst_fifo \| rd \| 3 \| 3 \| 4 \| 2 \| -0\.140 \| 1 \| -0\.240 \| 1 \| MISSED \|$'
+
+# an input on a related clock is timed to its own edge, 6.25 ns after the launch
+run far_related 1 python3 "$root/tools/far_reset_check.py" "$cases/far_reset/related.sdf" \
+  "$cases/far_reset/related.json" --spec "$cases/pnr_report/spec.rst" --lpf "$cases/crossing/ref.lpf" \
+  --rtl "$cases/far_reset/case.sv"
+expect far_related '^\| u_rst_fifo \| sram \| 2 \| 1 \| 2 \| 0 \| -0\.180 \| 1 \| -0\.600 \| 1 \| MISSED \|$'
+expect far_related '^\| 6\.250 \| required \| \|$'
+
+# instances that the check cannot time
+far_reset far_no_start 2 no_request
+expect far_no_start 'no start flop found in u_rst_fifo'
+run far_not_routed 2 python3 "$root/tools/far_reset_check.py" "$cases/crossing/crossing_pass.sdf" \
+  "$cases/crossing/crossing_pass.json" --spec "$cases/crossing/spec.rst" --lpf "$cases/crossing/ref.lpf" \
+  --rtl "$cases/far_reset/case.sv"
+expect far_not_routed 'holds reset_sync_req instances none, the RTL u_rst_fifo$'
+run far_not_in_rtl 2 python3 "$root/tools/far_reset_check.py" "$cases/far_reset/routed_2.sdf" \
+  "$cases/far_reset/routed_2.json" --spec "$cases/crossing/spec.rst" --lpf "$cases/crossing/ref.lpf" \
+  --rtl "$cases/far_reset/sram_case.sv"
+expect far_not_in_rtl 'holds reset_sync_req instances u_rst_fifo, the RTL none$'
+
+# the run summary fails a seed on a far-reset path, so make bitstream does not pack it
+report="python3 $root/tools/pnr_report.py --spec $cases/crossing/spec.rst --lpf $cases/crossing/ref.lpf"
+run pnr_report_far_clear 0 $report --rtl "$cases/far_reset/case.sv" "$cases/far_reset" 1
+expect pnr_report_far_clear '^\| u_rst_fifo \| rd \| 3 \| 0 \| 4 \| 0 \| 6\.270 \| 0 \| 6\.270 \| 0 \| met \|$'
+run pnr_report_far_lsr 1 $report --rtl "$cases/far_reset/case.sv" "$cases/far_reset" 2
+expect pnr_report_far_lsr '^\| u_rst_fifo \| rd \| 3 \| 3 \| 4 \| 2 \| -0\.140 \| 1 \| -0\.560 \| 2 \| MISSED \|$'
+expect pnr_report_far_lsr '^\| wr to rd \| sync \| u_rst_fifo\.u_far \(wr>rd\) \| input 0\.720 \| stages below \| met \|$'
+run pnr_report_far_rtl 1 $report "$cases/far_reset" 1
+expect pnr_report_far_rtl 'seed 1: far-reset check could not run: the routed netlist holds reset_sync_req instances u_rst_fifo, the RTL u_rst_codes_pix, '
 
 if [ "$failures" -ne 0 ]; then
   echo "crossing_check_test: $failures failures"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the small routed designs (SDF and JSON pairs) of tests/cases/crossing and tests/cases/pnr_report."""
+"""Writes the small routed designs (SDF and JSON pairs) of tests/cases/crossing, tests/cases/pnr_report
+and tests/cases/far_reset."""
 
 import json
 import os
@@ -16,27 +17,35 @@ class Design:
     def __init__(self, pll):
         self.pll = pll
         self.flops = []
-        self.luts = []
+        self.luts = {}
         self.nets = []
         self.bits = {}
         self.aliases = []
+        self.made_up = []
 
     def bit(self, cell, port):
         return self.bits.setdefault((cell, port), len(self.bits) + 10)
 
     def flop(self, cell, module, clock, net, data=None, route=300, edge="posedge", lsr=None, lsr_route=500,
-             setup=0, hold=240):
+             setup=0, hold=240, mode=None):
         self.flops.append(dict(cell=cell, module=module, clock=clock, edge=edge, setup=setup, hold=hold,
-                               data=data is not None, lsr=lsr is not None))
+                               data=data is not None, lsr=lsr is not None, mode=mode))
         self.aliases.append((net, self.bit(cell, "Q")))
         if data is not None:
             self.nets.append((data, (cell, "M"), route))
         if lsr is not None:
             self.nets.append((lsr, (cell, "LSR"), lsr_route))
 
-    def lut(self, cell, source, route=300):
-        self.luts.append(cell)
-        self.nets.append((source, (cell, "A"), route))
+    def made_up_name(self, cell, net):
+        """A second name on a flop's output, made up as synthesis names a net after the logic it feeds."""
+        self.made_up.append((net, self.bit(cell, "Q")))
+
+    def lut(self, cell, *sources, route=300):
+        """A LUT on up to four sources, each a cell or a (cell, route) pair."""
+        self.luts[cell] = "ABCD"[:len(sources)]
+        for pin, source in zip("ABCD", sources):
+            name, delay = source if isinstance(source, tuple) else (source, route)
+            self.nets.append((name, (cell, pin), delay))
         self.bit(cell, "F")
 
     def write_sdf(self, path, title):
@@ -80,10 +89,13 @@ class Design:
             if checks:
                 lines += ["    (TIMINGCHECK"] + checks + ["    )"]
             lines.append("  )")
-        for cell in self.luts:
-            lines += ["  (CELL", '    (CELLTYPE "TRELLIS_COMB")', f"    (INSTANCE {cell})", "    (DELAY",
-                      "      (ABSOLUTE", "        (IOPATH A F (190:200:210) (190:200:210))", "      )", "    )",
-                      "  )"]
+        for cell, pins in self.luts.items():
+            lines += ["  (CELL", '    (CELLTYPE "TRELLIS_COMB")', f"    (INSTANCE {pin(cell, '')[:-1]})"]
+            if pins:
+                lines += ["    (DELAY", "      (ABSOLUTE"]
+                lines += [f"        (IOPATH {name} F (190:200:210) (190:200:210))" for name in pins]
+                lines += ["      )", "    )"]
+            lines.append("  )")
         lines.append(")")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
@@ -110,21 +122,27 @@ class Design:
                                                   for name, value in self.pll["parameters"].items()}}
         for flop in self.flops:
             connections = {"CLK": [self.bit("$gbuf$" + flop["clock"], "CLKO")], "Q": [self.bit(flop["cell"], "Q")]}
-            cells[flop["cell"]] = {"type": "TRELLIS_FF", "parameters": {"REGSET": "RESET"},
+            parameters = {"REGSET": "RESET"}
+            if flop["mode"]:
+                parameters["SRMODE"] = flop["mode"]
+            cells[flop["cell"]] = {"type": "TRELLIS_FF", "parameters": parameters,
                                    "attributes": {"src": f"rtl/common/{flop['module']}.sv:14.3|cells_map_trellis.v:63"},
                                    "port_directions": {"CLK": "input", "M": "input", "LSR": "input",
                                                        "Q": "output"},
                                    "connections": connections}
-        for cell in self.luts:
+        for cell, pins in self.luts.items():
+            directions = {name: "input" for name in pins}
+            directions["F"] = "output"
             cells[cell] = {"type": "TRELLIS_COMB", "parameters": {}, "attributes": {},
-                           "port_directions": {"A": "input", "F": "output"},
-                           "connections": {"F": [self.bit(cell, "F")]}}
+                           "port_directions": directions, "connections": {"F": [self.bit(cell, "F")]}}
         netnames = {}
         widths = {}
         for net, bit in self.aliases:
             index = widths[net] = widths.get(net, -1) + 1
             netnames[f"{net.replace(' ', '.')}[{index}]"] = {"hide_name": 0, "bits": [bit],
                                                             "attributes": {"hdlname": net}}
+        for net, bit in self.made_up:
+            netnames[net] = {"hide_name": 0, "bits": [bit], "attributes": {}}
         data = {"creator": HEADER, "modules": {"top": {
             "attributes": {"top": "00000000000000000000000000000001"},
             "ports": {"ref_clk": {"direction": "input", "bits": [pad]}},
@@ -141,7 +159,8 @@ CROSSING_PLL = {"cell": "u_pll", "clocks": {"clk_wr": "CLKOP", "clk_rd": "CLKOS"
     "CLKOS_DIV": 6, "CLKOS_CPHASE": 5, "CLKOS_FPHASE": 0}}
 
 
-def crossing_design(gray_route=900, data_route=2000, stage_route=300, logic=False, unsynchronized=False):
+def crossing_design(gray_route=900, data_route=2000, stage_route=300, logic=False, unsynchronized=False,
+                    read_side=None):
     design = Design(CROSSING_PLL)
 
     # dual-clock FIFO: both Gray pointers, two bits each, through two-flop synchronizers
@@ -150,7 +169,8 @@ def crossing_design(gray_route=900, data_route=2000, stage_route=300, logic=Fals
         for bit in range(2):
             gray = f"u_fifo.{side}_gray_TRELLIS_FF_Q_{bit}"
             meta = f"u_fifo.{target}.meta_TRELLIS_FF_Q_{bit}"
-            design.flop(gray, "cdc_fifo", source, f"u_fifo {side}_gray")
+            clears = (read_side or {}) if side == "rd" else {}
+            design.flop(gray, "cdc_fifo", source, f"u_fifo {side}_gray", **clears)
             design.flop(meta, "sync_bit", sink, f"u_fifo {target} meta", data=gray,
                         route=gray_route if (side, bit) == ("wr", 1) else 700)
             design.flop(f"u_fifo.{target}.q_TRELLIS_FF_Q_{bit}", "sync_bit", sink, f"u_fifo {target} q",
@@ -216,6 +236,82 @@ def sram_design(half_cycle_route):
     return design
 
 
+# Far-reset cases: the FIFO's read side reset by the wr request through u_rst_fifo.u_far
+
+FAR = "u_rst_fifo.u_far"
+
+
+def far_reset_design(asynchronous, request=True):
+    """The request either drives the asynchronous LSR of the read side's flops,
+    as in release 1.5, or enters their data as a synchronous clear."""
+    name = "rd_rst" if asynchronous else "rd_clr"
+    clear = f"u_fifo.{name}_LUT4_Z"
+    if not request:
+        read_side = None
+    elif asynchronous:
+        read_side = dict(lsr=clear, mode="ASYNC")
+    else:
+        read_side = dict(data=clear, lsr="u_rst_fifo.chain_TRELLIS_FF_Q_1", mode="ASYNC")
+    design = crossing_design(read_side=read_side)
+
+    # request synchronizer
+    design.flop(f"{FAR}.meta_TRELLIS_FF_Q", "sync_bit", "clk_rd", "u_rst_fifo u_far meta",
+                data="u_unit.reset_request_TRELLIS_FF_Q")
+    design.flop(f"{FAR}.q_TRELLIS_FF_Q", "sync_bit", "clk_rd", "u_rst_fifo u_far q", data=f"{FAR}.meta_TRELLIS_FF_Q")
+    if not request:
+        return design
+
+    # request chain, named after the logic it feeds as nextpnr names it
+    first = f"u_fifo.{name}_LUT4_Z_D_TRELLIS_FF_Q"
+    second = f"{first}_DI_LUT4_Z_1_D_TRELLIS_FF_Q"
+    design.lut("u_rst_fifo.set_LUT4_Z", f"{FAR}.q_TRELLIS_FF_Q")
+    design.flop(first, "reset_sync", "clk_rd", f"u_fifo {name}_LUT4_Z_D", data="u_rst_fifo.set_LUT4_Z")
+    design.lut("u_rst_fifo.set_LUT4_Z_1", f"{FAR}.q_TRELLIS_FF_Q", first)
+    design.flop(second, "reset_sync", "clk_rd", f"u_fifo {name}_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_1_D",
+                data="u_rst_fifo.set_LUT4_Z_1")
+    design.lut(clear, second, f"{FAR}.q_TRELLIS_FF_Q")
+
+    # the instance's own domain reset, a plain shift register from nextpnr's constant zero
+    if not asynchronous:
+        design.lut("$PACKER_GND")
+        design.flop("u_rst_fifo.chain_TRELLIS_FF_Q", "reset_sync", "clk_rd", "u_rst_fifo chain", data="$PACKER_GND")
+        design.flop("u_rst_fifo.chain_TRELLIS_FF_Q_1", "reset_sync", "clk_rd", "u_rst_fifo chain",
+                    data="u_rst_fifo.chain_TRELLIS_FF_Q")
+
+    # a pointer synchronizer flop whose made-up name puts it under u_far
+    design.made_up_name("u_fifo.u_wr_to_rd.q_TRELLIS_FF_Q_0", f"{FAR}.q_LUT4_C_Z_LUT4_Z_1_A")
+    design.flop("u_fifo.rd_empty_TRELLIS_FF_Q", "cdc_fifo", "clk_rd", "u_fifo rd_empty",
+                data="u_fifo.u_wr_to_rd.q_TRELLIS_FF_Q_0")
+
+    # a read-side flop fed by the pointer, and logic outside the reset behind it
+    own = clear if asynchronous else "u_rst_fifo.chain_TRELLIS_FF_Q_1"
+    design.flop("u_fifo.rd_bin_TRELLIS_FF_Q", "cdc_fifo", "clk_rd", "u_fifo rd_bin",
+                data="u_fifo.rd_gray_TRELLIS_FF_Q_0", lsr=own, mode="ASYNC")
+    design.lut("u_sink.take_LUT4_Z", ("u_fifo.rd_gray_TRELLIS_FF_Q_0", 3000))
+    design.flop("u_sink.word_TRELLIS_FF_Q", "unit", "clk_rd", "u_sink word", data="u_sink.take_LUT4_Z", route=3000)
+    design.lut("u_sink.count_LUT4_Z", ("u_fifo.rd_gray_TRELLIS_FF_Q_1", 2700))
+    design.flop("u_sink.count_TRELLIS_FF_Q", "unit", "clk_rd", "u_sink count", data="u_sink.count_LUT4_Z",
+                route=3000)
+    return design
+
+
+def far_reset_related_design():
+    """The request clears an sram flop that the related sram_rd clock reads 6.25 ns after the sram edge."""
+    design = sram_design(2000)
+    design.flop(f"{FAR}.meta_TRELLIS_FF_Q", "sync_bit", "clk_sram", "u_rst_fifo u_far meta",
+                data="dq_captured_TRELLIS_FF_Q")
+    design.flop(f"{FAR}.q_TRELLIS_FF_Q", "sync_bit", "clk_sram", "u_rst_fifo u_far q", data=f"{FAR}.meta_TRELLIS_FF_Q")
+    design.lut("u_rst_fifo.set_LUT4_Z", f"{FAR}.q_TRELLIS_FF_Q")
+    design.flop("u_rst_fifo.chain_TRELLIS_FF_Q", "reset_sync", "clk_sram", "u_rst_fifo chain",
+                data="u_rst_fifo.set_LUT4_Z")
+    design.lut("u_fifo.rd_rst_LUT4_Z", "u_rst_fifo.chain_TRELLIS_FF_Q", f"{FAR}.q_TRELLIS_FF_Q")
+    design.flop("u_fifo.rd_ptr_TRELLIS_FF_Q", "cdc_fifo", "clk_sram", "u_fifo rd_ptr", lsr="u_fifo.rd_rst_LUT4_Z",
+                mode="ASYNC")
+    design.flop("u_sink.word_TRELLIS_FF_Q", "unit", "clk_sram_rd", "u_sink word", data="u_fifo.rd_ptr_TRELLIS_FF_Q",
+                route=5000)
+    return design
+
+
 def write_pnr_run(folder, seed, achieved):
     report = {"creator": HEADER, "fmax": {"$glbnet$clk_sram": {"achieved": achieved, "constraint": 133.33}},
               "utilization": {"TRELLIS_FF": {"used": 7, "available": 83640}},
@@ -256,6 +352,22 @@ def main():
 
     # a run whose SDF and routed netlist are missing
     write_pnr_run(folder, 4, 140.0)
+
+    folder = os.path.join(base, "tests", "cases", "far_reset")
+    os.makedirs(folder, exist_ok=True)
+    cases = {
+        "routed_1": ("far request as a synchronous clear", far_reset_design(asynchronous=False)),
+        "routed_2": ("far request on the asynchronous LSR, 7.64 and 7.34 ns to flops outside the reset",
+                     far_reset_design(asynchronous=True)),
+        "no_request": ("u_far with no load", far_reset_design(asynchronous=True, request=False)),
+        "related": ("far request on the LSR of an sram flop read by sram_rd in 6.43 ns of 6.25",
+                    far_reset_related_design()),
+    }
+    for name, (title, design) in cases.items():
+        design.write_sdf(os.path.join(folder, name + ".sdf"), title)
+        design.write_json(os.path.join(folder, name + ".json"))
+    for seed in (1, 2):
+        write_pnr_run(folder, seed, 140.0)
 
 
 if __name__ == "__main__":
