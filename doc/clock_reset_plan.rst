@@ -256,11 +256,12 @@ Crossing resets
 
 A crossing is reset while either of its domains is, on both sides, so that
 its pointers or its handshake restart together. Each FIFO side has a
-``reset_sync_req`` with two outputs. ``rst`` is its own domain's reset, which
-the domain's sources assert asynchronously as for the domain reset. ``clr``
-is the far domain's reset, taken through a two-flop synchronizer and held
-for three cycles after it goes, and the side's flops take it as a
-synchronous clear.
+``reset_sync_req``, which passes its own domain's reset flop, the far
+domain's and, where it applies, the stripe clear through a two-flop
+synchronizer and holds the result for eight cycles after the last request
+goes. Its output ``clr`` is the side's only reset, and every flop of the side
+takes it as a synchronous clear, on the slice flop's LSR pin in synchronous
+mode.
 
 ================================  ===============================  ==========================================
 Crossing                          Reset sources                    Side synchronizers
@@ -273,43 +274,50 @@ ctrl handshakes with domain X     ctrl or X                        ctrl side: tw
                                                                    reset; X side: ``reset_sync`` of ctrl or X
 ================================  ===============================  ==========================================
 
-The far reset is taken at a clock edge because the FIFO's status outputs
+The side is cleared at its own clock edges because the FIFO's status outputs
 (empty, full, levels) feed logic that only the near domain's reset clears.
 Link B's write FIFO enable, for example, depends on link A's empty flag, and
 the frame assembler's requests on the code FIFOs' flags. Had an rx_a reset
 cleared link A's read side between two sram edges, link B's head pointer and
 count could have taken different values at the next edge. The clear is
-synchronous rather than on the flops' LSR pins because nextpnr has no
-LSR-to-Q arc, so a path from the request flop through a cleared flop into the
-logic behind it would go untimed. As a synchronous clear it is an ordinary
-path of the side's clock. The far side
-is cleared at the edge after the request leaves its synchronizer, three to
-four cycles of its own clock after the near side enters reset (30 ns in
-sram, 53 ns in pix), and each side still releases three cycles of its own
-clock after its last source goes.
+synchronous for the own domain's reset as well, since a flop's LSR pin is
+either asynchronous or synchronous, and nextpnr has no LSR-to-Q arc: an
+asynchronous clear would leave the path from the request flop through the
+cleared flops into the logic behind them untimed. A synchronous clear in the
+LUTs in front of the flops would cost about 700 LUT4. With the LSR pin in synchronous mode every
+such path is an ordinary timed path of the side's clock, and no LUT is added.
+A side is cleared at the third edge after a request rises, or the fourth
+after a metastable first stage (30 ns in sram, 53 ns in pix), so it lags the
+rest of its own domain, which is reset asynchronously at once. Its inputs
+from that domain are then at their reset values and its outputs go to logic
+in reset or to the far side's synchronizers. Each side releases eight cycles
+of its own clock after its last request leaves the synchronizer.
 
-The near side's Gray pointer jumps to zero when it enters reset, and the far
-side's pointer synchronizer can take that jump as a mixed value, one edge
-before the request synchronizer takes the request. The pointer and count
-synchronizers therefore have three stages against the request's two, so the
-clear holds the flops past them by the edge at which the mixed value could
-reach them. Every FIFO also forms its full and empty flags, its levels and
-the released count in those flops, so no logic outside the side and no block
-RAM enable meets a synchronizer output directly. ``tools/reset_check.py``
-checks both rules on the synthesized netlist: no asynchronously asserted
-reset reaches, through logic or through a flop that it clears, a flop that a
-reset with the same sources does not clear, and every multi-bit synchronizer
-that takes such a jump is held this way. The crossing check times every path
-from a far request flop on each routed seed, through any flop whose
-asynchronous clear it drives, with an assumed LSR-to-Q delay, and fails on
-negative slack.
+The near side's Gray pointer jumps to zero when it is cleared, and the far
+side's pointer synchronizer can take that jump as a mixed value. The jump
+comes at least three near-side edges after the reset flop rises, and the far
+side's clear at most four far-side edges after it, so the pointer and count
+synchronizers have three stages against the request's two, and the clear
+holds the flops past them by the time the mixed value could reach them. The
+eight-cycle hold keeps the clear on until the far side's jump has passed the
+synchronizer, even for a request of three cycles. Every FIFO also forms its
+full and empty flags, its levels and the released count in those flops, so
+no logic outside the side and no block RAM enable meets a synchronizer output
+directly. ``tools/reset_check.py`` checks these rules on the synthesized
+netlist: no asynchronously asserted reset reaches, through logic or through a
+flop that it clears, a flop that a reset with the same sources does not hold,
+and every multi-bit synchronizer that takes such a jump is held this way.
+The crossing check times every path from a request flop on each routed seed,
+through any flop whose asynchronous clear it drives, with an assumed LSR-to-Q
+delay, and fails on negative slack.
 
 The stripe clear is a one-cycle pix pulse from the pix agent, stretched to
 four pix cycles (53 ns) and taken by the row and code crossings as a synchronous clear, directly on the
 pix sides and through the two-flop synchronizers on the sram and tx sides. The
 sequencer waits 16 ctrl cycles (320 ns) after the clear has been acknowledged
 before it sends the exposure start to sram, which covers the 53 ns pulse and
-the three-cycle release on both sides.
+the eight-cycle release on both sides (at most 160 ns from the pulse's start
+in pix).
 
 Latencies
 ~~~~~~~~~

@@ -243,3 +243,29 @@ has a test that fails on release 1.4 and passes on the fifth release.
      - serious
      - Each side of a FIFO crossing is reset asynchronously by its own domain and at its own clock edge by the far domain, and every FIFO flag and level comes from flops that this reset clears (Clock and reset plan, Crossing resets).
      - tools/reset_check.py on the synthesized netlist in CI (3,547 violating endpoint bits on release 1.4, none now) and its planted designs in tests/cases/reset_crossing
+
+Faults found in release 1.5
+---------------------------
+
+Two faults were found in release 1.5 after its release run. Each has a check
+or test that fails on release 1.5 and passes on the sixth release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - A far domain's reset still reached another domain's logic between its clock edges in the routed design. The synchronized request drove the LSR pins of a FIFO side's flops asynchronously, nextpnr has no LSR-to-Q arc, and the path on through the cleared flops into logic that the reset does not clear (link A's head from an rx_b reset, the frame assembler from a pix reset or the stripe clear) ran past the period: 8.04 ns against 7.5 in sram and 10.49 against 8.33 in tx on seed 1.
+     - serious
+     - Every FIFO and count side is cleared synchronously, on the flops' LSR pins in synchronous mode, by its own domain's reset and the far domain's, each through a two-flop synchronizer, and the pointer synchronizers have three stages (Clock and reset plan, Crossing resets).
+     - the crossing check's far-reset timing on every routed seed (fails on release 1.5's seed 1); tools/reset_check.py on the synthesized netlist and its planted designs
+   * - F6
+     - A COMMIT of the bank leaving use, judged in the ctrl cycle of the swap decision, was accepted with status 0, and the load that the swap started next cycle took over the walker, so the bank's check never ran and BANK_STATUS stayed 0x0.
+     - serious
+     - A COMMIT of either bank holds the swap in its cycle, so the check starts and the swap waits for it.
+     - tests/unit/ctrl tb_ctrl_meet, commit_at_swap (a COMMIT from five cycles before to five after the swap decision)

@@ -1089,8 +1089,9 @@ synchronizers have three stages, one more than the request's, so that a
 pointer that jumps as the far side enters reset reaches no flop before the
 clear holds it. Both sides enter reset within 60 ns
 of each other (the ctrl side of a handshake takes the domain reset through a
-two-flop synchronizer as well), and both are released within three cycles of
-their own clocks after the later of the two resets ends, so FIFO pointers and
+two-flop synchronizer as well), and both are released within ten cycles of
+their own clocks (three for a handshake) after the later of the two resets
+ends, so FIFO pointers and
 the row credit always restart together at zero. The row FIFO, the released
 count and the code FIFOs are also cleared at every stripe start, before
 prefetch. While a domain is in reset, every port in front of it refuses
@@ -1229,13 +1230,14 @@ pins to every domain    RESET_N and the PLL lock outputs     reset synchronizer 
                                                                                                    clock
 ctrl to every domain    DOMAIN_RESET requests                reset synchronizer per domain         3 cycles of each
                                                                                                    clock
-rx to sram and back     far domain reset of each write FIFO  two-flop synchronizer into the        4 cycles of each
-                        side                                 side's synchronous clear              clock
-pix to sram and back    far domain reset of each side of     two-flop synchronizer into the        4 cycles of each
-                        the row FIFO and released count,     side's synchronous clear              clock
-                        stripe clear of the sram side
-pix to tx and back      far domain reset of each code FIFO   two-flop synchronizer into the        4 cycles of each
-                        side, stripe clear of the tx side    side's synchronous clear              clock
+rx to sram and back     own and far domain reset of each     two-flop synchronizer into the        4 cycles of each
+                        write FIFO side                      side's synchronous clear              clock
+pix to sram and back    own and far domain reset of each     two-flop synchronizer into the        4 cycles of each
+                        side of the row FIFO and released    side's synchronous clear              clock
+                        count, stripe clear of the sram side
+pix to tx and back      own and far domain reset of each     two-flop synchronizer into the        4 cycles of each
+                        code FIFO side, stripe clear of the  side's synchronous clear              clock
+                        tx side
 domains to ctrl         domain reset state                   two-flop synchronizers                60 ns
 rx clocks to ctrl       clock activity (a 1/16 divider bit)  two-flop synchronizer                 loss seen within
                                                                                                    1 us

@@ -84,35 +84,29 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
 
   assign crossing_clear = clear_stretch[0];
 
-  // Each side of a crossing is reset asynchronously by its own domain and
-  // cleared at its own clock edges by the far side's domain reset (and by the
-  // stripe clear), so that a reset of one domain reaches the logic of another
-  // only at that domain's clock edges.
-  logic rst_wfa_rx, rst_wfa_sram, rst_wfb_rx, rst_wfb_sram;
-  logic rst_rows_sram, rst_rows_pix, rst_codes_pix, rst_codes_tx;
+  // Each side of a crossing is cleared at its own clock edges while its own
+  // domain's reset, the far side's domain reset or the stripe clear is
+  // asserted, so that a reset of one domain reaches the logic of another only
+  // at that domain's clock edges.
   logic clr_wfa_rx, clr_wfa_sram, clr_wfb_rx, clr_wfb_sram;
   logic clr_rows_sram, clr_rows_pix, clr_codes_pix, clr_codes_tx;
 
-  reset_sync_req #(.REQUESTS(1)) u_rst_wfa_rx (
-    .clk(clk_rxa), .arst(arst_rxa), .far_req(rst_sram), .near_req(1'b0), .rst(rst_wfa_rx), .clr(clr_wfa_rx));
-  reset_sync_req #(.REQUESTS(1)) u_rst_wfa_sram (
-    .clk(clk_sram), .arst(arst_sram), .far_req(rst_rxa), .near_req(1'b0), .rst(rst_wfa_sram), .clr(clr_wfa_sram));
-  reset_sync_req #(.REQUESTS(1)) u_rst_wfb_rx (
-    .clk(clk_rxb), .arst(arst_rxb), .far_req(rst_sram), .near_req(1'b0), .rst(rst_wfb_rx), .clr(clr_wfb_rx));
-  reset_sync_req #(.REQUESTS(1)) u_rst_wfb_sram (
-    .clk(clk_sram), .arst(arst_sram), .far_req(rst_rxb), .near_req(1'b0), .rst(rst_wfb_sram), .clr(clr_wfb_sram));
-  reset_sync_req #(.REQUESTS(2)) u_rst_rows_sram (
-    .clk(clk_sram), .arst(arst_sram), .far_req({rst_pix, crossing_clear}), .near_req(1'b0),
-    .rst(rst_rows_sram), .clr(clr_rows_sram));
-  reset_sync_req #(.REQUESTS(1)) u_rst_rows_pix (
-    .clk(clk_pix), .arst(arst_pix), .far_req(rst_sram), .near_req(crossing_clear),
-    .rst(rst_rows_pix), .clr(clr_rows_pix));
-  reset_sync_req #(.REQUESTS(1)) u_rst_codes_pix (
-    .clk(clk_pix), .arst(arst_pix), .far_req(rst_tx), .near_req(crossing_clear),
-    .rst(rst_codes_pix), .clr(clr_codes_pix));
-  reset_sync_req #(.REQUESTS(2)) u_rst_codes_tx (
-    .clk(clk_tx), .arst(arst_tx), .far_req({rst_pix, crossing_clear}), .near_req(1'b0),
-    .rst(rst_codes_tx), .clr(clr_codes_tx));
+  reset_sync_req #(.REQUESTS(2)) u_rst_wfa_rx (
+    .clk(clk_rxa), .far_req({rst_rxa, rst_sram}), .near_req(1'b0), .clr(clr_wfa_rx));
+  reset_sync_req #(.REQUESTS(2)) u_rst_wfa_sram (
+    .clk(clk_sram), .far_req({rst_sram, rst_rxa}), .near_req(1'b0), .clr(clr_wfa_sram));
+  reset_sync_req #(.REQUESTS(2)) u_rst_wfb_rx (
+    .clk(clk_rxb), .far_req({rst_rxb, rst_sram}), .near_req(1'b0), .clr(clr_wfb_rx));
+  reset_sync_req #(.REQUESTS(2)) u_rst_wfb_sram (
+    .clk(clk_sram), .far_req({rst_sram, rst_rxb}), .near_req(1'b0), .clr(clr_wfb_sram));
+  reset_sync_req #(.REQUESTS(3)) u_rst_rows_sram (
+    .clk(clk_sram), .far_req({rst_sram, rst_pix, crossing_clear}), .near_req(1'b0), .clr(clr_rows_sram));
+  reset_sync_req #(.REQUESTS(2)) u_rst_rows_pix (
+    .clk(clk_pix), .far_req({rst_pix, rst_sram}), .near_req(crossing_clear), .clr(clr_rows_pix));
+  reset_sync_req #(.REQUESTS(2)) u_rst_codes_pix (
+    .clk(clk_pix), .far_req({rst_pix, rst_tx}), .near_req(crossing_clear), .clr(clr_codes_pix));
+  reset_sync_req #(.REQUESTS(3)) u_rst_codes_tx (
+    .clk(clk_tx), .far_req({rst_tx, rst_pix, crossing_clear}), .near_req(1'b0), .clr(clr_codes_tx));
 
   // Link receivers
   logic [6:0]  rxa_stripe_words, rxb_stripe_words;
@@ -143,16 +137,16 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   logic [9:0] wfa_wr_level, wfb_wr_level;
 
   cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_wfa (
-    .wr_clk(clk_rxa), .wr_rst(rst_wfa_rx), .wr_clr(clr_wfa_rx), .wr_en(rxa_wr_en), .wr_data(rxa_word),
+    .wr_clk(clk_rxa), .wr_clr(clr_wfa_rx), .wr_en(rxa_wr_en), .wr_data(rxa_word),
     .wr_full(rxa_full), .wr_level(wfa_wr_level),
-    .rd_clk(clk_sram), .rd_rst(rst_wfa_sram), .rd_clr(clr_wfa_sram), .rd_en(wf_rd_en[0]), .rd_data(wf_data[0]),
+    .rd_clk(clk_sram), .rd_clr(clr_wfa_sram), .rd_en(wf_rd_en[0]), .rd_data(wf_data[0]),
     .rd_empty(wf_empty[0]), .rd_level(wf_level[0])
   );
 
   cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_wfb (
-    .wr_clk(clk_rxb), .wr_rst(rst_wfb_rx), .wr_clr(clr_wfb_rx), .wr_en(rxb_wr_en), .wr_data(rxb_word),
+    .wr_clk(clk_rxb), .wr_clr(clr_wfb_rx), .wr_en(rxb_wr_en), .wr_data(rxb_word),
     .wr_full(rxb_full), .wr_level(wfb_wr_level),
-    .rd_clk(clk_sram), .rd_rst(rst_wfb_sram), .rd_clr(clr_wfb_sram), .rd_en(wf_rd_en[1]), .rd_data(wf_data[1]),
+    .rd_clk(clk_sram), .rd_clr(clr_wfb_sram), .rd_en(wf_rd_en[1]), .rd_data(wf_data[1]),
     .rd_empty(wf_empty[1]), .rd_level(wf_level[1])
   );
 
@@ -188,15 +182,15 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
   // side's synchronizer takes while that side enters reset reaches no block
   // RAM enable before this side's clear holds it.
   cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3), .OUTREG(0), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_rows (
-    .wr_clk(clk_sram), .wr_rst(rst_rows_sram), .wr_clr(clr_rows_sram), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
+    .wr_clk(clk_sram), .wr_clr(clr_rows_sram), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
     .wr_full(bc_full), .wr_level(bc_level),
-    .rd_clk(clk_pix), .rd_rst(rst_rows_pix), .rd_clr(clr_rows_pix), .rd_en(row_rd_en), .rd_data(row_data),
+    .rd_clk(clk_pix), .rd_clr(clr_rows_pix), .rd_en(row_rd_en), .rd_data(row_data),
     .rd_empty(row_empty), .rd_level(row_rd_level)
   );
 
   cdc_count #(.WIDTH(24)) u_released (
-    .src_clk(clk_pix), .src_rst(rst_rows_pix), .src_clr(clr_rows_pix), .src_count(released_pix),
-    .dst_clk(clk_sram), .dst_rst(rst_rows_sram), .dst_clr(clr_rows_sram), .dst_count(released_sram)
+    .src_clk(clk_pix), .src_clr(clr_rows_pix), .src_count(released_pix),
+    .dst_clk(clk_sram), .dst_clr(clr_rows_sram), .dst_count(released_sram)
   );
 
   // Lanes
@@ -227,22 +221,21 @@ module slm_core import slm_pkg::*, sbuf_pkg::*; #(
     // clock-to-output time leaves too little of the tx cycle for the route.
     cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(CODE_ADDR_BITS), .OUT_DEPTH(3), .OUTREG(1),
                .FULL_REG(1), .EMPTY_REG(1)) u_fifo (
-      .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_clr(clr_codes_pix), .wr_en(code_push[lane]), .wr_data(code_word[lane]),
+      .wr_clk(clk_pix), .wr_clr(clr_codes_pix), .wr_en(code_push[lane]), .wr_data(code_word[lane]),
       .wr_full(full), .wr_level(wr_level),
-      .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_clr(clr_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
+      .rd_clk(clk_tx), .rd_clr(clr_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
       .rd_empty(cf_empty[lane]), .rd_level(rd_level)
     );
 
     // A lane still pushes the mirrors that have left its fetch stage when
     // afull rises, at most five words, so 18 entries are ample.
-    always_ff @(posedge clk_pix or posedge rst_codes_pix)
-      if (rst_codes_pix)      code_afull[lane] <= 1'b1;
-      else if (clr_codes_pix) code_afull[lane] <= 1'b1;
-      else                    code_afull[lane] <= full || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
+    always_ff @(posedge clk_pix)
+      if (clr_codes_pix) code_afull[lane] <= 1'b1;
+      else               code_afull[lane] <= full || wr_level >= (CODE_ADDR_BITS + 1)'((1 << CODE_ADDR_BITS) - 18);
 
     // pragma translate_off
     always_ff @(posedge clk_pix)
-      if (!rst_codes_pix && !clr_codes_pix && code_push[lane] && full)
+      if (!clr_codes_pix && code_push[lane] && full)
         $error("code FIFO %0d written while full", lane);
     // pragma translate_on
   end

@@ -43,9 +43,6 @@ for tree in base release; do
     echo "ooc_budget: no u_wfa or u_rows FIFO in $rtl/rtl/slm_core.sv"
     exit 2
   fi
-  # far-domain clears, where the tree's FIFO has them, are tied off, because the base tree has none
-  clears=""
-  grep -q "wr_clr" "$rtl/rtl/common/cdc_fifo.sv" && clears=".wr_clr(1'b0), .rd_clr(1'b0),"
   cat > "$out/data_${tree}_core_fifos.sv" <<EOF
 module core_fifos import slm_pkg::*; (
   input  logic                     clk_rx, clk_sram, clk_pix, rst,
@@ -58,23 +55,27 @@ module core_fifos import slm_pkg::*; (
   output logic [29:0]              wr_level, rd_level
 );
 
-  cdc_fifo #($write_fifo) u_wfa ( $clears
+  cdc_fifo #($write_fifo) u_wfa (
     .wr_clk(clk_rx), .wr_rst(rst), .wr_en(wr_en[0]), .wr_data(rxa_word), .wr_full(full[0]), .wr_level(wr_level[9:0]),
     .rd_clk(clk_sram), .rd_rst(rst), .rd_en(rd_en[0]), .rd_data(wfa_data), .rd_empty(empty[0]), .rd_level(rd_level[9:0])
   );
 
-  cdc_fifo #($write_fifo) u_wfb ( $clears
+  cdc_fifo #($write_fifo) u_wfb (
     .wr_clk(clk_rx), .wr_rst(rst), .wr_en(wr_en[1]), .wr_data(rxb_word), .wr_full(full[1]), .wr_level(wr_level[19:10]),
     .rd_clk(clk_sram), .rd_rst(rst), .rd_en(rd_en[1]), .rd_data(wfb_data), .rd_empty(empty[1]), .rd_level(rd_level[19:10])
   );
 
-  cdc_fifo #($row_fifo) u_rows ( $clears
+  cdc_fifo #($row_fifo) u_rows (
     .wr_clk(clk_sram), .wr_rst(rst), .wr_en(wr_en[2]), .wr_data(row_word), .wr_full(full[2]), .wr_level(wr_level[29:20]),
     .rd_clk(clk_pix), .rd_rst(rst), .rd_en(rd_en[2]), .rd_data(row_data), .rd_empty(empty[2]), .rd_level(rd_level[29:20])
   );
 
 endmodule
 EOF
+  # a tree whose FIFO sides take a synchronous clear gets rst there
+  if grep -q "wr_clr" "$rtl/rtl/common/cdc_fifo.sv"; then
+    sed -i 's/\.wr_rst(rst)/.wr_clr(rst)/; s/\.rd_rst(rst)/.rd_clr(rst)/' "$out/data_${tree}_core_fifos.sv"
+  fi
 done
 
 # run NAME COMMAND...: one out-of-context run in the background, its output and exit status kept

@@ -1,10 +1,11 @@
 // Dual-clock FIFO with Gray-coded pointers.
-// Each side takes its own domain's reset asynchronously (wr_rst, rd_rst) and
-// the far domain's reset as a synchronous clear (wr_clr, rd_clr), so neither
-// side leaves reset while the other still holds stale pointers. The pointer
-// synchronizers have three stages, one more than the clear's request
-// synchronizer, so a pointer that jumps as the far side enters reset reaches
-// the flops past them no earlier than the clear.
+// Each side is cleared synchronously (wr_clr, rd_clr) while its own domain's
+// reset or the far domain's reset is asserted, so neither side leaves reset
+// while the other still holds stale pointers, and every change of a side
+// falls on its own clock edge. The pointer synchronizers have three stages,
+// one more than a clear request's synchronizer, so a pointer that jumps as
+// the far side is cleared reaches the flops past them no earlier than the
+// clear.
 // The reader sees a small ring of flops in front of the block RAM, so rd_en
 // never reaches the RAM enable, and a pop only moves the ring's head pointer.
 // With OUTREG the RAM is read through its output register in two cycles, and
@@ -32,7 +33,6 @@ module cdc_fifo #(
   parameter int SYNC_STAGES = 3
 ) (
   input  logic             wr_clk,
-  input  logic             wr_rst,
   input  logic             wr_clr,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
@@ -40,7 +40,6 @@ module cdc_fifo #(
   output logic [ADDR_BITS:0] wr_level,
 
   input  logic             rd_clk,
-  input  logic             rd_rst,
   input  logic             rd_clr,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
@@ -72,11 +71,8 @@ module cdc_fifo #(
   assign accept      = wr_en && !wr_full;
   assign wr_full_ptr = {~rd_gray_w[ADDR_BITS:ADDR_BITS-1], rd_gray_w[ADDR_BITS-2:0]};
 
-  always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) begin
-      wr_bin      <= '0;
-      wr_gray_own <= '0;
-    end else if (wr_clr) begin
+  always_ff @(posedge wr_clk)
+    if (wr_clr) begin
       wr_bin      <= '0;
       wr_gray_own <= '0;
     end else if (accept) begin
@@ -85,7 +81,7 @@ module cdc_fifo #(
     end
 
   sync_bit #(.WIDTH(ADDR_BITS + 1), .STAGES(SYNC_STAGES)) u_rd_to_wr (
-    .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_w)
+    .clk(wr_clk), .rst(1'b0), .d(rd_gray), .q(rd_gray_w)
   );
 
   if (FULL_REG) begin : g_full_reg
@@ -96,18 +92,16 @@ module cdc_fifo #(
     logic [ADDR_BITS:0] wr_gray_ahead;
     logic               full_q, full_ahead, full_own;
 
-    always_ff @(posedge wr_clk or posedge wr_rst)
-      if (wr_rst)      wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
-      else if (wr_clr) wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
+    always_ff @(posedge wr_clk)
+      if (wr_clr)      wr_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
       else if (accept) wr_gray_ahead <= to_gray(wr_bin + (ADDR_BITS + 1)'(2));
 
     assign full_ahead = wr_gray_ahead == wr_full_ptr;
     assign full_own   = wr_gray_own == wr_full_ptr;
 
-    always_ff @(posedge wr_clk or posedge wr_rst)
-      if (wr_rst)      full_q <= 1'b0;
-      else if (wr_clr) full_q <= 1'b0;
-      else             full_q <= accept ? full_ahead : full_own;
+    always_ff @(posedge wr_clk)
+      if (wr_clr) full_q <= 1'b0;
+      else        full_q <= accept ? full_ahead : full_own;
 
     assign wr_full = full_q;
   end else begin : g_full_now
@@ -120,11 +114,8 @@ module cdc_fifo #(
   logic [WIDTH-1:0]     ram_wdata;
 
   if (WR_STAGE) begin : g_wr_stage
-    always_ff @(posedge wr_clk or posedge wr_rst)
-      if (wr_rst) begin
-        ram_we  <= 1'b0;
-        wr_gray <= '0;
-      end else if (wr_clr) begin
+    always_ff @(posedge wr_clk)
+      if (wr_clr) begin
         ram_we  <= 1'b0;
         wr_gray <= '0;
       end else begin
@@ -148,11 +139,8 @@ module cdc_fifo #(
   // word low, which the users' margins cover.
   logic [ADDR_BITS:0] rd_bin_w;
 
-  always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) begin
-      rd_bin_w <= '0;
-      wr_level <= '0;
-    end else if (wr_clr) begin
+  always_ff @(posedge wr_clk)
+    if (wr_clr) begin
       rd_bin_w <= '0;
       wr_level <= '0;
     end else begin
@@ -162,7 +150,7 @@ module cdc_fifo #(
 
   // read side
   sync_bit #(.WIDTH(ADDR_BITS + 1), .STAGES(SYNC_STAGES)) u_wr_to_rd (
-    .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r)
+    .clk(rd_clk), .rst(1'b0), .d(wr_gray), .q(wr_gray_r)
   );
 
   localparam int COUNT_BITS = $clog2(OUT_DEPTH + 1);
@@ -196,11 +184,8 @@ module cdc_fifo #(
     logic holds_q;
     logic [ADDR_BITS:0] rd_gray_ahead;
 
-    always_ff @(posedge rd_clk or posedge rd_rst)
-      if (rd_rst) begin
-        holds_q       <= 1'b0;
-        rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
-      end else if (rd_clr) begin
+    always_ff @(posedge rd_clk)
+      if (rd_clr) begin
         holds_q       <= 1'b0;
         rd_gray_ahead <= to_gray((ADDR_BITS + 1)'(1));
       end else begin
@@ -222,16 +207,8 @@ module cdc_fifo #(
   always_ff @(posedge rd_clk)
     if (ram_valid) out_buffer[tail] <= ram_q;
 
-  always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) begin
-      rd_bin    <= '0;
-      rd_gray   <= '0;
-      ram_read  <= 1'b0;
-      ram_valid <= 1'b0;
-      out_count <= '0;
-      head      <= '0;
-      tail      <= '0;
-    end else if (rd_clr) begin
+  always_ff @(posedge rd_clk)
+    if (rd_clr) begin
       rd_bin    <= '0;
       rd_gray   <= '0;
       ram_read  <= 1'b0;
@@ -255,11 +232,8 @@ module cdc_fifo #(
   assign rd_empty = out_count == '0;
   logic [ADDR_BITS:0] wr_bin_r;
 
-  always_ff @(posedge rd_clk or posedge rd_rst)
-    if (rd_rst) begin
-      wr_bin_r <= '0;
-      rd_level <= '0;
-    end else if (rd_clr) begin
+  always_ff @(posedge rd_clk)
+    if (rd_clr) begin
       wr_bin_r <= '0;
       rd_level <= '0;
     end else begin

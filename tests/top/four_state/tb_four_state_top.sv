@@ -256,8 +256,8 @@ module tb_four_state_top;
   function automatic bit reset_tree_released();
     return !(dut.u_core.rst_ctrl || dut.u_core.rst_pix || dut.u_core.rst_sram || dut.u_core.rst_tx
              || dut.u_core.rst_lanes || dut.u_core.rst_sbuf || dut.u_core.rst_asm
-             || dut.u_core.rst_rows_sram || dut.u_core.rst_rows_pix
-             || dut.u_core.rst_codes_pix || dut.u_core.rst_codes_tx
+             || dut.u_core.clr_rows_sram || dut.u_core.clr_rows_pix
+             || dut.u_core.clr_codes_pix || dut.u_core.clr_codes_tx
              || dut.u_core.u_ctrl.far_pix || dut.u_core.u_ctrl.far_sram
              || dut.u_core.u_ctrl.far_tx || dut.u_core.u_ctrl.near_pix
              || dut.u_core.u_ctrl.near_sram || dut.u_core.u_ctrl.near_tx) === 1'b1;

@@ -105,9 +105,9 @@ module tb_ctrl_meet;
     logic [7:0] wr_level, rd_level;
 
     cdc_fifo #(.WIDTH(CODE_WORD_BITS), .ADDR_BITS(7), .OUT_DEPTH(3), .OUTREG(1)) u_fifo (
-      .wr_clk(clk_pix), .wr_rst(rst_codes_pix), .wr_clr(1'b0), .wr_en(code_push[lane] && !rst_codes_pix), .wr_data(code_data[lane]),
+      .wr_clk(clk_pix), .wr_clr(rst_codes_pix), .wr_en(code_push[lane] && !rst_codes_pix), .wr_data(code_data[lane]),
       .wr_full(code_full[lane]), .wr_level(wr_level),
-      .rd_clk(clk_tx), .rd_rst(rst_codes_tx), .rd_clr(1'b0), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
+      .rd_clk(clk_tx), .rd_clr(rst_codes_tx), .rd_en(cf_rd_en[lane]), .rd_data(cf_data[lane]),
       .rd_empty(cf_empty[lane]), .rd_level(rd_level)
     );
 

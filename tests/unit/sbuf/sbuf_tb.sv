@@ -74,9 +74,9 @@ module sbuf_tb #(
     logic       empty;
 
     cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_fifo (
-      .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_clr(1'b0), .wr_en(link_wr_en[link]), .wr_data(link_wr_data[link]),
+      .wr_clk(rx_clk), .wr_clr(rx_rst), .wr_en(link_wr_en[link]), .wr_data(link_wr_data[link]),
       .wr_full(link_full[link]), .wr_level(wr_level_unused),
-      .rd_clk(clk), .rd_rst(rst), .rd_clr(1'b0), .rd_en(wf_rd_en[link]), .rd_data(wf_data[link]),
+      .rd_clk(clk), .rd_clr(rst), .rd_en(wf_rd_en[link]), .rd_data(wf_data[link]),
       .rd_empty(empty), .rd_level(wf_level[link])
     );
 
@@ -108,15 +108,15 @@ module sbuf_tb #(
   logic [23:0] released_pix = 0;
 
   cdc_fifo #(.WIDTH(ROW_WORD_BITS), .ADDR_BITS(9), .OUT_DEPTH(3), .OUTREG(0), .WR_STAGE(1), .FULL_REG(1)) u_bc (
-    .wr_clk(clk), .wr_rst(rst || bc_clear), .wr_clr(1'b0), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
+    .wr_clk(clk), .wr_clr(rst || bc_clear), .wr_en(bc_wr_en), .wr_data(bc_wr_data),
     .wr_full(bc_full), .wr_level(bc_level),
-    .rd_clk(pix_clk), .rd_rst(pix_rst || bc_clear), .rd_clr(1'b0), .rd_en(bc_rd_en), .rd_data(bc_rd_data),
+    .rd_clk(pix_clk), .rd_clr(pix_rst || bc_clear), .rd_en(bc_rd_en), .rd_data(bc_rd_data),
     .rd_empty(bc_empty), .rd_level(bc_rd_level_unused)
   );
 
   cdc_count #(.WIDTH(24)) u_credit (
-    .src_clk(pix_clk), .src_rst(pix_rst || bc_clear), .src_clr(1'b0), .src_count(released_pix),
-    .dst_clk(clk), .dst_rst(rst || bc_clear), .dst_clr(1'b0), .dst_count(released)
+    .src_clk(pix_clk), .src_clr(pix_rst || bc_clear), .src_count(released_pix),
+    .dst_clk(clk), .dst_clr(rst || bc_clear), .dst_count(released)
   );
 
   // stripe contents
@@ -237,7 +237,8 @@ module sbuf_tb #(
   always @(posedge pix_clk) begin
     pix_cycle++;
 
-    if (bc_rd_en && !bc_empty) begin
+    // the FIFO's clear acts at this edge, so a word popped now is dropped
+    if (bc_rd_en && !bc_empty && !pix_rst && !bc_clear) begin
       row_word_t got;
       int        stripe_row, sequence_number;
       logic [107:0] expected;

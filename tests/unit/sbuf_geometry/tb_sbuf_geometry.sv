@@ -70,9 +70,9 @@ module tb_sbuf_geometry;
     logic       empty;
 
     cdc_fifo #(.WIDTH(RX_WORD_BITS), .ADDR_BITS(9), .WR_STAGE(1), .FULL_REG(1), .EMPTY_REG(1)) u_fifo (
-      .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_clr(1'b0), .wr_en(link_wr_en[link]), .wr_data(link_wr_data[link]),
+      .wr_clk(rx_clk), .wr_clr(rx_rst), .wr_en(link_wr_en[link]), .wr_data(link_wr_data[link]),
       .wr_full(link_full[link]), .wr_level(wr_level_unused),
-      .rd_clk(clk), .rd_rst(rst), .rd_clr(1'b0), .rd_en(wf_rd_en[link]), .rd_data(wf_data[link]),
+      .rd_clk(clk), .rd_clr(rst), .rd_en(wf_rd_en[link]), .rd_data(wf_data[link]),
       .rd_empty(empty), .rd_level(wf_level[link])
     );
 
