@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reset crossings of the synthesized netlist: asynchronously asserted resets reaching logic they do not hold."""
+"""Reset crossings of the synthesized netlist: asynchronously asserted resets reaching logic they do not hold,
+and bus synchronizers that take a pointer moved by a reset or a clear."""
 
 import argparse
 import json
@@ -377,8 +378,10 @@ def cone_leaves(netlist, bit):
     return leaves
 
 
+
 def flop_clears(netlist, evaluator, cell, candidates):
-    """Candidate nets that, at the given level, hold a flop or I/O register at a constant."""
+    """Candidate nets that, at the given level, hold a flop or I/O register at a
+    constant, each marked True where it does so through an asynchronous clear."""
     entry = netlist.cells[cell]
     connections = entry["connections"]
 
@@ -387,14 +390,15 @@ def flop_clears(netlist, evaluator, cell, candidates):
         return evaluator.value(bits[0], *forced)
 
     if entry["type"] in IO_REGISTERS:
-        return {forced[0] for forced in candidates if value("RST", forced) == 1}
+        return {forced[0]: True for forced in candidates if value("RST", forced) == 1}
     if entry["type"] != "TRELLIS_FF":
-        return set()
+        return {}
 
+    asynchronous = parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC"
     inverted = parameter(entry, "LSRMUX", "LSR") == "INV"
     cemux = parameter(entry, "CEMUX", "1")
     preload = parameter(entry, "LSRMODE", "LSR") == "PRLD"
-    found = set()
+    found = {}
     for forced in candidates:
         lsr = value("LSR", forced)
         if inverted and lsr != X:
@@ -408,7 +412,7 @@ def flop_clears(netlist, evaluator, cell, candidates):
         reset_value = value("M", forced) if preload else int(parameter(entry, "REGSET", "RESET") == "SET")
         running = value("DI", forced) if enable == 1 else X
         if mux(lsr, reset_value, running) != X:
-            found.add(forced[0])
+            found[forced[0]] = found.get(forced[0], False) or (asynchronous and lsr == 1)
     return found
 
 
@@ -437,6 +441,13 @@ def next_state(netlist, evaluator, cell, forced, level=1):
             enable = 1 - enable
     running = value("DI") if enable == 1 else X
     return mux(lsr, reset_value(entry), running)
+
+
+def asynchronous_clear(netlist, cell):
+    entry = netlist.cells[cell]
+    lsr = entry["connections"].get("LSR", ["0"])[0]
+    return entry["type"] == "TRELLIS_FF" and isinstance(lsr, int) \
+        and parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC"
 
 
 # Reset sources
@@ -509,18 +520,22 @@ class Origins:
 
 
 def find_sources(netlist):
-    """Outputs of the reset synchronizers, and every flop of the synchronizers."""
+    """Outputs of the reset synchronizers, every flop of the synchronizers, and
+    the instance of each flop where its RTL name shows it."""
     members = {name for name, cell in netlist.cells.items() if cell["type"] == "TRELLIS_FF"
                and SYNCHRONIZER_FILE.search(cell.get("attributes", {}).get("src", "").split("|")[0])}
     if not members:
         raise CheckError("no reset synchronizer in the netlist (no flop from rtl/common/reset_sync*.sv)")
     instance = {}
-    for cell in members:
+    unit = {}
+    for cell in sorted(members):
         q = netlist.cells[cell]["connections"]["Q"][0]
-        for name in netlist.aliases.get(q, []):
-            found = re.fullmatch(r"(.*)\.chain(\[\d+\])?", name)
+        for name in sorted(netlist.aliases.get(q, [])):
+            found = re.fullmatch(r"(.*)\.(clear_)?chain(\[\d+\])?", name)
             if found:
-                instance.setdefault(q, found.group(1))
+                unit.setdefault(cell, found.group(1))
+                if not found.group(2):
+                    instance.setdefault(q, found.group(1))
 
     sources = []
     for cell in sorted(members):
@@ -547,13 +562,12 @@ def find_sources(netlist):
 
         # only what reaches the asynchronous preset asserts the reset between clock edges
         lsr = entry["connections"].get("LSR", ["0"])[0]
-        asynchronous = parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC" and isinstance(lsr, int)
-        leaves = frozenset(cone_leaves(netlist, lsr)) if asynchronous else frozenset()
+        leaves = frozenset(cone_leaves(netlist, lsr)) if asynchronous_clear(netlist, cell) else frozenset()
         sources.append(Source(cell, instance.get(q) or netlist.register(cell) or cell, q, leaves, q in instance))
-    return sources, members, set(instance.values())
+    return sources, members, set(instance.values()), unit
 
 
-# Far requests
+# Requests
 
 class FarReset:
     """A reset synchronizer whose output some request from another clock also
@@ -566,8 +580,12 @@ class FarReset:
         self.bits = [source.bit] + [stage.bit for stage in stages]
 
 
-# outputs of a request synchronizer's last stage and of the far flop it samples
+# The net that asserts a clear (a request synchronizer's last stage, or a
+# flop of the clear's own clock that sets its chain directly), the flop it
+# samples, and the synchronizer's stages (0 for a flop of the same clock)
 RequestStage = namedtuple("RequestStage", "bit request_bit stages")
+Request = namedtuple("Request", "bit request_bit stages clock")
+Clear = namedtuple("Clear", "request later through")
 
 
 def driving_flop(netlist, cell, pin):
@@ -578,11 +596,12 @@ def driving_flop(netlist, cell, pin):
     return driver[0]
 
 
-def request_stage(netlist, cell):
+def request_stage(netlist, cell, members):
     """The flop as the last stage of a synchronizer of two or more flops of one
-    clock without enables, each fed straight from the one before and the
-    first from a flop of another clock, or None."""
-    if not plain_flop(netlist, cell):
+    clock without enable or reset, each fed straight from the one before, and
+    the first from a flop of another clock, from a reset synchronizer's output
+    or from a flop with an asynchronous clear, or None."""
+    if not plain_flop(netlist, cell) or asynchronous_clear(netlist, cell):
         return None
     clock = netlist.clock(cell, "DI")
     chain = [cell]
@@ -590,7 +609,7 @@ def request_stage(netlist, cell):
         previous = driving_flop(netlist, chain[-1], "DI")
         if previous is None:
             return None
-        if netlist.clock(previous, "DI") != clock:
+        if netlist.clock(previous, "DI") != clock or previous in members or asynchronous_clear(netlist, previous):
             if len(chain) < 2:
                 return None
             return RequestStage(netlist.bit(cell, "Q"), netlist.bit(previous, "Q"), len(chain))
@@ -600,27 +619,38 @@ def request_stage(netlist, cell):
     return None
 
 
-def far_requests(netlist, members, instances):
-    """Request synchronizers of the reset synchronizers, by clock. A last stage
-    counts where its RTL name lies inside a reset synchronizer or its value
-    reaches an input of one of its flops, so a request that ends at data pins
-    only (a synchronous clear) is found too."""
-    reaching = set()
+def find_requests(netlist, members, instances):
+    """Requests of the reset synchronizers and crossing clears. A request
+    synchronizer's last stage counts where its RTL name lies inside a reset
+    synchronizer or its value reaches an input of one of its flops, so a
+    request that ends at data pins only is found too. Any other flop of the
+    same clock that reaches a synchronizer's flop is a request of that clock
+    without a synchronizer."""
+    reaching = defaultdict(set)
     for cell in members:
         for pin in ("DI", "CE", "M", "LSR"):
             bit = netlist.cells[cell]["connections"].get(pin, ["0"])[0]
             if isinstance(bit, int):
-                reaching |= cone_leaves(netlist, bit)
+                for leaf in cone_leaves(netlist, bit):
+                    reaching[leaf].add(netlist.clock(cell, "DI"))
     prefixes = tuple(instance + "." for instance in instances)
-    found = defaultdict(list)
+    found = {}
     for cell in sorted(netlist.cells):
         if cell in members or netlist.kind(cell) != "TRELLIS_FF":
             continue
-        stage = request_stage(netlist, cell)
+        stage = request_stage(netlist, cell, members)
         if stage is not None and (stage.bit in reaching
                                   or any(name.startswith(prefixes) for name in netlist.aliases.get(stage.bit, []))):
-            found[netlist.clock(cell, "DI")].append(stage)
-    return found
+            found[stage.bit] = Request(stage.bit, stage.request_bit, stage.stages, netlist.clock(cell, "DI"))
+    for bit, clocks in sorted(reaching.items()):
+        driver = netlist.driver.get(bit)
+        if bit in found or driver is None or driver[1] != "Q" or netlist.kind(driver[0]) != "TRELLIS_FF" \
+                or driver[0] in members:
+            continue
+        clock = netlist.clock(driver[0], "DI")
+        if clock in clocks:
+            found[bit] = Request(bit, bit, 0, clock)
+    return [found[bit] for bit in sorted(found)]
 
 
 def far_resets(netlist, sources, members):
@@ -650,12 +680,54 @@ def far_resets(netlist, sources, members):
                             chain.add(cell)
                             queue.append(cell)
                         continue
-                    stage = request_stage(netlist, cell)
+                    stage = request_stage(netlist, cell, members)
                     if stage is not None:
                         stages[cell] = stage
         if stages:
             found.append(FarReset(source, [stages[cell] for cell in sorted(stages)]))
     return found
+
+
+def synchronous_clears(netlist, evaluator, requests, members):
+    """Flops that a request holds at a constant at its clock's edges without
+    their asynchronous clear: at the edge after the request's net rises, or
+    one edge later through a reset synchronizer's flop that it sets."""
+    clears = defaultdict(list)
+    setters = defaultdict(set)
+
+    def flops_from(bit, clock):
+        found = set()
+        for net in evaluator.cone(bit):
+            for cell, pin in netlist.loads.get(net, []):
+                if netlist.kind(cell) == "TRELLIS_FF" and pin in ("DI", "CE", "LSR", "M") \
+                        and netlist.clock(cell, "DI") == clock:
+                    found.add(cell)
+        return found
+
+    def holds(cell, bit, level):
+        entry = netlist.cells[cell]
+        if asynchronous_clear(netlist, cell):
+            asserted = 0 if parameter(entry, "LSRMUX", "LSR") == "INV" else 1
+            if evaluator.value(entry["connections"]["LSR"][0], bit, level) == asserted:
+                return X
+        return next_state(netlist, evaluator, cell, bit, level)
+
+    for request in requests:
+        direct = {}
+        for cell in sorted(flops_from(request.bit, request.clock)):
+            state = holds(cell, request.bit, 1)
+            if state != X:
+                direct[cell] = state
+                clears[cell].append(Clear(request, 0, None))
+        later = set()
+        setters[request] = {cell: direct[cell] for cell in direct if cell in members}
+        for setter in sorted(setters[request]):
+            q = netlist.bit(setter, "Q")
+            for cell in sorted(flops_from(q, request.clock)):
+                if cell not in direct and cell not in later and holds(cell, q, direct[setter]) != X:
+                    later.add(cell)
+                    clears[cell].append(Clear(request, 1, setter))
+    return clears, setters
 
 
 def instance_of(netlist, stage):
@@ -681,13 +753,11 @@ def cleared_by(netlist, evaluator, cell, far, asynchronous=True):
 
 # Forward trace
 
-def trace(netlist, source, members):
-    """Sequential input pins that the source reaches in the cycle it asserts, and the
-    step before each net for the path. The trace stops at other synchronizers,
-    whose outputs are traced in their own right."""
-    before = {source.bit: None}
-    queue = deque([source.bit])
-    endpoints = {}
+def trace(netlist, starts, members, before, endpoints):
+    """Sequential input pins that the start nets reach within the cycle, and
+    the step before each net for the path. The trace stops at other
+    synchronizers, whose outputs are traced in their own right."""
+    queue = deque(starts)
     while queue:
         bit = queue.popleft()
         for cell, pin in netlist.loads.get(bit, []):
@@ -740,16 +810,31 @@ def collapse(indices):
     return ",".join(f"{low}" if low == high else f"{low}-{high}" for low, high in ranges)
 
 
+def edges(count):
+    return f"{count} edge{'s' if count != 1 else ''}"
+
+
 def check(path):
     netlist = Netlist(path)
     evaluator = Evaluator(netlist)
-    sources, members, instances = find_sources(netlist)
+    sources, members, instances, units = find_sources(netlist)
     fars = far_resets(netlist, sources, members)
-    requests = far_requests(netlist, members, instances)
+    requests = find_requests(netlist, members, instances)
+    by_clock = defaultdict(list)
+    for request in requests:
+        by_clock[request.clock].append(request)
+    stage_bits = {request.bit for request in requests if request.stages}
+    clears, setters = synchronous_clears(netlist, evaluator, requests, members)
 
     # A synchronizer with two outputs (a reset and a clear chain) has one RTL
     # name, so the unnamed output also gets its line.
     taken = {source.name for source in sources if source.named}
+    for source in sources:
+        if not source.named and source.cell in units:
+            instance = units[source.cell]
+            source.name = instance if instance not in taken else f"{instance} ({netlist.location(source.cell)})"
+            source.named = True
+            taken.add(source.name)
     for far in fars:
         if not far.source.named:
             instance = next(filter(None, (instance_of(netlist, stage) for stage in far.stages)), None)
@@ -776,6 +861,9 @@ def check(path):
     def reset_name(bit):
         return by_bit[bit].name if bit in by_bit else netlist.leaf_name(bit)
 
+    def clock_name(bit):
+        return min(netlist.aliases.get(bit) or [f"net {bit}"], key=lambda name: (name.count("."), len(name)))
+
     def asserting(lsr, inverted):
         """Origins of every leaf that asserts an LSR cone at either level (an OR of resets)."""
         found = set()
@@ -787,12 +875,10 @@ def check(path):
     # the asynchronous resets of each clock domain
     domain = defaultdict(set)
     for cell, entry in netlist.cells.items():
-        lsr = entry["connections"].get("LSR", ["0"])[0]
-        if entry["type"] != "TRELLIS_FF" or not isinstance(lsr, int) \
-                or parameter(entry, "SRMODE", "LSR_OVER_CE") != "ASYNC":
+        if not asynchronous_clear(netlist, cell):
             continue
         inverted = parameter(entry, "LSRMUX", "LSR") == "INV"
-        domain[netlist.clock(cell, "DI")].add((lsr, inverted))
+        domain[netlist.clock(cell, "DI")].add((entry["connections"]["LSR"][0], inverted))
     domain_origins = {reset: asserting(*reset) for resets in domain.values() for reset in resets}
 
     def held(clock, source):
@@ -803,14 +889,15 @@ def check(path):
     traces = {}
     reached = defaultdict(set)
     for source in traced:
-        traces[source.bit] = trace(netlist, source, members)
+        traces[source.bit] = trace(netlist, [source.bit], members, {source.bit: None}, {})
         for cell, _ in traces[source.bit][0]:
             reached[cell].add(source.bit)
 
     cleared = {}
 
     def clears_of(cell):
-        """Resets at 1, and leaves of the LSR cone at either level, that hold the register."""
+        """Resets at 1, and leaves of the LSR cone at either level, that hold the
+        register, each marked True where its asynchronous clear does it."""
         if cell not in cleared:
             candidates = {(bit, 1) for bit in reached[cell]}
             lsr = netlist.cells[cell]["connections"].get("LSR", ["0"])[0]
@@ -819,6 +906,17 @@ def check(path):
                                for level in (0, 1)}
             cleared[cell] = flop_clears(netlist, evaluator, cell, candidates)
         return cleared[cell]
+
+    def holding(cell, sources_origins):
+        """'reset' where clears with these origins hold the register
+        asynchronously, 'edge' where they hold its next state, else None."""
+        own = clears_of(cell)
+        if sources_origins <= frozenset().union(*(origins(bit) for bit, asynchronous in own.items()
+                                                  if asynchronous)):
+            return "reset"
+        if sources_origins <= frozenset().union(*(origins(bit) for bit in own)):
+            return "edge"
+        return None
 
     def synchronizer_input(cell, pin):
         """First stage of a synchronizer: no enable, fed straight from a flop
@@ -851,55 +949,92 @@ def check(path):
             chain.append(following)
         return chain
 
-    groups = {}
-    endpoints = 0
-    for source in traced:
-        found, before = traces[source.bit]
-        for (cell, pin), bit in sorted(found.items()):
-            endpoints += 1
-            kind = netlist.kind(cell)
-            if (kind == "TRELLIS_FF" and pin == "LSR") or (kind in IO_REGISTERS and pin == "RST"):
-                continue
-            # held when each origin of the source asserts one of the register's clears
-            own = clears_of(cell)
-            if source.origins <= frozenset().union(*(origins(clear) for clear in own)):
-                continue
+    def bus_of(cell):
+        """Register name and bit of a synchronizer's first stage. A request
+        synchronizer's bits are separate requests, so each is a bus of its own."""
+        if any(netlist.bit(stage, "Q") in stage_bits for stage in stages_from(cell)):
+            return netlist.register(cell) or cell, None
+        register = netlist.register(cell)
+        found = re.fullmatch(r"(.*)\[(\d+)\]", register or "")
+        if found:
+            return found.group(1), int(found.group(2))
+        return register or cell, None
 
-            # A register that no reset clears (a data flop, a RAM port) is left
-            # undefined by a reset of its whole clock domain, as after power-up,
-            # which the design must tolerate anyway.
-            if held(netlist.clock(cell, pin), source):
-                continue
+    # A request's first stage is a synchronizer's even where the request
+    # comes from a reset of the same clock, which asserts between its edges.
+    request_inputs = set()
+    for request in requests:
+        cell = netlist.driver[request.bit][0]
+        for _ in range(request.stages - 1):
+            cell = driving_flop(netlist, cell, "DI")
+        if request.stages:
+            request_inputs.add(cell)
 
-            if kind == "TRELLIS_FF":
-                register = netlist.register(cell)
-                found_index = re.fullmatch(r"(.*)\[(\d+)\]", register or "")
-                if found_index:
-                    name, index = found_index.group(1), int(found_index.group(2))
-                else:
-                    name, index = register or "flops", None
-                shown_pin = pin
-            else:
-                # the cells of one memory are listed together
-                found_index = re.fullmatch(r"(.*?)(\d+)", pin)
-                name, index, shown_pin = (cell, int(found_index.group(2)), found_index.group(1)) if found_index \
-                    else (cell, None, pin)
-                name, index = re.sub(r"(?<=[.\[])\d+(?=[.\]]|$)", "*", name), None
-            own_names = ", ".join(sorted(reset_name(clear) for clear in own)) or "none"
-            synchronizer = synchronizer_input(cell, pin)
-            if synchronizer and name == "flops":
-                name = cell
-            key = (source.name, name, kind, shown_pin, netlist.location(cell), own_names)
-            group = groups.get(key)
-            if group is None:
-                group = groups[key] = {"indices": set(), "count": 0, "cell": cell, "bits": set(),
-                                       "synchronizer": synchronizer,
-                                       "path": describe_path(netlist, before, bit, cell, pin)}
-            group["count"] += 1
-            group["bits"].add((cell, pin))
-            group["synchronizer"] &= synchronizer
-            if index is not None:
-                group["indices"].add(index)
+    buses = defaultdict(list)
+    for cell in sorted(netlist.cells):
+        if netlist.kind(cell) == "TRELLIS_FF" and synchronizer_input(cell, "DI"):
+            buses[bus_of(cell)[0], netlist.location(cell), netlist.clock(cell, "DI")].append(cell)
+    bus_key = {cell: key for key, cells in buses.items() for cell in cells}
+
+    def feeds_bus(cell):
+        """Loads of the flop's output that are bits of a bus synchronizer."""
+        q = netlist.bit(cell, "Q")
+        return [(load, pin) for load, pin in netlist.loads.get(q, []) if pin == "DI" and load in bus_key
+                and len(buses[bus_key[load]]) > 1 and driving_flop(netlist, load, "DI") == cell]
+
+    def unit_of(cell, clear):
+        """Instance whose clear holds the flop: that of the flop itself where it
+        is a reset synchronizer's, else that of the clear chain the request sets
+        in its input cones, else the one its request stage lies in."""
+        if cell in units:
+            return units[cell]
+        if clear.through in units:
+            return units[clear.through]
+        found = set()
+        for pin in ("DI", "CE", "LSR", "M"):
+            bit = netlist.cells[cell]["connections"].get(pin, ["0"])[0]
+            if isinstance(bit, int):
+                for leaf in cone_leaves(netlist, bit):
+                    driver = netlist.driver.get(leaf)
+                    if driver and driver[0] in setters[clear.request] and driver[0] in units:
+                        found.add(units[driver[0]])
+        if found:
+            return ", ".join(sorted(found))
+        return instance_of(netlist, clear.request) or netlist.leaf_name(clear.request.bit)
+
+    def request_label(request):
+        """The flop that asks for a clear, with its asynchronous sources where it is a reset."""
+        source = by_bit.get(request.request_bit)
+        if source is None:
+            return f"{netlist.leaf_name(request.request_bit)} (a flop, changes at clock edges)"
+        if not source.leaves:
+            return f"{source.name} (asserted at clock edges)"
+        return f"{source.name} ({names(source.origins)})"
+
+    def request_stage_name(request, unit=None):
+        """The request's net, by the RTL name inside the clear's instance where
+        synthesis merged the stages of several instances."""
+        shown = netlist.leaf_name(request.bit)
+        if unit:
+            inside = sorted(name for name in netlist.aliases.get(request.bit, []) if name.startswith(unit + "."))
+            shown = inside[0] if inside else shown
+        return f"{'request stage' if request.stages else 'near request'} {shown}"
+
+    def latency(clear):
+        return clear.request.stages + 1 + clear.later
+
+    def follows(request, origins_set):
+        """The request comes from a reset that asserts with every one of these origins."""
+        source = by_bit.get(request.request_bit)
+        return source is not None and bool(source.leaves) and origins_set <= source.origins
+
+    def following_clears(cell, source):
+        """Clears of a flop of the source's clock requested through a
+        synchronizer from a reset that asserts with the source."""
+        if netlist.clock(cell, "DI") != netlist.clock(source.cell, "DI"):
+            return []
+        return [clear for clear in clears.get(cell, [])
+                if clear.request.stages and follows(clear.request, source.origins)]
 
     def register_names(cells):
         """Registers with bus bits collapsed; flops without an RTL name go by their line, memories by kind."""
@@ -921,13 +1056,143 @@ def check(path):
         shown += [f"{label} ({count})" if count > 1 else label for label, count in sorted(counts.items())]
         return ", ".join(shown[:4]) + (f" and {len(shown) - 4} more" if len(shown) > 4 else "")
 
-    def request_name(stage):
-        source = by_bit.get(stage.request_bit)
-        if source is None:
-            return f"{netlist.leaf_name(stage.request_bit)} (no reset synchronizer output)"
-        if not source.leaves:
-            return f"{source.name} (asserted at clock edges)"
-        return f"{source.name} ({names(source.origins)})"
+    def group_name(cell, pin):
+        kind = netlist.kind(cell)
+        if kind == "TRELLIS_FF":
+            register = netlist.register(cell)
+            found_index = re.fullmatch(r"(.*)\[(\d+)\]", register or "")
+            if found_index:
+                return found_index.group(1), int(found_index.group(2)), pin
+            return register or "flops", None, pin
+        # the cells of one memory are listed together
+        found_index = re.fullmatch(r"(.*?)(\d+)", pin)
+        name, shown_pin = (cell, found_index.group(1)) if found_index else (cell, pin)
+        return re.sub(r"(?<=[.\[])\d+(?=[.\]]|$)", "*", name), None, shown_pin
+
+    # Each reset is traced through logic to the sequential inputs it reaches
+    # between clock edges. A register that a reset with the same sources
+    # does not clear asynchronously is accepted where such a reset forces its
+    # next state (a clear in its data path), where a request synchronized
+    # from such a reset clears it at a clock edge (a crossing side), or where
+    # its whole clock domain is in reset with it. The first two can hold a
+    # corrupted value until the clear acts, so their outputs are traced on.
+    groups = {}
+    held_groups = {}
+    domain_cells = defaultdict(set)
+    domain_groups = {}
+    endpoints = 0
+
+    def add(table, key, cell, pin, index, path, **fields):
+        group = table.get(key)
+        if group is None:
+            group = table[key] = {"indices": set(), "count": 0, "cell": cell, "bits": set(), "path": path, **fields}
+        group["count"] += 1
+        group["bits"].add((cell, pin))
+        if index is not None:
+            group["indices"].add(index)
+        return group
+
+    for source in traced:
+        found, before = traces[source.bit]
+        found = dict(found)
+        before = dict(before)
+        queue = deque(sorted(found))
+        followed = set()
+
+        def follow(cell, pin, loads=None):
+            """Trace on from the flop's output, which changes at its own clock edges."""
+            if cell in followed:
+                return
+            followed.add(cell)
+            q = netlist.bit(cell, "Q")
+            if q in before:
+                return
+            before[q] = (found[cell, pin], cell, pin)
+            if loads is None:
+                added = {}
+                trace(netlist, [q], members, before, added)
+            else:
+                added = {load: q for load in loads}
+            for endpoint, bit in sorted(added.items()):
+                if endpoint not in found:
+                    found[endpoint] = bit
+                    queue.append(endpoint)
+
+        while queue:
+            cell, pin = queue.popleft()
+            bit = found[cell, pin]
+            endpoints += 1
+            kind = netlist.kind(cell)
+            if (kind == "TRELLIS_FF" and pin == "LSR" and asynchronous_clear(netlist, cell)) \
+                    or (kind in IO_REGISTERS and pin == "RST"):
+                continue
+            how = holding(cell, source.origins)
+            if how == "reset":
+                continue
+            clock = netlist.clock(cell, pin)
+            own = clears_of(cell)
+            own_names = ", ".join(sorted(reset_name(clear) for clear in own)) or "none"
+            name, index, shown_pin = group_name(cell, pin)
+            location = netlist.location(cell)
+            synchronizer = synchronizer_input(cell, pin) or (pin == "DI" and cell in request_inputs)
+
+            def path_text():
+                return describe_path(netlist, before, bit, cell, pin)
+
+            if synchronizer:
+                bus = bus_key.get(cell)
+                name, index = bus_of(cell)
+                key = (source.name, name, kind, shown_pin, location, own_names)
+                add(groups, key, cell, pin, index, path_text(), synchronizer=True, bus=bus, note="")
+                continue
+
+            if how == "edge":
+                key = (source.name, "edge", location)
+                add(held_groups, key, cell, pin, index, path_text(), latency=1,
+                    note="its next state is held by a reset with the same sources")
+                follow(cell, pin)
+                continue
+
+            if kind == "TRELLIS_FF" and cell in clears:
+                following = following_clears(cell, source)
+                if following:
+                    clear = min(following, key=lambda clear: (latency(clear), clear.request.bit))
+                    unit = unit_of(cell, clear)
+                    note = (f"cleared at a clock edge by {unit} ({request_stage_name(clear.request, unit)}), "
+                            f"requested by {request_label(clear.request)}, at the latest "
+                            f"{edges(latency(clear) + 1)} after it asserts")
+                    key = (source.name, "clear", note)
+                    add(held_groups, key, cell, pin, index, path_text(), latency=latency(clear) + 1, note=note)
+                    follow(cell, pin)
+                    continue
+                requested = sorted({request_label(clear.request) for clear in clears[cell]})
+                if clock != netlist.clock(source.cell, "DI"):
+                    note = "a crossing side's register of another clock, reached between its clock edges"
+                else:
+                    note = (f"a crossing side's register, cleared at clock edges only on requests from "
+                            f"{'; '.join(requested)}, none of them synchronized from a reset that asserts with "
+                            f"{source.name}")
+                key = (source.name, name, kind, shown_pin, location, own_names)
+                add(groups, key, cell, pin, index, path_text(), synchronizer=False, bus=None, note=note)
+                continue
+
+            # A register that no reset clears (a data flop, a RAM port) is left
+            # undefined by a reset of its whole clock domain, as after power-up,
+            # which the design must tolerate anyway. Where it feeds a bus
+            # synchronizer straight, its next value is a launch like any other.
+            if held(clock, source):
+                domain_cells[source.name].add(cell)
+                if kind == "TRELLIS_FF" and (cell in members or netlist.bit(cell, "Q") in stage_bits):
+                    key = (source.name, name, kind, shown_pin, location)
+                    add(domain_groups, key, cell, pin, index, path_text())
+                if kind == "TRELLIS_FF":
+                    loads = feeds_bus(cell)
+                    if loads:
+                        follow(cell, pin, loads)
+                continue
+
+            key = (source.name, name, kind, shown_pin, location, own_names)
+            add(groups, key, cell, pin, index, path_text(), synchronizer=False, bus=None, note="")
 
     def paths_out(lasts):
         """Endpoints that the last stages reach through logic, and the step before each net."""
@@ -949,139 +1214,152 @@ def check(path):
                             queue.append(out)
         return found, before
 
-    def escaped(escapes, before, cleared, reached, remark=lambda cell: ""):
+    def escaped(escapes, before, cleared_text, reached_text, remark=lambda cell: ""):
         cell, pin, bit = min(escapes)
         own = (", ".join(sorted(reset_name(clear) for clear in clears_of(cell))) or "none") + remark(cell)
         count = len(escapes)
-        return (f"(b) failed: {cleared}, but {count} endpoint bit{'s' if count != 1 else ''} {reached}: "
+        return (f"(b) failed: {cleared_text}, but {count} endpoint bit{'s' if count != 1 else ''} {reached_text}: "
                 f"{register_names({escape[0] for escape in escapes})}; "
                 f"e.g. {netlist.kind(cell)} {pin} at {netlist.location(cell)}, own reset {own}, "
                 f"path {describe_path(netlist, before, bit, cell, pin)}")
 
-    def asynchronous_form(source, chains):
+    def asynchronous_form(match, launch, chains):
         """The far side's reset clears every stage, and every flop that the last
         stage reaches, right after the edge at which its request is taken."""
         clearing = [far for far in fars
                     if all(cleared_by(netlist, evaluator, cell, far) for chain in chains for cell in chain)]
         if not clearing:
             return None, "(a) failed: no reset with a synchronized far request clears every stage asynchronously"
-        following = [(far, stage) for far in clearing for stage in far.stages
-                     if stage.request_bit in by_bit and by_bit[stage.request_bit].leaves
-                     and source.origins <= by_bit[stage.request_bit].origins]
+        following = [(far, stage) for far in clearing for stage in far.stages if match(stage)]
         if not following:
             shown = "; ".join(f"{far.source.name} is requested by "
-                              + ", ".join(request_name(stage) for stage in far.stages) for far in clearing)
-            return None, f"(a) failed: no far request follows every asynchronous source of {source.name}: {shown}"
+                              + ", ".join(request_label(stage) for stage in far.stages) for far in clearing)
+            return None, f"(a) failed: no far request follows {launch}: {shown}"
         far, stage = following[0]
 
         found, before = paths_out([chain[-1] for chain in chains])
-        holding = {cell for cell, _, _ in found if cleared_by(netlist, evaluator, cell, far)}
-        escapes = [(cell, pin, bit) for cell, pin, bit in found if cell not in holding]
-        cleared = f"cleared by {far.source.name}, requested by {request_name(stage)}"
+        holding_cells = {cell for cell, _, _ in found if cleared_by(netlist, evaluator, cell, far)}
+        escapes = [(cell, pin, bit) for cell, pin, bit in found if cell not in holding_cells]
+        cleared_text = f"cleared by {far.source.name}, requested by {request_label(stage)}"
         if escapes:
             def remark(cell):
                 if cleared_by(netlist, evaluator, cell, far, asynchronous=False):
                     return f" ({far.source.name} clears it at a clock edge only)"
                 return ""
             count = len(escapes)
-            return None, escaped(escapes, before, cleared,
+            return None, escaped(escapes, before, cleared_text,
                                  f"outside it {'are' if count != 1 else 'is'} reached through logic alone", remark)
         stages = min(len(chain) for chain in chains)
         if stages < stage.stages:
-            return None, (f"(c) failed: {cleared}, but the bus synchronizer has {stages} stages and the request's "
-                          f"{stage.stages}, so a mixed value can pass before the reset")
-        return far, (f"{cleared}; {stages} bus stages, {stage.stages} request stages; "
-                     f"contained at {register_names(holding) or 'no register'}")
+            return None, (f"(c) failed: {cleared_text}, but the bus synchronizer has {stages} stages and the "
+                          f"request's {stage.stages}, so a mixed value can pass before the reset")
+        return far, (f"{cleared_text}; {stages} bus stages, {stage.stages} request stages; "
+                     f"contained at {register_names(holding_cells) or 'no register'}")
 
-    set_by = {}
-
-    def edge_clear(cell, pin, stage, clock):
-        """How the request holds a flop at its reset value: (0, None) where it
-        forces the next state itself, (1, flop) through a flop of the same clock
-        that it sets, one edge later, and None where it does not."""
-        if netlist.kind(cell) != "TRELLIS_FF" or netlist.clock(cell, pin) != clock:
-            return None
-        entry = netlist.cells[cell]
-        if parameter(entry, "SRMODE", "LSR_OVER_CE") == "ASYNC" \
-                and (pin == "LSR" or (pin == "M" and parameter(entry, "LSRMODE", "LSR") == "PRLD")):
-            return None
-        target = reset_value(entry)
-        if next_state(netlist, evaluator, cell, stage.bit) == target:
-            return 0, None
-        for input_pin in ("DI", "CE", "LSR", "M"):
-            bit = entry["connections"].get(input_pin, ["0"])[0]
-            if not isinstance(bit, int):
-                continue
-            for leaf in sorted(cone_leaves(netlist, bit)):
-                flop = netlist.driver.get(leaf)
-                if leaf == stage.bit or flop is None or flop[1] != "Q" or netlist.kind(flop[0]) != "TRELLIS_FF" \
-                        or netlist.clock(flop[0], "DI") != clock:
-                    continue
-                if (stage.bit, flop[0]) not in set_by:
-                    set_by[stage.bit, flop[0]] = next_state(netlist, evaluator, flop[0], stage.bit)
-                level = set_by[stage.bit, flop[0]]
-                if level != X and next_state(netlist, evaluator, cell, leaf, level) == target:
-                    return 1, flop[0]
-        return None
-
-    def synchronous_form(source, chains):
-        """A far request of the capture clock that follows the source sets
-        every flop that the last stage reaches to its reset value at a clock
-        edge. The pointer can jump an edge before the request's synchronizer
-        takes the request, and the clear acts an edge after the request's
-        last stage rises (two through a flop that the request sets), so the
-        bus synchronizer needs that many stages more than the request's."""
+    def synchronous_form(match, launch, chains):
+        """A request of the capture clock that follows the launch clears every
+        flop that the last stage reaches at a clock edge. The pointer can jump
+        an edge before the request's synchronizer takes the request, and the
+        clear acts an edge after the request's last stage rises (two through
+        a flop that the request sets), so the bus synchronizer needs that many
+        stages more than the request's."""
         clock = netlist.clock(chains[0][0], "DI")
-        candidates = requests.get(clock, [])
-        following = [stage for stage in candidates if stage.request_bit in by_bit
-                     and by_bit[stage.request_bit].leaves and source.origins <= by_bit[stage.request_bit].origins]
+        candidates = by_clock.get(clock, [])
+        following = [request for request in candidates if match(request)]
         if not following:
-            shown = ", ".join(f"{netlist.leaf_name(stage.bit)} by {request_name(stage)}" for stage in candidates)
-            return None, (f"(a) failed: no far request of the capture clock follows every asynchronous source of "
-                          f"{source.name}: {shown or 'no request'}")
+            shown = ", ".join(f"{netlist.leaf_name(request.bit)} by {request_label(request)}"
+                              for request in candidates if request.stages)
+            return None, (f"(a) failed: no request of the capture clock follows {launch}: "
+                          f"{shown or 'no request'}")
         stages = min(len(chain) for chain in chains)
         found, before = paths_out([chain[-1] for chain in chains])
         best = None
-        for stage in following:
-            holding, through, escapes, later = set(), set(), [], 0
+        for request in following:
+            holding_cells, through, escapes, later = set(), set(), [], 0
             for cell, pin, bit in found:
-                how = edge_clear(cell, pin, stage, clock)
-                if how is None:
+                how = [clear for clear in clears.get(cell, []) if clear.request == request]
+                if netlist.clock(cell, pin) != clock or not how:
                     escapes.append((cell, pin, bit))
                     continue
-                holding.add(cell)
-                later = max(later, how[0])
-                if how[1]:
-                    through.add(how[1])
-            cleared = (f"cleared at a clock edge by {instance_of(netlist, stage) or netlist.leaf_name(stage.bit)} "
-                       f"(request stage {netlist.leaf_name(stage.bit)}), requested by {request_name(stage)}")
-            needed = stage.stages + 1 + later
+                clear = min(how, key=lambda clear: clear.later)
+                holding_cells.add(cell)
+                later = max(later, clear.later)
+                if clear.through:
+                    through.add(clear.through)
+            unit = unit_of(found[0][0], Clear(request, 0, None)) if found else instance_of(netlist, request)
+            cleared_text = (f"cleared at a clock edge by {unit or netlist.leaf_name(request.bit)} "
+                            f"({request_stage_name(request, unit)}), requested by {request_label(request)}")
+            needed = request.stages + 1 + later
             via = f", one edge later through {register_names(through)}" if later else ""
             if escapes:
                 verb = "are" if len(escapes) != 1 else "is"
-                result = 0, escaped(escapes, before, cleared,
+                result = 0, escaped(escapes, before, cleared_text,
                                     f"past the synchronizer {verb} not cleared by the request")
             elif stages < needed:
-                result = 1, (f"(c) failed: {cleared}{via}, but the bus synchronizer has {stages} stages and the "
-                             f"request's {stage.stages}, so the clear needs {needed}")
+                result = 1, (f"(c) failed: {cleared_text}{via}, but the bus synchronizer has {stages} stages and the "
+                             f"request's {request.stages}, so the clear needs {needed}")
             else:
-                return stage, (f"{cleared}{via}; {stages} bus stages, {stage.stages} request stages; "
-                               f"contained at {register_names(holding) or 'no register'}")
+                return request, (f"{cleared_text}{via}; {stages} bus stages, {request.stages} request stages; "
+                                 f"contained at {register_names(holding_cells) or 'no register'}")
             if best is None or result[0] > best[0]:
                 best = result
         return None, best[1]
 
+    def chain_form(match, launch, chains):
+        """A request of the capture clock sets a reset synchronizer's chain at
+        a clock edge, and the chain's output clears every stage and every
+        flop past them asynchronously. That is an edge after the request's
+        last stage rises, so the bus synchronizer needs a stage more than the
+        request's."""
+        clock = netlist.clock(chains[0][0], "DI")
+        found, _ = paths_out([chain[-1] for chain in chains])
+        cells = sorted({cell for chain in chains for cell in chain} | {cell for cell, _, _ in found})
+        stages = min(len(chain) for chain in chains)
+        result = None
+        for request in by_clock.get(clock, []):
+            if not match(request) or not setters[request]:
+                continue
+
+            def reset_by_chain(cell):
+                if not asynchronous_clear(netlist, cell):
+                    return False
+                entry = netlist.cells[cell]
+                asserted = 0 if parameter(entry, "LSRMUX", "LSR") == "INV" else 1
+                return any(evaluator.value(entry["connections"]["LSR"][0], netlist.bit(setter, "Q"), level)
+                           == asserted for setter, level in setters[request].items())
+
+            if not all(reset_by_chain(cell) for cell in cells):
+                continue
+            unit = units.get(min(setters[request]), instance_of(netlist, request))
+            cleared_text = (f"cleared by {unit} an edge after {request_stage_name(request, unit)}, requested by "
+                            f"{request_label(request)}")
+            if stages < request.stages + 1:
+                result = None, (f"(c) failed: {cleared_text}, but the bus synchronizer has {stages} stages and the "
+                                f"request's {request.stages}, so the reset needs {request.stages + 1}")
+                continue
+            return request, f"{cleared_text}; {stages} bus stages, {request.stages} request stages"
+        return result or (None, f"(a) failed: no request that follows {launch} sets a chain that clears every stage "
+                                f"and every flop past them")
+
     def containment(source, group):
-        """The form of the far side's reset that holds a bus capture and how,
-        or the reason that neither form holds it."""
+        """The form of the capture side's reset or clear that holds a bus
+        capture and how, or the reason that no form holds it."""
         chains = [stages_from(cell) for cell in sorted({cell for cell, _ in group["bits"]})]
-        far, reason = asynchronous_form(source, chains)
+
+        def match(request):
+            return follows(request, source.origins)
+
+        launch = f"every asynchronous source of {source.name}"
+        far, reason = asynchronous_form(match, launch, chains)
         if far is not None:
             return "asynchronous", f"asynchronous far reset: {reason}"
-        stage, note = synchronous_form(source, chains)
-        if stage is not None:
-            return "synchronous", f"synchronous far clear: {note}"
-        return None, f"asynchronous far reset {reason}; synchronous far clear {note}"
+        request, note = synchronous_form(match, launch, chains)
+        if request is not None:
+            return "synchronous", f"synchronous clear: {note}"
+        request, chained = chain_form(match, launch, chains)
+        if request is not None:
+            return "asynchronous", f"asynchronous far reset through its chain: {chained}"
+        return None, f"asynchronous far reset {reason}; synchronous clear {note}; through a chain {chained}"
 
     # A synchronizer resolves a lone bit that changes between its clock edges,
     # but the bits of a bus (a Gray pointer) that a reset changes at once can
@@ -1099,42 +1377,193 @@ def check(path):
                   if key not in contained and (not group["synchronizer"] or group["count"] > 1)}
     crossings = {key: group for key, group in groups.items() if key not in violations and key not in contained}
 
-    lines = [f"reset_check: {path}, {len(netlist.cells)} cells, {len(sources)} reset synchronizer outputs", "",
+    # A clear also moves a pointer at a clock edge of its own side, and the
+    # far side's synchronizer can take the jump half done. The flop that
+    # launches a bit is cleared by the request, or jumps an edge later
+    # because a flop in its input cones is.
+    def launches(cell):
+        found = {}
+        for clear in clears.get(cell, []):
+            found.setdefault(clear.request.request_bit, (clear, cell))
+        for pin in ("DI", "CE", "LSR", "M"):
+            bit = netlist.cells[cell]["connections"].get(pin, ["0"])[0]
+            if not isinstance(bit, int):
+                continue
+            for leaf in sorted(cone_leaves(netlist, bit)):
+                driver = netlist.driver.get(leaf)
+                if driver is None or driver[1] != "Q" or netlist.kind(driver[0]) != "TRELLIS_FF" \
+                        or netlist.clock(driver[0], "DI") != netlist.clock(cell, "DI"):
+                    continue
+                for clear in clears.get(driver[0], []):
+                    found.setdefault(clear.request.request_bit, (clear, driver[0]))
+        return found
+
+    def matches(launch):
+        source = by_bit.get(launch)
+
+        def match(request):
+            if request.request_bit == launch:
+                return True
+            return source is not None and bool(source.leaves) and follows(request, source.origins)
+        return match
+
+    def own_reset_form(launch, chains):
+        """Every stage and every flop past them is cleared asynchronously by a
+        reset that asserts with the request's reset, before the pointer jumps."""
+        source = by_bit.get(launch)
+        if source is None or not source.leaves:
+            return None
+        found, _ = paths_out([chain[-1] for chain in chains])
+        cells = [cell for chain in chains for cell in chain] + [cell for cell, _, _ in found]
+        if all(holding(cell, source.origins) == "reset" for cell in cells):
+            return f"held by {', '.join(sorted({reset_name(bit) for bit in clears_of(chains[0][0])}))}"
+        return None
+
+    clear_groups = {}
+    for (name, location, clock), cells in sorted(buses.items()):
+        if len(cells) < 2:
+            continue
+        events = defaultdict(dict)
+        for cell in cells:
+            for launch, (clear, launching) in launches(driving_flop(netlist, cell, "DI")).items():
+                events[launch][cell] = (clear, launching)
+        for launch, bits in sorted(events.items()):
+            if len(bits) < 2:
+                continue
+            chains = [stages_from(cell) for cell in sorted(bits)]
+            first = min(bits)
+            clear, launching = bits[first]
+            label = f"{reset_name(launch)} (clear of {unit_of(launching, clear)} at a clock edge)"
+            request, note = synchronous_form(matches(launch), reset_name(launch), chains)
+            form = "synchronous" if request is not None else None
+            if form:
+                note = f"synchronous clear: {note}"
+            else:
+                far, reason = asynchronous_form(matches(launch), reset_name(launch), chains)
+                chained = chain_form(matches(launch), reset_name(launch), chains)
+                held_by = own_reset_form(launch, chains)
+                if far is not None:
+                    form, note = "asynchronous", f"asynchronous far reset: {reason}"
+                elif chained[0] is not None:
+                    form, note = "asynchronous", f"asynchronous far reset through its chain: {chained[1]}"
+                elif held_by:
+                    form, note = "own", f"asynchronous own reset: {held_by}"
+                else:
+                    note = f"synchronous clear {note}; asynchronous far reset {reason}; through a chain {chained[1]}"
+            unit = unit_of(launching, clear)
+            steps = (f"{reset_name(launch)} > {request_stage_name(clear.request, unit)} > "
+                    f"{netlist.register(launching) or launching} at a clock edge > DI")
+            indices = {bus_of(cell)[1] for cell in bits} - {None}
+            clear_groups[label, name, location] = {
+                "indices": indices, "count": len(bits), "cell": first, "bits": {(cell, "DI") for cell in bits},
+                "path": steps, "form": form, "note": note, "bus": (name, location, clock), "label": label,
+            }
+
+    lines = [f"reset_check: {path}, {len(netlist.cells)} cells, {len(sources)} reset synchronizer outputs, "
+             f"{len(requests)} clear requests", "",
              "| Reset | Output flop | Asynchronous sources |", "|---|---|---|"]
     for source in sources:
         lines.append(f"| {source.name} | {source.cell} | "
                      f"{names(source.origins) if source.leaves else 'none, asserted at clock edges'} |")
 
+    lines += ["", "| Request | Clock | Requested by | Stages | Flops cleared |", "|---|---|---|---|---|"]
+    for request in requests:
+        count = sum(1 for cell, found in clears.items() if cell not in members
+                    and any(clear.request == request for clear in found))
+        lines.append(f"| {request_stage_name(request)} | {clock_name(request.clock)} | {request_label(request)} | "
+                     f"{request.stages} | {count} |")
+
     def listing(label, table):
-        for (source_name, name, kind, pin, location, own_names), group in sorted(table.items()):
-            source = by_name[source_name]
+        for key, group in sorted(table.items()):
+            source = by_name[key[0]]
             bits = f"[{collapse(group['indices'])}]" if group["indices"] else ""
             count = group["count"]
+            name = key[1]
             if name == "flops":
                 shown = f"flop {group['cell']}" if count == 1 else f"{count} flops, e.g. {group['cell']},"
             else:
                 shown = name + bits
             note = f"; {group['note']}" if group.get("note") else ""
-            lines.append(f"{label} {source_name} ({names(source.origins)}) -> {shown} {kind} {pin} at {location}, "
-                         f"{count} bit{'s' if count != 1 else ''}, own reset {own_names}; path {group['path']}{note}")
+            lines.append(f"{label} {source.name} ({names(source.origins)}) -> {shown} {key[2]} {key[3]} at "
+                         f"{key[4]}, {count} bit{'s' if count != 1 else ''}, own reset {key[5]}; "
+                         f"path {group['path']}{note}")
+
+    def held_listing():
+        for key, group in sorted(held_groups.items()):
+            cells = {cell for cell, _ in group["bits"]}
+            count = len(cells)
+            label = "NEXT_EDGE" if key[1] == "edge" else "CLEARED"
+            lines.append(f"{label} {key[0]} -> {register_names(cells)}, {count} register bit{'s' if count != 1 else ''}"
+                         f"; {group['note']}; e.g. path {group['path']}")
+
+    def clear_listing(label, table):
+        for key, group in sorted(table.items()):
+            name, location, clock = group["bus"]
+            bits = f"[{collapse(group['indices'])}]" if group["indices"] else ""
+            count = group["count"]
+            lines.append(f"{label} {group['label']} -> {name}{bits} TRELLIS_FF DI at {location}, "
+                         f"{count} bits; path {group['path']}; {group['note']}")
+
+    clear_contained = {key: group for key, group in clear_groups.items() if group["form"]}
+    clear_violations = {key: group for key, group in clear_groups.items() if not group["form"]}
 
     lines += ["", "Synchronizer inputs (reached between clock edges, resolved by the synchronizer, not counted)"]
     listing("CROSSING", crossings)
-    lines += ["", "Bus captures held by the far side's reset or clear (not counted)"]
+    lines += ["", "Registers without an asynchronous reset that the reset reaches, cleared at a clock edge by a reset "
+                  "with the same sources (not counted; their outputs are traced on)"]
+    held_listing()
+    lines += ["", "Reset synchronizer and request flops without reset, accepted because every reset of their "
+                  "domain asserts with the source (not counted)"]
+    for key, group in sorted(domain_groups.items()):
+        bits = f"[{collapse(group['indices'])}]" if group["indices"] else ""
+        name = key[1] if key[1] != "flops" else f"flops at {key[4]}"
+        lines.append(f"DOMAIN {key[0]} -> {name}{bits} {key[2]} {key[3]} at {key[4]}, {group['count']} "
+                     f"bit{'s' if group['count'] != 1 else ''}; path {group['path']}")
+    for name, cells in sorted(domain_cells.items()):
+        lines.append(f"DOMAIN {name} -> {len(cells)} register bits without reset or clear, e.g. "
+                     f"{register_names(sorted(cells)[:1])}")
+    lines += ["", "Bus captures held by the far side's reset or clear when the reset asserts (not counted)"]
     listing("CONTAINED", contained)
+    lines += ["", "Bus captures held by the far side's clear when a clear moves the pointer (not counted)"]
+    clear_listing("CONTAINED", clear_contained)
     lines += ["", "Violations"]
     listing("VIOLATION", violations)
-    total = sum(group["count"] for group in violations.values())
-    distinct = len({bit for group in violations.values() for bit in group["bits"]})
-    lines += ["", f"reset_check: {total} violations (endpoint bits, once for each reset) at {distinct} endpoint bits "
-                  f"in {len(violations)} groups, "
-                  f"{sum(group['count'] for group in crossings.values())} synchronizer inputs, "
-                  f"{sum(group['count'] for group in contained.values())} contained bus bits ("
-                  f"{sum(group['count'] for group in contained.values() if group['form'] == 'synchronous')} by "
-                  f"synchronous far clears, "
-                  f"{sum(group['count'] for group in contained.values() if group['form'] == 'asynchronous')} by "
-                  f"asynchronous far resets), "
-                  f"{endpoints} endpoints traced from {len(traced)} asynchronously asserted resets"]
+    clear_listing("VIOLATION", clear_violations)
+
+    total = sum(group["count"] for group in violations.values()) \
+        + sum(group["count"] for group in clear_violations.values())
+    distinct = len({bit for group in list(violations.values()) + list(clear_violations.values())
+                    for bit in group["bits"]})
+    every = list(contained.values()) + list(clear_contained.values())
+    captured = {group["bus"] for group in every}
+    failed = {group["bus"] for group in clear_violations.values()} \
+        | {group["bus"] for group in violations.values() if group["synchronizer"]}
+    moved = captured | failed
+    still = sum(1 for key, cells in buses.items() if len(cells) > 1 and key not in moved)
+    forms = defaultdict(int)
+    for group in every:
+        forms[group["form"]] += 1
+
+    def held_cells(kind):
+        return {cell for key, group in held_groups.items() if key[1] == kind for cell, _ in group["bits"]}
+
+    slowest = max((group["latency"] for key, group in held_groups.items() if key[1] == "clear"), default=0)
+    bits = sum(len(buses[bus]) for bus in moved - failed)
+    lines += ["", f"reset_check: {len(moved - failed)} of {len(moved)} bus synchronizers that can take a pointer moved "
+                  f"by a reset or a clear are contained ({bits} bits), {still} other bus synchronizers; "
+                  f"{len(every)} launches contained, {forms['synchronous']} by synchronous clears, "
+                  f"{forms['asynchronous']} by asynchronous far resets, {forms['own']} by asynchronous own resets "
+                  f"({len(contained)} launched by a reset between clock edges, {len(clear_contained)} by a clear "
+                  f"at a clock edge)",
+              f"reset_check: register bits without an asynchronous reset that a reset reaches: "
+              f"{len(held_cells('clear'))} cleared at a clock edge on a request that follows the reset (at most "
+              f"{edges(slowest)} after it asserts), {len(held_cells('edge'))} held at the next edge by a clear in "
+              f"their data path, {sum(len(cells) for cells in domain_cells.values())} without reset or clear in a "
+              f"domain that the reset holds whole",
+              f"reset_check: {total} violations (endpoint bits, once for each reset or clear) at {distinct} "
+              f"endpoint bits in {len(violations) + len(clear_violations)} groups, "
+              f"{sum(group['count'] for group in crossings.values())} synchronizer inputs, "
+              f"{endpoints} endpoints traced from {len(traced)} asynchronously asserted resets"]
     return lines, total
 
 
