@@ -241,8 +241,8 @@ has a test that fails on release 1.4 and passes on the fifth release.
    * - F4
      - An rx reset reached the other link's write FIFO through logic in the same sram cycle. Link A's FIFO read side was reset asynchronously from the ctrl request, and its empty flag fed link B's FIFO enable and the link pick, which rx_a does not reset, so link B's head and count could go out of step. A pix reset or stripe clear reached the frame assembler's request flops the same way through the code FIFOs.
      - serious
-     - Each side of a FIFO crossing is reset asynchronously by its own domain and at its own clock edge by the far domain, and every FIFO flag and level comes from flops that this reset clears (Clock and reset plan, Crossing resets).
-     - tools/reset_check.py on the synthesized netlist in CI (3,547 violating endpoint bits on release 1.4, none now) and its planted designs in tests/cases/reset_crossing
+     - Each side of a FIFO crossing takes the far domain's reset at its own clock edges (a synchronous clear since F5), and every FIFO flag and level comes from flops that this clear holds (Clock and reset plan, Crossing resets).
+     - tools/reset_check.py on the synthesized netlist in CI (3,555 violating endpoint bits on release 1.4, none now) and its planted designs in tests/cases/reset_crossing
 
 Faults found in release 1.5
 ---------------------------

@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The design fills 74,973 of the 83,640 LUT cells of the LFE5U-85F after
-placement (release 1.5, runs/pnr_full.md), and left alone the
+The design fills 74,721 of the 83,640 LUT cells of the LFE5U-85F after
+placement (release 1.6, runs/pnr_full.md), and left alone the
 placer spreads it evenly. That is right for the eight lanes, which only talk
 to their own line-buffer RAMs and multipliers at 75 MHz. It is wrong for the
 block RAMs of the dual-clock FIFOs, which the placer pulls toward the 75 MHz
@@ -212,5 +212,6 @@ seed 1 of release 1.1, pnr_checked_placement.png of seed 1 of the batch
 of 6c7d3ca and pnr_fix_placement.png of seed 1 of the batch of 80c14e7,
 which the release 1.2 run placed identically,
 pnr_data_check_placement.png of seed 1 of the batch of 39106a9, and
-pnr_1_4_placement.png of seed 2 of release 1.4, and pnr_1_5_placement.png of
-seed 1, the committed seed, of release 1.5.
+pnr_1_4_placement.png of seed 2 of release 1.4, pnr_1_5_placement.png of
+seed 1, the committed seed, of release 1.5, and pnr_1_6_placement.png of
+seed 1, the committed seed, of release 1.6.

@@ -750,6 +750,104 @@ The gate-level runs stopped at once on their block RAM model's own check, which 
 
 ![placement of seed 2](pnr_a0fe4ce_placement.png)
 
+## Release run of release 1.6, commit be4cf46
+
+Release 1.6 mends two faults of release 1.5 (doc/design_review.rst, rows F5
+and F6; runs/faults_1_5.md): every FIFO and count side is cleared
+synchronously on its flops' LSR pins in synchronous mode, by its own domain's
+reset and the far domain's, each through a two-flop synchronizer, with
+three-stage pointer synchronizers (2d77325), and a COMMIT of either bank
+holds the swap in its cycle (0b6e9e3). `make pnr` now also times the
+far-reset paths of each seed (tools/far_reset_check.py, 3795a82). `make -j8
+-k full` ran once on a clean clone of be4cf46, with HOME empty, from 08:51.
+The committed seed is still seed 1. Committed flags: static placer, router1,
+seeds 1 to 4, no `--timing-allow-fail`.
+
+| Seed | pix | ctrl | sram | tx | rx_a | rx_b | Annealing | Router1 |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 84.35 | 69.58 | 139.24 | 145.43 | 121.85 | 132.17 | 1,204 s | 2,480 s |
+| 2 | 78.25 | 69.71 | 133.87 | 136.20 | 124.58 | 126.23 | 846 s | 2,981 s |
+| 3 | 84.48 | 68.02 | **128.11** | 132.64 | 124.19 | 126.06 | 1,103 s | 3,680 s |
+| 4 | 81.83 | 71.84 | 136.76 | 135.15 | 135.21 | 132.96 | 1,037 s | 2,763 s |
+
+Seeds 1, 2 and 4 meet every clock. Seed 3 misses sram on a path from the
+stripe buffer's row queue read pointer (u_sbuf.u_rows.queue_rd) into the
+enable logic of sbuf_rx's overflow flag, 7.81 ns against 7.5; its router1
+spent more than seven minutes at about 167,000 arcs left before it went on. The
+thinnest met margins are sram on seed 2 (133.87 MHz) and rx_a on seed 1
+(121.85 MHz, the deframer's multiplicand into its word address). The worst
+ctrl paths start at the handshakes' near-reset flops (near_tx, near_rxa) and
+end at the register file's active parameter set (14.37 and 14.70 ns on seeds
+1 and 3). All four seeds passed the placer's strict legalization, where the
+netlist of dee210f had stalled on eight of ten. The run was the same, seed
+for seed, as an engineering run of the working tree before it, which was
+stopped in routing to free cores.
+
+Hold is met on all four seeds (117,223 paths, 0 negative, worst 0.363 ns
+before the 0.30 ns allowance, 0.394 ns on seed 2), and so are the three SRAM
+transfers (least setup slack 2.113 ns, fall sram to rise sram) and every
+crossing of the specification's table. The far-reset check found no flop
+that a request clears asynchronously and no negative slack on any seed
+(least 0.509 ns, u_rst_wfb_sram on seed 1). `tools/io_budget.py` gave 92
+checks on the four seeds, none negative, and doc/io_timing.rst was generated
+again from this run (only the SPI synchronizer figures changed).
+Utilization after placement: 74,721 LUT cells of 83,640 (89%), 56,588
+flops, 168 of 208 block RAMs, 48 multipliers. `git diff 95c88dc --
+constraints/` is empty.
+
+```
+## Seed 1
+| clk_ctrl | 50.00 | 69.58 | met |
+| clk_pix | 75.00 | 84.35 | met |
+| clk_sram | 133.33 | 139.24 | met |
+| u_core.u_rst_wfb_sram | sram | 26 | 0 | 249 | 0 | 0.509 | 0 | 0.509 | 0 | met |
+## Seed 3
+| clk_sram | 133.33 | 128.11 | MISSED |
+Result: 117223 hold paths checked, 0 with negative slack
+Result: 92 checks on 4 runs, 0 with a negative margin
+reset_check: 0 violations (endpoint bits, once for each reset or clear) at 0 endpoint bits in 0 groups, 31 synchronizer inputs, 42043 endpoints traced from 14 asynchronously asserted resets, 16.1 s
+```
+
+Steps of the simulation part, from the same run:
+
+```
+PASS smoke:full (1170 s, .../system/logs_full/smoke_full.log)
+PASS smoke:zero:spi_tables (922 s)
+PASS window:window_full:lead_in=swap (483 s)
+PASS window:window_full:lead_in=late (532 s)
+PASS line coverage 95.0%, at least 90%
+PASS: planted unknown on fault caught by the four-state run
+PASS smoke:full (1758 s, .../gate_full/logs/smoke_full.log)
+gate: planted fault caught by every test
+takeouts: 20 caught, 0 not caught, 0 could not run, of 20 (5138 s)
+```
+
+Every rate run passed with no SRAM_DATA flag: rate70 (input 3.170 Gb/s, bar
+3.168), rate48 (3.151 Gb/s, bar 3.150), r7 (stripe 11 flagged 0002 and the
+next stripe exposed), r6 and r7-short. In rate70 the lane time was 436.907 us
+a frame, the frame complete 60.590 us before its strobe, 20,742 link slots
+an IMAGE frame, the trailer 439.410 us after the strobe, the write FIFO peak
+4 words and the SRAM occupancy 46.972%. planted-bars, planted-cause,
+planted-in-time and planted-codes each failed on their own check. The
+gate-level run on the full-frame netlist passed with the power-up read of
+both banks, and its planted LUT failed it. The budget step gave +2,128 LUT
+sites over release 1.3 against 2,000 (missed), +34 of 34 DP16KD and no
+multiplier, and the stage yaw +941 of 1,147.
+
+The long-short-long run (data_long_short at 256 rows a frame, five stripes)
+passed: 7 IMAGE frames on each link, 690,432 SRAM accesses and 116,928
+row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry.
+
+`make -j8 -k full` ended with status 2 after 7,462 s. Two steps failed:
+`make pnr`, because seed 3 misses sram (README known issue 1), so `make
+bitstream` packed seeds 1, 2 and 4 (1,866,424, 1,872,423 and 1,864,866
+bytes) and left seed 3 out, and `make budget`, because the data check's LUT
+budget is missed (+2,128 against 2,000, README known issue 28). Every other
+step passed. The CI of the same commit ran on another clean clone beside it
+and passed in 2,207 s (runs/ci_time.md).
+
+![placement of seed 1](pnr_1_6_placement.png)
+
 ## Release run of release 1.5, commit 4ae46e9
 
 Release 1.5 mends four faults of release 1.4 (doc/design_review.rst, rows F1 to F4): the link receiver takes back-to-back packets (74fdc49, runs/ooc_rx_link.md), the row stream's credit accepts a released count ahead of the sequence number (adee092), the bank registers keep their power-up values in synthesis (43f5949), and each side of a FIFO crossing takes the far domain's reset at its own clock edge, with every FIFO flag in flops (b06539b). `make -j8 -k full` ran once on a clean clone of 4ae46e9, with HOME empty. The committed seed, seed 1, was set in the Makefile (32fd5b5) before the run. Committed flags: static placer, router1, seeds 1 to 4, no `--timing-allow-fail`.
