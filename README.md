@@ -33,7 +33,7 @@ Everything is SystemVerilog, with a bit-exact C++ reference model.
 | tests/cases/ | test-case configurations, turned into case folders by tools/gen_case.py |
 | formal/ | Murphi models of the stripe buffer protocol and the script that runs them |
 | syn/ | synthesis scripts, floorplan and out-of-context timing scripts |
-| tools/ | pin plan and pin check, report parsers, hold, crossing and reset crossing checks, coverage report, placement picture, planted-fault check |
+| tools/ | pin plan and pin check, report parsers, hold, crossing, far-reset and reset crossing checks, coverage report, placement picture, planted-fault check |
 
 ## Commands
 
@@ -43,21 +43,57 @@ make and python3. `build/` holds every generated file.
 | Command | What it does |
 |---|---|
 | `make -j4 test` | the CI set: lint, pin check, model tests, unit testbenches, short-frame top-level testbench (two simulators, the checked-word, geometry, board-fault and data check tests in the second, 53 tests in one pool), synthesis, the reset crossing check of the synthesized netlist, pack, planted faults, four-state run with its planted unknown, tests of the hold, crossing, reset crossing and I/O budget checks and of the row signature's tables |
-| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK, the 359-row window on full frames, the full-length rate runs and the long-short-long run in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, hold and I/O budgets judged, a bitstream from each seed that passes, the reset crossing check, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
+| `make -j8 -k full` | full-size runs outside CI, side by side: a full frame, a short-frame smoke test with every table over SCK, the 359-row window on full frames, the full-length rate runs and the long-short-long run in the top-level testbench, gate level on the full-frame netlist, place and route on four seeds with timing, SRAM transfers, crossings, far-reset paths, hold and I/O budgets judged, a bitstream from each seed that passes, the reset crossing check, the stage-yaw and data check resource budgets, the four-state run, line coverage and the top-level take-outs; over two hours on 15 cores |
 | `make takeouts` | each checked-word, geometry and data check taken out of a copy of the RTL, which its top-level test must then fail, after passing on an unchanged copy (tools/takeout_top.py), 20 rows, 8,190 s beside the rest of `make -j8 -k full` in the release run of release 1.4 |
 | `make coverage` | line coverage of the RTL by the CI test lists of both simulators, outside CI, about forty minutes |
 | `make gate` | smoke tests of the top-level testbench on the synthesized short-frame netlist, outside CI, about forty minutes |
 | `make model-lib` | reference model library and its command line |
 | `make budget` | out-of-context resources of the stage-yaw change, release 1.1 (10a2cc4) against release 1.0 (95c88dc), and of the stripe buffer data check, release 1.3 (3af387c) against a commit (`DATA_RELEASE`, HEAD by default), every tree from the repository's history, about ten minutes; `make full` runs it |
 | `make model` | Murphi checks of the stripe buffer protocol with rumur (Debian package), outside CI, about fifteen minutes |
-| `make reset-check` | no asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not clear, on the synthesized netlist (tools/reset_check.py) |
-| `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps |
+| `make reset-check` | no asynchronously asserted reset reaches, through logic, a flop that a reset with the same sources does not hold, and every Gray pointer that a reset or a clear moves is held on the capture side, on the synthesized netlist (tools/reset_check.py) |
+| `make synth`, `make pack`, `make pnr SEEDS="1 2 3 4"` | implementation steps; `make pnr` judges each seed's clocks, SRAM transfers, crossings and far-reset paths (tools/pnr_report.py, tools/crossing_check.py, tools/far_reset_check.py), hold and I/O budgets |
 
-The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, of 4655499 in 1,476 s on an idle machine, of 4ae46e9 (release 1.5) in 1,704 s beside its release run at a load of 30 to 50, and of 50ef638 in 1,055 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
+The test command is `make -j4 test`; `.ci/run` installs what it needs and calls it. `.ci/run` passed on a clean clone of d71b5f1 in 911 s and of 331b2db in 836 s, each beside other runs, of a0fe4ce in 3,307 s beside a release run at a load of 30 to 60 on 15 cores, and of 83fabe7 in 2,047 s at a load of about 20, of 7042c85 in 2,041 s at a load of 16 to 22, of 4655499 in 1,476 s on an idle machine, of 4ae46e9 (release 1.5) in 1,704 s beside its release run at a load of 30 to 50, of 50ef638 in 1,055 s on an idle machine, of be4cf46 (release 1.6) in 2,207 s beside its release run at a load of 25 to 40, and in 915 s on an idle machine (runs/ci_time.md); the CI run of 64bdc9b had taken 1,731 s.
 
 ## State
 
-### Release 1.5
+### Release 1.6
+
+Every figure below names the commit and the run record it comes from. **Release 1.6 is commit be4cf46**, with seed 1 as its committed seed, unchanged since release 1.5. It mends two faults of release 1.5 and adds nothing else (doc/design_review.rst, rows F5 and F6; runs/faults_1_5.md):
+
+* Every FIFO and count side is cleared synchronously at its own clock edges, by its own domain's reset and the far domain's, each through a two-flop synchronizer, on the flops' LSR pins in synchronous mode, and the pointer and count synchronizers have three stages (2d77325). In release 1.5 the far request cleared a side asynchronously, and the paths through the cleared flops into logic that the reset does not clear were untimed and ran past the period on every seed (seed 1: 16 endpoints from rx_a and 25 from rx_b into the sram side, worst 8.04 ns against 7.5; 595 from the pix reset and stripe clear into the tx side, worst 10.49 ns against 8.33). `tools/far_reset_check.py` now times every path from a request flop on each routed seed in `make pnr`, and `tools/reset_check.py` checks the structure on the synthesized netlist.
+* A COMMIT of either bank holds the swap in its cycle (0b6e9e3). In release 1.5 a COMMIT of the bank leaving use, judged in the ctrl cycle of the swap decision, was accepted and its check lost, so BANK_STATUS stayed 0x0.
+
+The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. VERSION still reads 0x0130. No ECO script or patch exists for any release. The commits after be4cf46 add run records and documents and change no RTL, test or tool.
+
+`make -j8 -k full` ran once on a clean clone of be4cf46 with HOME empty and ended with status 2 after 7,462 s, because `make pnr` fails on seed 3's sram clock (known issue 1) and `make budget` on the data check's LUT budget (known issue 28); every other step passed (runs/pnr_full.md, section Release run of release 1.6).
+
+| Target | Figure | Commit, run |
+|---|---|---|
+| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | met on seeds 1, 2 and 4; seed 3 misses sram at 128.11 MHz (known issue 1). Seed 1 (committed): pix 84.35, ctrl 69.58, sram 139.24, tx 145.43, rx_a 121.85, rx_b 132.17 MHz; seed 2: 78.25, 69.71, 133.87, 136.20, 124.58, 126.23; seed 3: 84.48, 68.02, **128.11**, 132.64, 124.19, 126.06; seed 4: 81.83, 71.84, 136.76, 135.15, 135.21, 132.96 | be4cf46 from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
+| Far-reset paths on every routed seed, with an assumed LSR-to-Q of 0.460 ns | no request flop reaches an asynchronous clear; 0 negative endpoints on the four seeds, least slack 0.509 ns (u_rst_wfb_sram, seed 1). Release 1.5 fails on all four seeds | same run; runs/faults_1_5.md |
+| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 117,223 on each of the four seeds; worst 0.363 ns without the allowance | same run |
+| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; least setup slack 2.113 ns (fall sram to rise sram) | same run |
+| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative; doc/io_timing.rst generated from this run | same run |
+| Bitstream | seeds 1, 2 and 4 packed with ecppack (1,866,424, 1,872,423 and 1,864,866 bytes); seed 3, which misses sram, was not packed | same run |
+| Utilization after placement | 74,721 LUT cells of 83,640 (89%), 56,588 flops, 168 of 208 block RAMs, 48 multipliers | same run |
+| No asynchronously asserted reset reaches a flop that a reset with the same sources does not hold, and every Gray pointer moved by a reset or a clear is held on the capture side | 0 violations on the synthesized netlist; 23 of 23 bus synchronizers (212 bits) held by synchronous clears with 3 bus stages against 2 request stages; 901 crossing-side bits cleared at most 4 edges after their reset | same run and CI, `make reset-check`; runs/reset_check.md |
+| Data check resources, at most 34 EBRs and 2,000 LUT sites over release 1.3, no multiplier | +34 DP16KD of 34 and no multiplier, met; +2,128 LUT sites against 2,000, missed (known issue 28) | be4cf46 against 3af387c, `make budget` in the release run |
+| Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, no block RAM or multiplier | same `make budget` |
+| Units a third above their clocks out of context | not timed again: the crossing sides sit in slm_core outside every unit, and the ctrl change is one term of the swap hold. Release 1.5's figures stand: link receiver 167.87 to 191.42 MHz (160) on 74fdc49; stripe buffer controller 191.98, 177.68 and 189.07 (178) on 43f5949 (known issue 25) | runs/ooc_rx_link.md, runs/ooc_sbuf_ctrl.md |
+| Full 1,024 x 256 frames in the top-level testbench, every code compared | smoke:full (2 frames with rotation and yaw, tables over SCK, the power-up read of both banks) passed in 1,170 s; full-spi passed in 922 s; the 359-row window on full frames, lead-in 28 us after the swap and late, passed in 483 and 532 s | be4cf46, release run |
+| Full-length rate runs, every code compared, no SRAM_DATA flag | rate70 (input 3.170 Gb/s), rate48 (3.151 Gb/s), r7 (flag log cause 0002, the next stripe exposed), r6 and r7-short pass, no SRAM_DATA flag in any; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.590 us before its strobe, 20,742 link slots an IMAGE frame, trailer 439.410 us after the strobe, write FIFO peak 4 words, SRAM occupancy 46.972% (rate70) | same run |
+| A full-length run in which one half holds a long, a short and a long stripe in turn | data_long_short at 256 rows a frame (544 and 288 rows of 58 words, five stripes) passed: 7 IMAGE frames on each link, every code compared, 690,432 SRAM accesses and 116,928 row-stream items checked, SRAM_CHECK_ERRORS 0 and no flag log entry | same run |
+| Gate-level smoke test on the full-frame netlist that nextpnr reads | smoke:full on the synthesized netlist passed (1,758 s), the power-up read of both banks included; an inverted LUT in a halftoner fails it | same run |
+| Line coverage of the RTL, 90% | 95.0% (3,422 of 3,604 lines) | same run, `make coverage` |
+| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
+| Every check taken out at the top level, each test first passing on an unchanged copy | 20 of 20 caught (5,138 s) | same run, `make takeouts` |
+| Each fault of release 1.5 with a check or test that fails on release 1.5 and passes on release 1.6 | the far-reset timing of `make pnr` (all four seeds of release 1.5 fail, all four of release 1.6 pass); tb_ctrl_meet's commit_at_swap (fails at the swap decision's cycle on release 1.5) | runs/faults_1_5.md |
+| Top-level tests in CI, every code compared where a stripe is exposed | 57 of 57 | be4cf46, `.ci/run` on a clean clone, runs/ci_time.md |
+| Planted faults in CI | 11 of 11 caught, M009 and M011 listed as equivalent with their reasons, 10 of 10 baselines passing | same CI run, runs/data_check.md |
+| CI within twenty minutes | `.ci/run` passed on a clean clone of be4cf46 with HOME empty in 915 s on an idle machine, and in 2,207 s beside the release run at a load of 25 to 40 (known issue 32) | runs/ci_time.md |
+
+### Release 1.5, for reference
 
 Every figure below names the commit and the run record it comes from. **Release 1.5 is commit 4ae46e9**, with seed 1 as its committed seed, set before its run. It mends four faults of release 1.4 and adds nothing else (doc/design_review.rst, rows F1 to F4):
 
@@ -122,39 +158,11 @@ Every figure below names the commit and the run record it comes from. **Release 
 | Top-level tests with SRAM model faults, every code compared where a stripe is exposed, and no SRAM_DATA flag and no data abort in any other test | 53 of 53 in the CI list, the 14 data check tests among them, sram_flip with the failed-row count hidden from the sequencer (in_band) the new one | 60228b4, `tools/run_tests.py` on the CI list (JOBS=7); 7042c85, `.ci/run` on a clean clone; runs/tb_checked.md |
 | CI within twenty minutes | missed: `.ci/run` passed on a clean clone of 4655499 (the release's RTL and tests) with HOME empty in 1,476 s on an idle machine, and on 7042c85 in 2,041 s at a load of 16 to 22 (known issue 32) | runs/ci_time.md |
 
-### Release 1.3, for reference
-
-**Release 1.3 is commit 3af387c.** Its RTL differs from release 1.2 (0177acf) in seq.sv alone (b81c0a3): a fill keeps its stripe number through a restart, so a stripe whose fill an sram reset emptied after its last word is now sent dark and logged under its own number, as doc/specification.rst (Domain resets) says, where release 1.2 could start such a fill over unflagged. A CI run went from 1,731 s to 836 to 911 s in clean-clone runs (runs/ci_time.md), and `make takeouts` takes every checked-word and geometry check out of a copy of the RTL under its top-level test (runs/tb_checked.md). Release 1.2 added the checked SPI words and the stripe geometry checks to release 1.1 (doc/interface.rst, SPI port and Stripe geometry; doc/design_review.rst, rows G1 to G6). The pinout is release 1.0's: `git diff 95c88dc -- constraints/` is empty. The commits after 3af387c change tests (spi_marks gained a burst across both banks, d71b5f1), the out-of-context script of the control plane, documents and run records.
-
-`make -j8 -k full` ran on a clean clone of 3af387c and ended with status 2 after 9,404 s, because seed 4 misses the sram clock and so `make pnr` fails (runs/pnr_full.md, section Release run of 3af387c). Every other step passed:
-
-
-| Target | Figure | Commit, run |
-|---|---|---|
-| Whole design placed and routed, every clock met, without `--timing-allow-fail`, on the committed seed and at least one of three others, all four routed and reported | seeds 1, 2 and 3 meet every clock. Seed 1 (committed): pix 82.22, ctrl 63.26, sram 143.14, tx 136.07, rx_a 126.87, rx_b 133.73 MHz; seed 2: 92.92, 61.87, 146.39, 138.89, 132.21, 134.26; seed 3: 94.06, 65.64, 146.24, 123.92, 130.23, 138.91. Seed 4 missed sram at 131.61 MHz (known issue 1) | 3af387c from a clean clone, `make -j8 -k full`, runs/pnr_full.md |
-| Hold on the routed design, with the assumed 0.30 ns clock skew allowance | 0 negative paths of 112,204 on each of the four seeds; worst 0.363 ns without the allowance | same run |
-| SRAM transfers and every crossing of the specification's table in the routed delays | all met on the four seeds; sram to sram_rd 2.089 ns of setup slack at worst (seed 2), half-cycle read stage 2.113, read capture 3.290 | same run |
-| I/O budgets from the routed design, the SPI port's included | 92 checks on the four seeds, none negative | same run, doc/io_timing.rst (generated from the batch of 80c14e7) |
-| Bitstream | `make bitstream` packed seeds 1, 2 and 3 with ecppack (1,735,155, 1,731,227 and 1,726,106 bytes); seed 4, which misses sram, was not packed | same run |
-| Full 1,024 x 256 frames in the top-level testbench, every code compared | 2 frames with 10 mrad of rotation and yaw, tables over SCK, 524,288 codes equal to the model's (smoke:full, 1,305 s); a short-frame smoke test with every table over SCK (full-spi, 909 s) | same run |
-| Full-length rate runs, every code compared | rate70, two 70-frame stripes of 17,952 rows x 58 words at 3.17 Gb/s with 70-frame yaw tables and an empty flag log, so no GEOMETRY; rate48 at 3.15 Gb/s; R7 (flag log stripe 11 cause 0002, the next stripe exposed), R6 and r7-short pass; each of the four planted rate failures fails on its own check. Lane time 436.907 us a frame, frame complete 60.606 us before its strobe, write FIFO peak 4 words, SRAM occupancy 46.972%. Tables go through the SPI port's bus (known issue 22) | same run |
-| Gate-level smoke test on the full-frame netlist that nextpnr reads | 2 frames with yaw, tables over SCK, 524,288 codes equal to the model's (2,146 s after a 49-minute build); an inverted LUT in a halftoner fails it (65,536 errors) | same run |
-| Line coverage of the RTL, 90% | 3,038 of 3,184 lines, 95.4%, with all 39 tests of both CI lists passing under coverage | same run, `make coverage` |
-| Four-state run (Icarus), no unknown output after reset | every output known after reset, idle and under register traffic; the planted unknown fails it (8,583 unknown samples) | same run |
-| Stage yaw within a tenth of the coordinate generators, release 1.1 against 1.0 | +941 LUT sites of 1,147, +398 flops of 1,048, no block RAM or multiplier | same run, `make budget`, runs/ooc_yaw_budget.md |
-| Every checked-word and geometry check taken out at the top level, each test first passing on an unchanged copy | 11 of 11 caught in the release run (rows, STRIPE_WORDS copy, marks, CRC compare, partial word, FLAG_ACK, address sum, column and row bounds, size, fill start-over); the twelfth, the mark of banks reached by earlier words of a failed burst, caught on d71b5f1 | same run, `make takeouts`; d71b5f1, runs/tb_checked.md |
-| CI within twenty minutes | `.ci/run` (package installs included) on a clean clone with HOME empty: 911 s on d71b5f1 beside the release run's last simulations, 836 s on 331b2db; the CI run of 64bdc9b took 1,731 s | d71b5f1 and 331b2db, runs/ci_time.md |
-| CI set, with planted faults and the pin check | `.ci/run` passed on a clean clone of d71b5f1 with HOME empty: lint, 168 ports checked against the package's pin table, model and unit tests, 30 and 9 top-level tests in one pool, synthesis and pack, 8 of 8 planted faults caught with 8 of 8 baselines passing, the four-state run with its planted unknown, and the tests of the hold, crossing, I/O and budget checks | d71b5f1, clean clone, runs/ci_time.md |
-| Units a third above their clocks out of context | control plane's ctrl clock 100.19 and 106.20 MHz (67) on b81c0a3; stripe buffer controller 181.75 to 198.10 (178) and link receiver 170.42 to 174.83 (160) on 80c14e7; frame assembler 170.39 to 183.59 (160) on 6c7d3ca | runs/ooc_ctrl.md, runs/pnr_full.md, syn/ooc |
-| Unit tests of the new checks, written from the specification, each check seen to fail once | ctrl 18 groups and stripe buffer geometry 9 cases pass; 36 of 36 checks taken out in copies of the RTL were caught | b17eeb2, `make unit-ctrl unit-sbuf-geometry`, runs/tb_checked.md |
-| Top-level tests of the new checks and of the board faults, every code compared where a stripe is exposed, each seen to fail once | spi_check, spi_marks, flag_read, geometry_rows, geometry_tiles, geometry_half, stripe_words, pll_pix_loss, pix_table_reset; sram_release fails on the RTL of release 1.2 at its default start (5,367 errors) and at 5,650 us, and passes on b81c0a3 at 0, 50, 500, 2,000 and 5,650 us | 28b06fc, 0177acf, b81c0a3 and d71b5f1, runs/tb_checked.md |
-
-
 ## Known issues
 
-1. Timing closure on the whole device depends on the seed. Release 1.5 meets every clock on all four seeds, the committed seed 1 among them, but its thinnest margins are sram on seed 2 (134.93 MHz, 1.2%) and tx on seed 3 (123.59 MHz, 3%). Release 1.4 missed ctrl on seed 1, the seed committed before its run (46.94 MHz, a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable, 19.54 ns of routing over the whole die), and rx_b and tx on seed 4; release 1.3 missed sram on seed 4 and release 1.1 tx on seed 2. Each named cause was answered in the RTL, except the release 1.4 ctrl path, whose commit decision still waits for value checks that never apply to a COMMIT word; on release 1.5 the worst ctrl paths are elsewhere (runs/pnr_full.md). What remains is placement spread on paths of four to seven LUTs at 90% of the LUT cells, so a later change can move a seed back under a clock. Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides; that single net set sram's thinnest margins in release 1.4. Seed 1 is the committed seed.
-2. The design is larger than the customer's per-unit estimates: 74,973 of 83,640 LUT cells (90%) and 56,306 flops (67%) after placement in release 1.5 (74,459 and 56,124 in release 1.4), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
-3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of this round, and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
+1. Timing closure on the whole device depends on the seed. Release 1.6 meets every clock on seeds 1, 2 and 4, the committed seed 1 among them, and seed 3 misses sram at 128.11 MHz, on a path from the stripe buffer's row queue read pointer into the enable of sbuf_rx's overflow flag (7.81 ns). Its thinnest met margins are sram on seed 2 (133.87 MHz, 0.4%) and rx_a on seed 1 (121.85 MHz, 1.5%). Release 1.5 met every clock on all four seeds, its thinnest margins sram on seed 2 (134.93 MHz, 1.2%) and tx on seed 3 (123.59 MHz, 3%). Release 1.4 missed ctrl on seed 1, the seed committed before its run (46.94 MHz, a register-file path from the SPI write data through the value checks and the commit decision into the active parameter set's enable, 19.54 ns of routing over the whole die), and rx_b and tx on seed 4; release 1.3 missed sram on seed 4 and release 1.1 tx on seed 2. Each named cause was answered in the RTL, except the release 1.4 ctrl path, whose commit decision still waits for value checks that never apply to a COMMIT word; on releases 1.5 and 1.6 the worst ctrl paths are elsewhere (runs/pnr_full.md). What remains is placement spread on paths of four to seven LUTs at 90% of the LUT cells, so a later change can move a seed back under a clock. Yosys merges the stripe buffer's three equal drive-enable flops into one, which then reaches the middle stage of all three SRAM sides; that single net set sram's thinnest margins in release 1.4. Seed 1 is the committed seed.
+2. The design is larger than the customer's per-unit estimates: 74,721 of 83,640 LUT cells (89%) and 56,588 flops (68%) after placement in release 1.6 (74,973 and 56,306 in release 1.5), against 49,900 LUTs estimated. The halftoners take about 22,100 LUT4 equivalents against 12,000, the link receivers 4,800 against 3,000 and the control plane about 2,800 against 1,800 (`tools/unit_report.py` on e4bd238). The estimates are not targets, and the design was neither padded nor cut to them. 571 of the LUT cells are the hold buffers in front of 1,915 RAM inputs (`tools/hold_buffers.py`, doc/clock_reset_plan.rst).
+3. Placement is limited by nextpnr. `make pnr` uses the static placer since a6ba75c: it leaves a sixth to a fifth less wire and routing takes a quarter to a half of the time after the heap placer, but its strict legalization ran without end on four of six seeds of one netlist of release 1.0's round and on eight of ten seeds of dee210f, whose synchronous clears in the LUTs added about 700 LUT4 (runs/faults_1_5.md), and router1 can thrash on a seed (seed 3 of 95c88dc). Regions on a unit's logic fail the heap legalizer on most seeds, and regions on block RAMs stop its annealing refinement, so the floorplan holds nothing in a region (doc/floorplan.rst). The halftoner and the lane were timed out of context with the heap placer's timing weight 30 (49d37cf).
 4. The first access after a DOMAIN_RESET release cannot be an SPI access in the first cycle (a read is judged 48 SCK edges in), so the release tests hit the first cycle with a strobe aligned through hierarchical references. A loss of PLL_PIX lock is tested at the top level (pll_pix_loss) through the PLL model, whose relock takes 16 reference periods, far less than a real PLL. A pix reset cannot start inside an SPI burst from the pins alone, because DOMAIN_RESET is itself an SPI write, so pix_table_reset forces the register file's reset bit at the moment a table word crosses. An sram reset lets the up to three commands in the pad stages reach the SRAMs, writes with their own data (doc/specification.rst, Domain resets), and the top-level reset tests check exactly that.
 5. The protocol models leave out the row stream, the exposure faults and the SRAM arbiter, and their progress checks hold only once faults and resets stop (doc/specification.rst, Protocol model check). An sram reset that lasts past a swap flags the stripe whose fill opened during it as well, so three stripes go dark; the specification now says so.
 6. The customer's pin rule puts the SRAM on the top and bottom sides. The bottom side of this package has only bank 4 (14 balls, the 3.3 V control bank) and the configuration bank, so the SRAM takes the top and the left and right balls that the links leave (doc/interface.rst, Pins and banks).
@@ -179,12 +187,14 @@ Every figure below names the commit and the run record it comes from. **Release 
 25. The stripe buffer controller's out-of-context figure depends on the build: a0fe4ce gives 186.99 and 191.57 MHz (178), but the same logic one commit earlier, before an Icarus-only rewrite of the block select, gave 178.35 and 159.08 MHz, seed 2 limited by sbuf_rx's row-bound compare (runs/data_check.md). On 43f5949, with the row credit of release 1.5, seeds 1 to 3 gave 191.98, 177.68 and 189.07 MHz, seed 2 again on that compare (runs/ooc_sbuf_ctrl.md). A version of sbuf_rx that compares the stripe number a cycle early, on each link's FIFO head, gave 200.04 and 198.85 MHz with no sbuf_rx path in the lead, at 100 more LUT sites; it was not taken, because the LUT budget of known issue 28 is already missed. The 13 data check tests take 4 to 5 minutes each at the top level, longer than the other checked-word tests.
 26. A failure among the rows of frame 0, which are read before the lead-in strobe, darkens the stripe before any frame starts, so the links carry DARK frames only, with no ABORT; a failure in a row prefetched for the next frame also aborts the frame in progress, because the sequencer goes dark when the count of failed rows arrives.
 27. tests/unit/tx/tb_frame_asm_bad.sv repeats the symbol decoder of tb_frame_asm.sv (about 370 lines), and tb_ctrl_data.sv and the sbuf fault stub copy parts of their neighbours, instead of sharing an include.
-28. The data check and the held writes take 2,116 LUT sites over release 1.3 in `make budget` (4ae46e9 against 3af387c, out of context, each unit times its instances; 2,172 on release 1.4), against the 2,000 allowed. The figure also counts the fixes of release 1.5 in the same units: the receivers' back-to-back change, the row credit and the crossing resets, and the handshake word without a reset, which made the control plane smaller; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,397: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the frame assembler (+221), the two link receivers (+212), the control plane (+110), the FIFOs in slm_core (+104, with the registered flags of release 1.5) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
+28. The data check and the held writes take 2,128 LUT sites over release 1.3 in `make budget` (be4cf46 against 3af387c, out of context, each unit times its instances; 2,116 on release 1.5, 2,172 on release 1.4), against the 2,000 allowed. The figure also counts the fixes of releases 1.5 and 1.6 in the same units: the receivers' back-to-back change, the row credit, the crossing resets and their synchronous clears, the COMMIT's swap hold, and the handshake word without a reset, which made the control plane smaller; the block RAM (+34 of 34) and multiplier (none) budgets are met. Most of it is the stripe buffer controller (+1,397: two signature trees of about 350 LUT4 each, the read-modify-write pipeline with its forwarding and its hold queue kept in logic for timing, each store's 16-way block select and the clear counters), then the frame assembler (+221), the two link receivers (+212), the control plane (+153), the FIFOs in slm_core (+73, with the registered flags of release 1.5 and the synchronous clears of release 1.6) and the eight lanes (+72). Three attempts were made: the first netlist (+2,384 on 39106a9), the stores in the x9 mode, which removed the byte-lane select (kept, about 230 sites), and two rewrites of the signature tree (a chain of constant multiplies, worse by 117 to 150 LUT4 a tree, and fewer CRC groups, 13 better, neither kept) (runs/data_check.md). Not yet tried: accumulating the read side's signature in column order with a constant multiply per word (Horner's rule) and one multiply per row, and the hold queue in LUT RAM.
 29. The full-length long-short-long run (`make -C tests/system long-short-long`, 256 rows a frame, in `make full`) passed in the release run of release 1.5. Its own check was seen to fail only through its time limit: with the two cases in the wrong order the test records its first error and runs on, and a 600 s limit stopped it with no PASS line.
 30. No port or register tells the frame assembler's data abort from the sequencer's own go-dark, and in every data check test the sequencer, which sees the failed-row count about 0.2 us after the flag, ends the frame first. So every top-level test reads the data abort count by hierarchical reference (`dut.u_core.data_aborts`) and bounds it, and the test that reaches the in-band path (sram_flip with `+in_band`) forces the sequencer's `sram_seen` to 0 during the first stripe. The take-out rows lane_mark and data_abort run that test, with Verilator's error limit raised, because out_link.sv's own simulation check would otherwise stop the simulator before the testbench's verdict (runs/tb_checked.md). In that test the frame ends about 8 us after the flag, at its trailer, where the sequencer cuts it short; this was not looked into further.
 31. About half of a full-length run's time goes to resolving the 108 SRAM data pins, because slm_top drives their pads through delayed continuous assignments (runs/tb_system_rates.md, Testbench speed). A faster model of the pad delay would be an RTL change and was not made. The SPI waits of the testbench, which had made the runs about 1.8 times slower since the checked-word tests of release 1.2, now share one trigger (60228b4).
-32. CI is near its twenty minutes. `.ci/run` on a clean clone with HOME empty took 1,055 s on an idle machine for 50ef638 (release 1.5's RTL and tests), 1,476 s for 4655499 on an idle machine of the previous session, 1,704 s for 4ae46e9 beside its release run, and the CI service's run of the last submission took 1,427 s, so the aim is met or missed by the machine and its load. The top-level pool sets the length: 57 tests in 15 jobs, the longest data_long_short (329 s idle), and the 14 data check tests take 110 to 462 s each. Release 1.5 added four top-level tests of 43 to 59 s each, the power-up read (about 3 s a smoke test) and the reset crossing check (about 15 s). Two changes were made for the time earlier: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which was slower and was taken back. Shorter data check cases, or fewer of them in CI, would cut the pool itself.
+32. CI is near its twenty minutes. `.ci/run` on a clean clone with HOME empty took 915 s on an idle machine for be4cf46 (release 1.6) and 2,207 s beside its release run, 1,055 s on an idle machine for 50ef638 (release 1.5's RTL and tests), 1,476 s for 4655499 on an idle machine of the previous session, 1,704 s for 4ae46e9 beside its release run, and the CI service's run of the last submission took 1,427 s, so the aim is met or missed by the machine and its load. The top-level pool sets the length: 57 tests in 15 jobs, the longest data_long_short (329 s idle), and the 14 data check tests take 110 to 462 s each. Release 1.5 added four top-level tests of 43 to 59 s each, the power-up read (about 3 s a smoke test) and the reset crossing check (about 15 s). Two changes were made for the time earlier: the testbench's shared SPI trigger (60228b4), kept, and starting the unit tests beside the top-level pool (413162c), which was slower and was taken back. Shorter data check cases, or fewer of them in CI, would cut the pool itself.
 33. The link receiver loads a delayed result entry in the same cycle in which the next packet's header fields can be overwritten at the earliest (rx_deframe.sv), so there is no spare cycle there. A change that lengthened the close pipeline by one cycle would report the next packet's fields, and only back-to-back traffic with a full write FIFO would show it (runs/ooc_rx_link.md). The receiver takes 42 bits of pair skew, two more than the specification's four symbols.
-34. tools/reset_check.py works on the synthesized netlist, before placement. It treats each carry cell one half at a time, takes a reset's asynchronous sources as the leaves of its cone rather than its logic function, tells clock domains apart by clock net, and accepts a register without reset when every reset of its clock domain asserts with the source, which leans on the design tolerating undefined state after power-up. Many registers lose their names in synthesis, so its report often names a source line and an example cell instead. nextpnr's SDF has no LSR-to-Q arc: a crossing reset that asserts at a clock edge is timed to the LSR pins, but not through the cleared flops into the logic behind them within the same cycle (runs/pnr_full.md).
+34. tools/reset_check.py works on the synthesized netlist, before placement. It treats each carry cell one half at a time, takes a reset's asynchronous sources as the leaves of its cone rather than its logic function, tells clock domains apart by clock net, and accepts a register without reset when every reset of its clock domain asserts with the source (18,420 bits in release 1.6), which leans on the design tolerating undefined state after power-up; it no longer uses that rule for a crossing side's flops. It does not check that the eight-cycle hold of a crossing side's clear outlasts the far side's pointer jump, which doc/clock_reset_plan.rst derives by hand for every clock ratio of the design, it looks one level of logic deep behind a pointer flop for a launch, and some of its test expectations depend on Yosys's register names. tools/far_reset_check.py assumes an LSR-to-Q delay, since nextpnr's SDF has none (the largest slice clock-to-Q of the same SDF, 0.460 ns); in release 1.6 no request flop reaches an asynchronous clear, so the figure no longer enters a path. It finds its instances by the names of u_far's flops and times assertion only, not recovery or removal (runs/faults_1_5.md).
 35. The window test's early lead-in strobe comes 28 us after the swap, the earliest at which the specification promises frame 0 on time, not at once; the ring then still fills (49 and 52 of 64 rows). On 16-row frames its strobes come 150 us apart, because a 100-row window does not fit the 45 us deadline of the 60 us period. Each top-level back_to_back test runs one stride on one link; the other tile shapes run in the rx unit test only (runs/tb_system_short.md).
 36. The power-up read of the bank registers runs in the smoke tests only. The back_to_back and window tests were not run at gate level.
+37. A crossing side is cleared two to three edges of its own clock after its own domain's reset asserts, while the rest of the domain is reset at once, and it releases ten cycles after the last reset it follows. A word pushed into a FIFO side during its clear is lost, as during any reset. Every writer needs much longer than that after its own release before its first word (link alignment, a stripe start), which is reasoned, not tested.
+38. The ctrl unit test commit_at_swap places a COMMIT from five ctrl cycles before to five after the swap decision, which comes eight cycles after the bank's release, so it never reaches the bank still in use nor the end of the 20-cycle load, and its marker of the swap decision copies the sequencer's conditions (a self-check catches a marker that runs early or late). Its COMMIT carries the bank's unchanged STRIPE_NUM, so a refused COMMIT is seen through BANK_STATUS and the absent check, not through the register read.

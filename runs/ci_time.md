@@ -31,6 +31,7 @@ Each run is `bash .ci/run` (or `make -j4 test`) on a clean clone with HOME empty
 | 4ae46e9 | `.ci/run` | 1,704 s | not recorded | not recorded | the release run of release 1.5 (four place and route seeds, take-outs and full-length simulations), 30 to 50 |
 | 50ef638 | `.ci/run` | 1,055 s | 104 s | data_long_short:zero,short1, 329 s | none, load 0 at the start |
 | be4cf46 | `.ci/run` | 2,207 s | not recorded | not recorded | the release run of release 1.6 (synthesis, budget, the first simulations, four place and route seeds), 25 to 40 |
+| be4cf46 | `.ci/run` | 915 s | not recorded | not recorded | none, load 0.18 at the start |
 
 The runs of 331b2db and d71b5f1 passed every stage, with 39 top-level tests (30 in the main simulator and 9 in the checked one). In the run of d71b5f1 the top-level stage ended last, at 911 s; the model tests, which now start after the top-level, planted-fault, synthesis and four-state stages, ended at 825 s. The run of a0fe4ce passed every stage with 52 top-level tests (30 in the main simulator and 22 in the checked one), on a machine that ran the release run beside it, so its time says little about an unloaded run; the same test took 506 s at four jobs with nothing beside it (runs/data_check.md). An earlier clean-clone run of 39106a9 on the same loaded machine failed in the four-state stage: the planted run's vvp reached its 600 s limit. The limit is now 1,500 s (a09f9f4); a time-out still fails. The CI run of the submission that carries this record reports its own time.
 
@@ -45,3 +46,5 @@ The run of 4ae46e9, the RTL and tests of release 1.5, passed every stage with 57
 The run of 50ef638 (run records and documents on top of 4ae46e9) started after the release run had ended, at a load of 0, and passed every stage in 1,055 s with the same 57 top-level tests, planted faults and reset crossing check. The two top-level simulators were built 104 s after the start and the synthesized netlist was written about 345 s after it. This machine is not the one of the idle run of 4655499 (1,476 s), and the two times are not a comparison of the commits.
 
 The run of be4cf46, the RTL and tests of release 1.6, passed every stage with the same 57 top-level tests, 11 planted faults caught and 2 listed as equivalent, 32 model tests, the reset crossing check of the synthesized netlist (0 violations, 23 of 23 bus synchronizers contained) and the tests of the hold, crossing (with the far-reset cases) and reset crossing checks. It ran on a clean clone with HOME empty beside the release run, at a load of 25 to 40 on 15 cores.
+
+The second run of be4cf46 started after the release run had ended, at a load of 0.18, and passed every stage in 915 s with the same tests and results.
