@@ -1080,11 +1080,12 @@ loss of PLL_PIX lock, and either of them resets every other domain as well,
 so a ctrl reset is a board reset.
 
 A reset of one domain also resets both sides of every crossing it touches.
-Each side of a FIFO crossing enters reset asynchronously with its own domain.
-When the far domain's reset asserts, it passes a two-flop synchronizer and
-clears the side synchronously at the side's own clock edges. A reset
-therefore reaches the logic of another domain only at that domain's clock
-edges, along paths timed with that domain's clock. The pointer and count
+Each side of a FIFO crossing is cleared synchronously at its own clock edges.
+Its own domain's reset and the far domain's reset each pass a two-flop
+synchronizer first, so the side is cleared at the third edge of its clock
+after either reset asserts, or at the fourth after a metastable first stage.
+A reset therefore reaches a crossing side only at that side's clock edges,
+along paths timed with that side's clock. The pointer and count
 synchronizers have three stages, one more than the request's, so that a
 pointer that jumps as the far side enters reset reaches no flop before the
 clear holds it. Both sides enter reset within 60 ns
@@ -1183,33 +1184,37 @@ Crossing instances
 ~~~~~~~~~~~~~~~~~~
 
 The dual-clock FIFOs pass Gray-coded pointers through three-flop
-synchronizers. A word written is visible to the reader within one write cycle
-and four read cycles. The reader takes words from a small ring of flops in front of the
-block RAM, and a read only moves the ring's head. The write FIFOs and the code
-FIFOs, whose readers run at 133 and 120 MHz, read their block RAMs through the
-output registers, so the RAM's 4.85 ns clock-to-output time never meets a
-route; their words take one read cycle more. Every FIFO's full flag and its
-reader's view of the block RAM's contents come from flops (a word into an
-empty FIFO takes one read cycle more again), and the write FIFOs and the row
-FIFO write their block RAMs from a register stage and show the reader their
-pointers one write cycle later, so no decision of the link receivers or the
-stripe buffer controller meets a block RAM or a pointer through logic. The
-flags in flops also keep a pointer that a synchronizer takes while the far
-side enters reset away from the block RAM enables (Domain resets). The four-phase handshakes hold their word until the acknowledge
-returns, deliver it within one source cycle and three destination cycles, and
-take a new word at most every seven cycles of each clock.
+synchronizers. The reader takes words from a small ring of flops in front of
+the block RAM, and a read only moves the ring's head. The write FIFOs and the
+code FIFOs, whose readers run at 133 and 120 MHz, read their block RAMs
+through the output registers, so the RAM's 4.85 ns clock-to-output time never
+meets a route. Every FIFO's full flag and its reader's view of the block
+RAM's contents come from flops, and the write FIFOs and the row FIFO write
+their block RAMs from a register stage and show the reader their pointers one
+write cycle later, so no decision of the link receivers or the stripe buffer
+controller meets a block RAM or a pointer through logic. The flags in flops
+also keep a pointer that a synchronizer takes while the far side enters reset
+away from the block RAM enables (Domain resets).
+
+The four-phase handshakes hold their word until the acknowledge returns,
+deliver it within one source cycle and three destination cycles, and take a
+new word at most every seven cycles of each clock. A FIFO's latency bound
+holds for a word written into an empty FIFO, from the write clock edge that
+takes the word to the read clock edge after which the reader sees it
+(rd_empty low). The released count's bound runs from the pix edge at which
+the count steps to the sram edge after which the sram side shows it.
 
 ======================  ===================================  ====================================  ==================
 Crossing                Carries                              Structure                             Latency bound
 ======================  ===================================  ====================================  ==================
-rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            60 ns
+rx_a to sram            data, tile, end-of-stripe and error  dual-clock FIFO, 512 words            70 ns
                         words of link A, in order
-rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            60 ns
-sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            70 ns
+rx_b to sram            the same for link B                  dual-clock FIFO, 512 words            70 ns
+sram to pix             broadcast row words, with the row    dual-clock FIFO, 512 words            95 ns
                         check flag on a row's last word
-pix to sram             released row count (24 bits)         Gray-coded count, three-flop          40 ns
+pix to sram             released row count (24 bits)         Gray-coded count, three-flop          55 ns
                                                              synchronizer, one step a pix cycle
-pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   60 ns
+pix to tx               code groups, marked bad after a      eight dual-clock FIFOs, 128 entries   70 ns
                         failed row, and frame starts, one    each
                         FIFO a lane
 ctrl to pix             frame start with the frame values,   four-phase handshakes (two)           60 ns, one word
@@ -1247,6 +1252,25 @@ sram_rd to sram         captured SRAM read data              related clocks of o
 sram to sram_rd         SRAM write data and enables          related clocks of one PLL, timed,     6.25 ns
                                                              not synchronized
 ======================  ===================================  ====================================  ==================
+
+The FIFO and count bounds follow from the stages that a pointer passes. The
+pointer reaches the first synchronizer flop through a route that the crossing
+check holds within one period of the faster clock, and that flop takes it at
+most one read cycle later. The other two synchronizer stages, the flop that
+holds the reader's view of the block RAM, the block RAM read and the ring's
+count add five read cycles. An output register adds one read cycle more, and
+a register stage on the write side one write cycle. The released count passes
+its Gray register on pix, the route, three synchronizer stages and an output
+register on sram. At the nominal clocks the worst cases are these:
+
+=================  ==========================================  ==========
+Crossing           Cycles                                      Worst case
+=================  ==========================================  ==========
+write FIFOs        1 rx, 7 sram and the route                  68.3 ns
+row FIFO           1 sram, 6 pix and the route                 95.0 ns
+released count     1 pix, 4 sram and the route                 50.8 ns
+code FIFOs         7 tx and the route                          66.7 ns
+=================  ==========================================  ==========
 
 The stripe buffer data check adds no crossing. Its flag travels in band in
 the row and code FIFOs, its acknowledge as a command of the ctrl to sram
